@@ -194,7 +194,7 @@ Time base
 
 ``time_count`` is a 48-bit binary count of ``clk_lane`` cycles, cleared only by the shell reset. A Gray register is loaded from the next count at the same edge, so it always holds the Gray code of the current count and changes in exactly one bit per cycle. Two flops on ``clk_rx`` take it, and the conversion back to binary is combinational (a parity tree, three LUT levels) in front of the role's first register.
 
-Just after a ``clk_rx`` edge, ``time_count_rx`` holds the count sampled one receive cycle earlier, so it is one or two counts behind ``time_count``. A first flop that resolves a changing sample to the old count adds one more, which gives the specification's bound of one to three lane cycles. The unit testbench checks one to two counts just after every edge and one to three at a random point of every receive cycle, with ``clk_rx`` at nominal, 200 ppm fast and 200 ppm slow.
+The decoded count is registered once more on ``clk_rx``, so the role sees a flop at the shell boundary and the packer cannot put a shell LUT and a role flop in one slice. Just after a ``clk_rx`` edge, ``time_count_rx`` therefore holds the count sampled two receive cycles earlier, two or three counts behind ``time_count``. A first flop that resolves a changing sample to the old count adds one more, which gives the specification's bound of two to four lane cycles. The unit testbench checks two to three counts just after every edge and two to four at a random point of every receive cycle, with ``clk_rx`` at nominal, 200 ppm fast and 200 ppm slow.
 
 ``pps_in`` passes through two synchronizer flops and an edge detector. If the pin is first sampled high at edge *E*, the count latched into ``PPS_TIME`` is the count held just before *E*, plus 3. ``PPS_EDGES`` counts the latched edges.
 

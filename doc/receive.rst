@@ -132,7 +132,7 @@ The terminate block leaves the loop with the state it read and goes through a pi
 - Latency is the time count at the start block minus the timestamp. The start time is rebuilt from the time at the terminate minus the packet's duration modulo 2^24, which is exact for packets shorter than 2^24 cycles (214 ms). The longest legal packet takes 1,155 client blocks, at most 46,200 cycles in variant B. A negative latency reads 0 and one of 2^32 cycles or more reads 0xFFFF_FFFF.
 - The foreign and FCS verdicts are ready four cycles after the terminate's write and reach the client's counts at its next block after that, so they appear in the following report at the latest.
 
-The time count is sampled in the second loop stage, 5 ``clk_rx`` cycles after the start block was at ``rx_blocks`` in phase 0. In phase 1 the cycle is counted from the ``rx_blocks`` cycle that completes the pair. Latency therefore includes those cycles, the shell's own delay and the one to three cycles of the time count crossing.
+The time count is sampled in the second loop stage, 5 ``clk_rx`` cycles after the start block was at ``rx_blocks`` in phase 0. In phase 1 the cycle is counted from the ``rx_blocks`` cycle that completes the pair. Latency therefore includes those cycles, the shell's own delay and the two to four cycles of the time count crossing.
 
 Event merging
 -------------

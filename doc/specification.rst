@@ -337,7 +337,7 @@ In data mode the receiver retrains only on evidence from the link itself: loss o
 Time base
 ---------
 
-The time count is a free-running 48-bit binary count of lane cycles that nothing steps. Timestamps and latency use it. It crosses to ``clk_rx`` as a Gray code through a two-flop synchronizer, so the receive side sees it late by one to three lane cycles.
+The time count is a free-running 48-bit binary count of lane cycles that nothing steps. Timestamps and latency use it. It crosses to ``clk_rx`` as a Gray code through a two-flop synchronizer and is registered again after decoding, so the receive side sees it late by two to four lane cycles.
 
 Time of day is kept beside it. Each rising edge of ``pps_in`` latches the time count into ``PPS_TIME`` after a fixed delay of three lane cycles from the pin (two synchronizer flops and the edge detector), and the host writes the seconds that belong to that edge into ``PPS_SECONDS``. A PPS edge never changes a timestamp.
 

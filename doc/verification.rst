@@ -89,7 +89,7 @@ For each packet on the transmit pins the checker reads stream, sequence number a
 - the sequence number of each stream goes up by one from its ``SEQ``;
 - the timestamp minus the word count at the start block is the same for every packet.
 
-On receive the model runs the checks of section "Receive checks" on exactly the blocks the line device put on the pins, so the expected counters follow from what the device-under-test model did. Latency is taken modulo 2^48, as the time count wraps, so a timestamp made older than the count itself still gives the lane's value. Statistics are read back with burst reads of whole rows and compared counter by counter. Latency cannot be predicted to the cycle, because the time count reaches ``clk_rx`` one to three cycles late. The bench therefore calibrates the time count against the transmit timestamps and requires the lane's minimum, maximum and mean latency of every stream to exceed the model's pin-to-pin latency by one constant between 0 and 64 cycles, within 4 cycles.
+On receive the model runs the checks of section "Receive checks" on exactly the blocks the line device put on the pins, so the expected counters follow from what the device-under-test model did. Latency is taken modulo 2^48, as the time count wraps, so a timestamp made older than the count itself still gives the lane's value. Statistics are read back with burst reads of whole rows and compared counter by counter. Latency cannot be predicted to the cycle, because the time count reaches ``clk_rx`` two to four cycles late. The bench therefore calibrates the time count against the transmit timestamps and requires the lane's minimum, maximum and mean latency of every stream to exceed the model's pin-to-pin latency by one constant between 0 and 64 cycles, within 4 cycles.
 
 The rate checks use ``RUN_START`` and ``RUN_STOP``. The stop ends credit issue and the held credits drain afterwards (:doc:`pacing`, "Run control and commits"), so every packet started from ``RUN_START`` on is counted, including those after ``RUN_STOP``. Each stream's count must differ from N/D x run cycles by at most one, and a stream whose rate held for the whole run must have started exactly the 1 + floor((T - 1) N / D) credits it was issued. The instantaneous check requires the *k*-th packet to start no earlier than cycle (k - 1) D/N and before cycle k D/N, counted from ``RUN_START``, which is -1 < n(t) - rate x t <= 1.
 

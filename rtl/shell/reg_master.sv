@@ -206,6 +206,7 @@ module reg_master #(
       timer              <= '0;
       guard              <= '0;
       role_req           <= 1'b0;
+      role_write         <= 1'b0;
       link_req           <= 1'b0;
       scratch            <= '0;
       pps_seconds        <= '0;
@@ -237,6 +238,7 @@ module reg_master #(
           end else if (!result_ready) begin
             to_role  <= for_role;
             role_req <= for_role;
+            role_write <= is_write;
             link_req <= !for_role;
             timer    <= '0;
             state    <= WAIT;
@@ -285,7 +287,8 @@ module reg_master #(
     end
 
   // BUS OUTPUTS
-  assign role_write = is_write;
+  // role_write is a flop, loaded with role_req, so that no shell LUT drives a
+  // role flop directly.
   assign role_addr  = address;
   assign role_wdata = write_data;
   assign link_write = is_write;

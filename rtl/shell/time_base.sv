@@ -59,12 +59,17 @@ module time_base (
   (* async_reg = "true" *) logic [47:0] gray_meta;
   (* async_reg = "true" *) logic [47:0] gray_rx;
 
-  always_ff @(posedge clk_rx) begin
-    gray_meta <= gray;
-    gray_rx   <= gray_meta;
-  end
+  // The decoded count is registered so that the role sees a flop at the
+  // shell boundary, and no slice pairs a shell LUT with a role flop.
+  logic [47:0] decoded_rx;
 
   always_comb
-    for (int i = 0; i < 48; i++) time_count_rx[i] = ^(gray_rx >> i);
+    for (int i = 0; i < 48; i++) decoded_rx[i] = ^(gray_rx >> i);
+
+  always_ff @(posedge clk_rx) begin
+    gray_meta     <= gray;
+    gray_rx       <= gray_meta;
+    time_count_rx <= decoded_rx;
+  end
 
 endmodule

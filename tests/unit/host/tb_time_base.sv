@@ -37,13 +37,13 @@ module tb_time_base;
   time_base dut (.*);
 
   // GRAY CROSSING
-  // Just after a clk_rx edge the copy holds the count sampled one receive cycle
-  // earlier, so it is one or two counts behind. In simulation no sample is
-  // metastable, and the third count of the specification's bound is never used.
-  // At a random point in the receive cycle it may be up to three behind.
+  // Just after a clk_rx edge the copy holds the count sampled two receive
+  // cycles earlier, so it is two or three counts behind. In simulation no sample
+  // is metastable, and the fourth count of the specification's bound is never
+  // used. At a random point in the receive cycle it may be up to four behind.
   logic [47:0] last_rx = '0;
   int          rx_samples = 0;
-  int          lag_seen [4] = '{0, 0, 0, 0};
+  int          lag_seen [5] = '{0, 0, 0, 0, 0};
   bit          crossing_on = 1'b0;
 
   always @(posedge clk_rx) begin
@@ -51,14 +51,14 @@ module tb_time_base;
     #0.5ns;
     if (crossing_on) begin
       lag = longint'(time_count) - longint'(time_count_rx);
-      check(lag >= 1 && lag <= 2, $sformatf("time_count_rx %0d behind just after a clk_rx edge", lag));
+      check(lag >= 2 && lag <= 3, $sformatf("time_count_rx %0d behind just after a clk_rx edge", lag));
       check(time_count_rx >= last_rx && time_count_rx - last_rx <= 2,
             $sformatf("time_count_rx stepped from %0d to %0d", last_rx, time_count_rx));
-      if (lag >= 0 && lag <= 3) lag_seen[lag]++;
+      if (lag >= 0 && lag <= 4) lag_seen[lag]++;
       rx_samples++;
       #(($urandom % 12000) * 1ps);
       lag = longint'(time_count) - longint'(time_count_rx);
-      check(lag >= 1 && lag <= 3, $sformatf("time_count_rx %0d behind inside a clk_rx cycle", lag));
+      check(lag >= 2 && lag <= 4, $sformatf("time_count_rx %0d behind inside a clk_rx cycle", lag));
     end
     last_rx = time_count_rx;
   end
@@ -115,10 +115,10 @@ module tb_time_base;
       rx_half = rx_half_list[i];
       repeat (12000) @(posedge clk_rx);
     end
-    check(lag_seen[1] > 100 && lag_seen[2] > 100, "both lags seen while drifting");
+    check(lag_seen[2] > 100 && lag_seen[3] > 100, "both lags seen while drifting");
 
-    $display("%s: %0d checks, %0d failed (%0d receive samples, lag 1: %0d, lag 2: %0d)",
-             failures == 0 ? "PASS" : "FAIL", checks, failures, rx_samples, lag_seen[1], lag_seen[2]);
+    $display("%s: %0d checks, %0d failed (%0d receive samples, lag 2: %0d, lag 3: %0d)",
+             failures == 0 ? "PASS" : "FAIL", checks, failures, rx_samples, lag_seen[2], lag_seen[3]);
     if (failures != 0) $fatal(1);
     $finish;
   end
