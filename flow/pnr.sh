@@ -2,20 +2,23 @@
 set -uo pipefail
 out=$1; json=$2; seed=$3; shift 3
 mkdir -p "$out"
-rm -f "$out"/{report.json,routed.json,lane.sdf,lane.config,lane.bit,hold.json,hold.txt}
-echo "$json seed $seed $*" > "$out/command.txt"
+rm -f "$out"/{report.json,routed.json,lane.sdf,lane.config,lane.bit,hold.json,hold.txt,netdump.json}
 
 # PLACE AND ROUTE
-# The analytic placer is used because the static placer stalls on the LUT RAM
-# clusters of the full lane. Its per-cell attempt limit is turned off because
-# nextpnr 0.11 computes the default as cells squared in an int, which
-# overflows above 46,340 cells and leaves 10,000 attempts. Both placer and
-# router are held to one thread.
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+# The static placer places the full lane in about 25 minutes with less wire
+# than the analytic placer, which took 75 minutes. TIMING_ALLOW_FAIL=1 lets a
+# trial run that misses timing write its results; the report marks such a run,
+# and a release run never sets it. The net dump before routing keeps the
+# placed wire estimates for scripts/placed_paths.py, because nextpnr prints
+# its critical paths only after routing.
+allow=()
+[ "${TIMING_ALLOW_FAIL:-0}" = 1 ] && allow=(--timing-allow-fail)
+echo "$json seed $seed ${allow[*]} $*" > "$out/command.txt"
+NET_DUMP=$out/netdump.json nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf constr/lane.lpf \
-  --placer heap --placer-heap-cell-placement-timeout 0 --router router2 --threads 1 --seed "$seed" \
+  --placer static --router "${ROUTER:-router1}" --threads 2 --seed "$seed" "${allow[@]}" \
   --report "$out/report.json" --write "$out/routed.json" --sdf "$out/lane.sdf" \
-  --textcfg "$out/lane.config" --log "$out/nextpnr.log" --quiet "$@"
+  --textcfg "$out/lane.config" --pre-route flow/net_dump.py --log "$out/nextpnr.log" --quiet "$@"
 status=$?
 
 # BITSTREAM

@@ -6,14 +6,15 @@ first_seed=${seeds%% *}
 status=0
 
 # SHELL LOCK
-# Without a committed lock, a reference run of variant A on the first seed
-# places the shell, and its placement becomes the lock for every run.
+# Without a committed lock, a placement of variant A on the first seed places
+# the shell, and that placement becomes the lock for every run. It is not
+# routed, because the lock needs only the bels.
 lock=flow/shell_placement.json
 if [ ! -f "$lock" ]; then
-  SHELL_LOCK= flow/pnr.sh "$out/reference" "$json_a" "$first_seed" --pre-place flow/preplace.py \
+  SHELL_LOCK= flow/pnr.sh "$out/reference" "$json_a" "$first_seed" --pre-place flow/preplace.py --no-route \
     > "$out/reference.out" 2>&1
   python3 scripts/shell_lock.py "$out/reference/routed.json" "$out/shell_placement.json" \
-    --run "reference, variant A, seed $first_seed" || exit 1
+    --run "reference placement, variant A, seed $first_seed" || exit 1
   lock=$out/shell_placement.json
 fi
 export SHELL_LOCK=$lock
@@ -30,6 +31,15 @@ for seed in $seeds; do
   done
 done
 wait
+
+# PLACED PATHS
+# The worst paths as placed, from the net dump, for runs that did not route.
+for run in "${runs[@]}"; do
+  [ -f "$run/netdump.json" ] || continue
+  for clock in clk_lane clk_rx; do
+    python3 scripts/placed_paths.py "$run/netdump.json" --clock $clock > "$run/placed-$clock.txt" || status=1
+  done
+done
 
 # TIMING, HOLD AND UTILIZATION
 python3 scripts/pnr_report.py "${runs[@]}" --json "$out/summary.json" > "$out/summary.txt" || status=1
