@@ -45,26 +45,37 @@ module lvt_ram #(
   // WRITE-FIRST FORWARDING
   // A read of an address written in the same cycle returns the new data, so a
   // client that comes back two cycles after its last block sees its own update.
-  logic [1:0]            forward;
   logic [1:0][WIDTH-1:0] forward_data;
-  logic [1:0]            read_live;
 
   always_ff @(posedge clk)
     for (int r = 0; r < 2; r++) begin
-      forward[r]      <= 1'b0;
       forward_data[r] <= 'x;
-      if (write_enable[1] && write_address[1] == read_address[r]) begin
-        forward[r]      <= 1'b1;
-        forward_data[r] <= write_data[1];
-      end else if (write_enable[0] && write_address[0] == read_address[r]) begin
-        forward[r]      <= 1'b1;
-        forward_data[r] <= write_data[0];
-      end
-      read_live[r] <= live[read_address[r]];
+      if (write_enable[1] && write_address[1] == read_address[r]) forward_data[r] <= write_data[1];
+      else if (write_enable[0] && write_address[0] == read_address[r]) forward_data[r] <= write_data[0];
     end
+
+  // SELECT COPIES
+  // The two selects are kept as one flop pair per 16 data bits, because a
+  // single flop would drive every output bit of a wide memory across its banks.
+  localparam int GROUP  = 16;
+  localparam int GROUPS = (WIDTH + GROUP - 1) / GROUP;
+
+  logic [1:0][GROUPS-1:0] forward;
+  logic [1:0][GROUPS-1:0] read_live;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : select_copy
+    (* keep *)
+    always_ff @(posedge clk)
+      for (int r = 0; r < 2; r++) begin
+        forward[r][g]   <= (write_enable[1] && write_address[1] == read_address[r])
+                        || (write_enable[0] && write_address[0] == read_address[r]);
+        read_live[r][g] <= live[read_address[r]];
+      end
+  end
 
   always_comb
     for (int r = 0; r < 2; r++)
-      read_data[r] = forward[r] ? forward_data[r] : bank_data[read_live[r]][r];
+      for (int b = 0; b < WIDTH; b++)
+        read_data[r][b] = forward[r][b / GROUP] ? forward_data[r][b] : bank_data[read_live[r][b / GROUP]][r][b];
 
 endmodule
