@@ -6,7 +6,8 @@ rm -f "$out"/{report.json,routed.json,lane.sdf,lane.config,lane.bit,hold.json,ho
 
 # PLACE AND ROUTE
 # The static placer places the full lane in about 25 minutes with less wire
-# than the analytic placer, which took 75 minutes. TIMING_ALLOW_FAIL=1 lets a
+# than the analytic placer, which took 75 minutes. router2 came within 500
+# overused wires of a route where router1 stalled. TIMING_ALLOW_FAIL=1 lets a
 # trial run that misses timing write its results; the report marks such a run,
 # and a release run never sets it. The net dump before routing keeps the
 # placed wire estimates for scripts/placed_paths.py, because nextpnr prints
@@ -16,7 +17,7 @@ allow=()
 echo "$json seed $seed ${allow[*]} $*" > "$out/command.txt"
 NET_DUMP=$out/netdump.json nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf constr/lane.lpf \
-  --placer static --router "${ROUTER:-router1}" --threads 2 --seed "$seed" "${allow[@]}" \
+  --placer static --router "${ROUTER:-router2}" --threads 2 --seed "$seed" "${allow[@]}" \
   --report "$out/report.json" --write "$out/routed.json" --sdf "$out/lane.sdf" \
   --textcfg "$out/lane.config" --pre-route flow/net_dump.py --log "$out/nextpnr.log" --quiet "$@"
 status=$?

@@ -117,6 +117,15 @@ def shell_netlist(routed):
         connections = {port: [constant_or(net_names.get(bit, str(bit))) for bit in bits]
                        for port, bits in sorted(cell["connections"].items())}
         parameters = {key: value for key, value in sorted(cell.get("parameters", {}).items())}
+        # A flop takes its data on DI from the LUT it is packed with, or on M
+        # otherwise (SD). Which LUT a flop is packed with is the packer's
+        # choice and can differ between variants on one locked placement, so
+        # both are compared as one data input.
+        if cell["type"] == "TRELLIS_FF" and "SD" in parameters:
+            data = connections.pop("DI" if parameters.pop("SD").strip() == "1" else "M", None)
+            connections.pop("DI", None)
+            connections.pop("M", None)
+            connections["D"] = data
         netlist[names[name]] = {"type": cell["type"], "parameters": parameters, "connections": connections}
     return netlist
 
