@@ -127,37 +127,94 @@ module link_status (
       if (!rx_locked && rx_locked_last) reset_reasons[LOCK_LOST] <= 1'b1;
     end
 
+  // REQUEST STAGES
+  // The port is registered as it arrives and decoded in a second stage, so
+  // the wire from the bus master ends in a flop and every select is a flop.
+  // The acknowledge comes three cycles after the request.
+  logic        request;
+  logic        request_write;
+  logic [15:0] request_address;
+  logic        request_train;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      request         <= 1'b0;
+      request_write   <= 1'b0;
+      request_address <= '0;
+      request_train   <= 1'b0;
+    end else begin
+      request <= reg_req;
+      if (reg_req) begin
+        request_write   <= reg_write;
+        request_address <= reg_addr;
+        request_train   <= reg_wdata[0];
+      end
+    end
+
+  logic        decoded;
+  logic        decoded_write;
+  logic        write_legal;
+  logic        select_status;
+  logic        select_retrains;
+  logic        select_crc_errors;
+  logic        select_cause;
+  logic        select_pair;
+  logic [4:0]  pair_index;
+  logic        clear_retrains;
+  logic        clear_crc_errors;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      decoded           <= 1'b0;
+      decoded_write     <= 1'b0;
+      write_legal       <= 1'b0;
+      select_status     <= 1'b0;
+      select_retrains   <= 1'b0;
+      select_crc_errors <= 1'b0;
+      select_cause      <= 1'b0;
+      select_pair       <= 1'b0;
+      pair_index        <= '0;
+      clear_retrains    <= 1'b0;
+      clear_crc_errors  <= 1'b0;
+      train_now         <= 1'b0;
+    end else begin
+      decoded           <= request;
+      decoded_write     <= request_write;
+      write_legal       <= request_address == LINK_RETRAINS || request_address == LINK_CRC_ERRORS
+                           || request_address == LINK_CONTROL;
+      select_status     <= request_address == LINK_STATUS;
+      select_retrains   <= request_address == LINK_RETRAINS;
+      select_crc_errors <= request_address == LINK_CRC_ERRORS;
+      select_cause      <= request_address == LINK_CAUSE;
+      select_pair       <= request_address >= PAIR_STATUS && request_address < PAIR_STATUS + 16'(4 * PAIRS)
+                           && request_address[1:0] == 2'b00;
+      pair_index        <= 5'((request_address - PAIR_STATUS) >> 2);
+      clear_retrains    <= request && request_write && request_address == LINK_RETRAINS;
+      clear_crc_errors  <= request && request_write && request_address == LINK_CRC_ERRORS;
+      train_now         <= request && request_write && request_address == LINK_CONTROL && request_train;
+    end
+
   // COUNTERS
   // A clear and an event in the same cycle leave the count at 1.
   logic [31:0] retrains;
   logic [31:0] crc_errors;
-  logic        write_access;
-
-  assign write_access = reg_req && reg_write;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       retrains   <= '0;
       crc_errors <= '0;
     end else begin
-      if (write_access && reg_addr == LINK_RETRAINS) retrains <= 32'(retrain_started);
+      if (clear_retrains) retrains <= 32'(retrain_started);
       else if (retrain_started && retrains != '1) retrains <= retrains + 1'b1;
 
-      if (write_access && reg_addr == LINK_CRC_ERRORS) crc_errors <= 32'(crc_failed);
+      if (clear_crc_errors) crc_errors <= 32'(crc_failed);
       else if (crc_failed && crc_errors != '1) crc_errors <= crc_errors + 1'b1;
     end
 
   // REGISTER PORT
-  logic [4:0]  pair_index;
-  logic        pair_address;
   logic [12:0] pair_word;
 
-  assign pair_index   = 5'((reg_addr - PAIR_STATUS) >> 2);
-  assign pair_address = reg_addr >= PAIR_STATUS && reg_addr < PAIR_STATUS + 16'(4 * PAIRS)
-                        && reg_addr[1:0] == 2'b00;
-  assign pair_word    = pair_status[13*pair_index +: 13];
-
-  assign train_now = write_access && reg_addr == LINK_CONTROL && reg_wdata[0];
+  assign pair_word = pair_status[13*pair_index +: 13];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -165,25 +222,24 @@ module link_status (
       reg_err   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= reg_req;
+      reg_ack   <= decoded;
       reg_err   <= 1'b0;
       reg_rdata <= '0;
-      if (reg_req) begin
-        if (reg_write) begin
-          reg_err <= !(reg_addr == LINK_RETRAINS || reg_addr == LINK_CRC_ERRORS
-                       || reg_addr == LINK_CONTROL);
-        end else if (pair_address) begin
+      if (decoded) begin
+        if (decoded_write)
+          reg_err <= !write_legal;
+        else if (select_pair)
           reg_rdata <= {17'b0, pair_word[12:10], 1'b0, pair_word[9:7], 1'b0, pair_word[6:0]};
-        end else begin
-          case (reg_addr)
-            LINK_STATUS:     reg_rdata <= {16'b0, status_byte, 1'b0, state, link_sync, aligned,
-                                           rx_locked, tx_locked};
-            LINK_RETRAINS:   reg_rdata <= retrains;
-            LINK_CRC_ERRORS: reg_rdata <= crc_errors;
-            LINK_CAUSE:      reg_rdata <= {26'b0, cause};
-            default:         reg_err   <= 1'b1;
-          endcase
-        end
+        else if (select_status)
+          reg_rdata <= {16'b0, status_byte, 1'b0, state, link_sync, aligned, rx_locked, tx_locked};
+        else if (select_retrains)
+          reg_rdata <= retrains;
+        else if (select_crc_errors)
+          reg_rdata <= crc_errors;
+        else if (select_cause)
+          reg_rdata <= {26'b0, cause};
+        else
+          reg_err <= 1'b1;
       end
     end
 

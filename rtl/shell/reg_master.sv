@@ -69,6 +69,7 @@ module reg_master #(
 
   typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     ISSUE,
     WAIT,
     DATA,
@@ -89,23 +90,29 @@ module reg_master #(
 
   logic [TIMER_BITS-1:0] timer;
   logic [TIMER_BITS-1:0] guard;
+  logic                  expired;   // timer has reached the limit of the access
 
   assign command_ready  = state == IDLE && guard == '0 && !host_reset && !rst;
   assign response_valid = (state == DATA || state == FINISH) && !abandon;
   assign response       = {state == FINISH, tag, status, read_data};
 
   // ADDRESS DECODE
+  // The offset compares and the local read mux are registered in DECODE, the
+  // cycle after the address is loaded, so ISSUE only looks at flops.
   logic [15:0] offset;
   logic        is_write;
   logic        misaligned;
   logic        for_role;
   logic        for_link;
+  logic        select_scratch;
+  logic        select_pps_seconds;
+  logic        select_reset_control;
+  logic        select_time_lo;
+  logic        select_pps_time_lo;
+  logic [15:0] high_sample;       // bits 47:32 taken with the low word
 
-  assign offset     = address[15:0];
-  assign is_write   = opcode == OPCODE_WRITE;
-  assign misaligned = address[1:0] != 2'b00;
-  assign for_role   = address[31:16] != '0;
-  assign for_link   = offset >= LINK_FIRST && offset <= LINK_LAST;
+  assign offset   = address[15:0];
+  assign is_write = opcode == OPCODE_WRITE;
 
   // ROLE INPUTS
   // Every role output that shell logic reads is registered first. A role
@@ -134,26 +141,55 @@ module reg_master #(
   logic [31:0] pps_seconds;
   logic [15:0] time_high;
   logic [15:0] pps_time_high;
+  logic        local_error_next;
+  logic [31:0] local_data_next;
   logic        local_error;
   logic [31:0] local_data;
 
   always_comb begin
-    local_error = 1'b0;
-    local_data  = '0;
+    local_error_next = 1'b0;
+    local_data_next  = '0;
     case (offset)
-      ID:            begin local_data = ID_VALUE;                 local_error = is_write; end
-      BUILD:         begin local_data = build_held;               local_error = is_write; end
-      SCRATCH:             local_data = scratch;
-      TIME_LO:       begin local_data = time_count[31:0];         local_error = is_write; end
-      TIME_HI:       begin local_data = {16'b0, time_high};       local_error = is_write; end
-      PPS_TIME_LO:   begin local_data = pps_time[31:0];           local_error = is_write; end
-      PPS_TIME_HI:   begin local_data = {16'b0, pps_time_high};   local_error = is_write; end
-      PPS_SECONDS:         local_data = pps_seconds;
-      PPS_EDGES:     begin local_data = pps_edges;                local_error = is_write; end
-      RESET_CONTROL:       local_data = '0;
-      default:             local_error = 1'b1;
+      ID:            begin local_data_next = ID_VALUE;               local_error_next = is_write; end
+      BUILD:         begin local_data_next = build_held;             local_error_next = is_write; end
+      SCRATCH:             local_data_next = scratch;
+      TIME_LO:       begin local_data_next = time_count[31:0];       local_error_next = is_write; end
+      TIME_HI:       begin local_data_next = {16'b0, time_high};     local_error_next = is_write; end
+      PPS_TIME_LO:   begin local_data_next = pps_time[31:0];         local_error_next = is_write; end
+      PPS_TIME_HI:   begin local_data_next = {16'b0, pps_time_high}; local_error_next = is_write; end
+      PPS_SECONDS:         local_data_next = pps_seconds;
+      PPS_EDGES:     begin local_data_next = pps_edges;              local_error_next = is_write; end
+      RESET_CONTROL:       local_data_next = '0;
+      default:             local_error_next = 1'b1;
     endcase
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      misaligned           <= 1'b0;
+      for_role             <= 1'b0;
+      for_link             <= 1'b0;
+      local_error          <= 1'b0;
+      local_data           <= '0;
+      select_scratch       <= 1'b0;
+      select_pps_seconds   <= 1'b0;
+      select_reset_control <= 1'b0;
+      select_time_lo       <= 1'b0;
+      select_pps_time_lo   <= 1'b0;
+      high_sample          <= '0;
+    end else if (state == DECODE) begin
+      misaligned           <= address[1:0] != 2'b00;
+      for_role             <= address[31:16] != '0;
+      for_link             <= offset >= LINK_FIRST && offset <= LINK_LAST;
+      local_error          <= local_error_next;
+      local_data           <= local_data_next;
+      select_scratch       <= offset == SCRATCH;
+      select_pps_seconds   <= offset == PPS_SECONDS;
+      select_reset_control <= offset == RESET_CONTROL;
+      select_time_lo       <= offset == TIME_LO;
+      select_pps_time_lo   <= offset == PPS_TIME_LO;
+      high_sample          <= offset == TIME_LO ? time_count[47:32] : pps_time[47:32];
+    end
 
   // SEQUENCE
   logic [2:0]  result_status;
@@ -184,7 +220,7 @@ module reg_master #(
         result_ready  = 1'b1;
         result_status = (to_role ? role_err_held : link_err) ? STATUS_ERROR : STATUS_DONE;
         result_data   = to_role ? role_rdata_held : link_rdata;
-      end else if (timer == TIMER_BITS'(TIMEOUT_CYCLES) + TIMER_BITS'(to_role)) begin  // a role acknowledge comes a cycle late
+      end else if (expired) begin
         result_ready  = 1'b1;
         result_status = STATUS_TIMEOUT;
       end
@@ -204,10 +240,14 @@ module reg_master #(
       abandon            <= 1'b0;
       to_role            <= 1'b0;
       timer              <= '0;
+      expired            <= 1'b0;
       guard              <= '0;
       role_req           <= 1'b0;
       role_write         <= 1'b0;
       link_req           <= 1'b0;
+      link_write         <= 1'b0;
+      link_addr          <= '0;
+      link_wdata         <= '0;
       scratch            <= '0;
       pps_seconds        <= '0;
       time_high          <= '0;
@@ -229,36 +269,48 @@ module reg_master #(
             {opcode, tag, remaining, address, write_data} <= command;
             if (command[77:76] != OPCODE_BURST) remaining <= '0;
             abandon <= 1'b0;
-            state   <= ISSUE;
+            state   <= DECODE;
           end
+
+        DECODE:
+          state <= ISSUE;
 
         ISSUE:
           if (abandon) begin
             state <= FINISH;
           end else if (!result_ready) begin
-            to_role  <= for_role;
-            role_req <= for_role;
+            to_role    <= for_role;
+            role_req   <= for_role;
             role_write <= is_write;
-            link_req <= !for_role;
-            timer    <= '0;
-            state    <= WAIT;
+            link_req   <= !for_role;
+            link_write <= is_write;
+            link_addr  <= offset;
+            link_wdata <= write_data;
+            timer      <= '0;
+            expired    <= 1'b0;
+            state      <= WAIT;
           end else if (!misaligned && !for_role && !local_error) begin
             if (is_write) begin
-              if (offset == SCRATCH) scratch <= write_data;
-              if (offset == PPS_SECONDS) pps_seconds <= write_data;
-              if (offset == RESET_CONTROL) begin
+              if (select_scratch) scratch <= write_data;
+              if (select_pps_seconds) pps_seconds <= write_data;
+              if (select_reset_control) begin
                 rx_reset_request   <= write_data[0];
                 lane_reset_request <= write_data[1];
               end
             end else begin
-              if (offset == TIME_LO) time_high <= time_count[47:32];
-              if (offset == PPS_TIME_LO) pps_time_high <= pps_time[47:32];
+              if (select_time_lo) time_high <= high_sample;
+              if (select_pps_time_lo) pps_time_high <= high_sample;
             end
           end
 
+        // A role acknowledge comes a cycle late, so a role access gets one more cycle.
         WAIT:
-          if (!result_ready) timer <= timer + 1'b1;
-          else if (result_status == STATUS_TIMEOUT) guard <= TIMER_BITS'(TIMEOUT_CYCLES);
+          if (!result_ready) begin
+            timer   <= timer + 1'b1;
+            expired <= timer == TIMER_BITS'(TIMEOUT_CYCLES - 1) + TIMER_BITS'(to_role);
+          end else if (result_status == STATUS_TIMEOUT) begin
+            guard <= TIMER_BITS'(TIMEOUT_CYCLES);
+          end
 
         DATA:
           if (response_ready || abandon) begin
@@ -267,7 +319,7 @@ module reg_master #(
             end else begin
               remaining <= remaining - 1'b1;
               address   <= address + 32'd4;
-              state     <= ISSUE;
+              state     <= DECODE;
             end
           end
 
@@ -291,8 +343,5 @@ module reg_master #(
   // role flop directly.
   assign role_addr  = address;
   assign role_wdata = write_data;
-  assign link_write = is_write;
-  assign link_addr  = offset;
-  assign link_wdata = write_data;
 
 endmodule

@@ -11,6 +11,7 @@ module reset_ctrl #(
   input  logic rx_clock_lost,
   output logic rst_shell,           // bus, bridge lane side, time base, link
   output logic rst_lane,            // role
+  output logic role_in_reset,       // rst_lane held two cycles longer, for the bus master
   output logic rx_restart,          // to clocking, restarts the receive PLL and gearing
   output logic host_reset_lane,
 
@@ -62,6 +63,17 @@ module reset_ctrl #(
       rx_hold    <= rst_lane || lane_pulse != '0 || rx_pulse != '0 || rx_clock_lost;
       rx_restart <= lane_pulse != '0 || rx_pulse != '0;
     end
+
+  // ROLE RESET DEPTH
+  // The role passes rst_lane through two flops of its own before any unit
+  // runs, so the bus master sees the role in reset for two more cycles.
+  logic [1:0] role_stages;
+
+  always_ff @(posedge clk_lane or posedge rst_shell)
+    if (rst_shell) role_stages <= '1;
+    else role_stages <= {role_stages[0], rst_lane};
+
+  assign role_in_reset = rst_lane || role_stages[1];
 
   // RECEIVE RESETS
   // rx_clock_lost holds the receive domain but does not restart the receive

@@ -63,7 +63,7 @@ module shell_top (
   );
 
   // RESETS
-  logic rst_shell, rst_rx_link, rst_host, host_reset_lane, lane_reset_host;
+  logic rst_shell, rst_rx_link, rst_host, host_reset_lane, lane_reset_host, role_in_reset;
   logic lane_reset_request, rx_reset_request;
   logic rx_clock_lost, rx_aligned;
 
@@ -75,6 +75,7 @@ module shell_top (
     .rx_clock_lost,
     .rst_shell,
     .rst_lane,
+    .role_in_reset,
     .rx_restart,
     .host_reset_lane,
     .clk_rx,
@@ -254,7 +255,7 @@ module shell_top (
   reg_master bus_master (
     .clk                (clk_lane),
     .rst                (rst_shell),
-    .lane_reset         (rst_lane),
+    .lane_reset         (role_in_reset),
     .host_reset         (host_reset_lane),
     .command_valid,
     .command_ready,

@@ -306,13 +306,15 @@ module tb_reg_master;
     expect_read(32'h0000_0008, 3'd0, 32'hDEAD_BEEF, "shell register in lane reset");
 
     // Boundary of the lane reset: the last cycle in reset answers 3, the first after it forwards
-    // The access is decoded in the cycle after the command is taken.
+    // The address is decoded in the cycle after the command is taken, and the
+    // access is issued in the cycle after that.
     for (int phase = 0; phase < 2; phase++) begin
       entries.delete();
       role_requests = 0;
       lane_reset = 1'b1;
       send(2'd2, 4'd6, 8'd0, 32'h0001_0000, 32'h0);
-      if (phase == 1) lane_reset = 1'b0;
+      @(posedge clk);
+      if (phase == 1) #1 lane_reset = 1'b0;
       @(posedge clk);
       #1 lane_reset = 1'b0;
       wait_entries(phase == 0 ? 1 : 2);

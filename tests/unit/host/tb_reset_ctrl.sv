@@ -47,7 +47,7 @@ module tb_reset_ctrl;
   logic rx_reset = 1'b1;
   logic rx_pll_locked = 1'b0;
   logic rx_aligned = 1'b0;
-  logic rst_shell, rst_lane, rx_restart, host_reset_lane, rst_rx_link, rst_rx, rst_host, lane_reset_host;
+  logic rst_shell, rst_lane, role_in_reset, rx_restart, host_reset_lane, rst_rx_link, rst_rx, rst_host, lane_reset_host;
 
   reset_ctrl dut (.*);
 
@@ -71,6 +71,27 @@ module tb_reset_ctrl;
   always @(clk_lane or clk_rx) begin
     #0.1ns;
     if (rst_lane) check(rst_rx_link && rst_rx, "receive released while the lane is held");
+  end
+
+  // The bus master's view of the role follows rst_lane at once and leaves
+  // reset exactly two clk_lane edges after it, with the role's last flops.
+  int role_release_edges = -1;
+  int role_releases = 0;
+
+  always @(posedge clk_lane) begin
+    #0.1ns;
+    if (rst_lane) role_release_edges = 0;
+    else if (role_release_edges >= 0 && role_in_reset) role_release_edges++;
+    else if (role_release_edges >= 0) begin
+      check(role_release_edges == 2, $sformatf("role_in_reset released %0d edges after rst_lane", role_release_edges));
+      role_releases++;
+      role_release_edges = -1;
+    end
+  end
+
+  always @(posedge rst_lane) begin
+    #0.1ns;
+    check(role_in_reset, "role_in_reset asserted with rst_lane");
   end
 
   // Pulse widths measured on clk_lane
@@ -197,6 +218,7 @@ module tb_reset_ctrl;
     lane_cycles(10);
     check(!rst_lane && !rst_rx, "all released again");
 
+    check(role_releases >= 2, $sformatf("role_in_reset release seen %0d times", role_releases));
     $display("%s: %0d checks, %0d failed", failures == 0 ? "PASS" : "FAIL", checks, failures);
     if (failures != 0) $fatal(1);
     $finish;
