@@ -123,17 +123,29 @@ module reg_master #(
   logic [31:0] role_rdata_held;
   logic [31:0] build_held;
 
+  // The link answer is registered the same way, because link_status sits
+  // beside the receive gearing and its answer crosses the die.
+  logic        link_ack_held;
+  logic        link_err_held;
+  logic [31:0] link_rdata_held;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       role_ack_held   <= 1'b0;
       role_err_held   <= 1'b0;
       role_rdata_held <= '0;
       build_held      <= '0;
+      link_ack_held   <= 1'b0;
+      link_err_held   <= 1'b0;
+      link_rdata_held <= '0;
     end else begin
       role_ack_held   <= role_ack;
       role_err_held   <= role_err;
       role_rdata_held <= role_rdata;
       build_held      <= build_word;
+      link_ack_held   <= link_ack;
+      link_err_held   <= link_err;
+      link_rdata_held <= link_rdata;
     end
 
   // SHELL REGISTERS
@@ -147,21 +159,35 @@ module reg_master #(
   logic [31:0] local_data;
 
   always_comb begin
-    local_error_next = 1'b0;
-    local_data_next  = '0;
     case (offset)
-      ID:            begin local_data_next = ID_VALUE;               local_error_next = is_write; end
-      BUILD:         begin local_data_next = build_held;             local_error_next = is_write; end
-      SCRATCH:             local_data_next = scratch;
-      TIME_LO:       begin local_data_next = time_count[31:0];       local_error_next = is_write; end
-      TIME_HI:       begin local_data_next = {16'b0, time_high};     local_error_next = is_write; end
-      PPS_TIME_LO:   begin local_data_next = pps_time[31:0];         local_error_next = is_write; end
-      PPS_TIME_HI:   begin local_data_next = {16'b0, pps_time_high}; local_error_next = is_write; end
-      PPS_SECONDS:         local_data_next = pps_seconds;
-      PPS_EDGES:     begin local_data_next = pps_edges;              local_error_next = is_write; end
-      RESET_CONTROL:       local_data_next = '0;
-      default:             local_error_next = 1'b1;
+      ID, BUILD, TIME_LO, TIME_HI, PPS_TIME_LO, PPS_TIME_HI, PPS_EDGES: local_error_next = is_write;
+      SCRATCH, PPS_SECONDS, RESET_CONTROL:                              local_error_next = 1'b0;
+      default:                                                          local_error_next = 1'b1;
     endcase
+  end
+
+  // The read mux is indexed by offset bits 8 and 4:2 rather than by the full
+  // compares, which keeps it to a few LUTs per bit. Offsets that answer an
+  // error, and RESET_CONTROL, read 0.
+  logic [7:0][31:0] base_words;
+  logic [7:0][31:0] time_words;
+
+  always_comb begin
+    base_words    = '0;
+    base_words[0] = ID_VALUE;
+    base_words[1] = build_held;
+    base_words[2] = scratch;
+    time_words    = '0;
+    time_words[0] = time_count[31:0];
+    time_words[1] = {16'b0, time_high};
+    time_words[2] = pps_time[31:0];
+    time_words[3] = {16'b0, pps_time_high};
+    time_words[4] = pps_seconds;
+    time_words[5] = pps_edges;
+
+    if (local_error_next || offset[5]) local_data_next = '0;
+    else if (offset[8]) local_data_next = time_words[offset[4:2]];
+    else local_data_next = base_words[offset[4:2]];
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -216,10 +242,10 @@ module reg_master #(
       if (to_role && lane_reset) begin
         result_ready  = 1'b1;
         result_status = STATUS_RESET;
-      end else if (to_role ? role_ack_held : link_ack) begin
+      end else if (to_role ? role_ack_held : link_ack_held) begin
         result_ready  = 1'b1;
-        result_status = (to_role ? role_err_held : link_err) ? STATUS_ERROR : STATUS_DONE;
-        result_data   = to_role ? role_rdata_held : link_rdata;
+        result_status = (to_role ? role_err_held : link_err_held) ? STATUS_ERROR : STATUS_DONE;
+        result_data   = to_role ? role_rdata_held : link_rdata_held;
       end else if (expired) begin
         result_ready  = 1'b1;
         result_status = STATUS_TIMEOUT;
@@ -303,11 +329,11 @@ module reg_master #(
             end
           end
 
-        // A role acknowledge comes a cycle late, so a role access gets one more cycle.
+        // Acknowledges are registered on arrival, so the limit is one cycle past the time-out.
         WAIT:
           if (!result_ready) begin
             timer   <= timer + 1'b1;
-            expired <= timer == TIMER_BITS'(TIMEOUT_CYCLES - 1) + TIMER_BITS'(to_role);
+            expired <= timer == TIMER_BITS'(TIMEOUT_CYCLES);
           end else if (result_status == STATUS_TIMEOUT) begin
             guard <= TIMER_BITS'(TIMEOUT_CYCLES);
           end
