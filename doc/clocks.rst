@@ -207,6 +207,35 @@ Nothing on the receive side stops the transmit side. ``por_reset`` and ``rx_rest
 
 ``lane_reset`` and ``rx_reset`` are asserted as soon as their side leaves ``RUN`` and are released on the third rising edge of their own clock after it enters ``RUN``. In a four-state simulation they read as unknown until the first sequencer edge, 26 ns after time zero, and become asserted on it. That change is what resets the flops that use them asynchronously, and the gearing reset behaves the same way.
 
+Role reset tree
+---------------
+
+The shell hands the role one reset per clock (``rst_lane`` and ``rst_rx``, see :doc:`host`). A single net from the shell to every unit would span the die, so ``lane_role`` gives every unit instance a reset flop of its own on each clock the unit uses. Each flop is set asynchronously by the shell's reset and cleared on the next edge of its clock. The flops carry ``keep`` so that synthesis does not merge them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit instance
+     - ``clk_lane`` flop
+     - ``clk_rx`` flop
+   * - ``regs`` (``role_regs``)
+     - yes
+     - no
+   * - ``overhead_cross``
+     - yes
+     - yes
+   * - ``transmit_calendar``, ``pacers``, ``builders``, ``injector``
+     - yes
+     - no
+   * - ``receive_calendar``, ``checkers``, ``event_merge``
+     - no
+     - yes
+   * - ``receive_calendar_regs``, ``statistics``
+     - yes
+     - yes
+
+Every unit registers its reset input once more in its top module, with the same asynchronous set and clocked release, and uses only those copies inside. A unit may keep several copies (one per client or per block) to cut the fan-out further. Assertion is therefore immediate at every role flop, and release reaches every role flop on the second edge after the shell's reset falls, in the same cycle in every unit of a domain. ``reset_ctrl`` holds its ``role_in_reset`` for the same two ``clk_lane`` edges, so the bus master never sends a request to a unit that is still in reset.
+
 Ports of ``lane_clocking``
 --------------------------
 

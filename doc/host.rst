@@ -94,13 +94,15 @@ Register bus master
 
 ``reg_master`` takes a command from the FIFO, makes one access per word and pushes a data entry for every word read and a final entry with the status. Each access waits for room in the response FIFO, so a slow host only slows the bus down. An acknowledge is taken up to 256 cycles after the request. If none has come by then, the access ends with status 2 and the master waits a further 256 cycles, dropping any acknowledge, before it makes its next request. Link registers (offsets 0x0010 to 0x00FC) go to ``link_status`` through its unit port, with the same time-out.
 
+Every access spends one cycle in a decode state after its address is loaded. The offset compares, the link and role selects and the local read mux are registered there, so the cycle that issues an access or answers a shell register reads only flops. The time-out compare is registered too, one cycle ahead. ``link_status`` registers its port as it arrives, decodes the offset in a second stage and acknowledges three cycles after the request, so a link counter clear or a training request takes effect two cycles after the request. Its answer is registered in ``reg_master`` like the role's, because ``link_status`` is placed beside the receive gearing on the far side of the die.
+
 Shell registers not listed in :doc:`interface` follow these rules:
 
 - A read of ``RESET_CONTROL`` returns 0 with status 0.
 - ``TIME_LO`` and ``PPS_TIME_LO`` latch bits 47:32, which the next read of ``TIME_HI`` or ``PPS_TIME_HI`` returns.
 - ``SCRATCH``, ``PPS_SECONDS`` and the latched high words are cleared by the shell reset and kept through a lane reset.
 - ``BUILD`` comes from the ``build_word`` port of ``shell_top``, so that the shell netlist does not depend on the variant.
-- ``build_word`` and the role's ``reg_ack``, ``reg_err`` and ``reg_rdata`` are registered before any shell logic reads them, which adds a cycle to every role access. The time-out of a role access is counted from the request all the same. Without the registers nextpnr's packer folds role outputs that are constant in one variant into the shell's LUTs, and the placed shell differs between the variants.
+- ``build_word`` and the role's ``reg_ack``, ``reg_err`` and ``reg_rdata`` are registered before any shell logic reads them, which adds a cycle to every role access. The link unit's answer is registered the same way. The time-out of an access is counted from the request all the same, so an acknowledge 256 cycles after the request is taken and one 257 cycles after it is dropped. Without the registers nextpnr's packer folds role outputs that are constant in one variant into the shell's LUTs, and the placed shell differs between the variants.
 
 Protocol timing
 ~~~~~~~~~~~~~~~
@@ -218,6 +220,10 @@ Resets
      - ``clk_lane``
      - ``rst_shell``, ``RESET_CONTROL`` bit 1 for 16 cycles
      - the role, and ``tx_link`` sends idle blocks
+   * - ``role_in_reset``
+     - ``clk_lane``
+     - ``rst_lane``, held two cycles past its release
+     - role accesses of ``reg_master`` (answered with status 3)
    * - ``rst_rx_link``
      - ``clk_rx``
      - ``rst_lane``, ``RESET_CONTROL`` bit 0 for 16 cycles, ``rx_clock_lost``, receive PLL lock loss, ``rx_reset`` of the clocking unit
@@ -240,6 +246,7 @@ Release order:
 - ``rst_rx_link`` and ``rst_rx`` are asserted whenever ``rst_lane`` is, in the same cycle, and leave reset after it.
 - The host domain leaves its power-on reset three ``usb_clk`` edges after configuration, whatever the lane is doing.
 - Ports refuse transfers in reset. ``reg_master`` takes no command while ``rst_shell`` or ``host_reset_lane`` is asserted, the bridge drives no strobe while ``rst_host`` is asserted, and a command is taken in the first cycle after either reset ends. The unit testbenches check an access in that first cycle for ``rst_shell``, ``rst_lane`` and ``rst_host``.
+- The role's flops leave reset two ``clk_lane`` edges after ``rst_lane`` falls, because the role passes its reset through two flops (see :doc:`clocks`). ``reset_ctrl`` therefore gives ``reg_master`` a ``role_in_reset`` signal that rises with ``rst_lane`` and falls exactly two edges after it. A role access answers status 3 until then, and the first one issued after it is forwarded. The ``reset_ctrl`` testbench checks the two edges at every release.
 
 Crossings
 ---------
