@@ -40,3 +40,48 @@ Not covered here:
 - The `clk_rx` figure of `time_base` is only the two synchronizer flops. The Gray-to-binary tree ends at an output port and is timed in the full design, in front of the role's first register.
 - nextpnr reported no hold figures for these runs.
 - Pin timing is not analysed by nextpnr. The 245 budget in doc/host.rst rests on assumed figures.
+
+## Registered bus decode
+
+In the first full-lane placement the worst shell paths on `clk_lane` all started at the bus master's `address` flops. The offset compares, the `for_role` and `for_link` tests, the local read mux and `link_status`'s own decode shared one cone, and nextpnr spread it between the bus master and the link registers beside the receive gearing. The worst of them (estimated 14.9 ns, ending in the guard counter) went through eight LUTs and two wires of about 40 tiles. About 160 endpoints in `result_data`, `read_data` and `status` and 114 in the link counter enables were in this group.
+
+We moved the decode into a cycle of its own. The compares and the local read mux are registered in a new `DECODE` state after the address is loaded, and the time-out compare is registered a cycle ahead. `link_status` now registers its port on arrival and decodes it in a second stage, and its answer is registered in `reg_master` like the role's. The read mux is indexed by offset bits 8 and 4:2, because a mux built from the full compares doubled the unit (916 LUT4 against 445).
+
+Logic levels after a register, counted in the RTL and the out-of-context netlist:
+
+| Path | Before | After |
+|---|---|---|
+| `address` to `read_data` and `status` | 7 LUTs and a PFUMX | about 4 in `DECODE` (compare and indexed mux, by reasoning), 5 from `state` in the issue cycle (netlist) |
+| `address` to link counter enables and `train_cross` | 6 to 7, shared with the bus master | wire ends at a `link_status` flop, then 3 |
+| link answer to `read_data` | wire from the link unit, then 3 | wire ends at a `reg_master` flop |
+
+The routed figures of the default placer hardly move, because out of context the address flops and the link unit sit next to each other:
+
+| Unit | Clock | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| reg_master before | clk_lane | 165.7 MHz | 170.8 MHz | 179.4 MHz |
+| reg_master after | clk_lane | 173.9 MHz | 164.7 MHz | 184.5 MHz |
+| time_base after | clk_lane | 252.5 MHz | 252.8 MHz | 253.2 MHz |
+| host_bridge after | clk_lane | 218.3 MHz | 222.6 MHz | 220.9 MHz |
+| host_bridge after | usb_clk | 112.8 MHz | 111.3 MHz | 110.2 MHz |
+
+`time_base` and `host_bridge` did not change and give the same figures on seed 1 as before. With the static placer (seed 1, routed):
+
+| Unit | Before | After |
+|---|---|---|
+| reg_master | 168.1 MHz | 183.8 MHz |
+| link_status | 257.3 MHz | 211.7 MHz |
+| role_regs | no register-to-register path | 265.7 MHz |
+
+The `link_status` figure drops because its decode used to start at input ports, which an out-of-context run does not time. Its worst path is now the counters' own saturation compare into their clock enable (4.72 ns, five LUTs). `role_regs` grew from 91 to 774 flops with the per-window request copies, and all copies survive synthesis. `reg_master` has 462 LUT4 and 442 flops, against 445 and 302.
+
+The critical path of `reg_master` after the change:
+
+```
+Info:   clk-to-q  0.40  0.40 Source command_valid_LUT4_C_Z_TRELLIS_FF_Q.Q
+...
+Info:      setup  0.00  5.75 Source local_data_next_LUT4_Z_31_C_LUT4_Z_D_LUT4_Z_B_TRELLIS_FF_Q.CE
+Info: 1.29 ns logic, 4.46 ns routing
+```
+
+Not checked here: the wires across the die, which only a full-lane placement shows. The static-placer runs are seed 1 only.
