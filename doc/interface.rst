@@ -128,7 +128,7 @@ Register port
 
 The shell's register bus and every unit behind it use one handshake. A request is a one-cycle ``reg_req`` with ``reg_write``, a word-aligned byte address and write data. Exactly one one-cycle ``reg_ack`` answers it, with read data and ``reg_err``. Only one request is outstanding at a time. The bus master ends an access with an error if no acknowledge arrives within 256 lane cycles, and an acknowledge that arrives later is dropped. Units inside the role see a 16-bit offset in their 64 KiB window.
 
-Inside the role, ``role_regs`` registers the request at the role's port and then gives each unit window its own registered copy of the request, write flag, offset and write data, so no single flop drives units on both sides of the die. On the way back each unit's answer is registered beside the decoder, masked by that unit's acknowledge, and the merged answer is registered again at the role's port. A role access therefore reaches a unit two cycles after ``reg_req`` and is answered two cycles after the unit's own ``reg_ack``. A request to a window with no unit is answered with ``reg_err`` two cycles after ``reg_req``.
+Inside the role, ``role_regs`` registers the request at the role's port and then gives each unit window its own registered copy of the request, write flag, offset and write data, so no single flop drives units on both sides of the die. On the way back each unit's answer is registered beside the decoder, masked by that unit's acknowledge, and the merged answer is registered again at the role's port. A role access therefore reaches a unit two cycles after ``reg_req`` and is answered two cycles after the unit's own ``reg_ack``. A request to a window with no unit is answered with ``reg_err`` three cycles after ``reg_req``.
 
 The role's reset reaches every unit through two flops (see :doc:`clocks`), so every role flop leaves reset on the second ``clk_lane`` or ``clk_rx`` edge after ``rst_lane`` or ``rst_rx`` falls. The shell answers role accesses with status 3 until that edge, so no request reaches a unit in reset.
 
