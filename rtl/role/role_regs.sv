@@ -75,8 +75,9 @@ module role_regs #(
         unit_addr[u]  <= '0;
         unit_wdata[u] <= '0;
       end else begin
-        unit_req[u] <= request && window_valid && window_index == WINDOW_BITS'(u);
-        if (request) begin
+        unit_req[u] <= 1'b0;
+        if (request && window_valid) begin
+          unit_req[u]   <= window_index == WINDOW_BITS'(u);
           unit_write[u] <= request_write;
           unit_addr[u]  <= request_address[15:0];
           unit_wdata[u] <= request_data;
