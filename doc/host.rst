@@ -117,7 +117,7 @@ These figures come from the unit testbench with the chip model always ready.
    * - read of a shell register, last command byte to first response byte
      - 0.42 us
    * - burst of 256 words (1,029 response bytes)
-     - 51 us
+     - 58 us
    * - host to FPGA bytes
      - one per ``usb_clk`` cycle while reading
    * - FPGA to host bytes
