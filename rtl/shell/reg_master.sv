@@ -69,6 +69,7 @@ module reg_master #(
 
   typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     ISSUE,
     WAIT,
     DATA,
@@ -89,23 +90,29 @@ module reg_master #(
 
   logic [TIMER_BITS-1:0] timer;
   logic [TIMER_BITS-1:0] guard;
+  logic                  expired;   // timer has reached the limit of the access
 
   assign command_ready  = state == IDLE && guard == '0 && !host_reset && !rst;
   assign response_valid = (state == DATA || state == FINISH) && !abandon;
   assign response       = {state == FINISH, tag, status, read_data};
 
   // ADDRESS DECODE
+  // The offset compares and the local read mux are registered in DECODE, the
+  // cycle after the address is loaded, so ISSUE only looks at flops.
   logic [15:0] offset;
   logic        is_write;
   logic        misaligned;
   logic        for_role;
   logic        for_link;
+  logic        select_scratch;
+  logic        select_pps_seconds;
+  logic        select_reset_control;
+  logic        select_time_lo;
+  logic        select_pps_time_lo;
+  logic [15:0] high_sample;       // bits 47:32 taken with the low word
 
-  assign offset     = address[15:0];
-  assign is_write   = opcode == OPCODE_WRITE;
-  assign misaligned = address[1:0] != 2'b00;
-  assign for_role   = address[31:16] != '0;
-  assign for_link   = offset >= LINK_FIRST && offset <= LINK_LAST;
+  assign offset   = address[15:0];
+  assign is_write = opcode == OPCODE_WRITE;
 
   // ROLE INPUTS
   // Every role output that shell logic reads is registered first. A role
@@ -116,17 +123,29 @@ module reg_master #(
   logic [31:0] role_rdata_held;
   logic [31:0] build_held;
 
+  // The link answer is registered the same way, because link_status sits
+  // beside the receive gearing and its answer crosses the die.
+  logic        link_ack_held;
+  logic        link_err_held;
+  logic [31:0] link_rdata_held;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       role_ack_held   <= 1'b0;
       role_err_held   <= 1'b0;
       role_rdata_held <= '0;
       build_held      <= '0;
+      link_ack_held   <= 1'b0;
+      link_err_held   <= 1'b0;
+      link_rdata_held <= '0;
     end else begin
       role_ack_held   <= role_ack;
       role_err_held   <= role_err;
       role_rdata_held <= role_rdata;
       build_held      <= build_word;
+      link_ack_held   <= link_ack;
+      link_err_held   <= link_err;
+      link_rdata_held <= link_rdata;
     end
 
   // SHELL REGISTERS
@@ -134,26 +153,69 @@ module reg_master #(
   logic [31:0] pps_seconds;
   logic [15:0] time_high;
   logic [15:0] pps_time_high;
+  logic        local_error_next;
+  logic [31:0] local_data_next;
   logic        local_error;
   logic [31:0] local_data;
 
   always_comb begin
-    local_error = 1'b0;
-    local_data  = '0;
     case (offset)
-      ID:            begin local_data = ID_VALUE;                 local_error = is_write; end
-      BUILD:         begin local_data = build_held;               local_error = is_write; end
-      SCRATCH:             local_data = scratch;
-      TIME_LO:       begin local_data = time_count[31:0];         local_error = is_write; end
-      TIME_HI:       begin local_data = {16'b0, time_high};       local_error = is_write; end
-      PPS_TIME_LO:   begin local_data = pps_time[31:0];           local_error = is_write; end
-      PPS_TIME_HI:   begin local_data = {16'b0, pps_time_high};   local_error = is_write; end
-      PPS_SECONDS:         local_data = pps_seconds;
-      PPS_EDGES:     begin local_data = pps_edges;                local_error = is_write; end
-      RESET_CONTROL:       local_data = '0;
-      default:             local_error = 1'b1;
+      ID, BUILD, TIME_LO, TIME_HI, PPS_TIME_LO, PPS_TIME_HI, PPS_EDGES: local_error_next = is_write;
+      SCRATCH, PPS_SECONDS, RESET_CONTROL:                              local_error_next = 1'b0;
+      default:                                                          local_error_next = 1'b1;
     endcase
   end
+
+  // The read mux is indexed by offset bits 8 and 4:2 rather than by the full
+  // compares, which keeps it to a few LUTs per bit. Offsets that answer an
+  // error, and RESET_CONTROL, read 0.
+  logic [7:0][31:0] base_words;
+  logic [7:0][31:0] time_words;
+
+  always_comb begin
+    base_words    = '0;
+    base_words[0] = ID_VALUE;
+    base_words[1] = build_held;
+    base_words[2] = scratch;
+    time_words    = '0;
+    time_words[0] = time_count[31:0];
+    time_words[1] = {16'b0, time_high};
+    time_words[2] = pps_time[31:0];
+    time_words[3] = {16'b0, pps_time_high};
+    time_words[4] = pps_seconds;
+    time_words[5] = pps_edges;
+
+    if (local_error_next || offset[5]) local_data_next = '0;
+    else if (offset[8]) local_data_next = time_words[offset[4:2]];
+    else local_data_next = base_words[offset[4:2]];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      misaligned           <= 1'b0;
+      for_role             <= 1'b0;
+      for_link             <= 1'b0;
+      local_error          <= 1'b0;
+      local_data           <= '0;
+      select_scratch       <= 1'b0;
+      select_pps_seconds   <= 1'b0;
+      select_reset_control <= 1'b0;
+      select_time_lo       <= 1'b0;
+      select_pps_time_lo   <= 1'b0;
+      high_sample          <= '0;
+    end else if (state == DECODE) begin
+      misaligned           <= address[1:0] != 2'b00;
+      for_role             <= address[31:16] != '0;
+      for_link             <= offset >= LINK_FIRST && offset <= LINK_LAST;
+      local_error          <= local_error_next;
+      local_data           <= local_data_next;
+      select_scratch       <= offset == SCRATCH;
+      select_pps_seconds   <= offset == PPS_SECONDS;
+      select_reset_control <= offset == RESET_CONTROL;
+      select_time_lo       <= offset == TIME_LO;
+      select_pps_time_lo   <= offset == PPS_TIME_LO;
+      high_sample          <= offset == TIME_LO ? time_count[47:32] : pps_time[47:32];
+    end
 
   // SEQUENCE
   logic [2:0]  result_status;
@@ -180,11 +242,11 @@ module reg_master #(
       if (to_role && lane_reset) begin
         result_ready  = 1'b1;
         result_status = STATUS_RESET;
-      end else if (to_role ? role_ack_held : link_ack) begin
+      end else if (to_role ? role_ack_held : link_ack_held) begin
         result_ready  = 1'b1;
-        result_status = (to_role ? role_err_held : link_err) ? STATUS_ERROR : STATUS_DONE;
-        result_data   = to_role ? role_rdata_held : link_rdata;
-      end else if (timer == TIMER_BITS'(TIMEOUT_CYCLES) + TIMER_BITS'(to_role)) begin  // a role acknowledge comes a cycle late
+        result_status = (to_role ? role_err_held : link_err_held) ? STATUS_ERROR : STATUS_DONE;
+        result_data   = to_role ? role_rdata_held : link_rdata_held;
+      end else if (expired) begin
         result_ready  = 1'b1;
         result_status = STATUS_TIMEOUT;
       end
@@ -204,10 +266,14 @@ module reg_master #(
       abandon            <= 1'b0;
       to_role            <= 1'b0;
       timer              <= '0;
+      expired            <= 1'b0;
       guard              <= '0;
       role_req           <= 1'b0;
       role_write         <= 1'b0;
       link_req           <= 1'b0;
+      link_write         <= 1'b0;
+      link_addr          <= '0;
+      link_wdata         <= '0;
       scratch            <= '0;
       pps_seconds        <= '0;
       time_high          <= '0;
@@ -229,36 +295,48 @@ module reg_master #(
             {opcode, tag, remaining, address, write_data} <= command;
             if (command[77:76] != OPCODE_BURST) remaining <= '0;
             abandon <= 1'b0;
-            state   <= ISSUE;
+            state   <= DECODE;
           end
+
+        DECODE:
+          state <= ISSUE;
 
         ISSUE:
           if (abandon) begin
             state <= FINISH;
           end else if (!result_ready) begin
-            to_role  <= for_role;
-            role_req <= for_role;
+            to_role    <= for_role;
+            role_req   <= for_role;
             role_write <= is_write;
-            link_req <= !for_role;
-            timer    <= '0;
-            state    <= WAIT;
+            link_req   <= !for_role;
+            link_write <= is_write;
+            link_addr  <= offset;
+            link_wdata <= write_data;
+            timer      <= '0;
+            expired    <= 1'b0;
+            state      <= WAIT;
           end else if (!misaligned && !for_role && !local_error) begin
             if (is_write) begin
-              if (offset == SCRATCH) scratch <= write_data;
-              if (offset == PPS_SECONDS) pps_seconds <= write_data;
-              if (offset == RESET_CONTROL) begin
+              if (select_scratch) scratch <= write_data;
+              if (select_pps_seconds) pps_seconds <= write_data;
+              if (select_reset_control) begin
                 rx_reset_request   <= write_data[0];
                 lane_reset_request <= write_data[1];
               end
             end else begin
-              if (offset == TIME_LO) time_high <= time_count[47:32];
-              if (offset == PPS_TIME_LO) pps_time_high <= pps_time[47:32];
+              if (select_time_lo) time_high <= high_sample;
+              if (select_pps_time_lo) pps_time_high <= high_sample;
             end
           end
 
+        // Acknowledges are registered on arrival, so the limit is one cycle past the time-out.
         WAIT:
-          if (!result_ready) timer <= timer + 1'b1;
-          else if (result_status == STATUS_TIMEOUT) guard <= TIMER_BITS'(TIMEOUT_CYCLES);
+          if (!result_ready) begin
+            timer   <= timer + 1'b1;
+            expired <= timer == TIMER_BITS'(TIMEOUT_CYCLES);
+          end else if (result_status == STATUS_TIMEOUT) begin
+            guard <= TIMER_BITS'(TIMEOUT_CYCLES);
+          end
 
         DATA:
           if (response_ready || abandon) begin
@@ -267,7 +345,7 @@ module reg_master #(
             end else begin
               remaining <= remaining - 1'b1;
               address   <= address + 32'd4;
-              state     <= ISSUE;
+              state     <= DECODE;
             end
           end
 
@@ -291,8 +369,5 @@ module reg_master #(
   // role flop directly.
   assign role_addr  = address;
   assign role_wdata = write_data;
-  assign link_write = is_write;
-  assign link_addr  = offset;
-  assign link_wdata = write_data;
 
 endmodule
