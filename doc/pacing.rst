@@ -1,7 +1,7 @@
 Pacing
 ======
 
-Every stream has a pacer that turns its programmed rate into credits, and every client has a chooser that offers one of its streams holding a credit to the packet builders. A credit lets the stream start one packet. The pacers, the choosers and the pacer register window make up ``pacer_array``, which runs on ``clk_lane`` with the synchronous, active-high reset ``rst``. Rates are exact in lane cycles, and rate accuracy is judged against ``clk_lane``.
+Every stream has a pacer that turns its programmed rate into credits, and every client has a chooser that offers one of its streams holding a credit to the packet builders. A credit lets the stream start one packet. The pacers, the choosers and the pacer register window make up ``pacer_array``, which runs on ``clk_lane`` with the active-high reset ``rst``. Rates are exact in lane cycles, and rate accuracy is judged against ``clk_lane``.
 
 Stream *s* belongs to client *s* / ``PER_CLIENT`` and has index *s* mod ``PER_CLIENT`` within it.
 
@@ -76,7 +76,7 @@ We keep e = acc - (D - N) as a 33-bit signed value instead of acc. The credit te
 Held credits and deadline
 -------------------------
 
-Each stream counts the credits it holds in 8 bits. A credit adds one and a take subtracts one, both one cycle after they happen, so a credit in cycle *t* shows in the count from cycle *t* + 2. A credit that would take the count past 255 is lost and sets the stream's sticky ``OVERFLOW`` bit, and the count stays at 255. The peak count since the last clear is kept as a statistic.
+Each stream counts the credits it holds in 8 bits. A credit adds one a cycle after it is issued, so a credit in cycle *t* shows in the count from cycle *t* + 2. A take subtracts one a cycle after it lands, so a take raised in cycle *t* shows from cycle *t* + 3 (see `Takes`_). A credit that would take the count past 255 is lost and sets the stream's sticky ``OVERFLOW`` bit, and the count stays at 255. The peak count since the last clear is kept as a statistic.
 
 The deadline count is the number of lane cycles until the stream's next credit, saturating at both ends. At commit a serial divider computes the period P = min(floor(D/N), 65535), with P = 65535 for N = 0. At every credit the count is loaded with P, and in every other cycle it falls by one until it reaches 0. Credits of a stream are floor(D/N) or floor(D/N) + 1 cycles apart, so the count equals the number of cycles to the next credit or exceeds it by one. A stream whose period exceeds 65,535 cycles shows less than its true time for the whole period.
 
@@ -85,14 +85,22 @@ Chooser
 
 The chooser of a client offers, among its streams that hold at least one credit, the one with the smallest deadline count. Equal counts go to the lower index. The comparison is a tournament of ``LEVELS`` = log2(``PER_CLIENT``) registered levels (3 in variant A, 1 in variant B). The offer in cycle *k* is the winner among the counts and deadlines of cycle *k* - ``LEVELS``, so a credit in cycle *t* can be offered from cycle *t* + 2 + ``LEVELS``. That is cycle *t* + 5 in variant A and *t* + 3 in variant B, inside the eight cycles the builders allow.
 
-A take in cycle *t* lowers ``choice_valid`` for that client in cycles *t* + 1 to *t* + ``LEVELS`` + 1. From cycle *t* + ``LEVELS`` + 2 the offer reflects the decremented count. ``choice_stream`` is undefined while ``choice_valid`` is low.
+A take raised in cycle *t* lands in cycle *t* + 1 and lowers ``choice_valid`` for that client in cycles *t* + 2 to *t* + ``LEVELS`` + 2. From cycle *t* + ``LEVELS`` + 3 the offer reflects the decremented count. ``choice_stream`` is undefined while ``choice_valid`` is low.
 
 Takes
 -----
 
-``take_valid[p]`` in cycle *t* means that the builder at position *p* started a packet of client ``take_client[p]`` with stream ``take_stream[p]``, the index within the client that ``choice_stream`` offered when the builder sampled it a few cycles earlier. The take names its stream because the offer can move to another stream between the sample and the take. It lands if the client's ``choice_valid`` is high in cycle *t* and the named stream holds a credit, and the pacer then decrements that stream's count. Both positions can take in one cycle for different clients, and the builders never take one client twice within 16 cycles.
+``take_valid[p]`` in cycle *t* means that the builder at position *p* started a packet of client ``take_client[p]`` with stream ``take_stream[p]``, the index within the client that ``choice_stream`` offered when the builder sampled it a few cycles earlier. The take names its stream because the offer can move to another stream between the sample and the take. The builders are placed across the die, so every group of eight streams registers the take inputs before it compares them, and the take is judged in its landing cycle *t* + 1. It lands if the client's ``choice_valid`` is high in cycle *t* + 1 and the named stream holds a credit then, and the pacer decrements that stream's count. Both positions can take in one cycle for different clients, and the builders never take one client twice within 16 cycles.
 
-A take that does not land, for a client whose ``choice_valid`` is low, a stream with no credit or a client number past the last client, changes no count and sets the sticky ``TAKE_ERROR`` bit.
+A take that does not land, for a client whose ``choice_valid`` is low, a stream with no credit or a client number past the last client, changes no count and sets the sticky ``TAKE_ERROR`` bit a few cycles later.
+
+No credit is taken twice, whatever the builders' delay from sample to take. Let a take of client *c* land in cycle *L*.
+
+- ``choice_valid[c]`` is low in cycles *L* + 1 to *L* + ``LEVELS`` + 1, so a second take of the client that lands in that window is refused and flagged.
+- The count includes the first take from *L* + 2, and the offer, which sees counts ``LEVELS`` cycles old, includes it from *L* + ``LEVELS`` + 2. A second take that lands from then on finds the decremented count and lands only on a credit still held.
+- The offer in cycle *L* itself has not yet seen the take. This is the cycle that the input register adds, and by the two points above a take based on it cannot land on the same credit.
+
+In normal traffic none of this is reached. The previous take of a client was raised at least 16 cycles earlier and its hold-off ended at most ``LEVELS`` + 3 cycles after it, 6 in variant A. A builder samples the offer four cycles before it raises the take, so it always samples an offer that includes every earlier take. The named stream then still holds the credit at the landing, because only takes of the same client remove credits. Two takes of one client in one cycle, one from each position, are outside this contract, and the count then falls by one without a flag.
 
 Run control and commits
 -----------------------
@@ -179,7 +187,9 @@ The role places the window at 0x0002_0000. Stream registers are at 16 *s* + offs
 Reset
 -----
 
-``rst`` clears every stream's rate, enable, count, peak, flags and deadline, stops the run, clears ``SHADOW_N``, ``SHADOW_D``, the run times and ``TAKE_ERROR``, and lowers every ``choice_valid`` until a credit is held again. The unit accepts no register request while ``rst`` is high. A request in the first cycle after ``rst`` falls is served normally.
+``rst`` clears every stream's rate, enable, count, peak, flags and deadline, stops the run, clears ``SHADOW_N``, ``SHADOW_D``, the run times and ``TAKE_ERROR``, and lowers every ``choice_valid`` until a credit is held again.
+
+The unit registers ``rst`` once more, in one copy for the register window and one for every group of eight streams. Each copy is asserted at once with ``rst`` and released at the first clock edge after ``rst`` falls, and only the copies reset the unit. The unit therefore stays in reset for one cycle after ``rst`` falls. It accepts no register request while ``rst`` is high or in that cycle, and such a request gets no ``reg_ack``. A request in the second cycle after ``rst`` falls is served normally.
 
 Rate target
 -----------
@@ -273,7 +283,7 @@ The unit testbench runs variant A and variant B, and variant A at 176 streams wi
    * - edf_order, edf_ties
      - the offer is the earliest deadline of ``LEVELS`` cycles before, ties to the lower index, and ties occur
    * - take_drop
-     - ``choice_valid`` is low for ``LEVELS`` + 1 cycles after a take, and no take finds an empty count
+     - ``choice_valid`` is low in cycles *t* + 2 to *t* + ``LEVELS`` + 2 after a take raised in cycle *t*, and every take of the builder model finds the offer and a credit in its landing cycle
    * - take_error
      - a take without an offer sets ``TAKE_ERROR``, changes no count, and a write clears it
    * - drain
@@ -285,7 +295,7 @@ The unit testbench runs variant A and variant B, and variant A at 176 streams wi
    * - registers
      - exactly one ``reg_ack`` per request, the access times above, every read value and error, and the latched high words
    * - reset
-     - a reset in mid-run clears the rates, ``RUN`` and every offer, and a request in the first cycle after it is served
+     - a reset in mid-run clears the rates, ``RUN`` and every offer, and a request in the second cycle after ``rst`` falls is served
 
 Each check is shown to fail on a planted fault in a copy of the RTL (an accumulator that starts one step late, a credit test off by one, a wrong carry-cell function, a rate off by one, a commit that keeps its phase, N = D accepted, the latest deadline chosen, ties to the upper stream, a short hold after a take, a lost ``TAKE_ERROR``, takes ignored, a clear that keeps the peak, a wrapping count, a clear that drops the peak, a wrapping period, a wrong high word, rates kept over a reset). ``make -C tests/unit/pacer`` runs the testbench and ``tests/unit/pacer/mutants.py`` the planted faults.
 

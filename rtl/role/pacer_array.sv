@@ -24,6 +24,10 @@ module pacer_array #(
 );
 
   localparam int STREAMS = CLIENTS * PER_CLIENT;
+  localparam int GROUP   = 8;                              // streams per group
+  localparam int GROUPS  = (STREAMS + GROUP - 1) / GROUP;
+  localparam int SPAN    = 4;                              // groups per span of the take check
+  localparam int SPANS   = (GROUPS + SPAN - 1) / SPAN;
 
   if (STREAMS > 256 || CLIENTS > 128) begin : g_size_check
     $error("stream numbers must fit 8 bits and client numbers 7 bits");
@@ -38,6 +42,22 @@ module pacer_array #(
   localparam logic [15:0] ADDR_RUN_STOP_LO  = 16'hF018;
   localparam logic [15:0] ADDR_RUN_STOP_HI  = 16'hF01C;
   localparam logic [15:0] ADDR_GLOBAL       = 16'hF020;
+
+  // RESET COPIES
+  // The register window has its own copy and every group of eight streams
+  // another, so no reset net reaches across the array.
+  logic              rst_control;
+  logic [GROUPS-1:0] rst_group;
+
+  (* keep *) always_ff @(posedge clk_lane or posedge rst)
+    if (rst) rst_control <= 1'b1;
+    else     rst_control <= 1'b0;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_reset
+    (* keep *) always_ff @(posedge clk_lane or posedge rst)
+      if (rst) rst_group[g] <= 1'b1;
+      else     rst_group[g] <= 1'b0;
+  end
 
   // REQUEST CAPTURE
   typedef enum logic [2:0] {IDLE, DECODE, ACT, SETTLE, DIVIDE} state_t;
@@ -79,7 +99,6 @@ module pacer_array #(
   // CONTROL
   logic        do_commit;             // divider busy for a commit
   logic        do_refuse;
-  logic        do_clear;
   logic        do_run_start;
   logic        do_run_stop;
   logic        read_period;
@@ -101,8 +120,24 @@ module pacer_array #(
   logic [63:0] rate_read;
   logic [19:0] status_read;
 
+  // Single-cycle actions are decoded once and registered for the control
+  // and for every group of streams.
+  logic clear_next;
+  logic refuse_next;
+  logic run_start_next;
+  logic run_stop_next;
+  logic apply_next;
+
+  always_comb begin
+    clear_next     = state == DECODE && in_window && stream_ok && req_write && req_addr[3:2] == 2'd0;
+    refuse_next    = state == DECODE && req_addr == ADDR_COMMIT && req_write && commit_ok && refused;
+    run_start_next = state == DECODE && req_addr == ADDR_RUN && req_write && req_wdata[0] && !run;
+    run_stop_next  = state == DECODE && req_addr == ADDR_RUN && req_write && !req_wdata[0] && run;
+    apply_next     = state == DIVIDE && divide_done && do_commit;
+  end
+
   always_ff @(posedge clk_lane)
-    if (rst) begin
+    if (rst_control) begin
       state          <= IDLE;
       reg_ack        <= 1'b0;
       reg_err        <= 1'b0;
@@ -111,7 +146,6 @@ module pacer_array #(
       shadow_d       <= '0;
       do_commit      <= 1'b0;
       do_refuse      <= 1'b0;
-      do_clear       <= 1'b0;
       do_run_start   <= 1'b0;
       do_run_stop    <= 1'b0;
       read_period    <= 1'b0;
@@ -123,11 +157,10 @@ module pacer_array #(
     end else begin
       reg_ack      <= 1'b0;
       reg_err      <= 1'b0;
-      do_refuse    <= 1'b0;
-      do_clear     <= 1'b0;
-      do_run_start <= 1'b0;
-      do_run_stop  <= 1'b0;
-      apply        <= 1'b0;
+      do_refuse    <= refuse_next;
+      do_run_start <= run_start_next;
+      do_run_stop  <= run_stop_next;
+      apply        <= apply_next;
       divide_start <= 1'b0;
 
       case (state)
@@ -145,9 +178,8 @@ module pacer_array #(
             if (!stream_ok || (req_write && req_addr[3:2] != 2'd0))
               reg_err <= 1'b1;
             else if (req_write) begin
-              reg_ack  <= 1'b0;
-              do_clear <= 1'b1;
-              state    <= ACT;
+              reg_ack <= 1'b0;
+              state   <= ACT;
             end else begin
               reg_ack     <= 1'b0;
               read_period <= req_addr[3:2] == 2'd1;
@@ -167,10 +199,9 @@ module pacer_array #(
                   reg_err <= 1'b1;
                 else begin
                   reg_ack <= 1'b0;
-                  if (refused) begin
-                    do_refuse <= 1'b1;
-                    state     <= ACT;
-                  end else begin
+                  if (refused)
+                    state <= ACT;
+                  else begin
                     do_commit    <= 1'b1;
                     divide_start <= 1'b1;
                     state        <= DIVIDE;
@@ -178,10 +209,8 @@ module pacer_array #(
                 end
               ADDR_RUN:
                 if (req_write) begin
-                  reg_ack      <= 1'b0;
-                  do_run_start <= req_wdata[0] && !run;
-                  do_run_stop  <= !req_wdata[0] && run;
-                  state        <= ACT;
+                  reg_ack <= 1'b0;
+                  state   <= ACT;
                 end else
                   reg_rdata <= {31'd0, run};
               ADDR_RUN_START_LO:
@@ -237,7 +266,6 @@ module pacer_array #(
           if (divide_done) begin
             if (do_commit) begin
               do_commit <= 1'b0;
-              apply     <= 1'b1;
               state     <= ACT;
             end else begin
               reg_ack   <= 1'b1;
@@ -257,7 +285,7 @@ module pacer_array #(
 
   pacer_divider u_divider (
     .clk_lane,
-    .rst,
+    .rst      (rst_control),
     .start    (divide_start),
     .dividend (divide_dividend),
     .divisor  (divide_divisor),
@@ -278,7 +306,7 @@ module pacer_array #(
 
   // RUN CONTROL
   always_ff @(posedge clk_lane)
-    if (rst) begin
+    if (rst_control) begin
       run            <= 1'b0;
       run_first      <= 1'b0;
       run_last       <= 1'b0;
@@ -302,21 +330,43 @@ module pacer_array #(
   // cycles before it takes and the offer can move to another stream in
   // between. The take lands if the client still offers a stream and the
   // named stream holds a credit. Any other take, including one for a client
-  // number past the last client, is ignored and flagged three cycles later.
+  // number past the last client, is ignored and flagged.
+  //
+  // The builders sit across the die, so every group of streams registers
+  // the takes before any compare. A take lands one cycle after the builder
+  // raises it, and the chooser's hold-off counts from the landing.
+  logic [GROUPS-1:0][1:0]      take_valid_group;
+  logic [GROUPS-1:0][1:0][6:0] take_client_group;
+  logic [GROUPS-1:0][1:0][2:0] take_stream_group;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_take_input
+    (* keep *) always_ff @(posedge clk_lane)
+      if (rst_group[g])
+        take_valid_group[g] <= '0;
+      else
+        take_valid_group[g] <= take_valid;
+
+    (* keep *) always_ff @(posedge clk_lane) begin
+      take_client_group[g] <= take_client;
+      take_stream_group[g] <= take_stream;
+    end
+  end
+
   logic [STREAMS-1:0]       holding;
   logic [1:0][CLIENTS-1:0]  take_offered;
   logic [1:0][STREAMS-1:0]  take_lands;
   logic [1:0][STREAMS-1:0]  take_landed;
-  logic [1:0]               take_asked;
   logic [CLIENTS-1:0]       take_hit;
   logic [STREAMS-1:0]       take;
 
   always_comb
     for (int p = 0; p < 2; p++) begin
       for (int c = 0; c < CLIENTS; c++)
-        take_offered[p][c] = take_valid[p] && take_client[p] == 7'(c) && choice_valid[c];
+        take_offered[p][c] = take_valid_group[c * PER_CLIENT / GROUP][p]
+                          && take_client_group[c * PER_CLIENT / GROUP][p] == 7'(c) && choice_valid[c];
       for (int s = 0; s < STREAMS; s++)
-        take_lands[p][s] = take_offered[p][s / PER_CLIENT] && take_stream[p] == 3'(s % PER_CLIENT) && holding[s];
+        take_lands[p][s] = take_offered[p][s / PER_CLIENT]
+                        && take_stream_group[s / GROUP][p] == 3'(s % PER_CLIENT) && holding[s];
     end
 
   always_comb
@@ -324,69 +374,124 @@ module pacer_array #(
       take_hit[c] = |(take_lands[0][c*PER_CLIENT +: PER_CLIENT] | take_lands[1][c*PER_CLIENT +: PER_CLIENT]);
 
   always_ff @(posedge clk_lane)
-    if (rst) begin
-      take_landed <= '0;
-      take_asked  <= '0;
-    end else begin
-      take_landed <= take_lands;
-      take_asked  <= take_valid;
-    end
+    for (int s = 0; s < STREAMS; s++)
+      if (rst_group[s / GROUP])
+        for (int p = 0; p < 2; p++)
+          take_landed[p][s] <= 1'b0;
+      else
+        for (int p = 0; p < 2; p++)
+          take_landed[p][s] <= take_lands[p][s];
 
   assign take = take_landed[0] | take_landed[1];
 
-  // The check goes through one registered OR per client, so that no path
-  // reaches across the whole array in one cycle.
-  logic [1:0][CLIENTS-1:0] client_landed;
-  logic [1:0]              take_checked;
+  // TAKE CHECK
+  // Landings are reduced through registered ORs per group and per span of
+  // four groups, so no path reaches across the array in one cycle. The
+  // take itself is delayed to match.
+  logic [1:0][GROUPS-1:0] group_landed;
+  logic [1:0][SPANS-1:0]  span_landed;
+  logic [3:0][1:0]        take_asked;     // input, landing, group and span stages
 
   always_ff @(posedge clk_lane)
-    if (rst) begin
-      client_landed <= '0;
-      take_checked  <= '0;
+    for (int g = 0; g < GROUPS; g++)
+      if (rst_group[g])
+        for (int p = 0; p < 2; p++)
+          group_landed[p][g] <= 1'b0;
+      else
+        for (int p = 0; p < 2; p++) begin
+          group_landed[p][g] <= 1'b0;
+          for (int s = g * GROUP; s < (g + 1) * GROUP && s < STREAMS; s++)
+            if (take_landed[p][s])
+              group_landed[p][g] <= 1'b1;
+        end
+
+  always_ff @(posedge clk_lane)
+    if (rst_control) begin
+      span_landed <= '0;
+      take_asked  <= '0;
     end else begin
+      span_landed <= '0;
       for (int p = 0; p < 2; p++)
-        for (int c = 0; c < CLIENTS; c++)
-          client_landed[p][c] <= |take_landed[p][c*PER_CLIENT +: PER_CLIENT];
-      take_checked <= take_asked;
+        for (int g = 0; g < GROUPS; g++)
+          if (group_landed[p][g])
+            span_landed[p][g / SPAN] <= 1'b1;
+      take_asked <= {take_asked[2:0], take_valid};
     end
 
   always_ff @(posedge clk_lane)
-    if (rst || (state == DECODE && req_write && req_addr == ADDR_GLOBAL))
+    if (rst_control || (state == DECODE && req_write && req_addr == ADDR_GLOBAL))
       take_error <= 1'b0;
-    else if ((take_checked[0] && client_landed[0] == '0) || (take_checked[1] && client_landed[1] == '0))
+    else if ((take_asked[3][0] && span_landed[0] == '0) || (take_asked[3][1] && span_landed[1] == '0))
       take_error <= 1'b1;
 
-  // STREAMS
-  logic [STREAMS-1:0][15:0] deadline;
-  logic [STREAMS-1:0][19:0] status;
-  logic [31:0]              load_m;
-  logic                     load_active;
-  logic                     run_next;
-
+  // COMMIT AND RUN COPIES
   // The shadows and the commit word are steady for the whole divide, so
-  // registered copies are ready long before a commit lands and keep the
-  // wide fan-out to every stream one register deep.
+  // registered copies are ready long before a commit lands. Every group
+  // then takes a second copy, and the single-cycle actions, so that each
+  // copy drives only its own eight streams.
+  logic [31:0]             load_m;
+  logic                    load_active;
+  logic [GROUPS-1:0]       load_active_group;
+  logic [GROUPS-1:0]       load_enable_group;
+  logic [GROUPS-1:0]       apply_group;
+  logic [GROUPS-1:0]       clear_group;
+  logic [GROUPS-1:0]       refuse_group;
+  logic [GROUPS-1:0]       run_start_group;
+  logic [GROUPS-1:0]       run_stop_group;
+  logic [GROUPS-1:0]       run_group;
+
   always_ff @(posedge clk_lane) begin
     load_m      <= shadow_n - shadow_d;
     load_active <= req_wdata[8] && shadow_n != 32'd0;
   end
 
-  assign run_next = do_run_start || (run && !do_run_stop);
+  for (genvar g = 0; g < GROUPS; g++) begin : g_control
+    (* keep *) always_ff @(posedge clk_lane) begin
+      load_active_group[g] <= load_active;
+      load_enable_group[g] <= req_wdata[8];
+    end
+
+    (* keep *) always_ff @(posedge clk_lane)
+      if (rst_group[g]) begin
+        apply_group[g]     <= 1'b0;
+        clear_group[g]     <= 1'b0;
+        refuse_group[g]    <= 1'b0;
+        run_start_group[g] <= 1'b0;
+        run_stop_group[g]  <= 1'b0;
+        run_group[g]       <= 1'b0;
+      end else begin
+        apply_group[g]     <= apply_next;
+        clear_group[g]     <= clear_next;
+        refuse_group[g]    <= refuse_next;
+        run_start_group[g] <= run_start_next;
+        run_stop_group[g]  <= run_stop_next;
+        if (run_start_group[g])
+          run_group[g] <= 1'b1;
+        else if (run_stop_group[g])
+          run_group[g] <= 1'b0;
+      end
+  end
+
+  // STREAMS
+  logic [STREAMS-1:0][15:0] deadline;
+  logic [STREAMS-1:0][19:0] status;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    localparam int G = s / GROUP;
+
     pacer_stream u_stream (
       .clk_lane,
-      .rst,
-      .run_next,
-      .run_restart (do_run_start),
-      .load        (apply && select[s]),
+      .rst         (rst_group[G]),
+      .run_next    (run_start_group[G] || (run_group[G] && !run_stop_group[G])),
+      .run_restart (run_start_group[G]),
+      .load        (apply_group[G] && select[s]),
       .load_n      (shadow_n),
       .load_m,
       .load_period (divide_period),
-      .load_enable (req_wdata[8]),
-      .load_active,
-      .refuse      (do_refuse && select[s]),
-      .clear       (do_clear && select[s]),
+      .load_enable (load_enable_group[G]),
+      .load_active (load_active_group[G]),
+      .refuse      (refuse_group[G] && select[s]),
+      .clear       (clear_group[G] && select[s]),
       .take        (take[s]),
       .holding     (holding[s]),
       .deadline    (deadline[s]),
@@ -398,7 +503,7 @@ module pacer_array #(
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
     pacer_chooser #(.PER_CLIENT(PER_CLIENT)) u_chooser (
       .clk_lane,
-      .rst,
+      .rst           (rst_group[c * PER_CLIENT / GROUP]),
       .holding       (holding[c*PER_CLIENT +: PER_CLIENT]),
       .deadline      (deadline[c*PER_CLIENT +: PER_CLIENT]),
       .take          (take_hit[c]),

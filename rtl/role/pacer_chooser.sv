@@ -48,8 +48,9 @@ module pacer_chooser #(
   end
 
   // FINAL STAGE
-  // Loads from a take's cycle until the decremented count has passed every
-  // level are blocked, so a stale choice is never offered.
+  // Take is the landing cycle, one after the builder raised it. Loads from
+  // then until the decremented count has passed every level are blocked,
+  // so a stale choice is never offered.
   logic       pick_upper;
   logic [1:0] holdoff;
   logic       blocked;

@@ -113,13 +113,16 @@ module pacer_stream (
   assign step_up = credit_late & ~take;
   assign lost    = step_up & count_sum[8];
 
+  // Holding is kept as its own flop, so the take and choice paths start at
+  // a register instead of a reduction of the count.
   always_ff @(posedge clk_lane)
-    if (rst)
-      count <= '0;
-    else if (!lost)
-      count <= count_sum[7:0];
-
-  assign holding = count != 8'd0;
+    if (rst) begin
+      count   <= '0;
+      holding <= 1'b0;
+    end else if (!lost) begin
+      count   <= count_sum[7:0];
+      holding <= count_sum[7:0] != 8'd0;
+    end
 
   // The peak never falls below the count, so it only has to follow the count
   // upward from equality. A clear restarts it at the count for the same

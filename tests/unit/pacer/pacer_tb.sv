@@ -40,7 +40,9 @@ module pacer_tb #(
 
   // CLOCK AND DUT
   logic        clk_lane = 1'b0;
-  logic        rst = 1'b1;
+  logic        rst = 1'b0;
+  // Raised after time 0 so the unit's asynchronous reset copies see an edge.
+  initial #1 rst = 1'b1;
   longint      cycle = 0;
 
   always #5 clk_lane = ~clk_lane;
@@ -87,7 +89,7 @@ module pacer_tb #(
   int     m_period [STREAMS], m_deadline [STREAMS], m_count [STREAMS], m_peak [STREAMS];
   bit     m_enabled [STREAMS], m_active [STREAMS], m_rated [STREAMS];
   bit     m_refused [STREAMS], m_overflow [STREAMS];
-  bit     m_take_next [STREAMS], m_take_now [STREAMS], m_credit_late [STREAMS];
+  bit     m_take_next [STREAMS], m_take_landing [STREAMS], m_take_now [STREAMS], m_credit_late [STREAMS];
   bit     m_run;
   longint unsigned m_shadow_n, m_shadow_d;
   longint unsigned m_run_start_time, m_run_stop_time;
@@ -119,7 +121,7 @@ module pacer_tb #(
     for (int s = 0; s < STREAMS; s++) begin
       m_n[s] = 0; m_d[s] = 0; m_acc[s] = 0; m_period[s] = 0; m_deadline[s] = 0;
       m_count[s] = 0; m_peak[s] = 0; m_enabled[s] = 0; m_active[s] = 0; m_rated[s] = 0;
-      m_refused[s] = 0; m_overflow[s] = 0; m_take_next[s] = 0; m_take_now[s] = 0;
+      m_refused[s] = 0; m_overflow[s] = 0; m_take_next[s] = 0; m_take_landing[s] = 0; m_take_now[s] = 0;
       m_credit_late[s] = 0;
     end
     m_run = 0; m_shadow_n = 0; m_shadow_d = 0;
@@ -242,6 +244,9 @@ module pacer_tb #(
   bit  pend_valid  [4][2];
   int  pend_client [4][2];
   int  pend_stream [4][2];
+  bit  land_valid  [2];               // takes of the last cycle, which land now
+  int  land_client [2];
+  int  land_stream [2];
 
   task automatic drive_takes();
     int slot;
@@ -255,8 +260,19 @@ module pacer_tb #(
     if (rst) begin
       for (int k = 0; k < 4; k++)
         pend_valid[k] = '{0, 0};
+      land_valid = '{0, 0};
       return;
     end
+
+    // The pacer registers a take before it compares, so the offer and the
+    // count are checked in the cycle after it.
+    for (int p = 0; p < 2; p++)
+      if (land_valid[p]) begin
+        int s;
+        s = land_client[p] * PER_CLIENT + land_stream[p];
+        `CHECK(C_TAKE_DROP, choice_valid[land_client[p]] && m_count[s] > 0, ("take of stream %0d with no credit or offer", s))
+        land_valid[p] = 0;
+      end
 
     pending = pend_valid[slot][0] || pend_valid[slot][1];
     if (stray_client >= 0 && !pending) begin
@@ -279,7 +295,9 @@ module pacer_tb #(
         pend_valid[slot][p] = 0;
         taken[s]++;
         m_take_now[s] = 1;
-        `CHECK(C_TAKE_DROP, choice_valid[c] && m_count[s] > 0, ("take of stream %0d with no credit or offer", s))
+        land_valid[p]  = 1;
+        land_client[p] = c;
+        land_stream[p] = pend_stream[slot][p];
         if (int'(choice_stream[c]) != pend_stream[slot][p])
           `CHECK(C_TAKE_NAMED, 1, ("offer moved"))
       end
@@ -357,7 +375,7 @@ module pacer_tb #(
             holders_at_best++;
         end
       end
-      blocked = cycle > last_take[c] && cycle - last_take[c] <= LEVELS + 1;
+      blocked = cycle > last_take[c] + 1 && cycle - last_take[c] <= LEVELS + 2;
       want_valid = best >= 0 && cycle - LEVELS > last_reset && !blocked;
       if (blocked)
         `CHECK(C_TAKE_DROP, !choice_valid[c], ("client %0d offered a choice too soon after a take", c))
@@ -386,7 +404,7 @@ module pacer_tb #(
         if (m_run && m_active[s])
           m_acc[s] = credit ? m_acc[s] + m_n[s] - m_d[s] : m_acc[s] + m_n[s];
         m_deadline[s] = credit ? m_period[s] : (m_deadline[s] > 0 ? m_deadline[s] - 1 : 0);
-        // Held credits see the credit and the take one cycle late
+        // Held credits see the credit one cycle late and the take two
         down = m_take_next[s];
         if (m_credit_late[s] && !down) begin
           if (m_count[s] == 255) begin
@@ -399,7 +417,8 @@ module pacer_tb #(
         m_credit_late[s] = credit;
         if (m_count[s] > m_peak[s])
           m_peak[s] = m_count[s];
-        m_take_next[s] = m_take_now[s];
+        m_take_next[s] = m_take_landing[s];
+        m_take_landing[s] = m_take_now[s];
         m_take_now[s] = 0;
       end
 
@@ -434,7 +453,8 @@ module pacer_tb #(
     reg_wdata   = wdata;
     step();
     reg_req = 1'b0;
-    while (!reg_ack)
+    // A dropped request is failed by the per-cycle check, not waited for.
+    while (!reg_ack && cycle - cur_issue <= 66)
       step();
     rd = reg_rdata;
     er = reg_err;
@@ -541,9 +561,11 @@ module pacer_tb #(
     wait_cycles(4);
     rst = 1'b0;
 
-    // Access in the first cycle after reset
+    // Access in the first cycle after the unit's own reset copy falls, one
+    // cycle after rst
+    step();
     issue(0, A_SHADOW_N, 0);
-    `CHECK(C_RESET, !er && rd == 0 && cur_issue == last_reset + 1, ("first access after reset"))
+    `CHECK(C_RESET, !er && rd == 0 && cur_issue == last_reset + 2, ("first access after reset"))
 
     // Register map
     write_reg(A_SHADOW_N, 32'h1234_5678);
@@ -721,8 +743,9 @@ module pacer_tb #(
     rst = 1'b1;
     step();
     rst = 1'b0;
+    step();
     issue(0, A_RUN, 0);
-    `CHECK(C_RESET, !er && rd == 0 && cur_issue == last_reset + 1, ("RUN after reset"))
+    `CHECK(C_RESET, !er && rd == 0 && cur_issue == last_reset + 2, ("RUN after reset"))
     read_reg(16'h0008);
     `CHECK(C_RESET, !er && rd == 0, ("RATE_N after reset"))
     wait_cycles(10);
