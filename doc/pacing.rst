@@ -256,6 +256,8 @@ The per-stream state sits in flip-flops, which the device has in plenty, and the
 - The held-credit count is one chain of 5 CCU2C that adds +1, -1 or 0, with its carry out as the saturation.
 - The status readback gates every stream's word with the reset of a flip-flop, so only the OR trees cost LUTs.
 
+Every group of eight streams has its own copies of the reset, the two takes (22 flip-flops), the commit, clear, refuse and run pulses and the enable bits, about 31 flip-flops a group and 620 for the array. Each copy drives only its own group, so the placer can put it beside the group's streams and the wire across the array ends at a flip-flop. Synthesis must not merge the copies, so their processes are marked ``keep``. Each stream also keeps ``holding`` as a flip-flop beside its count.
+
 The chooser costs a 17-bit comparison per tournament node, seven per client in variant A and one in variant B, plus the multiplexers that carry the winning key. ``RATE_N`` and ``RATE_D`` are read from a copy in two DP16KD, written at every commit, because a read multiplexer over the live registers would cost about 43 LUT4 per stream.
 
 The figures from synthesis and out-of-context place and route, and the timing margin, are kept in the run record *Pacer out-of-context timing*.

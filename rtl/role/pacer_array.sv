@@ -297,12 +297,19 @@ module pacer_array #(
   // Readback of N and D comes from block RAM written at every commit, so the
   // live per-stream registers need no read multiplexer.
   logic [63:0] rate_copy [256];
+  logic [63:0] rate_word;
 
   always_ff @(posedge clk_lane) begin
     if (apply)
       rate_copy[target] <= {shadow_d, shadow_n};
-    rate_read <= rate_copy[target];
+    rate_word <= rate_copy[target];
   end
+
+  // A fabric register takes the block RAM clock-to-out (about 4 ns) off the
+  // read multiplexer. It settles three cycles after the capture, well inside
+  // the wait in SETTLE.
+  always_ff @(posedge clk_lane)
+    rate_read <= rate_word;
 
   // RUN CONTROL
   always_ff @(posedge clk_lane)

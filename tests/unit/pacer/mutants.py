@@ -27,8 +27,8 @@ MUTANTS = [
      "pacer_carry #(.WIDTH(32), .INIT(16'h665A)",
      "pacer_carry #(.WIDTH(32), .INIT(16'h665B)"),
     ("rate_off_by_one", "credit_count", "pacer_array.sv",
-     "load_m <= shadow_n - shadow_d;",
-     "load_m <= shadow_n - shadow_d + 32'd1;"),
+     "load_m      <= shadow_n - shadow_d;",
+     "load_m      <= shadow_n - shadow_d + 32'd1;"),
     ("commit_keeps_phase", "commit_restart", "pacer_stream.sv",
      "if (rst || load || run_restart)",
      "if (rst || run_restart)"),
@@ -48,10 +48,10 @@ MUTANTS = [
      "take_error <= 1'b1;",
      "take_error <= 1'b0;"),
     ("take_without_credit", "take_error", "pacer_array.sv",
-     "take_stream[p] == 3'(s % PER_CLIENT) && holding[s];",
-     "take_stream[p] == 3'(s % PER_CLIENT);"),
+     "take_stream_group[s / GROUP][p] == 3'(s % PER_CLIENT) && holding[s];",
+     "take_stream_group[s / GROUP][p] == 3'(s % PER_CLIENT);"),
     ("take_of_offer", "drain", "pacer_array.sv",
-     "take_stream[p] == 3'(s % PER_CLIENT) && holding[s];",
+     "take_stream_group[s / GROUP][p] == 3'(s % PER_CLIENT) && holding[s];",
      "choice_stream[s / PER_CLIENT] == 3'(s % PER_CLIENT) && holding[s];"),
     ("take_at_once", "take_named", None, "PACER_TAKE_DELAY", "0"),
     ("take_ignored", "drain", "pacer_stream.sv",
@@ -102,9 +102,12 @@ def run_mutant(mutant):
 
 
 def main():
+    # Mutant names on the command line run only those. PACER_MUTANT_JOBS sets
+    # how many run side by side.
+    chosen = [m for m in MUTANTS if not sys.argv[1:] or m[0] in sys.argv[1:]]
     BUILD.mkdir(parents=True, exist_ok=True)
-    with concurrent.futures.ThreadPoolExecutor(max_workers=8) as pool:
-        results = list(pool.map(run_mutant, MUTANTS))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=int(os.environ.get("PACER_MUTANT_JOBS", "8"))) as pool:
+        results = list(pool.map(run_mutant, chosen))
     missed = 0
     for name, check, verdict in results:
         print("%-22s %-16s %s" % (name, check, verdict))
