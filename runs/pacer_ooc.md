@@ -46,3 +46,62 @@ A CCU2C counts as two LUT4. The plan budgets 190 LUT4 per stream. In the whole a
 
 - Only seed 1 was run. The full device's placement of the pacers among the other units is reported in the full-size run records, not here.
 - The 176-stream build is the pacer array alone. The rest of the role at 176 streams has not been synthesized.
+
+## Group copies for the full die
+
+The first placement of the whole lane at d9ca29b put the pacer array over about two thirds of the die, and the pacers then led the lane's list of worst endpoints. One `apply` flop drove the load enable of all 160 streams (886 of the 3000 worst endpoints in variant A, 1049 in B), the reset and the clear and run pulses did the same, and a take from the builders crossed the die and then passed about five LUT levels before the chooser's `choice_valid` flop (15.0 ns estimated in A):
+
+```
+15.04 ns  role.pacers.g_client[6].u_chooser.choice_valid_TRELLIS_FF_Q.DI (63,7)
+    0.52 role.builders.position[0].builder.write_stream_number_TRELLIS_FF_Q_5.Q (27,31)
+    9.99 role.pacers.take_lands_LUT4_Z_111.F (64,11)
+14.10 ns  role.pacers.g_stream[6].u_stream.enabled_TRELLIS_FF_Q.CE (87,29)
+    0.52 role.pacers.apply_TRELLIS_FF_Q.Q (25,38)
+    9.66 role.pacers.g_stream[6].u_stream.load_LUT4_Z.F (118,6)
+```
+
+Commit 3495ed0 gives every group of eight streams its own copies of the reset, the two takes and the commit, clear, refuse and run pulses, each a flop that drives only its own group. The takes are registered before any compare, so a take now lands one cycle after the builder raises it, and the pacing notes show that the chooser's hold-off still prevents a second take of one credit. Takes that do not land are checked through registered ORs per group and per span of four groups, and each stream keeps `holding` as a flop. Commit 5ca1cf6 registers the rate copy's block RAM output once more in the fabric, which was the critical path of every build out of context. Neither changes an access time.
+
+Synthesis keeps every copy. In the netlists of A and B each of the 13 replicated signals has one `TRELLIS_FF` per group (20 in A and B, 22 at 176 streams), for example 280 flops for `take_client_group` in A.
+
+### Results
+
+Both runs used `flow/pacer_ooc.sh 1` as above, with nextpnr-ecp5 0.11.1. The first row is the last recorded run (ebefdd1, unchanged up to d9ca29b) and was not run again.
+
+| Build | ebefdd1 | 3495ed0 | 5ca1cf6 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| A, 160 streams | 118.33 MHz | 113.75 MHz | 142.80 MHz | 23,222 | 32,235 |
+| B, 160 streams | 120.67 MHz | 117.29 MHz | 135.48 MHz | 20,880 | 31,435 |
+| A, 176 streams | 116.27 MHz | 117.12 MHz | 124.92 MHz | 25,526 | 35,391 |
+
+At 3495ed0 the critical path was still the rate copy read (8.5 to 8.8 ns, 4.1 ns of it block RAM clock-to-out). With the fabric register it is gone, and the worst paths are now these:
+
+```
+A     req_addr -> clear_next, run_start_next (5 LUT) -> run_start_group flop   7.00 ns, 5.71 ns routing
+B     credit_late -> count chain -> holding (3 LUT) -> holding flop           7.38 ns, 5.80 ns routing
+A176  req_addr -> run_start_next (5 LUT) -> run_start_group flop              8.01 ns, 6.71 ns routing
+```
+
+The copies, the take check and the `holding` flops add 858 flip-flops to variant A (32,235 against 31,377 at ebefdd1) and 403 LUT4 (9,126 against 8,723).
+
+### Logic levels on the listed paths
+
+Out of context the cross-die wires are short, so the levels below were counted from the RTL and the netlist names, not measured on the whole die.
+
+| Path | d9ca29b | after |
+|---|---|---|
+| `apply` to a stream's load | flop, wire across the array, 1 LUT, clock enable | 1 LUT, wire to 21 flops (0 LUT after it), then 1 LUT inside the group |
+| take to `choice_valid` | builder flop, wire across the die, about 5 LUT | builder flop, wire, group flop (0 LUT), then about 4 LUT inside the group |
+| take to `take_landed` | builder flop, wire, 3 LUT | group flop, 2 LUT |
+| `client_landed` to `take_error` | 80 flops across the array (B), 4 LUT | per group 2 LUT, per span 1 LUT, then 2 LUT |
+| `rst_lane` to a stream's LSR | wire across the die, 1 LUT | wire to 21 reset copies (0 LUT), then 1 LUT inside the group |
+| `load_active` to `running` | flop, wire across the array, 2 LUT | group copy, 2 LUT |
+| `running` to the deadline chain | 1 LUT and a 16-bit carry | unchanged |
+
+### Not checked
+
+- The whole lane was not synthesized or placed again, so the new full-die path lists do not exist yet.
+- The decode of the single-cycle pulses now drives a wire to every group flop after up to five LUT levels. Out of context this is 7 to 8 ns. On the whole die the wire is long, and the next step would be to decode the address flags a cycle earlier, which adds one cycle to every access.
+- The path from `running` through `credit` to the deadline chain (22 endpoints in B) is split by placement, not by logic, and was left alone.
+- Only seed 1 was run.
+
