@@ -98,8 +98,13 @@ Out of context the cross-die wires are short, so the levels below were counted f
 | `load_active` to `running` | flop, wire across the array, 2 LUT | group copy, 2 LUT |
 | `running` to the deadline chain | 1 LUT and a 16-bit carry | unchanged |
 
+### Unit bench
+
+At 5ca1cf6 `make -C tests/unit/pacer` passed lint and all 16 checks in A, B and A at 176 streams with the CCU2C models. The bench now expects a take to land a cycle after it is raised and the unit to leave reset a cycle after `rst` falls. On the RTL of d9ca29b it fails `edf_order`, `take_drop` and `drain` (B, 20,000 cycles), so the new take timing is what it checks. With `PACER_TAKE_DELAY=4`, the builders' own delay from sample to take, variant A passed all 16 checks over 50,000 cycles. Seven planted faults that touch the changed lines (`short_holdoff`, `take_without_credit`, `take_of_offer`, `take_error_lost`, `take_ignored`, `rate_off_by_one`, `rate_kept_over_reset`) were all caught by `tests/unit/pacer/mutants.py`. The other thirteen were not run again.
+
 ### Not checked
 
+- The bench does not check that a request in the cycle after `rst` falls is dropped.
 - The whole lane was not synthesized or placed again, so the new full-die path lists do not exist yet.
 - The decode of the single-cycle pulses now drives a wire to every group flop after up to five LUT levels. Out of context this is 7 to 8 ns. On the whole die the wire is long, and the next step would be to decode the address flags a cycle earlier, which adds one cycle to every access.
 - The path from `running` through `credit` to the deadline chain (22 endpoints in B) is split by placement, not by logic, and was left alone.
