@@ -126,7 +126,7 @@ The error injector asks for its per-packet kinds through ``inject_kind`` and ``i
 Calendar and switch
 -------------------
 
-The calendar registers of the window at 0x0001_0000 are flops. A request is registered, its address decoded in the next cycle, its slot and client looked up in the one after, and it is acted on in the fourth, so every access is answered four cycles after its request. ``CAL_B`` starts on the first 256-byte page after ``CAL_A``, which is 0x0200 in variant A and 0x0300 in variant B. A write answers a unit error when it targets the calendar in use, when a switch is under way, when the client number is neither below ``SLOTS`` nor 0x7F, or when the client already holds another slot of that calendar. A lane reset puts calendar A in use with every slot empty, so the first calendar is written into B and brought into use by a switch.
+The calendar registers of the window at 0x0001_0000 are flops. A request is registered and its address decoded in the next cycle. The slot's entry and the used flag of the new client are then selected in two stages, first within groups of eight and then among the groups, the write is checked in the fifth cycle and acted on in the sixth, so every access is answered six cycles after its request. A calendar write lands in the cycle after its answer. ``CAL_B`` starts on the first 256-byte page after ``CAL_A``, which is 0x0200 in variant A and 0x0300 in variant B. A write answers a unit error when it targets the calendar in use, when a switch is under way, when the client number is neither below ``SLOTS`` nor 0x7F, or when the client already holds another slot of that calendar. A lane reset puts calendar A in use with every slot empty, so the first calendar is written into B and brought into use by a switch.
 
 The switch runs through three states, shown in ``CAL_STATUS``:
 
@@ -150,7 +150,7 @@ An acknowledge is taken only in the request state, from a good overhead delivere
 
 Our own acknowledge follows each good received overhead: SA = 1 with its SRC and SRN when it carries SR = 1 and ``RX_CAL_READY`` marks that calendar, and SA = 0 otherwise. RDI is sent while the receive side is not frame locked or not aligned.
 
-Overhead blocks are assembled at the overhead cycle, their CRC is computed over the next two cycles (OH0 bits, then OH1 bits), and ``oh_blocks`` is held until the next frame.
+The schedule is looked up in two stages as well, four pairs at a time and then the group, so ``sched_*`` follow the frame counter by two cycles. Overhead blocks are assembled at the overhead cycle, their CRC is computed over the next two cycles (OH0 bits, then OH1 bits), and ``oh_blocks`` is held until the next frame.
 
 Received overhead crossing
 --------------------------
@@ -174,7 +174,7 @@ Integration
    * - ``oh_blocks[131:0]``
      - ``tx_calendar``
      - ``tx_builders``
-     - OH1 and OH0, held from two cycles after ``sched_overhead``
+     - OH1 and OH0, held from the cycle after ``sched_overhead``
    * - ``oh_valid``, ``oh_fields[63:0]``, ``rx_locked``
      - ``oh_cross``
      - ``tx_calendar``

@@ -28,7 +28,7 @@ module tx_calendar
   output logic            sched_overhead,
   output logic            sched_data,
   output logic [1:0][6:0] sched_client,
-  output logic [131:0]    oh_blocks        // held from two cycles after sched_overhead
+  output logic [131:0]    oh_blocks        // held from the cycle after sched_overhead
 );
 
   localparam int SLOTS      = slots_of(VARIANT);
@@ -41,23 +41,45 @@ module tx_calendar
     $error("DATA_CYCLES must be a positive multiple of 40");
   end
 
+  // LOCAL RESETS
+  // Each calendar and the rest of the unit take their own copy, so the shell's
+  // reset reaches one flop here and leaves it a cycle later.
+  logic [1:0] calendar_reset;
+  logic       reset;
+
+  for (genvar c = 0; c < 2; c++) begin : calendar_reset_copy
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) calendar_reset[c] <= 1'b1;
+      else calendar_reset[c] <= 1'b0;
+  end
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) reset <= 1'b1;
+    else reset <= 1'b0;
+
   // FRAME COUNTER
+  // The overhead cycle and the multiframe boundary are registered from the
+  // last data cycle, to keep the cycle compare off the overhead fields.
   logic [CYCLE_BITS-1:0] cycle;  // 0 is the overhead cycle
   logic [PAIR_BITS-1:0]  pair;
   logic [5:0]            frame;
   logic                  overhead_cycle;
   logic                  boundary;
+  logic                  last_cycle;
 
-  assign overhead_cycle = cycle == '0;
-  assign boundary       = overhead_cycle && frame == '0;
+  assign last_cycle = cycle == CYCLE_BITS'(DATA_CYCLES);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      cycle <= '0;
-      pair  <= '0;
-      frame <= '0;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      cycle          <= '0;
+      pair           <= '0;
+      frame          <= '0;
+      overhead_cycle <= 1'b1;
+      boundary       <= 1'b1;
     end else begin
-      if (cycle == CYCLE_BITS'(DATA_CYCLES)) begin
+      overhead_cycle <= last_cycle;
+      boundary       <= last_cycle && frame == 6'(MULTIFRAME - 1);
+      if (last_cycle) begin
         cycle <= '0;
         frame <= frame == 6'(MULTIFRAME - 1) ? '0 : frame + 6'd1;
       end else begin
@@ -92,6 +114,26 @@ module tx_calendar
   assign switch_now   = boundary && switch_state == SWITCH_ANNOUNCE;
 
   // RECEIVED OVERHEAD
+  // Registered at the input, because the alignment flag comes from the far
+  // side of the die.
+  logic        overhead_valid;
+  logic [19:0] overhead_fields;   // switch fields, bits 43:24
+  logic        locked;
+  logic        aligned;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      overhead_valid <= 1'b0;
+      locked         <= 1'b0;
+      aligned        <= 1'b0;
+    end else begin
+      overhead_valid <= oh_valid;
+      locked         <= rx_locked;
+      aligned        <= rx_aligned;
+    end
+
+  always_ff @(posedge clk) overhead_fields <= oh_fields[43:24];
+
   logic       accept;
   logic       far_request;
   logic       far_request_cal;
@@ -100,13 +142,13 @@ module tx_calendar
   logic       far_ack_cal;
   logic [7:0] far_ack_number;
 
-  assign accept             = oh_valid && rx_locked && rx_aligned;
-  assign far_request        = oh_fields[24];
-  assign far_request_cal    = oh_fields[25];
-  assign far_request_number = oh_fields[33:26];
-  assign far_ack            = oh_fields[34];
-  assign far_ack_cal        = oh_fields[35];
-  assign far_ack_number     = oh_fields[43:36];
+  assign accept             = overhead_valid && locked && aligned;
+  assign far_request        = overhead_fields[0];
+  assign far_request_cal    = overhead_fields[1];
+  assign far_request_number = overhead_fields[9:2];
+  assign far_ack            = overhead_fields[10];
+  assign far_ack_cal        = overhead_fields[11];
+  assign far_ack_number     = overhead_fields[19:12];
 
   // Our own acknowledge, sent for the request on the line only.
   logic [1:0] rx_cal_ready;
@@ -115,8 +157,8 @@ module tx_calendar
   logic [7:0] reply_number;
   logic [19:0] oh_status;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       reply        <= 1'b0;
       reply_cal    <= 1'b0;
       reply_number <= '0;
@@ -134,9 +176,10 @@ module tx_calendar
 
   // REGISTER DECODE
   // A request is registered, its address decoded in the next cycle, its slot
-  // and client looked up in the one after, and it is acted on in the fourth,
-  // because the lookups over 80 entries do not fit one cycle with the address
-  // decode before them or the calendar write behind them.
+  // entry and the used flag of its new client selected over the two cycles
+  // after that, checked in the fifth and acted on in the sixth. A calendar
+  // write lands a cycle after its answer. The lookups over 160 entries need
+  // the two stages in variant B.
   localparam logic [15:0] CAL_CONTROL  = 16'h0000;
   localparam logic [15:0] CAL_STATUS   = 16'h0004;
   localparam logic [15:0] RX_CAL_READY = 16'h0008;
@@ -151,8 +194,8 @@ module tx_calendar
   logic [15:0] access_addr;
   logic [15:0] access_data;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) access_valid <= 1'b0;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) access_valid <= 1'b0;
     else access_valid <= reg_req;
 
   always_ff @(posedge clk)
@@ -180,8 +223,8 @@ module tx_calendar
   logic                 lookup_cal;
   logic [SLOT_BITS-1:0] lookup_slot;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) lookup_valid <= 1'b0;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) lookup_valid <= 1'b0;
     else lookup_valid <= access_valid;
 
   always_ff @(posedge clk) begin
@@ -193,11 +236,72 @@ module tx_calendar
     lookup_slot        <= slot_offset[SLOT_BITS+1:2];
   end
 
-  logic [6:0] lookup_entry;
+  // SLOT LOOKUP
+  // First stage picks within groups of eight slots, the second picks the group.
+  localparam int GROUP_SLOTS = 8;
+  localparam int GROUPS      = (SLOTS + GROUP_SLOTS - 1) / GROUP_SLOTS;
+  localparam int GROUP_BITS  = SLOT_BITS - 3;
+
+  logic                     select_valid;
+  logic                     select_write;
+  logic [15:0]              select_addr;
+  logic [15:0]              select_data;
+  logic                     select_slot_access;
+  logic                     select_cal;
+  logic [SLOT_BITS-1:0]     select_slot;
+  logic [GROUPS-1:0][6:0]   select_entry;
+  logic [GROUPS-1:0]        select_used;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) select_valid <= 1'b0;
+    else select_valid <= lookup_valid;
+
+  always_ff @(posedge clk) begin
+    select_write       <= lookup_write;
+    select_addr        <= lookup_addr;
+    select_data        <= lookup_data;
+    select_slot_access <= lookup_slot_access;
+    select_cal         <= lookup_cal;
+    select_slot        <= lookup_slot;
+    for (int g = 0; g < GROUPS; g++) begin
+      select_entry[g] <= NO_CLIENT;
+      select_used[g]  <= 1'b0;
+      for (int i = 0; i < GROUP_SLOTS; i++)
+        if (g * GROUP_SLOTS + i < SLOTS) begin
+          if (lookup_slot[2:0] == 3'(i)) select_entry[g] <= calendar[lookup_cal][g * GROUP_SLOTS + i];
+          if (lookup_data[2:0] == 3'(i)) select_used[g] <= used[lookup_cal][g * GROUP_SLOTS + i];
+        end
+    end
+  end
+
+  logic                 check_valid;
+  logic                 check_write;
+  logic [15:0]          check_addr;
+  logic [15:0]          check_data;
+  logic                 check_slot_access;
+  logic                 check_cal;
+  logic [SLOT_BITS-1:0] check_slot;
+  logic [6:0]           lookup_entry;
+  logic                 lookup_used;   // new client already holds a slot
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) check_valid <= 1'b0;
+    else check_valid <= select_valid;
+
+  always_ff @(posedge clk) begin
+    check_write       <= select_write;
+    check_addr        <= select_addr;
+    check_data        <= select_data;
+    check_slot_access <= select_slot_access;
+    check_cal         <= select_cal;
+    check_slot        <= select_slot;
+    lookup_entry      <= select_entry[GROUP_BITS'(select_slot >> 3)];
+    lookup_used       <= select_used[GROUP_BITS'(select_data[SLOT_BITS-1:3])];
+  end
+
   logic [6:0] new_entry;
 
-  assign lookup_entry = calendar[lookup_cal][lookup_slot];
-  assign new_entry    = lookup_data[6:0];
+  assign new_entry = check_data[6:0];
 
   logic                 request;       // decoded request, acted on in this cycle
   logic                 write;
@@ -211,21 +315,20 @@ module tx_calendar
   logic [6:0]           slot_entry;
   logic                 entry_legal;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) request <= 1'b0;
-    else request <= lookup_valid;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) request <= 1'b0;
+    else request <= check_valid;
 
   always_ff @(posedge clk) begin
-    write       <= lookup_write;
-    addr        <= lookup_addr;
-    data        <= lookup_data;
-    slot_access <= lookup_slot_access;
-    slot_cal    <= lookup_cal;
-    slot        <= lookup_slot;
+    write       <= check_write;
+    addr        <= check_addr;
+    data        <= check_data;
+    slot_access <= check_slot_access;
+    slot_cal    <= check_cal;
+    slot        <= check_slot;
     slot_entry  <= lookup_entry;
     entry_legal <= new_entry == NO_CLIENT
-                   || (new_entry < 7'(SLOTS)
-                       && (!used[lookup_cal][new_entry[SLOT_BITS-1:0]] || new_entry == lookup_entry));
+                   || (new_entry < 7'(SLOTS) && (!lookup_used || new_entry == lookup_entry));
   end
 
   logic cal_writable;
@@ -237,8 +340,8 @@ module tx_calendar
   logic [7:0] wait_setting;
   logic       acknowledge_setting;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       reg_ack             <= 1'b0;
       reg_err             <= 1'b0;
       reg_rdata           <= '0;
@@ -278,28 +381,51 @@ module tx_calendar
     end
 
   // CALENDAR WRITES
-  logic calendar_write;
+  // Registered before the write decode, because the 160 write enables are too
+  // far from the legality check to share its cycle.
+  logic                 calendar_write;
+  logic [1:0]           commit;
+  logic [SLOT_BITS-1:0] commit_slot;
+  logic [6:0]           commit_entry;
+  logic [6:0]           commit_old_entry;
 
   assign calendar_write = request && write && slot_access && cal_writable && entry_legal;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int c = 0; c < 2; c++)
-        for (int s = 0; s < SLOTS; s++) calendar[c][s] <= NO_CLIENT;
-      used <= '0;
-    end else if (calendar_write) begin
-      calendar[slot_cal][slot] <= data[6:0];
-      if (slot_entry != NO_CLIENT) used[slot_cal][slot_entry[SLOT_BITS-1:0]] <= 1'b0;
-      if (data[6:0] != NO_CLIENT) used[slot_cal][data[SLOT_BITS-1:0]] <= 1'b1;
-    end
+  always_ff @(posedge clk or posedge reset)
+    if (reset) commit <= '0;
+    else commit <= {calendar_write && slot_cal, calendar_write && !slot_cal};
+
+  always_ff @(posedge clk) begin
+    commit_slot      <= slot;
+    commit_entry     <= data[6:0];
+    commit_old_entry <= slot_entry;
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : calendar_store
+    logic [SLOTS-1:0][6:0] entries;
+    logic [SLOTS-1:0]      taken;
+
+    always_ff @(posedge clk or posedge calendar_reset[c])
+      if (calendar_reset[c]) begin
+        for (int s = 0; s < SLOTS; s++) entries[s] <= NO_CLIENT;
+        taken <= '0;
+      end else if (commit[c]) begin
+        entries[commit_slot] <= commit_entry;
+        if (commit_old_entry != NO_CLIENT) taken[commit_old_entry[SLOT_BITS-1:0]] <= 1'b0;
+        if (commit_entry != NO_CLIENT) taken[commit_entry[SLOT_BITS-1:0]] <= 1'b1;
+      end
+
+    assign calendar[c] = entries;
+    assign used[c]     = taken;
+  end
 
   // SWITCH SEQUENCE
   logic status_read;
 
   assign status_read = request && !write && addr == CAL_STATUS;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       switch_state     <= SWITCH_IDLE;
       switch_number    <= '0;
       acknowledge_mode <= 1'b1;
@@ -335,16 +461,47 @@ module tx_calendar
     end
 
   // SCHEDULE
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // Two stages, four pairs a group and then the group, so the schedule
+  // follows the frame counter by two cycles.
+  localparam int GROUP_PAIRS      = 4;
+  localparam int PAIR_GROUPS      = (SLOT_PAIRS + GROUP_PAIRS - 1) / GROUP_PAIRS;
+  localparam int PAIR_GROUP_BITS  = PAIR_BITS - 2;
+
+  logic                              early_overhead;
+  logic                              early_data;
+  logic [PAIR_GROUP_BITS-1:0]        early_group;
+  logic [1:0][PAIR_GROUPS-1:0][6:0]  early_client;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      early_overhead <= 1'b0;
+      early_data     <= 1'b0;
+    end else begin
+      early_overhead <= overhead_cycle;
+      early_data     <= !overhead_cycle;
+    end
+
+  always_ff @(posedge clk) begin
+    early_group <= pair[PAIR_BITS-1:2];
+    for (int p = 0; p < 2; p++)
+      for (int g = 0; g < PAIR_GROUPS; g++) begin
+        early_client[p][g] <= NO_CLIENT;
+        for (int i = 0; i < GROUP_PAIRS; i++)
+          if (g * GROUP_PAIRS + i < SLOT_PAIRS && pair[1:0] == 2'(i))
+            early_client[p][g] <= calendar[in_use][2 * (g * GROUP_PAIRS + i) + p];
+      end
+  end
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       sched_overhead <= 1'b0;
       sched_data     <= 1'b0;
       sched_client   <= {NO_CLIENT, NO_CLIENT};
     end else begin
-      sched_overhead  <= overhead_cycle;
-      sched_data      <= !overhead_cycle;
-      sched_client[0] <= overhead_cycle ? NO_CLIENT : calendar[in_use][{pair, 1'b0}];
-      sched_client[1] <= overhead_cycle ? NO_CLIENT : calendar[in_use][{pair, 1'b1}];
+      sched_overhead <= early_overhead;
+      sched_data     <= early_data;
+      for (int p = 0; p < 2; p++)
+        sched_client[p] <= early_data ? early_client[p][early_group] : NO_CLIENT;
     end
 
   // OVERHEAD FIELDS
@@ -362,8 +519,8 @@ module tx_calendar
 
   assign next_frame = frame == 6'(MULTIFRAME - 1) ? '0 : frame + 6'd1;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       entry_a0 <= {1'b0, NO_CLIENT};
       entry_a1 <= {1'b0, NO_CLIENT};
       entry_b0 <= {1'b0, NO_CLIENT};
@@ -384,8 +541,8 @@ module tx_calendar
   logic [63:0] oh0_payload;
   logic [47:0] oh1_payload;  // without its CRC
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       oh0_payload <= '0;
       oh1_payload <= '0;
     end else if (overhead_cycle) begin
@@ -393,14 +550,14 @@ module tx_calendar
                       pending && !in_use, pending,
                       reply ? reply_number : 8'h0, reply && reply_cal, reply,
                       requesting ? switch_number : 8'h0, requesting && !in_use, requesting,
-                      !(rx_locked && rx_aligned),
+                      !(locked && aligned),
                       switch_now ? !in_use : in_use,
                       frame, OH0_MARKER, TYPE_OVERHEAD};
       oh1_payload <= {entry_b1, entry_b0, entry_a1, entry_a0, OH1_MARKER, TYPE_OVERHEAD};
     end
 
   // OVERHEAD CRC
-  // Two stages, OH0 then OH1, because the builders use the blocks only five
+  // Two stages, OH0 then OH1, because the builders use the blocks only six
   // cycles after the overhead is scheduled.
   logic [15:0] oh0_crc;
   logic [15:0] oh0_crc_next;
@@ -413,8 +570,8 @@ module tx_calendar
     for (int i = 8; i < 48; i++) oh_crc = crc16_bit(oh_crc, oh1_payload[i]);
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       oh0_crc   <= '0;
       oh_blocks <= '0;
     end else begin
