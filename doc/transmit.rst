@@ -6,7 +6,7 @@ The transmit role turns the pacers' choices into the two blocks of every lane cy
 Builder pipeline
 ----------------
 
-We count the stages from the cycle *t* in which the calendar's schedule registers show a data cycle.
+The calendar is placed far from the builders, so ``tx_builders`` registers its schedule before any decode, with a copy of each position's client for the builder, the state read and the signature read. We count the stages from the cycle *t* in which these registers show a data cycle, which is the cycle after the calendar's outputs show it.
 
 .. list-table::
    :header-rows: 1

@@ -67,6 +67,27 @@ module builder_settings
       default:      value_legal = 1'b1;
     endcase
 
+  logic [2:0]  next_kind;
+
+  always_comb
+    if (reg_addr[1:0] != 2'b00 || (reg_addr[15] ? !template_legal : !stream_legal)
+        || (reg_write && !value_legal))
+      next_kind = OP_ERROR;
+    else if (field == FIELD_SEQ)
+      next_kind = reg_write ? OP_SEQ_WRITE : OP_SEQ_READ;
+    else if (field != FIELD_TEMPLATE && reg_write)
+      next_kind = OP_SETTINGS;
+    else
+      next_kind = reg_write ? OP_MEMORY_WRITE : OP_MEMORY_READ;
+
+  // A SEQ access is flagged in its own register, which takes the second
+  // builder's sequence port and start without a decode in between.
+  logic        sequence_access;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sequence_access <= 1'b0;
+    else sequence_access <= reg_req && (next_kind == OP_SEQ_WRITE || next_kind == OP_SEQ_READ);
+
   logic        op_valid;
   logic [2:0]  op_kind;
   logic [1:0]  op_field;
@@ -101,16 +122,7 @@ module builder_settings
           op_lanes   <= field == FIELD_LENGTH ? 4'b0001 : 4'b0010;
           if (field != FIELD_SEQ) op_data <= {32'h0, reg_wdata[15:0], reg_wdata[15:0]};
         end
-
-        if (reg_addr[1:0] != 2'b00 || (reg_addr[15] ? !template_legal : !stream_legal)
-            || (reg_write && !value_legal))
-          op_kind <= OP_ERROR;
-        else if (field == FIELD_SEQ)
-          op_kind <= reg_write ? OP_SEQ_WRITE : OP_SEQ_READ;
-        else if (field != FIELD_TEMPLATE && reg_write)
-          op_kind <= OP_SETTINGS;
-        else
-          op_kind <= reg_write ? OP_MEMORY_WRITE : OP_MEMORY_READ;
+        op_kind <= next_kind;
       end
     end
 
@@ -124,7 +136,6 @@ module builder_settings
   logic       host_write;
   logic       settings_write;
   logic       settings_written;
-  logic       sequence_access;
   logic       host_sequence_request;  // a SEQ write one cycle on
   logic       settings_consistent;
   logic       response_valid;
@@ -141,7 +152,6 @@ module builder_settings
 
   assign settings_write  = reply_valid && reply_kind == OP_SETTINGS && reply_consistent;
   assign host_write      = (op_valid && op_kind == OP_MEMORY_WRITE) || settings_write;
-  assign sequence_access = op_valid && (op_kind == OP_SEQ_WRITE || op_kind == OP_SEQ_READ);
   assign start_allowed   = {!(settings_written || sequence_access || host_sequence_request),
                             !(settings_written || host_sequence_request)};
 

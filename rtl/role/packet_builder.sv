@@ -349,9 +349,19 @@ module packet_builder
   logic [7:0]    decide_stream_number;
   logic [95:0]   decide_signature;
 
+  // The write flags of the state, CRC and signature are registered one stage
+  // ahead, so each memory's write decode starts at a flop.
+  logic decide_pending;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) decide_kind <= KIND_EMPTY;
-    else decide_kind <= fetch_kind;
+    if (rst) begin
+      decide_kind    <= KIND_EMPTY;
+      decide_pending <= 1'b0;
+    end else begin
+      decide_kind    <= fetch_kind;
+      decide_pending <= fetch_kind == KIND_READY || fetch_kind == KIND_IDLE || fetch_kind == KIND_DATA
+                        || fetch_kind == KIND_TERMINATE;
+    end
 
   always_ff @(posedge clk) begin
     decide_client        <= fetch_client;
@@ -457,14 +467,18 @@ module packet_builder
   logic          write_covered;
   logic [31:0]   write_crc;
 
+  logic write_enable;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       write_kind     <= KIND_EMPTY;
+      write_enable   <= 1'b0;
       take_valid     <= 1'b0;
       tx_start_valid <= 1'b0;
       inject_done    <= 1'b0;
     end else begin
       write_kind     <= kind;
+      write_enable   <= decide_pending;
       take_valid     <= starting;
       tx_start_valid <= starting;
       inject_done    <= inject_match;
@@ -486,11 +500,9 @@ module packet_builder
   end
 
   // STATE WRITE
-  assign state_pending        = decide_kind == KIND_READY || decide_kind == KIND_IDLE || decide_kind == KIND_DATA
-                                || decide_kind == KIND_TERMINATE;
+  assign state_pending        = decide_pending;
   assign state_pending_client = decide_client;
-  assign state_write  = write_kind == KIND_IDLE || write_kind == KIND_START || write_kind == KIND_DATA
-                        || write_kind == KIND_TERMINATE;
+  assign state_write          = write_enable;
   assign state_client = write_client;
   assign state_data   = write_state;
 
@@ -541,9 +553,19 @@ module packet_builder
   logic [7:0]      fcs_lane;
   logic [7:0][1:0] fcs_lane_byte;
 
+  logic fcs_enable;
+  logic fcs_start;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) fcs_kind <= KIND_EMPTY;
-    else fcs_kind <= write_kind;
+    if (rst) begin
+      fcs_kind   <= KIND_EMPTY;
+      fcs_enable <= 1'b0;
+      fcs_start  <= 1'b0;
+    end else begin
+      fcs_kind   <= write_kind;
+      fcs_enable <= write_enable;
+      fcs_start  <= write_kind == KIND_START;
+    end
 
   always_ff @(posedge clk) begin
     fcs_client        <= write_client;
@@ -558,8 +580,7 @@ module packet_builder
   end
 
   // CRC WRITE
-  assign crc_write  = fcs_kind == KIND_IDLE || fcs_kind == KIND_START || fcs_kind == KIND_DATA
-                      || fcs_kind == KIND_TERMINATE;
+  assign crc_write  = fcs_enable;
   assign crc_client = fcs_client;
   assign crc_data   = fcs_crc;
 
@@ -587,9 +608,16 @@ module packet_builder
   logic [31:0]     output_sequence;
   logic [47:0]     output_timestamp;
 
+  logic output_start;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) output_kind <= KIND_EMPTY;
-    else output_kind <= fcs_kind;
+    if (rst) begin
+      output_kind  <= KIND_EMPTY;
+      output_start <= 1'b0;
+    end else begin
+      output_kind  <= fcs_kind;
+      output_start <= fcs_start;
+    end
 
   always_ff @(posedge clk) begin
     output_client        <= fcs_client;
@@ -607,7 +635,7 @@ module packet_builder
 
   // SIGNATURE RECORD
   // The sequence number arrives two cycles after the start decision.
-  assign signature_write  = output_kind == KIND_START;
+  assign signature_write  = output_start;
   assign signature_client = output_client;
   assign signature_data   = {output_sequence, output_timestamp,
                              signature_check(output_stream_number, output_sequence, output_timestamp)};

@@ -45,6 +45,53 @@ module tx_builders
   localparam int    SIGNATURE_BITS = 96;
   localparam string STATE_STYLE    = VARIANT == 0 ? "distributed" : "block";
 
+  // LOCAL RESETS
+  // One copy for each builder, one for the settings and one for the state
+  // flags, each kept apart so that synthesis does not merge them.
+  logic [1:0] builder_reset;
+  logic       settings_reset;
+  logic       state_reset;
+
+  for (genvar p = 0; p < 2; p++) begin : builder_reset_copy
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) builder_reset[p] <= 1'b1;
+      else builder_reset[p] <= 1'b0;
+  end
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) settings_reset <= 1'b1;
+    else settings_reset <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) state_reset <= 1'b1;
+    else state_reset <= 1'b0;
+
+  // SCHEDULE INPUT
+  // The calendar sits far from the builders, so its schedule is registered
+  // here before any decode. Each position keeps three copies of its client
+  // (builder, state read and signature read) because each fans out widely.
+  logic [1:0]      schedule_overhead;
+  logic [1:0]      schedule_data;
+  logic [1:0][6:0] schedule_client;
+  logic [1:0][6:0] state_read_client;
+  logic [1:0][6:0] signature_read_client;
+
+  for (genvar p = 0; p < 2; p++) begin : schedule_copy
+    (* keep *) always_ff @(posedge clk or posedge builder_reset[p])
+      if (builder_reset[p]) begin
+        schedule_overhead[p] <= 1'b0;
+        schedule_data[p]     <= 1'b0;
+        schedule_client[p]   <= NO_CLIENT;
+      end else begin
+        schedule_overhead[p] <= sched_overhead;
+        schedule_data[p]     <= sched_data;
+        schedule_client[p]   <= sched_client[p];
+      end
+
+    (* keep *) always_ff @(posedge clk) state_read_client[p] <= sched_client[p];
+    (* keep *) always_ff @(posedge clk) signature_read_client[p] <= sched_client[p];
+  end
+
   // CLIENT STATE
   logic [1:0]                        state_pending;
   logic [1:0][6:0]                   state_pending_client;
@@ -53,11 +100,13 @@ module tx_builders
   logic [1:0][STATE_BITS-1:0]        state_data;
   logic [1:0][CLIENT_BITS-1:0]       state_write_address;
   logic [1:0][CLIENT_BITS-1:0]       read_address;
+  logic [1:0][CLIENT_BITS-1:0]       signature_read_address;
   logic [1:0][STATE_BITS-1:0]        state_read;
 
   for (genvar p = 0; p < 2; p++) begin : address
-    assign state_write_address[p] = state_client[p][CLIENT_BITS-1:0];
-    assign read_address[p]        = sched_client[p][CLIENT_BITS-1:0];
+    assign state_write_address[p]    = state_client[p][CLIENT_BITS-1:0];
+    assign read_address[p]           = state_read_client[p][CLIENT_BITS-1:0];
+    assign signature_read_address[p] = signature_read_client[p][CLIENT_BITS-1:0];
   end
 
   lvt_ram #(.DEPTH(CLIENTS), .WIDTH(STATE_BITS), .STYLE(STATE_STYLE)) states (
@@ -74,8 +123,8 @@ module tx_builders
   logic [CLIENTS-1:0] written;
   logic [1:0]         state_valid;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge state_reset)
+    if (state_reset) begin
       written     <= '0;
       state_valid <= '0;
     end else begin
@@ -132,7 +181,7 @@ module tx_builders
     .write_enable (signature_write),
     .write_address(signature_address),
     .write_data   (signature_data),
-    .read_address (read_address),
+    .read_address (signature_read_address),
     .read_data    (signature_read)
   );
 
@@ -147,7 +196,7 @@ module tx_builders
 
   builder_settings #(.VARIANT(VARIANT)) settings (
     .clk,
-    .rst,
+    .rst           (settings_reset),
     .reg_req,
     .reg_write,
     .reg_addr,
@@ -171,11 +220,11 @@ module tx_builders
   for (genvar p = 0; p < 2; p++) begin : position
     packet_builder #(.VARIANT(VARIANT), .STATE_BITS(STATE_BITS)) builder (
       .clk,
-      .rst,
+      .rst              (builder_reset[p]),
       .time_count,
-      .sched_overhead,
-      .sched_data,
-      .sched_client     (sched_client[p]),
+      .sched_overhead   (schedule_overhead[p]),
+      .sched_data       (schedule_data[p]),
+      .sched_client     (schedule_client[p]),
       .overhead_block   (oh_blocks[66*p +: 66]),
       .choice_valid,
       .choice_stream,
