@@ -121,7 +121,7 @@ Stream settings
 - A start reads its sequence number in its decide cycle, registers it, and writes the next number two cycles later. A ``SEQ`` access in cycle h uses the second builder's ports, so that builder starts nothing at h, and neither builder starts at h + 1, whose read would miss the host's write at h + 2. The host's write goes through the port that wins a same-address write, so a start of that stream by the first builder at h takes the old number and the written number stays for the next packet.
 - Settings and templates are not cleared by a lane reset.
 
-The error injector asks for its per-packet kinds through ``inject_kind`` and ``inject_client``. At the client's next start the builder flips FCS bit 0 (kind 1), takes SEQ + 1 and leaves SEQ + 2 (kind 2, skip), or takes SEQ - 1 and leaves SEQ (kind 3, repeat), and pulses ``inject_done``.
+The error injector asks for its per-packet kinds through ``inject_kind`` and ``inject_client``, which it registers, so an arm reaches the builders a cycle after it is written. The injector's count and arm bit see an injection a cycle after it is done. This is safe because a client never returns in the next cycle and starts at most one packet in eleven visits. At the client's next start the builder flips FCS bit 0 (kind 1), takes SEQ + 1 and leaves SEQ + 2 (kind 2, skip), or takes SEQ - 1 and leaves SEQ (kind 3, repeat), and pulses ``inject_done``.
 
 Calendar and switch
 -------------------
@@ -156,6 +156,11 @@ Received overhead crossing
 --------------------------
 
 ``oh_cross`` carries the 64 OH0 payload bits of each ``oh_rx_valid`` with a four-phase handshake. The receive side loads a holding register that has no reset and raises a request, the lane side takes the fields on the rising edge of the synchronized request, and the request falls when the acknowledge comes back. A receive reset only lowers the request, which delivers nothing. A transfer takes about eight cycles, far less than a frame, and an overhead that arrives during one is dropped. The frame-lock level crosses through ``sync_bit``. The holding register's 64 bits must reach the lane flops within two lane periods of routed delay.
+
+Resets
+------
+
+Every unit registers its ``rst`` input once more and uses only those copies inside. ``tx_calendar`` keeps one copy for each calendar and one for the rest, ``tx_builders`` one for each builder, one for the settings and one for the client state flags, and ``error_injector`` one. The copies are kept apart in synthesis, so each drives a local net. Every flop of these units leaves reset one cycle after ``rst`` falls.
 
 Integration
 -----------

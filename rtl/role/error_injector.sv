@@ -30,6 +30,13 @@ module error_injector
   localparam logic [2:0] KIND_REPEAT    = 3'd6;
   localparam logic [2:0] KIND_OVERHEAD  = 3'd7;
 
+  // LOCAL RESET
+  logic reset;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) reset <= 1'b1;
+    else reset <= 1'b0;
+
   // SETTINGS
   logic [2:0]  kind;
   logic [6:0]  client;
@@ -68,8 +75,8 @@ module error_injector
   assign overhead_done = armed && kind == KIND_OVERHEAD && overhead;
   assign done          = block_done || overhead_done || (armed && inject_done);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       blocks_out <= {2{56'h0, TYPE_IDLE, SYNC_CONTROL}};
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -85,18 +92,24 @@ module error_injector
     end
 
   // PACKET KINDS
-  always_comb begin
-    inject_kind = 2'd0;
-    if (armed)
-      case (kind)
-        KIND_FCS:    inject_kind = 2'd1;
-        KIND_SKIP:   inject_kind = 2'd2;
-        KIND_REPEAT: inject_kind = 2'd3;
-        default:     inject_kind = 2'd0;
-      endcase
-  end
-
-  assign inject_client = client;
+  // Registered for the builders, which are far away. The arm bit reaches
+  // them a cycle late, which is safe because a client starts at most one
+  // packet in any eleven of its visits.
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      inject_kind   <= 2'd0;
+      inject_client <= '0;
+    end else begin
+      inject_kind   <= 2'd0;
+      inject_client <= client;
+      if (armed)
+        case (kind)
+          KIND_FCS:    inject_kind <= 2'd1;
+          KIND_SKIP:   inject_kind <= 2'd2;
+          KIND_REPEAT: inject_kind <= 2'd3;
+          default:     inject_kind <= 2'd0;
+        endcase
+    end
 
   // REGISTERS
   localparam logic [15:0] INJECT      = 16'h0000;
@@ -107,9 +120,25 @@ module error_injector
 
   assign setting = reg_req && reg_write && reg_addr == INJECT;
 
-  // A host write wins over an injection in the same cycle, which still counts.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // The settings and the count see an injection a cycle late, so the
+  // builders' blocks reach no counter enable in the cycle they arrive. A
+  // client never comes back in the next cycle, so the late arm bit cannot
+  // hit twice. A host write wins over an injection in the same cycle, which
+  // still counts, so a late injection is dropped after a host write.
+  logic done_late;
+  logic done_counts;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      done_late   <= 1'b0;
+      done_counts <= 1'b0;
+    end else begin
+      done_late   <= done && !setting;
+      done_counts <= done;
+    end
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       kind     <= '0;
       client   <= '0;
       armed    <= 1'b0;
@@ -117,8 +146,8 @@ module error_injector
       mask     <= '0;
       injected <= '0;
     end else begin
-      if (done) begin
-        injected <= injected + 32'd1;
+      if (done_counts) injected <= injected + 32'd1;
+      if (done_late) begin
         if (count == 16'd0) armed <= 1'b0;
         else count <= count - 16'd1;
       end
@@ -131,8 +160,8 @@ module error_injector
       if (reg_req && reg_write && reg_addr == INJECT_MASK) mask <= reg_wdata;
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       reg_ack   <= 1'b0;
       reg_err   <= 1'b0;
       reg_rdata <= '0;
