@@ -514,10 +514,13 @@ module tx_calendar
   assign pending    = announce_now || (switch_state == SWITCH_ANNOUNCE && !switch_now);
 
   // The entries are looked up a frame ahead, during the data cycles, because
-  // the lookup by frame index is too deep for the overhead cycle itself.
+  // the lookup by frame index is too deep for the overhead cycle itself. The
+  // next frame's index has a register of its own, so no adder comes first.
   logic [5:0] next_frame;
 
-  assign next_frame = frame == 6'(MULTIFRAME - 1) ? '0 : frame + 6'd1;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) next_frame <= 6'd1;
+    else if (last_cycle) next_frame <= next_frame == 6'(MULTIFRAME - 1) ? '0 : next_frame + 6'd1;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
