@@ -16,6 +16,10 @@ Fmax is the routed maximum frequency of `clk` on seed 1. The cell counts are yos
 | tx_builders | B | 8dd8696 | static | 122.55 MHz | 9,073 | 353 | 3,797 | 40 | 0 |
 | tx_calendar | A | 8dd8696 | static | 142.21 MHz | 1,170 | 34 | 735 | 0 | 0 |
 | tx_calendar | B | 8dd8696 | static | 110.17 MHz | 3,854 | 39 | 1,699 | 0 | 0 |
+| tx_builders | A | 97e34da | heap | 122.62 MHz | 8,134 | 366 | 3,679 | 40 | 136 |
+| tx_builders | B | 97e34da | static | 120.13 MHz | 9,130 | 353 | 3,860 | 40 | 0 |
+| tx_calendar | A | 4e135fa | static | 183.76 MHz | 1,231 | 37 | 936 | 0 | 0 |
+| tx_calendar | B | 4e135fa | static | 135.46 MHz | 3,826 | 42 | 2,062 | 0 | 0 |
 
 The calendar was not changed. Its figures match the ones taken on main before this work (142 MHz and 110 MHz).
 
@@ -75,3 +79,65 @@ Variant B grows by 432 LUT4 and 210 FF. Part of it is the CRC's own live-value t
 - Only seed 1 was run, and nextpnr reported no hold figures.
 - The 108.44 MHz of variant B with the heap placer and the stopped static run of variant A are single runs outside `make ooc`.
 - These are out-of-context runs. The builders have not yet been timed in the full lane.
+
+## Full-die paths
+
+After placement of the whole lane at d9ca29b, nextpnr estimated `clk_lane` at 51.2 MHz (A) and 62.6 MHz (B), although every transmit unit had passed 104 MHz out of context. The transmit paths that failed were long wires into deep cones. The calendar's `sched_client` flops sit at one end of the die and fed about five LUT levels of choice multiplexer and state-table lookup in the builders at the other (14.90 ns in A, 17.74 ns in B). The calendar's register lookups ran a 160-entry multiplexer, the used-flag lookup and the legality compare in one cycle (13.92 ns in A), and its write enables came straight from that check. The shell's `rst_lane` drove every calendar flop across the die (282 endpoints in A). Inside the builders, the state write flag was decoded from the write kind before it crossed to the live-value table (83 endpoints in B), and a builder block reached the injector's 32-bit `INJECTED` enable in the cycle it arrived (32 endpoints in A). These estimates use fixed cell delays, so they rank the paths and are not sign-off figures.
+
+```
+14.90 ns  role.builders.position[0].builder.read_choice_stream_TRELLIS_FF_Q.DI (60,29)
+    0.52 role.transmit_calendar.sched_client_TRELLIS_FF_Q.Q (11,68)
+    9.17 role.builders.position[0].builder.read_choice_stream_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1.F (88,28)
+```
+
+We fixed them as follows:
+
+- `tx_builders` registers `sched_*` before any decode. Each position keeps three kept copies of its client, one each for the builder, the state read and the signature read. The transmit path grows by one cycle. The builders' own stages and the four cycles from the sampled choice to `take_*` are unchanged.
+- The calendar looks up the schedule in two stages (four pairs, then the group), so `sched_*` follow the frame counter by two cycles. Register slot and used-flag lookups also take two stages, the legality check a third, and a calendar write lands from registers a cycle after the answer. Every calendar access is now answered six cycles after its request instead of four.
+- The overhead-cycle and boundary flags and the next frame's index are registers, and the received overhead, frame lock and alignment are registered at the calendar's input.
+- The builders register the state, CRC and signature write flags and the settings register the `SEQ` access flag one stage ahead.
+- The injector registers `inject_kind` and `inject_client`, and its count, arm bit and `INJECTED` see an injection a cycle late. Its block path stays one register, because the sideband `tx_block_client` leads `tx_blocks` by exactly that register.
+- Every unit registers `rst` once more (the calendar once per calendar and once for the rest, the builders once per builder, once for the settings and once for the state flags, the injector once) and uses only the copies. The synthesized netlists hold every copy: 2 + 1 reset flops in the calendar, 2 + 1 + 1 in the builders, and 10 (A) or 14 (B) flops for each of the two read-client copies.
+
+Out of context, each unit was run on seed 1 before (d9ca29b, rerun for this record) and after:
+
+| Unit | Variant | Placer | d9ca29b | After | Commit |
+|---|---|---|---|---|---|
+| tx_builders | A | heap | 119.33 MHz | 122.62 MHz | 97e34da |
+| tx_builders | B | static | 122.55 MHz | 120.13 MHz | 97e34da |
+| tx_calendar | A | static | 142.21 MHz | 183.76 MHz | 4e135fa |
+| tx_calendar | B | static | 109.94 MHz | 135.46 MHz | 4e135fa |
+| error_injector | | static | 189.86 MHz | 223.61 MHz | 9930d14 |
+
+The injector has no `make ooc` target. It was synthesized alone with the same yosys and nextpnr options. The builders of variant B lose 2.4 MHz, which lies within the spread of single-seed runs, and their limit is still the CRC table's block RAM output into the CRC forwarding:
+
+```
+tx_builders B: Info:   clk-to-q  4.26  4.26 Source crcs.write_port[1].read_port[0].bank.block_ram.memory.0.0.DOB4
+               Info:      setup  0.00  8.32 Source position[0].builder.write_crc_TRELLIS_FF_Q.DI
+tx_calendar B: Info:      setup  0.00  7.38 Source entry_a0_TRELLIS_FF_Q_4.DI
+               Info: 1.65 ns logic, 5.73 ns routing
+```
+
+The calendar grows by 61 LUT4 and 201 FF in A and by 363 FF in B, where it loses 28 LUT4. The builders grow by 55 FF (A) and 63 FF (B).
+
+Out-of-context runs do not show the wires across the die, so we counted the LUT levels of the listed paths from the RTL:
+
+| Path | Before | After |
+|---|---|---|
+| `sched_client` to the builders' choice and state lookups | long wire, then 5 levels | long wire into a register, which drives the lookup locally (about 3 levels in A and 5 in B) |
+| `lookup_cal` to `entry_legal` and `slot_entry` | 7 to 9 levels | three stages of at most 4 levels each |
+| `entry_legal` to the calendar write enables | 5 levels over 70 tiles | registered write, then a 3-level decode |
+| calendar to `sched_client` | 7 levels | 3 levels, then 4 (B) or 2 (A) |
+| frame counter carry to the overhead fields | 8 levels | cycle compare into a register, then 4 levels |
+| `rx_aligned_lane` to the switch state | long wire, then 5 levels | long wire into a register |
+| builder write kind to the live-value table | 1 level, long wire, 2 levels | long wire from a register, then 2 levels |
+| `SEQ` access to the sequence table | 2 levels, then the 160-entry live lookup | 1 level, then the live lookup |
+| builder blocks to `INJECTED` and the arm bit | long wire, then 5 levels | long wire, then 4 levels into one flop |
+| shell reset to the calendar and builder flops | die-wide net | one flop a unit or sub-block, local net from there |
+
+## Left open
+
+- The full lane has not been placed again on these commits, so the full-die figures after the change are not known.
+- The builders' template and settings block RAM paths (settings word into the start state, and the forwarded state into the block RAM address, 10 and 15 endpoints in B) and the CRC step in A (5 endpoints) are unchanged.
+- The 160-entry lookups that remain (choice multiplexer, live-value tables of `lvt_ram`) are deep by construction, and the choice inputs come from the pacers.
+- Only seed 1 was run, with no hold figures.
