@@ -222,13 +222,22 @@ module builder_settings
     end
 
   always_ff @(posedge clk) begin
-    started_stream       <= start_stream;
-    started_adjust       <= start_adjust;
-    held_stream          <= started_stream;
-    held_adjust          <= started_adjust;
     held_sequence        <= sequence_read_data;
     host_sequence_stream <= op_stream;
     host_sequence_data   <= op_data[31:0];
+  end
+
+  // The builders hold the same stream numbers in their own pipelines, and
+  // synthesis merged those flops with these, which put the sequence table's
+  // write address in a builder. Loading only at a start keeps them apart.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++)
+      if (start[p]) begin
+        started_stream[p] <= start_stream[p];
+        started_adjust[p] <= start_adjust[p];
+      end
+    held_stream <= started_stream;
+    held_adjust <= started_adjust;
   end
 
   assign sequence_read_stream[0] = start_stream[0];
