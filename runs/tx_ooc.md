@@ -135,9 +135,43 @@ Out-of-context runs do not show the wires across the die, so we counted the LUT 
 | builder blocks to `INJECTED` and the arm bit | long wire, then 5 levels | long wire, then 4 levels into one flop |
 | shell reset to the calendar and builder flops | die-wide net | one flop a unit or sub-block, local net from there |
 
+## Full-lane placement of variant B
+
+We synthesized the lane of variant B at 9930d14 (before the next-frame register and the settings copies) and placed it with nextpnr-ecp5 `--placer static --threads 1 --seed 1 --timing-allow-fail`, stopping at the start of routing once the net dump was written. Its 3000 worst `clk_lane` endpoints were grouped as before. After placement nextpnr estimates `clk_lane` at 46.33 MHz, against 62.6 MHz at d9ca29b. The worst paths are now in the statistics store (23.65 ns) and the pacers (9,869 of the endpoints over 10 ns), which this work did not touch, and one placement is not enough to compare the two runs as a whole.
+
+```
+Info: Max frequency for clock              '$glbnet$clk_lane': 46.33 MHz (FAIL at 78.13 MHz)
+endpoints 85281, worst 23.65 ns
+```
+
+The transmit groups of the earlier list compare as follows. A group shown as gone has no endpoint among the 3000 worst, which end at 11.77 ns.
+
+| Group (source to end) | d9ca29b | 9930d14 |
+|---|---|---|
+| calendar `sched_client` to the builders' choice registers | 17.74 ns, 4 | gone |
+| calendar `sched_client` to the state table | 15.76 ns, 38 | gone |
+| calendar lookups to `entry_legal`, `slot_entry` and the schedule | 14.85 ns, 15 | gone |
+| `entry_legal` to the calendar write enables | 11.55 ns, 45 | gone |
+| shell reset to the calendar flops | 11.84 ns, 212 | gone (the reset copies themselves, 11.90 ns, 2) |
+| builders to the injector through `tx_blocks` | 12.96 ns, 50 | gone |
+| builder write flag to the state table | 12.86 ns, 83 | gone |
+| `rx_aligned_lane` to the switch state | 11.95 ns, 1 | gone |
+| builders' schedule copy to the choice registers | | 13.06 ns, 3 |
+| builder stream number to the sequence table | not listed (12.80 ns, 2 in A) | 14.70 ns, 90 |
+| builder CRC write to the CRC table | | 13.45 ns, 3 |
+
+The sequence table group grew because synthesis merged the settings' copies of the started stream with the builders' identical stream-number flops, so the table's write address came from a flop in a builder:
+
+```
+14.56 ns  role.builders.settings.sequences.live_TRELLIS_FF_Q_...CE
+    0.52 role.builders.position[1].builder.fcs_stream_number_TRELLIS_FF_Q_6.Q
+```
+
+At 4c6aa1f those copies load only at a start, which keeps them apart (32 flops of their own in the synthesized builders of variant B). This has not been placed again. The schedule copy is now the start of the choice multiplexer, whose inputs come from the pacers.
+
 ## Left open
 
-- The full lane has not been placed again on these commits, so the full-die figures after the change are not known.
+- Only variant B was placed as a full lane, once, and at 9930d14. Variant A and the last two commits have not been placed on the full die.
 - The builders' template and settings block RAM paths (settings word into the start state, and the forwarded state into the block RAM address, 10 and 15 endpoints in B) and the CRC step in A (5 endpoints) are unchanged.
 - The 160-entry lookups that remain (choice multiplexer, live-value tables of `lvt_ram`) are deep by construction, and the choice inputs come from the pacers.
 - Only seed 1 was run, with no hold figures.
