@@ -18,6 +18,8 @@ Fmax is the routed maximum frequency of `clk` on seed 1. The cell counts are yos
 | tx_calendar | B | 8dd8696 | static | 110.17 MHz | 3,854 | 39 | 1,699 | 0 | 0 |
 | tx_builders | A | 97e34da | heap | 122.62 MHz | 8,134 | 366 | 3,679 | 40 | 136 |
 | tx_builders | B | 97e34da | static | 120.13 MHz | 9,130 | 353 | 3,860 | 40 | 0 |
+| tx_builders | A | 4c6aa1f | heap | 121.48 MHz | 8,138 | 363 | 3,719 | 40 | 136 |
+| tx_builders | B | 4c6aa1f | static | 118.91 MHz | 9,111 | 353 | 3,900 | 40 | 0 |
 | tx_calendar | A | 4e135fa | static | 183.76 MHz | 1,231 | 37 | 936 | 0 | 0 |
 | tx_calendar | B | 4e135fa | static | 135.46 MHz | 3,826 | 42 | 2,062 | 0 | 0 |
 
@@ -103,22 +105,22 @@ Out of context, each unit was run on seed 1 before (d9ca29b, rerun for this reco
 
 | Unit | Variant | Placer | d9ca29b | After | Commit |
 |---|---|---|---|---|---|
-| tx_builders | A | heap | 119.33 MHz | 122.62 MHz | 97e34da |
-| tx_builders | B | static | 122.55 MHz | 120.13 MHz | 97e34da |
+| tx_builders | A | heap | 119.33 MHz | 121.48 MHz | 4c6aa1f |
+| tx_builders | B | static | 122.55 MHz | 118.91 MHz | 4c6aa1f |
 | tx_calendar | A | static | 142.21 MHz | 183.76 MHz | 4e135fa |
 | tx_calendar | B | static | 109.94 MHz | 135.46 MHz | 4e135fa |
 | error_injector | | static | 189.86 MHz | 223.61 MHz | 9930d14 |
 
-The injector has no `make ooc` target. It was synthesized alone with the same yosys and nextpnr options. The builders of variant B lose 2.4 MHz, which lies within the spread of single-seed runs, and their limit is still the CRC table's block RAM output into the CRC forwarding:
+The injector has no `make ooc` target. It was synthesized alone with the same yosys and nextpnr options. The builders of variant B lose 3.6 MHz (120.13 MHz at 97e34da), which lies within the spread of single-seed runs, and their limit is still the CRC table's block RAM output into the CRC forwarding:
 
 ```
-tx_builders B: Info:   clk-to-q  4.26  4.26 Source crcs.write_port[1].read_port[0].bank.block_ram.memory.0.0.DOB4
-               Info:      setup  0.00  8.32 Source position[0].builder.write_crc_TRELLIS_FF_Q.DI
+tx_builders B: Info:   clk-to-q  4.26  4.26 Source crcs.write_port[1].read_port[1].bank.block_ram.memory.0.0.DOB5
+               Info:      setup  0.00  8.41 Source position[1].builder.write_crc_TRELLIS_FF_Q_19.DI
 tx_calendar B: Info:      setup  0.00  7.38 Source entry_a0_TRELLIS_FF_Q_4.DI
                Info: 1.65 ns logic, 5.73 ns routing
 ```
 
-The calendar grows by 61 LUT4 and 201 FF in A and by 363 FF in B, where it loses 28 LUT4. The builders grow by 55 FF (A) and 63 FF (B).
+The calendar grows by 61 LUT4 and 201 FF in A and by 363 FF in B, where it loses 28 LUT4. The builders grow by 95 FF and 30 LUT4 in A and by 103 FF and 38 LUT4 in B.
 
 Out-of-context runs do not show the wires across the die, so we counted the LUT levels of the listed paths from the RTL:
 
