@@ -6,7 +6,7 @@ The transmit role turns the pacers' choices into the two blocks of every lane cy
 Builder pipeline
 ----------------
 
-We count the stages from the cycle *t* in which the calendar's schedule registers show a data cycle.
+The calendar and the builders can be placed far apart, so ``tx_builders`` registers the schedule before any decode, with a copy of each position's client for the builder, the state read and the signature read. We count the stages from the cycle *t* in which these registers show a data cycle, which is the cycle after the calendar's outputs show it.
 
 .. list-table::
    :header-rows: 1
@@ -121,12 +121,12 @@ Stream settings
 - A start reads its sequence number in its decide cycle, registers it, and writes the next number two cycles later. A ``SEQ`` access in cycle h uses the second builder's ports, so that builder starts nothing at h, and neither builder starts at h + 1, whose read would miss the host's write at h + 2. The host's write goes through the port that wins a same-address write, so a start of that stream by the first builder at h takes the old number and the written number stays for the next packet.
 - Settings and templates are not cleared by a lane reset.
 
-The error injector asks for its per-packet kinds through ``inject_kind`` and ``inject_client``. At the client's next start the builder flips FCS bit 0 (kind 1), takes SEQ + 1 and leaves SEQ + 2 (kind 2, skip), or takes SEQ - 1 and leaves SEQ (kind 3, repeat), and pulses ``inject_done``.
+The error injector asks for its per-packet kinds through ``inject_kind`` and ``inject_client``, which it registers, so an arm reaches the builders a cycle after it is written. The injector's count and arm bit see an injection a cycle after it is done. This is safe because a client never returns in the next cycle and starts at most one packet in eleven visits. At the client's next start the builder flips FCS bit 0 (kind 1), takes SEQ + 1 and leaves SEQ + 2 (kind 2, skip), or takes SEQ - 1 and leaves SEQ (kind 3, repeat), and pulses ``inject_done``.
 
 Calendar and switch
 -------------------
 
-The calendar registers of the window at 0x0001_0000 are flops. A request is registered, its address decoded in the next cycle, its slot and client looked up in the one after, and it is acted on in the fourth, so every access is answered four cycles after its request. ``CAL_B`` starts on the first 256-byte page after ``CAL_A``, which is 0x0200 in variant A and 0x0300 in variant B. A write answers a unit error when it targets the calendar in use, when a switch is under way, when the client number is neither below ``SLOTS`` nor 0x7F, or when the client already holds another slot of that calendar. A lane reset puts calendar A in use with every slot empty, so the first calendar is written into B and brought into use by a switch.
+The calendar registers of the window at 0x0001_0000 are flops. A request is registered and its address decoded in the next cycle. The slot's entry and the used flag of the new client are then selected in two stages, first within groups of eight and then among the groups, the write is checked in the fifth cycle and acted on in the sixth, so every access is answered six cycles after its request. A calendar write lands in the cycle after its answer. ``CAL_B`` starts on the first 256-byte page after ``CAL_A``, which is 0x0200 in variant A and 0x0300 in variant B. A write answers a unit error when it targets the calendar in use, when a switch is under way, when the client number is neither below ``SLOTS`` nor 0x7F, or when the client already holds another slot of that calendar. A lane reset puts calendar A in use with every slot empty, so the first calendar is written into B and brought into use by a switch.
 
 The switch runs through three states, shown in ``CAL_STATUS``:
 
@@ -148,14 +148,19 @@ The switch runs through three states, shown in ``CAL_STATUS``:
 
 An acknowledge is taken only in the request state, from a good overhead delivered by ``oh_cross`` while the receive frame lock (synchronized) and ``rx_aligned_lane`` are both high, and only with SA = 1, SAC equal to the target and SAN equal to the current number. SR stays set through the announce multiframe. A field whose valid bit is 0 (SRC and SRN, SAC and SAN, SPC) is sent as 0.
 
-Our own acknowledge follows each good received overhead: SA = 1 with its SRC and SRN when it carries SR = 1 and ``RX_CAL_READY`` marks that calendar, and SA = 0 otherwise. RDI is sent while the receive side is not frame locked or not aligned.
+Our own acknowledge follows each good received overhead: SA = 1 with its SRC and SRN when it carries SR = 1 and ``RX_CAL_READY`` marks that calendar, and SA = 0 otherwise. RDI is sent while the receive side is not frame locked or not aligned. The received overhead, the frame lock and ``rx_aligned_lane`` are registered at the calendar's input, so both decisions see them a cycle late.
 
-Overhead blocks are assembled at the overhead cycle, their CRC is computed over the next two cycles (OH0 bits, then OH1 bits), and ``oh_blocks`` is held until the next frame.
+The schedule is looked up in two stages as well, four pairs at a time and then the group, so ``sched_*`` follow the frame counter by two cycles. Overhead blocks are assembled at the overhead cycle, their CRC is computed over the next two cycles (OH0 bits, then OH1 bits), and ``oh_blocks`` is held until the next frame.
 
 Received overhead crossing
 --------------------------
 
 ``oh_cross`` carries the 64 OH0 payload bits of each ``oh_rx_valid`` with a four-phase handshake. The receive side loads a holding register that has no reset and raises a request, the lane side takes the fields on the rising edge of the synchronized request, and the request falls when the acknowledge comes back. A receive reset only lowers the request, which delivers nothing. A transfer takes about eight cycles, far less than a frame, and an overhead that arrives during one is dropped. The frame-lock level crosses through ``sync_bit``. The holding register's 64 bits must reach the lane flops within two lane periods of routed delay.
+
+Resets
+------
+
+Every unit registers its ``rst`` input once more and uses only those copies inside. ``tx_calendar`` keeps one copy for each calendar and one for the rest, ``tx_builders`` one for each builder, one for the settings and one for the client state flags, and ``error_injector`` one. The copies are kept apart in synthesis, so each drives a local net. Every flop of these units leaves reset one cycle after ``rst`` falls.
 
 Integration
 -----------
@@ -174,7 +179,7 @@ Integration
    * - ``oh_blocks[131:0]``
      - ``tx_calendar``
      - ``tx_builders``
-     - OH1 and OH0, held from two cycles after ``sched_overhead``
+     - OH1 and OH0, held from the cycle after ``sched_overhead``
    * - ``oh_valid``, ``oh_fields[63:0]``, ``rx_locked``
      - ``oh_cross``
      - ``tx_calendar``

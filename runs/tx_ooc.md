@@ -16,6 +16,12 @@ Fmax is the routed maximum frequency of `clk` on seed 1. The cell counts are yos
 | tx_builders | B | 8dd8696 | static | 122.55 MHz | 9,073 | 353 | 3,797 | 40 | 0 |
 | tx_calendar | A | 8dd8696 | static | 142.21 MHz | 1,170 | 34 | 735 | 0 | 0 |
 | tx_calendar | B | 8dd8696 | static | 110.17 MHz | 3,854 | 39 | 1,699 | 0 | 0 |
+| tx_builders | A | 97e34da | heap | 122.62 MHz | 8,134 | 366 | 3,679 | 40 | 136 |
+| tx_builders | B | 97e34da | static | 120.13 MHz | 9,130 | 353 | 3,860 | 40 | 0 |
+| tx_builders | A | 4c6aa1f | heap | 121.48 MHz | 8,138 | 363 | 3,719 | 40 | 136 |
+| tx_builders | B | 4c6aa1f | static | 118.91 MHz | 9,111 | 353 | 3,900 | 40 | 0 |
+| tx_calendar | A | 4e135fa | static | 183.76 MHz | 1,231 | 37 | 936 | 0 | 0 |
+| tx_calendar | B | 4e135fa | static | 135.46 MHz | 3,826 | 42 | 2,062 | 0 | 0 |
 
 The calendar was not changed. Its figures match the ones taken on main before this work (142 MHz and 110 MHz).
 
@@ -75,3 +81,99 @@ Variant B grows by 432 LUT4 and 210 FF. Part of it is the CRC's own live-value t
 - Only seed 1 was run, and nextpnr reported no hold figures.
 - The 108.44 MHz of variant B with the heap placer and the stopped static run of variant A are single runs outside `make ooc`.
 - These are out-of-context runs. The builders have not yet been timed in the full lane.
+
+## Full-die paths
+
+After placement of the whole lane at d9ca29b, nextpnr estimated `clk_lane` at 51.2 MHz (A) and 62.6 MHz (B), although every transmit unit had passed 104 MHz out of context. The transmit paths that failed were long wires into deep cones. The calendar's `sched_client` flops sit at one end of the die and fed about five LUT levels of choice multiplexer and state-table lookup in the builders at the other (14.90 ns in A, 17.74 ns in B). The calendar's register lookups ran a 160-entry multiplexer, the used-flag lookup and the legality compare in one cycle (13.92 ns in A), and its write enables came straight from that check. The shell's `rst_lane` drove every calendar flop across the die (282 endpoints in A). Inside the builders, the state write flag was decoded from the write kind before it crossed to the live-value table (83 endpoints in B), and a builder block reached the injector's 32-bit `INJECTED` enable in the cycle it arrived (32 endpoints in A). These estimates use fixed cell delays, so they rank the paths and are not sign-off figures.
+
+```
+14.90 ns  role.builders.position[0].builder.read_choice_stream_TRELLIS_FF_Q.DI (60,29)
+    0.52 role.transmit_calendar.sched_client_TRELLIS_FF_Q.Q (11,68)
+    9.17 role.builders.position[0].builder.read_choice_stream_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1.F (88,28)
+```
+
+We fixed them as follows:
+
+- `tx_builders` registers `sched_*` before any decode. Each position keeps three kept copies of its client, one each for the builder, the state read and the signature read. The transmit path grows by one cycle. The builders' own stages and the four cycles from the sampled choice to `take_*` are unchanged.
+- The calendar looks up the schedule in two stages (four pairs, then the group), so `sched_*` follow the frame counter by two cycles. Register slot and used-flag lookups also take two stages, the legality check a third, and a calendar write lands from registers a cycle after the answer. Every calendar access is now answered six cycles after its request instead of four.
+- The overhead-cycle and boundary flags and the next frame's index are registers, and the received overhead, frame lock and alignment are registered at the calendar's input.
+- The builders register the state, CRC and signature write flags and the settings register the `SEQ` access flag one stage ahead.
+- The injector registers `inject_kind` and `inject_client`, and its count, arm bit and `INJECTED` see an injection a cycle late. Its block path stays one register, because the sideband `tx_block_client` leads `tx_blocks` by exactly that register.
+- Every unit registers `rst` once more (the calendar once per calendar and once for the rest, the builders once per builder, once for the settings and once for the state flags, the injector once) and uses only the copies. The synthesized netlists hold every copy: 2 + 1 reset flops in the calendar, 2 + 1 + 1 in the builders, and 10 (A) or 14 (B) flops for each of the two read-client copies.
+
+Out of context, each unit was run on seed 1 before (d9ca29b, rerun for this record) and after:
+
+| Unit | Variant | Placer | d9ca29b | After | Commit |
+|---|---|---|---|---|---|
+| tx_builders | A | heap | 119.33 MHz | 121.48 MHz | 4c6aa1f |
+| tx_builders | B | static | 122.55 MHz | 118.91 MHz | 4c6aa1f |
+| tx_calendar | A | static | 142.21 MHz | 183.76 MHz | 4e135fa |
+| tx_calendar | B | static | 109.94 MHz | 135.46 MHz | 4e135fa |
+| error_injector | | static | 189.86 MHz | 223.61 MHz | 9930d14 |
+
+The injector has no `make ooc` target. It was synthesized alone with the same yosys and nextpnr options. The builders of variant B lose 3.6 MHz (120.13 MHz at 97e34da), which lies within the spread of single-seed runs, and their limit is still the CRC table's block RAM output into the CRC forwarding:
+
+```
+tx_builders B: Info:   clk-to-q  4.26  4.26 Source crcs.write_port[1].read_port[1].bank.block_ram.memory.0.0.DOB5
+               Info:      setup  0.00  8.41 Source position[1].builder.write_crc_TRELLIS_FF_Q_19.DI
+tx_calendar B: Info:      setup  0.00  7.38 Source entry_a0_TRELLIS_FF_Q_4.DI
+               Info: 1.65 ns logic, 5.73 ns routing
+```
+
+The calendar grows by 61 LUT4 and 201 FF in A and by 363 FF in B, where it loses 28 LUT4. The builders grow by 95 FF and 30 LUT4 in A and by 103 FF and 38 LUT4 in B.
+
+Out-of-context runs do not show the wires across the die, so we counted the LUT levels of the listed paths from the RTL:
+
+| Path | Before | After |
+|---|---|---|
+| `sched_client` to the builders' choice and state lookups | long wire, then 5 levels | long wire into a register, which drives the lookup locally (about 3 levels in A and 5 in B) |
+| `lookup_cal` to `entry_legal` and `slot_entry` | 7 to 9 levels | three stages of at most 4 levels each |
+| `entry_legal` to the calendar write enables | 5 levels over 70 tiles | registered write, then a 3-level decode |
+| calendar to `sched_client` | 7 levels | 3 levels, then 4 (B) or 2 (A) |
+| frame counter carry to the overhead fields | 8 levels | cycle compare into a register, then 4 levels |
+| `rx_aligned_lane` to the switch state | long wire, then 5 levels | long wire into a register |
+| builder write kind to the live-value table | 1 level, long wire, 2 levels | long wire from a register, then 2 levels |
+| `SEQ` access to the sequence table | 2 levels, then the 160-entry live lookup | 1 level, then the live lookup |
+| builder blocks to `INJECTED` and the arm bit | long wire, then 5 levels | long wire, then 4 levels into one flop |
+| shell reset to the calendar and builder flops | die-wide net | one flop a unit or sub-block, local net from there |
+
+## Full-lane placement of variant B
+
+We synthesized the lane of variant B at 9930d14 (before the next-frame register and the settings copies) and placed it with nextpnr-ecp5 `--placer static --threads 1 --seed 1 --timing-allow-fail`, stopping at the start of routing once the net dump was written. Its 3000 worst `clk_lane` endpoints were grouped as before. After placement nextpnr estimates `clk_lane` at 46.33 MHz, against 62.6 MHz at d9ca29b. The worst paths are now in the statistics store (23.65 ns) and the pacers (9,869 of the endpoints over 10 ns), which this work did not touch, and one placement is not enough to compare the two runs as a whole.
+
+```
+Info: Max frequency for clock              '$glbnet$clk_lane': 46.33 MHz (FAIL at 78.13 MHz)
+endpoints 85281, worst 23.65 ns
+```
+
+The transmit groups of the earlier list compare as follows. A group shown as gone has no endpoint among the 3000 worst, which end at 11.77 ns.
+
+| Group (source to end) | d9ca29b | 9930d14 |
+|---|---|---|
+| calendar `sched_client` to the builders' choice registers | 17.74 ns, 4 | gone |
+| calendar `sched_client` to the state table | 15.76 ns, 38 | gone |
+| calendar lookups to `entry_legal`, `slot_entry` and the schedule | 14.85 ns, 15 | gone |
+| `entry_legal` to the calendar write enables | 11.55 ns, 45 | gone |
+| shell reset to the calendar flops | 11.84 ns, 212 | gone (the reset copies themselves, 11.90 ns, 2) |
+| builders to the injector through `tx_blocks` | 12.96 ns, 50 | gone |
+| builder write flag to the state table | 12.86 ns, 83 | gone |
+| `rx_aligned_lane` to the switch state | 11.95 ns, 1 | gone |
+| builders' schedule copy to the choice registers | | 13.06 ns, 3 |
+| builder stream number to the sequence table | not listed (12.80 ns, 2 in A) | 14.70 ns, 90 |
+| builder CRC write to the CRC table | | 13.45 ns, 3 |
+
+The sequence table group grew because synthesis merged the settings' copies of the started stream with the builders' identical stream-number flops, so the table's write address came from a flop in a builder:
+
+```
+14.56 ns  role.builders.settings.sequences.live_TRELLIS_FF_Q_...CE
+    0.52 role.builders.position[1].builder.fcs_stream_number_TRELLIS_FF_Q_6.Q
+```
+
+At 4c6aa1f those copies load only at a start, which keeps them apart (32 flops of their own in the synthesized builders of variant B). This has not been placed again. The schedule copy is now the start of the choice multiplexer, whose inputs come from the pacers.
+
+## Left open
+
+- Only variant B was placed as a full lane, once, and at 9930d14. Variant A and the last two commits have not been placed on the full die.
+- The builders' template and settings block RAM paths (settings word into the start state, and the forwarded state into the block RAM address, 10 and 15 endpoints in B) and the CRC step in A (5 endpoints) are unchanged.
+- The 160-entry lookups that remain (choice multiplexer, live-value tables of `lvt_ram`) are deep by construction, and the choice inputs come from the pacers.
+- Only seed 1 was run, with no hold figures.
