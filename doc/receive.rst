@@ -152,7 +152,7 @@ The sustained rate is at most one packet event per five blocks of each position 
 Registers
 ---------
 
-The window at 0x0006_0000 is served on ``clk_lane`` by ``rx_calendar_regs``. Every access is answered two cycles after its request.
+The window at 0x0006_0000 is served on ``clk_lane`` by ``rx_calendar_regs``. Every access is answered four cycles after its request. The request is registered at the port and decoded in the next cycle before it acts, which keeps the address compare and the lane reset off the paths into the counters and the calendar memories.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,9 @@ A write that meets a calendar switch has these outcomes:
 Resets
 ------
 
-``rst_rx`` restarts the search, clears the calendar state (the next lock takes the calendar from the first good overhead), clears every client's state and flushes the event queues. Registers, counts and the calendars are kept. ``rst_lane`` also clears the counts and the lane side status. While ``rst_lane`` is asserted the register port takes no request.
+``rst_rx`` restarts the search, clears the calendar state (the next lock takes the calendar from the first good overhead), clears every client's state and flushes the event queues. Registers, counts and the calendars are kept. ``rst_lane`` also clears the counts and the lane side status. While ``rst_lane`` is asserted the register port takes no request, and a request in the first cycle after it falls is served.
+
+Each unit registers its reset input once more on its own clock and uses only that copy inside (``rx_checkers`` keeps one copy per checker and one for the shared tables). A unit therefore leaves reset one cycle after its reset input falls.
 
 Ports
 -----

@@ -13,6 +13,18 @@ module oh_cross (
   output logic        rx_locked
 );
 
+  // UNIT RESETS
+  (* keep *) logic receive_reset;
+  (* keep *) logic lane_reset;
+
+  always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx) receive_reset <= 1'b1;
+    else receive_reset <= 1'b0;
+
+  always_ff @(posedge clk_lane or posedge rst_lane)
+    if (rst_lane) lane_reset <= 1'b1;
+    else lane_reset <= 1'b0;
+
   // RECEIVE SIDE
   // The holding register has no reset, so a receive reset in the middle of a
   // transfer cannot change the fields while the lane side samples them. An
@@ -28,22 +40,22 @@ module oh_cross (
   always_ff @(posedge clk_rx)
     if (oh_rx_valid && idle_rx) hold <= oh_rx_fields;
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) request <= 1'b0;
+  always_ff @(posedge clk_rx or posedge receive_reset)
+    if (receive_reset) request <= 1'b0;
     else if (oh_rx_valid && idle_rx) request <= 1'b1;
     else if (acknowledge_rx) request <= 1'b0;
 
-  sync_bit acknowledge_sync (.clk(clk_rx), .rst(rst_rx), .in(acknowledge), .out(acknowledge_rx));
+  sync_bit acknowledge_sync (.clk(clk_rx), .rst(receive_reset), .in(acknowledge), .out(acknowledge_rx));
 
   // LANE SIDE
   // Fields are taken on the rising edge of the request only, so the falling
   // request after a receive reset delivers nothing.
   logic request_lane;
 
-  sync_bit request_sync (.clk(clk_lane), .rst(rst_lane), .in(request), .out(request_lane));
+  sync_bit request_sync (.clk(clk_lane), .rst(lane_reset), .in(request), .out(request_lane));
 
-  always_ff @(posedge clk_lane or posedge rst_lane)
-    if (rst_lane) begin
+  always_ff @(posedge clk_lane or posedge lane_reset)
+    if (lane_reset) begin
       acknowledge <= 1'b0;
       oh_valid    <= 1'b0;
     end else begin
@@ -55,6 +67,6 @@ module oh_cross (
     if (request_lane && !acknowledge) oh_fields <= hold;
 
   // FRAME LOCK
-  sync_bit lock_sync (.clk(clk_lane), .rst(rst_lane), .in(rx_frame_locked), .out(rx_locked));
+  sync_bit lock_sync (.clk(clk_lane), .rst(lane_reset), .in(rx_frame_locked), .out(rx_locked));
 
 endmodule

@@ -39,13 +39,25 @@ module rx_calendar_regs
 
   localparam int DEPTH = 2 ** (PAIR_BITS + 1);
 
+  // UNIT RESETS
+  (* keep *) logic lane_reset;
+  (* keep *) logic receive_reset;
+
+  always_ff @(posedge clk_lane or posedge rst_lane)
+    if (rst_lane) lane_reset <= 1'b1;
+    else lane_reset <= 1'b0;
+
+  always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx) receive_reset <= 1'b1;
+    else receive_reset <= 1'b0;
+
   // RECEIVE RESET SEEN ON THE LANE CLOCK
-  // Asserted with rst_rx and released two lane cycles after it, so the lane
+  // Asserted with the receive reset and released two lane cycles after it, so the lane
   // side of every crossing below restarts together with the receive side.
   logic rx_reset_lane;
 
   sync_bit #(.RESET_VALUE(1'b1)) rx_reset_sync (
-    .clk(clk_lane), .rst(rst_rx || rst_lane), .in(1'b0), .out(rx_reset_lane)
+    .clk(clk_lane), .rst(receive_reset || lane_reset), .in(1'b0), .out(rx_reset_lane)
   );
 
   // STATUS SNAPSHOT
@@ -70,11 +82,11 @@ module rx_calendar_regs
 
   // The hold register changes only after the lane side has taken the previous snapshot.
   sync_bit acknowledge_sync (
-    .clk(clk_rx), .rst(rst_rx), .in(status_acknowledge), .out(status_acknowledge_rx)
+    .clk(clk_rx), .rst(receive_reset), .in(status_acknowledge), .out(status_acknowledge_rx)
   );
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) begin
+  always_ff @(posedge clk_rx or posedge receive_reset)
+    if (receive_reset) begin
       status_request <= 1'b0;
       status_hold    <= '0;
     end else if (status_acknowledge_rx == status_request) begin
@@ -110,8 +122,8 @@ module rx_calendar_regs
       armed  <= status_hold.armed;
     end
 
-  always_ff @(posedge clk_lane or posedge rst_lane)
-    if (rst_lane) begin
+  always_ff @(posedge clk_lane or posedge lane_reset)
+    if (lane_reset) begin
       phase        <= 1'b0;
       index        <= '0;
       in_use       <= 1'b0;
@@ -130,14 +142,29 @@ module rx_calendar_regs
   logic lock_lost_lane;
 
   pulse_cross crc_error_cross (
-    .source_clk(clk_rx), .source_rst(rst_rx), .source_pulse(oh_crc_error),
+    .source_clk(clk_rx), .source_rst(receive_reset), .source_pulse(oh_crc_error),
     .target_clk(clk_lane), .target_rst(rx_reset_lane), .target_pulse(crc_error_lane)
   );
 
   pulse_cross lock_lost_cross (
-    .source_clk(clk_rx), .source_rst(rst_rx), .source_pulse(lock_lost),
+    .source_clk(clk_rx), .source_rst(receive_reset), .source_pulse(lock_lost),
     .target_clk(clk_lane), .target_rst(rx_reset_lane), .target_pulse(lock_lost_lane)
   );
+
+  // REQUEST
+  // The request flops have no reset. The request is qualified by lane_reset
+  // one stage later, so one taken in the first cycle after the reset is served.
+  logic        request;
+  logic        request_write;
+  logic [15:0] request_addr;
+  logic [6:0]  request_data;
+
+  always_ff @(posedge clk_lane) begin
+    request       <= reg_req;
+    request_write <= reg_write;
+    request_addr  <= reg_addr;
+    request_data  <= reg_wdata[6:0];
+  end
 
   // REGISTER DECODE
   // RX_CAL_B starts on the first 256-byte page after RX_CAL_A, which is
@@ -145,34 +172,44 @@ module rx_calendar_regs
   localparam logic [15:0] CALENDAR_A_BASE = 16'h0100;
   localparam logic [15:0] CALENDAR_B_BASE = 16'((32'h0100 + 4 * SLOTS + 32'hFF) & 32'hFF00);
 
-  logic       is_status;
-  logic       is_crc_errors;
-  logic       is_lock_losses;
-  logic       is_calendar_a;
-  logic       is_calendar_b;
-  logic       is_calendar;
-  logic       calendar_select;  // 0 for RX_CAL_A, 1 for RX_CAL_B
+  logic               in_calendar_a;
+  logic               in_calendar_b;
+  logic               decoded;
+  logic               decoded_write;
+  logic [6:0]         decoded_data;
+  logic               is_status;
+  logic               is_crc_errors;
+  logic               is_lock_losses;
+  logic               is_calendar;
+  logic               calendar_select;  // 0 for RX_CAL_A, 1 for RX_CAL_B
   logic [PAIR_BITS:0] slot;
-  logic       accept;
-  logic       refuse;
 
-  assign is_status       = reg_addr == 16'h0000;
-  assign is_crc_errors   = reg_addr == 16'h0004;
-  assign is_lock_losses  = reg_addr == 16'h0008;
-  assign is_calendar_a   = reg_addr >= CALENDAR_A_BASE && reg_addr < CALENDAR_A_BASE + 16'(4 * SLOTS);
-  assign is_calendar_b   = reg_addr >= CALENDAR_B_BASE && reg_addr < CALENDAR_B_BASE + 16'(4 * SLOTS);
-  assign is_calendar     = (is_calendar_a || is_calendar_b) && reg_addr[1:0] == 2'b00;
-  assign calendar_select = is_calendar_b;
-  assign slot            = (PAIR_BITS+1)'((reg_addr - (is_calendar_b ? CALENDAR_B_BASE : CALENDAR_A_BASE)) >> 2);
-  assign accept          = reg_req && !rst_lane;
-  assign refuse          = !(is_status || is_crc_errors || is_lock_losses || is_calendar)
-                           || (reg_write && is_status)
-                           || (reg_write && is_calendar && in_use_known && calendar_select == in_use);
+  assign in_calendar_a = request_addr >= CALENDAR_A_BASE && request_addr < CALENDAR_A_BASE + 16'(4 * SLOTS);
+  assign in_calendar_b = request_addr >= CALENDAR_B_BASE && request_addr < CALENDAR_B_BASE + 16'(4 * SLOTS);
 
-  logic                 calendar_write;
-  logic [PAIR_BITS:0]   memory_address;
+  always_ff @(posedge clk_lane or posedge lane_reset)
+    if (lane_reset) decoded <= 1'b0;
+    else decoded <= request;
 
-  assign calendar_write = accept && reg_write && is_calendar && !refuse;
+  always_ff @(posedge clk_lane) begin
+    decoded_write   <= request_write;
+    decoded_data    <= request_data;
+    is_status       <= request_addr == 16'h0000;
+    is_crc_errors   <= request_addr == 16'h0004;
+    is_lock_losses  <= request_addr == 16'h0008;
+    is_calendar     <= (in_calendar_a || in_calendar_b) && request_addr[1:0] == 2'b00;
+    calendar_select <= in_calendar_b;
+    slot            <= (PAIR_BITS+1)'((request_addr - (in_calendar_b ? CALENDAR_B_BASE : CALENDAR_A_BASE)) >> 2);
+  end
+
+  logic               refuse;
+  logic               calendar_write;
+  logic [PAIR_BITS:0] memory_address;
+
+  assign refuse         = !(is_status || is_crc_errors || is_lock_losses || is_calendar)
+                          || (decoded_write && is_status)
+                          || (decoded_write && is_calendar && in_use_known && calendar_select == in_use);
+  assign calendar_write = decoded && decoded_write && is_calendar && !refuse;
   assign memory_address = {calendar_select, slot[PAIR_BITS:1]};
 
   // COUNTERS
@@ -181,18 +218,20 @@ module rx_calendar_regs
   logic        clear_crc_errors;
   logic        clear_lock_losses;
 
-  assign clear_crc_errors  = accept && reg_write && is_crc_errors;
-  assign clear_lock_losses = accept && reg_write && is_lock_losses;
+  assign clear_crc_errors  = decoded && decoded_write && is_crc_errors;
+  assign clear_lock_losses = decoded && decoded_write && is_lock_losses;
 
-  // A clear in the cycle of an increment leaves a count of one.
+  // A clear in the cycle of an increment leaves a count of one. The carry out
+  // of the increment marks the saturated count.
   function automatic logic [31:0] count_step(input logic [31:0] count, input logic clear, input logic increment);
-    logic [31:0] base;
-    base = clear ? 32'd0 : count;
-    return base + 32'(increment && base != 32'hFFFF_FFFF);
+    logic [32:0] sum;
+    sum = {1'b0, count} + 33'(increment);
+    if (clear) return {31'd0, increment};
+    return sum[32] ? count : sum[31:0];
   endfunction
 
-  always_ff @(posedge clk_lane or posedge rst_lane)
-    if (rst_lane) begin
+  always_ff @(posedge clk_lane or posedge lane_reset)
+    if (lane_reset) begin
       crc_errors  <= '0;
       lock_losses <= '0;
     end else begin
@@ -212,7 +251,7 @@ module rx_calendar_regs
       for (int a = 0; a < DEPTH; a++) memory[a] = NO_CLIENT;
 
     always_ff @(posedge clk_lane) begin
-      if (calendar_write && slot[0] == 1'(parity)) memory[memory_address] <= reg_wdata[6:0];
+      if (calendar_write && slot[0] == 1'(parity)) memory[memory_address] <= decoded_data;
       lane_entry[parity] <= memory[memory_address];
     end
 
@@ -226,23 +265,21 @@ module rx_calendar_regs
   logic [1:0] pending_kind;  // 0 status, 1 CRC errors, 2 lock losses, 3 calendar
   logic       pending_odd;
 
-  always_ff @(posedge clk_lane or posedge rst_lane)
-    if (rst_lane) begin
+  always_ff @(posedge clk_lane or posedge lane_reset)
+    if (lane_reset) begin
       pending <= 1'b0;
       reg_ack <= 1'b0;
       reg_err <= 1'b0;
     end else begin
-      pending <= accept;
+      pending <= decoded;
       reg_ack <= pending;
       reg_err <= pending && pending_err;
     end
 
   always_ff @(posedge clk_lane) begin
-    if (accept) begin
-      pending_err  <= refuse;
-      pending_kind <= is_calendar ? 2'd3 : is_lock_losses ? 2'd2 : is_crc_errors ? 2'd1 : 2'd0;
-      pending_odd  <= slot[0];
-    end
+    pending_err  <= refuse;
+    pending_kind <= is_calendar ? 2'd3 : is_lock_losses ? 2'd2 : is_crc_errors ? 2'd1 : 2'd0;
+    pending_odd  <= slot[0];
 
     unique case (pending_kind)
       2'd0: reg_rdata <= {16'h0, 2'b00, index, 4'h0, armed, in_use, phase, locked};

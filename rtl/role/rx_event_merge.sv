@@ -17,6 +17,13 @@ module rx_event_merge
   output logic                 event_overflow  // an event was dropped, never expected
 );
 
+  // UNIT RESET
+  (* keep *) logic unit_reset;
+
+  always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx) unit_reset <= 1'b1;
+    else unit_reset <= 1'b0;
+
   // Queue 0 holds packet events, queue 1 client reports. Each takes two events
   // a cycle into two interleaved banks, so a bank sees at most one write.
   localparam int PACKET_DEPTH = VARIANT == 0 ? 32 : 64;
@@ -82,8 +89,8 @@ module rx_event_merge
       assign bank_head[b] = memory[read_pointer[BITS-1:1]];
     end
 
-    always_ff @(posedge clk_rx or posedge rst_rx)
-      if (rst_rx) begin
+    always_ff @(posedge clk_rx or posedge unit_reset)
+      if (unit_reset) begin
         write_pointer <= '0;
         read_pointer  <= '0;
       end else begin
@@ -102,8 +109,8 @@ module rx_event_merge
   assign queue_pop[1] = queue_ready[1];
   assign queue_pop[0] = queue_ready[0] && !queue_ready[1];
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) begin
+  always_ff @(posedge clk_rx or posedge unit_reset)
+    if (unit_reset) begin
       rx_event_valid <= 1'b0;
       event_overflow <= 1'b0;
     end else begin
