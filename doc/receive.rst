@@ -25,7 +25,7 @@ The receive role takes the two blocks a cycle that the shell delivers on ``clk_r
 Frame search and lock
 ---------------------
 
-The receiver treats the blocks as one stream and looks for OH0 followed by OH1 at both block phases every cycle. Phase 0 pairs the two positions of one cycle. Phase 1 pairs position 1 of the previous valid cycle with position 0 of the current one, so the stream is delayed by one block and re-paired before anything else sees it. A pair counts as an overhead when both blocks have a control header, type 0x4B and their markers, whatever the CRC.
+The receiver treats the blocks as one stream and looks for OH0 followed by OH1 at both block phases every cycle. Each block is marked as OH0 or OH1 in a register stage ahead of the search. Phase 0 pairs the two positions of one cycle. Phase 1 pairs position 1 of the previous valid cycle with position 0 of the current one, so the stream is delayed by one block and re-paired before anything else sees it. A pair counts as an overhead when both blocks have a control header, type 0x4B and their markers, whatever the CRC.
 
 Lock follows the specification's rule with a three-state machine:
 
@@ -62,12 +62,12 @@ When the lock is gained the checkers are told to resynchronise, as described bel
 Checkers
 --------
 
-Checker *p* takes the blocks of position *p*. Both read and write the same per-client state through a two-write, two-read live-value table (``lvt_ram``), built from LUT RAM in variant A and block RAM in variant B.
+Checker *p* takes the blocks of position *p*. Both read and write the same per-client state through a two-write, two-read live-value table, built from LUT RAM in variant A and block RAM in variant B. ``rx_checkers`` builds the table from four ``lvt_bank`` banks itself, instead of through ``lvt_ram``, so that every bank gets its own copy of the read address and of the write port.
 
 Client loop
 ~~~~~~~~~~~
 
-A block passes three stages. In the first, the client number addresses the state. In the second, the state arrives and is only registered, together with the decoded block and the per-client flags, because a block RAM read leaves little of that cycle. In the third, the new state is computed and written. A client that comes back two cycles after its last block, which a calendar switch allows, reads in the cycle of that write and gets the new value from the table's write-first forwarding. This is the pipeline of the per-client state model (``model/client_state.m``), without further bypasses.
+A block is registered at the checkers' input, where its client number is copied once for each bank, once for the live-value and flag lookups and once for the checker. It then passes three stages. In the first, the client number addresses the state. In the second, the state arrives and is only registered, together with the decoded block and the per-client flags, because a block RAM read leaves little of that cycle. In the third, the new state is computed and written. A client that comes back two cycles after its last block, which a calendar switch allows, reads in the cycle of that write and gets the new value from the table's write-first forwarding. The forwarding compare is made one cycle early from the registers that feed the read address and the write, so the cycle of the read sees only its registered result. This is the pipeline of the per-client state model (``model/client_state.m``), without further bypasses.
 
 Per-client state
 ~~~~~~~~~~~~~~~~
@@ -132,7 +132,7 @@ The terminate block leaves the loop with the state it read and goes through a pi
 - Latency is the time count at the start block minus the timestamp. The start time is rebuilt from the time at the terminate minus the packet's duration modulo 2^24, which is exact for packets shorter than 2^24 cycles (214 ms). The longest legal packet takes 1,155 client blocks, at most 46,200 cycles in variant B. A negative latency reads 0 and one of 2^32 cycles or more reads 0xFFFF_FFFF.
 - The foreign and FCS verdicts are ready four cycles after the terminate's write and reach the client's counts at its next block after that, so they appear in the following report at the latest.
 
-The time count is sampled in the second loop stage, 5 ``clk_rx`` cycles after the start block was at ``rx_blocks`` in phase 0. In phase 1 the cycle is counted from the ``rx_blocks`` cycle that completes the pair. Latency therefore includes those cycles, the shell's own delay and the two to four cycles of the time count crossing.
+The time count reaching the second loop stage is the value ``time_count_rx`` had 5 ``clk_rx`` cycles after the start block was at ``rx_blocks`` in phase 0. The checkers delay the time count by one stage more than the blocks at their input, which makes up for the marker stage of the calendar. In phase 1 the cycle is counted from the ``rx_blocks`` cycle that completes the pair. Latency therefore includes those cycles, the shell's own delay and the two to four cycles of the time count crossing.
 
 Event merging
 -------------

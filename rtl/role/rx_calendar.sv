@@ -83,33 +83,64 @@ module rx_calendar
   localparam crc_masks_t  OVERHEAD_MASKS = overhead_masks();
   localparam logic [15:0] OVERHEAD_SEED  = overhead_seed();
 
+  // UNIT RESET
+  (* keep *) logic unit_reset;
+
+  always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx) unit_reset <= 1'b1;
+    else unit_reset <= 1'b0;
+
   // INPUT REGISTERS
   logic        in_valid;
   logic [65:0] in_block0;
   logic [65:0] in_block1;
+
+  always_ff @(posedge clk_rx or posedge unit_reset)
+    if (unit_reset) in_valid <= 1'b0;
+    else in_valid <= rx_valid;
+
+  always_ff @(posedge clk_rx)
+    if (rx_valid) {in_block1, in_block0} <= rx_blocks;
+
+  // OVERHEAD MARKERS
+  // Each block is classified a cycle ahead of the search, so the lock state
+  // sees only flags.
+  logic        scan_valid;
+  logic [65:0] scan_block0;
+  logic [65:0] scan_block1;
+  logic [1:0]  scan_oh0;
+  logic [1:0]  scan_oh1;
   logic [65:0] last_block1;  // position 1 of the previous valid cycle
+  logic        last_oh0;
   logic        last_present;
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) begin
-      in_valid     <= 1'b0;
+  always_ff @(posedge clk_rx or posedge unit_reset)
+    if (unit_reset) begin
+      scan_valid   <= 1'b0;
       last_present <= 1'b0;
     end else begin
-      in_valid <= rx_valid;
-      if (in_valid) last_present <= 1'b1;
+      scan_valid <= in_valid;
+      if (scan_valid) last_present <= 1'b1;
     end
 
   always_ff @(posedge clk_rx) begin
-    if (rx_valid) {in_block1, in_block0} <= rx_blocks;
-    if (in_valid) last_block1 <= in_block1;
+    if (in_valid) begin
+      scan_block0 <= in_block0;
+      scan_block1 <= in_block1;
+      scan_oh0    <= {is_overhead(in_block1[17:0], OH0_MARKER), is_overhead(in_block0[17:0], OH0_MARKER)};
+      scan_oh1    <= {is_overhead(in_block1[17:0], OH1_MARKER), is_overhead(in_block0[17:0], OH1_MARKER)};
+    end
+    if (scan_valid) begin
+      last_block1 <= scan_block1;
+      last_oh0    <= scan_oh0[1];
+    end
   end
 
   // OVERHEAD SEARCH IN BOTH PHASES
   logic [1:0] candidate;
 
-  assign candidate[0] = in_valid && is_overhead(in_block0[17:0], OH0_MARKER) && is_overhead(in_block1[17:0], OH1_MARKER);
-  assign candidate[1] = in_valid && last_present && is_overhead(last_block1[17:0], OH0_MARKER)
-                        && is_overhead(in_block0[17:0], OH1_MARKER);
+  assign candidate[0] = scan_valid && scan_oh0[0] && scan_oh1[1];
+  assign candidate[1] = scan_valid && last_present && last_oh0 && scan_oh1[0];
 
   // FRAME LOCK
   typedef enum logic [1:0] {SEARCH, CONFIRM, LOCKED} lock_state_t;
@@ -117,6 +148,7 @@ module rx_calendar
   lock_state_t           state, state_next;
   logic                  phase, phase_next;
   logic [COUNT_BITS-1:0] count, count_next;  // paired cycles since the last overhead position
+  logic                  count_end, count_end_next;  // count is DATA_CYCLES
   logic [1:0]            misses, misses_next;
   logic                  overhead_cycle;
   logic                  gained;
@@ -126,39 +158,45 @@ module rx_calendar
     state_next     = state;
     phase_next     = phase;
     count_next     = count;
+    count_end_next = count_end;
     misses_next    = misses;
     overhead_cycle = 1'b0;
     gained         = 1'b0;
     lost           = 1'b0;
 
-    if (in_valid) begin
-      count_next = count + 1'b1;
+    if (scan_valid) begin
+      count_next     = count + 1'b1;
+      count_end_next = count == COUNT_BITS'(DATA_CYCLES - 1);
       unique case (state)
         SEARCH:
           if (|candidate) begin
             state_next = CONFIRM;
-            phase_next = !candidate[0];
-            count_next = '0;
+            phase_next     = !candidate[0];
+            count_next     = '0;
+            count_end_next = 1'b0;
           end
         CONFIRM:
-          if (count == COUNT_BITS'(DATA_CYCLES)) begin
+          if (count_end) begin
             if (candidate[phase]) begin
               state_next     = LOCKED;
               count_next     = '0;
+              count_end_next = 1'b0;
               misses_next    = '0;
               overhead_cycle = 1'b1;
               gained         = 1'b1;
             end else if (|candidate) begin
-              phase_next = !candidate[0];
-              count_next = '0;
+              phase_next     = !candidate[0];
+              count_next     = '0;
+              count_end_next = 1'b0;
             end else begin
               state_next = SEARCH;
             end
           end
         LOCKED:
-          if (count == COUNT_BITS'(DATA_CYCLES)) begin
+          if (count_end) begin
             overhead_cycle = 1'b1;
             count_next     = '0;
+            count_end_next = 1'b0;
             if (candidate[phase]) begin
               misses_next = '0;
             end else if (misses == 2'd2) begin
@@ -173,22 +211,27 @@ module rx_calendar
     end
   end
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) begin
-      state  <= SEARCH;
-      phase  <= 1'b0;
-      count  <= '0;
-      misses <= '0;
+  always_ff @(posedge clk_rx or posedge unit_reset)
+    if (unit_reset) begin
+      state     <= SEARCH;
+      phase     <= 1'b0;
+      count     <= '0;
+      count_end <= 1'b0;
+      misses    <= '0;
     end else begin
-      state  <= state_next;
-      phase  <= phase_next;
-      count  <= count_next;
-      misses <= misses_next;
+      state     <= state_next;
+      phase     <= phase_next;
+      count     <= count_next;
+      count_end <= count_end_next;
+      misses    <= misses_next;
     end
 
   // RE-PAIRING
   // In phase 1 the overhead starts at position 1, so the previous cycle's
-  // position 1 becomes position 0 of the paired cycle.
+  // position 1 becomes position 0 of the paired cycle. The pairing follows the
+  // registered phase. The phase changes only in cycles that end unlocked,
+  // whose paired blocks nothing uses, and this keeps the search decision off
+  // the select of 132 multiplexers.
   logic        paired_valid;
   logic [65:0] paired0;
   logic [65:0] paired1;
@@ -198,8 +241,8 @@ module rx_calendar
   logic        paired_gained;
   logic        paired_lost;
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) begin
+  always_ff @(posedge clk_rx or posedge unit_reset)
+    if (unit_reset) begin
       paired_valid    <= 1'b0;
       paired_overhead <= 1'b0;
       paired_found    <= 1'b0;
@@ -207,17 +250,17 @@ module rx_calendar
       paired_gained   <= 1'b0;
       paired_lost     <= 1'b0;
     end else begin
-      paired_valid    <= in_valid;
+      paired_valid    <= scan_valid;
       paired_overhead <= overhead_cycle;
-      paired_found    <= candidate[phase_next];
+      paired_found    <= candidate[phase];
       paired_locked   <= state_next == LOCKED;
       paired_gained   <= gained;
       paired_lost     <= lost;
     end
 
   always_ff @(posedge clk_rx) begin
-    paired0 <= phase_next ? last_block1 : in_block0;
-    paired1 <= phase_next ? in_block0   : in_block1;
+    paired0 <= phase ? last_block1 : scan_block0;
+    paired1 <= phase ? scan_block0 : scan_block1;
   end
 
   // OVERHEAD CRC
@@ -240,8 +283,8 @@ module rx_calendar
   logic        frame_lost;
   logic        frame_crc_ok;
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) begin
+  always_ff @(posedge clk_rx or posedge unit_reset)
+    if (unit_reset) begin
       frame_valid    <= 1'b0;
       frame_overhead <= 1'b0;
       frame_found    <= 1'b0;
@@ -329,8 +372,8 @@ module rx_calendar
     end
   end
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) begin
+  always_ff @(posedge clk_rx or posedge unit_reset)
+    if (unit_reset) begin
       in_use     <= 1'b0;
       known      <= 1'b0;
       armed      <= 1'b0;
@@ -349,8 +392,8 @@ module rx_calendar
     end
 
   // OVERHEAD OUTPUTS AND STATUS
-  always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) begin
+  always_ff @(posedge clk_rx or posedge unit_reset)
+    if (unit_reset) begin
       oh_rx_valid     <= 1'b0;
       oh_crc_error    <= 1'b0;
       lock_lost       <= 1'b0;
@@ -383,8 +426,8 @@ module rx_calendar
   // With fewer rounds than clients (short testbench frames in variant B) the
   // report order is not restarted by the frame, so every client still reports
   // once in every ceil(SLOTS / rounds) frames and at most one client per round.
-  always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) begin
+  always_ff @(posedge clk_rx or posedge unit_reset)
+    if (unit_reset) begin
       pair          <= '0;
       stride        <= '0;
       report_client <= '0;
@@ -412,8 +455,8 @@ module rx_calendar
   logic              entry_due;
   logic [6:0]        entry_report;
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) begin
+  always_ff @(posedge clk_rx or posedge unit_reset)
+    if (unit_reset) begin
       entry_data   <= 1'b0;
       entry_gained <= 1'b0;
       entry_due    <= 1'b0;
@@ -428,8 +471,8 @@ module rx_calendar
     entry_report <= report_client;
   end
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) begin
+  always_ff @(posedge clk_rx or posedge unit_reset)
+    if (unit_reset) begin
       client_valid  <= '0;
       client_report <= '0;
       resync        <= 1'b0;

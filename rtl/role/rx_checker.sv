@@ -17,10 +17,11 @@ module rx_checker
   input  logic [47:0]            time_now,
 
   // PER-CLIENT STATE
-  output logic [CLIENT_BITS-1:0] state_read_address,
-  input  logic [STATE_BITS-1:0]  state_read_data,     // one cycle after the address
-  output logic                   state_write_enable,
-  output logic [CLIENT_BITS-1:0] state_write_address,
+  output logic                   next_valid,          // write of the next cycle
+  output logic [CLIENT_BITS-1:0] next_client,
+  input  logic [STATE_BITS-1:0]  state_read_data,     // one cycle after block_client
+  output logic [2:0]             state_write_enable,  // three copies
+  output logic [2:0][CLIENT_BITS-1:0] state_write_address,
   output logic [STATE_BITS-1:0]  state_write_data,
 
   // PER-CLIENT FLAGS
@@ -78,8 +79,11 @@ module rx_checker
     return result;
   endfunction
 
+  // The carry out of the increment marks the saturated count.
   function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic increment);
-    return (increment && count != 16'hFFFF) ? count + 1'b1 : count;
+    logic [16:0] sum;
+    sum = {1'b0, count} + 17'(increment);
+    return sum[16] ? count : sum[15:0];
   endfunction
 
   function automatic logic [55:0] byte_mask(input logic [2:0] count);
@@ -137,20 +141,12 @@ module rx_checker
   logic [CLIENT_BITS-1:0] read_client;
   logic [65:0]            read_block;
   logic                   read_report;
-  logic [31:0]            read_crc_term;
+  logic [63:0]            read_crc_data;
   logic [63:0]            crc_data;
-
-  assign state_read_address = block_client;
 
   // CRC input, the terminate's frame bytes moved down to byte 0. The CRC-32
   // of eight bytes is split into the part from the data, done here ahead of
   // the loop, and the part from the running CRC.
-  logic [31:0] crc_term;
-
-  for (genvar i = 0; i < 32; i++) begin : data_term
-    assign crc_term[i] = ^(crc_data & WORD_MASKS[96*i + 32 +: 64]);
-  end
-
   always_comb begin
     crc_data = block[65:2];
     for (int k = 0; k < 8; k++)
@@ -162,11 +158,23 @@ module rx_checker
     if (rst_rx) read_valid <= 1'b0;
     else read_valid <= block_valid;
 
+  (* keep *) logic [CLIENT_BITS-1:0] lookup_client;  // copy of read_client for the flag tables
+
   always_ff @(posedge clk_rx) begin
     read_client   <= block_client;
+    lookup_client <= block_client;
     read_block    <= block;
     read_report   <= block_report;
-    read_crc_term <= crc_term;
+    read_crc_data <= crc_data;
+  end
+
+  assign next_valid  = read_valid;
+  assign next_client = read_client;
+
+  logic [31:0] crc_term;
+
+  for (genvar i = 0; i < 32; i++) begin : data_term
+    assign crc_term[i] = ^(read_crc_data & WORD_MASKS[96*i + 32 +: 64]);
   end
 
   // DECODE
@@ -215,14 +223,23 @@ module rx_checker
   logic [31:0]            hold_crc_term;
   logic [47:0]            hold_time;
 
-  assign flag_client = read_client;
+  (* keep *) logic [2:0]                  write_valid;   // copies of hold_valid
+  (* keep *) logic [2:0][CLIENT_BITS-1:0] write_client;  // copies of hold_client
+
+  assign flag_client = lookup_client;
 
   always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) hold_valid <= 1'b0;
-    else hold_valid <= read_valid;
+    if (rst_rx) begin
+      hold_valid  <= 1'b0;
+      write_valid <= '0;
+    end else begin
+      hold_valid  <= read_valid;
+      write_valid <= {3{read_valid}};
+    end
 
   always_ff @(posedge clk_rx) begin
     hold_client    <= read_client;
+    write_client   <= {3{read_client}};
     hold_report    <= read_report;
     held           <= state_read_data;
     hold_fresh     <= !flag_valid;
@@ -236,7 +253,7 @@ module rx_checker
     hold_terminate <= is_terminate;
     hold_count     <= terminate_count;
     hold_payload   <= read_block[65:2];
-    hold_crc_term  <= read_crc_term;
+    hold_crc_term  <= crc_term;
     hold_time      <= time_now;
   end
 
@@ -305,13 +322,9 @@ module rx_checker
     next.fcs_errors     = saturating_add(next.fcs_errors, hold_fcs);
   end
 
-  // WRITE AND REPORT
-  logic any_errors;
-
-  assign any_errors          = |{next.header_errors, next.order_errors,
-                                 next.foreign_frames, next.fcs_errors};
-  assign state_write_enable  = hold_valid;
-  assign state_write_address = hold_client;
+  // WRITE
+  assign state_write_enable  = write_valid;
+  assign state_write_address = write_client;
   assign write_synced        = hold_synced || hold_start || hold_idle;
   assign take_foreign        = hold_foreign;
   assign take_fcs            = hold_fcs;
@@ -321,15 +334,29 @@ module rx_checker
     if (hold_report) state_write_data[63:0] = '0;
   end
 
+  // REPORT
+  // The counts are registered before the test for a nonzero count, so the
+  // report leaves one cycle after the write.
+  logic                   report_due;
+  logic [CLIENT_BITS-1:0] report_client;
+  logic [63:0]            report_counts;
+
   always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) report_valid <= 1'b0;
-    else report_valid <= hold_valid && hold_report && any_errors;
+    if (rst_rx) begin
+      report_due   <= 1'b0;
+      report_valid <= 1'b0;
+    end else begin
+      report_due   <= hold_valid && hold_report;
+      report_valid <= report_due && report_counts != '0;
+    end
 
   always_ff @(posedge clk_rx) begin
+    report_client       <= hold_client;
+    report_counts       <= {next.header_errors, next.order_errors, next.foreign_frames, next.fcs_errors};
     report_event.kind   <= EVENT_CLIENT;
-    report_event.id     <= 8'(hold_client);
-    report_event.a      <= {next.header_errors, next.order_errors};
-    report_event.b      <= {next.foreign_frames, next.fcs_errors};
+    report_event.id     <= 8'(report_client);
+    report_event.a      <= report_counts[63:32];
+    report_event.b      <= report_counts[31:0];
     report_event.fcs_ok <= 1'b0;
   end
 

@@ -24,34 +24,145 @@ module rx_checkers
   output rx_event_t [1:0]   report_event
 );
 
-  localparam int STATE_BITS = 274;
+  localparam int    STATE_BITS = 274;
+  localparam string STYLE      = VARIANT == 0 ? "distributed" : "block";
+  localparam int    GROUPS     = 4;  // copies of each read select
+  localparam int    GROUP_BITS = (STATE_BITS + GROUPS - 1) / GROUPS;
 
-  logic [47:0] time_now;
+  // UNIT RESETS
+  // One copy for each checker and one for the shared tables.
+  (* keep *) logic checker_reset0;
+  (* keep *) logic checker_reset1;
+  (* keep *) logic table_reset;
 
-  always_ff @(posedge clk_rx)
-    time_now <= time_count_rx;
+  always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx) checker_reset0 <= 1'b1;
+    else checker_reset0 <= 1'b0;
+
+  always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx) checker_reset1 <= 1'b1;
+    else checker_reset1 <= 1'b0;
+
+  always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx) table_reset <= 1'b1;
+    else table_reset <= 1'b0;
+
+  // INPUT REGISTERS
+  // The client number is registered once for each bank, once for the table
+  // lookups and once for the checker, so no flop drives read addresses spread
+  // over the whole state. The time count gets one stage more than the blocks
+  // to make up for the marker stage of the calendar, which keeps the latency
+  // figure unchanged.
+  logic [1:0]                  in_valid;
+  logic [1:0][65:0]            in_block;
+  logic [1:0]                  in_report;
+  logic                        in_resync;
+  logic [47:0]                 time_early;
+  logic [47:0]                 time_late;
+  logic [47:0]                 time_now;
+
+  (* keep *) logic [1:0][CLIENT_BITS-1:0] bank_address0;  // banks of write port 0, by read port
+  (* keep *) logic [1:0][CLIENT_BITS-1:0] bank_address1;  // banks of write port 1, by read port
+  (* keep *) logic [1:0][CLIENT_BITS-1:0] table_address;
+  (* keep *) logic [1:0][CLIENT_BITS-1:0] in_client;
+
+  always_ff @(posedge clk_rx or posedge table_reset)
+    if (table_reset) begin
+      in_valid  <= '0;
+      in_report <= '0;
+      in_resync <= 1'b0;
+    end else begin
+      in_valid  <= client_valid;
+      in_report <= client_report;
+      in_resync <= resync;
+    end
+
+  always_ff @(posedge clk_rx) begin
+    in_block   <= client_block;
+    time_early <= time_count_rx;
+    time_late  <= time_early;
+    time_now   <= time_late;
+    for (int r = 0; r < 2; r++) begin
+      bank_address0[r] <= client_id[r][CLIENT_BITS-1:0];
+      bank_address1[r] <= client_id[r][CLIENT_BITS-1:0];
+      table_address[r] <= client_id[r][CLIENT_BITS-1:0];
+      in_client[r]     <= client_id[r][CLIENT_BITS-1:0];
+    end
+  end
 
   // PER-CLIENT STATE
-  logic [1:0][CLIENT_BITS-1:0] read_address;
-  logic [1:0][STATE_BITS-1:0]  read_data;
-  logic [1:0]                  write_enable;
-  logic [1:0][CLIENT_BITS-1:0] write_address;
-  logic [1:0][STATE_BITS-1:0]  write_data;
+  // Two writes and two reads a cycle through four banks and a live-value
+  // table. Bank [w][r] holds what write port w wrote, for read port r. Variant
+  // A builds the banks from LUT RAM, variant B from block RAM.
+  logic [1:0][1:0][STATE_BITS-1:0]    bank_data;
+  logic [1:0][2:0]                    write_enable;   // copies: read port 0 banks, read port 1 banks, tables
+  logic [1:0][2:0][CLIENT_BITS-1:0]   write_address;
+  logic [1:0][STATE_BITS-1:0]         write_data;
+  logic [1:0]                         next_valid;     // the writes of the next cycle
+  logic [1:0][CLIENT_BITS-1:0]        next_client;
+  logic [1:0][STATE_BITS-1:0]         read_data;
 
-  // Variant A keeps the state in LUT RAM, variant B in block RAM.
-  if (VARIANT == 0) begin : lut_ram
-    lvt_ram #(.DEPTH(SLOTS), .WIDTH(STATE_BITS), .STYLE("distributed")) state (
-      .clk(clk_rx),
-      .write_enable, .write_address, .write_data,
-      .read_address, .read_data
-    );
-  end else begin : block_ram
-    lvt_ram #(.DEPTH(SLOTS), .WIDTH(STATE_BITS), .STYLE("block")) state (
-      .clk(clk_rx),
-      .write_enable, .write_address, .write_data,
-      .read_address, .read_data
-    );
+  for (genvar w = 0; w < 2; w++) begin : write_port
+    for (genvar r = 0; r < 2; r++) begin : read_port
+      lvt_bank #(.DEPTH(SLOTS), .WIDTH(STATE_BITS), .STYLE(STYLE)) bank (
+        .clk          (clk_rx),
+        .write_enable (write_enable[w][r]),
+        .write_address(write_address[w][r]),
+        .write_data   (write_data[w]),
+        .read_address (w == 0 ? bank_address0[r] : bank_address1[r]),
+        .read_data    (bank_data[w][r])
+      );
+    end
   end
+
+  // LIVE-VALUE TABLE
+  // Port 1 wins when both ports write one client in the same cycle.
+  logic [SLOTS-1:0] live;
+
+  always_ff @(posedge clk_rx)
+    for (int c = 0; c < SLOTS; c++)
+      if (write_enable[1][2] && write_address[1][2] == CLIENT_BITS'(c)) live[c] <= 1'b1;
+      else if (write_enable[0][2] && write_address[0][2] == CLIENT_BITS'(c)) live[c] <= 1'b0;
+
+  // WRITE-FIRST FORWARDING
+  // A read of a client written in the same cycle returns the new data, so a
+  // client that comes back two cycles after its last block sees its own
+  // update. The address compare is made a cycle early from the registers that
+  // feed both sides, and every select is copied per group of state bits.
+  (* keep *) logic [1:0][GROUPS-1:0] hit0;  // read port r meets the write of port 0
+  (* keep *) logic [1:0][GROUPS-1:0] hit1;
+  (* keep *) logic [1:0][GROUPS-1:0] forward;
+  (* keep *) logic [1:0][GROUPS-1:0] read_live;
+  logic [1:0][STATE_BITS-1:0]        forward_data;
+
+  always_ff @(posedge clk_rx or posedge table_reset)
+    if (table_reset) begin
+      hit0 <= '0;
+      hit1 <= '0;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        hit0[r] <= {GROUPS{next_valid[0] && next_client[0] == client_id[r][CLIENT_BITS-1:0]}};
+        hit1[r] <= {GROUPS{next_valid[1] && next_client[1] == client_id[r][CLIENT_BITS-1:0]}};
+      end
+    end
+
+  always_ff @(posedge clk_rx)
+    for (int r = 0; r < 2; r++)
+      for (int g = 0; g < GROUPS; g++) begin
+        forward[r][g]   <= hit0[r][g] || hit1[r][g];
+        read_live[r][g] <= live[table_address[r]];
+      end
+
+  always_ff @(posedge clk_rx)
+    for (int r = 0; r < 2; r++)
+      for (int b = 0; b < STATE_BITS; b++)
+        forward_data[r][b] <= hit1[r][b / GROUP_BITS] ? write_data[1][b] : write_data[0][b];
+
+  always_comb
+    for (int r = 0; r < 2; r++)
+      for (int b = 0; b < STATE_BITS; b++)
+        read_data[r][b] = forward[r][b / GROUP_BITS] ? forward_data[r][b]
+                        : bank_data[read_live[r][b / GROUP_BITS]][r][b];
 
   // PER-CLIENT FLAGS
   // valid: the state has been written since reset, so its counts mean something.
@@ -86,8 +197,8 @@ module rx_checkers
       flag_fcs[p]     = fcs_set[flag_client[p]] ^ fcs_seen[flag_client[p]];
     end
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) begin
+  always_ff @(posedge clk_rx or posedge table_reset)
+    if (table_reset) begin
       valid        <= '0;
       synced       <= '0;
       foreign_set  <= '0;
@@ -97,7 +208,7 @@ module rx_checkers
     end else begin
       for (int c = 0; c < SLOTS; c++) begin
         for (int p = 0; p < 2; p++) begin
-          if (write_enable[p] && write_address[p] == CLIENT_BITS'(c)) begin
+          if (write_enable[p][2] && write_address[p][2] == CLIENT_BITS'(c)) begin
             valid[c]        <= 1'b1;
             synced[c]       <= write_synced[p];
             foreign_seen[c] <= foreign_seen[c] ^ take_foreign[p];
@@ -108,7 +219,7 @@ module rx_checkers
             fcs_set[c]     <= fcs_set[c] ^ verdict_fcs[p];
           end
         end
-        if (resync) synced[c] <= 1'b0;
+        if (in_resync) synced[c] <= 1'b0;
       end
     end
 
@@ -116,13 +227,14 @@ module rx_checkers
   for (genvar p = 0; p < 2; p++) begin : position
     rx_checker #(.VARIANT(VARIANT), .STATE_BITS(STATE_BITS)) position_checker (
       .clk_rx,
-      .rst_rx,
-      .block_valid        (client_valid[p]),
-      .block_client       (client_id[p][CLIENT_BITS-1:0]),
-      .block              (client_block[p]),
-      .block_report       (client_report[p]),
+      .rst_rx             (p == 0 ? checker_reset0 : checker_reset1),
+      .block_valid        (in_valid[p]),
+      .block_client       (in_client[p]),
+      .block              (in_block[p]),
+      .block_report       (in_report[p]),
       .time_now,
-      .state_read_address (read_address[p]),
+      .next_valid         (next_valid[p]),
+      .next_client        (next_client[p]),
       .state_read_data    (read_data[p]),
       .state_write_enable (write_enable[p]),
       .state_write_address(write_address[p]),
