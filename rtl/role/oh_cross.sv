@@ -14,14 +14,14 @@ module oh_cross (
 );
 
   // UNIT RESETS
-  (* keep *) logic receive_reset;
-  (* keep *) logic lane_reset;
+  logic receive_reset;
+  logic lane_reset;
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
+  (* keep *) always_ff @(posedge clk_rx or posedge rst_rx)
     if (rst_rx) receive_reset <= 1'b1;
     else receive_reset <= 1'b0;
 
-  always_ff @(posedge clk_lane or posedge rst_lane)
+  (* keep *) always_ff @(posedge clk_lane or posedge rst_lane)
     if (rst_lane) lane_reset <= 1'b1;
     else lane_reset <= 1'b0;
 

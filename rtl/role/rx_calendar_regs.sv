@@ -40,14 +40,14 @@ module rx_calendar_regs
   localparam int DEPTH = 2 ** (PAIR_BITS + 1);
 
   // UNIT RESETS
-  (* keep *) logic lane_reset;
-  (* keep *) logic receive_reset;
+  logic lane_reset;
+  logic receive_reset;
 
-  always_ff @(posedge clk_lane or posedge rst_lane)
+  (* keep *) always_ff @(posedge clk_lane or posedge rst_lane)
     if (rst_lane) lane_reset <= 1'b1;
     else lane_reset <= 1'b0;
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
+  (* keep *) always_ff @(posedge clk_rx or posedge rst_rx)
     if (rst_rx) receive_reset <= 1'b1;
     else receive_reset <= 1'b0;
 

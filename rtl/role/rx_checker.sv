@@ -158,11 +158,13 @@ module rx_checker
     if (rst_rx) read_valid <= 1'b0;
     else read_valid <= block_valid;
 
-  (* keep *) logic [CLIENT_BITS-1:0] lookup_client;  // copy of read_client for the flag tables
+  logic [CLIENT_BITS-1:0] lookup_client;  // copy of read_client for the flag tables
+
+  (* keep *) always_ff @(posedge clk_rx)
+    lookup_client <= block_client;
 
   always_ff @(posedge clk_rx) begin
     read_client   <= block_client;
-    lookup_client <= block_client;
     read_block    <= block;
     read_report   <= block_report;
     read_crc_data <= crc_data;
@@ -223,23 +225,24 @@ module rx_checker
   logic [31:0]            hold_crc_term;
   logic [47:0]            hold_time;
 
-  (* keep *) logic [2:0]                  write_valid;   // copies of hold_valid
-  (* keep *) logic [2:0][CLIENT_BITS-1:0] write_client;  // copies of hold_client
+  logic [2:0]                  write_valid;   // copies of hold_valid
+  logic [2:0][CLIENT_BITS-1:0] write_client;  // copies of hold_client
 
   assign flag_client = lookup_client;
 
   always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) begin
-      hold_valid  <= 1'b0;
-      write_valid <= '0;
-    end else begin
-      hold_valid  <= read_valid;
-      write_valid <= {3{read_valid}};
-    end
+    if (rst_rx) hold_valid <= 1'b0;
+    else hold_valid <= read_valid;
+
+  (* keep *) always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx) write_valid <= '0;
+    else write_valid <= {3{read_valid}};
+
+  (* keep *) always_ff @(posedge clk_rx)
+    write_client <= {3{read_client}};
 
   always_ff @(posedge clk_rx) begin
     hold_client    <= read_client;
-    write_client   <= {3{read_client}};
     hold_report    <= read_report;
     held           <= state_read_data;
     hold_fresh     <= !flag_valid;

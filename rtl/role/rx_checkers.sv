@@ -31,19 +31,19 @@ module rx_checkers
 
   // UNIT RESETS
   // One copy for each checker and one for the shared tables.
-  (* keep *) logic checker_reset0;
-  (* keep *) logic checker_reset1;
-  (* keep *) logic table_reset;
+  logic checker_reset0;
+  logic checker_reset1;
+  logic table_reset;
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
+  (* keep *) always_ff @(posedge clk_rx or posedge rst_rx)
     if (rst_rx) checker_reset0 <= 1'b1;
     else checker_reset0 <= 1'b0;
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
+  (* keep *) always_ff @(posedge clk_rx or posedge rst_rx)
     if (rst_rx) checker_reset1 <= 1'b1;
     else checker_reset1 <= 1'b0;
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
+  (* keep *) always_ff @(posedge clk_rx or posedge rst_rx)
     if (rst_rx) table_reset <= 1'b1;
     else table_reset <= 1'b0;
 
@@ -61,10 +61,10 @@ module rx_checkers
   logic [47:0]                 time_late;
   logic [47:0]                 time_now;
 
-  (* keep *) logic [1:0][CLIENT_BITS-1:0] bank_address0;  // banks of write port 0, by read port
-  (* keep *) logic [1:0][CLIENT_BITS-1:0] bank_address1;  // banks of write port 1, by read port
-  (* keep *) logic [1:0][CLIENT_BITS-1:0] table_address;
-  (* keep *) logic [1:0][CLIENT_BITS-1:0] in_client;
+  logic [1:0][CLIENT_BITS-1:0] bank_address0;  // banks of write port 0, by read port
+  logic [1:0][CLIENT_BITS-1:0] bank_address1;  // banks of write port 1, by read port
+  logic [1:0][CLIENT_BITS-1:0] table_address;
+  logic [1:0][CLIENT_BITS-1:0] in_client;
 
   always_ff @(posedge clk_rx or posedge table_reset)
     if (table_reset) begin
@@ -82,13 +82,15 @@ module rx_checkers
     time_early <= time_count_rx;
     time_late  <= time_early;
     time_now   <= time_late;
+  end
+
+  (* keep *) always_ff @(posedge clk_rx)
     for (int r = 0; r < 2; r++) begin
       bank_address0[r] <= client_id[r][CLIENT_BITS-1:0];
       bank_address1[r] <= client_id[r][CLIENT_BITS-1:0];
       table_address[r] <= client_id[r][CLIENT_BITS-1:0];
       in_client[r]     <= client_id[r][CLIENT_BITS-1:0];
     end
-  end
 
   // PER-CLIENT STATE
   // Two writes and two reads a cycle through four banks and a live-value
@@ -129,13 +131,13 @@ module rx_checkers
   // client that comes back two cycles after its last block sees its own
   // update. The address compare is made a cycle early from the registers that
   // feed both sides, and every select is copied per group of state bits.
-  (* keep *) logic [1:0][GROUPS-1:0] hit0;  // read port r meets the write of port 0
-  (* keep *) logic [1:0][GROUPS-1:0] hit1;
-  (* keep *) logic [1:0][GROUPS-1:0] forward;
-  (* keep *) logic [1:0][GROUPS-1:0] read_live;
-  logic [1:0][STATE_BITS-1:0]        forward_data;
+  logic [1:0][GROUPS-1:0]     hit0;  // read port r meets the write of port 0
+  logic [1:0][GROUPS-1:0]     hit1;
+  logic [1:0][GROUPS-1:0]     forward;
+  logic [1:0][GROUPS-1:0]     read_live;
+  logic [1:0][STATE_BITS-1:0] forward_data;
 
-  always_ff @(posedge clk_rx or posedge table_reset)
+  (* keep *) always_ff @(posedge clk_rx or posedge table_reset)
     if (table_reset) begin
       hit0 <= '0;
       hit1 <= '0;
@@ -146,7 +148,7 @@ module rx_checkers
       end
     end
 
-  always_ff @(posedge clk_rx)
+  (* keep *) always_ff @(posedge clk_rx)
     for (int r = 0; r < 2; r++)
       for (int g = 0; g < GROUPS; g++) begin
         forward[r][g]   <= hit0[r][g] || hit1[r][g];

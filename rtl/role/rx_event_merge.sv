@@ -18,9 +18,9 @@ module rx_event_merge
 );
 
   // UNIT RESET
-  (* keep *) logic unit_reset;
+  logic unit_reset;
 
-  always_ff @(posedge clk_rx or posedge rst_rx)
+  (* keep *) always_ff @(posedge clk_rx or posedge rst_rx)
     if (rst_rx) unit_reset <= 1'b1;
     else unit_reset <= 1'b0;
 
