@@ -234,12 +234,14 @@ module rx_checker
     if (rst_rx) hold_valid <= 1'b0;
     else hold_valid <= read_valid;
 
-  (* keep *) always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) write_valid <= '0;
-    else write_valid <= {3{read_valid}};
-
-  (* keep *) always_ff @(posedge clk_rx)
-    write_client <= {3{read_client}};
+  // The write copies have no reset, because yosys merges copies that have
+  // one. They are low from the first clock of a reset, as read_valid is.
+  for (genvar copy = 0; copy < 3; copy++) begin : write_copy
+    (* keep *) always_ff @(posedge clk_rx) begin
+      write_valid[copy]  <= read_valid;
+      write_client[copy] <= read_client;
+    end
+  end
 
   always_ff @(posedge clk_rx) begin
     hold_client    <= read_client;

@@ -137,23 +137,23 @@ module rx_checkers
   logic [1:0][GROUPS-1:0]     read_live;
   logic [1:0][STATE_BITS-1:0] forward_data;
 
-  (* keep *) always_ff @(posedge clk_rx or posedge table_reset)
-    if (table_reset) begin
-      hit0 <= '0;
-      hit1 <= '0;
-    end else begin
+  // Each copy is a block of its own and has no reset, because yosys folds
+  // equal bits of one register, and copies with a reset, into one flop even
+  // under keep. The hits are low from the first clock of a reset, since the
+  // checkers hold next_valid low.
+  for (genvar g = 0; g < GROUPS; g++) begin : select_copy
+    (* keep *) always_ff @(posedge clk_rx)
       for (int r = 0; r < 2; r++) begin
-        hit0[r] <= {GROUPS{next_valid[0] && next_client[0] == client_id[r][CLIENT_BITS-1:0]}};
-        hit1[r] <= {GROUPS{next_valid[1] && next_client[1] == client_id[r][CLIENT_BITS-1:0]}};
+        hit0[r][g] <= next_valid[0] && next_client[0] == client_id[r][CLIENT_BITS-1:0];
+        hit1[r][g] <= next_valid[1] && next_client[1] == client_id[r][CLIENT_BITS-1:0];
       end
-    end
 
-  (* keep *) always_ff @(posedge clk_rx)
-    for (int r = 0; r < 2; r++)
-      for (int g = 0; g < GROUPS; g++) begin
+    (* keep *) always_ff @(posedge clk_rx)
+      for (int r = 0; r < 2; r++) begin
         forward[r][g]   <= hit0[r][g] || hit1[r][g];
         read_live[r][g] <= live[table_address[r]];
       end
+  end
 
   always_ff @(posedge clk_rx)
     for (int r = 0; r < 2; r++)

@@ -34,15 +34,16 @@ clean:
 	rm -rf $(BUILD)/a $(BUILD)/b
 
 # OUT-OF-CONTEXT TIMING
-# The checkers and the calendar placed and routed alone, side by side.
-# Not part of the unit tests.
+# The checkers, the calendar and its register window placed and routed alone,
+# JOBS at a time. Not part of the unit tests.
 SEED ?= 1
+JOBS ?= 3
 
 .PHONY: ooc
 ooc:
-	for run in "rx_checkers 0" "rx_checkers 1" "rx_calendar 0" "rx_calendar 1"; do \
-	  ./ooc.sh $$run $(SEED) $(BUILD)/ooc "$(RTL)" & \
-	done; wait
+	printf '%s\n' "rx_checkers 0" "rx_checkers 1" "rx_calendar 0" "rx_calendar 1" \
+	  "rx_calendar_regs 0" "rx_calendar_regs 1" | \
+	  xargs -P $(JOBS) -I RUN sh -c './ooc.sh RUN $(SEED) $(BUILD)/ooc "$(RTL)"'
 
 # PLANTED FAULTS
 # Each row of plant.py breaks one thing and must make its test fail.
