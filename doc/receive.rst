@@ -291,4 +291,4 @@ Verification
    * - registers
      - decode, errors, read back, count clear, frame index
 
-``make -C tests/unit/rx plant`` plants one fault at a time (``plant.py``), each aimed at one check of the testbench, and passes only if every fault makes its test fail with that check's message. ``make -C tests/unit/rx ooc`` runs the out-of-context placement and routing of the checkers and the calendar.
+``make -C tests/unit/rx plant`` plants one fault at a time (``plant.py``), each aimed at one check of the testbench, and passes only if every fault makes its test fail with that check's message. ``make -C tests/unit/rx ooc`` runs the out-of-context placement and routing of the checkers, the calendar and the register window.

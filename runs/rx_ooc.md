@@ -1,6 +1,6 @@
 # Receive checkers and calendar out of context
 
-We placed and routed `rx_checkers` and `rx_calendar` alone in both variants to see whether the per-client loop closes at 78.125 MHz with margin. The aim was about 104 MHz. Each run is `make -C tests/unit/rx ooc` (yosys `read_slang`, `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 104`, seed 1).
+We placed and routed `rx_checkers`, `rx_calendar` and `rx_calendar_regs` alone in both variants to see whether the per-client loop closes at 78.125 MHz with margin. The aim was about 104 MHz. Each run is `make -C tests/unit/rx ooc` (yosys `read_slang`, `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 104`, seed 1).
 
 ## First run: 57 to 80 MHz
 
@@ -29,9 +29,10 @@ In both units the critical path ran through about twelve LUTs of CRC logic: the 
 | serial CRCs, update in read cycle | 79.2 MHz | 80.5 MHz | 73.5 MHz | 56.7 MHz |
 | CRC as XOR matrices | 150.0 MHz | 149.1 MHz | 106.9 MHz | 83.1 MHz |
 | state read only registered | not run | not run | 127.0 MHz | 127.7 MHz |
-| final (commit of this record) | 148.1 MHz | 136.0 MHz | 120.9 MHz | 117.9 MHz |
+| final at d9ca29b | 148.1 MHz | 136.0 MHz | 120.9 MHz | 117.9 MHz |
+| copies and stages for the full die (7a243b7) | 149.9 MHz | 149.6 MHz | 140.8 MHz | 134.5 MHz |
 
-The final critical paths are ordinary logic. In B it is the per-client flag multiplexer of 80 entries feeding the hold stage (8.48 ns). In A it is the count increment feeding the report decision (8.27 ns).
+At d9ca29b the critical paths were ordinary logic. In B it was the per-client flag multiplexer of 80 entries feeding the hold stage (8.48 ns). In A it was the count increment feeding the report decision (8.27 ns).
 
 ```
 rx_checkers 1: Info: Max frequency for clock 'clk_rx': 117.91 MHz (PASS at 104.00 MHz)
@@ -40,21 +41,67 @@ rx_calendar 1: Info: Max frequency for clock 'clk_rx': 136.04 MHz (PASS at 104.0
 rx_calendar 0: Info: Max frequency for clock 'clk_rx': 148.10 MHz (PASS at 104.00 MHz)
 ```
 
+We ran d9ca29b again before changing it and got the same four figures. `rx_calendar_regs` gave 176.5 MHz (A) and 171.6 MHz (B) on `clk_lane` there.
+
+## Paths across the die
+
+The placement of the whole lane at d9ca29b (static placer, nextpnr's estimate before routing) put `clk_rx` at 73 MHz in both variants, with a worst path of 14.6 ns (A) and 14.4 ns (B). The out-of-context runs above cannot show this, because the units then sit in a small area. On the full die the same cones spread out, and the worst paths were long wires into wide or deep logic:
+
+- The calendar's `client_id` flop drove the read addresses of all four banks, the live-value lookup and the forwarding compare, and the compare then selected 274 forwarding multiplexers. This group held 978 of the 2,000 worst `clk_rx` endpoints in A (13.5 ns).
+- Each checker's `hold_valid` and `hold_client` drove the write ports of two banks, the live-value table and the flag tables (269 endpoints in A).
+- The report decision took the new counts, their increments and a 64-input OR in one cycle (123 endpoints, 14.2 ns).
+- `client_block` went from the calendar straight into the terminate decode and the CRC-32 data term (11.4 ns).
+- In the calendar, the overhead compare of `last_block1` fed the phase decision, which selected the 132 re-pairing multiplexers (132 endpoints, 11.0 ns).
+- On `clk_lane`, `rst_lane` gated the register request, which cleared the 32-bit counts ahead of their saturating increment (15.9 ns, 50 endpoints in A).
+
+We changed the following:
+
+- `rx_checkers` registers its inputs. The client number gets one flop for each pair of banks of a write port, one for the live-value and flag lookups and one for the checker. The table is built from `lvt_bank` directly, so that each bank can take its own address copy.
+- The forwarding compare is made one cycle early, from the address about to be registered and the read stage of each checker. Its result and the live-value result are copied four times, one copy per 69 bits of state. Each checker keeps three copies of its write enable and address.
+- The report decision tests the registered counts, so reports leave one cycle after the write. The CRC-32 data term is split over the input and read stages.
+- The calendar marks OH0 and OH1 blocks in a register stage ahead of the search, keeps the count compare in a flop and pairs the blocks on the registered phase. The phase changes only in cycles that end unlocked, so nothing uses the blocks paired in those cycles.
+- `rx_calendar_regs` registers the request, decodes it in the next cycle, and saturates its counts on the carry out. Answers come four cycles after the request instead of two.
+- Every unit resets from a flop of its own, and `rx_checkers` keeps one per checker and one for the tables. The checkers delay the time count by one more stage than the blocks, so the latency figure is unchanged.
+
+Yosys merged copies held in one register, and copies with a reset, into a single flop even under `keep`. We first saw one forwarding select and one live-value select per read port in the netlist. With one kept `always_ff` block per copy and no reset on the copies, the netlist holds all 8 forwarding and 8 live-value selects, all 16 compare copies, the 3 write copies of each checker and the 4 address copies of each position. The enable and compare copies have no reset. They are low from the first clock of a reset, because their sources are held low in reset.
+
+The LUT levels below were counted on the yosys netlists of variant A (LUT4 cells between flops, a carry chain counted as one).
+
+| Path | d9ca29b | This record |
+|---|---|---|
+| `client_id` to forwarding data | long wire, 9 levels | long wire into the address copies with no LUT, long wire and 4 levels into the compare copies, then 1 level |
+| hold stage to `report_valid` | 9 | 5 into the registered counts, 4 or 5 into `report_valid` |
+| `client_block` to the CRC-32 data term | long wire, 9 | no LUT at the input, 7 into the masked data, 5 or 6 into the term |
+| `last_block1` to the paired blocks | 7 | 1 (the phase flop selects) |
+| lock state (`state_next`, `paired_locked`, `frame_lost`) | 7 to 8 | 5 to 6 |
+| `rst_lane` and the address to the counts of `rx_calendar_regs` | 5, then a 32-bit carry | 4 in the decode stage, at most 3 and a carry after it, `rst_lane` on flop resets only |
+
+```
+rx_checkers 0: Info: Max frequency for clock 'clk_rx': 140.81 MHz (PASS at 104.00 MHz)
+rx_checkers 1: Info: Max frequency for clock 'clk_rx': 134.48 MHz (PASS at 104.00 MHz)
+rx_calendar 0: Info: Max frequency for clock 'clk_rx': 149.86 MHz (PASS at 104.00 MHz)
+rx_calendar 1: Info: Max frequency for clock 'clk_rx': 149.63 MHz (PASS at 104.00 MHz)
+rx_calendar_regs 0: Info: Max frequency for clock 'clk_lane': 202.63 MHz (PASS at 104.00 MHz)
+rx_calendar_regs 1: Info: Max frequency for clock 'clk_lane': 166.83 MHz (PASS at 104.00 MHz)
+```
+
+The critical path of the checkers is still the per-client flag multiplexer feeding the hold stage in B, and the loop's CRC-32 advance feeding the forwarding data (8 levels) is the deepest cone left in A. The overhead CRC check and the calendar-in-use update in `rx_calendar` keep 8 levels inside the unit. `rx_calendar_regs` B moved from 171.6 to 166.8 MHz on `clk_lane` with less logic, which we take for placement noise.
+
 ## Resources against the estimate
 
 The estimate for the two receive checkers is 7,000 LUT4 and 36 block RAMs.
 
 | Final run | LUT sites (nextpnr) | of which RAM mode | LUT4 (yosys) | Carry cells | FF | DP16KD | RAM write ports |
 |---|---|---|---|---|---|---|---|
-| `rx_checkers` A | 11,098 | 2,208 | 7,332 | 194 | 4,292 | 0 | 552 |
-| `rx_checkers` B | 8,747 | 0 | 8,293 | 194 | 4,742 | 32 | 0 |
-| `rx_calendar` A | 598 | 0 | 520 | 24 | 887 | 0 | 0 |
-| `rx_calendar` B | 594 | 0 | 532 | 20 | 885 | 0 | 0 |
+| `rx_checkers` A | 10,825 | 2,208 | 7,043 | 202 | 4,816 | 0 | 552 |
+| `rx_checkers` B | 8,441 | 0 | 7,971 | 202 | 5,320 | 32 | 0 |
+| `rx_calendar` A | 599 | 0 | 521 | 24 | 1,027 | 0 | 0 |
+| `rx_calendar` B | 581 | 0 | 519 | 20 | 1,025 | 0 | 0 |
 
-Block RAM is inside the estimate: B uses 32 for the per-client state (four banks of eight 512 x 36 blocks) and the two calendar memories in `rx_calendar_regs` take one each. LUTs are not. Variant A is 59% over and B 25% over. About 2,800 LUT4 of each are the live-value table's read multiplexers and forwarding, and variant A adds 2,208 LUTs in RAM mode for its 552 LUT RAM cells. Each checker is about 1,900 LUT4. Removing one part at a time from an earlier build put the frame CRC-32 at about 350, the byte shift that cuts the signature out of the window at about 430 and the signature CRC-16 at about 190. The 960 LUT4 that B has over A come from its flag arrays and live-value table over 80 clients instead of 20. `rx_event_merge` (641 LUT4 and 114 LUT RAM cells in B) and `rx_calendar_regs` (173 LUT4) are not included in these figures.
+Block RAM is inside the estimate: B uses 32 for the per-client state (four banks of eight 512 x 36 blocks) and the two calendar memories in `rx_calendar_regs` take one each. LUTs are not. Variant A is 55% over and B 21% over (59% and 25% at d9ca29b). About 2,800 LUT4 of each are the live-value table's read multiplexers and forwarding, and variant A adds 2,208 LUTs in RAM mode for its 552 LUT RAM cells. Each checker is about 1,900 LUT4. Removing one part at a time from an earlier build put the frame CRC-32 at about 350, the byte shift that cuts the signature out of the window at about 430 and the signature CRC-16 at about 190. At d9ca29b, the 960 LUT4 that B had over A came from its flag arrays and live-value table over 80 clients instead of 20. `rx_event_merge` (641 LUT4 and 114 LUT RAM cells in B at d9ca29b) and `rx_calendar_regs` (182 LUT4 in A, 151 in B) are not included in these figures.
 
 ## Not checked
 
-- Only seed 1 was run, out of context, with no placement constraints, so crossing the die to the shell is not in these figures.
+- Only seed 1 was run, out of context, with no placement constraints, so crossing the die to the shell is not in these figures. The paths across the die were judged by counting logic levels, not by placing the whole lane again.
 - Hold was not checked. nextpnr reports setup only.
 - Nothing was trimmed to meet the LUT estimate. The overrun stands as a known issue for the role budget.
