@@ -67,7 +67,7 @@ Checker *p* takes the blocks of position *p*. Both read and write the same per-c
 Client loop
 ~~~~~~~~~~~
 
-A block is registered at the checkers' input, where its client number is copied once for each bank, once for the live-value and flag lookups and once for the checker. It then passes three stages. In the first, the client number addresses the state. In the second, the state arrives and is only registered, together with the decoded block and the per-client flags, because a block RAM read leaves little of that cycle. In the third, the new state is computed and written. A client that comes back two cycles after its last block, which a calendar switch allows, reads in the cycle of that write and gets the new value from the table's write-first forwarding. The forwarding compare is made one cycle early from the registers that feed the read address and the write, so the cycle of the read sees only its registered result. This is the pipeline of the per-client state model (``model/client_state.m``), without further bypasses.
+A block is registered at the checkers' input, where its client number is copied once for each bank, once for the live-value and flag lookups and once for the checker. It then passes three stages. In the first, the client number addresses the state. In the second, the state arrives and is only registered, together with the decoded block and the per-client flags, because a block RAM read leaves little of that cycle. In the third, the new state is computed and written. A client that comes back two cycles after its last block, which a calendar switch allows, reads in the cycle of that write and gets the new value from the table's write-first forwarding. The forwarding compare is made one cycle early from the registers that feed the read address and the write, and is registered per pair of address bits, so the cycle of the read only combines the registered pairs. This is the pipeline of the per-client state model (``model/client_state.m``), without further bypasses.
 
 Per-client state
 ~~~~~~~~~~~~~~~~

@@ -86,12 +86,6 @@ module rx_checker
     return sum[16] ? count : sum[15:0];
   endfunction
 
-  function automatic logic [55:0] byte_mask(input logic [2:0] count);
-    logic [55:0] mask;
-    for (int b = 0; b < 7; b++) mask[8*b +: 8] = 3'(b) < count ? 8'hFF : 8'h00;
-    return mask;
-  endfunction
-
   // CRCS AS XOR MATRICES
   // Each result bit is one XOR over its inputs, since the byte-serial form
   // synthesizes into a deeper chain than the client loop can afford.
@@ -146,12 +140,28 @@ module rx_checker
 
   // CRC input, the terminate's frame bytes moved down to byte 0. The CRC-32
   // of eight bytes is split into the part from the data, done here ahead of
-  // the loop, and the part from the running CRC.
+  // the loop, and the part from the running CRC. Byte b of a terminate is
+  // kept when the terminate has more than b bytes, which gives each data bit
+  // a short cone of its own instead of a chain over the eight types.
+  logic       block_terminate;
+  logic [6:0] byte_kept;
+
   always_comb begin
-    crc_data = block[65:2];
+    block_terminate = 1'b0;
     for (int k = 0; k < 8; k++)
-      if (block[1:0] == SYNC_CONTROL && block[9:2] == terminate_type(3'(k)))
-        crc_data = {8'h00, block[65:10] & byte_mask(3'(k))};
+      if (block[1:0] == SYNC_CONTROL && block[9:2] == terminate_type(3'(k))) block_terminate = 1'b1;
+
+    for (int b = 0; b < 7; b++) begin
+      byte_kept[b] = 1'b0;
+      for (int k = b + 1; k < 8; k++)
+        if (block[1:0] == SYNC_CONTROL && block[9:2] == terminate_type(3'(k))) byte_kept[b] = 1'b1;
+    end
+
+    crc_data = block[65:2];
+    if (block_terminate) begin
+      crc_data[63:56] = 8'h00;
+      for (int b = 0; b < 7; b++) crc_data[8*b +: 8] = byte_kept[b] ? block[10 + 8*b +: 8] : 8'h00;
+    end
   end
 
   always_ff @(posedge clk_rx or posedge rst_rx)

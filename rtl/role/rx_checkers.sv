@@ -130,22 +130,46 @@ module rx_checkers
   // A read of a client written in the same cycle returns the new data, so a
   // client that comes back two cycles after its last block sees its own
   // update. The address compare is made a cycle early from the registers that
-  // feed both sides, and every select is copied per group of state bits.
-  logic [1:0][GROUPS-1:0]     hit0;  // read port r meets the write of port 0
-  logic [1:0][GROUPS-1:0]     hit1;
-  logic [1:0][GROUPS-1:0]     forward;
-  logic [1:0][GROUPS-1:0]     read_live;
-  logic [1:0][STATE_BITS-1:0] forward_data;
+  // feed both sides, and every select is copied per group of state bits. The
+  // compare is registered per pair of address bits, with the valid bit in the
+  // last pair, so the wire from the calendar meets one LUT before a flop.
+  localparam int BIT_PAIRS = (CLIENT_BITS + 2) / 2;
+
+  function automatic logic [BIT_PAIRS-1:0] pair_match(input logic                   valid,
+                                                      input logic [CLIENT_BITS-1:0] written,
+                                                      input logic [CLIENT_BITS-1:0] read);
+    logic [2*BIT_PAIRS-1:0] write_side;
+    logic [2*BIT_PAIRS-1:0] read_side;
+    logic [BIT_PAIRS-1:0]   match;
+    write_side = (2*BIT_PAIRS)'({valid, written});
+    read_side  = (2*BIT_PAIRS)'({1'b1, read});
+    for (int k = 0; k < BIT_PAIRS; k++) match[k] = write_side[2*k +: 2] == read_side[2*k +: 2];
+    return match;
+  endfunction
+
+  logic [1:0][GROUPS-1:0][BIT_PAIRS-1:0] match0;  // read port r against the write of port 0
+  logic [1:0][GROUPS-1:0][BIT_PAIRS-1:0] match1;
+  logic [1:0][GROUPS-1:0]                hit0;
+  logic [1:0][GROUPS-1:0]                hit1;
+  logic [1:0][GROUPS-1:0]                forward;
+  logic [1:0][GROUPS-1:0]                read_live;
+  logic [1:0][STATE_BITS-1:0]            forward_data;
 
   // Each copy is a block of its own and has no reset, because yosys folds
   // equal bits of one register, and copies with a reset, into one flop even
-  // under keep. The hits are low from the first clock of a reset, since the
-  // checkers hold next_valid low.
+  // under keep. The matches are low from the first clock of a reset, since
+  // the checkers hold next_valid low.
   for (genvar g = 0; g < GROUPS; g++) begin : select_copy
     (* keep *) always_ff @(posedge clk_rx)
       for (int r = 0; r < 2; r++) begin
-        hit0[r][g] <= next_valid[0] && next_client[0] == client_id[r][CLIENT_BITS-1:0];
-        hit1[r][g] <= next_valid[1] && next_client[1] == client_id[r][CLIENT_BITS-1:0];
+        match0[r][g] <= pair_match(next_valid[0], next_client[0], client_id[r][CLIENT_BITS-1:0]);
+        match1[r][g] <= pair_match(next_valid[1], next_client[1], client_id[r][CLIENT_BITS-1:0]);
+      end
+
+    always_comb
+      for (int r = 0; r < 2; r++) begin
+        hit0[r][g] = &match0[r][g];
+        hit1[r][g] = &match1[r][g];
       end
 
     (* keep *) always_ff @(posedge clk_rx)
