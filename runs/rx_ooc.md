@@ -31,6 +31,7 @@ In both units the critical path ran through about twelve LUTs of CRC logic: the 
 | state read only registered | not run | not run | 127.0 MHz | 127.7 MHz |
 | final at d9ca29b | 148.1 MHz | 136.0 MHz | 120.9 MHz | 117.9 MHz |
 | copies and stages for the full die (7a243b7) | 149.9 MHz | 149.6 MHz | 140.8 MHz | 134.5 MHz |
+| forwarding compare per bit pair (3ed4015) | 149.9 MHz | 149.6 MHz | 126.8 MHz (135.5 MHz on seed 2) | 134.5 MHz |
 
 At d9ca29b the critical paths were ordinary logic. In B it was the per-client flag multiplexer of 80 entries feeding the hold stage (8.48 ns). In A it was the count increment feeding the report decision (8.27 ns).
 
@@ -57,7 +58,7 @@ The placement of the whole lane at d9ca29b (static placer, nextpnr's estimate be
 We changed the following:
 
 - `rx_checkers` registers its inputs. The client number gets one flop for each pair of banks of a write port, one for the live-value and flag lookups and one for the checker. The table is built from `lvt_bank` directly, so that each bank can take its own address copy.
-- The forwarding compare is made one cycle early, from the address about to be registered and the read stage of each checker. Its result and the live-value result are copied four times, one copy per 69 bits of state. Each checker keeps three copies of its write enable and address.
+- The forwarding compare is made one cycle early, from the address about to be registered and the read stage of each checker, and registered per pair of address bits (3ed4015). Its result and the live-value result are copied four times, one copy per 69 bits of state. Each checker keeps three copies of its write enable and address.
 - The report decision tests the registered counts, so reports leave one cycle after the write. The CRC-32 data term is split over the input and read stages.
 - The calendar marks OH0 and OH1 blocks in a register stage ahead of the search, keeps the count compare in a flop and pairs the blocks on the registered phase. The phase changes only in cycles that end unlocked, so nothing uses the blocks paired in those cycles.
 - `rx_calendar_regs` registers the request, decodes it in the next cycle, and saturates its counts on the carry out. Answers come four cycles after the request instead of two.
@@ -69,36 +70,41 @@ The LUT levels below were counted on the yosys netlists of variant A (LUT4 cells
 
 | Path | d9ca29b | This record |
 |---|---|---|
-| `client_id` to forwarding data | long wire, 9 levels | long wire into the address copies with no LUT, long wire and 4 levels into the compare copies, then 1 level |
+| `client_id` to forwarding data | long wire, 9 levels | long wire into the address copies with no LUT, long wire and 1 level into the pair compares (4 levels at 7a243b7), then 2 levels |
 | hold stage to `report_valid` | 9 | 5 into the registered counts, 4 or 5 into `report_valid` |
 | `client_block` to the CRC-32 data term | long wire, 9 | no LUT at the input, 7 into the masked data, 5 or 6 into the term |
 | `last_block1` to the paired blocks | 7 | 1 (the phase flop selects) |
 | lock state (`state_next`, `paired_locked`, `frame_lost`) | 7 to 8 | 5 to 6 |
 | `rst_lane` and the address to the counts of `rx_calendar_regs` | 5, then a 32-bit carry | 4 in the decode stage, at most 3 and a carry after it, `rst_lane` on flop resets only |
 
+At 7a243b7 and, for the checkers, at 3ed4015 (seed 1 unless marked):
+
 ```
 rx_checkers 0: Info: Max frequency for clock 'clk_rx': 140.81 MHz (PASS at 104.00 MHz)
 rx_checkers 1: Info: Max frequency for clock 'clk_rx': 134.48 MHz (PASS at 104.00 MHz)
+rx_checkers 0: Info: Max frequency for clock 'clk_rx': 126.82 MHz (PASS at 104.00 MHz)   3ed4015
+rx_checkers 0: Info: Max frequency for clock 'clk_rx': 135.45 MHz (PASS at 104.00 MHz)   3ed4015, seed 2
+rx_checkers 1: Info: Max frequency for clock 'clk_rx': 134.52 MHz (PASS at 104.00 MHz)   3ed4015
 rx_calendar 0: Info: Max frequency for clock 'clk_rx': 149.86 MHz (PASS at 104.00 MHz)
 rx_calendar 1: Info: Max frequency for clock 'clk_rx': 149.63 MHz (PASS at 104.00 MHz)
 rx_calendar_regs 0: Info: Max frequency for clock 'clk_lane': 202.63 MHz (PASS at 104.00 MHz)
 rx_calendar_regs 1: Info: Max frequency for clock 'clk_lane': 166.83 MHz (PASS at 104.00 MHz)
 ```
 
-The critical path of the checkers is still the per-client flag multiplexer feeding the hold stage in B, and the loop's CRC-32 advance feeding the forwarding data (8 levels) is the deepest cone left in A. The overhead CRC check and the calendar-in-use update in `rx_calendar` keep 8 levels inside the unit. `rx_calendar_regs` B moved from 171.6 to 166.8 MHz on `clk_lane` with less logic, which we take for placement noise.
+At 3ed4015 the checkers of A reached 126.8 MHz on seed 1 and 135.5 MHz on seed 2. The seed 1 critical path is the signature CRC-16 check after the frame end (`cut_signature` to `sum_signature_ok`, 7 levels, 7.89 ns), which neither commit changed, so we take the drop from 140.8 MHz for placement spread. The critical path of B is still the per-client flag multiplexer feeding the hold stage (7.43 ns). The loop's CRC-32 advance feeding the forwarding data (8 levels) is the deepest cone left in the checkers, and the terminate decode ahead of the CRC-32 data term still maps to 7 levels after the rewrite at 3ed4015. The overhead CRC check and the calendar-in-use update in `rx_calendar` keep 8 levels inside the unit. `rx_calendar_regs` B moved from 171.6 to 166.8 MHz on `clk_lane` with less logic, which we take for placement noise.
 
 ## Resources against the estimate
 
 The estimate for the two receive checkers is 7,000 LUT4 and 36 block RAMs.
 
-| Final run | LUT sites (nextpnr) | of which RAM mode | LUT4 (yosys) | Carry cells | FF | DP16KD | RAM write ports |
+| Run at 3ed4015 | LUT sites (nextpnr) | of which RAM mode | LUT4 (yosys) | Carry cells | FF | DP16KD | RAM write ports |
 |---|---|---|---|---|---|---|---|
-| `rx_checkers` A | 10,825 | 2,208 | 7,043 | 202 | 4,816 | 0 | 552 |
-| `rx_checkers` B | 8,441 | 0 | 7,971 | 202 | 5,320 | 32 | 0 |
+| `rx_checkers` A | 10,832 | 2,208 | 7,050 | 202 | 4,848 | 0 | 552 |
+| `rx_checkers` B | 8,507 | 0 | 8,037 | 202 | 5,368 | 32 | 0 |
 | `rx_calendar` A | 599 | 0 | 521 | 24 | 1,027 | 0 | 0 |
 | `rx_calendar` B | 581 | 0 | 519 | 20 | 1,025 | 0 | 0 |
 
-Block RAM is inside the estimate: B uses 32 for the per-client state (four banks of eight 512 x 36 blocks) and the two calendar memories in `rx_calendar_regs` take one each. LUTs are not. Variant A is 55% over and B 21% over (59% and 25% at d9ca29b). About 2,800 LUT4 of each are the live-value table's read multiplexers and forwarding, and variant A adds 2,208 LUTs in RAM mode for its 552 LUT RAM cells. Each checker is about 1,900 LUT4. Removing one part at a time from an earlier build put the frame CRC-32 at about 350, the byte shift that cuts the signature out of the window at about 430 and the signature CRC-16 at about 190. At d9ca29b, the 960 LUT4 that B had over A came from its flag arrays and live-value table over 80 clients instead of 20. `rx_event_merge` (641 LUT4 and 114 LUT RAM cells in B at d9ca29b) and `rx_calendar_regs` (182 LUT4 in A, 151 in B) are not included in these figures.
+Block RAM is inside the estimate: B uses 32 for the per-client state (four banks of eight 512 x 36 blocks) and the two calendar memories in `rx_calendar_regs` take one each. LUTs are not. Variant A is 55% over and B 22% over (59% and 25% at d9ca29b). About 2,800 LUT4 of each are the live-value table's read multiplexers and forwarding, and variant A adds 2,208 LUTs in RAM mode for its 552 LUT RAM cells. Each checker is about 1,900 LUT4. Removing one part at a time from an earlier build put the frame CRC-32 at about 350, the byte shift that cuts the signature out of the window at about 430 and the signature CRC-16 at about 190. At d9ca29b, the 960 LUT4 that B had over A came from its flag arrays and live-value table over 80 clients instead of 20. `rx_event_merge` (641 LUT4 and 114 LUT RAM cells in B at d9ca29b) and `rx_calendar_regs` (182 LUT4 in A, 151 in B) are not included in these figures.
 
 ## Not checked
 
