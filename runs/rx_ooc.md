@@ -93,6 +93,23 @@ rx_calendar_regs 1: Info: Max frequency for clock 'clk_lane': 166.83 MHz (PASS a
 
 At 3ed4015 the checkers of A reached 126.8 MHz on seed 1 and 135.5 MHz on seed 2. The seed 1 critical path is the signature CRC-16 check after the frame end (`cut_signature` to `sum_signature_ok`, 7 levels, 7.89 ns), which neither commit changed, so we take the drop from 140.8 MHz for placement spread. The critical path of B is still the per-client flag multiplexer feeding the hold stage (7.43 ns). The loop's CRC-32 advance feeding the forwarding data (8 levels) is the deepest cone left in the checkers, and the terminate decode ahead of the CRC-32 data term still maps to 7 levels after the rewrite at 3ed4015. The overhead CRC check and the calendar-in-use update in `rx_calendar` keep 8 levels inside the unit. `rx_calendar_regs` B moved from 171.6 to 166.8 MHz on `clk_lane` with less logic, which we take for placement noise.
 
+## Whole lane placed again
+
+We synthesized the lane at 7a243b7 and placed variant A with the static placer (seed 1, one thread), stopping nextpnr when routing started. The figures are nextpnr's estimates after placement. The path figures add nextpnr's wire estimates before routing to fixed cell delays (LUT 0.4 ns, clock to output 0.52 ns, carry 0.06 ns a bit), so they rank paths and are not sign-off.
+
+```
+Info: Max frequency for clock                '$glbnet$clk_rx': 96.59 MHz (PASS at 78.13 MHz)
+Info: Max frequency for clock              '$glbnet$clk_lane': 37.66 MHz (FAIL at 78.13 MHz)
+```
+
+| Variant A | d9ca29b | 7a243b7 (seed 1) |
+|---|---|---|
+| `clk_rx` after placement | 73 MHz | 96.6 MHz |
+| worst estimated `clk_rx` path | 14.59 ns | 11.46 ns |
+| `clk_lane` after placement | 51.2 MHz | 37.7 MHz |
+
+The worst `clk_rx` paths left are the checkers' write stage. `hold_synced` of a checker fans out over the next-state logic of the loop, and the new state then reaches the bank write ports and the forwarding data (11.46 ns, 50 endpoints over 10 ns, all inside `rx_checkers`). The calendar's worst path is 9.29 ns. No receive unit is among the 3,000 worst `clk_lane` endpoints. The `clk_lane` loss sits in the pacers (7,709 of the endpoints over 10 ns run from pacer to pacer), statistics and the transmit calendar, which this work did not change, and we did not look into why it is worse than at d9ca29b. Variant B was not placed.
+
 ## Resources against the estimate
 
 The estimate for the two receive checkers is 7,000 LUT4 and 36 block RAMs.
@@ -108,6 +125,6 @@ Block RAM is inside the estimate: B uses 32 for the per-client state (four banks
 
 ## Not checked
 
-- Only seed 1 was run, out of context, with no placement constraints, so crossing the die to the shell is not in these figures. The paths across the die were judged by counting logic levels, not by placing the whole lane again.
+- Only seed 1 was run out of context (and seed 2 once for the checkers of A), with no placement constraints, so crossing the die to the shell is not in those figures. The whole lane was placed once, in variant A at 7a243b7, and not routed. The changes of 3ed4015 were judged by logic levels only.
 - Hold was not checked. nextpnr reports setup only.
 - Nothing was trimmed to meet the LUT estimate. The overrun stands as a known issue for the role budget.
