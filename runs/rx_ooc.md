@@ -123,6 +123,17 @@ The estimate for the two receive checkers is 7,000 LUT4 and 36 block RAMs.
 
 Block RAM is inside the estimate: B uses 32 for the per-client state (four banks of eight 512 x 36 blocks) and the two calendar memories in `rx_calendar_regs` take one each. LUTs are not. Variant A is 55% over and B 22% over (59% and 25% at d9ca29b). About 2,800 LUT4 of each are the live-value table's read multiplexers and forwarding, and variant A adds 2,208 LUTs in RAM mode for its 552 LUT RAM cells. Each checker is about 1,900 LUT4. Removing one part at a time from an earlier build put the frame CRC-32 at about 350, the byte shift that cuts the signature out of the window at about 430 and the signature CRC-16 at about 190. At d9ca29b, the 960 LUT4 that B had over A came from its flag arrays and live-value table over 80 clients instead of 20. `rx_event_merge` (641 LUT4 and 114 LUT RAM cells in B at d9ca29b) and `rx_calendar_regs` (182 LUT4 in A, 151 in B) are not included in these figures.
 
+## Planted faults
+
+`make -C tests/unit/rx plant` caught 39 of its 40 faults (five rows at 7a243b7, the rest at 3ed4015). Nine rows had their text moved to the rewritten lines first. `locked_kept_in_rx_reset` was missed, while the same row was caught at d9ca29b:
+
+```
+MISSED locked_kept_in_rx_reset: - Verilator: cpu 0.118 s on 1 threads; allocated 11 MB
+CAUGHT locked_kept_in_rx_reset: ERROR 44570163: not locked in receive reset: register 0000 reads 00001001, expected 00000000 under mask 00000001   (d9ca29b)
+```
+
+The fault replaces the reset term of the lane-side `locked` flop by `rst_lane` but leaves the block triggered by `rx_reset_lane`. Whether `locked` then reads 0 in the receive reset depends on the order of events at that edge, which the extra reset flop of the window changes. We did not find the cause in the time we had, and the row stays as a failing check.
+
 ## Not checked
 
 - Only seed 1 was run out of context (and seed 2 once for the checkers of A), with no placement constraints, so crossing the die to the shell is not in those figures. The whole lane was placed once, in variant A at 7a243b7, and not routed. The changes of 3ed4015 were judged by logic levels only.
