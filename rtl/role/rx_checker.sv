@@ -17,10 +17,11 @@ module rx_checker
   input  logic [47:0]            time_now,
 
   // PER-CLIENT STATE
-  output logic [CLIENT_BITS-1:0] state_read_address,
-  input  logic [STATE_BITS-1:0]  state_read_data,     // one cycle after the address
-  output logic                   state_write_enable,
-  output logic [CLIENT_BITS-1:0] state_write_address,
+  output logic                   next_valid,          // write of the next cycle
+  output logic [CLIENT_BITS-1:0] next_client,
+  input  logic [STATE_BITS-1:0]  state_read_data,     // one cycle after block_client
+  output logic [2:0]             state_write_enable,  // three copies
+  output logic [2:0][CLIENT_BITS-1:0] state_write_address,
   output logic [STATE_BITS-1:0]  state_write_data,
 
   // PER-CLIENT FLAGS
@@ -78,14 +79,11 @@ module rx_checker
     return result;
   endfunction
 
+  // The carry out of the increment marks the saturated count.
   function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic increment);
-    return (increment && count != 16'hFFFF) ? count + 1'b1 : count;
-  endfunction
-
-  function automatic logic [55:0] byte_mask(input logic [2:0] count);
-    logic [55:0] mask;
-    for (int b = 0; b < 7; b++) mask[8*b +: 8] = 3'(b) < count ? 8'hFF : 8'h00;
-    return mask;
+    logic [16:0] sum;
+    sum = {1'b0, count} + 17'(increment);
+    return sum[16] ? count : sum[15:0];
   endfunction
 
   // CRCS AS XOR MATRICES
@@ -137,36 +135,58 @@ module rx_checker
   logic [CLIENT_BITS-1:0] read_client;
   logic [65:0]            read_block;
   logic                   read_report;
-  logic [31:0]            read_crc_term;
+  logic [63:0]            read_crc_data;
   logic [63:0]            crc_data;
-
-  assign state_read_address = block_client;
 
   // CRC input, the terminate's frame bytes moved down to byte 0. The CRC-32
   // of eight bytes is split into the part from the data, done here ahead of
-  // the loop, and the part from the running CRC.
-  logic [31:0] crc_term;
-
-  for (genvar i = 0; i < 32; i++) begin : data_term
-    assign crc_term[i] = ^(crc_data & WORD_MASKS[96*i + 32 +: 64]);
-  end
+  // the loop, and the part from the running CRC. Byte b of a terminate is
+  // kept when the terminate has more than b bytes, which gives each data bit
+  // a short cone of its own instead of a chain over the eight types.
+  logic       block_terminate;
+  logic [6:0] byte_kept;
 
   always_comb begin
-    crc_data = block[65:2];
+    block_terminate = 1'b0;
     for (int k = 0; k < 8; k++)
-      if (block[1:0] == SYNC_CONTROL && block[9:2] == terminate_type(3'(k)))
-        crc_data = {8'h00, block[65:10] & byte_mask(3'(k))};
+      if (block[1:0] == SYNC_CONTROL && block[9:2] == terminate_type(3'(k))) block_terminate = 1'b1;
+
+    for (int b = 0; b < 7; b++) begin
+      byte_kept[b] = 1'b0;
+      for (int k = b + 1; k < 8; k++)
+        if (block[1:0] == SYNC_CONTROL && block[9:2] == terminate_type(3'(k))) byte_kept[b] = 1'b1;
+    end
+
+    crc_data = block[65:2];
+    if (block_terminate) begin
+      crc_data[63:56] = 8'h00;
+      for (int b = 0; b < 7; b++) crc_data[8*b +: 8] = byte_kept[b] ? block[10 + 8*b +: 8] : 8'h00;
+    end
   end
 
   always_ff @(posedge clk_rx or posedge rst_rx)
     if (rst_rx) read_valid <= 1'b0;
     else read_valid <= block_valid;
 
+  logic [CLIENT_BITS-1:0] lookup_client;  // copy of read_client for the flag tables
+
+  (* keep *) always_ff @(posedge clk_rx)
+    lookup_client <= block_client;
+
   always_ff @(posedge clk_rx) begin
     read_client   <= block_client;
     read_block    <= block;
     read_report   <= block_report;
-    read_crc_term <= crc_term;
+    read_crc_data <= crc_data;
+  end
+
+  assign next_valid  = read_valid;
+  assign next_client = read_client;
+
+  logic [31:0] crc_term;
+
+  for (genvar i = 0; i < 32; i++) begin : data_term
+    assign crc_term[i] = ^(read_crc_data & WORD_MASKS[96*i + 32 +: 64]);
   end
 
   // DECODE
@@ -215,11 +235,23 @@ module rx_checker
   logic [31:0]            hold_crc_term;
   logic [47:0]            hold_time;
 
-  assign flag_client = read_client;
+  logic [2:0]                  write_valid;   // copies of hold_valid
+  logic [2:0][CLIENT_BITS-1:0] write_client;  // copies of hold_client
+
+  assign flag_client = lookup_client;
 
   always_ff @(posedge clk_rx or posedge rst_rx)
     if (rst_rx) hold_valid <= 1'b0;
     else hold_valid <= read_valid;
+
+  // The write copies have no reset, because yosys merges copies that have
+  // one. They are low from the first clock of a reset, as read_valid is.
+  for (genvar copy = 0; copy < 3; copy++) begin : write_copy
+    (* keep *) always_ff @(posedge clk_rx) begin
+      write_valid[copy]  <= read_valid;
+      write_client[copy] <= read_client;
+    end
+  end
 
   always_ff @(posedge clk_rx) begin
     hold_client    <= read_client;
@@ -236,7 +268,7 @@ module rx_checker
     hold_terminate <= is_terminate;
     hold_count     <= terminate_count;
     hold_payload   <= read_block[65:2];
-    hold_crc_term  <= read_crc_term;
+    hold_crc_term  <= crc_term;
     hold_time      <= time_now;
   end
 
@@ -305,13 +337,9 @@ module rx_checker
     next.fcs_errors     = saturating_add(next.fcs_errors, hold_fcs);
   end
 
-  // WRITE AND REPORT
-  logic any_errors;
-
-  assign any_errors          = |{next.header_errors, next.order_errors,
-                                 next.foreign_frames, next.fcs_errors};
-  assign state_write_enable  = hold_valid;
-  assign state_write_address = hold_client;
+  // WRITE
+  assign state_write_enable  = write_valid;
+  assign state_write_address = write_client;
   assign write_synced        = hold_synced || hold_start || hold_idle;
   assign take_foreign        = hold_foreign;
   assign take_fcs            = hold_fcs;
@@ -321,15 +349,29 @@ module rx_checker
     if (hold_report) state_write_data[63:0] = '0;
   end
 
+  // REPORT
+  // The counts are registered before the test for a nonzero count, so the
+  // report leaves one cycle after the write.
+  logic                   report_due;
+  logic [CLIENT_BITS-1:0] report_client;
+  logic [63:0]            report_counts;
+
   always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) report_valid <= 1'b0;
-    else report_valid <= hold_valid && hold_report && any_errors;
+    if (rst_rx) begin
+      report_due   <= 1'b0;
+      report_valid <= 1'b0;
+    end else begin
+      report_due   <= hold_valid && hold_report;
+      report_valid <= report_due && report_counts != '0;
+    end
 
   always_ff @(posedge clk_rx) begin
+    report_client       <= hold_client;
+    report_counts       <= {next.header_errors, next.order_errors, next.foreign_frames, next.fcs_errors};
     report_event.kind   <= EVENT_CLIENT;
-    report_event.id     <= 8'(hold_client);
-    report_event.a      <= {next.header_errors, next.order_errors};
-    report_event.b      <= {next.foreign_frames, next.fcs_errors};
+    report_event.id     <= 8'(report_client);
+    report_event.a      <= report_counts[63:32];
+    report_event.b      <= report_counts[31:0];
     report_event.fcs_ok <= 1'b0;
   end
 
