@@ -452,10 +452,25 @@ module pacer_array #(
     load_active <= req_wdata[8] && shadow_n != 32'd0;
   end
 
+  // The rate words and the period are copied per group too. They are
+  // steady from before the divide starts until the commit lands, and the
+  // divider's period is valid from its done cycle, so a copy taken a cycle
+  // earlier loads the same values, and each wide word then drives only its
+  // own group instead of 160 streams across the die.
+  logic [GROUPS-1:0][31:0] load_n_group;
+  logic [GROUPS-1:0][31:0] load_m_group;
+  logic [GROUPS-1:0][15:0] period_group;
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_control
     (* keep *) always_ff @(posedge clk_lane) begin
       load_active_group[g] <= load_active;
       load_enable_group[g] <= req_wdata[8];
+    end
+
+    (* keep *) always_ff @(posedge clk_lane) begin
+      load_n_group[g] <= shadow_n;
+      load_m_group[g] <= load_m;
+      period_group[g] <= divide_period;
     end
 
     (* keep *) always_ff @(posedge clk_lane)
@@ -492,9 +507,9 @@ module pacer_array #(
       .run_next    (run_start_group[G] || (run_group[G] && !run_stop_group[G])),
       .run_restart (run_start_group[G]),
       .load        (apply_group[G] && select[s]),
-      .load_n      (shadow_n),
-      .load_m,
-      .load_period (divide_period),
+      .load_n      (load_n_group[G]),
+      .load_m      (load_m_group[G]),
+      .load_period (period_group[G]),
       .load_enable (load_enable_group[G]),
       .load_active (load_active_group[G]),
       .refuse      (refuse_group[G] && select[s]),
