@@ -210,6 +210,7 @@ module stats_tb;
       waited++;
     end while (!reg_ack && waited < 64);
     if (!reg_ack) fail($sformatf("no acknowledge for 0x%04h", address));
+    if ($isunknown(reg_err) || $isunknown(reg_rdata)) fail($sformatf("unknown answer for 0x%04h", address));
     if (waited > longest_access) longest_access = waited;
     result = reg_rdata;
     error  = reg_err;
