@@ -112,7 +112,9 @@ Packet starts wait in two queues of 64, one per position, served in turn. The wo
 Register window
 ---------------
 
-Reading the low word of counter 0 of a row sends a latching read down the pipeline. The row it reads includes any pending clear all or flush, and the read is answered when the row leaves the pipeline, at most 18 cycles after the request. Every other word of that row is then answered from the latch, in the next cycle, until another row is latched or the lane is reset. A word of any other row answers a unit error. Writing the low word of counter 0 clears the whole row, including its sequence state, and is answered the same way. Writes to any other counter word, reads of ``STATS_CONTROL`` and addresses beyond the last stream or client answer a unit error.
+A request passes three register stages before it takes effect: the request itself, the address decode and the selection of the latched word. Every access that does not go down the counter pipeline is therefore answered in the fourth cycle after the request. The bus has one access outstanding at a time, so the latch cannot change while a request is in these stages.
+
+Reading the low word of counter 0 of a row sends a latching read down the pipeline. The row it reads includes any pending clear all or flush, and the read is answered when the row leaves the pipeline, at most 21 cycles after the request. Every other word of that row is then answered from the latch until another row is latched or the lane is reset. A word of any other row answers a unit error. Writing the low word of counter 0 clears the whole row, including its sequence state, and is answered the same way. Writes to any other counter word, reads of ``STATS_CONTROL`` and addresses beyond the last stream or client answer a unit error.
 
 ``STATS_CONTROL`` bit 0 flushes every stream and bit 1 clears every row. Both apply to every operation issued after the cycle in which the write is answered. They mark every row in a flag per row, and the first operation on a marked row applies the mark before its own update, so a later read sees the same values as if every row had been swept at once. A write of ``STATS_STATUS`` clears bit 0, unless a new loss arrives in the same cycle.
 
@@ -141,6 +143,8 @@ Where requests meet
 
 Resets
 ------
+
+The unit registers ``rst_lane`` and ``rst_rx`` once more, with asynchronous assertion and release on the next clock edge, in one copy per block: the event path on each clock, the start queues, the register window and five copies for the counter store. Every block therefore leaves reset one cycle after its reset input falls, and a register request is taken from the cycle after that fall onwards.
 
 A lane reset marks every row for clearing, empties the start queues, forgets the latch and clears ``STATS_STATUS``. The memory itself is never reset. A receive reset resets only the receive side of the event FIFO. Its handshake, described below, briefly takes the lane side of the FIFO into reset too, and discards the events still in it. Expected numbers, windows, counters, the latch and the register port are untouched, so the packets lost in an outage are counted lost when the first packet after it advances the window. The event port opens again within 32 receive cycles after ``rst_rx`` is released (about six in simulation). The checkers have no events that early, and any event offered before the port opens sets the loss bit.
 

@@ -27,22 +27,53 @@ module stats #(
   localparam int CLIENTS     = lane_pkg::slots_of(VARIANT);
   localparam int START_DEPTH = 64;  // per position, twice the worst burst backlog
 
+  // RESET COPIES
+  // Each block leaves reset from a flop of its own, one cycle after rst_lane
+  // or rst_rx falls. The copies are kept apart so that no single reset net
+  // reaches across the whole unit.
+  logic       rst_events;     // lane side of the event path
+  logic       rst_starts;
+  logic       rst_registers;
+  logic [4:0] rst_store;
+  logic       rst_receive;
+
+  (* keep *) always_ff @(posedge clk_lane or posedge rst_lane)
+    if (rst_lane) rst_events <= 1'b1; else rst_events <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk_lane or posedge rst_lane)
+    if (rst_lane) rst_starts <= 1'b1; else rst_starts <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk_lane or posedge rst_lane)
+    if (rst_lane) rst_registers <= 1'b1; else rst_registers <= 1'b0;
+
+  for (genvar k = 0; k < 5; k++) begin : store_reset
+    (* keep *) always_ff @(posedge clk_lane or posedge rst_lane)
+      if (rst_lane) rst_store[k] <= 1'b1; else rst_store[k] <= 1'b0;
+  end
+
+  (* keep *) always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx) rst_receive <= 1'b1; else rst_receive <= 1'b0;
+
   // RECEIVE EVENTS
   logic                event_valid;
   lane_pkg::rx_event_t event_data;
+  logic [8:0]          event_row;
+  logic                event_drop;
   logic                event_ready;
   logic                event_overflow;
 
-  stats_events events (
+  stats_events #(.STREAMS(STREAMS), .CLIENTS(CLIENTS)) events (
     .clk_rx,
-    .rst_rx,
+    .rst_rx  (rst_receive),
     .rx_event_valid,
     .rx_event,
     .rx_event_lost,
     .clk_lane,
-    .rst_lane,
+    .rst_lane(rst_events),
     .event_valid,
     .event_data,
+    .event_row,
+    .event_drop,
     .event_ready,
     .overflow(event_overflow)
   );
@@ -64,6 +95,7 @@ module stats #(
   logic             queue_ready;
   logic             start_valid;
   logic [7:0]       start_stream;
+  logic             start_drop;
   logic             start_ready;
 
   for (genvar p = 0; p < 2; p++) begin : start_queue
@@ -76,8 +108,8 @@ module stats #(
     assign start_waiting[p] = start_head[p] != start_tail[p];
     assign start_full[p]    = start_head[p] == {~start_tail[p][SW], start_tail[p][SW-1:0]};
 
-    always_ff @(posedge clk_lane or posedge rst_lane)
-      if (rst_lane) begin
+    always_ff @(posedge clk_lane or posedge rst_starts)
+      if (rst_starts) begin
         start_head[p] <= '0;
         start_tail[p] <= '0;
       end else begin
@@ -91,18 +123,18 @@ module stats #(
   assign start_pop   = {2{queue_valid && queue_ready}} & {start_side, !start_side};
   assign start_lost  = |(tx_start_valid & start_full);
 
-  always_ff @(posedge clk_lane or posedge rst_lane)
-    if (rst_lane) start_turn <= 1'b0;
+  always_ff @(posedge clk_lane or posedge rst_starts)
+    if (rst_starts) start_turn <= 1'b0;
     else if (queue_valid && queue_ready) start_turn <= !start_side;
 
-  stats_skid #(.WIDTH(8)) start_skid (
+  stats_skid #(.WIDTH(9)) start_skid (
     .clk      (clk_lane),
-    .rst      (rst_lane),
+    .rst      (rst_starts),
     .in_valid (queue_valid),
-    .in_data  (start_next[start_side]),
+    .in_data  ({32'(start_next[start_side]) >= STREAMS, start_next[start_side]}),
     .in_ready (queue_ready),
     .out_valid(start_valid),
-    .out_data (start_stream),
+    .out_data ({start_drop, start_stream}),
     .out_ready(start_ready)
   );
 
@@ -118,7 +150,7 @@ module stats #(
 
   stats_store #(.STREAMS(STREAMS), .CLIENTS(CLIENTS)) store (
     .clk         (clk_lane),
-    .rst         (rst_lane),
+    .rst         (rst_store),
     .host_valid,
     .host_clear,
     .host_row,
@@ -127,9 +159,12 @@ module stats #(
     .host_counters,
     .event_valid,
     .event_data,
+    .event_row,
+    .event_drop,
     .event_ready,
     .start_valid,
     .start_stream,
+    .start_drop,
     .start_ready,
     .flush_all,
     .clear_all
@@ -138,7 +173,7 @@ module stats #(
   // REGISTERS
   stats_registers #(.STREAMS(STREAMS), .CLIENTS(CLIENTS)) registers (
     .clk     (clk_lane),
-    .rst     (rst_lane),
+    .rst     (rst_registers),
     .reg_req,
     .reg_write,
     .reg_addr,

@@ -1,6 +1,8 @@
 // Receive events crossing from clk_rx to clk_lane, with lost events reported in band.
 module stats_events #(
-  parameter int DEPTH_LOG2 = 5
+  parameter int DEPTH_LOG2 = 5,
+  parameter int STREAMS    = 160,
+  parameter int CLIENTS    = 20
 ) (
   input  logic                clk_rx,
   input  logic                rst_rx,
@@ -12,6 +14,8 @@ module stats_events #(
   input  logic                rst_lane,
   output logic                event_valid,
   output lane_pkg::rx_event_t event_data,
+  output logic [8:0]          event_row,     // stream s, or 256 + client c
+  output logic                event_drop,
   input  logic                event_ready,
   output logic                overflow       // one-cycle pulse
 );
@@ -60,19 +64,31 @@ module stats_events #(
   // LANE SIDE
   // Entries without an event are dropped here, the others wait in a skid
   // buffer so that the store's issue decision does not reach into the FIFO.
-  logic skid_ready;
+  // The row is decoded on the way in, to keep it off the issue path too.
+  logic       skid_ready;
+  logic [8:0] row;
+  logic       drop;
 
   assign read_ready = !read_entry.has_event || skid_ready;
   assign overflow   = read_valid && read_ready && read_entry.lost;
 
-  stats_skid #(.WIDTH($bits(lane_pkg::rx_event_t))) skid (
+  always_comb begin
+    row  = 9'(read_entry.data.id);
+    drop = 1'b0;
+    if (read_entry.data.kind == lane_pkg::EVENT_CLIENT && 32'(read_entry.data.id) < CLIENTS)
+      row = 9'(256 + 32'(read_entry.data.id));
+    else if (read_entry.data.kind != lane_pkg::EVENT_PACKET || 32'(read_entry.data.id) >= STREAMS)
+      drop = 1'b1;
+  end
+
+  stats_skid #(.WIDTH(10 + $bits(lane_pkg::rx_event_t))) skid (
     .clk      (clk_lane),
     .rst      (rst_lane),
     .in_valid (read_valid && read_entry.has_event),
-    .in_data  (read_entry.data),
+    .in_data  ({drop, row, read_entry.data}),
     .in_ready (skid_ready),
     .out_valid(event_valid),
-    .out_data (event_data),
+    .out_data ({event_drop, event_row, event_data}),
     .out_ready(event_ready)
   );
 

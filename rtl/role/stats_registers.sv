@@ -32,6 +32,27 @@ module stats_registers #(
   localparam logic [15:0] STATS_CONTROL = 16'hF000;
   localparam logic [15:0] STATS_STATUS  = 16'hF004;
 
+  // An access passes three register stages (request, decode, select) before
+  // it is answered or sent to the counter pipeline. The bus allows one access
+  // at a time, so the latch cannot change while an access is in them.
+
+  // REQUEST
+  logic        request;
+  logic        request_write;
+  logic [15:0] request_address;
+  logic [1:0]  request_control;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request <= 1'b0;
+    else request <= reg_req;
+
+  always_ff @(posedge clk)
+    if (reg_req) begin
+      request_write   <= reg_write;
+      request_address <= reg_addr;
+      request_control <= reg_wdata[1:0];
+    end
+
   // DECODE
   logic       is_row;
   logic [8:0] row;
@@ -41,26 +62,48 @@ module stats_registers #(
   always_comb begin
     is_row  = 1'b0;
     row     = '0;
-    counter = reg_addr[5:3];
-    high    = reg_addr[2];
-    if (reg_addr[15] == 1'b0) begin
-      is_row = 32'(reg_addr[14:6]) < STREAMS;
-      row    = reg_addr[14:6];
-    end else if (reg_addr[15:12] != 4'hF) begin
-      is_row  = 32'(reg_addr[14:5]) < CLIENTS;
-      row     = 9'(256 + 32'(reg_addr[14:5]));
-      counter = {1'b0, reg_addr[4:3]};
+    counter = request_address[5:3];
+    high    = request_address[2];
+    if (request_address[15] == 1'b0) begin
+      is_row = 32'(request_address[14:6]) < STREAMS;
+      row    = request_address[14:6];
+    end else if (request_address[15:12] != 4'hF) begin
+      is_row  = 32'(request_address[14:5]) < CLIENTS;
+      row     = 9'(256 + 32'(request_address[14:5]));
+      counter = {1'b0, request_address[4:3]};
     end
-    if (reg_addr[1:0] != 2'b00) is_row = 1'b0;
+    if (request_address[1:0] != 2'b00) is_row = 1'b0;
+  end
+
+  logic       decoded;
+  logic       decoded_write;
+  logic       decoded_row_valid;
+  logic [8:0] decoded_row;
+  logic [2:0] decoded_counter;
+  logic       decoded_high;
+  logic       decoded_control;
+  logic       decoded_status;
+  logic [1:0] decoded_bits;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) decoded <= 1'b0;
+    else decoded <= request;
+
+  always_ff @(posedge clk) begin
+    decoded_write     <= request_write;
+    decoded_row_valid <= is_row;
+    decoded_row       <= row;
+    decoded_counter   <= counter;
+    decoded_high      <= high;
+    decoded_control   <= request_address == STATS_CONTROL && request_write;
+    decoded_status    <= request_address == STATS_STATUS;
+    decoded_bits      <= request_control;
   end
 
   // LATCH
   logic             latch_valid;
   logic [8:0]       latch_row;
   logic [7:0][63:0] latch;
-  logic [63:0]      latched;
-
-  assign latched = latch[counter];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -74,7 +117,36 @@ module stats_registers #(
   always_ff @(posedge clk)
     if (host_done && !host_clear) latch <= host_counters;
 
-  // ACCESS
+  // SELECT
+  logic        selected;
+  logic        selected_write;
+  logic        selected_access;   // latching read or row clear
+  logic        selected_latched;  // word answered from the latch
+  logic        selected_control;
+  logic        selected_status;
+  logic [8:0]  selected_row;
+  logic [1:0]  selected_bits;
+  logic [31:0] selected_word;
+  logic [63:0] latched;
+
+  assign latched = latch[decoded_counter];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) selected <= 1'b0;
+    else selected <= decoded;
+
+  always_ff @(posedge clk) begin
+    selected_write   <= decoded_write;
+    selected_access  <= decoded_row_valid && decoded_counter == '0 && !decoded_high;
+    selected_latched <= decoded_row_valid && !decoded_write && latch_valid && latch_row == decoded_row;
+    selected_control <= decoded_control;
+    selected_status  <= decoded_status;
+    selected_row     <= decoded_row;
+    selected_bits    <= decoded_bits;
+    selected_word    <= decoded_high ? latched[63:32] : latched[31:0];
+  end
+
+  // ANSWER
   // A latching read or a clear goes through the counter pipeline and is
   // answered when its row has passed it. Everything else answers at once.
   logic waiting;
@@ -106,20 +178,20 @@ module stats_registers #(
         reg_rdata <= host_clear ? '0 : host_counters[0][31:0];
       end
 
-      if (reg_req) begin
-        if (is_row && counter == '0 && !high) begin
+      if (selected) begin
+        if (selected_access) begin
           host_valid <= 1'b1;
-          host_clear <= reg_write;
-          host_row   <= row;
+          host_clear <= selected_write;
+          host_row   <= selected_row;
           waiting    <= 1'b1;
-        end else if (is_row && !reg_write && latch_valid && latch_row == row) begin
+        end else if (selected_latched) begin
           reg_ack   <= 1'b1;
-          reg_rdata <= high ? latched[63:32] : latched[31:0];
-        end else if (reg_addr == STATS_CONTROL && reg_write) begin
+          reg_rdata <= selected_word;
+        end else if (selected_control) begin
           reg_ack   <= 1'b1;
-          flush_all <= reg_wdata[0];
-          clear_all <= reg_wdata[1];
-        end else if (reg_addr == STATS_STATUS) begin
+          flush_all <= selected_bits[0];
+          clear_all <= selected_bits[1];
+        end else if (selected_status) begin
           reg_ack   <= 1'b1;
           reg_rdata <= {31'b0, overflow_seen};
         end else begin
@@ -130,7 +202,7 @@ module stats_registers #(
 
       // An overflow that arrives with the clearing write is kept.
       if (overflow) overflow_seen <= 1'b1;
-      else if (reg_req && reg_write && reg_addr == STATS_STATUS) overflow_seen <= 1'b0;
+      else if (selected && selected_status && selected_write) overflow_seen <= 1'b0;
     end
 
 endmodule

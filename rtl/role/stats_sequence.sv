@@ -5,6 +5,7 @@ module stats_sequence (
   // Stage 2: stored state and the received number
   input  logic        check,        // packet with a good FCS and a valid signature
   input  logic        flush,        // count every missing number before the packet
+  input  logic        clear,        // the row is cleared, so its stored state reads as zero
   input  logic [31:0] expected,
   input  logic [63:0] window,       // bit i: number expected - 1 - i has arrived
   input  logic [6:0]  depth,        // numbers tracked in the window, 0 before the first packet
@@ -58,19 +59,22 @@ module stats_sequence (
   logic [6:0]  s3_depth;
   logic [63:0] s3_flush_missing;
 
+  // A cleared row is applied here at the register inputs rather than at the
+  // cone inputs. Each value is what the cone gives for E = 0, an empty
+  // window and depth 0.
   always_ff @(posedge clk) begin
     s3_check         <= check;
-    s3_first         <= first;
-    s3_ahead         <= !difference[31];
-    s3_within        <= difference[31] && behind < 32'(kept_depth);
-    s3_offset        <= behind[5:0];
-    s3_step          <= first ? 7'd64 : advance > 32'd64 ? 7'd64 : advance[6:0];
-    s3_skipped       <= !first && advance > 32'd64 ? advance - 32'd64 : '0;
+    s3_first         <= first || clear;
+    s3_ahead         <= clear ? !number[31] : !difference[31];
+    s3_within        <= !clear && difference[31] && behind < 32'(kept_depth);
+    s3_offset        <= clear ? ~number[5:0] : behind[5:0];
+    s3_step          <= first || clear ? 7'd64 : advance > 32'd64 ? 7'd64 : advance[6:0];
+    s3_skipped       <= !first && !clear && advance > 32'd64 ? advance - 32'd64 : '0;
     s3_number        <= number;
-    s3_expected      <= expected;
-    s3_window        <= kept_window;
-    s3_depth         <= kept_depth;
-    s3_flush_missing <= flush_missing;
+    s3_expected      <= clear ? '0 : expected;
+    s3_window        <= clear && !flush ? '0 : kept_window;
+    s3_depth         <= clear ? '0 : kept_depth;
+    s3_flush_missing <= clear ? '0 : flush_missing;
   end
 
   // STAGE 3: WINDOW

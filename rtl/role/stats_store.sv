@@ -4,7 +4,7 @@ module stats_store #(
   parameter int CLIENTS = 20
 ) (
   input  logic             clk,
-  input  logic             rst,
+  input  logic [4:0]       rst,           // stages 1 and 2, stream clears, stream flushes, client clears, later stages
 
   // Host: latch or clear one row
   input  logic             host_valid,
@@ -16,19 +16,24 @@ module stats_store #(
 
   // Receive events
   input  logic             event_valid,
+  // Kind and id are used only as the decoded row below.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  lane_pkg::rx_event_t event_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [8:0]       event_row,
+  input  logic             event_drop,    // no such stream or client, or an unknown kind
   output logic             event_ready,
 
   // Packet starts
   input  logic             start_valid,
   input  logic [7:0]       start_stream,
+  input  logic             start_drop,
   output logic             start_ready,
 
   input  logic             flush_all,
   input  logic             clear_all
 );
 
-  localparam int CLIENT_BASE = 256;
   localparam int CLIENT_BITS = $clog2(CLIENTS);
 
   typedef enum logic [2:0] {
@@ -79,6 +84,7 @@ module stats_store #(
   // SOURCE SELECTION
   // The host goes first so that its acknowledge stays within the bus limit,
   // then receive events, which cannot be held back, then packet starts.
+  // Events and starts arrive with their row and drop flag already decoded.
   op_t candidate;
 
   always_comb begin
@@ -92,20 +98,14 @@ module stats_store #(
       candidate.a      = event_data.a;
       candidate.b      = event_data.b;
       candidate.fcs_ok = event_data.fcs_ok;
-      if (event_data.kind == lane_pkg::EVENT_PACKET && 32'(event_data.id) < STREAMS) begin
-        candidate.kind = OP_PACKET;
-        candidate.row  = 9'(event_data.id);
-      end else if (event_data.kind == lane_pkg::EVENT_CLIENT && 32'(event_data.id) < CLIENTS) begin
-        candidate.kind = OP_CLIENT;
-        candidate.row  = 9'(CLIENT_BASE + 32'(event_data.id));
-      end else begin
-        candidate.kind = OP_DROP;
-      end
-    end else if (start_valid && 32'(start_stream) < STREAMS) begin
-      candidate.kind = OP_START;
-      candidate.row  = 9'(start_stream);
+      candidate.row    = event_row;
+      if (event_drop) candidate.kind = OP_DROP;
+      else if (event_row[8]) candidate.kind = OP_CLIENT;
+      else candidate.kind = OP_PACKET;
     end else if (start_valid) begin
-      candidate.kind = OP_DROP;
+      candidate.row = 9'(start_stream);
+      if (start_drop) candidate.kind = OP_DROP;
+      else candidate.kind = OP_START;
     end else begin
       candidate.valid = 1'b0;
     end
@@ -113,7 +113,8 @@ module stats_store #(
 
   // HAZARD
   // A row is read at issue and written six cycles later, so an operation
-  // waits while its row is anywhere in between.
+  // waits while its row is anywhere in between. Each source is checked on
+  // its own row, so the source choice is not on the compare path.
   op_t s1;
   op_t s2;
   op_t s3;
@@ -121,7 +122,7 @@ module stats_store #(
   tag_t s5;
   tag_t s6;
   tag_t write_tag;
-  logic busy;
+  logic [2:0] busy;  // host, event, start
   logic issue;
 
   function automatic logic holds(input logic valid, input op_kind_t kind, input logic [8:0] row,
@@ -129,18 +130,24 @@ module stats_store #(
     return valid && kind != OP_DROP && row == wanted;
   endfunction
 
-  assign busy = holds(s1.valid, s1.kind, s1.row, candidate.row)
-             || holds(s2.valid, s2.kind, s2.row, candidate.row)
-             || holds(s3.valid, s3.kind, s3.row, candidate.row)
-             || holds(s4.valid, s4.kind, s4.row, candidate.row)
-             || holds(s5.valid, s5.kind, s5.row, candidate.row)
-             || holds(s6.valid, s6.kind, s6.row, candidate.row)
-             || holds(write_tag.valid, write_tag.kind, write_tag.row, candidate.row);
+  logic [2:0][8:0] wanted_row;
 
-  assign issue       = candidate.valid && (candidate.kind == OP_DROP || !busy);
-  assign host_ready  = issue && host_valid;
-  assign event_ready = issue && !host_valid && event_valid;
-  assign start_ready = issue && !host_valid && !event_valid;
+  assign wanted_row = {9'(start_stream), event_row, host_row};
+
+  for (genvar i = 0; i < 3; i++) begin : hazard
+    assign busy[i] = holds(s1.valid, s1.kind, s1.row, wanted_row[i])
+                  || holds(s2.valid, s2.kind, s2.row, wanted_row[i])
+                  || holds(s3.valid, s3.kind, s3.row, wanted_row[i])
+                  || holds(s4.valid, s4.kind, s4.row, wanted_row[i])
+                  || holds(s5.valid, s5.kind, s5.row, wanted_row[i])
+                  || holds(s6.valid, s6.kind, s6.row, wanted_row[i])
+                  || holds(write_tag.valid, write_tag.kind, write_tag.row, wanted_row[i]);
+  end
+
+  assign host_ready  = host_valid && !busy[0];
+  assign event_ready = !host_valid && event_valid && (event_drop || !busy[1]);
+  assign start_ready = !host_valid && !event_valid && start_valid && (start_drop || !busy[2]);
+  assign issue       = host_ready || event_ready || start_ready;
 
   // PENDING CLEARS AND FLUSHES
   // Clear all and flush mark every row and take one cycle. The first
@@ -165,18 +172,22 @@ module stats_store #(
   assign s1_flush  = !s1_client && stream_flush[s1.row[7:0]];
   assign hit       = s1.valid && s1.kind != OP_DROP ? STREAMS'(1) << s1.row[7:0] : '0;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst[1])
+    if (rst[1]) stream_clear <= '1;  // memory contents are not reset
+    else stream_clear <= set_clear ? '1 : stream_clear & ~(s1_client ? '0 : hit);
+
+  always_ff @(posedge clk or posedge rst[2])
+    if (rst[2]) stream_flush <= '0;
+    else stream_flush <= set_flush ? '1 : stream_flush & ~(s1_client ? '0 : hit);
+
+  always_ff @(posedge clk or posedge rst[3])
+    if (rst[3]) begin
       set_clear    <= 1'b0;
       set_flush    <= 1'b0;
-      stream_clear <= '1;  // memory contents are not reset
       client_clear <= '1;
-      stream_flush <= '0;
     end else begin
       set_clear    <= clear_all;
       set_flush    <= flush_all;
-      stream_clear <= set_clear ? '1 : stream_clear & ~(s1_client ? '0 : hit);
-      stream_flush <= set_flush ? '1 : stream_flush & ~(s1_client ? '0 : hit);
       client_clear <= set_clear ? '1 : client_clear & ~(s1_client ? hit[CLIENTS-1:0] : '0);
     end
 
@@ -194,33 +205,57 @@ module stats_store #(
   end
 
   // PIPELINE CONTROL
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      s1       <= '0;
-      s2       <= '0;
-      s3       <= '0;
-      s4       <= '0;
-      s5       <= '0;
-      s6       <= '0;
+  always_ff @(posedge clk or posedge rst[0])
+    if (rst[0]) begin
+      s1 <= '0;
+      s2 <= '0;
+    end else begin
+      s1 <= issue ? candidate : '0;
+      s2 <= s1;
+    end
+
+  always_ff @(posedge clk or posedge rst[4])
+    if (rst[4]) begin
+      s3        <= '0;
+      s4        <= '0;
+      s5        <= '0;
+      s6        <= '0;
       write_tag <= '0;
     end else begin
-      s1       <= issue ? candidate : '0;
-      s2       <= s1;
-      s3       <= s2;
-      s4       <= s3;
-      s5       <= {s4.valid, s4.kind, s4.row};
-      s6       <= s5;
+      s3        <= s2;
+      s4        <= s3;
+      s5        <= {s4.valid, s4.kind, s4.row};
+      s6        <= s5;
       write_tag <= s6;
     end
 
   // STAGE 1: TAKE THE ROW
-  row_t s2_row;
-  logic s2_flush;
+  // The pending clear is looked up here but applied at the stage 3
+  // registers, from one registered copy per counter, one for the sequence
+  // fields and one for the sequence check, so that the lookup does not drive
+  // the whole row and no copy drives more than about 200 flops.
+  row_t        s2_row;
+  row_t        s2_taken;
+  logic        s2_flush;
+  logic [9:0]  s2_clear;
 
   always_ff @(posedge clk) begin
-    s2_row   <= s1_clear ? '0 : read_row;
+    s2_row   <= read_row;
     s2_flush <= s1_flush;
   end
+
+  for (genvar k = 0; k < 10; k++) begin : clear_copy
+    (* keep *) always_ff @(posedge clk) s2_clear[k] <= s1_clear;
+  end
+
+  logic [7:0][63:0] taken_counter;
+
+  for (genvar k = 0; k < 8; k++) begin : clear_counter
+    assign taken_counter[k] = s2_clear[k] ? '0 : s2_row.counter[k];
+  end
+
+  assign s2_taken = s2_clear[8] ? {7'd0, 64'd0, 32'd0, taken_counter}
+                                : {s2_row.depth, s2_row.window, s2_row.expected, taken_counter};
 
   // STAGES 2 TO 5: SEQUENCE WINDOW
   logic        late;
@@ -235,6 +270,7 @@ module stats_store #(
     .clk,
     .check   (s2.kind == OP_PACKET && s2.fcs_ok),
     .flush   (s2_flush),
+    .clear   (s2_clear[9]),
     .expected(s2_row.expected),
     .window  (s2_row.window),
     .depth   (s2_row.depth),
@@ -253,7 +289,7 @@ module stats_store #(
   logic s4_started;
 
   always_ff @(posedge clk) begin
-    s3_row     <= s2_row;
+    s3_row     <= s2_taken;
     s4_row     <= s3_row;
     s4_started <= s3_row.depth != '0;
   end
@@ -331,8 +367,8 @@ module stats_store #(
   always_ff @(posedge clk) written_row <= write_row;
 
   // HOST RESULT
-  always_ff @(posedge clk or posedge rst)
-    if (rst) host_done <= 1'b0;
+  always_ff @(posedge clk or posedge rst[4])
+    if (rst[4]) host_done <= 1'b0;
     else host_done <= s6.valid && (s6.kind == OP_LATCH || s6.kind == OP_CLEAR);
 
   assign host_counters = written_row.counter;

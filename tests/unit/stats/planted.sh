@@ -19,22 +19,22 @@ stats @@ role/stats_sequence.sv @@ s/advance - 32'd64 : '0;/advance - 32'd63 : '
 stats @@ role/stats_sequence.sv @@ s/assign flush_missing = flush ? ~window \& tracked : '0;/assign flush_missing = '0;/ @@ flush counts nothing
 stats @@ role/stats_sequence.sv @@ s/(s4_window << {s4_step_high, 3'b000}) | 64'd1/s4_window | 64'd1/ @@ window shift loses its high part
 stats @@ role/stats_store.sv @@ s/holds(write_tag.valid,/holds(1'b0,/ @@ hazard misses the write stage
-stats @@ role/stats_store.sv @@ s/      stream_clear <= set_clear ? '1 :/      stream_clear <= 1'b0 ? '1 :/ @@ pending clear all not applied
-stats @@ role/stats_store.sv @@ s/    if (host_valid) begin/    if (host_valid \&\& !event_valid) begin/;s/assign host_ready  = issue \&\& host_valid;/assign host_ready  = issue \&\& host_valid \&\& !event_valid;/;s/assign event_ready = issue \&\& !host_valid \&\& event_valid;/assign event_ready = issue \&\& event_valid;/ @@ events go before the host
+stats @@ role/stats_store.sv @@ s/    else stream_clear <= set_clear ? '1 :/    else stream_clear <= 1'b0 ? '1 :/ @@ pending clear all not applied
+stats @@ role/stats_store.sv @@ s/    if (host_valid) begin/    if (host_valid \&\& !event_valid) begin/;s/assign host_ready  = host_valid \&\& !busy\[0\];/assign host_ready  = host_valid \&\& !event_valid \&\& !busy[0];/;s/assign event_ready = !host_valid \&\& event_valid \&\&/assign event_ready = event_valid \&\&/ @@ events go before the host
 stats @@ role/stats_store.sv @@ s/assign counted\[k\] = s4_row.counter\[k\] + 64'(increment\[k\]);/assign counted[k] = {s4_row.counter[k][63:32], s4_row.counter[k][31:0] + increment[k]};/ @@ carry out of the low word lost
 stats @@ role/stats_store.sv @@ s/(!s4_started || s4.b < minimum)/(!s4_started || s4.b > minimum)/ @@ minimum latency kept as maximum
-stats @@ role/stats_registers.sv @@ s/assign latched = latch\[counter\];/assign latched = host_counters[counter];/ @@ words read live instead of latched
-stats @@ role/stats_registers.sv @@ s/latch_valid \&\& latch_row == row/latch_valid/ @@ any row answered from the latch
-stats @@ role/stats_registers.sv @@ s/is_row = 32'(reg_addr\[14:6\]) < STREAMS;/is_row = 32'(reg_addr[14:6]) <= STREAMS;/ @@ stream beyond the last answered
-stats @@ role/stats_registers.sv @@ s/is_row  = 32'(reg_addr\[14:5\]) < CLIENTS;/is_row  = 32'(reg_addr[14:5]) <= CLIENTS;/ @@ client beyond the last answered
-stats @@ role/stats_registers.sv @@ s/reg_addr == STATS_CONTROL \&\& reg_write/reg_addr == STATS_CONTROL/ @@ control register readable
-stats @@ role/stats_registers.sv @@ s/else if (reg_req \&\& reg_write \&\& reg_addr == STATS_STATUS) overflow_seen <= 1'b0;/else if (1'b0) overflow_seen <= 1'b0;/ @@ status never cleared
-stats @@ role/stats_registers.sv @@ s/      if (reg_req) begin/      if (reg_req \&\& latch_valid) begin/ @@ request after reset ignored
+stats @@ role/stats_registers.sv @@ s/assign latched = latch\[decoded_counter\];/assign latched = host_counters[decoded_counter];/ @@ words read live instead of latched
+stats @@ role/stats_registers.sv @@ s/latch_valid \&\& latch_row == decoded_row/latch_valid/ @@ any row answered from the latch
+stats @@ role/stats_registers.sv @@ s/is_row = 32'(request_address\[14:6\]) < STREAMS;/is_row = 32'(request_address[14:6]) <= STREAMS;/ @@ stream beyond the last answered
+stats @@ role/stats_registers.sv @@ s/is_row  = 32'(request_address\[14:5\]) < CLIENTS;/is_row  = 32'(request_address[14:5]) <= CLIENTS;/ @@ client beyond the last answered
+stats @@ role/stats_registers.sv @@ s/request_address == STATS_CONTROL \&\& request_write/request_address == STATS_CONTROL/ @@ control register readable
+stats @@ role/stats_registers.sv @@ s/else if (selected \&\& selected_status \&\& selected_write) overflow_seen <= 1'b0;/else if (1'b0) overflow_seen <= 1'b0;/ @@ status never cleared
+stats @@ role/stats_registers.sv @@ s/      if (selected) begin/      if (selected \&\& latch_valid) begin/ @@ request after reset ignored
 stats @@ role/stats_registers.sv @@ s/      reg_ack   <= 1'b0;/      reg_ack   <= reg_ack;/ @@ acknowledge held high
 stats @@ role/stats_events.sv @@ s/assign overflow   = read_valid \&\& read_ready \&\& read_entry.lost;/assign overflow   = 1'b0;/ @@ overflow never reported
 stats @@ role/stats_events.sv @@ s/assign read_ready = !read_entry.has_event || skid_ready;/assign read_ready = 1'b1;/ @@ events popped while the store is busy
 stats @@ role/stats_events.sv @@ s/assign lost        = pending || rx_event_lost;/assign lost        = pending;/ @@ upstream drops not reported
-stats @@ role/stats.sv @@ s/    .rst         (rst_lane),/    .rst         (rst_lane || rst_rx),/ @@ receive reset clears the counters
+stats @@ role/stats.sv @@ s/      if (rst_lane) rst_store\[k\] <= 1'b1;/      if (rst_lane || rst_rx) rst_store[k] <= 1'b1;/ @@ receive reset clears the counters
 stats @@ role/stats.sv @@ s/START_DEPTH = 64;/START_DEPTH = 8;/ @@ start queues too short
 EOF
 )

@@ -411,10 +411,12 @@ module stats_tb;
     for (int s = 0; s < 256; s++) next_number[s] = $urandom;
     model_clear_all();
 
-    // Lane reset, then an access in the first cycle after it ends.
+    // Lane reset, then an access in the first cycle after it ends. The unit
+    // registers its reset once more, so that cycle is one after rst_lane falls.
     repeat (10) @(posedge clk_lane);
     @(negedge clk_rx) rst_rx = 1'b0;
     @(posedge clk_lane) rst_lane <= 1'b0;
+    @(posedge clk_lane);
     access(1'b0, 16'hF004, '0, data, error);
     if (error || data != 0) fail("first access after the lane reset");
     repeat (100) @(posedge clk_lane);
@@ -557,6 +559,7 @@ module stats_tb;
     snapshot_row = -1;
     repeat (5) @(posedge clk_lane);
     @(negedge clk_lane) rst_lane = 1'b0;
+    @(posedge clk_lane);
     access(1'b0, row_address(0, 1, 0), '0, data, error);
     if (!error) fail("latch survived the lane reset");
     sent = issued_events;
@@ -566,7 +569,7 @@ module stats_tb;
     settle();
     check_all();
 
-    if (longest_access > 18) fail($sformatf("an access took %0d cycles", longest_access));
+    if (longest_access > 21) fail($sformatf("an access took %0d cycles", longest_access));
     $display("events %0d, starts %0d, clear collisions %0d, event port open %0d cycles after reset, longest access %0d cycles",
              issued_events, issued_starts, collisions, open_wait, longest_access);
     if (errors == 0) $display("PASS stats variant %0d streams %0d", VARIANT, STREAMS);
