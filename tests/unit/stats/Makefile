@@ -25,7 +25,7 @@ STATS_RUNS := \
 
 PACKETS ?= 4000
 
-.PHONY: all lint fifo stats model clean
+.PHONY: all lint fifo stats model ooc clean
 
 all: lint fifo stats
 	@cat $(BUILD)/*.result | awk '{ p += $$1; f += $$2 } END { printf "%d passed, %d failed\n", p, f; exit f != 0 }'
@@ -79,6 +79,25 @@ model: | $(BUILD)
 	cc -O2 -mcx16 -o $(BUILD)/cdc_reset $(BUILD)/cdc_reset.c -lpthread
 	$(BUILD)/cdc_reset | tee $(BUILD)/cdc_reset.log | tail -4
 	grep -q 'No error found' $(BUILD)/cdc_reset.log
+
+# Out-of-context place and route of both variants, outside CI. The target is a
+# third above clk_lane (78.125 MHz), as for the other units, to leave room for
+# the placement of the full lane.
+OOC_MHZ := 104.17
+
+ooc: | $(BUILD)
+	export TMPDIR=/tmp; \
+	for variant in 0 1; do \
+	  yosys -q -l $(BUILD)/ooc_synth_$$variant.log -p " \
+	    read_slang -G VARIANT=$$variant -G STREAMS=160 --top stats $(STATS_SOURCES); \
+	    synth_ecp5 -nowidelut -top stats -json $(BUILD)/ooc_$$variant.json; \
+	    tee -q -o $(BUILD)/ooc_stat_$$variant.txt stat" & \
+	done; wait
+	for variant in 0 1; do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1 \
+	    --freq $(OOC_MHZ) --json $(BUILD)/ooc_$$variant.json --log $(BUILD)/ooc_pnr_$$variant.log > /dev/null 2>&1 & \
+	done; wait
+	@grep -H "Max frequency" $(BUILD)/ooc_pnr_0.log $(BUILD)/ooc_pnr_1.log
 
 clean:
 	rm -rf $(BUILD)
