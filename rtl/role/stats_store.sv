@@ -118,7 +118,9 @@ module stats_store #(
   op_t s1;
   op_t s2;
   op_t s3;
-  op_t s4;
+  /* verilator lint_off UNUSEDSIGNAL */
+  op_t s4;  // only the latency is read from its operands
+  /* verilator lint_on UNUSEDSIGNAL */
   tag_t s5;
   tag_t s6;
   tag_t write_tag;
@@ -294,34 +296,45 @@ module stats_store #(
     s4_started <= s3_row.depth != '0;
   end
 
-  // STAGE 4: COUNTERS
-  logic [LATENCY_RANGE-1:0][31:0] increment;
-  logic [31:0]      minimum;
-  logic [31:0]      maximum;
-  logic             received;
+  // STAGE 3: INCREMENTS
+  // The increments are chosen a stage early, so that the operation kind does
+  // not fan out to every adder. Only the sequence results join in stage 4.
+  logic [LATENCY_RANGE-1:0][31:0] chosen;
+  logic                           received;
 
-  assign received = s4.kind == OP_PACKET && s4.fcs_ok;
-
-  always_comb begin
-    increment = '0;
-    case (s4.kind)
-      OP_START:  increment[TX_PACKETS] = 32'd1;
+  always_ff @(posedge clk) begin
+    chosen   <= '0;
+    received <= s3.kind == OP_PACKET && s3.fcs_ok;
+    case (s3.kind)
+      OP_START:  chosen[TX_PACKETS] <= 32'd1;
       OP_PACKET: begin
-        increment[RX_PACKETS]    = 32'(received);
-        increment[RX_LOST]       = skipped;
-        increment[RX_LATE]       = 32'(late);
-        increment[RX_DUPLICATE]  = 32'(duplicate);
-        increment[RX_FCS_ERRORS] = 32'(!s4.fcs_ok);
-        increment[LATENCY_SUM]   = received ? s4.b : '0;
+        chosen[RX_PACKETS]    <= 32'(s3.fcs_ok);
+        chosen[RX_FCS_ERRORS] <= 32'(!s3.fcs_ok);
+        chosen[LATENCY_SUM]   <= s3.fcs_ok ? s3.b : '0;
       end
       OP_CLIENT: begin
-        increment[FOREIGN] = 32'(s4.b[31:16]);
-        increment[HEADER]  = 32'(s4.a[31:16]);
-        increment[ORDER]   = 32'(s4.a[15:0]);
-        increment[FCS]     = 32'(s4.b[15:0]);
+        chosen[FOREIGN] <= 32'(s3.b[31:16]);
+        chosen[HEADER]  <= 32'(s3.a[31:16]);
+        chosen[ORDER]   <= 32'(s3.a[15:0]);
+        chosen[FCS]     <= 32'(s3.b[15:0]);
       end
       default: ;
     endcase
+  end
+
+  // STAGE 4: COUNTERS
+  // Client counters 2 and 3 share the adders of RX_LOST and RX_LATE. The
+  // sequence results are zero for anything but a received packet, so an OR
+  // takes the place of a select.
+  logic [LATENCY_RANGE-1:0][31:0] increment;
+  logic [31:0]      minimum;
+  logic [31:0]      maximum;
+
+  always_comb begin
+    increment               = chosen;
+    increment[RX_LOST]      = chosen[RX_LOST] | skipped;
+    increment[RX_LATE]      = chosen[RX_LATE] | 32'(late);
+    increment[RX_DUPLICATE] = 32'(duplicate);
   end
 
   assign minimum = s4_row.counter[LATENCY_RANGE][31:0];
