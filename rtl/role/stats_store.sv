@@ -207,13 +207,17 @@ module stats_store #(
   end
 
   // PIPELINE CONTROL
+  // Only the valid flag of stage 1 waits for the issue decision, so that the
+  // decision drives one flop rather than the whole operation. Every later use
+  // of an operation's fields is qualified by its valid flag.
   always_ff @(posedge clk or posedge rst[0])
     if (rst[0]) begin
       s1 <= '0;
       s2 <= '0;
     end else begin
-      s1 <= issue ? candidate : '0;
-      s2 <= s1;
+      s1       <= candidate;
+      s1.valid <= issue;
+      s2       <= s1;
     end
 
   always_ff @(posedge clk or posedge rst[4])
