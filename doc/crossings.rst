@@ -307,7 +307,7 @@ Both FIFOs of ``host_bridge`` are ``cdc_fifo`` instances. The command FIFO (``br
      - 12.5
    * - ``response_read_phase``
      - ``usb_clk``, ``clk_lane``
-     - ``read_phase`` into the write phase, stop, pointer and Gray pointer flops
+     - ``read_phase`` into the staged decision flops (``write_phase_staged``, ``write_pointer_clear``, ``write_stop_enter``, ``write_stop_leave``)
      - ``handshake``
      - 12.5
    * - ``response_entries``
@@ -316,7 +316,7 @@ Both FIFOs of ``host_bridge`` are ``cdc_fifo`` instances. The command FIFO (``br
      - ``memory``
      - 12.5
 
-The phase is read only on a turn, two flops after the token that was written with it, so it is handshake data. The top bit of a Gray pointer equals the top bit of the binary pointer, and synthesis merges the two flops, so the pointer register is also a listed source of the Gray crossings. The same holds for the time count.
+The phase is read only on a turn, two flops after the token that was written with it, so it is handshake data. The response FIFO stages its write side, so there the read phase is captured by the decision flops, which are applied one cycle later. The top bit of a Gray pointer equals the top bit of the binary pointer, and synthesis merges the two flops, so the pointer register is also a listed source of the Gray crossings. The same holds for the time count.
 
 Crossings of the role
 ---------------------

@@ -89,6 +89,8 @@ A lane side reset clears both crossing FIFOs in both domains, so a command that 
 
 A host reset (power-up or a lost ``usb_clk``) restarts the tag at 0. ``reg_master`` sees ``host_reset_lane`` and sends nothing more for the command it holds, so a stale entry cannot carry the tag of the first command after the reset.
 
+The response FIFO is written on ``clk_lane`` with its write side staged (``cdc_fifo`` parameter ``WRITE_STAGED``). Its reset handshake registers each decision and applies the token, phase, stop and pointer clear together one cycle later, and ``response_ready`` comes straight from a flop. That flop is set only while at least two of the 16 entries are free, because it is one cycle old when ``reg_master`` uses it. The one further write that it can allow fills the FIFO at most and never overruns it. The command FIFO and the statistics FIFO keep the unstaged write side.
+
 Register bus master
 ~~~~~~~~~~~~~~~~~~~
 

@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray pointers and a reset handshake between its two clocks.
 module cdc_fifo #(
   parameter int WIDTH      = 8,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit WRITE_STAGED = 1'b0   // registered write handshake and write_ready
 ) (
   input  logic             write_clk,
   input  logic             write_rst,
@@ -81,36 +82,91 @@ module cdc_fifo #(
   // WRITE SIDE HANDSHAKE
   // The other side's phase is read only on our turn. It was written together
   // with the token, which has since passed two synchronizer flops.
-  logic write_turn;
-  logic write_clear;
-  logic write_enter;
-  logic write_leave;
-
-  assign write_turn = write_token == write_token_sync[1];
+  logic   write_turn;
+  logic   write_decide;
+  logic   write_apply;
+  logic   write_clear;
+  logic   write_enter;
+  logic   write_leave;
+  logic   write_clear_next;
+  logic   write_enter_next;
+  logic   write_leave_next;
+  phase_t write_phase_next;
 
   always_comb begin
-    write_clear = 1'b0;
-    write_enter = 1'b0;
-    write_leave = 1'b0;
-    if (write_turn)
+    write_clear_next = 1'b0;
+    write_enter_next = 1'b0;
+    write_leave_next = 1'b0;
+    if (write_decide)
       case (write_phase)
         RUN:     if (read_phase == STOPPED) begin
-                   write_enter = 1'b1;
-                   write_clear = 1'b1;
+                   write_enter_next = 1'b1;
+                   write_clear_next = 1'b1;
                  end
-        STOPPED: write_clear = read_phase != RUN;
-        CLEARED: write_leave = read_phase != STOPPED && !write_input_sync[1];
+        STOPPED: write_clear_next = read_phase != RUN;
+        CLEARED: write_leave_next = read_phase != STOPPED && !write_input_sync[1];
         default: ;
       endcase
+
+    write_phase_next = write_phase;
+    if (write_clear_next) write_phase_next = CLEARED;
+    else if (write_leave_next) write_phase_next = RUN;
+    else if (write_phase == RUN && write_stop_sync[1]) write_phase_next = STOPPED;
   end
 
-  always_ff @(posedge write_clk)
-    if (write_turn) begin
-      write_token <= ~write_token;
-      if (write_clear) write_phase <= CLEARED;
-      else if (write_leave) write_phase <= RUN;
-      else if (write_phase == RUN && write_stop_sync[1]) write_phase <= STOPPED;
+  // With WRITE_STAGED the decision is registered and the token, phase, stop
+  // and pointer all change together one cycle later. The other side acts only
+  // after our token has turned, so its phase cannot move in between, and no
+  // second decision is taken while one is pending.
+  if (WRITE_STAGED) begin : write_staged
+    logic   write_pending;
+    phase_t write_phase_staged;
+    logic   write_pointer_clear;
+    logic   write_stop_enter;
+    logic   write_stop_leave;
+
+    always_ff @(posedge write_clk) begin
+      write_pending       <= write_decide;
+      write_phase_staged  <= write_phase_next;
+      write_pointer_clear <= write_clear_next;
+      write_stop_enter    <= write_enter_next;
+      write_stop_leave    <= write_leave_next;
     end
+
+    initial begin
+      write_pending       = 1'b0;
+      write_phase_staged  = RUN;
+      write_pointer_clear = 1'b0;
+      write_stop_enter    = 1'b0;
+      write_stop_leave    = 1'b0;
+    end
+
+    assign write_decide = write_turn && !write_pending;
+    assign write_apply  = write_pending;
+    assign write_clear  = write_pointer_clear;
+    assign write_enter  = write_stop_enter;
+    assign write_leave  = write_stop_leave;
+
+    always_ff @(posedge write_clk)
+      if (write_apply) begin
+        write_token <= ~write_token;
+        write_phase <= write_phase_staged;
+      end
+  end else begin : write_direct
+    assign write_decide = write_turn;
+    assign write_apply  = write_turn;
+    assign write_clear  = write_clear_next;
+    assign write_enter  = write_enter_next;
+    assign write_leave  = write_leave_next;
+
+    always_ff @(posedge write_clk)
+      if (write_apply) begin
+        write_token <= ~write_token;
+        write_phase <= write_phase_next;
+      end
+  end
+
+  assign write_turn = write_token == write_token_sync[1];
 
   always_ff @(posedge write_clk or posedge write_rst)
     if (write_rst) write_stop <= 1'b1;
@@ -119,12 +175,33 @@ module cdc_fifo #(
 
   // WRITE POINTER
   logic [AW:0] read_seen;
-  logic        full;
 
   assign read_seen    = from_gray(write_gray_seen);
-  assign full         = write_pointer[AW] != read_seen[AW] && write_pointer[AW-1:0] == read_seen[AW-1:0];
-  assign write_ready  = !write_stop && !full;
   assign write_enable = write_valid && write_ready;
+
+  // The staged write_ready is a flop and one cycle old when it is used. It is
+  // set only while at least two entries are free, so the one write that it
+  // may still allow cannot overrun the memory. The decoded read pointer is
+  // registered as well, which can only make the space look smaller.
+  if (WRITE_STAGED) begin : write_space
+    logic [AW:0] read_seen_held;
+    logic [AW:0] level;
+    logic        stop_next;
+
+    always_ff @(posedge write_clk) read_seen_held <= read_seen;
+
+    assign level     = write_pointer - read_seen_held;
+    assign stop_next = write_enter || (write_stop && !write_leave);
+
+    always_ff @(posedge write_clk or posedge write_rst)
+      if (write_rst) write_ready <= 1'b0;
+      else write_ready <= !stop_next && !level[AW] && !(&level[AW-1:0]);
+  end else begin : write_space_direct
+    logic full;
+
+    assign full        = write_pointer[AW] != read_seen[AW] && write_pointer[AW-1:0] == read_seen[AW-1:0];
+    assign write_ready = !write_stop && !full;
+  end
 
   always_ff @(posedge write_clk)
     if (write_clear) begin

@@ -453,7 +453,7 @@ module host_bridge #(
   );
 
   // Entries are always taken, and dropped unless they answer the command in WAIT.
-  cdc_fifo #(.WIDTH(40), .DEPTH_LOG2(RESPONSE_DEPTH_LOG2)) response_fifo (
+  cdc_fifo #(.WIDTH(40), .DEPTH_LOG2(RESPONSE_DEPTH_LOG2), .WRITE_STAGED(1'b1)) response_fifo (
     .write_clk   (clk_lane),
     .write_rst   (rst_bus),
     .write_valid (response_valid),

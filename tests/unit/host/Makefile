@@ -7,9 +7,10 @@ COMMON := $(RTL)/lane_pkg.sv $(RTL)/common/sync_bit.sv $(RTL)/common/pulse_cross
 SIM_FLAGS := --binary --timing --timescale 1ns/1fs -j 8 -Wno-fatal -Wno-lint -Wno-style \
              -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN
 
-TESTS := reg_master time_base reset_ctrl bridge
+TESTS := reg_master time_base reset_ctrl bridge response_fifo
 
 reg_master_SOURCES := $(RTL)/shell/reg_master.sv
+response_fifo_SOURCES := $(RTL)/common/cdc_fifo.sv
 time_base_SOURCES  := $(RTL)/shell/time_base.sv
 reset_ctrl_SOURCES := $(RTL)/common/sync_bit.sv $(RTL)/shell/reset_ctrl.sv
 bridge_SOURCES     := $(COMMON) $(RTL)/shell/reset_ctrl.sv $(RTL)/shell/host_bridge.sv \
