@@ -85,3 +85,40 @@ Info: 1.29 ns logic, 4.46 ns routing
 ```
 
 Not checked here: the wires across the die, which only a full-lane placement shows. The static-placer runs are seed 1 only.
+
+## Staged response FIFO write side
+
+A placement of the full lane (variant A) after the bus decode change left two shell paths on `clk_lane` in the response FIFO's write side, both over the 12.8 ns period:
+
+- 13.97 ns in the reset handshake. The token compare, the phase decode with the synchronized read phase and the pointer clear and enable formed one cone, four LUTs deep in the netlist.
+- 12.6 ns from the synchronized read pointer into the bus master's state. The Gray decode and the full compare in `cdc_fifo` made `response_ready`, which crossed to `reg_master` and went through two more LUTs to the state, `remaining` and `address` enables.
+
+We added a `WRITE_STAGED` parameter to `cdc_fifo` and set it on the response FIFO only. The write side registers each handshake decision and applies token, phase, stop and pointer clear together in the next cycle. It takes no new decision while one is pending. `write_ready` is a flop, set only while at least two entries are free (counted against a registered copy of the decoded read pointer), so the one write it can still allow after it goes stale never overruns the memory. The command FIFO and the statistics FIFO keep the unstaged logic. `reg_master` did not change. In its netlist `response_ready` reaches its flops through at most two LUTs, all on clock enables.
+
+Logic levels into the response FIFO's write-side flops, counted in the out-of-context netlist (LUT4 and CCU2C cells, from a flop or port):
+
+| Endpoint | Before | After |
+|---|---|---|
+| `write_pointer`, `write_gray`, `write_phase` enables | 4 | 1 |
+| `write_pointer`, `write_phase` data and set/reset | 3 | 3 (`write_pointer`), 0 (`write_phase`, from the staged flops) |
+| `response_ready` | 4, then the wire to `reg_master` and 2 more | a flop (`response_ready_TRELLIS_FF_Q`), then the wire and 2 |
+| staged decision flops | none | 3 at most, all inside the FIFO |
+
+Routed maximum frequencies of `host_bridge` (flow/host_ooc.sh settings), before at 0257d9c and after:
+
+| Clock | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| clk_lane before | 218.3 MHz | 222.6 MHz | 220.9 MHz |
+| clk_lane after | 245.2 MHz | 221.3 MHz | 242.5 MHz |
+| usb_clk before | 112.8 MHz | 111.3 MHz | 110.2 MHz |
+| usb_clk after | 110.3 MHz | 110.0 MHz | 107.0 MHz |
+| clk_lane to usb_clk before | 3.41 ns | 3.87 ns | 3.61 ns |
+| clk_lane to usb_clk after | 2.99 ns | 3.78 ns | 3.30 ns |
+| usb_clk to clk_lane before | 3.81 ns | 3.61 ns | 4.00 ns |
+| usb_clk to clk_lane after | 3.89 ns | 4.16 ns | 3.82 ns |
+
+Out of context the response FIFO was never the worst `clk_lane` path. Both before and after, the limit is the command FIFO's read side (`command_fifo.read_pointer` into the `read_data` or `command_valid` enables, 4.08 ns on seed 1 after). The `usb_clk` path is the word store read, which did not change, and its spread is placement. The unit went from 450 to 447 LUT4 and from 541 to 553 flops.
+
+The crossing check of the out-of-context build (static placer, seed 1, `--ignore-ports`) first reported the read phase into the new decision flops as unlisted crossings. The capture of `response_read_phase` now names them, and the check passes with 5 endpoints at 2.80 ns against 12.5 ns.
+
+Not checked here: the full-lane placement itself, which is the only run that shows the two failing paths. The figures above are out of context, and the claim that the long wires now start at a flop rests on the netlist, not on a routed full-lane report.
