@@ -27,7 +27,7 @@ LANE_JSON_B := $(BUILD)/lane/B-$(call digest,$(RTL) flow/synth_shell.sh flow/syn
 
 UNITS := $(patsubst tests/unit/%/,unit-%,$(wildcard tests/unit/*/))
 
-.PHONY: test lint lint-0 lint-1 unit $(UNITS) top top-smoke synth pack pack-A pack-B constraints mutants model full clean-build
+.PHONY: test lint lint-0 lint-1 unit $(UNITS) top top-smoke synth boundary pack pack-A pack-B constraints mutants model full clean-build
 
 # CHECKS
 lint: lint-0 lint-1
@@ -75,6 +75,9 @@ $(LANE_JSON_B): $(SHELL_JSON) $(ROLE_JSON_B) flow/stitch.sh
 	flow/stitch.sh $(@D) $(SHELL_JSON) $(ROLE_JSON_B)
 
 synth: $(LANE_JSON_A) $(LANE_JSON_B)
+
+boundary: $(SHELL_JSON) $(ROLE_JSON_A) $(ROLE_JSON_B)
+	python3 scripts/boundary_check.py $(SHELL_JSON) $(ROLE_JSON_A) $(ROLE_JSON_B)
 
 pack: pack-A pack-B
 

@@ -104,6 +104,7 @@ for unit in "${units[@]}"; do
 done
 step lint 2 - "make -s -j 2 lint"
 step pack 2 synth "make -s -j 2 pack"
+step boundary 1 synth "make -s boundary"
 step mutants 4 "constraints ${units[*]}" "@mutants"
 
 # The mutants reuse the results of the steps above as their clean runs, so a
