@@ -80,6 +80,40 @@ FAIL shell netlist differs: 0 only in the first, 0 only in the second, 1 changed
 FAIL shell placement differs: 0 only in the first, 0 only in the second, 1 changed (first: shell.bus_master.write_data_TRELLIS_FF_Q_9)
 ```
 
+## Timing fixes from the placed paths
+
+Each unit was then pipelined where the placed paths of the 7b7d42a and d9ca29b placements showed a long wire into a deep cone, a register feeding hundreds of far loads, or the shell reset inside logic. The units' own records hold the figures out of context (`runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md`, and `make -C tests/unit/stats ooc` for the statistics unit).
+
+| Unit | Change | Out of context before, after (MHz, A / B) |
+|---|---|---|
+| Role reset | one reset flop per unit and clock, and one more inside each unit, so every role flop leaves reset two cycles after the shell's reset | none |
+| Register bus | a decode cycle in the bus master, registered link port, one registered request copy per role window, registered answers | `reg_master` 168.1, 183.8 |
+| Statistics | pending clear applied from ten registered copies, request registered before decode, rows decoded before the skid buffers | 82.6 / 85.7, 116.0 / 114.0 |
+| Pacers | takes registered at the array input per group of eight streams, commit, clear and run pulses, rate words and reset copied per group | 118.3 / 120.7, 142.8 / 135.5 |
+| Transmit calendar and builders | schedule registered at the builders with copies per position, calendar lookups over three stages, injector sideband registered | calendar 142.2 / 109.9, 183.8 / 135.5 |
+| Receive calendar and checkers | inputs registered with one client number copy per bank, forwarding compare a cycle early | checkers 120.9 / 117.9, 126.8 / 134.5 |
+| Host bridge | response FIFO's write side staged and its ready flag a flop | 218.3, 245.2 |
+
+Every copy is a flop of its own in the synthesized netlists. yosys merges equal flops unless the `keep` attribute is on the `always_ff` block, not on the signal, and several copies had been merged before that was found. A take now lands one cycle after the builder raises it, register accesses take up to five cycles longer, and the documents say so.
+
+A placement of variant A from a preview merge of the unit branches (3eef724, not on main, without the last statistics and host bridge commits) gave these figures after placement:
+
+| Figure, variant A | d9ca29b | Preview 3eef724 |
+|---|---|---|
+| `clk_lane` | 49.92 MHz | 56.67 MHz |
+| `clk_rx` | 86.68 MHz | 87.55 MHz |
+| `usb_clk` | 117.50 MHz | 98.46 MHz |
+| Placed `clk_lane` endpoints above 12 ns | 1,422 | 401 |
+| Worst placed `clk_lane` path | 21.95 ns | 19.63 ns |
+| `TRELLIS_FF` | 51,135 (b610dfb) | 53,868 |
+
+```
+clk_lane: 85015 endpoints, worst 19.63 ns (50.9 MHz)
+endpoints per ns: 19: 6, 18: 3, 16: 1, 15: 1, 14: 5, 13: 49, 12: 336, 11: 348, 10: 716, 9: 1736
+```
+
+The few paths left above 14 ns are two lookups of about eight LUT levels whose inputs are spread over the die: the statistics store's pending-clear and flush lookup of a 160-bit mark register by row, and the live-value table lookup of the builders' sequence memory (a 160-to-1 multiplexer of flops). Neither can take an extra cycle without moving its address a cycle earlier, which was not done.
+
 ## Not run
 
 - No run routed, so there is no routed Fmax, hold result, crossing check or bitstream from these runs, and the shell comparison was run on placements, not on routed variants.
