@@ -66,6 +66,9 @@ done
 
 # PLACEMENT
 for variant in A B; do
-  python3 scripts/placement_png.py "$out/$variant-seed$first_seed/routed.json" "$out/placement-$variant.png"
+  run=$out/$variant-seed$first_seed
+  placed=$run/routed.json
+  [ -f "$placed" ] || placed=$run/netdump.json
+  python3 scripts/placement_png.py "$placed" "$out/placement-$variant.png" || status=1
 done
 exit $status

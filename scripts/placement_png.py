@@ -47,14 +47,24 @@ def main():
 
     counts = {}
     totals = [0] * len(GROUPS)
-    module = top_module(json.load(open(args.routed)))
-    names = routed_names(module)
-    for name, cell in module["cells"].items():
-        match = re.match(r"X(\d+)/Y(\d+)/", cell["attributes"].get("NEXTPNR_BEL", ""))
-        if not match:
-            continue
-        tile = (int(match.group(1)), int(match.group(2)))
-        group = group_of(names[name])
+    design = json.load(open(args.routed))
+
+    # A run that stopped while routing has only its net dump, whose cells
+    # carry nextpnr's own names; carry cells named after a shell net then count
+    # as shell.
+    if "modules" in design:
+        module = top_module(design)
+        names = routed_names(module)
+        placed = []
+        for name, cell in module["cells"].items():
+            match = re.match(r"X(\d+)/Y(\d+)/", cell["attributes"].get("NEXTPNR_BEL", ""))
+            if match:
+                placed.append((names[name], (int(match.group(1)), int(match.group(2)))))
+    else:
+        placed = [(name, (location[0], location[1])) for name, (_, location) in design["cells"].items() if location]
+
+    for name, tile in placed:
+        group = group_of(name)
         counts.setdefault(tile, [0] * len(GROUPS))[group] += 1
         totals[group] += 1
 
