@@ -94,3 +94,22 @@ ok    mutants                         6 passed    0 failed  1293s
 ```
 
 The run is still above the twenty-minute aim. The top-level step (model builds and the ten runs) is the critical path at 26 minutes, with the planted faults after the unit steps in parallel with it.
+
+## Local run at 839afaa
+
+After the timing work on every unit we ran `make test` with `CI_JOBS=8` in the working checkout, while the eight full-size runs of `make full` placed beside it. Synthesis and the bram unit came from the build cache, so this is not a clean-clone run. The boundary step is new (every bit between shell and role leaves a flop).
+
+```
+ok    boundary                       32 passed    0 failed    15s
+ok    unit-host                       6 passed    0 failed   112s
+ok    unit-rx                        28 passed    0 failed   149s
+ok    unit-tx                       106 passed    0 failed    98s
+ok    unit-stats                     14 passed    0 failed   199s
+ok    top                            10 passed    0 failed  1608s
+ok    mutants                         6 passed    0 failed  1548s
+293 passed, 0 failed
+
+real	31m34.202s
+```
+
+The top-level step is still the critical path (27 minutes on the loaded machine), so the twenty-minute aim is still missed.
