@@ -1,0 +1,58 @@
+# make full at 839afaa
+
+The first run of `make full` from end to end. Both netlists come from `make synth` at 839afaa (the RTL of d2af3f6, which holds the timing work of every unit). The target was started with `TIMING_ALLOW_FAIL=1`, because the placements before it estimated `clk_lane` far below 78.125 MHz and the runs had to write their results to be read, and with `PNR_TIMEOUT=6600`. No run of this kind may stand as a release run, and `scripts/pnr_report.py` marks every one of them.
+
+## What ran
+
+1. The reference placement of variant A on seed 1 (static placer, no lock, not routed) took about 25 minutes. `scripts/shell_lock.py` turned it into a lock of 8,664 shell cells.
+2. Variants A and B on seeds 1 to 4, eight runs side by side with the lock. Every run bound the lock (`shell lock: 8535 cells bound, 129 already in place`), passed the static placer's spreading in about 15 minutes and then stayed in its strict legalisation (`Strict legalising 62143 cells...` in A, `67057` in B) for over 60 minutes. We stopped all eight at 22:05, 75 minutes after they started.
+3. The script then ran its report, shell comparison, crossing check and pictures on what was there. Every one of them failed, as it must with no routed netlist:
+
+```
+## A-seed1
+  FAIL nextpnr did not finish normally
+  FAIL run used --timing-allow-fail
+  FAIL no report.json
+cdc_check: [Errno 2] No such file or directory: 'build/full/A-seed1/routed.json'
+make: *** [Makefile:92: full] Error 1
+```
+
+The packer's figures, from the logs of these runs:
+
+| Resource | Device | Variant A | Variant B | Estimate |
+|---|---|---|---|---|
+| LUT4 (`TRELLIS_COMB`) | 83,640 | 56,856 (68%) | 55,122 (66%) | 50,000 |
+| FF (`TRELLIS_FF`) | 83,640 | 55,512 (66%) | 56,573 (68%) | none given |
+| LUT RAM write ports | 10,455 | 908 | 242 | |
+| DP16KD | 208 | 61 | 95 | 120 |
+| I/O | 365 | 61 | 61 | 61 |
+
+## Runs beside it
+
+Two more placements of the same netlists used the flow's commands with `--no-tmdriv` added by hand, because every timing-driven router2 run so far had come within a few hundred overused wires and then diverged (497 in variant A at d9ca29b, 200 in the preview merge 3eef724, `runs/full_routing.md`).
+
+| Run | Lock | Result |
+|---|---|---|
+| A, seed 1, `--no-tmdriv` | yes | placed (`clk_lane` 49.83 MHz after placement), then stopped in routing on `Assertion failure: bel != BelId() (ecp5/arch.cc:282)` |
+| B, seed 1, `--no-tmdriv` | yes | strict legalisation unfinished after 37 minutes, stopped |
+| A, seed 1, `--no-tmdriv` | no | placed, router2 down to 4,691 overused wires by iteration 16, then rising (6,233 at iteration 19), stopped |
+| B, seed 1, `--no-tmdriv` | no | strict legalisation unfinished after 26 minutes, stopped |
+
+The lock therefore works with the static placer on the d9ca29b netlist (`runs/full_routing.md`), but not on this one. The legaliser also hangs on variant B without the lock when timing-driven placement is off, so the lock is not the only cause. We did not find the cause. The netlist at 839afaa has many more flops with a reset or enable of their own (the copies of the timing work), and each slice takes flops of one clock, reset and enable only, which is the likeliest reason the legaliser now searches far longer, but this was not shown.
+
+Routing without timing weights did worse than with them (4,691 overused wires at best against 200), so `--no-tmdriv` is not taken into the flow.
+
+The placement pictures in `runs/` now show the locked placement of variant A at 839afaa (`--no-tmdriv`, seed 1) and the placement of variant B at d9ca29b (seed 1, `runs/full_routing.md`), because no placement of variant B at 839afaa finished. Orange is the transmit role, blue the receive role and statistics, green the shell. The static placer does not keep the transmit role on the left and the receive role on the right, as the pins would suggest, so many paths between them cross the die.
+
+## Not run or not met
+
+- No run of `make full` routed, so there is still no routed Fmax, no hold result, no crossing check of the full lane, no shell comparison of routed variants and no bitstream of the full lane.
+- The shell lock made from this reference stops the placer (legalisation or, with `--no-tmdriv`, a placement that routing rejects).
+- Seeds 2 to 4 never got past legalisation.
+
+## Next
+
+- Find what the strict legaliser waits on, starting from the control sets of the copied flops, and try the lock with the analytic placer now that no shell LUT is packed with a role flop.
+- Constrain the transmit and receive roles to their halves with regions, which the static placer has not been tried with.
+- Split the two eight-level lookups named in `runs/full_routing.md` over two cycles.
+
