@@ -32,7 +32,7 @@ The tools are yosys (with `read_slang`), nextpnr-ecp5, ecppack with the Trellis 
 
 ```
 make test          # CI: constraints, lint, unit benches, top-level cases of both variants, synthesis, pack, planted faults
-make full          # full-size place and route of both variants on seeds 1 to 4 (outside CI)
+make full          # full-size place and route of both variants on seeds 1 to 4 (outside CI); TIMING_ALLOW_FAIL=1 marks a trial run, PNR_TIMEOUT stops a run after that many seconds
 make model         # the Murphi models with rumur (outside CI)
 make -C tests/top coverage   # line coverage of the top-level cases
 ```
@@ -48,28 +48,29 @@ Figures below name the commit or run record they come from. The current state of
 | One source, two variants, full width | built; both variants lint clean, simulate and synthesize | `make lint`, `make synth` |
 | Specification, interface, review table | written | `doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst` |
 | Protocol models | both pass, three planted model faults caught | `runs/models.md` |
-| Unit benches | every unit bench passes (CI run at f600060) | `runs/ci.md` |
-| Top-level bench against the reference model, both variants | 33 of 33 runs pass at dc008a7; the CI set of 10 passes at f600060 | `doc/verification.rst` |
+| Unit benches | every unit bench passes (local CI run at 839afaa) | `runs/ci.md` |
+| Top-level bench against the reference model, both variants | 33 of 33 runs pass at dc008a7; the CI set of 10 passes at 839afaa | `doc/verification.rst`, `runs/ci.md` |
 | Line coverage of the RTL by the testbench | 96.7% (93.1% with elaboration-only functions) at dc008a7 | `doc/verification.rst` |
 | Four-state run | 3 passed in each variant | `doc/verification.rst` |
-| Smoke case on the synthesized netlist | passes in both variants (641 and 830 checks) with our DP16KD simulation model | `doc/verification.rst` |
-| Planted faults | every active row caught (M01, M02, M05 to M08), M03 and M04 shown equivalent | `runs/mutants.md`, `runs/ci.md` |
+| Smoke case on the synthesized netlist | passes in both variants (641 and 830 checks) with our DP16KD simulation model, before the timing work | `doc/verification.rst` |
+| Planted faults | every active row caught at 839afaa (M01, M02, M05 to M08), M03 and M04 shown equivalent | `runs/mutants.md`, `runs/ci.md` |
 | Pin and bank plan, gearing bring-up | every port has a pin and I/O standard; one PLL and one SCLK per side | `doc/pins.rst`, `runs/gearing_bringup.md` |
-| Units out of context, a third above their clock | pacers 116 to 121 MHz, builders 119 and 123 MHz, receive units 118 to 148 MHz, link and host units above target | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/link_ooc.md`, `runs/host_ooc.md` |
-| Size against the estimates | LUT4 equivalents 51,307 (A) and 50,882 (B) at synthesis; 56,565 and 54,496 LUT sites after packing | `doc/specification.rst`, `runs/full_size.md` |
-| Full-size place and route, timing, hold | not met, see known issues | `runs/full_size.md`, `runs/full_placement.md` |
-| Fixed shell, lock and digests | mechanism built; lock and digests predate the current shell | `runs/full_size.md` |
-| CI from a clean checkout | passes, 260 passed and 0 failed in 28 min 41 s at f600060, above the twenty-minute aim | `runs/ci.md` |
+| Units out of context, a third above their clock | pacers 142.8, 135.5 and 124.9 MHz (A, B, 176 streams), calendar 183.8 and 135.5 MHz, builders 121.5 and 118.9 MHz, checkers 126.8 and 134.5 MHz, statistics 116.0 and 114.0 MHz, host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md`, `runs/full_routing.md` |
+| Every bit between shell and role leaves a flop | checked in CI, 32 passed at 839afaa | `scripts/boundary_check.py` |
+| Size against the estimates | LUT4 equivalents 51,714 (A) and 51,568 (B) at 839afaa; 56,856 and 55,122 LUT sites after packing | `doc/specification.rst`, `runs/make_full.md` |
+| Full-size place and route, timing, hold | not met; `make full` runs end to end but no run routes, see known issues | `runs/make_full.md`, `runs/full_routing.md` |
+| Fixed shell, lock and comparison | the lock applies and a locked variant B matches variant A's shell placement at d9ca29b; at 839afaa the locked runs do not finish placement; no lock or digests are committed | `runs/full_routing.md`, `runs/make_full.md` |
+| CI from a clean checkout | the last landing's CI passed in 1,413 s; locally at 839afaa 293 passed and 0 failed in 31 min 34 s beside eight place-and-route runs, above the twenty-minute aim | `runs/ci.md` |
 
 ## Known issues
 
 Each item has its reason and the record that shows it.
 
-1. **Full-size routing does not converge.** Both variants place (about 75 minutes each with the analytic placer on a loaded machine), but router2 lowered the overused wires for 14 iterations and then lost ground, with 15,370 (A) and 16,503 (B) left when the runs were stopped. So there is no routed Fmax, no hold result, no crossing check of the full lane and no bitstream of it, and `make full` has not run end to end (`runs/full_size.md`). The cause is taken to be congestion of a role spread evenly over the die at about 67% of the LUT sites. Placement regions kept the placer's legalisation going past 26 minutes and were dropped, and the placer's density setting had no effect (`runs/full_placement.md`). With router1 at b610dfb, variant A had 95,813 of 281,822 arcs left after 33 minutes and was still converging, and variant B had 218,495 left and had slowed tenfold, when the runs were stopped to hand in this work.
-2. **`clk_lane` misses 78.125 MHz after placement.** nextpnr estimates 57.3 MHz (A) and 56.9 MHz (B) after placement at b610dfb (60.3 and 53.1 MHz at f359f50). `clk_rx` (85.8 and 87.7 MHz) and `usb_clk` (74.5 and 61.0 MHz) meet their clocks there. Every unit meets about 104 MHz out of context (see the status table), which suggests that the loss comes from distance across the die. Without a routed run there is no worst-path list to fix from.
-3. **The shell lock crashes the placer.** With the committed lock applied, nextpnr's analytic placer stops with `std::out_of_range` in `dict::at()`. The likely cause, not yet tested, is about 50 LUT and flip-flop pairs that straddle the shell boundary in one slice. The lock and the digests in `runs/shell_digest.json` also predate the registered role inputs of b610dfb, so a new reference run is needed before the first release. The shell comparison itself works and was seen to fail on an unlocked variant.
-4. **LUT sites above the estimate.** After packing, variant A uses 56,565 LUT sites (13% over 50,000) and B 54,496 (9% over). At synthesis the same designs count 51,307 and 50,882 LUT4 equivalents (a CCU2C as two, a DPR16X4 as four), within 3% of the estimate. The difference between the two counts has not been broken down. Nothing was trimmed to meet the estimate.
-5. **CI time.** The first complete `.ci/run` from a clean clone passed in 28 min 41 s on a shared machine, against an aim of twenty minutes (`runs/ci.md`). The top-level step, which builds both Verilated models before its ten runs, is the critical path at 26 minutes.
-6. **Not yet run.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only.
+1. **Full-size routing does not converge.** With the static placer, router2 brings the overused wires of variant A down to 497 (d9ca29b) and to 200 (a preview merge of the timing work, 3eef724) and then loses ground on every iteration, while router1 stalls at about 122,000 unrouted arcs. Routing without timing weights did worse (4,691 at best). So there is no routed Fmax, no hold result, no crossing check of the full lane and no bitstream of it (`runs/full_routing.md`, `runs/make_full.md`). The routing heatmaps named the shell's reset net (10,676 loads), the live-value selects of the two-port memories, the calendar lookups and the pacers' rate words as the most congested nets; all of these were split or copied at 839afaa, and no run after that reached routing without the problem of item 3.
+2. **`clk_lane` misses 78.125 MHz after placement.** nextpnr estimates 49.9 MHz (variant A at d9ca29b), 56.7 MHz (preview 3eef724), and 49.8 MHz (locked) and 63.2 MHz (unlocked) for variant A at 839afaa placed without timing weights. The timing work cut the placed endpoints above 12 ns from 1,422 to 401 in variant A. What is left is led by two lookups of about eight LUT levels (the statistics store's pending-clear marks and the live-value table of the builders' sequence memory), and by the placer mixing the transmit and receive roles over the whole die (`runs/placement-A.png`). `clk_rx` meets its clock after the timing-driven placements (86.7 and 87.6 MHz) but not after those without timing weights (64.2 and 65.3 MHz).
+3. **The static placer does not finish the locked placement at 839afaa.** Every locked run of `make full` stayed in strict legalisation for over an hour, and one locked run without timing weights placed but crashed in routing on `bel != BelId()`. Variant B without the lock and without timing weights also stayed in legalisation. The same lock mechanism worked at d9ca29b, where a locked variant B matched variant A's shell placement, pins, clocks and netlist (the comparison still fails on a changed LUT or a moved flop). No lock and no digests are committed, so `make full` makes its own reference placement.
+4. **LUT sites above the estimate.** After packing, variant A uses 56,856 LUT sites and B 55,122. At synthesis the same designs count 51,714 and 51,568 LUT4 equivalents, 3.4% and 3.1% over 50,000, after the timing work added copied control flops and registered boundaries. Nothing was trimmed to meet the estimate.
+5. **CI time.** The last landing's CI passed in 1,413 s, and a local run at 839afaa took 31 min 34 s on a machine shared with eight place-and-route runs, against an aim of twenty minutes (`runs/ci.md`). The top-level step, which builds both Verilated models before its ten runs, is the critical path.
+6. **Not yet run.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The netlist smoke case was not rerun after the timing work. The receive unit's planted fault `locked_kept_in_rx_reset` is no longer caught after the receive units took their own reset copies (39 of 40, `runs/rx_ooc.md`; that table is not part of CI).
 7. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, so the transmit pair-to-pair skew budget rests on the data sheet, and its figures are marked as assumed (`doc/clocks.rst`).
-8. **The 176-stream release** has only been built as the pacer array alone (116 MHz out of context, `runs/pacer_ooc.md`).
+8. **The 176-stream release** has only been built as the pacer array alone (124.9 MHz out of context, `runs/pacer_ooc.md`).

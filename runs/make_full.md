@@ -33,9 +33,9 @@ Two more placements of the same netlists used the flow's commands with `--no-tmd
 
 | Run | Lock | Result |
 |---|---|---|
-| A, seed 1, `--no-tmdriv` | yes | placed (`clk_lane` 49.83 MHz after placement), then stopped in routing on `Assertion failure: bel != BelId() (ecp5/arch.cc:282)` |
+| A, seed 1, `--no-tmdriv` | yes | placed (`clk_lane` 49.83 MHz, `clk_rx` 65.33 MHz after placement), then stopped in routing on `Assertion failure: bel != BelId() (ecp5/arch.cc:282)` |
 | B, seed 1, `--no-tmdriv` | yes | strict legalisation unfinished after 37 minutes, stopped |
-| A, seed 1, `--no-tmdriv` | no | placed, router2 down to 4,691 overused wires by iteration 16, then rising (6,233 at iteration 19), stopped |
+| A, seed 1, `--no-tmdriv` | no | placed (`clk_lane` 63.23 MHz, `clk_rx` 64.18 MHz after placement), router2 down to 4,691 overused wires by iteration 16, then rising (6,233 at iteration 19), stopped |
 | B, seed 1, `--no-tmdriv` | no | strict legalisation unfinished after 26 minutes, stopped |
 
 The lock therefore works with the static placer on the d9ca29b netlist (`runs/full_routing.md`), but not on this one. The legaliser also hangs on variant B without the lock when timing-driven placement is off, so the lock is not the only cause. We did not find the cause. The netlist at 839afaa has many more flops with a reset or enable of their own (the copies of the timing work), and each slice takes flops of one clock, reset and enable only, which is the likeliest reason the legaliser now searches far longer, but this was not shown.
