@@ -63,7 +63,10 @@ def routed_names(module):
 
 
 def is_shell(stable_name):
-    return not stable_name.startswith(ROLE_PREFIX)
+    # The packer's constant drivers serve both sides, and the packer pairs each
+    # with a flop whose data input is constant, which can be a role flop. A
+    # lock that fixed the driver alone left that flop without a legal bel.
+    return not stable_name.startswith((ROLE_PREFIX, "$PACKER_"))
 
 
 def shell_placement(routed):
