@@ -38,7 +38,9 @@ Two more placements of the same netlists used the flow's commands with `--no-tmd
 | A, seed 1, `--no-tmdriv` | no | placed (`clk_lane` 63.23 MHz, `clk_rx` 64.18 MHz after placement), router2 down to 4,691 overused wires by iteration 16, then rising (6,233 at iteration 19), stopped |
 | B, seed 1, `--no-tmdriv` | no | strict legalisation unfinished after 26 minutes, stopped |
 
-The lock therefore works with the static placer on the d9ca29b netlist (`runs/full_routing.md`), but not on this one. The legaliser also hangs on variant B without the lock when timing-driven placement is off, so the lock is not the only cause. We did not find the cause. The netlist at 839afaa has many more flops with a reset or enable of their own (the copies of the timing work), and each slice takes flops of one clock, reset and enable only, which is the likeliest reason the legaliser now searches far longer, but this was not shown.
+The net dump of the locked run without timing weights named the two cells that the placer had left without a bel, both role flops: `role.regs.rst_copy_TRELLIS_FF_Q` and `role.pacers.g_stream[32].u_stream.overflow_TRELLIS_FF_Q`. In the reference placement they sit in the slices of `$PACKER_GND` and `$PACKER_VCC`, the packer's constant drivers, which the packer pairs with a flop whose data input is constant. The lock named the constant drivers as shell cells and fixed them, so their role flops could only go where the reference had put them, next to them, and the legaliser could not find them a bel. That is the likely cause of the endless legalisation too, but it was shown only for the run without timing weights. `scripts/shell_cells.py` now leaves the packer's constant drivers out of the shell, and no flop of the new lock (38007ef, 8,662 cells) takes its data from a cell on the other side of the lock.
+
+The legaliser also stayed in variant B without the lock and without timing weights, which this does not explain. Between d9ca29b, where every placement finished, and 839afaa the flops grew from 51,205 to 55,533 in variant A (61% to 66% of the device) and from 52,144 to 56,594 in B, while the distinct clock, reset and enable sets grew only from 2,053 to 2,187 (A) and 2,691 to 2,805 (B), counted on the synthesized netlists. So control sets are not an obvious cause either.
 
 Routing without timing weights did worse than with them (4,691 overused wires at best against 200), so `--no-tmdriv` is not taken into the flow.
 
