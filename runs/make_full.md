@@ -58,3 +58,7 @@ The placement pictures in `runs/` now show the locked placement of variant A at 
 - Constrain the transmit and receive roles to their halves with regions, which the static placer has not been tried with.
 - Split the two eight-level lookups named in `runs/full_routing.md` over two cycles.
 
+
+## make full at 38007ef
+
+With the constant drivers out of the lock, `make full` was run again from the committed lock (no reference placement), with `TIMING_ALLOW_FAIL=1` and `PNR_TIMEOUT=4200`. All eight runs bound the lock and again stayed in strict legalisation (`Strict legalising 62145 cells...` in A, `67059` in B). They had reached it by 22:21, ten minutes after the start, and were still in it at 22:59, when we stopped them. The script's report, comparison, crossing check and pictures then failed on the missing results, as at 839afaa. Two unlocked, timing-driven runs on seed 2 beside them (the flow's commands without the lock, started at 22:09) stayed there from about 22:20 until we stopped them at 22:59, so at 839afaa the static placer's strict legalisation stops on most seeds with or without the lock. Only the reference placement (seed 1, no lock) got through it. Whether the fixed lock lets a locked placement finish is therefore still open.
