@@ -59,7 +59,7 @@ Figures below name the commit or run record they come from. The current state of
 | Every bit between shell and role leaves a flop | checked in CI, 32 passed at 839afaa | `scripts/boundary_check.py` |
 | Size against the estimates | LUT4 equivalents 51,714 (A) and 51,568 (B) at 839afaa; 56,856 and 55,122 LUT sites after packing | `doc/specification.rst`, `runs/make_full.md` |
 | Full-size place and route, timing, hold | not met; `make full` runs end to end but no run routes, see known issues | `runs/make_full.md`, `runs/full_routing.md` |
-| Fixed shell, lock and comparison | the lock applies and a locked variant B matches variant A's shell placement at d9ca29b; at 839afaa the locked runs do not finish placement; no lock or digests are committed | `runs/full_routing.md`, `runs/make_full.md` |
+| Fixed shell, lock and comparison | the lock applies and a locked variant B matches variant A's shell placement at d9ca29b; the lock of 839afaa is committed, but placement at 839afaa stalls with or without it; no digests are committed | `runs/full_routing.md`, `runs/make_full.md` |
 | CI from a clean checkout | the last landing's CI passed in 1,413 s; locally at 839afaa 293 passed and 0 failed in 31 min 34 s beside eight place-and-route runs, above the twenty-minute aim | `runs/ci.md` |
 
 ## Known issues
@@ -68,7 +68,7 @@ Each item has its reason and the record that shows it.
 
 1. **Full-size routing does not converge.** With the static placer, router2 brings the overused wires of variant A down to 497 (d9ca29b) and to 200 (a preview merge of the timing work, 3eef724) and then loses ground on every iteration, while router1 stalls at about 122,000 unrouted arcs. Routing without timing weights did worse (4,691 at best). So there is no routed Fmax, no hold result, no crossing check of the full lane and no bitstream of it (`runs/full_routing.md`, `runs/make_full.md`). The routing heatmaps named the shell's reset net (10,676 loads), the live-value selects of the two-port memories, the calendar lookups and the pacers' rate words as the most congested nets; all of these were split or copied at 839afaa, and no run after that reached routing without the problem of item 3.
 2. **`clk_lane` misses 78.125 MHz after placement.** nextpnr estimates 49.9 MHz (variant A at d9ca29b), 56.7 MHz (preview 3eef724), and 49.8 MHz (locked) and 63.2 MHz (unlocked) for variant A at 839afaa placed without timing weights. The timing work cut the placed endpoints above 12 ns from 1,422 to 401 in variant A. What is left is led by two lookups of about eight LUT levels (the statistics store's pending-clear marks and the live-value table of the builders' sequence memory), and by the placer mixing the transmit and receive roles over the whole die (`runs/placement-A.png`). `clk_rx` meets its clock after the timing-driven placements (86.7 and 87.6 MHz) but not after those without timing weights (64.2 and 65.3 MHz).
-3. **The static placer does not finish the locked placement at 839afaa.** Every locked run of `make full` stayed in strict legalisation for over an hour, and one locked run without timing weights placed but crashed in routing on `bel != BelId()`. Variant B without the lock and without timing weights also stayed in legalisation. The same lock mechanism worked at d9ca29b, where a locked variant B matched variant A's shell placement, pins, clocks and netlist (the comparison still fails on a changed LUT or a moved flop). No lock and no digests are committed, so `make full` makes its own reference placement.
+3. **The static placer's strict legalisation stalls at 839afaa.** Both runs of `make full` (839afaa and 38007ef) stayed in strict legalisation in all eight locked runs until they were stopped, and so did two unlocked runs on seed 2 and an unlocked run of variant B without timing weights. Only the unlocked reference placement of variant A on seed 1 got through. The cause is not known (`runs/make_full.md`). One cause of failing locked placements was found and fixed: the lock had fixed the packer's constant drivers, whose paired role flops then had no legal bel (38007ef). The lock committed in `flow/shell_placement.json` comes from the reference placement at 839afaa. At d9ca29b, where placement finished, a locked variant B matched variant A's shell placement, pins, clocks and netlist, and the comparison still fails on a changed LUT or a moved flop. No shell digests are committed, because no routed shell has been qualified.
 4. **LUT sites above the estimate.** After packing, variant A uses 56,856 LUT sites and B 55,122. At synthesis the same designs count 51,714 and 51,568 LUT4 equivalents, 3.4% and 3.1% over 50,000, after the timing work added copied control flops and registered boundaries. Nothing was trimmed to meet the estimate.
 5. **CI time.** The last landing's CI passed in 1,413 s, and a local run at 839afaa took 31 min 34 s on a machine shared with eight place-and-route runs, against an aim of twenty minutes (`runs/ci.md`). The top-level step, which builds both Verilated models before its ten runs, is the critical path.
 6. **Not yet run.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The netlist smoke case was not rerun after the timing work. The receive unit's planted fault `locked_kept_in_rx_reset` is no longer caught after the receive units took their own reset copies (39 of 40, `runs/rx_ooc.md`; that table is not part of CI).
