@@ -52,7 +52,7 @@ Figures below name the commit or run record they come from. The current state of
 | Top-level bench against the reference model, both variants | 33 of 33 runs pass at dc008a7; the CI set of 10 passes at 839afaa | `doc/verification.rst`, `runs/ci.md` |
 | Line coverage of the RTL by the testbench | 96.7% (93.1% with elaboration-only functions) at dc008a7 | `doc/verification.rst` |
 | Four-state run | 3 passed in each variant | `doc/verification.rst` |
-| Smoke case on the synthesized netlist | passes in both variants (641 and 830 checks) with our DP16KD simulation model, before the timing work | `doc/verification.rst` |
+| Smoke case on the synthesized netlist | variant A passes at 839afaa (641 checks, 1,380 s); variant B passed before the timing work (830 checks) and was not rerun | `doc/verification.rst` |
 | Planted faults | every active row caught at 839afaa (M01, M02, M05 to M08), M03 and M04 shown equivalent | `runs/mutants.md`, `runs/ci.md` |
 | Pin and bank plan, gearing bring-up | every port has a pin and I/O standard; one PLL and one SCLK per side | `doc/pins.rst`, `runs/gearing_bringup.md` |
 | Units out of context, a third above their clock | pacers 142.8, 135.5 and 124.9 MHz (A, B, 176 streams), calendar 183.8 and 135.5 MHz, builders 121.5 and 118.9 MHz, checkers 126.8 and 134.5 MHz, statistics 116.0 and 114.0 MHz, host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md`, `runs/full_routing.md` |
@@ -71,6 +71,6 @@ Each item has its reason and the record that shows it.
 3. **The static placer's strict legalisation stalls at 839afaa.** Both runs of `make full` (839afaa and 38007ef) stayed in strict legalisation in all eight locked runs until they were stopped, and so did two unlocked runs on seed 2 and an unlocked run of variant B without timing weights. Only the unlocked reference placement of variant A on seed 1 got through. The cause is not known (`runs/make_full.md`). One cause of failing locked placements was found and fixed: the lock had fixed the packer's constant drivers, whose paired role flops then had no legal bel (38007ef). The lock committed in `flow/shell_placement.json` comes from the reference placement at 839afaa. At d9ca29b, where placement finished, a locked variant B matched variant A's shell placement, pins, clocks and netlist, and the comparison still fails on a changed LUT or a moved flop. No shell digests are committed, because no routed shell has been qualified.
 4. **LUT sites above the estimate.** After packing, variant A uses 56,856 LUT sites and B 55,122. At synthesis the same designs count 51,714 and 51,568 LUT4 equivalents, 3.4% and 3.1% over 50,000, after the timing work added copied control flops and registered boundaries. Nothing was trimmed to meet the estimate.
 5. **CI time.** The last landing's CI passed in 1,413 s, and a local run at 839afaa took 31 min 34 s on a machine shared with eight place-and-route runs, against an aim of twenty minutes (`runs/ci.md`). The top-level step, which builds both Verilated models before its ten runs, is the critical path.
-6. **Not yet run.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The netlist smoke case was not rerun after the timing work. The receive unit's planted fault `locked_kept_in_rx_reset` is no longer caught after the receive units took their own reset copies (39 of 40, `runs/rx_ooc.md`; that table is not part of CI).
+6. **Not yet run.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The netlist smoke case of variant B was not rerun after the timing work (variant A passes at 839afaa). The receive unit's planted fault `locked_kept_in_rx_reset` is no longer caught after the receive units took their own reset copies (39 of 40, `runs/rx_ooc.md`; that table is not part of CI).
 7. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, so the transmit pair-to-pair skew budget rests on the data sheet, and its figures are marked as assumed (`doc/clocks.rst`).
 8. **The 176-stream release** has only been built as the pacer array alone (124.9 MHz out of context, `runs/pacer_ooc.md`).
