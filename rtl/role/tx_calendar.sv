@@ -215,25 +215,30 @@ module tx_calendar
   assign in_cal_b    = access_addr >= CAL_B_BASE && access_addr < CAL_B_BASE + 16'(4 * SLOTS);
   assign slot_offset = access_addr - (in_cal_b ? CAL_B_BASE : CAL_A_BASE);
 
-  logic                 lookup_valid;
-  logic                 lookup_write;
-  logic [15:0]          lookup_addr;
-  logic [15:0]          lookup_data;
-  logic                 lookup_slot_access;
-  logic                 lookup_cal;
-  logic [SLOT_BITS-1:0] lookup_slot;
+  // An access is carried through the three lookup stages in one record.
+  typedef struct packed {
+    logic                 write;
+    logic [15:0]          addr;
+    logic [15:0]          data;
+    logic                 slot_access;
+    logic                 cal;
+    logic [SLOT_BITS-1:0] slot;
+  } access_t;
+
+  logic    lookup_valid;
+  access_t lookup;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) lookup_valid <= 1'b0;
     else lookup_valid <= access_valid;
 
   always_ff @(posedge clk) begin
-    lookup_write       <= access_write;
-    lookup_addr        <= access_addr;
-    lookup_data        <= access_data;
-    lookup_slot_access <= (in_cal_a || in_cal_b) && access_addr[1:0] == 2'b00;
-    lookup_cal         <= in_cal_b;
-    lookup_slot        <= slot_offset[SLOT_BITS+1:2];
+    lookup.write       <= access_write;
+    lookup.addr        <= access_addr;
+    lookup.data        <= access_data;
+    lookup.slot_access <= (in_cal_a || in_cal_b) && access_addr[1:0] == 2'b00;
+    lookup.cal         <= in_cal_b;
+    lookup.slot        <= slot_offset[SLOT_BITS+1:2];
   end
 
   // SLOT LOOKUP
@@ -242,66 +247,46 @@ module tx_calendar
   localparam int GROUPS      = (SLOTS + GROUP_SLOTS - 1) / GROUP_SLOTS;
   localparam int GROUP_BITS  = SLOT_BITS - 3;
 
-  logic                     select_valid;
-  logic                     select_write;
-  logic [15:0]              select_addr;
-  logic [15:0]              select_data;
-  logic                     select_slot_access;
-  logic                     select_cal;
-  logic [SLOT_BITS-1:0]     select_slot;
-  logic [GROUPS-1:0][6:0]   select_entry;
-  logic [GROUPS-1:0]        select_used;
+  logic                   select_valid;
+  access_t                select;
+  logic [GROUPS-1:0][6:0] select_entry;
+  logic [GROUPS-1:0]      select_used;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) select_valid <= 1'b0;
     else select_valid <= lookup_valid;
 
   always_ff @(posedge clk) begin
-    select_write       <= lookup_write;
-    select_addr        <= lookup_addr;
-    select_data        <= lookup_data;
-    select_slot_access <= lookup_slot_access;
-    select_cal         <= lookup_cal;
-    select_slot        <= lookup_slot;
+    select <= lookup;
     for (int g = 0; g < GROUPS; g++) begin
       select_entry[g] <= NO_CLIENT;
       select_used[g]  <= 1'b0;
       for (int i = 0; i < GROUP_SLOTS; i++)
         if (g * GROUP_SLOTS + i < SLOTS) begin
-          if (lookup_slot[2:0] == 3'(i)) select_entry[g] <= calendar[lookup_cal][g * GROUP_SLOTS + i];
-          if (lookup_data[2:0] == 3'(i)) select_used[g] <= used[lookup_cal][g * GROUP_SLOTS + i];
+          if (lookup.slot[2:0] == 3'(i)) select_entry[g] <= calendar[lookup.cal][g * GROUP_SLOTS + i];
+          if (lookup.data[2:0] == 3'(i)) select_used[g] <= used[lookup.cal][g * GROUP_SLOTS + i];
         end
     end
   end
 
-  logic                 check_valid;
-  logic                 check_write;
-  logic [15:0]          check_addr;
-  logic [15:0]          check_data;
-  logic                 check_slot_access;
-  logic                 check_cal;
-  logic [SLOT_BITS-1:0] check_slot;
-  logic [6:0]           lookup_entry;
-  logic                 lookup_used;   // new client already holds a slot
+  logic       check_valid;
+  access_t    check;
+  logic [6:0] lookup_entry;
+  logic       lookup_used;   // new client already holds a slot
 
   always_ff @(posedge clk or posedge reset)
     if (reset) check_valid <= 1'b0;
     else check_valid <= select_valid;
 
   always_ff @(posedge clk) begin
-    check_write       <= select_write;
-    check_addr        <= select_addr;
-    check_data        <= select_data;
-    check_slot_access <= select_slot_access;
-    check_cal         <= select_cal;
-    check_slot        <= select_slot;
-    lookup_entry      <= select_entry[GROUP_BITS'(select_slot >> 3)];
-    lookup_used       <= select_used[GROUP_BITS'(select_data[SLOT_BITS-1:3])];
+    check        <= select;
+    lookup_entry <= select_entry[GROUP_BITS'(select.slot >> 3)];
+    lookup_used  <= select_used[GROUP_BITS'(select.data[SLOT_BITS-1:3])];
   end
 
   logic [6:0] new_entry;
 
-  assign new_entry = check_data[6:0];
+  assign new_entry = check.data[6:0];
 
   logic                 request;       // decoded request, acted on in this cycle
   logic                 write;
@@ -320,12 +305,12 @@ module tx_calendar
     else request <= check_valid;
 
   always_ff @(posedge clk) begin
-    write       <= check_write;
-    addr        <= check_addr;
-    data        <= check_data;
-    slot_access <= check_slot_access;
-    slot_cal    <= check_cal;
-    slot        <= check_slot;
+    write       <= check.write;
+    addr        <= check.addr;
+    data        <= check.data;
+    slot_access <= check.slot_access;
+    slot_cal    <= check.cal;
+    slot        <= check.slot;
     slot_entry  <= lookup_entry;
     entry_legal <= new_entry == NO_CLIENT
                    || (new_entry < 7'(SLOTS) && (!lookup_used || new_entry == lookup_entry));
