@@ -13,12 +13,16 @@ rm -f "$out"/{report.json,routed.json,lane.sdf,lane.config,lane.bit,hold.json,ho
 # placed wire estimates for scripts/placed_paths.py, because nextpnr prints
 # its critical paths only after routing. PNR_TIMEOUT (seconds, 0 for none)
 # stops a run that does not converge, and a stopped run reports no timing.
+# PLACER overrides the placer; the analytic placer (heap) is given no cell
+# placement timeout, because its default gives up on a design of this size.
 allow=()
 [ "${TIMING_ALLOW_FAIL:-0}" = 1 ] && allow=(--timing-allow-fail)
-echo "$json seed $seed router ${ROUTER:-router2} timeout ${PNR_TIMEOUT:-0} ${allow[*]} $*" > "$out/command.txt"
+placer=(--placer "${PLACER:-static}")
+[ "${PLACER:-static}" = heap ] && placer+=(--placer-heap-cell-placement-timeout 0)
+echo "$json seed $seed placer ${placer[*]} router ${ROUTER:-router2} timeout ${PNR_TIMEOUT:-0} ${allow[*]} $*" > "$out/command.txt"
 NET_DUMP=$out/netdump.json timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf constr/lane.lpf \
-  --placer static --router "${ROUTER:-router2}" --threads 2 --seed "$seed" "${allow[@]}" \
+  "${placer[@]}" --router "${ROUTER:-router2}" --threads 2 --seed "$seed" "${allow[@]}" \
   --report "$out/report.json" --write "$out/routed.json" --sdf "$out/lane.sdf" \
   --textcfg "$out/lane.config" --pre-route flow/net_dump.py --log "$out/nextpnr.log" --quiet "$@"
 status=$?
