@@ -290,7 +290,10 @@ module tx_calendar
 
   logic                 request;       // decoded request, acted on in this cycle
   logic                 write;
-  logic [15:0]          addr;
+  logic                 at_control;    // register decoded a stage early
+  logic                 at_status;
+  logic                 at_rx_ready;
+  logic                 at_oh_status;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]          data;          // bit 7 carries no field
   /* verilator lint_on UNUSEDSIGNAL */
@@ -305,8 +308,11 @@ module tx_calendar
     else request <= check_valid;
 
   always_ff @(posedge clk) begin
-    write       <= check.write;
-    addr        <= check.addr;
+    write        <= check.write;
+    at_control   <= check.addr == CAL_CONTROL;
+    at_status    <= check.addr == CAL_STATUS;
+    at_rx_ready  <= check.addr == RX_CAL_READY;
+    at_oh_status <= check.addr == OH_STATUS;
     data        <= check.data;
     slot_access <= check.slot_access;
     slot_cal    <= check.cal;
@@ -320,7 +326,7 @@ module tx_calendar
   logic request_write;
 
   assign cal_writable  = switch_state == SWITCH_IDLE && slot_cal != in_use;
-  assign request_write = request && write && addr == CAL_CONTROL && data[0];
+  assign request_write = request && write && at_control && data[0];
 
   logic [7:0] wait_setting;
   logic       acknowledge_setting;
@@ -339,28 +345,25 @@ module tx_calendar
       reg_rdata <= '0;
       if (request) begin
         if (write) begin
-          case (addr)
-            CAL_CONTROL:
-              if (data[0] && switch_state != SWITCH_IDLE) begin
-                reg_err <= 1'b1;
-              end else begin
-                acknowledge_setting <= data[1];
-                wait_setting        <= data[15:8];
-              end
-            RX_CAL_READY: rx_cal_ready <= data[1:0];
-            default:
-              if (!slot_access || !cal_writable || !entry_legal) reg_err <= 1'b1;
-          endcase
+          if (at_control) begin
+            if (data[0] && switch_state != SWITCH_IDLE) begin
+              reg_err <= 1'b1;
+            end else begin
+              acknowledge_setting <= data[1];
+              wait_setting        <= data[15:8];
+            end
+          end else if (at_rx_ready) begin
+            rx_cal_ready <= data[1:0];
+          end else if (!slot_access || !cal_writable || !entry_legal) begin
+            reg_err <= 1'b1;
+          end
         end else begin
-          case (addr)
-            CAL_CONTROL:  reg_rdata <= {16'h0, wait_setting, 6'h0, acknowledge_setting, 1'b0};
-            CAL_STATUS:   reg_rdata <= {15'h0, switch_done, switch_number, 5'h0, switch_state, in_use};
-            RX_CAL_READY: reg_rdata <= {30'h0, rx_cal_ready};
-            OH_STATUS:    reg_rdata <= {12'h0, oh_status};
-            default:
-              if (slot_access) reg_rdata <= {25'h0, slot_entry};
-              else reg_err <= 1'b1;
-          endcase
+          if (at_control)        reg_rdata <= {16'h0, wait_setting, 6'h0, acknowledge_setting, 1'b0};
+          else if (at_status)    reg_rdata <= {15'h0, switch_done, switch_number, 5'h0, switch_state, in_use};
+          else if (at_rx_ready)  reg_rdata <= {30'h0, rx_cal_ready};
+          else if (at_oh_status) reg_rdata <= {12'h0, oh_status};
+          else if (slot_access)  reg_rdata <= {25'h0, slot_entry};
+          else                   reg_err   <= 1'b1;
         end
       end
     end
@@ -407,7 +410,7 @@ module tx_calendar
   // SWITCH SEQUENCE
   logic status_read;
 
-  assign status_read = request && !write && addr == CAL_STATUS;
+  assign status_read = request && !write && at_status;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
