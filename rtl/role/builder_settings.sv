@@ -21,6 +21,7 @@ module builder_settings
 
   input  logic [1:0]          start,
   input  logic [1:0][7:0]     start_stream,
+  input  logic [1:0][7:0]     next_start_stream,  // start_stream a cycle ahead
   input  logic [1:0][1:0]     start_adjust,    // ADJUST_*
   output logic [1:0][31:0]    start_sequence,  // two cycles later
   output logic [1:0]          start_allowed
@@ -240,8 +241,15 @@ module builder_settings
     held_adjust <= started_adjust;
   end
 
-  assign sequence_read_stream[0] = start_stream[0];
-  assign sequence_read_stream[1] = sequence_access ? op_stream : start_stream[1];
+  // The read address is registered here from the builders' fetch stage, a
+  // cycle ahead, because the builders' own copy sits too far away to drive
+  // the live-value select.
+  logic [1:0][7:0] start_read_stream;
+
+  (* keep *) always_ff @(posedge clk) start_read_stream <= next_start_stream;
+
+  assign sequence_read_stream[0] = start_read_stream[0];
+  assign sequence_read_stream[1] = sequence_access ? op_stream : start_read_stream[1];
 
   always_comb
     for (int p = 0; p < 2; p++) begin

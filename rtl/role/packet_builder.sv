@@ -50,6 +50,7 @@ module packet_builder
   input  logic [63:0]                   memory_data,      // in the decide stage
   output logic                          start,
   output logic [7:0]                    start_stream,
+  output logic [7:0]                    next_start_stream,  // in the fetch stage
   output logic [1:0]                    start_adjust,
   input  logic [31:0]                   start_sequence,
   input  logic                          start_allowed,
@@ -385,10 +386,12 @@ module packet_builder
   assign starting     = decide_kind == KIND_READY && decide_choice && start_allowed;
   assign kind         = decide_kind == KIND_READY ? (starting ? KIND_START : KIND_IDLE) : decide_kind;
   assign inject_match = starting && inject_kind != 2'd0 && inject_client == decide_client;
-  assign start        = starting;
-  assign start_stream = decide_choice_number;
-  assign start_adjust = inject_match && inject_kind == 2'd2 ? 2'd1
-                      : inject_match && inject_kind == 2'd3 ? 2'd2 : 2'd0;
+
+  assign start             = starting;
+  assign start_stream      = decide_choice_number;
+  assign next_start_stream = choice_number;
+  assign start_adjust      = inject_match && inject_kind == 2'd2 ? 2'd1
+                           : inject_match && inject_kind == 2'd3 ? 2'd2 : 2'd0;
 
   // The settings port keeps every word legal, so it is taken as read.
   client_state_t start_state;

@@ -190,6 +190,7 @@ module tx_builders
   logic [1:0][63:0] memory_data;
   logic [1:0]       start;
   logic [1:0][7:0]  start_stream;
+  logic [1:0][7:0]  next_start_stream;
   logic [1:0][1:0]  start_adjust;
   logic [1:0][31:0] start_sequence;
   logic [1:0]       start_allowed;
@@ -208,6 +209,7 @@ module tx_builders
     .read_data     (memory_data),
     .start,
     .start_stream,
+    .next_start_stream,
     .start_adjust,
     .start_sequence,
     .start_allowed
@@ -258,6 +260,7 @@ module tx_builders
       .memory_data      (memory_data[p]),
       .start            (start[p]),
       .start_stream     (start_stream[p]),
+      .next_start_stream(next_start_stream[p]),
       .start_adjust     (start_adjust[p]),
       .start_sequence   (start_sequence[p]),
       .start_allowed    (start_allowed[p]),
