@@ -66,14 +66,9 @@ module error_injector
         endcase
     end
 
-  // A client sits at one position, so at most one block hits per cycle.
-  logic block_done;
   logic overhead_done;
-  logic done;
 
-  assign block_done    = |hit;
   assign overhead_done = armed && kind == KIND_OVERHEAD && overhead;
-  assign done          = block_done || overhead_done || (armed && inject_done);
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -120,22 +115,33 @@ module error_injector
 
   assign setting = reg_req && reg_write && reg_addr == INJECT;
 
-  // The settings and the count see an injection a cycle late, so the
-  // builders' blocks reach no counter enable in the cycle they arrive. A
-  // client never comes back in the next cycle, so the late arm bit cannot
-  // hit twice. A host write wins over an injection in the same cycle, which
-  // still counts, so a late injection is dropped after a host write.
-  logic done_late;
-  logic done_counts;
+  // The settings and the count see an injection a cycle late, and the hits
+  // are registered before they are joined, so the builders' blocks reach no
+  // counter enable in the cycle they arrive. A client never comes back in the
+  // next cycle, so the late arm bit cannot hit twice. A host write wins over
+  // an injection in the same cycle, which still counts, so a late injection
+  // is dropped after a host write. A client sits at one position, so at most
+  // one block hits per cycle.
+  logic [1:0] block_done;
+  logic       overhead_late;
+  logic       packet_done;
+  logic       setting_late;
+  logic       done;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      done_late   <= 1'b0;
-      done_counts <= 1'b0;
+      block_done    <= '0;
+      overhead_late <= 1'b0;
+      packet_done   <= 1'b0;
+      setting_late  <= 1'b0;
     end else begin
-      done_late   <= done && !setting;
-      done_counts <= done;
+      block_done    <= hit;
+      overhead_late <= overhead_done;
+      packet_done   <= armed && inject_done;
+      setting_late  <= setting;
     end
+
+  assign done = |block_done || overhead_late || packet_done;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -146,8 +152,8 @@ module error_injector
       mask     <= '0;
       injected <= '0;
     end else begin
-      if (done_counts) injected <= injected + 32'd1;
-      if (done_late) begin
+      if (done) injected <= injected + 32'd1;
+      if (done && !setting_late) begin
         if (count == 16'd0) armed <= 1'b0;
         else count <= count - 16'd1;
       end
