@@ -12,7 +12,7 @@ import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
 
-# name, file under rtl/role, text to find, replacement, scenario
+# name, file under rtl/role (or under rtl when a folder is given), text to find, replacement, scenario
 FAULTS = [
     ("fcs_unzero_count", "packet_builder.sv", "3'(3'd4 - fcs_remaining[2:0])", "3'(3'd5 - fcs_remaining[2:0])", "packets"),
     ("crc_last_word", "packet_builder.sv", "decide_remaining[2:0] >= 3'd5)", "decide_remaining[2:0] >= 3'd4)", "packets"),
@@ -51,13 +51,13 @@ FAULTS = [
     ("status_state_hidden", "tx_calendar.sv", "switch_number, 5'h0, switch_state, in_use}", "switch_number, 5'h0, 2'b00, in_use}", "switch_ack"),
     ("reply_without_ready", "tx_calendar.sv", "if (far_request && rx_cal_ready[far_request_cal]) begin", "if (far_request) begin", "far_end"),
     ("reply_kept", "tx_calendar.sv", "        reply <= 1'b0;\n", "        reply <= reply;\n", "far_end"),
-    ("ready_not_readable", "tx_calendar.sv", "RX_CAL_READY: reg_rdata <= {30'h0, rx_cal_ready};", "RX_CAL_READY: reg_rdata <= 32'h0;", "far_end"),
+    ("ready_not_readable", "tx_calendar.sv", "else if (at_rx_ready)  reg_rdata <= {30'h0, rx_cal_ready};", "else if (at_rx_ready)  reg_rdata <= 32'h0;", "far_end"),
     ("oh_status_shifted", "tx_calendar.sv", "far_ack_number, far_ack_cal, far_ack};", "far_ack_number, far_ack, far_ack_cal};", "stale_ack"),
     ("write_to_calendar_in_use", "tx_calendar.sv", "switch_state == SWITCH_IDLE && slot_cal != in_use;", "switch_state == SWITCH_IDLE;", "registers"),
     ("duplicate_client", "tx_calendar.sv", "(!lookup_used || new_entry == lookup_entry)", "1'b1", "registers"),
-    ("control_not_readable", "tx_calendar.sv", "CAL_CONTROL:  reg_rdata <= {16'h0, wait_setting, 6'h0, acknowledge_setting, 1'b0};", "CAL_CONTROL:  reg_rdata <= 32'h0;", "registers"),
-    ("calendar_entry_unreadable", "tx_calendar.sv", "if (slot_access) reg_rdata <= {25'h0, slot_entry};", "if (slot_access) reg_rdata <= 32'h0;", "registers"),
-    ("unknown_address_answered", "tx_calendar.sv", "              else reg_err <= 1'b1;\n          endcase\n        end\n      end", "              else reg_err <= 1'b0;\n          endcase\n        end\n      end", "registers"),
+    ("control_not_readable", "tx_calendar.sv", "if (at_control)        reg_rdata <= {16'h0, wait_setting, 6'h0, acknowledge_setting, 1'b0};", "if (at_control)        reg_rdata <= 32'h0;", "registers"),
+    ("calendar_entry_unreadable", "tx_calendar.sv", "else if (slot_access)  reg_rdata <= {25'h0, slot_entry};", "else if (slot_access)  reg_rdata <= 32'h0;", "registers"),
+    ("unknown_address_answered", "tx_calendar.sv", "else                   reg_err   <= 1'b1;", "else                   reg_err   <= 1'b0;", "registers"),
     ("template_read_half", "builder_settings.sv", "default:      reply_data <= response_high ? host_read_data[63:32] : host_read_data[31:0];", "default:      reply_data <= host_read_data[31:0];", "registers"),
     ("sequence_read_stale", "builder_settings.sv", "OP_SEQ_READ: reply_data <= host_read_sequence;", "OP_SEQ_READ: reply_data <= host_read_sequence - 32'd1;", "registers"),
     ("calendar_write_during_switch", "tx_calendar.sv", "(data[0] && switch_state != SWITCH_IDLE)", "(1'b0)", "switch_ack"),
@@ -73,6 +73,9 @@ FAULTS = [
     ("no_starts_stale", "packet_builder.sv", "decide_choice && start_allowed;", "decide_choice && start_allowed && decide_kind == KIND_EMPTY;", "stale_ack"),
     ("no_starts_switch", "packet_builder.sv", "decide_choice && start_allowed;", "decide_choice && start_allowed && decide_kind == KIND_EMPTY;", "switch_ack"),
     ("no_starts_no_ack", "packet_builder.sv", "decide_choice && start_allowed;", "decide_choice && start_allowed && decide_kind == KIND_EMPTY;", "switch_no_ack"),
+    ("live_write_ignored", "common/lvt_ram.sv", "read_live[r][g] = late[r][g] ? late_live[r][g] : |span_live[r][g];", "read_live[r][g] = |span_live[r][g];", "switch_ack"),
+    ("sequence_host_address", "builder_settings.sv", "sequence_access ? op_stream : start_read_stream[1];", "start_read_stream[1];", "registers"),
+    ("injection_never_counted", "error_injector.sv", "assign done = |block_done || overhead_late || packet_done;", "assign done = |block_done || overhead_late;", "inject"),
     ("lock_crossing_stuck", "oh_cross.sv", ".in(rx_frame_locked), .out(rx_locked)", ".in(1'b1), .out(rx_locked)", "stale_ack"),
 ]
 
@@ -83,8 +86,8 @@ def run(command, log):
 
 
 def build(root, work):
-    rtl = [root / "rtl/lane_pkg.sv", root / "rtl/common/sync_bit.sv", root / "rtl/common/lvt_bank.sv",
-           root / "rtl/common/lvt_ram.sv"]
+    rtl = [root / "rtl/lane_pkg.sv"]
+    rtl += [work / "common" / name for name in ("sync_bit.sv", "lvt_bank.sv", "lvt_ram.sv")]
     rtl += [work / "role" / name for name in
             ("oh_cross.sv", "tx_calendar.sv", "builder_settings.sv", "packet_builder.sv", "tx_builders.sv",
              "error_injector.sv")]
@@ -103,13 +106,15 @@ def plant(root, build_dir, fault):
     work = build_dir / name
     if work.exists():
         shutil.rmtree(work)
-    (work / "role").mkdir(parents=True)
-    for source in (root / "rtl/role").glob("*.sv"):
-        shutil.copy(source, work / "role" / source.name)
-    text = (work / "role" / file).read_text()
+    for folder in ("role", "common"):
+        (work / folder).mkdir(parents=True)
+        for source in (root / "rtl" / folder).glob("*.sv"):
+            shutil.copy(source, work / folder / source.name)
+    target = work / (file if "/" in file else "role/" + file)
+    text = target.read_text()
     if text.count(find) != 1:
         return name, test, "missing", [], []
-    (work / "role" / file).write_text(text.replace(find, replace))
+    target.write_text(text.replace(find, replace))
     if not build(root, work):
         return name, test, "build", [], []
     code = run([str(work / "obj" / "tx_bench"), test], work / "run.log")

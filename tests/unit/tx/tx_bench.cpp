@@ -1194,9 +1194,9 @@ static void inject(Bench &bench, const char *name, int kind, int client, int cou
     if (bench.lost_packets - lost_before != 1) good = false;
   }
   detail += ")";
-  verdict(name, good, detail.c_str());
   failure_counts = counts;
   failures = failures_before;
+  verdict(name, good, detail.c_str());
 }
 
 static void test_inject(Bench &bench) {
