@@ -48,6 +48,23 @@ module builder_settings
   localparam logic [1:0] FIELD_SEQ      = 2'd2;
   localparam logic [1:0] FIELD_TEMPLATE = 2'd3;
 
+  // The request is registered once more here, so its decode starts at local
+  // flops and a SEQ access is known a cycle before it takes a sequence port.
+  logic        request_valid;
+  logic        request_write;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request_valid <= 1'b0;
+    else request_valid <= reg_req;
+
+  always_ff @(posedge clk) begin
+    request_write <= reg_write;
+    request_addr  <= reg_addr;
+    request_wdata <= reg_wdata;
+  end
+
   logic [14:0] template_offset;
   logic [10:0] stream_index;
   logic [1:0]  field;
@@ -55,39 +72,42 @@ module builder_settings
   logic        template_legal;
   logic        value_legal;
 
-  assign template_offset = reg_addr[14:0];
-  assign stream_index    = reg_addr[14:4];
-  assign field           = reg_addr[15] ? FIELD_TEMPLATE : reg_addr[3:2];
-  assign stream_legal    = stream_index < 11'(STREAMS) && reg_addr[3:2] != 2'd3;
+  assign template_offset = request_addr[14:0];
+  assign stream_index    = request_addr[14:4];
+  assign field           = request_addr[15] ? FIELD_TEMPLATE : request_addr[3:2];
+  assign stream_legal    = stream_index < 11'(STREAMS) && request_addr[3:2] != 2'd3;
   assign template_legal  = template_offset < 15'(STREAMS * TEMPLATE_BYTES);
 
   always_comb
     case (field)
-      FIELD_LENGTH: value_legal = reg_wdata >= 32'd64 && reg_wdata <= 32'd9216;
-      FIELD_HEADER: value_legal = reg_wdata <= 32'(TEMPLATE_BYTES);
+      FIELD_LENGTH: value_legal = request_wdata >= 32'd64 && request_wdata <= 32'd9216;
+      FIELD_HEADER: value_legal = request_wdata <= 32'(TEMPLATE_BYTES);
       default:      value_legal = 1'b1;
     endcase
 
   logic [2:0]  next_kind;
 
   always_comb
-    if (reg_addr[1:0] != 2'b00 || (reg_addr[15] ? !template_legal : !stream_legal)
-        || (reg_write && !value_legal))
+    if (request_addr[1:0] != 2'b00 || (request_addr[15] ? !template_legal : !stream_legal)
+        || (request_write && !value_legal))
       next_kind = OP_ERROR;
     else if (field == FIELD_SEQ)
-      next_kind = reg_write ? OP_SEQ_WRITE : OP_SEQ_READ;
-    else if (field != FIELD_TEMPLATE && reg_write)
+      next_kind = request_write ? OP_SEQ_WRITE : OP_SEQ_READ;
+    else if (field != FIELD_TEMPLATE && request_write)
       next_kind = OP_SETTINGS;
     else
-      next_kind = reg_write ? OP_MEMORY_WRITE : OP_MEMORY_READ;
+      next_kind = request_write ? OP_MEMORY_WRITE : OP_MEMORY_READ;
 
   // A SEQ access is flagged in its own register, which takes the second
   // builder's sequence port and start without a decode in between.
+  logic        sequence_next;
   logic        sequence_access;
+
+  assign sequence_next = request_valid && (next_kind == OP_SEQ_WRITE || next_kind == OP_SEQ_READ);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) sequence_access <= 1'b0;
-    else sequence_access <= reg_req && (next_kind == OP_SEQ_WRITE || next_kind == OP_SEQ_READ);
+    else sequence_access <= sequence_next;
 
   logic        op_valid;
   logic [2:0]  op_kind;
@@ -109,19 +129,19 @@ module builder_settings
       op_data    <= '0;
       op_stream  <= '0;
     end else begin
-      op_valid <= reg_req;
-      if (reg_req) begin
+      op_valid <= request_valid;
+      if (request_valid) begin
         op_field  <= field;
         op_high   <= template_offset[2];
         op_stream <= stream_index[7:0];
-        op_data   <= {reg_wdata, reg_wdata};
+        op_data   <= {request_wdata, request_wdata};
         if (field == FIELD_TEMPLATE) begin
           op_address <= ADDRESS_BITS'(template_offset >> 3);
           op_lanes   <= template_offset[2] ? 4'b1100 : 4'b0011;
         end else begin
           op_address <= ADDRESS_BITS'(SETTINGS_BASE + 32'(stream_index));
           op_lanes   <= field == FIELD_LENGTH ? 4'b0001 : 4'b0010;
-          if (field != FIELD_SEQ) op_data <= {32'h0, reg_wdata[15:0], reg_wdata[15:0]};
+          if (field != FIELD_SEQ) op_data <= {32'h0, request_wdata[15:0], request_wdata[15:0]};
         end
         op_kind <= next_kind;
       end
@@ -200,32 +220,33 @@ module builder_settings
   logic [1:0]            started;
   logic [1:0][7:0]       started_stream;
   logic [1:0][1:0]       started_adjust;
-  logic [1:0]            held;
-  logic [1:0][7:0]       held_stream;
   logic [1:0][1:0]       held_adjust;
   logic [1:0][31:0]      held_sequence;
 
   logic                  host_sequence_write;
-  logic [7:0]            host_sequence_stream;
   logic [31:0]           host_sequence_data;
 
+  // The write ports' enables and addresses are registers, and only the data
+  // is chosen in the write cycle, so the table's write decode and forwarding
+  // compares start at flops.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       started               <= '0;
-      held                  <= '0;
       host_sequence_request <= 1'b0;
       host_sequence_write   <= 1'b0;
+      sequence_write_enable <= '0;
     end else begin
       started               <= start & start_allowed;
-      held                  <= started;
       host_sequence_request <= op_valid && op_kind == OP_SEQ_WRITE;
       host_sequence_write   <= host_sequence_request;
+      sequence_write_enable <= {started[1] || host_sequence_request, started[0]};
     end
 
   always_ff @(posedge clk) begin
-    held_sequence        <= sequence_read_data;
-    host_sequence_stream <= op_stream;
-    host_sequence_data   <= op_data[31:0];
+    held_sequence            <= sequence_read_data;
+    host_sequence_data       <= op_data[31:0];
+    sequence_write_stream[0] <= started_stream[0];
+    sequence_write_stream[1] <= host_sequence_request ? op_stream : started_stream[1];
   end
 
   // The builders hold the same stream numbers in their own pipelines, and
@@ -237,19 +258,17 @@ module builder_settings
         started_stream[p] <= start_stream[p];
         started_adjust[p] <= start_adjust[p];
       end
-    held_stream <= started_stream;
     held_adjust <= started_adjust;
   end
 
-  // The read address is registered here from the builders' fetch stage, a
-  // cycle ahead, because the builders' own copy sits too far away to drive
-  // the live-value select.
-  logic [1:0][7:0] start_read_stream;
-
-  (* keep *) always_ff @(posedge clk) start_read_stream <= next_start_stream;
-
-  assign sequence_read_stream[0] = start_read_stream[0];
-  assign sequence_read_stream[1] = sequence_access ? op_stream : start_read_stream[1];
+  // The read addresses are registered here from the builders' fetch stage, a
+  // cycle ahead, because the builders' own copies sit too far away to drive
+  // the live-value select. A SEQ access takes port 1 in the next cycle.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sequence_read_stream[0] <= next_start_stream[0];
+    sequence_read_stream[1] <= sequence_next ? stream_index[7:0] : next_start_stream[1];
+  end
 
   always_comb
     for (int p = 0; p < 2; p++) begin
@@ -267,13 +286,7 @@ module builder_settings
           sequence_write_data[p] = held_sequence[p] + 32'd1;
         end
       endcase
-      sequence_write_enable[p] = held[p];
-      sequence_write_stream[p] = held_stream[p];
-      if (p == 1 && host_sequence_write) begin
-        sequence_write_enable[p] = 1'b1;
-        sequence_write_stream[p] = host_sequence_stream;
-        sequence_write_data[p]   = host_sequence_data;
-      end
+      if (p == 1 && host_sequence_write) sequence_write_data[p] = host_sequence_data;
     end
 
   // Write port 1 wins a same-address write, so the host's number survives a

@@ -11,7 +11,7 @@ LINT_TOPS := tx_calendar builder_settings packet_builder tx_builders
 CFLAGS := -O2 -std=c++17 -I$(MODEL)
 JOBS   ?= 4
 
-.PHONY: all lint run faults ooc clean
+.PHONY: all lint run faults ooc levels clean
 .SECONDARY:
 
 all: lint run
@@ -81,6 +81,19 @@ $(BUILD)/%.json: $(RTL)
 $(BUILD)/%.pnr.log: $(BUILD)/%.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 104 --seed 1 --placer $(call placer,$*) \
 	  --json $< --log $@ --report $(BUILD)/$*.report.json > /dev/null 2>&1; true
+
+# LUT levels in front of every register, mapped module by module as the role
+# flow maps them and flattened for the count
+LEVELS := tx_builders.v0 tx_builders.v1 tx_calendar.v0 tx_calendar.v1 error_injector.v0
+
+levels: $(addprefix $(BUILD)/,$(addsuffix .levels.json,$(LEVELS)))
+	@for f in $^; do echo "== $$(basename $$f .levels.json)"; python3 lut_levels.py $$f --limit 25 || exit 1; done
+
+$(BUILD)/%.levels.json: $(RTL)
+	@mkdir -p $(BUILD)
+	TMPDIR=/tmp yosys -q -l $(BUILD)/$*.levels.log \
+	  -p "read_slang $(RTL) --top $(basename $*) $(if $(filter error_injector.%,$*),,-G VARIANT=$(subst .v,,$(suffix $*))); \
+	      synth_ecp5 -nowidelut -noflatten -top $(basename $*); flatten; write_json $@"
 
 clean:
 	rm -rf $(BUILD)
