@@ -103,7 +103,9 @@ module builder_settings
   logic        sequence_next;
   logic        sequence_access;
 
-  assign sequence_next = request_valid && (next_kind == OP_SEQ_WRITE || next_kind == OP_SEQ_READ);
+  // Every value is legal for SEQ, so the check skips the write data.
+  assign sequence_next = request_valid && request_addr[1:0] == 2'b00 && !request_addr[15] && stream_legal
+                         && field == FIELD_SEQ;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) sequence_access <= 1'b0;

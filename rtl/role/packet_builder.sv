@@ -582,6 +582,30 @@ module packet_builder
     fcs_lane_byte     <= lane_fcs_byte;
   end
 
+  // BLOCK BASE
+  // The block is laid out here, a stage ahead, with the FCS byte lanes empty,
+  // and each block lane gets a one-hot choice of FCS byte. The output stage
+  // then only ORs the FCS into place, so the zero-byte removal is followed
+  // by two levels instead of a byte select and the kind multiplexer.
+  logic [65:0]     block_base;
+  logic [7:0][3:0] block_fcs_select;   // block lane, FCS byte
+  logic [63:0]     word_without_fcs;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) word_without_fcs[8*b +: 8] = fcs_lane[b] ? 8'h00 : fcs_word[8*b +: 8];
+    case (fcs_kind)
+      KIND_OVERHEAD:  block_base = overhead_block;
+      KIND_START:     block_base = {PREAMBLE_BYTES, SYNC_CONTROL};
+      KIND_DATA:      block_base = {word_without_fcs, SYNC_DATA};
+      KIND_TERMINATE: block_base = {word_without_fcs[55:0], terminate_type(fcs_remaining[2:0]), SYNC_CONTROL};
+      default:        block_base = {56'h0, TYPE_IDLE, SYNC_CONTROL};
+    endcase
+    for (int b = 0; b < 8; b++)
+      for (int k = 0; k < 4; k++)
+        block_fcs_select[b][k] = fcs_kind == KIND_DATA ? fcs_lane[b] && fcs_lane_byte[b] == 2'(k)
+                               : fcs_kind == KIND_TERMINATE && b > 0 && fcs_lane[b - 1] && fcs_lane_byte[b - 1] == 2'(k);
+  end
+
   // CRC WRITE
   assign crc_write  = fcs_enable;
   assign crc_client = fcs_client;
@@ -600,12 +624,10 @@ module packet_builder
 
   logic [2:0]      output_kind;
   logic [6:0]      output_client;
-  logic [63:0]     output_word;
+  logic [65:0]     output_base;
   logic [31:0]     output_crc;
   logic            output_unzero_one;
-  logic [2:0]      output_remaining;  // for the terminate type
-  logic [7:0]      output_fcs_lane;
-  logic [7:0][1:0] output_fcs_lane_byte;
+  logic [7:0][3:0] output_fcs_select;
   logic            output_corrupt;
   logic [7:0]      output_stream_number;
   logic [31:0]     output_sequence;
@@ -624,12 +646,10 @@ module packet_builder
 
   always_ff @(posedge clk) begin
     output_client        <= fcs_client;
-    output_word          <= fcs_word;
+    output_base          <= block_base;
     output_crc           <= unzero_two;
     output_unzero_one    <= unzero_bytes[0];
-    output_remaining     <= fcs_remaining[2:0];
-    output_fcs_lane      <= fcs_lane;
-    output_fcs_lane_byte <= fcs_lane_byte;
+    output_fcs_select    <= block_fcs_select;
     output_corrupt       <= fcs_corrupt;
     output_stream_number <= fcs_stream_number;
     output_sequence      <= start_sequence;
@@ -644,14 +664,15 @@ module packet_builder
                              signature_check(output_stream_number, output_sequence, output_timestamp)};
 
   logic [31:0] fcs;
-  logic [63:0] frame_word;
+  logic [65:0] block_next;
 
   always_comb begin
     fcs    = ~(output_unzero_one ? apply(UNZERO_ONE, output_crc) : output_crc);
     fcs[0] = fcs[0] ^ output_corrupt;
-    frame_word = output_word;
+    block_next = output_base;
     for (int b = 0; b < 8; b++)
-      if (output_fcs_lane[b]) frame_word[8*b +: 8] = fcs[8*output_fcs_lane_byte[b] +: 8];
+      for (int k = 0; k < 4; k++)
+        block_next[2 + 8*b +: 8] = block_next[2 + 8*b +: 8] | ({8{output_fcs_select[b][k]}} & fcs[8*k +: 8]);
   end
 
   // BLOCK OUTPUT
@@ -660,14 +681,8 @@ module packet_builder
       block        <= {56'h0, TYPE_IDLE, SYNC_CONTROL};
       block_client <= NO_CLIENT;
     end else begin
+      block        <= block_next;
       block_client <= NO_CLIENT;
-      case (output_kind)
-        KIND_OVERHEAD:  block <= overhead_block;
-        KIND_START:     block <= {PREAMBLE_BYTES, SYNC_CONTROL};
-        KIND_DATA:      block <= {frame_word, SYNC_DATA};
-        KIND_TERMINATE: block <= {frame_word[55:0], terminate_type(output_remaining[2:0]), SYNC_CONTROL};
-        default:        block <= {56'h0, TYPE_IDLE, SYNC_CONTROL};
-      endcase
       if (output_kind != KIND_OVERHEAD && output_kind != KIND_EMPTY) block_client <= output_client;
     end
 
