@@ -31,10 +31,10 @@ The calendar and the builders can be placed far apart, so ``tx_builders`` regist
      - client state written; CRC-32 step over the whole word, template bytes from block RAM included; FCS byte lanes found; time count sampled; ``take_valid``, ``take_client``, ``take_stream`` and ``tx_start_valid`` out
    * - t + 5
      - FCS 1
-     - CRC written; zero bytes removed from the CRC, four and two at a time; sequence number of a start arrives
+     - CRC written; zero bytes removed from the CRC, four and two at a time; block laid out with its FCS lanes empty; sequence number of a start arrives
    * - t + 6
      - FCS 2
-     - signature record written for a start; last zero byte removed, FCS inserted, block formatted and registered
+     - signature record written for a start; last zero byte removed, FCS bytes ORed into their lanes, block registered
    * - t + 7
      -
      - block at the builders' output
@@ -91,7 +91,7 @@ Each client has a loop state and a CRC register that are read and written on eve
 
 Each byte of a block is classed from ``remaining`` - b alone: 1 to 4 is the FCS, 5 to 22 the signature, 0 or less is past the end, and the rest is template (while ``header`` > b) or fill. Nothing else about the packet needs to be stored.
 
-The loop state and the CRC register are two live-value tables (``lvt_ram``), each with four banks, one per pair of write and read port. Variant A builds them from LUT RAM and variant B from block RAM. The signature record is written once per packet and read only when the signature is due, so it sits in block RAM in both variants. Memory contents are not reset, so a flop per client marks whether its state has been written since reset, and an unwritten client reads as ready.
+The loop state and the CRC register are two live-value tables (``lvt_ram``), each with four banks, one per pair of write and read port. Variant A builds them from LUT RAM and variant B from block RAM. The table of live flags is written a cycle after the banks, from its own registered copy of the write ports, and a read that meets that late write takes it instead of the flag. The flag is selected over two cycles, first within spans of 4 to 16 clients and then among the spans, so a read returns the same data in the same cycle as a single-cycle table would. The signature record is written once per packet and read only when the signature is due, so it sits in block RAM in both variants. Memory contents are not reset, so a flop per client marks whether its state has been written since reset, and an unwritten client reads as ready.
 
 Return two cycles after the last block
 --------------------------------------
@@ -107,7 +107,7 @@ Frame check sequence
 
 The CRC runs over whole eight-byte frame words, one step per block, starting from 0xFFFFFFFF at the first data block. The bytes of a word past the last covered byte (L - 5) are zero in the CRC input, so after the last covered block the register holds the CRC followed by t = (4 - L) mod 8 zero bytes. The output stages take those bytes out again with the inverse of the zero-byte step, applied as 4, 2 and 1 bytes as t requires, and insert the complement. The FCS is ready in the block that holds its first byte, and the terminate block that may hold the rest reads the same register from the state.
 
-The decide stage classes the bytes of the block, and the write stage runs one 96-input XOR matrix over the CRC and the word, whose template bytes have been registered out of block RAM. The output stage only inserts the FCS bytes into the lanes that the write stage has found. Every CRC (the 64-bit step, the zero-byte inverses, the signature check) is built as an XOR matrix at elaboration, because the bit-serial form synthesizes into chains of over twenty LUTs.
+The decide stage classes the bytes of the block, and the write stage runs one 96-input XOR matrix over the CRC and the word, whose template bytes have been registered out of block RAM. The write stage also finds the FCS byte lanes. From them the FCS 1 stage lays out the whole block with those lanes empty and registers a one-hot choice of FCS byte for each lane, so the output stage only ORs the FCS bytes in. Every CRC (the 64-bit step, the zero-byte inverses, the signature check) is built as an XOR matrix at elaboration, because the bit-serial form synthesizes into chains of over twenty LUTs.
 
 Stream settings
 ---------------
@@ -118,7 +118,7 @@ Stream settings
 - A write of either that would leave H > L - 22 also answers a unit error and changes nothing. The port reads the settings word before it writes, so the host lowers ``HEADER_LENGTH`` before it lowers ``LENGTH``.
 - Every settings word holds L = 64 and H = 0 from the configuration, so a builder takes the word as read at a start, with no range logic on the block RAM output.
 - A write of ``LENGTH`` or ``HEADER_LENGTH`` blocks the starts decided in the next cycle on both builders, because their settings word was read while the host port wrote. The start is made at the client's next visit.
-- A start reads its sequence number in its decide cycle, registers it, and writes the next number two cycles later. A ``SEQ`` access in cycle h uses the second builder's ports, so that builder starts nothing at h, and neither builder starts at h + 1, whose read would miss the host's write at h + 2. The host's write goes through the port that wins a same-address write, so a start of that stream by the first builder at h takes the old number and the written number stays for the next packet.
+- A start reads its sequence number in its decide cycle, registers it, and writes the next number two cycles later. The table's read addresses are registers at the table, loaded from the builders' fetch stage or, for a SEQ access, from the host's request, which ``builder_settings`` registers once more at its port. A window access is answered six cycles after its request. A ``SEQ`` access in cycle h uses the second builder's ports, so that builder starts nothing at h, and neither builder starts at h + 1, whose read would miss the host's write at h + 2. The host's write goes through the port that wins a same-address write, so a start of that stream by the first builder at h takes the old number and the written number stays for the next packet.
 - Settings and templates are not cleared by a lane reset.
 
 The error injector asks for its per-packet kinds through ``inject_kind`` and ``inject_client``, which it registers, so an arm reaches the builders a cycle after it is written. The injector's count and arm bit see an injection a cycle after it is done. This is safe because a client never returns in the next cycle and starts at most one packet in eleven visits. At the client's next start the builder flips FCS bit 0 (kind 1), takes SEQ + 1 and leaves SEQ + 2 (kind 2, skip), or takes SEQ - 1 and leaves SEQ (kind 3, repeat), and pulses ``inject_done``.

@@ -37,14 +37,17 @@ module lvt_ram #(
   // Port 1 wins when both ports write one address in the same cycle. The
   // table is updated a cycle after the banks from its own copy of the write
   // ports, so its decode starts at flops beside it instead of across the die.
+  // The address copy loads only with a write, which keeps synthesis from
+  // merging it with the writer's own flops of the same address.
   logic [1:0]         live_write;
   logic [1:0][AW-1:0] live_address;
   logic [DEPTH-1:0]   live;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    live_write   <= write_enable;
-    live_address <= write_address;
+    live_write <= write_enable;
+    for (int p = 0; p < 2; p++)
+      if (write_enable[p]) live_address[p] <= write_address[p];
   end
 
   always_ff @(posedge clk)

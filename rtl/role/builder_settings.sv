@@ -265,12 +265,16 @@ module builder_settings
 
   // The read addresses are registered here from the builders' fetch stage, a
   // cycle ahead, because the builders' own copies sit too far away to drive
-  // the live-value select. A SEQ access takes port 1 in the next cycle.
+  // the live-value select. A SEQ access takes port 1 in the next cycle. The
+  // reset only keeps synthesis from merging port 0 with a builder's
+  // decide_choice_number, which has the same input.
   (* keep *)
-  always_ff @(posedge clk) begin
-    sequence_read_stream[0] <= next_start_stream[0];
-    sequence_read_stream[1] <= sequence_next ? stream_index[7:0] : next_start_stream[1];
-  end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sequence_read_stream <= '0;
+    else begin
+      sequence_read_stream[0] <= next_start_stream[0];
+      sequence_read_stream[1] <= sequence_next ? stream_index[7:0] : next_start_stream[1];
+    end
 
   always_comb
     for (int p = 0; p < 2; p++) begin
