@@ -177,3 +177,100 @@ At 4c6aa1f those copies load only at a start, which keeps them apart (32 flops o
 - The builders' template and settings block RAM paths (settings word into the start state, and the forwarded state into the block RAM address, 10 and 15 endpoints in B) and the CRC step in A (5 endpoints) are unchanged.
 - The 160-entry lookups that remain (choice multiplexer, live-value tables of `lvt_ram`) are deep by construction, and the choice inputs come from the pacers.
 - Only seed 1 was run, with no hold figures.
+
+## Paths of the variant A placement at 839afaa
+
+The placement of variant A at 839afaa without timing weights (`runs/make_full.md`) put most of the transmit role's worst `clk_lane` paths into a few structures. Its distances are larger than a timing-driven run would give, so we read it as a ranking:
+
+```
+15.35 ns  role.builders.position -> role.builders.settings  (236 endpoints)
+    0.52  role.builders.position[1].builder.decide_choice_number_TRELLIS_FF_Q_1.Q (34,43)
+    4.52  role.builders.settings.sequences.write_port[0].read_port[1].bank.read_address_LUT4_Z.F (19,16)
+   15.35  role.builders.settings.sequences.read_live_TRELLIS_FF_Q.M (12,17)
+14.65 ns  role.builders.position -> role.builders.crcs  (11 endpoints)
+   14.65  role.builders.crcs.live_TRELLIS_FF_Q_19.CE (94,4)
+12.69 ns  role.builders.position -> role.builders.position  (180 endpoints)
+11.07 ns  role.builders.position -> role.injector.done_LUT  (56 endpoints)
+12.63 ns  role.transmit_calendar.addr_TRELLIS_FF_Q_ -> role.transmit_calendar.reg_ack_LUT  (20 endpoints)
+```
+
+- The sequence table's read address was a builder's `decide_choice_number`, so a long wire was followed by the 160-to-1 select of the live flag, seven LUT levels in all.
+- Each live-value table decoded its write ports straight into the live flags, and its read select (20 to 160 entries) ran from the flags into one register. The CRC table's flags were placed 90 tiles from both ends.
+- The calendar compared its 16-bit register address in the cycle that answers, writes the settings and starts a switch.
+- The injector joined the block and overhead hits with the packet injection and the host write into `done` in one cycle, and the builders' block register sat behind the FCS byte select and the block kind multiplexer.
+
+We changed the following:
+
+- `lvt_ram` writes its live flags a cycle after the banks, from its own registered copy of the write ports. A read compares that late write and takes it over the flag. The flag select is split over two cycles, first within spans of 4 (up to 16 entries), 8 (up to 64) or 16 clients, masked to the addressed span, and then an OR of the spans in the cycle that returns the data. Reads return the same data in the same cycle as before. The new `lvt_ram` testbench in `tests/unit/bram` compares four shapes with a plain two-write, two-read array, catches three planted faults, and the `lvt_ram` of c01ed04 passes it as well.
+- `builder_settings` registers the window's request once more, and loads the sequence table's read addresses into registers at the table, from the builders' fetch stage (a new `next_start_stream` between the two) or from a SEQ access. The write ports' enables and addresses are registers too. A window access is now answered six cycles after its request instead of five. The start rules around a SEQ access are unchanged.
+- The calendar decodes `CAL_CONTROL`, `CAL_STATUS`, `RX_CAL_READY` and `OH_STATUS` in its check stage into one-bit flags.
+- The injector registers the two block hits, the overhead hit and the packet injection, and joins them a cycle later. Its count, arm bit and `INJECTED` change in the same cycle as before.
+- The builders lay out each block in the FCS 1 stage with the FCS lanes empty and a one-hot choice of FCS byte per block lane, so the output stage only ORs the FCS in.
+
+Synthesis merged three of the new copies back into the builders' flops of the same input, although their blocks carry `(* keep *)`. The merged flop survives, but the builders' own flops disappear into it. The states' and CRC tables' address copies became the builders' `fcs_client` and `output_client`, and port 0 of the sequence table became `decide_choice_number`. The address copies now load only with a write, and the sequence read addresses have a reset, and no new copy shares a net with a builder flop in the synthesized netlists of either variant.
+
+### Out of context
+
+`make -C tests/unit/tx ooc` on seed 1, before at c01ed04 and after at 7f7376f:
+
+| Unit | Variant | Placer | c01ed04 | 7f7376f |
+|---|---|---|---|---|
+| tx_builders | A | heap | 119.83 MHz | 127.65 MHz |
+| tx_builders | B | static | 119.85 MHz | 118.12 MHz |
+| tx_calendar | A | static | 163.19 MHz | 158.35 MHz |
+| tx_calendar | B | static | 152.56 MHz | 150.22 MHz |
+
+| Unit | Variant | LUT4 | CCU2C | FF | DP16KD | DPR16X4 |
+|---|---|---|---|---|---|---|
+| tx_builders | A | 8,127 to 8,742 | 366 to 364 | 3,755 to 4,033 | 40 | 136 |
+| tx_builders | B | 9,064 to 9,747 | 350 to 342 | 3,936 to 4,266 | 40 | 0 |
+| tx_calendar | A | 1,225 to 1,233 | 37 | 936 to 929 | 0 | 0 |
+| tx_calendar | B | 3,812 to 3,886 | 42 | 2,062 to 2,056 | 0 | 0 |
+
+The builders of variant A now end at the settings block RAM, whose output register is not used, and those of B at the CRC table's block RAM through the live-value select into `write_crc`. Both calendars are limited by the overhead fields, which this work did not touch, and their small losses lie within the spread of single-seed runs.
+
+```
+tx_builders A: Info:   clk-to-q  4.26  4.26 Source settings.copy_memory[1].lane_memory[0].memory.0.0.DOB10
+               Info:      setup  0.00  7.83 Source position[1].builder.write_state_TRELLIS_FF_Q_12.DI
+tx_builders B: Info:   clk-to-q  4.26  4.26 Source crcs.write_port[0].read_port[0].bank.block_ram.memory.0.0.DOB2
+               Info:      setup  0.00  8.47 Source position[0].builder.write_crc_TRELLIS_FF_Q_20.DI
+               Info: 5.16 ns logic, 3.30 ns routing
+tx_calendar A: Info:      setup  0.00  6.32 Source oh_blocks_TRELLIS_FF_Q_36.DI
+tx_calendar B: Info:      setup  0.00  6.66 Source entry_a1_TRELLIS_FF_Q_5.DI
+```
+
+### LUT levels
+
+`make -C tests/unit/tx levels` synthesizes each unit as the role flow does (`synth_ecp5 -nowidelut -noflatten`), flattens it and counts, with `lut_levels.py`, the LUT levels from the nearest register or block RAM output to every register and memory input. A carry chain counts as one level and an asynchronous LUT RAM read as one. The figures are the deepest endpoint of each group, with the launching register:
+
+| Path | Variant | c01ed04 | 7f7376f |
+|---|---|---|---|
+| builder stream to the sequence table's live flag | A, B | 7 (`read_live` from `live`, behind a builder flop) | 4 (`span_live` from the table's own address register), then 5 into `held_sequence` |
+| builder CRC write to the CRC table's live flags | A, B | 3, 3 | 2, 3 (from the table's own write copy) |
+| CRC table flags to its read select | A, B | 5, 7 | 3, 5, then 6 into `write_crc` |
+| builder state write to the state table's live flags | A, B | 3, 4 | 2, 3 |
+| state table flags to its read select | A, B | 5, 6 | 4, 4, then 4 into `fetch_state` |
+| sequence writes to the sequence table's live flags | A, B | 4, 4 | 3, 3 |
+| sequence writes to the table's forwarding compare | A, B | 7, 6 | 6, 6 |
+| signature table select into `fetch_signature` | A, B | 2, 2 | 4, 4 |
+| forwarded state to `decide_next` (position to position) | A, B | 8, 8 | 6, 7 |
+| output CRC to the block register (position to the injector) | A, B | 8, 8 | 7, 7 |
+| block to the injector's count and arm flags | | 6 | 5 into the registered hits, then the join |
+| calendar register address to the answer, `reg_err` and the switch | A, B | 6, 7 | 4 into the address flags, then 5 to 6 |
+
+yosys maps with `abc9 -W 300`, whose area recovery lets every path grow to the depth of the worst path of the same ABC run. A linear chain of six LUTs for an 8-bit equality is the result. We tried `abc9 -D 1` on the builders of variant A, and the deepest groups did not change, so these counts are what ABC chooses for this structure and not a bound of the RTL.
+
+### Checks
+
+At 7f7376f `make -C tests/unit/tx` passed 106 of 106, `make -C tests/unit/bram` 12 of 12 and `make lint` was clean in both variants. `make -C tests/unit/rx`, run with two build jobs instead of twelve, passed 28 of 28.
+
+The injection scenario had restored the bench's failure count after its verdict, so a failed injection verdict printed `FAIL` but left the exit code at 0, and the planted-fault check took such a fault as missed. The count is now restored before the verdict. Of the planted faults, only the twelve that are new, whose anchor moved or that touch the changed logic were run. Eleven were caught. `live_write_ignored` (the late live-table write ignored) is missed, because no transmit scenario brings a client back at the other position exactly one cycle after its last write reached the table's own copy. The `lvt_ram` testbench catches the same fault. The full `make faults` was not run.
+
+### Not fixed or not checked
+
+- The forwarded state into the fetch stage's next state and kind (180 endpoints) and the zero-byte removal into the block register are still 6 to 7 levels. Both are arithmetic inside a pipeline whose depth from schedule to block the specification fixes.
+- The live-value select now spends its second stage in the consumer's cycle, so the CRC table's read reaches `write_crc` through 6 levels (before 4 or 5 behind the registered flag). In variant B this is the critical path out of context (block RAM output to `write_crc`).
+- The sequence table's forwarding compares are still 6 levels, from the registered write address through the read address compare.
+- The settings block RAM into the start state (59 endpoints) and the signature block RAM into `fetch_signature` (39 endpoints) are unchanged. Both start at a block RAM output without its register and have two LUT levels after the long wire.
+- None of this has been placed on the full die. The integrator runs the full-size placements. Only seed 1 was run out of context, with no hold figures, and the injector has no `make ooc` target.
+- The builders grow by 615 LUT4 and 278 FF in variant A and by 683 LUT4 and 330 FF in B. We have not broken this down. The split selects with their copies per 16 data bits, the block layout and the FCS lane choices are the new logic.
