@@ -258,7 +258,7 @@ tx_calendar B: Info:      setup  0.00  6.66 Source entry_a1_TRELLIS_FF_Q_5.DI
 | block to the injector's count and arm flags | | 6 | 5 into the registered hits, then the join |
 | calendar register address to the answer, `reg_err` and the switch | A, B | 6, 7 | 4 into the address flags, then 5 to 6 |
 
-yosys maps with `abc9 -W 300`, whose area recovery lets every path grow to the depth of the worst path of the same ABC run. A linear chain of six LUTs for an 8-bit equality is the result. We tried `abc9 -D 1` on the builders of variant A, and the deepest groups did not change, so these counts are what ABC chooses for this structure and not a bound of the RTL.
+These counts are ABC's mapping and not a bound that the RTL sets. yosys maps with `abc9 -W 300`, and some 8-bit equalities came out as linear chains of six LUTs. With `abc9 -D 1` on the builders of variant A the deepest groups did not change, so a delay target in the flow would not help these paths.
 
 ### Checks
 
