@@ -116,7 +116,7 @@ A request passes three register stages before it takes effect: the request itsel
 
 Reading the low word of counter 0 of a row sends a latching read down the pipeline. The row it reads includes any pending clear all or flush, and the read is answered when the row leaves the pipeline, at most 21 cycles after the request. Every other word of that row is then answered from the latch until another row is latched or the lane is reset. A word of any other row answers a unit error. Writing the low word of counter 0 clears the whole row, including its sequence state, and is answered the same way. Writes to any other counter word, reads of ``STATS_CONTROL`` and addresses beyond the last stream or client answer a unit error.
 
-``STATS_CONTROL`` bit 0 flushes every stream and bit 1 clears every row. Both apply to every operation issued after the cycle in which the write is answered. They mark every row in a flag per row, and the first operation on a marked row applies the mark before its own update, so a later read sees the same values as if every row had been swept at once. A write of ``STATS_STATUS`` clears bit 0, unless a new loss arrives in the same cycle.
+``STATS_CONTROL`` bit 0 flushes every stream and bit 1 clears every row. Both apply to every operation issued after the cycle in which the write is answered. They mark every row in a flag per row, and the first operation on a marked row applies the mark before its own update, so a later read sees the same values as if every row had been swept at once. A loss sets ``STATS_STATUS`` bit 0 one cycle after the FIFO or a start queue reports it, because the report is registered at the window. A write of ``STATS_STATUS`` clears bit 0 unless a loss sets it in the same cycle.
 
 Where requests meet
 -------------------

@@ -84,6 +84,7 @@ module stats_registers #(
   logic       decoded_control;
   logic       decoded_status;
   logic [1:0] decoded_bits;
+  logic [15:0] decoded_word;  // one-hot latched word, counter and high half
 
   always_ff @(posedge clk or posedge rst)
     if (rst) decoded <= 1'b0;
@@ -98,6 +99,7 @@ module stats_registers #(
     decoded_control   <= request_address == STATS_CONTROL && request_write;
     decoded_status    <= request_address == STATS_STATUS;
     decoded_bits      <= request_control;
+    decoded_word      <= 16'(1) << {counter, high};
   end
 
   // LATCH
@@ -127,9 +129,18 @@ module stats_registers #(
   logic [8:0]  selected_row;
   logic [1:0]  selected_bits;
   logic [31:0] selected_word;
-  logic [63:0] latched;
+  logic [15:0][31:0] latched;
+  logic [31:0] latched_word;
 
-  assign latched = latch[decoded_counter];
+  // The word is picked by an AND-OR over the one-hot select, which is
+  // shallower than a multiplexer on the binary counter number.
+  assign latched = latch;
+
+  always_comb begin
+    latched_word = '0;
+    for (int k = 0; k < 16; k++)
+      if (decoded_word[k]) latched_word = latched_word | latched[k];
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) selected <= 1'b0;
@@ -143,7 +154,7 @@ module stats_registers #(
     selected_status  <= decoded_status;
     selected_row     <= decoded_row;
     selected_bits    <= decoded_bits;
-    selected_word    <= decoded_high ? latched[63:32] : latched[31:0];
+    selected_word    <= latched_word;
   end
 
   // ANSWER
@@ -151,6 +162,11 @@ module stats_registers #(
   // answered when its row has passed it. Everything else answers at once.
   logic waiting;
   logic overflow_seen;
+  logic overflow_taken;  // the loss pulse, registered at the window boundary
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) overflow_taken <= 1'b0;
+    else overflow_taken <= overflow;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -201,7 +217,7 @@ module stats_registers #(
       end
 
       // An overflow that arrives with the clearing write is kept.
-      if (overflow) overflow_seen <= 1'b1;
+      if (overflow_taken) overflow_seen <= 1'b1;
       else if (selected && selected_status && selected_write) overflow_seen <= 1'b0;
     end
 

@@ -158,29 +158,64 @@ module stats_store #(
   // safe because no other operation on that row can be in stage 1 as well.
   // The marks are set a cycle late to match, so an operation issued in the
   // cycle of the request still goes before it.
+  //
+  // The row reaches stage 1 as a one-hot flag per mark, decoded from the
+  // candidate. The lookup is then an AND-OR over the marks, reduced in stage
+  // 1 to three parts and finished in stage 2, so no 160-way multiplexer sits
+  // between the stage 1 row and a register.
+  localparam int MARKS = STREAMS + CLIENTS;
+  localparam int PARTS = 3;
+  localparam int PART  = (MARKS + PARTS - 1) / PARTS;
+
   logic [STREAMS-1:0] stream_clear;
   logic [CLIENTS-1:0] client_clear;
   logic [STREAMS-1:0] stream_flush;
   logic               set_clear;
   logic               set_flush;
-  logic               s1_client;
-  logic               s1_clear;
-  logic               s1_flush;
-  logic [STREAMS-1:0] hit;  // row taken in stage 1
+  logic [STREAMS-1:0] s1_stream_row;    // one-hot row of stage 1
+  logic [CLIENTS-1:0] s1_client_row;
+  logic               s1_clearing;      // stage 1 holds a row clear
+  logic               s1_take;          // stage 1 takes the marks of its row
+  logic [MARKS-1:0]   clear_found;
+  logic [STREAMS-1:0] flush_found;
+  logic [PARTS-1:0]   s1_clear;
+  logic [PARTS-1:0]   s1_flush;
 
-  assign s1_client = s1.row[8];
-  assign s1_clear  = s1.kind == OP_CLEAR
-                  || (s1_client ? client_clear[s1.row[CLIENT_BITS-1:0]] : stream_clear[s1.row[7:0]]);
-  assign s1_flush  = !s1_client && stream_flush[s1.row[7:0]];
-  assign hit       = s1.valid && s1.kind != OP_DROP ? STREAMS'(1) << s1.row[7:0] : '0;
+  always_ff @(posedge clk) begin
+    s1_stream_row <= candidate.row[8] ? '0 : STREAMS'(1) << candidate.row[7:0];
+    s1_client_row <= candidate.row[8] ? CLIENTS'(1) << candidate.row[CLIENT_BITS-1:0] : '0;
+    s1_clearing   <= candidate.kind == OP_CLEAR;
+  end
+
+  assign s1_take     = s1.valid && s1.kind != OP_DROP;
+  assign clear_found = {client_clear & s1_client_row, stream_clear & s1_stream_row};
+  assign flush_found = stream_flush & s1_stream_row;
+
+  for (genvar part = 0; part < PARTS; part++) begin : lookup
+    localparam int LOW  = part * PART;
+    localparam int SIZE = LOW + PART > MARKS ? MARKS - LOW : PART;
+
+    if (part == 0) begin : with_kind
+      assign s1_clear[part] = s1_clearing || |clear_found[LOW +: SIZE];
+    end else begin : marks_only
+      assign s1_clear[part] = |clear_found[LOW +: SIZE];
+    end
+
+    if (LOW < STREAMS) begin : flush_part
+      localparam int FLUSH_SIZE = LOW + SIZE > STREAMS ? STREAMS - LOW : SIZE;
+      assign s1_flush[part] = |flush_found[LOW +: FLUSH_SIZE];
+    end else begin : no_flush
+      assign s1_flush[part] = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst[1])
     if (rst[1]) stream_clear <= '1;  // memory contents are not reset
-    else stream_clear <= set_clear ? '1 : stream_clear & ~(s1_client ? '0 : hit);
+    else stream_clear <= set_clear ? '1 : stream_clear & ~(s1_take ? s1_stream_row : '0);
 
   always_ff @(posedge clk or posedge rst[2])
     if (rst[2]) stream_flush <= '0;
-    else stream_flush <= set_flush ? '1 : stream_flush & ~(s1_client ? '0 : hit);
+    else stream_flush <= set_flush ? '1 : stream_flush & ~(s1_take ? s1_stream_row : '0);
 
   always_ff @(posedge clk or posedge rst[3])
     if (rst[3]) begin
@@ -190,7 +225,7 @@ module stats_store #(
     end else begin
       set_clear    <= clear_all;
       set_flush    <= flush_all;
-      client_clear <= set_clear ? '1 : client_clear & ~(s1_client ? hit[CLIENTS-1:0] : '0);
+      client_clear <= set_clear ? '1 : client_clear & ~(s1_take ? s1_client_row : '0);
     end
 
   // MEMORY
@@ -239,19 +274,26 @@ module stats_store #(
   // The pending clear is looked up here but applied at the stage 3
   // registers, from one registered copy per counter, one for the sequence
   // fields and one for the sequence check, so that the lookup does not drive
-  // the whole row and no copy drives more than about 200 flops.
-  row_t        s2_row;
-  row_t        s2_taken;
-  logic        s2_flush;
-  logic [9:0]  s2_clear;
+  // the whole row and no copy drives more than about 200 flops. Each copy
+  // keeps the three parts of the lookup and ORs them where it is used.
+  row_t                   s2_row;
+  row_t                   s2_taken;
+  logic [PARTS-1:0]       s2_flush_part;
+  logic                   s2_flush;
+  logic [9:0][PARTS-1:0]  s2_clear_part;
+  logic [9:0]             s2_clear;
 
   always_ff @(posedge clk) begin
-    s2_row   <= read_row;
-    s2_flush <= s1_flush;
+    s2_row        <= read_row;
+    s2_flush_part <= s1_flush;
   end
 
+  assign s2_flush = |s2_flush_part;
+
   for (genvar k = 0; k < 10; k++) begin : clear_copy
-    (* keep *) always_ff @(posedge clk) s2_clear[k] <= s1_clear;
+    (* keep *) always_ff @(posedge clk) s2_clear_part[k] <= s1_clear;
+
+    assign s2_clear[k] = |s2_clear_part[k];
   end
 
   logic [7:0][63:0] taken_counter;

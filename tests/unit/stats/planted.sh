@@ -23,7 +23,7 @@ stats @@ role/stats_store.sv @@ s/    else stream_clear <= set_clear ? '1 :/    
 stats @@ role/stats_store.sv @@ s/    if (host_valid) begin/    if (host_valid \&\& !event_valid) begin/;s/assign host_ready  = host_valid \&\& !busy\[0\];/assign host_ready  = host_valid \&\& !event_valid \&\& !busy[0];/;s/assign event_ready = !host_valid \&\& event_valid \&\&/assign event_ready = event_valid \&\&/ @@ events go before the host
 stats @@ role/stats_store.sv @@ s/assign counted\[k\] = s4_row.counter\[k\] + 64'(increment\[k\]);/assign counted[k] = {s4_row.counter[k][63:32], s4_row.counter[k][31:0] + increment[k]};/ @@ carry out of the low word lost
 stats @@ role/stats_store.sv @@ s/(!s4_started || s4.b < minimum)/(!s4_started || s4.b > minimum)/ @@ minimum latency kept as maximum
-stats @@ role/stats_registers.sv @@ s/assign latched = latch\[decoded_counter\];/assign latched = host_counters[decoded_counter];/ @@ words read live instead of latched
+stats @@ role/stats_registers.sv @@ s/assign latched = latch;/assign latched = host_counters;/ @@ words read live instead of latched
 stats @@ role/stats_registers.sv @@ s/latch_valid \&\& latch_row == decoded_row/latch_valid/ @@ any row answered from the latch
 stats @@ role/stats_registers.sv @@ s/is_row = 32'(request_address\[14:6\]) < STREAMS;/is_row = 32'(request_address[14:6]) <= STREAMS;/ @@ stream beyond the last answered
 stats @@ role/stats_registers.sv @@ s/is_row  = 32'(request_address\[14:5\]) < CLIENTS;/is_row  = 32'(request_address[14:5]) <= CLIENTS;/ @@ client beyond the last answered
