@@ -62,12 +62,12 @@ When the lock is gained the checkers are told to resynchronise, as described bel
 Checkers
 --------
 
-Checker *p* takes the blocks of position *p*. Both read and write the same per-client state through a two-write, two-read live-value table, built from LUT RAM in variant A and block RAM in variant B. ``rx_checkers`` builds the table from four ``lvt_bank`` banks itself, instead of through ``lvt_ram``, so that every bank gets its own copy of the read address and of the write port.
+Checker *p* takes the blocks of position *p*. Both read and write the same per-client state through a two-write, two-read live-value table, built from LUT RAM in variant A and block RAM in variant B. ``rx_checkers`` builds the table from four ``lvt_bank`` banks itself, instead of through ``lvt_ram``, so that every bank gets its own copy of the write port. Each bank is split into four slices of at most 69 bits, one per group of state bits, and every slice has its own copy of the read address. In variant B a slice of 69 bits takes two DP16KD, so the banks still use 32 in all.
 
 Client loop
 ~~~~~~~~~~~
 
-A block is registered at the checkers' input, where its client number is copied once for each bank, once for the live-value and flag lookups and once for the checker. It then passes three stages. In the first, the client number addresses the state. In the second, the state arrives and is only registered, together with the decoded block and the per-client flags, because a block RAM read leaves little of that cycle. In the third, the new state is computed and written. A client that comes back two cycles after its last block, which a calendar switch allows, reads in the cycle of that write and gets the new value from the table's write-first forwarding. The forwarding compare is made one cycle early from the registers that feed the read address and the write, and is registered per pair of address bits, so the cycle of the read only combines the registered pairs. This is the pipeline of the per-client state model (``model/client_state.m``), without further bypasses.
+A block is registered at the checkers' input, where its client number is copied once for each bank slice (16 copies), once for the live-value and flag lookups and once for the checker. It then passes three stages. In the first, the client number addresses the state. In the second, the state arrives and is only registered, together with the decoded block and the per-client flags, because a block RAM read leaves little of that cycle. In the third, the new state is computed and written. A client that comes back two cycles after its last block, which a calendar switch allows, reads in the cycle of that write and gets the new value from the table's write-first forwarding. The forwarding compare is made one cycle early from the registers that feed the read address and the write, and is registered per pair of address bits, so the cycle of the read only combines the registered pairs. This is the pipeline of the per-client state model (``model/client_state.m``), without further bypasses.
 
 Per-client state
 ~~~~~~~~~~~~~~~~

@@ -80,9 +80,9 @@ module rx_checker
   endfunction
 
   // The carry out of the increment marks the saturated count.
-  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic increment);
+  function automatic logic [15:0] saturating_increment(input logic [15:0] count);
     logic [16:0] sum;
-    sum = {1'b0, count} + 17'(increment);
+    sum = {1'b0, count} + 17'd1;
     return sum[16] ? count : sum[15:0];
   endfunction
 
@@ -135,33 +135,34 @@ module rx_checker
   logic [CLIENT_BITS-1:0] read_client;
   logic [65:0]            read_block;
   logic                   read_report;
-  logic [63:0]            read_crc_data;
+  logic                   read_terminate;
+  logic [6:0]             read_kept;
   logic [63:0]            crc_data;
 
   // CRC input, the terminate's frame bytes moved down to byte 0. The CRC-32
-  // of eight bytes is split into the part from the data, done here ahead of
-  // the loop, and the part from the running CRC. Byte b of a terminate is
-  // kept when the terminate has more than b bytes, which gives each data bit
-  // a short cone of its own instead of a chain over the eight types.
+  // of eight bytes is split into the part from the data, done ahead of the
+  // loop, and the part from the running CRC. Byte b of a terminate is kept
+  // when the terminate has more than b bytes. The type is decoded before the
+  // read register and the bytes are selected after it, so neither stage
+  // holds both the decode and the XOR matrix.
+  //
+  // The type matches and the byte count are kept as nets. Without them
+  // synthesis shared the kept flags into an OR chain seven LUTs deep.
+  (* keep *) logic [7:0] type_match;
+  (* keep *) logic [2:0] type_count;
   logic       block_terminate;
   logic [6:0] byte_kept;
 
   always_comb begin
-    block_terminate = 1'b0;
     for (int k = 0; k < 8; k++)
-      if (block[1:0] == SYNC_CONTROL && block[9:2] == terminate_type(3'(k))) block_terminate = 1'b1;
+      type_match[k] = block[1:0] == SYNC_CONTROL && block[9:2] == terminate_type(3'(k));
 
-    for (int b = 0; b < 7; b++) begin
-      byte_kept[b] = 1'b0;
-      for (int k = b + 1; k < 8; k++)
-        if (block[1:0] == SYNC_CONTROL && block[9:2] == terminate_type(3'(k))) byte_kept[b] = 1'b1;
-    end
+    type_count = '0;
+    for (int k = 1; k < 8; k++)
+      if (type_match[k]) type_count = type_count | 3'(k);
 
-    crc_data = block[65:2];
-    if (block_terminate) begin
-      crc_data[63:56] = 8'h00;
-      for (int b = 0; b < 7; b++) crc_data[8*b +: 8] = byte_kept[b] ? block[10 + 8*b +: 8] : 8'h00;
-    end
+    block_terminate = |type_match;
+    for (int b = 0; b < 7; b++) byte_kept[b] = type_count > 3'(b);
   end
 
   always_ff @(posedge clk_rx or posedge rst_rx)
@@ -174,19 +175,28 @@ module rx_checker
     lookup_client <= block_client;
 
   always_ff @(posedge clk_rx) begin
-    read_client   <= block_client;
-    read_block    <= block;
-    read_report   <= block_report;
-    read_crc_data <= crc_data;
+    read_client    <= block_client;
+    read_block     <= block;
+    read_report    <= block_report;
+    read_terminate <= block_terminate;
+    read_kept      <= byte_kept;
   end
 
   assign next_valid  = read_valid;
   assign next_client = read_client;
 
+  always_comb begin
+    crc_data = read_block[65:2];
+    if (read_terminate) begin
+      crc_data[63:56] = 8'h00;
+      for (int b = 0; b < 7; b++) crc_data[8*b +: 8] = read_kept[b] ? read_block[10 + 8*b +: 8] : 8'h00;
+    end
+  end
+
   logic [31:0] crc_term;
 
   for (genvar i = 0; i < 32; i++) begin : data_term
-    assign crc_term[i] = ^(read_crc_data & WORD_MASKS[96*i + 32 +: 64]);
+    assign crc_term[i] = ^(crc_data & WORD_MASKS[96*i + 32 +: 64]);
   end
 
   // DECODE
@@ -279,11 +289,45 @@ module rx_checker
   logic          header_error;
   logic          order_error;
   logic          frame_end;
+  logic [3:0]    increment;       // header, order, foreign and FCS counts
+
+  // Each count and its saturating increment are formed from the held state
+  // alone, so the late increment decision only selects between them and no
+  // carry chain follows it.
+  logic [3:0][15:0] count_kept;
+  logic [3:0][15:0] count_bumped;
+  logic [3:0][15:0] stored_kept;     // as written, zero after a report
+  logic [3:0][15:0] stored_bumped;
+
+  always_comb
+    for (int c = 0; c < 4; c++) begin
+      count_kept[c]    = hold_fresh ? '0 : held[16*c +: 16];
+      count_bumped[c]  = hold_fresh ? 16'd1 : saturating_increment(held[16*c +: 16]);
+      stored_kept[c]   = hold_report ? '0 : count_kept[c];
+      stored_bumped[c] = hold_report ? '0 : count_bumped[c];
+    end
 
   assign in_packet = hold_synced && held.in_packet;
+
+  // The advance is built from kept partial XORs of eight bits each. Without
+  // them synthesis shared terms between result bits and took five LUT levels
+  // where four are enough.
   for (genvar i = 0; i < 32; i++) begin : advance
-    assign crc_step[i] = ^(held.crc & WORD_MASKS[96*i +: 32]) ^ hold_crc_term[i];
+    (* keep *) logic [3:0] partial;
+
+    for (genvar g = 0; g < 4; g++) begin : part
+      assign partial[g] = ^(held.crc[8*g +: 8] & WORD_MASKS[96*i + 8*g +: 8]);
+    end
+
+    assign crc_step[i] = ^partial ^ hold_crc_term[i];
   end
+
+  // The packet fields depend on two decisions only, a data block inside a
+  // packet or a start block. The first is kept as a net, so every field's
+  // multiplexer takes it as one select.
+  (* keep *) logic shift_in;
+
+  assign shift_in = hold_data && in_packet;
 
   always_comb begin
     next         = held;
@@ -291,36 +335,31 @@ module rx_checker
     order_error  = 1'b0;
     frame_end    = 1'b0;
 
-    if (hold_fresh) begin
-      next.header_errors  = '0;
-      next.order_errors   = '0;
-      next.foreign_frames = '0;
-      next.fcs_errors     = '0;
-    end
     next.in_packet = in_packet;
+
+    if (shift_in) begin
+      for (int k = 0; k < 6; k++)
+        next.pattern_at[k] = 32'({held.last, held.previous} >> (8 * (2 + k))) == PATTERN_WORD;
+      next.tail     = held.previous[63:48];
+      next.previous = held.last;
+      next.last     = hold_payload;
+      next.crc      = crc_step;
+      if (held.blocks != 3'd4) next.blocks = held.blocks + 1'b1;
+    end else if (hold_start) begin
+      next.blocks     = '0;
+      next.crc        = 32'hFFFF_FFFF;
+      next.start_time = hold_time[23:0];
+    end
 
     if (!hold_data && !hold_control) begin
       header_error   = 1'b1;
       order_error    = in_packet;
       next.in_packet = 1'b0;
     end else if (hold_data) begin
-      if (in_packet) begin
-        for (int k = 0; k < 6; k++)
-          next.pattern_at[k] = 32'({held.last, held.previous} >> (8 * (2 + k))) == PATTERN_WORD;
-        next.tail     = held.previous[63:48];
-        next.previous = held.last;
-        next.last     = hold_payload;
-        next.crc      = crc_step;
-        if (held.blocks != 3'd4) next.blocks = held.blocks + 1'b1;
-      end else begin
-        order_error = hold_synced;
-      end
+      order_error = !in_packet && hold_synced;
     end else if (hold_start) begin
       order_error     = in_packet;
       next.in_packet  = 1'b1;
-      next.blocks     = '0;
-      next.crc        = 32'hFFFF_FFFF;
-      next.start_time = hold_time[23:0];
     end else if (hold_terminate) begin
       frame_end      = in_packet;
       order_error    = hold_synced && !in_packet;
@@ -331,10 +370,8 @@ module rx_checker
       next.in_packet = 1'b0;
     end
 
-    next.header_errors  = saturating_add(next.header_errors, header_error);
-    next.order_errors   = saturating_add(next.order_errors, order_error);
-    next.foreign_frames = saturating_add(next.foreign_frames, hold_foreign);
-    next.fcs_errors     = saturating_add(next.fcs_errors, hold_fcs);
+    increment = {header_error, order_error, hold_foreign, hold_fcs};
+    for (int c = 0; c < 4; c++) next[16*c +: 16] = increment[c] ? count_bumped[c] : count_kept[c];
   end
 
   // WRITE
@@ -346,7 +383,8 @@ module rx_checker
 
   always_comb begin
     state_write_data = next;
-    if (hold_report) state_write_data[63:0] = '0;
+    for (int c = 0; c < 4; c++)
+      state_write_data[16*c +: 16] = increment[c] ? stored_bumped[c] : stored_kept[c];
   end
 
   // REPORT
@@ -472,7 +510,9 @@ module rx_checker
 
   logic                   sum_valid;
   logic [CLIENT_BITS-1:0] sum_client;
-  logic                   sum_signature_ok;
+  logic                   sum_shape_ok;      // pattern found and frame long enough
+  logic [15:0]            sum_check_crc;
+  logic [15:0]            sum_check;
   logic                   sum_fcs_ok;
   logic [15:0]            sum_stream;
   logic [31:0]            sum_sequence;
@@ -485,7 +525,9 @@ module rx_checker
 
   always_ff @(posedge clk_rx) begin
     sum_client       <= cut_client;
-    sum_signature_ok <= cut_pattern_ok && cut_long_enough && check_crc == check;
+    sum_shape_ok     <= cut_pattern_ok && cut_long_enough;
+    sum_check_crc    <= check_crc;
+    sum_check        <= check;
     sum_fcs_ok       <= cut_fcs_ok;
     sum_stream       <= stream;
     sum_sequence     <= sequence_number;
@@ -500,7 +542,7 @@ module rx_checker
 
   assign latency           = sum_elapsed - 48'(sum_duration);
   assign latency_saturated = latency[47] ? 32'h0 : |latency[46:32] ? 32'hFFFF_FFFF : latency[31:0];
-  assign signature_ok      = sum_signature_ok && sum_stream < 16'(STREAMS);
+  assign signature_ok      = sum_shape_ok && sum_check_crc == sum_check && sum_stream < 16'(STREAMS);
 
   always_ff @(posedge clk_rx or posedge rst_rx)
     if (rst_rx) begin

@@ -61,8 +61,7 @@ module rx_checkers
   logic [47:0]                 time_late;
   logic [47:0]                 time_now;
 
-  logic [1:0][CLIENT_BITS-1:0] bank_address0;  // banks of write port 0, by read port
-  logic [1:0][CLIENT_BITS-1:0] bank_address1;  // banks of write port 1, by read port
+  logic [1:0][1:0][GROUPS-1:0][CLIENT_BITS-1:0] bank_address;  // by write port, read port and slice
   logic [1:0][CLIENT_BITS-1:0] table_address;
   logic [1:0][CLIENT_BITS-1:0] in_client;
 
@@ -86,11 +85,20 @@ module rx_checkers
 
   (* keep *) always_ff @(posedge clk_rx)
     for (int r = 0; r < 2; r++) begin
-      bank_address0[r] <= client_id[r][CLIENT_BITS-1:0];
-      bank_address1[r] <= client_id[r][CLIENT_BITS-1:0];
       table_address[r] <= client_id[r][CLIENT_BITS-1:0];
       in_client[r]     <= client_id[r][CLIENT_BITS-1:0];
     end
+
+  // One read address per bank slice, each in a kept block of its own, so that
+  // no address flop reaches more than a quarter of a bank.
+  for (genvar w = 0; w < 2; w++) begin : address_write
+    for (genvar r = 0; r < 2; r++) begin : address_read
+      for (genvar g = 0; g < GROUPS; g++) begin : address_slice
+        (* keep *) always_ff @(posedge clk_rx)
+          bank_address[w][r][g] <= client_id[r][CLIENT_BITS-1:0];
+      end
+    end
+  end
 
   // PER-CLIENT STATE
   // Two writes and two reads a cycle through four banks and a live-value
@@ -104,16 +112,22 @@ module rx_checkers
   logic [1:0][CLIENT_BITS-1:0]        next_client;
   logic [1:0][STATE_BITS-1:0]         read_data;
 
+  // Each bank is built as one slice per group of state bits.
   for (genvar w = 0; w < 2; w++) begin : write_port
     for (genvar r = 0; r < 2; r++) begin : read_port
-      lvt_bank #(.DEPTH(SLOTS), .WIDTH(STATE_BITS), .STYLE(STYLE)) bank (
-        .clk          (clk_rx),
-        .write_enable (write_enable[w][r]),
-        .write_address(write_address[w][r]),
-        .write_data   (write_data[w]),
-        .read_address (w == 0 ? bank_address0[r] : bank_address1[r]),
-        .read_data    (bank_data[w][r])
-      );
+      for (genvar g = 0; g < GROUPS; g++) begin : slice
+        localparam int LOW   = g * GROUP_BITS;
+        localparam int WIDTH = g == GROUPS - 1 ? STATE_BITS - LOW : GROUP_BITS;
+
+        lvt_bank #(.DEPTH(SLOTS), .WIDTH(WIDTH), .STYLE(STYLE)) bank (
+          .clk          (clk_rx),
+          .write_enable (write_enable[w][r]),
+          .write_address(write_address[w][r]),
+          .write_data   (write_data[w][LOW +: WIDTH]),
+          .read_address (bank_address[w][r][g]),
+          .read_data    (bank_data[w][r][LOW +: WIDTH])
+        );
+      end
     end
   end
 

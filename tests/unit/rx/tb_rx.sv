@@ -898,6 +898,26 @@ module tb_rx;
     drain();
     expect_register(16'h0000, 32'h0000_0001, 32'h1, "locked again");
     expect_register(16'h0008, 32'hFFFF_FFFF, 32'h1, "a reset is no lock loss");
+
+    // RX_STATUS reads not locked during a receive reset wherever the reset
+    // falls in the status handshake, which repeats within a few lane cycles.
+    all_traffic(1'b1);
+    for (int offset = 0; offset < 4; offset++) begin
+      wait_lock(4);
+      frames(1);
+      expect_register(16'h0000, 32'h0000_0001, 32'h1, "locked before the receive reset");
+      disrupted = 1'b1;
+      repeat (FRAME / 3 + offset) @(posedge clk_rx);
+      rst_rx <= 1'b1;
+      repeat (20) @(posedge clk_rx);
+      expect_register(16'h0000, 32'h0000_0001, 32'h0,
+                      $sformatf("not locked in receive reset at offset %0d", offset));
+      @(posedge clk_rx);
+      rst_rx <= 1'b0;
+    end
+    wait_lock(4);
+    frames(2);
+    drain();
   endtask
 
   task automatic test_lane_reset();
