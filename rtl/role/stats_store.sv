@@ -159,41 +159,69 @@ module stats_store #(
   // The marks are set a cycle late to match, so an operation issued in the
   // cycle of the request still goes before it.
   //
-  // The row reaches stage 1 as a one-hot flag per mark, decoded from the
-  // candidate. The lookup is then an AND-OR over the marks, reduced in stage
-  // 1 to three parts and finished in stage 2, so no 160-way multiplexer sits
-  // between the stage 1 row and a register.
-  localparam int MARKS = STREAMS + CLIENTS;
-  localparam int PARTS = 3;
-  localparam int PART  = (MARKS + PARTS - 1) / PARTS;
+  // The row reaches stage 1 as two one-hot codes decoded from the candidate,
+  // one for its low four bits and one for its group of 16 rows, which keeps
+  // the decode at one LUT behind the candidate. The lookup is then an AND-OR
+  // over the marks of each group, reduced in stage 1 to three parts and
+  // finished in stage 2, so no 160-way multiplexer sits between the stage 1
+  // row and a register.
+  localparam int STREAM_GROUPS = (STREAMS + 15) / 16;
+  localparam int CLIENT_GROUPS = (CLIENTS + 15) / 16;
+  localparam int GROUPS        = STREAM_GROUPS + CLIENT_GROUPS;
+  localparam int PARTS         = 3;
+  localparam int PART          = (GROUPS + PARTS - 1) / PARTS;
 
   logic [STREAMS-1:0] stream_clear;
   logic [CLIENTS-1:0] client_clear;
   logic [STREAMS-1:0] stream_flush;
   logic               set_clear;
   logic               set_flush;
-  logic [STREAMS-1:0] s1_stream_row;    // one-hot row of stage 1
-  logic [CLIENTS-1:0] s1_client_row;
-  logic               s1_clearing;      // stage 1 holds a row clear
-  logic               s1_take;          // stage 1 takes the marks of its row
-  logic [MARKS-1:0]   clear_found;
-  logic [STREAMS-1:0] flush_found;
-  logic [PARTS-1:0]   s1_clear;
-  logic [PARTS-1:0]   s1_flush;
+  logic [15:0]                 s1_low;            // one-hot low bits of the stage 1 row
+  logic [STREAM_GROUPS-1:0]    s1_stream_group;   // one-hot group, stream rows only
+  logic [CLIENT_GROUPS-1:0]    s1_client_group;   // one-hot group, client rows only
+  logic [STREAMS-1:0]          s1_stream_row;
+  logic [CLIENTS-1:0]          s1_client_row;
+  logic                        s1_clearing;       // stage 1 holds a row clear
+  logic                        s1_take;           // stage 1 takes the marks of its row
+  logic [16*STREAM_GROUPS-1:0] stream_clear_all;  // marks padded to whole groups
+  logic [16*STREAM_GROUPS-1:0] stream_flush_all;
+  logic [16*CLIENT_GROUPS-1:0] client_clear_all;
+  logic [GROUPS-1:0]           clear_found;       // by group
+  logic [GROUPS-1:0]           flush_found;
+  logic [PARTS-1:0]            s1_clear;
+  logic [PARTS-1:0]            s1_flush;
 
   always_ff @(posedge clk) begin
-    s1_stream_row <= candidate.row[8] ? '0 : STREAMS'(1) << candidate.row[7:0];
-    s1_client_row <= candidate.row[8] ? CLIENTS'(1) << candidate.row[CLIENT_BITS-1:0] : '0;
-    s1_clearing   <= candidate.kind == OP_CLEAR;
+    s1_low          <= 16'(1) << candidate.row[3:0];
+    s1_stream_group <= candidate.row[8] ? '0 : STREAM_GROUPS'(1) << candidate.row[7:4];
+    s1_client_group <= candidate.row[8] ? CLIENT_GROUPS'(1) << candidate.row[CLIENT_BITS-1:4] : '0;
+    s1_clearing     <= candidate.kind == OP_CLEAR;
   end
 
-  assign s1_take     = s1.valid && s1.kind != OP_DROP;
-  assign clear_found = {client_clear & s1_client_row, stream_clear & s1_stream_row};
-  assign flush_found = stream_flush & s1_stream_row;
+  always_comb begin
+    for (int i = 0; i < STREAMS; i++) s1_stream_row[i] = s1_low[i % 16] && s1_stream_group[i / 16];
+    for (int i = 0; i < CLIENTS; i++) s1_client_row[i] = s1_low[i % 16] && s1_client_group[i / 16];
+  end
+
+  assign s1_take          = s1.valid && s1.kind != OP_DROP;
+  assign stream_clear_all = (16*STREAM_GROUPS)'(stream_clear);
+  assign stream_flush_all = (16*STREAM_GROUPS)'(stream_flush);
+  assign client_clear_all = (16*CLIENT_GROUPS)'(client_clear);
+
+  always_comb begin
+    for (int g = 0; g < STREAM_GROUPS; g++) begin
+      clear_found[g] = s1_stream_group[g] && |(stream_clear_all[16*g +: 16] & s1_low);
+      flush_found[g] = s1_stream_group[g] && |(stream_flush_all[16*g +: 16] & s1_low);
+    end
+    for (int g = 0; g < CLIENT_GROUPS; g++) begin
+      clear_found[STREAM_GROUPS + g] = s1_client_group[g] && |(client_clear_all[16*g +: 16] & s1_low);
+      flush_found[STREAM_GROUPS + g] = 1'b0;
+    end
+  end
 
   for (genvar part = 0; part < PARTS; part++) begin : lookup
     localparam int LOW  = part * PART;
-    localparam int SIZE = LOW + PART > MARKS ? MARKS - LOW : PART;
+    localparam int SIZE = LOW + PART > GROUPS ? GROUPS - LOW : PART;
 
     if (part == 0) begin : with_kind
       assign s1_clear[part] = s1_clearing || |clear_found[LOW +: SIZE];
@@ -201,12 +229,7 @@ module stats_store #(
       assign s1_clear[part] = |clear_found[LOW +: SIZE];
     end
 
-    if (LOW < STREAMS) begin : flush_part
-      localparam int FLUSH_SIZE = LOW + SIZE > STREAMS ? STREAMS - LOW : SIZE;
-      assign s1_flush[part] = |flush_found[LOW +: FLUSH_SIZE];
-    end else begin : no_flush
-      assign s1_flush[part] = 1'b0;
-    end
+    assign s1_flush[part] = |flush_found[LOW +: SIZE];
   end
 
   always_ff @(posedge clk or posedge rst[1])
