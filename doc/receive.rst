@@ -287,7 +287,7 @@ Verification
    * - burst
      - 26-byte frames back to back on every client, with input stalls, no event lost
    * - rx_reset, lane_reset
-     - each reset alone in mid-traffic, counts and calendars kept over a receive reset, an access in the first cycle after each reset, no request taken in lane reset
+     - each reset alone in mid-traffic, counts and calendars kept over a receive reset, an access in the first cycle after each reset, no request taken in lane reset, RX_STATUS not locked during receive resets asserted at four successive cycles
    * - registers
      - decode, errors, read back, count clear, frame index
 

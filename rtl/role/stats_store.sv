@@ -171,11 +171,11 @@ module stats_store #(
   localparam int PARTS         = 3;
   localparam int PART          = (GROUPS + PARTS - 1) / PARTS;
 
-  logic [STREAMS-1:0] stream_clear;
-  logic [CLIENTS-1:0] client_clear;
-  logic [STREAMS-1:0] stream_flush;
-  logic               set_clear;
-  logic               set_flush;
+  logic [STREAMS-1:0]          stream_clear;
+  logic [CLIENTS-1:0]          client_clear;
+  logic [STREAMS-1:0]          stream_flush;
+  logic                        set_clear;
+  logic                        set_flush;
   logic [15:0]                 s1_low;            // one-hot low bits of the stage 1 row
   logic [STREAM_GROUPS-1:0]    s1_stream_group;   // one-hot group, stream rows only
   logic [CLIENT_GROUPS-1:0]    s1_client_group;   // one-hot group, client rows only

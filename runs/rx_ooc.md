@@ -132,10 +132,90 @@ MISSED locked_kept_in_rx_reset: - Verilator: cpu 0.118 s on 1 threads; allocated
 CAUGHT locked_kept_in_rx_reset: ERROR 44570163: not locked in receive reset: register 0000 reads 00001001, expected 00000000 under mask 00000001   (d9ca29b)
 ```
 
-The fault replaces the reset term of the lane-side `locked` flop by `rst_lane` but leaves the block triggered by `rx_reset_lane`. Whether `locked` then reads 0 in the receive reset depends on the order of events at that edge, which the extra reset flop of the window changes. We did not find the cause in the time we had, and the row stays as a failing check.
+The fault replaces the reset term of the lane-side `locked` flop by `rst_lane` but leaves the block triggered by `rx_reset_lane`. Whether `locked` then reads 0 in the receive reset depends on the order of events at that edge, which the extra reset flop of the window changes. We did not find the cause in the time we had, and the row stays as a failing check. The cause was found later and the bench now catches the row (see the last section).
 
 ## Not checked
 
 - Only seed 1 was run out of context (and seed 2 once for the checkers of A), with no placement constraints, so crossing the die to the shell is not in those figures. The whole lane was placed once, in variant A at 7a243b7, and not routed. The changes of 3ed4015 were judged by logic levels only.
 - Hold was not checked. nextpnr reports setup only.
 - Nothing was trimmed to meet the LUT estimate. The overrun stands as a known issue for the role budget.
+
+## Placed paths of 839afaa: checkers and statistics
+
+The placement of variant A at 839afaa (without timing weights) ranked these receive and statistics groups among the worst. All figures below are from nextpnr's estimate after placement, so they rank paths and are not sign-off.
+
+| Clock | Group | Endpoints | Worst |
+|---|---|---|---|
+| `clk_rx` | checker hold stage to `forward_data` | 483 | 16.3 ns |
+| `clk_rx` | checker hold stage to checker (`report_counts`, next state) | 382 | 13.9 ns |
+| `clk_rx` | `in_block` to the checker's CRC data register | 128 | 10.6 ns |
+| `clk_rx` | `bank_address` to the bank read registers | 894 | 9.7 ns |
+| `clk_lane` | store stage 1 through the pending-clear lookup to `s2_clear` | 19 | 15.4 ns |
+| `clk_lane` | events to registers (loss report into `overflow_seen`) | 1 | 12.1 ns |
+| `clk_lane` | registers to registers (latched word select) | 18 | 11.4 ns |
+| `clk_lane` | store stage 1 to the pending marks | 45 | 11.4 ns |
+| `clk_lane` | events to events (skid buffer and issue decision) | 34 | 11.3 ns |
+
+### Causes and fixes
+
+- In the checkers, `hold_synced` sat at the far end of a long wire, and behind it the order-error decision fed the increment of a 16-bit saturating count, so a 17-cell carry chain ran after the decision, followed by the report clear and the forwarding multiplexer. Each count and its saturating increment are now formed from the held state and the fresh flag alone, and the decision only selects between them. The report clear is folded into the written values in the same way, so the count bits of the write data are one LUT behind the decision.
+- The frame CRC-32 advance (up to 33 inputs per bit) was mapped five levels deep with terms shared between result bits. It is now built from kept partial XORs of eight bits, and the packet fields take one kept select (a data block inside a packet).
+- The terminate decode before the CRC-32 data term came out of synthesis as a prefix OR chain seven LUTs deep, part of it on the flop's set input. The type is now decoded into eight kept matches and a kept byte count before the read register, and the bytes are selected after it.
+- The signature check compared the CRC-16 of the cut signature with its check field in the same cycle. The compare now happens in the event stage, beside the stream-number test, so the latency of events is unchanged.
+- Each bank read address flop drove a whole bank (up to 274 loads in variant A). Each bank is now four slices, one per group of state bits, with a read address copy each. The netlist keeps all 80 copies in A and 112 in B (up to 69 loads each in A and 4 in B). B still uses 32 DP16KD.
+- In the statistics store the pending clear and flush marks were looked up by a 160-way multiplexer on the stage 1 row, and the stage 1 row also decoded into the mark updates. The row now reaches stage 1 as two registered one-hot codes (the low four bits and the group of 16 rows), the lookup is an AND-OR over each group, reduced to three parts in stage 1, and each of the ten clear copies keeps the three parts and ORs them where it is used.
+- The latched word of the register window is picked by a one-hot select registered in the decode stage. The loss report is registered at the window, so `STATS_STATUS` bit 0 is set one cycle later (the statistics document says so). Answers still come in the fourth cycle after the request.
+
+We first decoded the stage 1 row into a 180-bit one-hot (415d644). That removed the lookup from the critical path of A but gave B a 9.17 ns path from the skid buffers through the candidate row into the wide decode, so the two-code form followed (a227fbc). A skid buffer with its output in flops was also tried. It moved the issue decision onto the enable of every output flop and lost 7 to 9 MHz in both variants, so it was not kept.
+
+### Results
+
+Out of context, seed 1, `make -C tests/unit/rx ooc` for the checkers and `make -C tests/unit/stats ooc` for the statistics (routed figures):
+
+| Run | `rx_checkers` A | `rx_checkers` B | `stats` A | `stats` B |
+|---|---|---|---|---|
+| c01ed04 | 126.8 MHz | 134.5 MHz | 125.1 MHz | 124.1 MHz |
+| 180-bit one-hot row, output-register skid (not committed) | | | 118.2 MHz | 115.2 MHz |
+| 180-bit one-hot row (415d644) | | | 125.0 MHz | 109.1 MHz |
+| this record (a17ef19, a227fbc) | 154.5 MHz | 136.7 MHz | 127.3 MHz | 126.5 MHz |
+
+```
+rx_checkers 0: Info: Max frequency for clock 'clk_rx': 154.51 MHz (PASS at 104.00 MHz)
+rx_checkers 1: Info: Max frequency for clock 'clk_rx': 136.72 MHz (PASS at 104.00 MHz)
+stats 0:       Info: Max frequency for clock 'clk_lane': 127.28 MHz (PASS at 104.17 MHz)
+stats 1:       Info: Max frequency for clock 'clk_lane': 126.47 MHz (PASS at 104.17 MHz)
+```
+
+The critical path of the checkers in A is now the held count through its own increment into the LUT RAM write data (6.47 ns), with no decision behind the carry chain. In B it is still the 80-entry flag multiplexer feeding `hold_synced` (7.31 ns), which this work did not touch. In the statistics the lookup left the critical path in both variants. It is now the carry chains of the sequence check's stage 2 (the number against the expected one, and the advance), which this work did not change. At c01ed04 it was the lookup (7.99 ns in A).
+
+LUT levels after the launching register, counted on the yosys netlists of the out-of-context runs of variant A (LUT4 cells between flops, a carry chain and a LUT RAM read counted as one level each):
+
+| Path | c01ed04 | After |
+|---|---|---|
+| hold stage to `forward_data` | 8 (CRC-32), 5 with a 16-bit carry chain after the decision | 6, no carry chain after the decision |
+| hold stage to `report_counts` | 5 | 5 (decision), 3 (held counts) |
+| `in_block` to the CRC data register | 7, 6 on the set input | 5 into the decoded type, 6 from `read_block` into the data term (was 6) |
+| `bank_address` to the bank read registers | 1 and a 274-load address net | 1 and at most 69 loads |
+| store stage 1 to `s2_clear` | 8 | 3 from `s1` to the marks, 6 from the one-hot codes into the copies |
+| events to `overflow_seen` | 6 | 5 into the registered report, 1 after it |
+| latch to `selected_word` | 4 | 3 |
+| store stage 1 to the marks | 6 | 3 |
+| skid buffer to skid buffer (events to events) | 8 | 8, not changed |
+
+Yosys maps each unit against its own deepest path, so a cone that is not critical is stretched to that depth. The counts above therefore overstate the depth of short cones, and the role flow, which synthesizes with `-noflatten`, maps each module on its own.
+
+### Planted fault `locked_kept_in_rx_reset`
+
+With the fault, `locked` is updated only when a fresh status snapshot arrives, and during a receive reset no snapshot arrives, so `locked` keeps the value it had at the edge where `rx_reset_lane` rose. At that edge the faulty block runs its update branch. If a snapshot was fresh in that lane cycle (one cycle in each round trip of the handshake), it loads the snapshot that the receive-side reset has just cleared, and `locked` reads 0 as if the fault were absent. The single receive reset of the test must have fallen on such a cycle once the extra reset flop was added. The test now also asserts a receive reset at four successive `clk_rx` offsets, each after a fresh lock, and checks that RX_STATUS reads not locked during each, as the receive document requires. With the fault the check passes at offset 0 and fails at offset 1.
+
+```
+CAUGHT locked_kept_in_rx_reset: ERROR 97160779: not locked in receive reset at offset 1: register 0000 reads 00002401, expected 00000000 under mask 00000001
+```
+
+On the design itself `rx_reset` passes in both variants, and `make -C tests/unit/rx` gives 28 passed.
+
+### Not checked
+
+- The full lane was not placed, so the figures of the 839afaa placement were not remeasured. The out-of-context runs use seed 1 only.
+- The events-to-events loop (skid buffer, hazard compare, issue decision) is unchanged at 8 levels. Shortening it needs the hazard compare made a cycle early against the row about to leave the skid buffer, which we did not attempt. The receive event FIFO (`cdc_fifo`, shared with the host bridge) also has 8-level cones on its read side and was left alone.
+- The level counts come from flattened netlists, while the role flow synthesizes with `-noflatten`.
