@@ -10,7 +10,7 @@ mkdir -p "$build"
 # testbench @@ file @@ sed program @@ fault
 faults=$(cat <<'EOF'
 fifo @@ common/cdc_fifo.sv @@ s/      write_pointer <= '0;/      write_pointer <= write_pointer;/ @@ write pointer survives a reset
-fifo @@ common/cdc_fifo.sv @@ s/assign write_ready  = !write_stop \&\& !full;/assign write_ready  = !full;/ @@ write port open while stopped
+fifo @@ common/cdc_fifo.sv @@ s/assign write_ready = !write_stop \&\& !full;/assign write_ready = !full;/ @@ write port open while stopped
 fifo @@ common/cdc_fifo.sv @@ s/    return value ^ (value >> 1);/    return value;/ @@ binary pointer crosses as it is
 fifo @@ common/cdc_fifo.sv @@ s/RUN:     if (read_phase == STOPPED) begin/RUN:     if (1'b0) begin/ @@ write side ignores a read reset
 fifo @@ common/cdc_fifo.sv @@ s/    else if (read_stop || read_enter) read_valid <= 1'b0;/    else if (read_stop) read_valid <= 1'b0;/ @@ entry shown in the first stopped cycle

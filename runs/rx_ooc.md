@@ -214,6 +214,8 @@ CAUGHT locked_kept_in_rx_reset: ERROR 97160779: not locked in receive reset at o
 
 On the design itself `rx_reset` passes in both variants, and `make -C tests/unit/rx` gives 28 passed.
 
+The row `header_not_counted` follows its line to the new increment vector (the header bit forced to 0) and the statistics row for the latched word follows `assign latched = latch;`. We planted, one at a time, that row, `locked_kept_in_rx_reset`, the other nine rows on `rx_checker.sv` and the three rows that use the `rx_reset` test, and every one was caught. The other rows of `plant.py` were not rerun. `tests/unit/stats/planted.sh` caught 26 of its 27 rows. The FIFO row "write port open while stopped" was not planted, because its text still had the spacing from before a3830ee. With the text brought to the current line it fails the FIFO bench (`write port open during its reset`), checked on its own.
+
 ### Not checked
 
 - The full lane was not placed, so the figures of the 839afaa placement were not remeasured. The out-of-context runs use seed 1 only.
