@@ -158,29 +158,87 @@ module stats_store #(
   // safe because no other operation on that row can be in stage 1 as well.
   // The marks are set a cycle late to match, so an operation issued in the
   // cycle of the request still goes before it.
-  logic [STREAMS-1:0] stream_clear;
-  logic [CLIENTS-1:0] client_clear;
-  logic [STREAMS-1:0] stream_flush;
-  logic               set_clear;
-  logic               set_flush;
-  logic               s1_client;
-  logic               s1_clear;
-  logic               s1_flush;
-  logic [STREAMS-1:0] hit;  // row taken in stage 1
+  //
+  // The row reaches stage 1 as two one-hot codes decoded from the candidate,
+  // one for its low four bits and one for its group of 16 rows, which keeps
+  // the decode at one LUT behind the candidate. The lookup is then an AND-OR
+  // over the marks of each group, reduced in stage 1 to three parts and
+  // finished in stage 2, so no 160-way multiplexer sits between the stage 1
+  // row and a register.
+  localparam int STREAM_GROUPS = (STREAMS + 15) / 16;
+  localparam int CLIENT_GROUPS = (CLIENTS + 15) / 16;
+  localparam int GROUPS        = STREAM_GROUPS + CLIENT_GROUPS;
+  localparam int PARTS         = 3;
+  localparam int PART          = (GROUPS + PARTS - 1) / PARTS;
 
-  assign s1_client = s1.row[8];
-  assign s1_clear  = s1.kind == OP_CLEAR
-                  || (s1_client ? client_clear[s1.row[CLIENT_BITS-1:0]] : stream_clear[s1.row[7:0]]);
-  assign s1_flush  = !s1_client && stream_flush[s1.row[7:0]];
-  assign hit       = s1.valid && s1.kind != OP_DROP ? STREAMS'(1) << s1.row[7:0] : '0;
+  logic [STREAMS-1:0]          stream_clear;
+  logic [CLIENTS-1:0]          client_clear;
+  logic [STREAMS-1:0]          stream_flush;
+  logic                        set_clear;
+  logic                        set_flush;
+  logic [15:0]                 s1_low;            // one-hot low bits of the stage 1 row
+  logic [STREAM_GROUPS-1:0]    s1_stream_group;   // one-hot group, stream rows only
+  logic [CLIENT_GROUPS-1:0]    s1_client_group;   // one-hot group, client rows only
+  logic [STREAMS-1:0]          s1_stream_row;
+  logic [CLIENTS-1:0]          s1_client_row;
+  logic                        s1_clearing;       // stage 1 holds a row clear
+  logic                        s1_take;           // stage 1 takes the marks of its row
+  logic [16*STREAM_GROUPS-1:0] stream_clear_all;  // marks padded to whole groups
+  logic [16*STREAM_GROUPS-1:0] stream_flush_all;
+  logic [16*CLIENT_GROUPS-1:0] client_clear_all;
+  logic [GROUPS-1:0]           clear_found;       // by group
+  logic [GROUPS-1:0]           flush_found;
+  logic [PARTS-1:0]            s1_clear;
+  logic [PARTS-1:0]            s1_flush;
+
+  always_ff @(posedge clk) begin
+    s1_low          <= 16'(1) << candidate.row[3:0];
+    s1_stream_group <= candidate.row[8] ? '0 : STREAM_GROUPS'(1) << candidate.row[7:4];
+    s1_client_group <= candidate.row[8] ? CLIENT_GROUPS'(1) << candidate.row[CLIENT_BITS-1:4] : '0;
+    s1_clearing     <= candidate.kind == OP_CLEAR;
+  end
+
+  always_comb begin
+    for (int i = 0; i < STREAMS; i++) s1_stream_row[i] = s1_low[i % 16] && s1_stream_group[i / 16];
+    for (int i = 0; i < CLIENTS; i++) s1_client_row[i] = s1_low[i % 16] && s1_client_group[i / 16];
+  end
+
+  assign s1_take          = s1.valid && s1.kind != OP_DROP;
+  assign stream_clear_all = (16*STREAM_GROUPS)'(stream_clear);
+  assign stream_flush_all = (16*STREAM_GROUPS)'(stream_flush);
+  assign client_clear_all = (16*CLIENT_GROUPS)'(client_clear);
+
+  always_comb begin
+    for (int g = 0; g < STREAM_GROUPS; g++) begin
+      clear_found[g] = s1_stream_group[g] && |(stream_clear_all[16*g +: 16] & s1_low);
+      flush_found[g] = s1_stream_group[g] && |(stream_flush_all[16*g +: 16] & s1_low);
+    end
+    for (int g = 0; g < CLIENT_GROUPS; g++) begin
+      clear_found[STREAM_GROUPS + g] = s1_client_group[g] && |(client_clear_all[16*g +: 16] & s1_low);
+      flush_found[STREAM_GROUPS + g] = 1'b0;
+    end
+  end
+
+  for (genvar part = 0; part < PARTS; part++) begin : lookup
+    localparam int LOW  = part * PART;
+    localparam int SIZE = LOW + PART > GROUPS ? GROUPS - LOW : PART;
+
+    if (part == 0) begin : with_kind
+      assign s1_clear[part] = s1_clearing || |clear_found[LOW +: SIZE];
+    end else begin : marks_only
+      assign s1_clear[part] = |clear_found[LOW +: SIZE];
+    end
+
+    assign s1_flush[part] = |flush_found[LOW +: SIZE];
+  end
 
   always_ff @(posedge clk or posedge rst[1])
     if (rst[1]) stream_clear <= '1;  // memory contents are not reset
-    else stream_clear <= set_clear ? '1 : stream_clear & ~(s1_client ? '0 : hit);
+    else stream_clear <= set_clear ? '1 : stream_clear & ~(s1_take ? s1_stream_row : '0);
 
   always_ff @(posedge clk or posedge rst[2])
     if (rst[2]) stream_flush <= '0;
-    else stream_flush <= set_flush ? '1 : stream_flush & ~(s1_client ? '0 : hit);
+    else stream_flush <= set_flush ? '1 : stream_flush & ~(s1_take ? s1_stream_row : '0);
 
   always_ff @(posedge clk or posedge rst[3])
     if (rst[3]) begin
@@ -190,7 +248,7 @@ module stats_store #(
     end else begin
       set_clear    <= clear_all;
       set_flush    <= flush_all;
-      client_clear <= set_clear ? '1 : client_clear & ~(s1_client ? hit[CLIENTS-1:0] : '0);
+      client_clear <= set_clear ? '1 : client_clear & ~(s1_take ? s1_client_row : '0);
     end
 
   // MEMORY
@@ -239,19 +297,26 @@ module stats_store #(
   // The pending clear is looked up here but applied at the stage 3
   // registers, from one registered copy per counter, one for the sequence
   // fields and one for the sequence check, so that the lookup does not drive
-  // the whole row and no copy drives more than about 200 flops.
-  row_t        s2_row;
-  row_t        s2_taken;
-  logic        s2_flush;
-  logic [9:0]  s2_clear;
+  // the whole row and no copy drives more than about 200 flops. Each copy
+  // keeps the three parts of the lookup and ORs them where it is used.
+  row_t                   s2_row;
+  row_t                   s2_taken;
+  logic [PARTS-1:0]       s2_flush_part;
+  logic                   s2_flush;
+  logic [9:0][PARTS-1:0]  s2_clear_part;
+  logic [9:0]             s2_clear;
 
   always_ff @(posedge clk) begin
-    s2_row   <= read_row;
-    s2_flush <= s1_flush;
+    s2_row        <= read_row;
+    s2_flush_part <= s1_flush;
   end
 
+  assign s2_flush = |s2_flush_part;
+
   for (genvar k = 0; k < 10; k++) begin : clear_copy
-    (* keep *) always_ff @(posedge clk) s2_clear[k] <= s1_clear;
+    (* keep *) always_ff @(posedge clk) s2_clear_part[k] <= s1_clear;
+
+    assign s2_clear[k] = |s2_clear_part[k];
   end
 
   logic [7:0][63:0] taken_counter;
