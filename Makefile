@@ -19,11 +19,12 @@ SHELL_RTL := $(filter-out rtl/shell/gearing_bringup_top.sv,$(SHELL_RTL))
 SHELL_KEY := $(call digest,$(SHELL_RTL) flow/synth_shell.sh flow/lane_role_bb.sv)
 SHELL_JSON := $(BUILD)/shell/$(SHELL_KEY)/shell.json
 
-role_key = $(call digest,$(RTL) flow/synth_role.sh,$(1) $(DATA_CYCLES))
+ROLE_FLOW := flow/synth_role.sh flow/small_resets.py
+role_key = $(call digest,$(RTL) $(ROLE_FLOW),$(1) $(DATA_CYCLES))
 ROLE_JSON_A := $(BUILD)/role/A-$(call role_key,0)/role.json
 ROLE_JSON_B := $(BUILD)/role/B-$(call role_key,1)/role.json
-LANE_JSON_A := $(BUILD)/lane/A-$(call digest,$(RTL) flow/synth_shell.sh flow/synth_role.sh flow/stitch.sh,0 $(DATA_CYCLES))/lane.json
-LANE_JSON_B := $(BUILD)/lane/B-$(call digest,$(RTL) flow/synth_shell.sh flow/synth_role.sh flow/stitch.sh,1 $(DATA_CYCLES))/lane.json
+LANE_JSON_A := $(BUILD)/lane/A-$(call digest,$(RTL) flow/synth_shell.sh $(ROLE_FLOW) flow/stitch.sh,0 $(DATA_CYCLES))/lane.json
+LANE_JSON_B := $(BUILD)/lane/B-$(call digest,$(RTL) flow/synth_shell.sh $(ROLE_FLOW) flow/stitch.sh,1 $(DATA_CYCLES))/lane.json
 
 UNITS := $(patsubst tests/unit/%/,unit-%,$(wildcard tests/unit/*/))
 
@@ -62,10 +63,10 @@ mutants:
 $(SHELL_JSON): $(SHELL_RTL) flow/synth_shell.sh flow/lane_role_bb.sv
 	flow/synth_shell.sh $(@D) $(SHELL_RTL)
 
-$(ROLE_JSON_A): $(RTL) flow/synth_role.sh
+$(ROLE_JSON_A): $(RTL) $(ROLE_FLOW)
 	flow/synth_role.sh $(@D) 0 $(DATA_CYCLES) $(RTL)
 
-$(ROLE_JSON_B): $(RTL) flow/synth_role.sh
+$(ROLE_JSON_B): $(RTL) $(ROLE_FLOW)
 	flow/synth_role.sh $(@D) 1 $(DATA_CYCLES) $(RTL)
 
 $(LANE_JSON_A): $(SHELL_JSON) $(ROLE_JSON_A) flow/stitch.sh

@@ -5,9 +5,28 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
+# UP TO FLOP MAPPING
 yosys -q -l "$out/synth.log" -p "
   read_slang -G VARIANT=$variant -G DATA_CYCLES=$data_cycles --top lane_role $cells $*
   hierarchy -top lane_role
-  synth_ecp5 -nowidelut -noflatten -top lane_role -json $out/role.json
+  synth_ecp5 -nowidelut -noflatten -top lane_role -run begin:map_ffs
+  delete =A:blackbox =A:whitebox %u
+  write_json $out/generic.json
+"
+
+# SMALL RESET GROUPS
+# A synchronous reset from logic that reaches at most four flops goes into the
+# data path, so that it does not hold a logic tile's LSR (about 640 tiles in
+# variant B at c01ed04, for 47 LUTs).
+python3 flow/small_resets.py "$out/generic.json" "$out/marked.json" 4 > "$out/small_resets.txt"
+
+# FLOP MAPPING ONWARDS
+yosys -q -l "$out/map.log" -p "
+  read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
+  read_json $out/marked.json
+  hierarchy -top lane_role
+  dffunmap -srst-only a:small_reset
+  synth_ecp5 -nowidelut -noflatten -top lane_role -run map_ffs: -json $out/role.json
   tee -o $out/stat.txt stat
 "
+rm -f "$out/generic.json" "$out/marked.json"

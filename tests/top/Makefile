@@ -119,7 +119,7 @@ xcheck: $(foreach v,$(VARIANTS),$(BUILD)/xcheck-$(v)/sim)
 SYNTH_ARGS := -s --no-print-directory -C $(ROOT) BUILD=$(BUILD)/synth DATA_CYCLES=$(DATA_CYCLES)
 
 define netlist_rule
-$(BUILD)/netlist-$(1)/lane_syn.v: $(RTL) $(addprefix $(ROOT)/flow/,synth_shell.sh synth_role.sh stitch.sh lane_role_bb.sv)
+$(BUILD)/netlist-$(1)/lane_syn.v: $(RTL) $(addprefix $(ROOT)/flow/,synth_shell.sh synth_role.sh small_resets.py stitch.sh lane_role_bb.sv)
 	@mkdir -p $$(@D)
 	json=$$$$($(MAKE) $(SYNTH_ARGS) --eval 'lane-json: ; @echo $$$$(LANE_JSON_$(1))' lane-json) && \
 	  $(MAKE) $(SYNTH_ARGS) $$$$json && \
