@@ -76,7 +76,7 @@ We keep e = acc - (D - N) as a 33-bit signed value instead of acc. The credit te
 Held credits and deadline
 -------------------------
 
-Each stream counts the credits it holds in 8 bits. A credit adds one a cycle after it is issued, so a credit in cycle *t* shows in the count from cycle *t* + 2. A take subtracts one a cycle after it lands, so a take raised in cycle *t* shows from cycle *t* + 3 (see `Takes`_). A credit that would take the count past 255 is lost and sets the stream's sticky ``OVERFLOW`` bit, and the count stays at 255. The peak count since the last clear is kept as a statistic.
+Each stream counts the credits it holds in 8 bits. A credit adds one a cycle after it is issued, so a credit in cycle *t* shows in the count from cycle *t* + 2. A take subtracts one a cycle after it lands, so a take raised in cycle *t* shows from cycle *t* + 4 (see `Takes`_). A credit that would take the count past 255 is lost and sets the stream's sticky ``OVERFLOW`` bit, and the count stays at 255. The peak count since the last clear is kept as a statistic.
 
 The deadline count is the number of lane cycles until the stream's next credit, saturating at both ends. At commit a serial divider computes the period P = min(floor(D/N), 65535), with P = 65535 for N = 0. At every credit the count is loaded with P, and in every other cycle it falls by one until it reaches 0. Credits of a stream are floor(D/N) or floor(D/N) + 1 cycles apart, so the count equals the number of cycles to the next credit or exceeds it by one. A stream whose period exceeds 65,535 cycles shows less than its true time for the whole period.
 
@@ -85,12 +85,12 @@ Chooser
 
 The chooser of a client offers, among its streams that hold at least one credit, the one with the smallest deadline count. Equal counts go to the lower index. The comparison is a tournament of ``LEVELS`` = log2(``PER_CLIENT``) registered levels (3 in variant A, 1 in variant B). The offer in cycle *k* is the winner among the counts and deadlines of cycle *k* - ``LEVELS``, so a credit in cycle *t* can be offered from cycle *t* + 2 + ``LEVELS``. That is cycle *t* + 5 in variant A and *t* + 3 in variant B, inside the eight cycles the builders allow.
 
-A take raised in cycle *t* lands in cycle *t* + 1 and lowers ``choice_valid`` for that client in cycles *t* + 2 to *t* + ``LEVELS`` + 2. From cycle *t* + ``LEVELS`` + 3 the offer reflects the decremented count. ``choice_stream`` is undefined while ``choice_valid`` is low.
+A take raised in cycle *t* lands in cycle *t* + 2 and lowers ``choice_valid`` for that client in cycles *t* + 3 to *t* + ``LEVELS`` + 3. From cycle *t* + ``LEVELS`` + 4 the offer reflects the decremented count. ``choice_stream`` is undefined while ``choice_valid`` is low.
 
 Takes
 -----
 
-``take_valid[p]`` in cycle *t* means that the builder at position *p* started a packet of client ``take_client[p]`` with stream ``take_stream[p]``, the index within the client that ``choice_stream`` offered when the builder sampled it a few cycles earlier. The take names its stream because the offer can move to another stream between the sample and the take. The builders are placed across the die, so every group of eight streams registers the take inputs before it compares them, and the take is judged in its landing cycle *t* + 1. It lands if the client's ``choice_valid`` is high in cycle *t* + 1 and the named stream holds a credit then, and the pacer decrements that stream's count. Both positions can take in one cycle for different clients, and the builders never take one client twice within 16 cycles.
+``take_valid[p]`` in cycle *t* means that the builder at position *p* started a packet of client ``take_client[p]`` with stream ``take_stream[p]``, the index within the client that ``choice_stream`` offered when the builder sampled it a few cycles earlier. The take names its stream because the offer can move to another stream between the sample and the take. The builders are placed across the die, so every group of eight streams registers the take inputs, and every stream then registers whether the take names it. The take is judged in its landing cycle *t* + 2. It lands if the client's ``choice_valid`` is high in cycle *t* + 2 and the named stream holds a credit then, and the pacer decrements that stream's count. Both positions can take in one cycle for different clients, and the builders never take one client twice within 16 cycles.
 
 A take that does not land, for a client whose ``choice_valid`` is low, a stream with no credit or a client number past the last client, changes no count and sets the sticky ``TAKE_ERROR`` bit a few cycles later.
 
@@ -98,9 +98,11 @@ No credit is taken twice, whatever the builders' delay from sample to take. Let 
 
 - ``choice_valid[c]`` is low in cycles *L* + 1 to *L* + ``LEVELS`` + 1, so a second take of the client that lands in that window is refused and flagged.
 - The count includes the first take from *L* + 2, and the offer, which sees counts ``LEVELS`` cycles old, includes it from *L* + ``LEVELS`` + 2. A second take that lands from then on finds the decremented count and lands only on a credit still held.
-- The offer in cycle *L* itself has not yet seen the take. This is the cycle that the input register adds, and by the two points above a take based on it cannot land on the same credit.
+- The offers in cycles *L* - 1 and *L* have not yet seen the take. These are the cycles that the input and compare registers add, and by the two points above a take based on them cannot land on the same credit.
 
-In normal traffic none of this is reached. The previous take of a client was raised at least 16 cycles earlier and its hold-off ended at most ``LEVELS`` + 3 cycles after it, 6 in variant A. A builder samples the offer four cycles before it raises the take, so it always samples an offer that includes every earlier take. The named stream then still holds the credit at the landing, because only takes of the same client remove credits. Two takes of one client in one cycle, one from each position, are outside this contract, and the count then falls by one without a flag.
+The compare register moved the landing one cycle later relative to the raise, but both guards are counted from the landing and use the count and ``choice_valid`` of the landing cycle itself. The chooser's hold-off starts from the landing in the same cycle (the hit is ``choice_valid`` and a held, named stream, without a register), which covers *L* + 1, and the count covers every later landing. The guard therefore does not depend on the delay from the raise. The testbench check ``take_once`` takes a stream that holds exactly one credit and names it again 1 to ``LEVELS`` + 6 cycles later, and the second take must leave the count at 0 and set ``TAKE_ERROR``.
+
+In normal traffic none of this is reached. The previous take of a client was raised at least 16 cycles earlier and its hold-off ended at most ``LEVELS`` + 4 cycles after it, 7 in variant A. A builder samples the offer four cycles before it raises the take, so it always samples an offer that includes every earlier take. The named stream then still holds the credit at the landing, because only takes of the same client remove credits. Two takes of one client in one cycle, one from each position, are outside this contract, and the count then falls by one without a flag.
 
 Run control and commits
 -----------------------
@@ -174,22 +176,24 @@ The role places the window at 0x0002_0000. Stream registers are at 16 *s* + offs
    * - Access
      - Cycles
    * - Shadow, ``RUN`` read, run times, ``GLOBAL_STATUS``, any access answered with an error in decoding
-     - 2
-   * - ``RUN`` write, ``STATUS`` write, refused commit
      - 3
+   * - ``RUN`` write, ``STATUS`` write, refused commit
+     - 5
    * - ``STATUS``, ``RATE_N``, ``RATE_D`` read
-     - 6
+     - 8
    * - accepted commit
-     - 38
+     - 40
    * - ``PERIOD`` read
-     - 41
+     - 43
+
+Every access spends one cycle in which the address is decoded into registered flags. An access that acts on streams spends one more, because the decoded pulse is registered beside the control before every group takes its own copy.
 
 Reset
 -----
 
 ``rst`` clears every stream's rate, enable, count, peak, flags and deadline, stops the run, clears ``SHADOW_N``, ``SHADOW_D``, the run times and ``TAKE_ERROR``, and lowers every ``choice_valid`` until a credit is held again.
 
-The unit registers ``rst`` once more, in one copy for the register window and one for every group of eight streams. Each copy is asserted at once with ``rst`` and released at the first clock edge after ``rst`` falls, and only the copies reset the unit. The unit therefore stays in reset for one cycle after ``rst`` falls. It accepts no register request while ``rst`` is high or in that cycle, and such a request gets no ``reg_ack``. A request in the second cycle after ``rst`` falls is served normally.
+The unit registers ``rst`` once more, in one copy for the register window, one for every group of eight streams (its chooser and take inputs) and one inside every stream. Each copy is asserted at once with ``rst`` and released at the first clock edge after ``rst`` falls, and only the copies reset the unit. The unit therefore stays in reset for one cycle after ``rst`` falls. It accepts no register request while ``rst`` is high or in that cycle, and such a request gets no ``reg_ack``. A request in the second cycle after ``rst`` falls is served normally.
 
 Rate target
 -----------
@@ -256,7 +260,7 @@ The per-stream state sits in flip-flops, which the device has in plenty, and the
 - The held-credit count is one chain of 5 CCU2C that adds +1, -1 or 0, with its carry out as the saturation.
 - The status readback gates every stream's word with the reset of a flip-flop, so only the OR trees cost LUTs.
 
-Every group of eight streams has its own copies of the reset, the two takes (22 flip-flops), the commit, clear, refuse and run pulses and the enable bits, about 31 flip-flops a group and 620 for the array. Each copy drives only its own group, so the placer can put it beside the group's streams and the wire across the array ends at a flip-flop. Synthesis must not merge the copies, so their processes are marked ``keep``. Each stream also keeps ``holding`` as a flip-flop beside its count.
+Every group of eight streams has its own copies of the reset, the two takes (22 flip-flops), the commit, clear, refuse and run pulses, the enable bits and the stream select (4 flip-flops), about 35 flip-flops a group and 700 for the array in variant A. Each copy drives only its own group, so the placer can put it beside the group's streams and the wire across the array ends at a flip-flop. Synthesis must not merge the copies, so their processes are marked ``keep``. Each stream also keeps ``holding`` as a flip-flop beside its count, its own reset copy, and one flip-flop per position that says whether the registered take names it, so the landing and the chooser's hit start from flip-flops of the client.
 
 The chooser costs a 17-bit comparison per tournament node, seven per client in variant A and one in variant B, plus the multiplexers that carry the winning key. ``RATE_N`` and ``RATE_D`` are read from a copy in two DP16KD, written at every commit, because a read multiplexer over the live registers would cost about 43 LUT4 per stream.
 
@@ -285,7 +289,9 @@ The unit testbench runs variant A and variant B, and variant A at 176 streams wi
    * - edf_order, edf_ties
      - the offer is the earliest deadline of ``LEVELS`` cycles before, ties to the lower index, and ties occur
    * - take_drop
-     - ``choice_valid`` is low in cycles *t* + 2 to *t* + ``LEVELS`` + 2 after a take raised in cycle *t*, and every take of the builder model finds the offer and a credit in its landing cycle
+     - ``choice_valid`` is low in cycles *t* + 3 to *t* + ``LEVELS`` + 3 after a take raised in cycle *t*, and every take of the builder model finds the offer and a credit in its landing cycle
+   * - take_once
+     - a second take of a stream that held one credit, 1 to ``LEVELS`` + 6 cycles after the first, leaves the count at 0 and sets ``TAKE_ERROR``
    * - take_error
      - a take without an offer sets ``TAKE_ERROR``, changes no count, and a write clears it
    * - drain
@@ -299,6 +305,6 @@ The unit testbench runs variant A and variant B, and variant A at 176 streams wi
    * - reset
      - a reset in mid-run clears the rates, ``RUN`` and every offer, and a request in the second cycle after ``rst`` falls is served
 
-Each check is shown to fail on a planted fault in a copy of the RTL (an accumulator that starts one step late, a credit test off by one, a wrong carry-cell function, a rate off by one, a commit that keeps its phase, N = D accepted, the latest deadline chosen, ties to the upper stream, a short hold after a take, a lost ``TAKE_ERROR``, takes ignored, a clear that keeps the peak, a wrapping count, a clear that drops the peak, a wrapping period, a wrong high word, rates kept over a reset). ``make -C tests/unit/pacer`` runs the testbench and ``tests/unit/pacer/mutants.py`` the planted faults.
+Each check is shown to fail on a planted fault in a copy of the RTL (an accumulator that starts one step late, a credit test off by one, a wrong carry-cell function, a rate off by one, a commit that keeps its phase, N = D accepted, the latest deadline chosen, ties to the upper stream, a short hold after a take, a landing not gated by the offer, a hold-off started from the registered landing, a lost ``TAKE_ERROR``, takes ignored, a clear that keeps the peak, a wrapping count, a clear that drops the peak, a wrapping period, a wrong high word, rates kept over a reset). ``make -C tests/unit/pacer`` runs the testbench and ``tests/unit/pacer/mutants.py`` the planted faults.
 
 The chooser is not checked against the builders here, and the IMIX and counterexample schedules above come from a block-level model of one client, not from this testbench.

@@ -44,8 +44,9 @@ module pacer_array #(
   localparam logic [15:0] ADDR_GLOBAL       = 16'hF020;
 
   // RESET COPIES
-  // The register window has its own copy and every group of eight streams
-  // another, so no reset net reaches across the array.
+  // The register window has its own copy, every group of eight streams
+  // another for its chooser and take logic, and every stream one inside, so
+  // no reset net reaches across the array after a flop.
   logic              rst_control;
   logic [GROUPS-1:0] rst_group;
 
@@ -60,96 +61,196 @@ module pacer_array #(
   end
 
   // REQUEST CAPTURE
-  typedef enum logic [2:0] {IDLE, DECODE, ACT, SETTLE, DIVIDE} state_t;
+  typedef enum logic [2:0] {IDLE, FLAGS, DECODE, HOLD, ACT, SETTLE, DIVIDE} state_t;
 
   state_t      state;
   logic        req_write;
   logic [15:0] req_addr;
   logic [31:0] req_wdata;
-  logic [7:0]  target;                // stream the request names
 
   always_ff @(posedge clk_lane)
     if (state == IDLE && reg_req) begin
       req_write <= reg_write;
       req_addr  <= reg_addr;
       req_wdata <= reg_wdata;
-      target    <= reg_addr == ADDR_COMMIT ? reg_wdata[7:0] : reg_addr[11:4];
     end
 
-  // STREAM SELECT
-  logic [STREAMS-1:0] select;
-
-  always_ff @(posedge clk_lane)
-    for (int s = 0; s < STREAMS; s++)
-      select[s] <= target == 8'(s);
-
-  // DECODE
+  // ADDRESS FLAGS
+  // The request is decoded into registered flags in FLAGS, so DECODE and the
+  // read multiplexer start from flops. The shadows change only in DECODE and
+  // a commit reaches DECODE at least three cycles later, so the refusal test
+  // can be registered as well.
+  logic        hit_shadow_n;
+  logic        hit_shadow_d;
+  logic        hit_commit;
+  logic        hit_run;
+  logic        hit_start_low;
+  logic        hit_start_high;
+  logic        hit_stop_low;
+  logic        hit_stop_high;
+  logic        hit_global;
   logic        in_window;
   logic        stream_ok;
+  logic        stream_clear;
   logic        commit_ok;
   logic        refused;
+  logic        run_write_start;
+  logic        run_write_stop;
+  logic [7:0]  target;                // stream the request names
   logic [31:0] shadow_n;
   logic [31:0] shadow_d;
 
-  assign in_window = req_addr < 16'hF000 && req_addr[1:0] == 2'd0;
-  assign stream_ok = req_addr[15:4] < 12'(STREAMS);
-  assign commit_ok = req_wdata[7:0] < 8'(STREAMS);
-  assign refused   = shadow_d == 32'd0 || shadow_n >= shadow_d;
+  always_ff @(posedge clk_lane) begin
+    hit_shadow_n    <= req_addr == ADDR_SHADOW_N;
+    hit_shadow_d    <= req_addr == ADDR_SHADOW_D;
+    hit_commit      <= req_addr == ADDR_COMMIT;
+    hit_run         <= req_addr == ADDR_RUN;
+    hit_start_low   <= req_addr == ADDR_RUN_START_LO;
+    hit_start_high  <= req_addr == ADDR_RUN_START_HI;
+    hit_stop_low    <= req_addr == ADDR_RUN_STOP_LO;
+    hit_stop_high   <= req_addr == ADDR_RUN_STOP_HI;
+    hit_global      <= req_addr == ADDR_GLOBAL;
+    in_window       <= req_addr < 16'hF000 && req_addr[1:0] == 2'd0;
+    stream_ok       <= req_addr[15:4] < 12'(STREAMS);
+    stream_clear    <= req_addr < 16'hF000 && req_addr[1:0] == 2'd0 && req_addr[15:4] < 12'(STREAMS)
+                       && req_write && req_addr[3:2] == 2'd0;
+    commit_ok       <= req_wdata[7:0] < 8'(STREAMS);
+    refused         <= shadow_d == 32'd0 || shadow_n >= shadow_d;
+    run_write_start <= req_addr == ADDR_RUN && req_write && req_wdata[0];
+    run_write_stop  <= req_addr == ADDR_RUN && req_write && !req_wdata[0];
+    target          <= req_addr == ADDR_COMMIT ? req_wdata[7:0] : req_addr[11:4];
+  end
+
+  // STREAM SELECT
+  // The group decode is made beside the control and copied to every group,
+  // which then needs one LUT per stream.
+  logic [GROUPS-1:0]      target_in_group;
+  logic [GROUPS-1:0][2:0] target_low_group;
+  logic [STREAMS-1:0]     select;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_target
+    (* keep *) always_ff @(posedge clk_lane) begin
+      target_in_group[g]  <= target[7:3] == 5'(g);
+      target_low_group[g] <= target[2:0];
+    end
+  end
+
+  always_ff @(posedge clk_lane)
+    for (int s = 0; s < STREAMS; s++)
+      select[s] <= target_in_group[s / GROUP] && target_low_group[s / GROUP] == 3'(s % GROUP);
 
   // CONTROL
   logic        do_commit;             // divider busy for a commit
-  logic        do_refuse;
-  logic        do_run_start;
-  logic        do_run_stop;
+  logic        refusing;
   logic        read_period;
-  logic        apply;
   logic        divide_start;
   logic        divide_done;
   logic [15:0] divide_period;
   logic [31:0] divide_dividend;
   logic [31:0] divide_divisor;
-  logic [1:0]  settle;
+  logic [2:0]  settle;
   logic        run;
   logic        take_error;
   logic [47:0] run_start_time;
   logic [47:0] run_stop_time;
   logic [15:0] run_start_high;
   logic [15:0] run_stop_high;
-  logic        run_first;
-  logic        run_last;
   logic [63:0] rate_read;
   logic [19:0] status_read;
 
-  // Single-cycle actions are decoded once and registered for the control
-  // and for every group of streams.
+  // Single-cycle actions are decoded here and registered once beside the
+  // control. Every group then takes its own copy of the registered pulse, so
+  // the wire across the array starts and ends at a flop. A stream acts two
+  // cycles after the decode, which HOLD covers before ACT raises reg_ack.
   logic clear_next;
   logic refuse_next;
   logic run_start_next;
   logic run_stop_next;
   logic apply_next;
+  logic clear_pulse;
+  logic refuse_pulse;
+  logic run_start_pulse;
+  logic run_stop_pulse;
+  logic apply_pulse;
 
   always_comb begin
-    clear_next     = state == DECODE && in_window && stream_ok && req_write && req_addr[3:2] == 2'd0;
-    refuse_next    = state == DECODE && req_addr == ADDR_COMMIT && req_write && commit_ok && refused;
-    run_start_next = state == DECODE && req_addr == ADDR_RUN && req_write && req_wdata[0] && !run;
-    run_stop_next  = state == DECODE && req_addr == ADDR_RUN && req_write && !req_wdata[0] && run;
+    clear_next     = state == DECODE && stream_clear;
+    refuse_next    = state == DECODE && hit_commit && req_write && commit_ok && refused;
+    run_start_next = state == DECODE && run_write_start && !run;
+    run_stop_next  = state == DECODE && run_write_stop && run;
     apply_next     = state == DIVIDE && divide_done && do_commit;
   end
 
   always_ff @(posedge clk_lane)
     if (rst_control) begin
+      clear_pulse     <= 1'b0;
+      refuse_pulse    <= 1'b0;
+      run_start_pulse <= 1'b0;
+      run_stop_pulse  <= 1'b0;
+      apply_pulse     <= 1'b0;
+    end else begin
+      clear_pulse     <= clear_next;
+      refuse_pulse    <= refuse_next;
+      run_start_pulse <= run_start_next;
+      run_stop_pulse  <= run_stop_next;
+      apply_pulse     <= apply_next;
+    end
+
+  // READ DATA
+  // Every source is gated by a registered flag, so reg_rdata is an AND-OR of
+  // flops. It is zero in every cycle without a read answer.
+  logic        answer_local;
+  logic        answer_stream;
+  logic        answer_period;
+  logic [31:0] local_word;
+  logic [31:0] stream_word;
+  logic [31:0] period_word;
+
+  always_comb begin
+    local_word = '0;
+    if (!req_write) begin
+      if (hit_shadow_n)   local_word |= shadow_n;
+      if (hit_shadow_d)   local_word |= shadow_d;
+      if (hit_run)        local_word |= {31'd0, run};
+      if (hit_start_low)  local_word |= run_start_time[31:0];
+      if (hit_start_high) local_word |= {16'd0, run_start_high};
+      if (hit_stop_low)   local_word |= run_stop_time[31:0];
+      if (hit_stop_high)  local_word |= {16'd0, run_stop_high};
+      if (hit_global)     local_word |= {31'd0, take_error};
+    end
+
+    stream_word = '0;
+    if (req_addr[3:2] == 2'd0)
+      stream_word = {13'd0, status_read[18:0]};
+    else if (status_read[19])
+      stream_word = req_addr[3:2] == 2'd2 ? rate_read[31:0] : rate_read[63:32];
+
+    period_word = status_read[19] ? {16'd0, divide_period} : 32'd0;
+
+    answer_local  = state == DECODE;
+    answer_stream = state == SETTLE && settle == 3'd0 && !read_period;
+    answer_period = state == DIVIDE && divide_done && !do_commit;
+  end
+
+  always_ff @(posedge clk_lane)
+    if (rst_control)
+      reg_rdata <= '0;
+    else
+      reg_rdata <= ({32{answer_local}} & local_word)
+                 | ({32{answer_stream}} & stream_word)
+                 | ({32{answer_period}} & period_word);
+
+  // REQUEST STATES
+  always_ff @(posedge clk_lane)
+    if (rst_control) begin
       state          <= IDLE;
       reg_ack        <= 1'b0;
       reg_err        <= 1'b0;
-      reg_rdata      <= '0;
       shadow_n       <= '0;
       shadow_d       <= '0;
       do_commit      <= 1'b0;
-      do_refuse      <= 1'b0;
-      do_run_start   <= 1'b0;
-      do_run_stop    <= 1'b0;
+      refusing       <= 1'b0;
       read_period    <= 1'b0;
-      apply          <= 1'b0;
       divide_start   <= 1'b0;
       settle         <= '0;
       run_start_high <= '0;
@@ -157,120 +258,100 @@ module pacer_array #(
     end else begin
       reg_ack      <= 1'b0;
       reg_err      <= 1'b0;
-      do_refuse    <= refuse_next;
-      do_run_start <= run_start_next;
-      do_run_stop  <= run_stop_next;
-      apply        <= apply_next;
       divide_start <= 1'b0;
 
       case (state)
         IDLE:
           if (reg_req)
-            state <= DECODE;
+            state <= FLAGS;
+
+        FLAGS:
+          state <= DECODE;
 
         // Registers outside the stream array answer at once. Stream actions
-        // wait for ACT, where the stream select has settled.
+        // wait in HOLD until the group copies have acted.
         DECODE: begin
-          reg_ack   <= 1'b1;
-          reg_rdata <= '0;
-          state     <= IDLE;
+          reg_ack <= 1'b1;
+          state   <= IDLE;
           if (in_window) begin
             if (!stream_ok || (req_write && req_addr[3:2] != 2'd0))
               reg_err <= 1'b1;
             else if (req_write) begin
               reg_ack <= 1'b0;
-              state   <= ACT;
+              state   <= HOLD;
             end else begin
               reg_ack     <= 1'b0;
               read_period <= req_addr[3:2] == 2'd1;
-              settle      <= 2'd3;
+              settle      <= 3'd4;
               state       <= SETTLE;
             end
-          end else
-            case (req_addr)
-              ADDR_SHADOW_N:
-                if (req_write) shadow_n <= req_wdata;
-                else reg_rdata <= shadow_n;
-              ADDR_SHADOW_D:
-                if (req_write) shadow_d <= req_wdata;
-                else reg_rdata <= shadow_d;
-              ADDR_COMMIT:
-                if (!req_write || !commit_ok)
-                  reg_err <= 1'b1;
-                else begin
-                  reg_ack <= 1'b0;
-                  if (refused)
-                    state <= ACT;
-                  else begin
-                    do_commit    <= 1'b1;
-                    divide_start <= 1'b1;
-                    state        <= DIVIDE;
-                  end
-                end
-              ADDR_RUN:
-                if (req_write) begin
-                  reg_ack <= 1'b0;
-                  state   <= ACT;
-                end else
-                  reg_rdata <= {31'd0, run};
-              ADDR_RUN_START_LO:
-                if (req_write) reg_err <= 1'b1;
-                else begin
-                  reg_rdata      <= run_start_time[31:0];
-                  run_start_high <= run_start_time[47:32];
-                end
-              ADDR_RUN_START_HI:
-                if (req_write) reg_err <= 1'b1;
-                else reg_rdata <= {16'd0, run_start_high};
-              ADDR_RUN_STOP_LO:
-                if (req_write) reg_err <= 1'b1;
-                else begin
-                  reg_rdata     <= run_stop_time[31:0];
-                  run_stop_high <= run_stop_time[47:32];
-                end
-              ADDR_RUN_STOP_HI:
-                if (req_write) reg_err <= 1'b1;
-                else reg_rdata <= {16'd0, run_stop_high};
-              ADDR_GLOBAL:
-                if (!req_write) reg_rdata <= {31'd0, take_error};
-              default:
-                reg_err <= 1'b1;
-            endcase
+          end else if (hit_shadow_n) begin
+            if (req_write) shadow_n <= req_wdata;
+          end else if (hit_shadow_d) begin
+            if (req_write) shadow_d <= req_wdata;
+          end else if (hit_commit) begin
+            if (!req_write || !commit_ok)
+              reg_err <= 1'b1;
+            else begin
+              reg_ack <= 1'b0;
+              if (refused) begin
+                refusing <= 1'b1;
+                state    <= HOLD;
+              end else begin
+                do_commit    <= 1'b1;
+                divide_start <= 1'b1;
+                state        <= DIVIDE;
+              end
+            end
+          end else if (hit_run) begin
+            if (req_write) begin
+              reg_ack <= 1'b0;
+              state   <= HOLD;
+            end
+          end else if (hit_start_low) begin
+            if (req_write) reg_err <= 1'b1;
+            else run_start_high <= run_start_time[47:32];
+          end else if (hit_stop_low) begin
+            if (req_write) reg_err <= 1'b1;
+            else run_stop_high <= run_stop_time[47:32];
+          end else if (hit_start_high || hit_stop_high) begin
+            if (req_write) reg_err <= 1'b1;
+          end else if (!hit_global)
+            reg_err <= 1'b1;
         end
 
-        // A pulse raised before ACT acts in this cycle, so its effect is
-        // seen from the cycle of reg_ack.
+        HOLD:
+          state <= ACT;
+
         ACT: begin
-          reg_ack <= 1'b1;
-          reg_err <= do_refuse;
-          state   <= IDLE;
+          reg_ack  <= 1'b1;
+          reg_err  <= refusing;
+          refusing <= 1'b0;
+          state    <= IDLE;
         end
 
+        // The stream select settles two cycles after DECODE and the status
+        // OR tree takes three more.
         SETTLE:
-          if (settle != 2'd0)
-            settle <= settle - 2'd1;
+          if (settle != 3'd0)
+            settle <= settle - 3'd1;
           else if (read_period) begin
             read_period  <= 1'b0;
             divide_start <= 1'b1;
             state        <= DIVIDE;
           end else begin
-            reg_ack   <= 1'b1;
-            reg_rdata <= req_addr[3:2] == 2'd0 ? {13'd0, status_read[18:0]}
-                       : !status_read[19]     ? 32'd0
-                       : req_addr[3:2] == 2'd2 ? rate_read[31:0]
-                       : rate_read[63:32];
-            state     <= IDLE;
+            reg_ack <= 1'b1;
+            state   <= IDLE;
           end
 
         DIVIDE:
           if (divide_done) begin
             if (do_commit) begin
               do_commit <= 1'b0;
-              state     <= ACT;
+              state     <= HOLD;
             end else begin
-              reg_ack   <= 1'b1;
-              reg_rdata <= status_read[19] ? {16'd0, divide_period} : 32'd0;
-              state     <= IDLE;
+              reg_ack <= 1'b1;
+              state   <= IDLE;
             end
           end
 
@@ -300,35 +381,40 @@ module pacer_array #(
   logic [63:0] rate_word;
 
   always_ff @(posedge clk_lane) begin
-    if (apply)
+    if (apply_pulse)
       rate_copy[target] <= {shadow_d, shadow_n};
     rate_word <= rate_copy[target];
   end
 
   // A fabric register takes the block RAM clock-to-out (about 4 ns) off the
-  // read multiplexer. It settles three cycles after the capture, well inside
+  // read multiplexer. It settles two cycles after the target, well inside
   // the wait in SETTLE.
   always_ff @(posedge clk_lane)
     rate_read <= rate_word;
 
   // RUN CONTROL
+  // The run times are taken in the cycle of reg_ack, two cycles after the
+  // registered pulse.
+  logic [1:0] run_first;
+  logic [1:0] run_last;
+
   always_ff @(posedge clk_lane)
     if (rst_control) begin
       run            <= 1'b0;
-      run_first      <= 1'b0;
-      run_last       <= 1'b0;
+      run_first      <= '0;
+      run_last       <= '0;
       run_start_time <= '0;
       run_stop_time  <= '0;
     end else begin
-      run_first <= do_run_start;
-      run_last  <= do_run_stop;
-      if (do_run_start)
+      run_first <= {run_first[0], run_start_pulse};
+      run_last  <= {run_last[0], run_stop_pulse};
+      if (run_start_pulse)
         run <= 1'b1;
-      else if (do_run_stop)
+      else if (run_stop_pulse)
         run <= 1'b0;
-      if (run_first)
+      if (run_first[1])
         run_start_time <= time_count;
-      if (run_last)
+      if (run_last[1])
         run_stop_time <= time_count;
     end
 
@@ -340,8 +426,9 @@ module pacer_array #(
   // number past the last client, is ignored and flagged.
   //
   // The builders sit across the die, so every group of streams registers
-  // the takes before any compare. A take lands one cycle after the builder
-  // raises it, and the chooser's hold-off counts from the landing.
+  // the takes before any compare, and every stream registers the compare
+  // before the landing. A take lands two cycles after the builder raises
+  // it, and the chooser's hold-off counts from the landing.
   logic [GROUPS-1:0][1:0]      take_valid_group;
   logic [GROUPS-1:0][1:0][6:0] take_client_group;
   logic [GROUPS-1:0][1:0][2:0] take_stream_group;
@@ -359,26 +446,38 @@ module pacer_array #(
     end
   end
 
+  logic [1:0][STREAMS-1:0]  take_named;
   logic [STREAMS-1:0]       holding;
-  logic [1:0][CLIENTS-1:0]  take_offered;
   logic [1:0][STREAMS-1:0]  take_lands;
   logic [1:0][STREAMS-1:0]  take_landed;
+  logic [CLIENTS-1:0]       take_held;
   logic [CLIENTS-1:0]       take_hit;
   logic [STREAMS-1:0]       take;
 
-  always_comb
-    for (int p = 0; p < 2; p++) begin
-      for (int c = 0; c < CLIENTS; c++)
-        take_offered[p][c] = take_valid_group[c * PER_CLIENT / GROUP][p]
-                          && take_client_group[c * PER_CLIENT / GROUP][p] == 7'(c) && choice_valid[c];
-      for (int s = 0; s < STREAMS; s++)
-        take_lands[p][s] = take_offered[p][s / PER_CLIENT]
-                        && take_stream_group[s / GROUP][p] == 3'(s % PER_CLIENT) && holding[s];
-    end
+  always_ff @(posedge clk_lane)
+    for (int s = 0; s < STREAMS; s++)
+      for (int p = 0; p < 2; p++)
+        if (rst_group[s / GROUP])
+          take_named[p][s] <= 1'b0;
+        else
+          take_named[p][s] <= take_valid_group[s / GROUP][p]
+                           && take_client_group[s / GROUP][p] == 7'(s / PER_CLIENT)
+                           && take_stream_group[s / GROUP][p] == 3'(s % PER_CLIENT);
 
   always_comb
-    for (int c = 0; c < CLIENTS; c++)
-      take_hit[c] = |(take_lands[0][c*PER_CLIENT +: PER_CLIENT] | take_lands[1][c*PER_CLIENT +: PER_CLIENT]);
+    for (int p = 0; p < 2; p++)
+      for (int s = 0; s < STREAMS; s++)
+        take_lands[p][s] = take_named[p][s] && holding[s] && choice_valid[s / PER_CLIENT];
+
+  // The offer gates the hit last, so the loop from choice_valid back to
+  // itself passes a single LUT before the chooser.
+  always_comb
+    for (int c = 0; c < CLIENTS; c++) begin
+      take_held[c] = 1'b0;
+      for (int s = c * PER_CLIENT; s < (c + 1) * PER_CLIENT; s++)
+        take_held[c] |= (take_named[0][s] || take_named[1][s]) && holding[s];
+      take_hit[c] = take_held[c] && choice_valid[c];
+    end
 
   always_ff @(posedge clk_lane)
     for (int s = 0; s < STREAMS; s++)
@@ -397,7 +496,7 @@ module pacer_array #(
   // take itself is delayed to match.
   logic [1:0][GROUPS-1:0] group_landed;
   logic [1:0][SPANS-1:0]  span_landed;
-  logic [3:0][1:0]        take_asked;     // input, landing, group and span stages
+  logic [4:0][1:0]        take_asked;     // input, compare, landing, group and span stages
 
   always_ff @(posedge clk_lane)
     for (int g = 0; g < GROUPS; g++)
@@ -422,13 +521,13 @@ module pacer_array #(
         for (int g = 0; g < GROUPS; g++)
           if (group_landed[p][g])
             span_landed[p][g / SPAN] <= 1'b1;
-      take_asked <= {take_asked[2:0], take_valid};
+      take_asked <= {take_asked[3:0], take_valid};
     end
 
   always_ff @(posedge clk_lane)
-    if (rst_control || (state == DECODE && req_write && req_addr == ADDR_GLOBAL))
+    if (rst_control || (state == DECODE && req_write && hit_global))
       take_error <= 1'b0;
-    else if ((take_asked[3][0] && span_landed[0] == '0) || (take_asked[3][1] && span_landed[1] == '0))
+    else if ((take_asked[4][0] && span_landed[0] == '0) || (take_asked[4][1] && span_landed[1] == '0))
       take_error <= 1'b1;
 
   // COMMIT AND RUN COPIES
@@ -482,11 +581,11 @@ module pacer_array #(
         run_stop_group[g]  <= 1'b0;
         run_group[g]       <= 1'b0;
       end else begin
-        apply_group[g]     <= apply_next;
-        clear_group[g]     <= clear_next;
-        refuse_group[g]    <= refuse_next;
-        run_start_group[g] <= run_start_next;
-        run_stop_group[g]  <= run_stop_next;
+        apply_group[g]     <= apply_pulse;
+        clear_group[g]     <= clear_pulse;
+        refuse_group[g]    <= refuse_pulse;
+        run_start_group[g] <= run_start_pulse;
+        run_stop_group[g]  <= run_stop_pulse;
         if (run_start_group[g])
           run_group[g] <= 1'b1;
         else if (run_stop_group[g])
@@ -503,7 +602,7 @@ module pacer_array #(
 
     pacer_stream u_stream (
       .clk_lane,
-      .rst         (rst_group[G]),
+      .rst,
       .run_next    (run_start_group[G] || (run_group[G] && !run_stop_group[G])),
       .run_restart (run_start_group[G]),
       .load        (apply_group[G] && select[s]),

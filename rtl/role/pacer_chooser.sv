@@ -48,7 +48,7 @@ module pacer_chooser #(
   end
 
   // FINAL STAGE
-  // Take is the landing cycle, one after the builder raised it. Loads from
+  // Take is the landing cycle, two after the builder raised it. Loads from
   // then until the decremented count has passed every level are blocked,
   // so a stale choice is never offered.
   logic       pick_upper;

@@ -20,6 +20,15 @@ module pacer_stream (
   output logic [19:0] status          // [19] rated, then the STATUS layout
 );
 
+  // RESET COPY
+  // The eight streams of a group can be placed far apart, so each takes its
+  // own copy of the unit reset instead of the group's.
+  logic rst_stream;
+
+  (* keep *) always_ff @(posedge clk_lane or posedge rst)
+    if (rst) rst_stream <= 1'b1;
+    else     rst_stream <= 1'b0;
+
   // ACCUMULATOR
   // The register holds acc - (D - N) as a 33-bit signed value, so the credit
   // test is its sign bit and no comparator sits in the loop. The choice of N
@@ -40,7 +49,7 @@ module pacer_stream (
     end
 
   always_ff @(posedge clk_lane)
-    if (rst)
+    if (rst_stream)
       running <= 1'b0;
     else
       running <= run_next && (load ? load_active : active);
@@ -56,7 +65,7 @@ module pacer_stream (
   );
 
   always_ff @(posedge clk_lane)
-    if (rst || load || run_restart)
+    if (rst_stream || load || run_restart)
       acc <= '0;
     else if (running)
       acc <= acc_sum;
@@ -80,7 +89,7 @@ module pacer_stream (
   );
 
   always_ff @(posedge clk_lane)
-    if (rst)
+    if (rst_stream)
       deadline <= '0;
     else if (credit || deadline_sum[16])
       deadline <= deadline_sum[15:0];
@@ -97,7 +106,7 @@ module pacer_stream (
   logic       lost;
 
   always_ff @(posedge clk_lane)
-    if (rst)
+    if (rst_stream)
       credit_late <= 1'b0;
     else
       credit_late <= credit;
@@ -116,7 +125,7 @@ module pacer_stream (
   // Holding is kept as its own flop, so the take and choice paths start at
   // a register instead of a reduction of the count.
   always_ff @(posedge clk_lane)
-    if (rst) begin
+    if (rst_stream) begin
       count   <= '0;
       holding <= 1'b0;
     end else if (!lost) begin
@@ -128,7 +137,7 @@ module pacer_stream (
   // upward from equality. A clear restarts it at the count for the same
   // reason, and a clear during a lost credit sets it to the saturated count.
   always_ff @(posedge clk_lane)
-    if (rst)
+    if (rst_stream)
       peak <= '0;
     else if (clear && lost)
       peak <= '1;
@@ -142,7 +151,7 @@ module pacer_stream (
   logic overflow;
 
   always_ff @(posedge clk_lane)
-    if (rst) begin
+    if (rst_stream) begin
       enabled <= 1'b0;
       active  <= 1'b0;
       rated   <= 1'b0;
@@ -153,13 +162,13 @@ module pacer_stream (
     end
 
   always_ff @(posedge clk_lane)
-    if (rst || clear)
+    if (rst_stream || clear)
       refused <= 1'b0;
     else if (refuse)
       refused <= 1'b1;
 
   always_ff @(posedge clk_lane)
-    if (rst || clear)
+    if (rst_stream || clear)
       overflow <= 1'b0;
     else if (lost)
       overflow <= 1'b1;

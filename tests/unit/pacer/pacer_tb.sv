@@ -15,13 +15,13 @@ module pacer_tb #(
   // CHECKS
   typedef enum int {
     C_FIRST_CREDIT, C_SCHEDULE, C_COUNT, C_COMMIT_RESTART, C_REFUSED, C_EDF_ORDER,
-    C_EDF_TIES, C_TAKE_DROP, C_TAKE_NAMED, C_TAKE_ERROR, C_DRAIN, C_PEAK, C_OVERFLOW, C_PERIOD,
-    C_REGISTERS, C_RESET, C_CHECKS
+    C_EDF_TIES, C_TAKE_DROP, C_TAKE_NAMED, C_TAKE_ONCE, C_TAKE_ERROR, C_DRAIN, C_PEAK, C_OVERFLOW,
+    C_PERIOD, C_REGISTERS, C_RESET, C_CHECKS
   } check_t;
 
   string  check_name [C_CHECKS] = '{
     "first_credit", "credit_schedule", "credit_count", "commit_restart", "refused_commit",
-    "edf_order", "edf_ties", "take_drop", "take_named", "take_error", "drain", "peak_credits",
+    "edf_order", "edf_ties", "take_drop", "take_named", "take_once", "take_error", "drain", "peak_credits",
     "overflow", "period", "registers", "reset"
   };
   longint check_seen [C_CHECKS];
@@ -89,7 +89,8 @@ module pacer_tb #(
   int     m_period [STREAMS], m_deadline [STREAMS], m_count [STREAMS], m_peak [STREAMS];
   bit     m_enabled [STREAMS], m_active [STREAMS], m_rated [STREAMS];
   bit     m_refused [STREAMS], m_overflow [STREAMS];
-  bit     m_take_next [STREAMS], m_take_landing [STREAMS], m_take_now [STREAMS], m_credit_late [STREAMS];
+  bit     m_take_next [STREAMS], m_take_landed [STREAMS], m_take_landing [STREAMS], m_take_now [STREAMS];
+  bit     m_credit_late [STREAMS];
   bit     m_run;
   longint unsigned m_shadow_n, m_shadow_d;
   longint unsigned m_run_start_time, m_run_stop_time;
@@ -121,7 +122,8 @@ module pacer_tb #(
     for (int s = 0; s < STREAMS; s++) begin
       m_n[s] = 0; m_d[s] = 0; m_acc[s] = 0; m_period[s] = 0; m_deadline[s] = 0;
       m_count[s] = 0; m_peak[s] = 0; m_enabled[s] = 0; m_active[s] = 0; m_rated[s] = 0;
-      m_refused[s] = 0; m_overflow[s] = 0; m_take_next[s] = 0; m_take_landing[s] = 0; m_take_now[s] = 0;
+      m_refused[s] = 0; m_overflow[s] = 0; m_take_next[s] = 0; m_take_landed[s] = 0;
+      m_take_landing[s] = 0; m_take_now[s] = 0;
       m_credit_late[s] = 0;
     end
     m_run = 0; m_shadow_n = 0; m_shadow_d = 0;
@@ -151,18 +153,18 @@ module pacer_tb #(
     check_data = !cur_write;
     id         = C_REGISTERS;
     s          = int'(cur_addr[15:4]);
-    latency    = 2;
+    latency    = 3;
 
     if (cur_addr < 16'hF000 && cur_addr[1:0] == 0) begin
       if (s >= STREAMS || (cur_write && cur_addr[3:2] != 0))
         want_err = 1;
       else if (cur_write) begin
-        latency = 3;
+        latency = 5;
         m_peak[s] = m_count[s];
         m_refused[s] = 0;
         m_overflow[s] = 0;
       end else begin
-        latency = cur_addr[3:2] == 1 ? 41 : 6;
+        latency = cur_addr[3:2] == 1 ? 43 : 8;
         case (cur_addr[3:2])
           0: begin want = 32'(hist_status[(cycle + 4) % 8][s]); id = C_PEAK; end
           1: begin want = m_rated[s] ? 32'(m_period[s]) : 0; id = C_PERIOD; end
@@ -181,10 +183,10 @@ module pacer_tb #(
             want_err = 1;
           else if (m_shadow_d == 0 || m_shadow_n >= m_shadow_d) begin
             want_err = 1;
-            latency = 3;
+            latency = 5;
             m_refused[s] = 1;
           end else begin
-            latency = 38;
+            latency = 40;
             m_n[s] = m_shadow_n;
             m_d[s] = m_shadow_d;
             m_acc[s] = m_shadow_d - m_shadow_n;
@@ -200,7 +202,7 @@ module pacer_tb #(
         end
         A_RUN:
           if (cur_write) begin
-            latency = 3;
+            latency = 5;
             if (cur_wdata[0] && !m_run) begin
               m_run = 1;
               m_run_start_cycle = cycle;
@@ -244,9 +246,11 @@ module pacer_tb #(
   bit  pend_valid  [4][2];
   int  pend_client [4][2];
   int  pend_stream [4][2];
-  bit  land_valid  [2];               // takes of the last cycle, which land now
-  int  land_client [2];
-  int  land_stream [2];
+  bit  land_valid  [2][2];            // takes raised one and two cycles ago
+  int  land_client [2][2];
+  int  land_stream [2][2];
+  int  force_client;                  // client of a take outside the builder rules, or -1
+  int  force_stream;
 
   task automatic drive_takes();
     int slot;
@@ -260,19 +264,39 @@ module pacer_tb #(
     if (rst) begin
       for (int k = 0; k < 4; k++)
         pend_valid[k] = '{0, 0};
-      land_valid = '{0, 0};
+      land_valid = '{'{0, 0}, '{0, 0}};
       return;
     end
 
-    // The pacer registers a take before it compares, so the offer and the
-    // count are checked in the cycle after it.
-    for (int p = 0; p < 2; p++)
-      if (land_valid[p]) begin
+    // The pacer registers a take and then its compare, so the offer and the
+    // count are checked two cycles after it.
+    for (int p = 0; p < 2; p++) begin
+      if (land_valid[1][p]) begin
         int s;
-        s = land_client[p] * PER_CLIENT + land_stream[p];
-        `CHECK(C_TAKE_DROP, choice_valid[land_client[p]] && m_count[s] > 0, ("take of stream %0d with no credit or offer", s))
-        land_valid[p] = 0;
+        s = land_client[1][p] * PER_CLIENT + land_stream[1][p];
+        `CHECK(C_TAKE_DROP, choice_valid[land_client[1][p]] && m_count[s] > 0, ("take of stream %0d with no credit or offer", s))
       end
+      land_valid[1][p]  = land_valid[0][p];
+      land_client[1][p] = land_client[0][p];
+      land_stream[1][p] = land_stream[0][p];
+      land_valid[0][p]  = 0;
+    end
+
+    if (force_client >= 0) begin
+      int s;
+      s = force_client * PER_CLIENT + force_stream;
+      take_valid[0]     = 1'b1;
+      take_client[0]    = 7'(force_client);
+      take_stream[0]    = 3'(force_stream);
+      taken[s]++;
+      m_take_now[s]     = 1;
+      land_valid[0][0]  = 1;
+      land_client[0][0] = force_client;
+      land_stream[0][0] = force_stream;
+      last_take[force_client] = cycle;
+      force_client      = -1;
+      return;
+    end
 
     pending = pend_valid[slot][0] || pend_valid[slot][1];
     if (stray_client >= 0 && !pending) begin
@@ -295,9 +319,9 @@ module pacer_tb #(
         pend_valid[slot][p] = 0;
         taken[s]++;
         m_take_now[s] = 1;
-        land_valid[p]  = 1;
-        land_client[p] = c;
-        land_stream[p] = pend_stream[slot][p];
+        land_valid[0][p]  = 1;
+        land_client[0][p] = c;
+        land_stream[0][p] = pend_stream[slot][p];
         if (int'(choice_stream[c]) != pend_stream[slot][p])
           `CHECK(C_TAKE_NAMED, 1, ("offer moved"))
       end
@@ -375,7 +399,7 @@ module pacer_tb #(
             holders_at_best++;
         end
       end
-      blocked = cycle > last_take[c] + 1 && cycle - last_take[c] <= LEVELS + 2;
+      blocked = cycle > last_take[c] + 2 && cycle - last_take[c] <= LEVELS + 3;
       want_valid = best >= 0 && cycle - LEVELS > last_reset && !blocked;
       if (blocked)
         `CHECK(C_TAKE_DROP, !choice_valid[c], ("client %0d offered a choice too soon after a take", c))
@@ -404,7 +428,7 @@ module pacer_tb #(
         if (m_run && m_active[s])
           m_acc[s] = credit ? m_acc[s] + m_n[s] - m_d[s] : m_acc[s] + m_n[s];
         m_deadline[s] = credit ? m_period[s] : (m_deadline[s] > 0 ? m_deadline[s] - 1 : 0);
-        // Held credits see the credit one cycle late and the take two
+        // Held credits see the credit one cycle late and the take three
         down = m_take_next[s];
         if (m_credit_late[s] && !down) begin
           if (m_count[s] == 255) begin
@@ -417,7 +441,8 @@ module pacer_tb #(
         m_credit_late[s] = credit;
         if (m_count[s] > m_peak[s])
           m_peak[s] = m_count[s];
-        m_take_next[s] = m_take_landing[s];
+        m_take_next[s] = m_take_landed[s];
+        m_take_landed[s] = m_take_landing[s];
         m_take_landing[s] = m_take_now[s];
         m_take_now[s] = 0;
       end
@@ -544,6 +569,8 @@ module pacer_tb #(
     taker_on = 0;
     stray_client = -1;
     stray_stream = 0;
+    force_client = -1;
+    force_stream = 0;
     for (int k = 0; k < 4; k++)
       pend_valid[k] = '{0, 0};
     outstanding = 0;
@@ -702,6 +729,49 @@ module pacer_tb #(
     end
     for (int s = 0; s < 8; s++)
       read_reg(16'(16 * s));
+
+    // One credit is taken once. Every enabled stream gets one credit from a
+    // short run, then a take of an offered stream that holds exactly one
+    // credit is followed by a second take of the same stream 1 to
+    // LEVELS + 6 cycles later. The second must not land, so the count stays
+    // at 0 and TAKE_ERROR is set.
+    taker_on = 0;
+    write_reg(A_RUN, 1);
+    wait_cycles(4);
+    write_reg(A_RUN, 0);
+    wait_cycles(LEVELS + 4);
+    check_need[C_TAKE_ONCE] = LEVELS + 6;
+    for (int gap = 1; gap <= LEVELS + 6; gap++) begin
+      bit found;
+      int c;
+      int s;
+      found = 0;
+      for (int tries = 0; tries < 200 && !found; tries++) begin
+        step();
+        for (int k = 0; k < CLIENTS && !found; k++) begin
+          c = (gap + k) % CLIENTS;
+          s = c * PER_CLIENT + int'(choice_stream[c]);
+          if (choice_valid[c] && m_count[s] == 1 && probe_count[s] == 1 && cycle - last_take[c] > 16)
+            found = 1;
+        end
+      end
+      if (!found) begin
+        `CHECK(C_TAKE_ONCE, 0, ("no client offered a stream holding one credit"))
+        continue;
+      end
+      force_client = c;
+      force_stream = s % PER_CLIENT;
+      wait_cycles(gap);
+      stray_client = c;
+      stray_stream = s % PER_CLIENT;
+      wait_cycles(LEVELS + 8);
+      `CHECK(C_TAKE_ONCE, probe_count[s] == 0 && m_count[s] == 0, ("stream %0d holds %0d after two takes %0d cycles apart", s, probe_count[s], gap))
+      read_reg(A_GLOBAL);
+      `CHECK(C_TAKE_ONCE, rd[0], ("second take %0d cycles after the first not flagged", gap))
+      write_reg(A_GLOBAL, 0);
+    end
+    taker_on = 1;
+    wait_drained(STREAMS * 4000);
 
     // Peak statistic and overflow with no builder taking
     taker_on = 0;
