@@ -96,6 +96,8 @@ module pacer_array #(
   logic        refused;
   logic        run_write_start;
   logic        run_write_stop;
+  logic [7:0]  read_local;            // shadow N and D, RUN, run times, GLOBAL_STATUS
+  logic [2:0]  read_stream;           // STATUS, RATE_N, RATE_D
   logic [7:0]  target;                // stream the request names
   logic [31:0] shadow_n;
   logic [31:0] shadow_d;
@@ -118,6 +120,11 @@ module pacer_array #(
     refused         <= shadow_d == 32'd0 || shadow_n >= shadow_d;
     run_write_start <= req_addr == ADDR_RUN && req_write && req_wdata[0];
     run_write_stop  <= req_addr == ADDR_RUN && req_write && !req_wdata[0];
+    read_local      <= {8{!req_write}} & {req_addr == ADDR_GLOBAL, req_addr == ADDR_RUN_STOP_HI,
+                                          req_addr == ADDR_RUN_STOP_LO, req_addr == ADDR_RUN_START_HI,
+                                          req_addr == ADDR_RUN_START_LO, req_addr == ADDR_RUN,
+                                          req_addr == ADDR_SHADOW_D, req_addr == ADDR_SHADOW_N};
+    read_stream     <= {req_addr[3:2] == 2'd3, req_addr[3:2] == 2'd2, req_addr[3:2] == 2'd0};
     target          <= req_addr == ADDR_COMMIT ? req_wdata[7:0] : req_addr[11:4];
   end
 
@@ -149,6 +156,7 @@ module pacer_array #(
   logic [31:0] divide_dividend;
   logic [31:0] divide_divisor;
   logic [2:0]  settle;
+  logic        settle_last;
   logic        run;
   logic        take_error;
   logic [47:0] run_start_time;
@@ -207,28 +215,23 @@ module pacer_array #(
   logic [31:0] period_word;
 
   always_comb begin
-    local_word = '0;
-    if (!req_write) begin
-      if (hit_shadow_n)   local_word |= shadow_n;
-      if (hit_shadow_d)   local_word |= shadow_d;
-      if (hit_run)        local_word |= {31'd0, run};
-      if (hit_start_low)  local_word |= run_start_time[31:0];
-      if (hit_start_high) local_word |= {16'd0, run_start_high};
-      if (hit_stop_low)   local_word |= run_stop_time[31:0];
-      if (hit_stop_high)  local_word |= {16'd0, run_stop_high};
-      if (hit_global)     local_word |= {31'd0, take_error};
-    end
+    local_word = ({32{read_local[0]}} & shadow_n)
+               | ({32{read_local[1]}} & shadow_d)
+               | ({32{read_local[2]}} & {31'd0, run})
+               | ({32{read_local[3]}} & run_start_time[31:0])
+               | ({32{read_local[4]}} & {16'd0, run_start_high})
+               | ({32{read_local[5]}} & run_stop_time[31:0])
+               | ({32{read_local[6]}} & {16'd0, run_stop_high})
+               | ({32{read_local[7]}} & {31'd0, take_error});
 
-    stream_word = '0;
-    if (req_addr[3:2] == 2'd0)
-      stream_word = {13'd0, status_read[18:0]};
-    else if (status_read[19])
-      stream_word = req_addr[3:2] == 2'd2 ? rate_read[31:0] : rate_read[63:32];
+    stream_word = ({32{read_stream[0]}} & {13'd0, status_read[18:0]})
+                | ({32{read_stream[1] && status_read[19]}} & rate_read[31:0])
+                | ({32{read_stream[2] && status_read[19]}} & rate_read[63:32]);
 
     period_word = status_read[19] ? {16'd0, divide_period} : 32'd0;
 
     answer_local  = state == DECODE;
-    answer_stream = state == SETTLE && settle == 3'd0 && !read_period;
+    answer_stream = settle_last && !read_period;
     answer_period = state == DIVIDE && divide_done && !do_commit;
   end
 
@@ -253,12 +256,14 @@ module pacer_array #(
       read_period    <= 1'b0;
       divide_start   <= 1'b0;
       settle         <= '0;
+      settle_last    <= 1'b0;
       run_start_high <= '0;
       run_stop_high  <= '0;
     end else begin
       reg_ack      <= 1'b0;
       reg_err      <= 1'b0;
       divide_start <= 1'b0;
+      settle_last  <= state == SETTLE && settle == 3'd1;
 
       case (state)
         IDLE:
