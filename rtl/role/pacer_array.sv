@@ -129,8 +129,8 @@ module pacer_array #(
   end
 
   // STREAM SELECT
-  // The group decode is made beside the control and copied to every group,
-  // which then needs one LUT per stream.
+  // Every group registers its own match of the upper target bits and a copy
+  // of the lower three, so each select flop is one LUT from a group copy.
   logic [GROUPS-1:0]      target_in_group;
   logic [GROUPS-1:0][2:0] target_low_group;
   logic [STREAMS-1:0]     select;
