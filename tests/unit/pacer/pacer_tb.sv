@@ -243,9 +243,9 @@ module pacer_tb #(
   int  stray_client;                  // client of a take that must not land, or -1
   int  stray_stream;
   int  rotate;
-  bit  pend_valid  [4][2];
-  int  pend_client [4][2];
-  int  pend_stream [4][2];
+  bit  pend_valid  [8][2];            // takes waiting for their cycle, TAKE_DELAY up to 7
+  int  pend_client [8][2];
+  int  pend_stream [8][2];
   bit  land_valid  [2][2];            // takes raised one and two cycles ago
   int  land_client [2][2];
   int  land_stream [2][2];
@@ -259,10 +259,10 @@ module pacer_tb #(
     bit pending;
 
     take_valid = '0;
-    slot = int'(cycle % 4);
-    next = int'((cycle + TAKE_DELAY) % 4);
+    slot = int'(cycle % 8);
+    next = int'((cycle + TAKE_DELAY) % 8);
     if (rst) begin
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 8; k++)
         pend_valid[k] = '{0, 0};
       land_valid = '{'{0, 0}, '{0, 0}};
       return;
@@ -307,6 +307,24 @@ module pacer_tb #(
       return;
     end
 
+    // New takes are chosen before this cycle's takes are raised, so a
+    // TAKE_DELAY of 0 raises a take in the cycle of its sample.
+    if (taker_on) begin
+      positions = 0;
+      rotate = (rotate + 7) % CLIENTS;
+      for (int k = 0; k < CLIENTS && positions < 2; k++) begin
+        int c;
+        c = (rotate + k) % CLIENTS;
+        if (choice_valid[c] && cycle + TAKE_DELAY - last_take[c] >= 16 && $urandom_range(3) != 0) begin
+          pend_valid[next][positions]  = 1;
+          pend_client[next][positions] = c;
+          pend_stream[next][positions] = int'(choice_stream[c]);
+          last_take[c] = cycle + TAKE_DELAY;
+          positions++;
+        end
+      end
+    end
+
     for (int p = 0; p < 2; p++)
       if (pend_valid[slot][p]) begin
         int c;
@@ -325,21 +343,6 @@ module pacer_tb #(
         if (int'(choice_stream[c]) != pend_stream[slot][p])
           `CHECK(C_TAKE_NAMED, 1, ("offer moved"))
       end
-
-    if (!taker_on) return;
-    positions = 0;
-    rotate = (rotate + 7) % CLIENTS;
-    for (int k = 0; k < CLIENTS && positions < 2; k++) begin
-      int c;
-      c = (rotate + k) % CLIENTS;
-      if (choice_valid[c] && cycle + TAKE_DELAY - last_take[c] >= 16 && $urandom_range(3) != 0) begin
-        pend_valid[next][positions]  = 1;
-        pend_client[next][positions] = c;
-        pend_stream[next][positions] = int'(choice_stream[c]);
-        last_take[c] = cycle + TAKE_DELAY;
-        positions++;
-      end
-    end
   endtask
 
   // PER-CYCLE CHECKS
@@ -571,7 +574,7 @@ module pacer_tb #(
     stray_stream = 0;
     force_client = -1;
     force_stream = 0;
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 8; k++)
       pend_valid[k] = '{0, 0};
     outstanding = 0;
     first_run_check = 0;

@@ -110,3 +110,80 @@ At 5ca1cf6 `make -C tests/unit/pacer` passed lint and all 16 checks in A, B and 
 - The path from `running` through `credit` to the deadline chain (22 endpoints in B) is split by placement, not by logic, and was left alone.
 - Only seed 1 was run.
 
+
+## Register stages for the placed lane
+
+In the first placement of the whole lane at 839afaa (variant A, placed without timing weights, so the figures only rank the paths) the pacer array still held the two worst `clk_lane` paths of the die and four other groups near the top of the list:
+
+```
+17.37 ns  role.pacers.req_addr_TRELLIS_FF_Q_ -> role.pacers.g_stream  (19 endpoints)
+    0.52  role.pacers.req_addr_TRELLIS_FF_Q_10.Q (29,32)
+    8.40  role.pacers.run_start_next_LUT4_Z.F (33,37)
+   17.37  role.pacers.g_stream[64].u_stream.run_restart_TRELLIS_FF_Q.M (114,83)
+15.23 ns  role.pacers.take_valid_group_TRELLIS_FF_Q_ -> role.pacers.g_client  (5 endpoints)
+12.82 ns  role.pacers.g_client -> role.pacers.g_client  (125 endpoints)
+12.24 ns  role.pacers.g_client -> role.pacers.g_stream  (711 endpoints)
+    0.52  role.pacers.g_client[3].u_chooser.rst_TRELLIS_FF_Q.Q (101,38)
+    6.07  role.pacers.g_stream[26].u_stream.refused_TRELLIS_FF_Q_LSR_LUT4_Z.F (75,79)
+   12.24  role.pacers.g_stream[26].u_stream.overflow_TRELLIS_FF_Q.LSR (17,55)
+10.72 ns  role.pacers.target_TRELLIS_FF_Q_ -> role.pacers.select_TRELLIS_FF_Q_  (91 endpoints)
+10.64 ns  role.pacers.req_addr_TRELLIS_FF_Q_ -> role.pacers.reg_rdata_TRELLIS_FF_Q_  (21 endpoints)
+```
+
+The group copies of 3495ed0 had moved the long wires behind flops for the loads and the takes, but three kinds of path were left. The address decode still ran through about seven LUTs in the same cycle as the wire to the far groups' pulse copies. A take still passed about six LUTs from its group copy to the chooser, and the chooser's `choice_valid` fed back into the same landing logic. The reset copy of a group reached flops of eight streams that the placer had spread over most of the die.
+
+### Fix
+
+- The request is decoded into registered flags in a new `FLAGS` state, including the read kind, so `DECODE` and the read multiplexer start from flops and `reg_rdata` is an AND-OR of flops (commits 4e2c1f7 and 18a7564).
+- The single-cycle pulses (run start and stop, clear, refuse, apply) are registered once beside the control, and every group copies the registered pulse. A new `HOLD` state covers the extra cycle before `ACT`.
+- The stream select is decoded per group from a copy of the group match and the low three bits of `target`, which leaves one LUT in front of each `select` flop.
+- Every stream takes its own copy of `rst` beside its flops instead of the group's.
+- Every stream registers whether the group's copy of a take names it (`take_named`). The take then lands two cycles after it is raised instead of one, and the chooser's hit is formed from `take_named` and `holding` with `choice_valid` applied last. The pacing notes argue that no credit is taken twice, and the new bench check `take_once` shows it.
+
+The register accesses take one cycle more (local registers and decode errors, 3 cycles) or two (stream writes, `RUN` writes and refused commits 5, stream reads 8, commits 40, `PERIOD` 43). The pacing notes give the new table, and every access stays far inside the bus time-out of 256 cycles.
+
+### Logic levels on the listed paths
+
+The LUT levels after the launching flop were counted with `tests/unit/pacer/levels.py` on the out-of-context netlists of variant A (`build/pacer/pacer_a.json` of `flow/pacer_ooc.sh`). A carry chain counts as one level. The column "placed" counts the LUT cells of the worst placed path above, which comes from the whole-lane synthesis and can differ from the unit netlist. With `--max 4` the script fails on the path into `reg_rdata` at c01ed04 (6 levels) and passes at 18a7564.
+
+| Path | placed at 839afaa | c01ed04 | 18a7564 |
+|---|---|---|---|
+| `req_addr` to a group's run, clear, refuse or apply copy | 7, then a 9 ns wire | 5 | flags 4, pulse 2, group copy 0 |
+| `take_valid_group`, `take_client_group` to `choice_valid` | 6 and 7 | 6 | 4 to `take_named`, then 4 to `choice_valid` |
+| `choice_valid` to `choice_valid` | 6 | 6 | 2 |
+| group reset copy to a stream's LSR | 1, wires of 6 ns on each side | 1 | 1 from the stream's own copy |
+| `target` to `select` | 2 | 2 | 2 to the group copy, then 1 |
+| `req_addr` to `reg_rdata` | 8 | 6 | 4 (from `status_read`) |
+
+In variant B at 4e2c1f7 the loop from `choice_valid` to itself is 3 levels and `take_named` to `choice_valid` 5, because the hit of a client there ORs only four terms and synthesis merged the gating differently. The deepest path of the whole array netlist went from 6 to 5 levels (in variant A a held-credit count step to the peak's enable, which is inside one stream and was not changed).
+
+Synthesis keeps every new copy. The netlist of variant A at 4e2c1f7 has 160 `rst_stream` flops, 20 `target_in_group`, 60 `target_low_group`, 320 `take_named` and 5 pulse flops, and the 120 group copies of the pulses and run flags.
+
+### Results
+
+`flow/pacer_ooc.sh 1` was run at c01ed04 and at 4e2c1f7, with yosys 0.69 and nextpnr-ecp5 0.11.1, the whole flow limited to two cores. 18a7564 changes only the read multiplexer. Its variant A was synthesized and placed alone with the flow's own yosys and nextpnr commands (9,327 LUT4 and 34,397 flip-flops against 9,329 and 34,385 at 4e2c1f7) and reached 155.06 MHz, with a stream's `running` through `credit` into the deadline chain as the critical path (6.45 ns, 4.83 ns routing). Variants B and A at 176 streams were not placed at 18a7564.
+
+| Build | c01ed04 | 4e2c1f7 | LUT4 | TRELLIS_FF | TRELLIS_COMB |
+|---|---|---|---|---|---|
+| A, 160 streams | 135.69 MHz | 144.38 MHz | 9,162 to 9,329 | 33,803 to 34,385 | 23,258 to 23,425 |
+| B, 160 streams | 134.12 MHz | 159.01 MHz | 7,967 to 8,418 | 33,003 to 33,585 | 20,863 to 21,314 |
+| A, 176 streams | 137.78 MHz | 144.89 MHz | 9,943 to 10,211 | 37,119 to 37,757 | 25,441 to 25,709 |
+
+Out of context the array is placed compactly, so none of the listed paths was critical before or after. At c01ed04 the critical path of every build was the held-credit count of one stream (`credit_late` through the count chain to `holding`, 7.3 to 7.5 ns, 5.6 to 5.9 ns of it routing). At 4e2c1f7 it is the same count in variant A (6.9 ns, 5.9 ns routing), in variant B a stream's `select` through its load LUT to a flag's clock enable (6.3 ns, 5.7 ns routing), and at 176 streams a stream's accumulator sign through `credit` into the deadline chain (6.9 ns, 5.3 ns routing):
+
+```
+A   Info: 1.04 ns logic, 5.88 ns routing   credit_late -> count chain -> count flop
+B   Info: 0.57 ns logic, 5.71 ns routing   select[147] -> load LUT -> rated CE
+```
+
+The change adds 582 flip-flops in variant A (1.7%), 582 in B and 638 at 176 streams, and 167, 451 and 268 LUT4.
+
+### Unit bench and planted faults
+
+At 4e2c1f7, at 18a7564 and with the builder model fix below, `make -C tests/unit/pacer` passed lint and all 17 checks in A, B and A at 176 streams with the CCU2C models. The bench now expects the new access times and a take that lands two cycles after it is raised. The new check `take_once` takes a stream holding one credit and names it again 1 to `LEVELS` + 6 cycles later, and requires the count to stay at 0 and `TAKE_ERROR` to be set. Two new planted faults, a landing not gated by `choice_valid` and a hold-off started from the registered landing, are both caught by `take_once` at a gap of one cycle, where the count wraps to 255. The 16 other planted faults of `tests/unit/pacer/mutants.py` and the four with moved anchors (`start_late`, `commit_keeps_phase`, `take_without_credit`, `take_of_offer`) were run at 18a7564, and all were caught except `take_at_once`. That fault sets the builder model's delay from sample to take to 0, but the model kept its pending takes in a ring of four cycles, so a delay of 0 acted as 4 and the offer still moved. It was missed at c01ed04 as well. The ring now has eight cycles and new takes are chosen before the cycle's takes are raised, so a delay of 0 takes in the cycle of the sample, `take_named` sees no moved offer and fails as it must, and every other check passes with such immediate takes.
+
+### Not checked
+
+- The whole lane was not synthesized or placed with these changes, so the placed path figures above are the only whole-die evidence, and they are from before the fix.
+- At 18a7564 only variant A was placed out of context. Only seed 1 was run, and the spread between 144.38 and 155.06 MHz for nearly the same netlist is most likely placement noise, because both critical paths lie inside one stream, which 18a7564 did not touch.
+- The compare from a group's take copy to `take_named` is 4 LUT levels in the netlist, although 11 inputs need only 2. The copy and the 16 `take_named` flops of a group drive only their own group, so the wire should stay short.
