@@ -94,8 +94,13 @@ unit_flags() {
   esac
 }
 
-step top 6 - "make -s top JOBS=6"
+# Each variant's cases start as soon as its own model is built, all five at
+# once. The planted faults start early too, because their top-level rows
+# build two models each.
+step top-A 4 - "make -s top VARIANTS=A JOBS=5"
+step top-B 4 - "make -s top VARIANTS=B JOBS=5"
 step synth 3 - "make -s -j 3 synth"
+step mutants 4 - "@mutants"
 step unit-pacer 4 - "make -s -C tests/unit/pacer"
 step constraints 1 - "make -s constraints"
 for unit in "${units[@]}"; do
@@ -105,20 +110,44 @@ done
 step lint 2 - "make -s -j 2 lint"
 step pack 2 synth "make -s -j 2 pack"
 step boundary 1 synth "make -s boundary"
-step mutants 4 "constraints ${units[*]}" "@mutants"
 
-# The mutants reuse the results of the steps above as their clean runs, so a
-# check that passed there is not run again on an unchanged copy. They do not
-# wait for the top-level cases, and the smoke case then gets a clean run of
-# its own in a copy.
+# The mutants take their clean runs from the steps above instead of running
+# the same check on an unchanged copy, and judge their rows once those steps
+# have finished. A step is waited for only if it has started or can still get
+# its cores while the mutants hold theirs, so the wait cannot deadlock.
+# Otherwise the mutants make that clean run themselves.
+can_wait() {
+  local other need
+  for other in "$@"; do
+    [ -n "${cores[$other]:-}" ] || return 1
+    [ -n "${started[$other]:-}" ] && continue
+    need=${cores[$other]}
+    [ "$need" -gt "$slots" ] && need=$slots
+    [ $((need + started[mutants])) -le "$slots" ] || return 1
+  done
+}
+
+wait_for() {
+  local test="[ -s $results/$1.result ]" other
+  shift
+  for other in "$@"; do
+    test+=" && [ -s $results/$other.result ]"
+  done
+  echo "until $test; do sleep 10; done"
+}
+
 mutants_command() {
   local arguments=(run --work "${BUILD:-build}/mutants" --jobs "${cores[mutants]}" --timeout 3600)
-  grep -qs '^ok' "$logs/constraints.result" && arguments+=(--clean "python3 scripts/check_constraints.py")
+  local unit results
+  results=$(cd "$logs" && pwd)
+  can_wait constraints && arguments+=(--clean-from "python3 scripts/check_constraints.py" \
+    "$(wait_for constraints); grep -q '^ok' $results/constraints.result")
   for unit in "${units[@]}"; do
-    grep -qs '^ok' "$logs/$unit.result" && arguments+=(--clean "make -C tests/unit/${unit#unit-}")
+    can_wait "$unit" && arguments+=(--clean-from "make -C tests/unit/${unit#unit-}" \
+      "$(wait_for "$unit"); grep -q '^ok' $results/$unit.result")
   done
-  grep -qs '^PASS smoke A$' "$logs/top.log" && grep -qs '^PASS smoke B$' "$logs/top.log" \
-    && arguments+=(--clean "make top-smoke")
+  can_wait top-A top-B && arguments+=(--clean-from "make top-smoke" \
+    "$(wait_for top-A top-B); grep -q '^PASS smoke A\$' $results/top-A.log && grep -q '^PASS smoke B\$' $results/top-B.log")
   printf 'python3 scripts/mutants.py'
   printf ' %q' "${arguments[@]}"
 }
@@ -137,6 +166,7 @@ while [ ${#pending[@]} -gt 0 ] || [ $used -gt 0 ]; do
     need=${cores[$name]}
     [ "$need" -gt "$slots" ] && need=$slots
     if [ $ready -eq 1 ] && [ $((used + need)) -le "$slots" ]; then
+      started[$name]=$need
       [ "${command[$name]}" = @mutants ] && command[$name]=$(mutants_command)
       # Packing is not run after a failed synthesis, because make would only
       # redo the synthesis.
@@ -153,7 +183,6 @@ while [ ${#pending[@]} -gt 0 ] || [ $used -gt 0 ]; do
       fi
       run_step "$name" "${command[$name]}" &
       running_pid[$!]=$name
-      started[$name]=$need
       used=$((used + need))
     else
       waiting+=("$name")

@@ -198,6 +198,17 @@ def clean_run(command, work, timeout, clean):
     return command, destination, status, seconds
 
 
+def clean_elsewhere(command, test, work, timeout, clean):
+    # The test waits for the step that ran the check on the unchanged tree and
+    # exits 0 only if the check passed there.
+    name = "clean-" + hashlib.sha256(command.encode()).hexdigest()[:8]
+    destination = Path(work) / name
+    destination.mkdir(parents=True, exist_ok=True)
+    status, seconds = run_check(test, destination, timeout)
+    clean[command] = status == 0
+    return command, destination, status, seconds
+
+
 def mutant_run(row, work, timeout, clean):
     destination = Path(work) / row["id"]
     try:
@@ -223,16 +234,28 @@ def run(args):
     # A fault counts as caught only if its check passes on an unchanged copy,
     # because a check that fails anyway (a missing tool, a broken build) would
     # catch every fault.
-    commands = sorted({row["check"] for row in rows} - set(args.clean))
+    checks = {row["check"] for row in rows}
+    elsewhere = {command: test for command, test in args.clean_from if command in checks}
+    commands = sorted(checks - set(args.clean) - set(elsewhere))
     clean = {command: True for command in args.clean}
+
+    # LONGEST FIRST
+    # Clean runs go ahead of the rows, and rows judged by the top-level smoke
+    # case, which builds two models, ahead of the unit rows.
+    queue = sorted(rows, key=lambda row: row["check"] != TOP_CHECK)
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         clean_jobs = [pool.submit(clean_run, command, args.work, args.timeout, clean) for command in commands]
-        mutant_jobs = [pool.submit(mutant_run, row, args.work, args.timeout, clean) for row in rows]
+        mutant_jobs = {row["id"]: pool.submit(mutant_run, row, args.work, args.timeout, clean) for row in queue}
         for job in clean_jobs:
             command, destination, status, seconds = job.result()
             verdict = "passes" if status == 0 else "timed out" if status is None else f"FAILS (exit {status})"
             print(f"clean   '{command}' {verdict} on the unchanged copy in {seconds:.0f}s, see {destination}/mutant.log")
-        results = [job.result() for job in mutant_jobs]
+        results = [mutant_jobs[row["id"]].result() for row in rows]
+
+    for command, test in sorted(elsewhere.items()):
+        command, destination, status, seconds = clean_elsewhere(command, test, args.work, args.timeout, clean)
+        verdict = "passed" if status == 0 else "timed out" if status is None else "FAILED or did not run"
+        print(f"clean   '{command}' {verdict} in its own CI step, waited {seconds:.0f}s after the rows")
 
     caught = 0
     failed = 0
@@ -273,6 +296,9 @@ def main():
     run_parser.add_argument("--jobs", type=int, default=4, help="rows checked side by side")
     run_parser.add_argument("--clean", action="append", default=[],
                             help="a check already seen to pass on the unchanged tree")
+    run_parser.add_argument("--clean-from", nargs=2, action="append", default=[], metavar=("CHECK", "TEST"),
+                            help="a check run on the unchanged tree by another step; TEST waits for that step "
+                                 "and exits 0 only if the check passed there")
     run_parser.add_argument("only", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":

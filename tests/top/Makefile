@@ -54,6 +54,13 @@ VERILATOR_FLAGS := --cc --exe --timing -O3 --timescale 1ps/1fs --top-module tb_t
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
   --x-assign unique --x-initial unique -I$(ROOT)/sim/ecp5 -j 3
 
+# The models are compiled at -O1 and their initial-value code at -O0. At -O2
+# gcc spent four minutes on one sequential function of the pacers alone, while
+# the cases ran no faster than at -O1. The levels must not go into -CFLAGS,
+# which would override the split.
+MODEL_OPT  := OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1
+MODEL_JOBS ?= 3
+
 variant_number = $(if $(filter B,$(1)),1,0)
 
 define model_rule
@@ -61,12 +68,12 @@ $(BUILD)/$(1)$(2)/obj/Vtb_top.mk: $(RTL) $(ECP5) $(ROOT)/sim/tb/tb_top.sv
 	@mkdir -p $(BUILD)/$(1)$(2)
 	verilator $(VERILATOR_FLAGS) $(3) -Mdir $(BUILD)/$(1)$(2)/obj -o ../Vtb_top \
 	  -GVARIANT=$(call variant_number,$(1)) -GDATA_CYCLES=$(DATA_CYCLES) \
-	  -CFLAGS "-std=c++17 -O2 -DTB_VARIANT=$(call variant_number,$(1)) -DTB_DATA_CYCLES=$(DATA_CYCLES)" \
+	  -CFLAGS "-std=c++17 -DTB_VARIANT=$(call variant_number,$(1)) -DTB_DATA_CYCLES=$(DATA_CYCLES)" \
 	  $(ECP5) $(RTL) $(ROOT)/sim/tb/tb_top.sv $(HARNESS) > $(BUILD)/$(1)$(2)/verilate.log 2>&1 \
 	  || (tail -n 40 $(BUILD)/$(1)$(2)/verilate.log; exit 1)
 
 $(BUILD)/$(1)$(2)/Vtb_top: $(BUILD)/$(1)$(2)/obj/Vtb_top.mk $(HARNESS) $(MODEL_HEADERS) $(ROOT)/sim/tb/registers.h
-	$(MAKE) -s -C $(BUILD)/$(1)$(2)/obj -f Vtb_top.mk -j 3 > $(BUILD)/$(1)$(2)/build.log 2>&1 \
+	$(MAKE) -s -C $(BUILD)/$(1)$(2)/obj -f Vtb_top.mk -j $(MODEL_JOBS) $(MODEL_OPT) > $(BUILD)/$(1)$(2)/build.log 2>&1 \
 	  || (tail -n 40 $(BUILD)/$(1)$(2)/build.log; exit 1)
 endef
 
