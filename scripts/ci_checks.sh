@@ -95,11 +95,13 @@ unit_flags() {
 }
 
 # Each variant's cases start as soon as its own model is built, all five at
-# once. The planted faults start early too, because their top-level rows
-# build two models each.
-step top-A 4 - "make -s top VARIANTS=A JOBS=5"
-step top-B 4 - "make -s top VARIANTS=B JOBS=5"
-step synth 3 - "make -s -j 3 synth"
+# once. The planted faults start with them, because their rows run as long
+# as a whole top-level step, and the short unit steps fill in behind. The
+# synthesis claims two cores, as after the first minute only the two roles
+# are left.
+step top-A 3 - "make -s top VARIANTS=A JOBS=5"
+step top-B 3 - "make -s top VARIANTS=B JOBS=5"
+step synth 2 - "make -s -j 3 synth"
 step mutants 4 - "@mutants"
 step unit-pacer 4 - "make -s -C tests/unit/pacer"
 step constraints 1 - "make -s constraints"
