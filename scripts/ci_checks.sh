@@ -95,13 +95,11 @@ unit_flags() {
 }
 
 # Each variant's cases start as soon as its own model is built, all five at
-# once. The planted faults start with them, because their rows run as long
-# as a whole top-level step, and the short unit steps fill in behind. The
-# synthesis claims two cores, as after the first minute only the two roles
-# are left.
-step top-A 3 - "make -s top VARIANTS=A JOBS=5"
-step top-B 3 - "make -s top VARIANTS=B JOBS=5"
-step synth 2 - "make -s -j 3 synth"
+# once. The planted faults come next, because each of their rows runs about
+# as long as a top-level step.
+step top-A 4 - "make -s top VARIANTS=A JOBS=5"
+step top-B 4 - "make -s top VARIANTS=B JOBS=5"
+step synth 3 - "make -s -j 3 synth"
 step mutants 4 - "@mutants"
 step unit-pacer 4 - "make -s -C tests/unit/pacer"
 step constraints 1 - "make -s constraints"
@@ -115,17 +113,13 @@ step boundary 1 synth "make -s boundary"
 
 # The mutants take their clean runs from the steps above instead of running
 # the same check on an unchanged copy, and judge their rows once those steps
-# have finished. A step is waited for only if it has started or can still get
-# its cores while the mutants hold theirs, so the wait cannot deadlock.
-# Otherwise the mutants make that clean run themselves.
-can_wait() {
-  local other need
+# have finished. While they wait, they hand their cores back (see the
+# scheduler below), so a step they wait for can always start. A check whose
+# step is not in this run gets a clean run in a copy, as before.
+scheduled() {
+  local other
   for other in "$@"; do
     [ -n "${cores[$other]:-}" ] || return 1
-    [ -n "${started[$other]:-}" ] && continue
-    need=${cores[$other]}
-    [ "$need" -gt "$slots" ] && need=$slots
-    [ $((need + started[mutants])) -le "$slots" ] || return 1
   done
 }
 
@@ -135,20 +129,20 @@ wait_for() {
   for other in "$@"; do
     test+=" && [ -s $results/$other.result ]"
   done
-  echo "until $test; do sleep 10; done"
+  echo "touch $results/mutants.idle; until $test; do sleep 10; done"
 }
 
 mutants_command() {
   local arguments=(run --work "${BUILD:-build}/mutants" --jobs "${cores[mutants]}" --timeout 3600)
   local unit results
   results=$(cd "$logs" && pwd)
-  can_wait constraints && arguments+=(--clean-from "python3 scripts/check_constraints.py" \
+  scheduled constraints && arguments+=(--clean-from "python3 scripts/check_constraints.py" \
     "$(wait_for constraints); grep -q '^ok' $results/constraints.result")
   for unit in "${units[@]}"; do
-    can_wait "$unit" && arguments+=(--clean-from "make -C tests/unit/${unit#unit-}" \
+    scheduled "$unit" && arguments+=(--clean-from "make -C tests/unit/${unit#unit-}" \
       "$(wait_for "$unit"); grep -q '^ok' $results/$unit.result")
   done
-  can_wait top-A top-B && arguments+=(--clean-from "make top-smoke" \
+  scheduled top-A top-B && arguments+=(--clean-from "make top-smoke" \
     "$(wait_for top-A top-B); grep -q '^PASS smoke A\$' $results/top-A.log && grep -q '^PASS smoke B\$' $results/top-B.log")
   printf 'python3 scripts/mutants.py'
   printf ' %q' "${arguments[@]}"
@@ -157,8 +151,9 @@ mutants_command() {
 declare -A started finished running_pid
 trap 'kill -TERM "${!running_pid[@]}" 2> /dev/null; wait; exit 1' TERM INT
 used=0
+tick=
 pending=("${order[@]}")
-while [ ${#pending[@]} -gt 0 ] || [ $used -gt 0 ]; do
+while [ ${#pending[@]} -gt 0 ] || [ ${#running_pid[@]} -gt 0 ]; do
   waiting=()
   for name in "${pending[@]}"; do
     ready=1
@@ -191,9 +186,24 @@ while [ ${#pending[@]} -gt 0 ] || [ $used -gt 0 ]; do
     fi
   done
   pending=("${waiting[@]}")
-  [ ${#pending[@]} -eq 0 ] && [ $used -eq 0 ] && break
-  [ $used -gt 0 ] || { echo "FAIL cannot schedule: ${pending[*]}"; break; }
+  [ ${#pending[@]} -eq 0 ] && [ ${#running_pid[@]} -eq 0 ] && break
+  [ ${#running_pid[@]} -gt 0 ] || { echo "FAIL cannot schedule: ${pending[*]}"; break; }
+
+  # A step that has nothing left to do but wait for other steps writes an
+  # idle file and hands its cores back. The loop wakes every ten seconds to
+  # look for one.
+  [ -n "$tick" ] || { sleep 10 & tick=$!; }
   wait -n -p done_pid
+  if [ "$done_pid" = "$tick" ]; then
+    tick=
+    for name in "${running_pid[@]}"; do
+      if [ -f "$logs/$name.idle" ] && [ "${started[$name]}" -gt 0 ]; then
+        used=$((used - started[$name]))
+        started[$name]=0
+      fi
+    done
+    continue
+  fi
   name=${running_pid[$done_pid]}
   unset "running_pid[$done_pid]"
   used=$((used - started[$name]))
