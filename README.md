@@ -60,7 +60,7 @@ Figures below name the commit or run record they come from. The current state of
 | Size against the estimates | LUT4 equivalents 51,714 (A) and 51,568 (B) at 839afaa; 56,856 and 55,122 LUT sites after packing | `doc/specification.rst`, `runs/make_full.md` |
 | Full-size place and route, timing, hold | not met; `make full` runs end to end but no run routes, see known issues | `runs/make_full.md`, `runs/full_routing.md` |
 | Fixed shell, lock and comparison | the lock applies and a locked variant B matches variant A's shell placement at d9ca29b; the lock of 839afaa is committed, but placement at 839afaa stalls with or without it; no digests are committed | `runs/full_routing.md`, `runs/make_full.md` |
-| CI from a clean checkout | the last landing's CI passed in 1,413 s; locally at 839afaa 293 passed and 0 failed in 31 min 34 s beside eight place-and-route runs, above the twenty-minute aim | `runs/ci.md` |
+| CI from a clean checkout | the last landing's CI passed in 1,413 s; a clean clone of f85586b passed 293 of 293 in 25 min 40 s on six cores of a loaded machine, above the twenty-minute aim | `runs/ci.md` |
 
 ## Known issues
 
@@ -70,7 +70,7 @@ Each item has its reason and the record that shows it.
 2. **`clk_lane` misses 78.125 MHz after placement.** nextpnr estimates 49.9 MHz (variant A at d9ca29b), 56.7 MHz (preview 3eef724), and 49.8 MHz (locked) and 63.2 MHz (unlocked) for variant A at 839afaa placed without timing weights. The timing work cut the placed endpoints above 12 ns from 1,422 to 401 in variant A. What is left is led by two lookups of about eight LUT levels (the statistics store's pending-clear marks and the live-value table of the builders' sequence memory), and by the placer mixing the transmit and receive roles over the whole die (`runs/placement-A.png`). `clk_rx` meets its clock after the timing-driven placements (86.7 and 87.6 MHz) but not after those without timing weights (64.2 and 65.3 MHz).
 3. **The static placer's strict legalisation stalls at 839afaa.** Both runs of `make full` (839afaa and 38007ef) stayed in strict legalisation in all eight locked runs until they were stopped, and so did two unlocked runs on seed 2 and an unlocked run of variant B without timing weights. Only the unlocked reference placement of variant A on seed 1 got through. The cause is not known (`runs/make_full.md`). One cause of failing locked placements was found and fixed: the lock had fixed the packer's constant drivers, whose paired role flops then had no legal bel (38007ef). The lock committed in `flow/shell_placement.json` comes from the reference placement at 839afaa. At d9ca29b, where placement finished, a locked variant B matched variant A's shell placement, pins, clocks and netlist, and the comparison still fails on a changed LUT or a moved flop. No shell digests are committed, because no routed shell has been qualified.
 4. **LUT sites above the estimate.** After packing, variant A uses 56,856 LUT sites and B 55,122. At synthesis the same designs count 51,714 and 51,568 LUT4 equivalents, 3.4% and 3.1% over 50,000, after the timing work added copied control flops and registered boundaries. Nothing was trimmed to meet the estimate.
-5. **CI time.** The last landing's CI passed in 1,413 s, and a local run at 839afaa took 31 min 34 s on a machine shared with eight place-and-route runs, against an aim of twenty minutes (`runs/ci.md`). The top-level step, which builds both Verilated models before its ten runs, is the critical path.
+5. **CI time.** The last landing's CI passed in 1,413 s, and a clean clone of f85586b passed in 25 min 40 s pinned to six cores of a machine shared with place-and-route runs, against an aim of twenty minutes (`runs/ci.md`). Each variant's top-level step now takes under nine minutes there. Synthesis is the critical path, because each role is synthesized on one thread.
 6. **Not yet run.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The netlist smoke case of variant B was not rerun after the timing work (variant A passes at 839afaa). The receive unit's planted fault `locked_kept_in_rx_reset` is no longer caught after the receive units took their own reset copies (39 of 40, `runs/rx_ooc.md`; that table is not part of CI).
 7. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, so the transmit pair-to-pair skew budget rests on the data sheet, and its figures are marked as assumed (`doc/clocks.rst`).
 8. **The 176-stream release** has only been built as the pacer array alone (124.9 MHz out of context, `runs/pacer_ooc.md`).

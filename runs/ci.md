@@ -14,7 +14,7 @@ The script ran its steps one after another. We stopped the first run after 28 mi
 - The steps run side by side on a scheduler. The run is pinned to ten cores with `taskset`, so tools that start one thread per core stay inside them, and each step asks for a number of cores. Twice as many cores are handed out as the run is pinned to, because synthesis, packing and linking spend most of their time on one thread.
 - Long steps start first: the top-level cases, synthesis of the shell and both roles (`make -j 3 synth`), and the pacer unit. Lint runs both variants at once, the transmit, receive and statistics units run their independent targets with `make -j`, and the two packs run at once after synthesis.
 - Verilated models are compiled through ccache with paths relative to the checkout, so a planted fault's copy can take unchanged files from the compilations of the clean steps. The copy of M02 took 13 of the 14 compilations of a transmit bench from the cache. In the third run below ccache served 120 of 492 compilations (24%). The top-level models gain less, because the bench compiles each of them as a few large groups of files, and a change anywhere in a group recompiles all of it.
-- The planted faults run four at a time and wait only for the unit and constraint steps, whose results serve as their clean runs. The smoke case gets a clean run of its own in a copy unless the top-level step has already passed it in both variants.
+- The planted faults run four at a time, and the results of the unit, constraint and top-level steps serve as their clean runs (see "Model build and step order" below).
 - A step that exits non-zero, runs past 75 minutes, is stopped or reports "0 passed, 0 failed" counts as failed. A stopped run passes its signal on to every step's process group.
 
 ## Results
@@ -113,3 +113,106 @@ real	31m34.202s
 ```
 
 The top-level step is still the critical path (27 minutes on the loaded machine), so the twenty-minute aim is still missed.
+
+## Model build and step order
+
+The top-level step was the critical path of both clean-clone runs above. We timed its parts in the work tree at c01ed04 on six cores (`taskset -c 0-5`), with both models built side by side as the bench Makefile did (`make -j 2 models`, each with `verilator -j 3` and `make -j 3`), then the ten CI runs six at a time. The machine was shared with place-and-route runs throughout (load average 22 to 31), so the figures are upper bounds.
+
+| Part | Variant A | Variant B |
+|---|---|---|
+| Verilator | 35 s | 35 s |
+| C++ build of the model | 506 s | 384 s |
+| smoke | 134 s | 161 s |
+| full_load | 214 s | 213 s |
+| dut_faults | 139 s | 162 s |
+| resets | 191 s | 192 s |
+| lane_reset | 208 s | 224 s |
+
+The two models were ready after 541 s and the ten runs took another 386 s. Nearly all of the build time is gcc. The bench passed `-O2` in `-CFLAGS`, which comes after Verilator's own levels on the command line, so the initial-value code (`*__Slow.cpp`, run once) was optimized like the rest. The tail was one output group of variant A, which holds `Vtb_top___024root___nba_sequent__TOP__11`, a single function of 12,915 lines with the sequential logic of the pacers. Compiled on its own, the file that holds it took:
+
+| gcc level | Seconds |
+|---|---|
+| -O2 | 239 |
+| -Os (Verilator's default) | 321 |
+| -O1 | 20 |
+| -O0 | 5 |
+
+In its group of 14 files it kept one core busy for about eight minutes.
+
+We changed the following:
+
+- The models are compiled with `OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1` and no level in `-CFLAGS`. With the same six cores and load, both models were ready after 143 s (A 33 s and 111 s, B 34 s and 108 s), and the ten runs took 394 s. Every run stayed within 9% of its time at -O2, about as many faster as slower, which is inside the noise of the loaded machine (smoke 131 s and 158 s, full_load 210 s and 196 s, lane_reset 212 s and 221 s). The user time of the whole measurement fell from 3,192 s to 2,054 s.
+- The top-level step is split into `top-A` and `top-B`. Each builds its own model and then runs its five cases at once, so one variant's cases no longer wait for the other model.
+- The planted faults no longer wait for the unit steps, and no longer make a clean run of their own for a check that another step runs on the unchanged tree. `scripts/mutants.py run --clean-from CHECK TEST` takes the clean result of CHECK from TEST, which waits for that step's result file and passes only if the step passed (for `make top-smoke`, only if both top-level logs show `PASS smoke A` and `PASS smoke B`). The rows are run first and judged once those steps have ended. This saves two model builds and two smoke runs per CI run. A check whose step is not part of the run (`CI_STEPS`) still gets a clean run in a copy.
+- While the planted faults only wait, they write an idle file and the scheduler takes their cores back, so a step they wait for can always start. The scheduler wakes every ten seconds to look for the file.
+- Rows judged by the smoke case are started ahead of the unit rows, because each of them builds two models.
+
+## Clean-clone runs after the change
+
+Each run was a fresh clone of the branch under /tmp, run as `taskset -c 0-5 env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run`, so the run was pinned to six cores (`CI_JOBS` stays at ten, and the script takes the six it is given). The machine was shared with place-and-route runs and other builds throughout, with a load average of 11 to 64 on 15 cores, so every figure is an upper bound. The first column is the last clean-clone run before the change, which had ten cores.
+
+| Step | f600060, ten cores | 6a2a49c, six cores | f85586b, six cores |
+|---|---|---|---|
+| top (both variants) | 1539 | | |
+| top-A | | 578 | 500 |
+| top-B | | 628 | 521 |
+| synth | 1128 | 1301 | 1283 |
+| pack | 146 | 47 | 41 |
+| boundary | not in CI yet | 12 | 14 |
+| mutants | 1293 | 1146 | 1033 |
+| unit-pacer | 342 | 839 | 832 |
+| unit-bram | 257 | 143 | 66 |
+| unit-cdc | 126 | 61 | 51 |
+| unit-hold | 96 | 83 | 43 |
+| unit-host | 175 | 105 | 71 |
+| unit-link | 59 | 30 | 28 |
+| unit-rx | 118 | 97 | 91 |
+| unit-stats | 140 | 150 | 125 |
+| unit-tx | 85 | 82 | 70 |
+| lint | 34 | 31 | 25 |
+| constraints | 3 | 1 | 1 |
+| whole run | 1721 (28 min 41 s) | 1729 (28 min 49 s) | 1540 (25 min 40 s) |
+| checks | 260 passed, 0 failed | 293 passed, 0 failed | 293 passed, 0 failed |
+
+The run at f85586b printed:
+
+```
+ok    top-A                           5 passed    0 failed   500s
+ok    top-B                           5 passed    0 failed   521s
+ok    synth                           1 passed    0 failed  1283s
+ok    mutants                         6 passed    0 failed  1033s
+ok    unit-pacer                      4 passed    0 failed   832s
+...
+293 passed, 0 failed
+```
+
+In that run the top-level step of variant A took 35 s in Verilator, 127 s to build the model and 342 s for its five cases, which ran at once (the longest was `lane_reset`, 340 s). Variant B took 37 s, 121 s and 367 s. Every planted fault was caught, and the planted faults took their clean results from the other steps:
+
+```
+clean   'make -C tests/unit/tx' passed in its own CI step, waited 80s after the rows
+clean   'make top-smoke' passed in its own CI step, waited 0s after the rows
+caught  M01 rtl/role/pacer_chooser.sv negate-condition [aef968c8] by 'make -C tests/unit/pacer' in 953s
+caught  M05 rtl/role/role_regs.sv negate-condition [1e80e7ea] by 'make top-smoke' in 630s
+```
+
+The top-level steps are no longer the critical path. Synthesis is, because the two role syntheses run on one thread each and got about a third of a core on the loaded machine (role B took 1,218 s of wall time for 392 s of user time). The unit steps then started only when synthesis freed its cores, and the run ended with them and the pacer row of the planted faults.
+
+We also ran 4cd0105, which started the planted faults at once beside both top-level steps and synthesis. Their eight model builds then ran at the same time as the two of the top-level steps, which took 1,117 s and 1,127 s, and by the time their rows had finished no unit step had started, because they still held four cores while they waited. We stopped that run after 21 minutes, and f85586b returns to starting them after the first top-level step and gives their cores back while they wait.
+
+## A failing case after the change
+
+To check that the split top-level step still fails on a bad result, we ran `CI_STEPS=top-A scripts/ci_checks.sh` in a scratch copy of 6a2a49c with one expected value of the smoke case changed (`expect 0x0018 2` instead of 1, not committed):
+
+```
+FAIL  top-A                           4 passed    1 failed   324s
+    | FAIL smoke A (exit 1, /tmp/ci-demo/build/tb/logs/smoke-A-rtl.log)
+    |   FAIL read 0x0018 gives 0x00000001, expected 2 under 0xffffffff (at 1983.233 us)
+    | FAIL smoke.case A: 641 checks, 1 failed, 4279.9 us simulated
+4 passed, 1 failed
+```
+
+## Not done
+
+- The twenty-minute aim is not shown. Every run after the change was pinned to six cores on a loaded machine, where it is bound by CPU: both top-level models and their ten cases took 2,054 s of user time in the measurement above, the two role syntheses 745 s, and the planted faults build six more models and run six smoke cases and a pacer bench on top of that. We have not measured a run on the ten cores that CI is given, nor on an idle machine.
+- The unit benches and the synthesis flow were not changed. The pacer unit (832 s here) and the pacer row of the planted faults (953 s) are now among the longest steps.
+- Line coverage (`make -C tests/top coverage`) builds its models with the same new levels and has not been rerun.
