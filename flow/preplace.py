@@ -60,6 +60,49 @@ if lock_path:
         bound += 1
     print(f"shell lock: {bound} cells bound, {checked} already in place")
 
+    # FLOP DATA INPUTS
+    # The packer gives a LUT's output to one of the flops it drives on DI,
+    # which reaches only the flop of the LUT's own logic cell, and which flop
+    # that is depends on the order of the whole netlist. So every locked flop
+    # takes DI exactly when the lock puts its driving LUT in its own logic
+    # cell, and M otherwise, the same in every run.
+    def has_port(cell, port):
+        try:
+            cell.ports[port]
+        except (KeyError, IndexError, RuntimeError):
+            return False
+        return True
+
+    def port_net(cell, port):
+        return cell.ports[port].net if has_port(cell, port) else None
+
+    def logic_cell(bel):
+        site, slot = bel.rsplit(".", 1)
+        return site, slot[-1]
+
+    rewired = 0
+    for name, bel in lock.items():
+        flop = by_stable_name[name]
+        if str(flop.type) != "TRELLIS_FF":
+            continue
+        nets = {port: port_net(flop, port) for port in ("DI", "M")}
+        current = next((port for port, net in nets.items() if net is not None), None)
+        if current is None:
+            continue
+        net = nets[current]
+        driver = net.driver.cell
+        paired = (driver is not None and str(driver.type) == "TRELLIS_COMB" and str(net.driver.port) == "F"
+                  and placed_bel(driver) is not None and logic_cell(placed_bel(driver)) == logic_cell(bel))
+        wanted = "DI" if paired else "M"
+        if current != wanted:
+            if not has_port(flop, wanted):
+                flop.addInput(wanted)
+            ctx.disconnectPort(str(flop.name), current)
+            ctx.connectPort(str(net.name), str(flop.name), wanted)
+            rewired += 1
+        flop.setParam("SD", "1" if paired else "0")
+    print(f"shell lock: {rewired} flop data inputs moved between DI and M")
+
 # FLOORPLAN
 floorplan = json.load(open(os.environ.get("FLOORPLAN", "flow/floorplan.json")))
 for region in floorplan["regions"]:
