@@ -112,6 +112,8 @@ for name, cell in cells.items():
     if placed_bel(cell):
         continue
     for region in floorplan["regions"]:
+        if "types" in region and str(cell.type) not in region["types"]:
+            continue
         if any(names[name].startswith(prefix) for prefix in region["prefixes"]):
             ctx.constrainCellToRegion(name, region["name"])
             constrained[region["name"]] += 1
