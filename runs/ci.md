@@ -216,3 +216,23 @@ FAIL  top-A                           4 passed    1 failed   324s
 - The twenty-minute aim is not shown. Every run after the change was pinned to six cores on a loaded machine, where it is bound by CPU: both top-level models and their ten cases took 2,054 s of user time in the measurement above, the two role syntheses 745 s, and the planted faults build six more models and run six smoke cases and a pacer bench on top of that. We have not measured a run on the ten cores that CI is given, nor on an idle machine.
 - The unit benches and the synthesis flow were not changed. The pacer unit (832 s here) and the pacer row of the planted faults (953 s) are now among the longest steps.
 - Line coverage (`make -C tests/top coverage`) builds its models with the same new levels and has not been rerun.
+
+## Clean clone of 2502156
+
+A clean clone of 2502156 (the merged timing work of every unit, the small-reset synthesis step and the lock's flop inputs) was run as `env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run` without a core limit, beside seven full-size place-and-route runs (load average 20 to 58 on 15 cores). It passed in 18 min 38 s from the apt step to the last line:
+
+```
+ok    top-A                           5 passed    0 failed   971s
+ok    top-B                           5 passed    0 failed   977s
+ok    synth                           1 passed    0 failed  1053s
+ok    mutants                         6 passed    0 failed  1054s
+ok    unit-pacer                      4 passed    0 failed   720s
+ok    unit-tx                       106 passed    0 failed    82s
+ok    unit-rx                        28 passed    0 failed   102s
+ok    unit-stats                     14 passed    0 failed   190s
+ok    boundary                       32 passed    0 failed    11s
+ok    pack                            1 passed    0 failed    59s
+300 passed, 0 failed
+```
+
+The other steps (constraints, lint, the bram, cdc, hold, host and link units) passed as well. Synthesis and the planted faults are now the longest steps. The role synthesis runs in two yosys passes since 125b1fd, which did not make the step longer than before (1,053 s against 1,128 s at f600060).
