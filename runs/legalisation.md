@@ -53,5 +53,5 @@ A flop's `DI` input reaches only the LUT of its own logic cell. The packer gives
 
 ## Not checked
 
-- Whether the locked runs now route is the subject of the next runs (`runs/full_routing.md`).
+- With the fix, locked runs of both variants reach router2 and iterate, but none has converged (`runs/block_ram_rows.md`), so no locked route has been checked end to end.
 - The analytic placer was not tried with the small-reset netlists.
