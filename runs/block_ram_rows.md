@@ -43,3 +43,5 @@ The new lock still limits `clk_lane` to 74.43 MHz in both variants. The placed p
 - No run routed, so there is still no routed Fmax, hold result, crossing check, shell comparison of routed variants or bitstream of the full lane.
 - The shell's `rst_lane` path needs a reset copy at the bus master, which changes the shell and its lock and was not done.
 - The analytic placer was not tried with the small-reset netlists.
+
+The placement pictures in `runs/` are now the locked runs of 5676889 on seed 1 (`placement-A.png`, `placement-B.png`, from their net dumps before routing). Orange is the transmit role, blue the receive role and statistics, green the shell.

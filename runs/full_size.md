@@ -32,7 +32,7 @@ Info:     iter=14 wires=1312545 overused=7753 overuse=7832 archfail=NA
 Info:     iter=22 wires=1339569 overused=13285 overuse=13529 archfail=NA
 ```
 
-We read this as routing congestion, not as a router fault, because both variants behave alike. The placement pictures (`runs/placement-A.png`, `runs/placement-B.png`, transmit role orange, receive role blue, shell green) show the role spread over the whole die at an even, high density, with the transmit role on the left two thirds as intended. The analytic placer has a density setting (`--placer-heap-beta`), but a run with 0.7 in place of the default repeated the default run figure for figure (`legal = 1816895` and `1178531` in the first two iterations of variant B in both), so the setting does not reach the ECP5 placer and was dropped. We stopped that run after two iterations.
+We read this as routing congestion, not as a router fault, because both variants behave alike. The placement pictures of that time (since replaced, see `runs/block_ram_rows.md`) showed the role spread over the whole die at an even, high density, with the transmit role on the left two thirds as intended. The analytic placer has a density setting (`--placer-heap-beta`), but a run with 0.7 in place of the default repeated the default run figure for figure (`legal = 1816895` and `1178531` in the first two iterations of variant B in both), so the setting does not reach the ECP5 placer and was dropped. We stopped that run after two iterations.
 
 We stopped both routers after 64 minutes, at iteration 24 (variant A, 15,370 overused wires) and 23 (variant B, 16,503).
 

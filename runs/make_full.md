@@ -44,7 +44,7 @@ The legaliser also stayed in variant B without the lock and without timing weigh
 
 Routing without timing weights did worse than with them (4,691 overused wires at best against 200), so `--no-tmdriv` is not taken into the flow.
 
-The placement pictures in `runs/` now show the locked placement of variant A at 839afaa (`--no-tmdriv`, seed 1) and the placement of variant B at d9ca29b (seed 1, `runs/full_routing.md`), because no placement of variant B at 839afaa finished. Orange is the transmit role, blue the receive role and statistics, green the shell. The static placer does not keep the transmit role on the left and the receive role on the right, as the pins would suggest, so many paths between them cross the die.
+The placement pictures in `runs/` showed, until 5676889, the locked placement of variant A at 839afaa (`--no-tmdriv`, seed 1) and the placement of variant B at d9ca29b (seed 1, `runs/full_routing.md`), because no placement of variant B at 839afaa finished. Orange is the transmit role, blue the receive role and statistics, green the shell. The static placer does not keep the transmit role on the left and the receive role on the right, as the pins would suggest, so many paths between them cross the die.
 
 ## Not run or not met
 
