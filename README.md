@@ -52,7 +52,7 @@ Figures below name the commit or run record they come from. The current state of
 | Top-level bench against the reference model, both variants | 33 of 33 runs pass at dc008a7; the CI set of 10 passes at 2502156 | `doc/verification.rst`, `runs/ci.md` |
 | Line coverage of the RTL by the testbench | 96.7% (93.1% with elaboration-only functions) at dc008a7 | `doc/verification.rst` |
 | Four-state run | 3 passed in each variant | `doc/verification.rst` |
-| Smoke case on the synthesized netlist | variant A passes at 839afaa (641 checks, 1,380 s); variant B passed before the timing work (830 checks) and was not rerun | `doc/verification.rst` |
+| Smoke case on the synthesized netlist | variant A passes at 839afaa (641 checks, 1,380 s); variant B passes at 51c40f5 (827 checks, 1,386 s); A was not rerun at 51c40f5 | `doc/verification.rst` |
 | Planted faults | every active row caught at 2502156 (M01, M02, M05 to M08), M03 and M04 shown equivalent | `runs/mutants.md`, `runs/ci.md` |
 | Pin and bank plan, gearing bring-up | every port has a pin and I/O standard; one PLL and one SCLK per side | `doc/pins.rst`, `runs/gearing_bringup.md` |
 | Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 127.7 and 118.1 MHz (7f7376f), checkers 154.5 and 136.7 MHz (a17ef19), statistics 127.3 and 126.5 MHz (a227fbc), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md` |
