@@ -15,14 +15,19 @@ rm -f "$out"/{report.json,routed.json,lane.sdf,lane.config,lane.bit,hold.json,ho
 # stops a run that does not converge, and a stopped run reports no timing.
 # PLACER overrides the placer; the analytic placer (heap) is given no cell
 # placement timeout, because its default gives up on a design of this size.
+# router2 runs with its alternate weights, which on the same placement of
+# variant B kept lowering the overused wires (3,752 after 200 iterations)
+# where the default weights turned back up after 5,490.
 allow=()
 [ "${TIMING_ALLOW_FAIL:-0}" = 1 ] && allow=(--timing-allow-fail)
 placer=(--placer "${PLACER:-static}")
 [ "${PLACER:-static}" = heap ] && placer+=(--placer-heap-cell-placement-timeout 0)
-echo "$json seed $seed placer ${placer[*]} router ${ROUTER:-router2} timeout ${PNR_TIMEOUT:-0} ${allow[*]} $*" > "$out/command.txt"
+router=(--router "${ROUTER:-router2}")
+[ "${ROUTER:-router2}" = router2 ] && router+=(--router2-alt-weights)
+echo "$json seed $seed placer ${placer[*]} router ${router[*]} timeout ${PNR_TIMEOUT:-0} ${allow[*]} $*" > "$out/command.txt"
 NET_DUMP=$out/netdump.json timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf constr/lane.lpf \
-  "${placer[@]}" --router "${ROUTER:-router2}" --threads 2 --seed "$seed" "${allow[@]}" \
+  "${placer[@]}" "${router[@]}" --threads 2 --seed "$seed" "${allow[@]}" \
   --report "$out/report.json" --write "$out/routed.json" --sdf "$out/lane.sdf" \
   --textcfg "$out/lane.config" --pre-route flow/net_dump.py --log "$out/nextpnr.log" --quiet "$@"
 status=$?

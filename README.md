@@ -58,7 +58,7 @@ Figures below name the commit or run record they come from. The current state of
 | Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 127.7 and 118.1 MHz (7f7376f), checkers 154.5 and 136.7 MHz (a17ef19), statistics 127.3 and 126.5 MHz (a227fbc), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md` |
 | Every bit between shell and role leaves a flop | checked in CI, 32 passed at 2502156 | `scripts/boundary_check.py` |
 | Size against the estimates | LUT4 equivalents 52,720 (A) and 52,456 (B) at 2502156, 5.4% and 4.9% over 50,000; 57,894 and 56,010 LUT sites after packing; 61 and 95 block RAMs | `doc/specification.rst`, `runs/block_ram_rows.md` |
-| Full-size place and route, timing, hold | not met; both variants place with and without the lock since 125b1fd, but router2 does not converge (best 4,332 overused wires in A, 5,490 in B), so there is no routed timing or hold, see known issues | `runs/legalisation.md`, `runs/block_ram_rows.md` |
+| Full-size place and route, timing, hold | not met; both variants place with and without the lock since 125b1fd, but router2 does not converge (best 4,332 overused wires in A, 2,934 in B), so there is no routed timing or hold, see known issues | `runs/legalisation.md`, `runs/block_ram_rows.md` |
 | Fixed shell, lock and comparison | the lock of 5676889 (shell regions, variant A reference) places both variants, with every locked flop's data input set from the lock; the routed comparison cannot run without a route; no digests are committed | `runs/legalisation.md`, `runs/block_ram_rows.md` |
 | CI from a clean checkout | a clean clone of 2502156 passed 300 of 300 in 18 min 38 s on the shared machine; the last landing's CI (c01ed04) passed in 1,734 s | `runs/ci.md` |
 
@@ -66,9 +66,9 @@ Figures below name the commit or run record they come from. The current state of
 
 Each item has its reason and the record that shows it.
 
-1. **Full-size routing does not converge.** Every full-size run since 125b1fd places and reaches router2, which brings the overused wires down for 12 to 18 iterations and then loses ground on every iteration. The best so far are 4,332 in variant A (unlocked, 2502156) and 5,490 in variant B (locked, with the block RAM rows, 5676889). The heatmaps put the overuse on general routing around the block RAM rows, where the placer had filled a row with the banks of the multi-port memories; spreading the banks over the four rows (5676889) halved the worst tile in B but did not make it route. So there is no routed Fmax, no hold result, no crossing check of the full lane, no routed shell comparison and no bitstream of it (`runs/block_ram_rows.md`).
+1. **Full-size routing does not converge.** Every full-size run since 125b1fd places and reaches router2, which brings the overused wires down for 12 to 18 iterations and then loses ground on every iteration. The best so far are 4,332 in variant A (unlocked, 2502156) and 2,934 in variant B (locked, block RAM rows, router2's alternate weights, 5676889). The heatmaps put the overuse on general routing around the block RAM rows, where the placer had filled a row with the banks of the multi-port memories. Spreading the banks over the four rows (5676889) and the alternate router weights, now in `flow/pnr.sh`, helped variant B but did not make it route, and did not help variant A. So there is no routed Fmax, no hold result, no crossing check of the full lane, no routed shell comparison and no bitstream of it (`runs/block_ram_rows.md`).
 2. **`clk_lane` after placement.** The unlocked placement of variant A at 2502156 estimates 81.09 MHz, above 78.125 MHz, after the timing work of every unit. Variant B unlocked estimates 65.50 MHz, led by the builders' schedule into the positions and the statistics store. Every locked run is held at 74.43 MHz by one shell path: the shell's `rst_lane` flop drives the bus master's result status logic and the host reset synchronizer across the die, and fixing it needs a reset copy at the bus master and a new lock. `clk_rx` meets its clock in every run (88.7 to 107.5 MHz). These are nextpnr's estimates before routing.
-3. **The lock costs variant A routing.** Variant A routes worse with the lock (best 10,719 and 14,009 overused wires) than without it (4,332), while variant B routes better with the new lock and the block RAM rows. The packer's pairing of LUTs with flops depends on the whole netlist, so the lock now sets each locked flop's data input (`DI` or `M`) from the lock; before that fix (2502156) no locked run could be routed (`runs/legalisation.md`). The strict legalisation stalls of 839afaa were caused by synchronous resets from logic holding a tile's LSR for one to four flops, and are gone since 125b1fd.
+3. **The lock costs variant A routing.** Variant A routes worse with either lock (best 10,719 with the old one, 11,864 with the new one) than without it (4,332), while variant B routes about as well with the new lock as without it once the block RAM rows are in (5,490 against 5,261). The packer's pairing of LUTs with flops depends on the whole netlist, so the lock now sets each locked flop's data input (`DI` or `M`) from the lock; before that fix (2502156) no locked run could be routed (`runs/legalisation.md`). The strict legalisation stalls of 839afaa were caused by synchronous resets from logic holding a tile's LSR for one to four flops, and are gone since 125b1fd.
 4. **LUT sites above the estimate.** At 2502156 the variants count 52,720 and 52,456 LUT4 equivalents, 5.4% and 4.9% over 50,000, and use 57,894 and 56,010 LUT sites after packing. The timing work added copied control flops, registered boundaries and staged lookups. Nothing was trimmed to meet the estimate.
 5. **CI time.** A clean clone of 2502156 passed in 18 min 38 s on the shared machine, within the twenty-minute aim, but the time depends on the load: the last landing's CI (c01ed04) took 1,734 s (`runs/ci.md`).
 6. **Not yet run or not caught.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The transmit bench misses the planted fault `live_write_ignored` of the live-value table's late write (the `lvt_ram` bench catches it; the transmit table is not part of CI). The statistics events loop still has eight LUT levels. The receive unit's planted fault `locked_kept_in_rx_reset` is caught again since a17ef19.

@@ -29,12 +29,28 @@ Overused wires after each router2 iteration, best and last, and nextpnr's `clk_l
 | B | 2502156 | no | no | 65.50 | 99.14 | 7,415 (12) | 11,170 (21) |
 | A | 2502156 | old | no | 68.75 | 93.34 | 10,719 (12) | 11,748 (16) |
 | B | 2502156 | old | no | 68.75 | 90.72 | 26,625 (8) | 26,802 (10) |
-| A | 5676889 | new | yes | 74.43 | 90.21 | 16,446 (7) | still falling when stopped |
+| A | 5676889 | new | yes | 74.43 | 90.21 | 11,864 (12) | 14,873 (17) |
 | B | 5676889 | new | yes | 74.43 | 104.20 | 5,490 (17) | 7,226 (24) |
 | A, seed 2 | 5676889 | new | yes | 67.98 | 88.68 | 14,009 (10) | still falling when stopped |
+| A | 5676889 | no | yes | 79.10 | 97.88 | 14,792 (11) | 17,570 (15) |
+| B | 5676889 | no | yes | 71.60 | 94.44 | 5,261 (17) | 9,629 (26) |
 | B, seed 2 | 5676889 | new | yes | 61.01 | 107.54 | 6,867 (15) | 8,566 (21) |
 
 The netlists of 2502156 and 5676889 are the same (synthesized at 1f628fb). With the new lock and the block RAM rows, variant B's best fell from 7,415 (unlocked, no rows) to 5,490, which does not separate the two changes, and its overused wires spread its overused wires over the die: at iteration 8 the heatmap counted 20,455 overuses with at most 28 in one tile, against 53,881 and 48 with the old lock and no rows. Variant A routed worse with either lock than without one. Every run came down steadily for 12 to 18 iterations and then rose again on every iteration.
+
+Without the lock the block RAM rows took variant B from 7,415 to 5,261 on the same seed, so the rows help B by themselves, and the lock adds a little on top (5,490). Variant A got worse with the rows (14,792 against 4,332), but that run also carries the shell regions, which the unlocked run without rows did not, so the two changes are not separated in A.
+
+## Router settings
+
+Placement is repeatable: a run with the same netlist, lock, floorplan and seed placed exactly as before and gave the same overuse on every iteration. Two more router settings were tried on the placements of the locked seed 1 runs:
+
+| Run | Setting | Best overused (iteration) | Last (iteration) |
+|---|---|---|---|
+| B | `--router2-alt-weights` | 2,934 (260) | 3,298 (288), stopped |
+| A | `--router2-alt-weights` | 12,056 (36) | 12,390 (39), stopped |
+| B | `clk_lane` and `clk_rx` set to 40 MHz by `ctx.addClock` in the pre-route hook | the same figures as without it on every iteration | stopped |
+
+With the alternate weights router2 runs many short iterations and does not turn back up: variant B hovered between 2,900 and 5,500 for 290 iterations, against a best of 5,490 with the default weights on the same placement. `flow/pnr.sh` now passes `--router2-alt-weights` whenever router2 is used. The clock change in the pre-route hook did not reach router2's criticalities, so whether the timing weights drive the turn-back is still open.
 
 The new lock still limits `clk_lane` to 74.43 MHz in both variants. The placed path runs from the shell's `rst_lane` flop, which the reference placed at (108,71) beside the receive role, through the bus master's result status logic at (64,36) into the host reset synchronizer at (35,4) (15.2 ns placed). The unlocked placement of variant A at 2502156 estimates 81.09 MHz, so the role of variant A meets `clk_lane` after placement there. Variant B unlocked is led by the builders' schedule into the positions (16.5 ns placed) and the statistics store.
 
