@@ -212,7 +212,7 @@ The runs below were made on the RTL of commit dc008a7 with the bench of that com
    * - ``netlist``, both variants, before the block RAM model
      - failed in both, alike. The PLLs locked, receive trained and aligned, and every host command was answered in order with status 0 and good CRCs, but every read returned 0, so the case stopped at its first calendar switch. The cause was the DP16KD cell: yosys's ECP5 cell library declares it as a black box only, so in the netlist model every block RAM output read 0, in the host bridge's response path and in the builders' settings among others. (A netlist from one flat ``synth_ecp5`` run passed the register case, which pointed at the split flow, but that run was built after the model below existed.)
    * - ``netlist``, both variants, with ``sim/ecp5/DP16KD.sv``
-     - passes in both. Variant A: 641 checks and 0 failures in 1,210 s, on a netlist synthesized from the RTL of 5793eff. Variant B: 830 checks and 0 failures in 1,342 s, on a netlist synthesized from the RTL of b610dfb, which registers the role's outputs in the shell. Both ran the smoke case of a6f3968. After the timing work, variant A passes again on a netlist synthesized from the RTL of 839afaa (641 checks, 0 failures, 1,380 s of wall time beside other runs), with the smoke case as of that commit, and variant B passes on a netlist synthesized at 51c40f5 with the small-reset step of the role synthesis (827 checks, 0 failures, 1,386 s beside place-and-route runs). Variant A fails on its netlist at c5c6c7e (same RTL): 641 checks, 2 failed, 1,205 s. Every statistics counter of the 160 streams reads 0 after the run (320 counters differ from the model) and the latency check is 99 to 391 cycles off. The register reads and writes earlier in the case pass. The RTL of the same commit passes the same case in CI, so the synthesized netlist of variant A does not behave like its RTL. The cause is not found. The block RAM model is checked against RTL by ``tests/unit/bram`` (36-bit and 9-bit shapes, Icarus and Verilator, three planted model faults caught). The netlist models are compiled without optimization, because gcc spent over an hour per file on them at -O2.
+     - passes in both. Variant A: 641 checks and 0 failures in 1,210 s, on a netlist synthesized from the RTL of 5793eff. Variant B: 830 checks and 0 failures in 1,342 s, on a netlist synthesized from the RTL of b610dfb, which registers the role's outputs in the shell. Both ran the smoke case of a6f3968. After the timing work, variant A passes again on a netlist synthesized from the RTL of 839afaa (641 checks, 0 failures, 1,380 s of wall time beside other runs), with the smoke case as of that commit, and variant B passes on a netlist synthesized at 51c40f5 with the small-reset step of the role synthesis (827 checks, 0 failures, 1,386 s beside place-and-route runs). Variant A fails on its netlist at c5c6c7e (same RTL): 641 checks, 2 failed, 1,205 s. Every statistics counter of the 160 streams reads 0 after the run (320 counters differ from the model) and the latency check is 99 to 391 cycles off. The register reads and writes earlier in the case pass. The RTL of the same commit passes the same case in CI, so the synthesized netlist of variant A does not behave like its RTL. Two more netlists of the same RTL were built to separate the synthesis flow from the RTL: with the role synthesis of c01ed04 (one yosys pass, no small-reset step) the case fails as well (160 receive counters read 0, the same latency error), and with the two-pass flow of c5c6c7e but no flop marked (limit 0) it passes (641 checks, 0 failures, 1,312 s). So the failure follows the synthesized structure, not the small-reset step alone. The cause is not found. The block RAM model is checked against RTL by ``tests/unit/bram`` (36-bit and 9-bit shapes, Icarus and Verilator, three planted model faults caught). The netlist models are compiled without optimization, because gcc spent over an hour per file on them at -O2.
    * - ``make lint`` after the report change
      - clean in both variants
    * - receive unit tests after the report change
