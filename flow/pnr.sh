@@ -16,8 +16,8 @@ rm -f "$out"/{report.json,routed.json,lane.sdf,lane.config,lane.bit,hold.json,ho
 # PLACER overrides the placer; the analytic placer (heap) is given no cell
 # placement timeout, because its default gives up on a design of this size.
 # router2 runs with its alternate weights, which on the same placement of
-# variant B kept lowering the overused wires (3,752 after 200 iterations)
-# where the default weights turned back up after 5,490.
+# variant B held the overused wires between 2,934 and 5,500 for 290
+# iterations where the default weights turned back up after 5,490.
 allow=()
 [ "${TIMING_ALLOW_FAIL:-0}" = 1 ] && allow=(--timing-allow-fail)
 placer=(--placer "${PLACER:-static}")
