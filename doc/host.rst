@@ -221,10 +221,14 @@ Resets
    * - ``rst_lane``
      - ``clk_lane``
      - ``rst_shell``, ``RESET_CONTROL`` bit 1 for 16 cycles
-     - the role, and ``tx_link`` sends idle blocks
+     - the role
+   * - ``link_role_reset``
+     - ``clk_lane``
+     - a copy of ``rst_lane``, a flop of its own beside the transmit link
+     - ``tx_link`` sends idle blocks
    * - ``role_in_reset``
      - ``clk_lane``
-     - ``rst_lane``, held two cycles past its release
+     - a flop of its own, high with ``rst_lane`` and held two cycles past its release
      - role accesses of ``reg_master`` (answered with status 3)
    * - ``rst_rx_link``
      - ``clk_rx``

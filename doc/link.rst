@@ -34,7 +34,7 @@ The link logic puts the link frame on the alignment bit of every transmit word, 
 Transmit
 --------
 
-``tx_link`` registers the role's two blocks into ``word_tx[132:1]`` and the link-frame bit into ``word_tx[0]``, so a block leaves one cycle after it arrives. While ``role_in_reset`` is high both positions carry idle blocks (control header, type 0x1E, zero bytes). The block register has no reset and loads the idle blocks through its synchronous set, which costs no LUTs, so the shell must hold ``role_in_reset`` high whenever the role is in reset.
+``tx_link`` registers the role's two blocks into ``word_tx[132:1]`` and the link-frame bit into ``word_tx[0]``, so a block leaves one cycle after it arrives. While ``role_in_reset`` is high both positions carry idle blocks (control header, type 0x1E, zero bytes). The block register has no reset and loads the idle blocks through its synchronous set, which costs no LUTs, so the shell must hold ``role_in_reset`` high whenever the role is in reset. The shell drives it from ``link_role_reset``, a copy of ``rst_lane`` in a flop of its own, so that the reset net of the block register stays beside the transmit link.
 
 A 5-bit position counter walks the 32 words of the link frame. Positions 0 to 7 send 0xA7, 8 to 15 the status byte, and 16 to 31 the CRC of the previous link frame. The status byte is taken at position 0 and carries ``status_rx_not_aligned`` in bit 0, so a change of RX_NOT_ALIGNED shows from the next link frame.
 

@@ -12,6 +12,7 @@ module reset_ctrl #(
   output logic rst_shell,           // bus, bridge lane side, time base, link
   output logic rst_lane,            // role
   output logic role_in_reset,       // rst_lane held two cycles longer, for the bus master
+  output logic link_role_reset,     // copy of rst_lane for the transmit link
   output logic rx_restart,          // to clocking, restarts the receive PLL and gearing
   output logic host_reset_lane,
 
@@ -67,13 +68,24 @@ module reset_ctrl #(
   // ROLE RESET DEPTH
   // The role passes rst_lane through two flops of its own before any unit
   // runs, so the bus master sees the role in reset for two more cycles.
-  logic [1:0] role_stages;
+  // role_in_reset is a flop of its own, set from the same pulse as rst_lane,
+  // so that it can be placed at the bus master and not beside the role.
+  logic rst_lane_last;
 
   always_ff @(posedge clk_lane or posedge rst_shell)
-    if (rst_shell) role_stages <= '1;
-    else role_stages <= {role_stages[0], rst_lane};
+    if (rst_shell) begin
+      rst_lane_last <= 1'b1;
+      role_in_reset <= 1'b1;
+    end else begin
+      rst_lane_last <= rst_lane;
+      role_in_reset <= lane_pulse != '0 || rst_lane || rst_lane_last;
+    end
 
-  assign role_in_reset = rst_lane || role_stages[1];
+  // The transmit link loads its idle blocks from its own copy of rst_lane.
+  (* keep *)
+  always_ff @(posedge clk_lane or posedge rst_shell)
+    if (rst_shell) link_role_reset <= 1'b1;
+    else link_role_reset <= lane_pulse != '0;
 
   // RECEIVE RESETS
   // rx_clock_lost holds the receive domain but does not restart the receive

@@ -63,7 +63,7 @@ module shell_top (
   );
 
   // RESETS
-  logic rst_shell, rst_rx_link, rst_host, host_reset_lane, lane_reset_host, role_in_reset;
+  logic rst_shell, rst_rx_link, rst_host, host_reset_lane, lane_reset_host, role_in_reset, link_role_reset;
   logic lane_reset_request, rx_reset_request;
   logic rx_clock_lost, rx_aligned;
 
@@ -76,6 +76,7 @@ module shell_top (
     .rst_shell,
     .rst_lane,
     .role_in_reset,
+    .link_role_reset,
     .rx_restart,
     .host_reset_lane,
     .clk_rx,
@@ -101,7 +102,7 @@ module shell_top (
     .clk                   (clk_lane),
     .rst                   (rst_shell),
     .tx_blocks,
-    .role_in_reset         (rst_lane),
+    .role_in_reset         (link_role_reset),
     .status_rx_not_aligned (rx_not_aligned_lane),
     .word_tx
   );

@@ -47,7 +47,7 @@ module tb_reset_ctrl;
   logic rx_reset = 1'b1;
   logic rx_pll_locked = 1'b0;
   logic rx_aligned = 1'b0;
-  logic rst_shell, rst_lane, role_in_reset, rx_restart, host_reset_lane, rst_rx_link, rst_rx, rst_host, lane_reset_host;
+  logic rst_shell, rst_lane, role_in_reset, link_role_reset, rx_restart, host_reset_lane, rst_rx_link, rst_rx, rst_host, lane_reset_host;
 
   reset_ctrl dut (.*);
 
@@ -92,6 +92,12 @@ module tb_reset_ctrl;
   always @(posedge rst_lane) begin
     #0.1ns;
     check(role_in_reset, "role_in_reset asserted with rst_lane");
+  end
+
+  // The transmit link's copy equals rst_lane at every edge.
+  always @(clk_lane or rst_shell) begin
+    #0.1ns;
+    check(link_role_reset == rst_lane, "link_role_reset differs from rst_lane");
   end
 
   // Pulse widths measured on clk_lane
