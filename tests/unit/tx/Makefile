@@ -87,7 +87,7 @@ $(BUILD)/%.pnr.log: $(BUILD)/%.json
 LEVELS := tx_builders.v0 tx_builders.v1 tx_calendar.v0 tx_calendar.v1 error_injector.v0
 
 levels: $(addprefix $(BUILD)/,$(addsuffix .levels.json,$(LEVELS)))
-	@for f in $^; do echo "== $$(basename $$f .levels.json)"; python3 lut_levels.py $$f --limit 25 || exit 1; done
+	@for f in $^; do echo "== $$(basename $$f .levels.json)"; python3 $(ROOT)/scripts/lut_levels.py endpoints $$f --limit 25 || exit 1; done
 
 $(BUILD)/%.levels.json: $(RTL)
 	@mkdir -p $(BUILD)

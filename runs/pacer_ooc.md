@@ -144,7 +144,7 @@ The register accesses take one cycle more (local registers and decode errors, 3 
 
 ### Logic levels on the listed paths
 
-The LUT levels after the launching flop were counted with `tests/unit/pacer/levels.py` on the out-of-context netlists of variant A (`build/pacer/pacer_a.json` of `flow/pacer_ooc.sh`). A carry chain counts as one level. The column "placed" counts the LUT cells of the worst placed path above, which comes from the whole-lane synthesis and can differ from the unit netlist. With `--max 4` the script fails on the path into `reg_rdata` at c01ed04 (6 levels) and passes at 18a7564.
+The LUT levels after the launching flop were counted with `scripts/lut_levels.py paths NETLIST START END --max N` on the out-of-context netlists of variant A (`build/pacer/pacer_a.json` of `flow/pacer_ooc.sh`). The counter was then a script of the pacer unit, and the merged one prints the same on the pacer netlists of both variants. A carry chain counts as one level. The column "placed" counts the LUT cells of the worst placed path above, which comes from the whole-lane synthesis and can differ from the unit netlist. With `--max 4` the script fails on the path into `reg_rdata` at c01ed04 (6 levels) and passes at 18a7564.
 
 | Path | placed at 839afaa | c01ed04 | 18a7564 |
 |---|---|---|---|

@@ -241,7 +241,7 @@ tx_calendar B: Info:      setup  0.00  6.66 Source entry_a1_TRELLIS_FF_Q_5.DI
 
 ### LUT levels
 
-`make -C tests/unit/tx levels` synthesizes each unit as the role flow does (`synth_ecp5 -nowidelut -noflatten`), flattens it and counts, with `lut_levels.py`, the LUT levels from the nearest register or block RAM output to every register and memory input. A carry chain counts as one level and an asynchronous LUT RAM read as one. The figures are the deepest endpoint of each group, with the launching register:
+`make -C tests/unit/tx levels` synthesizes each unit as the role flow does (`synth_ecp5 -nowidelut -noflatten`), flattens it and counts, with `scripts/lut_levels.py endpoints --limit 25`, the LUT levels from the nearest register or block RAM output to every register and memory input. A carry chain counts as one level and an asynchronous LUT RAM read as one. The figures are the deepest endpoint of each group, with the launching register:
 
 | Path | Variant | c01ed04 | 7f7376f |
 |---|---|---|---|
