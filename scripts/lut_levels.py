@@ -5,13 +5,14 @@ import re
 import sys
 
 # CELL MODEL
-# A LUT and an asynchronous LUT RAM read count as one level each. A carry chain
+# A LUT and an asynchronous LUT RAM read count as one level each. yosys names
+# the LUT RAM's address and data ports as buses (RAD, WAD, DI). A carry chain
 # counts as one level in all, entered through a LUT input of any of its cells,
 # and its carry input adds nothing.
 LEVEL_INPUTS = {
     "LUT4": {"A", "B", "C", "D"},
     "CCU2C": {"A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1"},
-    "TRELLIS_DPR16X4": {"RAD0", "RAD1", "RAD2", "RAD3"},
+    "TRELLIS_DPR16X4": {"RAD"},
 }
 CARRY_INPUTS = {"CCU2C": {"CIN"}}
 REGISTERS = {"TRELLIS_FF", "DP16KD"}
@@ -21,7 +22,7 @@ IGNORED = {"$scopeinfo"}
 CAPTURE_INPUTS = {
     "TRELLIS_FF": {"DI", "M", "CE", "LSR"},
     "DP16KD": None,
-    "TRELLIS_DPR16X4": {"WAD0", "WAD1", "WAD2", "WAD3", "DI0", "DI1", "DI2", "DI3", "WRE"},
+    "TRELLIS_DPR16X4": {"WAD", "DI", "WRE"},
 }
 FLOP_INPUTS = ("DI", "M", "CE", "LSR")
 
@@ -62,7 +63,6 @@ class Netlist:
         self.depth = {}
         self.previous = {}  # bit -> (bit it was reached from, through a carry input)
         self.is_start = None
-        self.unfed_depth = None  # depth of a cell output with no net on its inputs
 
     # NAMES
     def net_name(self, bit):
@@ -122,10 +122,6 @@ class Netlist:
                 stack.pop()
                 continue
             feeding = list(self.fanin(self.driver[current][1]))
-            if not feeding:
-                self.depth[current] = self.unfed_depth
-                stack.pop()
-                continue
             pending = [b for b, _ in feeding if b not in self.depth]
             if pending:
                 if current in opened:
@@ -197,11 +193,8 @@ def group_of(label):
 
 
 def endpoints(netlist, args):
-    # Module inputs start paths as well as registers, because a unit is counted
-    # alone. A cell with no net on its inputs starts a path one level deep, and
-    # its source is shown as "?".
+    # Module inputs start paths as well as registers, because a unit is counted alone.
     netlist.is_start = lambda bit, found: True
-    netlist.unfed_depth = 1
 
     worst = {}
     for name, cell in netlist.cells.items():
@@ -230,12 +223,7 @@ def endpoints(netlist, args):
             continue
         start = netlist.chain(bit)[0][0]
         found = netlist.driver.get(start)
-        if found and found[1]["type"] in LEVEL_INPUTS:
-            source = "?"
-        elif found and found[1]["type"] == "DP16KD":
-            source = found[0]
-        else:
-            source = netlist.bit_name(start)
+        source = found[0] if found and found[1]["type"] == "DP16KD" else netlist.bit_name(start)
         rows.append((levels, group, group_of(source)))
     rows.sort(key=lambda row: (-row[0], row[1]))
 

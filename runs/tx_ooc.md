@@ -258,6 +258,8 @@ tx_calendar B: Info:      setup  0.00  6.66 Source entry_a1_TRELLIS_FF_Q_5.DI
 | block to the injector's count and arm flags | | 6 | 5 into the registered hits, then the join |
 | calendar register address to the answer, `reg_err` and the switch | A, B | 6, 7 | 4 into the address flags, then 5 to 6 |
 
+The counter used for this table looked for the LUT RAM's ports bit by bit (`RAD0`), while yosys names them as buses (`RAD`, `WAD`, `DI`). A read therefore counted as one level with no source, and the write address and data of the LUT RAM were not endpoints. With the ports read as buses, the netlists of 9d8b6c4 give the same depth for every group of both variants. Only the sources of two groups in variant A change, `crcs.bank_data` and `states.bank_data` (2 levels, from `crc_read_client` and `read_address` where the old count showed none).
+
 These counts are ABC's mapping and not a bound that the RTL sets. yosys maps with `abc9 -W 300`, and some 8-bit equalities came out as linear chains of six LUTs. With `abc9 -D 1` on the builders of variant A the deepest groups did not change, so a delay target in the flow would not help these paths.
 
 ### Checks
