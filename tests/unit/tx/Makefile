@@ -4,7 +4,7 @@ MODEL := $(ROOT)/sim/model
 RTL   := $(ROOT)/rtl/lane_pkg.sv $(ROOT)/rtl/common/sync_bit.sv \
          $(ROOT)/rtl/common/lvt_bank.sv $(ROOT)/rtl/common/lvt_ram.sv \
          $(addprefix $(ROOT)/rtl/role/,oh_cross.sv tx_calendar.sv builder_settings.sv packet_builder.sv tx_builders.sv error_injector.sv)
-TESTS    := packets switch_ack switch_no_ack stale_ack far_end registers inject
+TESTS    := packets switch_ack switch_no_ack stale_ack far_end registers seq_after_start inject
 VARIANTS := 0 1
 LINT_TOPS := tx_calendar builder_settings packet_builder tx_builders
 

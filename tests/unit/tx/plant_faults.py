@@ -73,7 +73,7 @@ FAULTS = [
     ("no_starts_stale", "packet_builder.sv", "decide_choice && start_allowed;", "decide_choice && start_allowed && decide_kind == KIND_EMPTY;", "stale_ack"),
     ("no_starts_switch", "packet_builder.sv", "decide_choice && start_allowed;", "decide_choice && start_allowed && decide_kind == KIND_EMPTY;", "switch_ack"),
     ("no_starts_no_ack", "packet_builder.sv", "decide_choice && start_allowed;", "decide_choice && start_allowed && decide_kind == KIND_EMPTY;", "switch_no_ack"),
-    ("live_write_ignored", "common/lvt_ram.sv", "read_live[r][g] = late[r][g] ? late_live[r][g] : |span_live[r][g];", "read_live[r][g] = |span_live[r][g];", "switch_ack"),
+    ("live_write_ignored", "common/lvt_ram.sv", "read_live[r][g] = late[r][g] ? late_live[r][g] : |span_live[r][g];", "read_live[r][g] = |span_live[r][g];", "seq_after_start"),
     ("sequence_host_address", "builder_settings.sv", "sequence_next ? stream_index[7:0] : next_start_stream[1];", "next_start_stream[1];", "registers"),
     ("injection_never_counted", "error_injector.sv", "assign done = |block_done || overhead_late || packet_done;", "assign done = |block_done || overhead_late;", "inject"),
     ("lock_crossing_stuck", "oh_cross.sv", ".in(rx_frame_locked), .out(rx_locked)", ".in(1'b1), .out(rx_locked)", "stale_ack"),

@@ -1148,6 +1148,66 @@ static void test_registers(Bench &bench) {
   bench.run(2000);
 }
 
+// A start decided at x writes the next number at x + 2, and the live-value
+// table holds that write in its own copy at x + 3, when a SEQ read requested
+// at x + 1 reads the table. The read is made only where the stream's previous
+// write came through the other port, so its live flag names the wrong bank.
+// The second calendar reverses the first and moves every client to the other
+// position, so both ports are read this way.
+static void test_seq_after_start(Bench &bench) {
+  configure_lengths(bench, {64, 100, 141, 200});
+  enable_all(bench);
+  bench.install(identity());
+
+  std::vector<int> last_port(STREAMS, 1);  // configuration wrote every SEQ through port 1
+  int due_stream = -1, due_position = 0;
+  bench.each_cycle = [&] {
+    for (int p = 0; p < 2; ++p) {
+      if (!get_bits(bench.top->tx_start_valid, p, 1)) continue;
+      int stream = int(get_bits(bench.top->tx_start_stream, 8 * p, 8));
+      if (stream >= STREAMS) continue;
+      if (last_port[stream] != p && due_stream < 0) due_stream = stream, due_position = p;
+      last_port[stream] = p;
+    }
+  };
+
+  int reads[2] = {0, 0};  // by the position of the start
+  auto read_after_starts = [&](int wanted_0, int wanted_1) {
+    int wanted[2] = {wanted_0, wanted_1};
+    int limit = TX_VARIANT == 0 ? 40000 : 160000;
+    for (int i = 0; i < limit && (reads[0] < wanted[0] || reads[1] < wanted[1]); ++i) {
+      due_stream = -1;
+      bench.step();
+      if (due_stream < 0 || reads[due_position] >= wanted[due_position]) continue;
+      // the start is shown at x + 1, so the request goes out in this cycle
+      int stream = due_stream, position = due_position;
+      uint32_t expected = bench.next_sequence[stream] + 1;
+      bool good;
+      uint32_t value = bench.read(seq_address(stream), &good);
+      if (!good || value != expected)
+        fail("sequence read", "stream %d started at position %d, SEQ read %u, expected %u", stream, position, value,
+             expected);
+      reads[position]++;
+    }
+  };
+
+  // with the identity only the first start of a stream at position 0 qualifies
+  read_after_starts(6, 0);
+  int identity_reads = reads[0] + reads[1];
+  bench.install(reversed(identity()));
+  reads[0] = reads[1] = 0;
+  read_after_starts(6, 6);
+  bench.each_cycle = nullptr;
+  bench.run(TX_VARIANT == 0 ? 4000 : 16000);
+
+  char detail[120];
+  std::snprintf(detail, sizeof detail, "(%d reads with the first calendar, then %d and %d at positions 0 and 1)",
+                identity_reads, reads[0], reads[1]);
+  verdict("SEQ read in the cycle of the live-value table's late write returns the next number",
+          identity_reads >= 6 && reads[0] >= 6 && reads[1] >= 6 && failure_counts["sequence read"] == 0, detail);
+  verdict("packets carried on", bench.packets > 100);
+}
+
 // Every kind of the error injector, each checked against the errors it must
 // cause in the decoder and nothing else.
 static const uint32_t INJECT = 0x00050000, INJECT_MASK = 0x00050004, INJECTED = 0x00050008;
@@ -1241,6 +1301,7 @@ int main(int argc, char **argv) {
   else if (test == "stale_ack") test_stale_ack(bench);
   else if (test == "far_end") test_far_end(bench);
   else if (test == "registers") test_registers(bench);
+  else if (test == "seq_after_start") test_seq_after_start(bench);
   else if (test == "inject") test_inject(bench);
   else {
     std::printf("FAIL unknown test %s\n", test.c_str());
