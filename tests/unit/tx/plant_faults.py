@@ -35,7 +35,7 @@ FAULTS = [
     ("no_recent_forwarding", "packet_builder.sv", "fetch_from_recent[q]  <= current_valid[q] &&", "fetch_from_recent[q]  <= 1'b0 &&", "switch_ack"),
     ("no_crc_forwarding", "packet_builder.sv", "decide_crc_from_current[q] <= current_valid[q] &&", "decide_crc_from_current[q] <= 1'b0 &&", "switch_ack"),
     ("sequence_step", "builder_settings.sv", "sequence_write_data[p] = held_sequence[p] + 32'd1;", "sequence_write_data[p] = held_sequence[p] + 32'd2;", "packets"),
-    ("length_check_off", "builder_settings.sv", "reg_wdata >= 32'd64 && reg_wdata <= 32'd9216", "reg_wdata <= 32'd9216", "registers"),
+    ("length_check_off", "builder_settings.sv", "request_wdata >= 32'd64 && request_wdata <= 32'd9216", "request_wdata <= 32'd9216", "registers"),
     ("no_register_ack", "builder_settings.sv", "reg_ack   <= reply_valid;", "reg_ack   <= 1'b0;", "registers"),
     ("overhead_crc_seed", "tx_calendar.sv", "oh0_crc_next = 16'hFFFF;", "oh0_crc_next = 16'hFFFE;", "packets"),
     ("frame_index_wrap", "tx_calendar.sv", "frame <= frame == 6'(MULTIFRAME - 1)", "frame <= frame == 6'(MULTIFRAME - 2)", "packets"),
