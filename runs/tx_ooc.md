@@ -276,3 +276,46 @@ The injection scenario had restored the bench's failure count after its verdict,
 - The settings block RAM into the start state (59 endpoints) and the signature block RAM into `fetch_signature` (39 endpoints) are unchanged. Both start at a block RAM output without its register and have two LUT levels after the long wire.
 - None of this has been placed on the full die. The integrator runs the full-size placements. Only seed 1 was run out of context, with no hold figures, and the injector has no `make ooc` target.
 - The builders grow by 615 LUT4 and 278 FF in variant A and by 683 LUT4 and 330 FF in B. We have not broken this down. The split selects with their copies per 16 data bits, the block layout and the FCS lane choices are the new logic.
+
+## Late live-value write in the transmit bench
+
+The planted fault `live_write_ignored` makes `lvt_ram` ignore a write that is still held in the live-value table's own copy, so a read in that cycle takes the bank named by the old live flag. The `lvt_ram` bench catches it, but no transmit scenario did, and none could through the client state. The loop state and CRC tables are written by the builder that serves the client, so a late write disagrees with the flag only when the client's previous write came from the other position. That is the first visit after a calendar switch, and the visit after it comes a whole calendar round later (10 cycles in A, 40 in B). The short returns after a switch (two to four cycles) follow the last visit at the old position, whose flag already names that position.
+
+The sequence table can show the fault, because every SEQ write and every SEQ read of the host goes through its port 1. The timing below follows the stream settings and per-client state sections of the transmit notes, with the request registered twice before it addresses the table:
+
+| Cycle | Start by a builder | SEQ read by the host |
+|---|---|---|
+| x | start decided, stream's number read | |
+| x + 1 | `tx_start_valid` | request on the register port |
+| x + 2 | next number written to the banks | request registered at `builder_settings` |
+| x + 3 | write held in the table's own copy | table read |
+| x + 4 | live flag written | |
+
+### Fix
+
+The new scenario `seq_after_start` configures every stream, so that every SEQ was last written through port 1, and installs the identity calendar. It watches `tx_start_valid`, and in the cycle it shows a start at the other position from the stream's last write, it requests a SEQ read of that stream and expects the number after the one the start took. Six such reads follow starts at position 0. It then installs the reversed calendar, which moves every client to the other position, and makes six reads after starts at each position, so the flag is read wrong in both directions when the fault is planted.
+
+### Results
+
+At 484224a `make -C tests/unit/tx` passed 112 of 112 (the new scenario adds three checks in each variant).
+
+| Fault `live_write_ignored` | Scenario | Result |
+|---|---|---|
+| as planted before | `switch_ack` | missed, every check passed |
+| now | `seq_after_start` | caught, 18 of 18 reads wrong |
+| SEQ read requested one cycle later (bench edited for this trial only) | `seq_after_start` | missed |
+
+```
+error sequence read: stream 70 started at position 0, SEQ read 3200854185, expected 3200854186
+error sequence read: stream 3 started at position 0, SEQ read 381205371, expected 381205372
+FAIL SEQ read in the cycle of the live-value table's late write returns the next number (6 reads with the first calendar, then 6 and 6 at positions 0 and 1)
+```
+
+The whole planted set of `plant_faults.py` (the command of `make faults`, with three jobs instead of four) was run at 484224a and took 7 min 44 s. 61 of 62 faults were caught. `length_check_off` was not planted, because its text in `builder_settings` had been renamed from `reg_wdata` to `request_wdata` in 257ad1a, so that row had not been planted since. At 7294af7 the row follows the renamed line, and the fault is caught by `registers` (a `LENGTH` of 63 is answered done and 63-byte packets go out). The whole set run again at 7294af7 caught 62 of 62 in 2 min 35 s, most of the compilations then coming from the compiler cache.
+
+### Not checked
+
+- The planted faults build variant A only, so the fault was not planted in variant B, where the scenario passes clean.
+- The scenario reaches the late write through the sequence table only. The late write into the loop state and CRC tables stays covered by the `lvt_ram` bench alone, for the reason above.
+- No planted fault makes the checks `control` and `header` or the verdict on the injector's registers fail.
+- The transmit unit's planted faults are not part of CI.
