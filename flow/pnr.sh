@@ -2,36 +2,60 @@
 set -uo pipefail
 out=$1; json=$2; seed=$3; shift 3
 mkdir -p "$out"
-rm -f "$out"/{report.json,routed.json,lane.sdf,lane.config,lane.bit,hold.json,hold.txt,netdump.json}
+rm -f "$out"/{placed.json,route_input.json,report.json,routed.json,lane.sdf,lane.config,lane.bit,hold.json,hold.txt,netdump.json}
 
-# PLACE AND ROUTE
+# PLACE
 # The static placer places the full lane in about 25 minutes with less wire
-# than the analytic placer, which took 75 minutes. router2 came within 500
-# overused wires of a route where router1 stalled. TIMING_ALLOW_FAIL=1 lets a
-# trial run that misses timing write its results; the report marks such a run,
-# and a release run never sets it. The net dump before routing keeps the
-# placed wire estimates for scripts/placed_paths.py, because nextpnr prints
-# its critical paths only after routing. PNR_TIMEOUT (seconds, 0 for none)
-# stops a run that does not converge, and a stopped run reports no timing.
-# PLACER overrides the placer; the analytic placer (heap) is given no cell
-# placement timeout, because its default gives up on a design of this size.
-# router2 runs with its alternate weights, which on the same placement of
-# variant B held the overused wires between 2,934 and 5,500 for 290
-# iterations where the default weights turned back up after 5,490.
+# than the analytic placer, which took 75 minutes. PLACER overrides it; the
+# analytic placer (heap) is given no cell placement timeout, because its
+# default gives up on a design of this size. TIMING_ALLOW_FAIL=1 lets a trial
+# run that misses timing write its results; the report marks such a run, and
+# a release run never sets it. PNR_TIMEOUT (seconds, 0 for none) stops either
+# stage of a run that does not converge, and a stopped run reports no timing.
+# PLACED names a placement to route instead of placing again, and PLACE_ONLY=1
+# stops after placement.
 allow=()
 [ "${TIMING_ALLOW_FAIL:-0}" = 1 ] && allow=(--timing-allow-fail)
 placer=(--placer "${PLACER:-static}")
 [ "${PLACER:-static}" = heap ] && placer+=(--placer-heap-cell-placement-timeout 0)
-router=(--router "${ROUTER:-router2}")
-[ "${ROUTER:-router2}" = router2 ] && router+=(--router2-alt-weights)
-echo "$json seed $seed placer ${placer[*]} router ${router[*]} timeout ${PNR_TIMEOUT:-0} ${allow[*]} $*" > "$out/command.txt"
-NET_DUMP=$out/netdump.json timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-  --json "$json" --lpf constr/lane.lpf \
-  "${placer[@]}" "${router[@]}" --threads 2 --seed "$seed" "${allow[@]}" \
-  --report "$out/report.json" --write "$out/routed.json" --sdf "$out/lane.sdf" \
-  --textcfg "$out/lane.config" --pre-route flow/net_dump.py --log "$out/nextpnr.log" --quiet "$@"
-status=$?
-[ $status -eq 124 ] && echo "stopped after PNR_TIMEOUT=${PNR_TIMEOUT}s" >> "$out/nextpnr.log"
+router=${ROUTER:-router2}
+route_timing=${ROUTE_TIMING:-1}
+echo "$json seed $seed placer ${placer[*]} router $router timing-driven $route_timing" \
+  "placed ${PLACED:-here} timeout ${PNR_TIMEOUT:-0} ${allow[*]} $*" > "$out/command.txt"
+if [ -n "${PLACED:-}" ]; then
+  cp "$PLACED" "$out/placed.json" && cp "$(dirname "$PLACED")/place.log" "$out/place.log"
+  status=$?
+else
+  timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+    --json "$json" --lpf constr/lane.lpf "${placer[@]}" --threads 2 --seed "$seed" "${allow[@]}" \
+    --no-route --write "$out/placed.json" --log "$out/place.log" --quiet "$@"
+  status=$?
+  [ $status -eq 124 ] && echo "stopped after PNR_TIMEOUT=${PNR_TIMEOUT}s" >> "$out/place.log"
+fi
+[ "${PLACE_ONLY:-0}" = 1 ] && exit $status
+
+# ROUTE
+# The placed design is routed in a run of its own, so a router setting can be
+# tried on a placement without placing again. router2 runs with its alternate
+# weights, which on one placement of variant B held the overused wires between
+# 2,934 and 5,500 for 290 iterations where the default weights turned back up
+# after 5,490. ROUTE_TIMING=0 routes without timing weights. The net dump
+# before routing keeps the placed wire estimates for scripts/placed_paths.py,
+# because nextpnr prints its critical paths only after routing.
+if [ $status -eq 0 ] && [ -f "$out/placed.json" ]; then
+  python3 flow/route_settings.py "$out/placed.json" "$out/route_input.json" --router "$router" \
+    --timing-driven "$route_timing" --alt-weights "$([ "$router" = router2 ] && echo 1 || echo 0)" || status=1
+fi
+if [ $status -eq 0 ]; then
+  PLACE_LOG=$out/place.log NET_DUMP=$out/netdump.json timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 \
+    --85k --package CABGA554 --speed 8 --json "$out/route_input.json" --no-pack --no-place \
+    --threads 2 --seed "$seed" "${allow[@]}" \
+    --pre-route flow/route_clocks.py --pre-route flow/net_dump.py \
+    --report "$out/report.json" --write "$out/routed.json" --sdf "$out/lane.sdf" \
+    --textcfg "$out/lane.config" --log "$out/nextpnr.log" --quiet
+  status=$?
+  [ $status -eq 124 ] && echo "stopped after PNR_TIMEOUT=${PNR_TIMEOUT}s" >> "$out/nextpnr.log"
+fi
 
 # BITSTREAM
 if [ -f "$out/lane.config" ]; then

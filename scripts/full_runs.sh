@@ -11,9 +11,9 @@ status=0
 # routed, because the lock needs only the bels.
 lock=flow/shell_placement.json
 if [ ! -f "$lock" ]; then
-  SHELL_LOCK= flow/pnr.sh "$out/reference" "$json_a" "$first_seed" --pre-place flow/preplace.py --no-route \
+  SHELL_LOCK= PLACE_ONLY=1 flow/pnr.sh "$out/reference" "$json_a" "$first_seed" --pre-place flow/preplace.py \
     > "$out/reference.out" 2>&1
-  python3 scripts/shell_lock.py "$out/reference/routed.json" "$out/shell_placement.json" \
+  python3 scripts/shell_lock.py "$out/reference/placed.json" "$out/shell_placement.json" \
     --run "reference placement, variant A, seed $first_seed" || exit 1
   lock=$out/shell_placement.json
 fi

@@ -8,13 +8,13 @@ from shell_cells import shell_placement
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("routed")
+    parser.add_argument("placed")
     parser.add_argument("output")
     parser.add_argument("--run", required=True, help="name of the reference run, recorded in the file")
     args = parser.parse_args()
 
-    routed = json.load(open(args.routed))
-    placement = shell_placement(routed)
+    placed = json.load(open(args.placed))
+    placement = shell_placement(placed)
     lock = {
         "generated_by": "scripts/shell_lock.py",
         "reference_run": args.run,
