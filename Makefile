@@ -16,10 +16,10 @@ digest = $(shell cat $(1) | sha256sum | cut -c1-16)$(shell echo '$(2)' | sha256s
 
 SHELL_RTL := rtl/lane_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/shell/*.sv)) rtl/lane_top.sv
 SHELL_RTL := $(filter-out rtl/shell/gearing_bringup_top.sv,$(SHELL_RTL))
-SHELL_KEY := $(call digest,$(SHELL_RTL) flow/synth_shell.sh flow/lane_role_bb.sv)
+SHELL_KEY := $(call digest,$(SHELL_RTL) flow/synth_shell.sh flow/memory_check.sh flow/lane_role_bb.sv)
 SHELL_JSON := $(BUILD)/shell/$(SHELL_KEY)/shell.json
 
-ROLE_FLOW := flow/synth_role.sh flow/small_resets.py
+ROLE_FLOW := flow/synth_role.sh flow/small_resets.py flow/memory_check.sh
 role_key = $(call digest,$(RTL) $(ROLE_FLOW),$(1) $(DATA_CYCLES))
 ROLE_JSON_A := $(BUILD)/role/A-$(call role_key,0)/role.json
 ROLE_JSON_B := $(BUILD)/role/B-$(call role_key,1)/role.json
@@ -60,7 +60,7 @@ mutants:
 	python3 scripts/mutants.py run --work $(BUILD)/mutants --jobs $(MUTANT_JOBS)
 
 # SYNTHESIS
-$(SHELL_JSON): $(SHELL_RTL) flow/synth_shell.sh flow/lane_role_bb.sv
+$(SHELL_JSON): $(SHELL_RTL) flow/synth_shell.sh flow/memory_check.sh flow/lane_role_bb.sv
 	flow/synth_shell.sh $(@D) $(SHELL_RTL)
 
 $(ROLE_JSON_A): $(RTL) $(ROLE_FLOW)

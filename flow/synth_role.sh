@@ -3,6 +3,10 @@ set -euo pipefail
 out=$1; variant=$2; data_cycles=$3; shift 3
 mkdir -p "$out"
 export TMPDIR=/tmp
+# Threaded opt_clean in yosys 0.69 gives different netlists of the same
+# source from run to run. On the role some lacked the write ports of live
+# memories and one run crashed. One thread gives the same netlist every time.
+export YOSYS_MAX_THREADS=1
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 # UP TO FLOP MAPPING
@@ -13,6 +17,7 @@ yosys -q -l "$out/synth.log" -p "
   delete =A:blackbox =A:whitebox %u
   write_json $out/generic.json
 "
+flow/memory_check.sh "$out/synth.log"
 
 # SMALL RESET GROUPS
 # A synchronous reset from logic that reaches at most four flops goes into the

@@ -5,6 +5,10 @@ BUILD  := $(ROOT)/build/tb
 CXX    ?= g++
 CXXFLAGS := -std=c++17 -O2 -Wall -Wextra
 
+# yosys runs on one thread here too, as in the synthesis flow, because its
+# threaded opt_clean did not give the same netlist from run to run.
+export YOSYS_MAX_THREADS := 1
+
 MODEL_SOURCES := $(addprefix $(ROOT)/sim/model/,line_format.cpp packet.cpp receive_model.cpp tx_reference.cpp)
 BENCH_SOURCES := $(addprefix $(ROOT)/sim/tb/,line_device.cpp dut_model.cpp host_model.cpp tx_checker.cpp)
 MODEL_HEADERS := $(wildcard $(ROOT)/sim/model/*.h) $(wildcard $(ROOT)/sim/tb/*.h)
@@ -126,7 +130,7 @@ xcheck: $(foreach v,$(VARIANTS),$(BUILD)/xcheck-$(v)/sim)
 SYNTH_ARGS := -s --no-print-directory -C $(ROOT) BUILD=$(BUILD)/synth DATA_CYCLES=$(DATA_CYCLES)
 
 define netlist_rule
-$(BUILD)/netlist-$(1)/lane_syn.v: $(RTL) $(addprefix $(ROOT)/flow/,synth_shell.sh synth_role.sh small_resets.py stitch.sh lane_role_bb.sv)
+$(BUILD)/netlist-$(1)/lane_syn.v: $(RTL) $(addprefix $(ROOT)/flow/,synth_shell.sh synth_role.sh small_resets.py memory_check.sh stitch.sh lane_role_bb.sv)
 	@mkdir -p $$(@D)
 	json=$$$$($(MAKE) $(SYNTH_ARGS) --eval 'lane-json: ; @echo $$$$(LANE_JSON_$(1))' lane-json) && \
 	  $(MAKE) $(SYNTH_ARGS) $$$$json && \
