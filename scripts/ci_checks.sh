@@ -24,6 +24,11 @@ if command -v ccache > /dev/null; then
   export OBJCACHE=ccache CCACHE_DIR=$PWD/${BUILD:-build}/ccache CCACHE_BASEDIR=$PWD
 fi
 
+# YOSYS THREADS
+# Every yosys run of the checks uses one thread, because threaded opt_clean in
+# yosys 0.69 lost memories, crashed or hung in some runs of the same input.
+export YOSYS_MAX_THREADS=1
+
 # STEP RUNNER
 # A step that prints its own "N passed, N failed" line adds its counts, any
 # other step counts as one check. A step that exits non-zero, times out or
