@@ -164,6 +164,8 @@ Running
      - the smoke case alone
    * - ``make -C tests/top netlist``
      - the smoke case on the stitched netlist of the top-level synthesis stages (shell, role, stitch) with frames of 200 data cycles, built in ``build/tb/synth``, with the ECP5 cell models read from ``yosys-config --datdir``
+   * - ``tests/cases/opt_clean_threads/repeat.sh [RUNS]``
+     - outside CI: ``opt_clean`` on twelve small memories with the thread pool forced on, RUNS times (100 by default), failing unless every run keeps every memory and ends normally. It fails with yosys 0.69 and more than one thread (``YOSYS_MAX_THREADS``, 4 by default).
    * - ``make -C tests/top xcheck``
      - the four-state Icarus run of both variants on the RTL as yosys elaborates it, which waits for the lane reset to be released (read from the reset net, as no pin shows it) and fails on any unknown or floating control output in the 20 us after it
    * - ``make -C tests/top coverage``
@@ -212,7 +214,13 @@ The runs below were made on the RTL of commit dc008a7 with the bench of that com
    * - ``netlist``, both variants, before the block RAM model
      - failed in both, alike. The PLLs locked, receive trained and aligned, and every host command was answered in order with status 0 and good CRCs, but every read returned 0, so the case stopped at its first calendar switch. The cause was the DP16KD cell: yosys's ECP5 cell library declares it as a black box only, so in the netlist model every block RAM output read 0, in the host bridge's response path and in the builders' settings among others. (A netlist from one flat ``synth_ecp5`` run passed the register case, which pointed at the split flow, but that run was built after the model below existed.)
    * - ``netlist``, both variants, with ``sim/ecp5/DP16KD.sv``
-     - passes in both. Variant A: 641 checks and 0 failures in 1,210 s, on a netlist synthesized from the RTL of 5793eff. Variant B: 830 checks and 0 failures in 1,342 s, on a netlist synthesized from the RTL of b610dfb, which registers the role's outputs in the shell. Both ran the smoke case of a6f3968. After the timing work, variant A passes again on a netlist synthesized from the RTL of 839afaa (641 checks, 0 failures, 1,380 s of wall time beside other runs), with the smoke case as of that commit, and variant B passes on a netlist synthesized at 51c40f5 with the small-reset step of the role synthesis (827 checks, 0 failures, 1,386 s beside place-and-route runs). Variant A fails on its netlist at c5c6c7e (same RTL): 641 checks, 2 failed, 1,205 s. Every statistics counter of the 160 streams reads 0 after the run (320 counters differ from the model) and the latency check is 99 to 391 cycles off. The register reads and writes earlier in the case pass. The RTL of the same commit passes the same case in CI, so the synthesized netlist of variant A does not behave like its RTL. Two more netlists of the same RTL were built to separate the synthesis flow from the RTL: with the role synthesis of c01ed04 (one yosys pass, no small-reset step) the case fails as well (160 receive counters read 0, the same latency error), and with the two-pass flow of c5c6c7e but no flop marked (limit 0) it passes (641 checks, 0 failures, 1,312 s). So the failure follows the synthesized structure, not the small-reset step alone. The cause is not found. The block RAM model is checked against RTL by ``tests/unit/bram`` (36-bit and 9-bit shapes, Icarus and Verilator, three planted model faults caught). The netlist models are compiled without optimization, because gcc spent over an hour per file on them at -O2.
+     - passes in both. Variant A: 641 checks and 0 failures in 1,210 s, on a netlist synthesized from the RTL of 5793eff. Variant B: 830 checks and 0 failures in 1,342 s, on a netlist synthesized from the RTL of b610dfb, which registers the role's outputs in the shell. Both ran the smoke case of a6f3968. After the timing work, variant A passes again on a netlist synthesized from the RTL of 839afaa (641 checks, 0 failures, 1,380 s of wall time beside other runs), with the smoke case as of that commit, and variant B passes on a netlist synthesized at 51c40f5 with the small-reset step of the role synthesis (827 checks, 0 failures, 1,386 s beside place-and-route runs). Variant A failed on its netlist at c5c6c7e (see the next row). The block RAM model is checked against RTL by ``tests/unit/bram`` (36-bit and 9-bit shapes, Icarus and Verilator, three planted model faults caught). The netlist models are compiled without optimization, because gcc spent over an hour per file on them at -O2.
+   * - ``netlist``, variant A, c5c6c7e, synthesized on yosys's thread pool
+     - failed: 641 checks, 2 failed, 1,205 s. Every statistics counter of the 160 streams read 0 (320 counters differ from the model) and the latency check was 99 to 391 cycles off, while the RTL of the same commit passed. The netlist has no statistics store. In the first pass of the role synthesis, one ``opt_clean`` call removed 317 cells where a run of the same commands on the same RTL removed 264, and ``opt_mem`` then removed all 615 bits of ``statistics.store.rows`` as never written. A one-pass synthesis of the same RTL lost the receive calendar's two memories instead (160 RX_PACKETS counters read 0), and a two-pass one with no flop marked lost none and passed (641 checks, 1,312 s). Repeated runs of the first pass on the RTL of 9d8b6c4 gave 7 identical logs in 9, one run that lost 10 checker banks and one crash in ``opt_clean``, and 6 identical logs in 6 on one thread (``runs/netlist_threads.md``).
+   * - ``netlist``, yosys on one thread, 2930f28 (RTL of 9d8b6c4)
+     - variant A passes: 641 checks, 0 failures, 1,298 s. Variant B passes: 827 checks, 0 failures, 1,718 s. The shell and role synthesis now export ``YOSYS_MAX_THREADS=1`` and stop when ``flow/memory_check.sh`` finds a memory removed as never written. The check fails on the logs of both failing netlists of c5c6c7e and passes on the passing one.
+   * - ``tests/cases/opt_clean_threads/repeat.sh``, 17d3ae4
+     - with four threads 67 of 100 runs clean, 9 lost a memory and 24 crashed or hung. With one thread 200 of 200 clean.
    * - ``make lint`` after the report change
      - clean in both variants
    * - receive unit tests after the report change

@@ -28,7 +28,7 @@ Both share one shell (link gearing and deskew, clocking, host bridge, register b
 
 ## Build and test
 
-The tools are yosys (with `read_slang`), nextpnr-ecp5, ecppack with the Trellis database, Verilator, Icarus Verilog, g++ and Python 3. Make `build/` a link to a scratch folder first, or let the Makefile create it.
+The tools are yosys (with `read_slang`), nextpnr-ecp5, ecppack with the Trellis database, Verilator, Icarus Verilog, g++ and Python 3. Make `build/` a link to a scratch folder first, or let the Makefile create it. yosys runs on one thread in the synthesis flow and in CI, because its threaded `opt_clean` is unreliable (known issue 6).
 
 ```
 make test          # CI: constraints, lint, unit benches, top-level cases of both variants, synthesis, pack, planted faults
@@ -52,7 +52,7 @@ Figures below name the commit or run record they come from. The current state of
 | Top-level bench against the reference model, both variants | 33 of 33 runs pass at dc008a7; the CI set of 10 passes at 2502156 | `doc/verification.rst`, `runs/ci.md` |
 | Line coverage of the RTL by the testbench | 96.7% (93.1% with elaboration-only functions) at dc008a7 | `doc/verification.rst` |
 | Four-state run | 3 passed in each variant | `doc/verification.rst` |
-| Smoke case on the synthesized netlist | **fails in variant A** at c5c6c7e (statistics read 0, 2 of 641 checks), passed at 839afaa; variant B passes at 51c40f5 (827 checks, 1,386 s) | `doc/verification.rst` |
+| Smoke case on the synthesized netlist | passes in variant A at 2930f28 (641 checks, 1,298 s) and in variant B (827 checks, 1,718 s), with yosys on one thread; it failed in variant A at c5c6c7e because threaded `opt_clean` dropped the statistics store | `doc/verification.rst`, `runs/netlist_threads.md` |
 | Planted faults | every active row caught at 2502156 (M01, M02, M05 to M08), M03 and M04 shown equivalent | `runs/mutants.md`, `runs/ci.md` |
 | Pin and bank plan, gearing bring-up | every port has a pin and I/O standard; one PLL and one SCLK per side | `doc/pins.rst`, `runs/gearing_bringup.md` |
 | Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 127.7 and 118.1 MHz (7f7376f), checkers 154.5 and 136.7 MHz (a17ef19), statistics 127.3 and 126.5 MHz (a227fbc), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md` |
@@ -71,7 +71,7 @@ Each item has its reason and the record that shows it.
 3. **The lock costs variant A routing.** Variant A routes worse with either lock (best 10,719 with the old one, 11,864 with the new one) than without it (4,332), while variant B routes about as well with the new lock as without it once the block RAM rows are in (5,490 against 5,261). The packer's pairing of LUTs with flops depends on the whole netlist, so the lock now sets each locked flop's data input (`DI` or `M`) from the lock; before that fix (2502156) no locked run could be routed (`runs/legalisation.md`). The strict legalisation stalls of 839afaa were caused by synchronous resets from logic holding a tile's LSR for one to four flops, and are gone since 125b1fd.
 4. **LUT sites above the estimate.** At 2502156 the variants count 52,720 and 52,456 LUT4 equivalents, 5.4% and 4.9% over 50,000, and use 57,894 and 56,010 LUT sites after packing. The timing work added copied control flops, registered boundaries and staged lookups. Nothing was trimmed to meet the estimate.
 5. **CI time.** A clean clone of 2502156 passed in 18 min 38 s on the shared machine, within the twenty-minute aim, but the time depends on the load: the last landing's CI (c01ed04) took 1,734 s (`runs/ci.md`).
-6. **The netlist of variant A does not behave like its RTL.** The smoke case on the synthesized netlist of variant A fails at c5c6c7e: every statistics counter reads 0 after the run and the latency check is off, while the RTL passes the same case and variant B's netlist passes. It passed at 839afaa. Between the two, the units' timing work was merged and the role synthesis gained the small-reset step (125b1fd). A netlist of the same RTL from the older one-pass synthesis fails too, and one from the two-pass flow with no flop marked passes, so the failure follows the synthesized structure rather than one flow step. The cause is not found (`doc/verification.rst`).
+6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69, `opt_clean` runs on a thread pool and on the same input it sometimes removes the write ports of live memories, crashes or hangs. It removed the statistics store from the netlist of variant A at c5c6c7e, so every counter read 0 in the smoke case, and in repeated runs of the role's first pass it lost ten checker banks once and crashed once in nine runs (`tests/cases/opt_clean_threads/repeat.sh` shows it on twelve small memories). The synthesis flow, the top-level netlist and four-state builds and every CI step now run yosys on one thread (`YOSYS_MAX_THREADS=1`), which lengthened the coarse stage of the role's first pass from 80 to 84 s to 100 to 146 s in our runs, and synthesis stops when a memory is removed as never written. The smoke case passes on both netlists at 2930f28. Netlists made before 2930f28, including those of the place-and-route runs, were synthesized on the pool, and the out-of-context scripts still use it when run by hand (`runs/netlist_threads.md`).
 7. **Not yet run or not caught.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The transmit bench misses the planted fault `live_write_ignored` of the live-value table's late write (the `lvt_ram` bench catches it; the transmit table is not part of CI). The statistics events loop still has eight LUT levels. The receive unit's planted fault `locked_kept_in_rx_reset` is caught again since a17ef19.
 8. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, so the transmit pair-to-pair skew budget rests on the data sheet, and its figures are marked as assumed (`doc/clocks.rst`).
 9. **The 176-stream release** has only been built as the pacer array alone (144.9 MHz out of context at 4e2c1f7, `runs/pacer_ooc.md`).
