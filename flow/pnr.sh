@@ -19,7 +19,7 @@ allow=()
 placer=(--placer "${PLACER:-static}")
 [ "${PLACER:-static}" = heap ] && placer+=(--placer-heap-cell-placement-timeout 0)
 router=${ROUTER:-router2}
-route_timing=${ROUTE_TIMING:-1}
+route_timing=${ROUTE_TIMING:-0}
 echo "$json seed $seed placer ${placer[*]} router $router timing-driven $route_timing" \
   "placed ${PLACED:-here} timeout ${PNR_TIMEOUT:-0} ${allow[*]} $*" > "$out/command.txt"
 if [ -n "${PLACED:-}" ]; then
@@ -39,7 +39,12 @@ fi
 # tried on a placement without placing again. router2 runs with its alternate
 # weights, which on one placement of variant B held the overused wires between
 # 2,934 and 5,500 for 290 iterations where the default weights turned back up
-# after 5,490. ROUTE_TIMING=0 routes without timing weights. The net dump
+# after 5,490. Routing runs without timing weights: router2 scales an arc's
+# congestion cost down by up to twenty times as its criticality nears 1, and
+# with thousands of near-critical arcs it stalled or turned back. Without them
+# the same two placements came down to 578 (A, unlocked) and 1,697 (B, locked)
+# overused wires, against best figures of 4,332 and 2,934 with them, though
+# neither routed. ROUTE_TIMING=1 restores them. The net dump
 # before routing keeps the placed wire estimates for scripts/placed_paths.py,
 # because nextpnr prints its critical paths only after routing.
 if [ $status -eq 0 ] && [ -f "$out/placed.json" ]; then
