@@ -11,6 +11,8 @@ parser.add_argument("output")
 parser.add_argument("--router", required=True)
 parser.add_argument("--timing-driven", type=int, choices=(0, 1), required=True)
 parser.add_argument("--alt-weights", type=int, choices=(0, 1), default=0)
+parser.add_argument("--set", action="append", default=[], metavar="KEY=VALUE",
+                    help="another router2 setting, such as router2/bbMargin/x=6")
 arguments = parser.parse_args()
 
 design = json.load(open(arguments.placed))
@@ -25,5 +27,10 @@ for key in ("place", "pack"):
 settings["router"] = arguments.router
 settings["timing_driven"] = format(arguments.timing_driven, "032b")
 settings["router2/alt-weights"] = format(arguments.alt_weights, "032b")
+for item in arguments.set:
+    key, separator, value = item.partition("=")
+    if not separator or not key.startswith("router2/") or not value:
+        raise SystemExit(f"--set {item}: expected router2/NAME=VALUE")
+    settings[key] = value
 with open(arguments.output, "w") as handle:
     json.dump(design, handle)

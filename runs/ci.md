@@ -236,3 +236,23 @@ ok    pack                            1 passed    0 failed    59s
 ```
 
 The other steps (constraints, lint, the bram, cdc, hold, host and link units) passed as well. Synthesis and the planted faults are now the longest steps. The role synthesis runs in two yosys passes since 125b1fd, which did not make the step longer than before (1,053 s against 1,128 s at f600060).
+
+## Clean clone of ac997d9
+
+A clean clone of ac997d9 (routing without timing weights, the new lock, the shell reset flop, yosys on one thread in every CI step) was run on a newly set-up machine as `env -i PATH=... HOME=$(mktemp -d) CI=true bash .ci/run`, beside the synthesis of both variants (three yosys processes on one thread each) and nothing else. It passed in 8 min 42 s from the apt step to the last line:
+
+```
+ok    top-A                           5 passed    0 failed   431s
+ok    top-B                           5 passed    0 failed   441s
+ok    synth                           1 passed    0 failed   500s
+ok    mutants                         6 passed    0 failed   485s
+ok    unit-pacer                      4 passed    0 failed   335s
+ok    unit-tx                       112 passed    0 failed    36s
+ok    unit-rx                        28 passed    0 failed    45s
+ok    unit-stats                     14 passed    0 failed    69s
+ok    boundary                       32 passed    0 failed     3s
+ok    pack                            1 passed    0 failed    18s
+306 passed, 0 failed
+```
+
+The other steps (constraints, lint, the bram, cdc, hold, host and link units) passed as well. Synthesis is the longest step, on one yosys thread: 500 s here against 1,053 s with the thread pool at 2502156 on a machine at load 20 to 58.
