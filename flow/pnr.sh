@@ -21,7 +21,7 @@ placer=(--placer "${PLACER:-static}")
 router=${ROUTER:-router2}
 route_timing=${ROUTE_TIMING:-0}
 echo "$json seed $seed placer ${placer[*]} router $router timing-driven $route_timing" \
-  "placed ${PLACED:-here} route-set '${ROUTE_SET:-}' timeout ${PNR_TIMEOUT:-0} ${allow[*]} $*" > "$out/command.txt"
+  "placed ${PLACED:-here} route-set '${ROUTE_SET-router2/bbMargin/x=8 router2/bbMargin/y=8}' timeout ${PNR_TIMEOUT:-0} ${allow[*]} $*" > "$out/command.txt"
 if [ -n "${PLACED:-}" ]; then
   cp "$PLACED" "$out/placed.json" && cp "$(dirname "$PLACED")/place.log" "$out/place.log"
   status=$?
@@ -45,13 +45,17 @@ fi
 # the same two placements came down to 578 (A, unlocked) and 1,697 (B, locked)
 # overused wires, against best figures of 4,332 and 2,934 with them, though
 # neither routed. ROUTE_TIMING=1 restores them. ROUTE_SET holds further
-# router2 settings as space-separated KEY=VALUE pairs (router2/bbMargin/x=6). The net dump
+# router2 settings as space-separated KEY=VALUE pairs. By default it widens
+# the box each arc may search from 3 to 8 tiles beyond its own bounding
+# box, which brought the best overuse of the locked placements from 4,446 to
+# 3,705 wires (A) and from 1,944 to 1,703 (B) in the same time; a heavier
+# congestion history (router2/histCongWeight=2.0) made them far worse. The net dump
 # before routing keeps the placed wire estimates for scripts/placed_paths.py,
 # because nextpnr prints its critical paths only after routing.
 if [ $status -eq 0 ] && [ -f "$out/placed.json" ]; then
   python3 flow/route_settings.py "$out/placed.json" "$out/route_input.json" --router "$router" \
     --timing-driven "$route_timing" --alt-weights "$([ "$router" = router2 ] && echo 1 || echo 0)" \
-    $(for item in ${ROUTE_SET:-}; do printf -- '--set %s ' "$item"; done) || status=1
+    $(for item in ${ROUTE_SET-router2/bbMargin/x=8 router2/bbMargin/y=8}; do printf -- '--set %s ' "$item"; done) || status=1
 fi
 if [ $status -eq 0 ]; then
   PLACE_LOG=$out/place.log NET_DUMP=$out/netdump.json timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 \
