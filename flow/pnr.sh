@@ -47,9 +47,11 @@ fi
 # neither routed. ROUTE_TIMING=1 restores them. ROUTE_SET holds further
 # router2 settings as space-separated KEY=VALUE pairs. By default it widens
 # the box each arc may search from 3 to 8 tiles beyond its own bounding
-# box, which brought the best overuse of the locked placements from 4,446 to
-# 3,705 wires (A) and from 1,944 to 1,703 (B) in the same time; a heavier
-# congestion history (router2/histCongWeight=2.0) made them far worse. The net dump
+# box. On the locked placements of ac997d9 the best overuse after an hour
+# fell from 4,446 to 3,705 wires (A) and from 1,944 to 1,703 (B), a small
+# gain that later runs narrowed (B 1,717 against 1,693 after two and a half
+# hours). A heavier congestion history (router2/histCongWeight=2.0) made both
+# far worse (runs/router_bbox.md). The net dump
 # before routing keeps the placed wire estimates for scripts/placed_paths.py,
 # because nextpnr prints its critical paths only after routing.
 if [ $status -eq 0 ] && [ -f "$out/placed.json" ]; then

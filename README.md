@@ -58,7 +58,7 @@ Figures below name the commit or run record they come from. The current state of
 | Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 127.7 and 118.1 MHz (7f7376f), checkers 154.5 and 136.7 MHz (a17ef19), statistics 127.3 and 126.5 MHz (a227fbc), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md` |
 | Every bit between shell and role leaves a flop | checked in CI, 32 passed at ac997d9 | `scripts/boundary_check.py` |
 | Size against the estimates | LUT4 equivalents 52,736 (A) and 52,472 (B) at ac997d9, 5.5% and 4.9% over 50,000; 57,910 and 56,026 LUT sites after packing; 61 and 95 block RAMs | `doc/specification.rst`, `runs/router_weights.md` |
-| Full-size place and route, timing, hold | not met; both variants place with and without the lock, and router2 without timing weights (ac997d9) keeps coming down for hundreds of iterations instead of a dozen, but no run has routed (best 578 overused wires in A unlocked, 2,404 in B locked), so there is no routed timing or hold, see known issues | `runs/router_weights.md`, `runs/block_ram_rows.md` |
+| Full-size place and route, timing, hold | not met; both variants place with and without the lock, and router2 without timing weights (ac997d9) keeps coming down for hundreds of iterations instead of a dozen, but no run has routed (best 4 overused wires in A unlocked without the floorplan at fd105ff, 1,693 in B locked), so there is no routed timing or hold, see known issues | `runs/router_bbox.md`, `runs/router_weights.md` |
 | Fixed shell, lock and comparison | the lock of ac997d9 (reference placement of variant A on the one-thread netlist of b187574, shell regions and block RAM rows) places both variants, with every locked flop's data input set from the lock; the routed comparison cannot run without a route; no digests are committed | `runs/router_weights.md`, `runs/legalisation.md` |
 | CI from a clean checkout | a clean clone of ac997d9 passed 306 of 306 in 8 min 42 s beside the synthesis runs; the last landing's CI (0823f57) passed in 1,037 s | `runs/ci.md` |
 
@@ -66,9 +66,9 @@ Figures below name the commit or run record they come from. The current state of
 
 Each item has its reason and the record that shows it.
 
-1. **Full-size routing does not converge.** Every full-size run places and reaches router2. With its timing weights it came down for 12 to 18 iterations and then lost ground (best 4,332 overused wires in A, 2,934 in B). router2 scales an arc's congestion cost down by up to twenty times as its criticality, taken against the worst path, nears 1, and the lane has thousands of near-critical arcs. Without the weights (`ROUTE_TIMING=0`, the default since ac997d9) the same placements kept coming down for hundreds of iterations: 578 in A unlocked on the netlist of 2502156 after 1,376 iterations, 1,697 in B with the old lock, and 4,569 (A) and 2,404 (B) with the lock of ac997d9 after 203 and 414 iterations, when those runs were lost with their machine. None has reached zero, so there is no routed Fmax, no hold result, no crossing check of the full lane, no routed shell comparison and no bitstream of it (`runs/router_weights.md`).
+1. **Full-size routing does not converge.** Every full-size run places and reaches router2. With its timing weights it came down for 12 to 18 iterations and then lost ground (best 4,332 overused wires in A, 2,934 in B). router2 scales an arc's congestion cost down by up to twenty times as its criticality, taken against the worst path, nears 1, and the lane has thousands of near-critical arcs. Without the weights (`ROUTE_TIMING=0`, the default since ac997d9) the same placements kept coming down for hundreds of iterations: 578 in A unlocked on the netlist of 2502156 after 1,376 iterations, 1,697 in B with the old lock, and 4,569 (A) and 2,404 (B) with the lock of ac997d9 after 203 and 414 iterations, when those runs were lost with their machine. On the netlists of ac997d9 (`runs/router_bbox.md`), with router2's search box widened to 8 tiles (the default since fd105ff), the locked placements reached 3,189 (A) and 1,693 (B), and the unlocked placement of A without the floorplan reached 4 overused wires at iteration 6,536 before the session ended it. None has reached zero, so there is no routed Fmax, no hold result, no crossing check of the full lane, no routed shell comparison and no bitstream of it (`runs/router_weights.md`).
 2. **`clk_lane` after placement.** With the lock of ac997d9 variant A places at 82.19 MHz, above 78.125 MHz; its worst placed path is the builders' position logic. Variant B places at 65.65 MHz, led by the builders' schedule into the positions (17.00 ns placed). The shell's `rst_lane` path that held every locked run at 74.43 MHz is gone since the shell's reset flops were split (9d8b6c4). `clk_rx` meets its clock (86.35 MHz in A, 90.31 MHz in B). These are nextpnr's estimates before routing.
-3. **The lock costs variant A routing.** Variant A with the lock of ac997d9 and the block RAM rows came down to 4,569 overused wires in 203 iterations without timing weights, against 578 for the unlocked run of the older netlist, and 13,212 without the rows. The packer's pairing of LUTs with flops depends on the whole netlist, so the lock sets each locked flop's data input (`DI` or `M`) from the lock (2502156). The strict legalisation stalls of 839afaa were caused by synchronous resets from logic holding a tile's LSR for one to four flops, and are gone since 125b1fd.
+3. **The lock and the floorplan cost variant A routing.** Without lock or floorplan variant A came down to 4 overused wires; with a lock taken from that placement and no floorplan it stood at 2,891 at iteration 200, against 4,484 to 4,867 for the lock of ac997d9 with the floorplan. Variant B does better with the block RAM rows than without them, and places at 81.96 MHz unlocked against 65.65 MHz locked (`runs/router_bbox.md`). Variant A with the lock of ac997d9 and the block RAM rows came down to 4,569 overused wires in 203 iterations without timing weights, against 578 for the unlocked run of the older netlist, and 13,212 without the rows. The packer's pairing of LUTs with flops depends on the whole netlist, so the lock sets each locked flop's data input (`DI` or `M`) from the lock (2502156). The strict legalisation stalls of 839afaa were caused by synchronous resets from logic holding a tile's LSR for one to four flops, and are gone since 125b1fd.
 4. **LUT sites above the estimate.** At ac997d9 the variants count 52,736 and 52,472 LUT4 equivalents, 5.5% and 4.9% over 50,000, and use 57,910 and 56,026 LUT sites after packing. The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
 5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, and one of 2502156 in 18 min 38 s beside seven place-and-route runs; the time depends on the machine's load (`runs/ci.md`).
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69, `opt_clean` runs on a thread pool and on the same input it sometimes removes the write ports of live memories, crashes or hangs. It removed the statistics store from the netlist of variant A at c5c6c7e, so every counter read 0 in the smoke case, and in repeated runs of the role's first pass it lost ten checker banks once and crashed once in nine runs (`tests/cases/opt_clean_threads/repeat.sh` shows it on twelve small memories). The synthesis flow, the top-level netlist and four-state builds and every CI step now run yosys on one thread (`YOSYS_MAX_THREADS=1`), which lengthened the coarse stage of the role's first pass from 80 to 84 s to 100 to 146 s in our runs, and synthesis stops when a memory is removed as never written. The smoke case passes on both netlists at 2930f28. Netlists made before 2930f28, including those of the place-and-route runs, were synthesized on the pool, and the out-of-context scripts still use it when run by hand (`runs/netlist_threads.md`).
