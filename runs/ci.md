@@ -256,3 +256,7 @@ ok    pack                            1 passed    0 failed    18s
 ```
 
 The other steps (constraints, lint, the bram, cdc, hold, host and link units) passed as well. Synthesis is the longest step, on one yosys thread: 500 s here against 1,053 s with the thread pool at 2502156 on a machine at load 20 to 58.
+
+## Clean clone of 2d5be28
+
+A clean clone of 2d5be28 (the router2 search-box setting and the routing records on top of ac997d9) ran the same way beside two routing runs. It passed 306 of 306 in 10 min 59 s, with top-A in 530 s, top-B in 545 s, synthesis in 632 s and the planted faults in 586 s.
