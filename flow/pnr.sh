@@ -20,8 +20,9 @@ placer=(--placer "${PLACER:-static}")
 [ "${PLACER:-static}" = heap ] && placer+=(--placer-heap-cell-placement-timeout 0)
 router=${ROUTER:-router2}
 route_timing=${ROUTE_TIMING:-0}
+route_set=${ROUTE_SET-router2/bbMargin/x=8 router2/bbMargin/y=8}
 echo "$json seed $seed placer ${placer[*]} router $router timing-driven $route_timing" \
-  "placed ${PLACED:-here} route-set '${ROUTE_SET-router2/bbMargin/x=8 router2/bbMargin/y=8}' timeout ${PNR_TIMEOUT:-0} ${allow[*]} $*" > "$out/command.txt"
+  "placed ${PLACED:-here} route-set '$route_set' timeout ${PNR_TIMEOUT:-0} ${allow[*]} $*" > "$out/command.txt"
 if [ -n "${PLACED:-}" ]; then
   cp "$PLACED" "$out/placed.json" && cp "$(dirname "$PLACED")/place.log" "$out/place.log"
   status=$?
@@ -57,7 +58,7 @@ fi
 if [ $status -eq 0 ] && [ -f "$out/placed.json" ]; then
   python3 flow/route_settings.py "$out/placed.json" "$out/route_input.json" --router "$router" \
     --timing-driven "$route_timing" --alt-weights "$([ "$router" = router2 ] && echo 1 || echo 0)" \
-    $(for item in ${ROUTE_SET-router2/bbMargin/x=8 router2/bbMargin/y=8}; do printf -- '--set %s ' "$item"; done) || status=1
+    $(for item in $route_set; do printf -- '--set %s ' "$item"; done) || status=1
 fi
 if [ $status -eq 0 ]; then
   PLACE_LOG=$out/place.log NET_DUMP=$out/netdump.json timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 \
