@@ -206,11 +206,34 @@ module packet_builder
   logic                   read_overhead;
   logic                   read_active;
   logic [6:0]             read_client;
-  logic                   read_choice;
-  logic [2:0]             read_choice_stream;
-  logic [CLIENT_BITS-1:0] schedule_index;
+  logic [2:0]             schedule_index;
 
-  assign schedule_index = sched_client[CLIENT_BITS-1:0];
+  assign schedule_index = sched_client[2:0];
+
+  // The scheduled client's choice is an 80-to-1 select in variant B, and its
+  // inputs come from pacers all over the die, so it is split between the
+  // read and fetch stages: the read stage selects within each group of eight
+  // clients by the low three bits of the client, and the fetch stage selects
+  // the group by the rest. Both halves see the choices of the same cycle, so
+  // the result is the one a single select in the read stage gave.
+  localparam int GROUP_SIZE  = 8;
+  localparam int HIGH_BITS   = CLIENT_BITS > 3 ? CLIENT_BITS - 3 : 1;
+  localparam int GROUP_SLOTS = 1 << HIGH_BITS;
+
+  logic [GROUP_SLOTS*GROUP_SIZE-1:0]      padded_valid;
+  logic [GROUP_SLOTS*GROUP_SIZE-1:0][2:0] padded_stream;
+  logic [GROUP_SLOTS-1:0]                 read_group_choice;
+  logic [GROUP_SLOTS-1:0][2:0]            read_group_stream;
+  logic [HIGH_BITS-1:0]                   read_group;
+
+  always_comb begin
+    padded_valid  = '0;
+    padded_stream = '0;
+    padded_valid[CLIENTS-1:0]  = choice_valid;
+    padded_stream[CLIENTS-1:0] = choice_stream;
+  end
+
+  assign read_group = HIGH_BITS'(read_client >> 3);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -222,9 +245,11 @@ module packet_builder
     end
 
   always_ff @(posedge clk) begin
-    read_client        <= sched_client;
-    read_choice        <= choice_valid[schedule_index];
-    read_choice_stream <= choice_stream[schedule_index];
+    read_client <= sched_client;
+    for (int g = 0; g < GROUP_SLOTS; g++) begin
+      read_group_choice[g] <= padded_valid[g * GROUP_SIZE + 32'(schedule_index)];
+      read_group_stream[g] <= padded_stream[g * GROUP_SIZE + 32'(schedule_index)];
+    end
   end
 
   // READ
@@ -249,8 +274,8 @@ module packet_builder
 
   always_ff @(posedge clk) begin
     fetch_client        <= read_client;
-    fetch_choice        <= read_choice;
-    fetch_choice_stream <= read_choice_stream;
+    fetch_choice        <= read_group_choice[read_group];
+    fetch_choice_stream <= read_group_stream[read_group];
     fetch_state         <= state_valid ? client_state_t'(state_read) : READY_STATE;
     fetch_signature     <= signature_read;
     for (int q = 0; q < 2; q++) begin

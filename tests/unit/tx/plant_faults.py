@@ -24,6 +24,7 @@ FAULTS = [
     ("terminate_count", "packet_builder.sv", "terminate_type(fcs_remaining[2:0])", "terminate_type(fcs_remaining[2:0] + 3'd1)", "packets"),
     ("length_short", "packet_builder.sv", "start_state.remaining = memory_data[13:0];", "start_state.remaining = memory_data[13:0] - 14'd8;", "packets"),
     ("header_pair_unchecked", "builder_settings.sv", "settings_write  = reply_valid && reply_kind == OP_SETTINGS && reply_consistent;", "settings_write  = reply_valid && reply_kind == OP_SETTINGS;", "registers"),
+    ("choice_wrong_group", "packet_builder.sv", "fetch_choice        <= read_group_choice[read_group];", "fetch_choice        <= read_group_choice[read_group ^ 1'b1];", "packets"),
     ("take_wrong_client", "packet_builder.sv", "take_client         <= decide_client;", "take_client         <= decide_client ^ 7'd1;", "packets"),
     ("start_pulse_lost", "packet_builder.sv", "tx_start_valid <= starting;", "tx_start_valid <= starting && decide_client != 7'd0;", "packets"),
     ("idle_payload", "packet_builder.sv", "default:        block_base = {56'h0, TYPE_IDLE, SYNC_CONTROL};", "default:        block_base = {56'h1, TYPE_IDLE, SYNC_CONTROL};", "packets"),
