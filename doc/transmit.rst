@@ -16,10 +16,10 @@ The calendar and the builders can be placed far apart, so ``tx_builders`` regist
      - Work
    * - t
      - schedule
-     - client of each position known; state and signature reads addressed; pacer choice of that client sampled
+     - client of each position known; state and signature reads addressed; pacer choices sampled and selected within the client's group of eight
    * - t + 1
      - read
-     - state and signature registered out of their memories; forwarding selects compared
+     - state and signature registered out of their memories; forwarding selects compared; the client's group chosen among the sampled groups
    * - t + 2
      - fetch
      - forwarding; block kind; next counters; template word addressed, or for a ready client the settings word of the offered stream; CRC addressed

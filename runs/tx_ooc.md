@@ -319,3 +319,12 @@ The whole planted set of `plant_faults.py` (the command of `make faults`, with t
 - The scenario reaches the late write through the sequence table only. The late write into the loop state and CRC tables stays covered by the `lvt_ram` bench alone, for the reason above.
 - No planted fault makes the checks `control` and `header` or the verdict on the injector's registers fail.
 - The transmit unit's planted faults are not part of CI.
+
+## Choice select split over two stages (5be3fc7)
+
+On four full-size placements of variant B on the netlist of ac997d9 (seeds 1 and 2, locked and unlocked) the builders' schedule copy into `position[1].builder.read_choice` was among the worst placed `clk_lane` paths, at 14.02 to 17.00 ns by `scripts/placed_paths.py`: an 80-to-1 select of the pacers' `choice_valid` and `choice_stream`, about seven LUT levels, between a flop placed near the calendar and logic placed near the pacers. The select is now split: the read stage registers, for every group of eight clients, the choice picked by the low three bits of the scheduled client, and the fetch stage picks the group by the rest. The fetch stage had only delayed the read stage's choice, so both halves sample the same cycle's choices and every result is the one the single select gave.
+
+- `make -C tests/unit/tx all`: 112 of 112 at 5be3fc7. With the fetch stage reading the neighbouring group (`read_group ^ 1`) the bench fails in `packets` and `registers` of both variants and in `switch_ack` of A; that change is now the planted fault `choice_wrong_group`, and the planted set caught 63 of 63 (three jobs).
+- Out of context, seed 1, static placer: `tx_builders` of variant B routed at 121.51 MHz (118.12 MHz at 7f7376f).
+- In `make synth` the lane of variant B went from 37,944 to 37,663 LUT4 and from 57,633 to 57,581 flip-flops; variant A from 34,494 to 34,484 LUT4 and from 56,481 to 56,497 flip-flops.
+- On the placements of the new netlists (seeds 1 to 3 of B with the block RAM rows, `runs/lock_from_seeds.md`) the schedule path no longer appears among the worst placed `clk_lane` groups.
