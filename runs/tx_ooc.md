@@ -327,4 +327,4 @@ On four full-size placements of variant B on the netlist of ac997d9 (seeds 1 and
 - `make -C tests/unit/tx all`: 112 of 112 at 5be3fc7. With the fetch stage reading the neighbouring group (`read_group ^ 1`) the bench fails in `packets` and `registers` of both variants and in `switch_ack` of A; that change is now the planted fault `choice_wrong_group`, and the planted set caught 63 of 63 (three jobs).
 - Out of context, seed 1, static placer: `tx_builders` of variant B routed at 121.51 MHz (118.12 MHz at 7f7376f).
 - In `make synth` the lane of variant B went from 37,944 to 37,663 LUT4 and from 57,633 to 57,581 flip-flops; variant A from 34,494 to 34,484 LUT4 and from 56,481 to 56,497 flip-flops.
-- On the placements of the new netlists (seeds 1 to 3 of B with the block RAM rows, `runs/lock_from_seeds.md`) the schedule path no longer appears among the worst placed `clk_lane` groups.
+- On the placements of the new netlists (seeds 1 to 3 of B with the block RAM rows, `runs/lock_from_seeds.md`) no group of the schedule copy is among the 30 worst placed `clk_lane` groups; the worst are now inside the shared client state (`role.builders.states`, up to 16.10 ns) and the shell where it was placed across the die.
