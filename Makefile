@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
 BUILD ?= build
-SEEDS ?= 1 2 3 4
+SEEDS ?= 3 1 2 4
 DATA_CYCLES ?= 10240
 JOBS ?= $(shell nproc)
 

@@ -5,29 +5,40 @@ mkdir -p "$out"
 first_seed=${seeds%% *}
 status=0
 
-# SHELL LOCK
-# Without a committed lock, a placement of variant A on the first seed places
-# the shell, and that placement becomes the lock for every run. It is not
-# routed, because the lock needs only the bels.
-lock=flow/shell_placement.json
-if [ ! -f "$lock" ]; then
-  SHELL_LOCK= PLACE_ONLY=1 flow/pnr.sh "$out/reference" "$json_a" "$first_seed" --pre-place flow/preplace.py \
-    > "$out/reference.out" 2>&1
-  python3 scripts/shell_lock.py "$out/reference/placed.json" "$out/shell_placement.json" \
-    --run "reference placement, variant A, seed $first_seed" || exit 1
-  lock=$out/shell_placement.json
+# REFERENCE AND SHELL LOCK
+# Variant A on the first seed is placed without a lock and without shell
+# regions. That placement is routed as variant A's run on the first seed
+# (pnr.sh copies it into the run's folder), and its shell
+# becomes the lock of every other run, so the shell is the same in both
+# variants. Locking A's own shell and placing A again moves its role: a lock
+# taken from an unlocked placement of A and applied to A gave 71.08 MHz where
+# the unlocked placement gave 84.05 MHz (runs/router_bbox.md). The placer is
+# deterministic, so the lock of a netlist is the same in every build; the
+# committed lock is compared with it and a stale one is reported, and the
+# build's own lock is the one used.
+reference=$out/reference
+LANE_VARIANT=A SHELL_LOCK= PLACE_ONLY=1 flow/pnr.sh "$reference" "$json_a" "$first_seed" \
+  --pre-place flow/preplace.py > "$reference.out" 2>&1
+python3 scripts/shell_lock.py "$reference/placed.json" "$out/shell_placement.json" \
+  --run "reference placement, variant A, seed $first_seed, no lock, no shell regions" || exit 1
+if ! python3 scripts/lock_compare.py flow/shell_placement.json "$out/shell_placement.json"; then
+  echo "the committed lock flow/shell_placement.json is not this netlist's; this build uses $out/shell_placement.json"
+  status=1
 fi
-export SHELL_LOCK=$lock
+export SHELL_LOCK=$out/shell_placement.json
 
 # RUNS
-# nextpnr uses one core, so every variant and seed runs side by side.
+# nextpnr uses one core, so every variant and seed runs side by side. The
+# reference placement is routed as it is.
 runs=()
 for seed in $seeds; do
   for variant in A B; do
     json=$([ $variant = A ] && echo "$json_a" || echo "$json_b")
+    placed=()
+    [ "$variant-$seed" = "A-$first_seed" ] && placed=(PLACED="$reference/placed.json")
     runs+=("$out/$variant-seed$seed")
-    flow/pnr.sh "$out/$variant-seed$seed" "$json" "$seed" --pre-place flow/preplace.py \
-      > "$out/$variant-seed$seed.out" 2>&1 &
+    env LANE_VARIANT=$variant "${placed[@]}" flow/pnr.sh "$out/$variant-seed$seed" "$json" "$seed" \
+      --pre-place flow/preplace.py > "$out/$variant-seed$seed.out" 2>&1 &
   done
 done
 wait
