@@ -55,21 +55,21 @@ Figures below name the commit or run record they come from. The current state of
 | Smoke case on the synthesized netlist | passes in variant A at 2930f28 (641 checks, 1,298 s) and in variant B (827 checks, 1,718 s), with yosys on one thread; it failed in variant A at c5c6c7e because threaded `opt_clean` dropped the statistics store | `doc/verification.rst`, `runs/netlist_threads.md` |
 | Planted faults | every active row caught at 2502156 (M01, M02, M05 to M08), M03 and M04 shown equivalent | `runs/mutants.md`, `runs/ci.md` |
 | Pin and bank plan, gearing bring-up | every port has a pin and I/O standard; one PLL and one SCLK per side | `doc/pins.rst`, `runs/gearing_bringup.md` |
-| Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 127.7 and 118.1 MHz (7f7376f), checkers 154.5 and 136.7 MHz (a17ef19), statistics 127.3 and 126.5 MHz (a227fbc), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md` |
+| Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 127.7 MHz (7f7376f) and 121.5 MHz (B, 5be3fc7), checkers 154.5 and 136.7 MHz (a17ef19), statistics 127.3 and 126.5 MHz (a227fbc), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md` |
 | Every bit between shell and role leaves a flop | checked in CI, 32 passed at ac997d9 | `scripts/boundary_check.py` |
-| Size against the estimates | LUT4 equivalents 52,736 (A) and 52,472 (B) at ac997d9, 5.5% and 4.9% over 50,000; 57,910 and 56,026 LUT sites after packing; 61 and 95 block RAMs | `doc/specification.rst`, `runs/router_weights.md` |
-| Full-size place and route, timing, hold | not met; both variants place with and without the lock, and router2 without timing weights (ac997d9) keeps coming down for hundreds of iterations instead of a dozen, but no run has routed (best 4 overused wires in A unlocked without the floorplan at fd105ff, 1,693 in B locked), so there is no routed timing or hold, see known issues | `runs/router_bbox.md`, `runs/router_weights.md` |
-| Fixed shell, lock and comparison | the lock of ac997d9 (reference placement of variant A on the one-thread netlist of b187574, shell regions and block RAM rows) places both variants, with every locked flop's data input set from the lock; the routed comparison cannot run without a route; no digests are committed | `runs/router_weights.md`, `runs/legalisation.md` |
+| Size against the estimates | LUT4 equivalents 52,736 (A) and 52,199 (B) at 5be3fc7, 5.5% and 4.4% over 50,000; 57,918 and 55,761 LUT sites after packing; 61 and 95 block RAMs | `doc/specification.rst`, `runs/router_weights.md` |
+| Full-size place and route, timing, hold | not met; both variants place, and with the lock of a98754f both place above 78.125 MHz for `clk_lane` (A 84.82, B 79.97 and 79.57 MHz on two of three seeds), but no run has routed: the closest came to 4 overused wires (A, ac997d9 netlist, unlocked, earlier session), 29 and 112 in this session's unlocked runs, and the locked pair of the current flow stood above 2,000; so there is no routed timing or hold, see known issues | `runs/lock_from_seeds.md`, `runs/router_bbox.md` |
+| Fixed shell, lock and comparison | the lock of a98754f is the shell of variant A placed on seed 3 without lock or shell regions (netlist of 5be3fc7); that placement is A's own run and variant B is placed with the lock and the block RAM rows, every locked flop's data input set from the lock; `make full` reports a committed lock that is not the netlist's; the routed comparison cannot run without a route; no digests are committed | `runs/lock_from_seeds.md`, `runs/legalisation.md` |
 | CI from a clean checkout | a clean clone of ac997d9 passed 306 of 306 in 8 min 42 s beside the synthesis runs; the last landing's CI (0823f57) passed in 1,037 s | `runs/ci.md` |
 
 ## Known issues
 
 Each item has its reason and the record that shows it.
 
-1. **Full-size routing does not converge.** Every full-size run places and reaches router2. With its timing weights it came down for 12 to 18 iterations and then lost ground (best 4,332 overused wires in A, 2,934 in B). router2 scales an arc's congestion cost down by up to twenty times as its criticality, taken against the worst path, nears 1, and the lane has thousands of near-critical arcs. Without the weights (`ROUTE_TIMING=0`, the default since ac997d9) the same placements kept coming down for hundreds of iterations: 578 in A unlocked on the netlist of 2502156 after 1,376 iterations, 1,697 in B with the old lock, and 4,569 (A) and 2,404 (B) with the lock of ac997d9 after 203 and 414 iterations, when those runs were lost with their machine. On the netlists of ac997d9 (`runs/router_bbox.md`), with router2's search box widened to 8 tiles (the default since fd105ff), the locked placements reached 3,189 (A) and 1,693 (B), and the unlocked placement of A without the floorplan reached 4 overused wires at iteration 6,536 before the session ended it. None has reached zero, so there is no routed Fmax, no hold result, no crossing check of the full lane, no routed shell comparison and no bitstream of it (`runs/router_weights.md`).
-2. **`clk_lane` after placement.** With the lock of ac997d9 variant A places at 82.19 MHz, above 78.125 MHz; its worst placed path is the builders' position logic. Variant B places at 65.65 MHz, led by the builders' schedule into the positions (17.00 ns placed). The shell's `rst_lane` path that held every locked run at 74.43 MHz is gone since the shell's reset flops were split (9d8b6c4). `clk_rx` meets its clock (86.35 MHz in A, 90.31 MHz in B). These are nextpnr's estimates before routing.
-3. **The lock and the floorplan cost variant A routing.** Without lock or floorplan variant A came down to 4 overused wires; with a lock taken from that placement and no floorplan it stood at 2,891 at iteration 200, against 4,484 to 4,867 for the lock of ac997d9 with the floorplan. Variant B does better with the block RAM rows than without them, and places at 81.96 MHz unlocked against 65.65 MHz locked (`runs/router_bbox.md`). Variant A with the lock of ac997d9 and the block RAM rows came down to 4,569 overused wires in 203 iterations without timing weights, against 578 for the unlocked run of the older netlist, and 13,212 without the rows. The packer's pairing of LUTs with flops depends on the whole netlist, so the lock sets each locked flop's data input (`DI` or `M`) from the lock (2502156). The strict legalisation stalls of 839afaa were caused by synchronous resets from logic holding a tile's LSR for one to four flops, and are gone since 125b1fd.
-4. **LUT sites above the estimate.** At ac997d9 the variants count 52,736 and 52,472 LUT4 equivalents, 5.5% and 4.9% over 50,000, and use 57,910 and 56,026 LUT sites after packing. The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
+1. **Full-size routing does not converge.** Every full-size run places and reaches router2. With its timing weights it came down for 12 to 18 iterations and then lost ground (best 4,332 overused wires in A, 2,934 in B); router2 scales an arc's congestion cost down by up to twenty times as its criticality nears 1, and the lane has thousands of near-critical arcs. Without them (the default since ac997d9) and with a search box of 8 tiles (since fd105ff), runs keep coming down for hundreds or thousands of iterations but end in a tail that swings between a few dozen and a few hundred overused wires: on the netlists of ac997d9, A unlocked on seed 1 reached 4 in an earlier session and 29 in this one (iteration 4,005), B unlocked with the block RAM rows 339; on the netlists of 5be3fc7, B unlocked on seed 3 reached 112 by iteration 1,148, while A seed 3 and B locked to it stood above 2,000 after about 200 iterations (`runs/lock_from_seeds.md`). A smaller or fixed present-congestion weight falls faster for 20 to 30 iterations and then climbs, and a lighter or heavier history weight does worse, so router2's defaults stay. No run has reached zero, so there is no routed Fmax, no hold result, no crossing check of the full lane, no routed shell comparison and no bitstream of it. The LUT and flip-flop use (69% and 67% of the device's) is the likely limit; nothing was cut to lower it.
+2. **`clk_lane` after placement depends on the seed.** On one netlist the unlocked seeds placed between 68.96 and 84.05 MHz in A and between 68.40 and 78.51 MHz in B; where they miss, shell paths spread across the die, the builders' client state and the pacers' status and rate load lead. With the lock of a98754f, A places at 84.82 MHz and B at 79.97, 79.57 and 67.75 MHz on seeds 1 to 3 (5be3fc7). The builders' schedule copy that led B at 17.00 ns with the old lock no longer appears among the 30 worst placed groups since the choice select was split (5be3fc7). `clk_rx` meets its clock in every run but B seed 3 unlocked (76.99 MHz). These are nextpnr's estimates before routing.
+3. **Lock and floorplan.** Locking a variant's own shell and placing it again moves its role (84.05 against 71.08 MHz in A, `runs/router_bbox.md`), and the shell regions of the old floorplan cost A routing, so since a98754f the reference placement of A without lock or shell regions is A's own run, and only the other runs take the lock; variant B keeps the block RAM rows, without which it routed worse. Tighter shell regions, with or without keeping the role out of them, stalled the static placer's strict legalisation (`runs/lock_from_seeds.md`). The packer's pairing of LUTs with flops depends on the whole netlist, so the lock sets each locked flop's data input (`DI` or `M`) from the lock (2502156). `make full` was not run on this flow.
+4. **LUT sites above the estimate.** At 5be3fc7 the variants count 52,736 and 52,199 LUT4 equivalents, 5.5% and 4.4% over 50,000, and use 57,918 and 55,761 LUT sites after packing (`runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
 5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, and one of 2502156 in 18 min 38 s beside seven place-and-route runs; the time depends on the machine's load (`runs/ci.md`).
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69, `opt_clean` runs on a thread pool and on the same input it sometimes removes the write ports of live memories, crashes or hangs. It removed the statistics store from the netlist of variant A at c5c6c7e, so every counter read 0 in the smoke case, and in repeated runs of the role's first pass it lost ten checker banks once and crashed once in nine runs (`tests/cases/opt_clean_threads/repeat.sh` shows it on twelve small memories). The synthesis flow, the top-level netlist and four-state builds and every CI step now run yosys on one thread (`YOSYS_MAX_THREADS=1`), which lengthened the coarse stage of the role's first pass from 80 to 84 s to 100 to 146 s in our runs, and synthesis stops when a memory is removed as never written. The smoke case passes on both netlists at 2930f28. Netlists made before 2930f28, including those of the place-and-route runs, were synthesized on the pool, and the out-of-context scripts still use it when run by hand (`runs/netlist_threads.md`).
 7. **Not yet run or not caught.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The receive unit's planted fault `locked_kept_in_rx_reset` is caught again since a17ef19.
