@@ -318,6 +318,55 @@ Both FIFOs of ``host_bridge`` are ``cdc_fifo`` instances. The command FIFO (``br
 
 The phase is read only on a turn, two flops after the token that was written with it, so it is handshake data. The response FIFO stages its write side, so there the read phase is captured by the decision flops, which are applied one cycle later. The top bit of a Gray pointer equals the top bit of the binary pointer, and synthesis merges the two flops, so the pointer register is also a listed source of the Gray crossings. The same holds for the time count.
 
+Statistics events FIFO
+----------------------
+
+The receive checkers' events reach the statistics unit through a third ``cdc_fifo`` (``statistics.events.fifo``), written on ``clk_rx`` and read on ``clk_lane``, with the same seven crossings as the host bridge's FIFOs and the same reasoning. Its ``read_data`` flops carry the names of the nets they drive in ``stats_events`` (``read_entry``, and the skid buffer's ``in_data`` for the event bits), so the list names them for the memory crossing. These entries were missing from the list until the first routed full lane was checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Signals, into
+     - Kind
+     - Bound (ns)
+   * - ``event_write_pointer``
+     - ``clk_rx``, ``clk_lane``
+     - ``write_gray`` into ``read_gray_meta``
+     - ``gray``
+     - 12.5
+   * - ``event_read_pointer``
+     - ``clk_lane``, ``clk_rx``
+     - ``read_gray`` into ``write_gray_meta``
+     - ``gray``
+     - 12.5
+   * - ``event_write_turn``
+     - ``clk_rx``, ``clk_lane``
+     - ``write_token`` into ``read_token_sync``
+     - ``level``
+     - 12.5
+   * - ``event_read_turn``
+     - ``clk_lane``, ``clk_rx``
+     - ``read_token`` into ``write_token_sync``
+     - ``level``
+     - 12.5
+   * - ``event_write_phase``
+     - ``clk_rx``, ``clk_lane``
+     - ``write_phase`` into the read side's phase, stop, pointer and valid flops
+     - ``handshake``
+     - 12.5
+   * - ``event_read_phase``
+     - ``clk_lane``, ``clk_rx``
+     - ``read_phase`` into the write side's phase, stop and pointer flops
+     - ``handshake``
+     - 12.5
+   * - ``event_entries``
+     - ``clk_rx``, ``clk_lane``
+     - LUT RAM into ``read_data``
+     - ``memory``
+     - 12.5
+
 Crossings of the role
 ---------------------
 
