@@ -1,6 +1,6 @@
 # Seeds, shell islands, router weights and a lock taken from the best seed
 
-These runs followed `runs/router_bbox.md` on a newly set-up machine, where every earlier placement had been lost. They are trial runs: nextpnr-ecp5 0.11.1, LFE5U-85F, CABGA554, grade 8, static placer, router2 with its alternate weights, without timing weights and with a search box of 8 tiles (the defaults of `flow/pnr.sh`), `--threads 2`, `--timing-allow-fail`. Between nine and twelve runs went side by side on 15 cores (load about 11). No run routed, so every routing figure below is an overused-wire count from router2's log. The `clk_*` figures are nextpnr's estimates after placement.
+These runs followed `runs/router_bbox.md` on a newly set-up machine, where every earlier placement had been lost. They are trial runs: nextpnr-ecp5 0.11.1, LFE5U-85F, CABGA554, grade 8, static placer, router2 with its alternate weights, without timing weights and with a search box of 8 tiles (the defaults of `flow/pnr.sh`), `--threads 2`, `--timing-allow-fail`. Between nine and twelve runs went side by side on 15 cores (load about 11). Two runs routed (B seed 3 and A seed 1, both unlocked; see below); every other routing figure is an overused-wire count from router2's log. The `clk_*` figures are nextpnr's estimates after placement.
 
 Two netlists were used:
 
@@ -13,7 +13,7 @@ Variant A without lock or floorplan, variant B without lock and with the block R
 
 | Run | `clk_lane` | `clk_rx` | `usb_clk` | Iteration 56 | Iteration 200 | Later |
 |---|---|---|---|---|---|---|
-| A seed 1, ac997d9 | 84.05 | 95.39 | 105.43 | 3,382 | 1,374 | 134 at 1,420; 29 at best by 4,005; between about 30 and 550 after |
+| A seed 1, ac997d9 | 84.05 | 95.39 | 105.43 | 3,382 | 1,374 | 134 at 1,420; between about 30 and 550 after; routed at 6,290 |
 | A seed 2, ac997d9 | 68.96 | 92.81 | 110.49 | 4,326 | | 3,987 at 71, stopped |
 | A seed 3, ac997d9 | 72.04 | 88.28 | 104.74 | 7,171 | | 6,405 at 67, stopped |
 | B seed 1, ac997d9 | 77.58 | 93.89 | 100.69 | 4,304 | 1,809 | 339 at best by 1,627 |
@@ -24,7 +24,7 @@ Variant A without lock or floorplan, variant B without lock and with the block R
 | A seed 4, 5be3fc7 | 72.02 | 94.94 | 99.57 | | | stopped at 7 |
 | B seed 1, 5be3fc7 | 70.53 | 89.21 | 76.22 | 8,884 | | 8,403 at 78, stopped |
 | B seed 2, 5be3fc7 | 68.70 | 95.61 | 87.84 | | | stopped at 12 |
-| B seed 3, 5be3fc7 | 78.51 | 76.99 | 94.48 | 3,453 | 1,288 | 112 at best by 1,148 |
+| B seed 3, 5be3fc7 | 78.51 | 76.99 | 94.48 | 3,453 | 1,288 | routed at 1,778 |
 
 The seed decides `clk_lane` after placement more than anything else tried: 68.96 to 84.05 MHz in A and 68.40 to 78.51 MHz in B on one netlist. In the unlocked runs the shell spreads over the die, and shell paths lead several of them, such as the bridge's command FIFO reset into the receive clock monitor (14.66 ns from (19,7) to (118,89) in A seed 2 of ac997d9) and the bus master's result into the response FIFO (14.33 ns in B seed 3 of 5be3fc7), by `scripts/placed_paths.py`.
 
@@ -74,8 +74,72 @@ Both variants were started with the analytic placer at a maximum density of 0.75
 
 ## What follows
 
-- None of these runs routed, so there is still no routed Fmax, hold result, crossing check of the full lane, routed shell comparison or bitstream. The closest are A seed 1 of ac997d9 (29 overused wires at best) and B seed 3 of 5be3fc7 (112), both unlocked.
+- Two runs routed, B seed 3 of 5be3fc7 and A seed 1 of ac997d9, both unlocked, and both miss `clk_lane` (67.29 and 68.06 MHz). No locked pair has routed, so there is no routed shell comparison and no release run.
 - The pair that the flow now builds, A seed 3 and B locked to it, was still above 2,000 overused wires after about 200 iterations.
+
+## The first full-size route: variant B, seed 3, unlocked
+
+B seed 3 of 5be3fc7 (block RAM rows, no lock, no shell regions) reached zero overused wires at iteration 1,778 after 4,985 s in router2; router1's check then routed 0 arcs and nextpnr finished normally. It is the first full-size run of the lane to route. It is a trial run: it was routed with `--timing-allow-fail` and without the lock, so it is not a release run and there is no locked variant A beside it to compare the shell with.
+
+router2's overused wires along the way: 3,453 at iteration 56, 1,288 at 200, 844 at 500, 279 at 1,000, 604 at 1,250, 373 at 1,500, 18 at 1,750, 0 at 1,778.
+
+`scripts/pnr_report.py build/s7/nB3` (the run folder of this session):
+
+```
+  Fmax clk_lane: 67.29 MHz against 78.125 MHz (-13.9%)
+  Fmax clk_rx: 78.88 MHz against 78.125 MHz (+1.0%)
+  Fmax usb_clk: 84.55 MHz against 60.0 MHz (+40.9%)
+  Fmax clk_seq: 193.76 MHz against 32.79 MHz (+490.9%)
+  LUT4: 55761 of 83640 (66.7%), estimate 50000 (112% of it)
+  LUT RAM write ports: 242 of 10455 (2.3%)
+  FF: 57560 of 83640 (68.8%)
+  DP16KD: 95 of 208 (45.7%), estimate 120 (79% of it)
+  I/O: 61 of 365 (16.7%), estimate 61 (100% of it)
+  hold clk_lane: 101047 endpoints, worst +0.359 ns
+  hold clk_rx: 16493 endpoints, worst +0.268 ns
+  hold shell.clocks.clk_seq: 104 endpoints, worst +0.359 ns
+  hold usb_clk$TRELLIS_IO_IN: 1576 endpoints, worst +0.359 ns
+  NOT CHECKED eclk_tx has no timed path in nextpnr
+  NOT CHECKED eclk_rx has no timed path in nextpnr
+  FAIL run used --timing-allow-fail
+  FAIL clk_lane at 67.29 MHz, needs 78.125
+0 passed, 1 failed
+```
+
+- **Setup.** `clk_lane` misses: 67.29 MHz routed against 78.51 MHz after placement. The worst path is one wire, `role.pacers.shadow_n[14]` from (26,23) to a `load_n_group` flop at (55,83): 0.40 ns clock-to-output and 14.47 ns of routing, where the placer's estimate for that connection was 6.51 ns. The router ran without timing weights, so a congested area is passed around however long the detour. `clk_rx` meets its clock by 1%.
+- **Hold.** `scripts/hold_check.py` on the routed netlist and SDF (minimum delays for data, maximum for capture): every domain holds, worst +0.268 ns on `clk_rx`; 1,124 cross-domain arrivals are left to the crossing check.
+- **Crossings.** `scripts/cdc_check.py` first failed with 200 unlisted crossings, all in the statistics events FIFO (`role.statistics.events.fifo`, `clk_rx` to `clk_lane`), which the list had left out. With its seven entries added to `flow/crossings.toml` and `doc/crossings.rst`, the check passes: all 53 listed crossings found and within their bounds, the new ones at 4.43 ns at most against 12.5 ns.
+- **Bitstream.** `ecppack --compress` packed the routed configuration (1,554,010 bytes, not committed).
+- **Shell comparison.** Not run: no locked variant A has routed.
+
+## The second full-size route: variant A, seed 1, unlocked, netlist of ac997d9
+
+A seed 1 of ac997d9 (no lock, no floorplan; the placement that came to 4 overused wires in `runs/router_bbox.md`) reached zero overused wires at iteration 6,290 after 11,392 s in router2, and finished normally. It is the same kind of trial run as the one above, on the older netlist (before the choice select was split).
+
+```
+  Fmax clk_lane: 68.06 MHz against 78.125 MHz (-12.9%)
+  Fmax clk_rx: 78.59 MHz against 78.125 MHz (+0.6%)
+  Fmax usb_clk: 92.43 MHz against 60.0 MHz (+54.0%)
+  Fmax clk_seq: 181.42 MHz against 32.79 MHz (+453.3%)
+  LUT4: 57910 of 83640 (69.2%), estimate 50000 (116% of it)
+  LUT RAM write ports: 924 of 10455 (8.8%)
+  FF: 56460 of 83640 (67.5%)
+  DP16KD: 61 of 208 (29.3%), estimate 120 (51% of it)
+  I/O: 61 of 365 (16.7%), estimate 61 (100% of it)
+  hold clk_lane: 103859 endpoints, worst +0.359 ns
+  hold clk_rx: 26245 endpoints, worst +0.258 ns
+  hold shell.clocks.clk_seq: 104 endpoints, worst +0.359 ns
+  hold usb_clk$TRELLIS_IO_IN: 1576 endpoints, worst +0.359 ns
+  FAIL run used --timing-allow-fail
+  FAIL clk_lane at 68.06 MHz, needs 78.125
+```
+
+- `clk_lane` placed at 84.05 MHz and routed at 68.06 MHz. The worst path, 14.69 ns, runs from the statistics unit's `start_skid.give` through two LUTs into a statistics store block RAM, with 13.76 ns of routing.
+- The crossing check passes with the list of this commit, run from a checkout of ac997d9 because the check refuses a netlist built from other sources than the checkout's; the statistics events FIFO crossings are within 5.10 ns.
+- `ecppack` packed the configuration (not committed).
+- The two routed runs are of different netlists and neither is locked, so comparing their shells would only show that they differ, and it was not run.
+
+In both routed runs `clk_lane` lost 14 to 19% between placement and routing, because router2 runs without timing weights and takes long detours around congestion. Meeting 78.125 MHz with this router needs a placement that estimates well above 90 MHz, or routing that weighs timing without stalling.
 
 ## Pictures
 
