@@ -260,3 +260,7 @@ The other steps (constraints, lint, the bram, cdc, hold, host and link units) pa
 ## Clean clone of 2d5be28
 
 A clean clone of 2d5be28 (the router2 search-box setting and the routing records on top of ac997d9) ran the same way beside two routing runs. It passed 306 of 306 in 10 min 59 s, with top-A in 530 s, top-B in 545 s, synthesis in 632 s and the planted faults in 586 s.
+
+## Clean clone of a98754f
+
+A clean clone of a98754f (the split choice select of 5be3fc7, the planted fault `choice_wrong_group`, and the lock and floorplan flow) ran `.ci/run` with an empty HOME beside nine place-and-route runs (load about 11 on 15 cores). It passed 306 of 306 in 17 min 8 s. The longest steps were synthesis (988 s), the planted faults (885 s), top-B (814 s), top-A (802 s) and the pacer unit (599 s), about 1.6 to 2 times their times beside two runs.
