@@ -48,7 +48,7 @@ Figures below name the commit or run record they come from. The current state of
 | One source, two variants, full width | built; both variants lint clean, simulate and synthesize | `make lint`, `make synth` |
 | Specification, interface, review table | written | `doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst` |
 | Protocol models | both pass, three planted model faults caught | `runs/models.md` |
-| Unit benches | every unit bench passes (clean-clone CI at ac997d9) | `runs/ci.md` |
+| Unit benches | every unit bench passes (clean-clone CI at 5713826) | `runs/ci.md` |
 | Top-level bench against the reference model, both variants | 33 of 33 runs pass at dc008a7; the CI set of 10 passes at ac997d9 | `doc/verification.rst`, `runs/ci.md` |
 | Line coverage of the RTL by the testbench | 96.7% (93.1% with elaboration-only functions) at dc008a7 | `doc/verification.rst` |
 | Four-state run | 3 passed in each variant | `doc/verification.rst` |
@@ -60,7 +60,7 @@ Figures below name the commit or run record they come from. The current state of
 | Size against the estimates | LUT4 equivalents 52,736 (A) and 52,199 (B) at 5be3fc7, 5.5% and 4.4% over 50,000; 57,918 and 55,761 LUT sites after packing; 61 and 95 block RAMs | `doc/specification.rst`, `runs/router_weights.md` |
 | Full-size place and route, timing, hold | not met; two trial runs have routed, both without the lock and with `--timing-allow-fail`: variant B seed 3 of 5be3fc7 (`clk_lane` 67.29 MHz, `clk_rx` 78.88, `usb_clk` 84.55) and variant A seed 1 of ac997d9 (68.06, 78.59, 92.43 MHz); in both, hold is met in every domain (worst +0.268 and +0.258 ns), the crossing check passes and ecppack packs the bitstream, and `clk_lane` misses by 13 to 14% because routing without timing weights detours around congestion; with the lock of a98754f both variants place above 78.125 MHz (A 84.82, B 79.97 and 79.57 MHz) but the locked pair had not routed | `runs/lock_from_seeds.md` |
 | Fixed shell, lock and comparison | the lock of a98754f is the shell of variant A placed on seed 3 without lock or shell regions (netlist of 5be3fc7); that placement is A's own run and variant B is placed with the lock and the block RAM rows, every locked flop's data input set from the lock; `make full` reports a committed lock that is not the netlist's; the routed comparison cannot run without a route; no digests are committed | `runs/lock_from_seeds.md`, `runs/legalisation.md` |
-| CI from a clean checkout | a clean clone of ac997d9 passed 306 of 306 in 8 min 42 s beside the synthesis runs; the last landing's CI (0823f57) passed in 1,037 s | `runs/ci.md` |
+| CI from a clean checkout | clean clones of a98754f and 5713826 passed 306 of 306 in 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs | `runs/ci.md` |
 
 ## Known issues
 
@@ -70,7 +70,7 @@ Each item has its reason and the record that shows it.
 2. **`clk_lane` after placement depends on the seed.** On one netlist the unlocked seeds placed between 68.96 and 84.05 MHz in A and between 68.40 and 78.51 MHz in B; where they miss, shell paths spread across the die, the builders' client state and the pacers' status and rate load lead. With the lock of a98754f, A places at 84.82 MHz and B at 79.97, 79.57 and 67.75 MHz on seeds 1 to 3 (5be3fc7). The builders' schedule copy that led B at 17.00 ns with the old lock no longer appears among the 30 worst placed groups since the choice select was split (5be3fc7). `clk_rx` meets its clock in every run but B seed 3 unlocked (76.99 MHz). These are nextpnr's estimates before routing.
 3. **Lock and floorplan.** Locking a variant's own shell and placing it again moves its role (84.05 against 71.08 MHz in A, `runs/router_bbox.md`), and the shell regions of the old floorplan cost A routing, so since a98754f the reference placement of A without lock or shell regions is A's own run, and only the other runs take the lock; variant B keeps the block RAM rows, without which it routed worse. Tighter shell regions, with or without keeping the role out of them, stalled the static placer's strict legalisation (`runs/lock_from_seeds.md`). The packer's pairing of LUTs with flops depends on the whole netlist, so the lock sets each locked flop's data input (`DI` or `M`) from the lock (2502156). `make full` was not run on this flow.
 4. **LUT sites above the estimate.** At 5be3fc7 the variants count 52,736 and 52,199 LUT4 equivalents, 5.5% and 4.4% over 50,000, and use 57,918 and 55,761 LUT sites after packing (`runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
-5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, and one of 2502156 in 18 min 38 s beside seven place-and-route runs; the time depends on the machine's load (`runs/ci.md`).
+5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, and clones of 2502156, a98754f and 5713826 in 18 min 38 s, 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs; the time depends on the machine's load (`runs/ci.md`).
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69, `opt_clean` runs on a thread pool and on the same input it sometimes removes the write ports of live memories, crashes or hangs. It removed the statistics store from the netlist of variant A at c5c6c7e, so every counter read 0 in the smoke case, and in repeated runs of the role's first pass it lost ten checker banks once and crashed once in nine runs (`tests/cases/opt_clean_threads/repeat.sh` shows it on twelve small memories). The synthesis flow, the top-level netlist and four-state builds and every CI step now run yosys on one thread (`YOSYS_MAX_THREADS=1`), which lengthened the coarse stage of the role's first pass from 80 to 84 s to 100 to 146 s in our runs, and synthesis stops when a memory is removed as never written. The smoke case passes on both netlists at 2930f28. Netlists made before 2930f28, including those of the place-and-route runs, were synthesized on the pool, and the out-of-context scripts still use it when run by hand (`runs/netlist_threads.md`).
 7. **Not yet run or not caught.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The receive unit's planted fault `locked_kept_in_rx_reset` is caught again since a17ef19.
 8. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, so the transmit pair-to-pair skew budget rests on the data sheet, and its figures are marked as assumed (`doc/clocks.rst`).

@@ -264,3 +264,7 @@ A clean clone of 2d5be28 (the router2 search-box setting and the routing records
 ## Clean clone of a98754f
 
 A clean clone of a98754f (the split choice select of 5be3fc7, the planted fault `choice_wrong_group`, and the lock and floorplan flow) ran `.ci/run` with an empty HOME beside nine place-and-route runs (load about 11 on 15 cores). It passed 306 of 306 in 17 min 8 s. The longest steps were synthesis (988 s), the planted faults (885 s), top-B (814 s), top-A (802 s) and the pacer unit (599 s), about 1.6 to 2 times their times beside two runs.
+
+## Clean clone of 5713826
+
+A clean clone of 5713826 (the statistics events FIFO's crossings added to the list, and the records) ran the same way beside seven routing runs. It passed 306 of 306 in 19 min 2 s.
