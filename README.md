@@ -58,7 +58,7 @@ Figures below name the commit or run record they come from. The current state of
 | Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 127.7 MHz (7f7376f) and 121.5 MHz (B, 5be3fc7), checkers 154.5 and 136.7 MHz (a17ef19), statistics 127.3 and 126.5 MHz (a227fbc), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md` |
 | Every bit between shell and role leaves a flop | checked in CI, 32 passed at ac997d9 | `scripts/boundary_check.py` |
 | Size against the estimates | LUT4 equivalents 52,736 (A) and 52,199 (B) at 5be3fc7, 5.5% and 4.4% over 50,000; 57,918 and 55,761 LUT sites after packing; 61 and 95 block RAMs | `doc/specification.rst`, `runs/router_weights.md` |
-| Full-size place and route, timing, hold | not met; two trial runs have routed, both without the lock and with `--timing-allow-fail`: variant B seed 3 of 5be3fc7 (`clk_lane` 67.29 MHz, `clk_rx` 78.88, `usb_clk` 84.55) and variant A seed 1 of ac997d9 (68.06, 78.59, 92.43 MHz); in both, hold is met in every domain (worst +0.268 and +0.258 ns), the crossing check passes and ecppack packs the bitstream, and `clk_lane` misses by 13 to 14% because routing without timing weights detours around congestion; with the lock of a98754f both variants place above 78.125 MHz (A 84.82, B 79.97 and 79.57 MHz) but the locked pair had not routed | `runs/lock_from_seeds.md` |
+| Full-size place and route, timing, hold | not met; two trial runs have routed, both without the lock and with `--timing-allow-fail`: variant B seed 3 of 5be3fc7 (`clk_lane` 67.29 MHz, `clk_rx` 78.88, `usb_clk` 84.55) and variant A seed 1 of ac997d9 (68.06, 78.59, 92.43 MHz); in both, hold is met in every domain (worst +0.268 and +0.258 ns), the crossing check passes and ecppack packs the bitstream, and `clk_lane` misses by 13 to 14% because routing without timing weights detours around congestion; with the lock of a98754f both variants place above 78.125 MHz (A 84.82, B 79.97 and 79.57 MHz) but the locked pair had not routed (best 2,270 and 823 overused wires) | `runs/lock_from_seeds.md` |
 | Fixed shell, lock and comparison | the lock of a98754f is the shell of variant A placed on seed 3 without lock or shell regions (netlist of 5be3fc7); that placement is A's own run and variant B is placed with the lock and the block RAM rows, every locked flop's data input set from the lock; `make full` reports a committed lock that is not the netlist's; the routed comparison cannot run without a route; no digests are committed | `runs/lock_from_seeds.md`, `runs/legalisation.md` |
 | CI from a clean checkout | clean clones of a98754f and 5713826 passed 306 of 306 in 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs | `runs/ci.md` |
 
@@ -66,7 +66,7 @@ Figures below name the commit or run record they come from. The current state of
 
 Each item has its reason and the record that shows it.
 
-1. **Full-size routing converges rarely and misses `clk_lane`.** Two trial runs have routed, both unlocked: variant B seed 3 of 5be3fc7 after 1,778 iterations (83 minutes of router2) and variant A seed 1 of ac997d9 after 6,290 (3 h 10 min). They reach `clk_lane` 67.29 (B) and 68.06 MHz (A) against 78.51 and 84.05 MHz after placement; the worst path of B is a single wire routed around congestion in 14.47 ns where the placer estimated 6.51 ns. Both meet `clk_rx`, `usb_clk`, hold and the crossing check (`runs/lock_from_seeds.md`). Every full-size run places and reaches router2. With its timing weights it came down for 12 to 18 iterations and then lost ground (best 4,332 overused wires in A, 2,934 in B); router2 scales an arc's congestion cost down by up to twenty times as its criticality nears 1, and the lane has thousands of near-critical arcs. Without them (the default since ac997d9) and with a search box of 8 tiles (since fd105ff), runs keep coming down for hundreds or thousands of iterations but end in a tail that swings between a few dozen and a few hundred overused wires: on the netlists of ac997d9, A unlocked on seed 1 reached 4 in an earlier session and routed in this one, B unlocked with the block RAM rows 294 at best; on the netlists of 5be3fc7, B unlocked on seed 3 routed at iteration 1,778, while A seed 3 and B locked to it stood above 1,700 after about 200 to 300 iterations (`runs/lock_from_seeds.md`). A smaller or fixed present-congestion weight falls faster for 20 to 30 iterations and then climbs, and a lighter or heavier history weight does worse, so router2's defaults stay. No locked pair has routed, so there is no routed shell comparison and no release run. The LUT and flip-flop use (69% and 67% of the device's) is the likely limit; nothing was cut to lower it.
+1. **Full-size routing converges rarely and misses `clk_lane`.** Two trial runs have routed, both unlocked: variant B seed 3 of 5be3fc7 after 1,778 iterations (83 minutes of router2) and variant A seed 1 of ac997d9 after 6,290 (3 h 10 min). They reach `clk_lane` 67.29 (B) and 68.06 MHz (A) against 78.51 and 84.05 MHz after placement; the worst path of B is a single wire routed around congestion in 14.47 ns where the placer estimated 6.51 ns. Both meet `clk_rx`, `usb_clk`, hold and the crossing check (`runs/lock_from_seeds.md`). Every full-size run places and reaches router2. With its timing weights it came down for 12 to 18 iterations and then lost ground (best 4,332 overused wires in A, 2,934 in B); router2 scales an arc's congestion cost down by up to twenty times as its criticality nears 1, and the lane has thousands of near-critical arcs. Without them (the default since ac997d9) and with a search box of 8 tiles (since fd105ff), runs keep coming down for hundreds or thousands of iterations but end in a tail that swings between a few dozen and a few hundred overused wires: on the netlists of ac997d9, A unlocked on seed 1 reached 4 in an earlier session and routed in this one, B unlocked with the block RAM rows 294 at best; on the netlists of 5be3fc7, B unlocked on seed 3 routed at iteration 1,778, while A seed 3 and B locked to it stood at best at 2,270 and 823 overused wires after 313 and 1,016 iterations (`runs/lock_from_seeds.md`). A smaller or fixed present-congestion weight falls faster for 20 to 30 iterations and then climbs, and a lighter or heavier history weight does worse, so router2's defaults stay. No locked pair has routed, so there is no routed shell comparison and no release run. The LUT and flip-flop use (69% and 67% of the device's) is the likely limit; nothing was cut to lower it.
 2. **`clk_lane` after placement depends on the seed.** On one netlist the unlocked seeds placed between 68.96 and 84.05 MHz in A and between 68.40 and 78.51 MHz in B; where they miss, shell paths spread across the die, the builders' client state and the pacers' status and rate load lead. With the lock of a98754f, A places at 84.82 MHz and B at 79.97, 79.57 and 67.75 MHz on seeds 1 to 3 (5be3fc7). The builders' schedule copy that led B at 17.00 ns with the old lock no longer appears among the 30 worst placed groups since the choice select was split (5be3fc7). `clk_rx` meets its clock in every run but B seed 3 unlocked (76.99 MHz). These are nextpnr's estimates before routing.
 3. **Lock and floorplan.** Locking a variant's own shell and placing it again moves its role (84.05 against 71.08 MHz in A, `runs/router_bbox.md`), and the shell regions of the old floorplan cost A routing, so since a98754f the reference placement of A without lock or shell regions is A's own run, and only the other runs take the lock; variant B keeps the block RAM rows, without which it routed worse. Tighter shell regions, with or without keeping the role out of them, stalled the static placer's strict legalisation (`runs/lock_from_seeds.md`). The packer's pairing of LUTs with flops depends on the whole netlist, so the lock sets each locked flop's data input (`DI` or `M`) from the lock (2502156). `make full` was not run on this flow.
 4. **LUT sites above the estimate.** At 5be3fc7 the variants count 52,736 and 52,199 LUT4 equivalents, 5.5% and 4.4% over 50,000, and use 57,918 and 55,761 LUT sites after packing (`runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.

@@ -16,11 +16,11 @@ Variant A without lock or floorplan, variant B without lock and with the block R
 | A seed 1, ac997d9 | 84.05 | 95.39 | 105.43 | 3,382 | 1,374 | 134 at 1,420; between about 30 and 550 after; routed at 6,290 |
 | A seed 2, ac997d9 | 68.96 | 92.81 | 110.49 | 4,326 | | 3,987 at 71, stopped |
 | A seed 3, ac997d9 | 72.04 | 88.28 | 104.74 | 7,171 | | 6,405 at 67, stopped |
-| B seed 1, ac997d9 | 77.58 | 93.89 | 100.69 | 4,304 | 1,809 | 339 at best by 1,627 |
+| B seed 1, ac997d9 | 77.58 | 93.89 | 100.69 | 4,304 | 1,809 | 240 at best (2,211), 344 at 3,019 by 22:52 |
 | B seed 2, ac997d9 | 68.40 | 85.48 | 90.34 | 5,096 | 2,578 | 2,696 at 203, stopped |
 | A seed 1, 5be3fc7 | 70.97 | 87.71 | 106.69 | | | 8,971 at 47, stopped |
 | A seed 2, 5be3fc7 | 69.44 | 96.70 | 104.07 | | | 13,995 at 35, stopped |
-| A seed 3, 5be3fc7 | **84.82** | 98.47 | 98.58 | 6,360 | | 3,385 at best by 193 |
+| A seed 3, 5be3fc7 | **84.82** | 98.47 | 98.58 | 6,360 | | 2,270 at best (313), 2,562 at 499 by 22:52 |
 | A seed 4, 5be3fc7 | 72.02 | 94.94 | 99.57 | | | stopped at 7 |
 | B seed 1, 5be3fc7 | 70.53 | 89.21 | 76.22 | 8,884 | | 8,403 at 78, stopped |
 | B seed 2, 5be3fc7 | 68.70 | 95.61 | 87.84 | | | stopped at 12 |
@@ -34,13 +34,13 @@ The stopped runs were ended to free cores for the runs below.
 
 A seed 3 of 5be3fc7 placed best. `scripts/shell_lock.py` took its 8,678 shell cells as a lock, and variant B was placed with that lock and the block RAM rows (8,549 cells bound, 129 already in place, 58 flop data inputs moved between `DI` and `M`). The other way round, variant A was placed with a lock from B seed 3.
 
-| Run, 5be3fc7 | `clk_lane` | `clk_rx` | `usb_clk` | Iteration 56 | Iteration 200 | Best so far |
+| Run, 5be3fc7 | `clk_lane` | `clk_rx` | `usb_clk` | Iteration 56 | Iteration 200 | Best by 22:52 (iteration), last iteration |
 |---|---|---|---|---|---|---|
-| B seed 1, lock of A seed 3 | **79.97** | 92.81 | 98.58 | 6,358 | | 5,195 by 103 |
-| B seed 2, lock of A seed 3 | **79.57** | 96.87 | 98.58 | 4,612 | 2,594 | 2,323 by 212 |
-| B seed 3, lock of A seed 3 | 67.75 | 105.05 | 98.58 | 4,655 | 2,447 | 2,204 by 216 |
-| A seed 1, lock of B seed 3 | 76.91 | 94.60 | 94.48 | 6,500 | | 4,948 by 83 |
-| A seed 2, lock of B seed 3 | 69.91 | 91.60 | 94.48 | 5,276 | | 3,172 by 132 |
+| B seed 1, lock of A seed 3 | **79.97** | 92.81 | 98.58 | 6,358 | | 2,656 (439), 440 |
+| B seed 2, lock of A seed 3 | **79.57** | 96.87 | 98.58 | 4,612 | 2,594 | 823 (1,016), 1,219 |
+| B seed 3, lock of A seed 3 | 67.75 | 105.05 | 98.58 | 4,655 | 2,447 | 1,047 (757), 997 |
+| A seed 1, lock of B seed 3 | 76.91 | 94.60 | 94.48 | 6,500 | | 2,797 (295), 298 |
+| A seed 2, lock of B seed 3 | 69.91 | 91.60 | 94.48 | 5,276 | | 814 (832), 981 |
 
 Every locked run has the `usb_clk` figure of its reference, as its host logic sits on the same bels. With the lock of A seed 3, two of three B seeds place above 78.125 MHz, where the lock of ac997d9 with the shell regions had placed B at 65.65 MHz. The flow now works this way (a98754f): `make full` places variant A on the first seed (now 3) without lock or shell regions, routes that placement as A's own run, takes the lock from it for every other run, keeps the block RAM rows for variant B alone, and reports a committed lock (`flow/shell_placement.json`, now the lock of A seed 3 of 5be3fc7) that differs from the build's (`scripts/lock_compare.py`, which fails on a copy with one shell flop moved). Placing A again with its own lock would move its role: in `runs/router_bbox.md` that cost 84.05 against 71.08 MHz. `make full` itself was not run on this flow.
 
@@ -75,7 +75,7 @@ Both variants were started with the analytic placer at a maximum density of 0.75
 ## What follows
 
 - Two runs routed, B seed 3 of 5be3fc7 and A seed 1 of ac997d9, both unlocked, and both miss `clk_lane` (67.29 and 68.06 MHz). No locked pair has routed, so there is no routed shell comparison and no release run.
-- The pair that the flow now builds, A seed 3 and B locked to it, was still above 2,000 overused wires after about 200 iterations.
+- The pair that the flow now builds, A seed 3 and B locked to it, had not routed by 22:52: A at best 2,270 overused wires, B at best 823 and 1,047 (seeds 2 and 3). A locked to B seed 3 stood at best 814 (seed 2). These runs were still going when this record was written and end with the session.
 
 ## The first full-size route: variant B, seed 3, unlocked
 
