@@ -66,7 +66,7 @@ Figures below name the commit or run record they come from. The current state of
 
 Each item has its reason and the record that shows it.
 
-1. **Full-size routing converges rarely and misses `clk_lane`.** Two trial runs have routed, both unlocked: variant B seed 3 of 5be3fc7 after 1,778 iterations (83 minutes of router2) and variant A seed 1 of ac997d9 after 6,290 (3 h 10 min). They reach `clk_lane` 67.29 (B) and 68.06 MHz (A) against 78.51 and 84.05 MHz after placement; the worst path of B is a single wire routed around congestion in 14.47 ns where the placer estimated 6.51 ns. Both meet `clk_rx`, `usb_clk`, hold and the crossing check (`runs/lock_from_seeds.md`). Every full-size run places and reaches router2. With its timing weights it came down for 12 to 18 iterations and then lost ground (best 4,332 overused wires in A, 2,934 in B); router2 scales an arc's congestion cost down by up to twenty times as its criticality nears 1, and the lane has thousands of near-critical arcs. Without them (the default since ac997d9) and with a search box of 8 tiles (since fd105ff), runs keep coming down for hundreds or thousands of iterations but end in a tail that swings between a few dozen and a few hundred overused wires: on the netlists of ac997d9, A unlocked on seed 1 reached 4 in an earlier session and routed in this one, B unlocked with the block RAM rows 294 at best; on the netlists of 5be3fc7, B unlocked on seed 3 routed at iteration 1,778, while A seed 3 and B locked to it stood at best at 2,270 and 823 overused wires after 313 and 1,016 iterations (`runs/lock_from_seeds.md`). A smaller or fixed present-congestion weight falls faster for 20 to 30 iterations and then climbs, and a lighter or heavier history weight does worse, so router2's defaults stay. No locked pair has routed, so there is no routed shell comparison and no release run. The LUT and flip-flop use (69% and 67% of the device's) is the likely limit; nothing was cut to lower it.
+1. **Full-size routing converges rarely and misses `clk_lane`.** Two trial runs have routed, both unlocked: variant B seed 3 of 5be3fc7 after 1,778 iterations (83 minutes of router2) and variant A seed 1 of ac997d9 after 6,290 (3 h 10 min). They reach `clk_lane` 67.29 (B) and 68.06 MHz (A) against 78.51 and 84.05 MHz after placement; the worst path of B is a single wire routed around congestion in 14.47 ns where the placer estimated 6.51 ns. Both meet `clk_rx`, `usb_clk`, hold and the crossing check (`runs/lock_from_seeds.md`). Every full-size run places and reaches router2. With its timing weights it came down for 12 to 18 iterations and then lost ground (best 4,332 overused wires in A, 2,934 in B); router2 scales an arc's congestion cost down by up to twenty times as its criticality nears 1, and the lane has thousands of near-critical arcs. Without them (the default since ac997d9) and with a search box of 8 tiles (since fd105ff), runs keep coming down for hundreds or thousands of iterations but end in a tail that swings between a few dozen and a few hundred overused wires: on the netlists of ac997d9, A unlocked on seed 1 reached 4 in an earlier session and routed in this one, B unlocked with the block RAM rows 240 at best; on the netlists of 5be3fc7, B unlocked on seed 3 routed at iteration 1,778, while A seed 3 and B locked to it stood at best at 2,270 and 823 overused wires after 313 and 1,016 iterations (`runs/lock_from_seeds.md`). A smaller or fixed present-congestion weight falls faster for 20 to 30 iterations and then climbs, and a lighter or heavier history weight does worse, so router2's defaults stay. No locked pair has routed, so there is no routed shell comparison and no release run. The LUT and flip-flop use (69% and 67% of the device's) is the likely limit; nothing was cut to lower it.
 2. **`clk_lane` after placement depends on the seed.** On one netlist the unlocked seeds placed between 68.96 and 84.05 MHz in A and between 68.40 and 78.51 MHz in B; where they miss, shell paths spread across the die, the builders' client state and the pacers' status and rate load lead. With the lock of a98754f, A places at 84.82 MHz and B at 79.97, 79.57 and 67.75 MHz on seeds 1 to 3 (5be3fc7). The builders' schedule copy that led B at 17.00 ns with the old lock no longer appears among the 30 worst placed groups since the choice select was split (5be3fc7). `clk_rx` meets its clock in every run but B seed 3 unlocked (76.99 MHz). These are nextpnr's estimates before routing.
 3. **Lock and floorplan.** Locking a variant's own shell and placing it again moves its role (84.05 against 71.08 MHz in A, `runs/router_bbox.md`), and the shell regions of the old floorplan cost A routing, so since a98754f the reference placement of A without lock or shell regions is A's own run, and only the other runs take the lock; variant B keeps the block RAM rows, without which it routed worse. Tighter shell regions, with or without keeping the role out of them, stalled the static placer's strict legalisation (`runs/lock_from_seeds.md`). The packer's pairing of LUTs with flops depends on the whole netlist, so the lock sets each locked flop's data input (`DI` or `M`) from the lock (2502156). `make full` was not run on this flow.
 4. **LUT sites above the estimate.** At 5be3fc7 the variants count 52,736 and 52,199 LUT4 equivalents, 5.5% and 4.4% over 50,000, and use 57,918 and 55,761 LUT sites after packing (`runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
