@@ -6,6 +6,8 @@ import argparse
 import json
 import sys
 
+from shell_compare import differences
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -14,9 +16,7 @@ def main():
     args = parser.parse_args()
     first = json.load(open(args.first))["cells"]
     second = json.load(open(args.second))["cells"]
-    only_first = sorted(set(first) - set(second))
-    only_second = sorted(set(second) - set(first))
-    moved = sorted(name for name in set(first) & set(second) if first[name] != second[name])
+    only_first, only_second, moved = differences(first, second)
     if not (only_first or only_second or moved):
         print(f"PASS locks equal: {len(first)} shell cells on the same bels")
         return 0
