@@ -56,6 +56,12 @@ for run in "${runs[@]}"; do
   done
 done
 
+# ROUTED ENDPOINTS
+for run in "${runs[@]}"; do
+  [ -f "$run/routed.json" ] || continue
+  python3 scripts/setup_endpoints.py "$run" > "$run/setup.txt" || status=1
+done
+
 # TIMING, HOLD AND UTILIZATION
 python3 scripts/pnr_report.py "${runs[@]}" --json "$out/summary.json" > "$out/summary.txt" || status=1
 cat "$out/summary.txt"
