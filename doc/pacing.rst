@@ -260,7 +260,9 @@ The per-stream state sits in flip-flops, which the device has in plenty, and the
 - The held-credit count is one chain of 5 CCU2C that adds +1, -1 or 0, with its carry out as the saturation.
 - The status readback gates every stream's word with the reset of a flip-flop, so only the OR trees cost LUTs.
 
-Every group of eight streams has its own copies of the reset, the two takes (22 flip-flops), the commit, clear, refuse and run pulses, the enable bits and the stream select (4 flip-flops), about 35 flip-flops a group and 700 for the array in variant A. Each copy drives only its own group, so the placer can put it beside the group's streams and the wire across the array ends at a flip-flop. Synthesis must not merge the copies, so their processes are marked ``keep``. Each stream also keeps ``holding`` as a flip-flop beside its count, its own reset copy, and one flip-flop per position that says whether the registered take names it, so the landing and the chooser's hit start from flip-flops of the client.
+Every group of eight streams has its own copies of the reset, the two takes (22 flip-flops), the commit, clear, refuse and run pulses, the enable bits and the stream select (4 flip-flops), about 35 flip-flops a group and 700 for the array in variant A. Each copy drives only its own group, so the placer can put it beside the group's streams and the wire across the array ends at a flip-flop. Synthesis must not merge the copies, so their processes are marked ``keep``.
+
+The rate words N and N - D, the period and the two enable bits reach the groups through one more copy per span of four groups, 5 spans and 410 flip-flops in either variant. A single flop driving 20 groups across the die gave a routed wire of 14.5 ns in variant B. These values are steady for the whole divide, so the extra stage loads the same values. The period is valid from the divider's done cycle, two cycles before a stream loads it, which is exactly the depth of the span and group copies. Each stream also keeps ``holding`` as a flip-flop beside its count, its own reset copy, and one flip-flop per position that says whether the registered take names it, so the landing and the chooser's hit start from flip-flops of the client.
 
 The chooser costs a 17-bit comparison per tournament node, seven per client in variant A and one in variant B, plus the multiplexers that carry the winning key. ``RATE_N`` and ``RATE_D`` are read from a copy in two DP16KD, written at every commit, because a read multiplexer over the live registers would cost about 43 LUT4 per stream.
 
@@ -304,7 +306,9 @@ The unit testbench runs variant A and variant B, and variant A at 176 streams wi
      - exactly one ``reg_ack`` per request, the access times above, every read value and error, and the latched high words
    * - reset
      - a reset in mid-run clears the rates, ``RUN`` and every offer, and a request in the second cycle after ``rst`` falls is served
+   * - load_copies
+     - whenever a group applies a commit, its copies of N, N - D, the period and the enable bits equal the shadows, the divider's period and the commit word
 
-Each check is shown to fail on a planted fault in a copy of the RTL (an accumulator that starts one step late, a credit test off by one, a wrong carry-cell function, a rate off by one, a commit that keeps its phase, N = D accepted, the latest deadline chosen, ties to the upper stream, a short hold after a take, a landing not gated by the offer, a hold-off started from the registered landing, a lost ``TAKE_ERROR``, takes ignored, a clear that keeps the peak, a wrapping count, a clear that drops the peak, a wrapping period, a wrong high word, rates kept over a reset). ``make -C tests/unit/pacer`` runs the testbench and ``tests/unit/pacer/mutants.py`` the planted faults.
+Each check is shown to fail on a planted fault in a copy of the RTL (an accumulator that starts one step late, a credit test off by one, a wrong carry-cell function, a rate off by one, a commit that keeps its phase, N = D accepted, the latest deadline chosen, ties to the upper stream, a short hold after a take, a landing not gated by the offer, a hold-off started from the registered landing, a lost ``TAKE_ERROR``, takes ignored, a clear that keeps the peak, a wrapping count, a clear that drops the peak, a wrapping period, a wrong high word, rates kept over a reset, a span copy taken at the commit instead of before it). ``make -C tests/unit/pacer`` runs the testbench and ``tests/unit/pacer/mutants.py`` the planted faults.
 
 The chooser is not checked against the builders here, and the IMIX and counterexample schedules above come from a block-level model of one client, not from this testbench.

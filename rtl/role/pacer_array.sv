@@ -26,7 +26,7 @@ module pacer_array #(
   localparam int STREAMS = CLIENTS * PER_CLIENT;
   localparam int GROUP   = 8;                              // streams per group
   localparam int GROUPS  = (STREAMS + GROUP - 1) / GROUP;
-  localparam int SPAN    = 4;                              // groups per span of the take check
+  localparam int SPAN    = 4;                              // groups per span of the take check and load copies
   localparam int SPANS   = (GROUPS + SPAN - 1) / SPAN;
 
   if (STREAMS > 256 || CLIENTS > 128) begin : g_size_check
@@ -537,10 +537,12 @@ module pacer_array #(
 
   // COMMIT AND RUN COPIES
   // The shadows and the commit word are steady for the whole divide, so
-  // registered copies are ready long before a commit lands. Every group
-  // then takes a second copy, and the single-cycle actions, so that each
-  // copy drives only its own eight streams.
+  // registered copies are ready long before a commit lands. Every span of
+  // groups takes a copy of the wide words, every group then takes its own
+  // from its span, and the single-cycle actions are copied per group, so no
+  // wire runs from one flop to streams across the whole die.
   logic [31:0]             load_m;
+  logic                    shadow_nonzero;
   logic                    load_active;
   logic [GROUPS-1:0]       load_active_group;
   logic [GROUPS-1:0]       load_enable_group;
@@ -552,29 +554,41 @@ module pacer_array #(
   logic [GROUPS-1:0]       run_group;
 
   always_ff @(posedge clk_lane) begin
-    load_m      <= shadow_n - shadow_d;
-    load_active <= req_wdata[8] && shadow_n != 32'd0;
+    load_m         <= shadow_n - shadow_d;
+    shadow_nonzero <= shadow_n != 32'd0;
+    load_active    <= req_wdata[8] && shadow_nonzero;
   end
 
-  // The rate words and the period are copied per group too. They are
-  // steady from before the divide starts until the commit lands, and the
-  // divider's period is valid from its done cycle, so a copy taken a cycle
-  // earlier loads the same values, and each wide word then drives only its
-  // own group instead of 160 streams across the die.
+  // The divider's period is valid from its done cycle, two cycles before a
+  // stream loads it, so it passes through the span and group copies in time.
+  // The testbench checks every copy against its source whenever a group
+  // applies a commit.
+  logic [SPANS-1:0][31:0]  load_n_span;
+  logic [SPANS-1:0][31:0]  load_m_span;
+  logic [SPANS-1:0][15:0]  period_span;
+  logic [SPANS-1:0]        load_active_span;
+  logic [SPANS-1:0]        load_enable_span;
   logic [GROUPS-1:0][31:0] load_n_group;
   logic [GROUPS-1:0][31:0] load_m_group;
   logic [GROUPS-1:0][15:0] period_group;
 
+  for (genvar p = 0; p < SPANS; p++) begin : g_load_span
+    (* keep *) always_ff @(posedge clk_lane) begin
+      load_n_span[p]      <= shadow_n;
+      load_m_span[p]      <= load_m;
+      period_span[p]      <= divide_period;
+      load_active_span[p] <= load_active;
+      load_enable_span[p] <= req_wdata[8];
+    end
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_control
     (* keep *) always_ff @(posedge clk_lane) begin
-      load_active_group[g] <= load_active;
-      load_enable_group[g] <= req_wdata[8];
-    end
-
-    (* keep *) always_ff @(posedge clk_lane) begin
-      load_n_group[g] <= shadow_n;
-      load_m_group[g] <= load_m;
-      period_group[g] <= divide_period;
+      load_active_group[g] <= load_active_span[g / SPAN];
+      load_enable_group[g] <= load_enable_span[g / SPAN];
+      load_n_group[g]      <= load_n_span[g / SPAN];
+      load_m_group[g]      <= load_m_span[g / SPAN];
+      period_group[g]      <= period_span[g / SPAN];
     end
 
     (* keep *) always_ff @(posedge clk_lane)

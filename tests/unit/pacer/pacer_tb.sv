@@ -16,13 +16,13 @@ module pacer_tb #(
   typedef enum int {
     C_FIRST_CREDIT, C_SCHEDULE, C_COUNT, C_COMMIT_RESTART, C_REFUSED, C_EDF_ORDER,
     C_EDF_TIES, C_TAKE_DROP, C_TAKE_NAMED, C_TAKE_ONCE, C_TAKE_ERROR, C_DRAIN, C_PEAK, C_OVERFLOW,
-    C_PERIOD, C_REGISTERS, C_RESET, C_CHECKS
+    C_PERIOD, C_REGISTERS, C_RESET, C_LOAD_COPIES, C_CHECKS
   } check_t;
 
   string  check_name [C_CHECKS] = '{
     "first_credit", "credit_schedule", "credit_count", "commit_restart", "refused_commit",
     "edf_order", "edf_ties", "take_drop", "take_named", "take_once", "take_error", "drain", "peak_credits",
-    "overflow", "period", "registers", "reset"
+    "overflow", "period", "registers", "reset", "load_copies"
   };
   longint check_seen [C_CHECKS];
   longint check_bad  [C_CHECKS];
@@ -365,6 +365,21 @@ module pacer_tb #(
       `CHECK(C_REGISTERS, !reg_err, ("reg_err without reg_ack"))
     if (outstanding)
       `CHECK(C_REGISTERS, cycle - cur_issue <= 64, ("request not acknowledged in 64 cycles"))
+
+    // Span and group copies against their sources when a group applies
+    for (int g = 0; g < (STREAMS + 7) / 8; g++)
+      if (dut.apply_group[g]) begin
+        `CHECK(C_LOAD_COPIES, dut.load_n_group[g] == dut.shadow_n,
+               ("group %0d N copy %h, shadow %h", g, dut.load_n_group[g], dut.shadow_n))
+        `CHECK(C_LOAD_COPIES, dut.load_m_group[g] == dut.shadow_n - dut.shadow_d,
+               ("group %0d N - D copy %h", g, dut.load_m_group[g]))
+        `CHECK(C_LOAD_COPIES, dut.period_group[g] == dut.divide_period,
+               ("group %0d period copy %0d, divider %0d", g, dut.period_group[g], dut.divide_period))
+        `CHECK(C_LOAD_COPIES, dut.load_enable_group[g] == dut.req_wdata[8],
+               ("group %0d enable copy %0d", g, dut.load_enable_group[g]))
+        `CHECK(C_LOAD_COPIES, dut.load_active_group[g] == (dut.req_wdata[8] && dut.shadow_n != 0),
+               ("group %0d active copy %0d", g, dut.load_active_group[g]))
+      end
 
     // Schedule, deadline and held credits, every stream every cycle
     for (int s = 0; s < STREAMS; s++) begin
