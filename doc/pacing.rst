@@ -260,9 +260,9 @@ The per-stream state sits in flip-flops, which the device has in plenty, and the
 - The held-credit count is one chain of 5 CCU2C that adds +1, -1 or 0, with its carry out as the saturation.
 - The status readback gates every stream's word with the reset of a flip-flop, so only the OR trees cost LUTs.
 
-Every group of eight streams has its own copies of the reset, the two takes (22 flip-flops), the commit, clear, refuse and run pulses, the enable bits and the stream select (4 flip-flops), about 35 flip-flops a group and 700 for the array in variant A. Each copy drives only its own group, so the placer can put it beside the group's streams and the wire across the array ends at a flip-flop. Synthesis must not merge the copies, so their processes are marked ``keep``.
+Every group of eight streams has its own copies of the reset, the two takes (22 flip-flops), the commit, clear, refuse and run pulses, the enable bits and the stream select (4 flip-flops), about 35 flip-flops a group and 700 for the array in variant A. Each copy drives only its own group, so the placer can put it beside the group's streams and the wire across the array ends at a flip-flop. Synthesis must not merge the copies, so their processes are marked ``keep``. Each stream also keeps ``holding`` as a flip-flop beside its count, its own reset copy, and one flip-flop per position that says whether the registered take names it, so the landing and the chooser's hit start from flip-flops of the client.
 
-The rate words N and N - D, the period and the two enable bits reach the groups through one more copy per span of four groups, 5 spans and 410 flip-flops in either variant. A single flop driving 20 groups across the die gave a routed wire of 14.5 ns in variant B. These values are steady for the whole divide, so the extra stage loads the same values. The period is valid from the divider's done cycle, two cycles before a stream loads it, which is exactly the depth of the span and group copies. Each stream also keeps ``holding`` as a flip-flop beside its count, its own reset copy, and one flip-flop per position that says whether the registered take names it, so the landing and the chooser's hit start from flip-flops of the client.
+The rate words N and N - D, the period and the two enable bits reach the groups through one more copy per span of four groups, 5 spans and 410 flip-flops in either variant. A single flop driving 20 groups across the die gave a routed wire of 14.5 ns in variant B. These values are steady for the whole divide, so the extra stage loads the same values. The period is valid from the divider's done cycle, two cycles before a stream loads it, which is exactly the depth of the span and group copies.
 
 The chooser costs a 17-bit comparison per tournament node, seven per client in variant A and one in variant B, plus the multiplexers that carry the winning key. ``RATE_N`` and ``RATE_D`` are read from a copy in two DP16KD, written at every commit, because a read multiplexer over the live registers would cost about 43 LUT4 per stream.
 
