@@ -3,7 +3,7 @@ Statistics
 
 The statistics unit counts what the lane sends and receives for every stream and every client, and runs the sequence check of :doc:`specification` ("Sequence check"). All its state lives on ``clk_lane``, so a receive reset costs no count. Receive events from the checkers cross from ``clk_rx`` through an asynchronous FIFO, packet starts arrive from the builders on ``clk_lane``, and the host reaches the counters through register window 0x0007_0000 (:doc:`interface`, "Statistics").
 
-Every source feeds one read-modify-write pipeline over a single row memory in block RAM. An operation reads a whole row, updates it and writes it back seven cycles later. Since every update, latch, clear, flush and clear all passes through that one pipeline in issue order, each of them sees every operation issued before it and none issued after it.
+Every source feeds one read-modify-write pipeline over a single row memory in block RAM. An operation is issued in one cycle, reads a whole row in the next, updates it and writes it back seven cycles after the read. Since every update, latch, clear, flush and clear all passes through that one pipeline in issue order, each of them sees every operation issued before it and none issued after it.
 
 Ports
 -----
@@ -36,7 +36,7 @@ Ports
 Counter rows
 ------------
 
-A row is 615 bits wide. Stream *s* uses row *s* and client *c* uses row 256 + *c*, so the memory is 512 rows deep and fills 18 DP16KD in 512 x 36 mode.
+A row is 615 bits wide. Stream *s* uses row *s* and client *c* uses row 256 + *c*, so the memory is 512 rows deep and fills 18 DP16KD in 512 x 36 mode. It is built as six slices of 108 bits (the last of 75), three DP16KD each. Every slice has its own flops for the read address, write address and write enable, loaded from the issue logic and the last stage, so each block RAM pin is driven straight from a flop that can be placed next to it.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ The event rate is bounded as follows.
 - A packet is at least 11 client blocks (64 bytes), so the two positions start at most 2/11 = 0.182 packets per lane cycle on average.
 - The host issues at most one latching read or clear per access, and an access takes more than eight lane cycles.
 
-The load is therefore at most about 0.65 operations per cycle against a pipeline that issues one per cycle. The host has priority, then receive events, then packet starts. An operation waits only while an earlier one on the same row is still in the pipeline, at most seven cycles. Two events of one stream arrive at least 60 lane cycles apart in variant A (one client block every ten cycles) and 240 in variant B, and the 32-entry FIFO drains in under 40 cycles, so an event never waits for its own stream's previous event.
+The load is therefore at most about 0.65 operations per cycle against a pipeline that issues one per cycle. The host has priority, then receive events, then packet starts. An operation waits only while an earlier one on the same row is still in the pipeline, at most seven cycles, so two operations on one row issue at least eight cycles apart. Two events of one stream arrive at least 60 lane cycles apart in variant A (one client block every ten cycles) and 240 in variant B, and the 32-entry FIFO drains in under 40 cycles, so an event never waits for its own stream's previous event.
 
 Packet starts wait in two queues of 64, one per position, served in turn. The worst burst is variant B with all 80 clients starting in one calendar round, one start per position per cycle for 40 cycles. With receive events and the host taking at most 0.44 of the slots, each queue drains at least 0.28 per cycle, so it peaks below 30 entries.
 
@@ -114,7 +114,7 @@ Register window
 
 A request passes three register stages before it takes effect: the request itself, the address decode and the selection of the latched word. Every access that does not go down the counter pipeline is therefore answered in the fourth cycle after the request. The bus has one access outstanding at a time, so the latch cannot change while a request is in these stages.
 
-Reading the low word of counter 0 of a row sends a latching read down the pipeline. The row it reads includes any pending clear all or flush, and the read is answered when the row leaves the pipeline, at most 21 cycles after the request. Every other word of that row is then answered from the latch until another row is latched or the lane is reset. A word of any other row answers a unit error. Writing the low word of counter 0 clears the whole row, including its sequence state, and is answered the same way. Writes to any other counter word, reads of ``STATS_CONTROL`` and addresses beyond the last stream or client answer a unit error.
+Reading the low word of counter 0 of a row sends a latching read down the pipeline. The pipeline is offered the read from the decode stage, because it issues a cycle before it reads, so the row is read in the cycle after the select stage unless an update of that row is still in the pipeline. The row it reads includes any pending clear all or flush, and the read is answered when the row leaves the pipeline, at most 21 cycles after the request. Every other word of that row is then answered from the latch until another row is latched or the lane is reset. A word of any other row answers a unit error. Writing the low word of counter 0 clears the whole row, including its sequence state, and is answered the same way. Writes to any other counter word, reads of ``STATS_CONTROL`` and addresses beyond the last stream or client answer a unit error.
 
 ``STATS_CONTROL`` bit 0 flushes every stream and bit 1 clears every row. Both apply to every operation issued after the cycle in which the write is answered. They mark every row in a flag per row, and the first operation on a marked row applies the mark before its own update, so a later read sees the same values as if every row had been swept at once. A loss sets ``STATS_STATUS`` bit 0 one cycle after the FIFO or a start queue reports it, because the report is registered at the window. A write of ``STATS_STATUS`` clears bit 0 unless a loss sets it in the same cycle.
 

@@ -33,7 +33,7 @@ module stats_registers #(
   localparam logic [15:0] STATS_STATUS  = 16'hF004;
 
   // An access passes three register stages (request, decode, select) before
-  // it is answered or sent to the counter pipeline. The bus allows one access
+  // it is answered or reaches the counter pipeline. The bus allows one access
   // at a time, so the latch cannot change while an access is in them.
 
   // REQUEST
@@ -126,7 +126,6 @@ module stats_registers #(
   logic        selected_latched;  // word answered from the latch
   logic        selected_control;
   logic        selected_status;
-  logic [8:0]  selected_row;
   logic [1:0]  selected_bits;
   logic [31:0] selected_word;
   logic [15:0][31:0] latched;
@@ -152,7 +151,6 @@ module stats_registers #(
     selected_latched <= decoded_row_valid && !decoded_write && latch_valid && latch_row == decoded_row;
     selected_control <= decoded_control;
     selected_status  <= decoded_status;
-    selected_row     <= decoded_row;
     selected_bits    <= decoded_bits;
     selected_word    <= latched_word;
   end
@@ -160,6 +158,13 @@ module stats_registers #(
   // ANSWER
   // A latching read or a clear goes through the counter pipeline and is
   // answered when its row has passed it. Everything else answers at once.
+  // The counter pipeline issues a cycle before it reads the row, so it is
+  // offered the access from the decode stage. The row is then still read in
+  // the cycle after the select stage.
+  logic access;
+
+  assign access = decoded && decoded_row_valid && decoded_counter == '0 && !decoded_high;
+
   logic waiting;
   logic overflow_seen;
   logic overflow_taken;  // the loss pulse, registered at the window boundary
@@ -188,6 +193,12 @@ module stats_registers #(
       clear_all <= 1'b0;
 
       if (host_ready) host_valid <= 1'b0;
+      if (access) begin
+        host_valid <= 1'b1;
+        host_clear <= decoded_write;
+        host_row   <= decoded_row;
+      end
+
       if (waiting && host_done) begin
         waiting   <= 1'b0;
         reg_ack   <= 1'b1;
@@ -196,10 +207,7 @@ module stats_registers #(
 
       if (selected) begin
         if (selected_access) begin
-          host_valid <= 1'b1;
-          host_clear <= selected_write;
-          host_row   <= selected_row;
-          waiting    <= 1'b1;
+          waiting <= 1'b1;
         end else if (selected_latched) begin
           reg_ack   <= 1'b1;
           reg_rdata <= selected_word;

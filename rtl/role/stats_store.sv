@@ -4,7 +4,7 @@ module stats_store #(
   parameter int CLIENTS = 20
 ) (
   input  logic             clk,
-  input  logic [4:0]       rst,           // stages 1 and 2, stream clears, stream flushes, client clears, later stages
+  input  logic [4:0]       rst,           // stages 0 to 2, stream clears, stream flushes, client clears, later stages
 
   // Host: latch or clear one row
   input  logic             host_valid,
@@ -112,9 +112,11 @@ module stats_store #(
   end
 
   // HAZARD
-  // A row is read at issue and written six cycles later, so an operation
-  // waits while its row is anywhere in between. Each source is checked on
-  // its own row, so the source choice is not on the compare path.
+  // An operation is issued a cycle before its row is read, in stage 0, and
+  // the row is written back in the cycle after stage 6. A new operation
+  // therefore waits while its row is in stages 0 to 6. Each source is
+  // checked on its own row, so the source choice is not on the compare path.
+  op_t s0;
   op_t s1;
   op_t s2;
   op_t s3;
@@ -123,7 +125,6 @@ module stats_store #(
   /* verilator lint_on UNUSEDSIGNAL */
   tag_t s5;
   tag_t s6;
-  tag_t write_tag;
   logic [2:0] busy;  // host, event, start
   logic issue;
 
@@ -137,13 +138,13 @@ module stats_store #(
   assign wanted_row = {9'(start_stream), event_row, host_row};
 
   for (genvar i = 0; i < 3; i++) begin : hazard
-    assign busy[i] = holds(s1.valid, s1.kind, s1.row, wanted_row[i])
+    assign busy[i] = holds(s0.valid, s0.kind, s0.row, wanted_row[i])
+                  || holds(s1.valid, s1.kind, s1.row, wanted_row[i])
                   || holds(s2.valid, s2.kind, s2.row, wanted_row[i])
                   || holds(s3.valid, s3.kind, s3.row, wanted_row[i])
                   || holds(s4.valid, s4.kind, s4.row, wanted_row[i])
                   || holds(s5.valid, s5.kind, s5.row, wanted_row[i])
-                  || holds(s6.valid, s6.kind, s6.row, wanted_row[i])
-                  || holds(write_tag.valid, write_tag.kind, write_tag.row, wanted_row[i]);
+                  || holds(s6.valid, s6.kind, s6.row, wanted_row[i]);
   end
 
   assign host_ready  = host_valid && !busy[0];
@@ -156,12 +157,13 @@ module stats_store #(
   // operation on a marked row then applies the mark before its own update.
   // Marks are looked up and taken in stage 1, off the issue path, which is
   // safe because no other operation on that row can be in stage 1 as well.
-  // The marks are set a cycle late to match, so an operation issued in the
-  // cycle of the request still goes before it.
+  // The marks are set two cycles late to match, so an operation issued in
+  // the cycle of the request still goes before it.
   //
-  // The row reaches stage 1 as two one-hot codes decoded from the candidate,
-  // one for its low four bits and one for its group of 16 rows, which keeps
-  // the decode at one LUT behind the candidate. The lookup is then an AND-OR
+  // The row reaches stage 1 as two one-hot codes decoded from a stage 0 copy
+  // of the row kept for this lookup alone, one for its low four bits and one
+  // for its group of 16 rows, so the copy can be placed next to the marks
+  // however far they are from the issue logic. The lookup is then an AND-OR
   // over the marks of each group, reduced in stage 1 to three parts and
   // finished in stage 2, so no 160-way multiplexer sits between the stage 1
   // row and a register.
@@ -174,8 +176,11 @@ module stats_store #(
   logic [STREAMS-1:0]          stream_clear;
   logic [CLIENTS-1:0]          client_clear;
   logic [STREAMS-1:0]          stream_flush;
+  logic                        clear_requested;
+  logic                        flush_requested;
   logic                        set_clear;
   logic                        set_flush;
+  logic [8:0]                  mark_row;          // stage 0 row for the lookup
   logic [15:0]                 s1_low;            // one-hot low bits of the stage 1 row
   logic [STREAM_GROUPS-1:0]    s1_stream_group;   // one-hot group, stream rows only
   logic [CLIENT_GROUPS-1:0]    s1_client_group;   // one-hot group, client rows only
@@ -191,11 +196,13 @@ module stats_store #(
   logic [PARTS-1:0]            s1_clear;
   logic [PARTS-1:0]            s1_flush;
 
+  (* keep *) always_ff @(posedge clk) mark_row <= candidate.row;
+
   always_ff @(posedge clk) begin
-    s1_low          <= 16'(1) << candidate.row[3:0];
-    s1_stream_group <= candidate.row[8] ? '0 : STREAM_GROUPS'(1) << candidate.row[7:4];
-    s1_client_group <= candidate.row[8] ? CLIENT_GROUPS'(1) << candidate.row[CLIENT_BITS-1:4] : '0;
-    s1_clearing     <= candidate.kind == OP_CLEAR;
+    s1_low          <= 16'(1) << mark_row[3:0];
+    s1_stream_group <= mark_row[8] ? '0 : STREAM_GROUPS'(1) << mark_row[7:4];
+    s1_client_group <= mark_row[8] ? CLIENT_GROUPS'(1) << mark_row[CLIENT_BITS-1:4] : '0;
+    s1_clearing     <= s0.kind == OP_CLEAR;
   end
 
   always_comb begin
@@ -242,55 +249,91 @@ module stats_store #(
 
   always_ff @(posedge clk or posedge rst[3])
     if (rst[3]) begin
-      set_clear    <= 1'b0;
-      set_flush    <= 1'b0;
-      client_clear <= '1;
+      clear_requested <= 1'b0;
+      flush_requested <= 1'b0;
+      set_clear       <= 1'b0;
+      set_flush       <= 1'b0;
+      client_clear    <= '1;
     end else begin
-      set_clear    <= clear_all;
-      set_flush    <= flush_all;
-      client_clear <= set_clear ? '1 : client_clear & ~(s1_take ? s1_client_row : '0);
+      clear_requested <= clear_all;
+      flush_requested <= flush_all;
+      set_clear       <= clear_requested;
+      set_flush       <= flush_requested;
+      client_clear    <= set_clear ? '1 : client_clear & ~(s1_take ? s1_client_row : '0);
     end
 
   // MEMORY
+  // The row is kept in slices of three DP16KD, each with its own read
+  // address, write address and write enable flops, so that every block RAM
+  // pin is driven by one wire from a flop that can be placed near it. The
+  // flops are kept apart from each other and from stage 0 for that reason.
   // A row is never read in the cycle it is written, so synthesis need not
   // build read-first logic around the block RAM.
-  (* ram_style = "block", no_rw_check *) row_t rows [512];
-  row_t read_row;
-  row_t write_row;
-  row_t written_row;
+  localparam int ROW_BITS   = $bits(row_t);
+  localparam int SLICE_BITS = 108;  // 512 x 36 per DP16KD
+  localparam int SLICES     = (ROW_BITS + SLICE_BITS - 1) / SLICE_BITS;
 
-  always_ff @(posedge clk) begin
-    if (write_tag.valid && write_tag.kind != OP_DROP) rows[write_tag.row] <= written_row;
-    read_row <= rows[candidate.row];
+  row_t                read_row;
+  row_t                write_row;
+  row_t                written_row;
+  logic [ROW_BITS-1:0] read_bits;
+
+  for (genvar g = 0; g < SLICES; g++) begin : slice
+    localparam int LOW   = g * SLICE_BITS;
+    localparam int WIDTH = g == SLICES - 1 ? ROW_BITS - LOW : SLICE_BITS;
+
+    (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] rows [512];
+    logic [WIDTH-1:0] data;
+    logic [8:0]       read_address;
+    logic [8:0]       write_address;
+    logic             write_enable;
+
+    (* keep *) always_ff @(posedge clk) begin
+      read_address  <= candidate.row;
+      write_address <= s6.row;
+    end
+
+    (* keep *) always_ff @(posedge clk or posedge rst[4])
+      if (rst[4]) write_enable <= 1'b0;
+      else write_enable <= s6.valid && s6.kind != OP_DROP;
+
+    always_ff @(posedge clk) begin
+      if (write_enable) rows[write_address] <= written_row[LOW +: WIDTH];
+      data <= rows[read_address];
+    end
+
+    assign read_bits[LOW +: WIDTH] = data;
   end
 
+  assign read_row = read_bits;
+
   // PIPELINE CONTROL
-  // Only the valid flag of stage 1 waits for the issue decision, so that the
+  // Only the valid flag of stage 0 waits for the issue decision, so that the
   // decision drives one flop rather than the whole operation. Every later use
   // of an operation's fields is qualified by its valid flag.
   always_ff @(posedge clk or posedge rst[0])
     if (rst[0]) begin
+      s0 <= '0;
       s1 <= '0;
       s2 <= '0;
     end else begin
-      s1       <= candidate;
-      s1.valid <= issue;
+      s0       <= candidate;
+      s0.valid <= issue;
+      s1       <= s0;
       s2       <= s1;
     end
 
   always_ff @(posedge clk or posedge rst[4])
     if (rst[4]) begin
-      s3        <= '0;
-      s4        <= '0;
-      s5        <= '0;
-      s6        <= '0;
-      write_tag <= '0;
+      s3 <= '0;
+      s4 <= '0;
+      s5 <= '0;
+      s6 <= '0;
     end else begin
-      s3        <= s2;
-      s4        <= s3;
-      s5        <= {s4.valid, s4.kind, s4.row};
-      s6        <= s5;
-      write_tag <= s6;
+      s3 <= s2;
+      s4 <= s3;
+      s5 <= {s4.valid, s4.kind, s4.row};
+      s6 <= s5;
     end
 
   // STAGE 1: TAKE THE ROW

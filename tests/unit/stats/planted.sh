@@ -18,7 +18,9 @@ stats @@ role/stats_sequence.sv @@ s/s3_within \&\& s3_window\[s3_offset\];/s3_w
 stats @@ role/stats_sequence.sv @@ s/advance - 32'd64 : '0;/advance - 32'd63 : '0;/ @@ numbers beyond the window miscounted
 stats @@ role/stats_sequence.sv @@ s/assign flush_missing = flush ? ~window \& tracked : '0;/assign flush_missing = '0;/ @@ flush counts nothing
 stats @@ role/stats_sequence.sv @@ s/(s4_window << {s4_step_high, 3'b000}) | 64'd1/s4_window | 64'd1/ @@ window shift loses its high part
-stats @@ role/stats_store.sv @@ s/holds(write_tag.valid,/holds(1'b0,/ @@ hazard misses the write stage
+stats @@ role/stats_store.sv @@ s/holds(s6.valid,/holds(1'b0,/ @@ hazard misses the last stage
+stats @@ role/stats_store.sv @@ s/      set_clear       <= clear_requested;/      set_clear       <= clear_all;/ @@ clear all applied a cycle early
+stats @@ role/stats_store.sv @@ s/      set_flush       <= flush_requested;/      set_flush       <= flush_all;/ @@ flush applied a cycle early
 stats @@ role/stats_store.sv @@ s/    else stream_clear <= set_clear ? '1 :/    else stream_clear <= 1'b0 ? '1 :/ @@ pending clear all not applied
 stats @@ role/stats_store.sv @@ s/    if (host_valid) begin/    if (host_valid \&\& !event_valid) begin/;s/assign host_ready  = host_valid \&\& !busy\[0\];/assign host_ready  = host_valid \&\& !event_valid \&\& !busy[0];/;s/assign event_ready = !host_valid \&\& event_valid \&\&/assign event_ready = event_valid \&\&/ @@ events go before the host
 stats @@ role/stats_store.sv @@ s/assign counted\[k\] = s4_row.counter\[k\] + 64'(increment\[k\]);/assign counted[k] = {s4_row.counter[k][63:32], s4_row.counter[k][31:0] + increment[k]};/ @@ carry out of the low word lost

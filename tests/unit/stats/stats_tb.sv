@@ -157,6 +157,8 @@ module stats_tb;
   int              issued_events = 0;
   int              issued_starts = 0;
   int              collisions = 0;
+  int              clear_meetings = 0;  // updates issued with a clear all
+  int              flush_meetings = 0;  // packets issued with a flush
 
   always @(posedge clk_lane) begin
     if (!rst_lane) begin
@@ -170,16 +172,51 @@ module stats_tb;
         end
       end else if (dut.event_valid && dut.event_ready) begin
         issued_events++;
+        if (!dut.event_drop && dut.clear_all) clear_meetings++;
+        if (!dut.event_drop && !dut.event_row[8] && dut.flush_all) flush_meetings++;
         if (dut.event_data.kind == lane_pkg::EVENT_PACKET && dut.event_data.id < STREAMS)
           model_packet(dut.event_data.id, dut.event_data.a, dut.event_data.b, dut.event_data.fcs_ok);
         else if (dut.event_data.kind == lane_pkg::EVENT_CLIENT && dut.event_data.id < CLIENTS)
           model_client(dut.event_data.id, dut.event_data.a, dut.event_data.b);
       end else if (dut.start_valid && dut.start_ready) begin
         issued_starts++;
+        if (!dut.start_drop && dut.clear_all) clear_meetings++;
         if (dut.start_stream < STREAMS) counter[dut.start_stream][0]++;
       end
       if (dut.clear_all) model_clear_all();
       if (dut.flush_all) for (int s = 0; s < STREAMS; s++) model_flush(s);
+    end
+  end
+
+  // ROW SPACING
+  // An operation on a row issues no earlier than eight cycles after the
+  // previous one on that row, when the row has been written back. The run
+  // must also see updates issued at exactly that spacing.
+  localparam int ROW_SPACING = 8;
+
+  longint lane_cycle = 0;
+  longint last_issue [512];
+  int     issued_row;
+  int     back_to_back = 0;
+
+  always @(posedge clk_lane) begin
+    lane_cycle++;
+    issued_row = -1;
+    if (rst_lane) begin
+      for (int r = 0; r < 512; r++) last_issue[r] = -ROW_SPACING;
+    end else if (dut.store.host_ready) begin
+      issued_row = dut.host_row;
+    end else if (dut.event_valid && dut.event_ready) begin
+      if (!dut.event_drop) issued_row = dut.event_row;
+    end else if (dut.start_valid && dut.start_ready) begin
+      if (!dut.start_drop) issued_row = dut.start_stream;
+    end
+    if (issued_row >= 0) begin
+      if (lane_cycle - last_issue[issued_row] < ROW_SPACING)
+        fail($sformatf("row %0d issued %0d cycles after its previous operation", issued_row,
+                       lane_cycle - last_issue[issued_row]));
+      if (lane_cycle - last_issue[issued_row] == ROW_SPACING) back_to_back++;
+      last_issue[issued_row] = lane_cycle;
     end
   end
 
@@ -350,7 +387,8 @@ module stats_tb;
   // PACKET STARTS
   bit tx_on = 1'b0;
   int tx_offered = 0;
-  int tx_burst = 0;  // cycles left with both positions starting
+  int tx_burst = 0;    // cycles left with both positions starting
+  int tx_single = -1;  // stream of one start while the sources are off
 
   always @(posedge clk_lane) begin
     tx_start_valid <= '0;
@@ -362,6 +400,11 @@ module stats_tb;
           tx_offered++;
         end
       if (tx_burst > 0) tx_burst--;
+    end else if (tx_single >= 0) begin
+      tx_start_valid[0]  <= 1'b1;
+      tx_start_stream[0] <= 8'(tx_single);
+      tx_offered++;
+      tx_single = -1;
     end
   end
 
@@ -391,6 +434,29 @@ module stats_tb;
       if (error || data != 32'(want))
         fail($sformatf("stream %0d counter %0d: read %0d, expected %0d", s, k, data, want));
     end
+  endtask
+
+  // A flush or clear all written around an update of one stream. The offset
+  // is the number of cycles by which the write trails the update (or leads,
+  // when negative), and a sweep of offsets issues some update in the cycle
+  // the write is answered, which must count before the flush or clear.
+  task automatic meet_control(input int s, input bit clear, input int offset);
+    write_register(row_address(s, 0, 0), 0);
+    for (int i = 0; i < 4; i++) send_packet(s, 32'd1000 + i, 1'b1);
+    settle();
+    fork
+      begin
+        repeat (offset > 0 ? offset : 0) @(posedge clk_lane);
+        write_register(16'hF000, clear ? 32'h2 : 32'h1);
+      end
+      begin
+        repeat (offset < 0 ? -offset : 0) @(posedge clk_lane);
+        if (clear) @(negedge clk_lane) tx_single = s;
+        else send_packet(s, 32'd1006, 1'b1);
+      end
+    join
+    settle();
+    check_row(s);
   endtask
 
   // A run that stalls fails instead of hanging.
@@ -438,6 +504,14 @@ module stats_tb;
     // A swap is one late packet with no loss, a repeat one duplicate.
     directed_sequence(20, 4, {32'd0, 32'd2, 32'd3, 32'd1, 32'd0}, 4, 1, 0);
     directed_sequence(21, 5, {32'd2, 32'd3, 32'd2, 32'd1, 32'd0}, 5, 0, 1);
+
+    // Updates that meet a flush or clear all.
+    for (int offset = -8; offset <= 8; offset++) begin
+      meet_control(30, 1'b1, offset);
+      meet_control(31, 1'b0, offset);
+    end
+    if (clear_meetings == 0) fail("no update issued in the cycle of a clear all");
+    if (flush_meetings == 0) fail("no packet issued in the cycle of a flush");
 
     // The latch holds its row while the row moves on, and refuses other rows.
     check_row(3);
@@ -570,8 +644,11 @@ module stats_tb;
     check_all();
 
     if (longest_access > 21) fail($sformatf("an access took %0d cycles", longest_access));
-    $display("events %0d, starts %0d, clear collisions %0d, event port open %0d cycles after reset, longest access %0d cycles",
-             issued_events, issued_starts, collisions, open_wait, longest_access);
+    if (back_to_back == 0) fail("no operation issued right behind the previous one on its row");
+    $display({"events %0d, starts %0d, clear collisions %0d, back-to-back rows %0d, updates with a clear all %0d, ",
+              "packets with a flush %0d, event port open %0d cycles after reset, longest access %0d cycles"},
+             issued_events, issued_starts, collisions, back_to_back, clear_meetings, flush_meetings, open_wait,
+             longest_access);
     if (errors == 0) $display("PASS stats variant %0d streams %0d", VARIANT, STREAMS);
     else $display("FAIL stats variant %0d streams %0d: %0d errors", VARIANT, STREAMS, errors);
     $finish;
