@@ -55,7 +55,7 @@ Figures below name the commit or run record they come from. The current state of
 | Smoke case on the synthesized netlist | passes in variant A at 2930f28 (641 checks, 1,298 s) and in variant B (827 checks, 1,718 s), with yosys on one thread; it failed in variant A at c5c6c7e because threaded `opt_clean` dropped the statistics store | `doc/verification.rst`, `runs/netlist_threads.md` |
 | Planted faults | every active row caught at 2502156 (M01, M02, M05 to M08), M03 and M04 shown equivalent | `runs/mutants.md`, `runs/ci.md` |
 | Pin and bank plan, gearing bring-up | every port has a pin and I/O standard; one PLL and one SCLK per side | `doc/pins.rst`, `runs/gearing_bringup.md` |
-| Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 127.7 MHz (7f7376f) and 121.5 MHz (B, 5be3fc7), checkers 154.5 and 136.7 MHz (a17ef19), statistics 127.3 and 126.5 MHz (a227fbc), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md` |
+| Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 127.7 MHz (7f7376f) and 121.5 MHz (B, 5be3fc7), checkers 154.5 and 136.7 MHz (a17ef19), statistics 121.7 and 127.7 MHz (6b9d438), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md`, `runs/stats_store_address.md` |
 | Every bit between shell and role leaves a flop | checked in CI, 32 passed at ac997d9 | `scripts/boundary_check.py` |
 | Size against the estimates | LUT4 equivalents 52,736 (A) and 52,199 (B) at 5be3fc7, 5.5% and 4.4% over 50,000; 57,918 and 55,761 LUT sites after packing; 61 and 95 block RAMs | `doc/specification.rst`, `runs/router_weights.md` |
 | Full-size place and route, timing, hold | not met; two trial runs have routed, both without the lock and with `--timing-allow-fail`: variant B seed 3 of 5be3fc7 (`clk_lane` 67.29 MHz, `clk_rx` 78.88, `usb_clk` 84.55) and variant A seed 1 of ac997d9 (68.06, 78.59, 92.43 MHz); in both, hold is met in every domain (worst +0.268 and +0.258 ns), the crossing check passes and ecppack packs the bitstream, and `clk_lane` misses by 13 to 14% because routing without timing weights detours around congestion; with the lock of a98754f both variants place above 78.125 MHz (A 84.82, B 79.97 and 79.57 MHz) but the locked pair had not routed (best 2,270 and 823 overused wires) | `runs/lock_from_seeds.md` |
