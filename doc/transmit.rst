@@ -28,7 +28,7 @@ The calendar and the builders can be placed far apart, so ``tx_builders`` regist
      - start decision; sequence number requested; start state built from ``LENGTH`` and ``HEADER_LENGTH``; byte classes, signature and fill bytes; CRC registered out of its memory or forwarded
    * - t + 4
      - write
-     - client state written; CRC-32 step over the whole word, template bytes from block RAM included; FCS byte lanes found; time count sampled; ``take_valid``, ``take_client``, ``take_stream`` and ``tx_start_valid`` out
+     - client state written; CRC-32 step over the whole word, template bytes from block RAM included; FCS byte lanes and zero-byte count found; time count sampled; ``take_valid``, ``take_client``, ``take_stream`` and ``tx_start_valid`` out
    * - t + 5
      - FCS 1
      - CRC written; zero bytes removed from the CRC, four and two at a time; block laid out with its FCS lanes empty; sequence number of a start arrives
@@ -107,7 +107,7 @@ Frame check sequence
 
 The CRC runs over whole eight-byte frame words, one step per block, starting from 0xFFFFFFFF at the first data block. The bytes of a word past the last covered byte (L - 5) are zero in the CRC input, so after the last covered block the register holds the CRC followed by t = (4 - L) mod 8 zero bytes. The output stages take those bytes out again with the inverse of the zero-byte step, applied as 4, 2 and 1 bytes as t requires, and insert the complement. The FCS is ready in the block that holds its first byte, and the terminate block that may hold the rest reads the same register from the state.
 
-The decide stage classes the bytes of the block, and the write stage runs one 96-input XOR matrix over the CRC and the word, whose template bytes have been registered out of block RAM. The write stage also finds the FCS byte lanes. From them the FCS 1 stage lays out the whole block with those lanes empty and registers a one-hot choice of FCS byte for each lane, so the output stage only ORs the FCS bytes in. Every CRC (the 64-bit step, the zero-byte inverses, the signature check) is built as an XOR matrix at elaboration, because the bit-serial form synthesizes into chains of over twenty LUTs.
+The decide stage classes the bytes of the block and picks each lane's signature byte by the low five bits of ``remaining``, from tables built at elaboration, so no subtraction or compare is synthesized there. The write stage runs one 96-input XOR matrix over the CRC and the word, whose template bytes have been registered out of block RAM. The write stage also finds the FCS byte lanes. From them the FCS 1 stage lays out the whole block with those lanes empty and registers a one-hot choice of FCS byte for each lane, so the output stage only ORs the FCS bytes in. The zero-byte removal of the FCS 1 stage starts from its own copy of the CRC register, which loads only in a packet, and from a zero-byte count registered in the write stage. The CRC register itself drives the CRC table and both builders' forwarding and is placed between them, so the copy keeps that wire out of the removal. Every CRC (the 64-bit step, the zero-byte inverses, the signature check) is built as an XOR matrix at elaboration, because the bit-serial form synthesizes into chains of over twenty LUTs.
 
 Stream settings
 ---------------

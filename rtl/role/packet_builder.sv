@@ -370,6 +370,7 @@ module packet_builder
   client_state_t decide_next;
   logic [13:0]   decide_remaining;
   logic [7:0]    decide_header;
+  logic          decide_near_end;   // remaining below 32
   logic [4:0]    decide_block;
   logic          decide_in_packet;
   logic [7:0]    decide_stream_number;
@@ -396,6 +397,7 @@ module packet_builder
     decide_choice_number <= choice_number;
     decide_next          <= next_state;
     decide_remaining     <= state.remaining;
+    decide_near_end      <= ~|state.remaining[13:5];
     decide_header        <= state.header;
     decide_block         <= state.block;
     decide_in_packet     <= in_packet;
@@ -442,7 +444,6 @@ module packet_builder
   // FRAME BYTES
   // Byte b of the block is frame byte 8k + b, and remaining - b bytes of the
   // frame are left from it: 1 to 4 is the FCS, 5 to 22 the signature.
-  logic             near_end;
   logic             covered;      // the block holds bytes under the FCS
   logic [7:0]       template_lane;
   logic [7:0]       signature_lane;
@@ -452,8 +453,7 @@ module packet_builder
   logic [17:0][7:0] signature_bytes;
 
   // Compares are written on bit fields so that they map to LUTs, not carry chains.
-  assign near_end = ~|decide_remaining[13:5];
-  assign covered  = decide_in_packet && (|decide_remaining[13:3] || decide_remaining[2:0] >= 3'd5);
+  assign covered = decide_in_packet && (|decide_remaining[13:3] || decide_remaining[2:0] >= 3'd5);
 
   always_comb begin
     signature_bytes[0]  = SIGNATURE_PATTERN[31:24];
@@ -468,17 +468,40 @@ module packet_builder
     signature_bytes[17] = decide_signature[7:0];
   end
 
+  // Each lane's class and signature byte are selected by the low five bits
+  // of remaining directly, from tables built at elaboration. Computed as
+  // remaining - b and compared, they mapped to carry chains that the full
+  // lane placed tens of tiles from the byte multiplexer.
+  function automatic logic [7:0][31:0][1:0] lane_class_table();
+    logic [7:0][31:0][1:0] classes;
+    for (int b = 0; b < 8; b++)
+      for (int r = 0; r < 32; r++) begin
+        classes[b][r][1] = r - b >= 5 && r - b <= 22;   // signature
+        classes[b][r][0] = r - b <= 4;                  // FCS or past the end
+      end
+    return classes;
+  endfunction
+
+  localparam logic [7:0][31:0][1:0] LANE_CLASSES = lane_class_table();
+
+  logic [7:0][31:0][7:0] lane_choices;
+  logic [7:0][7:0]       lane_signature_byte;
+
   always_comb
     for (int b = 0; b < 8; b++) begin
-      logic signed [6:0] left;
-      logic        [4:0] offset;
-      left   = 7'(decide_remaining[4:0]) - 7'(b);
-      offset = 5'(7'd22 - left);
+      for (int r = 0; r < 32; r++)
+        lane_choices[b][r] = LANE_CLASSES[b][r][1] ? signature_bytes[22 - (r - b)] : 8'h00;
+      lane_signature_byte[b] = lane_choices[b][decide_remaining[4:0]];
+    end
+
+  always_comb
+    for (int b = 0; b < 8; b++) begin
       template_lane[b]  = decide_in_packet && (|decide_header[7:3] || decide_header[2:0] > 3'(b));
-      signature_lane[b] = decide_in_packet && near_end && left >= 7'sd5 && left <= 7'sd22;
-      fill_lane[b]      = decide_in_packet && !template_lane[b] && !signature_lane[b] && !(near_end && left <= 7'sd4);
+      signature_lane[b] = decide_in_packet && decide_near_end && LANE_CLASSES[b][decide_remaining[4:0]][1];
+      fill_lane[b]      = decide_in_packet && !template_lane[b] && !signature_lane[b]
+                          && !(decide_near_end && LANE_CLASSES[b][decide_remaining[4:0]][0]);
       template_mask[8*b +: 8] = {8{template_lane[b]}};
-      if (signature_lane[b])  nontemplate_word[8*b +: 8] = offset < 5'(SIGNATURE_BYTES) ? signature_bytes[offset] : 8'h00;
+      if (signature_lane[b])  nontemplate_word[8*b +: 8] = lane_signature_byte[b];
       else if (fill_lane[b])  nontemplate_word[8*b +: 8] = {decide_block, 3'(b)};
       else                    nontemplate_word[8*b +: 8] = 8'h00;
     end
@@ -580,6 +603,8 @@ module packet_builder
   logic [47:0]     fcs_timestamp;
   logic [7:0]      fcs_lane;
   logic [7:0][1:0] fcs_lane_byte;
+  logic [2:0]      fcs_unzero_bytes;   // zero bytes after the last covered byte
+  logic [31:0]     fcs_unzero_crc;
 
   logic fcs_enable;
   logic fcs_start;
@@ -605,7 +630,15 @@ module packet_builder
     fcs_timestamp     <= time_count + TIMESTAMP_OFFSET;
     fcs_lane          <= lane_carries_fcs;
     fcs_lane_byte     <= lane_fcs_byte;
+    fcs_unzero_bytes  <= 3'(3'd4 - write_remaining[2:0]);
   end
+
+  // The zero-byte removal takes its own copy of the CRC, because fcs_crc
+  // also drives the CRC table and both builders' forwarding and is placed
+  // between them. The copy loads only in a packet, which keeps synthesis
+  // from merging it back into fcs_crc.
+  always_ff @(posedge clk)
+    if (write_kind == KIND_DATA || write_kind == KIND_TERMINATE) fcs_unzero_crc <= crc;
 
   // BLOCK BASE
   // The block is laid out here, a stage ahead, with the FCS byte lanes empty,
@@ -639,13 +672,11 @@ module packet_builder
   // FCS
   // The CRC ran over whole eight-byte words, so the zero bytes after the last
   // covered byte are taken out again, over two stages.
-  logic [2:0]  unzero_bytes;
   logic [31:0] unzero_four;
   logic [31:0] unzero_two;
 
-  assign unzero_bytes = 3'(3'd4 - fcs_remaining[2:0]);
-  assign unzero_four  = unzero_bytes[2] ? apply(UNZERO_FOUR, fcs_crc) : fcs_crc;
-  assign unzero_two   = unzero_bytes[1] ? apply(UNZERO_TWO, unzero_four) : unzero_four;
+  assign unzero_four = fcs_unzero_bytes[2] ? apply(UNZERO_FOUR, fcs_unzero_crc) : fcs_unzero_crc;
+  assign unzero_two  = fcs_unzero_bytes[1] ? apply(UNZERO_TWO, unzero_four) : unzero_four;
 
   logic [2:0]      output_kind;
   logic [6:0]      output_client;
@@ -673,7 +704,7 @@ module packet_builder
     output_client        <= fcs_client;
     output_base          <= block_base;
     output_crc           <= unzero_two;
-    output_unzero_one    <= unzero_bytes[0];
+    output_unzero_one    <= fcs_unzero_bytes[0];
     output_fcs_select    <= block_fcs_select;
     output_corrupt       <= fcs_corrupt;
     output_stream_number <= fcs_stream_number;

@@ -14,13 +14,17 @@ HERE = pathlib.Path(__file__).resolve().parent
 
 # name, file under rtl/role (or under rtl when a folder is given), text to find, replacement, scenario
 FAULTS = [
-    ("fcs_unzero_count", "packet_builder.sv", "3'(3'd4 - fcs_remaining[2:0])", "3'(3'd5 - fcs_remaining[2:0])", "packets"),
+    ("fcs_unzero_count", "packet_builder.sv", "3'(3'd4 - write_remaining[2:0])", "3'(3'd5 - write_remaining[2:0])", "packets"),
     ("crc_last_word", "packet_builder.sv", "decide_remaining[2:0] >= 3'd5)", "decide_remaining[2:0] >= 3'd4)", "packets"),
     ("template_one_byte_long", "packet_builder.sv", "decide_header[2:0] > 3'(b))", "decide_header[2:0] >= 3'(b))", "packets"),
     ("fill_byte_order", "packet_builder.sv", "{decide_block, 3'(b)}", "{decide_block, 3'(7 - b)}", "packets"),
     ("timestamp_offset", "packet_builder.sv", "TIMESTAMP_OFFSET = 48'd3", "TIMESTAMP_OFFSET = 48'd2", "packets"),
     ("signature_check_seed", "packet_builder.sv", "16'hFFFF, 8'h0)", "16'hFFFE, 8'h0)", "packets"),
     ("no_gap_after_terminate", "packet_builder.sv", "KIND_TERMINATE: next_state.phase = PHASE_GAP;", "KIND_TERMINATE: next_state.phase = PHASE_READY;", "packets"),
+    ("signature_lane_short", "packet_builder.sv", "classes[b][r][1] = r - b >= 5 && r - b <= 22;",
+     "classes[b][r][1] = r - b >= 6 && r - b <= 22;", "packets"),
+    ("unzero_copy_data_only", "packet_builder.sv", "if (write_kind == KIND_DATA || write_kind == KIND_TERMINATE) fcs_unzero_crc",
+     "if (write_kind == KIND_DATA) fcs_unzero_crc", "packets"),
     ("terminate_count", "packet_builder.sv", "terminate_type(fcs_remaining[2:0])", "terminate_type(fcs_remaining[2:0] + 3'd1)", "packets"),
     ("length_short", "packet_builder.sv", "start_state.remaining = memory_data[13:0];", "start_state.remaining = memory_data[13:0] - 14'd8;", "packets"),
     ("header_pair_unchecked", "builder_settings.sv", "settings_write  = reply_valid && reply_kind == OP_SETTINGS && reply_consistent;", "settings_write  = reply_valid && reply_kind == OP_SETTINGS;", "registers"),

@@ -328,3 +328,61 @@ On four full-size placements of variant B on the netlist of ac997d9 (seeds 1 and
 - Out of context, seed 1, static placer: `tx_builders` of variant B routed at 121.51 MHz (118.12 MHz at 7f7376f).
 - In `make synth` the lane of variant B went from 37,944 to 37,663 LUT4 and from 57,633 to 57,581 flip-flops; variant A from 34,494 to 34,484 LUT4 and from 56,481 to 56,497 flip-flops.
 - On the placements of the new netlists (seeds 1 to 3 of B with the block RAM rows, `runs/lock_from_seeds.md`) no group of the schedule copy is among the 30 worst placed `clk_lane` groups; the worst are now inside the shared client state (`role.builders.states`, up to 16.10 ns) and the shell where it was placed across the die.
+
+## Byte classes and zero-byte removal in the routed lane
+
+The first full-size routes (B seed 3 of 5be3fc7, A seed 1 of ac997d9) missed `clk_lane` by up to 2.06 ns. A static timing pass over their routed delays left about 20 to 30 failing endpoints per variant, most of them in the two builders. The builders are spread along the block RAM rows there, so one wire between stages often costs 3 to 5 ns, which out-of-context runs never show:
+
+```
+B  -1.86 ns  position[1].builder.decide_remaining (57,41) -> 3.06 ns -> LUT (34,41) -> 4.73 ns -> CCU2C (96,41)
+             -> 4.62 ns -> LUT (53,41) -> nontemplate_word -> write_nontemplate[40]   14.81 ns, 15 endpoints
+B  -1.12 ns  fcs_crc of position[0] (32,41) -> 5.47 ns -> unzero_two, 7 LUTs (26..18) -> output_crc   14.07 ns, 6 endpoints
+A  -1.77 ns  position[1].builder.fcs_crc (18,49) -> 4.53 ns -> unzero_two, 7 LUTs (hops of 1.25, 3.19, 2.22 ns) -> output_crc   14.72 ns, 14 endpoints
+A  -0.43 ns  position[0].builder.decide_remaining -> two CCU2C chains -> nontemplate_word -> write_nontemplate   13.38 ns
+B  -0.31 ns  states read address copy (59,44) -> 7.70 ns -> write-first compare, 5 LUTs -> states.forward_data   13.26 ns
+```
+
+In B the first source is named `crc_current` of position 1, which is the same net as `fcs_crc` of position 0.
+
+### Cause
+
+- The decide stage classed each byte lane from `remaining - b` with signed compares, and chose the signature byte by `22 - (remaining - b)`. yosys built the subtraction and the compares as carry chains. The chains were placed 40 to 60 tiles from the registers and the byte multiplexer, so each path crossed the builder twice more than its logic needed.
+- The zero-byte removal started at `fcs_crc`, which also drives the CRC table's four banks and the CRC forwarding of both builders. Placement put it between those loads and away from the removal logic.
+
+### Fix
+
+- Each lane's class and signature byte are now selected by the low five bits of `remaining` from tables built at elaboration, so the decide stage has no subtraction, compare or carry chain. The near-end flag (`remaining` below 32) is registered in the fetch stage. The builders of both variants lose about 150 CCU2C.
+- The removal takes its own copy of the CRC (`fcs_unzero_crc`), which loads only in data and terminate blocks. The enable keeps synthesis from merging it back into `fcs_crc`, and a block with FCS bytes is always one of those two kinds. Its zero-byte count is registered in the write stage from `write_remaining`, so the removal's selects are flops too.
+
+Port behaviour and latency are unchanged.
+
+### Before and after
+
+Depth is ABC's mapping of `tx_builders`, synthesized and flattened as `make -C tests/unit/tx levels` does, with a carry chain counted as one level. The routed saving is our estimate, counting about 1 ns for a wire that stays inside the builder:
+
+| Path | Levels before | Levels after | Long wires before | After | Estimated saving |
+|---|---|---|---|---|---|
+| `decide_remaining` to `write_nontemplate` (B, A) | 7 with two carry chains | 7 LUTs, no carry chain | 3 (12.41 ns in B) | 1, into the first LUT | about 6 ns in B, 3 ns in A |
+| `fcs_crc` to `output_crc` (B, A) | 7 | 7 from the copy | 1 (5.47 ns in B, 4.53 ns in A), then the chain | the copy's local wire, then the chain | about 4 ns in B, 3.5 ns in A |
+| states read address to `forward_data` (B) | 5 | 5 | 1 (7.70 ns) | unchanged | none |
+
+| Unit | Variant | LUT4 | CCU2C | FF |
+|---|---|---|---|---|
+| tx_builders | A | 8,740 to 8,853 | 364 to 209 | 4,049 to 4,149 |
+| tx_builders | B | 9,723 to 9,859 | 345 to 193 | 4,338 to 4,438 |
+
+Counted as LUT4 equivalents (CCU2C as two), A loses 197 and B 168.
+
+We tried three other forms of the removal, and none is kept. One matrix for 0, 2, 4 or 6 bytes under a two-bit count mapped to 7 levels as well, because ABC shared terms between the output bits, and it added about 1,200 LUT4 with the first form of the byte tables. Kept pair terms came to 6 levels for 300 more LUT4 per builder, and one submodule per output bit to 6 levels for 240 more. Registering the template lanes in the fetch stage as well made that stage 7 levels deep, so it was dropped.
+
+### Checks
+
+- `make -C tests/unit/tx` passed 112 of 112, lint included.
+- The planted set of `plant_faults.py` (the command of `make faults`, two jobs) caught 65 of 65 in 28 min 39 s. Two faults are new. `signature_lane_short` drops the last signature byte from the lane table and `unzero_copy_data_only` stops the CRC copy from loading in terminate blocks, and the `packets` scenario fails on each. `fcs_unzero_count` now follows the zero-byte count into the write stage.
+- `make top-smoke` passed in both variants (95 s and 111 s, one model job).
+
+### Not checked
+
+- Nothing was placed or routed on the full die, so the savings above are estimates from the old routes and the new netlists, not timing figures.
+- The states table's write-first compare (B, -0.31 ns) is unchanged. It needs the read address and both builders' write registers in one cycle, and a shorter path needs a copy of the read address for the table's selects, which is a port change on `lvt_ram`. Letting port 0's data through whenever port 1 does not match gave the same 5 levels, because synthesis had already dropped the unknown case.
+- ABC's depth did not fall on either builder path. The gain is in the carry chains and the shared CRC register that the routes crossed, and the placer may still spread the LUTs of the byte multiplexer.
