@@ -380,6 +380,16 @@ We tried three other forms of the removal, and none is kept. One matrix for 0, 2
 - `make -C tests/unit/tx` passed 112 of 112, lint included.
 - The planted set of `plant_faults.py` (the command of `make faults`, two jobs) caught 65 of 65 in 28 min 39 s. Two faults are new. `signature_lane_short` drops the last signature byte from the lane table and `unzero_copy_data_only` stops the CRC copy from loading in terminate blocks, and the `packets` scenario fails on each. `fcs_unzero_count` now follows the zero-byte count into the write stage.
 - `make top-smoke` passed in both variants (95 s and 111 s, one model job).
+- Out of context, seed 1, static placer, `tx_builders` of variant B routed at 124.60 MHz (121.51 MHz at 5be3fc7). Its limit is still the CRC table's block RAM into `write_crc`, which this change does not touch:
+
+```
+Info: Max frequency for clock 'clk': 124.60 MHz (PASS at 104.00 MHz)
+Info:   clk-to-q  4.10  4.10 Source crcs.write_port[0].read_port[0].bank.block_ram.memory.0.0.DOA17
+Info:      setup  0.00  8.03 Source position[0].builder.write_crc_TRELLIS_FF_Q_18.DI
+Info: 5.00 ns logic, 3.03 ns routing
+```
+
+- With the heap placer, `tx_builders` of variant A routed at 124.95 MHz. Its last figure was 127.65 MHz at 7f7376f, and no run of A came between. The limit is the settings block RAM into `write_state`, which this change does not touch either (4.26 ns clock to output, 8.00 ns in all).
 
 ### Not checked
 
