@@ -67,7 +67,9 @@ Checker *p* takes the blocks of position *p*. Both read and write the same per-c
 Client loop
 ~~~~~~~~~~~
 
-A block is registered at the checkers' input, where its client number is copied once for each bank slice (16 copies), once for the live-value and flag lookups and once for the checker. It then passes three stages. In the first, the client number addresses the state. In the second, the state arrives and is only registered, together with the decoded block and the per-client flags, because a block RAM read leaves little of that cycle. In the third, the new state is computed and written. A client that comes back two cycles after its last block, which a calendar switch allows, reads in the cycle of that write and gets the new value from the table's write-first forwarding. The forwarding compare is made one cycle early from the registers that feed the read address and the write, and is registered per pair of address bits, so the cycle of the read only combines the registered pairs. This is the pipeline of the per-client state model (``model/client_state.m``), without further bypasses.
+A block is registered at the checkers' input, where its client number is copied once for each bank slice (16 copies), once for the live-value lookup, once for the flag lookup and once for the checker. It then passes three stages. In the first, the client number addresses the state, and the per-client flags are looked up and registered. In the second, the state arrives. Only its in-packet bit is used in this cycle. The order rules are decided from it, the flags and the block type, which is decoded before the read register, and the decisions are registered together with the state, because a block RAM read leaves little of that cycle. In the third, the new state is assembled from the registered decisions and written. A client that comes back two cycles after its last block, which a calendar switch allows, reads in the cycle of that write and gets the new value from the table's write-first forwarding. The forwarding compare is made one cycle early from the registers that feed the read address and the write, and is registered per pair of address bits, so the cycle of the read only combines the registered pairs. This is the pipeline of the per-client state model (``model/client_state.m``), without further bypasses.
+
+The flag lookup in the first stage cannot see the flag writes made at the end of that cycle, which belong to the block two cycles earlier at either position, nor the verdicts that land in the same edge. Each of them is compared with the looked-up client in that cycle and merged into the registered flags in the order the tables apply them (port 1 after port 0, a resync last), so the checker receives the flags that a lookup in the second stage would have returned. The state model does not include the flag tables.
 
 Per-client state
 ~~~~~~~~~~~~~~~~
@@ -273,7 +275,7 @@ Verification
    * - relock
      - two missing overheads ridden through, three lose the lock once, relock with no client errors
    * - switch, switch_crc
-     - armed by the announcement, switch at the multiframe boundary with no lost packet and no error, and with the switch frame's CRC bad, one CRC error and nothing else
+     - armed by the announcement, switch at the multiframe boundary with no lost packet and no error, and with the switch frame's CRC bad, one CRC error and nothing else. The client that returns two cycles later takes a foreign verdict in its last block before the switch, which is counted once
    * - fallback
      - without announcements, old calendar for the first frame naming the new one, new calendar from the second
    * - foreign

@@ -25,8 +25,7 @@ module rx_checker
   output logic [STATE_BITS-1:0]  state_write_data,
 
   // PER-CLIENT FLAGS
-  output logic [CLIENT_BITS-1:0] flag_client,         // with the state read data
-  input  logic                   flag_valid,
+  input  logic                   flag_valid,          // with the state read data
   input  logic                   flag_synced,
   input  logic                   flag_foreign,
   input  logic                   flag_fcs,
@@ -135,16 +134,22 @@ module rx_checker
   logic [CLIENT_BITS-1:0] read_client;
   logic [65:0]            read_block;
   logic                   read_report;
-  logic                   read_terminate;
   logic [6:0]             read_kept;
   logic [63:0]            crc_data;
+  logic                   is_data;
+  logic                   is_control;
+  logic                   is_start;
+  logic                   is_idle;
+  logic                   is_terminate;
+  logic [2:0]             terminate_count;
 
   // CRC input, the terminate's frame bytes moved down to byte 0. The CRC-32
   // of eight bytes is split into the part from the data, done ahead of the
   // loop, and the part from the running CRC. Byte b of a terminate is kept
   // when the terminate has more than b bytes. The type is decoded before the
   // read register and the bytes are selected after it, so neither stage
-  // holds both the decode and the XOR matrix.
+  // holds both the decode and the XOR matrix. The read stage also takes the
+  // other block types decoded, for the order decisions.
   //
   // The type matches and the byte count are kept as nets. Without them
   // synthesis shared the kept flags into an OR chain seven LUTs deep.
@@ -169,17 +174,17 @@ module rx_checker
     if (rst_rx) read_valid <= 1'b0;
     else read_valid <= block_valid;
 
-  logic [CLIENT_BITS-1:0] lookup_client;  // copy of read_client for the flag tables
-
-  (* keep *) always_ff @(posedge clk_rx)
-    lookup_client <= block_client;
-
   always_ff @(posedge clk_rx) begin
-    read_client    <= block_client;
-    read_block     <= block;
-    read_report    <= block_report;
-    read_terminate <= block_terminate;
-    read_kept      <= byte_kept;
+    read_client     <= block_client;
+    read_block      <= block;
+    read_report     <= block_report;
+    read_kept       <= byte_kept;
+    is_data         <= block[1:0] == SYNC_DATA;
+    is_control      <= block[1:0] == SYNC_CONTROL;
+    is_start        <= block[1:0] == SYNC_CONTROL && block[9:2] == TYPE_START;
+    is_idle         <= block[1:0] == SYNC_CONTROL && block[9:2] == TYPE_IDLE;
+    is_terminate    <= block_terminate;
+    terminate_count <= type_count;
   end
 
   assign next_valid  = read_valid;
@@ -187,7 +192,7 @@ module rx_checker
 
   always_comb begin
     crc_data = read_block[65:2];
-    if (read_terminate) begin
+    if (is_terminate) begin
       crc_data[63:56] = 8'h00;
       for (int b = 0; b < 7; b++) crc_data[8*b +: 8] = read_kept[b] ? read_block[10 + 8*b +: 8] : 8'h00;
     end
@@ -199,56 +204,79 @@ module rx_checker
     assign crc_term[i] = ^(crc_data & WORD_MASKS[96*i + 32 +: 64]);
   end
 
-  // DECODE
-  logic [7:0] block_type;
-  logic       is_data;
-  logic       is_control;
-  logic       is_start;
-  logic       is_idle;
-  logic       is_terminate;
-  logic [2:0] terminate_count;
+  // ORDER DECISIONS
+  // Of the state, only its in-packet bit is used in the read cycle. The order
+  // rules and the count selects are decided here and registered, so the write
+  // cycle only selects fields and no decision fans out across it. The bit
+  // arrives late, behind the table's read multiplexer, so the other inputs of
+  // each decision are combined first in kept nets, for both of its values
+  // where the order rules need it.
+  logic          read_in_packet;  // top bit of the state
+  logic          synced;
+  logic          shift;
+  logic          next_in_packet;
+  logic          header_error;
+  logic          frame_end;
+  logic [1:0]    order_case;      // order error outside and inside a packet
 
-  assign block_type = read_block[9:2];
-  assign is_data    = read_block[1:0] == SYNC_DATA;
-  assign is_control = read_block[1:0] == SYNC_CONTROL;
-  assign is_start   = is_control && block_type == TYPE_START;
-  assign is_idle    = is_control && block_type == TYPE_IDLE;
+  (* keep *) logic [1:0][5:0] order_selects;  // order count selects for each case
+  (* keep *) logic            data_synced;
+  (* keep *) logic            terminate_synced;
 
-  always_comb begin
-    is_terminate    = 1'b0;
-    terminate_count = '0;
-    for (int k = 0; k < 8; k++)
-      if (block_type == terminate_type(3'(k))) begin
-        is_terminate    = is_control;
-        terminate_count = 3'(k);
-      end
-  end
+  // Count selects, one-hot or zero: keep, bump and first for the report, then
+  // the same for the write, which is zero after a report. Keep takes the held
+  // count, bump its saturating increment and first the value 1.
+  function automatic logic [5:0] count_selects(input logic bump, input logic valid,
+                                               input logic report);
+    return {valid && !bump, valid && bump, !valid && bump,
+            valid && !bump && !report, valid && bump && !report, !valid && bump && !report};
+  endfunction
+
+  assign read_in_packet = state_read_data[STATE_BITS-1];
+  assign synced         = flag_valid && flag_synced;
+
+  always_comb
+    for (int i = 0; i < 2; i++) begin
+      logic in_packet;
+      in_packet = i == 1 && synced;
+      if (!is_data && !is_control) order_case[i] = in_packet;
+      else if (is_data) order_case[i] = !in_packet && synced;
+      else if (is_start) order_case[i] = in_packet;
+      else if (is_terminate) order_case[i] = synced && !in_packet;
+      else order_case[i] = in_packet || !is_idle;  // idle, or an unknown control type
+    end
+
+  always_comb
+    for (int i = 0; i < 2; i++) order_selects[i] = count_selects(order_case[i], flag_valid, read_report);
+
+  assign data_synced      = is_data && synced;
+  assign terminate_synced = is_terminate && synced;
+
+  assign shift          = data_synced && read_in_packet;
+  assign next_in_packet = is_start || shift;
+  assign frame_end      = terminate_synced && read_in_packet;
+  assign header_error   = !is_data && !is_control;
 
   // HOLD
-  // The state read is only registered here. Block RAM leaves little of this
-  // cycle, so every update is made in the write cycle that follows.
+  // Apart from its in-packet bit, the state read is only registered here.
+  // Block RAM leaves little of this cycle, so every field update is made in
+  // the write cycle that follows.
   logic                   hold_valid;
   logic [CLIENT_BITS-1:0] hold_client;
   logic                   hold_report;
   client_state_t          held;
-  logic                   hold_fresh;      // no state written since reset
-  logic                   hold_synced;
-  logic                   hold_foreign;
-  logic                   hold_fcs;
-  logic                   hold_data;
-  logic                   hold_control;
   logic                   hold_start;
-  logic                   hold_idle;
-  logic                   hold_terminate;
+  logic                   hold_in_packet;  // in packet after this block
+  logic                   hold_frame_end;
+  logic [3:0]             hold_shift;      // copies of shift, one per field group
   logic [2:0]             hold_count;
   logic [63:0]            hold_payload;
   logic [31:0]            hold_crc_term;
   logic [47:0]            hold_time;
+  logic [3:0][5:0]        hold_selects;    // header, order, foreign and FCS counts
 
   logic [2:0]                  write_valid;   // copies of hold_valid
   logic [2:0][CLIENT_BITS-1:0] write_client;  // copies of hold_client
-
-  assign flag_client = lookup_client;
 
   always_ff @(posedge clk_rx or posedge rst_rx)
     if (rst_rx) hold_valid <= 1'b0;
@@ -263,55 +291,61 @@ module rx_checker
     end
   end
 
+  for (genvar copy = 0; copy < 4; copy++) begin : shift_copy
+    (* keep *) always_ff @(posedge clk_rx)
+      hold_shift[copy] <= shift;
+  end
+
   always_ff @(posedge clk_rx) begin
     hold_client    <= read_client;
     hold_report    <= read_report;
     held           <= state_read_data;
-    hold_fresh     <= !flag_valid;
-    hold_synced    <= flag_valid && flag_synced;
-    hold_foreign   <= flag_foreign;
-    hold_fcs       <= flag_fcs;
-    hold_data      <= is_data;
-    hold_control   <= is_control;
     hold_start     <= is_start;
-    hold_idle      <= is_idle;
-    hold_terminate <= is_terminate;
+    hold_in_packet <= next_in_packet;
+    hold_frame_end <= frame_end;
     hold_count     <= terminate_count;
     hold_payload   <= read_block[65:2];
     hold_crc_term  <= crc_term;
     hold_time      <= time_now;
+    write_synced   <= synced || is_start || is_idle;
+    take_foreign   <= flag_foreign;
+    take_fcs       <= flag_fcs;
+
+    hold_selects[3] <= count_selects(header_error, flag_valid, read_report);
+    hold_selects[2] <= order_selects[read_in_packet];
+    hold_selects[1] <= count_selects(flag_foreign, flag_valid, read_report);
+    hold_selects[0] <= count_selects(flag_fcs, flag_valid, read_report);
   end
 
   // CLIENT STATE UPDATE
-  client_state_t next;
-  logic [31:0]   crc_step;
-  logic          in_packet;
-  logic          header_error;
-  logic          order_error;
-  logic          frame_end;
-  logic [3:0]    increment;       // header, order, foreign and FCS counts
+  client_state_t    next;
+  logic [3:0][15:0] count_next;
+  logic [3:0][15:0] count_stored;
 
-  // Each count and its saturating increment are formed from the held state
-  // alone, so the late increment decision only selects between them and no
-  // carry chain follows it.
-  logic [3:0][15:0] count_kept;
-  logic [3:0][15:0] count_bumped;
-  logic [3:0][15:0] stored_kept;     // as written, zero after a report
-  logic [3:0][15:0] stored_bumped;
+  function automatic logic [15:0] pick_count(input logic keep, input logic bump,
+                                             input logic first, input logic [15:0] count);
+    return ({16{keep}} & count) | ({16{bump}} & saturating_increment(count)) | 16'(first);
+  endfunction
 
   always_comb
     for (int c = 0; c < 4; c++) begin
-      count_kept[c]    = hold_fresh ? '0 : held[16*c +: 16];
-      count_bumped[c]  = hold_fresh ? 16'd1 : saturating_increment(held[16*c +: 16]);
-      stored_kept[c]   = hold_report ? '0 : count_kept[c];
-      stored_bumped[c] = hold_report ? '0 : count_bumped[c];
+      count_next[c]   = pick_count(hold_selects[c][5], hold_selects[c][4], hold_selects[c][3],
+                                   held[16*c +: 16]);
+      count_stored[c] = pick_count(hold_selects[c][2], hold_selects[c][1], hold_selects[c][0],
+                                   held[16*c +: 16]);
     end
-
-  assign in_packet = hold_synced && held.in_packet;
 
   // The advance is built from kept partial XORs of eight bits each. Without
   // them synthesis shared terms between result bits and took five LUT levels
-  // where four are enough.
+  // where four are enough. The pattern matches are kept whole, so the
+  // packet select is not merged into their compare.
+  logic [31:0]            crc_step;
+  (* keep *) logic [5:0]  pattern_next;
+
+  always_comb
+    for (int k = 0; k < 6; k++)
+      pattern_next[k] = 32'({held.last, held.previous} >> (8 * (2 + k))) == PATTERN_WORD;
+
   for (genvar i = 0; i < 32; i++) begin : advance
     (* keep *) logic [3:0] partial;
 
@@ -322,69 +356,37 @@ module rx_checker
     assign crc_step[i] = ^partial ^ hold_crc_term[i];
   end
 
-  // The packet fields depend on two decisions only, a data block inside a
-  // packet or a start block. The first is kept as a net, so every field's
-  // multiplexer takes it as one select.
-  (* keep *) logic shift_in;
-
-  assign shift_in = hold_data && in_packet;
-
   always_comb begin
-    next         = held;
-    header_error = 1'b0;
-    order_error  = 1'b0;
-    frame_end    = 1'b0;
+    next           = held;
+    next.in_packet = hold_in_packet;
 
-    next.in_packet = in_packet;
-
-    if (shift_in) begin
-      for (int k = 0; k < 6; k++)
-        next.pattern_at[k] = 32'({held.last, held.previous} >> (8 * (2 + k))) == PATTERN_WORD;
+    if (hold_shift[0]) next.crc = crc_step;
+    if (hold_shift[1]) next.last = hold_payload;
+    if (hold_shift[2]) begin
       next.tail     = held.previous[63:48];
       next.previous = held.last;
-      next.last     = hold_payload;
-      next.crc      = crc_step;
+    end
+    if (hold_shift[3]) begin
+      next.pattern_at = pattern_next;
       if (held.blocks != 3'd4) next.blocks = held.blocks + 1'b1;
-    end else if (hold_start) begin
+    end
+
+    if (hold_start) begin
       next.blocks     = '0;
       next.crc        = 32'hFFFF_FFFF;
       next.start_time = hold_time[23:0];
     end
 
-    if (!hold_data && !hold_control) begin
-      header_error   = 1'b1;
-      order_error    = in_packet;
-      next.in_packet = 1'b0;
-    end else if (hold_data) begin
-      order_error = !in_packet && hold_synced;
-    end else if (hold_start) begin
-      order_error     = in_packet;
-      next.in_packet  = 1'b1;
-    end else if (hold_terminate) begin
-      frame_end      = in_packet;
-      order_error    = hold_synced && !in_packet;
-      next.in_packet = 1'b0;
-    end else begin
-      // an idle block, or a control block of an unknown type
-      order_error    = in_packet || !hold_idle;
-      next.in_packet = 1'b0;
-    end
-
-    increment = {header_error, order_error, hold_foreign, hold_fcs};
-    for (int c = 0; c < 4; c++) next[16*c +: 16] = increment[c] ? count_bumped[c] : count_kept[c];
+    for (int c = 0; c < 4; c++) next[16*c +: 16] = count_next[c];
   end
 
   // WRITE
   assign state_write_enable  = write_valid;
   assign state_write_address = write_client;
-  assign write_synced        = hold_synced || hold_start || hold_idle;
-  assign take_foreign        = hold_foreign;
-  assign take_fcs            = hold_fcs;
 
   always_comb begin
     state_write_data = next;
-    for (int c = 0; c < 4; c++)
-      state_write_data[16*c +: 16] = increment[c] ? stored_bumped[c] : stored_kept[c];
+    for (int c = 0; c < 4; c++) state_write_data[16*c +: 16] = count_stored[c];
   end
 
   // REPORT
@@ -429,7 +431,7 @@ module rx_checker
 
   always_ff @(posedge clk_rx or posedge rst_rx)
     if (rst_rx) end_valid <= 1'b0;
-    else end_valid <= hold_valid && frame_end;
+    else end_valid <= hold_valid && hold_frame_end;
 
   always_ff @(posedge clk_rx) begin
     end_client     <= hold_client;

@@ -48,9 +48,9 @@ module rx_checkers
     else table_reset <= 1'b0;
 
   // INPUT REGISTERS
-  // The client number is registered once for each bank, once for the table
-  // lookups and once for the checker, so no flop drives read addresses spread
-  // over the whole state. The time count gets one stage more than the blocks
+  // The client number is registered once for each bank, once for the
+  // live-value lookup, once for the flag lookup and once for the checker, so
+  // no flop drives read addresses spread over the whole state. The time count gets one stage more than the blocks
   // to make up for the marker stage of the calendar, which keeps the latency
   // figure unchanged.
   logic [1:0]                  in_valid;
@@ -63,6 +63,7 @@ module rx_checkers
 
   logic [1:0][1:0][GROUPS-1:0][CLIENT_BITS-1:0] bank_address;  // by write port, read port and slice
   logic [1:0][CLIENT_BITS-1:0] table_address;
+  logic [1:0][CLIENT_BITS-1:0] flag_address;
   logic [1:0][CLIENT_BITS-1:0] in_client;
 
   always_ff @(posedge clk_rx or posedge table_reset)
@@ -88,6 +89,10 @@ module rx_checkers
       table_address[r] <= client_id[r][CLIENT_BITS-1:0];
       in_client[r]     <= client_id[r][CLIENT_BITS-1:0];
     end
+
+  (* keep *) always_ff @(posedge clk_rx)
+    for (int r = 0; r < 2; r++)
+      flag_address[r] <= client_id[r][CLIENT_BITS-1:0];
 
   // One read address per bank slice, each in a kept block of its own, so that
   // no address flop reaches more than a quarter of a bank.
@@ -216,7 +221,6 @@ module rx_checkers
   logic [SLOTS-1:0]            fcs_set;
   logic [SLOTS-1:0]            fcs_seen;
 
-  logic [1:0][CLIENT_BITS-1:0] flag_client;
   logic [1:0]                  flag_valid;
   logic [1:0]                  flag_synced;
   logic [1:0]                  flag_foreign;
@@ -229,14 +233,46 @@ module rx_checkers
   logic [1:0]                  verdict_foreign;
   logic [1:0]                  verdict_fcs;
 
+  // FLAG LOOKUP
+  // The flags are looked up a cycle before the checker's read stage and
+  // registered, with the writes of that cycle's end merged in as the tables
+  // below apply them, so the checker gets them from flops. The merge keeps
+  // the tables' order: port 1 after port 0, and a resync last.
+  logic [1:0][1:0] write_hit;    // by position, then writing port
+  logic [1:0][1:0] verdict_hit;
+
   always_comb
-    for (int p = 0; p < 2; p++) begin
-      flag_valid[p]   = valid[flag_client[p]];
-      flag_synced[p]  = synced[flag_client[p]];
-      flag_foreign[p] = foreign_set[flag_client[p]] ^ foreign_seen[flag_client[p]];
-      flag_fcs[p]     = fcs_set[flag_client[p]] ^ fcs_seen[flag_client[p]];
+    for (int p = 0; p < 2; p++)
+      for (int q = 0; q < 2; q++) begin
+        write_hit[p][q]   = write_enable[q][2] && write_address[q][2] == flag_address[p];
+        verdict_hit[p][q] = verdict_valid[q] && verdict_client[q] == flag_address[p];
+      end
+
+  always_ff @(posedge clk_rx or posedge table_reset)
+    if (table_reset) begin
+      flag_valid   <= '0;
+      flag_synced  <= '0;
+      flag_foreign <= '0;
+      flag_fcs     <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        flag_valid[p] <= valid[flag_address[p]] || write_hit[p][0] || write_hit[p][1];
+
+        if (in_resync) flag_synced[p] <= 1'b0;
+        else if (write_hit[p][1]) flag_synced[p] <= write_synced[1];
+        else if (write_hit[p][0]) flag_synced[p] <= write_synced[0];
+        else flag_synced[p] <= synced[flag_address[p]];
+
+        flag_foreign[p] <= foreign_set[flag_address[p]] ^ foreign_seen[flag_address[p]]
+                         ^ (write_hit[p][1] ? take_foreign[1] : write_hit[p][0] && take_foreign[0])
+                         ^ (verdict_hit[p][1] ? verdict_foreign[1] : verdict_hit[p][0] && verdict_foreign[0]);
+        flag_fcs[p]     <= fcs_set[flag_address[p]] ^ fcs_seen[flag_address[p]]
+                         ^ (write_hit[p][1] ? take_fcs[1] : write_hit[p][0] && take_fcs[0])
+                         ^ (verdict_hit[p][1] ? verdict_fcs[1] : verdict_hit[p][0] && verdict_fcs[0]);
+      end
     end
 
+  // FLAG TABLES
   always_ff @(posedge clk_rx or posedge table_reset)
     if (table_reset) begin
       valid        <= '0;
@@ -279,7 +315,6 @@ module rx_checkers
       .state_write_enable (write_enable[p]),
       .state_write_address(write_address[p]),
       .state_write_data   (write_data[p]),
-      .flag_client        (flag_client[p]),
       .flag_valid         (flag_valid[p]),
       .flag_synced        (flag_synced[p]),
       .flag_foreign       (flag_foreign[p]),

@@ -16,6 +16,7 @@ ROOT = HERE.parents[2]
 CALENDAR = "rtl/role/rx_calendar.sv"
 REGISTERS = "rtl/role/rx_calendar_regs.sv"
 CHECKER = "rtl/role/rx_checker.sv"
+CHECKERS = "rtl/role/rx_checkers.sv"
 MERGE = "rtl/role/rx_event_merge.sv"
 BENCH = "tests/unit/rx/tb_rx.sv"
 
@@ -122,11 +123,11 @@ FAULTS = [
      "index <= status_hold.index;", "index <= status_hold.index + 6'd2;",
      0, "registers", "frame index"),
     ("header_not_counted", CHECKER,
-     "increment = {header_error, order_error, hold_foreign, hold_fcs};",
-     "increment = {1'b0, order_error, hold_foreign, hold_fcs};",
+     "hold_selects[3] <= count_selects(header_error, flag_valid, read_report);",
+     "hold_selects[3] <= count_selects(1'b0, flag_valid, read_report);",
      0, "header", "header errors"),
     ("idle_in_packet_allowed", CHECKER,
-     "order_error    = in_packet || !hold_idle;", "order_error    = !hold_idle;",
+     "else order_case[i] = in_packet || !is_idle;", "else order_case[i] = !is_idle;",
      1, "order", "order errors"),
     ("runt_accepted", CHECKER,
      "(end_blocks == 3'd3 && end_count >= 3'd2)", "(end_blocks == 3'd3 && end_count >= 3'd1)",
@@ -156,6 +157,10 @@ FAULTS = [
     ("report_client_out_of_range", CHECKER,
      "report_event.id     <= 8'(report_client);", "report_event.id     <= 8'(report_client) + 8'd100;",
      0, "order", "report for client"),
+    ("flag_write_not_merged", CHECKERS,
+     "                         ^ (write_hit[p][1] ? take_foreign[1] : write_hit[p][0] && take_foreign[0])\n",
+     "\n",
+     0, "switch", "foreign frames"),
     ("merge_too_shallow", MERGE,
      "localparam int PACKET_DEPTH = VARIANT == 0 ? 32 : 64;",
      "localparam int PACKET_DEPTH = VARIANT == 0 ? 4 : 64;",
@@ -170,7 +175,7 @@ VERILATOR = ["verilator", "--binary", "--timing", "--build-jobs", "3", "--unroll
              "--top-module", "tb_rx"]
 SOURCES = ["rtl/lane_pkg.sv", "rtl/common/sync_bit.sv", "rtl/common/pulse_cross.sv",
            "rtl/common/lvt_bank.sv", "rtl/common/lvt_ram.sv", CALENDAR, REGISTERS, CHECKER,
-           "rtl/role/rx_checkers.sv", MERGE, BENCH]
+           CHECKERS, MERGE, BENCH]
 
 
 def plant(build, fault):

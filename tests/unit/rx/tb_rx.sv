@@ -749,8 +749,15 @@ module tb_rx;
     while (tx_frame_index != 2) @(posedge clk_rx);
     if (!switch_armed) fail("switch not armed by the announcement");
     expect_register(16'h0000, 32'h0000_000C, 32'h0000_0008, "armed, calendar A");
+    traffic[3] = 1'b0;
     while (!(tx_frame_index == MULTIFRAME - 1 && tx_cycle == 20)) @(posedge clk_rx);
     if (calendar_in_use != 1'b0) fail("switched before the multiframe boundary");
+    // Client 3 ends a runt in its second-last block before the switch, so its
+    // last block takes the foreign verdict and its flags are written in the
+    // cycle in which its first block after the switch looks them up.
+    while (tx_cycle != DATA_CYCLES - 9 * SLOTS / 4) @(posedge clk_rx);
+    foreign_frame(3, 20, 1'b1);
+    traffic[3] = 1'b1;
     expect_in_use(1'b1, "first frame of the next multiframe");
     frames(3);
     expect_register(16'h0000, 32'h0000_000C, 32'h0000_0004, "calendar B in use");

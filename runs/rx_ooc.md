@@ -221,3 +221,46 @@ The row `header_not_counted` follows its line to the new increment vector (the h
 - The full lane was not placed, so the figures of the 839afaa placement were not remeasured. The out-of-context runs use seed 1 only.
 - The events-to-events loop (skid buffer, hazard compare, issue decision) is unchanged at 8 levels. Shortening it needs the hazard compare made a cycle early against the row about to leave the skid buffer, which we did not attempt. The receive event FIFO (`cdc_fifo`, shared with the host bridge) also has 8-level cones on its read side and was left alone.
 - The level counts come from flattened netlists, while the role flow synthesizes with `-noflatten`.
+
+## Routed margins of ac997d9 and 5be3fc7: checker decisions and flag lookup
+
+The full lane routes `clk_rx` with little to spare, and the router is not timing-driven, so a new placement can push these paths over. Seed 1 of variant A at ac997d9 and seed 3 of variant B at 5be3fc7 had these as their worst `clk_rx` paths (cumulative, from the routed SDF):
+
+```
+A  slack +0.08  hold_synced (X97/Y32) 0.55 -> LUT (X97/Y50) 2.16 -> shift_in (X99/Y77) 4.16
+                -> 5.33 ns wire -> two write data LUTs (X83/Y78) 10.63 -> LUT RAM WD (X78/Y80) 12.87
+A  slack +0.16  hold_fresh (X109/Y26) 0.55 -> 8.25 ns wire -> LUT after the count carry 8.97 -> LUT RAM WD 12.79
+B  slack +0.12  read_client (X57/Y90) 0.55 -> 5.65 ns wire -> 6 LUTs of the 80-way flag multiplexer (X27/Y81 to X25/Y87)
+                -> LUT (X44/Y85) 11.92 -> hold_synced 12.83
+```
+
+Of the 143 `clk_rx` endpoints of A within 2 ns of failing, 106 ran from the decision flops of a checker's hold stage (`hold_synced`, `hold_fresh`, `hold_start`) into the LUT RAM write data and `forward_data`, and 20 from the held state itself. Each of these flops drove a decision that then fanned out over the whole state: `shift_in` selected about 190 field bits, and `hold_fresh` entered every count bit behind the carry chain. In B the worst paths were the flag multiplexers, looked up from the checker's read register in the read cycle and crossing back to the checker's hold flops.
+
+We changed the following, without changing any latency:
+
+- The order rules are decided in the read cycle and registered. The block type is decoded before the read register, and only the in-packet bit of the state is used in the read cycle. The hold stage now holds the packet select (four copies, one per field group), the new in-packet bit, the frame end and six count selects per count, in which the valid flag and the report clear are folded. The write cycle only selects fields.
+- The flags are looked up a cycle earlier, from a copy of the client number of their own in `rx_checkers`, and registered there. The flag writes and verdicts that land at the end of that cycle are compared with the client in the same cycle and merged in the order in which the tables apply them, so the checker receives the same flags as before.
+- The six pattern matches of the next state are kept nets, so the packet select stays out of their compare.
+
+LUT levels counted on flattened yosys netlists of `rx_checkers` (`synth_ecp5 -nowidelut`, LUT4 cells between flops, a carry chain counted as one):
+
+| Path | d37418e A | After A | d37418e B | After B |
+|---|---|---|---|---|
+| hold decisions to LUT RAM write data and `forward_data` | 6 | 3 | 7 | 3 |
+| held state to LUT RAM write data and `forward_data` (CRC-32 advance) | 6 | 6 | 7 | 7 |
+| client number to the flags, one flop to the next | 6, from the checker's read register | 6, inside `rx_checkers` | 7, from the checker's read register | 7, inside `rx_checkers` |
+| registered flags to the checker's hold stage | none | 2 | none | 2 |
+| state read (LUT RAM read register or DP16KD) to the hold stage | 2 | 4 | 2 | 4 |
+| LUT4, FF | 7,053, 4,860 | 7,144, 4,934 | 8,027, 5,416 | 8,154, 5,494 |
+
+Counted against the routed paths above, path A loses the segment from `hold_synced` to `shift_in` (3.6 ns with two LUTs and two long hops) and its one 190-load select net becomes four of at most 64 loads. The `hold_fresh` path loses its flop and the LUT behind the carry chain. Path B loses the 5.65 ns wire from the checker and the 2.2 ns return to it. Its multiplexer now starts at a flop that drives nothing else and ends at a flop in `rx_checkers`, and one more wire to the checker follows in the next cycle. We expect more than 3 ns of added slack on each of the three paths.
+
+The price is in the read cycle. The in-packet bit passes the table's read multiplexer and then the decision logic, 4 LUT levels from the state read instead of 2. In variant B this follows the 4.26 ns clock-to-output of a DP16KD. None of these paths was among the routed B endpoints within 2.5 ns of failing, but the new depth there is the first thing to check after the next routed run. Keeping the in-packet bit in a flag of its own, looked up like the others, would take it off this path.
+
+The receive testbench passes (28 tests), and the switch test now makes client 3, which comes back two cycles after its last block at the switch, take a foreign verdict in that last block. `plant.py` has a row for the merge of the flag writes (`flag_write_not_merged`), caught in the switch test as a foreign frame counted three times. The rows `header_not_counted` and `idle_in_packet_allowed` follow their lines into the read cycle. We also compared the checkers before and after cycle by cycle under random blocks, clients and resets, including clients that return after one cycle. That comparison found no difference in 2,000,000 cycles in either variant, and 210,941 differences with the flag write merge taken out. It is not part of the repository. `make top-smoke` passes in both variants.
+
+### Not checked
+
+- The lane was not placed or routed again, so the gains above are counted, not measured. No out-of-context run was made.
+- Of the planted faults in `plant.py`, only the six rows on the checkers were rerun: the two moved rows, the new one, `runt_accepted`, `foreign_not_counted` and `fcs_not_counted`. All six were caught.
+- The per-client state model does not include the flag tables or their merge.
