@@ -50,9 +50,9 @@ module rx_checkers
   // INPUT REGISTERS
   // The client number is registered once for each bank, once for the
   // live-value lookup, once for the flag lookup and once for the checker, so
-  // no flop drives read addresses spread over the whole state. The time count gets one stage more than the blocks
-  // to make up for the marker stage of the calendar, which keeps the latency
-  // figure unchanged.
+  // no flop drives read addresses spread over the whole state. The time count
+  // gets one stage more than the blocks to make up for the marker stage of
+  // the calendar, which keeps the latency figure unchanged.
   logic [1:0]                  in_valid;
   logic [1:0][65:0]            in_block;
   logic [1:0]                  in_report;
