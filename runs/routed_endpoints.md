@@ -19,8 +19,13 @@ Within 1 ns of failing there are 60 more endpoints in B and 78 in A, mostly in t
 
 ## Fixes
 
-| Unit | Change | Bench |
-|---|---|---|
-| Pacers | span copies (one per four groups) of N, N - D, the period and both enable bits, and `shadow_nonzero` registered beside the shadows (a9a333a) | pacer bench 4 of 4 runs, new check `load_copies` fails on a span copy taken at the commit |
+Each change keeps its unit's bench passing. None has been placed and routed at full size yet, so the gains below are estimates from the LUT levels and long hops of the routed paths, not measured.
 
-These changes have not yet been placed and routed at full size, so their effect on the routed figures is not measured.
+| Unit | Change | Bench and planted faults | Record |
+|---|---|---|---|
+| Pacers | span copies (one per four groups) of N, N - D, the period and both enable bits, and `shadow_nonzero` registered beside the shadows, so no flop drives all 20 groups (a9a333a) | 4 of 4 runs; new check `load_copies` fails on a span copy taken at the commit | `doc/pacing.rst` |
+| Builders | byte class and signature byte chosen by the low five bits of `remaining` from tables, which removes two carry chains and their long hops, and a CRC copy of its own for the zero-byte removal (7fa1a86) | tx bench 112 of 112; 65 of 65 planted faults, two new | `runs/tx_ooc.md` |
+| Statistics store | every block RAM address and write enable pin driven straight from a flop, one copy per slice of three block RAMs, behind a new issue stage (6b9d438) | 14 of 14; 29 of 29 planted faults, two new; a host access that meets an update of its own row can take one cycle longer, within the specification's limit | `runs/stats_store_address.md` |
+| Receive checkers | order decisions made in the read cycle and the client flags looked up a cycle early from their own address copy, with same-edge writes merged (d7205ec) | 28 of 28; a new planted fault on the merge is caught | `runs/rx_ooc.md` |
+
+Not fixed: the builders' state memory compare (B, -0.31 ns), which needs a second read address for the table's selects. In B the receive state read now passes four LUT levels after the block RAM's clock-to-output instead of two, which the next routed run must check.
