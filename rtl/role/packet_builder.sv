@@ -476,7 +476,7 @@ module packet_builder
     logic [7:0][31:0][1:0] classes;
     for (int b = 0; b < 8; b++)
       for (int r = 0; r < 32; r++) begin
-        classes[b][r][1] = r - b >= 5 && r - b <= 22;   // signature
+        classes[b][r][1] = r - b >= 5 && r - b <= 4 + SIGNATURE_BYTES;   // signature
         classes[b][r][0] = r - b <= 4;                  // FCS or past the end
       end
     return classes;
@@ -490,7 +490,7 @@ module packet_builder
   always_comb
     for (int b = 0; b < 8; b++) begin
       for (int r = 0; r < 32; r++)
-        lane_choices[b][r] = LANE_CLASSES[b][r][1] ? signature_bytes[22 - (r - b)] : 8'h00;
+        lane_choices[b][r] = LANE_CLASSES[b][r][1] ? signature_bytes[4 + SIGNATURE_BYTES - (r - b)] : 8'h00;
       lane_signature_byte[b] = lane_choices[b][decide_remaining[4:0]];
     end
 
