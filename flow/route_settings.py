@@ -31,6 +31,10 @@ for item in arguments.set:
     key, separator, value = item.partition("=")
     if not separator or not key.startswith("router2/") or not value:
         raise SystemExit(f"--set {item}: expected router2/NAME=VALUE")
+    # A value made only of 0 and 1 is read back as a bit vector (10 as 2),
+    # so it gets the trailing space that nextpnr itself writes after one.
+    if set(value) <= set("01"):
+        value += " "
     settings[key] = value
 with open(arguments.output, "w") as handle:
     json.dump(design, handle)
