@@ -203,12 +203,15 @@ module packet_builder
   endfunction
 
   // SCHEDULE
+  localparam int GROUP_BITS = 3;
+  localparam int GROUP_SIZE = 1 << GROUP_BITS;
+
   logic                   read_overhead;
   logic                   read_active;
   logic [6:0]             read_client;
-  logic [2:0]             schedule_index;
+  logic [GROUP_BITS-1:0]  schedule_index;
 
-  assign schedule_index = sched_client[2:0];
+  assign schedule_index = sched_client[GROUP_BITS-1:0];
 
   // The scheduled client's choice is an 80-to-1 select in variant B, and its
   // inputs come from pacers all over the die, so it is split between the
@@ -216,8 +219,7 @@ module packet_builder
   // clients by the low three bits of the client, and the fetch stage selects
   // the group by the rest. Both halves see the choices of the same cycle, so
   // the result is the one a single select in the read stage gave.
-  localparam int GROUP_SIZE  = 8;
-  localparam int HIGH_BITS   = CLIENT_BITS > 3 ? CLIENT_BITS - 3 : 1;
+  localparam int HIGH_BITS   = CLIENT_BITS > GROUP_BITS ? CLIENT_BITS - GROUP_BITS : 1;
   localparam int GROUP_SLOTS = 1 << HIGH_BITS;
 
   logic [GROUP_SLOTS*GROUP_SIZE-1:0]      padded_valid;
@@ -233,7 +235,7 @@ module packet_builder
     padded_stream[CLIENTS-1:0] = choice_stream;
   end
 
-  assign read_group = HIGH_BITS'(read_client >> 3);
+  assign read_group = HIGH_BITS'(read_client >> GROUP_BITS);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
