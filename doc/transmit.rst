@@ -6,7 +6,7 @@ The transmit role turns the pacers' choices into the two blocks of every lane cy
 Builder pipeline
 ----------------
 
-The calendar and the builders can be placed far apart, so ``tx_builders`` registers the schedule before any decode, with a copy of each position's client for the builder, the state read and the signature read. We count the stages from the cycle *t* in which these registers show a data cycle, which is the cycle after the calendar's outputs show it.
+The calendar and the builders can be placed far apart, so ``tx_builders`` registers the schedule before any decode, with a copy of each position's client for the builder, the state read and the signature read, and a copy of the client's low three bits for each group of eight clients, which selects within that group. We count the stages from the cycle *t* in which these registers show a data cycle, which is the cycle after the calendar's outputs show it.
 
 .. list-table::
    :header-rows: 1

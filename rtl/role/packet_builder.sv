@@ -5,7 +5,9 @@ module packet_builder
   parameter int  VARIANT    = 0,
   parameter int  STATE_BITS = 33,
   localparam int CLIENTS      = slots_of(VARIANT),
-  localparam int ADDRESS_BITS = $clog2(STREAMS * (template_bytes_of(VARIANT) / 8 + 1))
+  localparam int ADDRESS_BITS = $clog2(STREAMS * (template_bytes_of(VARIANT) / 8 + 1)),
+  localparam int GROUP_BITS   = 3,                                   // clients per choice group, as bits
+  localparam int GROUPS       = (CLIENTS + (1 << GROUP_BITS) - 1) >> GROUP_BITS
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -14,6 +16,7 @@ module packet_builder
   input  logic                          sched_overhead,
   input  logic                          sched_data,
   input  logic [6:0]                    sched_client,
+  input  logic [GROUPS-1:0][2:0]        sched_index,      // low bits of sched_client, one copy per group
   input  logic [65:0]                   overhead_block,
 
   input  logic [CLIENTS-1:0]            choice_valid,
@@ -203,22 +206,20 @@ module packet_builder
   endfunction
 
   // SCHEDULE
-  localparam int GROUP_BITS = 3;
   localparam int GROUP_SIZE = 1 << GROUP_BITS;
 
   logic                   read_overhead;
   logic                   read_active;
   logic [6:0]             read_client;
-  logic [GROUP_BITS-1:0]  schedule_index;
-
-  assign schedule_index = sched_client[GROUP_BITS-1:0];
 
   // The scheduled client's choice is an 80-to-1 select in variant B, and its
   // inputs come from pacers all over the die, so it is split between the
   // read and fetch stages: the read stage selects within each group of eight
   // clients by the low three bits of the client, and the fetch stage selects
   // the group by the rest. Both halves see the choices of the same cycle, so
-  // the result is the one a single select in the read stage gave.
+  // the result is the one a single select in the read stage gave. Each
+  // group takes the low bits from its own copy of the scheduled client, so
+  // no single flop drives the selects of every group.
   localparam int HIGH_BITS   = CLIENT_BITS > GROUP_BITS ? CLIENT_BITS - GROUP_BITS : 1;
   localparam int GROUP_SLOTS = 1 << HIGH_BITS;
 
@@ -227,12 +228,15 @@ module packet_builder
   logic [GROUP_SLOTS-1:0]                 read_group_choice;
   logic [GROUP_SLOTS-1:0][2:0]            read_group_stream;
   logic [HIGH_BITS-1:0]                   read_group;
+  logic [GROUP_SLOTS-1:0][GROUP_BITS-1:0] group_index;
 
   always_comb begin
     padded_valid  = '0;
     padded_stream = '0;
+    group_index   = '0;
     padded_valid[CLIENTS-1:0]  = choice_valid;
     padded_stream[CLIENTS-1:0] = choice_stream;
+    group_index[GROUPS-1:0]    = sched_index;
   end
 
   assign read_group = HIGH_BITS'(read_client >> GROUP_BITS);
@@ -249,8 +253,8 @@ module packet_builder
   always_ff @(posedge clk) begin
     read_client <= sched_client;
     for (int g = 0; g < GROUP_SLOTS; g++) begin
-      read_group_choice[g] <= padded_valid[g * GROUP_SIZE + 32'(schedule_index)];
-      read_group_stream[g] <= padded_stream[g * GROUP_SIZE + 32'(schedule_index)];
+      read_group_choice[g] <= padded_valid[g * GROUP_SIZE + 32'(group_index[g])];
+      read_group_stream[g] <= padded_stream[g * GROUP_SIZE + 32'(group_index[g])];
     end
   end
 

@@ -69,12 +69,17 @@ module tx_builders
   // SCHEDULE INPUT
   // The calendar sits far from the builders, so its schedule is registered
   // here before any decode. Each position keeps three copies of its client
-  // (builder, state read and signature read) because each fans out widely.
+  // (builder, state read and signature read) because each fans out widely,
+  // and one copy of its low bits for each group of the builder's choice
+  // select.
+  localparam int CHOICE_GROUPS = (CLIENTS + 7) / 8;
+
   logic [1:0]      schedule_overhead;
   logic [1:0]      schedule_data;
   logic [1:0][6:0] schedule_client;
   logic [1:0][6:0] state_read_client;
   logic [1:0][6:0] signature_read_client;
+  logic [1:0][CHOICE_GROUPS-1:0][2:0] choice_index;
 
   for (genvar p = 0; p < 2; p++) begin : schedule_copy
     (* keep *) always_ff @(posedge clk or posedge builder_reset[p])
@@ -90,6 +95,10 @@ module tx_builders
 
     (* keep *) always_ff @(posedge clk) state_read_client[p] <= sched_client[p];
     (* keep *) always_ff @(posedge clk) signature_read_client[p] <= sched_client[p];
+
+    for (genvar g = 0; g < CHOICE_GROUPS; g++) begin : choice_copy
+      (* keep *) always_ff @(posedge clk) choice_index[p][g] <= sched_client[p][2:0];
+    end
   end
 
   // CLIENT STATE
@@ -227,6 +236,7 @@ module tx_builders
       .sched_overhead   (schedule_overhead[p]),
       .sched_data       (schedule_data[p]),
       .sched_client     (schedule_client[p]),
+      .sched_index      (choice_index[p]),
       .overhead_block   (oh_blocks[66*p +: 66]),
       .choice_valid,
       .choice_stream,
