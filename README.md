@@ -32,7 +32,7 @@ The tools are yosys (with `read_slang`), nextpnr-ecp5, ecppack with the Trellis 
 
 ```
 make test          # CI: constraints, lint, unit benches, top-level cases of both variants, synthesis, pack, planted faults
-make full          # full-size place and route of both variants on seeds 1 to 4 (outside CI); TIMING_ALLOW_FAIL=1 marks a trial run, PNR_TIMEOUT stops a run after that many seconds
+make full          # full-size place and route of both variants on seeds 3, 1, 2 and 4, locked to variant B's seed 3 (outside CI); TIMING_ALLOW_FAIL=1 marks a trial run, PNR_TIMEOUT stops a run after that many seconds
 make model         # the Murphi models with rumur (outside CI)
 make -C tests/top coverage   # line coverage of the top-level cases
 ```
@@ -58,17 +58,17 @@ Figures below name the commit or run record they come from. The current state of
 | Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 124.95 and 124.60 MHz (A, B, 7fa1a86), checkers 154.5 and 136.7 MHz (a17ef19), statistics 121.7 and 127.7 MHz (6b9d438), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md`, `runs/stats_store_address.md` |
 | Every bit between shell and role leaves a flop | checked in CI, 32 passed at ac997d9 | `scripts/boundary_check.py` |
 | Size against the estimates | LUT4 equivalents 52,679 (A) and 52,158 (B) at edef574, 5.4% and 4.3% over 50,000 (52,736 and 52,199 at 5be3fc7, whose LUT sites after packing were 57,918 and 55,761); 61 and 95 block RAMs | `doc/specification.rst`, `runs/lock_from_seeds.md` |
-| Full-size place and route, timing, hold | not met; two trial runs have routed, both without the lock and with `--timing-allow-fail`: variant B seed 3 of 5be3fc7 (`clk_lane` 67.29 MHz, `clk_rx` 78.88, `usb_clk` 84.55) and variant A seed 1 of ac997d9 (68.06, 78.59, 92.43 MHz); in both, hold is met in every domain (worst +0.268 and +0.258 ns), the crossing check passes and ecppack packs the bitstream, and `clk_lane` misses by 13 to 14% because routing without timing weights detours around congestion; with the lock of a98754f both variants place above 78.125 MHz (A 84.82, B 79.97 and 79.57 MHz) but the locked pair had not routed (best 2,270 and 823 overused wires) | `runs/lock_from_seeds.md` |
-| Fixed shell, lock and comparison | the lock of a98754f is the shell of variant A placed on seed 3 without lock or shell regions (netlist of 5be3fc7); that placement is A's own run and variant B is placed with the lock and the block RAM rows, every locked flop's data input set from the lock; `make full` reports a committed lock that is not the netlist's; the routed comparison cannot run without a route; no digests are committed | `runs/lock_from_seeds.md`, `runs/legalisation.md` |
+| Full-size place and route, timing, hold | not met; `make full` at e56e334 (trial, `TIMING_ALLOW_FAIL=1`, 3.5 h per route) routed only its reference, variant B seed 3 unlocked: `clk_lane` 66.33 MHz, `clk_rx` 76.50, `usb_clk` 89.47; hold met in every domain (worst +0.268 ns), crossings pass, ecppack packs; the seven locked runs were stopped at 457 to 6,764 overused wires; the two earlier trial routes (B seed 3 of 5be3fc7 at 67.29 MHz, A seed 1 of ac997d9 at 68.06 MHz) were unlocked too; every failing routed endpoint group has an RTL fix since (a9a333a to 342cec1), placed but not yet routed | `runs/make_full_reference_b.md`, `runs/routed_endpoints.md`, `runs/lock_from_seeds.md` |
+| Fixed shell, lock and comparison | since e56e334 the lock is the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7), which is B's own run; every other run is placed with it, B with its block RAM rows; the seven locked placements of `make full` match the reference's shell netlist, bels and pins, and `scripts/shell_compare.py` fails on a moved shell and on one flipped LUT bit (run on the placed designs); the comparison between two routed variants has not run, because no locked run has routed; the committed lock binds on the role of edef574 without a missing cell, but `make full` takes a new lock from each netlist's reference | `runs/make_full_reference_b.md` |
 | CI from a clean checkout | clean clones of a98754f and 5713826 passed 306 of 306 in 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs | `runs/ci.md` |
 
 ## Known issues
 
 Each item has its reason and the record that shows it.
 
-1. **Full-size routing converges rarely and misses `clk_lane`.** Two trial runs have routed, both unlocked: variant B seed 3 of 5be3fc7 after 1,778 iterations (83 minutes of router2) and variant A seed 1 of ac997d9 after 6,290 (3 h 10 min). They reach `clk_lane` 67.29 (B) and 68.06 MHz (A) against 78.51 and 84.05 MHz after placement; the worst path of B is a single wire routed around congestion in 14.47 ns where the placer estimated 6.51 ns. Both meet `clk_rx`, `usb_clk`, hold and the crossing check (`runs/lock_from_seeds.md`). Every full-size run places and reaches router2. With its timing weights it came down for 12 to 18 iterations and then lost ground (best 4,332 overused wires in A, 2,934 in B); router2 scales an arc's congestion cost down by up to twenty times as its criticality nears 1, and the lane has thousands of near-critical arcs. Without them (the default since ac997d9) and with a search box of 8 tiles (since fd105ff), runs keep coming down for hundreds or thousands of iterations but end in a tail that swings between a few dozen and a few hundred overused wires: on the netlists of ac997d9, A unlocked on seed 1 reached 4 in an earlier session and routed in this one, B unlocked with the block RAM rows 240 at best; on the netlists of 5be3fc7, B unlocked on seed 3 routed at iteration 1,778, while A seed 3 and B locked to it stood at best at 2,270 and 823 overused wires after 313 and 1,016 iterations (`runs/lock_from_seeds.md`). A smaller or fixed present-congestion weight falls faster for 20 to 30 iterations and then climbs, and a lighter or heavier history weight does worse, so router2's defaults stay. No locked pair has routed, so there is no routed shell comparison and no release run. The LUT and flip-flop use (69% and 67% of the device's) is the likely limit; nothing was cut to lower it.
-2. **`clk_lane` after placement depends on the seed.** On one netlist the unlocked seeds placed between 68.96 and 84.05 MHz in A and between 68.40 and 78.51 MHz in B; where they miss, shell paths spread across the die, the builders' client state and the pacers' status and rate load lead. With the lock of a98754f, A places at 84.82 MHz and B at 79.97, 79.57 and 67.75 MHz on seeds 1 to 3 (5be3fc7). The builders' schedule copy that led B at 17.00 ns with the old lock no longer appears among the 30 worst placed groups since the choice select was split (5be3fc7). `clk_rx` meets its clock in every run but B seed 3 unlocked (76.99 MHz). These are nextpnr's estimates before routing.
-3. **Lock and floorplan.** Locking a variant's own shell and placing it again moves its role (84.05 against 71.08 MHz in A, `runs/router_bbox.md`), and the shell regions of the old floorplan cost A routing, so since a98754f the reference placement of A without lock or shell regions is A's own run, and only the other runs take the lock; variant B keeps the block RAM rows, without which it routed worse. Tighter shell regions, with or without keeping the role out of them, stalled the static placer's strict legalisation (`runs/lock_from_seeds.md`). The packer's pairing of LUTs with flops depends on the whole netlist, so the lock sets each locked flop's data input (`DI` or `M`) from the lock (2502156). `make full` was not run on this flow.
+1. **Full-size routing converges rarely and misses `clk_lane`.** Three trial runs have routed, all unlocked: variant B seed 3 of 5be3fc7 twice (1,778 and 3,254 iterations, 83 minutes and 2 hours of router2) and variant A seed 1 of ac997d9 (6,290 iterations, 3 h 10 min). router2 on two threads does not repeat itself: the same placement gave different overuse from the first iteration. The routed `clk_lane` is 66.33 to 68.06 MHz against 78.51 and 84.05 MHz after placement, because router2 runs without timing weights and passes congestion however long the detour. Few endpoints fail (30 and 33 in B, 18 in A), in a handful of units (pacer group copies, builder FCS and write paths, the builders' choice select, the statistics store address, one calendar entry), and each of those has an RTL fix since (a9a333a to 342cec1) that has been placed but not routed (`runs/routed_endpoints.md`). `clk_rx` met in two of the three routes and missed by 0.27 ns in the third, on the checker path that d7205ec shortens. No locked run has routed. In `make full` at e56e334 the best locked runs of A stood at 457 and 784 overused wires after 3.5 hours; router2's heatmap puts A's overuse around the builders' settings and signature block RAMs on row 22 and then in the left columns (`runs/make_full_reference_b.md`). With timing weights router2 came down for 12 to 18 iterations and then lost ground (`runs/router_weights.md`). The LUT and flip-flop use (69% and 67% of the device in A) is the likely limit; nothing was cut to lower it.
+2. **`clk_lane` after placement depends on the seed and on the lock.** On the netlists of 5be3fc7 with the lock of e56e334, A placed between 63.18 and 76.91 MHz and B between 65.65 and 72.35 MHz, and the unlocked reference of B at 78.51 MHz (`runs/make_full_reference_b.md`). A lock carries the reference's shell paths into every run: the reference of the edef574 netlist placed a host path (bus master to bridge, from column 116 to column 42) that held all three of its placements at 76.52 MHz, so that lock was not committed. `clk_rx` meets its clock after placement in every run but the reference of B (76.99 MHz).
+3. **Lock and floorplan.** Locking a variant's own shell and placing it again moves its role (84.05 against 71.08 MHz in A, `runs/router_bbox.md`), so the reference placement is routed as its variant's own run and only the other runs take the lock. Since e56e334 the reference is B, whose unlocked placement on seed 3 routes, where A's did not. B keeps the block RAM rows; on A they lowered the placed `clk_lane` from 63.18 and 69.91 to 58.24 and 58.03 MHz. Tighter shell regions stalled the static placer's strict legalisation (`runs/lock_from_seeds.md`). `make full` takes a new lock from every netlist's reference, so the shell moves whenever the role changes, which an unchanged shell across releases does not allow. The committed lock binds on the role of edef574 and placed it at 79.11 MHz in B, so keeping one lock for every netlist is the likely fix; `make full` was not changed to do so. The committed lock belongs to the netlists of 5be3fc7, so at HEAD `make full` reports it as stale.
 4. **LUT sites above the estimate.** At edef574 the variants count 52,679 and 52,158 LUT4 equivalents, 5.4% and 4.3% over 50,000 (at 5be3fc7 52,736 and 52,199, with 57,918 and 55,761 LUT sites after packing, `runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
 5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, and clones of 2502156, a98754f and 5713826 in 18 min 38 s, 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs; the time depends on the machine's load (`runs/ci.md`).
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69, `opt_clean` runs on a thread pool and on the same input it sometimes removes the write ports of live memories, crashes or hangs. It removed the statistics store from the netlist of variant A at c5c6c7e, so every counter read 0 in the smoke case, and in repeated runs of the role's first pass it lost ten checker banks once and crashed once in nine runs (`tests/cases/opt_clean_threads/repeat.sh` shows it on twelve small memories). The synthesis flow, the top-level netlist and four-state builds and every CI step now run yosys on one thread (`YOSYS_MAX_THREADS=1`), which lengthened the coarse stage of the role's first pass from 80 to 84 s to 100 to 146 s in our runs, and synthesis stops when a memory is removed as never written. The smoke case passes on both netlists at 2930f28. Netlists made before 2930f28, including those of the place-and-route runs, were synthesized on the pool, and the out-of-context scripts still use it when run by hand (`runs/netlist_threads.md`).
