@@ -143,4 +143,4 @@ In both routed runs `clk_lane` lost 14 to 19% between placement and routing, bec
 
 ## Pictures
 
-`runs/placement-A.png` is now the reference placement (A seed 3 of 5be3fc7, without lock or shell regions) and `runs/placement-B.png` variant B seed 2 placed with its lock and the block RAM rows, both drawn by `scripts/placement_png.py` from the placed designs before routing. Orange is the transmit role, blue the receive role and statistics, green the shell; the shell's host logic and receive link sit near their pins at the top and right in both.
+Until b3bd292, `runs/placement-A.png` showed the reference placement (A seed 3 of 5be3fc7, without lock or shell regions) and `runs/placement-B.png` showed variant B seed 2 placed with its lock and the block RAM rows, both drawn by `scripts/placement_png.py` from the placed designs before routing. Orange is the transmit role, blue the receive role and statistics, green the shell; the shell's host logic and receive link sit near their pins at the top and right in both.

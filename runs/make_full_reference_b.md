@@ -77,6 +77,10 @@ With no second routed netlist, `scripts/shell_compare.py` was run by hand on the
 - **The committed lock on a new role.** The shell is synthesized alone, so its cells keep their names when the role changes. The committed lock (taken from the netlist of 5be3fc7) binds on the netlist of edef574 without a missing cell (`shell lock: 8549 cells bound, 129 already in place`). Placed with it, the new role gave 79.11 MHz (`clk_lane`) and 103.59 MHz (`clk_rx`) in B on seed 3, and 72.33 and 94.72 MHz (seed 4) and 69.80 and 64.06 MHz (seed 1) in A, against 76.52 MHz for every run with the lock of the new reference. A lock could therefore stay fixed across role changes, which the requirement of an unchanged shell across releases asks for, instead of being taken anew from each netlist's reference. `make full` still takes it anew, and was not changed in this run.
 
 
+## Pictures
+
+`runs/placement-A.png` shows A seed 3 of this run (locked, drawn from its placement, since it did not route) and `runs/placement-B.png` the routed reference, B seed 3, both from `scripts/placement_png.py` in `make full`. Orange is the transmit role, blue the receive role and statistics, green the shell.
+
 ## Not run or not met
 
 - No locked run routed, in `make full` or beside it, so there is no routed shell comparison and no locked pair.
