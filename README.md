@@ -48,8 +48,8 @@ Figures below name the commit or run record they come from. The current state of
 | One source, two variants, full width | built; both variants lint clean, simulate and synthesize | `make lint`, `make synth` |
 | Specification, interface, review table | written | `doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst` |
 | Protocol models | both pass, three planted model faults caught | `runs/models.md` |
-| Unit benches | every unit bench passes (clean-clone CI at 5713826) | `runs/ci.md` |
-| Top-level bench against the reference model, both variants | 33 of 33 runs pass at dc008a7; the CI set of 10 passes at ac997d9 | `doc/verification.rst`, `runs/ci.md` |
+| Unit benches | every unit bench passes (clean-clone CI at 342cec1) | `runs/ci.md` |
+| Top-level bench against the reference model, both variants | 33 of 33 runs pass at dc008a7; the CI set of 10 passes at 342cec1 | `doc/verification.rst`, `runs/ci.md` |
 | Line coverage of the RTL by the testbench | 96.7% (93.1% with elaboration-only functions) at dc008a7 | `doc/verification.rst` |
 | Four-state run | 3 passed in each variant | `doc/verification.rst` |
 | Smoke case on the synthesized netlist | passes in variant A at 2930f28 (641 checks, 1,298 s) and in variant B (827 checks, 1,718 s), with yosys on one thread; it failed in variant A at c5c6c7e because threaded `opt_clean` dropped the statistics store | `doc/verification.rst`, `runs/netlist_threads.md` |
@@ -60,7 +60,7 @@ Figures below name the commit or run record they come from. The current state of
 | Size against the estimates | LUT4 equivalents 52,679 (A) and 52,158 (B) at edef574, 5.4% and 4.3% over 50,000 (52,736 and 52,199 at 5be3fc7, whose LUT sites after packing were 57,918 and 55,761); 61 and 95 block RAMs | `doc/specification.rst`, `runs/lock_from_seeds.md` |
 | Full-size place and route, timing, hold | not met; `make full` at e56e334 (trial, `TIMING_ALLOW_FAIL=1`, 3.5 h per route) routed only its reference, variant B seed 3 unlocked: `clk_lane` 66.33 MHz, `clk_rx` 76.50, `usb_clk` 89.47; hold met in every domain (worst +0.268 ns), crossings pass, ecppack packs; the seven locked runs were stopped at 457 to 6,764 overused wires; the two earlier trial routes (B seed 3 of 5be3fc7 at 67.29 MHz, A seed 1 of ac997d9 at 68.06 MHz) were unlocked too; every failing routed endpoint group has an RTL fix since (a9a333a to 342cec1), placed but not yet routed | `runs/make_full_reference_b.md`, `runs/routed_endpoints.md`, `runs/lock_from_seeds.md` |
 | Fixed shell, lock and comparison | since e56e334 the lock is the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7), which is B's own run; every other run is placed with it, B with its block RAM rows; the seven locked placements of `make full` match the reference's shell netlist, bels and pins, and `scripts/shell_compare.py` fails on a moved shell and on one flipped LUT bit (run on the placed designs); the comparison between two routed variants has not run, because no locked run has routed; the committed lock binds on the role of edef574 without a missing cell, but `make full` takes a new lock from each netlist's reference | `runs/make_full_reference_b.md` |
-| CI from a clean checkout | clean clones of a98754f and 5713826 passed 306 of 306 in 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs | `runs/ci.md` |
+| CI from a clean checkout | a clean clone of 342cec1 passed 306 of 306 in 18 min 19 s beside three place-and-route runs; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
 
 ## Known issues
 
@@ -70,7 +70,7 @@ Each item has its reason and the record that shows it.
 2. **`clk_lane` after placement depends on the seed and on the lock.** On the netlists of 5be3fc7 with the lock of e56e334, A placed between 63.18 and 76.91 MHz and B between 65.65 and 72.35 MHz, and the unlocked reference of B at 78.51 MHz (`runs/make_full_reference_b.md`). A lock carries the reference's shell paths into every run: the reference of the edef574 netlist placed a host path (bus master to bridge, from column 116 to column 42) that held all three of its placements at 76.52 MHz, so that lock was not committed. `clk_rx` meets its clock after placement in every run but the reference of B (76.99 MHz).
 3. **Lock and floorplan.** Locking a variant's own shell and placing it again moves its role (84.05 against 71.08 MHz in A, `runs/router_bbox.md`), so the reference placement is routed as its variant's own run and only the other runs take the lock. Since e56e334 the reference is B, whose unlocked placement on seed 3 routes, where A's did not. B keeps the block RAM rows; on A they lowered the placed `clk_lane` from 63.18 and 69.91 to 58.24 and 58.03 MHz. Tighter shell regions stalled the static placer's strict legalisation (`runs/lock_from_seeds.md`). `make full` takes a new lock from every netlist's reference, so the shell moves whenever the role changes, which an unchanged shell across releases does not allow. The committed lock binds on the role of edef574 and placed it at 79.11 MHz in B, so keeping one lock for every netlist is the likely fix; `make full` was not changed to do so. The committed lock belongs to the netlists of 5be3fc7, so at HEAD `make full` reports it as stale.
 4. **LUT sites above the estimate.** At edef574 the variants count 52,679 and 52,158 LUT4 equivalents, 5.4% and 4.3% over 50,000 (at 5be3fc7 52,736 and 52,199, with 57,918 and 55,761 LUT sites after packing, `runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
-5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, and clones of 2502156, a98754f and 5713826 in 18 min 38 s, 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs; the time depends on the machine's load (`runs/ci.md`).
+5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, clones of 2502156, a98754f and 5713826 in 18 min 38 s, 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs, and 342cec1 in 18 min 19 s beside three; the time depends on the machine's load (`runs/ci.md`).
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69, `opt_clean` runs on a thread pool and on the same input it sometimes removes the write ports of live memories, crashes or hangs. It removed the statistics store from the netlist of variant A at c5c6c7e, so every counter read 0 in the smoke case, and in repeated runs of the role's first pass it lost ten checker banks once and crashed once in nine runs (`tests/cases/opt_clean_threads/repeat.sh` shows it on twelve small memories). The synthesis flow, the top-level netlist and four-state builds and every CI step now run yosys on one thread (`YOSYS_MAX_THREADS=1`), which lengthened the coarse stage of the role's first pass from 80 to 84 s to 100 to 146 s in our runs, and synthesis stops when a memory is removed as never written. The smoke case passes on both netlists at 2930f28. Netlists made before 2930f28, including those of the place-and-route runs, were synthesized on the pool, and the out-of-context scripts still use it when run by hand (`runs/netlist_threads.md`).
 7. **Not yet run or not caught.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The receive unit's planted fault `locked_kept_in_rx_reset` is caught again since a17ef19.
 8. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, so the transmit pair-to-pair skew budget rests on the data sheet, and its figures are marked as assumed (`doc/clocks.rst`).

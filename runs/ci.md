@@ -268,3 +268,14 @@ A clean clone of a98754f (the split choice select of 5be3fc7, the planted fault 
 ## Clean clone of 5713826
 
 A clean clone of 5713826 (the statistics events FIFO's crossings added to the list, and the records) ran the same way beside seven routing runs. It passed 306 of 306 in 19 min 2 s.
+
+## Clean clones of edef574 and 342cec1
+
+A clean clone of edef574 (the span copies in the pacers, the builders' byte tables, the statistics store's address flops and the checkers' early decisions) ran `.ci/run` with an empty HOME beside nine place-and-route runs. It passed 305 of 306 in 21 min 38 s. The one failure was lint: the builders' byte tables had left `SIGNATURE_BYTES` unused, and Verilator's `-Wall` stops on an unused parameter.
+
+```
+FAIL  lint                            0 passed    1 failed    45s
+    | %Warning-UNUSEDPARAM: rtl/lane_pkg.sv:37:27: Parameter is not used: 'SIGNATURE_BYTES'
+```
+
+294ac3c derives the signature lanes from `SIGNATURE_BYTES` again. A clean clone of 342cec1, which also holds the choice index copies, passed 306 of 306 in 18 min 19 s beside three routing runs, with synthesis in 1,056 s, the planted faults in 984 s and top-A and top-B in 887 s and 891 s.
