@@ -58,7 +58,7 @@ Figures below name the commit or run record they come from. The current state of
 | Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 124.95 and 124.60 MHz (A, B, 7fa1a86), checkers 154.5 and 136.7 MHz (a17ef19), statistics 121.7 and 127.7 MHz (6b9d438), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md`, `runs/stats_store_address.md` |
 | Every bit between shell and role leaves a flop | checked in CI, 32 passed at ac997d9 | `scripts/boundary_check.py` |
 | Size against the estimates | LUT4 equivalents 52,677 (A) and 52,127 (B) at 342cec1, 5.4% and 4.3% over 50,000 (52,736 and 52,199 at 5be3fc7, whose LUT sites after packing were 57,918 and 55,761); 61 and 95 block RAMs | `doc/specification.rst`, `runs/lock_from_seeds.md` |
-| Full-size place and route, timing, hold | not met; `make full` at e56e334 (trial, `TIMING_ALLOW_FAIL=1`, 3.5 h per route) routed only its reference, variant B seed 3 unlocked: `clk_lane` 66.33 MHz, `clk_rx` 76.50, `usb_clk` 89.47; hold met in every domain (worst +0.268 ns), crossings pass, ecppack packs; the seven locked runs were stopped at 457 to 6,764 overused wires; the two earlier trial routes (B seed 3 of 5be3fc7 at 67.29 MHz, A seed 1 of ac997d9 at 68.06 MHz) were unlocked too; every failing routed endpoint group has an RTL fix since (a9a333a to 342cec1), placed but not yet routed | `runs/make_full_reference_b.md`, `runs/routed_endpoints.md`, `runs/lock_from_seeds.md` |
+| Full-size place and route, timing, hold | not met; `make full` at e56e334 (trial, `TIMING_ALLOW_FAIL=1`, 3.5 h per route) routed only its reference, variant B seed 3 unlocked: `clk_lane` 66.33 MHz, `clk_rx` 76.50, `usb_clk` 89.47; hold met in every domain (worst +0.268 ns), crossings pass, ecppack packs; the seven locked runs were stopped by the timeout, with best figures of 457 to 6,764 overused wires; the two earlier trial routes (B seed 3 of 5be3fc7 at 67.29 MHz, A seed 1 of ac997d9 at 68.06 MHz) were unlocked too; every failing routed endpoint group has an RTL fix since (a9a333a to 342cec1), of which all but the last were placed (netlist of edef574) and none routed | `runs/make_full_reference_b.md`, `runs/routed_endpoints.md`, `runs/lock_from_seeds.md` |
 | Fixed shell, lock and comparison | since e56e334 the lock is the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7), which is B's own run; every other run is placed with it, B with its block RAM rows; the seven locked placements of `make full` match the reference's shell netlist, bels and pins, and `scripts/shell_compare.py` fails on a moved shell and on one flipped LUT bit (run on the placed designs); the comparison between two routed variants has not run, because no locked run has routed; the committed lock binds on the role of edef574 without a missing cell, but `make full` takes a new lock from each netlist's reference | `runs/make_full_reference_b.md` |
 | CI from a clean checkout | a clean clone of 342cec1 passed 306 of 306 in 18 min 19 s beside three place-and-route runs; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
 
