@@ -70,7 +70,7 @@ With no second routed netlist, `scripts/shell_compare.py` was run by hand on the
 
 ## Runs beside it
 
-- **Router seeds.** Routing is not repeatable with two threads: B seed 3 routed the reference placement at iteration 3,254, where the same placement had routed at iteration 1,778 in the earlier run, and the overused wires already differed after the first iteration (53,266 against 53,371). Placement is repeatable. So two more routes of locked A placements were started by hand with other router seeds: A seed 2 (the placement of the make full run, router seed 11) and A seed 4 (router seed 21).
+- **Router seeds.** Routing is not repeatable with two threads: B seed 3 routed the reference placement at iteration 3,254, where the same placement had routed at iteration 1,778 in the earlier run, and the overused wires already differed after the first iteration (53,266 against 53,371). Placement is repeatable. So two more routes of locked A placements were started by hand with other router seeds: A seed 2 (router seed 11, on the same placement as `make full`'s A seed 2) and A seed 4 (router seed 21, on `make full`'s placement). Neither had routed when the work was handed in: A seed 2 was at best 678 overused wires (iteration 1,614 of 1,739) and A seed 4 at best 745 (iteration 713 of 758).
 - **Block RAM rows for A.** Variant A on seeds 4 and 2, locked, with B's block RAM rows applied to A too (24, 25 and 9 of A's block RAMs on rows 22, 46 and 70), placed at 58.24 and 58.03 MHz against 63.18 and 69.91 MHz without the rows, with 7% more wire (581,221 against 540,201 on seed 4). The rows stay B's alone.
 - **Where A's wires run out.** router2's heatmap on A seed 4's placement (`--router2-heatmap`) at iteration 26 puts the overuse at rows 19 to 25 between columns 20 and 27, around the builders' settings and signature block RAMs on row 22, and in the checkers' area (columns 73 to 91, rows 79 to 94). By net it is the pacer streams, the builders, their settings and signatures, and the checkers. By wire type it is the length-2 wires (`V02`, `H02`) and the slices' own inputs. By iteration 160 (4,741 overuses on the heatmap's count) it has moved to the left columns (3 to 27), at rows 19 to 27 and 48 to 51, still led by the builders, the pacer streams and the builders' settings. The unlocked A placements of earlier sessions showed the same area (`runs/block_ram_rows.md`).
 - **The fixes of `runs/routed_endpoints.md`.** The netlists of edef574 were placed without routing: B on seed 3 without a lock (76.52 MHz), and A on seeds 2 and 4 locked to it (76.52 MHz both). All three give the same figure because the reference places a shell path at it and the lock carries that path into A. On A seed 4, `scripts/placed_paths.py` names it: the bus master's result status through the host reset logic and the bridge FIFO flags to the bus master's address enable, spread from column 116 to column 42 along the top rows. A lock taken from that reference would cap every locked run at 76.52 MHz, so it was not committed.
