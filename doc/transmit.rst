@@ -150,7 +150,7 @@ An acknowledge is taken only in the request state, from a good overhead delivere
 
 Our own acknowledge follows each good received overhead: SA = 1 with its SRC and SRN when it carries SR = 1 and ``RX_CAL_READY`` marks that calendar, and SA = 0 otherwise. RDI is sent while the receive side is not frame locked or not aligned. The received overhead, the frame lock and ``rx_aligned_lane`` are registered at the calendar's input, so both decisions see them a cycle late.
 
-The schedule is looked up in two stages as well, four pairs at a time and then the group, so ``sched_*`` follow the frame counter by two cycles. Overhead blocks are assembled at the overhead cycle, their CRC is computed over the next two cycles (OH0 bits, then OH1 bits), and ``oh_blocks`` is held until the next frame.
+The schedule is looked up in two stages as well, four pairs at a time and then the group, so ``sched_*`` follow the frame counter by two cycles. The calendar entries that the overhead carries are looked up a frame ahead in the same two stages, so they show the calendar as it stood two cycles before the overhead cycle. Overhead blocks are assembled at the overhead cycle, their CRC is computed over the next two cycles (OH0 bits, then OH1 bits), and ``oh_blocks`` is held until the next frame.
 
 Received overhead crossing
 --------------------------

@@ -510,6 +510,21 @@ module tx_calendar
     if (reset) next_frame <= 6'd1;
     else if (last_cycle) next_frame <= next_frame == 6'(MULTIFRAME - 1) ? '0 : next_frame + 6'd1;
 
+  // The lookup itself takes two stages like the schedule's, four pairs a
+  // group and then the group. The entries reach the overhead from the
+  // calendar as it stood two cycles before the overhead cycle.
+  logic [1:0][1:0][PAIR_GROUPS-1:0][6:0] entry_group;   // by calendar, slot of the pair, group
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < 2; c++)
+      for (int b = 0; b < 2; b++)
+        for (int g = 0; g < PAIR_GROUPS; g++) begin
+          entry_group[c][b][g] <= NO_CLIENT;
+          for (int i = 0; i < GROUP_PAIRS; i++)
+            if (g * GROUP_PAIRS + i < SLOT_PAIRS && next_frame[1:0] == 2'(i))
+              entry_group[c][b][g] <= calendar[c][2 * (g * GROUP_PAIRS + i) + b];
+        end
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       entry_a0 <= {1'b0, NO_CLIENT};
@@ -522,10 +537,10 @@ module tx_calendar
       entry_b0 <= {1'b0, NO_CLIENT};
       entry_b1 <= {1'b0, NO_CLIENT};
       if (next_frame < 6'(SLOT_PAIRS)) begin
-        entry_a0 <= {1'b0, calendar[0][{next_frame[PAIR_BITS-1:0], 1'b0}]};
-        entry_a1 <= {1'b0, calendar[0][{next_frame[PAIR_BITS-1:0], 1'b1}]};
-        entry_b0 <= {1'b0, calendar[1][{next_frame[PAIR_BITS-1:0], 1'b0}]};
-        entry_b1 <= {1'b0, calendar[1][{next_frame[PAIR_BITS-1:0], 1'b1}]};
+        entry_a0 <= {1'b0, entry_group[0][0][next_frame[PAIR_BITS-1:2]]};
+        entry_a1 <= {1'b0, entry_group[0][1][next_frame[PAIR_BITS-1:2]]};
+        entry_b0 <= {1'b0, entry_group[1][0][next_frame[PAIR_BITS-1:2]]};
+        entry_b1 <= {1'b0, entry_group[1][1][next_frame[PAIR_BITS-1:2]]};
       end
     end
 
