@@ -85,5 +85,5 @@ With no second routed netlist, `scripts/shell_compare.py` was run by hand on the
 
 - No locked run routed, in `make full` or beside it, so there is no routed shell comparison and no locked pair.
 - Every run used `--timing-allow-fail`, and the routed reference misses `clk_lane` by 15% and `clk_rx` by 2%. None is a release run.
-- The fixes of `runs/routed_endpoints.md` (a9a333a to 342cec1) have been placed but not routed.
+- The fixes of `runs/routed_endpoints.md` (a9a333a to aa2afd3) have not been routed, and only those up to edef574 have been placed.
 - The edge clocks have no timed path in nextpnr, as before.

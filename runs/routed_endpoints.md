@@ -27,5 +27,7 @@ Each change keeps its unit's bench passing. None has been placed and routed at f
 | Builders | byte class and signature byte chosen by the low five bits of `remaining` from tables, which removes two carry chains and their long hops, and a CRC copy of its own for the zero-byte removal (7fa1a86) | tx bench 112 of 112; 65 of 65 planted faults, two new | `runs/tx_ooc.md` |
 | Statistics store | every block RAM address and write enable pin driven straight from a flop, one copy per slice of three block RAMs, behind a new issue stage (6b9d438) | 14 of 14; 29 of 29 planted faults, two new; a host access that meets an update of its own row can take one cycle longer, within the specification's limit | `runs/stats_store_address.md` |
 | Receive checkers | order decisions made in the read cycle and the client flags looked up a cycle early from their own address copy, with same-edge writes merged (d7205ec) | 28 of 28; a new planted fault on the merge is caught | `runs/rx_ooc.md` |
+| Builders' choice select | one copy of the scheduled client's low bits per group of eight clients, made beside `schedule_client` in `tx_builders` (342cec1), after the route of `runs/make_full_reference_b.md` failed by 2.27 ns on a 12.22 ns wire from `schedule_client` to a group select placed among the choosers | tx bench 112 of 112 | `doc/transmit.rst` |
+| Transmit calendar | the overhead's calendar entries looked up in two stages, four pairs and then the group, like the schedule (aa2afd3), after the same route failed by 1.06 ns on the one-stage lookup | tx bench 112 of 112, and it fails with two entries swapped | `doc/transmit.rst` |
 
 Not fixed: the builders' state memory compare (B, -0.31 ns), which needs a second read address for the table's selects. In B the receive state read now passes four LUT levels after the block RAM's clock-to-output instead of two, which the next routed run must check.
