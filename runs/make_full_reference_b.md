@@ -62,7 +62,7 @@ The locked runs iterate slowly while thousands of wires are overused (A seed 3 m
 
 - The same placement routed at 67.29 and 78.88 MHz in the earlier run, so the router's detours alone move `clk_lane` by 1 MHz and `clk_rx` by 2 MHz.
 - Hold is met in every domain. The crossing check passes with all 53 listed crossings inside their bounds, and ecppack packed the bitstream (not committed).
-- `scripts/setup_endpoints.py` finds 30 failing `clk_lane` endpoints. The worst (-2.27 ns) runs from the builders' `schedule_client` through 12.22 ns of wire to the group select of the builders' choice, which the placer had put among the pacers' choosers. Then come the pacer group copies of N and the load enable (-1.62 and -1.59 ns, fixed in a9a333a), the builders' FCS and write paths (fixed in 7fa1a86), and one transmit calendar entry (-1.06 ns, six LUT levels with 3 ns hops, not yet changed). The one failing `clk_rx` endpoint (-0.27 ns) is the checker's client match that d7205ec takes off the path. After this run, 342cec1 gives every group of the choice select its own copy of the client's low bits (`runs/routed_endpoints.md`).
+- `scripts/setup_endpoints.py` finds 30 failing `clk_lane` endpoints. The worst (-2.27 ns) runs from the builders' `schedule_client` through 12.22 ns of wire to the group select of the builders' choice, which the placer had put among the pacers' choosers. Then come the pacer group copies of N and the load enable (-1.62 and -1.59 ns, fixed in a9a333a), the builders' FCS and write paths (fixed in 7fa1a86), and one transmit calendar entry (-1.06 ns, six LUT levels with 3 ns hops, looked up in two stages since aa2afd3). The one failing `clk_rx` endpoint (-0.27 ns) is the checker's client match that d7205ec takes off the path. After this run, 342cec1 gives every group of the choice select its own copy of the client's low bits (`runs/routed_endpoints.md`).
 
 ## Shell comparison on the placements
 
