@@ -48,8 +48,8 @@ Figures below name the commit or run record they come from. The current state of
 | One source, two variants, full width | built; both variants lint clean, simulate and synthesize | `make lint`, `make synth` |
 | Specification, interface, review table | written | `doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst` |
 | Protocol models | both pass, three planted model faults caught | `runs/models.md` |
-| Unit benches | every unit bench passes (clean-clone CI at 342cec1) | `runs/ci.md` |
-| Top-level bench against the reference model, both variants | 33 of 33 runs pass at dc008a7; the CI set of 10 passes at 342cec1 | `doc/verification.rst`, `runs/ci.md` |
+| Unit benches | every unit bench passes (clean-clone CI at aa2afd3) | `runs/ci.md` |
+| Top-level bench against the reference model, both variants | 33 of 33 runs pass at dc008a7; the CI set of 10 passes at aa2afd3 | `doc/verification.rst`, `runs/ci.md` |
 | Line coverage of the RTL by the testbench | 96.7% (93.1% with elaboration-only functions) at dc008a7 | `doc/verification.rst` |
 | Four-state run | 3 passed in each variant | `doc/verification.rst` |
 | Smoke case on the synthesized netlist | passes in variant A at 2930f28 (641 checks, 1,298 s) and in variant B (827 checks, 1,718 s), with yosys on one thread; it failed in variant A at c5c6c7e because threaded `opt_clean` dropped the statistics store | `doc/verification.rst`, `runs/netlist_threads.md` |
@@ -57,10 +57,10 @@ Figures below name the commit or run record they come from. The current state of
 | Pin and bank plan, gearing bring-up | every port has a pin and I/O standard; one PLL and one SCLK per side | `doc/pins.rst`, `runs/gearing_bringup.md` |
 | Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 124.95 and 124.60 MHz (A, B, 7fa1a86), checkers 154.5 and 136.7 MHz (a17ef19), statistics 121.7 and 127.7 MHz (6b9d438), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md`, `runs/stats_store_address.md` |
 | Every bit between shell and role leaves a flop | checked in CI, 32 passed at ac997d9 | `scripts/boundary_check.py` |
-| Size against the estimates | LUT4 equivalents 52,677 (A) and 52,127 (B) at 342cec1, 5.4% and 4.3% over 50,000 (52,736 and 52,199 at 5be3fc7, whose LUT sites after packing were 57,918 and 55,761); 61 and 95 block RAMs | `doc/specification.rst`, `runs/lock_from_seeds.md` |
+| Size against the estimates | LUT4 equivalents 52,645 (A) and 52,267 (B) at aa2afd3, 5.3% and 4.5% over 50,000 (52,736 and 52,199 at 5be3fc7, whose LUT sites after packing were 57,918 and 55,761); 61 and 95 block RAMs | `doc/specification.rst`, `runs/lock_from_seeds.md` |
 | Full-size place and route, timing, hold | not met; `make full` at e56e334 (trial, `TIMING_ALLOW_FAIL=1`, 3.5 h per route) routed only its reference, variant B seed 3 unlocked: `clk_lane` 66.33 MHz, `clk_rx` 76.50, `usb_clk` 89.47; hold met in every domain (worst +0.268 ns), crossings pass, ecppack packs; the seven locked runs were stopped by the timeout, with best figures of 457 to 6,764 overused wires; the two earlier trial routes (B seed 3 of 5be3fc7 at 67.29 MHz, A seed 1 of ac997d9 at 68.06 MHz) were unlocked too; every failing routed endpoint group has an RTL fix since (a9a333a to aa2afd3), of which those up to edef574 were placed and none routed | `runs/make_full_reference_b.md`, `runs/routed_endpoints.md`, `runs/lock_from_seeds.md` |
 | Fixed shell, lock and comparison | since e56e334 the lock is the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7), which is B's own run; every other run is placed with it, B with its block RAM rows; the seven locked placements of `make full` match the reference's shell netlist, bels and pins, and `scripts/shell_compare.py` fails on a moved shell and on one flipped LUT bit (run on the placed designs); the comparison between two routed variants has not run, because no locked run has routed; the committed lock binds on the role of edef574 without a missing cell, but `make full` takes a new lock from each netlist's reference | `runs/make_full_reference_b.md` |
-| CI from a clean checkout | a clean clone of 342cec1 passed 306 of 306 in 18 min 19 s beside three place-and-route runs; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
+| CI from a clean checkout | clean clones of 342cec1 and aa2afd3 passed 306 of 306 in 18 min 19 s and 17 min 37 s; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
 
 ## Known issues
 
@@ -69,8 +69,8 @@ Each item has its reason and the record that shows it.
 1. **Full-size routing converges rarely and misses `clk_lane`.** Three trial runs have routed, all unlocked: variant B seed 3 of 5be3fc7 twice (1,778 and 3,254 iterations, 83 minutes and 2 hours of router2) and variant A seed 1 of ac997d9 (6,290 iterations, 3 h 10 min). router2 on two threads does not repeat itself: the same placement gave different overuse from the first iteration. The routed `clk_lane` is 66.33 to 68.06 MHz against 78.51 and 84.05 MHz after placement, because router2 runs without timing weights and passes congestion however long the detour. Few endpoints fail (30 and 33 in B, 18 in A), in a handful of units (pacer group copies, builder FCS and write paths, the builders' choice select, the statistics store address, one calendar entry), and each of those has an RTL fix since (a9a333a to aa2afd3) that has been placed but not routed (`runs/routed_endpoints.md`). `clk_rx` met in two of the three routes and missed by 0.27 ns in the third, on the checker path that d7205ec shortens. No locked run has routed. In `make full` at e56e334 the best locked runs of A stood at 457 and 784 overused wires after 3.5 hours; router2's heatmap puts A's overuse around the builders' settings and signature block RAMs on row 22 and then in the left columns (`runs/make_full_reference_b.md`). With timing weights router2 came down for 12 to 18 iterations and then lost ground (`runs/router_weights.md`). The LUT and flip-flop use (69% and 67% of the device in A) is the likely limit; nothing was cut to lower it.
 2. **`clk_lane` after placement depends on the seed and on the lock.** On the netlists of 5be3fc7 with the lock of e56e334, A placed between 63.18 and 76.91 MHz and B between 65.65 and 72.35 MHz, and the unlocked reference of B at 78.51 MHz (`runs/make_full_reference_b.md`). A lock carries the reference's shell paths into every run: the reference of the edef574 netlist placed a host path (bus master to bridge, from column 116 to column 42) that held all three of its placements at 76.52 MHz, so that lock was not committed. `clk_rx` meets its clock after placement in every run but the reference of B (76.99 MHz).
 3. **Lock and floorplan.** Locking a variant's own shell and placing it again moves its role (84.05 against 71.08 MHz in A, `runs/router_bbox.md`), so the reference placement is routed as its variant's own run and only the other runs take the lock. Since e56e334 the reference is B, whose unlocked placement on seed 3 routes, where A's did not. B keeps the block RAM rows; on A they lowered the placed `clk_lane` from 63.18 and 69.91 to 58.24 and 58.03 MHz. Tighter shell regions stalled the static placer's strict legalisation (`runs/lock_from_seeds.md`). `make full` takes a new lock from every netlist's reference, so the shell moves whenever the role changes, which an unchanged shell across releases does not allow. The committed lock binds on the role of edef574 and placed it at 79.11 MHz in B, so keeping one lock for every netlist is the likely fix; `make full` was not changed to do so. The committed lock belongs to the netlists of 5be3fc7, so at HEAD `make full` reports it as stale.
-4. **LUT sites above the estimate.** At 342cec1 the variants count 52,677 and 52,127 LUT4 equivalents, 5.4% and 4.3% over 50,000 (at 5be3fc7 52,736 and 52,199, with 57,918 and 55,761 LUT sites after packing, `runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
-5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, clones of 2502156, a98754f and 5713826 in 18 min 38 s, 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs, and 342cec1 in 18 min 19 s beside three; the time depends on the machine's load (`runs/ci.md`).
+4. **LUT sites above the estimate.** At aa2afd3 the variants count 52,645 and 52,267 LUT4 equivalents, 5.3% and 4.5% over 50,000 (at 5be3fc7 52,736 and 52,199, with 57,918 and 55,761 LUT sites after packing, `runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
+5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, clones of 2502156, a98754f and 5713826 in 18 min 38 s, 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs, 342cec1 in 18 min 19 s beside three, and aa2afd3 in 17 min 37 s beside none; the time depends on the machine's load (`runs/ci.md`).
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69, `opt_clean` runs on a thread pool and on the same input it sometimes removes the write ports of live memories, crashes or hangs. It removed the statistics store from the netlist of variant A at c5c6c7e, so every counter read 0 in the smoke case, and in repeated runs of the role's first pass it lost ten checker banks once and crashed once in nine runs (`tests/cases/opt_clean_threads/repeat.sh` shows it on twelve small memories). The synthesis flow, the top-level netlist and four-state builds and every CI step now run yosys on one thread (`YOSYS_MAX_THREADS=1`), which lengthened the coarse stage of the role's first pass from 80 to 84 s to 100 to 146 s in our runs, and synthesis stops when a memory is removed as never written. The smoke case passes on both netlists at 2930f28. Netlists made before 2930f28, including those of the place-and-route runs, were synthesized on the pool, and the out-of-context scripts still use it when run by hand (`runs/netlist_threads.md`).
 7. **Not yet run or not caught.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The receive unit's planted fault `locked_kept_in_rx_reset` is caught again since a17ef19.
 8. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, so the transmit pair-to-pair skew budget rests on the data sheet, and its figures are marked as assumed (`doc/clocks.rst`).

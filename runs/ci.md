@@ -279,3 +279,7 @@ FAIL  lint                            0 passed    1 failed    45s
 ```
 
 294ac3c derives the signature lanes from `SIGNATURE_BYTES` again. A clean clone of 342cec1, which also holds the choice index copies, passed 306 of 306 in 18 min 19 s beside three routing runs, with synthesis in 1,056 s, the planted faults in 984 s and top-A and top-B in 887 s and 891 s.
+
+## Clean clone of aa2afd3
+
+A clean clone of aa2afd3 (the two-stage calendar entry lookup on top of 342cec1) ran the same way with no other run on the machine. It passed 306 of 306 in 17 min 37 s, with synthesis in 1,030 s, the planted faults in 953 s and top-A and top-B in 848 s and 860 s.
