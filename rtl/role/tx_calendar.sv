@@ -469,15 +469,20 @@ module tx_calendar
       early_data     <= !overhead_cycle;
     end
 
+  // Slot b of the pair that the low bits of a pair index pick in group g
+  function automatic logic [6:0] group_entry(input logic [SLOTS-1:0][6:0] entries, input int g, input int b,
+                                             input logic [1:0] low);
+    group_entry = NO_CLIENT;
+    for (int i = 0; i < GROUP_PAIRS; i++)
+      if (g * GROUP_PAIRS + i < SLOT_PAIRS && low == 2'(i))
+        group_entry = entries[2 * (g * GROUP_PAIRS + i) + b];
+  endfunction
+
   always_ff @(posedge clk) begin
     early_group <= pair[PAIR_BITS-1:2];
     for (int p = 0; p < 2; p++)
-      for (int g = 0; g < PAIR_GROUPS; g++) begin
-        early_client[p][g] <= NO_CLIENT;
-        for (int i = 0; i < GROUP_PAIRS; i++)
-          if (g * GROUP_PAIRS + i < SLOT_PAIRS && pair[1:0] == 2'(i))
-            early_client[p][g] <= calendar[in_use][2 * (g * GROUP_PAIRS + i) + p];
-      end
+      for (int g = 0; g < PAIR_GROUPS; g++)
+        early_client[p][g] <= group_entry(calendar[in_use], g, p, pair[1:0]);
   end
 
   always_ff @(posedge clk or posedge reset)
@@ -518,12 +523,8 @@ module tx_calendar
   always_ff @(posedge clk)
     for (int c = 0; c < 2; c++)
       for (int b = 0; b < 2; b++)
-        for (int g = 0; g < PAIR_GROUPS; g++) begin
-          entry_group[c][b][g] <= NO_CLIENT;
-          for (int i = 0; i < GROUP_PAIRS; i++)
-            if (g * GROUP_PAIRS + i < SLOT_PAIRS && next_frame[1:0] == 2'(i))
-              entry_group[c][b][g] <= calendar[c][2 * (g * GROUP_PAIRS + i) + b];
-        end
+        for (int g = 0; g < PAIR_GROUPS; g++)
+          entry_group[c][b][g] <= group_entry(calendar[c], g, b, next_frame[1:0]);
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
