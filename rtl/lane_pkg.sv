@@ -30,6 +30,7 @@ package lane_pkg;
   localparam logic [7:0] OH0_MARKER     = 8'hC5;
   localparam logic [7:0] OH1_MARKER     = 8'h3A;
   localparam logic [6:0] NO_CLIENT      = 7'h7F;
+  localparam int         CHOICE_GROUP_BITS = 3;  // clients per group of the builders' choice select, as bits
 
   localparam logic [63:0] PREAMBLE_BYTES = 64'hD555_5555_5555_5578;  // type then 0x55 x 6, 0xD5
 

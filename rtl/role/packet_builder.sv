@@ -6,7 +6,7 @@ module packet_builder
   parameter int  STATE_BITS = 33,
   localparam int CLIENTS      = slots_of(VARIANT),
   localparam int ADDRESS_BITS = $clog2(STREAMS * (template_bytes_of(VARIANT) / 8 + 1)),
-  localparam int GROUP_BITS   = 3,                                   // clients per choice group, as bits
+  localparam int GROUP_BITS   = CHOICE_GROUP_BITS,
   localparam int GROUPS       = (CLIENTS + (1 << GROUP_BITS) - 1) >> GROUP_BITS
 ) (
   input  logic                          clk,
@@ -16,7 +16,7 @@ module packet_builder
   input  logic                          sched_overhead,
   input  logic                          sched_data,
   input  logic [6:0]                    sched_client,
-  input  logic [GROUPS-1:0][2:0]        sched_index,      // low bits of sched_client, one copy per group
+  input  logic [GROUPS-1:0][GROUP_BITS-1:0] sched_index,  // low bits of sched_client, one copy per group
   input  logic [65:0]                   overhead_block,
 
   input  logic [CLIENTS-1:0]            choice_valid,

@@ -72,14 +72,14 @@ module tx_builders
   // (builder, state read and signature read) because each fans out widely,
   // and one copy of its low bits for each group of the builder's choice
   // select.
-  localparam int CHOICE_GROUPS = (CLIENTS + 7) / 8;
+  localparam int CHOICE_GROUPS = (CLIENTS + (1 << CHOICE_GROUP_BITS) - 1) >> CHOICE_GROUP_BITS;
 
   logic [1:0]      schedule_overhead;
   logic [1:0]      schedule_data;
   logic [1:0][6:0] schedule_client;
   logic [1:0][6:0] state_read_client;
   logic [1:0][6:0] signature_read_client;
-  logic [1:0][CHOICE_GROUPS-1:0][2:0] choice_index;
+  logic [1:0][CHOICE_GROUPS-1:0][CHOICE_GROUP_BITS-1:0] choice_index;
 
   for (genvar p = 0; p < 2; p++) begin : schedule_copy
     (* keep *) always_ff @(posedge clk or posedge builder_reset[p])
@@ -97,7 +97,7 @@ module tx_builders
     (* keep *) always_ff @(posedge clk) signature_read_client[p] <= sched_client[p];
 
     for (genvar g = 0; g < CHOICE_GROUPS; g++) begin : choice_copy
-      (* keep *) always_ff @(posedge clk) choice_index[p][g] <= sched_client[p][2:0];
+      (* keep *) always_ff @(posedge clk) choice_index[p][g] <= sched_client[p][CHOICE_GROUP_BITS-1:0];
     end
   end
 
