@@ -48,8 +48,8 @@ Figures below name the commit or run record they come from. The current state of
 | One source, two variants, full width | built; both variants lint clean, simulate and synthesize | `make lint`, `make synth` |
 | Specification, interface, review table | written | `doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst` |
 | Protocol models | both pass, three planted model faults caught | `runs/models.md` |
-| Unit benches | every unit bench passes (clean-clone CI at aa2afd3) | `runs/ci.md` |
-| Top-level bench against the reference model, both variants | 33 of 33 runs pass at dc008a7; the CI set of 10 passes at aa2afd3 | `doc/verification.rst`, `runs/ci.md` |
+| Unit benches | every unit bench passes (clean-clone CI at 39c1368) | `runs/ci.md` |
+| Top-level bench against the reference model, both variants | 33 of 33 runs pass at dc008a7; the CI set of 10 passes at 39c1368 | `doc/verification.rst`, `runs/ci.md` |
 | Line coverage of the RTL by the testbench | 96.7% (93.1% with elaboration-only functions) at dc008a7 | `doc/verification.rst` |
 | Four-state run | 3 passed in each variant | `doc/verification.rst` |
 | Smoke case on the synthesized netlist | passes in variant A at 2930f28 (641 checks, 1,298 s) and in variant B (827 checks, 1,718 s), with yosys on one thread; it failed in variant A at c5c6c7e because threaded `opt_clean` dropped the statistics store | `doc/verification.rst`, `runs/netlist_threads.md` |
@@ -60,7 +60,7 @@ Figures below name the commit or run record they come from. The current state of
 | Size against the estimates | LUT4 equivalents 52,645 (A) and 52,267 (B) at aa2afd3, 5.3% and 4.5% over 50,000 (52,736 and 52,199 at 5be3fc7, whose LUT sites after packing were 57,918 and 55,761); 61 and 95 block RAMs | `doc/specification.rst`, `runs/lock_from_seeds.md` |
 | Full-size place and route, timing, hold | not met; `make full` at e56e334 (trial, `TIMING_ALLOW_FAIL=1`, 3.5 h per route) routed only its reference, variant B seed 3 unlocked: `clk_lane` 66.33 MHz, `clk_rx` 76.50, `usb_clk` 89.47; hold met in every domain (worst +0.268 ns), crossings pass, ecppack packs; the seven locked runs were stopped by the timeout, with best figures of 457 to 6,764 overused wires; the two earlier trial routes (B seed 3 of 5be3fc7 at 67.29 MHz, A seed 1 of ac997d9 at 68.06 MHz) were unlocked too; every failing routed endpoint group has an RTL fix since (a9a333a to aa2afd3), of which those up to edef574 were placed and none routed | `runs/make_full_reference_b.md`, `runs/routed_endpoints.md`, `runs/lock_from_seeds.md` |
 | Fixed shell, lock and comparison | since e56e334 the lock is the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7), which is B's own run; every other run is placed with it, B with its block RAM rows; the seven locked placements of `make full` match the reference's shell netlist, bels and pins, and `scripts/shell_compare.py` fails on a moved shell and on one flipped LUT bit (run on the placed designs); the comparison between two routed variants has not run, because no locked run has routed; the committed lock binds on the role of edef574 without a missing cell, but `make full` takes a new lock from each netlist's reference | `runs/make_full_reference_b.md` |
-| CI from a clean checkout | clean clones of 342cec1 and aa2afd3 passed 306 of 306 in 18 min 19 s and 17 min 37 s; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
+| CI from a clean checkout | clean clones of 342cec1, aa2afd3 and 39c1368 passed 306 of 306 in 18 min 19 s, 17 min 37 s and 17 min 1 s; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
 
 ## Known issues
 
