@@ -28,7 +28,7 @@ LANE_JSON_B := $(BUILD)/lane/B-$(call digest,$(RTL) flow/synth_shell.sh $(ROLE_F
 
 UNITS := $(patsubst tests/unit/%/,unit-%,$(wildcard tests/unit/*/))
 
-.PHONY: test lint lint-0 lint-1 unit $(UNITS) top top-smoke synth boundary pack pack-A pack-B constraints mutants model full clean-build
+.PHONY: test lint lint-0 lint-1 unit $(UNITS) top top-smoke synth boundary pack pack-A pack-B constraints mutants model full shell-lock clean-build
 
 # CHECKS
 lint: lint-0 lint-1
@@ -91,6 +91,11 @@ pack-A pack-B: pack-%:
 # FULL-SIZE RUNS
 full: synth constraints
 	scripts/full_runs.sh $(BUILD)/full $(LANE_JSON_A) $(LANE_JSON_B) "$(SEEDS)"
+
+# The shell lock is made anew only when the shell changes; the result is
+# committed as flow/shell_placement.json.
+shell-lock: synth constraints
+	scripts/shell_lock_run.sh $(BUILD)/shell-lock $(LANE_JSON_B) $(firstword $(SEEDS))
 
 test:
 	scripts/ci_checks.sh

@@ -5,47 +5,45 @@ mkdir -p "$out"
 first_seed=${seeds%% *}
 status=0
 
-# REFERENCE AND SHELL LOCK
-# Variant B on the first seed is placed without a lock, with its block RAM
-# rows. That placement is routed as variant B's run on the first seed (pnr.sh
-# copies it into the run's folder), and its shell becomes the lock of every
-# other run, so the shell is the same in both variants. B is the reference
-# because its unlocked placement on seed 3 routed in 1,778 iterations, while
-# the reference of A on the same seed stood at 2,270 overused wires after 520
-# (runs/lock_from_seeds.md). Locking a variant's own shell and placing it
-# again moves its role (84.05 against 71.08 MHz in A, runs/router_bbox.md),
-# so the reference run is not placed again. The placer is deterministic, so
-# the lock of a netlist is the same in every build; the committed lock is
-# compared with it and a stale one is reported, and the build's own lock is
-# the one used.
+# SHELL LOCK
+# Every run, in both variants and on every seed, is placed with the committed
+# lock flow/shell_placement.json, so the shell keeps its placement whatever
+# the role. Taking a new lock from each netlist's reference moved the shell
+# whenever the role changed, and once carried a slow host path of the
+# reference into every run (runs/make_full_reference_b.md). The lock is made
+# again only when the shell itself changes, by `make shell-lock`
+# (scripts/shell_lock_run.sh); flow/preplace.py stops a run whose netlist
+# lacks a cell the lock names.
+lock=flow/shell_placement.json
+export SHELL_LOCK=$lock
 reference_variant=B
-reference=$out/reference
-LANE_VARIANT=$reference_variant SHELL_LOCK= PLACE_ONLY=1 flow/pnr.sh "$reference" \
-  "$([ $reference_variant = A ] && echo "$json_a" || echo "$json_b")" "$first_seed" \
-  --pre-place flow/preplace.py > "$reference.out" 2>&1
-python3 scripts/shell_lock.py "$reference/placed.json" "$out/shell_placement.json" \
-  --run "reference placement, variant $reference_variant, seed $first_seed, no lock" || exit 1
-if ! python3 scripts/lock_compare.py flow/shell_placement.json "$out/shell_placement.json"; then
-  echo "the committed lock flow/shell_placement.json is not this netlist's; this build uses $out/shell_placement.json"
-  status=1
-fi
-export SHELL_LOCK=$out/shell_placement.json
 
 # RUNS
-# nextpnr uses one core, so every variant and seed runs side by side. The
-# reference placement is routed as it is.
+# nextpnr uses one core, so every variant and seed runs side by side.
 runs=()
 for seed in $seeds; do
   for variant in A B; do
     json=$([ $variant = A ] && echo "$json_a" || echo "$json_b")
-    placed=()
-    [ "$variant-$seed" = "$reference_variant-$first_seed" ] && placed=(PLACED="$reference/placed.json")
     runs+=("$out/$variant-seed$seed")
-    env LANE_VARIANT=$variant "${placed[@]}" flow/pnr.sh "$out/$variant-seed$seed" "$json" "$seed" \
+    env LANE_VARIANT=$variant flow/pnr.sh "$out/$variant-seed$seed" "$json" "$seed" \
       --pre-place flow/preplace.py > "$out/$variant-seed$seed.out" 2>&1 &
   done
 done
 wait
+
+# LOCK HELD
+# Each placement's shell, read back, must equal the lock.
+for run in "${runs[@]}"; do
+  if [ ! -f "$run/placed.json" ]; then
+    echo "lock of $(basename "$run"): no placement"
+    status=1
+    continue
+  fi
+  python3 scripts/shell_lock.py "$run/placed.json" "$run/shell_lock.json" --run "$(basename "$run")" > /dev/null &&
+    python3 scripts/lock_compare.py "$lock" "$run/shell_lock.json" > "$run.lock.txt"
+  [ $? -eq 0 ] || status=1
+  echo "lock of $(basename "$run"): $(tail -n 1 "$run.lock.txt" 2>/dev/null || echo 'not compared')"
+done
 
 # PLACED PATHS
 # The worst paths as placed, from the net dump, for runs that did not route.
@@ -67,14 +65,16 @@ python3 scripts/pnr_report.py "${runs[@]}" --json "$out/summary.json" > "$out/su
 cat "$out/summary.txt"
 
 # SHELL
-# Every run's shell must equal the reference run's, and that one the qualified shell.
+# Every routed run's shell must equal that of variant B on the first seed,
+# and that one the qualified shell. A run that did not route has no routed
+# shell to compare, and fails here.
 digests=()
 [ -f runs/shell_digest.json ] && digests=(--digests runs/shell_digest.json)
 reference_run=$out/$reference_variant-seed$first_seed/routed.json
 for run in "${runs[@]}"; do
   [ "$run" = "$out/$reference_variant-seed$first_seed" ] && continue
   python3 scripts/shell_compare.py "$reference_run" "$run/routed.json" "${digests[@]}" \
-    --write-digests "$out/shell_digest.json" > "$run.shell.txt" || status=1
+    --write-digests "$out/shell_digest.json" > "$run.shell.txt" 2>&1 || status=1
   echo "shell of $(basename "$run"): $(tail -n 1 "$run.shell.txt")"
 done
 
@@ -82,7 +82,7 @@ done
 for variant in A B; do
   run=$out/$variant-seed$first_seed
   python3 scripts/cdc_check.py "$run/routed.json" "$run/lane.sdf" --build lane --summary "$run/cdc.json" \
-    > "$run/cdc.txt" || status=1
+    > "$run/cdc.txt" 2>&1 || status=1
   echo "crossings of $variant: $(tail -n 1 "$run/cdc.txt")"
 done
 

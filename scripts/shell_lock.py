@@ -3,7 +3,7 @@ import argparse
 import json
 import sys
 
-from shell_cells import shell_placement
+from shell_cells import digest, shell_netlist, shell_placement
 
 
 def main():
@@ -18,6 +18,9 @@ def main():
     lock = {
         "generated_by": "scripts/shell_lock.py",
         "reference_run": args.run,
+        # The digest of the shell netlist the lock was made from: a lock binds
+        # only on the same shell, which scripts/lock_compare.py checks.
+        "shell_netlist_digest": digest(shell_netlist(placed)),
         "cells": dict(sorted(placement.items())),
     }
     with open(args.output, "w") as handle:
