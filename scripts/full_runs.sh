@@ -45,13 +45,18 @@ for run in "${runs[@]}"; do
   echo "lock of $(basename "$run"): $(tail -n 1 "$run.lock.txt" 2>/dev/null || echo 'not compared')"
 done
 
-# PLACED PATHS
-# The worst paths as placed, from the net dump, for runs that did not route.
+# PLACED PATHS AND WIRE DEMAND
+# The worst paths as placed, from the net dump, for runs that did not route,
+# and each placement's wire demand (scripts/congestion.py). Of the placements
+# of 5be3fc7 and 39c1368, those with the lowest peak demand came down fastest
+# in router2 (runs/fixed_lock.md).
 for run in "${runs[@]}"; do
   [ -f "$run/netdump.json" ] || continue
   for clock in clk_lane clk_rx; do
     python3 scripts/placed_paths.py "$run/netdump.json" --clock $clock > "$run/placed-$clock.txt" || status=1
   done
+  python3 scripts/congestion.py "$run/netdump.json" > "$run/congestion.txt" || status=1
+  echo "wire demand of $(basename "$run"): $(sed -n 2p "$run/congestion.txt")"
 done
 
 # ROUTED ENDPOINTS

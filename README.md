@@ -32,7 +32,7 @@ The tools are yosys (with `read_slang`), nextpnr-ecp5, ecppack with the Trellis 
 
 ```
 make test          # CI: constraints, lint, unit benches, top-level cases of both variants, synthesis, pack, planted faults
-make full          # full-size place and route of both variants on seeds 3, 1, 2 and 4, every run placed with the committed shell lock (outside CI); TIMING_ALLOW_FAIL=1 marks a trial run, PNR_TIMEOUT stops a run after that many seconds
+make full          # full-size place and route of both variants on seeds 3, 2, 5 and 6, every run placed with the committed shell lock (outside CI); TIMING_ALLOW_FAIL=1 marks a trial run, PNR_TIMEOUT stops a run after that many seconds
 make shell-lock    # places variant B on seed 3 without a lock and writes its shell as a new lock, to be committed when the shell changes (outside CI)
 make model         # the Murphi models with rumur (outside CI)
 make -C tests/top coverage   # line coverage of the top-level cases
