@@ -59,3 +59,7 @@ What followed:
 The placements of A seeds 4 and 2 from `make full` at e56e334 (netlists of 5be3fc7, the committed lock) were routed again, twice each with other router seeds, because a routed locked A of that netlist would pair with the routed reference of B on it.
 
 At 08:30, after 3.2 hours of routing, the first two stood at 1,138 (A seed 4, best 417 at iteration 1,184) and 1,165 overused wires (A seed 2, best 602), and the two started an hour later at 1,987 and 2,385. The outcome is added below when the runs end.
+
+## Pictures
+
+`runs/placement-A.png` now shows A seed 3 with the block RAM rows (run eA3r above: netlist of 39c1368, committed lock, drawn from its placement because it had not routed), from `scripts/placement_png.py`. Orange is the transmit role, blue the receive role and statistics, green the shell; the builders' block RAMs sit on rows 22 and 46. `runs/placement-B.png` is still the routed reference of `runs/make_full_reference_b.md`.

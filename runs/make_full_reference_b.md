@@ -79,7 +79,7 @@ With no second routed netlist, `scripts/shell_compare.py` was run by hand on the
 
 ## Pictures
 
-`runs/placement-A.png` shows A seed 3 of this run (locked, drawn from its placement, since it did not route) and `runs/placement-B.png` the routed reference, B seed 3, both from `scripts/placement_png.py` in `make full`. Orange is the transmit role, blue the receive role and statistics, green the shell.
+`runs/placement-A.png` showed A seed 3 of this run (locked, drawn from its placement, since it did not route) until `runs/fixed_lock.md` replaced it, and `runs/placement-B.png` the routed reference, B seed 3, both from `scripts/placement_png.py` in `make full`. Orange is the transmit role, blue the receive role and statistics, green the shell.
 
 ## Not run or not met
 
