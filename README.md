@@ -61,7 +61,7 @@ Figures below name the commit or run record they come from. The current state of
 | Size against the estimates | LUT4 equivalents 52,645 (A) and 52,267 (B) at aa2afd3, 5.3% and 4.5% over 50,000 (52,736 and 52,199 at 5be3fc7, whose LUT sites after packing were 57,918 and 55,761); 61 and 95 block RAMs | `doc/specification.rst`, `runs/lock_from_seeds.md` |
 | Full-size place and route, timing, hold | not met; `make full` at e56e334 (trial, `TIMING_ALLOW_FAIL=1`, 3.5 h per route) routed only its reference, variant B seed 3 unlocked: `clk_lane` 66.33 MHz, `clk_rx` 76.50, `usb_clk` 89.47; hold met in every domain (worst +0.268 ns), crossings pass, ecppack packs; the seven locked runs were stopped by the timeout, with best figures of 457 to 6,764 overused wires; the two earlier trial routes (B seed 3 of 5be3fc7 at 67.29 MHz, A seed 1 of ac997d9 at 68.06 MHz) were unlocked too; every failing routed endpoint group has an RTL fix since (a9a333a to aa2afd3), of which those up to edef574 were placed and none routed | `runs/make_full_reference_b.md`, `runs/routed_endpoints.md`, `runs/lock_from_seeds.md` |
 | Fixed shell, lock and comparison | the committed lock is the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); since 39367a9 `make full` places every run of both variants with it, whatever the role, and `make shell-lock` makes a new one only when the shell changes; a lock carries its shell netlist's digest, and `scripts/lock_compare.py` fails on a lock of another shell (`tests/unit/lock`, in CI); the shell netlist of 39c1368 has the committed lock's digest, and its locked placements in both variants read back equal to the lock; `scripts/shell_compare.py` fails on a moved shell and on one flipped LUT bit (run on placed designs); the comparison between two routed variants has not run, because no locked run of A has routed | `runs/fixed_lock.md`, `runs/make_full_reference_b.md` |
-| CI from a clean checkout | clean clones of 342cec1, aa2afd3 and 39c1368 passed 306 of 306 in 18 min 19 s, 17 min 37 s and 17 min 1 s; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
+| CI from a clean checkout | a clean clone of 1944a7b passed 311 of 311 in 16 min 52 s; clean clones of 342cec1, aa2afd3 and 39c1368 passed 306 of 306 in 18 min 19 s, 17 min 37 s and 17 min 1 s; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
 
 ## Known issues
 

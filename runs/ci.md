@@ -285,3 +285,7 @@ FAIL  lint                            0 passed    1 failed    45s
 A clean clone of aa2afd3 (the two-stage calendar entry lookup on top of 342cec1) ran the same way with no other run on the machine. It passed 306 of 306 in 17 min 37 s, with synthesis in 1,030 s, the planted faults in 953 s and top-A and top-B in 848 s and 860 s.
 
 A clean clone of 39c1368 (the calendar's shared group lookup and the choice group size in `lane_pkg`, both without a change of behaviour) passed 306 of 306 in 17 min 1 s with no other run on the machine.
+
+## 1944a7b
+
+A clean clone of 1944a7b (`.ci/run`, empty HOME) passed 311 of 311 in 16 min 52 s, beside eight place-and-route runs; the five new checks are `tests/unit/lock`.

@@ -58,7 +58,11 @@ What followed:
 
 The placements of A seeds 4 and 2 from `make full` at e56e334 (netlists of 5be3fc7, the committed lock) were routed again, twice each with other router seeds, because a routed locked A of that netlist would pair with the routed reference of B on it.
 
-At 08:30, after 3.2 hours of routing, the first two stood at 1,138 (A seed 4, best 417 at iteration 1,184) and 1,165 overused wires (A seed 2, best 602), and the two started an hour later at 1,987 and 2,385. The outcome is added below when the runs end.
+None routed. A seed 4 (router seed 4) and A seed 2 (router seed 5) were stopped by their 5-hour timeout at best 297 overused wires (iteration 2,080; 424 at the last, 2,305) and 516 (1,885; 828 at 2,128). The two started an hour later (router seeds 7 and 8) were stopped at 11:28 at best 616 and 770.
+
+## How the locked routes of 39c1368 ended
+
+Every run was stopped at 11:28 without a route: B seed 1 (no floorplan change, rows) best 310 overused wires at iteration 2,684 (904 at 2,744); A with the rows seed 5 best 360 (1,967; 536 at 2,106), seed 6 best 1,120, seed 3 best 1,795. The two placements with the lowest hottest-2% demand among those of 39c1368 that were routed longest (B seed 1 and A seed 5) came closest, but neither converged, so there is still no routed locked pair and no routed shell comparison.
 
 ## Pictures
 
