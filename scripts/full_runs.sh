@@ -48,8 +48,9 @@ done
 # PLACED PATHS AND WIRE DEMAND
 # The worst paths as placed, from the net dump, for runs that did not route,
 # and each placement's wire demand (scripts/congestion.py). Of the placements
-# of 5be3fc7 and 39c1368, those with the lowest peak demand came down fastest
-# in router2 (runs/fixed_lock.md).
+# of 5be3fc7 and 39c1368, those whose hottest 2% of tiles had the lowest
+# demand came down fastest in router2; the peak alone ranked them less well
+# (runs/fixed_lock.md).
 for run in "${runs[@]}"; do
   [ -f "$run/netdump.json" ] || continue
   for clock in clk_lane clk_rx; do

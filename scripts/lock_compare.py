@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Compares two shell locks (scripts/shell_lock.py): their shell netlist digests, then cell by cell.
 
-Exits 0 when both name the same shell cells on the same bels, 1 otherwise."""
+Exits 0 when both come from the same shell netlist and name the same shell cells
+on the same bels, 1 otherwise."""
 import argparse
 import json
 import sys
