@@ -18,9 +18,11 @@ allow=()
 [ "${TIMING_ALLOW_FAIL:-0}" = 1 ] && allow=(--timing-allow-fail)
 placer=(--placer "${PLACER:-static}")
 [ "${PLACER:-static}" = heap ] && placer+=(--placer-heap-cell-placement-timeout 0)
-router=${ROUTER:-router2}
+router=${ROUTER:-router1}
 route_timing=${ROUTE_TIMING:-0}
-route_set=${ROUTE_SET-router2/bbMargin/x=8 router2/bbMargin/y=8}
+route_set_default=
+[ "$router" = router2 ] && route_set_default="router2/bbMargin/x=8 router2/bbMargin/y=8"
+route_set=${ROUTE_SET-$route_set_default}
 echo "$json seed $seed placer ${placer[*]} router $router timing-driven $route_timing" \
   "placed ${PLACED:-here} route-set '$route_set' timeout ${PNR_TIMEOUT:-0} ${allow[*]} $*" > "$out/command.txt"
 if [ -n "${PLACED:-}" ]; then
@@ -37,24 +39,19 @@ fi
 
 # ROUTE
 # The placed design is routed in a run of its own, so a router setting can be
-# tried on a placement without placing again. router2 runs with its alternate
-# weights, which on one placement of variant B held the overused wires between
-# 2,934 and 5,500 for 290 iterations where the default weights turned back up
-# after 5,490. Routing runs without timing weights: router2 scales an arc's
-# congestion cost down by up to twenty times as its criticality nears 1, and
-# with thousands of near-critical arcs it stalled or turned back. Without them
-# the same two placements came down to 578 (A, unlocked) and 1,697 (B, locked)
-# overused wires, against best figures of 4,332 and 2,934 with them, though
-# neither routed. ROUTE_TIMING=1 restores them. ROUTE_SET holds further
-# router2 settings as space-separated KEY=VALUE pairs. By default it widens
-# the box each arc may search from 3 to 8 tiles beyond its own bounding
-# box. On the locked placements of ac997d9 the best overuse after an hour
-# fell from 4,446 to 3,705 wires (A) and from 1,944 to 1,703 (B), a small
-# gain that later runs narrowed (B 1,717 against 1,693 after two and a half
-# hours). A heavier congestion history (router2/histCongWeight=2.0) made both
-# far worse (runs/router_bbox.md). The net dump
-# before routing keeps the placed wire estimates for scripts/placed_paths.py,
-# because nextpnr prints its critical paths only after routing.
+# tried on a placement without placing again. The route uses router1. On the
+# locked placement of variant B seed 1 of 39c1368, router1 routed in 24
+# minutes with every clock met, where router2 had stood at 310 overused wires
+# or more after four and a half hours (runs/router1.md). ROUTER=router2
+# brings back router2, with its alternate weights and a search box widened
+# from 3 to 8 tiles beyond each arc's bounding box (runs/router_bbox.md);
+# ROUTE_SET holds further router2 settings as space-separated KEY=VALUE
+# pairs. Routing runs without timing weights (ROUTE_TIMING=1 restores them):
+# with them router2 scaled an arc's congestion cost down by up to twenty
+# times near the critical path and stalled (runs/router_weights.md). The
+# net dump before routing keeps the placed wire estimates for
+# scripts/placed_paths.py, because nextpnr prints its critical paths only
+# after routing.
 if [ $status -eq 0 ] && [ -f "$out/placed.json" ]; then
   python3 flow/route_settings.py "$out/placed.json" "$out/route_input.json" --router "$router" \
     --timing-driven "$route_timing" --alt-weights "$([ "$router" = router2 ] && echo 1 || echo 0)" \

@@ -69,7 +69,7 @@ Each item has its reason and the record that shows it.
 
 1. **Full-size routing converges rarely and misses `clk_lane`.** Three trial runs have routed, all unlocked: variant B seed 3 of 5be3fc7 twice (1,778 and 3,254 iterations, 83 minutes and 2 hours of router2) and variant A seed 1 of ac997d9 (6,290 iterations, 3 h 10 min). router2 on two threads does not repeat itself: the same placement gave different overuse from the first iteration. The routed `clk_lane` is 66.33 to 68.06 MHz against 78.51 and 84.05 MHz after placement, because router2 runs without timing weights and passes congestion however long the detour. Few endpoints fail (30 and 33 in B, 18 in A), in a handful of units (pacer group copies, builder FCS and write paths, the builders' choice select, the statistics store address, one calendar entry), and each of those has an RTL fix since (a9a333a to aa2afd3) that has been placed but not routed (`runs/routed_endpoints.md`). `clk_rx` met in two of the three routes and missed by 0.27 ns in the third, on the checker path that d7205ec shortens. No locked run has routed. In `make full` at e56e334 the best locked runs of A stood at 457 and 784 overused wires after 3.5 hours; router2's heatmap puts A's overuse around the builders' settings and signature block RAMs on row 22 and then in the left columns (`runs/make_full_reference_b.md`). With timing weights router2 came down for 12 to 18 iterations and then lost ground (`runs/router_weights.md`). The LUT and flip-flop use (69% and 67% of the device in A) is the likely limit; nothing was cut to lower it.
 2. **`clk_lane` after placement depends on the seed and on the lock.** On the netlists of 5be3fc7 with the lock of e56e334, A placed between 63.18 and 76.91 MHz and B between 65.65 and 72.35 MHz, and the unlocked reference of B at 78.51 MHz (`runs/make_full_reference_b.md`). A lock carries the reference's shell paths into every run: the reference of the edef574 netlist placed a host path (bus master to bridge, from column 116 to column 42) that held all three of its placements at 76.52 MHz, so that lock was not committed. `clk_rx` meets its clock after placement in every run but the reference of B (76.99 MHz).
-3. **Lock and floorplan.** Locking a variant's own shell and placing it again moves its role (84.05 against 71.08 MHz in A, `runs/router_bbox.md`), so the reference placement is routed as its variant's own run and only the other runs take the lock. Since e56e334 the reference is B, whose unlocked placement on seed 3 routes, where A's did not. B keeps the block RAM rows; on A they lowered the placed `clk_lane` from 63.18 and 69.91 to 58.24 and 58.03 MHz. Tighter shell regions stalled the static placer's strict legalisation (`runs/lock_from_seeds.md`). `make full` takes a new lock from every netlist's reference, so the shell moves whenever the role changes, which an unchanged shell across releases does not allow. The committed lock binds on the role of edef574 and placed it at 79.11 MHz in B, so keeping one lock for every netlist is the likely fix; `make full` was not changed to do so. The committed lock belongs to the netlists of 5be3fc7, so at HEAD `make full` reports it as stale.
+3. **Lock and floorplan.** Since 39367a9 every run of both variants is placed with the one committed lock, the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); the shell netlist of 39c1368 has the lock's digest and its locked placements read back equal to the lock (`runs/fixed_lock.md`). Since 8b510d7 the block RAM rows of `flow/floorplan.json` hold in both variants: on 39c1368 they lowered the demand of A's hottest 2% of tiles from 113.0 to 129.3 to 105.0 to 114.8, but with them the static placer did not converge on A seeds 1 and 4 (its overlap penalty grew by one each iteration), so `make full` runs seeds 3, 2, 5 and 6. Tighter shell regions and boxes for the builders' block RAMs stalled the placer the same way (`runs/lock_from_seeds.md`, `runs/fixed_lock.md`). Every locked placement of 39c1368 gives `clk_lane` at or below 79.11 MHz before routing, most likely a shell host path that had at least +2.17 ns of slack in the routed reference.
 4. **LUT sites above the estimate.** At aa2afd3 the variants count 52,645 and 52,267 LUT4 equivalents, 5.3% and 4.5% over 50,000 (at 5be3fc7 52,736 and 52,199, with 57,918 and 55,761 LUT sites after packing, `runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
 5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, clones of 2502156, a98754f and 5713826 in 18 min 38 s, 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs, 342cec1 in 18 min 19 s beside three, and aa2afd3 in 17 min 37 s beside none; the time depends on the machine's load (`runs/ci.md`).
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69, `opt_clean` runs on a thread pool and on the same input it sometimes removes the write ports of live memories, crashes or hangs. It removed the statistics store from the netlist of variant A at c5c6c7e, so every counter read 0 in the smoke case, and in repeated runs of the role's first pass it lost ten checker banks once and crashed once in nine runs (`tests/cases/opt_clean_threads/repeat.sh` shows it on twelve small memories). The synthesis flow, the top-level netlist and four-state builds and every CI step now run yosys on one thread (`YOSYS_MAX_THREADS=1`), which lengthened the coarse stage of the role's first pass from 80 to 84 s to 100 to 146 s in our runs, and synthesis stops when a memory is removed as never written. The smoke case passes on both netlists at 2930f28. Netlists made before 2930f28, including those of the place-and-route runs, were synthesized on the pool, and the out-of-context scripts still use it when run by hand (`runs/netlist_threads.md`).
