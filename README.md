@@ -59,15 +59,15 @@ Figures below name the commit or run record they come from. The current state of
 | Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 124.95 and 124.60 MHz (A, B, 7fa1a86), checkers 154.5 and 136.7 MHz (a17ef19), statistics 121.7 and 127.7 MHz (6b9d438), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md`, `runs/stats_store_address.md` |
 | Every bit between shell and role leaves a flop | checked in CI, 32 passed at ac997d9 | `scripts/boundary_check.py` |
 | Size against the estimates | LUT4 equivalents 52,645 (A) and 52,267 (B) at aa2afd3, 5.3% and 4.5% over 50,000 (52,736 and 52,199 at 5be3fc7, whose LUT sites after packing were 57,918 and 55,761); 61 and 95 block RAMs | `doc/specification.rst`, `runs/lock_from_seeds.md` |
-| Full-size place and route, timing, hold | not met; `make full` at e56e334 (trial, `TIMING_ALLOW_FAIL=1`, 3.5 h per route) routed only its reference, variant B seed 3 unlocked: `clk_lane` 66.33 MHz, `clk_rx` 76.50, `usb_clk` 89.47; hold met in every domain (worst +0.268 ns), crossings pass, ecppack packs; the seven locked runs were stopped by the timeout, with best figures of 457 to 6,764 overused wires; the two earlier trial routes (B seed 3 of 5be3fc7 at 67.29 MHz, A seed 1 of ac997d9 at 68.06 MHz) were unlocked too; every failing routed endpoint group has an RTL fix since (a9a333a to aa2afd3), of which those up to edef574 were placed and none routed | `runs/make_full_reference_b.md`, `runs/routed_endpoints.md`, `runs/lock_from_seeds.md` |
-| Fixed shell, lock and comparison | the committed lock is the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); since 39367a9 `make full` places every run of both variants with it, whatever the role, and `make shell-lock` makes a new one only when the shell changes; a lock carries its shell netlist's digest, and `scripts/lock_compare.py` fails on a lock of another shell (`tests/unit/lock`, in CI); the shell netlist of 39c1368 has the committed lock's digest, and its locked placements in both variants read back equal to the lock; `scripts/shell_compare.py` fails on a moved shell and on one flipped LUT bit (run on placed designs); the comparison between two routed variants has not run, because no locked run of A has routed | `runs/fixed_lock.md`, `runs/make_full_reference_b.md` |
+| Full-size place and route, timing, hold | trial routes met: since 188a047 the route uses router1, which routed locked placements of both variants on the netlists of 39c1368 (`--timing-allow-fail` set, every clock met): B seed 1 `clk_lane` 88.28 MHz, `clk_rx` 98.64, `usb_clk` 90.30, in 24 minutes; A seed 5 83.53, 117.91 and 91.11 MHz in 36 minutes; hold met in every domain (worst +0.258 ns), crossings pass, ecppack packs both; router2 had left the same placements at 310 and 360 overused wires after four hours; the release run of `make full` without `--timing-allow-fail` is recorded in `runs/make_full_router1.md` | `runs/router1.md`, `runs/make_full_router1.md` |
+| Fixed shell, lock and comparison | the committed lock is the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); since 39367a9 `make full` places every run of both variants with it, whatever the role, and `make shell-lock` makes a new one only when the shell changes; a lock carries its shell netlist's digest, and `scripts/lock_compare.py` fails on a lock of another shell (`tests/unit/lock`, in CI); the shell netlist of 39c1368 has the committed lock's digest, and its locked placements in both variants read back equal to the lock; `scripts/shell_compare.py` passes between the routed B seed 1 and A seed 5 of 39c1368 (8,678 shell cells, 61 pins, 17 clock cells alike) and fails on one flipped LUT bit in a copy of the routed A | `runs/router1.md`, `runs/fixed_lock.md` |
 | CI from a clean checkout | a clean clone of 1944a7b passed 311 of 311 in 16 min 52 s; clean clones of 342cec1, aa2afd3 and 39c1368 passed 306 of 306 in 18 min 19 s, 17 min 37 s and 17 min 1 s; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
 
 ## Known issues
 
 Each item has its reason and the record that shows it.
 
-1. **Full-size routing converges rarely and misses `clk_lane`.** Three trial runs have routed, all unlocked: variant B seed 3 of 5be3fc7 twice (1,778 and 3,254 iterations, 83 minutes and 2 hours of router2) and variant A seed 1 of ac997d9 (6,290 iterations, 3 h 10 min). router2 on two threads does not repeat itself: the same placement gave different overuse from the first iteration. The routed `clk_lane` is 66.33 to 68.06 MHz against 78.51 and 84.05 MHz after placement, because router2 runs without timing weights and passes congestion however long the detour. Few endpoints fail (30 and 33 in B, 18 in A), in a handful of units (pacer group copies, builder FCS and write paths, the builders' choice select, the statistics store address, one calendar entry), and each of those has an RTL fix since (a9a333a to aa2afd3) that has been placed but not routed (`runs/routed_endpoints.md`). `clk_rx` met in two of the three routes and missed by 0.27 ns in the third, on the checker path that d7205ec shortens. No locked run has routed. In `make full` at e56e334 the best locked runs of A stood at 457 and 784 overused wires after 3.5 hours; router2's heatmap puts A's overuse around the builders' settings and signature block RAMs on row 22 and then in the left columns (`runs/make_full_reference_b.md`). With timing weights router2 came down for 12 to 18 iterations and then lost ground (`runs/router_weights.md`). The LUT and flip-flop use (69% and 67% of the device in A) is the likely limit; nothing was cut to lower it.
+1. **Full-size routing needs router1, and `clk_lane` has a thin margin.** router2 routed only unlocked placements (variant B seed 3 of 5be3fc7 twice, A seed 1 of ac997d9) and left every locked placement at 297 overused wires or more after up to five hours, oscillating rather than falling (`runs/fixed_lock.md`, `runs/make_full_reference_b.md`); its routed `clk_lane` was 66.33 to 68.06 MHz. router1 routed the locked B seed 1 and A seed 5 of 39c1368 in 24 and 36 minutes with every clock met (`runs/router1.md`), and is the default since 188a047. `clk_lane` is met by 13.0% in B but by 6.9% in A, whose worst path is the builders' state read address to the state forwarding compare (11.97 ns, 8 LUT levels): the builders' state compare still waits for a second read address in the state memory. Placements differ in wire demand by seed (`runs/fixed_lock.md`), and not every seed has been routed with router1.
 2. **`clk_lane` after placement depends on the seed and on the lock.** On the netlists of 5be3fc7 with the lock of e56e334, A placed between 63.18 and 76.91 MHz and B between 65.65 and 72.35 MHz, and the unlocked reference of B at 78.51 MHz (`runs/make_full_reference_b.md`). A lock carries the reference's shell paths into every run: the reference of the edef574 netlist placed a host path (bus master to bridge, from column 116 to column 42) that held all three of its placements at 76.52 MHz, so that lock was not committed. `clk_rx` meets its clock after placement in every run but the reference of B (76.99 MHz).
 3. **Lock and floorplan.** Since 39367a9 every run of both variants is placed with the one committed lock, the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); the shell netlist of 39c1368 has the lock's digest and its locked placements read back equal to the lock (`runs/fixed_lock.md`). Since 8b510d7 the block RAM rows of `flow/floorplan.json` hold in both variants: on 39c1368 they lowered the demand of A's hottest 2% of tiles from 113.0 to 129.3 to 105.0 to 114.8, but with them the static placer did not converge on A seeds 1 and 4 (its overlap penalty grew by one each iteration), so `make full` runs seeds 3, 2, 5 and 6. Tighter shell regions and boxes for the builders' block RAMs stalled the placer the same way (`runs/lock_from_seeds.md`, `runs/fixed_lock.md`). Every locked placement of 39c1368 gives `clk_lane` at or below 79.11 MHz before routing, most likely a shell host path that had at least +2.17 ns of slack in the routed reference.
 4. **LUT sites above the estimate.** At aa2afd3 the variants count 52,645 and 52,267 LUT4 equivalents, 5.3% and 4.5% over 50,000 (at 5be3fc7 52,736 and 52,199, with 57,918 and 55,761 LUT sites after packing, `runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
