@@ -68,7 +68,7 @@ Figures below name the commit or run record they come from. The current state of
 Each item has its reason and the record that shows it.
 
 1. **Full-size routing needs router1, and `clk_lane` has a thin margin.** router2 routed only unlocked placements (variant B seed 3 of 5be3fc7 twice, A seed 1 of ac997d9) and left every locked placement at 297 overused wires or more after up to five hours, oscillating rather than falling (`runs/fixed_lock.md`, `runs/make_full_reference_b.md`); its routed `clk_lane` was 66.33 to 68.06 MHz. router1 routed the locked B seed 1 and A seed 5 of 39c1368 in 24 and 36 minutes with every clock met (`runs/router1.md`), and is the default since 188a047. `clk_lane` is met by 13.0% in B but by 6.9% in A, whose worst path is the builders' state read address to the state forwarding compare (11.97 ns, 8 LUT levels): the builders' state compare still waits for a second read address in the state memory. Placements differ in wire demand by seed (`runs/fixed_lock.md`), and not every seed has been routed with router1.
-2. **`clk_lane` after placement depends on the seed and on the lock.** On the netlists of 5be3fc7 with the lock of e56e334, A placed between 63.18 and 76.91 MHz and B between 65.65 and 72.35 MHz, and the unlocked reference of B at 78.51 MHz (`runs/make_full_reference_b.md`). A lock carries the reference's shell paths into every run: the reference of the edef574 netlist placed a host path (bus master to bridge, from column 116 to column 42) that held all three of its placements at 76.52 MHz, so that lock was not committed. `clk_rx` meets its clock after placement in every run but the reference of B (76.99 MHz).
+2. **nextpnr's `clk_lane` after placement does not predict the routed figure.** Every locked placement of 39c1368 gives `clk_lane` at or below 79.11 MHz, A seed 5 with the rows 67.21 MHz, yet router1 routed B seed 1 (79.11 MHz placed) at 88.28 MHz and A seed 5 at 83.53 MHz (`runs/fixed_lock.md`, `runs/router1.md`). The placed figure is an estimate from distance, and the seeds were ranked by wire demand instead.
 3. **Lock and floorplan.** Since 39367a9 every run of both variants is placed with the one committed lock, the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); the shell netlist of 39c1368 has the lock's digest and its locked placements read back equal to the lock (`runs/fixed_lock.md`). Since 8b510d7 the block RAM rows of `flow/floorplan.json` hold in both variants: on 39c1368 they lowered the demand of A's hottest 2% of tiles from 113.0 to 129.3 to 105.0 to 114.8, but with them the static placer did not converge on A seeds 1 and 4 (its overlap penalty grew by one each iteration), so `make full` runs seeds 3, 2, 5 and 6. Tighter shell regions and boxes for the builders' block RAMs stalled the placer the same way (`runs/lock_from_seeds.md`, `runs/fixed_lock.md`). Every locked placement of 39c1368 gives `clk_lane` at or below 79.11 MHz before routing, most likely a shell host path that had at least +2.17 ns of slack in the routed reference.
 4. **LUT sites above the estimate.** At aa2afd3 the variants count 52,645 and 52,267 LUT4 equivalents, 5.3% and 4.5% over 50,000 (at 5be3fc7 52,736 and 52,199, with 57,918 and 55,761 LUT sites after packing, `runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
 5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, clones of 2502156, a98754f and 5713826 in 18 min 38 s, 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs, 342cec1 in 18 min 19 s beside three, and aa2afd3 in 17 min 37 s beside none; the time depends on the machine's load (`runs/ci.md`).

@@ -12,8 +12,12 @@ router2 had brought no locked placement below 297 overused wires in up to five h
 |---|---|---|---|---|---|---|---|---|
 | R1B1 | B seed 1 (hB1) | 310 overused wires after 4.5 h | 1,458 s | 88.28 MHz | 98.64 MHz | 90.30 MHz | +0.258 ns (clk_rx) | ecppack packs |
 | R1A5 | A seed 5 with rows (eA5r) | 360 overused wires after 4 h | 2,161 s | 83.53 MHz | 117.91 MHz | 91.11 MHz | +0.317 ns (clk_lane) | ecppack packs |
+| R1B3 | B seed 3 (hB3) | 4,859, stopped after 196 iterations | 2,842 s | 90.41 MHz | 86.70 MHz | 95.61 MHz | +0.268 ns (clk_rx) | ecppack packs |
+| R1B5 | B seed 5 (hB5) | stopped early for its high wire demand | 3,139 s | 97.69 MHz | 102.50 MHz | 94.12 MHz | +0.268 ns (clk_rx) | ecppack packs |
+| R1A3 | A seed 3 with rows (eA3r) | 1,795 after about 4 h | 4,232 s | 89.17 MHz | 88.44 MHz | 91.61 MHz | +0.258 ns (clk_rx) | ecppack packs |
+| R1A6 | A seed 6 with rows (eA6r) | 1,120 after about 4 h | 4,267 s | 92.52 MHz | 98.43 MHz | 90.08 MHz | +0.268 ns (clk_rx) | ecppack packs |
 
-Both routed with every clock met (nextpnr's `Max frequency` lines, all `PASS`); `clk_seq` reached 209.29 and 201.94 MHz against its 19.4 MHz constraint. Hold, from `scripts/hold_check.py` on the routed netlist and SDF (minimum delays for data, maximum for capture, no added margin), is met in every domain of both runs: 102,131 and 104,731 `clk_lane` endpoints, worst +0.317 ns in each. The edge clocks have no timed path in nextpnr (README, known issues).
+All six routed with every clock met (nextpnr's `Max frequency` lines, all `PASS`), including the placements whose wire demand had left router2 furthest behind (hottest 2% of tiles at 118.8 in B seed 3, `runs/fixed_lock.md`); router1 took longer on those. `clk_seq` reached 195.96 to 211.86 MHz against its 19.4 MHz constraint. Hold, from `scripts/hold_check.py` on the routed netlist and SDF (minimum delays for data, maximum for capture, no added margin), is met in every domain of every run: 102,131 (B) and 104,731 (A) `clk_lane` endpoints, worst +0.258 ns over all. The first two rows finished first and were analysed in full below; the other four were read for their timing, hold and bitstream only. The edge clocks have no timed path in nextpnr (README, known issues).
 
 Worst paths within a clock (`scripts/pnr_report.py`):
 
