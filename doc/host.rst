@@ -257,7 +257,7 @@ Release order:
 Crossings
 ---------
 
-Every crossing of the host units is listed here. The routed bound is the largest cross-domain delay from the out-of-context runs in ``runs/host_ooc.md``. It must stay under one period of the receiving clock, and in the full design it is checked again in the routed report.
+Every crossing of the host units is listed here. The routed bound is the largest cross-domain delay from the out-of-context runs in ``runs/host_ooc.md``, or from the full routes of ``make full`` where the out-of-context runs do not have the crossing. It must stay under one period of the receiving clock, and in the full design it is checked again in the routed report.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ Every crossing of the host units is listed here. The routed bound is the largest
      - ``usb_clk``
      - ``clk_lane``
      - ``sync_bit``
-     - not yet routed
+     - 0.8 ns in the full routes (``usb_clock_watch``, ``runs/make_full_router1.md``)
    * - ``usb_clock_lost``
      - ``clk_lane``
      - ``usb_clk``
@@ -311,7 +311,7 @@ Every crossing of the host units is listed here. The routed bound is the largest
      - ``clk_rx``
      - ``clk_lane``
      - ``sync_bit``, reset value 1
-     - not yet routed
+     - 1.2 ns in the full routes (``not_aligned_to_lane``, ``runs/make_full_router1.md``)
    * - time count, Gray
      - ``clk_lane``
      - ``clk_rx``

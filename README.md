@@ -32,7 +32,7 @@ The tools are yosys (with `read_slang`), nextpnr-ecp5, ecppack with the Trellis 
 
 ```
 make test          # CI: constraints, lint, unit benches, top-level cases of both variants, synthesis, pack, planted faults
-make full          # full-size place and route of both variants on seeds 3, 2, 5 and 6, every run placed with the committed shell lock (outside CI); TIMING_ALLOW_FAIL=1 marks a trial run, PNR_TIMEOUT stops a run after that many seconds
+make full          # full-size place and route of both variants on seeds 3, 2, 5 and 6 (static placer, router1), every run placed with the committed shell lock and its routed shell compared with runs/shell_digest.json (outside CI; 2 h 22 min at 188a047 beside other runs); TIMING_ALLOW_FAIL=1 marks a trial run, PNR_TIMEOUT stops a run after that many seconds
 make shell-lock    # places variant B on seed 3 without a lock and writes its shell as a new lock, to be committed when the shell changes (outside CI)
 make model         # the Murphi models with rumur (outside CI)
 make -C tests/top coverage   # line coverage of the top-level cases
@@ -59,19 +59,19 @@ Figures below name the commit or run record they come from. The current state of
 | Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 124.95 and 124.60 MHz (A, B, 7fa1a86), checkers 154.5 and 136.7 MHz (a17ef19), statistics 121.7 and 127.7 MHz (6b9d438), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md`, `runs/stats_store_address.md` |
 | Every bit between shell and role leaves a flop | checked in CI, 32 passed at ac997d9 | `scripts/boundary_check.py` |
 | Size against the estimates | LUT4 equivalents 52,645 (A) and 52,267 (B) at aa2afd3, 5.3% and 4.5% over 50,000 (52,736 and 52,199 at 5be3fc7, whose LUT sites after packing were 57,918 and 55,761); 61 and 95 block RAMs | `doc/specification.rst`, `runs/lock_from_seeds.md` |
-| Full-size place and route, timing, hold | trial routes met: since 188a047 the route uses router1, which routed locked placements of both variants on the netlists of 39c1368 (`--timing-allow-fail` set, every clock met): B seed 1 `clk_lane` 88.28 MHz, `clk_rx` 98.64, `usb_clk` 90.30, in 24 minutes; A seed 5 83.53, 117.91 and 91.11 MHz in 36 minutes; hold met in every domain (worst +0.258 ns), crossings pass, ecppack packs both; router2 had left the same placements at 310 and 360 overused wires after four hours; the release run of `make full` without `--timing-allow-fail` is recorded in `runs/make_full_router1.md` | `runs/router1.md`, `runs/make_full_router1.md` |
-| Fixed shell, lock and comparison | the committed lock is the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); since 39367a9 `make full` places every run of both variants with it, whatever the role, and `make shell-lock` makes a new one only when the shell changes; a lock carries its shell netlist's digest, and `scripts/lock_compare.py` fails on a lock of another shell (`tests/unit/lock`, in CI); the shell netlist of 39c1368 has the committed lock's digest, and its locked placements in both variants read back equal to the lock; `scripts/shell_compare.py` passes between the routed B seed 1 and A seed 5 of 39c1368 (8,678 shell cells, 61 pins, 17 clock cells alike) and fails on one flipped LUT bit in a copy of the routed A | `runs/router1.md`, `runs/fixed_lock.md` |
-| CI from a clean checkout | a clean clone of 1944a7b passed 311 of 311 in 16 min 52 s; clean clones of 342cec1, aa2afd3 and 39c1368 passed 306 of 306 in 18 min 19 s, 17 min 37 s and 17 min 1 s; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
+| Full-size place and route, timing, hold | met: `make full` at 188a047 (netlists of 39c1368's RTL, router1, no `--timing-allow-fail`) routed all eight runs, four seeds of each variant, with every clock met; on the committed seed 3 `clk_lane` 98.66 MHz (A) and 90.65 MHz (B), `clk_rx` 90.07 and 85.64, `usb_clk` 98.68 and 92.40; over all eight `clk_lane` 85.60 to 98.66 MHz and `clk_rx` 85.64 to 108.78; hold met in every domain (worst +0.258 ns, `scripts/hold_check.py`), crossings pass, ecppack packs every run; the edge clocks are not timed (known issue 8) | `runs/make_full_router1.md`, `runs/router1.md` |
+| Fixed shell, lock and comparison | the committed lock is the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); since 39367a9 `make full` places every run of both variants with it, whatever the role, and `make shell-lock` makes a new one only when the shell changes; a lock carries its shell netlist's digest, and `scripts/lock_compare.py` fails on a lock of another shell (`tests/unit/lock`, in CI); the shell netlist of 39c1368 has the committed lock's digest, and its locked placements in both variants read back equal to the lock; in `make full` at 188a047 `scripts/shell_compare.py` found every routed run's shell equal to that of B seed 3 (7 of 7: 8,678 shell cells, 61 pins, 17 clock cells), and it fails on one flipped LUT bit in a routed design; that release's shell digests are committed in `runs/shell_digest.json`, which later runs of `make full` must match | `runs/make_full_router1.md`, `runs/router1.md`, `runs/fixed_lock.md` |
+| CI from a clean checkout | a clean clone of be21468 passed 311 of 311 in 23 min 15 s beside twelve place-and-route runs, one of 1944a7b in 16 min 52 s; clean clones of 342cec1, aa2afd3 and 39c1368 passed 306 of 306 in 18 min 19 s, 17 min 37 s and 17 min 1 s; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
 
 ## Known issues
 
 Each item has its reason and the record that shows it.
 
-1. **Full-size routing needs router1, and `clk_lane` has a thin margin.** router2 routed only unlocked placements (variant B seed 3 of 5be3fc7 twice, A seed 1 of ac997d9) and left every locked placement at 297 overused wires or more after up to five hours, oscillating rather than falling (`runs/fixed_lock.md`, `runs/make_full_reference_b.md`); its routed `clk_lane` was 66.33 to 68.06 MHz. router1 routed the locked B seed 1 and A seed 5 of 39c1368 in 24 and 36 minutes with every clock met (`runs/router1.md`), and is the default since 188a047. `clk_lane` is met by 13.0% in B but by 6.9% in A, whose worst path is the builders' state read address to the state forwarding compare (11.97 ns, 8 LUT levels): the builders' state compare still waits for a second read address in the state memory. Placements differ in wire demand by seed (`runs/fixed_lock.md`), and not every seed has been routed with router1.
+1. **Full-size routing needs router1.** router2 routed only unlocked placements and left every locked placement at 297 overused wires or more after up to five hours, oscillating rather than falling (`runs/fixed_lock.md`, `runs/make_full_reference_b.md`). router1, the default since 188a047, routed every locked placement it was given: six trial routes and the eight runs of `make full`, in 24 to 102 minutes each (`runs/router1.md`, `runs/make_full_router1.md`). The slowest was A seed 2, whose placement had the highest wire demand of A's four seeds. `clk_lane` has 9.6% of margin in the worst of the eight (A seed 5, 85.60 MHz). The builders' state compare, the worst `clk_lane` path of a trial route (11.97 ns, 8 LUT levels), still waits for a second read address in the state memory.
 2. **nextpnr's `clk_lane` after placement does not predict the routed figure.** Every locked placement of 39c1368 gives `clk_lane` at or below 79.11 MHz, A seed 5 with the rows 67.21 MHz, yet router1 routed B seed 1 (79.11 MHz placed) at 88.28 MHz and A seed 5 at 83.53 MHz (`runs/fixed_lock.md`, `runs/router1.md`). The placed figure is an estimate from distance, and the seeds were ranked by wire demand instead.
 3. **Lock and floorplan.** Since 39367a9 every run of both variants is placed with the one committed lock, the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); the shell netlist of 39c1368 has the lock's digest and its locked placements read back equal to the lock (`runs/fixed_lock.md`). Since 8b510d7 the block RAM rows of `flow/floorplan.json` hold in both variants: on 39c1368 they lowered the demand of A's hottest 2% of tiles from 113.0 to 129.3 to 105.0 to 114.8, but with them the static placer did not converge on A seeds 1 and 4 (its overlap penalty grew by one each iteration), so `make full` runs seeds 3, 2, 5 and 6. Tighter shell regions and boxes for the builders' block RAMs stalled the placer the same way (`runs/lock_from_seeds.md`, `runs/fixed_lock.md`). Every locked placement of 39c1368 gives `clk_lane` at or below 79.11 MHz before routing, most likely a shell host path that had at least +2.17 ns of slack in the routed reference.
 4. **LUT sites above the estimate.** At aa2afd3 the variants count 52,645 and 52,267 LUT4 equivalents, 5.3% and 4.5% over 50,000 (at 5be3fc7 52,736 and 52,199, with 57,918 and 55,761 LUT sites after packing, `runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
-5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, clones of 2502156, a98754f and 5713826 in 18 min 38 s, 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs, 342cec1 in 18 min 19 s beside three, and aa2afd3 in 17 min 37 s beside none; the time depends on the machine's load (`runs/ci.md`).
+5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, clones of 2502156, a98754f and 5713826 in 18 min 38 s, 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs, 342cec1 in 18 min 19 s beside three, aa2afd3 in 17 min 37 s beside none, and be21468 in 23 min 15 s beside twelve; the time depends on the machine's load (`runs/ci.md`).
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69, `opt_clean` runs on a thread pool and on the same input it sometimes removes the write ports of live memories, crashes or hangs. It removed the statistics store from the netlist of variant A at c5c6c7e, so every counter read 0 in the smoke case, and in repeated runs of the role's first pass it lost ten checker banks once and crashed once in nine runs (`tests/cases/opt_clean_threads/repeat.sh` shows it on twelve small memories). The synthesis flow, the top-level netlist and four-state builds and every CI step now run yosys on one thread (`YOSYS_MAX_THREADS=1`), which lengthened the coarse stage of the role's first pass from 80 to 84 s to 100 to 146 s in our runs, and synthesis stops when a memory is removed as never written. The smoke case passes on both netlists at 2930f28. Netlists made before 2930f28, including those of the place-and-route runs, were synthesized on the pool, and the out-of-context scripts still use it when run by hand (`runs/netlist_threads.md`).
 7. **Not yet run or not caught.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The receive unit's planted fault `locked_kept_in_rx_reset` is caught again since a17ef19.
 8. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, so the transmit pair-to-pair skew budget rests on the data sheet, and its figures are marked as assumed (`doc/clocks.rst`).

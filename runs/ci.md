@@ -289,3 +289,7 @@ A clean clone of 39c1368 (the calendar's shared group lookup and the choice grou
 ## 1944a7b
 
 A clean clone of 1944a7b (`.ci/run`, empty HOME) passed 311 of 311 in 16 min 52 s, beside eight place-and-route runs; the five new checks are `tests/unit/lock`.
+
+## be21468
+
+A clean clone of be21468 (router1 as the default router, records) passed 311 of 311 in 23 min 15 s, beside twelve place-and-route runs (the eight of `make full` and four trial routes).
