@@ -42,4 +42,4 @@ The LUT4 figure here counts LUT sites after packing, including carry-chain halve
 
 ## What followed
 
-`flow/pnr.sh` routes with router1 by default since 188a047; `ROUTER=router2` keeps the old route. `make full` was started on that commit without `TIMING_ALLOW_FAIL`, as a release run (`runs/make_full_router1.md`).
+`flow/pnr.sh` routes with router1 by default since 188a047; `ROUTER=router2` keeps the old route. `make full` was started on that commit without `TIMING_ALLOW_FAIL` (`runs/make_full_router1.md`).
