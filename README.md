@@ -61,7 +61,7 @@ Figures below name the commit or run record they come from. The current state of
 | Size against the estimates | LUT4 equivalents 52,645 (A) and 52,267 (B) at aa2afd3, 5.3% and 4.5% over 50,000 (52,736 and 52,199 at 5be3fc7, whose LUT sites after packing were 57,918 and 55,761); 61 and 95 block RAMs | `doc/specification.rst`, `runs/lock_from_seeds.md` |
 | Full-size place and route, timing, hold | met: `make full` at 188a047 (netlists of 39c1368's RTL, router1, no `--timing-allow-fail`) routed all eight runs, four seeds of each variant, with every clock met; on the committed seed 3 `clk_lane` 98.66 MHz (A) and 90.65 MHz (B), `clk_rx` 90.07 and 85.64, `usb_clk` 98.68 and 92.40; over all eight `clk_lane` 85.60 to 98.66 MHz and `clk_rx` 85.64 to 108.78; hold met in every domain (worst +0.258 ns, `scripts/hold_check.py`), crossings pass, ecppack packs every run; the edge clocks are not timed (known issue 8); this run used the working checkout's cached netlists, so the full-size runs from a clean checkout that a release needs are still to be made | `runs/make_full_router1.md`, `runs/router1.md` |
 | Fixed shell, lock and comparison | the committed lock is the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); since 39367a9 `make full` places every run of both variants with it, whatever the role, and `make shell-lock` makes a new one only when the shell changes; a lock carries its shell netlist's digest, and `scripts/lock_compare.py` fails on a lock of another shell (`tests/unit/lock`, in CI); the shell netlist of 39c1368 has the committed lock's digest, and its locked placements in both variants read back equal to the lock; in `make full` at 188a047 `scripts/shell_compare.py` found every routed run's shell equal to that of B seed 3 (7 of 7: 8,678 shell cells, 61 pins, 17 clock cells), and it fails on one flipped LUT bit in a routed design; that run's shell digests are committed in `runs/shell_digest.json`, which later runs of `make full` must match | `runs/make_full_router1.md`, `runs/router1.md`, `runs/fixed_lock.md` |
-| CI from a clean checkout | a clean clone of be21468 passed 311 of 311 in 23 min 15 s beside twelve place-and-route runs, one of 1944a7b in 16 min 52 s; clean clones of 342cec1, aa2afd3 and 39c1368 passed 306 of 306 in 18 min 19 s, 17 min 37 s and 17 min 1 s; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
+| CI from a clean checkout | a clean clone of acd8ff5 passed 311 of 311 in 20 min 23 s beside a synthesis run, one of be21468 in 23 min 15 s beside twelve place-and-route runs, one of 1944a7b in 16 min 52 s; clean clones of 342cec1, aa2afd3 and 39c1368 passed 306 of 306 in 18 min 19 s, 17 min 37 s and 17 min 1 s; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
 
 ## Known issues
 
@@ -71,7 +71,7 @@ Each item has its reason and the record that shows it.
 2. **nextpnr's `clk_lane` after placement does not predict the routed figure.** Every locked placement of 39c1368 gives `clk_lane` at or below 79.11 MHz, A seed 5 with the rows 67.21 MHz, yet router1 routed B seed 1 (79.11 MHz placed) at 88.28 MHz and A seed 5 at 83.53 MHz (`runs/fixed_lock.md`, `runs/router1.md`). The placed figure is an estimate from distance, and the seeds were ranked by wire demand instead.
 3. **Lock and floorplan.** Since 39367a9 every run of both variants is placed with the one committed lock, the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); the shell netlist of 39c1368 has the lock's digest and its locked placements read back equal to the lock (`runs/fixed_lock.md`). Since 8b510d7 the block RAM rows of `flow/floorplan.json` hold in both variants: on 39c1368 they lowered the demand of A's hottest 2% of tiles from 113.0 to 129.3 to 105.0 to 114.8, but with them the static placer did not converge on A seeds 1 and 4 (its overlap penalty grew by one each iteration), so `make full` runs seeds 3, 2, 5 and 6. Tighter shell regions and boxes for the builders' block RAMs stalled the placer the same way (`runs/lock_from_seeds.md`, `runs/fixed_lock.md`). Every locked placement of 39c1368 gives `clk_lane` at or below 79.11 MHz before routing, most likely a shell host path that had at least +2.17 ns of slack in the routed reference.
 4. **LUT sites above the estimate.** At aa2afd3 the variants count 52,645 and 52,267 LUT4 equivalents, 5.3% and 4.5% over 50,000 (at 5be3fc7 52,736 and 52,199, with 57,918 and 55,761 LUT sites after packing, `runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
-5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, clones of 2502156, a98754f and 5713826 in 18 min 38 s, 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs, 342cec1 in 18 min 19 s beside three, aa2afd3 in 17 min 37 s beside none, and be21468 in 23 min 15 s beside twelve; the time depends on the machine's load (`runs/ci.md`).
+5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, clones of 2502156, a98754f and 5713826 in 18 min 38 s, 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs, 342cec1 in 18 min 19 s beside three, aa2afd3 in 17 min 37 s beside none, be21468 in 23 min 15 s beside twelve and acd8ff5 in 20 min 23 s beside a synthesis run; the time depends on the machine's load (`runs/ci.md`).
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69, `opt_clean` runs on a thread pool and on the same input it sometimes removes the write ports of live memories, crashes or hangs. It removed the statistics store from the netlist of variant A at c5c6c7e, so every counter read 0 in the smoke case, and in repeated runs of the role's first pass it lost ten checker banks once and crashed once in nine runs (`tests/cases/opt_clean_threads/repeat.sh` shows it on twelve small memories). The synthesis flow, the top-level netlist and four-state builds and every CI step now run yosys on one thread (`YOSYS_MAX_THREADS=1`), which lengthened the coarse stage of the role's first pass from 80 to 84 s to 100 to 146 s in our runs, and synthesis stops when a memory is removed as never written. The smoke case passes on both netlists at 2930f28. Netlists made before 2930f28, including those of the place-and-route runs, were synthesized on the pool, and the out-of-context scripts still use it when run by hand (`runs/netlist_threads.md`).
 7. **Not yet run or not caught.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The receive unit's planted fault `locked_kept_in_rx_reset` is caught again since a17ef19.
 8. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, so the transmit pair-to-pair skew budget rests on the data sheet, and its figures are marked as assumed (`doc/clocks.rst`).

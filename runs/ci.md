@@ -293,3 +293,7 @@ A clean clone of 1944a7b (`.ci/run`, empty HOME) passed 311 of 311 in 16 min 52 
 ## be21468
 
 A clean clone of be21468 (router1 as the default router, records) passed 311 of 311 in 23 min 15 s, beside twelve place-and-route runs (the eight of `make full` and four trial routes).
+
+## acd8ff5
+
+A clean clone of acd8ff5 (the records of the `make full` run at 188a047) passed 311 of 311 in 20 min 23 s, beside the synthesis of a clean-checkout `make full`.
