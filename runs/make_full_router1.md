@@ -135,3 +135,20 @@ In `make full` every other routed run (A seeds 3, 2, 5, 6 and B seeds 2, 5, 6) w
 ## Placement pictures
 
 `runs/placement-A.png` and `runs/placement-B.png` are drawn from the routed designs of seed 3 with `scripts/placement_png.py`: orange the transmit role, blue the receive role and statistics, green the shell, grey the rest of the role, one block per tile coloured by the group with the most cells in it and paler where the tile holds fewer cells; tiles without placed cells, among them the rows of block RAM and DSP tiles, stay white.
+
+## From a clean checkout at acd8ff5
+
+`PNR_TIMEOUT=9000 make full` in a fresh clone of acd8ff5 with an empty build folder and an empty HOME, started at 15:32. Synthesis made the same netlist digests as the working checkout (`build/lane/A-830351cedd1144c90961`, `B-830351cedd1144c94ad6`). No run used `--timing-allow-fail`. Figures from `scripts/pnr_report.py` on each run folder:
+
+| Run | router1 time | `clk_lane` | `clk_rx` | `usb_clk` | hold, worst | bitstream |
+|---|---|---|---|---|---|---|
+| A seed 3 | 3,318 s | 99.66 MHz | 93.20 MHz | 87.42 MHz | +0.258 ns | packed |
+| A seed 2 | 4,437 s | 94.09 MHz | 95.62 MHz | 92.63 MHz | +0.258 ns | packed |
+| A seed 5 | 2,441 s | 87.54 MHz | 112.11 MHz | 91.52 MHz | +0.268 ns | packed |
+| A seed 6 | 2,893 s | 89.37 MHz | 98.36 MHz | 93.70 MHz | +0.268 ns | packed |
+| B seed 3 | 2,334 s | 98.31 MHz | 87.97 MHz | 94.96 MHz | +0.268 ns | packed |
+| B seed 2 | 2,280 s | 92.10 MHz | 94.47 MHz | 94.18 MHz | +0.268 ns | packed |
+| B seed 5 | 2,223 s | 96.86 MHz | 95.27 MHz | 90.85 MHz | +0.258 ns | packed |
+| B seed 6 | 1,901 s | 100.72 MHz | 95.46 MHz | 94.63 MHz | +0.258 ns | packed |
+
+All eight runs met every clock, hold included. A seed 2 finished routing at about 17:30; `make full` was still running its endpoint, shell and crossing steps when this record was committed, so their results for this clone are not recorded here. The figures differ from those at 188a047 (A seed 3 99.66 against 98.66 MHz); whether the placements are identical to those of 188a047 was not checked. Until those steps are read, the clean-checkout run that the sign-off asks of a release is not complete.
