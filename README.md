@@ -59,7 +59,7 @@ Figures below name the commit or run record they come from. The current state of
 | Units out of context, a third above their clock | pacers 144.4, 159.0 and 144.9 MHz (A, B, 176 streams, 4e2c1f7), calendar 158.4 and 150.2 MHz, builders 124.95 and 124.60 MHz (A, B, 7fa1a86), checkers 154.5 and 136.7 MHz (a17ef19), statistics 121.7 and 127.7 MHz (6b9d438), host units above 160 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/host_ooc.md`, `runs/stats_store_address.md` |
 | Every bit between shell and role leaves a flop | checked in CI, 32 passed at ac997d9 | `scripts/boundary_check.py` |
 | Size against the estimates | LUT4 equivalents 52,645 (A) and 52,267 (B) at aa2afd3, 5.3% and 4.5% over 50,000 (52,736 and 52,199 at 5be3fc7, whose LUT sites after packing were 57,918 and 55,761); 61 and 95 block RAMs | `doc/specification.rst`, `runs/lock_from_seeds.md` |
-| Full-size place and route, timing, hold | met: `make full` at 188a047 (netlists of 39c1368's RTL, router1, no `--timing-allow-fail`) routed all eight runs, four seeds of each variant, with every clock met; on the committed seed 3 `clk_lane` 98.66 MHz (A) and 90.65 MHz (B), `clk_rx` 90.07 and 85.64, `usb_clk` 98.68 and 92.40; over all eight `clk_lane` 85.60 to 98.66 MHz and `clk_rx` 85.64 to 108.78; hold met in every domain (worst +0.258 ns, `scripts/hold_check.py`), crossings pass, ecppack packs every run; the edge clocks are not timed (known issue 8); this run used the working checkout's cached netlists; from a clean clone of acd8ff5 all eight met every clock and hold, its shell and crossing steps not yet read (known issue 10) | `runs/make_full_router1.md`, `runs/router1.md` |
+| Full-size place and route, timing, hold | met: `make full` at 188a047 (netlists of 39c1368's RTL, router1, no `--timing-allow-fail`) routed all eight runs, four seeds of each variant, with every clock met; on the committed seed 3 `clk_lane` 98.66 MHz (A) and 90.65 MHz (B), `clk_rx` 90.07 and 85.64, `usb_clk` 98.68 and 92.40; over all eight `clk_lane` 85.60 to 98.66 MHz and `clk_rx` 85.64 to 108.78; hold met in every domain (worst +0.258 ns, `scripts/hold_check.py`), crossings pass, ecppack packs every run; the edge clocks are not timed (known issue 8); this run used the working checkout's cached netlists; from a clean clone of acd8ff5 `make full` passed in full: eight of eight met, shells equal to the committed digests, crossings pass (known issue 10) | `runs/make_full_router1.md`, `runs/router1.md` |
 | Fixed shell, lock and comparison | the committed lock is the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); since 39367a9 `make full` places every run of both variants with it, whatever the role, and `make shell-lock` makes a new one only when the shell changes; a lock carries its shell netlist's digest, and `scripts/lock_compare.py` fails on a lock of another shell (`tests/unit/lock`, in CI); the shell netlist of 39c1368 has the committed lock's digest, and its locked placements in both variants read back equal to the lock; in `make full` at 188a047 `scripts/shell_compare.py` found every routed run's shell equal to that of B seed 3 (7 of 7: 8,678 shell cells, 61 pins, 17 clock cells), and it fails on one flipped LUT bit in a routed design; that run's shell digests are committed in `runs/shell_digest.json`, which later runs of `make full` must match | `runs/make_full_router1.md`, `runs/router1.md`, `runs/fixed_lock.md` |
 | CI from a clean checkout | a clean clone of acd8ff5 passed 311 of 311 in 20 min 23 s beside a synthesis run, one of be21468 in 23 min 15 s beside twelve place-and-route runs, one of 1944a7b in 16 min 52 s; clean clones of 342cec1, aa2afd3 and 39c1368 passed 306 of 306 in 18 min 19 s, 17 min 37 s and 17 min 1 s; one of edef574 failed lint on an unused parameter, fixed in 294ac3c | `runs/ci.md` |
 
@@ -76,4 +76,4 @@ Each item has its reason and the record that shows it.
 7. **Not yet run or not caught.** The full-length rate case (`tests/cases/full/rate.case`, frames of 10,240 data cycles) needs a model of its own. Injector kinds 3 to 6 are not checked at the top level, because the transmit checker has no allowance for them yet. An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The receive unit's planted fault `locked_kept_in_rx_reset` is caught again since a17ef19.
 8. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, so the transmit pair-to-pair skew budget rests on the data sheet, and its figures are marked as assumed (`doc/clocks.rst`).
 9. **The 176-stream release** has only been built as the pacer array alone (144.9 MHz out of context at 4e2c1f7, `runs/pacer_ooc.md`).
-10. **No release run yet.** The sign-off asks for the full-size runs from a clean checkout, together with the full-length rate runs in Verilator. `make full` at 188a047 met every clock on all four seeds of both variants without `--timing-allow-fail`, but in the working checkout with cached netlists. From a clean clone of acd8ff5 all eight runs met every clock and hold (`clk_lane` 87.54 to 100.72 MHz), but the run's shell comparison and crossing check had not finished when this was written (`runs/make_full_router1.md`). The full-length rate case needs a model of its own (known issue 7).
+10. **No release yet.** The sign-off asks for the full-size runs from a clean checkout, together with the full-length rate runs in Verilator. `make full` at 188a047 met every clock on all four seeds of both variants without `--timing-allow-fail`, but in the working checkout with cached netlists. From a clean clone of acd8ff5 `make full` passed in 126 min: all eight runs met every clock and hold (`clk_lane` 87.54 to 100.72 MHz), every shell matched the committed digests, and crossings passed (`runs/make_full_router1.md`); the rest of the release sign-off is open. The full-length rate case needs a model of its own (known issue 7).

@@ -151,4 +151,4 @@ In `make full` every other routed run (A seeds 3, 2, 5, 6 and B seeds 2, 5, 6) w
 | B seed 5 | 2,223 s | 96.86 MHz | 95.27 MHz | 90.85 MHz | +0.258 ns | packed |
 | B seed 6 | 1,901 s | 100.72 MHz | 95.46 MHz | 94.63 MHz | +0.258 ns | packed |
 
-All eight runs met every clock, hold included. A seed 2 finished routing at about 17:30; `make full` was still running its endpoint, shell and crossing steps when this record was committed, so their results for this clone are not recorded here. The figures differ from those at 188a047 (A seed 3 99.66 against 98.66 MHz); whether the placements are identical to those of 188a047 was not checked. Until those steps are read, the clean-checkout run that the sign-off asks of a release is not complete.
+All eight runs met every clock, hold included. `make full` ended without an error after 126 min 29 s: `summary.txt` 8 passed, 0 failed; every placement's shell equal to the committed lock; all seven shell comparisons with B seed 3 pass, each also against the committed `runs/shell_digest.json`, so this clone's shell matches the digests of the run at 188a047; crossings `RESULT: PASS` in both variants. The figures differ from those at 188a047 (A seed 3 99.66 against 98.66 MHz); whether the placements are identical to those of 188a047 was not checked. This is the full-size part of a release; the rest of the sign-off (full-length rate runs in Verilator among them) was not part of it.
