@@ -69,7 +69,7 @@ Each item has its reason and the record that shows it.
 
 1. **Full-size routing needs router1.** router2 routed only unlocked placements and left every locked placement at 297 overused wires or more after up to five hours, oscillating rather than falling (`runs/fixed_lock.md`, `runs/make_full_reference_b.md`). router1, the default since 188a047, routed every locked placement it was given: six trial routes and the eight runs of `make full`, in 24 to 102 minutes each (`runs/router1.md`, `runs/make_full_router1.md`). The slowest was A seed 2, whose placement had the highest wire demand of A's four seeds. `clk_lane` has 9.6% of margin in the worst of the eight (A seed 5, 85.60 MHz). The builders' state compare, the worst `clk_lane` path of a trial route (11.97 ns, 8 LUT levels), still waits for a second read address in the state memory.
 2. **nextpnr's `clk_lane` after placement does not predict the routed figure.** Every locked placement of 39c1368 gives `clk_lane` at or below 79.11 MHz, A seed 5 with the rows 67.21 MHz, yet router1 routed B seed 1 (79.11 MHz placed) at 88.28 MHz and A seed 5 at 83.53 MHz (`runs/fixed_lock.md`, `runs/router1.md`). The placed figure is an estimate from distance, and the seeds were ranked by wire demand instead.
-3. **Lock and floorplan.** Since 39367a9 every run of both variants is placed with the one committed lock, the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); the shell netlist of 39c1368 has the lock's digest and its locked placements read back equal to the lock (`runs/fixed_lock.md`). Since 8b510d7 the block RAM rows of `flow/floorplan.json` hold in both variants: on 39c1368 they lowered the demand of A's hottest 2% of tiles from 113.0 to 129.3 to 105.0 to 114.8, but with them the static placer did not converge on A seeds 1 and 4 (its overlap penalty grew by one each iteration), so `make full` runs seeds 3, 2, 5 and 6. Tighter shell regions and boxes for the builders' block RAMs stalled the placer the same way (`runs/lock_from_seeds.md`, `runs/fixed_lock.md`). Every locked placement of 39c1368 gives `clk_lane` at or below 79.11 MHz before routing, most likely a shell host path that had at least +2.17 ns of slack in the routed reference.
+3. **Lock and floorplan.** Since 39367a9 every run of both variants is placed with the one committed lock, the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7); the shell netlist of 39c1368 has the lock's digest and its locked placements read back equal to the lock (`runs/fixed_lock.md`). Since 8b510d7 the block RAM rows of `flow/floorplan.json` hold in both variants: on 39c1368 they lowered the demand of A's hottest 2% of tiles from 113.0 to 129.3 to 105.0 to 114.8, but with them the static placer did not converge on A seeds 1 and 4 (its overlap penalty grew by one each iteration), so `make full` runs seeds 3, 2, 5 and 6. Tighter shell regions and boxes for the builders' block RAMs stalled the placer the same way (`runs/lock_from_seeds.md`, `runs/fixed_lock.md`).
 4. **LUT sites above the estimate.** At aa2afd3 the variants count 52,645 and 52,267 LUT4 equivalents, 5.3% and 4.5% over 50,000 (at 5be3fc7 52,736 and 52,199, with 57,918 and 55,761 LUT sites after packing, `runs/lock_from_seeds.md`). The timing work added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
 5. **CI time.** A clean clone of ac997d9 passed in 8 min 42 s beside the synthesis runs, clones of 2502156, a98754f and 5713826 in 18 min 38 s, 17 min 8 s and 19 min 2 s beside seven to nine place-and-route runs, 342cec1 in 18 min 19 s beside three, aa2afd3 in 17 min 37 s beside none, be21468 in 23 min 15 s beside twelve and acd8ff5 in 20 min 23 s beside a synthesis run; the time depends on the machine's load (`runs/ci.md`).
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69, `opt_clean` runs on a thread pool and on the same input it sometimes removes the write ports of live memories, crashes or hangs. It removed the statistics store from the netlist of variant A at c5c6c7e, so every counter read 0 in the smoke case, and in repeated runs of the role's first pass it lost ten checker banks once and crashed once in nine runs (`tests/cases/opt_clean_threads/repeat.sh` shows it on twelve small memories). The synthesis flow, the top-level netlist and four-state builds and every CI step now run yosys on one thread (`YOSYS_MAX_THREADS=1`), which lengthened the coarse stage of the role's first pass from 80 to 84 s to 100 to 146 s in our runs, and synthesis stops when a memory is removed as never written. The smoke case passes on both netlists at 2930f28. Netlists made before 2930f28, including those of the place-and-route runs, were synthesized on the pool, and the out-of-context scripts still use it when run by hand (`runs/netlist_threads.md`).
