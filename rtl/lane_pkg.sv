@@ -6,15 +6,59 @@ package lane_pkg;
     return variant == 0 ? 20 : 80;
   endfunction
 
+  // Most streams of one client. In variant A, clients 0 to 15 carry a ninth
+  // stream and clients 16 to 19 carry eight.
   function automatic int per_client_of(input int variant);
+    return variant == 0 ? 9 : 2;
+  endfunction
+
+  function automatic int streams_of(input int variant);
+    return variant == 0 ? 176 : 160;
+  endfunction
+
+  // STREAM MEMBERSHIP
+  // Streams 0 to 159 are (s / 8, s mod 8) in A and (s / 2, s mod 2) in B.
+  // Stream 160 + c is the ninth stream (index 8) of client c in A.
+  localparam int BASE_STREAMS = 160;
+  localparam int INDEX_BITS   = 4;  // stream index within a client
+
+  function automatic int base_per_client_of(input int variant);
     return variant == 0 ? 8 : 2;
+  endfunction
+
+  function automatic int streams_in_client(input int variant, input int client);
+    return variant == 0 && client < streams_of(variant) - BASE_STREAMS ? 9 : base_per_client_of(variant);
+  endfunction
+
+  function automatic int client_of_stream(input int variant, input int stream);
+    return stream < BASE_STREAMS ? stream / base_per_client_of(variant) : stream - BASE_STREAMS;
+  endfunction
+
+  function automatic int index_of_stream(input int variant, input int stream);
+    return stream < BASE_STREAMS ? stream % base_per_client_of(variant) : base_per_client_of(variant);
+  endfunction
+
+  function automatic int stream_of(input int variant, input int client, input int index);
+    return index < base_per_client_of(variant) ? client * base_per_client_of(variant) + index
+                                               : BASE_STREAMS + client;
+  endfunction
+
+  // The same map on signals. Only clients 0 to 15 have index 8, so 160 + c
+  // is {4'b1010, c[3:0]} and the map is one select per bit.
+  function automatic logic [7:0] stream_number_of(input int variant, input logic [6:0] client,
+                                               input logic [INDEX_BITS-1:0] index);
+    if (variant != 0)
+      return {client, index[0]};
+    else if (index[3])
+      return {4'b1010, client[3:0]};
+    else
+      return {client[4:0], index[2:0]};
   endfunction
 
   function automatic int template_bytes_of(input int variant);
     return variant == 0 ? 128 : 64;
   endfunction
 
-  localparam int STREAMS         = 160;
   localparam int FRAME_DATA      = 10240;  // data cycles per frame
   localparam int MULTIFRAME      = 40;     // frames per multiframe
   localparam int LINK_FRAME      = 32;     // words per link frame

@@ -38,7 +38,7 @@ module lane_role
   localparam int WINDOW_RX_CALENDAR = 6;
   localparam int WINDOW_STATS       = 7;
 
-  assign build_word = {8'd1, 8'(PER_CLIENT), 8'(CLIENTS), VARIANT == 0 ? 8'h0A : 8'h0B};
+  assign build_word = {8'd2, 8'(PER_CLIENT), 8'(CLIENTS), VARIANT == 0 ? 8'h0A : 8'h0B};
 
   // RESET TREE
   // Every unit instance takes its reset from a flop of its own on each of its
@@ -141,12 +141,12 @@ module lane_role
 
   // PACERS
   logic [CLIENTS-1:0]      choice_valid;
-  logic [CLIENTS-1:0][2:0] choice_stream;
+  logic [CLIENTS-1:0][INDEX_BITS-1:0] choice_stream;
   logic [1:0]              take_valid;
   logic [1:0][6:0]         take_client;
-  logic [1:0][2:0]         take_stream;
+  logic [1:0][INDEX_BITS-1:0] take_stream;
 
-  pacer_array #(.CLIENTS(CLIENTS), .PER_CLIENT(PER_CLIENT)) pacers (
+  pacer_array #(.VARIANT(VARIANT)) pacers (
     .clk_lane, .rst(lane_reset[LANE_PACERS]),
     .reg_req(unit_req[WINDOW_PACER]), .reg_write(unit_write[WINDOW_PACER]), .reg_addr(unit_addr[WINDOW_PACER]),
     .reg_wdata(unit_wdata[WINDOW_PACER]),
@@ -242,7 +242,7 @@ module lane_role
   );
 
   // STATISTICS
-  stats #(.VARIANT(VARIANT)) statistics (
+  stats #(.VARIANT(VARIANT), .STREAMS(streams_of(VARIANT))) statistics (
     .clk_lane, .rst_lane(lane_reset[LANE_STATS]), .clk_rx, .rst_rx(rx_reset[RX_STATS]),
     .reg_req(unit_req[WINDOW_STATS]), .reg_write(unit_write[WINDOW_STATS]), .reg_addr(unit_addr[WINDOW_STATS]),
     .reg_wdata(unit_wdata[WINDOW_STATS]),

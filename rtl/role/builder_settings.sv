@@ -3,7 +3,7 @@ module builder_settings
   import lane_pkg::*;
 #(
   parameter int  VARIANT      = 0,
-  localparam int ADDRESS_BITS = $clog2(STREAMS * (template_bytes_of(VARIANT) / 8 + 1))
+  localparam int ADDRESS_BITS = $clog2(streams_of(VARIANT) * (template_bytes_of(VARIANT) / 8 + 1))
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -27,6 +27,7 @@ module builder_settings
   output logic [1:0]          start_allowed
 );
 
+  localparam int STREAMS        = streams_of(VARIANT);
   localparam int TEMPLATE_BYTES = template_bytes_of(VARIANT);
   localparam int TEMPLATE_WORDS = TEMPLATE_BYTES / 8;
   localparam int SETTINGS_BASE  = STREAMS * TEMPLATE_WORDS;

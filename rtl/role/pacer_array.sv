@@ -1,7 +1,8 @@
 // Stream pacers, their per-client choosers and the pacer register window.
-module pacer_array #(
-  parameter int CLIENTS    = 20,
-  parameter int PER_CLIENT = 8
+module pacer_array
+  import lane_pkg::*;
+#(
+  parameter int VARIANT = 0
 ) (
   input  logic                       clk_lane,
   input  logic                       rst,
@@ -16,21 +17,33 @@ module pacer_array #(
 
   input  logic [47:0]                time_count,
 
-  output logic [CLIENTS-1:0]         choice_valid,
-  output logic [CLIENTS-1:0][2:0]    choice_stream,
-  input  logic [1:0]                 take_valid,
-  input  logic [1:0][6:0]            take_client,
-  input  logic [1:0][2:0]            take_stream
+  output logic [slots_of(VARIANT)-1:0]                 choice_valid,
+  output logic [slots_of(VARIANT)-1:0][INDEX_BITS-1:0] choice_stream,
+  input  logic [1:0]                                   take_valid,
+  input  logic [1:0][6:0]                              take_client,
+  input  logic [1:0][INDEX_BITS-1:0]                   take_stream
 );
 
-  localparam int STREAMS = CLIENTS * PER_CLIENT;
-  localparam int GROUP   = 8;                              // streams per group
-  localparam int GROUPS  = (STREAMS + GROUP - 1) / GROUP;
+  localparam int CLIENTS    = slots_of(VARIANT);
+  localparam int STREAMS    = streams_of(VARIANT);
+  localparam int GROUP      = 8;                           // streams per group below stream 160
+  localparam int GROUPS     = BASE_STREAMS / GROUP;
   localparam int SPAN    = 4;                              // groups per span of the take check and load copies
   localparam int SPANS   = (GROUPS + SPAN - 1) / SPAN;
 
   if (STREAMS > 256 || CLIENTS > 128) begin : g_size_check
     $error("stream numbers must fit 8 bits and client numbers 7 bits");
+  end
+
+  // A ninth stream joins the group of its client's first stream.
+  function automatic int group_of(input int stream);
+    return stream_of(VARIANT, client_of_stream(VARIANT, stream), 0) / GROUP;
+  endfunction
+
+  for (genvar s = BASE_STREAMS; s < STREAMS; s++) begin : g_ninth_check
+    if (group_of(s) != s - BASE_STREAMS) begin : g_bad
+      $error("the take check expects stream 160 + g in group g");
+    end
   end
 
   localparam logic [15:0] ADDR_SHADOW_N     = 16'hF000;
@@ -129,22 +142,28 @@ module pacer_array #(
   end
 
   // STREAM SELECT
-  // Every group registers its own match of the upper target bits and a copy
-  // of the lower three, so each select flop is one LUT from a group copy.
+  // Every group registers its own match of the upper target bits, a copy of
+  // the lower three and a match of its ninth stream, so each select flop is
+  // one LUT from a group copy.
   logic [GROUPS-1:0]      target_in_group;
   logic [GROUPS-1:0][2:0] target_low_group;
+  logic [GROUPS-1:0]      target_ninth_group;
   logic [STREAMS-1:0]     select;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_target
     (* keep *) always_ff @(posedge clk_lane) begin
-      target_in_group[g]  <= target[7:3] == 5'(g);
-      target_low_group[g] <= target[2:0];
+      target_in_group[g]    <= target[7:3] == 5'(g);
+      target_low_group[g]   <= target[2:0];
+      target_ninth_group[g] <= target == 8'(BASE_STREAMS + g);
     end
   end
 
   always_ff @(posedge clk_lane)
     for (int s = 0; s < STREAMS; s++)
-      select[s] <= target_in_group[s / GROUP] && target_low_group[s / GROUP] == 3'(s % GROUP);
+      if (s < BASE_STREAMS)
+        select[s] <= target_in_group[s / GROUP] && target_low_group[s / GROUP] == 3'(s % GROUP);
+      else
+        select[s] <= target_ninth_group[group_of(s)];
 
   // CONTROL
   logic        do_commit;             // divider busy for a commit
@@ -436,7 +455,7 @@ module pacer_array #(
   // it, and the chooser's hold-off counts from the landing.
   logic [GROUPS-1:0][1:0]      take_valid_group;
   logic [GROUPS-1:0][1:0][6:0] take_client_group;
-  logic [GROUPS-1:0][1:0][2:0] take_stream_group;
+  logic [GROUPS-1:0][1:0][INDEX_BITS-1:0] take_stream_group;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_take_input
     (* keep *) always_ff @(posedge clk_lane)
@@ -462,31 +481,32 @@ module pacer_array #(
   always_ff @(posedge clk_lane)
     for (int s = 0; s < STREAMS; s++)
       for (int p = 0; p < 2; p++)
-        if (rst_group[s / GROUP])
+        if (rst_group[group_of(s)])
           take_named[p][s] <= 1'b0;
         else
-          take_named[p][s] <= take_valid_group[s / GROUP][p]
-                           && take_client_group[s / GROUP][p] == 7'(s / PER_CLIENT)
-                           && take_stream_group[s / GROUP][p] == 3'(s % PER_CLIENT);
+          take_named[p][s] <= take_valid_group[group_of(s)][p]
+                           && take_client_group[group_of(s)][p] == 7'(client_of_stream(VARIANT, s))
+                           && take_stream_group[group_of(s)][p] == INDEX_BITS'(index_of_stream(VARIANT, s));
 
   always_comb
     for (int p = 0; p < 2; p++)
       for (int s = 0; s < STREAMS; s++)
-        take_lands[p][s] = take_named[p][s] && holding[s] && choice_valid[s / PER_CLIENT];
+        take_lands[p][s] = take_named[p][s] && holding[s] && choice_valid[client_of_stream(VARIANT, s)];
 
   // The offer gates the hit last, so the loop from choice_valid back to
   // itself passes a single LUT before the chooser.
   always_comb
     for (int c = 0; c < CLIENTS; c++) begin
       take_held[c] = 1'b0;
-      for (int s = c * PER_CLIENT; s < (c + 1) * PER_CLIENT; s++)
-        take_held[c] |= (take_named[0][s] || take_named[1][s]) && holding[s];
+      for (int k = 0; k < streams_in_client(VARIANT, c); k++)
+        take_held[c] |= (take_named[0][stream_of(VARIANT, c, k)] || take_named[1][stream_of(VARIANT, c, k)])
+                        && holding[stream_of(VARIANT, c, k)];
       take_hit[c] = take_held[c] && choice_valid[c];
     end
 
   always_ff @(posedge clk_lane)
     for (int s = 0; s < STREAMS; s++)
-      if (rst_group[s / GROUP])
+      if (rst_group[group_of(s)])
         for (int p = 0; p < 2; p++)
           take_landed[p][s] <= 1'b0;
       else
@@ -511,9 +531,11 @@ module pacer_array #(
       else
         for (int p = 0; p < 2; p++) begin
           group_landed[p][g] <= 1'b0;
-          for (int s = g * GROUP; s < (g + 1) * GROUP && s < STREAMS; s++)
+          for (int s = g * GROUP; s < (g + 1) * GROUP; s++)
             if (take_landed[p][s])
               group_landed[p][g] <= 1'b1;
+          if (BASE_STREAMS + g < STREAMS && take_landed[p][(BASE_STREAMS + g) % STREAMS])
+            group_landed[p][g] <= 1'b1;
         end
 
   always_ff @(posedge clk_lane)
@@ -529,11 +551,14 @@ module pacer_array #(
       take_asked <= {take_asked[3:0], take_valid};
     end
 
+  // A take error in the cycle of a clear is kept, so the clear loses.
   always_ff @(posedge clk_lane)
-    if (rst_control || (state == DECODE && req_write && hit_global))
+    if (rst_control)
       take_error <= 1'b0;
     else if ((take_asked[4][0] && span_landed[0] == '0) || (take_asked[4][1] && span_landed[1] == '0))
       take_error <= 1'b1;
+    else if (state == DECODE && req_write && hit_global)
+      take_error <= 1'b0;
 
   // COMMIT AND RUN COPIES
   // The shadows and the commit word are steady for the whole divide, so
@@ -617,7 +642,7 @@ module pacer_array #(
   logic [STREAMS-1:0][19:0] status;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-    localparam int G = s / GROUP;
+    localparam int G = group_of(s);
 
     pacer_stream u_stream (
       .clk_lane,
@@ -641,11 +666,21 @@ module pacer_array #(
 
   // CHOOSERS
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
-    pacer_chooser #(.PER_CLIENT(PER_CLIENT)) u_chooser (
+    localparam int COUNT = streams_in_client(VARIANT, c);
+
+    logic [COUNT-1:0]       member_holding;
+    logic [COUNT-1:0][15:0] member_deadline;
+
+    for (genvar k = 0; k < COUNT; k++) begin : g_member
+      assign member_holding[k]  = holding[stream_of(VARIANT, c, k)];
+      assign member_deadline[k] = deadline[stream_of(VARIANT, c, k)];
+    end
+
+    pacer_chooser #(.PER_CLIENT(COUNT)) u_chooser (
       .clk_lane,
-      .rst           (rst_group[c * PER_CLIENT / GROUP]),
-      .holding       (holding[c*PER_CLIENT +: PER_CLIENT]),
-      .deadline      (deadline[c*PER_CLIENT +: PER_CLIENT]),
+      .rst           (rst_group[group_of(stream_of(VARIANT, c, 0))]),
+      .holding       (member_holding),
+      .deadline      (member_deadline),
       .take          (take_hit[c]),
       .choice_valid  (choice_valid[c]),
       .choice_stream (choice_stream[c])
@@ -671,7 +706,7 @@ module pacer_array #(
   always_comb begin
     client_any = '0;
     for (int s = 0; s < STREAMS; s++)
-      client_any[s / PER_CLIENT] = client_any[s / PER_CLIENT] | status_gated[s];
+      client_any[client_of_stream(VARIANT, s)] = client_any[client_of_stream(VARIANT, s)] | status_gated[s];
     status_any = '0;
     for (int c = 0; c < CLIENTS; c++)
       status_any = status_any | client_status[c];

@@ -1,37 +1,46 @@
 // Earliest-deadline choice among the streams of one client.
-module pacer_chooser #(
+module pacer_chooser
+  import lane_pkg::*;
+#(
   parameter int PER_CLIENT = 8
 ) (
-  input  logic                       clk_lane,
-  input  logic                       rst,
+  input  logic                        clk_lane,
+  input  logic                        rst,
 
-  input  logic [PER_CLIENT-1:0]      holding,
+  input  logic [PER_CLIENT-1:0]       holding,
   input  logic [PER_CLIENT-1:0][15:0] deadline,
-  input  logic                       take,
+  input  logic                        take,
 
-  output logic                       choice_valid,
-  output logic [2:0]                 choice_stream
+  output logic                        choice_valid,
+  output logic [INDEX_BITS-1:0]       choice_stream
 );
 
   localparam int LEVELS = $clog2(PER_CLIENT);
+  localparam int LEAVES = 1 << LEVELS;
 
-  if (PER_CLIENT < 2 || PER_CLIENT > 8 || (1 << LEVELS) != PER_CLIENT) begin : g_size_check
-    $error("PER_CLIENT must be 2, 4 or 8");
+  if (PER_CLIENT < 2 || PER_CLIENT > 9) begin : g_size_check
+    $error("PER_CLIENT must be 2 to 9");
   end
 
   // TOURNAMENT
   // A key is {no credit, deadline}, so a stream without credit loses every
   // comparison and the smaller key wins. Equal keys go to the lower index.
-  logic [16:0] key   [LEVELS+1][PER_CLIENT];
-  logic [2:0]  index [LEVELS+1][PER_CLIENT];
+  // Leaves past the last stream hold the largest key, so they never win and
+  // synthesis removes their comparisons.
+  logic [16:0]           key   [LEVELS+1][LEAVES];
+  logic [INDEX_BITS-1:0] index [LEVELS+1][LEAVES];
 
-  for (genvar s = 0; s < PER_CLIENT; s++) begin : g_leaf
-    assign key[0][s]   = {~holding[s], deadline[s]};
-    assign index[0][s] = 3'(s);
+  for (genvar s = 0; s < LEAVES; s++) begin : g_leaf
+    if (s < PER_CLIENT) begin : g_stream
+      assign key[0][s] = {~holding[s], deadline[s]};
+    end else begin : g_empty
+      assign key[0][s] = '1;
+    end
+    assign index[0][s] = INDEX_BITS'(s);
   end
 
   for (genvar level = 0; level < LEVELS - 1; level++) begin : g_level
-    for (genvar node = 0; node < (PER_CLIENT >> (level + 1)); node++) begin : g_node
+    for (genvar node = 0; node < (LEAVES >> (level + 1)); node++) begin : g_node
       logic pick_upper;
 
       assign pick_upper = key[level][2*node+1] < key[level][2*node];
@@ -52,19 +61,19 @@ module pacer_chooser #(
   // then until the decremented count has passed every level are blocked,
   // so a stale choice is never offered.
   logic       pick_upper;
-  logic [1:0] holdoff;
+  logic [2:0] holdoff;
   logic       blocked;
 
   assign pick_upper = key[LEVELS-1][1] < key[LEVELS-1][0];
-  assign blocked    = take || holdoff != 2'd0;
+  assign blocked    = take || holdoff != 3'd0;
 
   always_ff @(posedge clk_lane)
     if (rst)
       holdoff <= '0;
     else if (take)
-      holdoff <= 2'(LEVELS);
-    else if (holdoff != 2'd0)
-      holdoff <= holdoff - 2'd1;
+      holdoff <= 3'(LEVELS);
+    else if (holdoff != 3'd0)
+      holdoff <= holdoff - 3'd1;
 
   always_ff @(posedge clk_lane)
     if (rst) begin

@@ -161,17 +161,22 @@ module pacer_stream (
       rated   <= 1'b1;
     end
 
+  // An event in the cycle of a clear sets its flag, so the clear loses.
   always_ff @(posedge clk_lane)
-    if (rst_stream || clear)
+    if (rst_stream)
       refused <= 1'b0;
     else if (refuse)
       refused <= 1'b1;
+    else if (clear)
+      refused <= 1'b0;
 
   always_ff @(posedge clk_lane)
-    if (rst_stream || clear)
+    if (rst_stream)
       overflow <= 1'b0;
     else if (lost)
       overflow <= 1'b1;
+    else if (clear)
+      overflow <= 1'b0;
 
   assign status = {rated, overflow, refused, enabled, peak, count};
 

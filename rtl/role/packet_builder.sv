@@ -5,7 +5,7 @@ module packet_builder
   parameter int  VARIANT    = 0,
   parameter int  STATE_BITS = 33,
   localparam int CLIENTS      = slots_of(VARIANT),
-  localparam int ADDRESS_BITS = $clog2(STREAMS * (template_bytes_of(VARIANT) / 8 + 1)),
+  localparam int ADDRESS_BITS = $clog2(streams_of(VARIANT) * (template_bytes_of(VARIANT) / 8 + 1)),
   localparam int GROUP_BITS   = CHOICE_GROUP_BITS,
   localparam int GROUPS       = (CLIENTS + (1 << GROUP_BITS) - 1) >> GROUP_BITS
 ) (
@@ -20,10 +20,10 @@ module packet_builder
   input  logic [65:0]                   overhead_block,
 
   input  logic [CLIENTS-1:0]            choice_valid,
-  input  logic [CLIENTS-1:0][2:0]       choice_stream,
+  input  logic [CLIENTS-1:0][INDEX_BITS-1:0] choice_stream,
   output logic                          take_valid,
   output logic [6:0]                    take_client,
-  output logic [2:0]                    take_stream,
+  output logic [INDEX_BITS-1:0]         take_stream,
 
   input  logic                          state_valid,      // read at the schedule, one cycle later
   input  logic [STATE_BITS-1:0]         state_read,
@@ -69,11 +69,10 @@ module packet_builder
   output logic [6:0]                    block_client
 );
 
-  localparam int PER_CLIENT     = per_client_of(VARIANT);
+  localparam int STREAMS        = streams_of(VARIANT);
   localparam int TEMPLATE_BYTES = template_bytes_of(VARIANT);
   localparam int TEMPLATE_WORDS = TEMPLATE_BYTES / 8;
   localparam int SETTINGS_BASE  = STREAMS * TEMPLATE_WORDS;
-  localparam int STREAM_SHIFT   = $clog2(PER_CLIENT);
   localparam int WORD_SHIFT     = $clog2(TEMPLATE_WORDS);
   localparam int CLIENT_BITS    = $clog2(CLIENTS);
 
@@ -87,7 +86,7 @@ module packet_builder
 
   typedef struct packed {
     logic [1:0]  phase;
-    logic [2:0]  stream;     // index within the client
+    logic [3:0]  stream;     // index within the client
     logic        corrupt;    // flip FCS bit 0
     logic [13:0] remaining;  // frame bytes from this block on, L - 8k
     logic [7:0]  header;     // template bytes from this block on
@@ -224,9 +223,9 @@ module packet_builder
   localparam int GROUP_SLOTS = 1 << HIGH_BITS;
 
   logic [GROUP_SLOTS*GROUP_SIZE-1:0]      padded_valid;
-  logic [GROUP_SLOTS*GROUP_SIZE-1:0][2:0] padded_stream;
+  logic [GROUP_SLOTS*GROUP_SIZE-1:0][INDEX_BITS-1:0] padded_stream;
   logic [GROUP_SLOTS-1:0]                 read_group_choice;
-  logic [GROUP_SLOTS-1:0][2:0]            read_group_stream;
+  logic [GROUP_SLOTS-1:0][INDEX_BITS-1:0]            read_group_stream;
   logic [HIGH_BITS-1:0]                   read_group;
   logic [GROUP_SLOTS-1:0][GROUP_BITS-1:0] group_index;
 
@@ -263,7 +262,7 @@ module packet_builder
   logic          fetch_active;
   logic [6:0]    fetch_client;
   logic          fetch_choice;
-  logic [2:0]    fetch_choice_stream;
+  logic [INDEX_BITS-1:0] fetch_choice_stream;
   client_state_t fetch_state;
   logic [95:0]   fetch_signature;
   logic [1:0]    fetch_from_current;   // forwarding selects, one-hot with the next
@@ -329,8 +328,8 @@ module packet_builder
   logic [7:0] choice_number;   // of the stream the pacer offers
 
   assign in_packet     = fetch_kind == KIND_DATA || fetch_kind == KIND_TERMINATE;
-  assign stream_number = 8'((32'(fetch_client) << STREAM_SHIFT) + 32'(state.stream & 3'(PER_CLIENT - 1)));
-  assign choice_number = 8'((32'(fetch_client) << STREAM_SHIFT) + 32'(fetch_choice_stream & 3'(PER_CLIENT - 1)));
+  assign stream_number = stream_number_of(VARIANT, fetch_client, state.stream);
+  assign choice_number = stream_number_of(VARIANT, fetch_client, fetch_choice_stream);
 
   // SETTINGS AND TEMPLATE READ
   // The word is addressed from the forwarded state, so neither memory output
@@ -371,7 +370,7 @@ module packet_builder
   logic [2:0]    decide_kind;
   logic [6:0]    decide_client;
   logic          decide_choice;
-  logic [2:0]    decide_choice_stream;
+  logic [INDEX_BITS-1:0] decide_choice_stream;
   logic [7:0]    decide_choice_number;
   client_state_t decide_next;
   logic [13:0]   decide_remaining;

@@ -544,7 +544,7 @@ module rx_checker
 
   assign latency           = sum_elapsed - 48'(sum_duration);
   assign latency_saturated = latency[47] ? 32'h0 : |latency[46:32] ? 32'hFFFF_FFFF : latency[31:0];
-  assign signature_ok      = sum_shape_ok && sum_check_crc == sum_check && sum_stream < 16'(STREAMS);
+  assign signature_ok      = sum_shape_ok && sum_check_crc == sum_check && sum_stream < 16'(streams_of(VARIANT));
 
   always_ff @(posedge clk_rx or posedge rst_rx)
     if (rst_rx) begin

@@ -4,7 +4,7 @@ module tx_builders
 #(
   parameter int  VARIANT = 0,
   localparam int CLIENTS      = slots_of(VARIANT),
-  localparam int ADDRESS_BITS = $clog2(STREAMS * (template_bytes_of(VARIANT) / 8 + 1))
+  localparam int ADDRESS_BITS = $clog2(streams_of(VARIANT) * (template_bytes_of(VARIANT) / 8 + 1))
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -24,10 +24,10 @@ module tx_builders
   input  logic [131:0]            oh_blocks,
 
   input  logic [CLIENTS-1:0]      choice_valid,
-  input  logic [CLIENTS-1:0][2:0] choice_stream,
+  input  logic [CLIENTS-1:0][INDEX_BITS-1:0] choice_stream,
   output logic [1:0]              take_valid,
   output logic [1:0][6:0]         take_client,
-  output logic [1:0][2:0]         take_stream,
+  output logic [1:0][INDEX_BITS-1:0] take_stream,
 
   output logic [1:0]              tx_start_valid,
   output logic [1:0][7:0]         tx_start_stream,
@@ -41,7 +41,7 @@ module tx_builders
 );
 
   localparam int    CLIENT_BITS    = $clog2(CLIENTS);
-  localparam int    STATE_BITS     = 33;  // without the CRC
+  localparam int    STATE_BITS     = 34;  // without the CRC
   localparam int    SIGNATURE_BITS = 96;
   localparam string STATE_STYLE    = VARIANT == 0 ? "distributed" : "block";
 

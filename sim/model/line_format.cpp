@@ -10,7 +10,9 @@ Variant Variant::make(int variant, int data_cycles) {
   Variant result;
   result.variant = variant;
   result.slots = variant == 0 ? 20 : 80;
-  result.per_client = variant == 0 ? 8 : 2;
+  result.per_client = variant == 0 ? 9 : 2;
+  result.base_per_client = variant == 0 ? 8 : 2;
+  result.stream_count = variant == 0 ? 176 : 160;
   result.template_bytes = variant == 0 ? 128 : 64;
   result.data_cycles = data_cycles;
   return result;

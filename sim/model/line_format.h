@@ -8,7 +8,8 @@
 
 namespace lane {
 
-constexpr int STREAMS = 160;
+constexpr int MAX_STREAMS = 176;  // size of per-stream tables; a variant has streams()
+constexpr int BASE_STREAMS = 160;
 constexpr int MULTIFRAME = 40;
 constexpr int LINK_FRAME = 32;
 constexpr int PAIRS = 19;
@@ -34,16 +35,32 @@ constexpr uint8_t CLOCK_WORD = 0x63;  // 1100011
 struct Variant {
   int variant = 0;
   int slots = 20;
-  int per_client = 8;
+  int per_client = 9;       // most streams of one client
+  int base_per_client = 8;  // streams of a client below stream 160
+  int stream_count = 176;
   int template_bytes = 128;
   int data_cycles = 10240;
 
   static Variant make(int variant, int data_cycles);
   int clients() const { return slots; }
+  int streams() const { return stream_count; }
   int frame_cycles() const { return data_cycles + 1; }
   int slot_of(int data_cycle, int position) const { return (2 * data_cycle + position) % slots; }
-  int client_of_stream(int stream) const { return stream / per_client; }
-  int first_stream(int client) const { return client * per_client; }
+
+  // Streams below 160 are (s / base_per_client, s mod base_per_client), and
+  // stream 160 + c is index base_per_client of client c.
+  int streams_in_client(int client) const {
+    return client < stream_count - BASE_STREAMS ? base_per_client + 1 : base_per_client;
+  }
+  int client_of_stream(int stream) const {
+    return stream < BASE_STREAMS ? stream / base_per_client : stream - BASE_STREAMS;
+  }
+  int index_of_stream(int stream) const {
+    return stream < BASE_STREAMS ? stream % base_per_client : base_per_client;
+  }
+  int stream_of(int client, int index) const {
+    return index < base_per_client ? client * base_per_client + index : BASE_STREAMS + client;
+  }
   std::string name() const { return variant == 0 ? "A" : "B"; }
 };
 
