@@ -210,7 +210,9 @@ Register map
      - statistics
      - lane
 
-Windows 0x0004_0000 and 0x0008_0000 to 0xFFFF_0000 hold no unit and answer a unit error. The pacer window is specified in :doc:`pacing`, section "Register window".
+Windows 0x0004_0000 and 0x0008_0000 to 0xFFFF_0000 hold no unit and answer a unit error. The pacer window is specified in :doc:`pacing`, section "Register window". Its stream registers fill offsets 0x0000 to 0x0AFF in variant A and 0x0000 to 0x09FF in B, and ``COMMIT`` takes streams 0 to 175 in A and 0 to 159 in B.
+
+Streams are numbered 0 to ``STREAMS`` - 1, which is 175 in variant A and 159 in B, and belong to their clients by the map of :doc:`specification`, section "Streams". A stream number of ``STREAMS`` or more names no register.
 
 Every register is 32 bits. These rules hold in every window unless its table says otherwise:
 
@@ -241,8 +243,8 @@ Shell
    * - 0x0004
      - BUILD
      - R
-     - 0x0108_140A in A, 0x0102_500B in B
-     - [7:0] 0x0A or 0x0B for the variant, [15:8] clients, [23:16] streams per client, [31:24] format version 1
+     - 0x0209_140A in A, 0x0202_500B in B
+     - [7:0] 0x0A or 0x0B for the variant, [15:8] clients, [23:16] most streams of one client, [31:24] format version 2
    * - 0x0008
      - SCRATCH
      - R/W
@@ -384,7 +386,7 @@ Packet builders
      - 0, not reset
      - template bytes 4w to 4w + 3, byte 4w in bits 7:0
 
-Stream s runs from 0 to 159. The values in the Reset column are loaded at configuration, and no reset changes the settings, templates or sequence numbers. ``SEQ`` has no defined value until it is written, so the host writes it before it enables the stream. A ``LENGTH`` or ``HEADER_LENGTH`` write whose whole 32-bit value is out of range or would break H <= L - 22 with the stream's other setting answers a unit error and changes nothing. With the configured L = 64, a header of more than 42 bytes therefore needs ``LENGTH`` raised first.
+Stream s runs from 0 to ``STREAMS`` - 1. The settings fill offsets 0x0000 to 0x0AFF in variant A and 0x0000 to 0x09FF in B. The templates take ``STREAMS`` x ``TEMPLATE_BYTES`` bytes from 0x8000, which is 176 x 128 bytes up to 0xD7FF in A and 160 x 64 bytes up to 0xA7FF in B. The values in the Reset column are loaded at configuration, and no reset changes the settings, templates or sequence numbers. ``SEQ`` has no defined value until it is written, so the host writes it before it enables the stream. A ``LENGTH`` or ``HEADER_LENGTH`` write whose whole 32-bit value is out of range or would break H <= L - 22 with the stream's other setting answers a unit error and changes nothing. With the configured L = 64, a header of more than 42 bytes therefore needs ``LENGTH`` raised first.
 
 Stream settings may be written at any time. ``LENGTH`` and ``HEADER_LENGTH`` are taken when a packet starts, so a packet under way keeps the values it started with. A write to ``SEQ`` in the same cycle as a packet start of that stream gives the packet the old number and leaves the written number for the next packet. A template write while a packet of that stream is under way can change the bytes of that packet from its next block, so templates should be written while the stream is idle.
 
@@ -529,7 +531,7 @@ Statistics
      - LATENCY_MIN (low word), LATENCY_MAX (high word)
      -
 
-Stream s runs from 0 to 159 and client c from 0 to the client count minus one. Every counter is 64 bits and wraps. ``LATENCY_SUM`` adds each counted packet's latency in lane cycles, saturated at 0xFFFF_FFFF per packet, and ``LATENCY_MIN`` and ``LATENCY_MAX`` are 32 bits each and read 0 until the row's first counted packet. A client counter adds the 16-bit counts of its client's reports. What each counter counts is given in :doc:`statistics`.
+Stream s runs from 0 to ``STREAMS`` - 1 and client c from 0 to the client count minus one. Stream rows fill offsets 0x0000 to 0x2BFF in variant A and 0x0000 to 0x27FF in B, and client rows 0x8000 to 0x827F in A and 0x8000 to 0x89FF in B. Every counter is 64 bits and wraps. ``LATENCY_SUM`` adds each counted packet's latency in lane cycles, saturated at 0xFFFF_FFFF per packet, and ``LATENCY_MIN`` and ``LATENCY_MAX`` are 32 bits each and read 0 until the row's first counted packet. A client counter adds the 16-bit counts of its client's reports. What each counter counts is given in :doc:`statistics`.
 
 Reading the low word of counter 0 of a row latches the whole row and returns that word, and every other word of that row is read from the latch, so no 64-bit value tears between two reads. The latch keeps its values through later updates of the row and through a clear of it, until the next latching read. A read of another word of a row that is not latched answers a unit error. Writing the low word of counter 0 clears the row, its sequence window included, and a write to any other word of a row answers a unit error. A latching read or a row clear is answered when its row has passed the counter pipeline, at most 21 cycles after the request reaches the unit.
 
@@ -560,8 +562,8 @@ Host accesses never meet one another. The bridge runs one command at a time and 
    * - a receive calendar write and a receive calendar switch
      - the calendar in use seen by the register window lags the receiver by up to about a dozen lane cycles, so a write to the calendar that is just coming into use can be accepted and is used from the cycle it lands. A write to the calendar that a switch is armed to is accepted and takes part in the switch.
    * - a pacer ``STATUS`` write and a credit lost at 255 in the same cycle
-     - ``OVERFLOW`` stays clear and the peak reads 255
+     - the event wins, so ``OVERFLOW`` is set and the peak reads 255
    * - a ``GLOBAL_STATUS`` write and a take error in the same cycle
-     - ``TAKE_ERROR`` stays clear, and that error is not shown
+     - the event wins, so ``TAKE_ERROR`` is set
 
 The outcomes of stream setting writes that meet a packet start are given under "Packet builders" above, those of commits and runs that meet credits and takes in :doc:`pacing`, and those of the statistics in :doc:`statistics`.

@@ -3,27 +3,33 @@ Pacing
 
 Every stream has a pacer that turns its programmed rate into credits, and every client has a chooser that offers one of its streams holding a credit to the packet builders. A credit lets the stream start one packet. The pacers, the choosers and the pacer register window make up ``pacer_array``, which runs on ``clk_lane`` with the active-high reset ``rst``. Rates are exact in lane cycles, and rate accuracy is judged against ``clk_lane``.
 
-Stream *s* belongs to client *s* / ``PER_CLIENT`` and has index *s* mod ``PER_CLIENT`` within it.
+The unit takes one parameter, ``VARIANT``, and sizes itself from it. Streams belong to clients by the map of :doc:`specification`, section "Streams", so client *c* of variant A has nine streams (8 *c* to 8 *c* + 7 and 160 + *c*) for *c* below 16 and eight from client 16 on.
 
 .. list-table::
    :header-rows: 1
 
-   * - Parameter
+   * - Figure
      - Variant A
      - Variant B
      - Limit
    * - ``CLIENTS``
-     - 20 (22 at 176 streams)
+     - 20
      - 80
      - 128
-   * - ``PER_CLIENT``
-     - 8
-     - 2
-     - 2, 4 or 8
-   * - ``STREAMS`` = ``CLIENTS`` x ``PER_CLIENT``
-     - 160 (176)
+   * - ``STREAMS``
+     - 176
      - 160
      - 256
+   * - streams of one client
+     - 9 (clients 0 to 15) or 8
+     - 2
+     - 2 to 9
+   * - groups
+     - 20
+     - 20
+     -
+
+The streams are placed in 20 groups in both variants. Group *g* holds streams 8 *g* to 8 *g* + 7 and, in variant A for *g* below 16, stream 160 + *g*. A group is therefore the streams of one client in variant A and of four clients in B. Each group has its own copies of the reset, the takes and the register pulses (see `Resources`_).
 
 Ports
 -----
@@ -49,10 +55,10 @@ Ports
    * - ``choice_valid[CLIENTS-1:0]``
      - out
      - client *c* offers a stream, registered
-   * - ``choice_stream[CLIENTS-1:0][2:0]``
+   * - ``choice_stream[CLIENTS-1:0][3:0]``
      - out
-     - index of the offered stream within client *c*, registered (only bit 0 is used in variant B)
-   * - ``take_valid[1:0]``, ``take_client[1:0][6:0]``, ``take_stream[1:0][2:0]``
+     - index of the offered stream within client *c*, 0 to 8 in variant A and 0 or 1 in B, registered
+   * - ``take_valid[1:0]``, ``take_client[1:0][6:0]``, ``take_stream[1:0][3:0]``
      - in
      - the builder at position *p* started a packet of stream ``take_stream[p]`` of client ``take_client[p]``
 
@@ -83,16 +89,16 @@ The deadline count is the number of lane cycles until the stream's next credit, 
 Chooser
 -------
 
-The chooser of a client offers, among its streams that hold at least one credit, the one with the smallest deadline count. Equal counts go to the lower index. The comparison is a tournament of ``LEVELS`` = log2(``PER_CLIENT``) registered levels (3 in variant A, 1 in variant B). The offer in cycle *k* is the winner among the counts and deadlines of cycle *k* - ``LEVELS``, so a credit in cycle *t* can be offered from cycle *t* + 2 + ``LEVELS``. That is cycle *t* + 5 in variant A and *t* + 3 in variant B, inside the eight cycles the builders allow.
+The chooser of a client offers, among its streams that hold at least one credit, the one with the smallest deadline count. Equal counts go to the lower index. The comparison is a tournament of ``LEVELS`` = ceil(log2 *n*) registered levels for a client of *n* streams: 4 for the nine-stream clients of variant A, 3 for its eight-stream clients and 1 in variant B. A nine-stream tournament is padded to 16 leaves, and the empty leaves hold the largest key and never win, so the ninth stream meets the winner of the other eight in the fourth level. The offer in cycle *k* is the winner among the counts and deadlines of cycle *k* - ``LEVELS``, so a credit in cycle *t* can be offered from cycle *t* + 2 + ``LEVELS``. That is cycle *t* + 6 for a nine-stream client, *t* + 5 for an eight-stream client and *t* + 3 in variant B, inside the eight cycles the builders allow.
 
 A take raised in cycle *t* lands in cycle *t* + 2 and lowers ``choice_valid`` for that client in cycles *t* + 3 to *t* + ``LEVELS`` + 3. From cycle *t* + ``LEVELS`` + 4 the offer reflects the decremented count. ``choice_stream`` is undefined while ``choice_valid`` is low.
 
 Takes
 -----
 
-``take_valid[p]`` in cycle *t* means that the builder at position *p* started a packet of client ``take_client[p]`` with stream ``take_stream[p]``, the index within the client that ``choice_stream`` offered when the builder sampled it a few cycles earlier. The take names its stream because the offer can move to another stream between the sample and the take. The builders are placed across the die, so every group of eight streams registers the take inputs, and every stream then registers whether the take names it. The take is judged in its landing cycle *t* + 2. It lands if the client's ``choice_valid`` is high in cycle *t* + 2 and the named stream holds a credit then, and the pacer decrements that stream's count. Both positions can take in one cycle for different clients, and the builders never take one client twice within 16 cycles.
+``take_valid[p]`` in cycle *t* means that the builder at position *p* started a packet of client ``take_client[p]`` with stream ``take_stream[p]``, the index within the client that ``choice_stream`` offered when the builder sampled it a few cycles earlier. The take names its stream because the offer can move to another stream between the sample and the take. The builders are placed across the die, so every group registers the take inputs, and every stream then registers whether the take names it. The take is judged in its landing cycle *t* + 2. It lands if the client's ``choice_valid`` is high in cycle *t* + 2 and the named stream holds a credit then, and the pacer decrements that stream's count. Both positions can take in one cycle for different clients, and the builders never take one client twice within 16 cycles.
 
-A take that does not land, for a client whose ``choice_valid`` is low, a stream with no credit or a client number past the last client, changes no count and sets the sticky ``TAKE_ERROR`` bit a few cycles later.
+A take that does not land, for a client whose ``choice_valid`` is low, a stream with no credit, an index that names no stream of the client or a client number past the last client, changes no count and sets the sticky ``TAKE_ERROR`` bit a few cycles later.
 
 No credit is taken twice, whatever the builders' delay from sample to take. Let a take of client *c* land in cycle *L*.
 
@@ -102,7 +108,7 @@ No credit is taken twice, whatever the builders' delay from sample to take. Let 
 
 The compare register moved the landing one cycle later relative to the raise, but both guards are counted from the landing and use the count and ``choice_valid`` of the landing cycle itself. The chooser's hold-off starts from the landing in the same cycle (the hit is ``choice_valid`` and a held, named stream, without a register), which covers *L* + 1, and the count covers every later landing. The guard therefore does not depend on the delay from the raise. The testbench check ``take_once`` takes a stream that holds exactly one credit and names it again 1 to ``LEVELS`` + 6 cycles later, and the second take must leave the count at 0 and set ``TAKE_ERROR``.
 
-In normal traffic none of this is reached. The previous take of a client was raised at least 16 cycles earlier and its hold-off ended at most ``LEVELS`` + 4 cycles after it, 7 in variant A. A builder samples the offer four cycles before it raises the take, so it always samples an offer that includes every earlier take. The named stream then still holds the credit at the landing, because only takes of the same client remove credits. Two takes of one client in one cycle, one from each position, are outside this contract, and the count then falls by one without a flag.
+In normal traffic none of this is reached. The previous take of a client was raised at least 16 cycles earlier and its hold-off ended at most ``LEVELS`` + 4 cycles after it, 8 for a nine-stream client. A builder samples the offer four cycles before it raises the take, so it always samples an offer that includes every earlier take. The named stream then still holds the credit at the landing, because only takes of the same client remove credits. Two takes of one client in one cycle, one from each position, are outside this contract, and the count then falls by one without a flag.
 
 Run control and commits
 -----------------------
@@ -114,7 +120,7 @@ The host writes ``SHADOW_N`` and ``SHADOW_D``, which are shared by all streams, 
 Register window
 ---------------
 
-The role places the window at 0x0002_0000. Stream registers are at 16 *s* + offset for stream *s*. Any other address, a write to a read-only register and a read of ``COMMIT`` answer ``reg_err``. Writes to registers marked "W clears" clear them whatever the data.
+The role places the window at 0x0002_0000. Stream registers are at 16 *s* + offset for stream *s*, which fills 0x0000 to 0x0AFF in variant A and 0x0000 to 0x09FF in B. Any other address, a write to a read-only register and a read of ``COMMIT`` answer ``reg_err``. Writes to registers marked "W clears" clear them whatever the data.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +132,7 @@ The role places the window at 0x0002_0000. Stream registers are at 16 *s* + offs
    * - 0x0000 + 16 *s*
      - ``STATUS``
      - R, W clears
-     - [7:0] credits held, [15:8] peak credits, [16] enabled, [17] ``REFUSED``, [18] ``OVERFLOW``. A write clears both sticky bits and sets the peak to the credits held.
+     - [7:0] credits held, [15:8] peak credits, [16] enabled, [17] ``REFUSED``, [18] ``OVERFLOW``. A write clears both sticky bits and sets the peak to the credits held. A credit lost in the cycle of the clear sets ``OVERFLOW`` and the peak to 255.
    * - 0x0004 + 16 *s*
      - ``PERIOD``
      - R
@@ -150,7 +156,7 @@ The role places the window at 0x0002_0000. Stream registers are at 16 *s* + offs
    * - 0xF008
      - ``COMMIT``
      - W
-     - [7:0] stream, [8] enable
+     - [7:0] stream, below ``STREAMS``, [8] enable
    * - 0xF00C
      - ``RUN``
      - R/W
@@ -166,7 +172,7 @@ The role places the window at 0x0002_0000. Stream registers are at 16 *s* + offs
    * - 0xF020
      - ``GLOBAL_STATUS``
      - R, W clears
-     - [0] ``TAKE_ERROR``
+     - [0] ``TAKE_ERROR``. A take error in the cycle of the clear leaves it set.
 
 ``STATUS`` returns the stream's state four cycles before ``reg_ack``. ``RATE_N``, ``RATE_D`` and ``PERIOD`` of a stream not committed since reset read 0. ``PERIOD`` is recomputed from the stored N and D by the commit divider when it is read.
 
@@ -193,7 +199,7 @@ Reset
 
 ``rst`` clears every stream's rate, enable, count, peak, flags and deadline, stops the run, clears ``SHADOW_N``, ``SHADOW_D``, the run times and ``TAKE_ERROR``, and lowers every ``choice_valid`` until a credit is held again.
 
-The unit registers ``rst`` once more, in one copy for the register window, one for every group of eight streams (its chooser and take inputs) and one inside every stream. Each copy is asserted at once with ``rst`` and released at the first clock edge after ``rst`` falls, and only the copies reset the unit. The unit therefore stays in reset for one cycle after ``rst`` falls. It accepts no register request while ``rst`` is high or in that cycle, and such a request gets no ``reg_ack``. A request in the second cycle after ``rst`` falls is served normally.
+The unit registers ``rst`` once more, in one copy for the register window, one for every group (its choosers and take inputs) and one inside every stream. Each copy is asserted at once with ``rst`` and released at the first clock edge after ``rst`` falls, and only the copies reset the unit. The unit therefore stays in reset for one cycle after ``rst`` falls. It accepts no register request while ``rst`` is high or in that cycle, and such a request gets no ``reg_ack``. A request in the second cycle after ``rst`` falls is served normally.
 
 Rate target
 -----------
@@ -246,7 +252,7 @@ Measure packet lengths L and periods P in client blocks, and let L_max be the cl
 
 for every stream *i* of the client. The bound is checked, and must hold, for every client that meets this condition.
 
-At full slot load the sum of L_j / P_j is 1, so the left side is at least L_max + P_i - L_i. The condition then holds only when all the client's streams share one packet length and one period. Eight 64-byte streams at 1/8 of a variant A slot each (period 88 blocks) meet it with 11 + 7 x 11 = 88.
+At full slot load the sum of L_j / P_j is 1, so the left side is at least L_max + P_i - L_i. The condition then holds only when all the client's streams share one packet length and one period. Eight 64-byte streams at 1/8 of a variant A slot each (period 88 blocks) meet it with 11 + 7 x 11 = 88, and nine at 1/9 each (period 99 blocks, N/D = 1,024 / 1,013,859) with 11 + 8 x 11 = 99.
 
 It is not enough that L_max is no longer than every period. Two 64-byte streams (11 blocks) with a period of 33 blocks and one 240-byte stream (33 blocks) with a period of 99 blocks fill a slot exactly. From a common start the chooser sends them at blocks 0, 11 and 22, the long packet runs to block 54, and at block 55 the tie between the two short streams goes to the first. The second then still holds its credit from block 33 when its next one arrives at block 66.
 
@@ -260,18 +266,18 @@ The per-stream state sits in flip-flops, which the device has in plenty, and the
 - The held-credit count is one chain of 5 CCU2C that adds +1, -1 or 0, with its carry out as the saturation.
 - The status readback gates every stream's word with the reset of a flip-flop, so only the OR trees cost LUTs.
 
-Every group of eight streams has its own copies of the reset, the two takes (22 flip-flops), the commit, clear, refuse and run pulses, the enable bits and the stream select (4 flip-flops), about 35 flip-flops a group and 700 for the array in variant A. Each copy drives only its own group, so the placer can put it beside the group's streams and the wire across the array ends at a flip-flop. Synthesis must not merge the copies, so their processes are marked ``keep``. Each stream also keeps ``holding`` as a flip-flop beside its count, its own reset copy, and one flip-flop per position that says whether the registered take names it, so the landing and the chooser's hit start from flip-flops of the client.
+Every group has its own copies of the reset, the two takes (24 flip-flops), the commit, clear, refuse and run pulses, the enable bits and the stream select (5 flip-flops, the fifth matching the group's ninth stream), about 38 flip-flops a group and 760 for the array in variant A. Each copy drives only its own group, so the placer can put it beside the group's streams and the wire across the array ends at a flip-flop. Synthesis must not merge the copies, so their processes are marked ``keep``. Each stream also keeps ``holding`` as a flip-flop beside its count, its own reset copy, and one flip-flop per position that says whether the registered take names it, so the landing and the chooser's hit start from flip-flops of the client.
 
 The rate words N and N - D, the period and the two enable bits reach the groups through one more copy per span of four groups, 5 spans and 410 flip-flops in either variant. A single flop driving 20 groups across the die gave a routed wire of 14.5 ns in variant B. These values are steady for the whole divide, so the extra stage loads the same values. The period is valid from the divider's done cycle, two cycles before a stream loads it, which is exactly the depth of the span and group copies.
 
-The chooser costs a 17-bit comparison per tournament node, seven per client in variant A and one in variant B, plus the multiplexers that carry the winning key. ``RATE_N`` and ``RATE_D`` are read from a copy in two DP16KD, written at every commit, because a read multiplexer over the live registers would cost about 43 LUT4 per stream.
+The chooser costs a 17-bit comparison per tournament node, eight for a nine-stream client, seven for an eight-stream client and one in variant B, plus the multiplexers that carry the winning key. The ninth stream's key is carried through three registers to the last node. ``RATE_N`` and ``RATE_D`` are read from a copy in two DP16KD, written at every commit, because a read multiplexer over the live registers would cost about 43 LUT4 per stream.
 
 The figures from synthesis and out-of-context place and route, and the timing margin, are kept in the run record *Pacer out-of-context timing*.
 
 Verification
 ------------
 
-The unit testbench runs variant A and variant B, and variant A at 176 streams with the CCU2C models shipped with yosys. A reference model follows the arithmetic above with a 64-bit accumulator, applies every register effect in the cycle of ``reg_ack``, and plays two builders that take whenever a client offers a stream, at most once in 16 cycles per client. Every cycle it compares every stream's credit, deadline and count, and every client's offer.
+The unit testbench runs variant A and variant B, and a build with the CCU2C models shipped with yosys. A reference model follows the arithmetic above with a 64-bit accumulator, applies every register effect in the cycle of ``reg_ack``, and plays two builders that take whenever a client offers a stream, at most once in 16 cycles per client. Every cycle it compares every stream's credit, deadline and count, and every client's offer.
 
 .. list-table::
    :header-rows: 1
@@ -295,11 +301,11 @@ The unit testbench runs variant A and variant B, and variant A at 176 streams wi
    * - take_once
      - a second take of a stream that held one credit, 1 to ``LEVELS`` + 6 cycles after the first, leaves the count at 0 and sets ``TAKE_ERROR``
    * - take_error
-     - a take without an offer sets ``TAKE_ERROR``, changes no count, and a write clears it
+     - a take without an offer sets ``TAKE_ERROR`` and changes no count, a write clears it, and a take error in the cycle of that write leaves it set
    * - drain
      - held credits match the model every cycle, and after the stop every issued credit that was not lost is taken
    * - peak_credits, overflow
-     - the peak follows the count up and stays after takes, a clear sets it to the count, the count saturates at 255 with ``OVERFLOW``, also when a clear meets a lost credit
+     - the peak follows the count up and stays after takes, a clear sets it to the count, the count saturates at 255 with ``OVERFLOW``, and a clear that meets a lost credit leaves ``OVERFLOW`` set and the peak at 255
    * - period
      - ``PERIOD`` reads min(floor(D/N), 65535), 0 before a commit
    * - registers

@@ -1,5 +1,5 @@
 Lane specification
-=================
+==================
 
 The lane sends a calendar-slotted stream of 66b blocks to the line device and checks the stream that comes back. Two variants are built from one source tree and differ only in the role behind a fixed shell.
 
@@ -15,12 +15,15 @@ The lane sends a calendar-slotted stream of 66b blocks to the line device and ch
    * - Clients, one slot each
      - 20
      - 80
-   * - Streams per client (``PER_CLIENT``)
-     - 8
+   * - Streams (``STREAMS``)
+     - 176
+     - 160
+   * - Streams per client
+     - 9 in clients 0 to 15, 8 in clients 16 to 19
      - 2
-   * - Streams
-     - 160
-     - 160
+   * - Most streams of one client (``PER_CLIENT``)
+     - 9
+     - 2
    * - Calendar round
      - 10 cycles
      - 40 cycles
@@ -34,6 +37,13 @@ The lane sends a calendar-slotted stream of 66b blocks to the line device and ch
 The variant is chosen by the top-level parameter ``VARIANT`` (0 for A, 1 for B). Every other figure in this document is the same in both.
 
 Pacing, the chooser and the rate target are specified in :doc:`pacing`. Ports, the host protocol and the register map are in :doc:`interface`.
+
+Streams
+-------
+
+A stream number is 8 bits. Streams 0 to 159 are numbered in runs of equal size per client: stream *s* belongs to client *s* / 8 with index *s* mod 8 in variant A, and to client *s* / 2 with index *s* mod 2 in variant B. In variant A, stream 160 + *c* is the ninth stream of client *c* (index 8) for clients 0 to 15. Clients 0 to 15 therefore carry nine streams and clients 16 to 19 eight. The reverse map gives client *c* and index *i* the stream 8 *c* + *i* for *i* below 8 and 160 + *c* for *i* = 8.
+
+Every unit that derives a client and index from a stream number, or a stream number from a client and index, uses this one map (``lane_pkg``). It keeps the register addresses, template addresses and statistics rows of streams 0 to 159 the same in both variants. A stream number of ``STREAMS`` or more names no stream. A register access to it answers a unit error, and a received frame whose signature carries it is foreign.
 
 Block format
 ------------
@@ -234,7 +244,7 @@ The signature sits at a fixed distance from the end, so a checker finds it witho
    * - 16 to 17
      - check, CRC-16 (as for the overhead) over signature bytes 4 to 15 in order, each byte least significant bit first, sent high byte first
 
-A frame whose signature has the wrong pattern or check, or that is shorter than 26 bytes, is foreign. It is counted for its client and never touches stream state, so a router's own ARP or LLDP frames cost nothing but a foreign count.
+A frame whose signature has the wrong pattern or check or names a stream of ``STREAMS`` or more, or that is shorter than 26 bytes, is foreign. It is counted for its client and never touches stream state, so a router's own ARP or LLDP frames cost nothing but a foreign count.
 
 Each stream's sequence number starts at its ``SEQ`` register value and goes up by one for every packet started, wrapping at 2^32.
 
@@ -438,11 +448,13 @@ The table compares each unit's synthesized size with the estimate for variant A.
 
 The injector's cells are renamed after the role's output nets when the role is flattened, so its row comes from a synthesis of the injector alone, and the totals from the whole role plus the shell.
 
+Every figure in this section counts 160 streams in both variants. Variant A at 176 streams has not been synthesized as a whole, so its sixteen further pacers, the extra chooser node of clients 0 to 15 and the wider client state are not in these rows. Its block RAM stays at 61 DP16KD, because every memory indexed by stream still fits the blocks it had. The templates and settings grow to 2,992 words of 1,024 per block, the sequence numbers to 176 of 512 words, and the statistics rows (512) and the pacers' rate copy (256) are sized for 8-bit stream numbers already.
+
 The two variants differ where the client count enters:
 
 - Templates. Variant A keeps 128 template bytes per stream and variant B 64, so B's template and settings stores take 16 block RAMs instead of 24. The 8 that B frees hold its 80-client builder state, which in LUT RAM would cost about 2,000 LUT4 (:doc:`transmit`, section "Resources").
 - Receive client state. Variant A's 20 clients fit the live-value table in LUT RAM (552 DPR16X4). Variant B's 80 clients take 32 block RAMs instead (:doc:`receive`, section "Resources").
 - Calendars. Variant B's 80-slot calendars and their register lookups cost about 2,800 LUT4 more than variant A's 20-slot ones.
-- Choosers. Variant A needs a seven-node tournament per client over eight streams and B one node over two, so B's pacers are about 1,700 LUT4 smaller.
+- Choosers. Variant A compares nine streams in eight nodes for clients 0 to 15 and eight streams in seven nodes for clients 16 to 19, and B two streams in one node. With 160 pacers in both variants, B's pacers were about 1,700 LUT4 smaller.
 
 At f359f50 both variants stay within 3% of the 50,000 LUT4 estimate, and variant B within 1% of variant A. The timing work that followed (copied control flops, registered unit boundaries, staged lookups) brings the totals at 839afaa to 51,714 LUT4 equivalents and 55,533 flops in variant A and 51,568 and 56,594 in variant B, at 2502156 to 52,720 and 56,481 in variant A and 52,456 and 57,633 in variant B, and at ac997d9 (the shell's reset copies, yosys on one thread) to 52,736 and 56,481 in variant A and 52,472 and 57,633 in variant B, at 5be3fc7 (the builders' choice select split over two stages) to 52,736 and 56,497 in variant A and 52,199 and 57,581 in variant B, and at aa2afd3 (span copies in the pacers, byte tables and choice index copies in the builders, a two-stage entry lookup in the calendar, address flops in the statistics store, early decisions in the checkers) to 52,645 and 57,333 in variant A and 52,267 and 58,659 in variant B, 5.3% and 4.5% over the estimate. The netlists of 39c1368's RTL, which release 1.0 (3b1422b) builds, count 52,683 LUT4 equivalents in variant A and 52,183 in B, 5.4% and 4.4% over, with 57,665 and 55,545 LUT sites after packing. The per-unit rows above were not recounted at that commit. Block RAM lies well under the estimate of 120 in both, because the checkers' state in variant A, the calendars, the injector and the host bridge need none or less than estimated. The LUT sites counted after packing are higher (56,565 in variant A and 54,496 in B at f359f50, 57,894 and 56,010 at 2502156, 57,910 and 56,026 at ac997d9, 57,918 and 55,761 at 5be3fc7), and are kept in the run records *Full-size runs*, *Routing with the block RAM rows* and *Routing without timing weights, the shell reset flops and the new lock* and *Seeds, shell islands, router weights and a lock taken from the best seed*.
