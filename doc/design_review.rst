@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by reviewers who had no part in it and who worked concrete cases through it. The table keeps every fault that was shown with a failing case, together with the faults that the protocol models found. A later change to the architecture gets the same review and adds its rows here.
+The plan was reviewed twice against the requirements, each time by reviewers who had no part in it and who worked concrete cases through it. The table keeps every fault that was shown with a failing case, together with the faults that the protocol models found. A later change to the architecture gets the same review and adds its rows here. The change to 176 streams in variant A was reviewed in the same way and no fault was shown, so its row C1 gives the cases that were worked, with the pacer's set-over-clear rule that came with the change.
 
 Severity is serious when the fault breaks a requirement in normal use, moderate when it breaks one in a corner that a user can reach, and minor otherwise. The last column names the test or run that shows each case. Whether it passes on the current design is recorded in :doc:`verification` and in the run records under ``runs/``.
 
@@ -119,3 +119,8 @@ Severity is serious when the fault breaks a requirement in normal use, moderate 
      - serious
      - Not built. The remedy is to load the delay to mid-range, find both edges and settle between them, which changes the shell and its lock.
      - none yet; the link bench's pair 4 (edge at the first step) accepts the unchanged delay
+   * - C1
+     - Variant A carries 176 streams in its 20 slots, streams 160 to 175 being the ninth stream of clients 0 to 15. Worked without a fault: streams 159, 160, 175 and 176 through the map both ways (client 19 index 7, client 0 index 8, client 15 index 8, foreign), nine 64-byte streams at exactly one slot (the other eight block for 88 client blocks against a period of 99), and the nine-stream chooser's fourth level against takes of one client at least 16 cycles apart. Separately, a pacer ``STATUS`` or ``GLOBAL_STATUS`` write in the cycle of a lost credit or a take error cleared the flag, so that event was never shown.
+     - none shown; moderate for the clear
+     - Streams 0 to 159 keep their client, index, registers, template addresses and statistics rows, and the stream index within a client is 4 bits. The chooser of a nine-stream client has a fourth pipeline level and a hold-off of four cycles. An event in the cycle of a clear sets its flag.
+     - ``ninth_streams`` case; ``full/rate``, ``full/limit`` and ``full/imix`` cases; the set-over-clear test of the pacer unit testbench (``tests/unit/pacer``)

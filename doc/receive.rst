@@ -130,7 +130,7 @@ The terminate block leaves the loop with the state it read and goes through a pi
 
 - FCS. The terminate's *k* bytes, padded with zeros to eight, go through the loop's own CRC-32 step. The result is compared with the CRC-32 residue 0xDEBB20E3 advanced by 8 - *k* zero bytes, one constant per *k*.
 - Signature. Signature bytes 4 to 17 are cut from the 25-byte window by a byte shift of *k*, the pattern comes from the flag for *k* (or from the second-last block), and the check is the CRC-16 over bytes 4 to 15.
-- The frame is a stream packet if its pattern and check are good, it has at least 26 bytes and its stream number is below 160. A stream number of 160 or more is treated as foreign, because statistics has 160 rows and the event carries 8 bits of it.
+- The frame is a stream packet if its pattern and check are good, it has at least 26 bytes and its stream number is below ``STREAMS`` (176 in variant A, 160 in B). A larger stream number is treated as foreign, because statistics has rows only for streams below ``STREAMS`` and the event carries 8 bits of it.
 - Latency is the time count at the start block minus the timestamp. The start time is rebuilt from the time at the terminate minus the packet's duration modulo 2^24, which is exact for packets shorter than 2^24 cycles (214 ms). The longest legal packet takes 1,155 client blocks, at most 46,200 cycles in variant B. A negative latency reads 0 and one of 2^32 cycles or more reads 0xFFFF_FFFF.
 - The foreign and FCS verdicts are ready four cycles after the terminate's write and reach the client's counts at its next block after that, so they appear in the following report at the latest.
 

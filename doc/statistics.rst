@@ -31,12 +31,12 @@ Ports
      - unit register port
    * - parameters ``VARIANT``, ``STREAMS``
      -
-     - clients from the variant (20 or 80), streams 160 or 176
+     - clients (20 or 80) and ``STREAMS`` (176 in variant A, 160 in B), both set by the role from the variant
 
 Counter rows
 ------------
 
-A row is 615 bits wide. Stream *s* uses row *s* and client *c* uses row 256 + *c*, so the memory is 512 rows deep and fills 18 DP16KD in 512 x 36 mode. It is built as six slices of 108 bits (the last of 75), three DP16KD each. Every slice has its own flops for the read address, write address and write enable, loaded from the issue logic and the last stage, so each block RAM pin is driven straight from a flop that can be placed next to it.
+A row is 615 bits wide. Stream *s* uses row *s* (0 to 175 in variant A) and client *c* uses row 256 + *c*, so the memory is 512 rows deep and fills 18 DP16KD in 512 x 36 mode. It is built as six slices of 108 bits (the last of 75), three DP16KD each. Every slice has its own flops for the read address, write address and write enable, loaded from the issue logic and the last stage, so each block RAM pin is driven straight from a flop that can be placed next to it.
 
 .. list-table::
    :header-rows: 1

@@ -45,6 +45,8 @@ The timestamp of a packet is the time count sampled at *t* + 4 plus 3, which is 
 
 A client becomes ready for a start only after one idle block that follows its terminate, so a packet of L bytes takes floor(L/8) + 3 visits. A ready client always reads the settings word of the stream the pacer offers. If the offer is valid and no host access blocks it, the builder starts a packet, and ``take_valid``, ``take_client``, ``take_stream`` (the stream index it took) and ``tx_start_valid`` with the lane stream number follow a cycle later.
 
+The builders keep a stream as its 4-bit index within the client and form the 8-bit stream number from the client and index by the map of :doc:`specification`, section "Streams". Index 8 of client *c* is stream 160 + *c* in variant A. The settings and template addresses, the sequence number, the signature and ``tx_start_stream`` all use that number.
+
 The template or settings word is addressed in the fetch stage from the forwarded state, so no memory output reaches the address of another memory within a cycle. The word goes straight into the start state in the decide stage, which takes only a multiplexer, and is registered for the CRC step in the write stage.
 
 Per-client state
@@ -52,7 +54,7 @@ Per-client state
 
 Each client has a loop state and a CRC register that are read and written on every visit, and one signature record that is written at the start and read near the end. The CRC register holds the CRC-32 up to the end of the previous block. It is kept apart from the loop state because its step over the template word ends a stage later.
 
-.. list-table:: Loop state, 33 bits
+.. list-table:: Loop state, 34 bits
    :header-rows: 1
 
    * - Field
@@ -62,8 +64,8 @@ Each client has a loop state and a CRC register that are read and written on eve
      - 2
      - ready, in a packet, or an idle block due after a terminate
    * - stream
-     - 3
-     - stream index within the client
+     - 4
+     - stream index within the client, 0 to 8 in variant A
    * - corrupt
      - 1
      - flip FCS bit 0 of this packet
@@ -112,7 +114,7 @@ The decide stage classes the bytes of the block and picks each lane's signature 
 Stream settings
 ---------------
 
-``builder_settings`` answers the register window at 0x0003_0000. Its memory holds one copy per builder of the templates followed by the ``LENGTH`` and ``HEADER_LENGTH`` words, in four 16-bit lanes. Port A of each block RAM is the host's and port B the builder's. The sequence numbers are a second live-value table, because both builders can start packets of different streams in one cycle.
+``builder_settings`` answers the register window at 0x0003_0000. Its memory holds one copy per builder of the templates followed by the ``LENGTH`` and ``HEADER_LENGTH`` words, in four 16-bit lanes. Stream *s* has template words 16 *s* to 16 *s* + 15 in variant A (8 *s* to 8 *s* + 7 in B) and settings word ``STREAMS`` x ``TEMPLATE_BYTES`` / 8 + *s*, so the memory is 176 x 17 = 2,992 words deep in A and 160 x 9 = 1,440 in B. Port A of each block RAM is the host's and port B the builder's. The sequence numbers are a second live-value table, because both builders can start packets of different streams in one cycle.
 
 - ``LENGTH`` outside 64 to 9,216 and ``HEADER_LENGTH`` above ``TEMPLATE_BYTES`` answer a unit error and change nothing.
 - A write of either that would leave H > L - 22 also answers a unit error and changes nothing. The port reads the settings word before it writes, so the host lowers ``HEADER_LENGTH`` before it lowers ``LENGTH``.
@@ -207,15 +209,15 @@ The block RAM count follows from the widths above. A true dual-port DP16KD holds
      - Variant A
      - Variant B
    * - templates and settings, 2 copies x 4 lanes
-     - 2,720 words, 3 each, 24
+     - 2,992 words, 3 each, 24
      - 1,440 words, 2 each, 16
-   * - loop state and CRC, 4 banks of 33 and 32 bits
+   * - loop state and CRC, 4 banks of 34 and 32 bits
      - LUT RAM, 4 x (18 + 16) DPR16X4
      - 80 words, 1 + 1 each, 8
    * - signature records, 4 banks of 96 bits
      - 3 each, 12
      - 3 each, 12
-   * - sequence numbers, 4 banks of 160 x 32
+   * - sequence numbers, 4 banks of ``STREAMS`` x 32
      - 1 each, 4
      - 1 each, 4
    * - total
