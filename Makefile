@@ -31,7 +31,7 @@ LANE_JSON_B := $(BUILD)/lane/B-$(call digest,$(RTL) flow/synth_shell.sh $(ROLE_F
 
 UNITS := $(patsubst tests/unit/%/,unit-%,$(wildcard tests/unit/*/))
 
-.PHONY: test lint lint-0 lint-1 unit $(UNITS) top top-smoke synth boundary pack pack-A pack-B constraints mutants model full release shell-lock clean-build
+.PHONY: test lint lint-0 lint-1 unit $(UNITS) top top-smoke synth boundary pack pack-A pack-B constraints mutants model full release shell-lock bram-sites clean-build
 
 # CHECKS
 lint: lint-0 lint-1
@@ -100,6 +100,16 @@ full: synth constraints
 # smoke case on the netlists and the protocol models (outside CI).
 release:
 	scripts/release_runs.sh
+
+# Fixed block RAM sites for flow/preplace.py, taken from the placement
+# PLACED (a placed.json of either variant) and committed as
+# flow/bram_sites.json.
+bram-sites: synth
+	@test -n "$(PLACED)" || (echo "PLACED=path/placed.json is required"; exit 1)
+	BLOCK_RAM_BELS=$(BUILD)/block_ram_bels.json nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+	  --run flow/block_ram_bels.py --quiet
+	python3 scripts/bram_sites.py $(PLACED) $(LANE_JSON_A) $(LANE_JSON_B) \
+	  --sites $(BUILD)/block_ram_bels.json -o flow/bram_sites.json
 
 # The shell lock is made anew only when the shell changes; the result is
 # committed as flow/shell_placement.json.

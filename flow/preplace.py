@@ -103,6 +103,24 @@ if lock_path:
         flop.setParam("SD", "1" if paired else "0")
     print(f"shell lock: {rewired} flop data inputs moved between DI and M")
 
+# BLOCK RAM SITES
+# Every role block RAM is bound to the site that flow/bram_sites.json gives
+# it. With the block RAMs of variant A left to the static placer, a ninth of
+# them stayed overlapped, exactly at the placer's threshold for legalising
+# them, on every seed tried, so placement never ended (runs/bram_sites.md).
+# The variant is the one whose list matches the netlist's block RAMs.
+sites_path = os.environ.get("BRAM_SITES", "flow/bram_sites.json")
+if sites_path:
+    site_lists = json.load(open(sites_path))
+    block_rams = {names[name]: cell for name, cell in cells.items()
+                  if str(cell.type) == "DP16KD" and names[name].startswith("role.")}
+    matching = [variant for variant in ("A", "B") if set(site_lists[variant]) == set(block_rams)]
+    if len(matching) != 1:
+        raise RuntimeError(f"{sites_path} lists the block RAMs of neither variant ({len(block_rams)} in the netlist)")
+    for name, bel in sorted(site_lists[matching[0]].items()):
+        ctx.bindBel(bel, block_rams[name], STRENGTH_FIXED)
+    print(f"block RAM sites: {len(block_rams)} block RAMs of variant {matching[0]} bound")
+
 # FLOORPLAN
 # The same regions hold in both variants.
 floorplan = json.load(open(os.environ.get("FLOORPLAN", "flow/floorplan.json")))

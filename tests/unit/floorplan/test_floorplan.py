@@ -115,14 +115,23 @@ class Context:
     def constrainCellToRegion(self, cell, region):
         self.constrained[cell] = region
 
+    def bindBel(self, bel, cell, strength):
+        cell.bel = bel
+        self.bound = getattr(self, "bound", {})
+        self.bound[cell.name] = (bel, strength)
 
-def preplace(floorplan, placed=None):
+
+def preplace(floorplan, placed=None, sites=None):
     plan = BUILD / "preplace.floorplan.json"
     plan.write_text(json.dumps(floorplan))
+    sites_path = ""
+    if sites is not None:
+        sites_path = str(BUILD / "preplace.bram_sites.json")
+        Path(sites_path).write_text(json.dumps(sites))
     context = Context(BASE, placed or {})
     printed = io.StringIO()
     saved = dict(os.environ), os.getcwd()
-    os.environ.update(SHELL_LOCK="", FLOORPLAN=str(plan))
+    os.environ.update(SHELL_LOCK="", FLOORPLAN=str(plan), BRAM_SITES=sites_path)
     os.chdir(ROOT)
     try:
         with contextlib.redirect_stdout(printed):
@@ -149,6 +158,46 @@ def test_preplace_leaves_placed_cells_alone():
     context, _ = preplace(FLOORPLAN, {"role.checkers.slice[0].bank.memory.0.0": "X20/Y70/EBR1"})
     assert "role.checkers.slice[0].bank.memory.0.0" not in context.constrained, context.constrained
     assert len(context.constrained) == 2, context.constrained
+
+
+# BLOCK RAM SITES
+FIXTURE_BLOCK_RAMS = sorted(name for name, cell in BASE["modules"]["lane_top"]["cells"].items()
+                            if cell["type"] == "DP16KD" and name.startswith("role."))
+
+
+def test_preplace_binds_block_rams_of_matching_variant():
+    sites = {"A": {name: f"X{10 + 4 * k}/Y22/EBR0" for k, name in enumerate(FIXTURE_BLOCK_RAMS)},
+             "B": {FIXTURE_BLOCK_RAMS[0]: "X10/Y82/EBR0"}}
+    context, printed = preplace(FLOORPLAN, sites=sites)
+    assert context.bound == {name: (bel, 4) for name, bel in sites["A"].items()}, context.bound
+    assert context.constrained == {}, context.constrained
+    assert f"{len(FIXTURE_BLOCK_RAMS)} block RAMs of variant A bound" in printed, printed
+
+
+def test_preplace_refuses_sites_of_neither_variant():
+    sites = {"A": {FIXTURE_BLOCK_RAMS[0]: "X10/Y22/EBR0"}, "B": {}}
+    try:
+        preplace(FLOORPLAN, sites=sites)
+    except RuntimeError as error:
+        assert "neither variant" in str(error), error
+    else:
+        raise AssertionError("block RAM sites that match no variant were accepted")
+
+
+def test_committed_block_ram_sites_lie_in_their_rows():
+    committed = json.loads((ROOT / "flow" / "bram_sites.json").read_text())
+    floorplan = json.loads((ROOT / "flow" / "floorplan.json").read_text())
+    for variant in ("A", "B"):
+        sites = committed[variant]
+        assert len(set(sites.values())) == len(sites), f"variant {variant}: a site is used twice"
+        for name, site in sites.items():
+            region = next((region for region in floorplan["regions"]
+                           if any(name.startswith(prefix) for prefix in region["prefixes"])), None)
+            if region is None:
+                continue
+            x, y = (int(part[1:]) for part in site.split("/")[:2])
+            box = region["box"]
+            assert box[0] <= x <= box[2] and box[1] <= y <= box[3], f"{variant} {name} at {site} is outside {region['name']}"
 
 
 def test_preplace_refuses_unknown_region_key():
