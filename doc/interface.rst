@@ -212,7 +212,7 @@ Register map
 
 Windows 0x0004_0000 and 0x0008_0000 to 0xFFFF_0000 hold no unit and answer a unit error. The pacer window is specified in :doc:`pacing`, section "Register window". Its stream registers fill offsets 0x0000 to 0x0AFF in variant A and 0x0000 to 0x09FF in B, and ``COMMIT`` takes streams 0 to 175 in A and 0 to 159 in B.
 
-Streams are numbered 0 to ``STREAMS`` - 1, which is 175 in variant A and 159 in B, and belong to their clients by the map of :doc:`specification`, section "Streams". A stream number of ``STREAMS`` or more names no register.
+Streams are numbered 0 to ``STREAMS`` - 1, which is 175 in variant A and 159 in B, and belong to their clients by the map of :doc:`specification`, section "Streams". An offset in the pacer, builder or statistics window, or a ``COMMIT`` value, that names stream ``STREAMS`` or above answers a unit error and changes nothing. ``BUILD`` gives the most streams of one client, not ``STREAMS``, because in variant A only clients 0 to 15 carry nine.
 
 Every register is 32 bits. These rules hold in every window unless its table says otherwise:
 
@@ -561,9 +561,9 @@ Host accesses never meet one another. The bridge runs one command at a time and 
      - the new setting is taken whole, and the injection counts in ``INJECTED`` but not against the new count
    * - a receive calendar write and a receive calendar switch
      - the calendar in use seen by the register window lags the receiver by up to about a dozen lane cycles, so a write to the calendar that is just coming into use can be accepted and is used from the cycle it lands. A write to the calendar that a switch is armed to is accepted and takes part in the switch.
-   * - a pacer ``STATUS`` write and a credit lost at 255 in the same cycle
+   * - a pacer ``STATUS`` write and a credit lost at 255 in the same cycle, which is a credit issued two cycles before the write's ``reg_ack``
      - the event wins, so ``OVERFLOW`` is set and the peak reads 255
-   * - a ``GLOBAL_STATUS`` write and a take error in the same cycle
+   * - a ``GLOBAL_STATUS`` write and a take error in the same cycle, which is a take raised six cycles before the write's ``reg_ack``
      - the event wins, so ``TAKE_ERROR`` is set
 
 The outcomes of stream setting writes that meet a packet start are given under "Packet builders" above, those of commits and runs that meet credits and takes in :doc:`pacing`, and those of the statistics in :doc:`statistics`.

@@ -98,7 +98,7 @@ Takes
 
 ``take_valid[p]`` in cycle *t* means that the builder at position *p* started a packet of client ``take_client[p]`` with stream ``take_stream[p]``, the index within the client that ``choice_stream`` offered when the builder sampled it a few cycles earlier. The take names its stream because the offer can move to another stream between the sample and the take. The builders are placed across the die, so every group registers the take inputs, and every stream then registers whether the take names it. The take is judged in its landing cycle *t* + 2. It lands if the client's ``choice_valid`` is high in cycle *t* + 2 and the named stream holds a credit then, and the pacer decrements that stream's count. Both positions can take in one cycle for different clients, and the builders never take one client twice within 16 cycles.
 
-A take that does not land, for a client whose ``choice_valid`` is low, a stream with no credit, an index that names no stream of the client or a client number past the last client, changes no count and sets the sticky ``TAKE_ERROR`` bit a few cycles later.
+A take that does not land, for a client whose ``choice_valid`` is low, a stream with no credit, an index that names no stream of the client or a client number past the last client, changes no count and sets the sticky ``TAKE_ERROR`` bit from cycle *t* + 6, where *t* is the cycle in which it was raised.
 
 No credit is taken twice, whatever the builders' delay from sample to take. Let a take of client *c* land in cycle *L*.
 
@@ -174,7 +174,7 @@ The role places the window at 0x0002_0000. Stream registers are at 16 *s* + offs
      - R, W clears
      - [0] ``TAKE_ERROR``. A take error in the cycle of the clear leaves it set.
 
-``STATUS`` returns the stream's state four cycles before ``reg_ack``. ``RATE_N``, ``RATE_D`` and ``PERIOD`` of a stream not committed since reset read 0. ``PERIOD`` is recomputed from the stored N and D by the commit divider when it is read.
+``STATUS`` returns the stream's state four cycles before ``reg_ack``. The clear of a ``STATUS`` or ``GLOBAL_STATUS`` write acts in the cycle before its ``reg_ack``, which is the cycle of the clear in the table. ``RATE_N``, ``RATE_D`` and ``PERIOD`` of a stream not committed since reset read 0. ``PERIOD`` is recomputed from the stored N and D by the commit divider when it is read.
 
 .. list-table:: Access time, cycles from ``reg_req`` to ``reg_ack``
    :header-rows: 1

@@ -38,9 +38,9 @@ Pacing, the chooser and the rate target are specified in :doc:`pacing`. Ports, t
 Streams
 -------
 
-A stream number is 8 bits. Streams 0 to 159 are numbered in runs of equal size per client: stream *s* belongs to client *s* / 8 with index *s* mod 8 in variant A, and to client *s* / 2 with index *s* mod 2 in variant B. In variant A, stream 160 + *c* is the ninth stream of client *c* (index 8) for clients 0 to 15. Clients 0 to 15 therefore carry nine streams and clients 16 to 19 eight. Going the other way, index *i* of client *c* is stream 8 *c* + *i* for *i* below 8 and stream 160 + *c* for *i* = 8 in variant A, and stream 2 *c* + *i* in variant B.
+A stream number is 8 bits, and the signature carries it in two bytes, the first of them 0. Streams 0 to 159 are numbered in runs of equal size per client: stream *s* belongs to client *s* / 8 with index *s* mod 8 in variant A, and to client *s* / 2 with index *s* mod 2 in variant B. In variant A, stream 160 + *c* is the ninth stream of client *c* (index 8) for clients 0 to 15. Clients 0 to 15 therefore carry nine streams and clients 16 to 19 eight. Going the other way, index *i* of client *c* is stream 8 *c* + *i* for *i* below 8 and stream 160 + *c* for *i* = 8 in variant A, and stream 2 *c* + *i* in variant B.
 
-Every unit that derives a client and index from a stream number, or a stream number from a client and index, uses this one map (``lane_pkg``). The ninth streams are numbered after the others rather than beside their clients, so streams 0 to 159 keep the registers, template addresses and statistics rows that a build of 160 streams gives them, and host software and stored setups for 160 streams carry over. A stream number of ``STREAMS`` or more names no stream. A register access to it answers a unit error, and a received frame whose signature carries it is foreign.
+Every unit that derives a client and index from a stream number, or a stream number from a client and index, uses this one map (``lane_pkg``). The ninth streams are numbered after the others rather than beside their clients, so streams 0 to 159 keep the registers, template addresses and statistics rows that a build of 160 streams gives them, and host software and stored setups for 160 streams carry over. A stream number of ``STREAMS`` or more names no stream. A register access to it answers a unit error, and a received frame is foreign if the two stream bytes of its signature, read as one 16-bit number, are ``STREAMS`` or more.
 
 Block format
 ------------
