@@ -3,7 +3,7 @@ module packet_builder
   import lane_pkg::*;
 #(
   parameter int  VARIANT    = 0,
-  parameter int  STATE_BITS = 33,
+  parameter int  STATE_BITS = 34,
   localparam int CLIENTS      = slots_of(VARIANT),
   localparam int ADDRESS_BITS = $clog2(streams_of(VARIANT) * (template_bytes_of(VARIANT) / 8 + 1)),
   localparam int GROUP_BITS   = CHOICE_GROUP_BITS,
