@@ -82,6 +82,12 @@ FAULTS = [
     ("sequence_host_address", "builder_settings.sv", "sequence_next ? stream_index[7:0] : next_start_stream[1];", "next_start_stream[1];", "registers"),
     ("injection_never_counted", "error_injector.sv", "assign done = |block_done || overhead_late || packet_done;", "assign done = |block_done || overhead_late;", "inject"),
     ("lock_crossing_stuck", "oh_cross.sv", ".in(rx_frame_locked), .out(rx_locked)", ".in(1'b1), .out(rx_locked)", "stale_ack"),
+    ("ninth_stream_number", "packet_builder.sv", "stream_number_of(VARIANT, fetch_client, state.stream);",
+     "stream_number_of(VARIANT, fetch_client, state.stream & 4'd7);", "packets"),
+    ("start_stream_past_last", "packet_builder.sv", "tx_start_stream     <= decide_choice_number;",
+     "tx_start_stream     <= decide_choice_number + 8'd16;", "packets"),
+    ("settings_address_wraps", "builder_settings.sv", "ADDRESS_BITS'(SETTINGS_BASE + 32'(stream_index));",
+     "ADDRESS_BITS'(SETTINGS_BASE + 32'(stream_index[6:0]));", "registers"),
 ]
 
 

@@ -29,7 +29,8 @@ using namespace lane;
 
 static const Variant VARIANT = Variant::make(TX_VARIANT, 40);
 static const int CLIENTS = VARIANT.clients();
-static const int PER_CLIENT = VARIANT.per_client;
+static const int STREAMS = VARIANT.streams();
+static const int INDEX_BITS = 4;  // stream index within a client on the choice and take ports
 static const int TEMPLATE_BYTES = VARIANT.template_bytes;
 static const int FRAME_CYCLES = VARIANT.frame_cycles();
 static const int MULTIFRAME_CYCLES = MULTIFRAME * FRAME_CYCLES;
@@ -323,7 +324,7 @@ class Bench {
     top->rx_aligned_lane = rx_aligned_input;
     for (int c = 0; c < CLIENTS; ++c) {
       set_bits(top->choice_valid, c, 1, choice_valid[c]);
-      set_bits(top->choice_stream, 3 * c, 3, choice_stream[c]);
+      set_bits(top->choice_stream, INDEX_BITS * c, INDEX_BITS, choice_stream[c]);
     }
     std::vector<std::pair<bool, int>> row(CLIENTS);
     for (int c = 0; c < CLIENTS; ++c) row[c] = {choice_valid[c], choice_stream[c]};
@@ -345,15 +346,16 @@ class Bench {
       // the builder sampled the offer four cycles before the take shows
       auto &row = choice_history[choice_history.size() - 4];
       if (!row[client].first) fail("take", "client %d taken without an offer", client);
-      int stream = int(get_bits(top->take_stream, 3 * p, 3));
+      int stream = int(get_bits(top->take_stream, INDEX_BITS * p, INDEX_BITS));
       if (stream != row[client].second) fail("take", "client %d took stream %d, offered %d", client, stream, row[client].second);
-      decoders[client].taken.push_back(client * PER_CLIENT + row[client].second);
+      decoders[client].taken.push_back(VARIANT.stream_of(client, row[client].second));
       holdoff[client] = -1;
     }
     for (int p = 0; p < 2; ++p) {
       if (!get_bits(top->tx_start_valid, p, 1)) continue;
       int stream = int(get_bits(top->tx_start_stream, 8 * p, 8));
       if (stream < STREAMS) tx_starts_of_stream[stream]++;
+      else fail("take", "tx_start of stream %d beyond the last", stream);
     }
     for (int c = 0; c < CLIENTS; ++c) {
       if (holdoff[c] == -1) {
@@ -370,7 +372,7 @@ class Bench {
   void offer(int client) {
     if (enabled[client].empty()) return;
     rotation[client] = (rotation[client] + 1) % enabled[client].size();
-    choice_stream[client] = enabled[client][rotation[client]] - client * PER_CLIENT;
+    choice_stream[client] = VARIANT.index_of_stream(enabled[client][rotation[client]]);
     choice_valid[client] = true;
   }
 
@@ -613,7 +615,7 @@ class Bench {
       return;
     }
     int stream = signature.stream;
-    if (stream < 0 || stream >= STREAMS || stream / PER_CLIENT != client) {
+    if (stream < 0 || stream >= STREAMS || VARIANT.client_of_stream(stream) != client) {
       fail("signature", "client %d carries stream %d", client, stream);
       return;
     }
@@ -822,7 +824,7 @@ static Calendar reversed(const Calendar &a) {
 static void enable_all(Bench &bench) {
   for (int c = 0; c < CLIENTS; ++c) {
     bench.enabled[c].clear();
-    for (int k = 0; k < PER_CLIENT; ++k) bench.enabled[c].push_back(c * PER_CLIENT + k);
+    for (int k = 0; k < VARIANT.streams_in_client(c); ++k) bench.enabled[c].push_back(VARIANT.stream_of(c, k));
   }
 }
 
@@ -868,6 +870,14 @@ static void test_packets(Bench &bench, int argc_extra) {
     if (bench.packets_of_length.count(l)) ++long_seen;
   std::snprintf(detail, sizeof detail, "(%d of 14 long lengths)", long_seen);
   verdict("long lengths sent and checked", long_seen >= 12, detail);
+  int silent = 0, ninth_packets = 0;
+  for (int s = 0; s < STREAMS; ++s) {
+    if (!bench.packets_of_stream[s]) ++silent;
+    if (s >= BASE_STREAMS) ninth_packets += bench.packets_of_stream[s];
+  }
+  std::snprintf(detail, sizeof detail, "(%d of %d streams silent, %d packets of streams 160 and up)", silent, STREAMS,
+                ninth_packets);
+  verdict("every stream sent and checked", silent == 0 && (STREAMS == BASE_STREAMS || ninth_packets > 0), detail);
   int starts = 0;
   bool counts_match = true;
   for (int s = 0; s < STREAMS; ++s) {
@@ -1106,7 +1116,7 @@ static void test_registers(Bench &bench) {
   // stream 0 has L = 64: H may reach 42, and L may not drop below H + 22.
   // Streams 0 and 3 stop first, so no packet is under way while they change.
   for (int stream : {0, 3}) {
-    auto &list = bench.enabled[stream / PER_CLIENT];
+    auto &list = bench.enabled[VARIANT.client_of_stream(stream)];
     list.erase(std::remove(list.begin(), list.end(), stream), list.end());
   }
   bench.run(TX_VARIANT == 0 ? 6000 : 24000);
@@ -1121,7 +1131,7 @@ static void test_registers(Bench &bench) {
   bench.settings[3].length = 80;
   bench.settings[3].header_length = 58;
   enable_all(bench);
-  bench.expect_write(BUILDER_BASE + 16 * STREAMS, 64, false, "stream beyond 159");
+  bench.expect_write(BUILDER_BASE + 16 * STREAMS, 64, false, "stream beyond the last");
   bench.expect_write(BUILDER_BASE + 12, 0, false, "fourth word of a stream");
   bench.expect_write(BUILDER_BASE + 0x8000 + STREAMS * TEMPLATE_BYTES, 0, false, "template beyond the last stream");
   uint32_t length = bench.read(length_address(1));
@@ -1132,19 +1142,46 @@ static void test_registers(Bench &bench) {
   verdict("LENGTH, HEADER_LENGTH and TEMPLATE read back",
           length == uint32_t(bench.settings[1].length) && header == uint32_t(bench.settings[1].header_length) &&
               word == expected_word);
-  // SEQ wraps, and reads the next number once the client has stopped
-  int stream = 6, client = stream / PER_CLIENT;
-  bench.write_sequence(stream, 0xFFFFFFFE);
+
+  // every stream, so that a stream aliased onto another shows
+  int wrong = 0, first_wrong = -1;
+  for (int stream = 0; stream < STREAMS; ++stream) {
+    const auto &settings = bench.settings[stream];
+    int last_word = TEMPLATE_BYTES / 4 - 1;
+    uint32_t expected_first = 0, expected_last = 0;
+    for (int b = 0; b < 4; ++b) {
+      expected_first |= uint32_t(settings.header[b]) << (8 * b);
+      expected_last |= uint32_t(settings.header[4 * last_word + b]) << (8 * b);
+    }
+    bool same = bench.read(length_address(stream)) == uint32_t(settings.length) &&
+                bench.read(header_address(stream)) == uint32_t(settings.header_length) &&
+                bench.read(template_address(stream, 0)) == expected_first &&
+                bench.read(template_address(stream, last_word)) == expected_last;
+    if (!same && !wrong++) first_wrong = stream;
+  }
+  char readback[80];
+  std::snprintf(readback, sizeof readback, "(%d of %d streams differ, the first %d)", wrong, STREAMS, first_wrong);
+  verdict("settings and template of every stream read back", wrong == 0, readback);
+
+  // SEQ wraps, and reads the next number once the client has stopped. The
+  // client serves only these two streams meanwhile, and the second is its
+  // last, which is stream 160 in A.
+  int client = VARIANT.client_of_stream(6);
+  int streams[] = {6, VARIANT.stream_of(client, VARIANT.streams_in_client(client) - 1)};
+  for (int stream : streams) bench.write_sequence(stream, 0xFFFFFFFE);
+  bench.enabled[client].assign(std::begin(streams), std::end(streams));
   bench.run(TX_VARIANT == 0 ? 40000 : 80000);
   bench.enabled[client].clear();
   bench.run(4000);
-  uint32_t sequence = bench.read(seq_address(stream));
-  char detail[80];
-  std::snprintf(detail, sizeof detail, "(%d packets of the stream)", bench.packets_of_stream[stream]);
-  verdict("SEQ reads the next number and wraps",
-          sequence == bench.next_sequence[stream] && bench.packets_of_stream[stream] > 2 &&
-              bench.decoders[client].taken.empty(),
-          detail);
+  for (int stream : streams) {
+    uint32_t sequence = bench.read(seq_address(stream));
+    char detail[80];
+    std::snprintf(detail, sizeof detail, "(stream %d, %d packets)", stream, bench.packets_of_stream[stream]);
+    verdict("SEQ reads the next number and wraps",
+            sequence == bench.next_sequence[stream] && bench.packets_of_stream[stream] > 2 &&
+                bench.decoders[client].taken.empty(),
+            detail);
+  }
   bench.run(2000);
 }
 
@@ -1261,7 +1298,7 @@ static void inject(Bench &bench, const char *name, int kind, int client, int cou
 
 static void test_inject(Bench &bench) {
   for (int s = 0; s < STREAMS; ++s) {
-    int client = s / PER_CLIENT;
+    int client = VARIANT.client_of_stream(s);
     int length = client == 1 ? 1518 : client == 2 ? 64 : (s % 2 ? 594 : 100);
     bench.set_stream(s, length, client == 1 ? 14 : header_for(bench, length));
   }

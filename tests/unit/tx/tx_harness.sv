@@ -26,10 +26,10 @@ module tx_harness
   input  logic                    rx_frame_locked,
 
   input  logic [CLIENTS-1:0]      choice_valid,
-  input  logic [CLIENTS-1:0][2:0] choice_stream,
+  input  logic [CLIENTS-1:0][INDEX_BITS-1:0] choice_stream,
   output logic [1:0]              take_valid,
   output logic [1:0][6:0]         take_client,
-  output logic [1:0][2:0]         take_stream,
+  output logic [1:0][INDEX_BITS-1:0] take_stream,
   output logic [1:0]              tx_start_valid,
   output logic [1:0][7:0]         tx_start_stream,
 
