@@ -165,12 +165,24 @@ FAULTS = [
      "localparam int PACKET_DEPTH = VARIANT == 0 ? 32 : 64;",
      "localparam int PACKET_DEPTH = VARIANT == 0 ? 4 : 64;",
      0, "burst", "dropped an event"),
+    ("ninth_streams_foreign", CHECKER,
+     "sum_stream < 16'(streams_of(VARIANT));", "sum_stream < 16'(BASE_STREAMS);",
+     0, "foreign", "never arrived"),
+    ("stream_past_last_valid", CHECKER,
+     "sum_stream < 16'(streams_of(VARIANT));", "sum_stream <= 16'(streams_of(VARIANT));",
+     0, "foreign", "past the last"),
+    ("stream_past_last_valid_b", CHECKER,
+     "sum_stream < 16'(streams_of(VARIANT));", "sum_stream <= 16'(streams_of(VARIANT));",
+     1, "foreign", "past the last"),
+    ("stream_high_byte_ignored", CHECKER,
+     "sum_stream < 16'(streams_of(VARIANT));", "sum_stream[7:0] < 8'(streams_of(VARIANT));",
+     0, "foreign", "foreign frames"),
     ("bench_crc_polynomial", BENCH,
      "32'hEDB8_8320 : crc >> 1;", "32'hEDB8_8321 : crc >> 1;",
      0, "lock0", "testbench CRC-32"),
 ]
 
-VERILATOR = ["verilator", "--binary", "--timing", "--build-jobs", "3", "--unroll-count", "4",
+VERILATOR = ["verilator", "--binary", "--timing", "--build-jobs", os.environ.get("BUILD_JOBS", "3"), "--unroll-count", "4",
              "-CFLAGS", "-O1", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
              "--top-module", "tb_rx"]
 SOURCES = ["rtl/lane_pkg.sv", "rtl/common/sync_bit.sv", "rtl/common/pulse_cross.sv",
@@ -215,7 +227,7 @@ def main():
     chosen = sys.argv[2:]
     faults = [fault for fault in FAULTS if not chosen or fault[0] in chosen]
     caught = 0
-    with concurrent.futures.ThreadPoolExecutor(max_workers=5) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=int(os.environ.get("JOBS", "5"))) as pool:
         for name, ok, detail in pool.map(lambda fault: plant(build, fault), faults):
             caught += ok
             print(f"{'CAUGHT' if ok else 'MISSED'} {name}: {detail}", flush=True)

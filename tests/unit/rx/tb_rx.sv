@@ -9,7 +9,7 @@ module tb_rx;
 
   localparam int SLOTS      = slots_of(VARIANT);
   localparam int HALF       = SLOTS / 2;
-  localparam int PER_CLIENT = per_client_of(VARIANT);
+  localparam int STREAMS    = streams_of(VARIANT);
   localparam int TEMPLATE   = template_bytes_of(VARIANT);
   localparam int FRAME      = DATA_CYCLES + 1;
   localparam int PAIR_BITS  = $clog2(SLOTS / 2);
@@ -196,12 +196,17 @@ module tb_rx;
     return (queue_head[client] + i) % QUEUE;
   endfunction
 
-  // Stream s belongs to client s / PER_CLIENT.
   function automatic void build_packet(input int client, input int length, input int kind);
+    stream_packet(client, stream_of(VARIANT, client, $urandom_range(streams_in_client(VARIANT, client) - 1)),
+                  length, kind);
+  endfunction
+
+  // A signature naming a stream past the last makes the frame foreign.
+  function automatic void stream_packet(input int client, input int stream, input int length, input int kind);
     // kind 0: good, 1: bad FCS, 2: bad signature check, 3: bad pattern,
     // 4: good signature in a frame too short to carry one
     byte unsigned bytes[$];
-    int           stream;
+    logic [31:0]  sequence_number;
     int           header;
     logic [47:0]  timestamp;
     logic [15:0]  check;
@@ -210,7 +215,7 @@ module tb_rx;
     int           id;
     int           start;
 
-    stream    = client * PER_CLIENT + $urandom_range(PER_CLIENT - 1);
+    sequence_number = stream < STREAMS ? next_sequence[stream] : 32'(stream);
     header    = $urandom_range((length - 22 < TEMPLATE) ? length - 22 : TEMPLATE);
     if (kind == 4) header = 0;
     timestamp = time_count_rx - 48'($urandom_range(100000));
@@ -224,7 +229,7 @@ module tb_rx;
     bytes.push_back(8'h66);
     bytes.push_back(byte'(stream >> 8));
     bytes.push_back(byte'(stream));
-    for (int b = 3; b >= 0; b--) bytes.push_back(next_sequence[stream][8*b +: 8]);
+    for (int b = 3; b >= 0; b--) bytes.push_back(sequence_number[8*b +: 8]);
     for (int b = 5; b >= 0; b--) bytes.push_back(timestamp[8*b +: 8]);
     check = 16'hFFFF;
     for (int i = start + 4; i < start + 16; i++)
@@ -238,8 +243,8 @@ module tb_rx;
     for (int b = 0; b < 4; b++) bytes.push_back(fcs[8*b +: 8]);
 
     id = -1;
-    if (kind <= 1) begin
-      record = '{cut: 1'b0, stream: stream, sequence_number: next_sequence[stream],
+    if (kind <= 1 && stream < STREAMS) begin
+      record = '{cut: 1'b0, stream: stream, sequence_number: sequence_number,
                  timestamp: timestamp, start_time: '0, fcs_ok: kind == 0, may_lose: 1'b0,
                  sent: 1'b0};
       if (packet_count == $size(packets)) fail("packet table full");
@@ -252,7 +257,7 @@ module tb_rx;
       expected_foreign[client]++;
     end
     if (kind == 1) expected_fcs[client]++;
-    next_sequence[stream]++;
+    if (stream < STREAMS) next_sequence[stream]++;
     queue_frame(client, bytes, id, traffic_idles);
   endfunction
 
@@ -502,7 +507,8 @@ module tb_rx;
       seen_packets++;
       stream = int'(rx_event.id);
       id = -1;
-      while (expected_head[stream] != expected_tail[stream]) begin
+      if (stream >= STREAMS) fail($sformatf("packet event for stream %0d past the last", stream));
+      else while (expected_head[stream] != expected_tail[stream]) begin
         id = expected_stream[stream][expected_head[stream] % EXPECTED];
         expected_head[stream]++;
         if (!packets[id].cut && (packets[id].sequence_number == rx_event.a || !packets[id].may_lose))
@@ -803,6 +809,18 @@ module tb_rx;
       build_packet(c, 26, 0);                            // shortest valid signature
       build_packet(c, 26, 4);                            // the same one byte short
       foreign_frame(c, 64, 1'b0);
+    end
+    // The last stream is valid, and the next one and its number with a high
+    // byte set are foreign. They go to the last stream's client, or in B,
+    // where that client has no slot, to the nearest one below.
+    begin
+      int client;
+      client = client_of_stream(VARIANT, STREAMS - 1);
+      while (!has_slot(client)) client--;
+      stream_packet(client, STREAMS - 1, 64, 0);
+      stream_packet(client, STREAMS, 64, 0);
+      stream_packet(client, 256 + STREAMS - 1, 64, 0);
+      stream_packet(client, STREAMS - 1, 80, 0);
     end
     drain();
   endtask
