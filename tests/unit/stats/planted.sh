@@ -38,6 +38,9 @@ stats @@ role/stats_events.sv @@ s/assign read_ready = !read_entry.has_event || 
 stats @@ role/stats_events.sv @@ s/assign lost        = pending || rx_event_lost;/assign lost        = pending;/ @@ upstream drops not reported
 stats @@ role/stats.sv @@ s/      if (rst_lane) rst_store\[k\] <= 1'b1;/      if (rst_lane || rst_rx) rst_store[k] <= 1'b1;/ @@ receive reset clears the counters
 stats @@ role/stats.sv @@ s/START_DEPTH = 64;/START_DEPTH = 8;/ @@ start queues too short
+stats @@ role/stats_events.sv @@ s/32'(read_entry.data.id) >= STREAMS)/32'(read_entry.data.id) > STREAMS)/ @@ event of the stream past the last kept
+stats @@ role/stats.sv @@ s/32'(start_next\[start_side\]) >= STREAMS/32'(start_next[start_side]) > STREAMS/ @@ start of the stream past the last kept
+stats @@ role/stats_store.sv @@ s/s1_clearing     <= s0.kind == OP_CLEAR;/s1_clearing     <= s0.kind == OP_CLEAR \&\& s0.row < 9'd160;/ @@ row clear ignored from row 160
 EOF
 )
 

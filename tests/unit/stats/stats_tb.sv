@@ -4,7 +4,7 @@
 module stats_tb;
 
   parameter int VARIANT = 0;
-  parameter int STREAMS = 160;
+  parameter int STREAMS = 176;
 
   localparam int CLIENTS = lane_pkg::slots_of(VARIANT);
 
@@ -157,6 +157,8 @@ module stats_tb;
   int              issued_events = 0;
   int              issued_starts = 0;
   int              collisions = 0;
+  int              past_last_events = 0;  // packet events past the last stream, dropped
+  int              past_last_starts = 0;
   int              clear_meetings = 0;  // updates issued with a clear all
   int              flush_meetings = 0;  // packets issued with a flush
 
@@ -174,6 +176,10 @@ module stats_tb;
         issued_events++;
         if (!dut.event_drop && dut.clear_all) clear_meetings++;
         if (!dut.event_drop && !dut.event_row[8] && dut.flush_all) flush_meetings++;
+        if (dut.event_data.kind == lane_pkg::EVENT_PACKET && dut.event_data.id >= STREAMS) begin
+          if (dut.event_drop) past_last_events++;
+          else fail($sformatf("packet event for stream %0d kept for row %0d", dut.event_data.id, dut.event_row));
+        end
         if (dut.event_data.kind == lane_pkg::EVENT_PACKET && dut.event_data.id < STREAMS)
           model_packet(dut.event_data.id, dut.event_data.a, dut.event_data.b, dut.event_data.fcs_ok);
         else if (dut.event_data.kind == lane_pkg::EVENT_CLIENT && dut.event_data.id < CLIENTS)
@@ -182,6 +188,8 @@ module stats_tb;
         issued_starts++;
         if (!dut.start_drop && dut.clear_all) clear_meetings++;
         if (dut.start_stream < STREAMS) counter[dut.start_stream][0]++;
+        else if (dut.start_drop) past_last_starts++;
+        else fail($sformatf("start of stream %0d kept", dut.start_stream));
       end
       if (dut.clear_all) model_clear_all();
       if (dut.flush_all) for (int s = 0; s < STREAMS; s++) model_flush(s);
@@ -396,7 +404,7 @@ module stats_tb;
       for (int p = 0; p < 2; p++)
         if (tx_burst > 0 || $urandom_range(10) == 0) begin
           tx_start_valid[p]  <= 1'b1;
-          tx_start_stream[p] <= 8'($urandom_range(STREAMS - 1));
+          tx_start_stream[p] <= 8'($urandom_range(STREAMS));  // the last value is past the last stream
           tx_offered++;
         end
       if (tx_burst > 0) tx_burst--;
@@ -504,6 +512,18 @@ module stats_tb;
     // A swap is one late packet with no loss, a repeat one duplicate.
     directed_sequence(20, 4, {32'd0, 32'd2, 32'd3, 32'd1, 32'd0}, 4, 1, 0);
     directed_sequence(21, 5, {32'd2, 32'd3, 32'd2, 32'd1, 32'd0}, 5, 0, 1);
+
+    // The last 16 rows (streams 160 to 175 in A) count from a row clear, and
+    // a row clear empties each of them.
+    directed_sequence(STREAMS - 1, 4, {32'd0, 32'd2, 32'd3, 32'd1, 32'd0}, 4, 1, 0);
+    directed_sequence(STREAMS - 16, 5, {32'd2, 32'd3, 32'd2, 32'd1, 32'd0}, 5, 0, 1);
+    for (int s = STREAMS - 16; s < STREAMS; s++) begin
+      check_row(s);
+      if (snapshot[0] == 0 && snapshot[1] == 0) fail($sformatf("row %0d held no counts before its clear", s));
+      write_register(row_address(s, 0, 0), 0);
+    end
+    settle();
+    for (int s = STREAMS - 16; s < STREAMS; s++) check_row(s);
 
     // Updates that meet a flush or clear all.
     for (int offset = -8; offset <= 8; offset++) begin
@@ -645,10 +665,13 @@ module stats_tb;
 
     if (longest_access > 21) fail($sformatf("an access took %0d cycles", longest_access));
     if (back_to_back == 0) fail("no operation issued right behind the previous one on its row");
+    if (past_last_events == 0 || past_last_starts == 0)
+      fail($sformatf("%0d packet events and %0d starts past the last stream", past_last_events, past_last_starts));
     $display({"events %0d, starts %0d, clear collisions %0d, back-to-back rows %0d, updates with a clear all %0d, ",
-              "packets with a flush %0d, event port open %0d cycles after reset, longest access %0d cycles"},
+              "packets with a flush %0d, event port open %0d cycles after reset, longest access %0d cycles, ",
+              "dropped past the last stream %0d events and %0d starts"},
              issued_events, issued_starts, collisions, back_to_back, clear_meetings, flush_meetings, open_wait,
-             longest_access);
+             longest_access, past_last_events, past_last_starts);
     if (errors == 0) $display("PASS stats variant %0d streams %0d", VARIANT, STREAMS);
     else $display("FAIL stats variant %0d streams %0d: %0d errors", VARIANT, STREAMS, errors);
     $finish;
