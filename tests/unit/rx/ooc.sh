@@ -15,7 +15,7 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   tee -o $out/cells.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-  --freq 104 --seed "$seed" --json "$out/netlist.json" \
+  --freq 104.17 --seed "$seed" --json "$out/netlist.json" \
   --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1 || true
 
 grep -E "Max frequency|Device utilisation" -A 0 "$out/nextpnr.log" | tail -3 | sed "s/^/$unit $variant: /"

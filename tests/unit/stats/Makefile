@@ -85,11 +85,13 @@ model: | $(BUILD)
 # the placement of the full lane.
 OOC_MHZ := 104.17
 
+# Each variant is sized as the lane instantiates it, 176 streams in A and 160 in B.
 ooc: | $(BUILD)
 	export TMPDIR=/tmp; \
 	for variant in 0 1; do \
+	  streams=$$([ $$variant = 0 ] && echo 176 || echo 160); \
 	  yosys -q -l $(BUILD)/ooc_synth_$$variant.log -p " \
-	    read_slang -G VARIANT=$$variant -G STREAMS=160 --top stats $(STATS_SOURCES); \
+	    read_slang -G VARIANT=$$variant -G STREAMS=$$streams --top stats $(STATS_SOURCES); \
 	    synth_ecp5 -nowidelut -top stats -json $(BUILD)/ooc_$$variant.json; \
 	    tee -q -o $(BUILD)/ooc_stat_$$variant.txt stat" & \
 	done; wait

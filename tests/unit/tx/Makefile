@@ -58,7 +58,7 @@ $(BUILD)/%.v1.result: $(BUILD)/v1/tx_bench lint
 faults: $(BUILD)/v0/tx_bench
 	@python3 plant_faults.py --build $(BUILD)/faults --root $(ROOT)
 
-# Out-of-context timing of the transmit units, 104 MHz target (78.125 MHz plus a third)
+# Out-of-context timing of the transmit units, 104.17 MHz target (78.125 MHz plus a third)
 OOC := tx_builders.v0 tx_builders.v1 tx_calendar.v0 tx_calendar.v1
 
 # The static placer does not converge on the builders' LUT RAM clusters in variant A.
@@ -79,7 +79,7 @@ $(BUILD)/%.json: $(RTL)
 	      synth_ecp5 -nowidelut -top $(basename $*) -json $@; tee -o $(BUILD)/$*.stat stat"
 
 $(BUILD)/%.pnr.log: $(BUILD)/%.json
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 104 --seed 1 --placer $(call placer,$*) \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 104.17 --seed 1 --placer $(call placer,$*) \
 	  --json $< --log $@ --report $(BUILD)/$*.report.json > /dev/null 2>&1; true
 
 # LUT levels in front of every register, mapped module by module as the role

@@ -264,3 +264,32 @@ The receive testbench passes (28 tests), and the switch test now makes client 3,
 - The lane was not placed or routed again, so the gains above are counted, not measured. No out-of-context run was made.
 - Of the planted faults in `plant.py`, only the six rows on the checkers were rerun: the two moved rows, the new one, `runt_accepted`, `foreign_not_counted` and `fcs_not_counted`. All six were caught.
 - The per-client state model does not include the flag tables or their merge.
+
+## 176 streams in variant A (eefb0c1)
+
+At eefb0c1 the checkers count a signature naming stream 176 or more as foreign in variant A (160 or more in B), and nothing else in `rx_checker` or `rx_checkers` changes. We placed and routed `rx_checkers` of both variants at eefb0c1 and at its parent 0b55c8f with `tests/unit/rx/ooc.sh`, seed 1. Its target is now 104.17 MHz (78.125 MHz plus a third) instead of 104 MHz. The parent was run from an export of its own tree. The cell counts are yosys's after synthesis.
+
+| Variant | Commit | Streams | Fmax `clk_rx` | LUT4 | CCU2C | FF | DP16KD | DPR16X4 |
+|---|---|---|---|---|---|---|---|---|
+| A | 0b55c8f | 160 | 158.81 MHz | 7,144 | 202 | 4,934 | 0 | 568 |
+| A | eefb0c1 | 176 | 157.04 MHz | 7,140 | 204 | 4,934 | 0 | 568 |
+| B | 0b55c8f | 160 | 118.96 MHz | 8,154 | 202 | 5,494 | 32 | 0 |
+| B | eefb0c1 | 160 | 112.02 MHz | 8,143 | 202 | 5,494 | 32 | 0 |
+
+The stream limit is a constant compare, so the checkers keep their size in A. Variant B has the same logic in both commits. The 11 LUT4 between its netlists are a difference in yosys's mapping, which we did not trace, and its 6.9 MHz drop is placement, since both runs end on the same path:
+
+```
+B eefb0c1: Info:   clk-to-q  4.26  4.26 Source write_port[1].read_port[1].slice[3].bank.block_ram.memory.0.1.DOB12
+           Info:      setup  0.00  8.93 Source position[1].position_checker.hold_selects_TRELLIS_FF_Q_13.DI
+B 0b55c8f: Info:   clk-to-q  4.26  4.26 Source write_port[0].read_port[1].slice[3].bank.block_ram.memory.0.1.DOB12
+           Info:      setup  0.00  8.41 Source position[1].position_checker.hold_selects_TRELLIS_FF_Q_13.DI
+A eefb0c1: Info:   clk-to-q  0.40  0.40 Source position[1].position_checker.end_count_TRELLIS_FF_Q_2.Q
+           Info:      setup  0.00  6.37 Source position[1].position_checker.cut_fcs_ok_TRELLIS_FF_Q.DI
+```
+
+The path of B is the one the section on routed margins expected after moving the order decision into the read cycle: the DP16KD read without its output register, then the read cycle's decision logic into the hold stage's selects. It keeps 0.67 ns of slack at 104.17 MHz on eefb0c1. Both variants pass, and nothing in the RTL was changed for timing.
+
+### Not checked
+
+- Only seed 1 was run, and `rx_calendar` and `rx_calendar_regs` were not rerun (eefb0c1 does not touch them).
+- The checkers were not placed in the full lane at 176 streams.

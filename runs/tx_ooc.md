@@ -396,3 +396,36 @@ Info: 5.00 ns logic, 3.03 ns routing
 - Nothing was placed or routed on the full die, so the savings above are estimates from the old routes and the new netlists, not timing figures.
 - The states table's write-first compare (B, -0.31 ns) is unchanged. It needs the read address and both builders' write registers in one cycle, and a shorter path needs a copy of the read address for the table's selects, which is a port change on `lvt_ram`. Letting port 0's data through whenever port 1 does not match gave the same 5 levels, because synthesis had already dropped the unknown case.
 - ABC's depth did not fall on either builder path. The gain is in the carry chains and the shared CRC register that the routes crossed, and the placer may still spread the LUTs of the byte multiplexer.
+
+## 176 streams in variant A (eefb0c1)
+
+At eefb0c1 variant A carries 176 streams, and the builders take a four-bit stream index, name streams through the membership map and size templates, settings and sequence numbers from `streams_of`. We placed and routed `tx_builders` of both variants at eefb0c1 and at its parent 0b55c8f (160 streams) with the `make -C tests/unit/tx ooc` rules for the builders only, seed 1. The target of those rules is now 104.17 MHz (78.125 MHz plus a third) instead of 104 MHz, as in the statistics runs. The parent was built from an export of its own tree with the same rules.
+
+| Unit | Variant | Commit | Streams | Fmax `clk` | LUT4 | CCU2C | FF | DP16KD | DPR16X4 |
+|---|---|---|---|---|---|---|---|---|---|
+| tx_builders | A | 0b55c8f | 160 | 119.43 MHz | 8,839 | 209 | 4,167 | 40 | 136 |
+| tx_builders | A | eefb0c1 | 176 | 121.08 MHz | 8,956 | 209 | 4,281 | 40 | 136 |
+| tx_builders | B | 0b55c8f | 160 | 122.67 MHz | 9,862 | 193 | 4,498 | 40 | 0 |
+| tx_builders | B | eefb0c1 | 160 | 118.82 MHz | 10,004 | 193 | 4,536 | 40 | 0 |
+
+Both variants pass 104.17 MHz, with 1.34 ns of slack in A and 1.18 ns in B. Variant A grows by 117 LUT4 and 114 FF. We did not break that down. The stream index is one bit wider in the choice groups and in the client state (34 bits), and the stream number passes the map's select. The DP16KD count stays at 40, because the template and settings memory already had a 12-bit address (2,720 words at 160 streams, 2,992 at 176). Variant B gains 142 LUT4 and 38 FF although its function is unchanged. Out of context the three upper index bits of every `choice_stream` input are ports, so synthesis cannot drop them. In the lane they come from the pacers, and whether they are constant there in B has not been checked.
+
+The critical paths are block RAM outputs without their output register, as in the last records:
+
+```
+A 176: Info:   clk-to-q  4.26  4.26 Source settings.copy_memory[1].lane_memory[1].memory.0.1.DOB0
+       Info:      setup  0.00  8.26 Source position[1].builder.write_state_TRELLIS_FF_Q_1.DI
+A 160: Info:   clk-to-q  0.40  0.40 Source position[0].builder.fetch_from_current_TRELLIS_FF_Q.Q
+       Info:      setup  0.17  8.37 Source settings.copy_memory[0].lane_memory[3].memory.0.2.ADB6
+B 176: Info:   clk-to-q  4.26  4.26 Source crcs.write_port[1].read_port[1].bank.block_ram.memory.0.0.DOB7
+       Info:      setup  0.00  8.42 Source position[1].builder.write_crc_TRELLIS_FF_Q_10.DI
+B 160: Info:   clk-to-q  4.26  4.26 Source crcs.write_port[0].read_port[0].bank.block_ram.memory.0.0.DOB6
+       Info:      setup  0.00  8.15 Source position[0].builder.write_crc_TRELLIS_FF_Q_24.DI
+```
+
+The 3.85 MHz that B loses is 0.27 ns on the same CRC path, within the spread of single-seed runs. Nothing in the RTL was changed for timing.
+
+### Not checked
+
+- Only seed 1 was run, and `tx_calendar` was not rerun (eefb0c1 does not touch it).
+- The builders were not placed in the full lane at 176 streams.
