@@ -2,7 +2,7 @@
 
 From eefb0c1 the lane instantiates `stats` with `STREAMS = streams_of(VARIANT)`, so variant A keeps 176 stream rows and variant B keeps 160. `make -C tests/unit/stats ooc` now sizes each variant that way (it had fixed 160 for both). Each run is yosys `read_slang` and `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1 --freq 104.17`. The 104.17 MHz target is `clk_lane` (78.125 MHz) plus a third.
 
-We ran the commands of that target at eefb0c1 for A at 176 streams and B at 160, and at 0b55c8f for A at 160 streams. The statistics RTL is the same in both commits, so the A run at 160 streams is the baseline. It reproduces the figures recorded for 6b9d438 in the statistics store record (121.71 MHz, 3,138 LUT4, 6,426 FF), and B reproduces its 127.73 MHz.
+We ran the commands of that target at eefb0c1 for A at 176 streams and B at 160, and at 0b55c8f for A at 160 streams. The target itself, run afterwards on the same RTL, gave the same routed figures and cell counts. The statistics RTL is the same in both commits, so the A run at 160 streams is the baseline. It reproduces the figures recorded for 6b9d438 in the statistics store record (121.71 MHz, 3,138 LUT4, 6,426 FF), and B reproduces its 127.73 MHz.
 
 ## Results
 
