@@ -276,7 +276,7 @@ At eefb0c1 the checkers count a signature naming stream 176 or more as foreign i
 | B | 0b55c8f | 160 | 118.96 MHz | 8,154 | 202 | 5,494 | 32 | 0 |
 | B | eefb0c1 | 160 | 112.02 MHz | 8,143 | 202 | 5,494 | 32 | 0 |
 
-The stream limit is a constant compare, so the checkers keep their size in A. Variant B has the same logic in both commits. The 11 LUT4 between its netlists are a difference in yosys's mapping, which we did not trace, and its 6.9 MHz drop is placement, since both runs end on the same path:
+The stream limit is a constant compare, so the checkers keep their size in A. Variant B has the same logic in both commits. The 11 LUT4 between its netlists are a difference in yosys's mapping, which we did not trace. Both runs end on the same path, which `scripts/lut_levels.py` counts at 6 LUT levels into `hold_selects` in both netlists:
 
 ```
 B eefb0c1: Info:   clk-to-q  4.26  4.26 Source write_port[1].read_port[1].slice[3].bank.block_ram.memory.0.1.DOB12
@@ -289,7 +289,14 @@ A eefb0c1: Info:   clk-to-q  0.40  0.40 Source position[1].position_checker.end_
 
 The path of B is the one the section on routed margins expected after moving the order decision into the read cycle: the DP16KD read without its output register, then the read cycle's decision logic into the hold stage's selects. It keeps 0.67 ns of slack at 104.17 MHz on eefb0c1. Both variants pass, and nothing in the RTL was changed for timing.
 
+Variant B was also run on seed 2, where it routed at 114.64 MHz on eefb0c1 and 119.77 MHz on 0b55c8f, again on the block RAM read into the hold stage (`hold_in_packet` and `hold_selects`). The netlist of eefb0c1 is thus about 5 MHz slower on two seeds with the same logic depth. We take that as a placement effect of the different mapping, but have not shown it, and the margin of B's checkers is the one to watch when the lane is routed again.
+
+### Checks
+
+- `make -C tests/unit/rx` with the bench at 176 streams: 28 passed, 0 failed.
+- `plant.py` (one job) caught 45 of 45, and the row `last_stream_foreign_b`, added afterwards, was caught on its own.
+
 ### Not checked
 
-- Only seed 1 was run, and `rx_calendar` and `rx_calendar_regs` were not rerun (eefb0c1 does not touch them).
+- Variant A was run on seed 1 only, and `rx_calendar` and `rx_calendar_regs` were not rerun (eefb0c1 does not touch them).
 - The checkers were not placed in the full lane at 176 streams.

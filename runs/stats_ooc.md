@@ -30,6 +30,11 @@ B 160: Info:   clk-to-q  0.40  0.40 Source store.s2_row_TRELLIS_FF_Q_518.Q
 
 The 0.18 ns lost in A is placement of the same path. On `clk_rx` the limit is the write side of the receive event FIFO (5.67 ns in A at 176 streams, 6.65 ns at 160), which does not depend on the stream count.
 
+## Checks
+
+- `make -C tests/unit/stats` with the testbench at 176 streams in A: 14 passed, 0 failed.
+- `tests/unit/stats/planted.sh` caught 32 of 32.
+
 ## Not checked
 
 - Only seed 1 was run.

@@ -425,6 +425,11 @@ B 160: Info:   clk-to-q  4.26  4.26 Source crcs.write_port[0].read_port[0].bank.
 
 The 3.85 MHz that B loses is 0.27 ns on the same CRC path, within the spread of single-seed runs. Nothing in the RTL was changed for timing.
 
+### Checks
+
+- `make -C tests/unit/tx` with the bench at 176 streams: 116 passed, 2 failed. The two failures are the lint of `packet_builder` on its own in both variants. Its `STATE_BITS` default is still 33 while the client state is now 34 bits, so the module's own `$error` fires (`tx_builders` passes 34). With the default set to 34 in a copy of the RTL both lint runs pass. The RTL is left as it is here, so this stays a listed failure.
+- `plant_faults.py` (one job, 40 min) caught 67 of 68. The missed row, `signature_lane_short`, no longer found its line, which 294ac3c had rewritten with `SIGNATURE_BYTES`. The row now follows the line and is caught in `packets`.
+
 ### Not checked
 
 - Only seed 1 was run, and `tx_calendar` was not rerun (eefb0c1 does not touch it).
