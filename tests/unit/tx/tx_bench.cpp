@@ -1160,7 +1160,8 @@ static void test_registers(Bench &bench) {
     if (!same && !wrong++) first_wrong = stream;
   }
   char readback[80];
-  std::snprintf(readback, sizeof readback, "(%d of %d streams differ, the first %d)", wrong, STREAMS, first_wrong);
+  if (wrong) std::snprintf(readback, sizeof readback, "(%d of %d streams differ, the first %d)", wrong, STREAMS, first_wrong);
+  else std::snprintf(readback, sizeof readback, "(%d streams)", STREAMS);
   verdict("settings and template of every stream read back", wrong == 0, readback);
 
   // SEQ wraps, and reads the next number once the client has stopped. The
