@@ -21,8 +21,8 @@ FAULTS = [
     ("timestamp_offset", "packet_builder.sv", "TIMESTAMP_OFFSET = 48'd3", "TIMESTAMP_OFFSET = 48'd2", "packets"),
     ("signature_check_seed", "packet_builder.sv", "16'hFFFF, 8'h0)", "16'hFFFE, 8'h0)", "packets"),
     ("no_gap_after_terminate", "packet_builder.sv", "KIND_TERMINATE: next_state.phase = PHASE_GAP;", "KIND_TERMINATE: next_state.phase = PHASE_READY;", "packets"),
-    ("signature_lane_short", "packet_builder.sv", "classes[b][r][1] = r - b >= 5 && r - b <= 22;",
-     "classes[b][r][1] = r - b >= 6 && r - b <= 22;", "packets"),
+    ("signature_lane_short", "packet_builder.sv", "classes[b][r][1] = r - b >= 5 && r - b <= 4 + SIGNATURE_BYTES;",
+     "classes[b][r][1] = r - b >= 6 && r - b <= 4 + SIGNATURE_BYTES;", "packets"),
     ("unzero_copy_data_only", "packet_builder.sv", "if (write_kind == KIND_DATA || write_kind == KIND_TERMINATE) fcs_unzero_crc",
      "if (write_kind == KIND_DATA) fcs_unzero_crc", "packets"),
     ("terminate_count", "packet_builder.sv", "terminate_type(fcs_remaining[2:0])", "terminate_type(fcs_remaining[2:0] + 3'd1)", "packets"),
@@ -82,6 +82,12 @@ FAULTS = [
     ("sequence_host_address", "builder_settings.sv", "sequence_next ? stream_index[7:0] : next_start_stream[1];", "next_start_stream[1];", "registers"),
     ("injection_never_counted", "error_injector.sv", "assign done = |block_done || overhead_late || packet_done;", "assign done = |block_done || overhead_late;", "inject"),
     ("lock_crossing_stuck", "oh_cross.sv", ".in(rx_frame_locked), .out(rx_locked)", ".in(1'b1), .out(rx_locked)", "stale_ack"),
+    ("ninth_stream_number", "packet_builder.sv", "stream_number_of(VARIANT, fetch_client, state.stream);",
+     "stream_number_of(VARIANT, fetch_client, state.stream & 4'd7);", "packets"),
+    ("start_stream_past_last", "packet_builder.sv", "tx_start_stream     <= decide_choice_number;",
+     "tx_start_stream     <= decide_choice_number + 8'd16;", "packets"),
+    ("settings_address_wraps", "builder_settings.sv", "ADDRESS_BITS'(SETTINGS_BASE + 32'(stream_index));",
+     "ADDRESS_BITS'(SETTINGS_BASE + 32'(stream_index[6:0]));", "registers"),
 ]
 
 
