@@ -355,7 +355,8 @@ module pacer_array
         end
 
         // The stream select settles two cycles after DECODE and the status
-        // OR tree takes three more.
+        // OR tree takes two more. The wait keeps one to spare, so the answer
+        // comes in the same cycle as before the tree lost a stage.
         SETTLE:
           if (settle != 3'd0)
             settle <= settle - 3'd1;
@@ -688,25 +689,19 @@ module pacer_array
   end
 
   // STATUS READBACK
-  // Every stream's word is registered with the register held in reset unless
-  // the stream is selected, which gates it without LUTs. Two registered OR
-  // stages, per client and then across clients, follow.
-  logic [STREAMS-1:0][19:0] status_gated;
+  // The selected stream's word is gated into a registered OR per client, and
+  // a second registered OR across clients follows. A register per stream
+  // held in reset cost 20 flops and a reset group of its own per stream,
+  // which the placer could not legalise at 176 streams (runs/bram_sites.md).
   logic [CLIENTS-1:0][19:0] client_any;
   logic [CLIENTS-1:0][19:0] client_status;
   logic [19:0]              status_any;
 
-  always_ff @(posedge clk_lane)
-    for (int s = 0; s < STREAMS; s++)
-      if (!select[s])
-        status_gated[s] <= '0;
-      else
-        status_gated[s] <= status[s];
-
   always_comb begin
     client_any = '0;
     for (int s = 0; s < STREAMS; s++)
-      client_any[client_of_stream(VARIANT, s)] = client_any[client_of_stream(VARIANT, s)] | status_gated[s];
+      client_any[client_of_stream(VARIANT, s)] = client_any[client_of_stream(VARIANT, s)]
+                                               | ({20{select[s]}} & status[s]);
     status_any = '0;
     for (int c = 0; c < CLIENTS; c++)
       status_any = status_any | client_status[c];
