@@ -107,7 +107,7 @@ if lock_path:
 # Every role block RAM is bound to the site that flow/bram_sites.json gives
 # it. With the block RAMs of variant A left to the static placer, a ninth of
 # them stayed overlapped, exactly at the placer's threshold for legalising
-# them, on every seed tried, so placement never ended (runs/bram_sites.md).
+# them, on every seed tried, so placement never ended (runs/placement_176.md).
 # The variant is the one whose list matches the netlist's block RAMs.
 sites_path = os.environ.get("BRAM_SITES", "flow/bram_sites.json")
 if sites_path:

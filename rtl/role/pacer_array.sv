@@ -692,7 +692,7 @@ module pacer_array
   // The selected stream's word is gated into a registered OR per client, and
   // a second registered OR across clients follows. A register per stream
   // held in reset cost 20 flops and a reset group of its own per stream,
-  // which the placer could not legalise at 176 streams (runs/bram_sites.md).
+  // which the placer could not legalise at 176 streams (runs/placement_176.md).
   logic [CLIENTS-1:0][19:0] client_any;
   logic [CLIENTS-1:0][19:0] client_status;
   logic [19:0]              status_any;
