@@ -259,12 +259,12 @@ It is not enough that L_max is no longer than every period. Two 64-byte streams 
 Resources
 ---------
 
-The per-stream state sits in flip-flops, which the device has in plenty, and the logic is kept to LUT4s. The two 32-bit values N and N - D, the 33-bit accumulator, the period, the deadline, the count and the peak take about 150 flip-flops, and the registered status copy for readback another 20.
+The per-stream state sits in flip-flops, which the device has in plenty, and the logic is kept to LUT4s. The two 32-bit values N and N - D, the 33-bit accumulator, the period, the deadline, the count and the peak take about 150 flip-flops.
 
 - The accumulator update is one chain of 17 CCU2C with the choice of N or N - D folded into their LUTs, 34 LUT4 instead of 67 for a separate multiplexer and adder.
 - The deadline is one chain of 9 CCU2C that loads P or decrements, with its carry out as the stop at zero.
 - The held-credit count is one chain of 5 CCU2C that adds +1, -1 or 0, with its carry out as the saturation.
-- The status readback gates every stream's word with the reset of a flip-flop, so only the OR trees cost LUTs.
+- The status readback gates the selected stream's word into a registered OR per client, about 7 LUT4 per stream. A registered copy per stream held in reset, as in release 1.0, needed 3,520 flip-flops in 176 reset groups in variant A, and the placer could not legalise it.
 
 Every group has its own copies of the reset, the two takes (24 flip-flops), the commit, clear, refuse and run pulses, the enable bits and the stream select (5 flip-flops, the fifth matching the group's ninth stream), about 38 flip-flops a group and 760 for the array in variant A. Each copy drives only its own group, so the placer can put it beside the group's streams and the wire across the array ends at a flip-flop. Synthesis must not merge the copies, so their processes are marked ``keep``. Each stream also keeps ``holding`` as a flip-flop beside its count, its own reset copy, and one flip-flop per position that says whether the registered take names it, so the landing and the chooser's hit start from flip-flops of the client.
 
