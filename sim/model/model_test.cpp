@@ -241,6 +241,91 @@ static void test_client() {
   check(client.header_errors == 1 && client.order_errors == blocks.size() - 3, "header error in a packet");
 }
 
+// MEMBERSHIP MAP
+// Facts of the map at the edges of the ninth streams, counted as they fail.
+// Stream 159 is (19, 7) in A and (79, 1) in B, 160 is (0, 8) and 175 is
+// (15, 8) in A, and every stream from 176 in A and from 160 in B is foreign.
+static int map_faults(const Variant &v, int variant_number) {
+  int faults = 0;
+  auto expect = [&](bool fact) { faults += !fact; };
+  auto is_pair = [&](int stream, int client, int index) {
+    return v.client_of_stream(stream) == client && v.index_of_stream(stream) == index && v.stream_of(client, index) == stream;
+  };
+  if (variant_number == 0) {
+    expect(v.streams() == 176 && v.clients() == 20);
+    expect(is_pair(159, 19, 7));
+    expect(is_pair(160, 0, 8));
+    expect(is_pair(175, 15, 8));
+    expect(v.streams_in_client(0) == 9 && v.streams_in_client(15) == 9 && v.streams_in_client(16) == 8);
+  } else {
+    expect(v.streams() == 160 && v.clients() == 80);
+    expect(is_pair(159, 79, 1));
+    expect(v.streams_in_client(0) == 2 && v.streams_in_client(79) == 2);
+  }
+  expect(176 >= v.streams());
+
+  // Every stream once, through its own client and index.
+  int total = 0;
+  for (int c = 0; c < v.clients(); ++c) total += v.streams_in_client(c);
+  expect(total == v.streams());
+  for (int s = 0; s < v.streams(); ++s) {
+    int client = v.client_of_stream(s), index = v.index_of_stream(s);
+    bool good = client >= 0 && client < v.clients() && index >= 0 && index < v.streams_in_client(client) &&
+                v.stream_of(client, index) == s;
+    faults += !good;
+  }
+  return faults;
+}
+
+// Receive results of frames naming streams 159, 160, 175 and 176, each sent
+// in the slot of the client that the map gives it, or of client 0 when foreign.
+static int receive_faults(const Variant &v, int variant_number) {
+  ReceiveModel model(v);
+  StreamSettings settings;
+  settings.length = 80;
+  int faults = 0;
+  int foreign = 0;
+  for (int stream : {159, 160, 175, 176}) {
+    bool own = variant_number == 0 ? stream < 176 : stream < 160;
+    int client = own ? v.client_of_stream(stream) : 0;
+    for (const Block &block : frame_blocks(build_frame(settings, stream, 7, 10))) model.push(client, block, 50);
+    model.push(client, idle_block(), 50);
+    if (own) {
+      faults += !(stream < v.streams() && model.stream(stream).rx == 1);
+    } else {
+      ++foreign;
+      faults += !(stream >= v.streams());
+    }
+  }
+  faults += model.clients[0].counts.foreign != uint64_t(foreign);
+  faults += model.stream_number_errors != uint64_t(foreign);
+  return faults;
+}
+
+static void test_membership() {
+  for (int variant_number = 0; variant_number < 2; ++variant_number) {
+    Variant v = Variant::make(variant_number, 200);
+    std::string name = std::string("membership map ") + (variant_number ? "B" : "A") + ": ";
+    check(map_faults(v, variant_number) == 0, (name + "streams 159, 160, 175 and 176 and every round trip").c_str());
+    check(receive_faults(v, variant_number) == 0, (name + "receive model at streams 159, 160, 175 and 176").c_str());
+  }
+
+  // Bad maps must fail the same checks.
+  Variant nines = Variant::make(0, 200);
+  nines.base_per_client = 9;
+  nines.stream_count = 180;
+  Variant old_count = Variant::make(0, 200);
+  old_count.stream_count = 160;
+  Variant one_more = Variant::make(0, 200);
+  one_more.stream_count = 177;
+  Variant ninth_in_b = Variant::make(1, 200);
+  ninth_in_b.stream_count = 176;
+  check(map_faults(nines, 0) > 0, "membership map A in runs of nine fails");
+  check(map_faults(old_count, 0) > 0 && receive_faults(old_count, 0) > 0, "membership map A with 160 streams fails");
+  check(map_faults(one_more, 0) > 0 && receive_faults(one_more, 0) > 0, "membership map A taking stream 176 fails");
+  check(map_faults(ninth_in_b, 1) > 0 && receive_faults(ninth_in_b, 1) > 0, "membership map B with ninth streams fails");
+}
+
 int main() {
   test_crc();
   test_packets();
@@ -248,6 +333,7 @@ int main() {
   test_link();
   test_sequence();
   test_client();
+  test_membership();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

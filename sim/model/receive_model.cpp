@@ -98,7 +98,7 @@ void ClientReceiver::push(const Block &block, double time) {
 
 // STREAM RESULTS
 ReceiveModel::ReceiveModel(const Variant &v)
-    : variant(v), clients(v.clients()), sequences(STREAMS), stream_fcs_errors(STREAMS), latencies(STREAMS) {
+    : variant(v), clients(v.clients()), sequences(v.streams()), stream_fcs_errors(v.streams()), latencies(v.streams()) {
   for (int c = 0; c < v.clients(); ++c)
     clients[c].on_frame = [this, c](const std::vector<uint8_t> &frame, double start_time) {
       frame_done(c, frame, start_time);
@@ -109,7 +109,7 @@ void ReceiveModel::frame_done(int client, const std::vector<uint8_t> &frame, dou
   Signature signature = parse_signature(frame);
   bool good = fcs_good(frame);
   ClientCounts &counts = clients[client].counts;
-  if (!signature.valid || signature.stream >= STREAMS) {
+  if (!signature.valid || signature.stream >= variant.streams()) {
     if (signature.valid) ++stream_number_errors;
     ++counts.foreign;
     if (!good) ++counts.fcs_errors;

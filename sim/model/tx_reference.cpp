@@ -3,18 +3,18 @@
 namespace lane {
 
 TxReference::TxReference(const Variant &variant, const std::vector<StreamSettings> &settings)
-    : sent(STREAMS), variant_(variant), settings_(settings), sequence_(STREAMS), clients_(variant.clients()) {
+    : sent(variant.streams()), variant_(variant), settings_(settings), sequence_(variant.streams()), clients_(variant.clients()) {
   calendar[0] = identity_calendar(variant);
   calendar[1] = identity_calendar(variant);
-  for (int s = 0; s < STREAMS; ++s) sequence_[s] = settings[s].first_sequence;
+  for (int s = 0; s < variant.streams(); ++s) sequence_[s] = settings[s].first_sequence;
 }
 
 Block TxReference::client_block(int client) {
   Client &state = clients_[client];
   auto armed = [&](int kind) { return inject_times_ > 0 && inject_client_ == client && inject_kind_ == kind; };
   if (state.blocks.empty()) {
-    int stream = variant_.first_stream(client) + state.turn;
-    state.turn = (state.turn + 1) % variant_.per_client;
+    int stream = variant_.stream_of(client, state.turn);
+    state.turn = (state.turn + 1) % variant_.streams_in_client(client);
     uint32_t sequence = sequence_[stream]++;
     if (armed(5) || armed(6)) {
       int step = armed(5) ? 1 : -1;

@@ -46,8 +46,8 @@ struct Loop {
 
 // TRANSMIT CHECKER, DEVICE UNDER TEST AND RECEIVE MODEL IN A CHAIN
 static std::vector<StreamSettings> chain_settings(const Variant &variant) {
-  std::vector<StreamSettings> settings(STREAMS);
-  for (int s = 0; s < STREAMS; ++s) {
+  std::vector<StreamSettings> settings(variant.streams());
+  for (int s = 0; s < variant.streams(); ++s) {
     settings[s].length = 64 + (s * 37) % 200;
     settings[s].header_length = s % 20;
     settings[s].header.assign(variant.template_bytes, uint8_t(s));
@@ -73,12 +73,16 @@ static void test_chain(int variant_number) {
   checker.on_client_block = [&](int client, const Block &block) { dut.push_block(client, block); };
   checker.on_overhead = [&](const Overhead &fields, bool good) { dut.push_overhead(fields, good); };
 
-  int per = variant.per_client;
+  // The last stream of client 9 is its ninth in variant A.
+  int repeated = variant.stream_of(2, 1), swapped = variant.stream_of(4, 1), damaged = variant.stream_of(3, 0);
+  int last_of_nine = variant.stream_of(9, variant.streams_in_client(9) - 1);
   dut.drop(3, 3005);
-  dut.duplicate(2 * per + 1, (2 * per + 1) * 1000 + 2);
-  dut.swap(4 * per + 1, (4 * per + 1) * 1000 + 1);
-  dut.corrupt_fcs(3 * per, 3 * per * 1000 + 1);
+  dut.duplicate(repeated, uint32_t(repeated) * 1000 + 2);
+  dut.swap(swapped, uint32_t(swapped) * 1000 + 1);
+  dut.corrupt_fcs(damaged, uint32_t(damaged) * 1000 + 1);
+  dut.drop(last_of_nine, uint32_t(last_of_nine) * 1000 + 1);
   dut.foreign(5, 3);
+  dut.signed_frames(8, variant.streams(), 2);
   dut.bad_headers(6, 2, false);
   dut.bad_headers(7, 1, true);
 
@@ -104,25 +108,31 @@ static void test_chain(int variant_number) {
   check(checker.errors == 0, (name + "reference stream passes the transmit checker").c_str());
   for (auto &message : checker.messages) std::printf("  %s\n", message.c_str());
   check(checker.overheads > uint64_t(cycles / variant.frame_cycles()) - 1, (name + "overheads found").c_str());
-  check(dut.dropped == 1 && dut.duplicated == 1 && dut.swapped == 1 && dut.corrupted == 1, (name + "rules used").c_str());
+  check(dut.dropped == 2 && dut.duplicated == 1 && dut.swapped == 1 && dut.corrupted == 1, (name + "rules used").c_str());
 
-  bool others_clean = true;
+  bool others_clean = true, every_stream = true;
   uint64_t received = 0;
-  for (int s = 0; s < STREAMS; ++s) {
+  for (int s = 0; s < variant.streams(); ++s) {
     StreamCounts counts = receive.stream(s);
     received += counts.rx;
-    bool special = s == 3 || s == 2 * per + 1 || s == 4 * per + 1 || s == 3 * per || s / per == 7;
+    if (counts.rx == 0) every_stream = false;
+    bool special = s == 3 || s == repeated || s == swapped || s == damaged || s == last_of_nine ||
+                   variant.client_of_stream(s) == 7;
     if (!special && (counts.lost || counts.late || counts.duplicate || counts.fcs_errors)) others_clean = false;
     if (!special && counts.rx + 1 < checker.tx_packets[s]) others_clean = false;
   }
   check(others_clean, (name + "untouched streams arrive whole").c_str());
-  check(received > 0, (name + "packets received").c_str());
+  check(received > 0 && every_stream, (name + "packets received on every stream").c_str());
   check(receive.stream(3).lost == 1, (name + "drop is one loss").c_str());
-  check(receive.stream(2 * per + 1).duplicate == 1, (name + "repeat is one duplicate").c_str());
-  check(receive.stream(4 * per + 1).late == 1 && receive.stream(4 * per + 1).lost == 0, (name + "swap is one late").c_str());
-  check(receive.stream(3 * per).fcs_errors == 1 && receive.stream(3 * per).lost == 1 && receive.clients[3].counts.fcs_errors == 1,
+  check(receive.stream(last_of_nine).lost == 1 && receive.stream(last_of_nine).rx > 0,
+        (name + "drop on the last stream of client 9 is one loss").c_str());
+  check(receive.stream(repeated).duplicate == 1, (name + "repeat is one duplicate").c_str());
+  check(receive.stream(swapped).late == 1 && receive.stream(swapped).lost == 0, (name + "swap is one late").c_str());
+  check(receive.stream(damaged).fcs_errors == 1 && receive.stream(damaged).lost == 1 && receive.clients[3].counts.fcs_errors == 1,
         (name + "damaged FCS").c_str());
   check(receive.clients[5].counts.foreign == 3 && receive.clients[5].counts.order_errors == 0, (name + "foreign frames").c_str());
+  check(receive.clients[8].counts.foreign == 2 && receive.stream_number_errors == 2,
+        (name + "frames naming the first stream number past the last are foreign").c_str());
   check(receive.clients[6].counts.header_errors == 2 && receive.clients[6].counts.order_errors == 0,
         (name + "bad headers between packets").c_str());
   check(receive.clients[7].counts.header_errors == 1 && receive.clients[7].counts.order_errors >= 2,
@@ -220,7 +230,7 @@ static void test_injections() {
 // TRANSMIT CHECKER ON BAD INPUT
 static void test_checker_catches() {
   Variant variant = Variant::make(0, 200);
-  std::vector<StreamSettings> settings(STREAMS);
+  std::vector<StreamSettings> settings(variant.streams());
   for (auto &stream : settings) stream.header.assign(variant.template_bytes, 0x11);
 
   auto run = [&](int damage) {
@@ -249,6 +259,20 @@ static void test_checker_catches() {
   check(run(2) > 0, "checker catches a missing overhead");
   check(run(3) > 0, "checker catches a timestamp off by one cycle");
   check(run(4) > 0, "checker catches a block replaced by idle");
+
+  // A checker that groups the streams in runs of nine must flag a stream in
+  // the slot of another client.
+  Variant nines = variant;
+  nines.base_per_client = 9;
+  nines.stream_count = 180;
+  TxReference reference(variant, settings);
+  TxChecker checker(nines);
+  checker.settings = settings;
+  checker.settings.resize(nines.streams(), settings[0]);
+  checker.calendar[0] = reference.calendar[0];
+  checker.calendar_written(0);
+  for (int n = 0; n < 3000; ++n) checker.push(reference.next_word(), Time(n));
+  check(checker.errors > 0, "checker with a map in runs of nine catches streams in the slots of other clients");
 }
 
 // LINE DEVICES BACK TO BACK

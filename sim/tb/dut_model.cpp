@@ -23,6 +23,15 @@ void DutModel::foreign(int client, int count) {
   }
 }
 
+void DutModel::signed_frames(int client, int stream, int count) {
+  StreamSettings settings;
+  settings.length = 80;
+  for (int i = 0; i < count; ++i) {
+    clients_[client].queue.push_back(Item{frame_blocks(build_frame(settings, stream, uint32_t(i), 0))});
+    ++signed_sent;
+  }
+}
+
 void DutModel::clear_rules() {
   drops_.clear();
   ages_.clear();

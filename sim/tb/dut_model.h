@@ -37,6 +37,8 @@ class DutModel {
   void age(int stream, uint64_t cycles) { ages_[stream] = cycles; }  // timestamps made older
   void bad_headers(int client, int count, bool inside_packet);
   void foreign(int client, int count);
+  // Frames with a good FCS and a valid signature naming any stream number.
+  void signed_frames(int client, int stream, int count);
   static constexpr int SWITCH_FRAME = -2;  // the first frame sent with a new calendar
   void corrupt_overheads(int count, int at_index = -1) { overhead_damage_ = count; damage_index_ = at_index; }
   // Acknowledge every request seen with the previous switch number or the other calendar.
@@ -48,7 +50,7 @@ class DutModel {
 
   // RESULTS
   uint64_t packets_in = 0, packets_out = 0, dropped = 0, duplicated = 0, swapped = 0, corrupted = 0;
-  uint64_t aged = 0, foreign_sent = 0, headers_damaged = 0, overheads_damaged = 0, malformed = 0;
+  uint64_t aged = 0, foreign_sent = 0, signed_sent = 0, headers_damaged = 0, overheads_damaged = 0, malformed = 0;
   uint64_t switches = 0;
   int output_in_use = 1;  // starts on B, so the lane can write its receive calendar B first
   bool framing = false;   // idle blocks only until the test starts the far end's frames

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <array>
 #include <cmath>
 #include <cstdio>
@@ -26,17 +27,43 @@ std::string hex(uint32_t value) {
 
 uint32_t number(const std::string &text) { return uint32_t(std::stoul(text, nullptr, 0)); }
 
-// A stream range such as 0-159, 12 or all.
-std::pair<int, int> stream_range(const std::string &text) {
-  if (text == "all") return {0, STREAMS - 1};
-  size_t dash = text.find('-');
-  if (dash == std::string::npos) return {std::stoi(text), std::stoi(text)};
-  return {std::stoi(text.substr(0, dash)), std::stoi(text.substr(dash + 1))};
+// Streams given as a comma-separated list of numbers, ranges such as 0-159,
+// client:C for the streams of one client, or all. Client streams come through
+// the membership map, so client:3 in variant A is 24 to 31 and 163.
+std::vector<int> stream_list(const Variant &variant, const std::string &text) {
+  std::vector<int> result;
+  std::istringstream items(text);
+  for (std::string item; std::getline(items, item, ',');) {
+    int first, last;
+    if (item == "all") {
+      first = 0;
+      last = variant.streams() - 1;
+    } else if (item.rfind("client:", 0) == 0) {
+      int client = std::stoi(item.substr(7));
+      if (client < 0 || client >= variant.clients()) throw std::runtime_error("no client " + item.substr(7));
+      for (int index = 0; index < variant.streams_in_client(client); ++index)
+        result.push_back(variant.stream_of(client, index));
+      continue;
+    } else {
+      size_t dash = item.find('-');
+      first = std::stoi(item.substr(0, dash));
+      last = dash == std::string::npos ? first : std::stoi(item.substr(dash + 1));
+    }
+    if (first < 0 || last < first || last >= variant.streams())
+      throw std::runtime_error("streams " + item + " outside 0 to " + std::to_string(variant.streams() - 1));
+    for (int stream = first; stream <= last; ++stream) result.push_back(stream);
+  }
+  return result;
 }
 
 class Scenario {
  public:
-  Scenario(Bench &bench, const std::string &name) : bench_(bench), name_(name), settings_(STREAMS) {
+  Scenario(Bench &bench, const std::string &name)
+      : bench_(bench),
+        name_(name),
+        settings_(bench.variant.streams()),
+        rate_(bench.variant.streams(), {0, 1}),
+        rate_changed_in_run_(bench.variant.streams(), false) {
     for (auto &stream : settings_) stream.header.assign(bench.variant.template_bytes, 0);
   }
 
@@ -56,6 +83,7 @@ class Scenario {
   void check_stats();
   void bad_command(bool bad_crc);
   void expect_stream(const Words &words);
+  void expect_client(const Words &words);
   void check_clean();
   void reset(const std::string &domain);
   void wait_frame_lock();
@@ -86,14 +114,15 @@ class Scenario {
   double time_count_offset();
 
   Calendar parse_calendar(const Words &words, size_t from);
+  std::vector<int> streams_of(const std::string &text) const { return stream_list(bench_.variant, text); }
   uint32_t template_byte(int stream, int index) const { return uint32_t(stream * 7 + index * 13 + 5) & 0xFF; }
 
   Bench &bench_;
   std::string name_;
   std::vector<StreamSettings> settings_;
   Calendar tx_calendar_[2], rx_calendar_[2];
-  std::vector<std::pair<uint32_t, uint32_t>> rate_ = std::vector<std::pair<uint32_t, uint32_t>>(STREAMS, {0, 1});
-  std::vector<bool> rate_changed_in_run_ = std::vector<bool>(STREAMS, false);
+  std::vector<std::pair<uint32_t, uint32_t>> rate_;
+  std::vector<bool> rate_changed_in_run_;
   struct Commit {
     uint32_t old_n, old_d;
     int64_t first, last;  // window of the commit cycle, counted from RUN_START
@@ -148,8 +177,14 @@ std::vector<uint32_t> Scenario::stream_row(int stream) {
 
 void Scenario::command(const Words &w) {
   const std::string &verb = w[0];
-  static const std::set<std::string> reading = {"check_stats",  "check_rate", "check_bound", "check_commit",
-                                                "check_latency", "expect_stream", "peak_credits", "check_injected"};
+  static const std::set<std::string> reading = {"check_stats",   "check_rate",    "check_bound",
+                                                "check_commit",  "check_latency", "expect_stream",
+                                                "expect_client", "peak_credits",  "check_injected"};
+  if (verb == "only") {
+    // "only A COMMAND ..." runs the command in variant A alone.
+    if (w.size() > 2 && w[1] == bench_.variant.name()) command(Words(w.begin() + 2, w.end()));
+    return;
+  }
   if (!reading.count(verb)) row_cache_.clear();
   if (verb == "bring_up") {
     bring_up(w.size() > 1 && w[1] == "probe");
@@ -231,6 +266,8 @@ void Scenario::command(const Words &w) {
                  "read " + w[1] + " gives " + hex(value) + ", expected " + w[2] + " under " + hex(mask));
   } else if (verb == "expect_stream") {
     expect_stream(w);
+  } else if (verb == "expect_client") {
+    expect_client(w);
   } else if (verb == "peak_credits") {
     int s = std::stoi(w[1]);
     uint32_t status = bench_.read(reg::PACER + 16 * uint32_t(s));
@@ -262,6 +299,7 @@ void Scenario::command(const Words &w) {
     else if (what == "fcs") bench_.dut.corrupt_fcs(std::stoi(w[2]), number(w[3]));
     else if (what == "headers") bench_.dut.bad_headers(std::stoi(w[2]), std::stoi(w[3]), w.size() > 4 && w[4] == "packet");
     else if (what == "foreign") bench_.dut.foreign(std::stoi(w[2]), std::stoi(w[3]));
+    else if (what == "signed") bench_.dut.signed_frames(std::stoi(w[2]), std::stoi(w[3]), std::stoi(w[4]));
     else if (what == "overhead_crc")
       bench_.dut.corrupt_overheads(std::stoi(w[2]), w.size() < 4 ? -1 : w[3] == "switch" ? DutModel::SWITCH_FRAME : std::stoi(w[3]));
     else if (what == "start") bench_.dut.framing = true;
@@ -318,7 +356,10 @@ void Scenario::bring_up(bool probe) {
   bench_.check(bench_.read(reg::ID) == reg::ID_VALUE, "ID reads 0x44464C45");
   uint32_t build = bench_.read(reg::BUILD);
   const Variant &v = bench_.variant;
-  uint32_t expected = uint32_t(v.variant ? 0x0B : 0x0A) | uint32_t(v.clients()) << 8 | uint32_t(v.per_client) << 16 | 1u << 24;
+  int most = 0;
+  for (int c = 0; c < v.clients(); ++c) most = std::max(most, v.streams_in_client(c));
+  uint32_t expected = uint32_t(v.variant ? 0x0B : 0x0A) | uint32_t(v.clients()) << 8 | uint32_t(most) << 16 |
+                      reg::BUILD_FORMAT << 24;
   bench_.check(build == expected, "BUILD reads " + hex(build) + ", expected " + hex(expected));
   uint32_t link = bench_.read(reg::LINK_STATUS);
   bench_.check((link & 0x7F) == 0x5F, "LINK_STATUS shows locks, alignment, sync and data state: " + hex(link));
@@ -417,9 +458,8 @@ void Scenario::calendar(const Words &w) {
 
 // STREAMS
 void Scenario::streams(const Words &w) {
-  auto range = stream_range(w[1]);
   std::vector<std::pair<uint32_t, uint32_t>> writes;
-  for (int s = range.first; s <= range.second; ++s) {
+  for (int s : streams_of(w[1])) {
     StreamSettings next = settings_[s];
     bool sequence_set = false;
     for (size_t i = 2; i + 1 < w.size(); i += 2) {
@@ -461,16 +501,14 @@ uint64_t Scenario::read64(uint32_t low) {
 // Rates given as N D, or as a share of the slot spread evenly over the client's
 // streams in the range: "load P Q" gives each client P/Q of its slot.
 void Scenario::rates(const Words &w) {
-  auto range = stream_range(w[1]);
+  std::vector<int> list = streams_of(w[1]);
   const Variant &v = bench_.variant;
   std::vector<std::pair<uint32_t, uint32_t>> writes;
-  for (int s = range.first; s <= range.second; ++s) {
+  for (int s : list) {
     uint64_t n, d;
     if (w[2] == "load") {
       int client = v.client_of_stream(s);
-      int first = std::max(range.first, v.first_stream(client));
-      int last = std::min(range.second, v.first_stream(client) + v.per_client - 1);
-      int sharing = last - first + 1;
+      int sharing = int(std::count_if(list.begin(), list.end(), [&](int t) { return v.client_of_stream(t) == client; }));
       n = uint64_t(std::stoul(w[3])) * 2 * uint64_t(v.data_cycles);
       d = uint64_t(std::stoul(w[4])) * uint64_t(v.slots) * uint64_t(v.frame_cycles()) * uint64_t(sharing) *
           uint64_t(packet_blocks(settings_[s].length));
@@ -499,8 +537,9 @@ void Scenario::rates(const Words &w) {
   // The commit takes effect between its command leaving the host and its answer
   // arriving, widened by the shell's few cycles between time count and pins.
   double offset = time_count_offset();
-  for (int s = range.first; s <= range.second; ++s) {
-    const auto &window = times[3 * size_t(s - range.first) + 2];
+  for (size_t k = 0; k < list.size(); ++k) {
+    int s = list[k];
+    const auto &window = times[3 * k + 2];
     Commit &commit = commits_[s];
     commit.first = int64_t(bench_.lane_cycle(window.first) + offset) - 16 - int64_t(run_start_);
     commit.last = int64_t(bench_.lane_cycle(window.second) + offset) + 16 - int64_t(run_start_);
@@ -512,10 +551,9 @@ void Scenario::rates(const Words &w) {
 // of them in cycle c. With c known to within its window the started packets
 // must fall between the least and the most that any c of the window gives.
 void Scenario::check_commit(const Words &w) {
-  auto range = stream_range(w[1]);
   int wrong = 0, checked = 0;
   int64_t cycles = int64_t(run_stop_ - run_start_);
-  for (int s = range.first; s <= range.second; ++s) {
+  for (int s : streams_of(w[1])) {
     auto commit = commits_.find(s);
     if (commit == commits_.end()) continue;
     const Commit &c = commit->second;
@@ -544,7 +582,7 @@ void Scenario::run(bool on) {
   running_ = on;
   if (on) {
     run_start_ = read64(reg::RUN_START_LO);
-    rate_changed_in_run_.assign(STREAMS, false);
+    rate_changed_in_run_.assign(bench_.variant.streams(), false);
     commits_.clear();
   } else {
     run_stop_ = read64(reg::RUN_STOP_LO);
@@ -558,15 +596,13 @@ void Scenario::run(bool on) {
 // run it must equal the credits issued, 1 + floor((T - 1) N / D). Streams are
 // given as ranges ("check_rate 0-143 150") or default to all.
 void Scenario::check_rate(const Words &w) {
-  std::vector<bool> chosen(STREAMS, w.size() == 1);
-  for (size_t i = 1; i < w.size(); ++i) {
-    auto range = stream_range(w[i]);
-    for (int s = range.first; s <= range.second; ++s) chosen[s] = true;
-  }
+  std::vector<bool> chosen(bench_.variant.streams(), w.size() == 1);
+  for (size_t i = 1; i < w.size(); ++i)
+    for (int s : streams_of(w[i])) chosen[s] = true;
   int wrong = 0, inexact = 0, checked = 0;
   double worst = 0;
   uint64_t cycles = run_stop_ - run_start_;
-  for (int s = 0; s < STREAMS; ++s) {
+  for (int s = 0; s < bench_.variant.streams(); ++s) {
     if (!chosen[s] || rate_[s].first == 0) continue;
     uint64_t count = 0;
     for (const auto &start : bench_.tx.starts[s])
@@ -593,9 +629,8 @@ void Scenario::check_rate(const Words &w) {
 
 // -1 < n(t) - rate x t <= 1 at every instant of the run, t from RUN_START.
 void Scenario::check_bound(const Words &w) {
-  auto range = stream_range(w.size() > 1 ? w[1] : "all");
   int wrong = 0, checked = 0;
-  for (int s = range.first; s <= range.second; ++s) {
+  for (int s : streams_of(w.size() > 1 ? w[1] : "all")) {
     if (rate_[s].first == 0) continue;
     double rate = double(rate_[s].first) / rate_[s].second;
     uint64_t k = 0;
@@ -631,7 +666,7 @@ void Scenario::check_latency() {
 
   double low = 1e18, high = -1e18;
   int streams = 0;
-  for (int s = 0; s < STREAMS; ++s) {
+  for (int s = 0; s < bench_.variant.streams(); ++s) {
     const auto &latencies = bench_.expected.latencies[s];
     if (latencies.empty()) continue;
     std::vector<uint32_t> row = stream_row(s);
@@ -678,7 +713,7 @@ void Scenario::drain() {
 void Scenario::check_stats() {
   // STREAM ROWS
   int wrong = 0;
-  for (int s = 0; s < STREAMS; ++s) {
+  for (int s = 0; s < bench_.variant.streams(); ++s) {
     std::vector<uint32_t> row = stream_row(s);
     auto counter = [&](int k) { return uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32; };
     StreamCounts model = bench_.expected.stream(s);
@@ -718,7 +753,7 @@ void Scenario::check_stats() {
 void Scenario::expect_stream(const Words &w) {
   static const std::map<std::string, int> names = {{"tx", 0},   {"rx", 1},        {"lost", 2}, {"late", 3},
                                                    {"duplicate", 4}, {"fcs", 5}};
-  int s = std::stoi(w[1]);
+  int s = streams_of(w[1]).at(0);
   std::vector<uint32_t> row = stream_row(s);
   for (size_t i = 2; i + 1 < w.size(); i += 2) {
     auto name = names.find(w[i]);
@@ -726,6 +761,22 @@ void Scenario::expect_stream(const Words &w) {
     int k = name->second;
     uint64_t value = uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32;
     bench_.check(value == std::stoull(w[i + 1]), "stream " + w[1] + " " + w[i] + " reads " + std::to_string(value) +
+                                                      ", expected " + w[i + 1]);
+  }
+}
+
+// Named counters of one client row, as in "expect_client 0 foreign 3".
+void Scenario::expect_client(const Words &w) {
+  static const std::map<std::string, int> names = {{"foreign", 0}, {"header", 1}, {"order", 2}, {"fcs", 3}};
+  int c = std::stoi(w[1]);
+  if (c < 0 || c >= bench_.variant.clients()) throw std::runtime_error("no client " + w[1]);
+  std::vector<uint32_t> row = bench_.burst(reg::client_row(c), 8);
+  for (size_t i = 2; i + 1 < w.size(); i += 2) {
+    auto name = names.find(w[i]);
+    if (name == names.end()) throw std::runtime_error("unknown client counter " + w[i]);
+    int k = name->second;
+    uint64_t value = uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32;
+    bench_.check(value == std::stoull(w[i + 1]), "client " + w[1] + " " + w[i] + " reads " + std::to_string(value) +
                                                       ", expected " + w[i + 1]);
   }
 }
@@ -819,7 +870,7 @@ void Scenario::reset_sweep(const std::string &domain, int steps) {
 void Scenario::check_outage(bool damaged) {
   int wrong = 0;
   uint64_t lost = 0, model_lost = 0;
-  for (int s = 0; s < STREAMS; ++s) {
+  for (int s = 0; s < bench_.variant.streams(); ++s) {
     std::vector<uint32_t> row = bench_.burst(reg::stream_row(s), 16);
     auto counter = [&](int k) { return uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32; };
     StreamCounts model = bench_.expected.stream(s);
@@ -981,7 +1032,7 @@ void Scenario::check_injected() {
     if (lane_wrong++ < 12)
       std::printf("  lane: %s %llu, injections give %llu\n", what.c_str(), (unsigned long long)got, (unsigned long long)want);
   };
-  for (int s = 0; s < STREAMS; ++s) {
+  for (int s = 0; s < bench_.variant.streams(); ++s) {
     std::vector<uint32_t> row = stream_row(s);
     auto counter = [&](int k) { return uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32; };
     const auto &effects = tx.stream_effects[s];

@@ -8,17 +8,17 @@ using namespace lane;
 
 TxChecker::TxChecker(const Variant &v)
     : variant(v),
-      settings(STREAMS),
-      tx_packets(STREAMS),
-      starts(STREAMS),
+      settings(v.streams()),
+      tx_packets(v.streams()),
+      starts(v.streams()),
       injected(v.clients()),
-      stream_effects(STREAMS),
+      stream_effects(v.streams()),
       client_effects(v.clients()),
       clients_(v.clients()),
-      previous_(STREAMS),
-      changed_at_(STREAMS),
-      next_sequence_(STREAMS),
-      sequence_known_(STREAMS, false),
+      previous_(v.streams()),
+      changed_at_(v.streams()),
+      next_sequence_(v.streams()),
+      sequence_known_(v.streams(), false),
       budget_(v.clients()),
       streak_(v.clients()),
       mask_(v.clients()) {
@@ -77,7 +77,7 @@ int TxChecker::effects_differ(const ReceiveModel &model, std::vector<std::string
     if (got == want) return;
     if (wrong++ < 12) differences.push_back(what + " " + std::to_string(got) + ", injections give " + std::to_string(want));
   };
-  for (int s = 0; s < STREAMS; ++s) {
+  for (int s = 0; s < variant.streams(); ++s) {
     StreamCounts counts = model.stream(s);
     std::string name = "stream " + std::to_string(s);
     compare(name + " lost", counts.lost, stream_effects[s].lost);
@@ -300,7 +300,7 @@ void TxChecker::client_block(int client, Block block, Time time) {
 // with FCS bit 0 flipped.
 TxChecker::Match TxChecker::match(int client, const std::vector<uint8_t> &frame) const {
   Signature signature = parse_signature(frame);
-  if (!signature.valid || signature.stream >= STREAMS || variant.client_of_stream(signature.stream) != client)
+  if (!signature.valid || signature.stream >= variant.streams() || variant.client_of_stream(signature.stream) != client)
     return NO_MATCH;
   int stream = signature.stream;
   auto against = [&](const StreamSettings &candidate) {
@@ -357,7 +357,7 @@ void TxChecker::frame_done(int client, Client &state, bool received_whole) {
     return;
   }
   int stream = signature.stream;
-  if (stream >= STREAMS || variant.client_of_stream(stream) != client) {
+  if (stream >= variant.streams() || variant.client_of_stream(stream) != client) {
     error("stream " + std::to_string(stream) + " sent in the slot of client " + std::to_string(client));
     return;
   }
@@ -416,7 +416,7 @@ void TxChecker::frame_done(int client, Client &state, bool received_whole) {
   } else if (damaged > 0 || result == FCS_FLIPPED) {
     Signature seen = parse_signature(sent);
     ++client_effects[client].fcs_errors;
-    if (seen.valid && seen.stream < STREAMS) ++stream_effects[seen.stream].fcs_errors;
+    if (seen.valid && seen.stream < variant.streams()) ++stream_effects[seen.stream].fcs_errors;
     else ++client_effects[client].foreign;
     ++stream_effects[stream].lost;
   }
