@@ -97,8 +97,18 @@ int TxChecker::effects_differ(const ReceiveModel &model, std::vector<std::string
   return wrong;
 }
 
+void TxChecker::reset_calendars() {
+  if (!break_pending_) return;
+  break_pending_ = false;
+  calendar[0] = Calendar(variant.slots, NO_CLIENT);
+  calendar_known_[0] = true;
+  calendar_known_[1] = false;
+  calendar_in_use = 0;
+}
+
 void TxChecker::unlock(const char *why) {
   if (break_window_ == 0) error(why);
+  reset_calendars();
   ++breaks;
   locked = false;
   for (Client &client : clients_) client = Client();
@@ -108,7 +118,7 @@ void TxChecker::unlock(const char *why) {
 void TxChecker::push(const Word &word, Time time) {
   ++words;
   if (calendar_grace_ > 0) --calendar_grace_;
-  if (break_window_ > 0) --break_window_;
+  if (break_window_ > 0 && --break_window_ == 0) break_pending_ = false;
   Block position0, position1;
   bool align;
   unpack_word(word, position0, position1, align);
@@ -138,6 +148,7 @@ void TxChecker::push(const Word &word, Time time) {
   if (is_overhead) {
     // A lane reset restarts the frames wherever it ends.
     if (break_window_ == 0) error("overhead inside a frame");
+    reset_calendars();
     ++breaks;
     for (Client &client : clients_) client = Client();
     frame_cycle_ = 0;
@@ -180,8 +191,10 @@ void TxChecker::overhead(const Block &oh0, const Block &oh1) {
   bool first = last_overhead.frame_index < 0 || break_window_ > 0;
   // A lane reset that ends in step with the old frames shows only as a new frame index.
   if (break_window_ > 0 && last_overhead.frame_index >= 0 &&
-      fields.frame_index != (last_overhead.frame_index + 1) % MULTIFRAME)
+      fields.frame_index != (last_overhead.frame_index + 1) % MULTIFRAME) {
+    reset_calendars();
     ++restarts;
+  }
   if (!first && fields.frame_index != (last_overhead.frame_index + 1) % MULTIFRAME)
     error("frame index " + std::to_string(fields.frame_index) + " after " + std::to_string(last_overhead.frame_index));
   if ((oh0.payload >> 46) != 0) error("reserved overhead bits set");
@@ -264,6 +277,13 @@ void TxChecker::client_block(int client, Block block, Time time) {
     ++idle_blocks;
     missed(client, CONTROL_ERROR, "idle block");
     if (state.in_packet) {
+      // The first packet cut short after a lane reset was asked for is where
+      // the reset landed. From there the role sends idle blocks in every slot.
+      if (break_pending_) {
+        reset_calendars();
+        for (Client &other : clients_) other = Client();
+        return;
+      }
       error("idle inside a packet, client " + std::to_string(client));
       state.in_packet = false;
     }

@@ -36,13 +36,12 @@ class TxChecker {
     calendar_known_[which] = true;
   }
   // A lane reset is coming: frames may stop and restart anywhere, calendar A
-  // comes back empty and calendar B unknown.
+  // comes back empty and calendar B unknown. The calendars in use are kept
+  // until the break shows on the pins, because the reset lands some cycles
+  // after its write leaves the host.
   void expect_break() {
     break_window_ = 4 * variant.frame_cycles();
-    calendar[0] = lane::Calendar(variant.slots, lane::NO_CLIENT);
-    calendar_known_[0] = true;
-    calendar_known_[1] = false;
-    calendar_in_use = 0;
+    break_pending_ = true;
   }
   // INJECTIONS
   // Kinds 1 to 6 of INJECT, each allowed per client as often as it was armed.
@@ -104,6 +103,7 @@ class TxChecker {
   bool take(int client, int kind);
   void missed(int client, int kind, const char *where);
   void unlock(const char *why);
+  void reset_calendars();
 
   std::vector<Client> clients_;
   std::vector<lane::StreamSettings> previous_;
@@ -117,6 +117,7 @@ class TxChecker {
   int frame_cycle_ = 0;
   int sp_run_ = 0;
   int64_t break_window_ = 0;  // words in which frames may stop and restart
+  bool break_pending_ = false;
   int64_t calendar_grace_ = 0;
   int last_srn_ = -1;
   bool calendar_known_[2] = {false, false};  // contents are not reset, so entries count only once written
