@@ -2,7 +2,7 @@
 set -uo pipefail
 out=$1; json=$2; seed=$3; shift 3
 mkdir -p "$out"
-rm -f "$out"/{placed.json,route_input.json,report.json,routed.json,lane.sdf,lane.config,lane.bit,hold.json,hold.txt,netdump.json}
+rm -f "$out"/{placed.json,route_input.json,report.json,routed.json,lane.sdf,lane.config,lane.bit,hold.json,hold.txt,netdump.json,clocks.log}
 
 # PLACE
 # The static placer places the full lane in about 25 minutes with less wire
@@ -57,13 +57,25 @@ if [ $status -eq 0 ] && [ -f "$out/placed.json" ]; then
     --timing-driven "$route_timing" --alt-weights "$([ "$router" = router2 ] && echo 1 || echo 0)" \
     $(for item in $route_set; do printf -- '--set %s ' "$item"; done) || status=1
 fi
+
+# ROUTE IN A FIXED PROCESS
+# nextpnr-ecp5 0.11.1 reads heap memory that it never wrote while routing, and
+# router1 follows what earlier allocations left there, which changes with the
+# environment, the file names given and the pre-route hooks. nextpnr therefore
+# runs in the run folder with a fixed environment, relative names and its own
+# copies of the hooks, so that a route depends only on its inputs
+# (runs/route_determinism.md).
 if [ $status -eq 0 ]; then
-  PLACE_LOG=$out/place.log NET_DUMP=$out/netdump.json timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 \
-    --85k --package CABGA554 --speed 8 --json "$out/route_input.json" --no-pack --no-place \
+  grep -E "constraining clock net|Derived frequency constraint" "$out/place.log" > "$out/clocks.log"
+  cp flow/route_clocks.py flow/net_dump.py "$out/"
+  nextpnr=$(command -v nextpnr-ecp5)
+  (cd "$out" && timeout "${PNR_TIMEOUT:-0}" env -i PATH="$(dirname "$nextpnr")" HOME=/nonexistent \
+    PYTHONHASHSEED=0 PYTHONNOUSERSITE=1 PLACE_LOG=clocks.log NET_DUMP=netdump.json nextpnr-ecp5 \
+    --85k --package CABGA554 --speed 8 --json route_input.json --no-pack --no-place \
     --threads 2 --seed "$seed" "${allow[@]}" \
-    --pre-route flow/route_clocks.py --pre-route flow/net_dump.py \
-    --report "$out/report.json" --write "$out/routed.json" --sdf "$out/lane.sdf" \
-    --textcfg "$out/lane.config" --log "$out/nextpnr.log" --quiet
+    --pre-route route_clocks.py --pre-route net_dump.py \
+    --report report.json --write routed.json --sdf lane.sdf \
+    --textcfg lane.config --log nextpnr.log --quiet)
   status=$?
   [ $status -eq 124 ] && echo "stopped after PNR_TIMEOUT=${PNR_TIMEOUT}s" >> "$out/nextpnr.log"
 fi
