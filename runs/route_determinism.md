@@ -81,10 +81,11 @@ The figures are nextpnr's `Max frequency` lines in MHz and the worst hold slack 
 |---|---|---|---|---|---|---|---|---|---|
 | old-1 | 6c5e71d1c3d14dd5 | e92d7c8289970e26 | 90.65 | 85.64 | 92.40 | 210.35 | +0.268 ns | 2,256 s | 2,374 s |
 | old-2 | 198ab2a68ce6b1bd | 33937f769a1c0102 | 93.51 | 80.15 | 94.29 | 211.86 | +0.258 ns | 2,383 s | 2,470 s |
+| old-3 | 6c5e71d1c3d14dd5 | e92d7c8289970e26 | 90.65 | 85.64 | 92.40 | 210.35 | +0.268 ns | 1,992 s | 2,106 s |
 | new-1 | c605c1f16368f46d | a1957437a8ba325a | 92.85 | 85.57 | 93.98 | 210.66 | +0.268 ns | 2,278 s | 2,393 s |
 | new-2 | c605c1f16368f46d | a1957437a8ba325a | 92.85 | 85.57 | 93.98 | 210.66 | +0.268 ns | 2,414 s | 2,505 s |
 
-Every run met every clock. The two routes before the fix parted within the first 1,000 arcs of the progress table and ended 2.9 MHz apart on `clk_lane` and 5.5 MHz on `clk_rx`. The two routes in the fixed process logged the same table line for line and ended on the same line (`489399 | 111391 369938`). Their routed.json, lane.config, lane.sdf, report.json and lane.bit are the same byte for byte. Their hold.json files differ only in the hold check's run time, and hold.txt only in the folder named on its first lines. The fix costs no route time: router1 took 2,278 and 2,414 s against 2,256 and 2,383 s before it, with the machine shared with other runs.
+Every run met every clock. old-1 and old-2 parted within the first 1,000 arcs of the progress table and ended 2.9 MHz apart on `clk_lane` and 5.5 MHz on `clk_rx`. The two routes in the fixed process logged the same table line for line and ended on the same line (`489399 | 111391 369938`). Their routed.json, lane.config, lane.sdf, report.json and lane.bit are the same byte for byte. Their hold.json files differ only in the hold check's run time, and hold.txt only in the folder named on its first lines. The fix costs no route time: router1 took 2,278 and 2,414 s against 2,256 and 2,383 s before it, with the machine shared with other runs.
 
 old-1 gave the `clk_lane`, `clk_rx` and `usb_clk` figures of B seed 3 at 188a047 (90.65, 85.64 and 92.40 MHz, `runs/constraints_worst_case.md`). That run routed the same netlist and placement at the nominal clock constraints from a working shell, so the constraints do not seem to steer router1 here. We did not compare files with it.
 
@@ -102,11 +103,11 @@ PASS report.json 9260206a0fba4f17
 4 passed, 0 failed
 ```
 
-old-3 ran in a caller whose variables had the lengths of old-1's. It was still running when this was written, and its progress table matched old-1's line for line over its first 418,000 arcs, so the route before the fix follows the process's environment and is not random from run to run.
+old-3 ran in a caller whose variables had the lengths of old-1's, and `scripts/route_compare.py` passes on old-1 and old-3 (`4 passed, 0 failed`). So the route before the fix was not random from run to run. It followed the process's environment and command line, which differed between the trial and the release run. old-2 imitated the release's caller but not its folder, and did not give the release's 98.31 MHz.
 
 ## Not run or not checked
 
 - Only variant B on seed 3 was routed at full size. The other seven runs of `make full` were not made with the fixed process.
 - The route is now the same for the same inputs on this machine with these tools. Another nextpnr build, glibc or Python, or a tool installed in another folder, can still give another route, because the uninitialised read stays in nextpnr.
-- The placement stage still runs nextpnr and its pre-place hook (`flow/preplace.py`) in the caller's environment. Its placements were the same in the trial, the release and here, but we did not look for uninitialised reads in the placer.
+- The placement stage still runs nextpnr and its pre-place hook (`flow/preplace.py`) in the caller's environment. Its placements were the same in the trial and the release run (`runs/release-1.0.md`). We did not compare ours with theirs cell by cell, nor look for uninitialised reads in the placer.
 - The release's figures came from routes in the old process and cannot be made again, since the fixed process routes the same placement another way. A release run of `make full` with this flow gives the figures that reruns will reproduce.
