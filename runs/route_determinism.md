@@ -61,11 +61,11 @@ The route's nextpnr now starts in the run folder under `env -i`, with only these
 
 Every file is named relative to the run folder, and the hooks are copied into it, so the command line is the same in any checkout and any build folder. The placement stage is unchanged.
 
-We also tried keeping the caller's environment and making glibc fill every block (`MALLOC_PERTURB_=85` with the thread cache off, `GLIBC_TUNABLES=glibc.malloc.tcache_count=0`). Two folders then gave one route too, but router1 took 21.3 and 22.8 s against 16.3 and 17.4 s for routes in a fixed environment on the same placement. `MALLOC_PERTURB_` alone does not reach blocks that come back from glibc's thread cache. We did not use either.
+We also tried making glibc fill every block that it hands out (`MALLOC_PERTURB_=85`, with the thread cache off through `GLIBC_TUNABLES=glibc.malloc.tcache_count=0`, because `MALLOC_PERTURB_` alone does not reach blocks that come back from that cache). In the fixed environment two folders then gave one route, but router1 took 21.3 and 22.8 s against 16.3 and 17.4 s without it on the same placement. We left it out.
 
 ## Full-lane runs
 
-The netlist of variant B was synthesized at 0b55c8f (`make build/lane/B-830351cedd1144c94ad6/lane.json`). It is byte for byte the release's (sha256 9f11842e0d469b22). It was placed once on seed 3 with the committed lock (`PLACE_ONLY=1 flow/pnr.sh`, static placer, 15 min, placed.json sha256 604bae9031301fa2), and that placement was routed five times side by side with `PLACED=`. Every route input had the sha256 b0e4f135de3f0014 (first 16 digits, as in the tables below).
+The netlist of variant B was synthesized at 0b55c8f (`make build/lane/B-830351cedd1144c94ad6/lane.json`). It is byte for byte the release's (sha256 9f11842e0d469b22). It was placed once on seed 3 with the committed lock (`PLACE_ONLY=1 flow/pnr.sh`, static placer, 15 min, placed.json sha256 604bae9031301fa2), and that placement was routed five times with `PLACED=` (old-3 started 20 minutes after the other four), then twice more from a clone of the branch in another folder. new-4 also prepared its route input with another Python (3.13 against 3.11). Every route input had the sha256 b0e4f135de3f0014 (first 16 digits, as in the tables below).
 
 | Run | Flow | Caller | Folder |
 |---|---|---|---|
@@ -74,6 +74,8 @@ The netlist of variant B was synthesized at 0b55c8f (`make build/lane/B-830351ce
 | old-3 | before the fix | working shell, variables of the same lengths as old-1 | `build/full/B3-old-3` |
 | new-1 | fixed process | working shell | `build/full/B3-new-1` |
 | new-2 | fixed process | `env -i PATH=... HOME=` | `/var/cache/dibbler-flexe/build-route/full/other/B-seed3-new-second` |
+| new-3 | fixed process, from a clone of 983214e | working shell with `LANG=C.UTF-8 FOO=bar` | `/var/cache/dibbler-flexe/build-route/clone-runs/B3-new-3` |
+| new-4 | fixed process, from the same clone | `env -i` with another `PATH`, `HOME=/tmp` and `LC_ALL=C` | `/var/cache/dibbler-flexe/build-route/clone-runs/a/b/B-seed3-new-fourth` |
 
 The figures are nextpnr's `Max frequency` lines in MHz and the worst hold slack over all domains from `scripts/hold_check.py`.
 
@@ -84,12 +86,14 @@ The figures are nextpnr's `Max frequency` lines in MHz and the worst hold slack 
 | old-3 | 6c5e71d1c3d14dd5 | e92d7c8289970e26 | 90.65 | 85.64 | 92.40 | 210.35 | +0.268 ns | 1,992 s | 2,106 s |
 | new-1 | c605c1f16368f46d | a1957437a8ba325a | 92.85 | 85.57 | 93.98 | 210.66 | +0.268 ns | 2,278 s | 2,393 s |
 | new-2 | c605c1f16368f46d | a1957437a8ba325a | 92.85 | 85.57 | 93.98 | 210.66 | +0.268 ns | 2,414 s | 2,505 s |
+| new-3 | c605c1f16368f46d | a1957437a8ba325a | 92.85 | 85.57 | 93.98 | 210.66 | +0.268 ns | 1,287 s | 1,366 s |
+| new-4 | c605c1f16368f46d | a1957437a8ba325a | 92.85 | 85.57 | 93.98 | 210.66 | +0.268 ns | 1,321 s | 1,395 s |
 
-Every run met every clock. old-1 and old-2 parted within the first 1,000 arcs of the progress table and ended 2.9 MHz apart on `clk_lane` and 5.5 MHz on `clk_rx`. The two routes in the fixed process logged the same table line for line and ended on the same line (`489399 | 111391 369938`). Their routed.json, lane.config, lane.sdf, report.json and lane.bit are the same byte for byte. Their hold.json files differ only in the hold check's run time, and hold.txt only in the folder named on its first lines. The fix costs no route time: router1 took 2,278 and 2,414 s against 2,256 and 2,383 s before it, with the machine shared with other runs.
+Every run met every clock. old-1 and old-2 parted within the first 1,000 arcs of the progress table and ended 2.9 MHz apart on `clk_lane` and 5.5 MHz on `clk_rx`. The four routes in the fixed process logged the same table line for line and ended on the same line (`489399 | 111391 369938`). Their routed.json, lane.config, lane.sdf, report.json and lane.bit are the same byte for byte. Their hold.json files differ only in the hold check's run time, and hold.txt only in the folder named on its first lines. The fix costs no route time. new-1 and new-2 took 2,278 and 2,414 s in router1 against 2,256 and 2,383 s for old-1 and old-2 beside them, and new-3 and new-4 ran faster only because the machine was less loaded.
 
 old-1 gave the `clk_lane`, `clk_rx` and `usb_clk` figures of B seed 3 at 188a047 (90.65, 85.64 and 92.40 MHz, `runs/constraints_worst_case.md`). That run routed the same netlist and placement at the nominal clock constraints from a working shell, so the constraints do not seem to steer router1 here. We did not compare files with it.
 
-`scripts/route_compare.py` compares two run folders. On old-1 and old-2 it fails (`0 passed, 4 failed`, exit 1), and on new-1 and new-2 it passes:
+`scripts/route_compare.py` compares two run folders. On old-1 and old-2 it fails (`0 passed, 4 failed`, exit 1), and on new-1 against each of new-2, new-3 and new-4 it passes:
 
 ```
 PASS routed.json c605c1f16368f46d
