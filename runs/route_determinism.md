@@ -1,10 +1,10 @@
 # Reproducible routes
 
-`flow/pnr.sh` places the lane in one nextpnr-ecp5 run and routes the written placement in a second. The placement is the same for the same netlist, but the route was not. B seed 3 routed at 95.98 MHz (`clk_lane`) in a trial and at 98.31 MHz in the release run of 3b1422b from route input files of one digest (`runs/constraints_worst_case.md`, `runs/release-1.0.md`). The cause is in nextpnr-ecp5 0.11.1, which reads heap memory that it never wrote while it routes, so that router1 follows whatever earlier allocations left there. What they left depends on the process's environment, on the file names on its command line and on the pre-route Python hooks. The route stage now runs in a fixed process, and two routes of one placement give the same files byte for byte.
+`flow/pnr.sh` places the lane in one nextpnr-ecp5 run and routes the written placement in a second. The placement is the same for the same netlist, but the route was not. B seed 3 routed at 95.98 MHz (`clk_lane`) in a trial and at 98.31 MHz in the release run of 3b1422b from route input files of one digest (`runs/constraints_worst_case.md`, `runs/release-1.0.md`). The cause is in nextpnr-ecp5 0.11.1, which reads heap memory that it never wrote while it routes, so that router1 follows whatever earlier allocations left there. What they left depends on the process's environment, on the file names on its command line and on the pre-route Python hooks. The route stage now runs in a fixed process, and four routes of one placement from different callers and folders gave the same files byte for byte.
 
 ## Cause
 
-We first ruled out the candidates in router1's own source (YosysHQ/nextpnr, `common/route/router1.cc`). Its only random choices come from the generator seeded by `--seed`, every container it walks is ordered by insertion or sorted before it is shuffled, and the wall clock only goes to the progress table of the log. router1 runs on one thread whatever `--threads` says.
+We first ruled out the candidates in router1's public source (YosysHQ/nextpnr, `common/route/router1.cc`), which we read but could not match to the installed build line by line. Its only random choices come from the generator seeded by `--seed`, every container it walks is ordered by insertion or sorted before it is shuffled, and the wall clock only goes to the progress table of the log. router1 runs on one thread whatever `--threads` says.
 
 A small design showed the fault in seconds. The pacer array alone (24 clients of 2 streams, 2,907 LUT4 and 10,694 flip-flops) was placed once out of context on seed 3, and that placement was routed over and over with the route stage's command (`--no-pack --no-place --threads 2 --seed 3`, both pre-route hooks, router1, `timing_driven` 0). Each route takes about 20 s, and nextpnr prints a checksum of the routed design.
 
