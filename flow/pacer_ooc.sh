@@ -7,24 +7,20 @@ export TMPDIR=/tmp
 
 out=build/pacer
 mkdir -p "$out"
-sources="rtl/role/pacer_array.sv rtl/role/pacer_stream.sv rtl/role/pacer_chooser.sv rtl/role/pacer_divider.sv rtl/role/pacer_carry.sv"
+sources="rtl/lane_pkg.sv rtl/role/pacer_array.sv rtl/role/pacer_stream.sv rtl/role/pacer_chooser.sv rtl/role/pacer_divider.sv rtl/role/pacer_carry.sv"
 
 # SYNTHESIS
-# Variant A, variant B, variant A after the 16 added streams, and one client
-# of each variant for the per-stream figures.
+# Variant A (176 streams, 20 clients) and variant B (160 streams, 80 clients).
 synth() {
   yosys -q -l "$out/synth_$1.log" -p "
     read_verilog -lib +/ecp5/cells_bb.v
-    read_slang -G CLIENTS=$2 -G PER_CLIENT=$3 --top pacer_array $sources
+    read_slang -G VARIANT=$2 --top pacer_array $sources
     synth_ecp5 -nowidelut -top pacer_array -json $out/pacer_$1.json
     tee -q -o $out/stat_$1.txt stat"
 }
 
-synth a    20 8 &
-synth b    80 2 &
-synth a176 22 8 &
-synth one  1  8 &
-synth oneb 1  2 &
+synth a 0 &
+synth b 1 &
 wait
 
 # PLACE AND ROUTE
@@ -44,15 +40,14 @@ place() {
 rm -f "$out/pnr_status_s$seed.txt"
 place a &
 place b &
-place a176 &
 wait
 
 # SUMMARY
-for build in a b a176 one oneb; do
+for build in a b; do
   echo "== $build"
   grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4)$" "$out/stat_$build.txt" | sort -u
 done
-for build in a b a176; do
+for build in a b; do
   echo "== $build seed $seed"
   grep -E "(TRELLIS_COMB|TRELLIS_FF|DP16KD): " "$out/pnr_${build}_s$seed.log" | head -3
   grep -E "Max frequency for clock" "$out/pnr_${build}_s$seed.log" | tail -1

@@ -1,28 +1,55 @@
 // Self-checking testbench for the stream pacer array.
 `timescale 1ns / 1ps
 
-module pacer_tb #(
-  parameter int CLIENTS    = 20,
-  parameter int PER_CLIENT = 8,
+module pacer_tb
+  import lane_pkg::*;
+#(
+  parameter int VARIANT    = 0,
   parameter int RUN_CYCLES = 200000,
   parameter int TAKE_DELAY = 3        // cycles from sampling an offer to taking it
 );
 
-  localparam int STREAMS = CLIENTS * PER_CLIENT;
-  localparam int LEVELS  = $clog2(PER_CLIENT);
+  localparam int CLIENTS     = slots_of(VARIANT);
+  localparam int STREAMS     = streams_of(VARIANT);
+  localparam int BASE        = base_per_client_of(VARIANT);
+  localparam int MOST_LEVELS = $clog2(per_client_of(VARIANT));
+  localparam int GROUPS      = BASE_STREAMS / 8;
   localparam longint unsigned TIME_BASE = 64'h0000_0001_FFFF_F000;
+
+  // STREAM MAP
+  function automatic int client_of(int s);
+    return client_of_stream(VARIANT, s);
+  endfunction
+
+  function automatic int index_of(int s);
+    return index_of_stream(VARIANT, s);
+  endfunction
+
+  function automatic int stream_at(int c, int i);
+    return stream_of(VARIANT, c, i);
+  endfunction
+
+  function automatic int members(int c);
+    return streams_in_client(VARIANT, c);
+  endfunction
+
+  function automatic int levels_of(int c);
+    return $clog2(streams_in_client(VARIANT, c));
+  endfunction
 
   // CHECKS
   typedef enum int {
     C_FIRST_CREDIT, C_SCHEDULE, C_COUNT, C_COMMIT_RESTART, C_REFUSED, C_EDF_ORDER,
     C_EDF_TIES, C_TAKE_DROP, C_TAKE_NAMED, C_TAKE_ONCE, C_TAKE_ERROR, C_DRAIN, C_PEAK, C_OVERFLOW,
-    C_PERIOD, C_REGISTERS, C_RESET, C_LOAD_COPIES, C_CHECKS
+    C_PERIOD, C_REGISTERS, C_RESET, C_LOAD_COPIES, C_NINTH, C_EDF_NINE, C_MEMBERSHIP, C_SET_WINS,
+    C_CHECKS
   } check_t;
 
   string  check_name [C_CHECKS] = '{
     "first_credit", "credit_schedule", "credit_count", "commit_restart", "refused_commit",
     "edf_order", "edf_ties", "take_drop", "take_named", "take_once", "take_error", "drain", "peak_credits",
-    "overflow", "period", "registers", "reset", "load_copies"
+    "overflow", "period", "registers", "reset", "load_copies", "ninth_stream", "edf_nine", "membership",
+    "set_wins"
   };
   longint check_seen [C_CHECKS];
   longint check_bad  [C_CHECKS];
@@ -57,14 +84,40 @@ module pacer_tb #(
   logic [31:0]             reg_rdata;
   logic [47:0]             time_count;
   logic [CLIENTS-1:0]      choice_valid;
-  logic [CLIENTS-1:0][2:0] choice_stream;
+  logic [CLIENTS-1:0][INDEX_BITS-1:0] choice_stream;
   logic [1:0]              take_valid = '0;
   logic [1:0][6:0]         take_client = '0;
-  logic [1:0][2:0]         take_stream = '0;
+  logic [1:0][INDEX_BITS-1:0] take_stream = '0;
 
   assign time_count = 48'(TIME_BASE + 64'(cycle));
 
-  pacer_array #(.CLIENTS(CLIENTS), .PER_CLIENT(PER_CLIENT)) dut (.*);
+  pacer_array #(.VARIANT(VARIANT)) dut (.*);
+
+  // A stream of its own for the flag that the window cannot reach
+  logic        lone_refuse = 1'b0;
+  logic        lone_clear = 1'b0;
+  logic        lone_holding;
+  logic [15:0] lone_deadline;
+  logic [19:0] lone_status;
+
+  pacer_stream lone (
+    .clk_lane,
+    .rst,
+    .run_next    (1'b0),
+    .run_restart (1'b0),
+    .load        (1'b0),
+    .load_n      ('0),
+    .load_m      ('0),
+    .load_period ('0),
+    .load_enable (1'b0),
+    .load_active (1'b0),
+    .refuse      (lone_refuse),
+    .clear       (lone_clear),
+    .take        (1'b0),
+    .holding     (lone_holding),
+    .deadline    (lone_deadline),
+    .status      (lone_status)
+  );
 
   // PROBES
   logic [STREAMS-1:0]       probe_credit;
@@ -91,6 +144,7 @@ module pacer_tb #(
   bit     m_refused [STREAMS], m_overflow [STREAMS];
   bit     m_take_next [STREAMS], m_take_landed [STREAMS], m_take_landing [STREAMS], m_take_now [STREAMS];
   bit     m_credit_late [STREAMS];
+  bit     m_lost_now [STREAMS];      // a credit was lost in the cycle just modelled
   bit     m_run;
   longint unsigned m_shadow_n, m_shadow_d;
   longint unsigned m_run_start_time, m_run_stop_time;
@@ -125,6 +179,7 @@ module pacer_tb #(
       m_refused[s] = 0; m_overflow[s] = 0; m_take_next[s] = 0; m_take_landed[s] = 0;
       m_take_landing[s] = 0; m_take_now[s] = 0;
       m_credit_late[s] = 0;
+      m_lost_now[s] = 0;
     end
     m_run = 0; m_shadow_n = 0; m_shadow_d = 0;
     m_run_start_time = 0; m_run_stop_time = 0;
@@ -160,9 +215,10 @@ module pacer_tb #(
         want_err = 1;
       else if (cur_write) begin
         latency = 5;
+        // A credit lost in the cycle of the clear keeps OVERFLOW set.
         m_peak[s] = m_count[s];
         m_refused[s] = 0;
-        m_overflow[s] = 0;
+        m_overflow[s] = m_lost_now[s];
       end else begin
         latency = cur_addr[3:2] == 1 ? 43 : 8;
         case (cur_addr[3:2])
@@ -273,7 +329,7 @@ module pacer_tb #(
     for (int p = 0; p < 2; p++) begin
       if (land_valid[1][p]) begin
         int s;
-        s = land_client[1][p] * PER_CLIENT + land_stream[1][p];
+        s = stream_at(land_client[1][p], land_stream[1][p]);
         `CHECK(C_TAKE_DROP, choice_valid[land_client[1][p]] && m_count[s] > 0, ("take of stream %0d with no credit or offer", s))
       end
       land_valid[1][p]  = land_valid[0][p];
@@ -284,10 +340,10 @@ module pacer_tb #(
 
     if (force_client >= 0) begin
       int s;
-      s = force_client * PER_CLIENT + force_stream;
+      s = stream_at(force_client, force_stream);
       take_valid[0]     = 1'b1;
       take_client[0]    = 7'(force_client);
-      take_stream[0]    = 3'(force_stream);
+      take_stream[0]    = INDEX_BITS'(force_stream);
       taken[s]++;
       m_take_now[s]     = 1;
       land_valid[0][0]  = 1;
@@ -302,7 +358,7 @@ module pacer_tb #(
     if (stray_client >= 0 && !pending) begin
       take_valid[0]  = 1'b1;
       take_client[0] = 7'(stray_client);
-      take_stream[0] = 3'(stray_stream);
+      take_stream[0] = INDEX_BITS'(stray_stream);
       stray_client   = -1;
       return;
     end
@@ -330,10 +386,10 @@ module pacer_tb #(
         int c;
         int s;
         c = pend_client[slot][p];
-        s = c * PER_CLIENT + pend_stream[slot][p];
+        s = stream_at(c, pend_stream[slot][p]);
         take_valid[p]  = 1'b1;
         take_client[p] = 7'(c);
-        take_stream[p] = 3'(pend_stream[slot][p]);
+        take_stream[p] = INDEX_BITS'(pend_stream[slot][p]);
         pend_valid[slot][p] = 0;
         taken[s]++;
         m_take_now[s] = 1;
@@ -348,6 +404,10 @@ module pacer_tb #(
   // PER-CYCLE CHECKS
   longint ack_count;
   longint edf_ties_seen;
+  longint nine_won;                   // choices among nine won by the ninth stream
+  longint nine_lost;
+  bit     set_wins_kept [2];          // take error, overflow
+  bit     set_wins_cleared [2];
 
   always @(negedge clk_lane) begin
     int slot;
@@ -367,7 +427,7 @@ module pacer_tb #(
       `CHECK(C_REGISTERS, cycle - cur_issue <= 64, ("request not acknowledged in 64 cycles"))
 
     // Span and group copies against their sources when a group applies
-    for (int g = 0; g < (STREAMS + 7) / 8; g++)
+    for (int g = 0; g < GROUPS; g++)
       if (dut.apply_group[g]) begin
         `CHECK(C_LOAD_COPIES, dut.load_n_group[g] == dut.shadow_n,
                ("group %0d N copy %h, shadow %h", g, dut.load_n_group[g], dut.shadow_n))
@@ -397,28 +457,34 @@ module pacer_tb #(
     end
     first_run_check = 0;
 
-    // Chooser against the earliest deadline of the model LEVELS cycles back
-    past = int'((cycle - LEVELS + 8) % 8);
+    // Chooser against the earliest deadline of the model as many cycles
+    // back as the client's tournament has levels
     for (int c = 0; c < CLIENTS; c++) begin
       bit want_valid;
       bit blocked;
       int best;
+      int holders;
       int holders_at_best;
+      int levels;
+      levels = levels_of(c);
+      past = int'((cycle - levels + 8) % 8);
       best = -1;
+      holders = 0;
       holders_at_best = 0;
-      for (int i = 0; i < PER_CLIENT; i++) begin
+      for (int i = 0; i < members(c); i++) begin
         int s;
-        s = c * PER_CLIENT + i;
+        s = stream_at(c, i);
         if (hist_holding[past][s]) begin
-          if (best < 0 || hist_deadline[past][s] < hist_deadline[past][c * PER_CLIENT + best]) begin
+          holders++;
+          if (best < 0 || hist_deadline[past][s] < hist_deadline[past][stream_at(c, best)]) begin
             best = i;
             holders_at_best = 1;
-          end else if (hist_deadline[past][s] == hist_deadline[past][c * PER_CLIENT + best])
+          end else if (hist_deadline[past][s] == hist_deadline[past][stream_at(c, best)])
             holders_at_best++;
         end
       end
-      blocked = cycle > last_take[c] + 2 && cycle - last_take[c] <= LEVELS + 3;
-      want_valid = best >= 0 && cycle - LEVELS > last_reset && !blocked;
+      blocked = cycle > last_take[c] + 2 && cycle - last_take[c] <= levels + 3;
+      want_valid = best >= 0 && cycle - levels > last_reset && !blocked;
       if (blocked)
         `CHECK(C_TAKE_DROP, !choice_valid[c], ("client %0d offered a choice too soon after a take", c))
       else
@@ -428,6 +494,12 @@ module pacer_tb #(
         if (holders_at_best > 1) begin
           edf_ties_seen++;
           `CHECK(C_EDF_TIES, int'(choice_stream[c]) == best, ("client %0d tie went to %0d, expected %0d", c, choice_stream[c], best))
+        end
+        // Choices of a nine-stream client while its ninth stream and
+        // another hold credits, counted by winner
+        if (members(c) > BASE && holders > 1 && hist_holding[past][stream_at(c, BASE)]) begin
+          if (best == BASE) nine_won++; else nine_lost++;
+          `CHECK(C_EDF_NINE, int'(choice_stream[c]) == best, ("client %0d chose %0d of nine, expected %0d", c, choice_stream[c], best))
         end
       end
     end
@@ -448,9 +520,11 @@ module pacer_tb #(
         m_deadline[s] = credit ? m_period[s] : (m_deadline[s] > 0 ? m_deadline[s] - 1 : 0);
         // Held credits see the credit one cycle late and the take three
         down = m_take_next[s];
+        m_lost_now[s] = 0;
         if (m_credit_late[s] && !down) begin
           if (m_count[s] == 255) begin
             m_overflow[s] = 1;
+            m_lost_now[s] = 1;
             lost[s]++;
           end else
             m_count[s]++;
@@ -554,16 +628,23 @@ module pacer_tb #(
       end else begin
         // Load each client near one take per 16 cycles so credits queue.
         rate_d[s] = 64'($urandom_range(32'h7FFF_FFFF, 1000));
-        rate_n[s] = rate_d[s] / 64'(16 * PER_CLIENT) / 64'($urandom_range(3, 1));
+        rate_n[s] = rate_d[s] / 64'(16 * members(client_of(s))) / 64'($urandom_range(3, 1));
         if (s % 5 == 0) rate_n[s] = rate_d[s] / 64'($urandom_range(90000, 70000));
         if (rate_n[s] == 0) rate_n[s] = 1;
       end
     end
-    // Two streams of one client share a rate so their deadlines tie.
-    rate_n[PER_CLIENT + 1] = 3;
-    rate_d[PER_CLIENT + 1] = 500;
-    rate_n[PER_CLIENT] = 3;
-    rate_d[PER_CLIENT] = 500;
+    // Two streams of one client share a rate so their deadlines tie, and in
+    // variant A a ninth stream ties with the eighth of its client.
+    rate_n[stream_at(1, 0)] = 3;
+    rate_d[stream_at(1, 0)] = 500;
+    rate_n[stream_at(1, 1)] = 3;
+    rate_d[stream_at(1, 1)] = 500;
+    if (members(2) > BASE) begin
+      rate_n[stream_at(2, BASE - 1)] = 5;
+      rate_d[stream_at(2, BASE - 1)] = 900;
+      rate_n[stream_at(2, BASE)] = 5;
+      rate_d[stream_at(2, BASE)] = 900;
+    end
   endtask
 
   // Closed form of the credits in a schedule of t cycles started at D - N.
@@ -595,6 +676,10 @@ module pacer_tb #(
     first_run_check = 0;
     ack_count = 0;
     edf_ties_seen = 0;
+    nine_won = 0;
+    nine_lost = 0;
+    set_wins_kept = '{0, 0};
+    set_wins_cleared = '{0, 0};
     for (int s = 0; s < STREAMS; s++) begin
       issued[s] = 0; taken[s] = 0; lost[s] = 0;
     end
@@ -627,6 +712,35 @@ module pacer_tb #(
     read_reg(16'hFFFC);
     read_reg(16'h0004);
     `CHECK(C_PERIOD, !er && rd == 0, ("PERIOD of an uncommitted stream"))
+
+    // The window ends after the last stream
+    read_reg(16'(16 * (STREAMS - 1)));
+    `CHECK(C_MEMBERSHIP, !er, ("STATUS of stream %0d refused", STREAMS - 1))
+    for (int k = 0; k < 4; k++) begin
+      read_reg(16'(16 * STREAMS + 4 * k));
+      `CHECK(C_MEMBERSHIP, er, ("read of offset %0d of stream %0d accepted", 4 * k, STREAMS))
+    end
+    write_reg(16'(16 * STREAMS), 0);
+    `CHECK(C_MEMBERSHIP, er, ("STATUS write of stream %0d accepted", STREAMS))
+    commit(STREAMS, 1, 3, 1);
+    `CHECK(C_MEMBERSHIP, er, ("commit of stream %0d accepted", STREAMS))
+    commit(STREAMS - 1, 1, 3, 1);
+    `CHECK(C_MEMBERSHIP, !er, ("commit of stream %0d refused", STREAMS - 1))
+
+    // REFUSED set by a refusal in the cycle of a clear stays set. The window
+    // serves one request at a time, so only a stream of its own can show it.
+    lone_refuse = 1'b1;
+    lone_clear  = 1'b1;
+    step();
+    lone_refuse = 1'b0;
+    lone_clear  = 1'b0;
+    step();
+    `CHECK(C_SET_WINS, lone_status[17], ("REFUSED cleared by a clear in the cycle of a refusal"))
+    lone_clear = 1'b1;
+    step();
+    lone_clear = 1'b0;
+    step();
+    `CHECK(C_SET_WINS, !lone_status[17], ("REFUSED not cleared by a clear alone"))
 
     // Refused commits leave the stream unchanged
     commit(3, 5, 7, 1);
@@ -674,13 +788,41 @@ module pacer_tb #(
       `CHECK(C_TAKE_ERROR, !rd[0], ("TAKE_ERROR not cleared"))
     end
 
+    // A take error in the cycle of a GLOBAL_STATUS clear is kept. Each delay
+    // from a stray take to an access is tried twice: a read shows whether
+    // the error was set before the access, and a write followed by a read
+    // must then show the opposite.
+    for (int delay = 0; delay < 10; delay++) begin
+      bit seen_before;
+      for (int write = 0; write < 2; write++) begin
+        step();
+        stray_client = 127;
+        stray_stream = 0;
+        wait_cycles(delay + 1);
+        issue(write[0], A_GLOBAL, 0);
+        if (!write[0])
+          seen_before = rd[0];
+        wait_cycles(10);
+        read_reg(A_GLOBAL);
+        if (write[0]) begin
+          `CHECK(C_SET_WINS, rd[0] == !seen_before,
+                 ("take error %0d cycles before a clear: read %0d after the clear, %0d before", delay, rd[0], seen_before))
+          set_wins_kept[0] |= rd[0];
+          set_wins_cleared[0] |= !rd[0];
+        end
+        write_reg(A_GLOBAL, 0);
+        wait_cycles(10);
+      end
+    end
+    `CHECK(C_SET_WINS, set_wins_kept[0] && set_wins_cleared[0], ("the delays did not span the take error"))
+
     // Long run with the builders taking
     taker_on = 1;
     write_reg(A_RUN, 1);
     wait_cycles(RUN_CYCLES / 2);
 
     // Commits during the run restart the schedule, refused ones do not
-    late_streams = '{2, PER_CLIENT + 3, STREAMS / 2, STREAMS - 2};
+    late_streams = '{2, stream_at(1, 3), STREAMS / 2, STREAMS - 2};
     foreach (late_streams[k]) begin
       int s;
       s = late_streams[k];
@@ -701,10 +843,10 @@ module pacer_tb #(
       for (int tries = 0; tries < 1000 && !found; tries++) begin
         step();
         for (int s = 0; s < STREAMS && !found; s++)
-          if (choice_valid[s / PER_CLIENT] && m_count[s] == 0 && probe_count[s] == 0
-              && int'(choice_stream[s / PER_CLIENT]) != s % PER_CLIENT) begin
-            stray_stream = s % PER_CLIENT;
-            stray_client = s / PER_CLIENT;
+          if (choice_valid[client_of(s)] && m_count[s] == 0 && probe_count[s] == 0
+              && int'(choice_stream[client_of(s)]) != index_of(s)) begin
+            stray_stream = index_of(s);
+            stray_client = client_of(s);
             found = 1;
           end
       end
@@ -714,6 +856,40 @@ module pacer_tb #(
     read_reg(A_GLOBAL);
     `CHECK(C_TAKE_ERROR, rd[0], ("TAKE_ERROR not set by a take of a stream without credit"))
     write_reg(A_GLOBAL, 0);
+
+    // Takes naming an index that the client lacks are flagged and land on
+    // no stream, even while the client offers and the stream that a
+    // truncated index would name holds a credit
+    for (int k = 0; k < 2; k++) begin
+      int  index;
+      int  pick;
+      bit  found;
+      index = k == 0 ? BASE : 15;
+      pick  = 0;
+      found = 0;
+      for (int tries = 0; tries < 2000 && !found; tries++) begin
+        step();
+        for (int c = 0; c < CLIENTS && !found; c++)
+          if (members(c) <= index && choice_valid[c] && m_count[stream_at(c, index % BASE)] != 0
+              && probe_count[stream_at(c, index % BASE)] != 0) begin
+            pick  = c;
+            found = 1;
+          end
+      end
+      `CHECK(C_MEMBERSHIP, found, ("no client without index %0d offered", index))
+      stray_client = pick;
+      stray_stream = index;
+      for (int i = 0; i < 8; i++) begin
+        step();
+        for (int j = 0; j < members(pick); j++)
+          `CHECK(C_MEMBERSHIP, int'(probe_count[stream_at(pick, j)]) == m_count[stream_at(pick, j)],
+                 ("stream %0d holds %0d after a take of index %0d of client %0d, expected %0d",
+                  stream_at(pick, j), probe_count[stream_at(pick, j)], index, pick, m_count[stream_at(pick, j)]))
+      end
+      read_reg(A_GLOBAL);
+      `CHECK(C_MEMBERSHIP, rd[0], ("take of index %0d of client %0d not flagged", index, pick))
+      write_reg(A_GLOBAL, 0);
+    end
     taker_on = 1;
 
     for (int s = 0; s < STREAMS; s += 13)
@@ -745,21 +921,38 @@ module pacer_tb #(
       `CHECK(C_DRAIN, taken[s] == issued[s] - lost[s], ("stream %0d started %0d of %0d credits (%0d lost)", s, taken[s], issued[s], lost[s]))
       `CHECK(C_OVERFLOW, m_overflow[s] == (lost[s] != 0), ("stream %0d overflow flag", s))
     end
+
+    // Ninth streams were taken, and keep their own rates and counts
+    for (int s = BASE_STREAMS; s < STREAMS; s++) begin
+      longint want;
+      want = expected_credits(m_run_stop_cycle - segment_start[s], m_n[s], m_d[s]);
+      if (segment_start[s] == m_run_start_cycle)
+        want = expected_credits(longint'(run_time), m_n[s], m_d[s]);
+      `CHECK(C_NINTH, taken[s] > 0 && taken[s] == issued[s] - lost[s] && segment_credits[s] == want,
+             ("stream %0d took %0d of %0d credits, issued %0d in its schedule against %0d", s, taken[s], issued[s],
+              segment_credits[s], want))
+      read_reg(16'(16 * s + 8));
+      `CHECK(C_NINTH, !er && rd == 32'(rate_n[s]), ("stream %0d RATE_N %h, expected %h", s, rd, rate_n[s]))
+      read_reg(16'(16 * s + 12));
+      `CHECK(C_NINTH, !er && rd == 32'(rate_d[s]), ("stream %0d RATE_D %h, expected %h", s, rd, rate_d[s]))
+    end
+    if (STREAMS > BASE_STREAMS)
+      `CHECK(C_NINTH, segment_start[STREAMS - 2] != m_run_start_cycle, ("no ninth stream was committed in the run"))
     for (int s = 0; s < 8; s++)
       read_reg(16'(16 * s));
 
     // One credit is taken once. Every enabled stream gets one credit from a
     // short run, then a take of an offered stream that holds exactly one
     // credit is followed by a second take of the same stream 1 to
-    // LEVELS + 6 cycles later. The second must not land, so the count stays
+    // MOST_LEVELS + 6 cycles later. The second must not land, so the count stays
     // at 0 and TAKE_ERROR is set.
     taker_on = 0;
     write_reg(A_RUN, 1);
     wait_cycles(4);
     write_reg(A_RUN, 0);
-    wait_cycles(LEVELS + 4);
-    check_need[C_TAKE_ONCE] = LEVELS + 6;
-    for (int gap = 1; gap <= LEVELS + 6; gap++) begin
+    wait_cycles(MOST_LEVELS + 4);
+    check_need[C_TAKE_ONCE] = MOST_LEVELS + 6;
+    for (int gap = 1; gap <= MOST_LEVELS + 6; gap++) begin
       bit found;
       int c;
       int s;
@@ -768,7 +961,7 @@ module pacer_tb #(
         step();
         for (int k = 0; k < CLIENTS && !found; k++) begin
           c = (gap + k) % CLIENTS;
-          s = c * PER_CLIENT + int'(choice_stream[c]);
+          s = stream_at(c, int'(choice_stream[c]));
           if (choice_valid[c] && m_count[s] == 1 && probe_count[s] == 1 && cycle - last_take[c] > 16)
             found = 1;
         end
@@ -778,11 +971,11 @@ module pacer_tb #(
         continue;
       end
       force_client = c;
-      force_stream = s % PER_CLIENT;
+      force_stream = index_of(s);
       wait_cycles(gap);
       stray_client = c;
-      stray_stream = s % PER_CLIENT;
-      wait_cycles(LEVELS + 8);
+      stray_stream = index_of(s);
+      wait_cycles(MOST_LEVELS + 8);
       `CHECK(C_TAKE_ONCE, probe_count[s] == 0 && m_count[s] == 0, ("stream %0d holds %0d after two takes %0d cycles apart", s, probe_count[s], gap))
       read_reg(A_GLOBAL);
       `CHECK(C_TAKE_ONCE, rd[0], ("second take %0d cycles after the first not flagged", gap))
@@ -822,6 +1015,37 @@ module pacer_tb #(
     read_reg(16'h0000);
     `CHECK(C_OVERFLOW, rd[7:0] == 255 && !rd[18] && rd[15:8] == 255, ("OVERFLOW clears, count stays"))
 
+    // A credit lost in the cycle of a STATUS clear keeps OVERFLOW. Stream 0
+    // holds 255 credits and loses one every 40 cycles from its commit. Each
+    // delay is tried with a read and then with a write followed by a read,
+    // as for the take error.
+    write_reg(A_RUN, 1);
+    for (int delay = 32; delay < 42; delay++) begin
+      bit     seen_before;
+      longint landed;
+      for (int write = 0; write < 2; write++) begin
+        commit(0, 1, 40, 1);
+        landed = cycle;
+        write_reg(16'h0000, 0);
+        while (cycle + 1 < landed + delay)
+          step();
+        step();
+        `CHECK(C_SET_WINS, cycle == landed + delay, ("access %0d cycles after the commit, expected %0d", cycle - landed, delay))
+        issue(write[0], 16'h0000, 0);
+        if (!write[0]) begin
+          seen_before = rd[18];
+          continue;
+        end
+        read_reg(16'h0000);
+        `CHECK(C_SET_WINS, rd[18] == !seen_before,
+               ("OVERFLOW %0d cycles after a commit: read %0d after the clear, %0d before", delay, rd[18], seen_before))
+        set_wins_kept[1] |= rd[18];
+        set_wins_cleared[1] |= !rd[18];
+      end
+    end
+    `CHECK(C_SET_WINS, set_wins_kept[1] && set_wins_cleared[1], ("the delays did not span a lost credit"))
+    write_reg(A_RUN, 0);
+
     // Reset in mid-traffic, then an access in the first cycle after it
     commit(0, 1, 40, 1);
     taker_on = 1;
@@ -845,6 +1069,12 @@ module pacer_tb #(
     // REPORT
     check_need[C_EDF_TIES] = 1;
     `CHECK(C_EDF_TIES, edf_ties_seen > 0, ("no tie was exercised"))
+    if (STREAMS > BASE_STREAMS)
+      `CHECK(C_EDF_NINE, nine_won > 0 && nine_lost > 0, ("ninth stream won %0d and lost %0d choices", nine_won, nine_lost))
+    else begin
+      check_need[C_NINTH] = 0;
+      check_need[C_EDF_NINE] = 0;
+    end
     begin
       int failed;
       failed = 0;
