@@ -45,24 +45,25 @@ MUTANTS = [
      "assign pick_upper = key[LEVELS-1][1] < key[LEVELS-1][0];",
      "assign pick_upper = key[LEVELS-1][1] <= key[LEVELS-1][0];"),
     ("short_holdoff", "take_drop", "pacer_chooser.sv",
-     "holdoff <= 2'(LEVELS);",
-     "holdoff <= 2'(LEVELS - 1);"),
+     "holdoff <= 3'(LEVELS);",
+     "holdoff <= 3'(LEVELS - 1);"),
     ("take_error_lost", "take_error", "pacer_array.sv",
      "take_error <= 1'b1;",
      "take_error <= 1'b0;"),
     ("take_without_credit", "take_error", "pacer_array.sv",
-     "take_lands[p][s] = take_named[p][s] && holding[s] && choice_valid[s / PER_CLIENT];",
-     "take_lands[p][s] = take_named[p][s] && choice_valid[s / PER_CLIENT];"),
+     "take_lands[p][s] = take_named[p][s] && holding[s] && choice_valid[client_of_stream(VARIANT, s)];",
+     "take_lands[p][s] = take_named[p][s] && choice_valid[client_of_stream(VARIANT, s)];"),
     ("take_of_offer", "drain", "pacer_array.sv",
-     "&& take_stream_group[s / GROUP][p] == 3'(s % PER_CLIENT);",
-     "&& choice_stream[s / PER_CLIENT] == 3'(s % PER_CLIENT);"),
+     "&& take_stream_group[group_of(s)][p] == INDEX_BITS'(index_of_stream(VARIANT, s));",
+     "&& choice_stream[client_of_stream(VARIANT, s)] == INDEX_BITS'(index_of_stream(VARIANT, s));"),
     ("take_at_once", "take_named", None, "PACER_TAKE_DELAY", "0"),
     ("landing_ungated", "take_once", "pacer_array.sv",
-     "take_lands[p][s] = take_named[p][s] && holding[s] && choice_valid[s / PER_CLIENT];",
+     "take_lands[p][s] = take_named[p][s] && holding[s] && choice_valid[client_of_stream(VARIANT, s)];",
      "take_lands[p][s] = take_named[p][s] && holding[s];"),
     ("holdoff_from_landed", "take_once", "pacer_array.sv",
      ".take          (take_hit[c]),",
-     ".take          (|take[c*PER_CLIENT +: PER_CLIENT]),"),
+     ".take          (|take[stream_of(VARIANT, c, 0) +: base_per_client_of(VARIANT)]\n"
+     "                    || (COUNT > base_per_client_of(VARIANT) && take[stream_of(VARIANT, c, COUNT - 1)])),"),
     ("take_ignored", "drain", "pacer_stream.sv",
      "    .c   ({8{take}}),",
      "    .c   ('0),"),
@@ -84,6 +85,36 @@ MUTANTS = [
     ("rate_kept_over_reset", "reset", "pacer_stream.sv",
      "      active  <= 1'b0;\n      rated   <= 1'b0;",
      "      active  <= 1'b0;"),
+    ("ninth_takes_flagged", "take_error", "pacer_array.sv",
+     "          if (BASE_STREAMS + g < STREAMS && take_landed[p][(BASE_STREAMS + g) % STREAMS])\n"
+     "            group_landed[p][g] <= 1'b1;\n",
+     ""),
+    ("ninth_commit_shifted", "ninth_stream", "pacer_array.sv",
+     "target_ninth_group[g] <= target == 8'(BASE_STREAMS + g);",
+     "target_ninth_group[g] <= target == 8'(BASE_STREAMS + (g + 1) % 16);"),
+    ("ninth_never_chosen", "edf_nine", "pacer_chooser.sv",
+     "assign key[0][s] = {~holding[s], deadline[s]};",
+     "assign key[0][s] = {~holding[s] | (s == 8), deadline[s]};"),
+    ("index_three_bits", "membership", "pacer_array.sv",
+     "&& take_stream_group[group_of(s)][p] == INDEX_BITS'(index_of_stream(VARIANT, s));",
+     "&& take_stream_group[group_of(s)][p][2:0] == 3'(index_of_stream(VARIANT, s));"),
+    ("window_of_160", "membership", "pacer_array.sv",
+     "stream_ok       <= req_addr[15:4] < 12'(STREAMS);",
+     "stream_ok       <= req_addr[15:4] < 12'(BASE_STREAMS);"),
+    ("commit_past_last", "membership", "pacer_array.sv",
+     "commit_ok       <= req_wdata[7:0] < 8'(STREAMS);",
+     "commit_ok       <= req_wdata[7:0] <= 8'(STREAMS);"),
+    ("clear_wins_overflow", "set_wins", "pacer_stream.sv",
+     "    if (rst_stream)\n      overflow <= 1'b0;\n    else if (lost)\n      overflow <= 1'b1;\n"
+     "    else if (clear)\n      overflow <= 1'b0;",
+     "    if (rst_stream || clear)\n      overflow <= 1'b0;\n    else if (lost)\n      overflow <= 1'b1;"),
+    ("clear_wins_refused", "set_wins", "pacer_stream.sv",
+     "    if (rst_stream)\n      refused <= 1'b0;\n    else if (refuse)\n      refused <= 1'b1;\n"
+     "    else if (clear)\n      refused <= 1'b0;",
+     "    if (rst_stream || clear)\n      refused <= 1'b0;\n    else if (refuse)\n      refused <= 1'b1;"),
+    ("clear_wins_take_error", "set_wins", "pacer_array.sv",
+     "    if (rst_control)\n      take_error <= 1'b0;\n    else if",
+     "    if (rst_control || (state == DECODE && req_write && hit_global))\n      take_error <= 1'b0;\n    else if"),
 ]
 
 
@@ -102,7 +133,7 @@ def run_mutant(mutant):
             return name, check, "not applied (text found %d times)" % source.count(text)
         target.write_text(source.replace(text, replacement))
 
-    result = subprocess.run([str(RUN), "4", "8", "20000"], env=env, capture_output=True, text=True)
+    result = subprocess.run([str(RUN), "0", "20000"], env=env, capture_output=True, text=True)
     (BUILD / name / "run.log").write_text(result.stdout + result.stderr)
     caught = any(line.startswith("FAIL " + check + " ") for line in result.stdout.splitlines())
     if caught and result.returncode != 0:

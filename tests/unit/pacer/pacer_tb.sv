@@ -820,6 +820,8 @@ module pacer_tb
     taker_on = 1;
     write_reg(A_RUN, 1);
     wait_cycles(RUN_CYCLES / 2);
+    read_reg(A_GLOBAL);
+    `CHECK(C_TAKE_ERROR, !rd[0], ("TAKE_ERROR set by the builders' takes"))
 
     // Commits during the run restart the schedule, refused ones do not
     late_streams = '{2, stream_at(1, 3), STREAMS / 2, STREAMS - 2};
@@ -917,6 +919,8 @@ module pacer_tb
 
     // Held credits drain after the stop
     wait_drained(STREAMS * 4000);
+    read_reg(A_GLOBAL);
+    `CHECK(C_TAKE_ERROR, !rd[0], ("TAKE_ERROR set by the builders' takes"))
     for (int s = 0; s < STREAMS; s++) begin
       `CHECK(C_DRAIN, taken[s] == issued[s] - lost[s], ("stream %0d started %0d of %0d credits (%0d lost)", s, taken[s], issued[s], lost[s]))
       `CHECK(C_OVERFLOW, m_overflow[s] == (lost[s] != 0), ("stream %0d overflow flag", s))
