@@ -14,6 +14,9 @@ module pacer_tb
   localparam int BASE        = base_per_client_of(VARIANT);
   localparam int MOST_LEVELS = $clog2(per_client_of(VARIANT));
   localparam int GROUPS      = BASE_STREAMS / 8;
+  // Every credit that a client's streams can hold, taken once per 16
+  // cycles, four times over
+  localparam int DRAIN_LIMIT = 4 * 16 * 256 * per_client_of(VARIANT);
   localparam longint unsigned TIME_BASE = 64'h0000_0001_FFFF_F000;
 
   // STREAM MAP
@@ -918,7 +921,7 @@ module pacer_tb
     end
 
     // Held credits drain after the stop
-    wait_drained(STREAMS * 4000);
+    wait_drained(DRAIN_LIMIT);
     read_reg(A_GLOBAL);
     `CHECK(C_TAKE_ERROR, !rd[0], ("TAKE_ERROR set by the builders' takes"))
     for (int s = 0; s < STREAMS; s++) begin
@@ -986,7 +989,7 @@ module pacer_tb
       write_reg(A_GLOBAL, 0);
     end
     taker_on = 1;
-    wait_drained(STREAMS * 4000);
+    wait_drained(DRAIN_LIMIT);
 
     // Peak statistic and overflow with no builder taking
     taker_on = 0;
