@@ -187,3 +187,86 @@ At 4e2c1f7, at 18a7564 and with the builder model fix below, `make -C tests/unit
 - The whole lane was not synthesized or placed with these changes, so the placed path figures above are the only whole-die evidence, and they are from before the fix.
 - At 18a7564 only variant A was placed out of context. Only seed 1 was run, and the spread between 144.38 and 155.06 MHz for nearly the same netlist is most likely placement noise, because both critical paths lie inside one stream, which 18a7564 did not touch.
 - The compare from a group's take copy to `take_named` is 4 LUT levels in the netlist, although 11 inputs need only 2. The copy and the 16 `take_named` flops of a group drive only their own group, so the wire should stay short.
+
+## 176 streams in variant A
+
+At eefb0c1 variant A carries 176 streams in its 20 clients: streams 160 to 175 are the ninth stream of clients 0 to 15, and `pacer_array` takes `VARIANT` instead of `CLIENTS` and `PER_CLIENT`. `flow/pacer_ooc.sh` now builds only the two variants. The 22 x 8 shape is gone, because it placed 22 clients where the lane has 20 slots, and the one-client shapes are gone, because the array can no longer be sized below a variant.
+
+### Results
+
+`flow/pacer_ooc.sh 1` was run on the RTL of eefb0c1, with yosys 0.69 and nextpnr-ecp5 0.11.1. For the figures before the change, the release commit's pacer RTL (0b55c8f) was synthesized and placed in the same session with that commit's own commands for variants A (20 x 8) and B (80 x 2). Seed 1 only, except where noted.
+
+| Build | RTL | Fmax clk_lane | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_COMB |
+|---|---|---|---|---|---|---|
+| A, 160 streams | 0b55c8f | 159.64 MHz | 9,359 | 5,799 | 34,776 | 23,455 |
+| A, 176 streams | eefb0c1 | 158.45 MHz | 10,373 | 6,392 | 38,868 | 25,911 |
+| B, 160 streams | 0b55c8f | 157.04 MHz | 8,406 | 5,319 | 33,976 | 21,302 |
+| B, 160 streams | eefb0c1 | 161.84 MHz | 8,510 | 5,319 | 34,096 | 21,406 |
+
+Both variants meet the 104.17 MHz target with room, so no RTL was changed. The 16 streams cost 1,014 LUT4, 593 CCU2C and 4,092 flip-flops out of context, or about 138 LUT4 equivalents (a CCU2C counts as two) and 256 flip-flops per added stream. The flip-flops per added stream are above the array's average (217 at 160 streams), because a nine-stream chooser has a fourth level and holds 190 flip-flops against 118 for eight streams (counted by `g_client` in the netlist), 1,152 in all. Variant B grows by 104 LUT4 and 120 flip-flops (the four-bit stream index).
+
+The critical path of variant A lies inside one stream and is split by placement, not by logic, as in earlier runs:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_stream[126].u_stream.acc_TRELLIS_FF_Q_32.Q
+Info:    routing  3.12  5.15 Net g_stream[126].u_stream.credit (82,33) -> (17,33)
+Info:      setup  0.00  6.31 Source g_stream[126].u_stream.deadline_TRELLIS_FF_Q_15.DI
+Info: 1.62 ns logic, 4.70 ns routing
+```
+
+Seed 2 of variant A, placed from the same netlist with the script's nextpnr command, reached 142.65 MHz on the same kind of path (stream 115, 7.01 ns, 5.39 ns routing). In variant B the critical path is the status OR tree from `client_status` to `status_read` (6.18 ns, 5.06 ns routing), which was also the critical path of B at 0b55c8f (6.37 ns). At 0b55c8f variant A was limited by a held-credit count (6.26 ns). nextpnr reports one critical path per clock, so the worst paths through the nine-way choosers and the ninth streams' take check were not listed. They can be no longer than the 6.31 ns reported in seed 1.
+
+### Unit bench
+
+The bench now takes `VARIANT`, and its reference model uses the membership map of `lane_pkg` for takes, choices, status reads and commits. `make -C tests/unit/pacer` lints both variants and runs variant A at 176 streams with the behavioural carries and with the CCU2C models, and variant B, each for 200,000 run cycles. The new checks are these:
+
+| Check | Requirement |
+|---|---|
+| `ninth_stream` | Every ninth stream is taken, starts every credit it gets, and keeps its own rate and closed-form credit count, including stream 174, committed in mid-run. |
+| `edf_nine` | Whenever a nine-stream client's ninth stream and another of its streams hold credits, the choice is the earliest deadline, and the ninth stream both wins and loses such choices. |
+| `membership` | Every register of stream 176 and a commit to it answer an error, while stream 175 is served. A take naming index 8 of a client 16 to 19, or index 15, is flagged and lands on no stream, even while the stream that its low three bits would name holds a credit. |
+| `set_wins` | A credit lost in the cycle of a `STATUS` clear keeps `OVERFLOW`, a take error in the cycle of a `GLOBAL_STATUS` clear keeps `TAKE_ERROR`, and a refusal in the cycle of a clear keeps `REFUSED`. |
+| `take_error` (added case) | `TAKE_ERROR` stays clear after the builders' own takes. |
+
+The set-wins cases for `OVERFLOW` and `TAKE_ERROR` take no latency from the documents. For each delay from the event's cause (a commit of rate 1/40 on a stream that holds 255 credits, or a stray take) to the access, the bench first reads, which shows whether the event came before the access, and then writes and reads, which must show the opposite. At the last delay at which the read shows nothing yet, the event and the clear meet. The window serves one request at a time, so a refusal and a clear never meet in a stream of the array, and `REFUSED` is checked on a `pacer_stream` of the bench's own.
+
+### Set wins over clear against release 1.0
+
+The bench was run on the pacer RTL of the release commit 0b55c8f, in variant B, because that array has no ninth streams. Its array was changed only in its header and take copy, to the new ports: `VARIANT` in place of `CLIENTS` and `PER_CLIENT` (taken from `slots_of` and `base_per_client_of`), four-bit `choice_stream` and `take_stream`, and a four-bit group copy of `take_stream` compared with `INDEX_BITS'(s % PER_CLIENT)`. Its stream, chooser, divider and carry files were used as they are. The result, against the RTL of eefb0c1:
+
+| Check | 0b55c8f | eefb0c1 |
+|---|---|---|
+| `set_wins` | 3 of 44 failed | 44 passed |
+| `peak_credits` | 1 of 103 failed | 103 passed |
+| other 20 checks | passed | passed |
+
+```
+FAIL detail set_wins at cycle 192: REFUSED cleared by a clear in the cycle of a refusal
+FAIL detail set_wins at cycle 8887: take error 2 cycles before a clear: read 0 after the clear, 0 before
+FAIL detail set_wins at cycle 220979: OVERFLOW 37 cycles after a commit: read 0 after the clear, 0 before
+FAIL detail peak_credits at cycle 220979: addr 0000 read 0001ffff, expected 0005ffff
+```
+
+The `peak_credits` failure is the model's `STATUS` word after that same clear, which expects `OVERFLOW` set. A first attempt that kept the release's three-bit group copy of `take_stream` failed `edf_order`, `take_drop` and `drain` as well, because a four-bit port assigned to a packed three-bit copy shifts the second take's index. That attempt is not counted.
+
+### Planted faults
+
+`tests/unit/pacer/mutants.py` now plants its faults in variant A at 176 streams (20,000 run cycles), because the array can no longer be built as four clients. Five anchors moved with the rewrite and carry the same fault: `short_holdoff` (`3'(LEVELS)`), `take_without_credit` and `landing_ungated` (the offer is now indexed through `client_of_stream`), `take_of_offer` (the take compare through `group_of` and `index_of_stream`) and `holdoff_from_landed` (the landings of the client's members, ninth included). Nine faults were added for the new logic. Row M01 of `tests/mutants.tsv` already follows its line (`holdoff != 3'd0`).
+
+| Fault | Check that must fail | Result |
+|---|---|---|
+| `ninth_takes_flagged`: the take check ignores ninth-stream landings | `take_error` | caught ("TAKE_ERROR set by the builders' takes") |
+| `ninth_commit_shifted`: the ninth-stream select matches the next client's ninth stream | `ninth_stream` | caught (stream 160 issued 71 credits in its schedule against 1) |
+| `ninth_never_chosen`: the ninth leaf never wins | `edf_nine` | caught (client 4 chose 2 of nine, expected 8) |
+| `index_three_bits`: the take compare uses three bits of the index | `membership` | caught (a take of index 8 of client 17 took a credit of stream 136) |
+| `window_of_160`: the window ends at stream 160 | `membership` | caught (STATUS of stream 175 refused) |
+| `commit_past_last`: a commit to stream 176 is accepted | `membership` | caught |
+| `clear_wins_overflow`, `clear_wins_refused`, `clear_wins_take_error`: the release's clear-wins flags | `set_wins` | all caught |
+
+The six faults on moved anchors and `take_at_once` were all caught, by the checks named for them. `start_late` and `credit_on_positive` were caught as well. Row M01 was run with `scripts/mutants.py run --clean "make -C tests/unit/pacer" M01` and caught in 407 s (variant A, variant B and the CCU2C run failed, lint passed). The clean run of `make -C tests/unit/pacer` on 831b216 printed `4 passed, 0 failed` in 5 min 36 s on two cores. The faults that ran before 831b216 used the bench of 9f38d3f, which differs only in a longer bound on the drain waits.
+
+### Not checked
+
+- Seeds 1 (A and B) and 2 (A only) were placed, not the four seeds of a release, and the whole lane at 176 streams was not synthesized or placed here.
+- The interface notes still say that a clear wins over an event in the same cycle. The bench follows the RTL of eefb0c1.
+- `REFUSED` is checked only on the bench's own stream, because no sequence of window accesses can make a refusal meet a clear.
