@@ -232,7 +232,7 @@ The set-wins cases for `OVERFLOW` and `TAKE_ERROR` take no latency from the docu
 
 ### Set wins over clear against release 1.0
 
-The bench was run on the pacer RTL of the release commit 0b55c8f, in variant B, because that array has no ninth streams. Its array was changed only in its header and take copy, to the new ports: `VARIANT` in place of `CLIENTS` and `PER_CLIENT` (taken from `slots_of` and `base_per_client_of`), four-bit `choice_stream` and `take_stream`, and a four-bit group copy of `take_stream` compared with `INDEX_BITS'(s % PER_CLIENT)`. Its stream, chooser, divider and carry files were used as they are. The result, against the RTL of eefb0c1:
+The bench of 9f38d3f was run on the pacer RTL of the release commit 0b55c8f, in variant B, because that array has no ninth streams. Its array was changed only in its header and take copy, to the new ports: `VARIANT` in place of `CLIENTS` and `PER_CLIENT` (taken from `slots_of` and `base_per_client_of`), four-bit `choice_stream` and `take_stream`, and a four-bit group copy of `take_stream` compared with `INDEX_BITS'(s % PER_CLIENT)`. Its stream, chooser, divider and carry files were used as they are. The result, against the RTL of eefb0c1:
 
 | Check | 0b55c8f | eefb0c1 |
 |---|---|---|
@@ -263,7 +263,7 @@ The `peak_credits` failure is the model's `STATUS` word after that same clear, w
 | `commit_past_last`: a commit to stream 176 is accepted | `membership` | caught |
 | `clear_wins_overflow`, `clear_wins_refused`, `clear_wins_take_error`: the release's clear-wins flags | `set_wins` | all caught |
 
-The six faults on moved anchors and `take_at_once` were all caught, by the checks named for them. `start_late` and `credit_on_positive` were caught as well. Row M01 was run with `scripts/mutants.py run --clean "make -C tests/unit/pacer" M01` and caught in 407 s (variant A, variant B and the CCU2C run failed, lint passed). The clean run of `make -C tests/unit/pacer` on 831b216 printed `4 passed, 0 failed` in 5 min 36 s on two cores. The faults that ran before 831b216 used the bench of 9f38d3f, which differs only in a longer bound on the drain waits.
+All 32 faults of `tests/unit/pacer/mutants.py` were run and every one was caught by the check named for it (`32 passed, 0 failed` over three runs of the script), so none is listed as equivalent. Row M01 was run with `scripts/mutants.py run --clean "make -C tests/unit/pacer" M01` and caught in 407 s (variant A, variant B and the CCU2C run failed, lint passed). The clean run of `make -C tests/unit/pacer` on 831b216 printed `4 passed, 0 failed` in 5 min 36 s on two cores. Six faults (`start_late`, `credit_on_positive`, `short_holdoff`, `take_without_credit`, `take_of_offer`, `take_at_once`) ran on the bench of 9f38d3f, which differs from 831b216 only in a longer bound on the drain waits.
 
 ### Not checked
 
