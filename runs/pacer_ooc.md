@@ -263,7 +263,7 @@ The `peak_credits` failure is the model's `STATUS` word after that same clear, w
 | `commit_past_last`: a commit to stream 176 is accepted | `membership` | caught |
 | `clear_wins_overflow`, `clear_wins_refused`, `clear_wins_take_error`: the release's clear-wins flags | `set_wins` | all caught |
 
-All 32 faults of `tests/unit/pacer/mutants.py` were run and every one was caught by the check named for it (`32 passed, 0 failed` over three runs of the script), so none is listed as equivalent. Row M01 was run with `scripts/mutants.py run --clean "make -C tests/unit/pacer" M01` and caught in 407 s (variant A, variant B and the CCU2C run failed, lint passed). The clean run of `make -C tests/unit/pacer` on 831b216 printed `4 passed, 0 failed` in 5 min 36 s on two cores. Six faults (`start_late`, `credit_on_positive`, `short_holdoff`, `take_without_credit`, `take_of_offer`, `take_at_once`) ran on the bench of 9f38d3f, which differs from 831b216 only in a longer bound on the drain waits.
+All 32 faults of `tests/unit/pacer/mutants.py` were run and every one was caught by the check named for it, so none is listed as equivalent. Two runs of the script printed `15 passed, 0 failed` each. `start_late` and `credit_on_positive` ran in a first run that was stopped before its tally, and were judged from their logs, where the named check fails and the bench exits non-zero. Row M01 was run with `scripts/mutants.py run --clean "make -C tests/unit/pacer" M01` and caught in 407 s (variant A, variant B and the CCU2C run failed, lint passed). The clean run of `make -C tests/unit/pacer` on 831b216 printed `4 passed, 0 failed` in 5 min 36 s on two cores. Six faults (`start_late`, `credit_on_positive`, `short_holdoff`, `take_without_credit`, `take_of_offer`, `take_at_once`) ran on the bench of 9f38d3f, which differs from 831b216 only in a longer bound on the drain waits.
 
 ### Not checked
 
