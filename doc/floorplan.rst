@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The lane is placed in two layers. The shell is placed once and locked, so every run of both variants puts its 8,678 cells on the same bels of the LFE5U-85F. The role's block RAMs are held to named rows of block RAM tiles. The rest of the role is placed freely by nextpnr's static placer around them. The pins follow the pin and bank plan (:doc:`pins`), with transmit on the left side of the die, receive on the right and the host and status pins on the top, so the shell's link logic sits at the two sides and its host logic near the top edge.
+The lane is placed in two layers. The shell is placed once and locked, so every run of both variants puts its 8,678 cells on the same bels of the LFE5U-85F. The role's block RAMs are bound to fixed sites in named rows of block RAM tiles. The rest of the role is placed freely by nextpnr's static placer around them. The pins follow the pin and bank plan (:doc:`pins`), with transmit on the left side of the die, receive on the right and the host and status pins on the top, so the shell's link logic sits at the two sides and its host logic near the top edge.
 
 Both parts are applied by ``flow/preplace.py``, which nextpnr runs before placement (``--pre-place``) in every run of ``make full`` and ``make shell-lock``. It works on stable cell names from ``scripts/shell_cells.py``, in which the carry cells that nextpnr adds are renamed after the nearest named cell on their chain, so a name means the same cell in both variants.
 
@@ -10,15 +10,19 @@ Block RAM rows
 
 The device has four rows of block RAM tiles, at rows 22, 46, 70 and 82 of nextpnr's grid, with 52 DP16KD each (208 in all). These rows hold no logic cells. ``flow/floorplan.json`` lists one region per row. Each region has a name, a box (first column, first row, last column, last row, inclusive) spanning columns 0 to 126, the cell types it holds and a list of name prefixes.
 
-``flow/preplace.py`` makes each region with ``ctx.createRectangularRegion`` and constrains every unplaced cell whose type is listed and whose stable name starts with a listed prefix to the first region that fits. The same regions hold in both variants. A region with any key other than ``name``, ``box``, ``types`` and ``prefixes`` stops the run. ``FLOORPLAN`` names another file in place of ``flow/floorplan.json``.
+``flow/preplace.py`` first binds every role DP16KD to the site that ``flow/bram_sites.json`` gives it, from the list of the variant whose block RAM names match the netlist's, and stops a run that matches neither list. ``BRAM_SITES`` names another file, and an empty ``BRAM_SITES`` leaves the block RAMs unbound. It then makes each region with ``ctx.createRectangularRegion`` and constrains every unplaced cell whose type is listed and whose stable name starts with a listed prefix to the first region that fits. The same regions hold in both variants. A region with any key other than ``name``, ``box``, ``types`` and ``prefixes`` stops the run. ``FLOORPLAN`` names another file in place of ``flow/floorplan.json``.
+
+With the sites bound, the regions constrain no cell in ``make full``. They stay as the rule that the sites follow: ``tests/unit/floorplan`` checks that every committed site lies in the row of the region its memory names, and ``scripts/region_utilization.py`` checks the routed designs the same way.
+
+We fixed the sites because variant A's block RAMs did not legalise at 176 streams. The static placer legalises its block RAMs only once their overlap is below 15%, and on seeds 3 and 2 of A it stayed at exactly 15.0% (nine of 61 block RAMs) for over 900 iterations (``runs/placement_176.md``). ``scripts/bram_sites.py`` (``make bram-sites PLACED=...``) writes the file from one placement: each block RAM takes its site there, and one that the placement lacks takes the free site of its row nearest the first block RAM of its memory. The committed sites come from variant B's placement on seed 3 of eefb0c1, where B placed without bound sites. A's third block of each settings lane memory, which B lacks, took the nearest free site.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Memories
-     - Constrained, A
-     - Constrained, B
+     - Sites, A
+     - Sites, B
    * - ``block_ram_row_22``
      - builders' first settings copy, signature banks
      - 24
@@ -36,7 +40,7 @@ The device has four rows of block RAM tiles, at rows 22, 46, 70 and 82 of nextpn
      - 0
      - 16
 
-The counts are those that ``flow/preplace.py`` printed in ``make full`` at 188a047. The block RAMs that no region names (the pacers' rate copy, the bridge's word store and, in variant B, the two receive calendar memories) are placed freely. On seed 3 of that run they went to row 22 in variant A and to rows 22, 46 and 70 in variant B, so the rows held 27, 25, 9 and 0 DP16KD in variant A and 23, 30, 26 and 16 in variant B.
+The role block RAMs that no region names, the pacers' rate copy and, in variant B, the two receive calendar memories, have sites too, where B's reference placement put them: the rate copy in row 22 and the calendar memories in row 70. With them the rows hold 26, 25, 9 and 0 of A's 60 role DP16KD and 22, 29, 27 and 16 of B's 94. The bridge's word store belongs to the shell lock.
 
 Without the rows, the placer filled one row with the banks of the multi-port memories. In variant B at 1f628fb row 22 held all 52, and router2's overused wires sat in rows 14 to 28 (``runs/block_ram_rows.md``). In variant A the builders' settings and signature block RAMs lined up on row 22 with their loads in a few columns at the left, and hundreds of single-load read-data nets ran side by side along rows 19 to 25. On the netlists of 39c1368 the rows lowered the wire demand of variant A's hottest 2% of tiles from 113.0 to 129.3 to between 105.0 and 114.8 (``runs/fixed_lock.md``).
 
@@ -47,7 +51,7 @@ Seeds
 
 ``make full`` places and routes both variants on seeds 3, 2, 5 and 6 (``SEEDS`` in the ``Makefile``). Seed 3 is the committed seed. The lock was taken from variant B on seed 3, and every routed shell is compared with that of B seed 3.
 
-Seeds 1 and 4 are left out because the static placer did not converge on them for variant A with the block RAM rows. As with the builder boxes, its overlap penalty grew by one each iteration, and both runs were stopped. The placements of variant A with the rows on the netlists of 39c1368 and the committed lock were as follows (``runs/fixed_lock.md``):
+Seeds 1 and 4 are left out because the static placer did not converge on them for variant A with the block RAM rows, before the sites were fixed. They have not been tried with fixed sites. As with the builder boxes, its overlap penalty grew by one each iteration, and both runs were stopped. The placements of variant A with the rows on the netlists of 39c1368 and the committed lock were as follows (``runs/fixed_lock.md``):
 
 .. list-table::
    :header-rows: 1
