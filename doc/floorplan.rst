@@ -413,15 +413,15 @@ The builders' 40 are shared out differently in the two variants (``rtl/role/buil
      - A
      - B
    * - templates and settings, 2 copies x 4 lanes of 16 bits
-     - 160 x (128 / 8) + 160 = 2,720 words, 3 each, 24
+     - 176 x (128 / 8) + 176 = 2,992 words, 3 each, 24
      - 160 x (64 / 8) + 160 = 1,440 words, 2 each, 16
    * - signature records, 4 banks of 96 bits, one word per client
      - 3 each, 12
      - 3 each, 12
-   * - sequence numbers, 4 banks of 160 x 32
+   * - sequence numbers, 4 banks of ``STREAMS`` x 32 (176 in A, 160 in B)
      - 1 each, 4
      - 1 each, 4
-   * - loop state (33 bits) and CRC (32 bits), 4 banks each
+   * - loop state (34 bits) and CRC (32 bits), 4 banks each
      - LUT RAM
      - 80 words, 1 each, 8
    * - total
