@@ -139,7 +139,7 @@ A case is a text file of steps. Every case ends with the transmit checker, the F
    * - ``smoke`` (CI)
      - bring-up with no host action, ID and BUILD, a switch onto calendar B, every slot filled at 90% load, statistics, rate and latency
    * - ``full_load`` (CI)
-     - all 160 streams at 99% of every slot, lengths up to 600 bytes, headers up to ``TEMPLATE_BYTES``, sequence numbers wrapping, receive clock swinging between -190 and +190 ppm every 200 us, pair skew of 1.1 to 4.9 UI, the rate checks
+     - every stream (176 in A, 160 in B) at 99% of every slot, lengths up to 600 bytes, headers up to ``TEMPLATE_BYTES``, sequence numbers wrapping, receive clock swinging between -190 and +190 ppm every 200 us, pair skew of 1.1 to 4.9 UI, the rate checks
    * - ``imix`` (A)
      - 64, 594 and 1518 bytes at 7:4:1 in one client at 95% of its slot, the rate over the run, the bound in clients that cannot block, peak credits
    * - ``rate_commit``
@@ -172,9 +172,17 @@ A case is a text file of steps. Every case ends with the transmit checker, the F
      - every kind 1 to 7 twice with different counts (1 to 6 injections) during the load of ``full_load`` (every slot filled at 99%, 64-byte and long packets, sequence numbers wrapping, receive clock swinging), on the pins, in INJECTED and in every receive counter
    * - ``switch``
      - a switch with acknowledge, stale acknowledges with the previous switch number and with the other calendar that must not be taken, back-to-back switches with acknowledge off and on, one bad overhead CRC in the far end's switch frame that costs exactly one ``OH_CRC_ERRORS``
+   * - ``nine_streams``
+     - under a rotated calendar, the ninth stream of a client on that client's slots, streams 159, 160, 165 and 175 each with one loss, late, duplicate or FCS error in its own row, the client's errors in the client's row, frames naming stream 176 (and 160 and 175 in B) and 256 counted as foreign
+   * - ``nine_rate``
+     - client 0 at exactly its slot (nine 64-byte streams in A, two in B) with the bound and a peak of one credit on streams 0 and 160, a commit in mid-run that takes client 3 and its ninth stream from half its slot to all of it, exact credits in the other clients
+   * - ``nine_switch`` (A)
+     - a calendar switch with acknowledge to a reversed calendar and then a lane reset while all 176 streams run at 95%, statistics and rates after each
    * - ``full/rate`` (outside CI)
-     - frames of 10,240 data cycles, two million cycles with all 160 streams at 99% of every slot, lengths of 64 to 1,518 bytes, receive clock at +100 ppm swinging by 100 ppm, both rate checks, the bound in streams 0 to 7
-   * - ``full/limit`` (outside CI)
+     - frames of 10,240 data cycles, two million cycles with every stream (176 in A, 160 in B) at 99% of every slot, lengths of 64 to 1,518 bytes, receive clock at +100 ppm swinging by 100 ppm, both rate checks, the bound in streams 0 to 7
+   * - ``full/limit_a`` (A, outside CI)
+     - frames of 10,240 data cycles, two million cycles, clients 0 and 1 with nine streams each at exactly their slot, with 64-byte and 9,216-byte packets, client 2 at exactly its slot with both lengths, the other clients at 99%, a commit halfway that takes clients 14, 15, 18 and 19 from half their slot to all of it, receive clock at -100 ppm swinging by 100 ppm, both rate checks, the commit check, the bound in clients 0 and 1 and a peak of one credit on streams 0, 8, 160 and 161
+   * - ``full/limit_b`` (B, outside CI)
      - frames of 10,240 data cycles, two million cycles, the clients of streams 0 to 23 at exactly their slot with 64-byte, 9,216-byte and mixed packets, the other clients at 99% with lengths of 64 to 9,216 bytes, a commit halfway that takes streams 144 to 159 from half their slot to all of it, receive clock at -100 ppm swinging by 100 ppm, both rate checks, the commit check, the bound and a peak of one credit in the clients of one length
    * - ``full/imix`` (A, outside CI)
      - frames of 10,240 data cycles, two million cycles, the IMIX of :doc:`pacing` at the full slot of client 0 (its streams 3 to 7 off), the other clients at 99%, receive clock swinging by 200 ppm, both rate checks, the bound in two clients of one length, peak credits
