@@ -355,8 +355,7 @@ module pacer_array
         end
 
         // The stream select settles two cycles after DECODE and the status
-        // OR tree takes two more. The wait keeps one to spare, so the answer
-        // comes in the same cycle as before the tree lost a stage.
+        // OR tree takes three more.
         SETTLE:
           if (settle != 3'd0)
             settle <= settle - 3'd1;
@@ -693,9 +692,12 @@ module pacer_array
   // a second registered OR across clients follows. A register per stream
   // held in reset cost 20 flops and a reset group of its own per stream,
   // which the placer could not legalise at 176 streams (runs/placement_176.md).
+  // The word then passes one more register, so a read samples the stream in
+  // the same cycle before reg_ack as with the register per stream.
   logic [CLIENTS-1:0][19:0] client_any;
   logic [CLIENTS-1:0][19:0] client_status;
   logic [19:0]              status_any;
+  logic [19:0]              status_early;
 
   always_comb begin
     client_any = '0;
@@ -709,7 +711,8 @@ module pacer_array
 
   always_ff @(posedge clk_lane) begin
     client_status <= client_any;
-    status_read   <= status_any;
+    status_early  <= status_any;
+    status_read   <= status_early;
   end
 
 endmodule

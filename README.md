@@ -1,13 +1,15 @@
 # dibbler-flexe
 
-The 66b generator lane of our FlexE network tester. It builds a calendar-slotted stream of 66b blocks for the card's line-interface device, two blocks per 78.125 MHz cycle over 19 LVDS data pairs and a forwarded clock geared 7:1, and checks the stream that comes back through the device under test on 20 more pairs. Each of 160 streams has an exact rational packet rate, a header template, a sequence number and a transmit timestamp. The receive side checks every client for order, loss, FCS and latency. The host reaches the registers and statistics through a 60 MHz USB FIFO.
+The 66b generator lane of our FlexE network tester. It builds a calendar-slotted stream of 66b blocks for the card's line-interface device, two blocks per 78.125 MHz cycle over 19 LVDS data pairs and a forwarded clock geared 7:1, and checks the stream that comes back through the device under test on 20 more pairs. Each stream, 176 in variant A and 160 in B, has an exact rational packet rate, a header template, a sequence number and a transmit timestamp. The receive side checks every client for order, loss, FCS and latency. The host reaches the registers and statistics through a 60 MHz USB FIFO.
 
 One SystemVerilog source builds two variants for the LFE5U-85F, grade 8, CABGA554, chosen by the parameter `VARIANT`:
 
-| Variant | Clients | Streams per client | Template bytes per stream |
-|---|---|---|---|
-| A (`VARIANT=0`) | 20 | 8 | 128 |
-| B (`VARIANT=1`) | 80 | 2 | 64 |
+| Variant | Clients | Streams | Streams per client | Template bytes per stream |
+|---|---|---|---|---|
+| A (`VARIANT=0`) | 20 | 176 | 9 in clients 0 to 15, 8 in 16 to 19 | 128 |
+| B (`VARIANT=1`) | 80 | 160 | 2 | 64 |
+
+Streams 0 to 159 are stream s mod 8 of client s / 8 in A (s mod 2 of client s / 2 in B), as in release 1.0, and stream 160 + c is the ninth stream of client c in A (`doc/specification.rst`, "Streams").
 
 Both share one shell (link gearing and deskew, clocking, host bridge, register bus, time base) with the same pins, clocks and placement. Only the role behind it changes.
 

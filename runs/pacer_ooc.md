@@ -270,3 +270,17 @@ All 32 faults of `tests/unit/pacer/mutants.py` were run and every one was caught
 - Seeds 1 (A and B) and 2 (A only) were placed, not the four seeds of a release, and the whole lane at 176 streams was not synthesized or placed here.
 - The interface notes still say that a clear wins over an event in the same cycle. The bench follows the RTL of eefb0c1.
 - `REFUSED` is checked only on the bench's own stream, because no sequence of window accesses can make a refusal meet a clear.
+
+## Status readback without per-stream registers
+
+The full lane at 176 streams did not legalise with a 20-bit status register per stream held in reset (`runs/placement_176.md`), so the readback now gates the selected stream into the per-client register and adds one register after the OR across clients, which keeps the cycle in which a read samples the stream. The bench's first run of the version without that register failed `set_wins` and `peak_credits`, because reads then sampled a cycle later. `make -C tests/unit/pacer` then passed 4 of 4 (every check of A at 176 streams, B and the CCU2C run), and `flow/pacer_ooc.sh 1` gave:
+
+| Build | Fmax `clk_lane`, seed 1 | LUT4 | CCU2C | FF |
+|---|---|---|---|---|
+| A, 176 streams, per-stream status registers (above) | 158.45 MHz | 10,373 | 6,392 | 38,868 |
+| A, 176 streams, gated readback | 145.37 MHz | 11,626 | 6,392 | 35,368 |
+| B, per-stream status registers (above) | 161.84 MHz | 8,510 | 5,319 | 34,096 |
+| B, gated readback | 153.49 MHz | 8,356 | 5,319 | 30,916 |
+
+Both stay above the 104.17 MHz target. The readback costs 1,253 LUT4 and saves 3,500 flip-flops in A.
+
