@@ -123,4 +123,4 @@ Severity is serious when the fault breaks a requirement in normal use, moderate 
      - Variant A carries 176 streams in its 20 slots, streams 160 to 175 being the ninth stream of clients 0 to 15. Worked without a fault: streams 159, 160, 175 and 176 through the map both ways (client 19 index 7, client 0 index 8, client 15 index 8, foreign), nine 64-byte streams at exactly one slot (the other eight block for 88 client blocks against a period of 99), and the nine-stream chooser's fourth level against takes of one client at least 16 cycles apart. Separately, a pacer ``STATUS`` or ``GLOBAL_STATUS`` write in the cycle of a lost credit or a take error cleared the flag, so that event was never shown.
      - none shown; moderate for the clear
      - Streams 0 to 159 keep their client, index, registers, template addresses and statistics rows, and the stream index within a client is 4 bits. The chooser of a nine-stream client has a fourth pipeline level and a hold-off of four cycles. An event in the cycle of a clear sets its flag.
-     - ``ninth_streams`` case; ``full/rate``, ``full/limit`` and ``full/imix`` cases; the set-over-clear test of the pacer unit testbench (``tests/unit/pacer``)
+     - ``nine_streams``, ``nine_rate`` and ``nine_switch`` cases; ``full/rate``, ``full/limit_a`` and ``full/imix`` cases; the ``set_wins`` check of the pacer unit testbench (``tests/unit/pacer``), which fails on the RTL of release 1.0
