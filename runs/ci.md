@@ -317,3 +317,22 @@ A clean clone of 3b1422b (`env -i`, empty HOME, `CI=true bash .ci/run`) passed 5
 | boundary | 32 | 5 |
 
 A clean clone of 60bc575 (the release records, the README and the four-state rule fix on top of 3b1422b) passed 507 of 507 in 18 min 17 s with no other run on the machine.
+
+## 0b56efd, the release 2.0 commit
+
+A clean clone of 0b56efd (`env -i`, empty HOME, `CI=true bash .ci/run`) passed 529 of 529 in 13 min 29 s, from 02:45 to 02:59 UTC, beside `make release` of the same commit and one trial route. The count grew from 507 by the bench self-tests at 176 streams (187), the transmit bench (118), the receive bench (28), the floorplan tests of the block RAM sites (11) and the pacer's new checks, which run inside its four runs.
+
+| Step | Checks | Seconds |
+|---|---|---|
+| synth | 1 | 756 |
+| mutants | 6 | 679 |
+| top-A | 5 | 632 |
+| top-B | 5 | 616 |
+| unit-pacer | 4 | 582 |
+| selftest | 187 | 120 |
+| unit-stats | 14 | 119 |
+| unit-bram | 12 | 109 |
+| unit-rx | 28 | 80 |
+| unit-tx | 118 | 60 |
+
+A clean clone of 91b1efa's tree before the pacer readback fix failed 4 of 529 (`unit-pacer` 1 of 4, and the planted-fault step, whose clean run of that bench failed), which is how the readback's changed sampling cycle was found.
