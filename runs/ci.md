@@ -335,4 +335,4 @@ A clean clone of 0b56efd (`env -i`, empty HOME, `CI=true bash .ci/run`) passed 5
 | unit-rx | 28 | 80 |
 | unit-tx | 118 | 60 |
 
-A clean clone of 91b1efa's tree before the pacer readback fix failed 4 of 529 (`unit-pacer` 1 of 4, and the planted-fault step, whose clean run of that bench failed), which is how the readback's changed sampling cycle was found.
+A clean clone of f5e474e, before the pacer readback kept its sampling cycle, failed 4 of 529 (`unit-pacer` 1 of 4, and the planted-fault step, whose clean run of that bench failed), which is how the readback's changed sampling cycle was found.
