@@ -158,7 +158,7 @@ Utilization by region and unit
 
    python3 scripts/region_utilization.py build/full/A-seed3/routed.json --floorplan flow/floorplan.json
 
-The figures below come from the routed seed 3 of both variants in ``make full`` at 188a047 (netlists of 39c1368's RTL, ``runs/make_full_router1.md``). Both runs gave ``RESULT: PASS``, with every constrained block RAM on its row. ``make -C tests/unit/floorplan`` runs the script, and the floorplan part of ``flow/preplace.py`` with a stand-in for nextpnr's ``ctx``, on the hand-written netlist in ``tests/cases/floorplan``, including a block RAM off its row and a region with an unknown key. The regions hold only block RAM, so every LUT4 and flip-flop lies outside them. LUT4 here counts logic cells after packing, which includes carry halves and LUT RAM read ports.
+The figures below come from the routed seed 3 of both variants in the release run of 0b56efd (``runs/release-2.0.md``). Both runs gave ``RESULT: PASS``, with every block RAM that a region names on its row. ``make -C tests/unit/floorplan`` runs the script, and the floorplan part of ``flow/preplace.py`` with a stand-in for nextpnr's ``ctx``, on the hand-written netlist in ``tests/cases/floorplan``, including a block RAM off its row and a region with an unknown key. The regions hold only block RAM, so every LUT4 and flip-flop lies outside them. LUT4 here counts logic cells after packing, which includes carry halves and LUT RAM read ports.
 
 .. list-table::
    :header-rows: 1
@@ -213,74 +213,74 @@ The figures below come from the routed seed 3 of both variants in ``make full`` 
      - 380
      - 0
    * - ``role.pacers``
-     - 23,600
-     - 34,754
+     - 27,168
+     - 35,346
      - 2
-     - 21,183
-     - 33,874
+     - 21,160
+     - 30,774
      - 2
    * - ``role.builders``
-     - 10,222
-     - 4,064
+     - 10,342
+     - 4,168
      - 40
-     - 9,938
-     - 4,349
+     - 9,988
+     - 4,361
      - 40
    * - ``role.checkers``
-     - 10,970
+     - 10,992
      - 4,650
      - 0
-     - 8,666
-     - 5,207
+     - 8,423
+     - 5,175
      - 32
    * - ``role.event_merge``
-     - 986
+     - 987
      - 15
      - 0
-     - 1,305
+     - 1,301
      - 18
      - 0
    * - ``role.statistics``
-     - 4,456
-     - 6,511
+     - 4,545
+     - 6,544
      - 18
-     - 4,563
+     - 4,595
      - 6,571
      - 18
    * - ``role.transmit_calendar``
-     - 1,336
+     - 1,322
      - 959
      - 0
-     - 3,935
+     - 3,959
      - 2,282
      - 0
    * - ``role.receive_calendar``
-     - 560
-     - 961
+     - 521
+     - 946
      - 0
-     - 497
+     - 501
      - 946
      - 0
    * - ``role.receive_calendar_regs``
-     - 333
-     - 144
+     - 318
+     - 133
      - 0
-     - 141
-     - 119
+     - 194
+     - 107
      - 2
    * - ``role.injector``
-     - 335
-     - 281
+     - 329
+     - 278
      - 0
-     - 350
-     - 283
+     - 358
+     - 301
      - 0
    * - other role logic (``regs``, ``overhead_cross``, the role's own flops)
-     - 255
-     - 1,108
+     - 320
+     - 1,151
      - 0
-     - 355
-     - 1,124
+     - 480
+     - 1,150
      - 0
    * - packer constants
      - 2
@@ -290,19 +290,19 @@ The figures below come from the routed seed 3 of both variants in ``make full`` 
      - 0
      - 0
    * - total
-     - 57,665
-     - 57,312
+     - 61,456
+     - 58,055
      - 61
-     - 55,545
-     - 58,638
+     - 55,571
+     - 55,550
      - 95
 
-The shell side is 4,610 LUT4 sites, 3,865 flip-flops and one DP16KD in both variants, as the lock requires. The script also prints the middle 80% of each unit's columns and rows. In variant A the statistics unit sits at columns 4 to 27, the builders at columns 11 to 64 and rows 12 to 49, the checkers at columns 47 to 115 and rows 61 to 90, and the pacers spread over columns 26 to 110 and rows 7 to 85. Variant B has the same arrangement, with its larger transmit calendar at columns 7 to 59 and rows 4 to 27.
+The shell side is 4,610 LUT4 sites, 3,865 flip-flops and one DP16KD in both variants, as the lock requires. The script also prints the middle 80% of each unit's columns and rows. In variant A the statistics unit sits at columns 4 to 25, the builders at columns 11 to 81 and rows 13 to 43, the checkers at columns 25 to 114 and rows 64 to 90, and the pacers spread over columns 34 to 110 and rows 8 to 83. Variant B has the same arrangement, with its larger transmit calendar at columns 4 to 24 and rows 5 to 31.
 
 Placement pictures
 ------------------
 
-``runs/placement-A.png`` and ``runs/placement-B.png`` show the routed seed 3 of ``make full`` at 188a047, drawn by ``scripts/placement_png.py``. Each tile is coloured by the group with the most cells in it, paler where it holds fewer: orange the transmit role, blue the receive role and statistics, green the shell, grey the rest of the role. Tiles without placed cells stay white, among them the block RAM and DSP rows. ``make full`` draws them again for every run as ``build/full/placement-A.png`` and ``placement-B.png``.
+``runs/placement-A.png`` and ``runs/placement-B.png`` show the routed seed 3 of the release run of 0b56efd, drawn by ``scripts/placement_png.py``. Each tile is coloured by the group with the most cells in it, paler where it holds fewer: orange the transmit role, blue the receive role and statistics, green the shell, grey the rest of the role. Tiles without placed cells stay white, among them the block RAM and DSP rows. ``make full`` draws them again for every run as ``build/full/placement-A.png`` and ``placement-B.png``.
 
 .. image:: ../runs/placement-A.png
    :alt: Placement of variant A, seed 3
@@ -313,7 +313,7 @@ Placement pictures
 Resources against the estimate
 ------------------------------
 
-The estimate for variant A is 50,000 LUT4 and 120 block RAMs (:doc:`specification`, section "Resources", and ``ESTIMATES`` in ``scripts/pnr_report.py``). Variant B moves block RAM from templates to per-client state and is held to the same totals within 5%. LUT4 equivalents count a LUT4 as one, a CCU2C as two and a DPR16X4 as four, from yosys's statistics of the stitched netlists that ``make full`` at 188a047 placed (``build/lane/A-830351cedd1144c90961`` and ``B-830351cedd1144c94ad6``). The other rows are from the routed seed 3 of that run.
+The estimate for variant A is 50,000 LUT4 and 120 block RAMs (:doc:`specification`, section "Resources", and ``ESTIMATES`` in ``scripts/pnr_report.py``). Variant B moves block RAM from templates to per-client state and is held to the same totals within 5%. LUT4 equivalents count a LUT4 as one, a CCU2C as two and a DPR16X4 as four, from yosys's statistics of the stitched netlists of the release run of 0b56efd (``runs/release-2.0.md``). The other rows are from the routed seed 3 of that run. Release 1.0's figures are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -325,28 +325,28 @@ The estimate for variant A is 50,000 LUT4 and 120 block RAMs (:doc:`specificatio
      - B against A
    * - LUT4 equivalents
      - 50,000
-     - 52,683 (+5.4%)
-     - 52,183 (+4.4%)
-     - -0.9%
+     - 56,214 (+12.4%)
+     - 52,209 (+4.4%)
+     - -7.1%
    * - LUT4 sites after packing
      - 50,000
-     - 57,665 (+15.3%)
-     - 55,545 (+11.1%)
-     - -3.7%
+     - 61,456 (+22.9%)
+     - 55,571 (+11.1%)
+     - -9.6%
    * - flip-flops
      - none
-     - 57,312
-     - 58,638
-     - +2.3%
+     - 58,055
+     - 55,550
+     - -4.3%
    * - DP16KD
      - 120
      - 61 (51%)
      - 95 (79%)
      - +55.7%
 
-The netlists count 34,729 LUT4, 7,129 CCU2C and 924 DPR16X4 in variant A and 37,943, 6,636 and 242 in B, with 57,333 and 58,659 flip-flops before packing. The figures of 52,645 and 52,267 LUT4 equivalents quoted in :doc:`specification`, section "Resources", are of the netlists of aa2afd3, two RTL commits earlier. Release 1.0 (3b1422b) synthesized the same netlists as 188a047 byte for byte, so these figures are also the release's.
+The netlists count 37,066 LUT4, 7,726 CCU2C and 924 DPR16X4 in variant A and 37,969, 6,636 and 242 in B, with 58,076 and 55,571 flip-flops before packing. The figures of 52,645 and 52,267 LUT4 equivalents quoted in :doc:`specification`, section "Resources", are of 160-stream netlists of aa2afd3.
 
-Variant B stays within 5% of variant A in LUT4 equivalents, LUT4 sites and flip-flops. It does not in block RAM, where it uses 34 more. Against the estimate, B is within 5% of 50,000 LUT4 equivalents and below 120 block RAMs, and A is 5.4% above 50,000, which the README lists among its known issues. Nothing was added or removed to reach these figures.
+Variant B stays within 5% of variant A in flip-flops, but not in LUT4 equivalents, LUT4 sites or block RAM, where it uses 34 more: A's 16 added streams and the pacers' gated status readback (``runs/placement_176.md``) grew A alone. Against the estimate, B is within 5% of 50,000 LUT4 equivalents and below 120 block RAMs, and A is 12.4% above 50,000, which the README lists among its known issues. Nothing was added or removed to reach these figures.
 
 A true dual-port DP16KD holds 1,024 words of 18 bits per port, and one with a write port and a read port holds 512 words of 36 bits. Each memory takes the fewest DP16KD of that shape that cover its depth and width. The four-bank live-value tables (``rtl/common/lvt_ram.sv`` and ``rx_checkers``) hold one bank per pair of write and read port, so each of their stores counts four times.
 
