@@ -242,6 +242,33 @@ For the error injectors, where :doc:`interface` section "Error injectors" leaves
 Status
 ------
 
+Release 2.0 is commit 0b56efd. ``make release`` ran every run below from a clean clone of it with an empty build folder, beside the eight place-and-route runs of the same target (``runs/release-2.0.md``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run at 0b56efd
+     - Result
+   * - ``selftest`` (CI step)
+     - 187 passed, 0 failed in the clean-clone CI run
+   * - CI set, ``make test``
+     - top-A and top-B 5 of 5 each, 632 s and 616 s
+   * - every case in both variants, RTL (``make -C tests/top all``)
+     - 42 of 42 passed (22 cases, ``imix`` and ``nine_switch`` in A only), 32,784 checks, 3,057 s at three at a time; slowest ``nine_switch`` A
+   * - every case in both variants, coverage models
+     - 42 of 42 passed, 1,955 s at three at a time
+   * - line coverage of the RTL, 42 runs
+     - 97.6% (3,294 of 3,374 lines) with the constant functions left out that run only at elaboration, 94.5% with them. Lowest files ``rx_link_frame.sv`` 87.7% and ``clocking.sv`` 88.4%.
+   * - full-length cases (``make -C tests/top full``)
+     - 5 of 5 passed, 2,338 s at five at a time. Worst deviation in packets: ``rate`` A 0.998 (176 streams) and B 0.999 (160), ``limit_a`` 0.994 (142 streams, the other 34 checked by ``check_commit``), ``limit_b`` 0.997 (144), ``imix`` A 0.998 (170). Each ran 2,000,206 to 2,006,479 cycles between ``RUN_START`` and ``RUN_STOP`` in 1,981 to 2,124 s.
+   * - ``netlist`` (smoke case on the stitched netlists)
+     - variant A 689 checks, 0 failed. Variant B 827 checks, 0 failed. 4,202 s for the step with synthesis.
+   * - ``xcheck``
+     - 3 of 3 in each variant (``6 passed, 0 failed``), 529 s with its builds
+
+Release 1.0
+~~~~~~~~~~~
+
 Release 1.0 is commit 3b1422b. ``make release`` ran every run below from a clean clone of it with an empty build folder, beside the eight place-and-route runs of the same target, at a load average of 10 to 34 on 15 cores (``runs/release-1.0.md``).
 
 .. list-table::

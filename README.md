@@ -56,9 +56,9 @@ Release 2.0 is commit 0b56efd: 176 streams in variant A, both variants closed ag
 | 176 streams in A, one membership map | streams 0 to 159 keep client, index, registers, templates and statistics rows; stream 160 + c is index 8 of client c; pacers, choosers, builders, checkers, statistics and every register window use `lane_pkg`'s map; a stream of 176 or more is foreign in A | `doc/specification.rst` "Streams", `doc/interface.rst`, `runs/interface_audit_176.md` |
 | Top-level bench against the reference model | every case in both variants, 42 of 42 (32,784 checks), with `nine_streams`, `nine_rate` and `nine_switch`; the reference model and bench self-tests 187 of 187 | `runs/release-2.0.md`, `runs/tests_176.md` |
 | Full-length rate runs in Verilator | `rate` A (all 176 streams, every slot filled) and B, `limit_a` (nine-stream clients at exactly their slot, 64 and 9,216 bytes, a commit in mid-run), `limit_b`, `imix` A; frames of 10,240 data cycles, 2,000,206 to 2,006,479 cycles each, all 5 pass; worst deviation 0.998 (`rate` A), 0.999 (`rate` B), 0.994 (`limit_a`), 0.997 (`limit_b`), 0.998 packets (`imix`); 1,981 to 2,124 s each | `runs/release-2.0.md` |
-| Line coverage of the RTL by the testbench | COVERAGE_README | `runs/release-2.0.md` |
+| Line coverage of the RTL by the testbench | 97.6% (94.5% with the elaboration-only functions) over 42 runs; lowest files `rx_link_frame.sv` 87.7% and `clocking.sv` 88.4% | `runs/release-2.0.md` |
 | Smoke case on the synthesized netlist | A 689 checks and B 827 checks, 0 failed | `runs/release-2.0.md` |
-| Four-state run | XCHECK_README | `runs/release-2.0.md` |
+| Four-state run | 3 of 3 in each variant, no unknown control output after reset (the release 1.0 run had failed to build) | `runs/release-2.0.md` |
 | Protocol models | 5 of 5 in the release clone after installing rumur; the release run's own step failed without it | `runs/release-2.0.md` |
 | Planted faults | 6 of 6 rows caught in CI; the unit benches' own faults all caught at 176 streams (pacer 32, transmit 68, receive 46, statistics 32) | `runs/ci.md`, `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/stats_ooc.md` |
 | Full-size place and route, timing, hold | `make full`: A and B on seeds 3, 2, 5 and 6, clocks constrained at their fastest, no `--timing-allow-fail`, 8 of 8 met every clock and hold; committed seed 3 `clk_lane` 96.04 (A) and 106.28 MHz (B), `clk_rx` 96.48 and 100.57, `usb_clk` 92.39 and 97.33, `clk_seq` 210.66 and 211.86 against 78.13, 78.14, 60 and 32.79 MHz; over all eight `clk_lane` 88.79 to 106.28 MHz; worst hold +0.258 ns; ecppack packs all eight; edge clocks not timed (known issue 8) | `runs/release-2.0.md` |

@@ -2,7 +2,7 @@
 
 Release 2.0 is commit 0b56efd: variant A with 176 streams, the ninth stream of clients 0 to 15 being stream 160 + c, and variant B unchanged in function, both closed in the shell of release 1.0. Every sign-off run below was made from a clean clone of 0b56efd with an empty build folder, in two processes side by side on the same machine (15 cores, 48 GB), both started from `env -i` with an empty HOME:
 
-- `make release` (`scripts/release_runs.sh`), from 02:45 UTC, RESULT_END;
+- `make release` (`scripts/release_runs.sh`), from 02:45 to 04:18 UTC, 92 min 22 s;
 - `bash .ci/run`, from 02:45 to 02:59 UTC, 13 min 29 s (`runs/ci.md`).
 
 One step of `make release` failed at first: `make model` answered `rumur error` for all five models in 0 s, because rumur was not installed on this machine. After `apt-get install rumur`, `make model` in the same clone passed 5 of 5 (59 s). Everything else passed in the release run itself.
@@ -10,7 +10,14 @@ One step of `make release` failed at first: `make model` answered `rumur error` 
 ## Summary
 
 ```
-RESULT_LINES
+ok    cases        42 passed    0 failed   3057s  03:36
+ok    coverage     42 passed    0 failed   1955s  04:09
+ok    full          8 passed    0 failed   4254s  03:56
+FAIL  model         0 passed    5 failed      0s  03:55
+ok    netlist       2 passed    0 failed   4202s  03:55
+ok    rate          5 passed    0 failed   2338s  03:24
+ok    xcheck        6 passed    0 failed    529s  04:18
+105 passed, 5 failed
 ```
 
 CI: `529 passed, 0 failed` in 13 min 29 s, with the planted faults (6 of 6 caught, 679 s), synthesis and pack of both variants, lint, every unit bench, the boundary check and the CI cases of both variants.
@@ -95,9 +102,9 @@ The two bitstreams are identical too. A rerun of `make full` at 0b56efd on this 
 ## Testbench
 
 - Every case in both variants: 42 of 42 (22 cases, `imix` and `nine_switch` in A only), 32,784 checks, 3,057 s at three at a time. The new cases `nine_streams`, `nine_rate` and `nine_switch` cover streams 159, 160, 175 and a foreign 176, a nine-stream client at exactly its slot, takes and a commit on a ninth stream, a calendar switch and a lane reset with nine-stream clients carrying traffic.
-- COVERAGE_LINE
+- Coverage models: 42 of 42 (1,955 s), then `RTL line coverage 97.6% (3294 of 3374 lines, 94.5% with the elaboration-time functions counted), goal 90%`. The lowest files are `rx_link_frame.sv` (87.7%) and `clocking.sv` (88.4%), as in release 1.0.
 - Smoke case on the stitched netlists: `PASS smoke.case A: 689 checks, 0 failed` and `PASS smoke.case B: 827 checks, 0 failed` (4,202 s with their synthesis).
-- XCHECK_LINE
+- Four-state run (Icarus): `3 passed, 0 failed` in each variant, 529 s with its builds. It had failed to build in the release 1.0 run; the rule fixed at f31615f now builds and runs in the release commit's own run.
 
 ## Not run or not checked
 
