@@ -10,11 +10,20 @@ failures=0
 # way, because none of these shows that the property was checked.
 threads=${MODEL_THREADS:-10}
 
+# TOOLS
+# A missing verifier or compiler fails every model, and says which is missing.
+missing=""
+for tool in rumur gcc; do
+  command -v "$tool" > /dev/null || missing="$missing $tool"
+done
+
 check() {
   local name=$1 source=$2 expect=$3
   local result states
   rm -f "$out/$name" "$out/$name.c" "$out/$name.log"
-  if ! rumur --threads "$threads" "$source" --output "$out/$name.c" > "$out/$name.rumur.log" 2>&1; then
+  if [ -n "$missing" ]; then
+    result="not run, missing:$missing (Debian package rumur)"
+  elif ! rumur --threads "$threads" "$source" --output "$out/$name.c" > "$out/$name.rumur.log" 2>&1; then
     result="rumur error"
   elif ! gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.gcc.log" 2>&1; then
     result="compile error"

@@ -39,7 +39,7 @@ make full          # full-size place and route of both variants on seeds 3, 2, 5
 make full-rate     # the full-length rate cases of both variants in Verilator, frames of 10,240 data cycles, two million cycles each (outside CI, about 35 min five at a time)
 make release       # every sign-off run of a release at once: make full, make full-rate, every top-level case, line coverage, the four-state run, the smoke case on the netlists and make model, each with its log and wall time in build/release (outside CI)
 make shell-lock    # places variant B on seed 3 without a lock and writes its shell as a new lock, to be committed when the shell changes (outside CI)
-make model         # the Murphi models with rumur (outside CI)
+make model         # the Murphi models with rumur, from Debian's package rumur (outside CI)
 make -C tests/top coverage   # line coverage of the top-level cases
 ```
 
@@ -112,7 +112,7 @@ Each item has its reason and the record that shows it.
 7. **Not run or not caught.** An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. Likewise a pacer `STATUS` or `GLOBAL_STATUS` write in the cycle of its event, whose set-over-clear outcome is checked in the pacer unit bench only (`set_wins`, which fails on the RTL of release 1.0). The full-length cases were not run on the synthesized netlist, and the instantaneous bound is not checked in clients of mixed lengths, where it cannot hold. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The four-state run's planted fault was not run again at the release.
 8. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, and the SDF has no delay for the I/O buffers, PLLs, edge-clock bridge or dividers (`scripts/io_timing.py`). The transmit pair-to-pair skew budget (0.67 ns against 0.914 ns) therefore rests on data sheet figures marked as assumed, and the line device's deskew window, which the specification does not give, is taken as 0.5 UI (`doc/link.rst`).
 9. **Unreachable map entries.** In variant A, `stream_number_of` in `rtl/lane_pkg.sv` maps index 8 of clients 16 to 19 onto streams 160 to 163, and indices 9 to 15 like 8. No chooser offers such an index, and the pacers refuse and flag a take of one (`membership` in `tests/unit/pacer`), so no packet can carry such a number, but the builders themselves do not guard it.
-10. **`make release` needs rumur.** The release run of 0b56efd failed its `make model` step because rumur was not installed (`apt-get install rumur`); the step reports "rumur error" rather than naming the missing tool. The models then passed in the same clone (`runs/release-2.0.md`).
+10. **`make release` needs rumur.** The release run of 0b56efd failed its `make model` step because rumur was not installed (`apt-get install rumur`), and the step reported "rumur error" for every model. The models then passed in the same clone (`runs/release-2.0.md`). Since then `scripts/run_models.sh` fails every model with "not run, missing: rumur" when the tool is absent, which was seen on a PATH without it; `make release` still does not install it.
 11. **Receive centring does not centre.** The training steps each pair's delay up from 0 to the first edge and back by half, so it ends halfway between its starting point and the eye's opening edge. On the assumed eye of 0.93 ns and 0.25 ns of drift, about half of the board phases leave a pair too close to an edge, and a pair that starts within one step of the edge stays there and retrains to the same delay. The remedy is to load the delay to mid-range and find both edges. It changes the shell, so it needs a new lock and new shell digests, and it is not built (`doc/link.rst`, "Receive budget", `runs/io_budgets.md`).
 12. **PLL reset width at the fastest oscillator.** At the assumed fastest sequencer clock of 32.79 MHz the PLL reset lasts 0.9994 ms, 0.6 us under the 1 ms minimum we assume. A `PLL_RESET_CYCLES` of 32,800 would cover it. It changes the shell and waits for the data sheet's figures (`doc/clocks.rst`).
 13. **Left as they are.** Five role units each register the register request once more; their stages differ in reset, load enable and data width, so one shared module would need three parameters for a four-line stage, and they stay. A read of `RESET_CONTROL` answers 0 with status 0, where every other write-only register answers an error; it is in the shell and documented. `scripts/release_runs.sh` repeats the count parsing of CI's step runner.
