@@ -336,3 +336,5 @@ A clean clone of 0b56efd (`env -i`, empty HOME, `CI=true bash .ci/run`) passed 5
 | unit-tx | 118 | 60 |
 
 A clean clone of f5e474e, before the pacer readback kept its sampling cycle, failed 4 of 529 (`unit-pacer` 1 of 4, and the planted-fault step, whose clean run of that bench failed), which is how the readback's changed sampling cycle was found.
+
+A clean clone of 831eed1 (the release 2.0 records and the missing-rumur message on top of 0b56efd) passed 529 of 529 in 13 min 27 s with no other run on the machine.
