@@ -95,6 +95,8 @@ class Scenario {
   void check_latency();
   uint64_t read64(uint32_t low);
   std::vector<uint32_t> stream_row(int stream);
+  void expect_counters(const Words &words, const std::string &kind, const std::map<std::string, int> &names,
+                       const std::vector<uint32_t> &row);
   std::map<int, std::vector<uint32_t>> row_cache_;
   void check_outage(bool damaged);
   void wait_aligned(double cycles);
@@ -749,20 +751,24 @@ void Scenario::check_stats() {
   bench_.check(wrong == 0, "statistics match the reference model (" + std::to_string(wrong) + " counters differ)");
 }
 
-// Named counters of one stream row against fixed values, as in "expect_stream 40 late 1 lost 0".
+// Named 64-bit counters of a row against fixed values, from the third word on.
+void Scenario::expect_counters(const Words &w, const std::string &kind, const std::map<std::string, int> &names,
+                               const std::vector<uint32_t> &row) {
+  for (size_t i = 2; i + 1 < w.size(); i += 2) {
+    auto name = names.find(w[i]);
+    if (name == names.end()) throw std::runtime_error("unknown " + kind + " counter " + w[i]);
+    int k = name->second;
+    uint64_t value = uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32;
+    bench_.check(value == std::stoull(w[i + 1]), kind + " " + w[1] + " " + w[i] + " reads " + std::to_string(value) +
+                                                      ", expected " + w[i + 1]);
+  }
+}
+
+// Named counters of one stream row, as in "expect_stream 40 late 1 lost 0".
 void Scenario::expect_stream(const Words &w) {
   static const std::map<std::string, int> names = {{"tx", 0},   {"rx", 1},        {"lost", 2}, {"late", 3},
                                                    {"duplicate", 4}, {"fcs", 5}};
-  int s = streams_of(w[1]).at(0);
-  std::vector<uint32_t> row = stream_row(s);
-  for (size_t i = 2; i + 1 < w.size(); i += 2) {
-    auto name = names.find(w[i]);
-    if (name == names.end()) throw std::runtime_error("unknown stream counter " + w[i]);
-    int k = name->second;
-    uint64_t value = uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32;
-    bench_.check(value == std::stoull(w[i + 1]), "stream " + w[1] + " " + w[i] + " reads " + std::to_string(value) +
-                                                      ", expected " + w[i + 1]);
-  }
+  expect_counters(w, "stream", names, stream_row(streams_of(w[1]).at(0)));
 }
 
 // Named counters of one client row, as in "expect_client 0 foreign 3".
@@ -770,15 +776,7 @@ void Scenario::expect_client(const Words &w) {
   static const std::map<std::string, int> names = {{"foreign", 0}, {"header", 1}, {"order", 2}, {"fcs", 3}};
   int c = std::stoi(w[1]);
   if (c < 0 || c >= bench_.variant.clients()) throw std::runtime_error("no client " + w[1]);
-  std::vector<uint32_t> row = bench_.burst(reg::client_row(c), 8);
-  for (size_t i = 2; i + 1 < w.size(); i += 2) {
-    auto name = names.find(w[i]);
-    if (name == names.end()) throw std::runtime_error("unknown client counter " + w[i]);
-    int k = name->second;
-    uint64_t value = uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32;
-    bench_.check(value == std::stoull(w[i + 1]), "client " + w[1] + " " + w[i] + " reads " + std::to_string(value) +
-                                                      ", expected " + w[i + 1]);
-  }
+  expect_counters(w, "client", names, bench_.burst(reg::client_row(c), 8));
 }
 
 // RESETS
