@@ -86,7 +86,7 @@ module packet_builder
 
   typedef struct packed {
     logic [1:0]  phase;
-    logic [3:0]  stream;     // index within the client
+    logic [INDEX_BITS-1:0] stream;  // index within the client
     logic        corrupt;    // flip FCS bit 0
     logic [13:0] remaining;  // frame bytes from this block on, L - 8k
     logic [7:0]  header;     // template bytes from this block on
