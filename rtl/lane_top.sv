@@ -1,7 +1,8 @@
 // Lane top level: the fixed shell and the variant's role behind it.
 module lane_top #(
-  parameter int VARIANT     = 0,      // 0 = A, 1 = B
-  parameter int DATA_CYCLES = 10240
+  parameter int VARIANT          = 0,      // 0 = A, 1 = B
+  parameter int DATA_CYCLES      = 10240,
+  parameter int LINK_DWELL_WORDS = 32
 ) (
   input  logic        ref_clk,
   output logic [18:0] tx_data,
@@ -39,7 +40,7 @@ module lane_top #(
   logic [131:0] rx_blocks;
   logic         rx_valid;
 
-  shell_top shell (
+  shell_top #(.LINK_DWELL_WORDS(LINK_DWELL_WORDS)) shell (
     .ref_clk, .tx_data, .tx_clk, .rx_data, .rx_clk,
     .usb_clk, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .pps_in, .status_led,

@@ -1,7 +1,7 @@
 // Link PLLs, edge clocks, dividers and the reset sequence of each side's gearing.
 module lane_clocking #(
     parameter int LOCK_WAIT_CYCLES = 1024,     // sequencer cycles of steady lock before a side starts
-    parameter int PLL_RESET_CYCLES = 32768     // PLL reset width at the start of every sequence
+    parameter int PLL_RESET_CYCLES = 32800     // PLL reset width at the start of every sequence
 ) (
     input  logic ref_clk,          // 156.25 MHz
     input  logic rx_clk,           // forwarded clock, 78.125 MHz
@@ -175,7 +175,7 @@ endmodule
 // Reset sequence of one side: the PLL, then its edge clock, divider and gearing.
 module gearing_sequencer #(
     parameter int LOCK_WAIT_CYCLES = 1024,
-    parameter int PLL_RESET_CYCLES = 32768,
+    parameter int PLL_RESET_CYCLES = 32800,
     parameter int STEP_CYCLES = 4
 ) (
     input  logic clk_seq,

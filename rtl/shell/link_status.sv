@@ -24,6 +24,8 @@ module link_status (
   input  logic [5:0]                    rx_cause,
   input  logic                          rx_crc_error,
   input  logic [lane_pkg::PAIRS*13-1:0] rx_pair_status,
+  input  logic [7:0]                    rx_run_min,
+  input  logic [4:0]                    rx_run_min_pair,
   output logic                          train_request      // on clk_rx
 );
 
@@ -34,6 +36,7 @@ module link_status (
   localparam logic [15:0] LINK_CRC_ERRORS = 16'h0018;
   localparam logic [15:0] LINK_CAUSE      = 16'h001C;
   localparam logic [15:0] LINK_CONTROL    = 16'h0020;
+  localparam logic [15:0] LINK_RUN_MIN    = 16'h0024;
   localparam logic [15:0] PAIR_STATUS     = 16'h0040;
 
   localparam int CLOCK_LOST = 2;
@@ -48,15 +51,18 @@ module link_status (
   logic [7:0]           status_byte;
   logic [5:0]           cause_level;
   logic [PAIRS*13-1:0]  pair_status;
+  logic [7:0]           run_min;
+  logic [4:0]           run_min_pair;
 
   sync_bit tx_lock_sync (.clk(clk), .rst(rst), .in(tx_pll_locked), .out(tx_locked));
   sync_bit rx_lock_sync (.clk(clk), .rst(rst), .in(rx_pll_locked), .out(rx_locked));
 
-  sync_bit #(.WIDTH(1 + 1 + 3 + 8 + 6 + PAIRS*13)) status_sync (
+  sync_bit #(.WIDTH(1 + 1 + 3 + 8 + 6 + PAIRS*13 + 8 + 5)) status_sync (
     .clk (clk),
     .rst (rst),
-    .in  ({rx_aligned, rx_link_sync, rx_state, rx_status_byte, rx_cause, rx_pair_status}),
-    .out ({aligned, link_sync, state, status_byte, cause_level, pair_status})
+    .in  ({rx_aligned, rx_link_sync, rx_state, rx_status_byte, rx_cause, rx_pair_status, rx_run_min,
+           rx_run_min_pair}),
+    .out ({aligned, link_sync, state, status_byte, cause_level, pair_status, run_min, run_min_pair})
   );
 
   assign rx_aligned_lane = aligned;
@@ -158,6 +164,7 @@ module link_status (
   logic        select_retrains;
   logic        select_crc_errors;
   logic        select_cause;
+  logic        select_run_min;
   logic        select_pair;
   logic [4:0]  pair_index;
   logic        clear_retrains;
@@ -172,6 +179,7 @@ module link_status (
       select_retrains   <= 1'b0;
       select_crc_errors <= 1'b0;
       select_cause      <= 1'b0;
+      select_run_min    <= 1'b0;
       select_pair       <= 1'b0;
       pair_index        <= '0;
       clear_retrains    <= 1'b0;
@@ -186,6 +194,7 @@ module link_status (
       select_retrains   <= request_address == LINK_RETRAINS;
       select_crc_errors <= request_address == LINK_CRC_ERRORS;
       select_cause      <= request_address == LINK_CAUSE;
+      select_run_min    <= request_address == LINK_RUN_MIN;
       select_pair       <= request_address >= PAIR_STATUS && request_address < PAIR_STATUS + 16'(4 * PAIRS)
                            && request_address[1:0] == 2'b00;
       pair_index        <= 5'((request_address - PAIR_STATUS) >> 2);
@@ -238,6 +247,8 @@ module link_status (
           reg_rdata <= crc_errors;
         else if (select_cause)
           reg_rdata <= {26'b0, cause};
+        else if (select_run_min)
+          reg_rdata <= {19'b0, run_min_pair, run_min};
         else
           reg_err <= 1'b1;
       end

@@ -1,7 +1,9 @@
 // Receive link control: training, link-frame sync, data mode and retraining.
 module rx_link #(
-  parameter int SETTLE_CYCLES    = 8,
-  parameter int STEP_WAIT_CYCLES = 8
+  parameter int SETTLE_CYCLES     = 8,
+  parameter int STEP_WAIT_CYCLES  = 16,
+  parameter int DWELL_WORDS       = 32,
+  parameter int TURNAROUND_CYCLES = 384
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -11,7 +13,6 @@ module rx_link #(
   input  logic                          train_request,
   output logic [lane_pkg::PAIRS-1:0]    slip,
   output logic [lane_pkg::PAIRS-1:0]    delay_move,
-  output logic [lane_pkg::PAIRS-1:0]    delay_direction,
   output logic [lane_pkg::PAIRS-1:0]    delay_load,
   output logic [131:0]                  rx_blocks,
   output logic                          rx_valid,
@@ -23,7 +24,9 @@ module rx_link #(
   output logic                          retrain_start,
   output logic [5:0]                    cause,
   output logic                          crc_error,
-  output logic [lane_pkg::PAIRS*13-1:0] pair_status     // per pair {word delay, slips, delay steps}
+  output logic [lane_pkg::PAIRS*13-1:0] pair_status,    // per pair {word delay, slips, delay steps}
+  output logic [7:0]                    run_min,
+  output logic [4:0]                    run_min_pair
 );
 
   import lane_pkg::*;
@@ -58,14 +61,17 @@ module rx_link #(
   // TRAINING
   mode_t                 mode;
   logic                  trained;
+  logic                  train_failed;
   logic [1:0]            stage;
   logic [PAIRS*3-1:0]    word_delay;
   logic [PAIRS*3-1:0]    slips;
   logic [PAIRS*7-1:0]    delay_steps;
 
   rx_link_train #(
-    .SETTLE_CYCLES    (SETTLE_CYCLES),
-    .STEP_WAIT_CYCLES (STEP_WAIT_CYCLES)
+    .SETTLE_CYCLES     (SETTLE_CYCLES),
+    .STEP_WAIT_CYCLES  (STEP_WAIT_CYCLES),
+    .DWELL_WORDS       (DWELL_WORDS),
+    .TURNAROUND_CYCLES (TURNAROUND_CYCLES)
   ) train (
     .clk             (clk),
     .rst             (rst),
@@ -74,13 +80,15 @@ module rx_link #(
     .delay_limit     (at_limit),
     .slip            (slip),
     .delay_move      (delay_move),
-    .delay_direction (delay_direction),
     .delay_load      (delay_load),
     .stage           (stage),
     .done            (trained),
+    .failed          (train_failed),
     .word_delay      (word_delay),
     .slips           (slips),
-    .delay_steps     (delay_steps)
+    .delay_steps     (delay_steps),
+    .run_min         (run_min),
+    .run_min_pair    (run_min_pair)
   );
 
   for (genvar k = 0; k < PAIRS; k++) begin : pair
@@ -145,10 +153,14 @@ module rx_link #(
             pending <= pending | reasons;
           end
 
+        // A failed training starts again through state 0 with its cause
         MODE_TRAIN:
           if (trained) begin
             mode       <= MODE_WAIT;
             sync_timer <= '0;
+          end else if (train_failed) begin
+            mode    <= MODE_RESET;
+            pending <= cause;
           end
 
         MODE_WAIT:
@@ -182,7 +194,7 @@ module rx_link #(
       crc_error      <= frame_crc_error;
       case (mode)
         MODE_RESET: state <= 3'd0;
-        MODE_TRAIN: state <= stage == 2'd0 ? 3'd1 : {1'b0, stage};
+        MODE_TRAIN: state <= stage == 2'd0 ? 3'd2 : {1'b0, stage};
         MODE_WAIT:  state <= 3'd4;
         default:    state <= 3'd5;
       endcase

@@ -1,8 +1,10 @@
-// Training of the receive pairs: bit slip, delay centring and word alignment.
+// Training of the receive pairs: delay sweep and centring, bit slip and word alignment.
 module rx_link_train #(
-  parameter int SETTLE_CYCLES    = 8,
-  parameter int STEP_WAIT_CYCLES = 8,
-  parameter int STEP_LIMIT       = 128
+  parameter int SETTLE_CYCLES     = 8,
+  parameter int STEP_WAIT_CYCLES  = 16,
+  parameter int DWELL_WORDS       = 32,
+  parameter int TURNAROUND_CYCLES = 384,
+  parameter int STEP_LIMIT        = 128   // delay positions swept, 0 to STEP_LIMIT - 1
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -11,105 +13,242 @@ module rx_link_train #(
   input  logic [lane_pkg::PAIRS-1:0] delay_limit,     // synchronized CFLAG
   output logic [lane_pkg::PAIRS-1:0] slip,
   output logic [lane_pkg::PAIRS-1:0] delay_move,
-  output logic [lane_pkg::PAIRS-1:0] delay_direction, // high steps the delay down
   output logic [lane_pkg::PAIRS-1:0] delay_load,
   output logic [1:0]                stage,            // 1 bit, 2 centring, 3 word alignment
   output logic                      done,
+  output logic                      failed,
   output logic [lane_pkg::PAIRS*3-1:0] word_delay,
   output logic [lane_pkg::PAIRS*3-1:0] slips,
-  output logic [lane_pkg::PAIRS*7-1:0] delay_steps
+  output logic [lane_pkg::PAIRS*7-1:0] delay_steps,
+  output logic [7:0]                run_min,          // shortest chosen run of the last sweep
+  output logic [4:0]                run_min_pair
 );
 
   import lane_pkg::*;
 
-  localparam int WATCH_WORDS   = 8;   // one whole training period
-  localparam int MARK_TIMEOUT  = 32;
-  localparam int WAIT_MAX      = SETTLE_CYCLES > STEP_WAIT_CYCLES ? SETTLE_CYCLES : STEP_WAIT_CYCLES;
-  localparam int TIMER_MAX     = WAIT_MAX + 1 > MARK_TIMEOUT ? WAIT_MAX + 1 : MARK_TIMEOUT;
-  localparam int TIMER_BITS    = $clog2(TIMER_MAX + 1);
-  localparam int STEP_BITS     = $clog2(STEP_LIMIT + 1);
+  localparam int PERIOD       = 8;    // training period in words
+  localparam int WATCH_WORDS  = 8;
+  localparam int MARK_TIMEOUT = 32;
+  localparam int BIT_ROUNDS   = 7;
+  localparam int STEP_CYCLES  = STEP_WAIT_CYCLES + PERIOD + DWELL_WORDS;
+
+  localparam int RETURN_WAIT_CYCLES = 3;
+
+  function automatic int larger(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  localparam int TIMER_MAX  = larger(larger(TURNAROUND_CYCLES, SETTLE_CYCLES + 1), MARK_TIMEOUT);
+  localparam int TIMER_BITS = $clog2(TIMER_MAX + 1);
+  localparam int TICK_BITS  = $clog2(STEP_CYCLES);
+  localparam int STEP_BITS  = $clog2(STEP_LIMIT);
+  localparam int RUN_BITS   = STEP_BITS + 1;
+
+  // Each position of the sweep must be a whole number of training periods,
+  // because one stored word per pair stands for the step before.
+  if (STEP_CYCLES % PERIOD != 0 || DWELL_WORDS % PERIOD != 0 || DWELL_WORDS < PERIOD) begin : period_check
+    $error("STEP_WAIT_CYCLES and DWELL_WORDS must be multiples of 8");
+  end
+  if (STEP_LIMIT > 128) begin : range_check
+    $error("the delay line has 128 positions");
+  end
 
   // A wait loaded with SETTLE_TIME lets SETTLE_CYCLES pass between a pulse
   // on an output and the first watched word at word_rx, counting the input
   // register and the classification register.
   localparam logic [TIMER_BITS-1:0] SETTLE_TIME = TIMER_BITS'(SETTLE_CYCLES + 1);
-  localparam logic [TIMER_BITS-1:0] STEP_TIME   = TIMER_BITS'(STEP_WAIT_CYCLES + 1);
+  localparam logic [TIMER_BITS-1:0] RETURN_TIME = TIMER_BITS'(RETURN_WAIT_CYCLES);
+  localparam logic [TICK_BITS-1:0]  LAST_TICK   = TICK_BITS'(STEP_CYCLES - 1);
+  localparam logic [TICK_BITS-1:0]  WATCH_TICK  = TICK_BITS'(STEP_CYCLES - DWELL_WORDS);
 
   typedef enum logic [3:0] {
     IDLE,
+    TURN_WAIT,
+    SWEEP,
+    SWEEP_END,
+    SCAN,
+    RETURN_WAIT,
+    RETURN_MOVE,
     BIT_WAIT,
     BIT_WATCH,
     BIT_SLIP,
-    UP_MOVE,
-    UP_WAIT,
-    UP_WATCH,
-    DOWN_WAIT,
-    DOWN_MOVE,
     MARK_WATCH,
-    TRAINED
+    TRAINED,
+    FAILED
   } phase_t;
 
-  phase_t                  phase;
-  logic [TIMER_BITS-1:0]   timer;
-  logic [STEP_BITS-1:0]    up_steps;
-  logic [STEP_BITS-2:0]    back;    // steps taken down so far
+  phase_t                phase;
+  logic [TIMER_BITS-1:0] timer;
+  logic [TICK_BITS-1:0]  tick;
+  logic [STEP_BITS-1:0]  position;
+  logic [STEP_BITS-1:0]  return_count;
+  logic [4:0]            scan_index;
+  logic [2:0]            round;
 
   // PAIR WORDS
-  // Classified a cycle early to keep the compare out of the decision paths.
+  // Classified a cycle early to keep the compares out of the decision paths.
+  // Each pair's last eight words sit in a small LUT RAM, so a word is checked
+  // against the one a training period earlier.
   logic [PAIRS-1:0] is_train;
   logic [PAIRS-1:0] is_mark;
+  logic [PAIRS-1:0] repeated;
+  logic [6:0]       current [PAIRS];
+  logic [2:0]       history_pointer;
 
-  always_ff @(posedge clk)
-    for (int k = 0; k < PAIRS; k++) begin
+  always_ff @(posedge clk or posedge rst)
+    if (rst) history_pointer <= '0;
+    else history_pointer <= history_pointer + 1'b1;
+
+  for (genvar k = 0; k < PAIRS; k++) begin : pair_history
+    logic [6:0] history [PERIOD];
+
+    always_ff @(posedge clk) history[history_pointer] <= word[7*k +: 7];
+
+    always_ff @(posedge clk) begin
       is_train[k] <= word[7*k +: 7] == TRAIN_WORD;
       is_mark[k]  <= word[7*k +: 7] == TRAIN_MARK;
+      repeated[k] <= word[7*k +: 7] == history[history_pointer];
+      current[k]  <= word[7*k +: 7];
+    end
+  end
+
+  // SWEEP JUDGEMENT
+  // A position is good for a pair when every watched word repeated a period
+  // later and the last one equals the last word of the position before.
+  // The verdict is registered and the runs take it a cycle later.
+  logic [PAIRS-1:0]     periodic;
+  logic [PAIRS-1:0]     stopped;      // CFLAG seen, the delay no longer moves
+  logic [6:0]           stored [PAIRS];
+  logic [PAIRS-1:0]     good;
+  logic                 judge;
+  logic [STEP_BITS-1:0] judged_position;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      judge           <= 1'b0;
+      judged_position <= '0;
+      good            <= '0;
+    end else begin
+      judge           <= phase == SWEEP && tick == LAST_TICK;
+      judged_position <= position;
+      for (int k = 0; k < PAIRS; k++)
+        good[k] <= position != '0 && periodic[k] && repeated[k] && current[k] == stored[k] && !stopped[k];
+    end
+
+  always_ff @(posedge clk)
+    if (phase == SWEEP && tick == LAST_TICK)
+      for (int k = 0; k < PAIRS; k++) stored[k] <= current[k];
+
+  // RUNS
+  // A later run replaces the longest only when it is strictly longer, so the
+  // first of equal runs is kept. Runs cut by either end of the range count
+  // like whole ones.
+  logic [STEP_BITS-1:0] run_start [PAIRS];
+  logic [RUN_BITS-1:0]  run_length [PAIRS];
+  logic [STEP_BITS-1:0] best_start [PAIRS];
+  logic [RUN_BITS-1:0]  best_length [PAIRS];
+  logic [STEP_BITS-1:0] chosen [PAIRS];
+  logic [PAIRS-1:0]     step_up;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int k = 0; k < PAIRS; k++) begin
+        run_start[k]   <= '0;
+        run_length[k]  <= '0;
+        best_start[k]  <= '0;
+        best_length[k] <= '0;
+      end
+    end else if (phase == TURN_WAIT) begin
+      for (int k = 0; k < PAIRS; k++) begin
+        run_length[k]  <= '0;
+        best_length[k] <= '0;
+      end
+    end else if (judge) begin
+      for (int k = 0; k < PAIRS; k++)
+        if (!good[k]) begin
+          run_length[k] <= '0;
+        end else begin
+          if (run_length[k] == '0) run_start[k] <= judged_position;
+          run_length[k] <= run_length[k] + 1'b1;
+          if (run_length[k] >= best_length[k]) begin
+            best_start[k]  <= run_length[k] == '0 ? judged_position : run_start[k];
+            best_length[k] <= run_length[k] + 1'b1;
+          end
+        end
+    end
+
+  // The runs are final from the first cycle of the scan. The return waits
+  // at least two cycles between moves, so the compare against each pair's
+  // chosen delay is registered.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PAIRS; k++) step_up[k] <= return_count < chosen[k];
+    if (phase == SCAN && scan_index == '0)
+      for (int k = 0; k < PAIRS; k++)
+        chosen[k] <= best_start[k] + STEP_BITS'((best_length[k] - 1'b1) >> 1);
+  end
+
+  // SHORTEST RUN
+  logic [RUN_BITS-1:0] scan_length;
+  logic [RUN_BITS-1:0] scan_min;
+  logic [4:0]          scan_pair;
+  logic                scan_empty;    // a pair without a good position
+
+  assign scan_length = best_length[scan_index];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      scan_min     <= '0;
+      scan_pair    <= '0;
+      scan_empty   <= 1'b0;
+      run_min      <= '0;
+      run_min_pair <= '0;
+    end else if (phase == SCAN) begin
+      if (scan_index < 5'(PAIRS) && (scan_index == '0 || scan_length < scan_min)) begin
+        scan_min  <= scan_length;
+        scan_pair <= scan_index;
+      end
+      if (scan_index == '0) scan_empty <= scan_length == '0;
+      else if (scan_index < 5'(PAIRS) && scan_length == '0) scan_empty <= 1'b1;
+      if (scan_index == 5'(PAIRS)) begin
+        run_min      <= 8'(scan_min);
+        run_min_pair <= scan_pair;
+      end
     end
 
   // PAIR STATE
-  logic [PAIRS-1:0]        bit_done;
-  logic [PAIRS-1:0]        bit_done_next;
-  logic [1:0]              run_length [PAIRS];
-  logic [2:0]              slip_count [PAIRS];
-  logic [PAIRS-1:0]        up_done;
-  logic [PAIRS-1:0]        up_done_next;
-  logic [PAIRS-1:0]        edge_seen;
-  logic [STEP_BITS-1:0]    steps [PAIRS];
-  logic [PAIRS-1:0]        step_back;
-  logic [2:0]              mark_age [PAIRS];
-  logic [PAIRS-1:0]        mark_recent;
+  logic [PAIRS-1:0] bit_done;
+  logic [PAIRS-1:0] bit_done_next;
+  logic [1:0]       run_of_train [PAIRS];
+  logic [2:0]       slip_count [PAIRS];
+  logic [2:0]       mark_age [PAIRS];
+  logic [PAIRS-1:0] mark_recent;
 
   for (genvar k = 0; k < PAIRS; k++) begin : decide
-    assign bit_done_next[k] = bit_done[k] || (is_train[k] && run_length[k] == 2'd3);
-    assign up_done_next[k]  = up_done[k] || edge_seen[k] || !(is_train[k] || is_mark[k])
-                              || delay_limit[k] || up_steps == STEP_BITS'(STEP_LIMIT);
+    assign bit_done_next[k] = bit_done[k] || (is_train[k] && run_of_train[k] == 2'd3);
     assign mark_recent[k]   = !mark_age[k][2];
   end
-
-  // The down phase waits at least two cycles between moves, so the
-  // compare against each pair's steps is registered.
-  always_ff @(posedge clk)
-    for (int k = 0; k < PAIRS; k++) step_back[k] <= {back, 1'b0} < steps[k];
 
   // SEQUENCE
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      phase           <= IDLE;
-      timer           <= '0;
-      up_steps        <= '0;
-      back            <= '0;
-      slip            <= '0;
-      delay_move      <= '0;
-      delay_direction <= '0;
-      delay_load      <= '0;
-      bit_done        <= '0;
-      up_done         <= '0;
-      edge_seen       <= '0;
-      word_delay      <= '0;
+      phase        <= IDLE;
+      timer        <= '0;
+      tick         <= '0;
+      position     <= '0;
+      return_count <= '0;
+      scan_index   <= '0;
+      round        <= '0;
+      slip         <= '0;
+      delay_move   <= '0;
+      delay_load   <= '0;
+      periodic     <= '0;
+      stopped      <= '0;
+      bit_done     <= '0;
+      word_delay   <= '0;
       for (int k = 0; k < PAIRS; k++) begin
-        run_length[k] <= '0;
-        slip_count[k] <= '0;
-        steps[k]      <= '0;
-        mark_age[k]   <= 3'd7;
+        run_of_train[k] <= '0;
+        slip_count[k]   <= '0;
+        mark_age[k]     <= 3'd7;
       end
     end else begin
       slip       <= '0;
@@ -119,11 +258,74 @@ module rx_link_train #(
       case (phase)
         IDLE:
           if (run) begin
-            phase           <= BIT_WAIT;
-            timer           <= SETTLE_TIME;
-            delay_load      <= '1;
-            delay_direction <= '0;
-            bit_done        <= '0;
+            phase      <= TURN_WAIT;
+            timer      <= TIMER_BITS'(TURNAROUND_CYCLES);
+            delay_load <= '1;
+            stopped    <= '0;
+          end
+
+        // Turnaround of the line device, so that no position is judged on data
+        TURN_WAIT:
+          if (timer == '0) begin
+            phase    <= SWEEP;
+            tick     <= '0;
+            position <= '0;
+          end else begin
+            timer <= timer - 1'b1;
+          end
+
+        // Sweep of every position, a move at the first tick of each but the first
+        SWEEP: begin
+          tick <= tick + 1'b1;
+          if (tick == '0) begin
+            periodic <= '1;
+            stopped  <= stopped | delay_limit;
+            if (position != '0) delay_move <= ~(stopped | delay_limit);
+          end else if (tick >= WATCH_TICK) begin
+            periodic <= periodic & repeated;
+          end
+          if (tick == LAST_TICK) begin
+            tick     <= '0;
+            position <= position + 1'b1;
+            if (position == STEP_BITS'(STEP_LIMIT - 1)) phase <= SWEEP_END;
+          end
+        end
+
+        SWEEP_END: begin
+          phase      <= SCAN;
+          scan_index <= '0;
+        end
+
+        SCAN: begin
+          scan_index <= scan_index + 1'b1;
+          if (scan_index == 5'(PAIRS)) begin
+            if (scan_empty) begin
+              phase <= FAILED;
+            end else begin
+              phase        <= RETURN_WAIT;
+              timer        <= SETTLE_TIME;
+              delay_load   <= '1;
+              return_count <= '0;
+            end
+          end
+        end
+
+        // Return to the chosen delays, up from 0
+        RETURN_WAIT:
+          if (timer == '0) phase <= RETURN_MOVE;
+          else timer <= timer - 1'b1;
+
+        RETURN_MOVE:
+          if (|step_up) begin
+            phase        <= RETURN_WAIT;
+            timer        <= RETURN_TIME;
+            return_count <= return_count + 1'b1;
+            delay_move   <= step_up;
+          end else begin
+            phase    <= BIT_WAIT;
+            timer    <= SETTLE_TIME;
+            round    <= '0;
+            bit_done <= '0;
             for (int k = 0; k < PAIRS; k++) slip_count[k] <= '0;
           end
 
@@ -132,7 +334,7 @@ module rx_link_train #(
           if (timer == '0) begin
             phase <= BIT_WATCH;
             timer <= TIMER_BITS'(WATCH_WORDS - 1);
-            for (int k = 0; k < PAIRS; k++) run_length[k] <= '0;
+            for (int k = 0; k < PAIRS; k++) run_of_train[k] <= '0;
           end else begin
             timer <= timer - 1'b1;
           end
@@ -140,13 +342,15 @@ module rx_link_train #(
         BIT_WATCH: begin
           bit_done <= bit_done_next;
           for (int k = 0; k < PAIRS; k++)
-            run_length[k] <= !is_train[k] ? 2'd0 : run_length[k] == 2'd3 ? 2'd3 : run_length[k] + 2'd1;
+            run_of_train[k] <= !is_train[k] ? 2'd0 : run_of_train[k] == 2'd3 ? 2'd3 : run_of_train[k] + 2'd1;
           timer <= timer - 1'b1;
           if (timer == '0) begin
             if (&bit_done_next) begin
-              phase    <= UP_MOVE;
-              up_done  <= '0;
-              up_steps <= '0;
+              phase <= MARK_WATCH;
+              timer <= TIMER_BITS'(MARK_TIMEOUT - 1);
+              for (int k = 0; k < PAIRS; k++) mark_age[k] <= 3'd7;
+            end else if (round == 3'(BIT_ROUNDS - 1)) begin
+              phase <= FAILED;
             end else begin
               phase <= BIT_SLIP;
             end
@@ -156,64 +360,11 @@ module rx_link_train #(
         BIT_SLIP: begin
           phase <= BIT_WAIT;
           timer <= SETTLE_TIME;
+          round <= round + 1'b1;
           slip  <= ~bit_done;
           for (int k = 0; k < PAIRS; k++)
             if (!bit_done[k]) slip_count[k] <= slip_count[k] == 3'd6 ? 3'd0 : slip_count[k] + 3'd1;
         end
-
-        // Centring, stepping up until the word changes
-        UP_MOVE: begin
-          phase      <= UP_WAIT;
-          timer      <= STEP_TIME;
-          delay_move <= ~up_done;
-          up_steps   <= up_steps + 1'b1;
-        end
-
-        UP_WAIT:
-          if (timer == '0) begin
-            phase     <= UP_WATCH;
-            timer     <= TIMER_BITS'(WATCH_WORDS - 1);
-            edge_seen <= '0;
-          end else begin
-            timer <= timer - 1'b1;
-          end
-
-        UP_WATCH: begin
-          edge_seen <= edge_seen | ~(is_train | is_mark);
-          timer     <= timer - 1'b1;
-          if (timer == '0) begin
-            up_done <= up_done_next;
-            for (int k = 0; k < PAIRS; k++)
-              if (!up_done[k]) steps[k] <= up_steps;
-            if (&up_done_next) begin
-              phase           <= DOWN_WAIT;
-              timer           <= STEP_TIME;
-              back            <= '0;
-              delay_direction <= '1;
-            end else begin
-              phase <= UP_MOVE;
-            end
-          end
-        end
-
-        // Centring, back by half the steps taken, rounded up so that a change
-        // seen at the first step leaves the delay where it started
-        DOWN_WAIT:
-          if (timer == '0) phase <= DOWN_MOVE;
-          else timer <= timer - 1'b1;
-
-        DOWN_MOVE:
-          if (|step_back) begin
-            phase      <= DOWN_WAIT;
-            timer      <= STEP_TIME;
-            back       <= back + 1'b1;
-            delay_move <= step_back;
-          end else begin
-            phase           <= MARK_WATCH;
-            timer           <= TIMER_BITS'(MARK_TIMEOUT - 1);
-            delay_direction <= '0;
-            for (int k = 0; k < PAIRS; k++) mark_age[k] <= 3'd7;
-          end
 
         // Word alignment. The last pair to see M has age 0 at the first cycle
         // in which every pair saw M within four words, and every other
@@ -226,23 +377,16 @@ module rx_link_train #(
             phase <= TRAINED;
             for (int k = 0; k < PAIRS; k++) word_delay[3*k +: 3] <= mark_age[k];
           end else if (timer == '0) begin
-            phase           <= BIT_WAIT;
-            timer           <= SETTLE_TIME;
-            delay_load      <= '1;
-            bit_done        <= '0;
-            for (int k = 0; k < PAIRS; k++) slip_count[k] <= '0;
+            phase <= FAILED;
           end
         end
 
-        TRAINED: ;
+        TRAINED, FAILED: ;
 
         default: phase <= IDLE;
       endcase
 
-      if (!run) begin
-        phase           <= IDLE;
-        delay_direction <= '0;
-      end
+      if (!run) phase <= IDLE;
     end
 
   // STATUS
@@ -254,11 +398,12 @@ module rx_link_train #(
       default:                       stage = 2'd2;
     endcase
 
-  assign done = phase == TRAINED;
+  assign done   = phase == TRAINED;
+  assign failed = phase == FAILED;
 
   for (genvar k = 0; k < PAIRS; k++) begin : report
     assign slips[3*k +: 3]       = slip_count[k];
-    assign delay_steps[7*k +: 7] = steps[k][STEP_BITS-1:1];
+    assign delay_steps[7*k +: 7] = 7'(chosen[k]);
   end
 
 endmodule

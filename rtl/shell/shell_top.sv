@@ -1,5 +1,7 @@
 // Shell of the lane: link gearing and control, clocks, resets, host bridge, register bus and time base.
-module shell_top (
+module shell_top #(
+  parameter int LINK_DWELL_WORDS = 32   // words judged per delay position
+) (
   // PINS
   input  logic         ref_clk,
   output logic [18:0]  tx_data,
@@ -118,12 +120,14 @@ module shell_top (
 
   // RECEIVE LINK
   logic [132:0]         word_rx;
-  logic [PAIRS-1:0]     delay_limit, slip, delay_move, delay_direction, delay_load;
+  logic [PAIRS-1:0]     delay_limit, slip, delay_move, delay_load;
   logic                 train_request, link_sync, retrain_start, crc_error;
   logic [2:0]           link_state;
   logic [7:0]           status_byte;
   logic [5:0]           cause;
   logic [PAIRS*13-1:0]  pair_status;
+  logic [7:0]           run_min;
+  logic [4:0]           run_min_pair;
 
   rx_serdes receive_gearing (
     .clk_rx,
@@ -132,13 +136,13 @@ module shell_top (
     .rx_data,
     .slip,
     .delay_move,
-    .delay_direction,
+    .delay_direction ('0),
     .delay_load,
     .word_rx,
     .delay_limit
   );
 
-  rx_link receive_link (
+  rx_link #(.DWELL_WORDS(LINK_DWELL_WORDS)) receive_link (
     .clk             (clk_rx),
     .rst             (rst_rx_link),
     .word_rx,
@@ -147,7 +151,6 @@ module shell_top (
     .train_request,
     .slip,
     .delay_move,
-    .delay_direction,
     .delay_load,
     .rx_blocks,
     .rx_valid,
@@ -159,7 +162,9 @@ module shell_top (
     .retrain_start,
     .cause,
     .crc_error,
-    .pair_status
+    .pair_status,
+    .run_min,
+    .run_min_pair
   );
 
   rx_clock_monitor receive_clock_monitor (
@@ -197,6 +202,8 @@ module shell_top (
     .rx_cause         (cause),
     .rx_crc_error     (crc_error),
     .rx_pair_status   (pair_status),
+    .rx_run_min       (run_min),
+    .rx_run_min_pair  (run_min_pair),
     .train_request
   );
 
