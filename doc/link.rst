@@ -17,7 +17,7 @@ The link logic puts the link frame on the alignment bit of every transmit word, 
      - receive control: training, link-frame sync, data mode and retraining
    * - ``rx_link_train``
      - ``clk_rx``
-     - bit slip, delay centring and word alignment of the 19 pairs
+     - delay sweep and centring, bit slip and word alignment of the 19 pairs
    * - ``rx_link_frame``
      - ``clk_rx``
      - per-pair word delay, sync pattern, status byte and link CRC check
@@ -76,12 +76,12 @@ Receive
    * - 0
      - reset
      - the receive PLL is locked (synchronized ``rx_pll_locked``)
+   * - 2
+     - centring
+     - every pair's delay has been swept and set to the middle of its longest run
    * - 1
      - bit alignment
      - every pair saw T in four consecutive words
-   * - 2
-     - centring
-     - every pair is stepped up to its edge or limit and back
    * - 3
      - word alignment
      - every pair saw M within four words of the last pair
@@ -92,18 +92,69 @@ Receive
      - data
      - a retrain cause (below)
 
-Every retrain passes through state 0 for at least one cycle. That cycle pulses ``retrain_start`` with ``cause`` and moves to state 1, which loads every input delay (``delay_load``) and starts the training from the beginning. RX_NOT_ALIGNED (``rx_not_aligned``) is high in states 0 to 3 and low in states 4 and 5. ``aligned`` is its inverse.
+The states are passed in the order of the table. The codes are those of release 2.0, which had bit alignment ahead of centring, so host software keeps its decoding. Every training passes through state 0 for at least one cycle. That cycle pulses ``retrain_start`` with ``cause`` and moves to state 2, which loads every input delay to 0 (``delay_load``) and starts the training from the beginning. RX_NOT_ALIGNED (``rx_not_aligned``) is high in states 0 to 3 and low in states 4 and 5. ``aligned`` is its inverse.
 
 Training
 ~~~~~~~~
 
-The 19 pairs are trained in lock-step by one sequencer, with a few flops of decision per pair, so that no pair needs its own counters. Each pair word is compared with T and M in a register stage ahead of the sequencer.
+The 19 pairs are trained in lock-step by one sequencer, with a few flops of decision per pair, so that no pair needs its own counters. Each pair word is compared with T and M, and with the word one training period (8 words) earlier, in a register stage ahead of the sequencer. Every retrain cause runs the same training:
 
-- Bit alignment. The sequencer waits, watches 8 words, and then slips every pair that has not yet seen T in four consecutive words. An aligned pair is no longer slipped. Eight words always contain a run of four T when the boundary is right, because the period is seven T and one M.
-- Centring. Every pair that is not yet done gets one ``delay_move`` up, and the sequencer waits and watches 8 words. A pair is done when a word was neither T nor M, when its synchronized CFLAG (``delay_limit``) is high, or after 128 steps. The number of steps is kept per pair. The delays are then stepped down, one step per round, by half the steps taken, rounded up, so that a change seen at the first step leaves the delay where it started. The final delay in steps is half the steps taken, rounded down. Stepping up moves the sampling point towards the opening edge of the eye, so the pair ends halfway between its starting point and that edge, not in the middle of the eye (section "Receive budget").
-- Word alignment. Each pair keeps the age of its last M, saturating at 7, and the ages start at 7. At the first cycle in which every pair's age is 3 or less, the last pair to see M has age 0 and every other pair's age is the number of words it leads by. That age becomes the pair's word delay (0 to 7). If this does not happen within 32 cycles, bit alignment starts again without a new ``retrain_start``.
+#. Start. One ``delay_load`` pulse returns every pair's delay to 0. The delays only ever step up, so the DELAYF ``DIRECTION`` input is tied low.
+#. Turnaround wait. The sequencer waits ``TURNAROUND_CYCLES`` so that the line device is sending training before the first position is judged.
+#. Sweep. Every pair visits the delay positions 0 to 127 and each position is judged good or bad for it.
+#. Shortest run. The shortest of the 19 longest runs is registered.
+#. Return. The delays are loaded to 0 again and stepped up to the middle of each pair's longest run.
+#. Bit alignment. The sequencer waits, watches 8 words and then slips every pair that has not yet seen T in four consecutive words. An aligned pair is no longer slipped. Eight words always contain a run of four T when the boundary is right, because the period is seven T and one M.
+#. Word alignment. Each pair keeps the age of its last M, saturating at 7, and the ages start at 7. At the first cycle in which every pair's age is 3 or less, the last pair to see M has age 0 and every other pair's age is the number of words it leads by. That age becomes the pair's word delay (0 to 7).
 
-The search ends by the step limit even when the delay has no effect, as in simulation. The waits are parameters of ``rx_link``, counted from the pulse on the output to the first watched word at ``word_rx``.
+The sweep spends ``STEP_WAIT_CYCLES`` + 8 + ``DWELL_WORDS`` cycles on each position. The sum must be a multiple of 8, which is checked at elaboration, so every position is a whole number of training periods. Position 0 starts right after the turnaround wait without a move. Every later position starts with one ``delay_move`` pulse on each pair that has not yet seen its synchronized CFLAG (``delay_limit``), so a pair at the end of its delay line stays there. The position settles for ``STEP_WAIT_CYCLES``. The last ``DWELL_WORDS`` words of the position (the dwell, W) are then each compared with the word 8 cycles earlier, and the 8 words before the dwell also lie after the settle.
+
+Position *p* is good for a pair when all of the following hold:
+
+- *p* is not 0.
+- Every word of the dwell equalled the word one period before it.
+- The last word of the dwell equals the last word of the dwell of position *p* - 1.
+- The pair has not seen its CFLAG.
+
+The first test rejects a sampling point near an edge. Such a sample does not repeat, because M has a transition at every bit. The second test finds an edge that a clean link crosses within one step without ever being unstable. The sample then moves from one bit to the next between two positions, and the word at a fixed point of the period changes, because the training stream never has more than five equal bits in a row. Positions are whole periods long, so the last words of two positions lie at the same point of the period and one stored word per pair serves the second test. Neither test needs the word boundary, which is why the sweep runs ahead of bit alignment. A long dwell catches a sample near an edge that repeats for a few periods. The top-level testbench shortens it to 8 words (``LINK_DWELL_WORDS`` of ``lane_top``) to save simulation time.
+
+Each pair keeps the start and length of its current run of good positions and of its longest run so far. A later run replaces the longest only when it is strictly longer, so the first of two equal runs is kept. After the sweep each pair's chosen delay is start + (length - 1) / 2, rounded down. A run that the range cuts at either end counts like a whole one. The middle of a run of length *L* lies at least *L*/2 from both of its ends, and an eye edge that lies beyond the range is further away still, so a cut run serves as well as a whole one of the same length. Preferring whole runs would be wrong. On a clean link whose rising and falling edges reach the sampler a step or two apart, the sample crosses from one bit to the next over two positions, and the position between them can be periodic and equal to the one before it. That is a whole run of one position whose words are wrong (T reads 1111100 there), and a training that settled on it would fail bit alignment every time.
+
+When the sweep ends, the shortest longest-run of the 19 pairs and its pair, the lowest pair number on a tie, are registered on ``run_min`` and ``run_min_pair`` and shown in LINK_RUN_MIN. They are updated after every sweep, including one that fails, so a pair without a good position shows a length of 0. Board bring-up reads from it how much eye the worst pair found.
+
+The return loads every delay to 0 and then runs rounds of one ``delay_move`` pulse followed by ``STEP_WAIT_CYCLES`` + 2 cycles. Each round moves every pair that has not yet reached its chosen delay, so at most 127 rounds are needed. The delay steps field of PAIR_STATUS gives the chosen delay.
+
+A retrain sets RX_NOT_ALIGNED at once, but the line device sends data until the link frame that carries the bit has reached it and it has turned round. The specification bounds that turnaround (:doc:`specification`, section "Training"). The wait covers the longest path from the training start to the first training word at ``word_rx``:
+
+.. list-table:: Turnaround wait in ``clk_rx`` cycles
+   :header-rows: 1
+
+   * - Part
+     - At most
+   * - RX_NOT_ALIGNED crossing to ``clk_lane``
+     - 4
+   * - wait for the next link-frame start, where ``tx_link`` takes the status byte
+     - 32
+   * - the link frame that carries the bit
+     - 32
+   * - the line device's turnaround, from the last word of that frame
+     - 256
+   * - transmit and receive pipelines, gearing and flight
+     - 16
+   * - total
+     - 340
+
+``TURNAROUND_CYCLES`` of 384 leaves 44 cycles over the total. The two clocks differ by at most 200 ppm, which changes 340 cycles by less than a tenth of a cycle.
+
+A training fails in three cases:
+
+- a pair has no good position in the sweep,
+- a pair has not seen T after seven bit-alignment rounds, by which time every word boundary has been tried,
+- word alignment has not found M on every pair within 32 cycles.
+
+``rx_link`` then goes to state 0 for one cycle and pulses ``retrain_start`` with ``cause`` unchanged, and the training starts again from the delay load. LINK_RETRAINS therefore counts every attempt, and a pair that cannot be trained makes the link retrain without end, with no host action, for as long as the fault lasts. Transmit is never touched.
+
+The waits are parameters of ``rx_link``. The settles are counted from the pulse on the output to the first word at ``word_rx`` that is judged or watched.
 
 .. list-table:: Training timing in ``clk_rx`` cycles
    :header-rows: 1
@@ -111,32 +162,47 @@ The search ends by the step limit even when the delay has no effect, as in simul
    * - Step
      - Cycles
      - Default
-   * - wait after a slip or a delay load (``SETTLE_CYCLES``)
-     - parameter
+   * - wait after a slip or a delay load
+     - ``SETTLE_CYCLES``
      - 8
-   * - wait after a delay step (``STEP_WAIT_CYCLES``)
-     - parameter
+   * - turnaround wait
+     - ``TURNAROUND_CYCLES``
+     - 384
+   * - settle after a delay step
+     - ``STEP_WAIT_CYCLES``
      - 8
-   * - words watched per round
-     - 8
-     - 8
+   * - dwell, words judged per position
+     - ``DWELL_WORDS``
+     - 32
+   * - one sweep position
+     - ``STEP_WAIT_CYCLES`` + 8 + ``DWELL_WORDS``
+     - 48
+   * - sweep of 128 positions
+     - 128 x (``STEP_WAIT_CYCLES`` + 8 + ``DWELL_WORDS``)
+     - 6,144
+   * - shortest run and the second delay load, about
+     - 20
+     - 20
+   * - one return round
+     - ``STEP_WAIT_CYCLES`` + 3
+     - 11
+   * - return, at most 127 rounds
+     - 127 x (``STEP_WAIT_CYCLES`` + 3)
+     - 1,397
    * - one bit-alignment round
      - ``SETTLE_CYCLES`` + 11
      - 19
-   * - one step up
-     - ``STEP_WAIT_CYCLES`` + 11
-     - 19
-   * - one step down
-     - ``STEP_WAIT_CYCLES`` + 3
-     - 11
+   * - bit alignment, at most 7 rounds
+     - 7 x (``SETTLE_CYCLES`` + 11)
+     - 133
    * - word alignment, at most
      - 32
      - 32
-   * - whole training from the first training word, at most (7 rounds, 128 steps up, 64 down and a last round, word alignment)
-     - 3,312
-     - 42.4 us
+   * - whole training from ``retrain_start``, at most
+     - the sum of the above
+     - about 8,110 (104 us)
 
-Bit alignment starts before the line device has seen RX_NOT_ALIGNED, so the pairs slip round through all seven offsets while data still arrives. In the loop testbench, where two pairs run to the limit of 128 steps, every training ended word alignment 3,293 to 3,313 cycles after ``retrain_start`` and reached data mode 120 to 150 cycles later. The second figure is the line device's return (two link frames with RX_NOT_ALIGNED clear, then the start of a link frame) and two sync patterns.
+After word alignment, data mode follows once the line device has seen RX_NOT_ALIGNED clear in two link frames and returned at the start of the next one, and the receiver has seen two sync patterns. The link testbench of release 2.0 measured that tail at 120 to 150 cycles.
 
 The interface to ``rx_serdes`` is per pair.
 
@@ -166,13 +232,10 @@ The interface to ``rx_serdes`` is per pair.
      - one-cycle pulse per ALIGNWD step
    * - ``delay_move[18:0]``
      - out
-     - one-cycle pulse per delay step
-   * - ``delay_direction[18:0]``
-     - out
-     - level, high steps the delay down, set at least ``STEP_WAIT_CYCLES`` before the first move
+     - one-cycle pulse per delay step, always up
    * - ``delay_load[18:0]``
      - out
-     - one-cycle pulse that returns the delay to its starting value
+     - one-cycle pulse that returns the delay to 0
    * - ``rx_blocks[131:0]``, ``rx_valid``
      - out
      - aligned blocks, valid in data mode while in sync
@@ -190,7 +253,24 @@ The interface to ``rx_serdes`` is per pair.
      - pulse for each link frame with a bad link CRC
    * - ``pair_status[246:0]``
      - out
-     - 13 bits per pair, ``{word delay[2:0], slips[2:0], delay steps[6:0]}``, slips counted modulo 7
+     - 13 bits per pair, ``{word delay[2:0], slips[2:0], delay steps[6:0]}``, slips counted modulo 7, delay steps the chosen delay (0 to 127)
+   * - ``run_min[7:0]``, ``run_min_pair[4:0]``
+     - out
+     - shortest longest-run of the last sweep in positions, and its pair, both changed only at the end of a sweep
+
+.. list-table:: ``rx_link`` parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Use
+   * - ``TURNAROUND_CYCLES``
+     - turnaround wait, at least the total above
+   * - ``STEP_WAIT_CYCLES``
+     - settle after a delay step
+   * - ``DWELL_WORDS``
+     - dwell per position, a multiple of 8 and at least 32 in the full build, set from ``LINK_DWELL_WORDS`` of ``lane_top``
+   * - ``SETTLE_CYCLES``
+     - wait after a slip or a delay load
 
 Every output that ``clk_lane`` samples comes straight from a flop.
 
@@ -285,11 +365,14 @@ Link registers
    * - 0x0020
      - LINK_CONTROL
      - a write with bit 0 set sends one train request. A write with bit 0 clear does nothing.
+   * - 0x0024
+     - LINK_RUN_MIN
+     - ``run_min`` and ``run_min_pair`` synchronized, as left by the last sweep. A read in the cycle in which they change can see a mix of old and new bits.
    * - 0x0040 + 4k
      - PAIR_STATUS
      - pair k, for k = 0 to 18, as left by the last training. The slip count is modulo 7, because seven slips bring the word boundary back to where it started.
 
-The following answer ``reg_err``: a read of LINK_CONTROL, a write of LINK_STATUS, LINK_CAUSE or PAIR_STATUS, and any offset in 0x0024 to 0x003C or 0x008C to 0x00BC. A write to a counter in the same cycle as one of its events leaves the counter at 1. The counters and LINK_CAUSE live on ``clk_lane``, so they keep their values through a receive reset and are readable while ``clk_rx`` is stopped. Only a lane reset clears them.
+The following answer ``reg_err``: a read of LINK_CONTROL, a write of LINK_STATUS, LINK_CAUSE, LINK_RUN_MIN or PAIR_STATUS, and any offset in 0x0028 to 0x003C or 0x008C to 0x00BC. A write to a counter in the same cycle as one of its events leaves the counter at 1. The counters and LINK_CAUSE live on ``clk_lane``, so they keep their values through a receive reset and are readable while ``clk_rx`` is stopped. Only a lane reset clears them.
 
 .. list-table:: ``link_status`` ports besides the register port
    :header-rows: 1
@@ -314,7 +397,7 @@ The following answer ``reg_err``: a read of LINK_CONTROL, a write of LINK_STATUS
      - in
      - rx
      - receive clock for the crossings
-   * - ``rx_aligned``, ``rx_link_sync``, ``rx_state``, ``rx_status_byte``, ``rx_cause``, ``rx_pair_status``
+   * - ``rx_aligned``, ``rx_link_sync``, ``rx_state``, ``rx_status_byte``, ``rx_cause``, ``rx_pair_status``, ``rx_run_min``, ``rx_run_min_pair``
      - in
      - rx
      - levels from ``rx_link``
@@ -336,7 +419,7 @@ Clock crossings
    * - Signal
      - From, to
      - Synchronizer
-   * - ``aligned``, ``link_sync``, ``state``, ``status_byte``, ``cause``, ``pair_status``
+   * - ``aligned``, ``link_sync``, ``state``, ``status_byte``, ``cause``, ``pair_status``, ``run_min``, ``run_min_pair``
      - rx to lane
      - ``sync_bit`` in ``link_status``, each bit from a flop
    * - ``retrain_start``, ``crc_error``
@@ -361,7 +444,7 @@ Clock crossings
      - rx to lane
      - ``sync_bit`` in ``rx_clock_monitor``
 
-The multi-bit levels are quasi-static. ``pair_status`` changes only during training and ``cause`` only at a training start, which is why LINK_CAUSE is taken two cycles after the pulse. Pulses through ``pulse_cross`` must be at least three target cycles apart. ``crc_error`` comes at most once per link frame (32 cycles) and ``retrain_start`` once per training.
+The multi-bit levels are quasi-static. ``pair_status`` changes only during training, ``run_min`` and ``run_min_pair`` only at the end of a sweep, and ``cause`` only at a training start, which is why LINK_CAUSE is taken two cycles after the pulse. Pulses through ``pulse_cross`` must be at least three target cycles apart. ``crc_error`` comes at most once per link frame (32 cycles) and ``retrain_start`` once per training.
 
 Both sides of every ``pulse_cross`` take the lane reset and never the receive reset. A reset of one side alone would clear one toggle and leave the other, which shows as a false pulse (a false train request, or a training counted twice). The receive-side flops are released asynchronously to ``clk_rx``, which is safe because their input equals their reset value at that time: ``rx_link`` is itself in reset and sends no pulse, and the lane side sends none during its own reset.
 
@@ -427,7 +510,7 @@ Training removes three kinds of offset per pair:
      - spread below four words (28 UI, 51.2 ns)
    * - within a bit
      - DELAYF, 127 steps of an assumed 25 ps
-     - 3.18 ns, more than one UI (1.829 ns)
+     - 3.175 ns, more than UI + eye (2.76 ns, below)
 
 The spread between pairs that the word alignment must absorb is 0.67 ns on the transmit figures above, with the line device in place of our serializers and banks 2 and 3 in place of 6 and 7, all assumed. The margin to four words is 50.5 ns.
 
@@ -461,9 +544,41 @@ Within a bit, the eye at the sampling point is taken as follows:
      - 0.25 ns
      - assumed
 
-Nothing retrains until the link shows CRC errors, so the sampling point must stay 0.25 ns from both edges of the eye. Centred, it would have 0.215 ns of margin. The centring, however, starts from step 0 and ends halfway between its starting point and the eye's opening edge. A pair whose starting point lies a distance *s* after the opening edge ends at *s*/2 from it and has enough margin only when *s* is at least 0.5 ns. The board's phase decides *s*, so for about half of the possible phases some pair is trained too close to the edge. A pair that starts within one step of the edge keeps delay 0, fails in data mode and retrains to the same delay.
+Nothing retrains until the link shows CRC errors, so the sampling point must stay 0.25 ns from both edges of the eye.
 
-The remedy is to find both edges: load the delay to the middle of its range, step down to one edge and up to the other, and settle between them. It changes the shell, and it is not built. Until then the receive budget does not close for every board.
+The eyes repeat every UI with 0.90 ns of closed region between them. A sweep that starts just after an eye's opening edge has to pass the rest of that eye, the closed region and one whole eye before it is sure of an eye with both edges. Any range of at least UI + eye (2.76 ns, 110 steps of 25 ps) therefore holds a whole eye at every board phase. The range of 127 steps at 25 ps is 3.175 ns, so every pair's longest run is at least as long as the eye. The edges of a clean link can reach the sampler up to two steps apart, and we allow two steps between the chosen delay and the middle of the eye. Every pair then ends at least 0.465 - 0.05 = 0.415 ns from both edges, 0.165 ns more than the drift.
+
+A shorter step gives a shorter range. Once the range is shorter than UI + eye, some phases hold no whole eye, and the worst of them splits the range into two cut runs of equal length, (range - 0.90 ns) / 2. The middle of the longer run then keeps half its length from both edges, since the eye's true edge lies beyond the cut end.
+
+.. list-table:: Margin of the worst board phase, every step size assumed
+   :header-rows: 1
+
+   * - Step
+     - Range (127 steps)
+     - Longest run
+     - Half the run
+     - Less two steps
+     - Over the 0.25 ns drift
+   * - 25 ps
+     - 3.175 ns
+     - 0.93 ns, whole eye
+     - 0.465 ns
+     - 0.415 ns
+     - 0.165 ns
+   * - 20 ps
+     - 2.54 ns
+     - 0.82 ns, cut
+     - 0.41 ns
+     - 0.37 ns
+     - 0.12 ns
+   * - 15 ps
+     - 1.905 ns
+     - 0.50 ns, cut
+     - 0.25 ns
+     - 0.22 ns
+     - -0.03 ns
+
+At 20 ps the range of 2.54 ns is short of 2.76 ns, and about 12% of the phases of each pair ((2.76 - 2.54) / 1.829) hold no whole eye. The worst of them still leaves a run of 0.82 ns and a margin of 0.41 ns. At 15 ps half the worst run equals the drift, so 15 ps is the shortest step that the method tolerates. Counted with the two steps of centring error, the limit lies nearer 16 ps. The step and this limit stay assumed until the line device and ECP5 data sheets have been read against them.
 
 Verification
 ------------
