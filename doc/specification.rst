@@ -331,13 +331,17 @@ Training
 
 While the lane's RX_NOT_ALIGNED bit is set, the line device sends a training sequence on every data pair instead of data. The sequence repeats every eight words: seven words T = 1111000 followed by one word M = 1010101 (first bit on the left). The seven rotations of T are distinct, and none equals a rotation of M.
 
-The receiver aligns each pair alone:
+The line device must turn round within a fixed time. It sends training words on every pair no later than 256 words after the last word of the first link frame whose status byte carries RX_NOT_ALIGNED set. The receiver judges no step of its sweep before this bound has passed.
 
+The receiver sets RX_NOT_ALIGNED and trains every pair:
+
+#. Wait. Load every pair's input delay to 0 and wait for the line device's turnaround, so that no data is taken for training.
+#. Sweep. Step every pair's delay through its whole range from 0. Judge each step by whether the pair's words repeat with the training period and equal those of the step before.
+#. Centring. Set each pair's delay to the middle of its longest run of good steps, whether or not the range cuts that run.
 #. Bit alignment. Slip the pair's word boundary one bit at a time (``ALIGNWD``) until T is seen in four consecutive words.
-#. Centring. Step the pair's input delay up until the word changes or the delay reaches its limit, then back by half that number of steps.
 #. Word alignment. Find M on every pair and delay each pair by whole words (0 to 7) so that all pairs see M in the same cycle. The skew between pairs must be less than four words (28 UI), which is an assumed figure.
 
-It then clears RX_NOT_ALIGNED. The line device returns to data at the start of a link frame after it has seen the bit clear in two consecutive link frames. If the receiver has no link-frame sync within 256 link frames, it trains again.
+The training fails and starts again from the wait when a pair has no good step, when a pair never shows T, or when word alignment does not complete. Otherwise the receiver clears RX_NOT_ALIGNED. The line device returns to data at the start of a link frame after it has seen the bit clear in two consecutive link frames. If the receiver has no link-frame sync within 256 link frames, it trains again.
 
 In data mode the receiver retrains only on evidence from the link itself: loss of link-frame sync, eight consecutive link frames with a CRC error, loss of the forwarded clock or of receive PLL lock, or a host request. Bad 66b sync headers come from the device under test and never cause retraining. The transmit side has no training and never stops for anything that happens on receive. Its pair-to-pair skew must stay inside the line device's deskew window, which is an assumed figure until the line device's datasheet exists.
 
@@ -370,6 +374,19 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
      - restarts the receive gearing, training and the role's receive side; expected sequence numbers, statistics and all registers are kept
 
 No port accepts a transfer while the logic behind it is in reset. Every crossing FIFO has one reset that is asserted in both of its domains, and each side leaves reset only after it has seen the other side in reset, so no pointer survives on one side alone. The bridge answers a command issued while the lane side is in reset with an error, and it tags commands so that a response that arrives after its command has been answered is dropped.
+
+Shell revisions
+---------------
+
+The shell is the part of the lane that both variants and every role change share: link gearing and training, clocking, host bridge, register bus and time base. The line device's firmware is qualified against one shell, and a field update loads a full image whose shell must not have changed. A shell revision is one such shell with its own placement lock and digests. The read-only register ``SHELL_REVISION`` (:doc:`interface`, section "Shell") gives the revision of the running image as a constant, the same in both variants. Shell 1, which releases 1.0 and 2.0 build, has no such register, and its offset answers a unit error, which host software takes as revision 1.
+
+Revision 2 changes the receive training (section "Training"), the PLL reset width (:doc:`clocks`, section "Reset sequence") and the register answers of :doc:`interface`, section "Shell". Pins, clocks, I/O standards, the rest of the register map and the role interface are those of shell 1. Because a card must never change its shell in a field update, the revisions are kept apart:
+
+- Shell revision 2 goes only into images for cards that are programmed with it from the start, with line-device firmware qualified against it.
+- Cards in the field on shell 1 keep the images of release 2.0. Commit 0b56efd rebuilds them.
+- A role change for a card on shell 1 is built on the shell 1 lock of that commit.
+
+The host's update software reads ``SHELL_REVISION`` before it loads an image, refuses an image of another shell and chooses the line-device firmware that matches. The line device itself cannot read the register bus.
 
 Resources
 ---------
