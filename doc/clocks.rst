@@ -166,7 +166,7 @@ PLL settings
 
 With CLKOP feedback the output is the input times ``CLKFB_DIV`` over ``CLKI_DIV``, and the VCO runs at CLKOP times ``CLKOP_DIV``. 546.875 MHz is inside the VCO range of 400 to 800 MHz. The feedback is taken inside the PLL (``CLKINTFB`` wired to ``CLKFB``), so CLKOP needs no fabric route back. ``CLKOP_CPHASE`` equal to ``CLKOP_DIV`` minus one means no static phase shift. nextpnr derives the same figures from these parameters (273.4 MHz on every edge-clock net, 78.1 MHz on both dividers), and the PLL model in ``sim/ecp5`` reports an error if the VCO or the phase detector leaves its range.
 
-No static phase shift is needed on receive. The DELAYF of each pair covers 128 steps, more than one bit, so the link logic moves every pair's sampling point on its own. The present centring does not always reach the middle of the eye (:doc:`link`, section "Receive budget").
+No static phase shift is needed on receive. The DELAYF of each pair covers 128 steps, more than one bit, so the link logic moves every pair's sampling point on its own. The training sweeps the whole range and centres each pair in the longest run of good steps it finds (:doc:`link`, section "Training").
 
 Edge clocks and the one-SCLK question
 -------------------------------------
@@ -265,9 +265,9 @@ The gearing reset drives the CLKDIVF ``RST``, the ODDR71B or IDDR71B ``RST`` and
      - Nominal 19.375 MHz
      - Fastest 32.79 MHz
    * - ``PLL_RESET_CYCLES``
-     - 32,768
+     - 32,800
      - 1.69 ms
-     - 0.9994 ms
+     - 1.0003 ms
    * - ``LOCK_WAIT_CYCLES``
      - 1,024
      - 53 us
@@ -277,7 +277,7 @@ The gearing reset drives the CLKDIVF ``RST``, the ODDR71B or IDDR71B ``RST`` and
      - 0.6 us
      - 0.37 us
 
-The PLL reset lasts ``PLL_RESET_CYCLES`` + 1 cycles. At the constrained 32.79 MHz that is 0.9994 ms, 0.6 us under the 1 ms minimum that we assume for the PLL reset. A ``PLL_RESET_CYCLES`` of 32,800 would cover it. It changes the shell, so it waits until the data sheet's minimum has been checked. The testbench overrides the two parameters to 8 and 16 cycles.
+The PLL reset lasts ``PLL_RESET_CYCLES`` + 1 cycles. We assume a minimum of 1 ms for the PLL reset until the data sheet's figure has been checked. At the fastest sequencer clock, the constrained 32.79 MHz, 32,801 cycles last 1.0003 ms, 0.3 us over that minimum. At the nominal 19.375 MHz they last 1.69 ms. This document bounds the oscillator only at its fast end, so it gives no figure for the slowest clock. A slower clock only lengthens the reset, which delays lock and does no other harm. The testbench overrides the two parameters to 8 and 16 cycles.
 
 Three events start the sequence:
 
@@ -427,17 +427,16 @@ Gearing
      - one-cycle pulse, one ALIGNWD pulse on pair k
      - at least 4 cycles between pulses on a pair
    * - ``delay_move[k]``
-     - one-cycle pulse, one DELAYF step
+     - one-cycle pulse, one DELAYF step up
      - at least one idle cycle between pulses
-   * - ``delay_direction[k]``
-     - high steps the delay down, low steps it up
-     - taken in the cycle of the ``delay_move`` pulse
    * - ``delay_load[k]``
      - one-cycle pulse, returns the delay to step 0
      - 
    * - ``delay_limit[k]``
-     - DELAYF CFLAG, high at the last step in the current direction
+     - DELAYF CFLAG, high at the last step (127)
      - two cycles of synchronizer delay
+
+The DELAYF ``DIRECTION`` input is tied low, so every move steps the delay up and a load is the only way back.
 
 One ALIGNWD pulse moves the IDDR71B word boundary by two bits. The technical note on ECP5 high-speed I/O interfaces describes it so for the 7:1 receiver, and the model follows it. Because 2 and 7 have no common factor, seven slips visit every boundary, so a search that slips until the training word appears still finds the boundary in at most six slips. In the models ``word_rx`` shows the new boundary no later than 6 cycles after the ``slip`` pulse. A slip in the first cycle after ``rx_reset`` is released takes effect.
 
