@@ -78,7 +78,7 @@ Framing is as in :doc:`interface`, section "Host protocol". These rules complete
    * - no acknowledge within 256 cycles
      - 2
      - the failing one ends a burst
-   * - misaligned address, unused shell offset, write to a read-only shell register
+   * - misaligned address, unused shell offset, write to a read-only shell register, read of ``RESET_CONTROL``
      - 1
      - none
    * - host side reset while the command runs
@@ -100,7 +100,6 @@ Every access spends one cycle in a decode state after its address is loaded. The
 
 Shell registers not listed in :doc:`interface` follow these rules:
 
-- A read of ``RESET_CONTROL`` returns 0 with status 0.
 - ``TIME_LO`` and ``PPS_TIME_LO`` latch bits 47:32, which the next read of ``TIME_HI`` or ``PPS_TIME_HI`` returns.
 - ``SCRATCH``, ``PPS_SECONDS`` and the latched high words are cleared by the shell reset and kept through a lane reset.
 - ``BUILD`` comes from the ``build_word`` port of ``shell_top``, so that the shell netlist does not depend on the variant.

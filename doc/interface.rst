@@ -217,7 +217,7 @@ Streams are numbered 0 to ``STREAMS`` - 1, which is 175 in variant A and 159 in 
 Every register is 32 bits. These rules hold in every window unless its table says otherwise:
 
 - Bits that a table does not name read 0 and are ignored on write.
-- A write to a read-only register, a read of a write-only register and an offset that names no register answer a unit error and change nothing. ``RESET_CONTROL`` is the exception, and a read of it returns 0 with status 0.
+- A write to a read-only register, a read of a write-only register and an offset that names no register answer a unit error and change nothing.
 - A register marked "W clears" is cleared by a write of any value.
 - A 32-bit counter that a write clears saturates at 0xFFFF_FFFF, and a clear in the same cycle as an event leaves it at 1.
 - Reading the low word of a 48-bit time (``TIME``, ``PPS_TIME``, and ``RUN_START`` and ``RUN_STOP`` of the pacers) latches its bits 47:32 in the high word's bits 15:0. Every read of the high word returns the latched bits until the low word is read again, and the latch reads 0 after reset.
@@ -250,11 +250,16 @@ Shell
      - R/W
      - 0
      -
+   * - 0x000C
+     - SHELL_REVISION
+     - R
+     - 0x0000_0002
+     - constant, the shell revision, the same in both variants (:doc:`specification`, section "Shell revisions")
    * - 0x0010
      - LINK_STATUS
      - R
      -
-     - [0] transmit PLL locked, [1] receive PLL locked, [2] receive aligned, [3] link-frame sync, [6:4] receive state (0 reset, 1 bit alignment, 2 centring, 3 word alignment, 4 wait for sync, 5 data), [15:8] status byte from the line device
+     - [0] transmit PLL locked, [1] receive PLL locked, [2] receive aligned, [3] link-frame sync, [6:4] receive state, passed in the order 0 reset, 2 centring (turnaround wait, delay sweep and return), 1 bit alignment, 3 word alignment, 4 wait for sync, 5 data, [15:8] status byte from the line device
    * - 0x0014
      - LINK_RETRAINS
      - R, W clears
@@ -275,11 +280,16 @@ Shell
      - W
      -
      - [0] train now
+   * - 0x0024
+     - LINK_RUN_MIN
+     - R
+     - 0
+     - [7:0] the shortest of the 19 pairs' longest runs of good delay steps in the last sweep, [12:8] its pair, the lowest on a tie. A receive reset returns it to 0 until the next sweep ends.
    * - 0x0040 + 4k
      - PAIR_STATUS
      - R
      -
-     - pair k (0 to 18): [6:0] delay steps, [10:8] bit slips, [14:12] word delay
+     - pair k (0 to 18): [6:0] chosen delay in steps (0 to 127), [10:8] bit slips, [14:12] word delay
    * - 0x0100, 0x0104
      - TIME_LO, TIME_HI
      - R
@@ -551,6 +561,8 @@ Host accesses never meet one another. The bridge runs one command at a time and 
      - the low word and the latched high word are taken in one cycle, so they belong to one value
    * - a ``LINK_CONTROL`` training request while a training runs
      - the training starts again, counts in ``LINK_RETRAINS`` and reports bit 4 in ``LINK_CAUSE``
+   * - a ``LINK_RUN_MIN`` or ``PAIR_STATUS`` read and the training step that changes the register
+     - the fields cross to ``clk_lane`` bit by bit, so a read within a few cycles of the change can return a mix of old and new bits. ``LINK_RUN_MIN`` changes once per training, at the end of the sweep, so a second read returns a value that existed.
    * - a ``CAL_STATUS`` read and the end of a switch
      - the read returns either the state before the switch with bit 16 clear or the state after it with bit 16 set, and in the first case the next read returns bit 16 set, so a switch is never missed
    * - an ``RX_CAL_READY`` write and a received switch request
