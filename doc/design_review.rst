@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by reviewers who had no part in it and who worked concrete cases through it. The table keeps every fault that was shown with a failing case, together with the faults that the protocol models found. A later change to the architecture gets the same review and adds its rows here. The change to 176 streams in variant A was reviewed in the same way and no fault was shown, so its row C1 gives the cases that were worked, with the pacer's set-over-clear rule that came with the change.
+The plan was reviewed twice against the requirements, each time by reviewers who had no part in it and who worked concrete cases through it. The table keeps every fault that was shown with a failing case, together with the faults that the protocol models found. A later change to the architecture gets the same review and adds its rows here. The change to 176 streams in variant A was reviewed in the same way and no fault was shown, so its row C1 gives the cases that were worked, with the pacer's set-over-clear rule that came with the change. Shell revision 2 (:doc:`specification`, section "Shell revisions") was reviewed in the same way. Four faults were shown, in rows V1 to V4, and each is fixed in the revision's design.
 
 Severity is serious when the fault breaks a requirement in normal use, moderate when it breaks one in a corner that a user can reach, and minor otherwise. The last column names the test or run that shows each case. Whether it passes on the current design is recorded in :doc:`verification` and in the run records under ``runs/``.
 
@@ -117,10 +117,30 @@ Severity is serious when the fault breaks a requirement in normal use, moderate 
    * - B1
      - The receive budget, worked for a pair whose sampling point starts within the first 0.5 ns of an assumed 0.93 ns eye. The centring steps up from delay 0 to the opening edge and back by half, so the pair ends less than 0.25 ns from that edge, under the assumed drift. A pair that starts within one step of the edge keeps delay 0 and retrains to it.
      - serious
-     - Not built. The remedy is to load the delay to mid-range, find both edges and settle between them, which changes the shell and its lock.
-     - none yet; the link bench's pair 4 (edge at the first step) accepts the unchanged delay
+     - Shell revision 2 sweeps every pair's delay over its whole range from 0 and sets it to the middle of the longest run of good steps (:doc:`link`, section "Training"). The new shell gets a new lock.
+     - phase sweep of the link unit bench (``tests/unit/link``), run record ``runs/link_sweep.md``
    * - C1
      - Variant A carries 176 streams in its 20 slots, streams 160 to 175 being the ninth stream of clients 0 to 15. Worked without a fault: streams 159, 160, 175 and 176 through the map both ways (client 19 index 7, client 0 index 8, client 15 index 8, foreign), nine 64-byte streams at exactly one slot (the other eight block for 88 client blocks against a period of 99), and the nine-stream chooser's fourth level against takes of one client at least 16 cycles apart. Separately, a pacer ``STATUS`` or ``GLOBAL_STATUS`` write in the cycle of a lost credit or a take error cleared the flag, so that event was never shown.
      - none shown; moderate for the clear
      - Streams 0 to 159 keep their client, index, registers, template addresses and statistics rows, and the stream index within a client is 4 bits. The chooser of a nine-stream client has a fourth pipeline level and a hold-off of four cycles. An event in the cycle of a clear sets its flag.
      - ``nine_streams``, ``nine_rate`` and ``nine_switch`` cases; ``full/rate``, ``full/limit_a`` and ``full/imix`` cases; the ``set_wins`` check of the pacer unit testbench (``tests/unit/pacer``), which fails on the RTL of release 1.0
+   * - V1
+     - The revision's centring, as first planned, preferred a run with both ends inside the range to one cut by the range. Take a clean link whose rising and falling edges reach the sampler 50 ps apart, so the sample moves from one bit to the next over steps 56 to 58, and the other crossings lie outside the range. Step 57 repeats every period and equals step 56, so it is a whole run of one step and wins, but T reads 1111100 and M 1111111 there. Bit alignment never finds T, and every retrain sweeps back to the same delay. This hits about a quarter of the phases of each pair, and a duty-cycle error of the sampling clock or a soft edge has the same effect.
+     - serious
+     - Centre on the longest run, cut or whole. The middle of a run of length *L* lies at least *L*/2 from both edges either way. The channel model gains rise and fall skew, duty-cycle error and soft edges, and the phase sweep also runs with an eye of 1.5 ns.
+     - phase sweep of the link unit bench (``tests/unit/link``), run record ``runs/link_sweep.md``
+   * - V2
+     - A card in the field on shell 1 that is loaded with an image of shell revision 2 has its shell changed by a field update, which the board forbids.
+     - serious
+     - Revision 2 goes only into images for cards programmed with it from the start, with line-device firmware qualified against it. Cards on shell 1 keep the images of release 2.0, which commit 0b56efd rebuilds, and a role change for them is built on that commit's shell 1 lock.
+     - :doc:`specification`, section "Shell revisions"; the release record
+   * - V3
+     - The revision was to let the line device's firmware read SHELL_REVISION, but the line device reaches the FPGA only through the link pairs and never sees the register bus.
+     - minor
+     - SHELL_REVISION serves the host's update software, which refuses an image of another shell and picks the line-device firmware to match. A unit error at its offset means shell 1.
+     - register cases of the top-level testbench (``tests/cases/registers.case``), which read SHELL_REVISION
+   * - V4
+     - The stated margin held only for the assumed 25 ps step. At 20 ps the 127 steps span 2.54 ns, short of UI + eye (2.76 ns), and about 12% of the phases of each pair hold no whole eye. The worst of them still leaves a cut run of 0.82 ns and 0.41 ns of margin, but below about 15 ps the margin falls to the 0.25 ns of drift.
+     - minor
+     - The receive budget gives the margin at 25 and 20 ps and records 15 ps as the shortest step the method tolerates, all marked as assumed (:doc:`link`, section "Receive budget"). The channel model runs at both steps.
+     - phase sweep of the link unit bench at 25 and 20 ps (``tests/unit/link``), run record ``runs/link_sweep.md``
