@@ -189,7 +189,7 @@ Crossings of the shell
      - 12.5
    * - ``receive_link_status``
      - ``clk_rx``, ``clk_lane``
-     - aligned, link sync, state, status byte, cause, pair status (266 bits)
+     - aligned, link sync, state, status byte, cause, pair status, shortest run and its pair (279 bits)
      - ``level``
      - ``sync_bit``, ``link_registers.status_sync``
      - 12.5
@@ -229,6 +229,8 @@ Crossings of the shell
      - ``level``
      - ``sync_bit``, ``receive_clock_monitor.toggle_sync``
      - 12.5
+
+``receive_link_status`` carries the shortest run of the last sweep (``run_min``, 8 bits) and its pair (``run_min_pair``, 5 bits) beside the pair status, through the same ``status_sync``. Both are quasi-static like the pair status. They change only at the end of a sweep, once per training and at least a sweep apart (6,144 cycles at the defaults), and come straight from flops of ``rx_link_train``, so the list's entry takes them without a change.
 
 ``link_event_resets`` is safe for the following reason. While ``rst_shell`` is asserted, ``rx_hold`` is set, which holds ``rx_link`` in reset, so ``rx_retrain_start`` and ``rx_crc_error`` are low and the toggle of ``train_cross`` is low. Every flop that the release reaches therefore has its reset value at its input, and ``rx_hold`` stays set for at least two more lane cycles. The gearing resets are safe because the sequencer changes them only while the edge clock, and with it the divided clock, is stopped.
 
@@ -479,7 +481,7 @@ The following crossings are listed and pass the check, but their logic is not sa
 
 - ``calendar_status_snapshot`` (``rtl/role/rx_calendar_regs.sv``, lines 76 to 83 and 113 to 126). ``status_hold`` is reset asynchronously by ``rst_rx``. ``status_fresh`` is set one lane cycle out of about six, and in that cycle a receive reset changes ``status_hold`` at the same time as the lane flops sample it. ``phase``, ``index``, ``in_use`` and ``in_use_known`` are reset only by ``rst_lane``, so they can keep a mixture of the old snapshot and zero. A wrong ``in_use`` lets the host write the calendar that the receive side is reading. The fix is to take the reset off ``status_hold``, as ``oh_cross`` does for its holding register, and let the reset of ``status_request`` end the transfer.
 - ``calendar_memory`` (``rtl/role/rx_calendar_regs.sv``, line 170). The write guard uses the lane copy of the calendar in use, which lags the receive side by the status handshake, about five to eight lane cycles. A host write to the standby calendar in the cycles after the far end switches to it can reach an entry that the demapper is reading.
-- ``receive_link_status`` (``rtl/shell/link_status.sv``, lines 55 to 60). The state, status byte and pair status fields cross bit by bit. A read while one of them changes can return a value that never existed, such as state 7 between states 3 and 4. The cause is safe, since it is taken two cycles after the retrain pulse. The other fields need a note in :doc:`interface` or a handshake like the one of the receive calendar.
+- ``receive_link_status`` (``rtl/shell/link_status.sv``, lines 55 to 60). The state, status byte, pair status and shortest run fields cross bit by bit. A read while one of them changes can return a value that never existed, such as state 7 between states 3 and 4. The cause is safe, since it is taken two cycles after the retrain pulse. The other fields need a note in :doc:`interface` or a handshake like the one of the receive calendar. The note for PAIR_STATUS and LINK_RUN_MIN is in :doc:`interface`, section "Where requests meet".
 - ``receive_link_reset_hold`` and ``receive_link_reset_lock`` (``rtl/shell/reset_ctrl.sv``, line 72). One LUT combines signals of ``clk_rx``, ``clk_lane`` and the PLL lock into an asynchronous reset. A glitch can only assert the reset and restart receive, so we accept it.
 
 Running the check
