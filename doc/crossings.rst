@@ -230,7 +230,7 @@ Crossings of the shell
      - ``sync_bit``, ``receive_clock_monitor.toggle_sync``
      - 12.5
 
-``receive_link_status`` carries the shortest run of the last sweep (``run_min``, 8 bits) and its pair (``run_min_pair``, 5 bits) beside the pair status, through the same ``status_sync``. Both are quasi-static like the pair status. They change only at the end of a sweep, once per training and at least a sweep apart (6,144 cycles at the defaults), and come straight from flops of ``rx_link_train``, so the list's entry takes them without a change.
+``receive_link_status`` carries the shortest run of the last sweep (``run_min``, 8 bits) and its pair (``run_min_pair``, 5 bits) beside the pair status, through the same ``status_sync``. Both are quasi-static like the pair status. They change only at the end of a sweep, once per training and at least a sweep apart (7,168 cycles at the defaults), and come straight from flops of ``rx_link_train``, so the list's entry takes them without a change.
 
 ``link_event_resets`` is safe for the following reason. While ``rst_shell`` is asserted, ``rx_hold`` is set, which holds ``rx_link`` in reset, so ``rx_retrain_start`` and ``rx_crc_error`` are low and the toggle of ``train_cross`` is low. Every flop that the release reaches therefore has its reset value at its input, and ``rx_hold`` stays set for at least two more lane cycles. The gearing resets are safe because the sequencer changes them only while the edge clock, and with it the divided clock, is stopped.
 

@@ -107,7 +107,7 @@ The 19 pairs are trained in lock-step by one sequencer, with a few flops of deci
 #. Bit alignment. The sequencer waits, watches 8 words and then slips every pair that has not yet seen T in four consecutive words. An aligned pair is no longer slipped. Eight words always contain a run of four T when the boundary is right, because the period is seven T and one M.
 #. Word alignment. Each pair keeps the age of its last M, saturating at 7, and the ages start at 7. At the first cycle in which every pair's age is 3 or less, the last pair to see M has age 0 and every other pair's age is the number of words it leads by. That age becomes the pair's word delay (0 to 7).
 
-The sweep spends ``STEP_WAIT_CYCLES`` + 8 + ``DWELL_WORDS`` cycles on each position. The sum must be a multiple of 8, which is checked at elaboration, so every position is a whole number of training periods. Position 0 starts right after the turnaround wait without a move. Every later position starts with one ``delay_move`` pulse on each pair that has not yet seen its synchronized CFLAG (``delay_limit``), so a pair at the end of its delay line stays there. The position settles for ``STEP_WAIT_CYCLES``. The last ``DWELL_WORDS`` words of the position (the dwell, W) are then each compared with the word 8 cycles earlier, and the 8 words before the dwell also lie after the settle.
+The sweep spends ``STEP_WAIT_CYCLES`` + 8 + ``DWELL_WORDS`` cycles on each position. The sum must be a multiple of 8, which is checked at elaboration, so every position is a whole number of training periods. Position 0 starts right after the turnaround wait without a move. Every later position starts with one ``delay_move`` pulse on each pair that has not yet seen its synchronized CFLAG (``delay_limit``), so a pair at the end of its delay line stays there. The last ``DWELL_WORDS`` words of the position (the dwell, W) are each compared with the word 8 cycles earlier. The earliest word that a position uses reaches ``word_rx`` ``STEP_WAIT_CYCLES`` - 3 cycles after the ``delay_move`` pulse, which is 13 cycles at the default of 16. The path from the pulse to ``word_rx`` takes about 6 (two flops in ``rx_serdes``, the deserializer and its output register), so the default leaves 7 cycles for an IDDR71B latency longer than our model's.
 
 Position *p* is good for a pair when all of the following hold:
 
@@ -122,7 +122,7 @@ Each pair keeps the start and length of its current run of good positions and of
 
 When the sweep ends, the shortest longest-run of the 19 pairs and its pair, the lowest pair number on a tie, are registered on ``run_min`` and ``run_min_pair`` and shown in LINK_RUN_MIN. They are updated after every sweep, including one that fails, so a pair without a good position shows a length of 0. Board bring-up reads from it how much eye the worst pair found.
 
-The return loads every delay to 0 and then runs rounds of one ``delay_move`` pulse followed by ``STEP_WAIT_CYCLES`` + 2 cycles. Each round moves every pair that has not yet reached its chosen delay, so at most 127 rounds are needed. The delay steps field of PAIR_STATUS gives the chosen delay.
+The return loads every delay to 0, waits ``SETTLE_CYCLES`` and then runs rounds of one ``delay_move`` pulse followed by 4 cycles, so that MOVE is low between steps. No word is judged during the return. Each round moves every pair that has not yet reached its chosen delay, so at most 127 rounds are needed. The delay steps field of PAIR_STATUS gives the chosen delay.
 
 A retrain sets RX_NOT_ALIGNED at once, but the line device sends data until the link frame that carries the bit has reached it and it has turned round. The specification bounds that turnaround (:doc:`specification`, section "Training"). The wait covers the longest path from the training start to the first training word at ``word_rx``:
 
@@ -170,25 +170,25 @@ The waits are parameters of ``rx_link``. The settles are counted from the pulse 
      - 384
    * - settle after a delay step
      - ``STEP_WAIT_CYCLES``
-     - 8
+     - 16
    * - dwell, words judged per position
      - ``DWELL_WORDS``
      - 32
    * - one sweep position
      - ``STEP_WAIT_CYCLES`` + 8 + ``DWELL_WORDS``
-     - 48
+     - 56
    * - sweep of 128 positions
      - 128 x (``STEP_WAIT_CYCLES`` + 8 + ``DWELL_WORDS``)
-     - 6,144
-   * - shortest run and the second delay load, about
-     - 20
-     - 20
+     - 7,168
+   * - shortest run, then the second delay load and its settle
+     - 21 + ``SETTLE_CYCLES`` + 1
+     - 30
    * - one return round
-     - ``STEP_WAIT_CYCLES`` + 3
-     - 11
+     - 5
+     - 5
    * - return, at most 127 rounds
-     - 127 x (``STEP_WAIT_CYCLES`` + 3)
-     - 1,397
+     - 635
+     - 635
    * - one bit-alignment round
      - ``SETTLE_CYCLES`` + 11
      - 19
@@ -200,7 +200,7 @@ The waits are parameters of ``rx_link``. The settles are counted from the pulse 
      - 32
    * - whole training from ``retrain_start``, at most
      - the sum of the above
-     - about 8,110 (104 us)
+     - about 8,390 (107 us)
 
 After word alignment, data mode follows once the line device has seen RX_NOT_ALIGNED clear in two link frames and returned at the start of the next one, and the receiver has seen two sync patterns. The link testbench of release 2.0 measured that tail at 120 to 150 cycles.
 
