@@ -84,22 +84,28 @@ module line_model (
     end
 
   // TRAINING RESPONDER
-  // Training while the lane's RX_NOT_ALIGNED is set, and data again from the
-  // start of a link frame once it was seen clear in two frames in a row.
+  // Data turns to training a set number of words after the last word of the
+  // first link frame whose status byte has RX_NOT_ALIGNED set, which the
+  // link specification allows to be up to 256 words. Data returns from the
+  // start of a link frame once the bit was seen clear in two frames in a row.
+  int         turnaround_words  = 256;   // 1 to 256, the first training word
+  bit         turnaround_random = 1'b0;  // draw it from 1 to 256 every time
+  int         turnaround_count;
   logic [2:0] train_phase;
   logic       return_due;
+  logic       word_is_data;               // line_word carries data
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      data_mode    <= 1'b0;
-      clear_frames <= 0;
-      return_due   <= 1'b0;
-      train_phase  <= '0;
+      data_mode        <= 1'b0;
+      clear_frames     <= 0;
+      return_due       <= 1'b0;
+      train_phase      <= '0;
+      turnaround_count <= 0;
     end else begin
       train_phase <= train_phase + 3'd1;
       if (locked && position == 16) begin
         if (status[0]) begin
-          data_mode    <= 1'b0;
           clear_frames <= 0;
           return_due   <= 1'b0;
         end else begin
@@ -107,6 +113,10 @@ module line_model (
           if (!data_mode && clear_frames >= 1 && !hold_training) return_due <= 1'b1;
         end
       end
+      if (locked && position == 31 && status[0] && data_mode && turnaround_count == 0)
+        turnaround_count <= turnaround_random ? $urandom_range(1, 256) : turnaround_words;
+      if (turnaround_count > 0) turnaround_count <= turnaround_count - 1;
+      if (turnaround_count == 1) data_mode <= 1'b0;
       if (return_due && locked && position == 31) begin
         data_mode  <= 1'b1;
         return_due <= 1'b0;
@@ -115,7 +125,8 @@ module line_model (
 
   // LINE WORD
   always_ff @(posedge clk) begin
-    if (data_mode) begin
+    word_is_data <= data_mode && turnaround_count != 1;
+    if (data_mode && turnaround_count != 1) begin
       line_word <= word_tx;
       if (break_sync) line_word[0] <= 1'b0;
     end else begin

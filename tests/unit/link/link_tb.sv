@@ -96,6 +96,8 @@ module link_tb;
   logic [PAIRS-1:0] delay_direction;
   logic [PAIRS-1:0] delay_load;
   logic [PAIRS-1:0] delay_limit;
+  logic [7:0]       run_min;
+  logic [4:0]       run_min_pair;
 
   line_model line (
     .clk           (clk_lane),
@@ -131,6 +133,7 @@ module link_tb;
   logic [PAIRS*13-1:0] pair_status;
   logic               train_request;
 
+`ifdef RELEASE_2_0
   rx_link receive (
     .clk             (clk_rx),
     .rst             (rst_rx),
@@ -154,6 +157,37 @@ module link_tb;
     .crc_error       (crc_error),
     .pair_status     (pair_status)
   );
+
+  assign run_min      = '0;
+  assign run_min_pair = '0;
+`else
+  rx_link receive (
+    .clk            (clk_rx),
+    .rst            (rst_rx),
+    .word_rx        (word_rx),
+    .delay_limit    (delay_limit),
+    .rx_pll_locked  (rx_pll_locked),
+    .train_request  (train_request),
+    .slip           (slip),
+    .delay_move     (delay_move),
+    .delay_load     (delay_load),
+    .rx_blocks      (rx_blocks),
+    .rx_valid       (rx_valid),
+    .aligned        (aligned),
+    .rx_not_aligned (rx_not_aligned),
+    .link_sync      (link_sync),
+    .state          (state),
+    .status_byte    (status_byte),
+    .retrain_start  (retrain_start),
+    .cause          (cause),
+    .crc_error      (crc_error),
+    .pair_status    (pair_status),
+    .run_min        (run_min),
+    .run_min_pair   (run_min_pair)
+  );
+
+  assign delay_direction = '0;
+`endif
 
   rx_clock_monitor monitor (
     .clk           (clk_lane),
@@ -195,6 +229,10 @@ module link_tb;
     .rx_cause         (cause),
     .rx_crc_error     (crc_error),
     .rx_pair_status   (pair_status),
+`ifndef RELEASE_2_0
+    .rx_run_min       (run_min),
+    .rx_run_min_pair  (run_min_pair),
+`endif
     .train_request    (train_request)
   );
 
@@ -236,6 +274,112 @@ module link_tb;
     if (retrain_start) retrains_seen++;
     if (crc_error) crc_errors_seen++;
     if (train_request) train_requests_seen++;
+  end
+
+  // TRAINING RECORD
+  // The states passed since retrain_start, the training time, and the sweep
+  // moves between the first delay load of a training and the second.
+  // Training time bound: turnaround, 128 positions, about 20 cycles between
+  // sweep and return, 127 return rounds, 7 bit-alignment rounds and word
+  // alignment, each at the parameters of the instance.
+  int STEP_CYCLES       = 0;
+  int TURNAROUND_CYCLES = 0;
+  int TRAINING_CYCLES   = 0;
+
+`ifndef RELEASE_2_0
+  initial begin
+    STEP_CYCLES       = receive.STEP_WAIT_CYCLES + 8 + receive.DWELL_WORDS;
+    TURNAROUND_CYCLES = receive.TURNAROUND_CYCLES;
+    TRAINING_CYCLES   = TURNAROUND_CYCLES + 128 * STEP_CYCLES + 20 + 127 * (receive.STEP_WAIT_CYCLES + 3)
+                        + 7 * (receive.SETTLE_CYCLES + 11) + 32;
+  end
+`endif
+  localparam int LEAD_CYCLES       = 50;     // position 0 watch and the channel pipeline
+
+  string   state_order = "";
+  logic [2:0] order_state = '0;
+  int      orders_right = 0;
+  int      orders_wrong = 0;
+  int      longest_training = 0;
+  realtime last_data_time = 0;
+  int      loads_seen = 0;
+  int      load_cycle = 0;
+  int      first_move_cycle = -1;
+  int      last_move_cycle = 0;
+  int      move_count [PAIRS];
+  int      sweeps_right = 0;
+  int      sweeps_wrong = 0;
+  int      shortest_lead = 1 << 30;
+
+  always @(posedge clk_lane)
+    if (line.word_is_data) last_data_time = $realtime;
+
+  always @(posedge clk_rx) begin
+    if (retrain_start) begin
+      state_order = "";
+      order_state = state;
+      loads_seen  = 0;
+    end
+    if (state != order_state) begin
+      state_order = {state_order, $sformatf("%0d", state)};
+      if (state == 3'd4 && rx_cycle - train_start_cycle > longest_training)
+        longest_training = rx_cycle - train_start_cycle;
+      if (state == 3'd5) begin
+        if (state_order == "21345") orders_right++;
+        else begin
+          orders_wrong++;
+          $display("note: training %0d passed states %s", retrains_seen, state_order);
+        end
+      end
+    end
+    order_state = state;
+
+`ifndef RELEASE_2_0
+    if (|delay_load) begin
+      loads_seen++;
+      if (loads_seen == 1) begin
+        load_cycle       = rx_cycle;
+        first_move_cycle = -1;
+        for (int k = 0; k < PAIRS; k++) move_count[k] = 0;
+      end else if (loads_seen == 2) begin : sweep_end
+        bit right;
+        right = first_move_cycle - load_cycle >= TURNAROUND_CYCLES + STEP_CYCLES
+                && first_move_cycle - load_cycle <= TURNAROUND_CYCLES + STEP_CYCLES + 4;
+        for (int k = 0; k < PAIRS; k++) if (move_count[k] != 127) right = 1'b0;
+        if (right) sweeps_right++;
+        else begin
+          sweeps_wrong++;
+          $display("note: sweep of training %0d: first move %0d cycles after the load, pair 0 moved %0d times",
+                   retrains_seen, first_move_cycle - load_cycle, move_count[0]);
+        end
+      end
+    end
+    if (|delay_move && loads_seen == 1) begin
+      if (first_move_cycle < 0) begin
+        first_move_cycle = rx_cycle;
+        if (int'(($realtime - last_data_time) / 12.8) < shortest_lead)
+          shortest_lead = int'(($realtime - last_data_time) / 12.8);
+      end else if (rx_cycle - last_move_cycle != STEP_CYCLES) begin
+        sweeps_wrong++;
+        $display("note: sweep of training %0d: moves %0d cycles apart", retrains_seen,
+                 rx_cycle - last_move_cycle);
+      end
+      last_move_cycle = rx_cycle;
+      for (int k = 0; k < PAIRS; k++) if (delay_move[k]) move_count[k]++;
+    end
+`endif
+  end
+
+  // TRANSMIT WATCH
+  // While a test sets watch_transmit, every transmit word must carry the
+  // blocks of the cycle before and the line device must see good frames.
+  bit           watch_transmit = 1'b0;
+  int           transmit_wrong = 0;
+  logic [131:0] tx_blocks_last;
+
+  always @(posedge clk_lane) begin
+    if (watch_transmit && word_tx[132:1] !== tx_blocks_last) transmit_wrong++;
+    tx_blocks_last = tx_blocks;
   end
 
   // UNKNOWN CONTROL OUTPUTS
@@ -377,7 +521,6 @@ module link_tb;
   localparam int TRAIN_LIMIT = 20000;
 
   int expected_slips [PAIRS];
-  int expected_steps [PAIRS];
   int expected_delay [PAIRS];
 
   // Host retrains, each followed by a check of every word delay and of clean data.
@@ -412,6 +555,231 @@ module link_tb;
           $sformatf("clean data after each of %0d host retrains %s", rounds, setting));
   endtask
 
+  // PHASE SWEEP
+  // Each configuration runs 16 host retrains. Pair k takes phase (k + t) % 16
+  // of the span in training t, so every pair meets all 16 phases. Release 2.0
+  // gives every pair phase t instead, because there one pair that cannot
+  // train stops the whole training and would hide the other phases.
+  bit sweep;
+
+  initial sweep = $test$plusargs("sweep");
+
+  localparam int SWEEP_LIMIT = 12000;
+
+  task automatic sweep_config(input string name, input int step, input int jitter, input int rise,
+                              input int fall, input int duty, input int first_phase, input int span,
+                              input bit middle, input bit one_crossing);
+    logic [31:0] value;
+    bit          reached;
+    int          starts_before;
+    int          low;
+    int          high;
+    int          point;
+    int          margin;
+    int          run_low [PAIRS];
+    int          run_high [PAIRS];
+    int          lowest;
+    int          run_pair;
+    int          run_value;
+    bit          run_right;
+    int          unreached = 0;
+    int          margin_failures = 0;
+    int          middle_failures = 0;
+    int          status_failures = 0;
+    int          run_failures = 0;
+    int          zone_failures = 0;
+    int          worst_margin = 1 << 30;
+    int          worst_pair = 0;
+    int          worst_phase = 0;
+    int          shortest_run = 1 << 30;
+
+    for (int t = 0; t < 16; t++) begin
+      starts_before = retrains_seen;
+      write_register(16'h0020, 32'h1);
+      for (int i = 0; i < 100 && retrains_seen == starts_before; i++) @(posedge clk_rx);
+
+      channel.step   = step;
+      channel.jitter = jitter;
+      channel.rise   = rise;
+      channel.fall   = fall;
+      channel.duty   = duty;
+      for (int k = 0; k < PAIRS; k++) begin
+        channel.skew[k]  = 0;
+`ifdef RELEASE_2_0
+        channel.phase[k] = first_phase + t * span / 16;
+`else
+        channel.phase[k] = first_phase + ((k + t) % 16) * span / 16;
+`endif
+        if (one_crossing && channel.zones_in_range(k) != 1) begin
+          zone_failures++;
+          $display("note: sweep %s: pair %0d phase %0d ps has %0d crossings in the delay range",
+                   name, k, channel.phase[k], channel.zones_in_range(k));
+        end
+`ifndef RELEASE_2_0
+        channel.predict_runs(k, run_low[k], run_high[k]);
+`endif
+      end
+
+      wait_link_state(5, SWEEP_LIMIT, reached);
+      if (!reached) begin
+        unreached++;
+        $display("note: sweep %s: training %0d (pair 0 at phase %0d ps) did not reach data mode",
+                 name, t, channel.phase[0]);
+        continue;
+      end
+
+      for (int k = 0; k < PAIRS; k++) begin
+        read_register(16'h0040 + 16'(4 * k), value);
+        if (value[6:0] != 7'(channel.delay[k])) status_failures++;
+        channel.eye_at(k, channel.delay[k], low, high);
+        point  = channel.point_now(k);
+        margin = point - low < high - point ? point - low : high - point;
+        if (margin < worst_margin) begin
+          worst_margin = margin;
+          worst_pair   = k;
+          worst_phase  = channel.phase[k];
+        end
+        if (margin < 410) begin
+          margin_failures++;
+          $display("note: sweep %s: pair %0d phase %0d ps: delay %0d, eye %0d to %0d ps, point %0d ps, margin %0d ps",
+                   name, k, channel.phase[k], channel.delay[k], low, high, point, margin);
+        end
+        if (middle && (2 * point - low - high > 4 * step || low + high - 2 * point > 4 * step)) begin
+          middle_failures++;
+          $display("note: sweep %s: pair %0d phase %0d ps: point %0d ps, eye middle %0d ps",
+                   name, k, channel.phase[k], point, (low + high) / 2);
+        end
+      end
+
+`ifndef RELEASE_2_0
+      read_register(16'h0024, value);
+      run_value = value[7:0];
+      run_pair  = value[12:8];
+      lowest    = 1 << 30;
+      for (int k = 0; k < PAIRS; k++) if (run_low[k] < lowest) lowest = run_low[k];
+      run_right = value[31:13] == '0 && run_pair < PAIRS && run_value >= lowest;
+      if (run_right) run_right = run_value >= run_low[run_pair] && run_value <= run_high[run_pair];
+      for (int k = 0; k < PAIRS; k++) if (run_value > run_high[k]) run_right = 1'b0;
+      if (run_value < shortest_run) shortest_run = run_value;
+      if (!run_right) begin
+        run_failures++;
+        $display("note: sweep %s: LINK_RUN_MIN 0x%08h, pair %0d predicted %0d to %0d, shortest predicted %0d",
+                 name, value, run_pair, run_pair < PAIRS ? run_low[run_pair] : -1,
+                 run_pair < PAIRS ? run_high[run_pair] : -1, lowest);
+      end
+`endif
+    end
+
+    $display("note: sweep %s: %0d pair phases, %0d not in data mode, %0d under 410 ps, worst margin %0d ps (pair %0d, phase %0d ps), shortest LINK_RUN_MIN %0d",
+             name, 16 * PAIRS, unreached * PAIRS, margin_failures, worst_margin, worst_pair, worst_phase,
+             shortest_run);
+    check(unreached == 0, $sformatf("sweep %s: data mode after each of 16 trainings", name));
+    check(margin_failures == 0 && unreached == 0,
+          $sformatf("sweep %s: every pair at every phase samples at least 410 ps inside its eye (worst %0d ps)",
+                    name, worst_margin));
+    check(status_failures == 0, $sformatf("sweep %s: PAIR_STATUS delay steps equal the delay in the channel", name));
+    if (middle)
+      check(middle_failures == 0 && unreached == 0,
+            $sformatf("sweep %s: every pair ends within two steps of the middle of its eye", name));
+    if (one_crossing)
+      check(zone_failures == 0, $sformatf("sweep %s: every pair and phase has one crossing in the delay range", name));
+`ifndef RELEASE_2_0
+    check(run_failures == 0 && unreached == 0,
+          $sformatf("sweep %s: LINK_RUN_MIN gives a run and pair that the channel predicts", name));
+`endif
+  endtask
+
+  // STUCK PAIR
+  // how: 0 or 1 constant, 2 noise only. Training must restart without end,
+  // while transmit runs on.
+  task automatic stuck_pair(input int how, input string name);
+    logic [31:0] value;
+    logic [31:0] retrains_before;
+    bit          reached;
+    int          starts_before;
+    int          checks_before;
+    int          errors_before;
+
+    read_register(16'h0014, retrains_before);
+    starts_before         = retrains_seen;
+    checks_before  = line.crc_checks;
+    errors_before  = line.crc_errors + line.sync_errors;
+    transmit_wrong = 0;
+    watch_transmit = 1'b1;
+    clean          = 1'b0;
+    channel.stuck[7] = how;
+    write_register(16'h0020, 32'h1);
+    lane_cycles(40000);
+
+    read_register(16'h0014, value);
+    check(retrains_seen - starts_before >= 4,
+          $sformatf("pair %s: training starts again and again (%0d starts)", name, retrains_seen - starts_before));
+    check(value - retrains_before == 32'(retrains_seen - starts_before),
+          $sformatf("pair %s: LINK_RETRAINS counts every start", name));
+    read_register(16'h001C, value);
+    check(value == 32'h10, $sformatf("pair %s: LINK_CAUSE keeps the cause of the first start", name));
+    check(transmit_wrong == 0 && line.crc_checks - checks_before > 1200
+          && line.crc_errors + line.sync_errors == errors_before,
+          $sformatf("pair %s: the transmit word and link frame carry on", name));
+    watch_transmit = 1'b0;
+
+    channel.stuck[7] = -1;
+    wait_link_state(5, SWEEP_LIMIT, reached);
+    check(reached, $sformatf("pair %s: the link reaches data mode with no host action once the pair recovers", name));
+    clean = 1'b1;
+  endtask
+
+  task automatic sweep_scenario();
+    bit reached;
+
+    // Clean power-up training, which both centring methods complete
+    channel.jitter = 0;
+    for (int k = 0; k < PAIRS; k++) channel.skew[k] = 0;
+    line.turnaround_words = 256;
+    lane_cycles(10);
+    rst_lane = 1'b0;
+    wait_link_state(5, TRAIN_LIMIT, reached);
+    clean = 1'b0;
+
+    // The assumed eye, the eye of 1.5 ns, and both steps. The model's eye is
+    // ui - 2 * jitter minus the distance between the rise and fall crossings
+    // and the duty-cycle error, 0.929 ns or 1.499 ns in every case with jitter.
+    sweep_config("eye 0.93 ns, 25 ps",                  25, 450,   0,   0,   0,    0, 1829, 1'b1, 1'b0);
+    sweep_config("eye 0.93 ns, 20 ps",                  20, 450,   0,   0,   0,    0, 1829, 1'b0, 1'b0);
+    sweep_config("eye 1.5 ns, 25 ps",                   25, 165,   0,   0,   0,    0, 1829, 1'b0, 1'b0);
+    sweep_config("eye 1.5 ns, 20 ps",                   20, 165,   0,   0,   0,    0, 1829, 1'b0, 1'b0);
+    sweep_config("eye 0.93 ns, rise 2 steps after fall, 25 ps", 25, 425, 25, -25, 0, 0, 1829, 1'b0, 1'b0);
+    sweep_config("eye 0.93 ns, duty-cycle error 100 ps, 25 ps", 25, 400, 0, 0, 100,  0, 1829, 1'b0, 1'b0);
+    sweep_config("clean, rise 2 steps after fall, 25 ps",     25,   0, 25, -25, 0,    0, 1829, 1'b0, 1'b0);
+    sweep_config("clean, rise 2 steps after fall, 20 ps",     20,   0, 20, -20, 0,    0, 1829, 1'b0, 1'b0);
+    sweep_config("clean, duty-cycle error 50 ps, 25 ps",      25,   0,  0,   0, 50,   0, 1829, 1'b0, 1'b0);
+    sweep_config("clean, one crossing in range, 25 ps",       25,   0, 25, -25, 0, 1360,  450, 1'b0, 1'b1);
+
+`ifndef RELEASE_2_0
+    clean = 1'b1;
+    stuck_pair(0, "stuck at 0");
+    stuck_pair(1, "stuck at 1");
+    stuck_pair(2, "with noise only");
+    training_checks();
+`endif
+    check(acks == requests, "every register request gets exactly one acknowledge");
+  endtask
+
+  // Checks of every training seen so far.
+  task automatic training_checks();
+    check(orders_wrong == 0 && orders_right > 0,
+          $sformatf("every training passes states 2, 1, 3, 4 and 5 in that order (%0d trainings)", orders_right));
+    check(longest_training > 0 && longest_training <= TRAINING_CYCLES,
+          $sformatf("every training ends word alignment within %0d cycles (longest %0d)",
+                    TRAINING_CYCLES, longest_training));
+    check(sweeps_wrong == 0 && sweeps_right > 0,
+          $sformatf("every sweep waits the turnaround, then moves each pair 127 times, %0d cycles apart (%0d sweeps)",
+                    STEP_CYCLES, sweeps_right));
+    check(shortest_lead >= LEAD_CYCLES,
+          $sformatf("the line device sends training at least %0d cycles before the first move (shortest %0d)",
+                    LEAD_CYCLES, shortest_lead));
+  endtask
+
   // SCENARIO
   initial begin
     logic [31:0] value;
@@ -423,22 +791,27 @@ module link_tb;
     int          max_skew;
     bit          pairs_right;
 
-    // Channel: skew 0 to 3 words, any boundary offset, eye edges in
-    // reach except pair 3 (CFLAG at the top) and pair 18 (no effect at all)
+    // Channel: the assumed eye at 25 ps steps, skew 0 to 3 words and any
+    // boundary offset. Every phase from 100 to 1250 ps leaves exactly one
+    // whole eye in the delay range, one bit starts_before the nominal one, so every
+    // pair trains there and the word delays follow the skews alone.
     max_skew = 0;
     for (int k = 0; k < PAIRS; k++) begin
-      channel.skew[k]     = k == 0 ? 0 : k == 1 ? 3 : $urandom_range(0, 3);
-      channel.offset[k]   = k == 2 ? 0 : $urandom_range(0, 6);
-      channel.eye_edge[k] = k == 4 ? 1 : $urandom_range(6, 110);
+      channel.skew[k]   = k == 0 ? 0 : k == 1 ? 3 : $urandom_range(0, 3);
+      channel.offset[k] = k == 2 ? 0 : k == 3 ? 6 : $urandom_range(0, 6);
+      channel.phase[k]  = k == 4 ? 100 : k == 5 ? 1250 : $urandom_range(100, 1250);
       if (channel.skew[k] > max_skew) max_skew = channel.skew[k];
     end
-    channel.eye_edge[3]  = 1 << 20;
-    channel.eye_edge[18] = 1 << 20;
-    channel.has_limit[18] = 1'b0;
     for (int k = 0; k < PAIRS; k++) begin
-      expected_slips[k] = (7 - channel.offset[k]) % 7;
-      expected_steps[k] = k == 3 ? 127 / 2 : k == 18 ? 128 / 2 : channel.eye_edge[k] / 2;
+      expected_slips[k] = (7 - (channel.offset[k] + 1) % 7) % 7;
       expected_delay[k] = max_skew - channel.skew[k];
+    end
+
+    if (sweep) begin
+      sweep_scenario();
+      $display("link_tb: %0d passed, %0d failed", passed, failed);
+      if (failed != 0) $fatal(1, "link_tb failed");
+      $finish;
     end
 
     lane_cycles(10);
@@ -461,19 +834,22 @@ module link_tb;
 
     pairs_right = 1'b1;
     for (int k = 0; k < PAIRS; k++) begin
+      int low;
+      int high;
+      int point;
       read_register(16'h0040 + 16'(4 * k), value);
-      if (value[6:0] != 7'(expected_steps[k]) || value[10:8] != 3'(expected_slips[k])
-          || value[14:12] != 3'(expected_delay[k])) begin
+      channel.eye_at(k, channel.delay[k], low, high);
+      point = channel.point_now(k);
+      if (value[6:0] != 7'(channel.delay[k]) || value[10:8] != 3'(expected_slips[k])
+          || value[14:12] != 3'(expected_delay[k]) || channel.bits_back(k) != 1
+          || point - low < 410 || high - point < 410 || 2 * point - low - high > 2 * 2 * 25
+          || low + high - 2 * point > 2 * 2 * 25) begin
         pairs_right = 1'b0;
-        $display("pair %0d: PAIR_STATUS 0x%08h, expected steps %0d slips %0d word delay %0d",
-                 k, value, expected_steps[k], expected_slips[k], expected_delay[k]);
-      end
-      if (channel.delay[k] != expected_steps[k]) begin
-        pairs_right = 1'b0;
-        $display("pair %0d: channel delay %0d, expected %0d", k, channel.delay[k], expected_steps[k]);
+        $display("pair %0d: PAIR_STATUS 0x%08h, delay %0d, eye %0d to %0d ps, point %0d ps, expected slips %0d word delay %0d",
+                 k, value, channel.delay[k], low, high, point, expected_slips[k], expected_delay[k]);
       end
     end
-    check(pairs_right, "PAIR_STATUS shows each pair's delay steps, slips and word delay");
+    check(pairs_right, "PAIR_STATUS shows each pair's delay steps, slips and word delay, within two steps of the eye's middle");
 
     // Clean data
     matched_before = matched;
@@ -552,6 +928,7 @@ module link_tb;
     // Repeated host requests at scattered times, so that word alignment starts
     // at every point of the training period, first with every skew from 0 to 3
     // words present and then with only 0 and 3
+    line.turnaround_random = 1'b1;
     retrain_rounds(12, "with skews 0 to 3");
     clean = 1'b0;
     @(posedge clk_rx);
@@ -563,6 +940,7 @@ module link_tb;
     wait_link_state(5, TRAIN_LIMIT, reached);
     clean = 1'b1;
     retrain_rounds(8, "with skews 0 and 3 only");
+    line.turnaround_random = 1'b0;
 
     // No sync after training
     retrains_before = retrains_seen;
@@ -570,7 +948,7 @@ module link_tb;
     write_register(16'h0020, 32'h1);
     wait_link_state(4, TRAIN_LIMIT, reached);
     lane_cycles(250 * LINK_FRAME);
-    check(reached && retrains_seen == retrains_before + 1, "no retrain before 256 link frames without sync");
+    check(reached && retrains_seen == retrains_before + 1, "no retrain starts_before 256 link frames without sync");
     lane_cycles(10 * LINK_FRAME);
     check(retrains_seen == retrains_before + 2, "retrain after 256 link frames without sync");
     hold_training = 1'b0;
@@ -618,7 +996,7 @@ module link_tb;
     lane_cycles(200);
     rx_running = 1'b1;
     lane_cycles(60);
-    check(rx_clock_lost, "receive clock still lost before 64 cycles of activity");
+    check(rx_clock_lost, "receive clock still lost starts_before 64 cycles of activity");
     lane_cycles(12);
     check(!rx_clock_lost, "receive clock released after 64 cycles of activity");
     wait_link_state(5, TRAIN_LIMIT, reached);
@@ -668,6 +1046,9 @@ module link_tb;
           "LINK_STATUS shows locks, alignment, sync and data state");
     check(acks == requests, "every register request gets exactly one acknowledge");
     if (four_state) check(unknown_outputs == 0, "no unknown control output after reset");
+`ifndef RELEASE_2_0
+    training_checks();
+`endif
 
     $display("link_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "link_tb failed");
@@ -675,7 +1056,7 @@ module link_tb;
   end
 
   initial begin
-    #50ms;
+    #100ms;
     $display("FAIL link_tb time-out");
     $fatal(1, "time-out");
   end
