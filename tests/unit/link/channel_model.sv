@@ -70,7 +70,7 @@ module channel_model #(
   // SAMPLER
   // Reads the stream at time t, where bit i of the stream occupies
   // [i * ui, (i + 1) * ui). Only boundaries near t can have been crossed.
-  function automatic void sample_at(input logic [27:0] stream, input int t,
+  task automatic sample_at(input logic [27:0] stream, input int t,
                                     output logic value, output bit noisy);
     int nominal;
     int crossing;
@@ -82,11 +82,11 @@ module channel_model #(
       if (t >= crossing) value = stream[i];
       if (stream[i] != stream[i - 1] && t > crossing - jitter && t < crossing + jitter) noisy = 1'b1;
     end
-  endfunction
+  endtask
 
   // Samples one word of a pair at a delay. The nominal word is bits 14 to 20
   // of the stream, and odd_first says whether its first bit is an odd bit.
-  function automatic void sample_word(input int k, input int at_delay, input logic [27:0] stream,
+  task automatic sample_word(input int k, input int at_delay, input logic [27:0] stream,
                                       input bit odd_first, output logic [6:0] word,
                                       output logic [6:0] noisy);
     int   t;
@@ -98,7 +98,7 @@ module channel_model #(
       word[j]  = value;
       noisy[j] = random;
     end
-  endfunction
+  endtask
 
   // EYE
   // Error-free region around the sampling point of pair k at a delay, in
@@ -106,7 +106,7 @@ module channel_model #(
   // jitter of a crossing of either kind. Between the crossings of one
   // boundary the pattern is wrong, so such a point gets an empty region
   // (high below low) around it.
-  function automatic void eye_at(input int k, input int at_delay, output int low, output int high);
+  task automatic eye_at(input int k, input int at_delay, output int low, output int high);
     int point;
     int shift;
     int crossing;
@@ -129,7 +129,7 @@ module channel_model #(
         if (below * ui + crossing + jitter - shift > low) low = below * ui + crossing + jitter - shift;
         if ((below + 1) * ui + crossing - jitter - shift < high) high = (below + 1) * ui + crossing - jitter - shift;
       end
-  endfunction
+  endtask
 
   function automatic int floor_div(input int a, input int b);
     return a >= 0 ? a / b : -((-a + b - 1) / b);
@@ -157,7 +157,7 @@ module channel_model #(
     return ((index % 8) + 8) % 8 == 7 ? TRAIN_MARK : TRAIN_WORD;
   endfunction
 
-  function automatic void predict_runs(input int k, output int run_low, output int run_high);
+  task automatic predict_runs(input int k, output int run_low, output int run_high);
     logic [6:0]  words  [DELAY_MAX+1][2][8];
     logic [6:0]  noise  [DELAY_MAX+1][2][8];
     bit          stable [DELAY_MAX+1][2];
@@ -209,11 +209,11 @@ module channel_model #(
         if (best_low < run_low) run_low = best_low;
         if (best_high > run_high) run_high = best_high;
       end
-  endfunction
+  endtask
 
   // Crossing zones of pair k between positions 1 and DELAY_MAX - 1: one
   // fewer than the error-free regions that the sweep passes through.
-  function automatic int zones_in_range(input int k);
+  task automatic zones_in_range(input int k, output int zones);
     int low;
     int high;
     int point;
@@ -229,14 +229,14 @@ module channel_model #(
         last_low = low;
       end
     end
-    return regions - 1;
-  endfunction
+    zones = regions - 1;
+  endtask
 
   // CHANNEL
   logic [132:0]     word_next;
   logic [PAIRS-1:0] limit_next;
 
-  function automatic void advance_pair(input int k);
+  task automatic advance_pair(input int k);
     logic [27:0] stream;
     logic [6:0]  fresh;
     logic [6:0]  fresh_noise;
@@ -267,7 +267,7 @@ module channel_model #(
     if (slip_due[k] > 0) word_next[7*k +: 7] = 7'($urandom());
     else word_next[7*k +: 7] = pair_words[7 - offset[k] +: 7];
     limit_next[k] = delay[k] >= DELAY_MAX;
-  endfunction
+  endtask
 
   always @(posedge clk) begin
     parity = !parity;

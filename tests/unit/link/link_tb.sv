@@ -576,6 +576,7 @@ module link_tb;
     int          high;
     int          point;
     int          margin;
+    int          zones;
     int          run_low [PAIRS];
     int          run_high [PAIRS];
     int          lowest;
@@ -603,17 +604,18 @@ module link_tb;
       channel.rise   = rise;
       channel.fall   = fall;
       channel.duty   = duty;
-      for (int k = 0; k < PAIRS; k++) begin
+      for (int k = 0; k < channel.pair_count; k++) begin
         channel.skew[k]  = 0;
 `ifdef RELEASE_2_0
         channel.phase[k] = first_phase + t * span / 16;
 `else
         channel.phase[k] = first_phase + ((k + t) % 16) * span / 16;
 `endif
-        if (one_crossing && channel.zones_in_range(k) != 1) begin
+        channel.zones_in_range(k, zones);
+        if (one_crossing && zones != 1) begin
           zone_failures++;
           $display("note: sweep %s: pair %0d phase %0d ps has %0d crossings in the delay range",
-                   name, k, channel.phase[k], channel.zones_in_range(k));
+                   name, k, channel.phase[k], zones);
         end
 `ifndef RELEASE_2_0
         channel.predict_runs(k, run_low[k], run_high[k]);
@@ -628,7 +630,7 @@ module link_tb;
         continue;
       end
 
-      for (int k = 0; k < PAIRS; k++) begin
+      for (int k = 0; k < channel.pair_count; k++) begin
         read_register(16'h0040 + 16'(4 * k), value);
         if (value[6:0] != 7'(channel.delay[k])) status_failures++;
         channel.eye_at(k, channel.delay[k], low, high);
@@ -659,7 +661,10 @@ module link_tb;
       for (int k = 0; k < PAIRS; k++) if (run_low[k] < lowest) lowest = run_low[k];
       run_right = value[31:13] == '0 && run_pair < PAIRS && run_value >= lowest;
       if (run_right) run_right = run_value >= run_low[run_pair] && run_value <= run_high[run_pair];
-      for (int k = 0; k < PAIRS; k++) if (run_value > run_high[k]) run_right = 1'b0;
+      for (int k = 0; k < PAIRS; k++) begin
+        if (run_value > run_high[k]) run_right = 1'b0;
+        if (k < run_pair && run_low[k] == run_value && run_high[k] == run_value) run_right = 1'b0;
+      end
       if (run_value < shortest_run) shortest_run = run_value;
       if (!run_right) begin
         run_failures++;
@@ -833,7 +838,7 @@ module link_tb;
     check(value == 0, "first training after reset shows no cause");
 
     pairs_right = 1'b1;
-    for (int k = 0; k < PAIRS; k++) begin
+    for (int k = 0; k < channel.pair_count; k++) begin
       int low;
       int high;
       int point;

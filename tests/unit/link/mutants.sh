@@ -1,16 +1,17 @@
 #!/bin/sh
 # Runs link_tb on copies of the link RTL and testbench, each with one planted
-# fault from mutants.txt, and fails if any copy passes. Names given as
-# arguments pick single faults.
+# fault from mutants.txt, and fails if any copy passes. A copy that passes
+# the loop test is also run through the phase sweep (+sweep). Names given as
+# arguments pick single faults, and JOBS copies run at a time.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build="$root/build/link/mutants"
+jobs=${JOBS:-6}
 mkdir -p "$build"
 
-missed=0
-while IFS='|' read -r name file edit; do
-  if [ $# -gt 0 ] && ! echo " $* " | grep -q " $name "; then continue; fi
+run_one() {
+  name=$1 file=$2 edit=$3
   work="$build/$name"
   rm -rf "$work"
   mkdir -p "$work/rtl"
@@ -21,23 +22,43 @@ while IFS='|' read -r name file edit; do
   [ -f "$original" ] || original="$here/$file"
   sed -i "$edit" "$work/rtl/$file"
   if cmp -s "$original" "$work/rtl/$file"; then
-    echo "MISSED $name: the edit does not apply"
-    missed=$((missed + 1))
-    continue
+    echo "MISSED $name: the edit does not apply" > "$work/verdict"
+    return
   fi
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 0 --top-module link_tb \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module link_tb \
     --Mdir "$work/obj" -o link_tb \
     "$root/rtl/lane_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/pulse_cross.sv" \
     "$work"/rtl/*.sv > "$work/build.log" 2>&1
   "$work/obj/link_tb" > "$work/run.log" 2>&1
-  failures=$(grep -c '^FAIL' "$work/run.log")
-  if [ "$failures" -gt 0 ]; then
-    echo "caught $name: $(grep -m1 '^FAIL' "$work/run.log")"
+  if ! grep -q '^FAIL' "$work/run.log"; then
+    "$work/obj/link_tb" +sweep >> "$work/run.log" 2>&1
+  fi
+  if grep -q '^FAIL' "$work/run.log"; then
+    echo "caught $name: $(grep -m1 '^FAIL' "$work/run.log")" > "$work/verdict"
   else
-    echo "MISSED $name"
-    missed=$((missed + 1))
+    echo "MISSED $name" > "$work/verdict"
+  fi
+}
+
+names=""
+running=0
+while IFS='|' read -r name file edit; do
+  if [ $# -gt 0 ] && ! echo " $* " | grep -q " $name "; then continue; fi
+  names="$names $name"
+  run_one "$name" "$file" "$edit" &
+  running=$((running + 1))
+  if [ "$running" -ge "$jobs" ]; then
+    wait
+    running=0
   fi
 done < "$here/mutants.txt"
+wait
+
+missed=0
+for name in $names; do
+  cat "$build/$name/verdict"
+  if grep -q '^MISSED' "$build/$name/verdict"; then missed=$((missed + 1)); fi
+done
 
 echo "$missed mutants missed"
 [ "$missed" -eq 0 ]
