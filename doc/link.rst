@@ -583,12 +583,85 @@ At 20 ps the range of 2.54 ns is short of 2.76 ns, and about 12% of the phases o
 Verification
 ------------
 
-``make -C tests/unit/link`` lints the four top modules with ``verilator --lint-only -Wall`` and runs ``link_tb`` in Verilator. The testbench joins ``tx_link`` to ``rx_link`` through two models and runs ``link_status`` and ``rx_clock_monitor`` beside them. The line device model reads the transmit link frame with its own bit-serial CRC, sends training while RX_NOT_ALIGNED is set and loops the transmit words back from the start of the link frame after two frames with the bit clear. The channel model gives each pair a word skew of 0 to 3 words, a word-boundary offset that moves one bit a fixed time after each slip pulse (with noise words in between), and a delay with an eye edge at a chosen step. Pair 3 has a CFLAG at step 127, pair 18 a delay with no effect at all, and pair 4 an edge at the first step. ``clk_rx`` has the lane period at a fixed phase offset and can be stopped.
+``make -C tests/unit/link`` lints the four top modules with ``verilator --lint-only -Wall``, builds ``link_tb`` once in Verilator and runs it twice, as the loop test and as the phase sweep (``+sweep``). Both runs take about 45 s with the build. The testbench joins ``tx_link`` to ``rx_link`` through two models and runs ``link_status`` and ``rx_clock_monitor`` beside them. ``clk_rx`` has the lane period at a fixed phase offset and can be stopped.
 
-The testbench checks the training result of every pair, clean block transfer, the transmit link frame, idle blocks while the role is held, bad 66b headers passing with no retrain, a slipped pair giving exactly eight CRC errors and a retrain, three and four bad sync patterns, host requests (20 of them, checking every word delay after each), no sync for 256 frames, lock loss with and without a receive reset, a stopped receive clock, a receive reset alone, the counters and the register map, including an access in the first cycle after the lane reset.
+The line device model reads the transmit link frame with its own bit-serial CRC. It turns from data to training a set number of words after the last word of the first link frame whose status byte has RX_NOT_ALIGNED set, and loops the transmit words back from the start of the link frame after two frames with the bit clear. The number is 256, the bound of the specification, except in the host retrain rounds of the loop test, which draw it from 1 to 256.
 
-``make -C tests/unit/link four_state`` runs the same testbench in Icarus, where it also checks that no control output of the four units is unknown after reset. It takes about seven minutes, so it is not part of the default target.
+The channel model samples each pair's bit stream, so the eye and its edges come from the bits that are sent. A sample of bit *n* is taken at *n* UI + phase - delay x step. A crossing of the line lies at the bit boundary plus ``rise`` or ``fall``, by the kind of the transition, and a sample within ``jitter`` of a crossing that takes place reads a random bit. A sample between the rise and fall crossings of one boundary reads a wrong but repeatable pattern (T as 1111100). The model's error-free eye is therefore UI - 2 x ``jitter``, less the distance between the rise and fall crossings and the duty-cycle error.
 
-``tests/unit/link/mutants.sh`` plants each fault of ``mutants.txt`` in a copy of the RTL and fails if any copy passes ``link_tb``. ``make -C tests/unit/link ooc`` synthesizes each top module alone and places and routes it out of context at 104 MHz.
+.. list-table:: Channel model settings
+   :header-rows: 1
 
-The unit tests do not use the IDDR71B and DELAYF models, the two clocks do not drift against each other, and the line device is a model written here rather than the pin-level model of the top-level testbench.
+   * - Setting
+     - Meaning
+   * - ``ui``, ``step``
+     - 1,829 ps, and 25 or 20 ps per delay step
+   * - ``jitter``
+     - half the closed region around each crossing, 0 for a clean link
+   * - ``rise``, ``fall``
+     - offset of rising and falling crossings from the bit boundary
+   * - ``duty``
+     - odd bits are sampled this much later (duty-cycle error of the sampling clock)
+   * - ``phase[k]``
+     - sampling point of pair *k* at delay 0 (board phase)
+   * - ``skew[k]``, ``offset[k]``
+     - word skew, 0 to 3 words, and word boundary, which moves one bit a fixed time after a slip pulse with noise words in between
+   * - ``stuck[k]``
+     - pair stuck at 0 or 1, or noise only
+
+The delay line runs from 0 to 127, raises CFLAG at 127 and follows ``DIRECTION`` for the training of release 2.0. The model gives the error-free region around any sampling point and, for a pair about to be swept, the shortest and longest longest-run that the sweep can find. The two differ where a stored word read in the closed region can match by chance, and where the model cannot know which word of the period the sequencer stores.
+
+The loop test uses the assumed eye (jitter 450 ps, eye 0.929 ns) at 25 ps and board phases of 100 to 1,250 ps, which put exactly one whole eye in the delay range. It checks the training result of every pair (delay steps, slips and word delay, and a sampling point within two steps of the eye's middle and at least 0.41 ns from both edges), clean block transfer, the transmit link frame, idle blocks while the role is held, bad 66b headers passing with no retrain, a slipped pair giving exactly eight CRC errors and a retrain, three and four bad sync patterns, host requests (20 of them, checking every word delay after each), no sync for 256 frames, lock loss with and without a receive reset, a stopped receive clock, a receive reset alone, the counters and the register map, including an access in the first cycle after the lane reset. Every training of both runs is also checked for:
+
+- the states 2, 1, 3, 4 and 5 in that order after ``retrain_start``,
+- word alignment done within the training time bound at the instance's parameters,
+- 127 ``delay_move`` pulses on every pair, one position apart, the first one the turnaround wait and one position after the ``delay_load``,
+- the line device's last data word leaving it at least 50 cycles before the first move, so that position 0 is judged on training words.
+
+The phase sweep runs 16 host retrains in each configuration below. In retrain *t* pair *k* takes phase (*k* + *t*) mod 16 of the span, so every pair meets all 16 phases. For every pair and phase it checks data mode, the final sampling point at least 0.41 ns from both edges of the model's eye (section "Receive budget"), the delay steps of PAIR_STATUS, and LINK_RUN_MIN against the runs that the model predicts, including the lowest pair on a tie. With the assumed eye at 25 ps it also checks that every pair ends within two steps of the eye's middle. In the last configuration the phases are chosen so that only one crossing lies inside the delay range, and the testbench checks that it does.
+
+.. list-table:: Phase sweep configurations
+   :header-rows: 1
+
+   * - Configuration
+     - Step
+     - Model's eye
+     - Phases
+   * - eye 0.93 ns
+     - 25 ps and 20 ps
+     - 0.929 ns
+     - 0 to 1,829 ps
+   * - eye 1.5 ns
+     - 25 ps and 20 ps
+     - 1.499 ns
+     - 0 to 1,829 ps
+   * - eye 0.93 ns, rise 50 ps after fall
+     - 25 ps
+     - 0.929 ns
+     - 0 to 1,829 ps
+   * - eye 0.93 ns, duty-cycle error 100 ps
+     - 25 ps
+     - 0.929 ns
+     - 0 to 1,829 ps
+   * - clean, rise two steps after fall
+     - 25 ps and 20 ps
+     - UI less two steps
+     - 0 to 1,829 ps
+   * - clean, duty-cycle error 50 ps
+     - 25 ps
+     - 1.779 ns
+     - 0 to 1,829 ps
+   * - clean, rise two steps after fall, one crossing in range
+     - 25 ps
+     - 1.779 ns
+     - 1,360 to 1,782 ps
+
+After the sweep, pair 7 is held at 0, then at 1, then sent noise only, for 40,000 cycles each. The training must start again at least four times with no host action, LINK_RETRAINS must count every start, LINK_CAUSE must keep the cause of the first, and every transmit word must carry the blocks of the cycle before with good link frames. Once the pair recovers the link must reach data mode by itself.
+
+``make -C tests/unit/link sweep_2_0`` runs the same sweep on the training of release 2.0, taken from commit 0b56efd into the build folder and built with ``RELEASE_2_0`` defined, which connects ``delay_direction`` and leaves out LINK_RUN_MIN. There every pair takes phase *t* in retrain *t*, because one pair that cannot train stops the whole training. It is expected to fail, and it is not part of the default target. The record of both sweeps is ``runs/link_sweep.md``.
+
+``make -C tests/unit/link four_state`` runs the loop test in Icarus, where it also checks that no control output of the four units is unknown after reset. It takes about TBD minutes, so it is not part of the default target.
+
+``tests/unit/link/mutants.sh`` plants each fault of ``mutants.txt`` in a copy of the RTL and fails if any copy passes ``link_tb``. A copy that passes the loop test also runs the phase sweep. ``make -C tests/unit/link ooc`` synthesizes each top module alone and places and routes it out of context at 104 MHz.
+
+The unit tests do not use the IDDR71B and DELAYF models, the two clocks do not drift against each other, the jitter is a closed region of fixed width rather than a distribution, and the line device is a model written here rather than the pin-level model of the top-level testbench.

@@ -556,8 +556,8 @@ module link_tb;
   endtask
 
   // PHASE SWEEP
-  // Each configuration runs 16 host retrains. Pair k takes phase (k + t) % 16
-  // of the span in training t, so every pair meets all 16 phases. Release 2.0
+  // Each configuration runs one host retrain per phase. Pair k takes phase
+  // (k + t) % phases of the span in training t, so every pair meets them all. Release 2.0
   // gives every pair phase t instead, because there one pair that cannot
   // train stops the whole training and would hide the other phases.
   bit sweep;
@@ -568,7 +568,7 @@ module link_tb;
 
   task automatic sweep_config(input string name, input int step, input int jitter, input int rise,
                               input int fall, input int duty, input int first_phase, input int span,
-                              input bit middle, input bit one_crossing);
+                              input bit middle, input bit one_crossing, input int phases = 16);
     logic [31:0] value;
     bit          reached;
     int          starts_before;
@@ -594,7 +594,7 @@ module link_tb;
     int          worst_phase = 0;
     int          shortest_run = 1 << 30;
 
-    for (int t = 0; t < 16; t++) begin
+    for (int t = 0; t < phases; t++) begin
       starts_before = retrains_seen;
       write_register(16'h0020, 32'h1);
       for (int i = 0; i < 100 && retrains_seen == starts_before; i++) @(posedge clk_rx);
@@ -607,9 +607,9 @@ module link_tb;
       for (int k = 0; k < channel.pair_count; k++) begin
         channel.skew[k]  = 0;
 `ifdef RELEASE_2_0
-        channel.phase[k] = first_phase + t * span / 16;
+        channel.phase[k] = first_phase + t * span / phases;
 `else
-        channel.phase[k] = first_phase + ((k + t) % 16) * span / 16;
+        channel.phase[k] = first_phase + ((k + t) % phases) * span / phases;
 `endif
         channel.zones_in_range(k, zones);
         if (one_crossing && zones != 1) begin
@@ -675,10 +675,12 @@ module link_tb;
 `endif
     end
 
-    $display("note: sweep %s: %0d pair phases, %0d not in data mode, %0d under 410 ps, worst margin %0d ps (pair %0d, phase %0d ps), shortest LINK_RUN_MIN %0d",
-             name, 16 * PAIRS, unreached * PAIRS, margin_failures, worst_margin, worst_pair, worst_phase,
-             shortest_run);
-    check(unreached == 0, $sformatf("sweep %s: data mode after each of 16 trainings", name));
+    $display("note: sweep %s: %0d pair phases, %0d not in data mode, %0d under 410 ps, worst margin %0d ps (pair %0d, phase %0d ps)",
+             name, phases * PAIRS, unreached * PAIRS, margin_failures, worst_margin, worst_pair, worst_phase);
+`ifndef RELEASE_2_0
+    $display("note: sweep %s: shortest LINK_RUN_MIN %0d", name, shortest_run);
+`endif
+    check(unreached == 0, $sformatf("sweep %s: data mode after each of %0d trainings", name, phases));
     check(margin_failures == 0 && unreached == 0,
           $sformatf("sweep %s: every pair at every phase samples at least 410 ps inside its eye (worst %0d ps)",
                     name, worst_margin));
@@ -751,6 +753,9 @@ module link_tb;
     // and the duty-cycle error, 0.929 ns or 1.499 ns in every case with jitter.
     sweep_config("eye 0.93 ns, 25 ps",                  25, 450,   0,   0,   0,    0, 1829, 1'b1, 1'b0);
     sweep_config("eye 0.93 ns, 20 ps",                  20, 450,   0,   0,   0,    0, 1829, 1'b0, 1'b0);
+    // At 20 ps the phases from 1,162 to 1,398 ps hold no whole eye between
+    // positions 1 and 127, so the longest run is cut, and they get 32 phases.
+    sweep_config("eye 0.93 ns, 20 ps, no whole eye in range", 20, 450, 0, 0, 0, 1162, 236, 1'b0, 1'b0, 32);
     sweep_config("eye 1.5 ns, 25 ps",                   25, 165,   0,   0,   0,    0, 1829, 1'b0, 1'b0);
     sweep_config("eye 1.5 ns, 20 ps",                   20, 165,   0,   0,   0,    0, 1829, 1'b0, 1'b0);
     sweep_config("eye 0.93 ns, rise 2 steps after fall, 25 ps", 25, 425, 25, -25, 0, 0, 1829, 1'b0, 1'b0);
