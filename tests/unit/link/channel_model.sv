@@ -152,12 +152,15 @@ module channel_model #(
   // of its first bit, are not known here, so every choice is tried. A stored
   // word read in the closed region before a run may match by chance, which
   // can lengthen that run by one position. CFLAG rises as the delay reaches
-  // its limit, so the last position is a real delay and can be good.
+  // its limit, so the last position is a real delay and can be good. The
+  // chosen delays of these runs are marked in choices, which holds every
+  // possible choice only when no sample is noisy.
   function automatic logic [6:0] period_word(input int index);
     return ((index % 8) + 8) % 8 == 7 ? TRAIN_MARK : TRAIN_WORD;
   endfunction
 
-  task automatic predict_runs(input int k, output int run_low, output int run_high);
+  task automatic predict_runs(input int k, output int run_low, output int run_high,
+                              output logic [DELAY_MAX:0] choices);
     logic [6:0]  words  [DELAY_MAX+1][2][8];
     logic [6:0]  noise  [DELAY_MAX+1][2][8];
     bit          stable [DELAY_MAX+1][2];
@@ -170,6 +173,10 @@ module channel_model #(
     int          current_high;
     int          best_low;
     int          best_high;
+    int          start_low;
+    int          start_high;
+    int          best_start_low;
+    int          best_start_high;
     bit          sure;
     bit          maybe;
 
@@ -191,23 +198,38 @@ module channel_model #(
 
     run_low  = 1 << 30;
     run_high = 0;
+    choices  = '0;
     for (int odd = 0; odd < parities; odd++)
       for (int q = 0; q < period_words; q++) begin
-        current_low  = 0;
-        current_high = 0;
-        best_low     = 0;
-        best_high    = 0;
+        current_low     = 0;
+        current_high    = 0;
+        best_low        = 0;
+        best_high       = 0;
+        start_low       = 0;
+        start_high      = 0;
+        best_start_low  = 0;
+        best_start_high = 0;
         for (int d = 1; d <= DELAY_MAX; d++) begin
           sure  = stable[d][odd] && noise[d-1][odd][q] == '0 && words[d][odd][q] == words[d-1][odd][q];
           maybe = stable[d][odd] && noise[d-1][odd][q] != '0
                   && ((words[d][odd][q] ^ words[d-1][odd][q]) & ~noise[d-1][odd][q]) == '0;
+          if (sure && current_low == 0) start_low = d;
+          if ((sure || maybe) && current_high == 0) start_high = d;
           current_low  = sure ? current_low + 1 : 0;
           current_high = sure || maybe ? current_high + 1 : 0;
-          if (current_low > best_low) best_low = current_low;
-          if (current_high > best_high) best_high = current_high;
+          if (current_low > best_low) begin
+            best_low       = current_low;
+            best_start_low = start_low;
+          end
+          if (current_high > best_high) begin
+            best_high       = current_high;
+            best_start_high = start_high;
+          end
         end
         if (best_low < run_low) run_low = best_low;
         if (best_high > run_high) run_high = best_high;
+        if (best_low > 0) choices[best_start_low + (best_low - 1) / 2] = 1'b1;
+        if (best_high > 0) choices[best_start_high + (best_high - 1) / 2] = 1'b1;
       end
   endtask
 

@@ -579,6 +579,8 @@ module link_tb;
     int          zones;
     int          run_low [PAIRS];
     int          run_high [PAIRS];
+    logic [127:0] choices [PAIRS];
+    int          choice_failures = 0;
     int          lowest;
     int          run_pair;
     int          run_value;
@@ -618,7 +620,7 @@ module link_tb;
                    name, k, channel.phase[k], zones);
         end
 `ifndef RELEASE_2_0
-        channel.predict_runs(k, run_low[k], run_high[k]);
+        channel.predict_runs(k, run_low[k], run_high[k], choices[k]);
 `endif
       end
 
@@ -646,6 +648,13 @@ module link_tb;
           $display("note: sweep %s: pair %0d phase %0d ps: delay %0d, eye %0d to %0d ps, point %0d ps, margin %0d ps",
                    name, k, channel.phase[k], channel.delay[k], low, high, point, margin);
         end
+`ifndef RELEASE_2_0
+        if (jitter == 0 && !choices[k][channel.delay[k]]) begin
+          choice_failures++;
+          $display("note: sweep %s: pair %0d phase %0d ps: delay %0d, not a delay that the model's runs give",
+                   name, k, channel.phase[k], channel.delay[k]);
+        end
+`endif
         if (middle && (2 * point - low - high > 4 * step || low + high - 2 * point > 4 * step)) begin
           middle_failures++;
           $display("note: sweep %s: pair %0d phase %0d ps: point %0d ps, eye middle %0d ps",
@@ -691,6 +700,9 @@ module link_tb;
     if (one_crossing)
       check(zone_failures == 0, $sformatf("sweep %s: every pair and phase has one crossing in the delay range", name));
 `ifndef RELEASE_2_0
+    if (jitter == 0)
+      check(choice_failures == 0 && unreached == 0,
+            $sformatf("sweep %s: every pair ends in the middle of the first of its longest runs", name));
     check(run_failures == 0 && unreached == 0,
           $sformatf("sweep %s: LINK_RUN_MIN gives a run and pair that the channel predicts", name));
 `endif
@@ -958,7 +970,7 @@ module link_tb;
     write_register(16'h0020, 32'h1);
     wait_link_state(4, TRAIN_LIMIT, reached);
     lane_cycles(250 * LINK_FRAME);
-    check(reached && retrains_seen == retrains_before + 1, "no retrain starts_before 256 link frames without sync");
+    check(reached && retrains_seen == retrains_before + 1, "no retrain before 256 link frames without sync");
     lane_cycles(10 * LINK_FRAME);
     check(retrains_seen == retrains_before + 2, "retrain after 256 link frames without sync");
     hold_training = 1'b0;
@@ -1006,7 +1018,7 @@ module link_tb;
     lane_cycles(200);
     rx_running = 1'b1;
     lane_cycles(60);
-    check(rx_clock_lost, "receive clock still lost starts_before 64 cycles of activity");
+    check(rx_clock_lost, "receive clock still lost before 64 cycles of activity");
     lane_cycles(12);
     check(!rx_clock_lost, "receive clock released after 64 cycles of activity");
     wait_link_state(5, TRAIN_LIMIT, reached);

@@ -1,6 +1,8 @@
 #!/bin/sh
 # Runs link_tb on copies of the link RTL and testbench, each with one planted
-# fault from mutants.txt, and fails if any copy passes. A copy that passes
+# fault from mutants.txt, and fails if any copy passes. A copy counts as
+# caught when it fails a check that the unchanged copy passes, so a check
+# that already fails on the unchanged RTL catches nothing. A copy that passes
 # the loop test is also run through the phase sweep (+sweep). Names given as
 # arguments pick single faults, and JOBS copies run at a time.
 set -u
@@ -21,7 +23,7 @@ run_one() {
   original="$root/rtl/shell/$file"
   [ -f "$original" ] || original="$here/$file"
   sed -i "$edit" "$work/rtl/$file"
-  if cmp -s "$original" "$work/rtl/$file"; then
+  if [ "$name" != unchanged ] && cmp -s "$original" "$work/rtl/$file"; then
     echo "MISSED $name: the edit does not apply" > "$work/verdict"
     return
   fi
@@ -30,15 +32,31 @@ run_one() {
     "$root/rtl/lane_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/pulse_cross.sv" \
     "$work"/rtl/*.sv > "$work/build.log" 2>&1
   "$work/obj/link_tb" > "$work/run.log" 2>&1
-  if ! grep -q '^FAIL' "$work/run.log"; then
+  failures "$work/run.log" > "$work/failures"
+  if [ "$name" = unchanged ] || ! new_failures "$work/failures" | grep -q .; then
     "$work/obj/link_tb" +sweep >> "$work/run.log" 2>&1
+    failures "$work/run.log" > "$work/failures"
   fi
-  if grep -q '^FAIL' "$work/run.log"; then
-    echo "caught $name: $(grep -m1 '^FAIL' "$work/run.log")" > "$work/verdict"
+  if [ "$name" = unchanged ]; then
+    echo "unchanged copy: $(wc -l < "$work/failures") checks fail" > "$work/verdict"
+  elif new_failures "$work/failures" | grep -q .; then
+    echo "caught $name: FAIL $(new_failures "$work/failures" | head -1)" > "$work/verdict"
   else
     echo "MISSED $name" > "$work/verdict"
   fi
 }
+
+# Names of the failed checks, without the figures in parentheses
+failures() {
+  grep '^FAIL' "$1" | sed -e 's/^FAIL //' -e 's/ ([^)]*)$//' | sort -u
+}
+
+new_failures() {
+  comm -23 "$1" "$build/unchanged/failures"
+}
+
+run_one unchanged rx_link.sv ''
+cat "$build/unchanged/verdict"
 
 names=""
 running=0
