@@ -949,9 +949,10 @@ module link_tb;
 
     // Repeated host requests at scattered times, so that word alignment starts
     // at every point of the training period, first with every skew from 0 to 3
-    // words present and then with only 0 and 3
+    // words present and then with only 0 and 3. Icarus runs fewer of them
+    // because each training takes it about a minute.
     line.turnaround_random = 1'b1;
-    retrain_rounds(12, "with skews 0 to 3");
+    retrain_rounds(four_state ? 4 : 12, "with skews 0 to 3");
     clean = 1'b0;
     @(posedge clk_rx);
     for (int k = 0; k < PAIRS; k++) begin
@@ -961,7 +962,7 @@ module link_tb;
     lane_cycles(12 * LINK_FRAME);
     wait_link_state(5, TRAIN_LIMIT, reached);
     clean = 1'b1;
-    retrain_rounds(8, "with skews 0 and 3 only");
+    retrain_rounds(four_state ? 3 : 8, "with skews 0 and 3 only");
     line.turnaround_random = 1'b0;
 
     // No sync after training
@@ -1035,7 +1036,7 @@ module link_tb;
     rx_reset_request = 1'b0;
     wait_link_state(5, TRAIN_LIMIT, reached);
     lane_cycles(20);
-    check(reached && retrains_seen == retrains_before + 1 && train_requests_seen == 22,
+    check(reached && retrains_seen == retrains_before + 1 && train_requests_seen == (four_state ? 9 : 22),
           "receive reset alone gives one training and no false train request");
     read_register(16'h001C, value);
     check(value == 32'h00, "training after a receive reset from the host shows no cause");
