@@ -583,7 +583,7 @@ At 20 ps the range of 2.54 ns is short of 2.76 ns, and about 12% of the phases o
 Verification
 ------------
 
-``make -C tests/unit/link`` lints the four top modules with ``verilator --lint-only -Wall``, builds ``link_tb`` once in Verilator and runs it twice, as the loop test and as the phase sweep (``+sweep``). Both runs take about 45 s with the build. The testbench joins ``tx_link`` to ``rx_link`` through two models and runs ``link_status`` and ``rx_clock_monitor`` beside them. ``clk_rx`` has the lane period at a fixed phase offset and can be stopped.
+``make -C tests/unit/link`` lints the four top modules with ``verilator --lint-only -Wall``, builds ``link_tb`` once in Verilator and runs it twice, as the loop test and as the phase sweep (``+sweep``). Both runs take about 50 s with the build. The testbench joins ``tx_link`` to ``rx_link`` through two models and runs ``link_status`` and ``rx_clock_monitor`` beside them. ``clk_rx`` has the lane period at a fixed phase offset and can be stopped.
 
 The line device model reads the transmit link frame with its own bit-serial CRC. It turns from data to training a set number of words after the last word of the first link frame whose status byte has RX_NOT_ALIGNED set, and loops the transmit words back from the start of the link frame after two frames with the bit clear. The number is 256, the bound of the specification, except in the host retrain rounds of the loop test, which draw it from 1 to 256.
 
@@ -618,7 +618,7 @@ The loop test uses the assumed eye (jitter 450 ps, eye 0.929 ns) at 25 ps and bo
 - 127 ``delay_move`` pulses on every pair, one position apart, the first one the turnaround wait and one position after the ``delay_load``,
 - the line device's last data word leaving it at least 50 cycles before the first move, so that position 0 is judged on training words.
 
-The phase sweep runs 16 host retrains in each configuration below. In retrain *t* pair *k* takes phase (*k* + *t*) mod 16 of the span, so every pair meets all 16 phases. For every pair and phase it checks data mode, the final sampling point at least 0.41 ns from both edges of the model's eye (section "Receive budget"), the delay steps of PAIR_STATUS, and LINK_RUN_MIN against the runs that the model predicts, including the lowest pair on a tie. With the assumed eye at 25 ps it also checks that every pair ends within two steps of the eye's middle. In the last configuration the phases are chosen so that only one crossing lies inside the delay range, and the testbench checks that it does.
+The phase sweep runs one host retrain per phase in each configuration below, 16 phases unless the table says otherwise. In retrain *t* pair *k* takes phase (*k* + *t*) modulo the number of phases, so every pair meets every phase. At 20 ps the phases without a whole eye between positions 1 and 127 are swept again more finely, because the worst margin lies in a window of about 20 ps there. For every pair and phase it checks data mode, the final sampling point at least 0.41 ns from both edges of the model's eye (section "Receive budget"), the delay steps of PAIR_STATUS, and LINK_RUN_MIN against the runs that the model predicts, including the lowest pair on a tie. With the assumed eye at 25 ps it also checks that every pair ends within two steps of the eye's middle. In the last configuration the phases are chosen so that only one crossing lies inside the delay range, and the testbench checks that it does.
 
 .. list-table:: Phase sweep configurations
    :header-rows: 1
@@ -631,6 +631,10 @@ The phase sweep runs 16 host retrains in each configuration below. In retrain *t
      - 25 ps and 20 ps
      - 0.929 ns
      - 0 to 1,829 ps
+   * - eye 0.93 ns, no whole eye in range (32 phases)
+     - 20 ps
+     - 0.929 ns
+     - 1,162 to 1,398 ps
    * - eye 1.5 ns
      - 25 ps and 20 ps
      - 1.499 ns

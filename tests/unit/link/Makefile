@@ -22,16 +22,17 @@ lint:
 
 # One build serves the loop test and the phase sweep (+sweep)
 link_tb: lint
-	@rm -f $(BUILD)/link_tb/link_tb
-	@verilator $(VERILATOR_FLAGS) --top-module link_tb --Mdir $(BUILD)/link_tb -o link_tb \
-	  $(RTL) $(SOURCES) > $(BUILD)/link_tb.build.log 2>&1 \
-	  || { echo "FAIL link_tb build, see $(BUILD)/link_tb.build.log" | tee $(BUILD)/link_tb.result; exit 0; }
-	@[ ! -x $(BUILD)/link_tb/link_tb ] || { $(BUILD)/link_tb/link_tb > $(BUILD)/link_tb.log 2>&1; rc=$$?; \
+	@rm -f $(BUILD)/link_tb.ok
+	@if verilator $(VERILATOR_FLAGS) --top-module link_tb --Mdir $(BUILD)/link_tb -o link_tb \
+	  $(RTL) $(SOURCES) > $(BUILD)/link_tb.build.log 2>&1; then \
+	  touch $(BUILD)/link_tb.ok; \
+	  $(BUILD)/link_tb/link_tb > $(BUILD)/link_tb.log 2>&1; rc=$$?; \
 	  grep -E '^(PASS|FAIL)' $(BUILD)/link_tb.log | tee $(BUILD)/link_tb.result; \
-	  if [ $$rc -ne 0 ]; then echo "FAIL link_tb exit code $$rc" | tee -a $(BUILD)/link_tb.result; fi; }
+	  if [ $$rc -ne 0 ]; then echo "FAIL link_tb exit code $$rc" | tee -a $(BUILD)/link_tb.result; fi; \
+	else echo "FAIL link_tb build, see $(BUILD)/link_tb.build.log" | tee $(BUILD)/link_tb.result; fi
 
 link_sweep: link_tb
-	@if [ ! -x $(BUILD)/link_tb/link_tb ]; then echo "FAIL link_sweep, no build" | tee $(BUILD)/link_sweep.result; \
+	@if [ ! -f $(BUILD)/link_tb.ok ]; then echo "FAIL link_sweep, no build" | tee $(BUILD)/link_sweep.result; \
 	else \
 	  $(BUILD)/link_tb/link_tb +sweep > $(BUILD)/link_sweep.log 2>&1; rc=$$?; \
 	  grep -E '^(PASS|FAIL)' $(BUILD)/link_sweep.log | tee $(BUILD)/link_sweep.result; \
