@@ -49,6 +49,9 @@ module rx_link_train #(
   if (STEP_CYCLES % PERIOD != 0 || DWELL_WORDS % PERIOD != 0 || DWELL_WORDS < PERIOD) begin : period_check
     $error("STEP_WAIT_CYCLES and DWELL_WORDS must be multiples of 8");
   end
+  if (STEP_CYCLES <= PAIRS + 1) begin : record_check
+    $error("a position must outlast the update of every pair's record");
+  end
   if (STEP_LIMIT > 128) begin : range_check
     $error("the delay line has 128 positions");
   end
@@ -82,17 +85,21 @@ module rx_link_train #(
   logic [TICK_BITS-1:0]  tick;
   logic [STEP_BITS-1:0]  position;
   logic [STEP_BITS-1:0]  return_count;
-  logic [4:0]            scan_index;
+  logic [4:0]            pair_index;    // pair whose run record is read
   logic [2:0]            round;
 
   // PAIR WORDS
   // Classified a cycle early to keep the compares out of the decision paths.
   // Each pair's last eight words sit in a small LUT RAM, so a word is checked
-  // against the one a training period earlier.
+  // against the one a training period earlier. The word a cycle before the
+  // last tick of a position is kept, so that the next position compares its
+  // own word at the same point of the period.
+  localparam logic [TICK_BITS-1:0] KEEP_TICK = LAST_TICK - 1'b1;
+
   logic [PAIRS-1:0] is_train;
   logic [PAIRS-1:0] is_mark;
   logic [PAIRS-1:0] repeated;
-  logic [6:0]       current [PAIRS];
+  logic [PAIRS-1:0] same;         // equal to the kept word of the position before
   logic [2:0]       history_pointer;
 
   always_ff @(posedge clk or posedge rst)
@@ -101,99 +108,107 @@ module rx_link_train #(
 
   for (genvar k = 0; k < PAIRS; k++) begin : pair_history
     logic [6:0] history [PERIOD];
+    logic [6:0] kept;
 
-    always_ff @(posedge clk) history[history_pointer] <= word[7*k +: 7];
+    always_ff @(posedge clk) begin
+      history[history_pointer] <= word[7*k +: 7];
+      if (phase == SWEEP && tick == KEEP_TICK) kept <= word[7*k +: 7];
+    end
 
     always_ff @(posedge clk) begin
       is_train[k] <= word[7*k +: 7] == TRAIN_WORD;
       is_mark[k]  <= word[7*k +: 7] == TRAIN_MARK;
       repeated[k] <= word[7*k +: 7] == history[history_pointer];
-      current[k]  <= word[7*k +: 7];
+      same[k]     <= word[7*k +: 7] == kept;
     end
   end
 
   // SWEEP JUDGEMENT
   // A position is good for a pair when every watched word repeated a period
   // later and the last one equals the last word of the position before.
-  // The verdict is registered and the runs take it a cycle later.
   logic [PAIRS-1:0]     periodic;
   logic [PAIRS-1:0]     stopped;      // CFLAG seen, the delay no longer moves
-  logic [6:0]           stored [PAIRS];
-  logic [PAIRS-1:0]     good;
-  logic                 judge;
+  logic [PAIRS-1:0]     verdict;      // shifted out one pair a cycle
   logic [STEP_BITS-1:0] judged_position;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      judge           <= 1'b0;
+      verdict         <= '0;
       judged_position <= '0;
-      good            <= '0;
-    end else begin
-      judge           <= phase == SWEEP && tick == LAST_TICK;
+    end else if (phase == SWEEP && tick == LAST_TICK) begin
+      verdict         <= position == '0 ? '0 : periodic & repeated & same & ~stopped;
       judged_position <= position;
-      for (int k = 0; k < PAIRS; k++)
-        good[k] <= position != '0 && periodic[k] && repeated[k] && current[k] == stored[k] && !stopped[k];
+    end else begin
+      verdict <= verdict >> 1;
     end
 
-  always_ff @(posedge clk)
-    if (phase == SWEEP && tick == LAST_TICK)
-      for (int k = 0; k < PAIRS; k++) stored[k] <= current[k];
-
   // RUNS
-  // A later run replaces the longest only when it is strictly longer, so the
-  // first of equal runs is kept. Runs cut by either end of the range count
-  // like whole ones.
-  logic [STEP_BITS-1:0] run_start [PAIRS];
-  logic [RUN_BITS-1:0]  run_length [PAIRS];
-  logic [STEP_BITS-1:0] best_start [PAIRS];
-  logic [RUN_BITS-1:0]  best_length [PAIRS];
+  // One pair's record is brought up to date per cycle after each position,
+  // so 19 records share one set of counters in a LUT RAM. A later run
+  // replaces the longest only when it is strictly longer, so the first of
+  // equal runs is kept. Runs cut by either end of the range count like
+  // whole ones.
+  typedef struct packed {
+    logic [STEP_BITS-1:0] run_start;
+    logic [RUN_BITS-1:0]  run_length;
+    logic [STEP_BITS-1:0] best_start;
+    logic [RUN_BITS-1:0]  best_length;
+  } runs_t;
+
+  runs_t                runs [PAIRS];
+  runs_t                record;
+  runs_t                record_next;
+  logic                 updating;
+  logic [STEP_BITS-1:0] start_next;
+
+  assign record     = runs[pair_index];
+  assign updating   = (phase == SWEEP || phase == SWEEP_END) && pair_index < 5'(PAIRS);
+  assign start_next = record.run_length == '0 ? judged_position : record.run_start;
+
+  always_comb begin
+    record_next = record;
+    if (judged_position == '0) begin
+      record_next = '0;
+    end else if (!verdict[0]) begin
+      record_next.run_length = '0;
+    end else begin
+      record_next.run_start  = start_next;
+      record_next.run_length = record.run_length + 1'b1;
+      if (record.run_length >= record.best_length) begin
+        record_next.best_start  = start_next;
+        record_next.best_length = record.run_length + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (updating) runs[pair_index] <= record_next;
+
+  // CHOSEN DELAYS
+  // Set one pair a cycle during the scan. The return waits at least two
+  // cycles between moves, so whether a pair still moves is registered.
   logic [STEP_BITS-1:0] chosen [PAIRS];
+  logic [PAIRS-1:0]     reached;
   logic [PAIRS-1:0]     step_up;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      reached <= '0;
+      step_up <= '0;
+      for (int k = 0; k < PAIRS; k++) chosen[k] <= '0;
+    end else begin
+      if (phase == SCAN && pair_index < 5'(PAIRS))
+        chosen[pair_index] <= record.best_start + STEP_BITS'((record.best_length - 1'b1) >> 1);
       for (int k = 0; k < PAIRS; k++) begin
-        run_start[k]   <= '0;
-        run_length[k]  <= '0;
-        best_start[k]  <= '0;
-        best_length[k] <= '0;
+        reached[k] <= phase == SCAN ? 1'b0 : reached[k] || return_count == chosen[k];
+        step_up[k] <= !reached[k] && return_count != chosen[k];
       end
-    end else if (phase == TURN_WAIT) begin
-      for (int k = 0; k < PAIRS; k++) begin
-        run_length[k]  <= '0;
-        best_length[k] <= '0;
-      end
-    end else if (judge) begin
-      for (int k = 0; k < PAIRS; k++)
-        if (!good[k]) begin
-          run_length[k] <= '0;
-        end else begin
-          if (run_length[k] == '0) run_start[k] <= judged_position;
-          run_length[k] <= run_length[k] + 1'b1;
-          if (run_length[k] >= best_length[k]) begin
-            best_start[k]  <= run_length[k] == '0 ? judged_position : run_start[k];
-            best_length[k] <= run_length[k] + 1'b1;
-          end
-        end
     end
 
-  // The runs are final from the first cycle of the scan. The return waits
-  // at least two cycles between moves, so the compare against each pair's
-  // chosen delay is registered.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < PAIRS; k++) step_up[k] <= return_count < chosen[k];
-    if (phase == SCAN && scan_index == '0)
-      for (int k = 0; k < PAIRS; k++)
-        chosen[k] <= best_start[k] + STEP_BITS'((best_length[k] - 1'b1) >> 1);
-  end
-
   // SHORTEST RUN
-  logic [RUN_BITS-1:0] scan_length;
   logic [RUN_BITS-1:0] scan_min;
   logic [4:0]          scan_pair;
   logic                scan_empty;    // a pair without a good position
-
-  assign scan_length = best_length[scan_index];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -203,13 +218,13 @@ module rx_link_train #(
       run_min      <= '0;
       run_min_pair <= '0;
     end else if (phase == SCAN) begin
-      if (scan_index < 5'(PAIRS) && (scan_index == '0 || scan_length < scan_min)) begin
-        scan_min  <= scan_length;
-        scan_pair <= scan_index;
+      if (pair_index < 5'(PAIRS) && (pair_index == '0 || record.best_length < scan_min)) begin
+        scan_min  <= record.best_length;
+        scan_pair <= pair_index;
       end
-      if (scan_index == '0) scan_empty <= scan_length == '0;
-      else if (scan_index < 5'(PAIRS) && scan_length == '0) scan_empty <= 1'b1;
-      if (scan_index == 5'(PAIRS)) begin
+      if (pair_index == '0) scan_empty <= record.best_length == '0;
+      else if (pair_index < 5'(PAIRS) && record.best_length == '0) scan_empty <= 1'b1;
+      if (pair_index == 5'(PAIRS)) begin
         run_min      <= 8'(scan_min);
         run_min_pair <= scan_pair;
       end
@@ -236,7 +251,7 @@ module rx_link_train #(
       tick         <= '0;
       position     <= '0;
       return_count <= '0;
-      scan_index   <= '0;
+      pair_index   <= '0;
       round        <= '0;
       slip         <= '0;
       delay_move   <= '0;
@@ -260,6 +275,7 @@ module rx_link_train #(
           if (run) begin
             phase      <= TURN_WAIT;
             timer      <= TIMER_BITS'(TURNAROUND_CYCLES);
+            pair_index <= 5'(PAIRS);
             delay_load <= '1;
             stopped    <= '0;
           end
@@ -277,6 +293,7 @@ module rx_link_train #(
         // Sweep of every position, a move at the first tick of each but the first
         SWEEP: begin
           tick <= tick + 1'b1;
+          if (pair_index < 5'(PAIRS)) pair_index <= pair_index + 1'b1;
           if (tick == '0) begin
             periodic <= '1;
             stopped  <= stopped | delay_limit;
@@ -285,20 +302,25 @@ module rx_link_train #(
             periodic <= periodic & repeated;
           end
           if (tick == LAST_TICK) begin
-            tick     <= '0;
-            position <= position + 1'b1;
+            tick       <= '0;
+            position   <= position + 1'b1;
+            pair_index <= '0;
             if (position == STEP_BITS'(STEP_LIMIT - 1)) phase <= SWEEP_END;
           end
         end
 
-        SWEEP_END: begin
-          phase      <= SCAN;
-          scan_index <= '0;
-        end
+        // Last records, then the scan of every pair's longest run
+        SWEEP_END:
+          if (pair_index < 5'(PAIRS)) begin
+            pair_index <= pair_index + 1'b1;
+          end else begin
+            phase      <= SCAN;
+            pair_index <= '0;
+          end
 
         SCAN: begin
-          scan_index <= scan_index + 1'b1;
-          if (scan_index == 5'(PAIRS)) begin
+          pair_index <= pair_index + 1'b1;
+          if (pair_index == 5'(PAIRS)) begin
             if (scan_empty) begin
               phase <= FAILED;
             end else begin
