@@ -262,22 +262,26 @@ The gearing reset drives the CLKDIVF ``RST``, the ODDR71B or IDDR71B ``RST`` and
 
    * - Parameter
      - Default
+     - Slowest 11.45 MHz
      - Nominal 19.375 MHz
      - Fastest 32.79 MHz
    * - ``PLL_RESET_CYCLES``
      - 32,800
+     - 2.86 ms
      - 1.69 ms
      - 1.0003 ms
    * - ``LOCK_WAIT_CYCLES``
      - 1,024
+     - 89 us
      - 53 us
      - 31 us
    * - end of ``LOCK_WAIT`` to domain reset released
      - 11 cycles and 3 domain clock edges
+     - 1.0 us
      - 0.6 us
      - 0.37 us
 
-The PLL reset lasts ``PLL_RESET_CYCLES`` + 1 cycles. We assume a minimum of 1 ms for the PLL reset until the data sheet's figure has been checked. At the fastest sequencer clock, the constrained 32.79 MHz, 32,801 cycles last 1.0003 ms, 0.3 us over that minimum. At the nominal 19.375 MHz they last 1.69 ms. This document bounds the oscillator only at its fast end, so it gives no figure for the slowest clock. A slower clock only lengthens the reset, which delays lock and does no other harm. The testbench overrides the two parameters to 8 and 16 cycles.
+The PLL reset lasts ``PLL_RESET_CYCLES`` + 1 cycles. We assume a minimum of 1 ms for the PLL reset until the data sheet's figure has been checked. At the fastest sequencer clock, the constrained 32.79 MHz, 32,801 cycles last 1.0003 ms, 0.3 us over that minimum. At the nominal 19.375 MHz they last 1.69 ms. For the slow end we assume that the oscillator can run slow by the same factor of 1.692 as it runs fast, which gives 11.45 MHz and a reset of 2.86 ms. That figure is assumed like the fast one. A slower clock only lengthens the reset, which delays lock and does no other harm. The testbench overrides the two parameters to 8 and 16 cycles.
 
 Three events start the sequence:
 
