@@ -76,15 +76,21 @@ def is_code(line):
     return stripped and not stripped.startswith("//") and not stripped.startswith("#")
 
 
-def candidates(path, operators):
+def candidates(path, operators, between=None):
     lines = (ROOT / path).read_text().splitlines()
+    inside = between is None
     seen = {}
     found = []
     for text in lines:
         anchor = text.strip()
         occurrence = seen.get(anchor, 0)
         seen[anchor] = occurrence + 1
-        if not is_code(text):
+        if between is not None:
+            if between[0] in text:
+                inside = True
+            elif between[1] in text:
+                inside = False
+        if not inside or not is_code(text):
             continue
         for name in operators:
             if OPERATORS[name][0].search(text):
@@ -103,7 +109,7 @@ def draw(args):
         attempts += 1
         path = generator.choice(files)
         operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
-        pool = candidates(path, operators)
+        pool = candidates(path, operators, args.between)
         if not pool:
             continue
         anchor, occurrence, operator = generator.choice(pool)
@@ -289,6 +295,8 @@ def main():
     draw_parser.add_argument("--count", type=int, required=True)
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--top", action="store_true", help="judge the rows by the top-level smoke test")
+    draw_parser.add_argument("--between", nargs=2, metavar=("START", "END"),
+                             help="draw only from the lines after one holding START and before one holding END")
     draw_parser.add_argument("files", nargs="+")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--work", default=str(ROOT / "build" / "mutants"))
