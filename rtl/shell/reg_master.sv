@@ -50,20 +50,22 @@ module reg_master #(
   localparam logic [2:0] STATUS_TIMEOUT = 3'd2;
   localparam logic [2:0] STATUS_RESET   = 3'd3;
 
-  localparam logic [31:0] ID_VALUE = 32'h4446_4C45;
+  localparam logic [31:0] ID_VALUE       = 32'h4446_4C45;
+  localparam logic [31:0] REVISION_VALUE = 32'd2;
 
-  localparam logic [15:0] ID            = 16'h0000;
-  localparam logic [15:0] BUILD         = 16'h0004;
-  localparam logic [15:0] SCRATCH       = 16'h0008;
-  localparam logic [15:0] LINK_FIRST    = 16'h0010;
-  localparam logic [15:0] LINK_LAST     = 16'h00FC;
-  localparam logic [15:0] TIME_LO       = 16'h0100;
-  localparam logic [15:0] TIME_HI       = 16'h0104;
-  localparam logic [15:0] PPS_TIME_LO   = 16'h0108;
-  localparam logic [15:0] PPS_TIME_HI   = 16'h010C;
-  localparam logic [15:0] PPS_SECONDS   = 16'h0110;
-  localparam logic [15:0] PPS_EDGES     = 16'h0114;
-  localparam logic [15:0] RESET_CONTROL = 16'h0120;
+  localparam logic [15:0] ID             = 16'h0000;
+  localparam logic [15:0] BUILD          = 16'h0004;
+  localparam logic [15:0] SCRATCH        = 16'h0008;
+  localparam logic [15:0] SHELL_REVISION = 16'h000C;
+  localparam logic [15:0] LINK_FIRST     = 16'h0010;
+  localparam logic [15:0] LINK_LAST      = 16'h00FC;
+  localparam logic [15:0] TIME_LO        = 16'h0100;
+  localparam logic [15:0] TIME_HI        = 16'h0104;
+  localparam logic [15:0] PPS_TIME_LO    = 16'h0108;
+  localparam logic [15:0] PPS_TIME_HI    = 16'h010C;
+  localparam logic [15:0] PPS_SECONDS    = 16'h0110;
+  localparam logic [15:0] PPS_EDGES      = 16'h0114;
+  localparam logic [15:0] RESET_CONTROL  = 16'h0120;
 
   localparam int TIMER_BITS = $clog2(TIMEOUT_CYCLES + 1);
 
@@ -160,15 +162,17 @@ module reg_master #(
 
   always_comb begin
     case (offset)
-      ID, BUILD, TIME_LO, TIME_HI, PPS_TIME_LO, PPS_TIME_HI, PPS_EDGES: local_error_next = is_write;
-      SCRATCH, PPS_SECONDS, RESET_CONTROL:                              local_error_next = 1'b0;
-      default:                                                          local_error_next = 1'b1;
+      ID, BUILD, SHELL_REVISION, TIME_LO, TIME_HI, PPS_TIME_LO, PPS_TIME_HI, PPS_EDGES:
+        local_error_next = is_write;
+      SCRATCH, PPS_SECONDS: local_error_next = 1'b0;
+      RESET_CONTROL:        local_error_next = !is_write;
+      default:              local_error_next = 1'b1;
     endcase
   end
 
   // The read mux is indexed by offset bits 8 and 4:2 rather than by the full
   // compares, which keeps it to a few LUTs per bit. Offsets that answer an
-  // error, and RESET_CONTROL, read 0.
+  // error read 0.
   logic [7:0][31:0] base_words;
   logic [7:0][31:0] time_words;
 
@@ -177,6 +181,7 @@ module reg_master #(
     base_words[0] = ID_VALUE;
     base_words[1] = build_held;
     base_words[2] = scratch;
+    base_words[3] = REVISION_VALUE;
     time_words    = '0;
     time_words[0] = time_count[31:0];
     time_words[1] = {16'b0, time_high};

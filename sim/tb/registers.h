@@ -10,6 +10,7 @@ constexpr uint32_t ID = 0x0000;
 constexpr uint32_t BUILD = 0x0004;
 constexpr uint32_t BUILD_FORMAT = 2;  // BUILD[31:24]
 constexpr uint32_t SCRATCH = 0x0008;
+constexpr uint32_t SHELL_REVISION = 0x000C;
 constexpr uint32_t LINK_STATUS = 0x0010;
 constexpr uint32_t LINK_RETRAINS = 0x0014;
 constexpr uint32_t LINK_CRC_ERRORS = 0x0018;

@@ -292,7 +292,8 @@ module tb_bridge;
     write_word(32'h0000_0008, 32'h1234_ABCD, 0, "SCRATCH write");
     read_word(32'h0000_0008, 0, 32'h1234_ABCD, "SCRATCH read");
     read_word(32'h0000_0010, 0, 32'h0000_0A07, "LINK_STATUS");
-    read_word(32'h0000_000C, 1, '0, "unused shell address");
+    read_word(32'h0000_000C, 0, 32'h0000_0002, "SHELL_REVISION");
+    read_word(32'h0000_0118, 1, '0, "unused shell address");
 
     // Role accesses
     write_word(32'h0002_0040, 32'hFEED_0001, 0, "role write");

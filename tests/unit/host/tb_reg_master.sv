@@ -194,7 +194,10 @@ module tb_reg_master;
     expect_read(32'h0000_0008, 3'd0, 32'hDEAD_BEEF, "SCRATCH read");
     expect_write(32'h0000_0000, 32'h1, 3'd1, "ID is read only");
     expect_write(32'h0000_0114, 32'h1, 3'd1, "PPS_EDGES is read only");
-    expect_read(32'h0000_000C, 3'd1, '0, "unused shell address");
+    expect_read(32'h0000_000C, 3'd0, 32'h2, "SHELL_REVISION");
+    expect_write(32'h0000_000C, 32'h5, 3'd1, "SHELL_REVISION is read only");
+    expect_read(32'h0000_000C, 3'd0, 32'h2, "SHELL_REVISION after a write");
+    expect_read(32'h0000_0118, 3'd1, '0, "unused shell address");
     expect_read(32'h0000_0122, 3'd1, '0, "misaligned address");
     expect_read(32'h0000_0200, 3'd1, '0, "shell address past the map");
     expect_write(32'h0000_0110, 32'h6543_2100, 3'd0, "PPS_SECONDS write");
@@ -225,7 +228,8 @@ module tb_reg_master;
     check(rx_requests == 1 && lane_requests == 0, "RESET_CONTROL bit 0 gives one receive request");
     expect_write(32'h0000_0120, 32'h2, 3'd0, "lane reset");
     check(rx_requests == 1 && lane_requests == 1, "RESET_CONTROL bit 1 gives one lane request");
-    expect_read(32'h0000_0120, 3'd0, 32'h0, "RESET_CONTROL reads zero");
+    expect_read(32'h0000_0120, 3'd1, '0, "RESET_CONTROL is write only");
+    check(rx_requests == 1 && lane_requests == 1, "a read of RESET_CONTROL requests no reset");
 
     // Role writes and reads
     role_delay = 3;
