@@ -118,7 +118,15 @@ Position *p* is good for a pair when all of the following hold:
 
 The first test rejects a sampling point near an edge. Such a sample does not repeat, because M has a transition at every bit. The second test finds an edge that a clean link crosses within one step without ever being unstable. The sample then moves from one bit to the next between two positions, and the word at a fixed point of the period changes, because the training stream never has more than five equal bits in a row. Positions are whole periods long, so the last words of two positions lie at the same point of the period and one stored word per pair serves the second test. Neither test needs the word boundary, which is why the sweep runs ahead of bit alignment. A long dwell catches a sample near an edge that repeats for a few periods. The top-level testbench shortens it to 8 words (``LINK_DWELL_WORDS`` of ``lane_top``) to save simulation time.
 
-Each pair keeps the start and length of its current run of good positions and of its longest run so far. A later run replaces the longest only when it is strictly longer, so the first of two equal runs is kept. After the sweep each pair's chosen delay is start + (length - 1) / 2, rounded down. A run that the range cuts at either end counts like a whole one. The middle of a run of length *L* lies at least *L*/2 from both of its ends, and an eye edge that lies beyond the range is further away still, so a cut run serves as well as a whole one of the same length. Preferring whole runs would be wrong. On a clean link whose rising and falling edges reach the sampler a step or two apart, the sample crosses from one bit to the next over two positions, and the position between them can be periodic and equal to the one before it. That is a whole run of one position whose words are wrong (T reads 1111100 there), and a training that settled on it would fail bit alignment every time.
+Each pair keeps the start and length of its current run of good positions and of its longest run so far. A later run replaces the longest only when it is strictly longer, so the first of two equal runs is kept. A run that the range cuts at either end counts like a whole one when the longest is chosen. The middle of a run of length *L* lies at least *L*/2 from both of its ends, and an eye edge that lies beyond the range is further away still, so a cut run serves as well as a whole one of the same length.
+
+The chosen delay is worked out in whole positions. The first position inside an eye is always judged bad, because the position before it lies in the closed region or shows the other pattern, so the run is taken to begin one position before its first good position. With *s* the first good position and *L* the run's length, the delay is:
+
+- *s* - 1 + floor(*L*/2) for a run that touches neither end of the range, the middle of the positions inside the eye,
+- one position more for a run that ends at position 127,
+- one position less, when *L* is even, for a run that starts at position 1.
+
+A run cut by the range has a real edge at one end only, so the last two rules set the delay half the run's length, rounded up, from that edge rather than from the middle. At 20 ps per step the worst phase leaves 41 steps of eye inside the range, and rounding towards the middle would leave 0.4005 ns to the real edge instead of 0.42 ns. Preferring whole runs would be wrong. On a clean link whose rising and falling edges reach the sampler a step or two apart, the sample crosses from one bit to the next over two positions, and the position between them can be periodic and equal to the one before it. That is a whole run of one position whose words are wrong (T reads 1111100 there), and a training that settled on it would fail bit alignment every time.
 
 When the sweep ends, the shortest longest-run of the 19 pairs and its pair, the lowest pair number on a tie, are registered on ``run_min`` and ``run_min_pair`` and shown in LINK_RUN_MIN. They are updated after every sweep, including one that fails, so a pair without a good position shows a length of 0. Board bring-up reads from it how much eye the worst pair found.
 

@@ -185,20 +185,54 @@ module rx_link_train #(
     if (updating) runs[pair_index] <= record_next;
 
   // CHOSEN DELAYS
-  // Set one pair a cycle during the scan. The return waits at least two
-  // cycles between moves, so whether a pair still moves is registered.
+  // The scan reads one record a cycle into a register and sets that pair's
+  // delay the cycle after. The first position of an eye never equals the one
+  // before it, so a run is taken to start a position early. A run that
+  // reaches either end of the range is set half its length, rounded up, from
+  // its other end, because only that end is an edge of the eye.
+  logic [STEP_BITS-1:0] scanned_start;
+  logic [RUN_BITS-1:0]  scanned_length;
+  logic [4:0]           scanned_pair;
+  logic                 scanned_valid;
+  logic                 cut_low;
+  logic                 cut_high;
+  logic [STEP_BITS-1:0] middle;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      scanned_start  <= '0;
+      scanned_length <= '0;
+      scanned_pair   <= '0;
+      scanned_valid  <= 1'b0;
+    end else begin
+      scanned_start  <= record.best_start;
+      scanned_length <= record.best_length;
+      scanned_pair   <= pair_index;
+      scanned_valid  <= phase == SCAN && pair_index < 5'(PAIRS);
+    end
+
+  assign cut_low  = scanned_start == STEP_BITS'(1);
+  assign cut_high = RUN_BITS'(scanned_start) + scanned_length == RUN_BITS'(STEP_LIMIT);
+
+  always_comb begin
+    middle = scanned_start - 1'b1 + STEP_BITS'(scanned_length >> 1);
+    if (cut_high && !cut_low) middle = middle + 1'b1;
+    else if (cut_low && !cut_high && !scanned_length[0]) middle = middle - 1'b1;
+  end
+
   logic [STEP_BITS-1:0] chosen [PAIRS];
   logic [PAIRS-1:0]     reached;
   logic [PAIRS-1:0]     step_up;
 
+  // The return waits at least two cycles between moves, so whether a pair
+  // still moves is registered.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       reached <= '0;
       step_up <= '0;
       for (int k = 0; k < PAIRS; k++) chosen[k] <= '0;
     end else begin
-      if (phase == SCAN && pair_index < 5'(PAIRS))
-        chosen[pair_index] <= record.best_start + STEP_BITS'((record.best_length - 1'b1) >> 1);
+      if (scanned_valid) chosen[scanned_pair] <= middle;
       for (int k = 0; k < PAIRS; k++) begin
         reached[k] <= phase == SCAN ? 1'b0 : reached[k] || return_count == chosen[k];
         step_up[k] <= !reached[k] && return_count != chosen[k];
@@ -217,14 +251,16 @@ module rx_link_train #(
       scan_empty   <= 1'b0;
       run_min      <= '0;
       run_min_pair <= '0;
-    end else if (phase == SCAN) begin
-      if (pair_index < 5'(PAIRS) && (pair_index == '0 || record.best_length < scan_min)) begin
-        scan_min  <= record.best_length;
-        scan_pair <= pair_index;
+    end else begin
+      if (scanned_valid) begin
+        if (scanned_pair == '0 || scanned_length < scan_min) begin
+          scan_min  <= scanned_length;
+          scan_pair <= scanned_pair;
+        end
+        if (scanned_pair == '0) scan_empty <= scanned_length == '0;
+        else if (scanned_length == '0) scan_empty <= 1'b1;
       end
-      if (pair_index == '0) scan_empty <= record.best_length == '0;
-      else if (pair_index < 5'(PAIRS) && record.best_length == '0) scan_empty <= 1'b1;
-      if (pair_index == 5'(PAIRS)) begin
+      if (phase == SCAN && pair_index == 5'(PAIRS + 1)) begin
         run_min      <= 8'(scan_min);
         run_min_pair <= scan_pair;
       end
@@ -320,7 +356,7 @@ module rx_link_train #(
 
         SCAN: begin
           pair_index <= pair_index + 1'b1;
-          if (pair_index == 5'(PAIRS)) begin
+          if (pair_index == 5'(PAIRS + 1)) begin
             if (scan_empty) begin
               phase <= FAILED;
             end else begin
