@@ -159,6 +159,17 @@ module channel_model #(
     return ((index % 8) + 8) % 8 == 7 ? TRAIN_MARK : TRAIN_WORD;
   endfunction
 
+  // Delay chosen for a longest run of length good positions from start. The
+  // run is taken to begin one position earlier, and a run cut by either end
+  // of the range is set half its length, rounded up, from its real edge.
+  function automatic int chosen_delay(input int start, input int length);
+    int delay_chosen;
+    delay_chosen = start - 1 + length / 2;
+    if (start + length - 1 == DELAY_MAX) delay_chosen++;
+    if (start == 1 && length % 2 == 0) delay_chosen--;
+    return delay_chosen;
+  endfunction
+
   task automatic predict_runs(input int k, output int run_low, output int run_high,
                               output logic [DELAY_MAX:0] choices);
     logic [6:0]  words  [DELAY_MAX+1][2][8];
@@ -228,8 +239,8 @@ module channel_model #(
         end
         if (best_low < run_low) run_low = best_low;
         if (best_high > run_high) run_high = best_high;
-        if (best_low > 0) choices[best_start_low + (best_low - 1) / 2] = 1'b1;
-        if (best_high > 0) choices[best_start_high + (best_high - 1) / 2] = 1'b1;
+        if (best_low > 0) choices[chosen_delay(best_start_low, best_low)] = 1'b1;
+        if (best_high > 0) choices[chosen_delay(best_start_high, best_high)] = 1'b1;
       end
   endtask
 

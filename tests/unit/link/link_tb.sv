@@ -702,7 +702,7 @@ module link_tb;
 `ifndef RELEASE_2_0
     if (jitter == 0)
       check(choice_failures == 0 && unreached == 0,
-            $sformatf("sweep %s: every pair ends in the middle of the first of its longest runs", name));
+            $sformatf("sweep %s: every pair ends at the delay that the first of its longest runs gives", name));
     check(run_failures == 0 && unreached == 0,
           $sformatf("sweep %s: LINK_RUN_MIN gives a run and pair that the channel predicts", name));
 `endif
