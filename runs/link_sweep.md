@@ -1,35 +1,35 @@
 # Phase sweep of the receive training
 
-The phase sweep of the link unit bench trains all 19 pairs through the bit-level channel model in eleven configurations and checks where each pair ends against the model's own error-free eye (doc/link.rst, section "Verification"). It ran on the training of shell revision 2 (`make -C tests/unit/link`, run `link_sweep`) and on the training of release 2.0, commit 0b56efd (`make -C tests/unit/link sweep_2_0`). Both runs use the same configurations and phases. In revision 2 the pairs take 19 different phases in each training. In release 2.0 every pair takes the same phase, because one pair that cannot train stops the whole training there.
+The phase sweep of the link unit bench trains all 19 pairs through the bit-level channel model in eleven configurations and checks where each pair ends against the model's own error-free eye (doc/link.rst, section "Verification"). It ran on the training of shell revision 2 (`make -C tests/unit/link`, run `link_sweep`), in two versions of it, and on the training of release 2.0, commit 0b56efd (`make -C tests/unit/link sweep_2_0`). Both runs use the same configurations and phases. In revision 2 the pairs take 19 different phases in each training. In release 2.0 every pair takes the same phase, because one pair that cannot train stops the whole training there.
 
 ## Shell revision 2
 
-Every pair reached data mode at every phase of every configuration. The margin is the distance from the final sampling point to the nearer edge of the model's eye.
+The sweep first ran on the training of commit 06e953d, which set each pair to start + (length - 1) / 2 of its longest run. It failed at 20 ps. The training of f4f0e1b takes a run to begin one position before its first good position and sets a run cut by the range half its length, rounded up, from its real edge (doc/link.rst, section "Training"). On that training every pair reached data mode at every phase of every configuration, and every check passed (128 of 128 with the loop test). The margin is the distance from the final sampling point to the nearer edge of the model's eye.
 
-| Configuration | Step | Pair phases | Below 0.41 ns | Worst margin | Shortest LINK_RUN_MIN |
+| Configuration | Step | Pair phases | Worst margin, 06e953d | Worst margin, f4f0e1b | Shortest LINK_RUN_MIN |
 |---|---|---|---|---|---|
-| eye 0.93 ns | 25 ps | 304 | 0 | 450 ps | 36 |
-| eye 0.93 ns | 20 ps | 304 | 0 | 413 ps (phase 1,257 ps) | 41 |
-| eye 0.93 ns, no whole eye in range (1,162 to 1,398 ps) | 20 ps | 608 | 24 | 402 ps (phase 1,272 ps) | 41 |
-| eye 1.5 ns | 25 ps | 304 | 0 | 710 ps | 57 |
-| eye 1.5 ns | 20 ps | 304 | 0 | 558 ps | 55 |
-| eye 0.93 ns, rise 50 ps after fall | 25 ps | 304 | 0 | 450 ps | 36 |
-| eye 0.93 ns, duty-cycle error 100 ps | 25 ps | 304 | 0 | 450 ps | 36 |
-| clean, rise two steps after fall | 25 ps | 304 | 0 | 775 ps | 63 |
-| clean, rise two steps after fall | 20 ps | 304 | 0 | 643 ps | 63 |
-| clean, duty-cycle error 50 ps | 25 ps | 304 | 0 | 800 ps | 64 |
-| clean, one crossing in range (1,360 to 1,782 ps) | 25 ps | 304 | 0 | 785 ps | 62 |
+| eye 0.93 ns | 25 ps | 304 | 450 ps | 432 ps | 36 |
+| eye 0.93 ns | 20 ps | 304 | 413 ps | 433 ps | 41 |
+| eye 0.93 ns, no whole eye in range (1,162 to 1,398 ps) | 20 ps | 608 | 402 ps, 24 pair phases under 0.41 ns | 422 ps | 41 |
+| eye 1.5 ns | 25 ps | 304 | 710 ps | 725 ps | 57 |
+| eye 1.5 ns | 20 ps | 304 | 558 ps | 578 ps | 55 |
+| eye 0.93 ns, rise 50 ps after fall | 25 ps | 304 | 450 ps | 432 ps | 36 |
+| eye 0.93 ns, duty-cycle error 100 ps | 25 ps | 304 | 450 ps | 432 ps | 36 |
+| clean, rise two steps after fall | 25 ps | 304 | 775 ps | 800 ps | 63 |
+| clean, rise two steps after fall | 20 ps | 304 | 643 ps | 643 ps | 63 |
+| clean, duty-cycle error 50 ps | 25 ps | 304 | 800 ps | 814 ps | 64 |
+| clean, one crossing in range (1,360 to 1,782 ps) | 25 ps | 304 | 785 ps | 788 ps | 62 |
 
-With the assumed eye at 25 ps every pair ended within two steps of the eye's middle. LINK_RUN_MIN agreed with the model's runs in every training, and on the clean links every pair ended in the middle of the first of its longest runs. Every training passed states 2, 1, 3, 4 and 5 in that order and ended word alignment 8,089 to 8,265 cycles after `retrain_start`. The line device's last data word left it at least 123 cycles before the first `delay_move`, with its turnaround at the 256 words that the specification allows.
+With the assumed eye at 25 ps every pair ended within two steps of the eye's middle. LINK_RUN_MIN agreed with the model's runs in every training, and on the clean links every pair ended at the delay that the first of its longest runs gives. Every training passed states 2, 1, 3, 4 and 5 in that order and ended word alignment 8,095 to 8,285 cycles after `retrain_start`. The line device's last data word left it at least 123 cycles before the first `delay_move`, with its turnaround at the 256 words that the specification allows.
 
-One check fails. At 20 ps and the assumed eye, phases of about 1,261 to 1,279 ps leave the training 402 to 405 ps from an eye edge, under the 0.41 ns that the receive budget states for 20 ps:
+On 06e953d, phases of about 1,261 to 1,279 ps at 20 ps and the assumed eye left the training 402 to 405 ps from an eye edge, under the 0.41 ns that the receive budget states for 20 ps:
 
 ```
 note: sweep eye 0.93 ns, 20 ps, no whole eye in range: pair 15 phase 1272 ps: delay 21, eye 450 to 1379 ps, point 852 ps, margin 402 ps
 FAIL sweep eye 0.93 ns, 20 ps, no whole eye in range: every pair at every phase samples at least 410 ps inside its eye (worst 402 ps)
 ```
 
-At 1,272 ps the eye that the range cuts at delay 0 covers positions 0 to 41, and the one cut at the top covers 87 to 127. Position 0 is never good, so the first run is positions 1 to 41, and the second loses its first position to the word stored in the closed region before it. The first of the two runs of 41 is kept, the chosen delay is 21, and the eye's edge lies 20.1 steps from it. The budget's arithmetic takes a cut run of 0.82 ns and half of it as margin, but a run of 41 positions spans only 40 steps between its ends. The 16 evenly spaced phases of the plain 20 ps configuration step over this window (1,257 ps gives 413 ps), so the phases without a whole eye are swept again at 32 phases. The check is left failing. Either the figure at 20 ps or the training has to change, and neither is a matter for the testbench.
+At 1,272 ps the eye that the range cuts at delay 0 covers positions 0 to 41, and the one cut at the top covers 87 to 127. Position 0 is never good, so the first run is positions 1 to 41, and the second loses its first position to the word stored in the closed region before it. The first of the two runs of 41 was kept, the chosen delay was 21, and the eye's edge lay 20.1 steps from it. The budget's arithmetic takes a cut run of 0.82 ns and half of it as margin, but a run of 41 positions spans only 40 steps between its ends. The 16 evenly spaced phases of the plain 20 ps configuration step over this window (1,257 ps gave 413 ps), which is why the phases without a whole eye are swept again at 32 phases. On f4f0e1b the same pair phase ends at delay 20, 422 ps from the edge.
 
 ## Release 2.0
 
