@@ -626,7 +626,7 @@ The loop test uses the assumed eye (jitter 450 ps, eye 0.929 ns) at 25 ps and bo
 - 127 ``delay_move`` pulses on every pair, one position apart, the first one the turnaround wait and one position after the ``delay_load``,
 - the line device's last data word leaving it at least 50 cycles before the first move, so that position 0 is judged on training words.
 
-The phase sweep runs one host retrain per phase in each configuration below, 16 phases unless the table says otherwise. In retrain *t* pair *k* takes phase (*k* + *t*) modulo the number of phases, so every pair meets every phase. At 20 ps the phases without a whole eye between positions 1 and 127 are swept again more finely, because the worst margin lies in a window of about 20 ps there. For every pair and phase it checks data mode, the final sampling point at least 0.41 ns from both edges of the model's eye (section "Receive budget"), the delay steps of PAIR_STATUS, and LINK_RUN_MIN against the runs that the model predicts, including the lowest pair on a tie. With the assumed eye at 25 ps it also checks that every pair ends within two steps of the eye's middle. In the last configuration the phases are chosen so that only one crossing lies inside the delay range, and the testbench checks that it does.
+The phase sweep runs one host retrain per phase in each configuration below, 16 phases unless the table says otherwise. In retrain *t* pair *k* takes phase (*k* + *t*) modulo the number of phases, so every pair meets every phase. At 20 ps the phases without a whole eye between positions 1 and 127 are swept again more finely, because the worst margin lies in a window of about 20 ps there. For every pair and phase it checks data mode, the final sampling point at least 0.41 ns from both edges of the model's eye (section "Receive budget"), the delay steps of PAIR_STATUS, and LINK_RUN_MIN against the runs that the model predicts, including the lowest pair on a tie. With the assumed eye at 25 ps it also checks that every pair ends within two steps of the eye's middle. On the clean links, where no sample is noisy, it checks every pair's delay against the rules of section "Training" applied to the runs that the model predicts, which includes keeping the first of two equal runs. In the last configuration the phases are chosen so that only one crossing lies inside the delay range, and the testbench checks that it does.
 
 .. list-table:: Phase sweep configurations
    :header-rows: 1
@@ -672,8 +672,8 @@ After the sweep, pair 7 is held at 0, then at 1, then sent noise only, for 40,00
 
 ``make -C tests/unit/link sweep_2_0`` runs the same sweep on the training of release 2.0, taken from commit 0b56efd into the build folder and built with ``RELEASE_2_0`` defined, which connects ``delay_direction`` and leaves out LINK_RUN_MIN. There every pair takes phase *t* in retrain *t*, because one pair that cannot train stops the whole training. It is expected to fail, and it is not part of the default target. The record of both sweeps is ``runs/link_sweep.md``.
 
-``make -C tests/unit/link four_state`` runs the loop test in Icarus, where it also checks that no control output of the four units is unknown after reset. It takes about TBD minutes, so it is not part of the default target.
+``make -C tests/unit/link four_state`` runs the loop test in Icarus, where it also checks that no control output of the four units is unknown after reset. It runs 7 of the 20 host retrains and takes about 14 minutes, so it is not part of the default target.
 
-``tests/unit/link/mutants.sh`` plants each fault of ``mutants.txt`` in a copy of the RTL and fails if any copy passes ``link_tb``. A copy that passes the loop test also runs the phase sweep. ``make -C tests/unit/link ooc`` synthesizes each top module alone and places and routes it out of context at 104 MHz.
+``tests/unit/link/mutants.sh`` plants each fault of ``mutants.txt`` in a copy of the RTL and fails if any copy passes ``link_tb``. A copy counts as caught only when it fails a check that an unchanged copy passes, and a copy that passes the loop test also runs the phase sweep. ``make -C tests/unit/link ooc`` synthesizes each top module alone and places and routes it out of context at 104 MHz.
 
 The unit tests do not use the IDDR71B and DELAYF models, the two clocks do not drift against each other, the jitter is a closed region of fixed width rather than a distribution, and the line device is a model written here rather than the pin-level model of the top-level testbench.
