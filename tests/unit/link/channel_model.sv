@@ -24,7 +24,7 @@ module channel_model #(
   // SETTINGS, WRITTEN BY THE TESTBENCH
   int ui     = 1829;
   int step   = 25;
-  int jitter = (1829 - 930) / 2;   // half the closed region of a sharp crossing
+  int jitter = 450;   // half the closed region of a sharp crossing, an eye of 0.929 ns
   int rise   = 0;
   int fall   = 0;
   int duty   = 0;
@@ -71,7 +71,7 @@ module channel_model #(
   // Reads the stream at time t, where bit i of the stream occupies
   // [i * ui, (i + 1) * ui). Only boundaries near t can have been crossed.
   task automatic sample_at(input logic [27:0] stream, input int t,
-                                    output logic value, output bit noisy);
+                           output logic value, output bit noisy);
     int nominal;
     int crossing;
     nominal = t / ui;
@@ -87,8 +87,8 @@ module channel_model #(
   // Samples one word of a pair at a delay. The nominal word is bits 14 to 20
   // of the stream, and odd_first says whether its first bit is an odd bit.
   task automatic sample_word(input int k, input int at_delay, input logic [27:0] stream,
-                                      input bit odd_first, output logic [6:0] word,
-                                      output logic [6:0] noisy);
+                             input bit odd_first, output logic [6:0] word,
+                             output logic [6:0] noisy);
     int   t;
     logic value;
     bit   random;
