@@ -58,3 +58,19 @@ With the assumed eye at 25 ps the old training fails 15 of the 16 phases: 7 neve
 | `make -C tests/unit/link sweep_2_0`, sweep alone after its build | 9 s |
 
 The sweep is deterministic, with the simulator's default seed. It does not cover drift between the clocks, jitter with a distribution rather than a closed region of fixed width, or the DELAYF and IDDR71B models.
+
+## Planted faults
+
+`tests/unit/link/mutants.sh` ran every row of `mutants.txt` at commit 251e174 with seven copies at a time (7 min 42 s). The unchanged copy failed no check, and 43 of the 44 rows were caught. Eleven rows are new and aim at the new training: the chosen delay (`centre_quarter`, `delay_steps_shown`), the comparison with the stored word (`no_stored_compare`), the rule that the first of equal runs is kept (`equal_run_replaces`), the shortest run and its pair (`scan_min_from_reset`, `scan_min_last_pair`), the turnaround wait (`turnaround_short`), a failed training that does not start again or loses its cause (`failure_ignored`, `failure_cause_lost`), the return (`return_slow`) and the delay range (`step_limit`).
+
+```
+caught no_stored_compare: FAIL pair stuck at 0: the link reaches data mode with no host action once the pair recovers
+caught equal_run_replaces: FAIL sweep clean, one crossing in range, 25 ps: every pair ends at the delay that the first of its longest runs gives
+caught scan_min_last_pair: FAIL sweep clean, duty-cycle error 50 ps, 25 ps: LINK_RUN_MIN gives a run and pair that the channel predicts
+caught turnaround_short: FAIL the line device sends training at least 50 cycles before the first move
+MISSED ack_after_lock
+```
+
+Six rows in `link_status` had not applied since its register port gained a decode stage, and they now follow their lines into that stage (`pair_last`, `double_ack`, `ack_after_lock`, `id_offset_read`, `control_read`, `status_write`). The six rows of the new centring were written against 06e953d and follow their lines into f4f0e1b. `back_rounding` left the table, because the step back by half that it planted in no longer exists.
+
+`ack_after_lock` lets `reg_ack` follow only while the transmit PLL is locked. The testbench holds `tx_pll_locked` high, and the three-cycle request pipeline acknowledges the access in the first cycle after the lane reset only after the lock has passed its synchronizer, so no check can see the fault. In the shell a lost transmit lock resets the lane, which holds `link_status` in reset, so we take the fault as equivalent. The row stays in the table.
