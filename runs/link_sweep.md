@@ -61,7 +61,7 @@ The sweep is deterministic, with the simulator's default seed. It does not cover
 
 ## Planted faults
 
-`tests/unit/link/mutants.sh` ran every row of `mutants.txt` at commit 251e174 with seven copies at a time (7 min 42 s). The unchanged copy failed no check, and 43 of the 44 rows were caught. Eleven rows are new and aim at the new training: the chosen delay (`centre_quarter`, `delay_steps_shown`), the comparison with the stored word (`no_stored_compare`), the rule that the first of equal runs is kept (`equal_run_replaces`), the shortest run and its pair (`scan_min_from_reset`, `scan_min_last_pair`), the turnaround wait (`turnaround_short`), a failed training that does not start again or loses its cause (`failure_ignored`, `failure_cause_lost`), the return (`return_slow`) and the delay range (`step_limit`).
+`tests/unit/link/mutants.sh` ran every row of `mutants.txt` at commit 6ef5a1a with seven copies at a time (7 min 42 s). The unchanged copy failed no check, and 43 of the 44 rows were caught. Eleven rows are new and aim at the new training: the chosen delay (`centre_quarter`, `delay_steps_shown`), the comparison with the stored word (`no_stored_compare`), the rule that the first of equal runs is kept (`equal_run_replaces`), the shortest run and its pair (`scan_min_from_reset`, `scan_min_last_pair`), the turnaround wait (`turnaround_short`), a failed training that does not start again or loses its cause (`failure_ignored`, `failure_cause_lost`), the return (`return_slow`) and the delay range (`step_limit`).
 
 ```
 caught no_stored_compare: FAIL pair stuck at 0: the link reaches data mode with no host action once the pair recovers
