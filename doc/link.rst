@@ -672,7 +672,7 @@ After the sweep, pair 7 is held at 0, then at 1, then sent noise only, for 40,00
 
 ``make -C tests/unit/link sweep_2_0`` runs the same sweep on the training of release 2.0, taken from commit 0b56efd into the build folder and built with ``RELEASE_2_0`` defined, which connects ``delay_direction`` and leaves out LINK_RUN_MIN. There every pair takes phase *t* in retrain *t*, because one pair that cannot train stops the whole training. It is expected to fail, and it is not part of the default target. The record of both sweeps is ``runs/link_sweep.md``.
 
-``make -C tests/unit/link four_state`` runs the loop test in Icarus, where it also checks that no control output of the four units is unknown after reset. It runs 7 of the 20 host retrains and takes about 14 minutes, so it is not part of the default target.
+``make -C tests/unit/link four_state`` runs the loop test in Icarus, where it also checks that no control output of the four units is unknown after reset. It runs 7 of the 20 host retrains and takes 12 to 14 minutes, so it is not part of the default target.
 
 ``tests/unit/link/mutants.sh`` plants each fault of ``mutants.txt`` in a copy of the RTL and fails if any copy passes ``link_tb``. A copy counts as caught only when it fails a check that an unchanged copy passes, and a copy that passes the loop test also runs the phase sweep. ``make -C tests/unit/link ooc`` synthesizes each top module alone and places and routes it out of context at 104 MHz.
 
