@@ -31,7 +31,7 @@ LANE_JSON_B := $(BUILD)/lane/B-$(call digest,$(RTL) flow/synth_shell.sh $(ROLE_F
 
 UNITS := $(patsubst tests/unit/%/,unit-%,$(wildcard tests/unit/*/))
 
-.PHONY: test lint lint-0 lint-1 unit $(UNITS) top top-smoke synth boundary pack pack-A pack-B constraints mutants model full release shell-lock bram-sites clean-build
+.PHONY: test lint lint-0 lint-1 unit $(UNITS) top top-smoke synth boundary pack pack-A pack-B constraints mutants model full release shell-lock shell-ooc bram-sites clean-build
 
 # CHECKS
 lint: lint-0 lint-1
@@ -110,6 +110,13 @@ bram-sites: synth
 	  --run flow/block_ram_bels.py --quiet
 	python3 scripts/bram_sites.py $(PLACED) $(LANE_JSON_A) $(LANE_JSON_B) \
 	  --sites $(BUILD)/block_ram_bels.json -o flow/bram_sites.json
+
+# Every shell unit placed and routed alone, its clocks a third above their
+# fastest rates (outside CI, about a minute).
+SHELL_OOC_SEED ?= 1
+
+shell-ooc:
+	flow/shell_ooc.sh $(BUILD)/shell-ooc $(SHELL_OOC_SEED)
 
 # The shell lock is made anew only when the shell changes; the result is
 # committed as flow/shell_placement.json.
