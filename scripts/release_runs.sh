@@ -1,6 +1,14 @@
 #!/usr/bin/env bash
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+# TOOLS
+if ! scripts/release_tools.sh; then
+  echo "tools missing, no run started"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
 build=${BUILD:-build}
 out=$build/release
 mkdir -p "$out"
