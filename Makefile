@@ -31,7 +31,7 @@ LANE_JSON_B := $(BUILD)/lane/B-$(call digest,$(RTL) flow/synth_shell.sh $(ROLE_F
 
 UNITS := $(patsubst tests/unit/%/,unit-%,$(wildcard tests/unit/*/))
 
-.PHONY: test lint lint-0 lint-1 unit $(UNITS) top top-smoke synth boundary pack pack-A pack-B constraints mutants model full release shell-lock shell-ooc bram-sites clean-build
+.PHONY: test lint lint-0 lint-1 unit $(UNITS) top top-smoke synth boundary pack pack-A pack-B constraints mutants model full release shell-lock shell-ooc reproduce bram-sites clean-build
 
 # CHECKS
 lint: lint-0 lint-1
@@ -94,6 +94,16 @@ pack-A pack-B: pack-%:
 # FULL-SIZE RUNS
 full: synth constraints
 	scripts/full_runs.sh $(BUILD)/full $(LANE_JSON_A) $(LANE_JSON_B) "$(SEEDS)"
+
+# One seed of one variant placed twice from one netlist, with the committed
+# lock as in make full, and the first placement routed twice; both pairs must
+# be the same (about two placements and two routes of time, four cores).
+REPRODUCE_VARIANT ?= B
+REPRODUCE_SEED ?= $(firstword $(SEEDS))
+
+reproduce: $(LANE_JSON_$(REPRODUCE_VARIANT)) constraints
+	SHELL_LOCK=flow/shell_placement.json scripts/reproduce_runs.sh $(BUILD)/reproduce \
+	  $(LANE_JSON_$(REPRODUCE_VARIANT)) $(REPRODUCE_SEED) --pre-place flow/preplace.py
 
 # Every sign-off run of a release beside the full-size runs: the full-length
 # rate cases, every top-level case, line coverage, the four-state run, the
