@@ -83,6 +83,8 @@ Seeds 1 and 4 are left out because the static placer did not converge on them fo
 
 Variant B with the rows had placed on seeds 1 to 4 in earlier runs, and on seeds 5 and 6 when they were started. Seed 7 placed for variant A, but its route was stopped at iteration 75 with 5,822 overused wires, and it is not used. All eight runs of ``make full`` at 188a047 routed with every clock met (``runs/make_full_router1.md``).
 
+``make reproduce`` shows that a run can be made again from its netlist. It places one seed of one variant twice with the committed lock (seed 3 of B unless ``REPRODUCE_SEED`` and ``REPRODUCE_VARIANT`` say otherwise), and ``scripts/placement_compare.py`` compares the bel of every cell of the two placements. The first placement is then routed twice, and ``scripts/route_compare.py`` compares the routed netlists, configurations, SDF files and reports byte for byte. It takes about as long as one run of ``make full`` and is run outside CI.
+
 Shell lock
 ----------
 
@@ -148,6 +150,8 @@ The lock is made again only when the shell itself changes. The sign of this is t
 4. When every other check of that run passes and every routed shell equals that of B seed 3, ``build/full/shell_digest.json`` replaces ``runs/shell_digest.json``, and the lock, the digests and a run record are committed together.
 
 Variant B is the reference because its unlocked placement on seed 3 of 5be3fc7 routed (router2, 1,778 iterations), while that of variant A on the same seed stood at 2,270 overused wires after 520 (``runs/lock_from_seeds.md``). Taking a new lock from each netlist's own reference moved the shell whenever the role changed, and once carried a slow host path into every run (``runs/make_full_reference_b.md``). The committed lock was remade from its reference placement when the netlist digest was added (``runs/fixed_lock.md``). No lock has yet been made from a changed shell.
+
+Before a changed shell is locked, ``make shell-ooc`` places and routes every shell unit alone, out of context, with ``clk_lane`` and ``clk_rx`` at 104.17 MHz, ``usb_clk`` at 80 MHz and ``clk_seq`` at 43.72 MHz, a third above their fastest rates. It prints the routed Fmax of each unit's clocks and fails if any of them is below its target (``runs/shell_ooc.md``).
 
 Utilization by region and unit
 ------------------------------
