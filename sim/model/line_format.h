@@ -134,6 +134,7 @@ class LinkFramer {
  public:
   uint8_t status = 0;
   bool next_bit(const Word &word);  // word without its alignment bit
+  int position() const { return index_; }  // frame bit that the next call sends
   void restart() { index_ = 0; running_ = 0xFFFF; previous_ = 0xFFFF; }
 
  private:

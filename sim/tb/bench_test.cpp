@@ -348,10 +348,45 @@ static void test_line_devices() {
   far.slip_pair(11);
   loop.run_until(14000 * FS_PER_NS);
   check(near.tx_link.crc_errors >= crc_errors + 3, "a slipped pair gives a CRC error in every link frame");
+  far.skew[11] -= UNIT_INTERVAL;
 
   near.sent_status = 1;
-  loop.run_until(15000 * FS_PER_NS);
-  check(far.mode == LineDevice::TRAINING && far.trainings == 1, "line device trains again when asked");
+  loop.run_until(16000 * FS_PER_NS);
+  check(far.mode == LineDevice::DATA, "line device still sends data within its turnaround");
+  loop.run_until(19000 * FS_PER_NS);
+  double turnaround = double(far.training_start - far.request_end) / LANE_PERIOD;
+  std::printf("  turnaround %.2f words\n", turnaround);
+  check(far.mode == LineDevice::TRAINING && far.trainings == 1 && turnaround > 255 && turnaround <= 256,
+        "line device trains again at most 256 words after the link frame that asks");
+
+  // Sync and CRC damage of its own link frame.
+  near.sent_status = 0;
+  loop.run_until(24000 * FS_PER_NS);
+  uint64_t bad_syncs = near.tx_link.bad_syncs;
+  crc_errors = near.tx_link.crc_errors;
+  far.damage_syncs(3);
+  far.damage_crcs(2);
+  loop.run_until(27000 * FS_PER_NS);
+  check(far.mode == LineDevice::DATA && near.tx_link.bad_syncs == bad_syncs + 3 && near.tx_link.in_sync,
+        "three damaged sync patterns, link frame kept");
+  check(near.tx_link.crc_errors == crc_errors + 2, "two damaged link CRCs");
+}
+
+// SWEEP OUTCOMES
+// An eye of 500 ps at phase 1,000 ps opens at position 41 for 20 positions and again at 114,
+// where the last position's CFLAG cuts it to 13. Both first positions can count by chance.
+static void test_sweep_outcomes() {
+  double unit = UNIT_INTERVAL, step = 25e3;
+  auto eye = sweep_outcomes(1000e3, unit - 500e3, step, unit);
+  std::set<std::pair<int, int>> expected = {{42, 19}, {41, 20}};
+  check(eye == expected, "a 500 ps eye gives runs 42 to 60 or 41 to 60");
+
+  auto ideal = sweep_outcomes(unit / 2, 0, step, unit);
+  check(ideal.size() == 1 && ideal.begin()->second >= 72 && ideal.begin()->second <= 73,
+        "an open bit gives one run of 72 or 73 positions, whose start never counts by chance");
+
+  auto closed = sweep_outcomes(0, unit, step, unit);
+  check(closed.size() == 1 && closed.begin()->second == 0, "a closed eye gives no good position");
 }
 
 // HOST MODEL AGAINST A BYTE-LEVEL RESPONDER
@@ -506,6 +541,7 @@ int main() {
   test_chain(0);
   test_chain(1);
   test_checker_catches();
+  test_sweep_outcomes();
   test_injections();
   test_line_devices();
   test_host();

@@ -6,6 +6,47 @@ namespace bench {
 
 using namespace lane;
 
+// SWEEP OUTCOMES
+std::set<std::pair<int, int>> sweep_outcomes(double phase, double closed, double step, double unit) {
+  constexpr int POSITIONS = 128;
+  constexpr int LAST_GOOD = POSITIONS - 2;  // the last position has CFLAG set
+  std::array<double, POSITIONS> since{};
+  std::array<bool, POSITIONS> open{};
+  for (int p = 0; p < POSITIONS; ++p) {
+    since[p] = std::fmod(std::fmod(phase - step * p, unit) + unit, unit);
+    open[p] = since[p] >= closed;
+  }
+
+  // Stretches of open positions that sample one bit, and whether their first may count.
+  struct Stretch {
+    int first, last;
+    bool chance;
+  };
+  std::vector<Stretch> stretches;
+  for (int p = 0; p <= LAST_GOOD; ++p) {
+    if (!open[p]) continue;
+    int first = p;
+    while (p + 1 <= LAST_GOOD && open[p + 1] && since[p + 1] < since[p]) ++p;
+    stretches.push_back(Stretch{first, p, first > 0 && !open[first - 1]});
+  }
+
+  std::set<std::pair<int, int>> outcomes;
+  int chances = 0;
+  for (const Stretch &stretch : stretches) chances += stretch.chance;
+  for (int luck = 0; luck < (1 << chances); ++luck) {
+    std::pair<int, int> best{0, 0};
+    int bit = 0;
+    for (const Stretch &stretch : stretches) {
+      int start = stretch.first == 0 ? 1 : stretch.first + 1;
+      if (stretch.chance && ((luck >> bit++) & 1)) start = stretch.first;
+      int length = stretch.last - start + 1;
+      if (length > best.second) best = {start, length};
+    }
+    outcomes.insert(best);
+  }
+  return outcomes;
+}
+
 LineDevice::LineDevice(Pins &pins) : pins_(pins) {
   ppm_at = [](Time) { return 0.0; };
   for (int k = 0; k < PAIRS; ++k) skew[k] = 0;
@@ -68,9 +109,15 @@ void LineDevice::send_word(Time now) {
     lane_status = uint8_t(forced_status);
     clear_frames_ = (lane_status & 1) ? 0 : 2;
   }
-  if (mode == DATA && (tx_link.status_valid || forced_status >= 0) && (lane_status & 1)) {
+  // The link specification lets the device send data for up to turnaround_words after the link
+  // frame that asks for training, and the model takes all of it.
+  double period = LANE_PERIOD / (1 + ppm_at(now) * 1e-6);
+  bool turn = forced_status >= 0 ? (lane_status & 1) != 0 : turnaround_due_ != NEVER && double(now) + period > double(turnaround_due_);
+  if (mode == DATA && turn) {
     mode = TRAINING;
     train_index_ = 0;
+    turnaround_due_ = NEVER;
+    training_start = now;
     ++trainings;
   } else if (mode == TRAINING && clear_frames_ >= 2) {
     mode = DATA;
@@ -87,7 +134,17 @@ void LineDevice::send_word(Time now) {
   } else {
     word = pack_word(position0.block, position1.block, false);
     rx_link_.status = sent_status >= 0 ? uint8_t(sent_status) : uint8_t((tx_link.in_sync ? 0 : 1) | (dut_link_down ? 2 : 0));
-    word.set(0, rx_link_.next_bit(word));
+    int position = rx_link_.position();
+    bool bit = rx_link_.next_bit(word);
+    if (position == 0 && sync_damage_ > 0) {
+      bit = !bit;
+      --sync_damage_;
+    }
+    if (position == 16 && crc_damage_ > 0) {
+      bit = !bit;
+      --crc_damage_;
+    }
+    word.set(0, bit);
     ++rx_data_words;
   }
 
@@ -102,7 +159,6 @@ void LineDevice::send_word(Time now) {
   }
 
   // BITS ONTO THE PINS
-  double period = LANE_PERIOD / (1 + ppm_at(now) * 1e-6);
   for (int j = 0; j < 7; ++j) {
     Time offset = Time(std::llround(j * period / 7));
     bool clock = (CLOCK_WORD >> j) & 1;
@@ -150,6 +206,10 @@ void LineDevice::sample(const Sample &sample) {
   if (tx_link.push(tx_word_)) {
     lane_status = tx_link.status;
     clear_frames_ = (lane_status & 1) ? 0 : clear_frames_ + 1;
+    if ((lane_status & 1) && mode == DATA && turnaround_due_ == NEVER) {
+      request_end = sample.time + Time(UNIT_INTERVAL / 2);
+      turnaround_due_ = request_end + Time(turnaround_words * LANE_PERIOD / (1 + ppm_at(sample.time) * 1e-6));
+    }
   }
   if (!tx_link.in_sync) clear_frames_ = 0;
   if (on_tx_word) on_tx_word(tx_word_, tx_word_time_);

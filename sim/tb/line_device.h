@@ -4,6 +4,8 @@
 #include <deque>
 #include <functional>
 #include <queue>
+#include <set>
+#include <utility>
 #include <vector>
 
 #include "../model/line_format.h"
@@ -16,6 +18,13 @@ struct TaggedBlock {
   lane::Block block;
   int client = -1;
 };
+
+// Runs of good delay positions that one pair's sweep can end with, as {start, length} of its
+// longest run. At delay 0 the pair samples phase fs after a possible data edge, each position
+// delays the data by step more, and a sample less than closed after an edge is random. A run's
+// first position is compared with the last word of the position before it, which can match by
+// chance when that one was random, so each run may start one position early.
+std::set<std::pair<int, int>> sweep_outcomes(double phase, double closed, double step, double unit);
 
 // The line interface device at the far end of both link directions.
 class LineDevice : public Source {
@@ -31,12 +40,15 @@ class LineDevice : public Source {
   std::function<void(const TaggedBlock &, const TaggedBlock &, Time)> on_rx_blocks;  // blocks put on the pins
   int forced_status = -1;  // lane status byte to assume instead of the received one
   int sent_status = -1;    // own status byte to send instead of the computed one
+  int turnaround_words = 256;  // own words from the end of the link frame asking for training to its first word
 
   // DISTURBANCES
   void set_odd_offset();                 // the first overhead block lands at position 1
   void stop_clock(Time start, Time duration);
   void slip_pair(int pair) { skew[pair] += UNIT_INTERVAL; }
   void flip_bit(int pair) { flip_pairs_ |= 1u << pair; }
+  void damage_syncs(int frames) { sync_damage_ += frames; }  // F[0] of the next link frames inverted
+  void damage_crcs(int frames) { crc_damage_ += frames; }    // F[16] of the next link frames inverted
 
   // STATE
   enum Mode { TRAINING, DATA };
@@ -48,6 +60,8 @@ class LineDevice : public Source {
   uint64_t rx_data_words = 0;
   uint64_t trainings = 0;
   uint64_t blocks_lost = 0;        // blocks of the device under test dropped while the clock was stopped
+  Time request_end = NEVER;        // last word of the first link frame of ours that asked for this training
+  Time training_start = NEVER;     // first training word of this training
   bool clock_running(Time now) const { return now < stop_start_ || now >= stop_end_; }
 
   Time next_time() const override;
@@ -78,6 +92,8 @@ class LineDevice : public Source {
   int train_index_ = 0;
   int clear_frames_ = 0;
   uint32_t flip_pairs_ = 0;
+  int sync_damage_ = 0, crc_damage_ = 0;
+  Time turnaround_due_ = NEVER;
   Time stop_start_ = NEVER, stop_end_ = NEVER;
 
   bool last_tx_clk_ = false;
