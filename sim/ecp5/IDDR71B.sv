@@ -18,6 +18,31 @@ module IDDR71B #(
     output logic Q0
 );
 
+    // EYE
+    // A testbench built with TB_EYE closes part of every bit: a sample taken less than
+    // closed_ps after an edge of D reads a random value, as a sampler inside the jitter and
+    // setup window would. The bench gives each instance its width by name, and without TB_EYE
+    // every sample is exact.
+`ifdef TB_EYE
+    import "DPI-C" function real tb_eye_closed_ps(input string scope);
+`endif
+
+    realtime closed_ps = 0.0;
+    realtime last_edge = -1.0e9;
+
+`ifdef TB_EYE
+    initial closed_ps = tb_eye_closed_ps($sformatf("%m"));
+`endif
+
+    always @(D)
+        last_edge = $realtime;
+
+    function automatic logic sampled(input logic value);
+        if (closed_ps > 0.0 && $realtime - last_edge < closed_ps)
+            return 1'($urandom);
+        return value;
+    endfunction
+
     // D is sampled on both ECLK edges. A word is complete every seventh edge; an ALIGNWD pulse
     // taken on SCLK makes the next word wait two more edges, so the boundary moves by two bits.
     logic [6:0] shifter = '0;
@@ -26,6 +51,7 @@ module IDDR71B #(
     int edge_count = 0;
     logic align_pending = 1'b0;
     logic align_taken = 1'b0;
+    logic bit_in;
 
     always @(posedge SCLK or posedge RST)
         if (RST)
@@ -44,9 +70,10 @@ module IDDR71B #(
             word_hold <= '0;
             align_taken <= 1'b0;
         end else begin
-            shifter <= {D, shifter[6:1]};
+            bit_in = sampled(D);
+            shifter <= {bit_in, shifter[6:1]};
             if (edge_count == 6) begin
-                word_hold <= {D, shifter[6:1]};
+                word_hold <= {bit_in, shifter[6:1]};
                 if (align_pending && !align_taken) begin
                     edge_count <= -2;
                     align_taken <= 1'b1;

@@ -2,10 +2,13 @@
 
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
+#include <cstring>
 #include <algorithm>
 #include <random>
 
 #include "Vtb_top.h"
+#include "Vtb_top__Dpi.h"
 #include "verilated.h"
 #if VM_COVERAGE
 #include "verilated_cov.h"
@@ -13,6 +16,23 @@
 #if VM_TRACE
 #include "verilated_vcd_c.h"
 #endif
+
+namespace bench {
+namespace {
+Bench *eye_owner = nullptr;
+}
+}  // namespace bench
+
+// Each receive sampler model asks for its closed width once, by instance name.
+double tb_eye_closed_ps(const char *scope) {
+  const char *name = std::strstr(scope, "pair_gear[");
+  if (!bench::eye_owner || !name) return 0;
+  int pair = std::atoi(name + 10);
+  if (pair < 0 || pair >= lane::PAIRS) return 0;
+  bench::Bench &owner = *bench::eye_owner;
+  owner.closed[pair] = owner.eye_closed(pair);
+  return owner.closed[pair] / 1e3;
+}
 
 namespace bench {
 
@@ -82,12 +102,27 @@ Bench::Bench(const Options &chosen)
   tx.on_client_block = [this](int client, const Block &block) { dut.push_block(client, block); };
   tx.on_overhead = [this](const Overhead &fields, bool good) { dut.push_overhead(fields, good); };
 
+  closed.fill(-1);
+  eye_owner = this;
+
   apply_inputs();
   model_->top->eval();
   read_outputs();
 }
 
-Bench::~Bench() = default;
+// A pair's phase is the time from its last possible data edge to the sampling edge at delay 0.
+// Both clocks are sent on the same bit grid, so it is the skew, taken back by whole bits.
+std::set<std::pair<int, int>> Bench::sweep_outcomes(int pair) const {
+  std::set<std::pair<int, int>> outcomes;
+  double width = std::max(0.0, closed[pair]);
+  for (double drift : {-PHASE_DRIFT, 0.0, PHASE_DRIFT}) {
+    double phase = std::fmod(UNIT_INTERVAL - std::fmod(line.skew[pair], UNIT_INTERVAL) + drift, UNIT_INTERVAL);
+    for (const auto &outcome : bench::sweep_outcomes(phase, width, DELAY_STEP, UNIT_INTERVAL)) outcomes.insert(outcome);
+  }
+  return outcomes;
+}
+
+Bench::~Bench() { eye_owner = nullptr; }
 
 bool Bench::check(bool condition, const std::string &what) {
   ++checks;

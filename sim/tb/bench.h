@@ -1,8 +1,10 @@
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <functional>
 #include <memory>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -17,6 +19,19 @@
 
 namespace bench {
 
+// Open part of each bit at the sampler, per receive pair: the assumed eye of the receive budget,
+// one narrower pair that must show in LINK_RUN_MIN and one wide pair.
+inline std::array<double, lane::PAIRS> default_eye_ps() {
+  std::array<double, lane::PAIRS> eye;
+  eye.fill(930);
+  eye[5] = 700;
+  eye[11] = 1500;
+  return eye;
+}
+
+constexpr double DELAY_STEP = 25e3;  // fs, the step of the DELAYF model
+constexpr double PHASE_DRIFT = 3e3;  // fs, how far the clock drift moves a pair's phase
+
 struct Options {
   int variant = 0;
   int data_cycles = 200;
@@ -26,6 +41,7 @@ struct Options {
   double rx_drift_period = 200e9;  // fs
   double lane_ppm = 0;         // reference clock offset
   double skew_max = 5.0;       // receive pair skew, UI
+  std::array<double, lane::PAIRS> eye_ps = default_eye_ps();
   bool odd_offset = false;
   double usb_stall = 0.1;
   std::string coverage_file;
@@ -50,6 +66,12 @@ class Bench {
   DutModel dut;
   lane::ReceiveModel expected;
   Time now = 0;
+
+  // EYE
+  // Closed part of each bit as handed to the pair's sampler model, -1 until it asks.
+  std::array<double, lane::PAIRS> closed{};
+  double eye_closed(int pair) const { return UNIT_INTERVAL - options.eye_ps[pair] * 1e3; }
+  std::set<std::pair<int, int>> sweep_outcomes(int pair) const;
 
   // RESULTS
   int checks = 0, failures = 0;

@@ -1,7 +1,8 @@
 // Testbench wrapper: the lane with the USB data bus resolved between it and the host model.
 module tb_top #(
   parameter int VARIANT     = 0,
-  parameter int DATA_CYCLES = 200
+  parameter int DATA_CYCLES = 200,
+  parameter int LINK_DWELL_WORDS = 32
 ) (
   input  logic        ref_clk,
   output logic [18:0] tx_data,

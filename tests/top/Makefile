@@ -19,6 +19,7 @@ MODEL_HEADERS := $(wildcard $(ROOT)/sim/model/*.h) $(wildcard $(ROOT)/sim/tb/*.h
 # CI runs the five cases below in both variants, and "all" runs every case.
 VARIANTS    ?= A B
 DATA_CYCLES ?= 200
+DWELL_WORDS ?= 32
 JOBS        ?= 6
 CI_CASES    := smoke full_load dut_faults resets lane_reset
 ALL_CASES   := $(sort $(wildcard $(ROOT)/tests/cases/*.case))
@@ -54,7 +55,7 @@ RTL  := $(filter-out %/gearing_bringup_top.sv,$(RTL))
 ECP5 := $(filter-out %/tb_serdes.sv,$(wildcard $(ROOT)/sim/ecp5/*.sv))
 HARNESS := $(addprefix $(ROOT)/sim/tb/,scenario.cpp bench.cpp) $(BENCH_SOURCES) $(MODEL_SOURCES)
 
-VERILATOR_FLAGS := --cc --exe --timing -O3 --timescale 1ps/1fs --top-module tb_top \
+VERILATOR_FLAGS := --cc --exe --timing -O3 --timescale 1ps/1fs --top-module tb_top -DTB_EYE \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
   --x-assign unique --x-initial unique -I$(ROOT)/sim/ecp5 -j 3
 
@@ -71,8 +72,8 @@ define model_rule
 $(BUILD)/$(1)$(2)/obj/Vtb_top.mk: $(RTL) $(ECP5) $(ROOT)/sim/tb/tb_top.sv
 	@mkdir -p $(BUILD)/$(1)$(2)
 	verilator $(VERILATOR_FLAGS) $(3) -Mdir $(BUILD)/$(1)$(2)/obj -o ../Vtb_top \
-	  -GVARIANT=$(call variant_number,$(1)) -GDATA_CYCLES=$(DATA_CYCLES) \
-	  -CFLAGS "-std=c++17 -DTB_VARIANT=$(call variant_number,$(1)) -DTB_DATA_CYCLES=$(DATA_CYCLES)" \
+	  -GVARIANT=$(call variant_number,$(1)) -GDATA_CYCLES=$(DATA_CYCLES) -GLINK_DWELL_WORDS=$(DWELL_WORDS) \
+	  -CFLAGS "-std=c++17 -DTB_VARIANT=$(call variant_number,$(1)) -DTB_DATA_CYCLES=$(DATA_CYCLES) -DTB_DWELL_WORDS=$(DWELL_WORDS)" \
 	  $(ECP5) $(RTL) $(ROOT)/sim/tb/tb_top.sv $(HARNESS) > $(BUILD)/$(1)$(2)/verilate.log 2>&1 \
 	  || (tail -n 40 $(BUILD)/$(1)$(2)/verilate.log; exit 1)
 
