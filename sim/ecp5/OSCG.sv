@@ -2,12 +2,13 @@
 
 // Behavioural model of the ECP5 internal oscillator at its nominal frequency.
 module OSCG #(
-    parameter int DIV = 128
+    parameter int DIV = 128,
+    parameter real MODEL_MHZ = 0.0     // model only, a frequency of its own instead of the nominal
 ) (
     output logic OSC
 );
 
-    localparam real HALF_PERIOD_PS = 1.0e6 * DIV / 310.0 / 2.0;  // 310 MHz divided by DIV
+    localparam real HALF_PERIOD_PS = MODEL_MHZ > 0.0 ? 1.0e6 / MODEL_MHZ / 2.0 : 1.0e6 * DIV / 310.0 / 2.0;
 
     initial begin
         if (DIV < 2 || DIV > 128)
