@@ -15,6 +15,10 @@
 using namespace bench;
 using namespace lane;
 
+#ifndef TB_DWELL_WORDS
+#define TB_DWELL_WORDS 32
+#endif
+
 namespace {
 
 constexpr Time US = 1000 * 1000 * FS_PER_NS / 1000;
@@ -100,6 +104,8 @@ class Scenario {
   std::map<int, std::vector<uint32_t>> row_cache_;
   void check_outage(bool damaged);
   void wait_aligned(double cycles);
+  void mid_sweep(const Words &words);
+  void check_training();
   void transmit_running(double cycles);
   void pps(double period_us, int count);
   void inject(int kind, int client, int count, uint32_t mask);
@@ -227,6 +233,10 @@ void Scenario::command(const Words &w) {
     check_outage(w.size() > 1 && w[1] == "damaged");
   } else if (verb == "wait_aligned") {
     wait_aligned(std::stod(w[1]));
+  } else if (verb == "mid_sweep") {
+    mid_sweep(w);
+  } else if (verb == "check_training") {
+    check_training();
   } else if (verb == "expect_transmit_running") {
     transmit_running(std::stod(w[1]));
   } else if (verb == "pps") {
@@ -314,6 +324,9 @@ void Scenario::command(const Words &w) {
     const std::string &what = w[1];
     if (what == "stop_clock") bench_.line.stop_clock(bench_.now, Time(std::stod(w[2]) * bench_.lane_period()));
     else if (what == "slip") bench_.line.slip_pair(std::stoi(w[2]));
+    else if (what == "sync_errors") bench_.line.damage_syncs(std::stoi(w[2]));
+    else if (what == "crc_errors") bench_.line.damage_crcs(std::stoi(w[2]));
+    else if (what == "turnaround") bench_.line.turnaround_words = std::stoi(w[2]);
     else if (what == "flip") {
       bench_.line.flip_bit(std::stoi(w[2]));
       ++crc_errors_allowed_;
@@ -908,6 +921,83 @@ void Scenario::wait_aligned(double cycles) {
   bench_.check(back, "receive aligns again with no host action");
 }
 
+// Runs the rest of the line in the middle of the sweep of the training that the line device
+// starts next. Its first training word comes at most 340 receive cycles after the training
+// starts, and the sweep starts 384 cycles after that, so the middle is placed from the word and
+// LINK_STATUS must show centring just before.
+void Scenario::mid_sweep(const Words &w) {
+  LineDevice &line = bench_.line;
+  Time since = bench_.now;
+  bool training = bench_.wait_for([&] { return line.mode == LineDevice::TRAINING && line.training_start >= since; },
+                                  1000 * US);
+  if (!bench_.check(training, "a training starts for the command in mid-sweep")) return;
+  double position = 8 + 8 + TB_DWELL_WORDS;
+  double cycles = 100 + 64 * position;
+  double period = LANE_PERIOD / (1 + line.ppm_at(line.training_start) * 1e-6);
+  Time middle = line.training_start + Time(cycles * period);
+  bench_.run_for(middle - Time(2 * US) - bench_.now);
+  uint32_t status = bench_.read(reg::LINK_STATUS);
+  bench_.check(((status >> 4) & 7) == 2, "receive state 2 in the middle of the sweep, LINK_STATUS " + hex(status));
+  if (middle > bench_.now) bench_.run_for(middle - bench_.now);
+  bench_.log("mid-sweep:");
+  command(Words(w.begin() + 1, w.end()));
+}
+
+// LINK_RUN_MIN and the delay steps of every pair against the sweep outcomes that the channel
+// model allows. A run's first position can count by chance, so a pair may have two outcomes.
+void Scenario::check_training() {
+  std::vector<std::set<std::pair<int, int>>> outcomes(PAIRS);
+  int asked = 0, low = 1 << 30, high = 1 << 30;
+  std::vector<int> least(PAIRS), most(PAIRS);
+  for (int k = 0; k < PAIRS; ++k) {
+    asked += bench_.closed[k] >= 0;
+    outcomes[k] = bench_.sweep_outcomes(k);
+    least[k] = 1 << 30;
+    most[k] = 0;
+    for (const auto &outcome : outcomes[k]) {
+      least[k] = std::min(least[k], outcome.second);
+      most[k] = std::max(most[k], outcome.second);
+    }
+    low = std::min(low, least[k]);
+    high = std::min(high, most[k]);
+  }
+  bench_.check(asked == PAIRS, "every receive sampler model took its eye (" + std::to_string(asked) + " of 19)");
+
+  // SHORTEST RUN
+  std::set<int> candidates;
+  std::string expected;
+  for (int k = 0; k < PAIRS; ++k)
+    if (least[k] <= high) {
+      candidates.insert(k);
+      expected += " pair " + std::to_string(k) + " run " + std::to_string(least[k]) +
+                  (most[k] > least[k] ? " to " + std::to_string(most[k]) : "");
+    }
+  uint32_t value = bench_.read(reg::LINK_RUN_MIN);
+  int length = int(value & 0xFF), pair = int((value >> 8) & 0x1F);
+  bool allowed = (value >> 13) == 0 && length >= low && length <= high && candidates.count(pair) &&
+                 length >= least[pair] && length <= most[pair];
+  bench_.check(allowed, "LINK_RUN_MIN " + hex(value) + " (run " + std::to_string(length) + ", pair " +
+                            std::to_string(pair) + "), channel gives" + expected);
+
+  // CHOSEN DELAYS
+  int wrong = 0;
+  for (int k = 0; k < PAIRS; ++k) {
+    uint32_t status = bench_.read(reg::PAIR_STATUS + 4 * uint32_t(k));
+    int delay = int(status & 0x7F);
+    std::string choices;
+    bool found = false;
+    for (const auto &outcome : outcomes[k]) {
+      int middle = outcome.first + (outcome.second - 1) / 2;
+      found = found || middle == delay;
+      choices += " " + std::to_string(middle) + " (run " + std::to_string(outcome.first) + " to " +
+                 std::to_string(outcome.first + outcome.second - 1) + ")";
+    }
+    if (!found && wrong++ < 6) std::printf("  pair %d delay %d, channel gives%s\n", k, delay, choices.c_str());
+  }
+  bench_.check(wrong == 0, "every pair's delay is the middle of a longest run that the channel allows (" +
+                               std::to_string(wrong) + " differ)");
+}
+
 void Scenario::transmit_running(double cycles) {
   uint64_t words = bench_.tx.words, breaks = bench_.tx.breaks;
   bench_.run_cycles(cycles);
@@ -1217,6 +1307,12 @@ int main(int argc, char **argv) {
     else if (key == "skew_max") options.skew_max = std::stod(value);
     else if (key == "odd_offset") options.odd_offset = value == "1";
     else if (key == "usb_stall") options.usb_stall = std::stod(value);
+    else if (key == "eye") {
+      std::string width;
+      tokens >> width;
+      if (value == "all") options.eye_ps.fill(std::stod(width));
+      else options.eye_ps.at(std::stoi(value)) = std::stod(width);
+    }
   }
 
   std::string name = path.substr(path.find_last_of('/') + 1);
