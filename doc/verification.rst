@@ -51,16 +51,29 @@ The bench keeps time in femtoseconds and steps from event to event. Each step ta
 
 Each receive pair gets its own skew between 1.1 and 4.9 UI, more than one UI and well under the specification's four words. The fractional parts come from a set of five, so the data edges of one bit fall at five instants rather than nineteen. This halves the evaluations per word, which are most of the run time.
 
+Receive eye
+-----------
+
+The receive pairs have an eye. The bench builds the models with ``TB_EYE``, and the IDDR71B model then reads a random bit whenever it samples a pair less than the closed part of a bit (the UI less the eye) after an edge of the delayed data. Each sampler asks the bench for its pair's width once, by its instance name, and other benches keep an exact sampler. The open part is 930 ps on most pairs (the assumed eye of :doc:`link`, section "Receive budget"), 700 ps on pair 5 and 1,500 ps on pair 11, and ``option eye PAIR PS`` changes it. The DELAYF model steps 25 ps, and the forwarded clock is sent on the same bit grid as the data, so each pair's sampling phase at delay 0 follows from its skew alone.
+
+From the phase and the eye the bench derives the runs of good delay positions that the sweep of :doc:`specification` section "Training" can find, and so each pair's chosen delay and LINK_RUN_MIN. Two things leave a little freedom, and the bench accepts every outcome within it:
+
+- The first position of a run follows one in the closed part. It is good only if its last word equals the last word of that position, whose random bits can match by chance, so a run can start one position early.
+- The drift of the receive clock moves a pair's phase by up to 2 ps over a skew of five UI, so each phase is also taken 3 ps either side.
+
+With the eyes above the narrow pair 5 is the only one that can give the shortest run, and its length is known to within one position.
+
 Line device
 -----------
 
 On transmit the model takes the rising edge of ``tx_clk`` after three low bits as the start of bit 5 of the current word, and samples each pair in the middle of the seven bits that follow two bits later. Words go to a link-frame receiver built as the specification's "Link frame" section says (sync after two patterns 32 words apart, loss after four bad patterns, CRC of each frame checked from the second frame on). The status byte of our link frame gives RX_NOT_ALIGNED.
 
-On receive the model sends one 133-bit word per cycle of its own clock. While our RX_NOT_ALIGNED is set it sends the training sequence on every pair (seven T words, then M). It returns to data at the start of a link frame once two consecutive link frames of ours had the bit clear, and sends its own link frame with its status byte and CRC. Blocks come from the device-under-test model two per word. It can also:
+On receive the model sends one 133-bit word per cycle of its own clock. Once a link frame of ours ends with RX_NOT_ALIGNED set, it keeps sending data for 256 of its own words after that frame's last word, the longest turnaround that :doc:`specification` section "Training" allows, and then sends the training sequence on every pair (seven T words, then M). It returns to data at the start of a link frame once two consecutive link frames of ours had the bit clear, and sends its own link frame with its status byte and CRC. Blocks come from the device-under-test model two per word. It can also:
 
 - stop its clock for a number of cycles, dropping the blocks of the outage;
 - flip one bit of one pair, which costs one link CRC error and damages the block it lands in, and the receive model is given that block as flipped;
 - slip one pair by one UI for good, which makes a run of CRC errors;
+- damage the sync pattern (F[0]) or the link CRC (F[16]) of its next link frames, which the lane sees as bad sync patterns or CRC errors only;
 - shift the block stream by one block from the start, so the first overhead block lands at position 1.
 
 Device under test
@@ -137,7 +150,7 @@ A case is a text file of steps. Every case ends with the transmit checker, the F
    * - Case
      - What it checks
    * - ``smoke`` (CI)
-     - bring-up with no host action, ID and BUILD, a switch onto calendar B, every slot filled at 90% load, statistics, rate and latency
+     - bring-up with no host action, ID, BUILD and SHELL_REVISION, LINK_RUN_MIN and every pair's delay against the receive eye, a switch onto calendar B, every slot filled at 90% load, statistics, rate and latency
    * - ``full_load`` (CI)
      - every stream (176 in A, 160 in B) at 99% of every slot, lengths up to 600 bytes, headers up to ``TEMPLATE_BYTES``, sequence numbers wrapping, receive clock swinging between -190 and +190 ppm every 200 us, pair skew of 1.1 to 4.9 UI, the rate checks
    * - ``imix`` (A)
@@ -155,7 +168,11 @@ A case is a text file of steps. Every case ends with the transmit checker, the F
    * - ``lane_reset`` (CI)
      - a lane reset alone in mid-traffic, transmit back to idle and the role started again, and accesses swept one USB cycle apart after lane and receive resets
    * - ``registers``
-     - read back, refused writes and error answers in every register window, a misaligned address, an empty window, a bad command CRC and an unknown opcode
+     - read back, refused writes and error answers in every register window (SHELL_REVISION reads 2 and refuses a write, a RESET_CONTROL read and a LINK_RUN_MIN write answer a unit error), LINK_RUN_MIN against the receive eye, a misaligned address, an empty window, a bad command CRC and an unknown opcode
+   * - ``retrain_traffic`` (CI)
+     - in one run of traffic, four bad sync patterns, eight link frames with a bad CRC, a stopped forwarded clock and a clock stop too short for the clock monitor that drops only receive PLL lock. Each retrains receive with no host action, counts one in LINK_RETRAINS and its own bit in LINK_CAUSE (exactly eight CRC errors for the CRC run), and ends with LINK_RUN_MIN and every pair's delay as the receive eye gives them. The packets of the outages are counted lost.
+   * - ``retrain_sweep`` (CI)
+     - the same disturbances, and a slipped pair, each in the middle of the sweep (receive state 2 read just before) of a training started by four bad sync patterns in mid-traffic. A stopped clock and a lost PLL lock start the training again. Damaged sync patterns hold receive in state 4 after the training and cost no training, because link frames are judged only in data mode. Damaged CRCs make a CRC run once data returns, which trains again. The slipped pair costs no training. Receive reaches data with no host action each time, LINK_RETRAINS and LINK_CAUSE count exactly that, and the packets of the outages are counted lost.
    * - ``bad_headers``
      - bursts of bad sync headers inside packets and between them, LINK_RETRAINS unchanged
    * - ``clock_loss``

@@ -376,6 +376,8 @@ void Scenario::bring_up(bool probe) {
   uint32_t expected = uint32_t(v.variant ? 0x0B : 0x0A) | uint32_t(v.clients()) << 8 | uint32_t(most) << 16 |
                       reg::BUILD_FORMAT << 24;
   bench_.check(build == expected, "BUILD reads " + hex(build) + ", expected " + hex(expected));
+  uint32_t revision = bench_.read(reg::SHELL_REVISION);
+  bench_.check(revision == 2, "SHELL_REVISION reads " + hex(revision) + ", expected 2");
   uint32_t link = bench_.read(reg::LINK_STATUS);
   bench_.check((link & 0x7F) == 0x5F, "LINK_STATUS shows locks, alignment, sync and data state: " + hex(link));
 }
