@@ -933,7 +933,7 @@ void Scenario::mid_sweep(const Words &w) {
   bool training = bench_.wait_for([&] { return line.mode == LineDevice::TRAINING && line.training_start >= since; },
                                   1000 * US);
   if (!bench_.check(training, "a training starts for the command in mid-sweep")) return;
-  double position = 8 + 8 + TB_DWELL_WORDS;
+  double position = 16 + 8 + TB_DWELL_WORDS;
   double cycles = 100 + 64 * position;
   double period = LANE_PERIOD / (1 + line.ppm_at(line.training_start) * 1e-6);
   Time middle = line.training_start + Time(cycles * period);

@@ -32,7 +32,7 @@ module tb_top #(
 `ifdef NETLIST
   lane_top lane (
 `else
-  lane_top #(.VARIANT(VARIANT), .DATA_CYCLES(DATA_CYCLES)) lane (
+  lane_top #(.VARIANT(VARIANT), .DATA_CYCLES(DATA_CYCLES), .LINK_DWELL_WORDS(LINK_DWELL_WORDS)) lane (
 `endif
     .ref_clk, .tx_data, .tx_clk, .rx_data, .rx_clk,
     .usb_clk, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
