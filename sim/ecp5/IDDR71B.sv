@@ -34,7 +34,8 @@ module IDDR71B #(
     initial closed_ps = tb_eye_closed_ps($sformatf("%m"));
 `endif
 
-    always @(D)
+    // Edges, not a level list, so that Verilator schedules it as a process.
+    always @(posedge D or negedge D)
         last_edge = $realtime;
 
     function automatic logic sampled(input logic value);
