@@ -58,7 +58,10 @@ module DELAYF #(
         forever begin
             if (due.size() == 0)
                 @(queued);
-            #(due[0] - $realtime);
+            // A load from a long delay leaves changes queued behind ones that are due later. They
+            // come out at once in their turn, because a negative wait stops Verilator.
+            if (due[0] > $realtime)
+                #(due[0] - $realtime);
             Z = level[0];
             void'(due.pop_front());
             void'(level.pop_front());

@@ -976,6 +976,7 @@ void Scenario::check_training() {
     }
   uint32_t value = bench_.read(reg::LINK_RUN_MIN);
   int length = int(value & 0xFF), pair = int((value >> 8) & 0x1F);
+  std::printf("  LINK_RUN_MIN run %d, pair %d\n", length, pair);
   bool allowed = (value >> 13) == 0 && length >= low && length <= high && candidates.count(pair) &&
                  length >= least[pair] && length <= most[pair];
   bench_.check(allowed, "LINK_RUN_MIN " + hex(value) + " (run " + std::to_string(length) + ", pair " +
