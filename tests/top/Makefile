@@ -16,12 +16,13 @@ MODEL_HEADERS := $(wildcard $(ROOT)/sim/model/*.h) $(wildcard $(ROOT)/sim/tb/*.h
 .PHONY: cases all models selftest smoke netlist xcheck coverage full
 
 # Set ahead of the rules, because a rule's prerequisites are expanded as it is read.
-# CI runs the five cases below in both variants, and "all" runs every case.
+# CI runs the seven cases below in both variants, the two longest first, and
+# "all" runs every case.
 VARIANTS    ?= A B
 DATA_CYCLES ?= 200
 DWELL_WORDS ?= 32
 JOBS        ?= 6
-CI_CASES    := smoke full_load dut_faults resets lane_reset
+CI_CASES    := retrain_traffic retrain_sweep smoke full_load dut_faults resets lane_reset
 ALL_CASES   := $(sort $(wildcard $(ROOT)/tests/cases/*.case))
 CASES       ?= $(foreach name,$(CI_CASES),$(ROOT)/tests/cases/$(name).case)
 
