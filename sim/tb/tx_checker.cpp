@@ -153,6 +153,7 @@ void TxChecker::push(const Word &word, Time time) {
     for (Client &client : clients_) client = Client();
     frame_cycle_ = 0;
     sp_run_ = 0;
+    last_srn_ = -1;
     last_overhead.frame_index = -1;
     overhead(position0, position1);
     return;
