@@ -142,7 +142,7 @@ A commit in mid-run takes effect in some cycle *c* between the command leaving t
 Cases
 -----
 
-A case is a text file of steps. Every case ends with the transmit checker, the FIFO handshake, the host responses and our link CRC clean. All use frames of 200 data cycles and run in both variants unless the table says otherwise. CI runs the five cases marked CI, and ``make -C tests/top all`` runs every case.
+A case is a text file of steps. Every case ends with the transmit checker, the FIFO handshake, the host responses and our link CRC clean. All use frames of 200 data cycles and run in both variants unless the table says otherwise. CI runs the seven cases marked CI, and ``make -C tests/top all`` runs every case. Every case runs with the full build's dwell of 32 words per sweep position (``LINK_DWELL_WORDS``), which costs the retrain cases 4 to 5% of their wall time against 8 words and the others nothing that can be measured. A second pair of models at 8 words would cost more to build than that.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ A case is a text file of steps. Every case ends with the transmit checker, the F
    * - ``full/imix`` (A, outside CI)
      - frames of 10,240 data cycles, two million cycles, the IMIX of :doc:`pacing` at the full slot of client 0 (its streams 3 to 7 off), the other clients at 99%, receive clock swinging by 200 ppm, both rate checks, the bound in two clients of one length, peak credits
 
-After an outage (clock loss, slip, receive reset) the bench cannot know which blocks the lane saw before it locked again. There it checks, per stream, that received plus lost equals sent after the flush, that nothing is late, repeated or damaged, and that the losses are at least those of the blocks that never reached the pins. A slipped pair is different, because the lane takes damaged words until eight bad link CRCs in a row retrain it. After a slip, packets with a bad FCS and foreign frames are therefore allowed, as long as every FCS error is also counted lost.
+After an outage (clock loss, training, slip, receive reset) the bench cannot know which blocks the lane saw before it locked again. There it checks, per stream, that received plus lost equals sent after the flush, that nothing is late, repeated or damaged, and that the losses are at least those of the blocks that never reached the pins. A slipped pair is different, because the lane takes damaged words until eight bad link CRCs in a row retrain it. After a slip, packets with a bad FCS and foreign frames are therefore allowed, as long as every FCS error is also counted lost.
 
 A lane reset from ``RESET_CONTROL`` lasts 16 cycles, and the bridge takes one command at a time, so the command after the reset write reaches the bus only after the reset has ended (none of 32 probes met it). The first access after the end of a lane reset is therefore checked at power-up, where reads sent back to back from the transmit PLL lock must all be refused with status 3 until the first one passes to the bus, which must be served with the role's reset values. The unit testbenches check an access in the first cycle after each reset of their own units.
 
@@ -224,6 +224,10 @@ Running
      - the models' own tests, including the line device back to back, the host against a byte-level responder, the checker on damaged input, and each injector kind 1 to 6 of the reference transmitter through the checker, the device under test and the receive model, which must fail with the allowance off, with one injection fewer than armed, with a wrong mask, with FCS bit 24 flipped instead of bit 0 and with header 11 instead of 00
    * - ``make -C tests/top smoke``
      - the smoke case alone
+   * - ``make -C tests/top DWELL_WORDS=8 BUILD=...``
+     - the CI cases on models whose sweep dwells 8 words per position, built in a folder of their own
+   * - ``make -C tests/unit/clocking``
+     - the receive PLL reset of ``lane_clocking`` as built (Icarus), at the fastest (32.79 MHz), nominal and slowest (11.45 MHz) sequencer clocks of :doc:`clocks`, after power-up and after a restart. Each restart must last ``PLL_RESET_CYCLES`` + 1 cycles, and at the fastest clock every reset at least 1 ms. A second build with the 32,768 cycles of release 2.0 must fail.
    * - ``make -C tests/top netlist``
      - the smoke case on the stitched netlist of the top-level synthesis stages (shell, role, stitch) with frames of 200 data cycles, built in ``build/tb/synth``, with the ECP5 cell models read from ``yosys-config --datdir``
    * - ``tests/cases/opt_clean_threads/repeat.sh [RUNS]``
