@@ -263,6 +263,34 @@ For the error injectors, where :doc:`interface` section "Error injectors" leaves
 Status
 ------
 
+Shell revision 2
+~~~~~~~~~~~~~~~~
+
+The bench for shell revision 2 ran on the RTL of main at b4dd1d8, on a machine shared with other runs (load average 5 to 22 on 15 cores), so the wall times are rough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``selftest``
+     - 193 passed, 0 failed
+   * - CI set, ``make top`` per variant, both side by side, models built from scratch
+     - top-A and top-B 7 of 7 each, 8 min 8 s and 7 min 45 s. The five cases before them took 5 min 1 s and 4 min 37 s the same way. The two retrain cases take 5 to 6 min each, most of it in the two full PLL resets of 1.7 ms that a stopped clock and a lost lock cost.
+   * - ``registers``, ``smoke``, ``retrain_traffic``, ``retrain_sweep``, both variants
+     - 8 of 8. LINK_RUN_MIN read run 27 or 28 on pair 5 after every training, as the eye gives.
+   * - every other case, both variants
+     - 29 of 30 on the first run. ``nine_switch`` A failed with "switch number jumped" in the transmit checker, which kept the switch number of the last frame before a lane reset that restarted the frames inside a frame. With the checker fixed it passes (1,635 checks).
+   * - ``retrain_traffic``, ``retrain_sweep``, ``smoke`` in A with an 8-word dwell
+     - 3 of 3, 313, 312 and 169 s against 326, 328 and 167 s at 32 words
+   * - ``make -C tests/unit/clocking``
+     - 6 passed, 0 failed. The reset lasts 1.0003 ms after a restart at 32.79 MHz, 1.6930 ms at 19.375 MHz and 2.8647 ms at 11.45 MHz, and 0.1 us longer after power-up.
+
+Each check added here was seen to fail once: LINK_RUN_MIN, SHELL_REVISION and the RESET_CONTROL read on the RTL of shell revision 1; the chosen delays with the eye model before it produced random samples (runs of 65), with the chosen delay rounded up in a copy of the RTL (7 pairs differ) and with a line device turning round after 1,200 words instead of 256 (1 pair differs); the state-2 check with the release 2.0 training, which had finished by mid-sweep; the mid-sweep command without a training to wait for; the turnaround, the link-frame damage and the sweep outcomes in the selftest on a turnaround of 300 words, endless sync damage, one CRC damage short and a run start that never counts by chance; and the clocking bench with 32,768 cycles.
+
+Release 2.0
+~~~~~~~~~~~
+
 Release 2.0 is commit 0b56efd. ``make release`` ran every run below from a clean clone of it with an empty build folder, beside the eight place-and-route runs of the same target (``runs/release-2.0.md``).
 
 .. list-table::
