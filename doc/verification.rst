@@ -286,7 +286,7 @@ The bench for shell revision 2 ran on the RTL of main at b4dd1d8, on a machine s
    * - ``make -C tests/unit/clocking``
      - 6 passed, 0 failed. The reset lasts 1.0003 ms after a restart at 32.79 MHz, 1.6930 ms at 19.375 MHz and 2.8647 ms at 11.45 MHz, and 0.1 us longer after power-up.
 
-Each check added here was seen to fail once: LINK_RUN_MIN, SHELL_REVISION and the RESET_CONTROL read on the RTL of shell revision 1; the chosen delays with the eye model before it produced random samples (runs of 65), with the chosen delay rounded up in a copy of the RTL (7 pairs differ) and with a line device turning round after 1,200 words instead of 256 (1 pair differs); the state-2 check with the release 2.0 training, which had finished by mid-sweep; the mid-sweep command without a training to wait for; the turnaround, the link-frame damage and the sweep outcomes in the selftest on a turnaround of 300 words, endless sync damage, one CRC damage short and a run start that never counts by chance; and the clocking bench with 32,768 cycles.
+Each check added here was seen to fail once: LINK_RUN_MIN, SHELL_REVISION and the RESET_CONTROL read on the RTL of shell revision 1; the chosen delays with the eye model before it produced random samples (runs of 65), with the chosen delay rounded up in a copy of the RTL (7 pairs differ) and with a line device turning round after 1,200 words instead of 256 (1 pair differs); the eye check with the bench looking for another instance name (0 of 19 samplers took their eye); the state-2 check with the release 2.0 training, which had finished by mid-sweep; the mid-sweep command without a training to wait for; the turnaround, the link-frame damage and the sweep outcomes in the selftest on a turnaround of 300 words, endless sync damage, one CRC damage short and a run start that never counts by chance; and the clocking bench with 32,768 cycles.
 
 Release 2.0
 ~~~~~~~~~~~
