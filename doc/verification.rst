@@ -277,6 +277,8 @@ The bench for shell revision 2 ran on the RTL of main at b4dd1d8, on a machine s
      - 193 passed, 0 failed
    * - CI set, ``make top`` per variant, both side by side, models built from scratch
      - top-A and top-B 7 of 7 each, 8 min 8 s and 7 min 45 s. The five cases before them took 5 min 1 s and 4 min 37 s the same way. The two retrain cases take 5 to 6 min each, most of it in the two full PLL resets of 1.7 ms that a stopped clock and a lost lock cost.
+   * - ``make test`` from an export of the branch without its git history
+     - 10 min 56 s. top-A 7 of 7 in 656 s and top-B 7 of 7 in 616 s (632 and 616 s in the clean-clone CI of release 2.0), unit-clocking 6 of 6 in 38 s. The planted faults did not run, because their script lists the files through git, and unit-link failed to build its bench, which still connects ``delay_direction``.
    * - ``registers``, ``smoke``, ``retrain_traffic``, ``retrain_sweep``, both variants
      - 8 of 8. LINK_RUN_MIN read run 27 or 28 on pair 5 after every training, as the eye gives.
    * - every other case, both variants
