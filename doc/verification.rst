@@ -51,16 +51,29 @@ The bench keeps time in femtoseconds and steps from event to event. Each step ta
 
 Each receive pair gets its own skew between 1.1 and 4.9 UI, more than one UI and well under the specification's four words. The fractional parts come from a set of five, so the data edges of one bit fall at five instants rather than nineteen. This halves the evaluations per word, which are most of the run time.
 
+Receive eye
+-----------
+
+The receive pairs have an eye. The bench builds the models with ``TB_EYE``, and the IDDR71B model then reads a random bit whenever it samples a pair less than the closed part of a bit (the UI less the eye) after an edge of the delayed data. Each sampler asks the bench for its pair's width once, by its instance name, and other benches keep an exact sampler. The open part is 930 ps on most pairs (the assumed eye of :doc:`link`, section "Receive budget"), 700 ps on pair 5 and 1,500 ps on pair 11, and ``option eye PAIR PS`` changes it. The DELAYF model steps 25 ps, and the forwarded clock is sent on the same bit grid as the data, so each pair's sampling phase at delay 0 follows from its skew alone.
+
+From the phase and the eye the bench derives the runs of good delay positions that the sweep of :doc:`specification` section "Training" can find, and so each pair's chosen delay and LINK_RUN_MIN. Two things leave a little freedom, and the bench accepts every outcome within it:
+
+- The first position of a run follows one in the closed part. It is good only if its last word equals the last word of that position, whose random bits can match by chance, so a run can start one position early.
+- The drift of the receive clock moves a pair's phase by up to 2 ps over a skew of five UI, so each phase is also taken 3 ps either side.
+
+With the eyes above the narrow pair 5 is the only one that can give the shortest run, and its length is known to within one position.
+
 Line device
 -----------
 
 On transmit the model takes the rising edge of ``tx_clk`` after three low bits as the start of bit 5 of the current word, and samples each pair in the middle of the seven bits that follow two bits later. Words go to a link-frame receiver built as the specification's "Link frame" section says (sync after two patterns 32 words apart, loss after four bad patterns, CRC of each frame checked from the second frame on). The status byte of our link frame gives RX_NOT_ALIGNED.
 
-On receive the model sends one 133-bit word per cycle of its own clock. While our RX_NOT_ALIGNED is set it sends the training sequence on every pair (seven T words, then M). It returns to data at the start of a link frame once two consecutive link frames of ours had the bit clear, and sends its own link frame with its status byte and CRC. Blocks come from the device-under-test model two per word. It can also:
+On receive the model sends one 133-bit word per cycle of its own clock. Once a link frame of ours ends with RX_NOT_ALIGNED set, it keeps sending data for 256 of its own words after that frame's last word, the longest turnaround that :doc:`specification` section "Training" allows, and then sends the training sequence on every pair (seven T words, then M). It returns to data at the start of a link frame once two consecutive link frames of ours had the bit clear, and sends its own link frame with its status byte and CRC. Blocks come from the device-under-test model two per word. It can also:
 
 - stop its clock for a number of cycles, dropping the blocks of the outage;
 - flip one bit of one pair, which costs one link CRC error and damages the block it lands in, and the receive model is given that block as flipped;
 - slip one pair by one UI for good, which makes a run of CRC errors;
+- damage the sync pattern (F[0]) or the link CRC (F[16]) of its next link frames, which the lane sees as bad sync patterns or CRC errors only;
 - shift the block stream by one block from the start, so the first overhead block lands at position 1.
 
 Device under test
@@ -129,7 +142,7 @@ A commit in mid-run takes effect in some cycle *c* between the command leaving t
 Cases
 -----
 
-A case is a text file of steps. Every case ends with the transmit checker, the FIFO handshake, the host responses and our link CRC clean. All use frames of 200 data cycles and run in both variants unless the table says otherwise. CI runs the five cases marked CI, and ``make -C tests/top all`` runs every case.
+A case is a text file of steps. Every case ends with the transmit checker, the FIFO handshake, the host responses and our link CRC clean. All use frames of 200 data cycles and run in both variants unless the table says otherwise. CI runs the seven cases marked CI, and ``make -C tests/top all`` runs every case. Every case runs with the full build's dwell of 32 words per sweep position (``LINK_DWELL_WORDS``), which costs the retrain cases 4 to 5% of their wall time against 8 words and the others nothing that can be measured. A second pair of models at 8 words would cost more to build than that.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +150,7 @@ A case is a text file of steps. Every case ends with the transmit checker, the F
    * - Case
      - What it checks
    * - ``smoke`` (CI)
-     - bring-up with no host action, ID and BUILD, a switch onto calendar B, every slot filled at 90% load, statistics, rate and latency
+     - bring-up with no host action, ID, BUILD and SHELL_REVISION, LINK_RUN_MIN and every pair's delay against the receive eye, a switch onto calendar B, every slot filled at 90% load, statistics, rate and latency
    * - ``full_load`` (CI)
      - every stream (176 in A, 160 in B) at 99% of every slot, lengths up to 600 bytes, headers up to ``TEMPLATE_BYTES``, sequence numbers wrapping, receive clock swinging between -190 and +190 ppm every 200 us, pair skew of 1.1 to 4.9 UI, the rate checks
    * - ``imix`` (A)
@@ -155,7 +168,11 @@ A case is a text file of steps. Every case ends with the transmit checker, the F
    * - ``lane_reset`` (CI)
      - a lane reset alone in mid-traffic, transmit back to idle and the role started again, and accesses swept one USB cycle apart after lane and receive resets
    * - ``registers``
-     - read back, refused writes and error answers in every register window, a misaligned address, an empty window, a bad command CRC and an unknown opcode
+     - read back, refused writes and error answers in every register window (SHELL_REVISION reads 2 and refuses a write, a RESET_CONTROL read and a LINK_RUN_MIN write answer a unit error), LINK_RUN_MIN against the receive eye, a misaligned address, an empty window, a bad command CRC and an unknown opcode
+   * - ``retrain_traffic`` (CI)
+     - in one run of traffic, four bad sync patterns, eight link frames with a bad CRC, a stopped forwarded clock and a clock stop too short for the clock monitor that drops only receive PLL lock. Each retrains receive with no host action, counts one in LINK_RETRAINS and its own bit in LINK_CAUSE (exactly eight CRC errors for the CRC run), and ends with LINK_RUN_MIN and every pair's delay as the receive eye gives them. The packets of the outages are counted lost.
+   * - ``retrain_sweep`` (CI)
+     - the same disturbances, and a slipped pair, each in the middle of the sweep (receive state 2 read just before) of a training started by four bad sync patterns in mid-traffic. A stopped clock and a lost PLL lock start the training again. Damaged sync patterns hold receive in state 4 after the training and cost no training, because link frames are judged only in data mode. Damaged CRCs make a CRC run once data returns, which trains again. The slipped pair costs no training. Receive reaches data with no host action each time, LINK_RETRAINS and LINK_CAUSE count exactly that, and the packets of the outages are counted lost.
    * - ``bad_headers``
      - bursts of bad sync headers inside packets and between them, LINK_RETRAINS unchanged
    * - ``clock_loss``
@@ -187,7 +204,7 @@ A case is a text file of steps. Every case ends with the transmit checker, the F
    * - ``full/imix`` (A, outside CI)
      - frames of 10,240 data cycles, two million cycles, the IMIX of :doc:`pacing` at the full slot of client 0 (its streams 3 to 7 off), the other clients at 99%, receive clock swinging by 200 ppm, both rate checks, the bound in two clients of one length, peak credits
 
-After an outage (clock loss, slip, receive reset) the bench cannot know which blocks the lane saw before it locked again. There it checks, per stream, that received plus lost equals sent after the flush, that nothing is late, repeated or damaged, and that the losses are at least those of the blocks that never reached the pins. A slipped pair is different, because the lane takes damaged words until eight bad link CRCs in a row retrain it. After a slip, packets with a bad FCS and foreign frames are therefore allowed, as long as every FCS error is also counted lost.
+After an outage (clock loss, training, slip, receive reset) the bench cannot know which blocks the lane saw before it locked again. There it checks, per stream, that received plus lost equals sent after the flush, that nothing is late, repeated or damaged, and that the losses are at least those of the blocks that never reached the pins. A slipped pair is different, because the lane takes damaged words until eight bad link CRCs in a row retrain it. After a slip, packets with a bad FCS and foreign frames are therefore allowed, as long as every FCS error is also counted lost.
 
 A lane reset from ``RESET_CONTROL`` lasts 16 cycles, and the bridge takes one command at a time, so the command after the reset write reaches the bus only after the reset has ended (none of 32 probes met it). The first access after the end of a lane reset is therefore checked at power-up, where reads sent back to back from the transmit PLL lock must all be refused with status 3 until the first one passes to the bus, which must be served with the role's reset values. The unit testbenches check an access in the first cycle after each reset of their own units.
 
@@ -207,6 +224,10 @@ Running
      - the models' own tests, including the line device back to back, the host against a byte-level responder, the checker on damaged input, and each injector kind 1 to 6 of the reference transmitter through the checker, the device under test and the receive model, which must fail with the allowance off, with one injection fewer than armed, with a wrong mask, with FCS bit 24 flipped instead of bit 0 and with header 11 instead of 00
    * - ``make -C tests/top smoke``
      - the smoke case alone
+   * - ``make -C tests/top DWELL_WORDS=8 BUILD=...``
+     - the CI cases on models whose sweep dwells 8 words per position, built in a folder of their own
+   * - ``make -C tests/unit/clocking``
+     - the receive PLL reset of ``lane_clocking`` as built (Icarus), at the fastest (32.79 MHz), nominal and slowest (11.45 MHz) sequencer clocks of :doc:`clocks`, after power-up and after a restart. Each restart must last ``PLL_RESET_CYCLES`` + 1 cycles, and at the fastest clock every reset at least 1 ms. A second build with the 32,768 cycles of release 2.0 must fail.
    * - ``make -C tests/top netlist``
      - the smoke case on the stitched netlist of the top-level synthesis stages (shell, role, stitch) with frames of 200 data cycles, built in ``build/tb/synth``, with the ECP5 cell models read from ``yosys-config --datdir``
    * - ``tests/cases/opt_clean_threads/repeat.sh [RUNS]``
@@ -241,6 +262,36 @@ For the error injectors, where :doc:`interface` section "Error injectors" leaves
 
 Status
 ------
+
+Shell revision 2
+~~~~~~~~~~~~~~~~
+
+The bench for shell revision 2 ran on the RTL of main at b4dd1d8, on a machine shared with other runs (load average 5 to 22 on 15 cores), so the wall times are rough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``selftest``
+     - 193 passed, 0 failed
+   * - CI set, ``make top`` per variant, both side by side, models built from scratch
+     - top-A and top-B 7 of 7 each, 8 min 8 s and 7 min 45 s. The five cases before them took 5 min 1 s and 4 min 37 s the same way. The two retrain cases take 5 to 6 min each, most of it in the two full PLL resets of 1.7 ms that a stopped clock and a lost lock cost.
+   * - ``make test`` from an export of the branch without its git history
+     - 10 min 56 s. top-A 7 of 7 in 656 s and top-B 7 of 7 in 616 s (632 and 616 s in the clean-clone CI of release 2.0), unit-clocking 6 of 6 in 38 s. The planted faults did not run, because their script lists the files through git, and unit-link failed to build its bench, which still connects ``delay_direction``.
+   * - ``registers``, ``smoke``, ``retrain_traffic``, ``retrain_sweep``, both variants
+     - 8 of 8. LINK_RUN_MIN read run 27 or 28 on pair 5 after every training, as the eye gives.
+   * - every other case, both variants
+     - 29 of 30 on the first run. ``nine_switch`` A failed with "switch number jumped" in the transmit checker, which kept the switch number of the last frame before a lane reset that restarted the frames inside a frame. With the checker fixed it passes (1,635 checks).
+   * - ``retrain_traffic``, ``retrain_sweep``, ``smoke`` in A with an 8-word dwell
+     - 3 of 3, 313, 312 and 169 s against 326, 328 and 167 s at 32 words
+   * - ``make -C tests/unit/clocking``
+     - 6 passed, 0 failed. The reset lasts 1.0003 ms after a restart at 32.79 MHz, 1.6930 ms at 19.375 MHz and 2.8647 ms at 11.45 MHz, and 0.1 us longer after power-up.
+
+Each check added here was seen to fail once: LINK_RUN_MIN, SHELL_REVISION and the RESET_CONTROL read on the RTL of shell revision 1; the chosen delays with the eye model before it produced random samples (runs of 65), with the chosen delay rounded up in a copy of the RTL (7 pairs differ) and with a line device turning round after 1,200 words instead of 256 (1 pair differs); the eye check with the bench looking for another instance name (0 of 19 samplers took their eye); the state-2 check with the release 2.0 training, which had finished by mid-sweep; the mid-sweep command without a training to wait for; the turnaround, the link-frame damage and the sweep outcomes in the selftest on a turnaround of 300 words, endless sync damage, one CRC damage short and a run start that never counts by chance; and the clocking bench with 32,768 cycles.
+
+Release 2.0
+~~~~~~~~~~~
 
 Release 2.0 is commit 0b56efd. ``make release`` ran every run below from a clean clone of it with an empty build folder, beside the eight place-and-route runs of the same target (``runs/release-2.0.md``).
 
