@@ -116,7 +116,7 @@ Position *p* is good for a pair when all of the following hold:
 - The last word of the dwell equals the last word of the dwell of position *p* - 1.
 - The pair has not seen its CFLAG.
 
-The first test rejects a sampling point near an edge. Such a sample does not repeat, because M has a transition at every bit. The second test finds an edge that a clean link crosses within one step without ever being unstable. The sample then moves from one bit to the next between two positions, and the word at a fixed point of the period changes, because the training stream never has more than five equal bits in a row. Positions are whole periods long, so the last words of two positions lie at the same point of the period and one stored word per pair serves the second test. Neither test needs the word boundary, which is why the sweep runs ahead of bit alignment. A long dwell catches a sample near an edge that repeats for a few periods. The top-level testbench shortens it to 8 words (``LINK_DWELL_WORDS`` of ``lane_top``) to save simulation time.
+The first test rejects a sampling point near an edge. Such a sample does not repeat, because M has a transition at every bit. The second test finds an edge that a clean link crosses within one step without ever being unstable. The sample then moves from one bit to the next between two positions, and the word at a fixed point of the period changes, because the training stream never has more than five equal bits in a row. Positions are whole periods long, so the last words of two positions lie at the same point of the period and one stored word per pair serves the second test. Neither test needs the word boundary, which is why the sweep runs ahead of bit alignment. A long dwell catches a sample near an edge that repeats for a few periods. ``lane_top`` passes it down as ``LINK_DWELL_WORDS``, and the top-level testbench runs every case at the full build's 32 words, which cost 4 to 5% of a retrain case's wall time against 8.
 
 Each pair keeps the start and length of its current run of good positions and of its longest run so far. A later run replaces the longest only when it is strictly longer, so the first of two equal runs is kept. A run that the range cuts at either end counts like a whole one when the longest is chosen. The middle of a run of length *L* lies at least *L*/2 from both of its ends, and an eye edge that lies beyond the range is further away still, so a cut run serves as well as a whole one of the same length.
 
