@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The lane is placed in two layers. The shell is placed once and locked, so every run of both variants puts its 8,678 cells on the same bels of the LFE5U-85F. The role's block RAMs are bound to fixed sites in named rows of block RAM tiles. The rest of the role is placed freely by nextpnr's static placer around them. The pins follow the pin and bank plan (:doc:`pins`), with transmit on the left side of the die, receive on the right and the host and status pins on the top, so the shell's link logic sits at the two sides and its host logic near the top edge.
+The lane is placed in two layers. The shell is placed once and locked, so every run of both variants puts its 9,699 cells on the same bels of the LFE5U-85F. The role's block RAMs are bound to fixed sites in named rows of block RAM tiles. The rest of the role is placed freely by nextpnr's static placer around them. The pins follow the pin and bank plan (:doc:`pins`), with transmit on the left side of the die, receive on the right and the host and status pins on the top, so the shell's link logic sits at the two sides and its host logic near the top edge.
 
 Both parts are applied by ``flow/preplace.py``, which nextpnr runs before placement (``--pre-place``) in every run of ``make full`` and ``make shell-lock``. It works on stable cell names from ``scripts/shell_cells.py``, in which the carry cells that nextpnr adds are renamed after the nearest named cell on their chain, so a name means the same cell in both variants.
 
@@ -88,7 +88,7 @@ Variant B with the rows had placed on seeds 1 to 4 in earlier runs, and on seeds
 Shell lock
 ----------
 
-``flow/shell_placement.json`` holds the bel of every shell cell by stable name. A shell cell is every cell not named ``role.`` and not one of the packer's constant drivers, which the packer pairs with flops of either side. The lock was taken from variant B placed on seed 3 without a lock and with the block RAM rows, on the netlist of 5be3fc7. It records that run and the digest of the shell netlist it came from (``0436a01bdd6f563b``).
+``flow/shell_placement.json`` holds the bel of every shell cell by stable name. A shell cell is every cell not named ``role.`` and not one of the packer's constant drivers, which the packer pairs with flops of either side. The lock of shell revision 2 was taken by ``make shell-lock`` from variant B placed on seed 3 without a lock, with the block RAM rows and sites, on the netlist of f4f0e1b's RTL. It records that run and the digest of the shell netlist it came from (``08118be535e7ccb9``). The lock of shell 1, from the netlist of 5be3fc7 (``0436a01bdd6f563b``), stays in the history of release 2.0 (0b56efd) for the cards that keep that shell.
 
 .. list-table::
    :header-rows: 1
@@ -96,11 +96,11 @@ Shell lock
    * - Cell type
      - Cells
    * - TRELLIS_COMB
-     - 4,610
+     - 5,304
    * - TRELLIS_FF
-     - 3,865
+     - 4,138
    * - TRELLIS_RAMW
-     - 72
+     - 126
    * - TRELLIS_IO
      - 61
    * - IOLOGIC, SIOLOGIC
@@ -112,11 +112,11 @@ Shell lock
    * - DP16KD, OSCG
      - 1 each
    * - total
-     - 8,678
+     - 9,699
 
-When ``SHELL_LOCK`` names a lock, ``flow/preplace.py`` binds every unplaced cell of the lock to its bel with ``STRENGTH_FIXED``. Global buffers are placed by the packer and pins by their ``BEL`` attribute, so those are only checked against the lock. A cell of the lock that is missing from the netlist, or one already placed elsewhere, stops the run. In ``make full`` at 188a047 every run printed ``shell lock: 8549 cells bound, 129 already in place``.
+When ``SHELL_LOCK`` names a lock, ``flow/preplace.py`` binds every unplaced cell of the lock to its bel with ``STRENGTH_FIXED``. Global buffers are placed by the packer and pins by their ``BEL`` attribute, so those are only checked against the lock. A cell of the lock that is missing from the netlist, or one already placed elsewhere, stops the run. In the first ``make full`` of shell revision 2 every run printed ``shell lock: 9570 cells bound, 129 already in place``.
 
-The packer gives a LUT's output to a flop on ``DI`` only when the flop sits in the LUT's own logic cell, and which flop that is depends on the order of the whole netlist. So the script then sets every locked flop to take ``DI`` exactly when the lock puts its driving LUT in its own logic cell, and ``M`` otherwise (58 flops moved in variant A and 8 in B at 188a047), so the packer's choice is the same in every run.
+The packer gives a LUT's output to a flop on ``DI`` only when the flop sits in the LUT's own logic cell, and which flop that is depends on the order of the whole netlist. So the script then sets every locked flop to take ``DI`` exactly when the lock puts its driving LUT in its own logic cell, and ``M`` otherwise (58 flops moved in variant A and none in B with the lock of shell revision 2), so the packer's choice is the same in every run.
 
 ``make full`` (``scripts/full_runs.sh``) checks the lock twice:
 
@@ -149,7 +149,7 @@ The lock is made again only when the shell itself changes. The sign of this is t
 3. ``make full`` places every run with the new lock. Its shell comparisons fail against the old ``runs/shell_digest.json``, and it writes the new digests to ``build/full/shell_digest.json``.
 4. When every other check of that run passes and every routed shell equals that of B seed 3, ``build/full/shell_digest.json`` replaces ``runs/shell_digest.json``, and the lock, the digests and a run record are committed together.
 
-Variant B is the reference because its unlocked placement on seed 3 of 5be3fc7 routed (router2, 1,778 iterations), while that of variant A on the same seed stood at 2,270 overused wires after 520 (``runs/lock_from_seeds.md``). Taking a new lock from each netlist's own reference moved the shell whenever the role changed, and once carried a slow host path into every run (``runs/make_full_reference_b.md``). The committed lock was remade from its reference placement when the netlist digest was added (``runs/fixed_lock.md``). No lock has yet been made from a changed shell.
+Variant B is the reference because its unlocked placement on seed 3 of 5be3fc7 routed (router2, 1,778 iterations), while that of variant A on the same seed stood at 2,270 overused wires after 520 (``runs/lock_from_seeds.md``). Taking a new lock from each netlist's own reference moved the shell whenever the role changed, and once carried a slow host path into every run (``runs/make_full_reference_b.md``). The lock of shell 1 was remade from its reference placement when the netlist digest was added (``runs/fixed_lock.md``). The lock of shell revision 2 is the first made from a changed shell by these steps (``runs/shell_revision2.md``). Its shell's block RAM took a site that variant A's list held, so the sites were taken again from the same reference placement (``make bram-sites``), which moved five of A's own block RAMs within their rows.
 
 Before a changed shell is locked, ``make shell-ooc`` places and routes every shell unit alone, out of context, with ``clk_lane`` and ``clk_rx`` at 104.17 MHz, ``usb_clk`` at 80 MHz and ``clk_seq`` at 43.72 MHz, a third above their fastest rates. It prints the routed Fmax of each unit's clocks and fails if any of them is below its target (``runs/shell_ooc.md``).
 

@@ -56,7 +56,7 @@ Receive eye
 
 The receive pairs have an eye. The bench builds the models with ``TB_EYE``, and the IDDR71B model then reads a random bit whenever it samples a pair less than the closed part of a bit (the UI less the eye) after an edge of the delayed data. Each sampler asks the bench for its pair's width once, by its instance name, and other benches keep an exact sampler. The open part is 930 ps on most pairs (the assumed eye of :doc:`link`, section "Receive budget"), 700 ps on pair 5 and 1,500 ps on pair 11, and ``option eye PAIR PS`` changes it. The DELAYF model steps 25 ps, and the forwarded clock is sent on the same bit grid as the data, so each pair's sampling phase at delay 0 follows from its skew alone.
 
-From the phase and the eye the bench derives the runs of good delay positions that the sweep of :doc:`specification` section "Training" can find, and so each pair's chosen delay and LINK_RUN_MIN. Two things leave a little freedom, and the bench accepts every outcome within it:
+From the phase and the eye the bench derives the runs of good delay positions that the sweep of :doc:`specification` section "Training" can find, and so LINK_RUN_MIN and each pair's chosen delay by the rules of :doc:`link`, section "Training". Two things leave a little freedom, and the bench accepts every outcome within it:
 
 - The first position of a run follows one in the closed part. It is good only if its last word equals the last word of that position, whose random bits can match by chance, so a run can start one position early.
 - The drift of the receive clock moves a pair's phase by up to 2 ps over a skew of five UI, so each phase is also taken 3 ps either side.

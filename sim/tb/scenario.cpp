@@ -945,6 +945,16 @@ void Scenario::mid_sweep(const Words &w) {
   command(Words(w.begin() + 1, w.end()));
 }
 
+// The delay that a run of good positions gives (doc/link.rst, "Training"): the run is taken to
+// begin a position early, and a run that reaches an end of the range is set from its other end.
+static int chosen_delay(int start, int length) {
+  bool cut_low = start == 1, cut_high = start + length == 128;
+  int delay = start - 1 + length / 2;
+  if (cut_high && !cut_low) delay += 1;
+  else if (cut_low && !cut_high && length % 2 == 0) delay -= 1;
+  return delay;
+}
+
 // LINK_RUN_MIN and the delay steps of every pair against the sweep outcomes that the channel
 // model allows. A run's first position can count by chance, so a pair may have two outcomes.
 void Scenario::check_training() {
@@ -990,14 +1000,14 @@ void Scenario::check_training() {
     std::string choices;
     bool found = false;
     for (const auto &outcome : outcomes[k]) {
-      int middle = outcome.first + (outcome.second - 1) / 2;
+      int middle = chosen_delay(outcome.first, outcome.second);
       found = found || middle == delay;
       choices += " " + std::to_string(middle) + " (run " + std::to_string(outcome.first) + " to " +
                  std::to_string(outcome.first + outcome.second - 1) + ")";
     }
     if (!found && wrong++ < 6) std::printf("  pair %d delay %d, channel gives%s\n", k, delay, choices.c_str());
   }
-  bench_.check(wrong == 0, "every pair's delay is the middle of a longest run that the channel allows (" +
+  bench_.check(wrong == 0, "every pair's delay is the one that a longest run allowed by the channel gives (" +
                                std::to_string(wrong) + " differ)");
 }
 
