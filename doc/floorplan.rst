@@ -301,7 +301,7 @@ The figures below come from the routed seed 3 of both variants in the release ru
      - 55,550
      - 95
 
-The shell side is 4,610 LUT4 sites, 3,865 flip-flops and one DP16KD in both variants, as the lock requires. The script also prints the middle 80% of each unit's columns and rows. In variant A the statistics unit sits at columns 4 to 25, the builders at columns 11 to 81 and rows 13 to 43, the checkers at columns 25 to 114 and rows 64 to 90, and the pacers spread over columns 34 to 110 and rows 8 to 83. Variant B has the same arrangement, with its larger transmit calendar at columns 4 to 24 and rows 5 to 31.
+The shell side is 4,610 LUT4 sites, 3,865 flip-flops and one DP16KD in both variants, as the lock requires. With the lock of shell revision 2 it is 5,304 LUT4 sites, 4,138 flip-flops and one DP16KD (routed A seed 3 of the first ``make full`` of the new shell, ``runs/shell_revision2.md``), and the role side of A is 56,844 LUT4 sites and 54,190 flip-flops. The script also prints the middle 80% of each unit's columns and rows. In variant A the statistics unit sits at columns 4 to 25, the builders at columns 11 to 81 and rows 13 to 43, the checkers at columns 25 to 114 and rows 64 to 90, and the pacers spread over columns 34 to 110 and rows 8 to 83. Variant B has the same arrangement, with its larger transmit calendar at columns 4 to 24 and rows 5 to 31.
 
 Placement pictures
 ------------------
