@@ -104,15 +104,17 @@ B uses A's 61 plus the checkers' 32 and the two receive calendar memories. Both 
 Each item has its reason and the record that shows it.
 
 1. **Full-size routing needs router1.** router2 routed only unlocked placements and left every locked placement at 297 overused wires or more after up to five hours (`runs/fixed_lock.md`, `runs/make_full_reference_b.md`). router1 routed every locked placement it was given. The worst `clk_lane` margin of release 2.0 is 13.6% (A seed 2, 88.79 MHz). The builders' state compare, the worst `clk_lane` path of a trial route of release 1.0 (11.97 ns, 8 LUT levels), still waits for a second read address in the state memory.
-2. **Routes are reproducible only on the same tools and machine, and release 1.0's are not at all.** nextpnr-ecp5 0.11.1 reads heap memory it never wrote while routing, so router1's route followed the caller's environment, file names and pre-route hooks; B seed 3 of release 1.0 routed at 95.98 and 98.31 MHz from one route input. `flow/pnr.sh` now routes in a fixed process (`env -i`, relative names in the run folder), and A seed 3 of release 2.0 routed twice from one placement to identical files (`runs/route_determinism.md`, `runs/release-2.0.md`). Another build of nextpnr, glibc or Python may still route differently, and the placement step still runs in the caller's environment; the placements of release 1.0 repeated cell for cell (`runs/release-1.0.md`), which was not checked again for release 2.0. Every locked placement gives `clk_lane` at or below 79.11 MHz after placement, yet every route met it with 13% or more, so the placed estimate does not predict the route.
-3. **Lock and floorplan.** Every run of both variants is placed with the one committed lock, the shell of variant B placed on seed 3 without a lock (netlist of 5be3fc7). Every role block RAM is bound to a fixed site (`flow/bram_sites.json`), taken from B's placement on seed 3 of eefb0c1, because the static placer otherwise left nine of A's block RAMs overlapped at exactly its legalisation threshold (`runs/placement_176.md`). A's sites are therefore B's, not A's own choice. Seeds 1 and 4, on which A did not converge before the sites were fixed, have not been tried again, so `make full` still runs seeds 3, 2, 5 and 6 (`doc/floorplan.rst`). `make shell-lock` has not been run since the lock was made, so its steps for a changed shell are untested.
+2. **Routes are reproducible only on the same tools and machine, and release 1.0's are not at all.** nextpnr-ecp5 0.11.1 reads heap memory it never wrote while routing, so router1's route followed the caller's environment, file names and pre-route hooks; B seed 3 of release 1.0 routed at 95.98 and 98.31 MHz from one route input. `flow/pnr.sh` now routes in a fixed process (`env -i`, relative names in the run folder), and A seed 3 of release 2.0 routed twice from one placement to identical files (`runs/route_determinism.md`, `runs/release-2.0.md`). Another build of nextpnr, glibc or Python may still route differently, and the placement step still runs in the caller's environment. For shell revision 2, `make reproduce` placed B seed 3 twice from one netlist to the same BELs and routed the first placement twice to identical files, equal to the same run of `make full` (`runs/shell_revision2.md`); A was not tried. Every locked placement gives `clk_lane` at or below 79.11 MHz after placement, yet every route met it with 13% or more, so the placed estimate does not predict the route.
+3. **Lock and floorplan.** Every run of both variants is placed with the one committed lock of shell revision 2, the shell of variant B placed on seed 3 without a lock by `make shell-lock` (RTL of f4f0e1b, `runs/shell_revision2.md`). Every role block RAM is bound to a fixed site (`flow/bram_sites.json`), taken from that reference placement, because the static placer otherwise left nine of A's block RAMs overlapped at exactly its legalisation threshold (`runs/placement_176.md`). A's sites are therefore B's, not A's own choice, except for its own block RAMs, which took the nearest free site of their row. Seeds 1 and 4, on which A did not converge before the sites were fixed, have not been tried again, so `make full` still runs seeds 3, 2, 5 and 6 (`doc/floorplan.rst`).
 4. **LUT4 above the estimate.** Variant A counts 56,214 LUT4 equivalents, 12.4% over 50,000, and B 52,209, 4.4% over; after packing they take 61,456 and 55,571 LUT sites. A grew by its 16 streams and by the pacers' status readback, which had to leave the flip-flops to make A placeable (`runs/placement_176.md`), and B is now 7.1% below A in LUT4 equivalents. The timing work of release 1.0 added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
 5. **CI time.** Clean clones passed in 13 min 29 s (0b56efd, 529 checks, beside `make release`) to 23 min 15 s (be21468, beside twelve place-and-route runs); the time depends on the machine's load (`runs/ci.md`). The three ninth-stream cases take 85 to 230 s each and run only in `make -C tests/top all`, not in CI; CI's cases of A carry all 176 streams and check BUILD.
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69 `opt_clean` on its thread pool sometimes removes the write ports of live memories, crashes or hangs (`runs/netlist_threads.md`, `tests/cases/opt_clean_threads/repeat.sh`). The synthesis flow, the netlist and four-state builds and every CI step run yosys on one thread, and synthesis stops when a memory is removed as never written. The out-of-context scripts still use the pool when run by hand.
 7. **Not run or not caught.** An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. Likewise a pacer `STATUS` or `GLOBAL_STATUS` write in the cycle of its event, whose set-over-clear outcome is checked in the pacer unit bench only (`set_wins`, which fails on the RTL of release 1.0). The full-length cases were not run on the synthesized netlist, and the instantaneous bound is not checked in clients of mixed lengths, where it cannot hold. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The four-state run's planted fault was not run again at the release.
 8. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, and the SDF has no delay for the I/O buffers, PLLs, edge-clock bridge or dividers (`scripts/io_timing.py`). The transmit pair-to-pair skew budget (0.67 ns against 0.914 ns) therefore rests on data sheet figures marked as assumed, and the line device's deskew window, which the specification does not give, is taken as 0.5 UI (`doc/link.rst`).
 9. **Unreachable map entries.** In variant A, `stream_number_of` in `rtl/lane_pkg.sv` maps index 8 of clients 16 to 19 onto streams 160 to 163, and indices 9 to 15 like 8. No chooser offers such an index, and the pacers refuse and flag a take of one (`membership` in `tests/unit/pacer`), so no packet can carry such a number, but the builders themselves do not guard it.
-10. **`make release` needs rumur.** The release run of 0b56efd failed its `make model` step because rumur was not installed (`apt-get install rumur`), and the step reported "rumur error" for every model. The models then passed in the same clone (`runs/release-2.0.md`). Since then `scripts/run_models.sh` fails every model with "not run, missing: rumur" when the tool is absent, which was seen on a PATH without it; `make release` still does not install it.
-11. **Receive centring does not centre.** The training steps each pair's delay up from 0 to the first edge and back by half, so it ends halfway between its starting point and the eye's opening edge. On the assumed eye of 0.93 ns and 0.25 ns of drift, about half of the board phases leave a pair too close to an edge, and a pair that starts within one step of the edge stays there and retrains to the same delay. The remedy is to load the delay to mid-range and find both edges. It changes the shell, so it needs a new lock and new shell digests, and it is not built (`doc/link.rst`, "Receive budget", `runs/io_budgets.md`).
-12. **PLL reset width at the fastest oscillator.** At the assumed fastest sequencer clock of 32.79 MHz the PLL reset lasts 0.9994 ms, 0.6 us under the 1 ms minimum we assume. A `PLL_RESET_CYCLES` of 32,800 would cover it. It changes the shell and waits for the data sheet's figures (`doc/clocks.rst`).
-13. **Left as they are.** Five role units each register the register request once more; their stages differ in reset, load enable and data width, so one shared module would need three parameters for a four-line stage, and they stay. A read of `RESET_CONTROL` answers 0 with status 0, where every other write-only register answers an error; it is in the shell and documented. `scripts/release_runs.sh` repeats the count parsing of CI's step runner.
+10. **Release tools.** `make release` now installs what `.ci/run` installs and rumur, and checks every tool of every step before a run starts (`scripts/release_tools.sh`); on a PATH without rumur it stopped at once with `FAIL missing tool: rumur`. The check was seen to fail only on a PATH with rumur removed, not with another tool missing.
+11. **Receive centring rests on assumed figures.** Shell revision 2 sweeps every pair over its whole delay range and centres on the longest run of good positions (`doc/link.rst`, "Training"). The phase sweep of the link unit bench passes every pair and phase in eleven configurations, at least 422 ps from the model's eye edges at 20 ps and 432 ps at 25 ps, and the same sweep fails 15 of 16 phases on release 2.0's training (`runs/link_sweep.md`). The eye of 0.93 ns, the drift of 0.25 ns, the 25 ps step and the 15 ps shortest step that the method tolerates are assumed until the line device and FPGA data sheets are read. The sweep does not model clock drift, jitter with a distribution, or the DELAYF and IDDR71B models, and at the top level LINK_RUN_MIN is predictable only to within one position, because a run's first position can match a random word by chance. Cards on shell 1 keep release 2.0 and its centring (known issue 14).
+12. **PLL reset width rests on assumed figures.** `PLL_RESET_CYCLES` is 32,800 in shell revision 2, so the reset lasts 1.0003 ms at the assumed fastest sequencer clock of 32.79 MHz and 2.8647 ms at the assumed slowest of 11.45 MHz, measured in `tests/unit/clocking`. The 1 ms minimum and both oscillator limits are assumed until the data sheet is read (`doc/clocks.rst`).
+13. **Left as they are.** Five role units each register the register request once more; their stages differ in reset, load enable and data width, so one shared module would need three parameters for a four-line stage, and they stay. `scripts/release_runs.sh` repeats the count parsing of CI's step runner.
+14. **Shell 1 stays in the field.** Cards programmed with shell 1 keep the images of release 2.0 (commit 0b56efd, which rebuilds them), because a field update must not change a card's shell; a role change for them is built on that commit's shell 1 lock. They keep its receive centring and PLL reset width. Shell revision 2 goes only into images for cards programmed with it from the start (`doc/specification.rst`, "Shell revisions").
+15. **A planted fault the link bench cannot see.** `ack_after_lock` in `tests/unit/link/mutants.txt` acknowledges link registers only while the transmit PLL is locked; the bench holds that lock high, and in the shell a lost lock resets the lane, so it is taken as equivalent and stays listed (`runs/link_sweep.md`).

@@ -338,3 +338,24 @@ A clean clone of 0b56efd (`env -i`, empty HOME, `CI=true bash .ci/run`) passed 5
 A clean clone of f5e474e, before the pacer readback kept its sampling cycle, failed 4 of 529 (`unit-pacer` 1 of 4, and the planted-fault step, whose clean run of that bench failed), which is how the readback's changed sampling cycle was found.
 
 A clean clone of 831eed1 (the release 2.0 records and the missing-rumur message on top of 0b56efd) passed 529 of 529 in 13 min 27 s with no other run on the machine.
+
+## Shell revision 2
+
+A clean clone of b57faff, the first with every bench of shell revision 2 merged, failed 9 of 621 in 11 min 56 s beside `make full` and `make reproduce`. The top-level bench still predicted each pair's delay as start + (length - 1) / 2 of its run, the rule before f4f0e1b, so `smoke` and both retrain cases failed in both variants (`every pair's delay is the middle of a longest run that the channel allows (5 differ)`), and the three planted faults judged by `make top-smoke` failed with them, their clean copy failing first. The bench now predicts the delay by the rules of `doc/link.rst`, "Training" (1959bc6), and `smoke` and both retrain cases then passed in both variants.
+
+A clean clone of e85fb04, the release candidate of 3.0, passed 621 of 621 in 14 min 11 s, started beside `make release` with an empty build folder. The two retrain cases, now in CI in both variants, and the `unit-clocking` bench are new; the planted-fault table gained M09 and M10 in the new centring, and all eight active rows were caught.
+
+| Step | Checks | Seconds |
+|---|---|---|
+| mutants | 8 | 848 |
+| top-A | 7 | 839 |
+| top-B | 7 | 803 |
+| synth | 1 | 724 |
+| unit-pacer | 4 | 579 |
+| unit-stats | 14 | 126 |
+| selftest | 193 | 119 |
+| unit-bram | 12 | 110 |
+| unit-rx | 28 | 86 |
+| unit-link | 128 | 72 |
+| unit-host | 6 | 69 |
+| unit-clocking | 6 | 36 |
