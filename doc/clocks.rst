@@ -83,7 +83,7 @@ Every clock is constrained at its fastest expected frequency, so that every time
      - as their PLL inputs
      - not timed by nextpnr
 
-The routed runs of 188a047 were made with the nominal figures. Their maximum frequencies after routing (``runs/make_full_router1.md``) lie above the new ones in all eight runs: ``clk_lane`` at least 85.60 MHz, ``clk_rx`` 85.64 MHz, ``usb_clk`` 90.45 MHz and ``clk_seq`` 192.38 MHz. Hold does not depend on the period.
+The first ``make full`` of shell revision 2, at f0556e6, was routed with these figures and met them in all eight runs (``runs/shell_revision2.md``): ``clk_lane`` at least 90.44 MHz, ``clk_rx`` 100.10 MHz, ``usb_clk`` 101.04 MHz and ``clk_seq`` 186.85 MHz. Hold does not depend on the period.
 
 PLL inputs
 ~~~~~~~~~~
@@ -122,7 +122,7 @@ Both PLL inputs are checked at the constrained frequency and at the slow end of 
      - 2.88 ns at a 45 % duty cycle, assumed oscillator
      - 5.29 ns, the 4-to-3 pattern of the forwarded clock (5.49 ns low) less 0.2 ns of jitter and distortion
 
-The tightest is the VCO's lower end, 146 MHz away. Both PLLs use rising edges only, so the forwarded clock's 4-to-3 duty cycle does not matter to them. In the SDF of every routed run of 188a047 each input reaches its PLL in 0.25 ns, and the PLL has no timing arc (``scripts/io_timing.py``).
+The tightest is the VCO's lower end, 146 MHz away. Both PLLs use rising edges only, so the forwarded clock's 4-to-3 duty cycle does not matter to them. In the SDF of every routed run of the first ``make full`` of shell revision 2, at f0556e6 (``runs/shell_revision2.md``), each input reaches its PLL in 0.25 ns, and the PLL has no timing arc (``scripts/io_timing.py``).
 
 PLL settings
 ------------
@@ -202,7 +202,7 @@ Every edge-clock connection uses dedicated wires. nextpnr refuses fabric routing
 
 This answers finding R8 of :doc:`design_review`. Its fallback for a side that needed two dividers (both reset together through ECLKSYNCB STOP, a fixed-latency transfer between the banks and a skew budget) is therefore not built.
 
-The tools do not time edge clocks. nextpnr puts a 273.4 MHz constraint on the edge-clock nets but reports no path on them, and it has no model of the ECLK to SCLK transfer inside the IOLOGIC. In every routed run of 188a047 its SDF gives the same 0.400 ns from the PLL output to every IOLOGIC of both banks and no arc for the bridge, the ECLKSYNCB or the edge clock buffers (``scripts/io_timing.py``). The skew of the bridge edge clock between the two banks of a side is therefore not reported, and the transmit pair-to-pair skew budget (:doc:`link`, section "Transmit budget") takes it as an assumed figure.
+The tools do not time edge clocks. nextpnr puts a 273.4 MHz constraint on the edge-clock nets but reports no path on them, and it has no model of the ECLK to SCLK transfer inside the IOLOGIC. In every routed run of f0556e6 its SDF gives the same 0.400 ns from the PLL output to every IOLOGIC of both banks and no arc for the bridge, the ECLKSYNCB or the edge clock buffers (``scripts/io_timing.py``). The skew of the bridge edge clock between the two banks of a side is therefore not reported, and the transmit pair-to-pair skew budget (:doc:`link`, section "Transmit budget") takes it as an assumed figure.
 
 Reset sequence
 --------------

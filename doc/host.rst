@@ -197,7 +197,7 @@ The input setup margin is also the duty-cycle margin. A CLKOUT high time below 7
 Routed figures
 ~~~~~~~~~~~~~~
 
-``scripts/io_timing.py`` reads a routed run's netlist and SDF and prints what the SDF has of these paths (``runs/io_budgets.md``). It is run by hand on the routed runs of ``make full``. In every run of 188a047 the SDF gives the following, and nothing else, between the ``usb_clk`` pin and the host pins:
+``scripts/io_timing.py`` reads a routed run's netlist and SDF and prints what the SDF has of these paths (``runs/io_budgets.md``). It is run by hand on the routed runs of ``make full``. In every run of the first ``make full`` of shell revision 2, at f0556e6 (``runs/shell_revision2.md``), the SDF gives the following, and nothing else, between the ``usb_clk`` pin and the host pins:
 
 .. list-table::
    :header-rows: 1
@@ -215,17 +215,17 @@ Routed figures
      - 0.05 ns
      - input buffer, register setup and hold on the pad data
    * - drive flop clock to tristate control of ``usb_data``
-     - 1.68 to 2.71 ns
+     - 2.31 to 3.62 ns
      - output enable time of the buffer
 
 As far as the SDF goes, clock pin to output pin is therefore 0.35 ns, input setup -0.20 ns and input hold 0.20 ns, all inside the assumed FPGA figures. The rest of each path is missing from the SDF, so the routed design neither confirms nor breaks the assumed figures, and the budget stands as it is. The ECP5 data sheet's figures for I/O registers on a primary clock without a PLL, in grade 8, are reported as 5.4 ns clock to output, 0 ns setup and 2.7 ns hold. We have not read them in the data sheet itself, and they come without the LVCMOS33 output adder for the default drive strength and slew rate that the constraints leave in place, so they stay assumed and the table above keeps 6.0 ns.
 
-Each input register feeds a fabric flop on the next rising edge, half a period later. That path is routed and timed. Its worst margin in the eight runs is 5.79 ns (0.5 ns register clock to output and 2.04 ns of route, ``usb_rxf_n`` in B seed 5).
+Each input register feeds a fabric flop on the next rising edge, half a period later. That path is routed and timed. Its worst margin in the eight runs is 5.30 ns (0.5 ns register clock to output and 2.53 ns of route, ``usb_data[6]`` in A seed 6).
 
 Bus turnaround
 ~~~~~~~~~~~~~~
 
-Our data drivers turn on at the edge after the one that raises OE#. Counting only the shortest clock trace and no FPGA delay, that is 17.2 ns after the chip's edge, while OE# is at the chip by 8.0 ns. The chip must therefore release the bus within 9.2 ns of OE# rising at its pin, which is assumed until its data sheet is checked. The routed enable path adds at least 1.7 ns to this. In the other direction our drivers are off one cycle before OE# falls.
+Our data drivers turn on at the edge after the one that raises OE#. Counting only the shortest clock trace and no FPGA delay, that is 17.2 ns after the chip's edge, while OE# is at the chip by 8.0 ns. The chip must therefore release the bus within 9.2 ns of OE# rising at its pin, which is assumed until its data sheet is checked. The routed enable path adds at least 2.3 ns to this. In the other direction our drivers are off one cycle before OE# falls.
 
 Time base
 ---------
@@ -249,10 +249,10 @@ The PPS has no filter, and its pulse width is budgeted against the synchronizer'
      - 156.25 MHz less 100 ppm, assumed
    * - first flop setup and hold (``pps_meta``)
      - 0 and 0.23 ns
-     - SDF, every run of 188a047
+     - SDF, every run of f0556e6
    * - pin to first flop
-     - 2.16 to 2.81 ns
-     - routed, eight runs of 188a047 (not locked, so it moves between runs)
+     - 0.77 to 1.04 ns
+     - routed, eight runs of f0556e6 (not locked, so it moves between runs)
    * - shortest high or low time we require
      - 25.6 ns, two periods
      - a metastable first sample is followed by a clean one
@@ -392,5 +392,5 @@ Known issues
 ------------
 
 - The 245 budget closes with 0.67 ns of output setup and 0.68 ns of input setup margin, on assumed figures only. None of the chip, board or ECP5 I/O figures has been checked against its data sheet. The routed design holds 0.35 ns of the FPGA clock-to-output path and contradicts no figure (``runs/io_budgets.md``). CLKOUT's duty cycle and the chip's bus release time are assumed too.
-- The packing of the I/O registers is checked on routed runs by ``scripts/io_timing.py``, which is run by hand. It found every host register in its I/O cell in the eight runs of 188a047.
+- The packing of the I/O registers is checked on routed runs by ``scripts/io_timing.py``, which is run by hand. It found every host register in its I/O cell in the eight runs of f0556e6.
 - A response that fails returns no data. If :doc:`interface` is meant to return the words read before the failure, the response needs a word count.

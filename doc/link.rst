@@ -459,7 +459,7 @@ Both sides of every ``pulse_cross`` take the lane reset and never the receive re
 Timing budgets
 --------------
 
-nextpnr does not time the edge clocks, and its SDF has no delay for the I/O buffers, the PLLs, the edge clock cells or the serializer and deserializer pads. ``scripts/io_timing.py`` prints what the SDF has for every pair of a routed run. In the eight routed runs of 188a047 every transmit IOLOGIC gets its edge clock 0.400 ns after the PLL output and reaches its pad in 0.100 ns, in both banks, and every receive pair's pad-to-IDDR71B path is the same (``runs/io_budgets.md``). The routed share of every pair-to-pair skew is therefore 0 ns, and the budgets rest on assumed figures for the rest.
+nextpnr does not time the edge clocks, and its SDF has no delay for the I/O buffers, the PLLs, the edge clock cells or the serializer and deserializer pads. ``scripts/io_timing.py`` prints what the SDF has for every pair of a routed run. In the eight routed runs of the first ``make full`` of shell revision 2, at f0556e6 (``runs/shell_revision2.md``), every transmit IOLOGIC gets its edge clock 0.400 ns after the PLL output and reaches its pad in 0.100 ns, in both banks, and every receive pair's pad-to-IDDR71B path is the same (``runs/io_budgets.md``). The routed share of every pair-to-pair skew is therefore 0 ns, and the budgets rest on assumed figures for the rest.
 
 Transmit budget
 ~~~~~~~~~~~~~~~
@@ -474,7 +474,7 @@ The 19 data pairs and ``tx_clk`` must reach the line device within its deskew wi
      - Source
    * - edge clock routing and IOLOGIC to pad, banks 6 and 7
      - 0 ns
-     - routed, every run of 188a047
+     - routed, every run of f0556e6
    * - ODDR71B and LVDS driver, data against clock, +-0.16 ns
      - 0.32 ns
      - assumed, the aligned transmit example of the ECP5 high-speed I/O technical note
