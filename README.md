@@ -35,10 +35,12 @@ The tools are yosys (with `read_slang`), nextpnr-ecp5, ecppack with the Trellis 
 
 ```
 make test          # CI: constraints, lint, unit benches, top-level cases of both variants, synthesis, pack, planted faults
-make full          # full-size place and route of both variants on seeds 3, 2, 5 and 6 (static placer, router1), every run placed with the committed shell lock and block RAM sites and its routed shell compared with runs/shell_digest.json (outside CI; 71 min in the release run of 0b56efd, synthesis included, beside the other release runs); TIMING_ALLOW_FAIL=1 marks a trial run, PNR_TIMEOUT stops a run after that many seconds
+make full          # full-size place and route of both variants on seeds 3, 2, 5 and 6 (static placer, router1), every run placed with the committed shell lock and block RAM sites and its routed shell compared with runs/shell_digest.json (outside CI; 56 min at f0556e6 with synthesis cached, beside CI and `make reproduce`); TIMING_ALLOW_FAIL=1 marks a trial run, PNR_TIMEOUT stops a run after that many seconds
 make full-rate     # the full-length rate cases of both variants in Verilator, frames of 10,240 data cycles, two million cycles each (outside CI, about 35 min five at a time)
 make release       # every sign-off run of a release at once: make full, make full-rate, every top-level case, line coverage, the four-state run, the smoke case on the netlists and make model, each with its log and wall time in build/release (outside CI)
 make shell-lock    # places variant B on seed 3 without a lock and writes its shell as a new lock, to be committed when the shell changes (outside CI)
+make shell-ooc     # every shell unit placed and routed out of context a third above its clocks (outside CI)
+make reproduce     # one seed of one variant placed twice and routed twice, compared file by file (outside CI, about as long as make full)
 make model         # the Murphi models with rumur, from Debian's package rumur (outside CI)
 make -C tests/top coverage   # line coverage of the top-level cases
 ```
@@ -47,42 +49,43 @@ make -C tests/top coverage   # line coverage of the top-level cases
 
 ## Status
 
-Release 2.0 is commit 0b56efd: 176 streams in variant A, both variants closed again in the shell of release 1.0. Every figure in the table below comes from the runs of that commit, made from a clean clone with an empty build folder (`make release` and `.ci/run`, `runs/release-2.0.md`), unless the row names another commit. One step of the release run failed for want of a tool: `make model` found no rumur on the machine, and passed in the same clone once rumur was installed.
+Release 3.0 is commit e85fb04, on shell revision 2: the receive training sweeps every pair's delay over its whole range and centres on the longest run, the PLL reset covers 1 ms at the fastest sequencer clock, and the shell has SHELL_REVISION and LINK_RUN_MIN. Both variants are closed on the new shell lock. Cards programmed with shell 1 keep the images of release 2.0 (commit 0b56efd), which that commit rebuilds (known issue 14). The figures below come from runs of e85fb04 from a clean clone with an empty build folder (`runs/release-3.0.md`) unless the row names another commit. The `make release` run of e85fb04 filled the machine's disk: its rate and model steps completed, and the other steps were run again in the same clone once space was freed (`runs/release-3.0.md`).
 
-| Requirement | State at 0b56efd | Evidence |
+| Requirement | State at e85fb04 | Evidence |
 |---|---|---|
-| CI from a clean checkout | 529 of 529 in 13 min 29 s beside `make release` | `runs/ci.md` |
+| CI from a clean checkout | 621 of 621 in 14 min 11 s beside `make release` | `runs/ci.md` |
 | One source, two variants, full width | both variants lint clean, simulate, synthesize and pack | CI |
-| 176 streams in A, one membership map | streams 0 to 159 keep client, index, registers, templates and statistics rows; stream 160 + c is index 8 of client c; pacers, choosers, builders, checkers, statistics and every register window use `lane_pkg`'s map; a stream of 176 or more is foreign in A | `doc/specification.rst` "Streams", `doc/interface.rst`, `runs/interface_audit_176.md` |
-| Top-level bench against the reference model | every case in both variants, 42 of 42 (32,784 checks), with `nine_streams`, `nine_rate` and `nine_switch`; the reference model and bench self-tests 187 of 187 | `runs/release-2.0.md`, `runs/tests_176.md` |
-| Full-length rate runs in Verilator | `rate` A (all 176 streams, every slot filled) and B, `limit_a` (nine-stream clients at exactly their slot, 64 and 9,216 bytes, a commit in mid-run), `limit_b`, `imix` A; frames of 10,240 data cycles, 2,000,206 to 2,006,479 cycles each, all 5 pass; worst deviation 0.998 (`rate` A), 0.999 (`rate` B), 0.994 (`limit_a`), 0.997 (`limit_b`), 0.998 packets (`imix`); 1,981 to 2,124 s each | `runs/release-2.0.md` |
-| Line coverage of the RTL by the testbench | 97.6% (94.5% with the elaboration-only functions) over 42 runs; lowest files `rx_link_frame.sv` 87.7% and `clocking.sv` 88.4% | `runs/release-2.0.md` |
-| Smoke case on the synthesized netlist | A 689 checks and B 827 checks, 0 failed | `runs/release-2.0.md` |
-| Four-state run | 3 of 3 in each variant, no unknown control output after reset (the release 1.0 run had failed to build) | `runs/release-2.0.md` |
-| Protocol models | 5 of 5 in the release clone after installing rumur; the release run's own step failed without it | `runs/release-2.0.md` |
-| Planted faults | 6 of 6 rows caught in CI; the unit benches' own faults all caught at 176 streams (pacer 32, transmit 68, receive 46, statistics 32) | `runs/ci.md`, `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/stats_ooc.md` |
-| Full-size place and route, timing, hold | `make full`: A and B on seeds 3, 2, 5 and 6, clocks constrained at their fastest, no `--timing-allow-fail`, 8 of 8 met every clock and hold; committed seed 3 `clk_lane` 96.04 (A) and 106.28 MHz (B), `clk_rx` 96.48 and 100.57, `usb_clk` 92.39 and 97.33, `clk_seq` 210.66 and 211.86 against 78.13, 78.14, 60 and 32.79 MHz; over all eight `clk_lane` 88.79 to 106.28 MHz; worst hold +0.258 ns; ecppack packs all eight; edge clocks not timed (known issue 8) | `runs/release-2.0.md` |
-| Reproducible routes | the route now runs in a fixed process; A seed 3 routed twice from one placement gave identical routed netlists, SDF, reports and bitstreams | `runs/route_determinism.md`, `runs/release-2.0.md` |
-| Fixed shell | every placement's shell equals the lock of release 1.0 (8 of 8), every routed shell equals `runs/shell_digest.json` as committed at release 1.0 (7 of 7 with B seed 3) | `runs/release-2.0.md` |
-| Clock crossings | listed in `flow/crossings.toml`, every one synchronized and within its bound in the routed delays of both variants (53 crossings, `RESULT: PASS`) | `doc/crossings.rst`, `runs/release-2.0.md` |
-| Units out of context at 176 streams, a third above their clock | pacers 145.37 (A) and 153.49 MHz (B, 0b56efd's RTL), builders 121.08 and 118.82, checkers 157.04 and 112.02, statistics 119.05 and 127.73 MHz (eefb0c1) against 104.17 MHz | `runs/pacer_ooc.md`, `runs/tx_ooc.md`, `runs/rx_ooc.md`, `runs/stats_ooc.md` |
-| Pin and bank plan, clock and reset plan, floorplan | unchanged shell, pins and constraints; role block RAMs on fixed sites in the rows of the floorplan | `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst` |
-| Interface timing budgets | as in release 1.0; the receive centring and the PLL reset width do not close on assumed figures (known issues 11 and 12) | `doc/link.rst`, `doc/host.rst`, `doc/clocks.rst`, `runs/io_budgets.md` |
-| Interface document | the changed lines at 176 streams read against the RTL of both variants and the bounds, BUILD and set-over-clear outcomes simulated; four gaps in the document, fixed | `doc/interface.rst`, `runs/interface_audit_176.md` |
-| Size against the estimates and release 1.0 | see Resources below | `doc/floorplan.rst` |
+| Receive centring over the whole delay range | the link unit bench's phase sweep passes every pair and phase in eleven configurations (assumed eye 0.93 ns and 1.5 ns, 25 and 20 ps steps, rise and fall edges two steps apart, duty-cycle error, clean links, one crossing in range); worst margin to the model's eye 432 ps at 25 ps and 422 ps at 20 ps against 410 ps; release 2.0's training fails 15 of 16 phases of the assumed eye at 25 ps; stuck pairs restart without end and transmit carries on | `runs/link_sweep.md`, `doc/link.rst` |
+| Retrain with no host action, top level | sync loss, a CRC run, forwarded clock loss and receive PLL lock loss in mid-traffic and in mid-sweep, in both variants, each back to data with the outage's losses counted; SHELL_REVISION 2, a RESET_CONTROL read a unit error, LINK_RUN_MIN and every pair's delay against the bench's eye | `tests/cases/retrain_traffic.case`, `retrain_sweep.case`, `registers.case`, `doc/verification.rst` |
+| PLL reset width | 1.0003 ms at 32.79 MHz, 1.6930 ms at 19.375 MHz, 2.8647 ms at 11.45 MHz, measured at the build's 32,800 cycles; a build with release 2.0's 32,768 fails | `tests/unit/clocking`, `doc/clocks.rst` |
+| Shell out of context, a third above its clocks | 18 of 18 clocks on seeds 1 to 3, `rx_link` 146.9 to 151.9 MHz against 104.17 MHz, smallest margin `host_bridge` on `usb_clk` 103.4 MHz against 80 | `runs/shell_ooc.md` |
+| Top-level bench against the reference model | every case in both variants, 46 of 46 (24 cases, `imix` in A only), with `retrain_traffic`, `retrain_sweep` and the changed `registers` | `runs/release-3.0.md` |
+| Full-length rate runs in Verilator | `rate` A (176 streams) and B, `limit_a`, `limit_b`, `imix` A, 2,000,217 to 2,006,471 cycles each, 5 of 5 pass; worst deviation 0.999 (`rate` A), 0.998 (`rate` B), 0.994 (`limit_a`), 0.997 (`limit_b`), 0.999 packets (`imix`); 2,241 to 2,332 s each | `runs/release-3.0.md` |
+| Line coverage of the RTL by the testbench | 97.9% (3,389 of 3,460 lines; 94.8% with the elaboration-time functions) | `runs/release-3.0.md` |
+| Smoke case on the synthesized netlist | not run for this release: the netlist model of B failed to build after the disk filled, and no time was left to synthesize it again (known issue 16); release 2.0 passed it on shell 1 | `runs/release-3.0.md` |
+| Four-state run | 3 of 3 in each variant, no unknown control output after reset | `runs/release-3.0.md` |
+| Protocol models | 5 of 5, rumur installed by `make release` itself | `runs/release-3.0.md` |
+| Planted faults | 8 of 8 active rows caught in CI, two of them (M09, M10) drawn in the new centring; the link bench's own faults 43 of 44 caught, the miss taken as equivalent (known issue 15) | `runs/ci.md`, `runs/link_sweep.md` |
+| Full-size place and route, timing, hold | `make full`: A and B on seeds 3, 2, 5 and 6, clocks at their fastest, no `--timing-allow-fail`, 8 of 8 met every clock and hold; seed 3 `clk_lane` 90.44 (A) and 106.35 MHz (B), `clk_rx` 112.18 and 107.37, `usb_clk` 106.17 and 102.27, `clk_seq` 186.85 and 188.04; over all eight `clk_lane` 90.44 to 106.35 MHz; worst hold +0.202 ns; every routed shell equal to the new digests (7 of 7 with B seed 3); every figure equal to the first run of the new shell at f0556e6 | `runs/release-3.0.md` |
+| Reproducible placement and route | `make reproduce` at f0556e6: B seed 3 placed twice to the same BELs and routed twice to identical files | `runs/shell_revision2.md` |
+| Shell lock of revision 2 | made by `make shell-lock` from B seed 3 unlocked (9,699 cells); shell 1's lock and digests stay with release 2.0 (`runs/shell_digest_revision1.json`) | `runs/shell_revision2.md`, `doc/floorplan.rst` |
+| Clock crossings | listed in `flow/crossings.toml`, every one synchronized and within its bound in the routed delays of both variants (`RESULT: PASS`) | `doc/crossings.rst`, `runs/release-3.0.md` |
+| Pin and bank plan, clock and reset plan, floorplan | pins, clocks and I/O standards unchanged; the PLL reset width changed; role block RAMs on sites taken again from the new reference placement | `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst` |
+| Interface timing budgets | taken again from the eight routes of f0556e6: transmit skew 0.244 ns of margin to the assumed 0.914 ns window, receive 0.165 ns over the drift at 25 ps and 0.12 ns at 20 ps (assumed), USB 0.67 and 0.68 ns, PPS 974 ns | `runs/io_budgets.md`, `doc/link.rst`, `doc/host.rst`, `doc/clocks.rst` |
+| Size against the estimates and release 2.0 | see Resources below | `doc/floorplan.rst` |
 
 ## Resources
 
-Netlists of release 2.0 (0b56efd, sha256 fdf133ea... for A and 6e5563b4... for B) against release 1.0 (3b1422b). LUT4 equivalents count a LUT4 as one, a CCU2C as two and a DPR16X4 as four. The other rows are from the routed seed 3. The derivation per unit is in `doc/floorplan.rst`, section "Resources against the estimate".
+Netlists of release 3.0 on shell revision 2 (sha256 90ff48c2... for A and f2bd6c56... for B) against release 2.0 (0b56efd, shell 1). LUT4 equivalents count a LUT4 as one, a CCU2C as two and a DPR16X4 as four. The other rows are from the routed seed 3. The derivation per unit is in `doc/floorplan.rst`, section "Resources against the estimate"; its unit table is still that of release 2.0.
 
-| Resource | Estimate | A, 2.0 | A, 1.0 | B, 2.0 | B, 1.0 | B against A, 2.0 |
+| Resource | Estimate | A, 3.0 | A, 2.0 | B, 3.0 | B, 2.0 | B against A, 3.0 |
 |---|---|---|---|---|---|---|
-| LUT4 equivalents | 50,000 | 56,214 (+12.4%) | 52,683 (+5.4%) | 52,209 (+4.4%) | 52,183 (+4.4%) | -7.1% |
-| LUT4 sites after packing | 50,000 | 61,456 (+22.9%) | 57,665 (+15.3%) | 55,571 (+11.1%) | 55,545 (+11.1%) | -9.6% |
-| flip-flops | none | 58,055 | 57,312 | 55,550 | 58,638 | -4.3% |
+| LUT4 equivalents | 50,000 | 56,840 (+13.7%) | 56,214 (+12.4%) | 52,835 (+5.7%) | 52,209 (+4.4%) | -7.0% |
+| LUT4 sites after packing | 50,000 | 62,150 (+24.3%) | 61,456 (+22.9%) | 56,265 (+12.5%) | 55,571 (+11.1%) | -9.5% |
+| flip-flops | none | 58,328 | 58,055 | 55,823 | 55,550 | -4.3% |
 | DP16KD | 120 | 61 | 61 | 95 | 95 | +55.7% |
 
-A's netlist has 37,066 LUT4, 7,726 CCU2C and 924 DPR16X4, B's 37,969, 6,636 and 242. The 16 streams added to A cost about 2,200 LUT4 equivalents with their choosers, window and tables, and the pacers' status readback, moved from a register per stream into the per-client OR to make A placeable, another 1,250 LUT4 in A while saving 3,500 flip-flops in A and 3,200 in B (`runs/placement_176.md`). The architecture's own estimate for A at 176 streams was about 56,500 LUT4 equivalents and 62,000 LUT sites. No memory grew by a DP16KD: the settings memory of A goes from 2,720 to 2,992 words, still within three 1,024-word blocks per lane, and the sequence banks from 160 to 176 words of one block each.
+A's netlist has 37,534 LUT4, 7,697 CCU2C and 978 DPR16X4, B's 38,437, 6,607 and 296. The role is unchanged since release 2.0. The whole difference is the shell, which both variants share: 4,808 LUT4 equivalents against 4,206 in shell 1 (3,636 LUT4, 334 CCU2C and 126 DPR16X4 against 3,196, 361 and 72), almost all of it the new training's per-pair word history, stored words, run records and chosen delays (`rtl/shell/rx_link_train.sv`). The run records and the chosen delays were moved into one LUT RAM and set one pair a cycle, which took `rx_link` out of context from 3,744 to 2,332 logic cells before the release. With the shell's growth B is 5.7% over the estimate, outside the 5% that the requirements give it (known issue 4).
 
 Block RAM per unit:
 
@@ -97,7 +100,7 @@ Block RAM per unit:
 | checkers | 36 | 0 | 32 | LUT RAM in A; in B four banks of four 80 x 69 slices, two 512 x 36 each |
 | statistics | 24 | 18 | 18 | 512 rows of 615 bits in six slices of 108, three 512 x 36 each |
 
-B uses A's 61 plus the checkers' 32 and the two receive calendar memories. Both stay below 120 because A keeps the checkers' state in LUT RAM, and the calendars, injectors, link shell and host units use 1 (A) and 3 (B) of the 20 estimated for them. Against the estimate, B is within 5% of 50,000 LUT4 equivalents and A is 12.4% over (known issue 4). B is within 5% of A in flip-flops, but no longer in LUT4 equivalents or LUT sites, because A grew by a tenth of its streams. Nothing was padded or cut.
+B uses A's 61 plus the checkers' 32 and the two receive calendar memories. Both stay below 120 because A keeps the checkers' state in LUT RAM, and the calendars, injectors, link shell and host units use 1 (A) and 3 (B) of the 20 estimated for them. Against the estimate, B is 5.7% and A 13.7% over 50,000 LUT4 equivalents (known issue 4). B is within 5% of A in flip-flops, but not in LUT4 equivalents or LUT sites, because A grew by a tenth of its streams. Nothing was padded or cut.
 
 ## Known issues
 
@@ -106,8 +109,8 @@ Each item has its reason and the record that shows it.
 1. **Full-size routing needs router1.** router2 routed only unlocked placements and left every locked placement at 297 overused wires or more after up to five hours (`runs/fixed_lock.md`, `runs/make_full_reference_b.md`). router1 routed every locked placement it was given. The worst `clk_lane` margin of release 2.0 is 13.6% (A seed 2, 88.79 MHz). The builders' state compare, the worst `clk_lane` path of a trial route of release 1.0 (11.97 ns, 8 LUT levels), still waits for a second read address in the state memory.
 2. **Routes are reproducible only on the same tools and machine, and release 1.0's are not at all.** nextpnr-ecp5 0.11.1 reads heap memory it never wrote while routing, so router1's route followed the caller's environment, file names and pre-route hooks; B seed 3 of release 1.0 routed at 95.98 and 98.31 MHz from one route input. `flow/pnr.sh` now routes in a fixed process (`env -i`, relative names in the run folder), and A seed 3 of release 2.0 routed twice from one placement to identical files (`runs/route_determinism.md`, `runs/release-2.0.md`). Another build of nextpnr, glibc or Python may still route differently, and the placement step still runs in the caller's environment. For shell revision 2, `make reproduce` placed B seed 3 twice from one netlist to the same BELs and routed the first placement twice to identical files, equal to the same run of `make full` (`runs/shell_revision2.md`); A was not tried. Every locked placement gives `clk_lane` at or below 79.11 MHz after placement, yet every route met it with 13% or more, so the placed estimate does not predict the route.
 3. **Lock and floorplan.** Every run of both variants is placed with the one committed lock of shell revision 2, the shell of variant B placed on seed 3 without a lock by `make shell-lock` (RTL of f4f0e1b, `runs/shell_revision2.md`). Every role block RAM is bound to a fixed site (`flow/bram_sites.json`), taken from that reference placement, because the static placer otherwise left nine of A's block RAMs overlapped at exactly its legalisation threshold (`runs/placement_176.md`). A's sites are therefore B's, not A's own choice, except for its own block RAMs, which took the nearest free site of their row. Seeds 1 and 4, on which A did not converge before the sites were fixed, have not been tried again, so `make full` still runs seeds 3, 2, 5 and 6 (`doc/floorplan.rst`).
-4. **LUT4 above the estimate.** Variant A counts 56,214 LUT4 equivalents, 12.4% over 50,000, and B 52,209, 4.4% over; after packing they take 61,456 and 55,571 LUT sites. A grew by its 16 streams and by the pacers' status readback, which had to leave the flip-flops to make A placeable (`runs/placement_176.md`), and B is now 7.1% below A in LUT4 equivalents. The timing work of release 1.0 added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
-5. **CI time.** Clean clones passed in 13 min 29 s (0b56efd, 529 checks, beside `make release`) to 23 min 15 s (be21468, beside twelve place-and-route runs); the time depends on the machine's load (`runs/ci.md`). The three ninth-stream cases take 85 to 230 s each and run only in `make -C tests/top all`, not in CI; CI's cases of A carry all 176 streams and check BUILD.
+4. **LUT4 above the estimate.** Variant A counts 56,840 LUT4 equivalents, 13.7% over 50,000, and B 52,835, 5.7% over and so outside the 5% band the requirements give B; after packing they take 62,150 and 56,265 LUT sites. A grew by its 16 streams and by the pacers' status readback in release 2.0, which had to leave the flip-flops to make A placeable (`runs/placement_176.md`), and both grew by about 600 LUT4 equivalents in shell revision 2, whose centring keeps a word history and a run record per pair. B is 7.0% below A in LUT4 equivalents. The timing work of release 1.0 added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
+5. **CI time.** Clean clones passed in 13 min 29 s (0b56efd, 529 checks, beside `make release`), 14 min 11 s (e85fb04, 621 checks, beside `make release`) and up to 23 min 15 s (be21468, beside twelve place-and-route runs); the time depends on the machine's load (`runs/ci.md`). The two retrain cases are the longest top-level cases (about 330 s each under load), and the top-level steps took 839 and 803 s at e85fb04. The three ninth-stream cases take 85 to 230 s each and run only in `make -C tests/top all`, not in CI; CI's cases of A carry all 176 streams and check BUILD.
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69 `opt_clean` on its thread pool sometimes removes the write ports of live memories, crashes or hangs (`runs/netlist_threads.md`, `tests/cases/opt_clean_threads/repeat.sh`). The synthesis flow, the netlist and four-state builds and every CI step run yosys on one thread, and synthesis stops when a memory is removed as never written. The out-of-context scripts still use the pool when run by hand.
 7. **Not run or not caught.** An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. Likewise a pacer `STATUS` or `GLOBAL_STATUS` write in the cycle of its event, whose set-over-clear outcome is checked in the pacer unit bench only (`set_wins`, which fails on the RTL of release 1.0). The full-length cases were not run on the synthesized netlist, and the instantaneous bound is not checked in clients of mixed lengths, where it cannot hold. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The four-state run's planted fault was not run again at the release.
 8. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, and the SDF has no delay for the I/O buffers, PLLs, edge-clock bridge or dividers (`scripts/io_timing.py`). The transmit pair-to-pair skew budget (0.67 ns against 0.914 ns) therefore rests on data sheet figures marked as assumed, and the line device's deskew window, which the specification does not give, is taken as 0.5 UI (`doc/link.rst`).
@@ -118,3 +121,4 @@ Each item has its reason and the record that shows it.
 13. **Left as they are.** Five role units each register the register request once more; their stages differ in reset, load enable and data width, so one shared module would need three parameters for a four-line stage, and they stay. `scripts/release_runs.sh` repeats the count parsing of CI's step runner.
 14. **Shell 1 stays in the field.** Cards programmed with shell 1 keep the images of release 2.0 (commit 0b56efd, which rebuilds them), because a field update must not change a card's shell; a role change for them is built on that commit's shell 1 lock. They keep its receive centring and PLL reset width. Shell revision 2 goes only into images for cards programmed with it from the start (`doc/specification.rst`, "Shell revisions").
 15. **A planted fault the link bench cannot see.** `ack_after_lock` in `tests/unit/link/mutants.txt` acknowledges link registers only while the transmit PLL is locked; the bench holds that lock high, and in the shell a lost lock resets the lane, so it is taken as equivalent and stays listed (`runs/link_sweep.md`).
+16. **Netlist smoke not run at release 3.0.** The release run of e85fb04 filled the machine's disk, and the netlist model of variant B then failed to build; the session ended before the netlist could be synthesized and compiled again. The smoke case on the synthesized netlists therefore has no result on shell revision 2 (`runs/release-3.0.md`).
