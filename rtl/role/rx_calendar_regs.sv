@@ -51,13 +51,18 @@ module rx_calendar_regs
     if (rst_rx) receive_reset <= 1'b1;
     else receive_reset <= 1'b0;
 
-  // RECEIVE RESET SEEN ON THE LANE CLOCK
-  // Asserted with the receive reset and released two lane cycles after it, so the lane
-  // side of every crossing below restarts together with the receive side.
-  logic rx_reset_lane;
+  // RESETS SEEN ACROSS
+  // The status handshake and the event toggles are cleared only by the lane reset, on
+  // both clocks, so a receive reset never changes a flop of the lane side between edges.
+  logic lane_reset_rx;
+  logic rx_reset_seen;
+
+  sync_bit #(.RESET_VALUE(1'b1)) lane_reset_sync (
+    .clk(clk_rx), .rst(lane_reset), .in(1'b0), .out(lane_reset_rx)
+  );
 
   sync_bit #(.RESET_VALUE(1'b1)) rx_reset_sync (
-    .clk(clk_lane), .rst(receive_reset || lane_reset), .in(1'b0), .out(rx_reset_lane)
+    .clk(clk_lane), .rst(lane_reset), .in(receive_reset), .out(rx_reset_seen)
   );
 
   // STATUS SNAPSHOT
@@ -72,6 +77,7 @@ module rx_calendar_regs
 
   status_t status_rx;
   status_t status_hold;
+  logic    status_loaded;
   logic    status_request;
   logic    status_acknowledge;
   logic    status_acknowledge_rx;
@@ -80,22 +86,33 @@ module rx_calendar_regs
   assign status_rx = {rx_frame_locked, block_phase, frame_index, calendar_in_use, calendar_known,
                       switch_armed};
 
-  // The hold register changes only after the lane side has taken the previous snapshot.
   sync_bit acknowledge_sync (
-    .clk(clk_rx), .rst(receive_reset), .in(status_acknowledge), .out(status_acknowledge_rx)
+    .clk(clk_rx), .rst(lane_reset_rx), .in(status_acknowledge), .out(status_acknowledge_rx)
   );
 
-  always_ff @(posedge clk_rx or posedge receive_reset)
-    if (receive_reset) begin
+  // The hold loads one cycle and the request toggles the next, and neither happens
+  // while the receive reset is asserted. A load cut by the reset's assertion is
+  // therefore never offered, and the hold has no reset of its own that could change
+  // it while the lane side takes it.
+  always_ff @(posedge clk_rx or posedge lane_reset_rx)
+    if (lane_reset_rx) begin
+      status_loaded  <= 1'b0;
       status_request <= 1'b0;
-      status_hold    <= '0;
-    end else if (status_acknowledge_rx == status_request) begin
+    end else if (receive_reset) begin
+      status_loaded <= 1'b0;
+    end else if (status_loaded) begin
+      status_loaded  <= 1'b0;
       status_request <= !status_request;
-      status_hold    <= status_rx;
+    end else if (status_acknowledge_rx == status_request) begin
+      status_loaded <= 1'b1;
     end
 
+  always_ff @(posedge clk_rx)
+    if (!receive_reset && !status_loaded && status_acknowledge_rx == status_request)
+      status_hold <= status_rx;
+
   sync_bit request_sync (
-    .clk(clk_lane), .rst(rx_reset_lane), .in(status_request), .out(status_request_lane)
+    .clk(clk_lane), .rst(lane_reset), .in(status_request), .out(status_request_lane)
   );
 
   logic       status_fresh;
@@ -105,50 +122,52 @@ module rx_calendar_regs
   logic       in_use;
   logic       in_use_known;  // a calendar has been taken from an overhead since the lane reset
   logic       armed;
+  logic       outage;        // receive reset seen and no snapshot taken since
 
-  always_ff @(posedge clk_lane or posedge rx_reset_lane)
-    if (rx_reset_lane) status_acknowledge <= 1'b0;
+  always_ff @(posedge clk_lane or posedge lane_reset)
+    if (lane_reset) status_acknowledge <= 1'b0;
     else status_acknowledge <= status_request_lane;
 
   assign status_fresh = status_request_lane != status_acknowledge;
 
-  // Phase, index and the calendar in use keep their last values through a receive reset.
-  always_ff @(posedge clk_lane or posedge rx_reset_lane)
-    if (rx_reset_lane) begin
-      locked <= 1'b0;
-      armed  <= 1'b0;
-    end else if (status_fresh) begin
-      locked <= status_hold.locked;
-      armed  <= status_hold.armed;
-    end
-
   always_ff @(posedge clk_lane or posedge lane_reset)
     if (lane_reset) begin
+      locked       <= 1'b0;
+      armed        <= 1'b0;
       phase        <= 1'b0;
       index        <= '0;
       in_use       <= 1'b0;
       in_use_known <= 1'b0;
     end else if (status_fresh) begin
-      phase <= status_hold.phase;
-      index <= status_hold.index;
+      locked <= status_hold.locked;
+      armed  <= status_hold.armed;
+      phase  <= status_hold.phase;
+      index  <= status_hold.index;
       if (status_hold.known) begin
         in_use       <= status_hold.in_use;
         in_use_known <= 1'b1;
       end
     end
 
+  // No snapshot is offered during a receive reset, so lock and armed are masked
+  // until the first one after it.
+  always_ff @(posedge clk_lane or posedge lane_reset)
+    if (lane_reset) outage <= 1'b1;
+    else if (rx_reset_seen) outage <= 1'b1;
+    else if (status_fresh) outage <= 1'b0;
+
   // EVENT COUNTS
   logic crc_error_lane;
   logic lock_lost_lane;
 
   pulse_cross crc_error_cross (
-    .source_clk(clk_rx), .source_rst(receive_reset), .source_pulse(oh_crc_error),
-    .target_clk(clk_lane), .target_rst(rx_reset_lane), .target_pulse(crc_error_lane)
+    .source_clk(clk_rx), .source_rst(lane_reset_rx), .source_pulse(oh_crc_error),
+    .target_clk(clk_lane), .target_rst(lane_reset), .target_pulse(crc_error_lane)
   );
 
   pulse_cross lock_lost_cross (
-    .source_clk(clk_rx), .source_rst(receive_reset), .source_pulse(lock_lost),
-    .target_clk(clk_lane), .target_rst(rx_reset_lane), .target_pulse(lock_lost_lane)
+    .source_clk(clk_rx), .source_rst(lane_reset_rx), .source_pulse(lock_lost),
+    .target_clk(clk_lane), .target_rst(lane_reset), .target_pulse(lock_lost_lane)
   );
 
   // REQUEST
@@ -282,7 +301,7 @@ module rx_calendar_regs
     pending_odd  <= slot[0];
 
     unique case (pending_kind)
-      2'd0: reg_rdata <= {16'h0, 2'b00, index, 4'h0, armed, in_use, phase, locked};
+      2'd0: reg_rdata <= {16'h0, 2'b00, index, 4'h0, armed && !outage, in_use, phase, locked && !outage};
       2'd1: reg_rdata <= crc_errors;
       2'd2: reg_rdata <= lock_losses;
       default: reg_rdata <= {25'h0, lane_entry[pending_odd]};
