@@ -407,9 +407,15 @@ Crossings of the role
      - 12.5
    * - ``receive_reset_to_lane``
      - ``clk_rx``, ``clk_lane``
-     - ``rst_rx``
-     - ``reset``
+     - ``receive_reset`` as a level
+     - ``level``
      - ``sync_bit``, ``receive_calendar_regs.rx_reset_sync``
+     - 12.5
+   * - ``lane_reset_to_receive``
+     - ``clk_lane``, ``clk_rx``
+     - ``lane_reset``
+     - ``reset``
+     - ``sync_bit``, ``receive_calendar_regs.lane_reset_sync``
      - 12.5
    * - ``calendar_status_request``
      - ``clk_rx``, ``clk_lane``
@@ -479,10 +485,34 @@ Findings
 
 The following crossings are listed and pass the check, but their logic is not safe in every case.
 
-- ``calendar_status_snapshot`` (``rtl/role/rx_calendar_regs.sv``, lines 76 to 83 and 113 to 126). ``status_hold`` is reset asynchronously by ``rst_rx``. ``status_fresh`` is set one lane cycle out of about six, and in that cycle a receive reset changes ``status_hold`` at the same time as the lane flops sample it. ``phase``, ``index``, ``in_use`` and ``in_use_known`` are reset only by ``rst_lane``, so they can keep a mixture of the old snapshot and zero. A wrong ``in_use`` lets the host write the calendar that the receive side is reading. The fix is to take the reset off ``status_hold``, as ``oh_cross`` does for its holding register, and let the reset of ``status_request`` end the transfer.
-- ``calendar_memory`` (``rtl/role/rx_calendar_regs.sv``, line 170). The write guard uses the lane copy of the calendar in use, which lags the receive side by the status handshake, about five to eight lane cycles. A host write to the standby calendar in the cycles after the far end switches to it can reach an entry that the demapper is reading.
+- ``calendar_status_snapshot`` was unsafe up to release 3.0. A receive reset cleared the hold register and, through the lane copy of the reset, the lane side's request synchronizer and acknowledge, so it could cut a take in mid-cycle and leave phase, index and calendar in use mixed for the whole outage (index 31 going to 32 could read 63). The handshake is now cleared only by the lane reset, and section "Resets of the receive calendar registers" below gives the reasoning. The overhead CRC error and lock loss counts had the same fault and are fixed the same way.
+- ``calendar_memory`` (``rtl/role/rx_calendar_regs.sv``, the calendar memories). The write guard uses the lane copy of the calendar in use, which lags the receive side by the status handshake, about five to eight lane cycles. A host write to the standby calendar in the cycles after the far end switches to it can reach an entry that the demapper is reading.
 - ``receive_link_status`` (``rtl/shell/link_status.sv``, lines 55 to 60). The state, status byte, pair status and shortest run fields cross bit by bit. A read while one of them changes can return a value that never existed, such as state 7 between states 3 and 4. The cause is safe, since it is taken two cycles after the retrain pulse. The other fields need a note in :doc:`interface` or a handshake like the one of the receive calendar. The note for PAIR_STATUS and LINK_RUN_MIN is in :doc:`interface`, section "Where requests meet".
 - ``receive_link_reset_hold`` and ``receive_link_reset_lock`` (``rtl/shell/reset_ctrl.sv``, line 72). One LUT combines signals of ``clk_rx``, ``clk_lane`` and the PLL lock into an asynchronous reset. A glitch can only assert the reset and restart receive, so we accept it.
+
+Resets of the receive calendar registers
+----------------------------------------
+
+The status handshake of ``rx_calendar_regs`` has flops on both clocks, and the unit sees two resets, the receive reset (``rst_rx``, through the unit's flop ``receive_reset``) and the lane reset (``rst_lane``, through ``lane_reset``). Every flop of the handshake is cleared by the lane reset only: ``status_loaded``, ``status_request`` and ``acknowledge_sync`` on ``clk_rx`` through ``lane_reset_sync``, and ``request_sync``, ``status_acknowledge`` and the copies (``locked``, ``armed``, ``phase``, ``index``, ``in_use``, ``in_use_known``, ``outage``) on ``clk_lane`` directly. ``status_hold`` has no reset. The receive reset reaches the handshake only as a synchronous condition on ``clk_rx`` and as the level ``rx_reset_seen`` on ``clk_lane``.
+
+The receive side runs a three-step cycle. With the acknowledge equal to the request and ``status_loaded`` low, the hold loads and ``status_loaded`` rises. In the next cycle the request toggles and ``status_loaded`` falls. The hold then stays as it is until the acknowledge has come back, at least three receive cycles after the lane side took it, because the acknowledge passes two flops and the load needs one more cycle. The lane side takes the hold one lane cycle after the request has passed its two flops, so the hold has been stable for at least one lane cycle when it is taken. These two margins hold at any drift, because each is counted in cycles of the clock that waits.
+
+We went through each combination of the two resets:
+
+- Receive reset asserting in the cycle of a load. The hold's load enable falls in mid-cycle, so the hold can end mixed and ``status_loaded`` can go either way. In the next receive cycle the reset is asserted and settled, so ``status_loaded`` is cleared and the request does not toggle. The mixed hold is never offered, and the first load after the reset overwrites it.
+- Receive reset asserting in the cycle of a toggle. The hold does not load in that cycle, because ``status_loaded`` is high. The request toggles or not, and may go metastable, which its synchronizer on ``clk_lane`` absorbs. Either way the lane side takes the stable hold once or not at all.
+- Receive reset asserting while the receive side waits for the acknowledge, or while a take is under way on the lane side. No flop of the receive side changes in that cycle, and the lane side sees no change at all, so the take completes with the stable hold.
+- Receive reset held. No load and no toggle. The lane side keeps its copy, and ``outage`` masks lock and armed from at most three lane cycles after the assertion. The event toggles keep their values, because the receive reset clears neither side of the event crossings.
+- Receive reset ending. ``receive_reset`` falls on a receive edge, the next edge loads the hold and the one after toggles the request. The first take after the reset clears ``outage``. ``rx_reset_seen`` falls at least a receive cycle before that toggle reaches the lane side, so the take is never masked again. A pulse shorter than a lane cycle can be missed by ``rx_reset_seen``, and then the status simply lags by one snapshot, as always.
+- Lane reset alone. The lane side is cleared at once. ``lane_reset_sync`` clears the receive side's flops at the same moment, and a load cut by that is overwritten before it is offered, because the cycle restarts with ``status_loaded`` and the request at 0. The lane side leaves reset with its synchronized request equal to its acknowledge, so it takes nothing until the next toggle. The event toggles are cleared on both sides, so no event is made up.
+- Lane reset ending while the receive reset is asserted. The copies hold their reset values and ``outage`` is set, and the first snapshot comes after the receive reset ends.
+- Receive reset ending while the lane reset is asserted. The receive side stays held by ``lane_reset_sync`` until two receive cycles after the lane reset ends, and then starts its cycle.
+- Both resets together, as ``RESET_CONTROL`` bit 1 and a lost transmit PLL lock give them. As the lane reset alone, with the first load after the later of the two ends.
+- Lost receive clock. The shell asserts the receive reset asynchronously, which sets ``receive_reset`` without a clock, and ``rx_reset_seen`` takes it on ``clk_lane``. The receive side is frozen, the copies and counts keep their values, and lock and armed are masked. A lane reset in the outage holds ``lane_reset_sync`` asserted until the clock returns.
+
+The event counts take the pulse crossings' outputs, whose flops only the lane reset clears, and each source toggle is cleared only by ``lane_reset_sync``. The only effect of a receive reset is that the pulse of an event in the receive cycle of its assertion can be cut, and its toggle then changes once or not at all. Both events are at least a frame apart, so the merging of pulses closer than three lane cycles never applies.
+
+The reset-domain rule of the check lists each place where a flop of one reset feeds a flop that this reset does not clear, with the reason that it is safe.
 
 Running the check
 -----------------

@@ -190,7 +190,7 @@ Writes and reads of other offsets, and writes to RX_STATUS, answer a unit error.
 
 An entry of ``SLOTS`` or more other than 0x7F is stored but demaps as no client. A client named in two slots of the calendar in use breaks the two-cycle spacing the client loop relies on, so that client's counts and packets are undefined. Other clients are not affected.
 
-Receive status crosses to ``clk_lane`` as a snapshot with a toggle handshake, so a read never mixes two snapshots, and it is at most about a dozen lane cycles old. The counts cross as pulses. A receive reset alone is seen on ``clk_lane`` through a reset synchronizer, which holds the lane side of these crossings in reset together with the receive side. During it, RX_STATUS reads not locked and not armed, while phase, frame index, calendar in use and both counts keep their values. The calendar memories are written and read back on ``clk_lane`` and read by the demapper on ``clk_rx``.
+Receive status crosses to ``clk_lane`` as a snapshot with a toggle handshake, so a read never mixes two snapshots, and it is at most about a dozen lane cycles old. The receive side loads its hold register in one cycle and toggles the request in the next, and it does neither while the receive reset is asserted, so a load that the assertion of the reset cuts is never offered. The hold register has no reset, and the handshake flops on both clocks are cleared only by the lane reset, which reaches ``clk_rx`` through a reset synchronizer. A receive reset therefore changes nothing that the lane side may be taking. The lane side sees the receive reset as a level through a two-flop synchronizer and masks lock and armed from then until the next snapshot. During a receive reset, RX_STATUS reads not locked and not armed, while phase, frame index and calendar in use keep their values. After it, the snapshots give the receiver's values again, but the calendar in use changes only with a snapshot in which the receiver knows its calendar, so the write guard holds through the outage. The counts cross as pulses through toggles that only the lane reset clears on either side. A receive reset therefore neither counts nor loses an event, except one in the receive cycle of its assertion, which is counted once or not at all. :doc:`crossings`, section "Resets of the receive calendar registers", goes through every combination of the two resets. The calendar memories are written and read back on ``clk_lane`` and read by the demapper on ``clk_rx``.
 
 A write that meets a calendar switch has these outcomes:
 
