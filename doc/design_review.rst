@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by reviewers who had no part in it and who worked concrete cases through it. The table keeps every fault that was shown with a failing case, together with the faults that the protocol models found. A later change to the architecture gets the same review and adds its rows here. The change to 176 streams in variant A was reviewed in the same way and no fault was shown, so its row C1 gives the cases that were worked, with the pacer's set-over-clear rule that came with the change. Shell revision 2 (:doc:`specification`, section "Shell revisions") was reviewed in the same way. Four faults were shown, in rows V1 to V4, and each is fixed in the revision's design.
+The plan was reviewed twice against the requirements, each time by reviewers who had no part in it and who worked concrete cases through it. The table keeps every fault that was shown with a failing case, together with the faults that the protocol models found. A later change to the architecture gets the same review and adds its rows here. The change to 176 streams in variant A was reviewed in the same way and no fault was shown, so its row C1 gives the cases that were worked, with the pacer's set-over-clear rule that came with the change. Shell revision 2 (:doc:`specification`, section "Shell revisions") was reviewed in the same way. Four faults were shown, in rows V1 to V4, and each is fixed in the revision's design. The role changes on shell revision 2 (the receive calendar status under resets and the size of variant B) were reviewed in the same way, with the RTL of the receive calendar registers. Three faults were shown, in rows W1 to W3.
 
 Severity is serious when the fault breaks a requirement in normal use, moderate when it breaks one in a corner that a user can reach, and minor otherwise. The last column names the test or run that shows each case. Whether it passes on the current design is recorded in :doc:`verification` and in the run records under ``runs/``.
 
@@ -144,3 +144,18 @@ Severity is serious when the fault breaks a requirement in normal use, moderate 
      - minor
      - The receive budget gives the margin at 25 and 20 ps and records 15 ps as the shortest step the method tolerates, all marked as assumed (:doc:`link`, section "Receive budget"). The channel model runs at both steps.
      - phase sweep of the link unit bench at 25 and 20 ps (``tests/unit/link``), run record ``runs/link_sweep.md``
+   * - W1
+     - Taking the reset off the status hold register alone does not make the status take safe. The lane copy holds frame index 31 and the receiver moves to 32. The hold loads 32 and the request passes the lane synchronizer, so the take's enable is high for the next lane edge. A receive reset about 0.5 ns before that edge clears the request synchronizer and the acknowledge, the falling enable reaches the index flops at different times, and the copy can end as 63 or 0 for the whole outage, because only the lane reset clears it. A hold without reset also reloads on the first receive edge of the reset, since both toggles are then 0. The event counts fail the same way, because their pulse crossings are cleared by the receive reset and the counters are not.
+     - serious
+     - The handshake and the event toggles are cleared only by the lane reset on both clocks, the hold has no reset, and the receive side loads the hold one cycle and toggles the request the next, never while the receive reset is asserted. Lock and armed are masked on the lane side from the receive reset to the next snapshot (:doc:`crossings`, section "Resets of the receive calendar registers"). The crossing check gains a reset-domain rule.
+     - reset bench of the receive calendar registers (``tests/unit/rx``), which fails on the RTL of release 3.0; the reset-domain rule of the crossing check, which flags that RTL
+   * - W2
+     - Moving state of variant B into block RAM adds a DP16KD that the committed block RAM sites do not list. The pre-placement step rejects the netlist, the site generator finds no reference for the new memory, and the floorplan unit test fails.
+     - moderate
+     - A role change that adds or removes block RAMs takes the role's sites again from a placement of B with the committed shell lock and unbound role block RAMs, gives the new memory its floorplan row and runs A again on the new sites. The shell lock is not taken again.
+     - floorplan unit test (``tests/unit/floorplan``) and the pre-placement step of ``make full``
+   * - W3
+     - The plan called B's block RAM spare "95 of 120", but B already uses 95, so a move of more than 31 blocks would break the block RAM half of the 5% band.
+     - minor
+     - B may use up to 31 more block RAMs, 126 in all.
+     - the block RAM count in each routed run's report, set against 126 in the release record
