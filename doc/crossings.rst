@@ -468,7 +468,6 @@ The gearing bring-up build (``gearing_bringup_top``) contains the sequencers, bo
 Not covered
 -----------
 
-- The statistics unit is not yet in the tree. Its receive-event FIFO will be a new crossing, and the first lane build that contains it will fail the check until it is listed.
 - The flag of each DELAYF is taken into ``clk_rx`` by two flops in ``rx_serdes``. nextpnr folds the DELAYF into the IOLOGIC and times the flag as an output of it on ``clk_rx``, so the check cannot see this crossing.
 - The transfer between each edge clock and its divided clock inside the IOLOGIC is not modelled by nextpnr. :doc:`clocks` describes how the reset sequence fixes it.
 - ``lane_pll_locked`` drives ``status_led[0]`` without a register. It is an output and is not checked.
