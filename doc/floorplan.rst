@@ -14,7 +14,7 @@ The device has four rows of block RAM tiles, at rows 22, 46, 70 and 82 of nextpn
 
 With the sites bound, the regions constrain no cell in ``make full``. They stay as the rule that the sites follow: ``tests/unit/floorplan`` checks that every committed site lies in the row of the region its memory names, and ``scripts/region_utilization.py`` checks the routed designs the same way.
 
-We fixed the sites because variant A's block RAMs did not legalise at 176 streams. The static placer legalises its block RAMs only once their overlap is below 15%, and on seeds 3 and 2 of A it stayed at exactly 15.0% (nine of 61 block RAMs) for over 900 iterations (``runs/placement_176.md``). ``scripts/bram_sites.py`` (``make bram-sites PLACED=...``) writes the file from one placement: each block RAM takes its site there, and one that the placement lacks takes the free site of its row nearest the first block RAM of its memory. The committed sites come from variant B's placement on seed 3 of eefb0c1, where B placed without bound sites. A's third block of each settings lane memory, which B lacks, took the nearest free site.
+We fixed the sites because variant A's block RAMs did not legalise at 176 streams. The static placer legalises its block RAMs only once their overlap is below 15%, and on seeds 3 and 2 of A it stayed at exactly 15.0% (nine of 61 block RAMs) for over 900 iterations (``runs/placement_176.md``). ``scripts/bram_sites.py`` (``make bram-sites PLACED=...``) writes the file from one placement: each block RAM takes its site there, and one that the placement lacks takes the free site of its row nearest the first block RAM of its memory. B's sites were first taken from its placement on seed 3 of eefb0c1, where B placed without bound sites, and A's third block of each settings lane memory, which B lacks, took the nearest free site. The committed file was written again from the reference placement that made the lock of shell revision 2 (``build/shell-lock/reference/placed.json``, RTL of f4f0e1b), which placed B on those sites. B's 94 sites are unchanged, and five of A's own settings block RAMs moved within their rows because the shell's block RAM had taken a site of A's list (``runs/shell_revision2.md``).
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ Seeds 1 and 4 are left out because the static placer did not converge on them fo
      - yes
      - 113.6
 
-Variant B with the rows had placed on seeds 1 to 4 in earlier runs, and on seeds 5 and 6 when they were started. Seed 7 placed for variant A, but its route was stopped at iteration 75 with 5,822 overused wires, and it is not used. All eight runs of ``make full`` at 188a047 routed with every clock met (``runs/make_full_router1.md``).
+Variant B with the rows had placed on seeds 1 to 4 in earlier runs, and on seeds 5 and 6 when they were started. Seed 7 placed for variant A, but its route was stopped at iteration 75 with 5,822 overused wires, and it is not used. All eight runs of ``make full`` routed with every clock met at 188a047 (``runs/make_full_router1.md``), at 0b56efd (``runs/release-2.0.md``) and, with the lock and sites of shell revision 2, at f0556e6 and e85fb04 (``runs/shell_revision2.md``, ``runs/release-3.0.md``).
 
 ``make reproduce`` shows that a run can be made again from its netlist. It places one seed of one variant twice with the committed lock (seed 3 of B unless ``REPRODUCE_SEED`` and ``REPRODUCE_VARIANT`` say otherwise), and ``scripts/placement_compare.py`` compares the bel of every cell of the two placements. The first placement is then routed twice, and ``scripts/route_compare.py`` compares the routed netlists, configurations, SDF files and reports byte for byte. It takes about as long as one run of ``make full`` and is run outside CI.
 
@@ -120,8 +120,8 @@ The packer gives a LUT's output to a flop on ``DI`` only when the flop sits in t
 
 ``make full`` (``scripts/full_runs.sh``) checks the lock twice:
 
-- Each placement's shell is read back with ``scripts/shell_lock.py`` and compared with the lock by ``scripts/lock_compare.py``, which fails when the two come from different shell netlists or when any cell is missing or on another bel. At 188a047 all eight gave ``PASS locks equal: 8678 shell cells on the same bels``.
-- ``scripts/shell_compare.py`` compares every routed run's shell with that of B seed 3 (netlist, placement, pins, and clock cells with the ``FREQUENCY`` lines of ``constr/lane.lpf``) and the shell of B seed 3 with the digests in ``runs/shell_digest.json``, which were written by the run at 188a047.
+- Each placement's shell is read back with ``scripts/shell_lock.py`` and compared with the lock by ``scripts/lock_compare.py``, which fails when the two come from different shell netlists or when any cell is missing or on another bel. With the lock of shell 1, all eight runs at 188a047 and at 0b56efd gave ``PASS locks equal: 8678 shell cells on the same bels``.
+- ``scripts/shell_compare.py`` compares every routed run's shell with that of B seed 3 (netlist, placement, pins, and clock cells with the ``FREQUENCY`` lines of ``constr/lane.lpf``) and the shell of B seed 3 with the digests in ``runs/shell_digest.json``, which were written by the first ``make full`` of shell revision 2 at f0556e6. At f0556e6 and e85fb04 every routed shell equalled that of B seed 3 (7 of 7) and those digests.
 
 .. list-table::
    :header-rows: 1
@@ -129,22 +129,22 @@ The packer gives a LUT's output to a flop on ``DI`` only when the flop sits in t
    * - Digest in ``runs/shell_digest.json``
      - Value (first 16 digits)
    * - netlist
-     - ``907a283265d255a0``
+     - ``454a1a1984f0a636``
    * - placement
-     - ``38c791cc99a40d7c``
+     - ``e1544ae166a513e1``
    * - pins
-     - ``affefd668ecbd95e``
+     - ``d1ea1e0784de6210``
    * - clocks
-     - ``9c8df6378b9533aa``
+     - ``301d037ed7934c42``
 
-Since 2a749cd the constraint file sets the frequency of ``clk_lane``, ``clk_rx`` and the sequencer clock. With the current ``constr/lane.lpf``, the routed A seed 3 of 188a047 against B seed 3 still matches the committed netlist, placement and pin digests, but its clocks digest is ``301d037ed7934c42``, so the shell comparison of the next ``make full`` will fail on the clocks digest until that run's digests are committed.
+The digests of shell 1 (netlist ``907a283265d255a0``, placement ``38c791cc99a40d7c``, pins ``affefd668ecbd95e``) are kept in ``runs/shell_digest_revision1.json`` for the cards that keep release 2.0. The clocks digest is the same in both.
 
 Making a new lock
 -----------------
 
 The lock is made again only when the shell itself changes. The sign of this is that ``scripts/lock_compare.py`` in ``make full`` reports that the locks come from different shell netlists, or that ``flow/preplace.py`` stops on a lock cell that the netlist lacks. A change of the role alone does not need one, since the shell is synthesized alone and its cells keep their names. The steps are:
 
-1. ``make shell-lock`` synthesizes both variants if needed and runs ``scripts/shell_lock_run.sh``. It places variant B on the first seed (3) without a lock and with the block RAM rows, stops after placement, writes the placed shell with its shell netlist digest to ``build/shell-lock/shell_placement.json`` and compares it with the committed lock.
+1. ``make shell-lock`` synthesizes both variants if needed and runs ``scripts/shell_lock_run.sh``. It places variant B on the first seed (3) without a lock and with the block RAM rows and committed sites, stops after placement, writes the placed shell with its shell netlist digest to ``build/shell-lock/shell_placement.json`` and compares it with the committed lock.
 2. The new file is copied to ``flow/shell_placement.json``.
 3. ``make full`` places every run with the new lock. Its shell comparisons fail against the old ``runs/shell_digest.json``, and it writes the new digests to ``build/full/shell_digest.json``.
 4. When every other check of that run passes and every routed shell equals that of B seed 3, ``build/full/shell_digest.json`` replaces ``runs/shell_digest.json``, and the lock, the digests and a run record are committed together.
@@ -306,7 +306,7 @@ The shell side is 4,610 LUT4 sites, 3,865 flip-flops and one DP16KD in both vari
 Placement pictures
 ------------------
 
-``runs/placement-A.png`` and ``runs/placement-B.png`` show the routed seed 3 of the release run of 0b56efd, drawn by ``scripts/placement_png.py``. Each tile is coloured by the group with the most cells in it, paler where it holds fewer: orange the transmit role, blue the receive role and statistics, green the shell, grey the rest of the role. Tiles without placed cells stay white, among them the block RAM and DSP rows. ``make full`` draws them again for every run as ``build/full/placement-A.png`` and ``placement-B.png``.
+``runs/placement-A.png`` and ``runs/placement-B.png`` show the routed seed 3 of the first ``make full`` of shell revision 2 at f0556e6 (``runs/shell_revision2.md``), on the netlists, lock and sites of release 3.0, drawn by ``scripts/placement_png.py``. Each tile is coloured by the group with the most cells in it, paler where it holds fewer: orange the transmit role, blue the receive role and statistics, green the shell, grey the rest of the role. Tiles without placed cells stay white, among them the block RAM and DSP rows. ``make full`` draws them again for every run as ``build/full/placement-A.png`` and ``placement-B.png``.
 
 .. image:: ../runs/placement-A.png
    :alt: Placement of variant A, seed 3
@@ -317,7 +317,7 @@ Placement pictures
 Resources against the estimate
 ------------------------------
 
-The estimate for variant A is 50,000 LUT4 and 120 block RAMs (:doc:`specification`, section "Resources", and ``ESTIMATES`` in ``scripts/pnr_report.py``). Variant B moves block RAM from templates to per-client state and is held to the same totals within 5%. LUT4 equivalents count a LUT4 as one, a CCU2C as two and a DPR16X4 as four, from yosys's statistics of the stitched netlists of the release run of 0b56efd (``runs/release-2.0.md``). The other rows are from the routed seed 3 of that run. Release 1.0's figures are in the README.
+The estimate for variant A is 50,000 LUT4 and 120 block RAMs (:doc:`specification`, section "Resources", and ``ESTIMATES`` in ``scripts/pnr_report.py``). Variant B moves block RAM from templates to per-client state and is held to the same totals within 5%. LUT4 equivalents count a LUT4 as one, a CCU2C as two and a DPR16X4 as four, from yosys's statistics of the stitched netlists of release 3.0 (e85fb04, ``runs/release-3.0.md``), on shell revision 2. The other rows are from the routed seed 3 of that release's ``make full``. Release 2.0's figures are in the README beside them.
 
 .. list-table::
    :header-rows: 1
@@ -329,18 +329,18 @@ The estimate for variant A is 50,000 LUT4 and 120 block RAMs (:doc:`specificatio
      - B against A
    * - LUT4 equivalents
      - 50,000
-     - 56,214 (+12.4%)
-     - 52,209 (+4.4%)
-     - -7.1%
+     - 56,840 (+13.7%)
+     - 52,835 (+5.7%)
+     - -7.0%
    * - LUT4 sites after packing
      - 50,000
-     - 61,456 (+22.9%)
-     - 55,571 (+11.1%)
-     - -9.6%
+     - 62,150 (+24.3%)
+     - 56,265 (+12.5%)
+     - -9.5%
    * - flip-flops
      - none
-     - 58,055
-     - 55,550
+     - 58,328
+     - 55,823
      - -4.3%
    * - DP16KD
      - 120
@@ -348,9 +348,9 @@ The estimate for variant A is 50,000 LUT4 and 120 block RAMs (:doc:`specificatio
      - 95 (79%)
      - +55.7%
 
-The netlists count 37,066 LUT4, 7,726 CCU2C and 924 DPR16X4 in variant A and 37,969, 6,636 and 242 in B, with 58,076 and 55,571 flip-flops before packing. The figures of 52,645 and 52,267 LUT4 equivalents quoted in :doc:`specification`, section "Resources", are of 160-stream netlists of aa2afd3.
+The netlists count 37,534 LUT4, 7,697 CCU2C and 978 DPR16X4 in variant A and 38,437, 6,607 and 296 in B. The role is that of release 2.0, and the difference from release 2.0 is the shell, which both variants share: 4,808 LUT4 equivalents (3,636 LUT4, 334 CCU2C and 126 DPR16X4) against 4,206 in shell 1, most of it the per-pair word history, run records and chosen delays of the new training (``rtl/shell/rx_link_train.sv``). The figures of 52,645 and 52,267 LUT4 equivalents quoted in :doc:`specification`, section "Resources", are of 160-stream netlists of aa2afd3.
 
-Variant B stays within 5% of variant A in flip-flops, but not in LUT4 equivalents, LUT4 sites or block RAM, where it uses 34 more: A's 16 added streams and the pacers' gated status readback (``runs/placement_176.md``) grew A alone. Against the estimate, B is within 5% of 50,000 LUT4 equivalents and below 120 block RAMs, and A is 12.4% above 50,000, which the README lists among its known issues. Nothing was added or removed to reach these figures.
+Variant B stays within 5% of variant A in flip-flops, but not in LUT4 equivalents, LUT4 sites or block RAM, where it uses 34 more: A's 16 added streams and the pacers' gated status readback (``runs/placement_176.md``) grew A alone. Against the estimate, both variants are below 120 block RAMs, A is 13.7% above 50,000 LUT4 equivalents, and B is 5.7% above, outside its 5% band (at most 52,500). B was 4.4% above in release 2.0 and crossed the band by the shell's growth of about 600. The README lists both among its known issues. Nothing was added or removed to reach these figures.
 
 A true dual-port DP16KD holds 1,024 words of 18 bits per port, and one with a write port and a read port holds 512 words of 36 bits. Each memory takes the fewest DP16KD of that shape that cover its depth and width. The four-bank live-value tables (``rtl/common/lvt_ram.sv`` and ``rx_checkers``) hold one bank per pair of write and read port, so each of their stores counts four times.
 
