@@ -281,7 +281,7 @@ The gearing reset drives the CLKDIVF ``RST``, the ODDR71B or IDDR71B ``RST`` and
      - 0.6 us
      - 0.37 us
 
-The PLL reset lasts ``PLL_RESET_CYCLES`` + 1 cycles. We assume a minimum of 1 ms for the PLL reset until the data sheet's figure has been checked. At the fastest sequencer clock, the constrained 32.79 MHz, 32,801 cycles last 1.0003 ms, 0.3 us over that minimum. At the nominal 19.375 MHz they last 1.69 ms. For the slow end we assume that the oscillator can run slow by the same factor of 1.692 as it runs fast, which gives 11.45 MHz and a reset of 2.86 ms. That figure is assumed like the fast one. A slower clock only lengthens the reset, which delays lock and does no other harm. The testbench overrides the two parameters to 8 and 16 cycles.
+The PLL reset lasts ``PLL_RESET_CYCLES`` + 1 cycles. We assume a minimum of 1 ms for the PLL reset until the data sheet's figure has been checked. At the fastest sequencer clock, the constrained 32.79 MHz, 32,801 cycles last 1.0003 ms, 0.3 us over that minimum. At the nominal 19.375 MHz they last 1.69 ms. For the slow end we assume that the oscillator can run slow by the same factor of 1.692 as it runs fast, which gives 11.45 MHz and a reset of 2.86 ms. That figure is assumed like the fast one. A slower clock only lengthens the reset, which delays lock and does no other harm. The gearing loopback testbench (``sim/ecp5/tb_serdes.sv``) sets ``PLL_RESET_CYCLES`` to 8 and ``LOCK_WAIT_CYCLES`` to 16. The top-level testbench and ``tests/unit/clocking`` keep the defaults.
 
 Three events start the sequence:
 
@@ -433,6 +433,9 @@ Gearing
    * - ``delay_move[k]``
      - one-cycle pulse, one DELAYF step up
      - at least one idle cycle between pulses
+   * - ``delay_direction[k]``
+     - direction of the next move, taken with ``delay_move[k]``, low for up
+     - 
    * - ``delay_load[k]``
      - one-cycle pulse, returns the delay to step 0
      - 
@@ -440,7 +443,7 @@ Gearing
      - DELAYF CFLAG, high at the last step (127)
      - two cycles of synchronizer delay
 
-The DELAYF ``DIRECTION`` input is tied low, so every move steps the delay up and a load is the only way back.
+``shell_top`` ties ``delay_direction`` low, so in the lane every move steps the delay up and a load is the only way back. Only the bring-up build steps down.
 
 One ALIGNWD pulse moves the IDDR71B word boundary by two bits. The technical note on ECP5 high-speed I/O interfaces describes it so for the 7:1 receiver, and the model follows it. Because 2 and 7 have no common factor, seven slips visit every boundary, so a search that slips until the training word appears still finds the boundary in at most six slips. In the models ``word_rx`` shows the new boundary no later than 6 cycles after the ``slip`` pulse. A slip in the first cycle after ``rx_reset`` is released takes effect.
 
