@@ -13,7 +13,7 @@ It prints the worst hold slack of every clock domain, the ten worst paths with t
 Method
 ------
 
-Every pin of the netlist is a node. Each ``INTERCONNECT`` entry of the SDF is an edge from a driver pin to a sink pin, and each ``IOPATH`` entry of a cell is an edge from an input to an output, except that an ``IOPATH`` from a clock port (one that the cell's timing checks refer to, or ``CLK``, ``WCK``, ``CLKA``, ``CLKB``, ``ECLK``) is a clock-to-output arc and starts a path.
+Every pin of the netlist is a node. Each ``INTERCONNECT`` entry of the SDF is an edge from a driver pin to a sink pin, and each ``IOPATH`` entry of a cell is an edge from an input to an output, except that an ``IOPATH`` from a clock port (one that the cell's timing checks refer to, or ``CLK``, ``WCK``, ``CLKA``, ``CLKB``, ``ECLK``, ``SCLK`` and ``CLK0`` to ``CLK3``) is a clock-to-output arc and starts a path.
 
 Clock arrival is found by walking back from every clock pin through interconnect, LUTs and clock buffers to the clock's source: an input pin, a PLL output, a ``CLKDIVF`` output, the oscillator, a register output, or an undriven net (the clock port of an out-of-context netlist). The source's net names the clock domain, so a clock that passes through a DCC or a LUT stays in the domain of its source, with the delay it picks up on the way.
 
