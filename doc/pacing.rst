@@ -298,6 +298,8 @@ The unit testbench runs variant A and variant B, and a build with the CCU2C mode
      - the offer is the earliest deadline of ``LEVELS`` cycles before, ties to the lower index, and ties occur
    * - take_drop
      - ``choice_valid`` is low in cycles *t* + 3 to *t* + ``LEVELS`` + 3 after a take raised in cycle *t*, and every take of the builder model finds the offer and a credit in its landing cycle
+   * - take_named
+     - the offer moves to another stream between a builder's sample and its take at least once, so the take must land on the stream it names
    * - take_once
      - a second take of a stream that held one credit, 1 to ``LEVELS`` + 6 cycles after the first, leaves the count at 0 and sets ``TAKE_ERROR``
    * - take_error
@@ -314,7 +316,15 @@ The unit testbench runs variant A and variant B, and a build with the CCU2C mode
      - a reset in mid-run clears the rates, ``RUN`` and every offer, and a request in the second cycle after ``rst`` falls is served
    * - load_copies
      - whenever a group applies a commit, its copies of N, N - D, the period and the enable bits equal the shadows, the divider's period and the commit word
+   * - ninth_stream
+     - in variant A every ninth stream is taken, starts every credit it was issued less those lost, is issued the closed-form count of its own rate, one of them committed in mid-run, and reads back its own ``RATE_N`` and ``RATE_D``
+   * - edf_nine
+     - a nine-stream client offers the earliest deadline among nine, and its ninth stream both wins and loses
+   * - membership
+     - stream ``STREAMS`` - 1 is served and stream ``STREAMS`` refused for reads, ``STATUS`` writes and commits, and a take of an index that the client lacks (8 in an eight-stream client of A, 2 in B, and 15) changes no count and sets ``TAKE_ERROR``
+   * - set_wins
+     - ``TAKE_ERROR``, ``OVERFLOW`` and ``REFUSED`` set in the cycle of their clear stay set, over a sweep of delays that spans the clear, and a clear alone clears them
 
-Each check is shown to fail on a planted fault in a copy of the RTL (an accumulator that starts one step late, a credit test off by one, a wrong carry-cell function, a rate off by one, a commit that keeps its phase, N = D accepted, the latest deadline chosen, ties to the upper stream, a short hold after a take, a landing not gated by the offer, a hold-off started from the registered landing, a lost ``TAKE_ERROR``, takes ignored, a clear that keeps the peak, a wrapping count, a clear that drops the peak, a wrapping period, a wrong high word, rates kept over a reset, a span copy taken at the commit instead of before it). ``make -C tests/unit/pacer`` runs the testbench and ``tests/unit/pacer/mutants.py`` the planted faults.
+Each check is shown to fail on a planted fault in a copy of the RTL (an accumulator that starts one step late, a credit test off by one, a wrong carry-cell function, a rate off by one, a commit that keeps its phase, N = D accepted, the latest deadline chosen, ties to the upper stream, a short hold after a take, a landing not gated by the offer, a hold-off started from the registered landing, a lost ``TAKE_ERROR``, takes ignored, a clear that keeps the peak, a wrapping count, a clear that drops the peak, a wrapping period, a wrong high word, rates kept over a reset, a span copy taken at the commit instead of before it, a take without a credit that lands, a take of the current offer in place of the named stream, a take at once after the sample, a ninth stream's landing left out of its group, a ninth commit applied to the next group, a ninth stream never chosen, a three-bit take index, a window of 160 streams, a commit of stream ``STREAMS`` accepted, and a clear that wins over ``OVERFLOW``, ``REFUSED`` or ``TAKE_ERROR``). Those are 32 faults, each named in ``tests/unit/pacer/mutants.py`` with the check that must fail. ``make -C tests/unit/pacer`` runs the testbench and ``tests/unit/pacer/mutants.py`` the planted faults.
 
 The chooser is not checked against the builders here, and the IMIX and counterexample schedules above come from a block-level model of one client, not from this testbench.
