@@ -1,7 +1,7 @@
 Lane interface
 ==============
 
-The lane is module ``lane_top`` with two parameters, ``VARIANT`` (0 for A, 1 for B) and ``DATA_CYCLES``, the data cycles of a frame. ``DATA_CYCLES`` is 10,240 in every build of the card, and testbench builds shorten it to a multiple of 40. Pins, banks and I/O standards are fixed in :doc:`pins`, whose pin table matches ``constr/lane.lpf`` because ``scripts/pinplan.py`` writes both, and clocks in :doc:`clocks`.
+The lane is module ``lane_top`` with three parameters, ``VARIANT`` (0 for A, 1 for B), ``DATA_CYCLES``, the data cycles of a frame, and ``LINK_DWELL_WORDS``, the words that the receive training judges at every delay position (:doc:`link`, section "Training"). ``DATA_CYCLES`` is 10,240 and ``LINK_DWELL_WORDS`` 32 in every build of the card, and testbench builds shorten ``DATA_CYCLES`` to a multiple of 40. Pins, banks and I/O standards are fixed in :doc:`pins`, whose pin table matches ``constr/lane.lpf`` because ``scripts/pinplan.py`` writes both, and clocks in :doc:`clocks`.
 
 Top-level ports
 ---------------
