@@ -350,7 +350,7 @@ The shell's reset control holds the receive reset while ``rx_clock_lost`` is hig
 Link registers
 --------------
 
-``link_status`` answers the shell offsets 0x0010 to 0x00BC and gives ``reg_err`` for every other offset. It acknowledges every request one cycle later. The registers themselves are defined in :doc:`interface`, section "Shell". The table gives what the hardware shows.
+``link_status`` answers the shell offsets 0x0010 to 0x00FC, which ``reg_master`` passes to it. It registers the request as it arrives, decodes the offset in a second stage and acknowledges three cycles after the request, so a counter clear or a training request takes effect two cycles after it. The registers themselves are defined in :doc:`interface`, section "Shell". The table gives what the hardware shows.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +380,7 @@ Link registers
      - PAIR_STATUS
      - pair k, for k = 0 to 18, as left by the last training. The slip count is modulo 7, because seven slips bring the word boundary back to where it started.
 
-The following answer ``reg_err``: a read of LINK_CONTROL, a write of LINK_STATUS, LINK_CAUSE, LINK_RUN_MIN or PAIR_STATUS, and any offset in 0x0028 to 0x003C or 0x008C to 0x00BC. A write to a counter in the same cycle as one of its events leaves the counter at 1. The counters and LINK_CAUSE live on ``clk_lane``, so they keep their values through a receive reset and are readable while ``clk_rx`` is stopped. Only a lane reset clears them.
+The following answer ``reg_err``: a read of LINK_CONTROL, a write of LINK_STATUS, LINK_CAUSE, LINK_RUN_MIN or PAIR_STATUS, and any offset in 0x0028 to 0x003C or 0x008C to 0x00FC. A write to a counter in the same cycle as one of its events leaves the counter at 1. The counters and LINK_CAUSE live on ``clk_lane``, so they keep their values through a receive reset and are readable while ``clk_rx`` is stopped. Only a lane reset clears them.
 
 .. list-table:: ``link_status`` ports besides the register port
    :header-rows: 1
