@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-Two protocols of the lane are model-checked in Murphi with rumur: the calendar switch handshake and the per-client state pipeline. ``make model`` runs both, and then runs a planted fault in each, which must be caught. It is not part of CI because the two models together take about a minute and a half on 15 cores.
+Two protocols of the lane are model-checked in Murphi with rumur: the calendar switch handshake and the per-client state pipeline. ``make model`` runs both, and then three planted faults, which must each be caught: two in the handshake (``no_switch_number``, ``no_announce``) and one in the state pipeline (``return_one_cycle``). It is not part of CI. The verifiers run on ten threads (``MODEL_THREADS``), and the whole target took 66 s in the release run of e85fb04 (``runs/release-3.0.md``).
 
 .. list-table::
    :header-rows: 1
