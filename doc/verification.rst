@@ -263,6 +263,31 @@ For the error injectors, where :doc:`interface` section "Error injectors" leaves
 Status
 ------
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is commit e85fb04, on shell revision 2. ``make release`` ran from a clean clone of it with an empty build folder, and ``.ci/run`` from another clean clone beside it (``runs/release-3.0.md``, ``runs/ci.md``). The machine's disk filled during the release run. The full-length cases and the protocol models had completed by then, and the steps below marked "rerun" were run again in the same clone, with the commands of ``scripts/release_runs.sh``, once space was freed. In the failed first pass the last four cases to start (``smoke`` and ``switch`` in both variants) stopped with ``No space left on device``, which is no result of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run at e85fb04
+     - Result
+   * - ``selftest`` (CI step)
+     - 193 passed, 0 failed in the clean-clone CI run, 119 s
+   * - CI set, ``make test``
+     - top-A and top-B 7 of 7 each, 839 s and 803 s, in a CI run of 621 of 621 in 14 min 11 s
+   * - every case in both variants, RTL (``make -C tests/top all JOBS=4``), rerun
+     - 46 of 46 passed (24 cases, ``imix`` and ``nine_switch`` in A only), 1,819 s
+   * - line coverage of the RTL, rerun
+     - 97.9% (3,389 of 3,460 lines) with the constant functions left out that run only at elaboration, 94.8% with them, 2,011 s
+   * - full-length cases (``make -C tests/top full``)
+     - 5 of 5 passed, 2,494 s. Worst deviation in packets: ``rate`` A 0.999 (176 streams) and B 0.998 (160), ``limit_a`` 0.994 (142 streams), ``limit_b`` 0.997 (144), ``imix`` A 0.999 (170). Each ran 2,000,217 to 2,006,471 cycles between ``RUN_START`` and ``RUN_STOP`` in 2,241 to 2,332 s.
+   * - ``netlist`` (smoke case on the stitched netlists), rerun
+     - not run. The netlist model of variant B did not build, because its objects had been written while the disk was full, and the step was not repeated. Release 2.0 passed it on shell 1.
+   * - ``xcheck``, rerun
+     - 3 of 3 in each variant (``6 passed, 0 failed``), 317 s
+
 Shell revision 2
 ~~~~~~~~~~~~~~~~
 
@@ -391,5 +416,6 @@ Each check added here was seen to fail once on a wrong expectation: the rate and
 
 Not run or not checked:
 
-- The full-length cases on the synthesized netlist, the bound in clients of mixed lengths (which cannot hold, see :doc:`pacing`) and streams 3 to 7 of the IMIX client in ``full/imix``, which stay off because the three IMIX streams fill its slot. ``full/rate``, ``full/limit`` and ``full/imix`` themselves passed (see Status).
+- The full-length cases on the synthesized netlist, the bound in clients of mixed lengths (which cannot hold, see :doc:`pacing`) and streams 3 to 7 of the IMIX client in ``full/imix``, which stay off because the three IMIX streams fill its slot. ``full/rate``, ``full/limit_a``, ``full/limit_b`` and ``full/imix`` themselves passed (see Status).
+- The smoke case on the synthesized netlists of release 3.0, whose netlist model did not build after the disk filled (see Status).
 - An access in the first cycle after a lane reset from ``RESET_CONTROL``. The bridge cannot place one there (see above), so the top-level bench checks the end of the power-up lane reset instead and leaves the cycle-exact case to the unit testbenches. The same holds for the end of a receive reset, whose registers are on the lane clock.
