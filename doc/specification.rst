@@ -280,7 +280,7 @@ Each stream keeps its expected number E (one more than the highest number receiv
    * - a number leaves the window unreceived
      - lost
 
-A swapped pair (0, 1, 3, 2) therefore gives one late packet and no loss, and a repeat (0, 1, 2, 3, 2) gives one duplicate. A packet that arrives after its number left the window is counted both lost and late. At the end of a run the host writes ``STATS_FLUSH``, which counts every number still missing in every window as lost.
+A swapped pair (0, 1, 3, 2) therefore gives one late packet and no loss, and a repeat (0, 1, 2, 3, 2) gives one duplicate. A packet that arrives after its number left the window is counted both lost and late. At the end of a run the host writes ``STATS_CONTROL`` with bit 0 set (flush), which counts every number still missing in every window as lost.
 
 Expected numbers and statistics live on ``clk_lane``, so they survive a receive reset, and packets lost in an outage are counted once traffic returns.
 

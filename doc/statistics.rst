@@ -23,6 +23,9 @@ Ports
    * - ``rx_event_valid``, ``rx_event``
      - rx
      - one ``lane_pkg::rx_event_t`` per cycle at most, never held back
+   * - ``rx_event_lost``
+     - rx
+     - an event dropped before the statistics (``event_overflow`` of the event merge), which sets ``STATS_STATUS`` bit 0 as a dropped event does
    * - ``tx_start_valid[1:0]``, ``tx_start_stream[1:0][7:0]``
      - lane
      - one packet start per transmit position and cycle
