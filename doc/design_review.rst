@@ -53,7 +53,7 @@ Severity is serious when the fault breaks a requirement in normal use, moderate 
      - Two /3.5 dividers on one side can come out of reset up to 13 UI apart, which transmit cannot recover without training.
      - serious if taken
      - A gearing build answers whether one SCLK serves both banks of a side.
-     - run record *Gearing bring-up*
+     - run record *Gearing bring-up build*
    * - R9
      - Variant A's client state in flip-flops costs about 42 LUT4 per bit for two write and two read ports.
      - moderate
