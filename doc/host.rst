@@ -320,7 +320,7 @@ Release order:
 Crossings
 ---------
 
-Every crossing of the host units is listed here. The routed bound is the largest cross-domain delay from the out-of-context runs in ``runs/host_ooc.md``, or from the full routes of ``make full`` where the out-of-context runs do not have the crossing. It must stay under one period of the receiving clock, and in the full design it is checked again in the routed report.
+Every crossing of the host units is listed here. The routed bound is the largest cross-domain delay from the out-of-context runs in ``runs/host_ooc.md``, or from the full routes of ``make full`` where the out-of-context runs do not have the crossing. It must stay under one period of the receiving clock, and in the full design it is checked again in the routed report. The records give no per-crossing delays of shell revision 2, whose shell was placed anew. Its routes passed the crossing check in both variants at f0556e6 and e85fb04 (``runs/release-3.0.md``).
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +354,7 @@ Every crossing of the host units is listed here. The routed bound is the largest
      - ``usb_clk``
      - ``clk_lane``
      - ``sync_bit``
-     - 0.8 ns in the full routes (``usb_clock_watch``, ``runs/make_full_router1.md``)
+     - 0.8 ns in the full routes of shell 1 at 188a047 (``usb_clock_watch``, ``runs/make_full_router1.md``)
    * - ``usb_clock_lost``
      - ``clk_lane``
      - ``usb_clk``
@@ -374,7 +374,7 @@ Every crossing of the host units is listed here. The routed bound is the largest
      - ``clk_rx``
      - ``clk_lane``
      - ``sync_bit``, reset value 1
-     - 1.2 ns in the full routes (``not_aligned_to_lane``, ``runs/make_full_router1.md``)
+     - 1.2 ns in the full routes of shell 1 at 188a047 (``not_aligned_to_lane``, ``runs/make_full_router1.md``)
    * - time count, Gray
      - ``clk_lane``
      - ``clk_rx``
