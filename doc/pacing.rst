@@ -299,7 +299,7 @@ The unit testbench runs variant A and variant B, and a build with the CCU2C mode
    * - take_drop
      - ``choice_valid`` is low in cycles *t* + 3 to *t* + ``LEVELS`` + 3 after a take raised in cycle *t*, and every take of the builder model finds the offer and a credit in its landing cycle
    * - take_named
-     - the offer moves to another stream between a builder's sample and its take at least once, so the take must land on the stream it names
+     - the offer moves to another stream between a builder's sample and its take at least once, so the other checks see takes that name a stream other than the current offer
    * - take_once
      - a second take of a stream that held one credit, 1 to ``LEVELS`` + 6 cycles after the first, leaves the count at 0 and sets ``TAKE_ERROR``
    * - take_error
