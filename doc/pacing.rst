@@ -323,7 +323,7 @@ The unit testbench runs variant A and variant B, and a build with the CCU2C mode
    * - membership
      - stream ``STREAMS`` - 1 is served and stream ``STREAMS`` refused for reads, ``STATUS`` writes and commits, and a take of an index that the client lacks (8 in an eight-stream client of A, 2 in B, and 15) changes no count and sets ``TAKE_ERROR``
    * - set_wins
-     - ``TAKE_ERROR``, ``OVERFLOW`` and ``REFUSED`` set in the cycle of their clear stay set, over a sweep of delays that spans the clear, and a clear alone clears them
+     - ``TAKE_ERROR`` and ``OVERFLOW`` set in the cycle of their clear stay set, over a sweep of delays that spans the clear, and ``REFUSED`` likewise on a stream of its own, because the window serves one request at a time. A clear alone clears them.
 
 Each check is shown to fail on a planted fault in a copy of the RTL (an accumulator that starts one step late, a credit test off by one, a wrong carry-cell function, a rate off by one, a commit that keeps its phase, N = D accepted, the latest deadline chosen, ties to the upper stream, a short hold after a take, a landing not gated by the offer, a hold-off started from the registered landing, a lost ``TAKE_ERROR``, takes ignored, a clear that keeps the peak, a wrapping count, a clear that drops the peak, a wrapping period, a wrong high word, rates kept over a reset, a span copy taken at the commit instead of before it, a take without a credit that lands, a take of the current offer in place of the named stream, a take at once after the sample, a ninth stream's landing left out of its group, a ninth commit applied to the next group, a ninth stream never chosen, a three-bit take index, a window of 160 streams, a commit of stream ``STREAMS`` accepted, and a clear that wins over ``OVERFLOW``, ``REFUSED`` or ``TAKE_ERROR``). Those are 32 faults, each named in ``tests/unit/pacer/mutants.py`` with the check that must fail. ``make -C tests/unit/pacer`` runs the testbench and ``tests/unit/pacer/mutants.py`` the planted faults.
 
