@@ -121,7 +121,7 @@ The packer gives a LUT's output to a flop on ``DI`` only when the flop sits in t
 ``make full`` (``scripts/full_runs.sh``) checks the lock twice:
 
 - Each placement's shell is read back with ``scripts/shell_lock.py`` and compared with the lock by ``scripts/lock_compare.py``, which fails when the two come from different shell netlists or when any cell is missing or on another bel. With the lock of shell 1, all eight runs at 188a047 and at 0b56efd gave ``PASS locks equal: 8678 shell cells on the same bels``.
-- ``scripts/shell_compare.py`` compares every routed run's shell with that of B seed 3 (netlist, placement, pins, and clock cells with the ``FREQUENCY`` lines of ``constr/lane.lpf``) and the shell of B seed 3 with the digests in ``runs/shell_digest.json``, which were written by the first ``make full`` of shell revision 2 at f0556e6. At f0556e6 and e85fb04 every routed shell equalled that of B seed 3 (7 of 7) and those digests.
+- ``scripts/shell_compare.py`` compares every routed run's shell with that of B seed 3 (netlist, placement, pins, and clock cells with the ``FREQUENCY`` lines of ``constr/lane.lpf``) and the shell of B seed 3 with the digests in ``runs/shell_digest.json``, which were written by the first ``make full`` of shell revision 2 at f0556e6. At f0556e6 every routed shell equalled that of B seed 3 (7 of 7), and at e85fb04 every routed shell equalled that of B seed 3 and those digests (7 of 7).
 
 .. list-table::
    :header-rows: 1
