@@ -146,7 +146,7 @@ The lock is made again only when the shell itself changes. The sign of this is t
 
 1. ``make shell-lock`` synthesizes both variants if needed and runs ``scripts/shell_lock_run.sh``. It places variant B on the first seed (3) without a lock and with the block RAM rows and committed sites, stops after placement, writes the placed shell with its shell netlist digest to ``build/shell-lock/shell_placement.json`` and compares it with the committed lock.
 2. The new file is copied to ``flow/shell_placement.json``.
-3. ``make full`` places every run with the new lock. Its shell comparisons fail against the old ``runs/shell_digest.json``, and it writes the new digests to ``build/full/shell_digest.json``.
+3. The old ``runs/shell_digest.json`` is kept under a name of its own (shell 1's is ``runs/shell_digest_revision1.json``), because every comparison with it would fail. ``make full`` then places every run with the new lock, compares every routed shell with that of B seed 3 alone and writes the new digests to ``build/full/shell_digest.json``.
 4. When every other check of that run passes and every routed shell equals that of B seed 3, ``build/full/shell_digest.json`` replaces ``runs/shell_digest.json``, and the lock, the digests and a run record are committed together.
 
 Variant B is the reference because its unlocked placement on seed 3 of 5be3fc7 routed (router2, 1,778 iterations), while that of variant A on the same seed stood at 2,270 overused wires after 520 (``runs/lock_from_seeds.md``). Taking a new lock from each netlist's own reference moved the shell whenever the role changed, and once carried a slow host path into every run (``runs/make_full_reference_b.md``). The lock of shell 1 was remade from its reference placement when the netlist digest was added (``runs/fixed_lock.md``). The lock of shell revision 2 is the first made from a changed shell by these steps (``runs/shell_revision2.md``). Its shell's block RAM took a site that variant A's list held, so the sites were taken again from the same reference placement (``make bram-sites``), which moved five of A's own block RAMs within their rows.
