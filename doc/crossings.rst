@@ -16,8 +16,8 @@ Clocks
      - Shortest period (ns)
      - Source
    * - ``clk_lane``
-     - 78.125 MHz
-     - 12.8
+     - 78.125 MHz +-100 ppm
+     - 12.799
      - transmit CLKDIVF
    * - ``clk_rx``
      - 78.125 MHz +-200 ppm
