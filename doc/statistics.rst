@@ -165,4 +165,4 @@ A reset of one side must not leave a pointer behind on the other. Each side ther
 
 A side clears its pointer only while the other side is stopped and holds its copy of that pointer at zero, and reopens only after both pointers are zero, so no entry from before the reset is ever read and none is read twice. A port never accepts a transfer while its side is stopped, and it opens with room to write at once. The Murphi model ``tests/unit/stats/cdc_reset.m`` (``make -C tests/unit/stats model``) checks this with a depth of two, synchronizer copies that lag by any amount and independently of each other, and resets of either side at any time. It finds no error in 7,314 states and shows that both ports can always reopen. It leaves out metastability, which the synchronizers handle, and the phase being read before it settles, which the bound below rules out. The only case that ends in deadlock is one clock stopping for good, when the other side waits in reset until it returns.
 
-The synchronizers need one bound from place and route: every path from a flop on one clock to a flop on the other (Gray pointers, tokens and the phase read with the token) must have a routed delay below one period of the faster of the two clocks, 12.797 ns between lane and receive and 12.799 ns between host and lane (the shortest periods of :doc:`crossings`). The crossing list bounds them at 12.5 ns. A Gray pointer then changes at most one bit per launch and a phase has settled before its token is seen.
+The synchronizers need one bound from place and route: every path from a flop on one clock to a flop on the other (Gray pointers, tokens and the phase read with the token) must have a routed delay below one period of the faster of the two clocks, 12.797 ns between lane and receive and 12.799 ns between host and lane (the shortest periods of :doc:`crossings`). The crossing list bounds every crossing of the event FIFO at 12.5 ns. A Gray pointer then changes at most one bit per launch and a phase has settled before its token is seen.
