@@ -62,7 +62,7 @@ Release 3.0 is commit e85fb04, on shell revision 2: the receive training sweeps 
 | Top-level bench against the reference model | every case in both variants, 46 of 46 (24 cases, `imix` in A only), with `retrain_traffic`, `retrain_sweep` and the changed `registers` | `runs/release-3.0.md` |
 | Full-length rate runs in Verilator | `rate` A (176 streams) and B, `limit_a`, `limit_b`, `imix` A, 2,000,217 to 2,006,471 cycles each, 5 of 5 pass; worst deviation 0.999 (`rate` A), 0.998 (`rate` B), 0.994 (`limit_a`), 0.997 (`limit_b`), 0.999 packets (`imix`); 2,241 to 2,332 s each | `runs/release-3.0.md` |
 | Line coverage of the RTL by the testbench | 97.9% (3,389 of 3,460 lines; 94.8% with the elaboration-time functions) | `runs/release-3.0.md` |
-| Smoke case on the synthesized netlist | not run for this release: the netlist model of B failed to build after the disk filled, and no time was left to synthesize it again (known issue 16); release 2.0 passed it on shell 1 | `runs/release-3.0.md` |
+| Smoke case on the synthesized netlist | 2 of 2 (A and B) from a clean clone of e85fb04 with an empty build folder, run after the release run, whose netlist model of B had failed to build on the full disk (known issue 16) | `runs/release-3.0.md` |
 | Four-state run | 3 of 3 in each variant, no unknown control output after reset | `runs/release-3.0.md` |
 | Protocol models | 5 of 5, rumur installed by `make release` itself | `runs/release-3.0.md` |
 | Planted faults | 8 of 8 active rows caught in CI, two of them (M09, M10) drawn in the new centring; the link bench's own faults 43 of 44 caught, the miss taken as equivalent (known issue 15) | `runs/ci.md`, `runs/link_sweep.md` |
@@ -121,4 +121,4 @@ Each item has its reason and the record that shows it.
 13. **Left as they are.** Five role units each register the register request once more; their stages differ in reset, load enable and data width, so one shared module would need three parameters for a four-line stage, and they stay. `scripts/release_runs.sh` repeats the count parsing of CI's step runner.
 14. **Shell 1 stays in the field.** Cards programmed with shell 1 keep the images of release 2.0 (commit 0b56efd, which rebuilds them), because a field update must not change a card's shell; a role change for them is built on that commit's shell 1 lock. They keep its receive centring and PLL reset width. Shell revision 2 goes only into images for cards programmed with it from the start (`doc/specification.rst`, "Shell revisions").
 15. **A planted fault the link bench cannot see.** `ack_after_lock` in `tests/unit/link/mutants.txt` acknowledges link registers only while the transmit PLL is locked; the bench holds that lock high, and in the shell a lost lock resets the lane, so it is taken as equivalent and stays listed (`runs/link_sweep.md`).
-16. **Netlist smoke not run at release 3.0.** The release run of e85fb04 filled the machine's disk, and the netlist model of variant B then failed to build; the session ended before the netlist could be synthesized and compiled again. The smoke case on the synthesized netlists therefore has no result on shell revision 2 (`runs/release-3.0.md`).
+16. **Netlist smoke of release 3.0 run apart from the release run.** The release run of e85fb04 filled the machine's disk, and the netlist model of variant B then failed to build. The smoke case on both netlists passed afterwards, 2 of 2, in a clean clone of e85fb04 with an empty build folder (43 min 27 s), but not inside the run of `make release` (`runs/release-3.0.md`).

@@ -12,6 +12,7 @@ Release 3.0 is commit e85fb04, on shell revision 2. `make release` ran from a cl
 | coverage | 97.9% of RTL lines (3,389 of 3,460), goal 90% | 2,011 s | rerun |
 | xcheck (four-state, Icarus) | 6 passed, 0 failed | 317 s | rerun |
 | netlist (smoke on both netlists) | failed: the netlist model of B did not build (`make ... Vtb_top.mk` exited 2), its objects written while the disk was full | 0 s | rerun, not repeated |
+| netlist (smoke on both netlists), completed afterwards | 2 passed, 0 failed | 43 min 27 s | clean clone of e85fb04, empty build folder |
 
 In the failed first pass, the cases step gave 42 passed and 4 failed, the four being the last cases to start (`smoke` and `switch` in both variants) with `echo: write error: No space left on device`, and `full` stopped in `scripts/shell_lock.py` with `OSError: [Errno 28]`. Neither is a result of the design.
 
@@ -44,8 +45,20 @@ Worst hold +0.202 ns. Every figure equals the first run of the new shell at f055
 5 passed, 0 failed
 ```
 
+## Netlist smoke, completed afterwards
+
+The smoke case on both synthesized netlists was run once more from a clean clone of e85fb04 with an empty build folder, alone on the machine beside other builds, with `make -C tests/top netlist JOBS=2` (16:10 to 16:54 UTC on 2026-12-24). It synthesized both variants at the bench's 200 data cycles (netlists sha256 a1e9f710b8398d72... for A and 1a3d285afc282425... for B), built their Verilator models and passed in both. The build folder reached 2.55 GB at its peak, sampled every 20 s.
+
+```
+PASS smoke A
+PASS smoke B
+  smoke A: worst deviation 0.975 packets over 176 streams, 12224 cycles, 1018 s of wall time
+  smoke B: worst deviation 0.976 packets over 160 streams, 12221 cycles, 1017 s of wall time
+2 passed, 0 failed
+```
+
 ## Not run or not checked
 
-- The smoke case on the synthesized netlists (above). Release 2.0 passed it on shell 1.
+- The smoke case on the synthesized netlists did not run inside the release run. It passed afterwards in a clean clone of the same commit (above).
 - The link unit bench's own planted faults (43 of 44 at 6ef5a1a) and `make reproduce` (6 of 6 at f0556e6) were not run again at e85fb04, whose RTL and lock are the same.
 - The edge clocks remain untimed, and every data sheet figure of the budgets is assumed.
