@@ -47,6 +47,8 @@ A client becomes ready for a start only after one idle block that follows its te
 
 The builders keep a stream as its 4-bit index within the client and form the 8-bit stream number from the client and index by the map of :doc:`specification`, section "Streams". Index 8 of client *c* is stream 160 + *c* in variant A. The settings and template addresses, the sequence number, the signature and ``tx_start_stream`` all use that number.
 
+The map gives every 4-bit index a number, so an index past a client's last stream would take another stream's number. In variant A, index 8 of clients 16 to 19 maps onto streams 160 to 163 and indices 9 to 15 map like 8, and in variant B only bit 0 of the index counts. No chooser offers such an index. In simulation, ``tx_builders`` checks every offer at its input and stops the run with an error when ``choice_valid[c]`` is high and ``choice_stream[c]`` is not below the client's stream count: 9 for clients 0 to 15 and 8 for clients 16 to 19 in variant A, 2 in variant B (``streams_in_client`` of ``lane_pkg``). The check is left out of synthesis.
+
 The template or settings word is addressed in the fetch stage from the forwarded state, so no memory output reaches the address of another memory within a cycle. The word goes straight into the start state in the decide stage, which takes only a multiplexer, and is registered for the CRC step in the write stage.
 
 Per-client state

@@ -224,6 +224,19 @@ module tx_builders
     .start_allowed
   );
 
+  // OFFER CHECK
+  // stream_number_of folds every index past a client's last stream onto
+  // another stream's number, so a simulation stops on an offer of one
+  // rather than build packets under that number. Not synthesized.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (!rst)
+      for (int c = 0; c < CLIENTS; c++)
+        if (choice_valid[c] && int'(choice_stream[c]) >= streams_in_client(VARIANT, c))
+          $error("client %0d offers stream index %0d, which names no stream of the client (%0d streams)",
+                 c, choice_stream[c], streams_in_client(VARIANT, c));
+`endif
+
   // BUILDERS
   logic [1:0]        done;
   logic [1:0][65:0]  block;
