@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench runs ``lane_top`` through its pins in Verilator, with C++ models of everything the lane talks to. A line device model closes the loop between our transmit and receive pairs, a device-under-test model sits between its two halves, and a host model drives the USB FIFO pins. A reference model written from :doc:`specification` and :doc:`interface` predicts every packet on the transmit pins and every counter the host reads back. Nothing in the bench looks inside the design; every check is made at the pins or through the registers.
+The top-level testbench runs ``lane_top`` through its pins in Verilator, with C++ models of everything the lane talks to. A line device model closes the loop between our transmit and receive pairs, a device-under-test model sits between its two halves, and a host model drives the USB FIFO pins. A reference model written from :doc:`specification` and :doc:`interface` predicts every packet on the transmit pins and every counter the host reads back. Nothing in the bench looks inside the design; every check is made at the pins or through the registers. The RTL adds one check of its own for simulation, on the offers at the builders' input (:doc:`transmit`, section "Builder pipeline"). Its ``$error`` stops the Verilated model, so the case ends without its PASS line and counts as failed.
 
 Structure
 ---------
@@ -37,7 +37,7 @@ Structure
      - ``sim/tb/tb_xcheck.sv``
      - Icarus bench for unknown outputs after reset
 
-``tb_top.sv`` only resolves the USB data bus. The host drives it while the lane holds ``usb_oe_n`` low, and the resolved value is read back as ``usb_bus``. A synthesized netlist is built with ``NETLIST`` defined, because its parameters are already fixed.
+``tb_top.sv`` resolves the USB data bus. The host drives it while the lane holds ``usb_oe_n`` low, and the resolved value is read back as ``usb_bus``. A synthesized netlist is built with ``NETLIST`` defined, because its parameters are already fixed. With ``PLANT_TAKE`` defined, ``tb_top.sv`` also forces the offer of client ``PLANT_TAKE_CLIENT`` onto index ``PLANT_TAKE_INDEX``, which only ``make -C tests/top plant-take`` does.
 
 Time and clocks
 ---------------
@@ -224,6 +224,8 @@ Running
      - the models' own tests, including the line device back to back, the host against a byte-level responder, the checker on damaged input, and each injector kind 1 to 6 of the reference transmitter through the checker, the device under test and the receive model, which must fail with the allowance off, with one injection fewer than armed, with a wrong mask, with FCS bit 24 flipped instead of bit 0 and with header 11 instead of 00
    * - ``make -C tests/top smoke``
      - the smoke case alone
+   * - ``make -C tests/top plant-take``
+     - outside CI: the smoke case on models that force one client's offer onto an index with no stream (client 16 index 8 in A, client 79 index 2 in B, changed with ``PLANT_TAKE_A`` and ``PLANT_TAKE_B``), passing only if the builders' offer check stops the case in every variant
    * - ``make -C tests/top DWELL_WORDS=8 BUILD=...``
      - the CI cases on models whose sweep dwells 8 words per position, built in a folder of their own
    * - ``make -C tests/unit/clocking``

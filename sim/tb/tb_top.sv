@@ -39,4 +39,12 @@ module tb_top #(
     .pps_in, .status_led
   );
 
+  // PLANTED TAKE
+  // Forces one client's offer at the builders' input onto an index that
+  // names no stream of the client, so that the offer check of tx_builders
+  // can be seen to stop the case.
+`ifdef PLANT_TAKE
+  initial force lane.role.choice_stream[`PLANT_TAKE_CLIENT] = lane_pkg::INDEX_BITS'(`PLANT_TAKE_INDEX);
+`endif
+
 endmodule

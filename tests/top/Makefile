@@ -13,7 +13,7 @@ MODEL_SOURCES := $(addprefix $(ROOT)/sim/model/,line_format.cpp packet.cpp recei
 BENCH_SOURCES := $(addprefix $(ROOT)/sim/tb/,line_device.cpp dut_model.cpp host_model.cpp tx_checker.cpp)
 MODEL_HEADERS := $(wildcard $(ROOT)/sim/model/*.h) $(wildcard $(ROOT)/sim/tb/*.h)
 
-.PHONY: cases all models selftest smoke netlist xcheck coverage full
+.PHONY: cases all models selftest smoke netlist xcheck coverage full plant-take
 
 # Set ahead of the rules, because a rule's prerequisites are expanded as it is read.
 # CI runs the seven cases below in both variants, the two longest first, and
@@ -85,6 +85,26 @@ endef
 
 $(foreach v,A B,$(eval $(call model_rule,$(v),,)))
 $(foreach v,A B,$(eval $(call model_rule,$(v),-coverage,--coverage-line)))
+
+# PLANTED TAKE
+# Outside CI: the smoke case on models whose tb_top forces one client's offer
+# at the builders' input onto an index with no stream. The target passes only
+# if the offer check stops every case. PLANT_TAKE_A and PLANT_TAKE_B give the
+# client and index, and each pair gets a model folder of its own.
+PLANT_TAKE_A ?= 16 8
+PLANT_TAKE_B ?= 79 2
+plant_suffix = -plant-$(word 1,$(PLANT_TAKE_$(1)))-$(word 2,$(PLANT_TAKE_$(1)))
+plant_flags  = -DPLANT_TAKE -DPLANT_TAKE_CLIENT=$(word 1,$(PLANT_TAKE_$(1))) -DPLANT_TAKE_INDEX=$(word 2,$(PLANT_TAKE_$(1)))
+$(foreach v,A B,$(eval $(call model_rule,$(v),$(call plant_suffix,$(v)),$(call plant_flags,$(v)))))
+
+plant-take: $(foreach v,$(VARIANTS),$(BUILD)/$(v)$(call plant_suffix,$(v))/Vtb_top)
+	@mkdir -p $(BUILD)/logs; missed=0; \
+	$(foreach v,$(VARIANTS),log=$(BUILD)/logs/plant-take-$(v).log; \
+	  $(BUILD)/$(v)$(call plant_suffix,$(v))/Vtb_top $(ROOT)/tests/cases/smoke.case > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q 'names no stream' $$log; then \
+	    echo "caught $(v): exit $$status, $$(grep -m 1 'names no stream' $$log)"; \
+	  else echo "MISSED $(v): exit $$status, $$log"; missed=1; fi;) \
+	exit $$missed
 
 smoke:
 	-@$(MAKE) -s -j 2 -f $(firstword $(MAKEFILE_LIST)) models

@@ -57,7 +57,7 @@ failed=$(echo "$results" | grep -c '^FAIL')
 for log in $(echo "$results" | awk '/^FAIL/ { gsub(/[(),]/, ""); print $NF }'); do
   [ -f "$log" ] || continue
   echo "--- $log"
-  grep -E "FAIL|tx: " "$log" | head -n 12
+  grep -E "FAIL|tx: |%Error" "$log" | head -n 12
 done
 rm -f "$jobs_file"
 echo "$passed passed, $failed failed"
