@@ -391,7 +391,7 @@ The host's update software reads ``SHELL_REVISION`` before it loads an image, re
 Resources
 ---------
 
-The table compares each unit's synthesized size with the estimate for variant A. LUT4 equivalents count a LUT4 as one, a CCU2C as two and a 16 x 4 LUT RAM (DPR16X4) as four. Each DPR16X4 also takes the write port of a third slice, which is not counted. The figures are from yosys ``synth_ecp5 -nowidelut`` at commit f359f50. The shell is synthesized once for both variants.
+The table compares each unit's synthesized size with the estimate for variant A. LUT4 equivalents count a LUT4 as one, a CCU2C as two and a 16 x 4 LUT RAM (DPR16X4) as four. Each DPR16X4 also takes the write port of a third slice, which is not counted. Every role unit is synthesized alone with yosys ``synth_ecp5 -nowidelut`` and the parameters that ``lane_role`` gives it, by ``scripts/unit_sizes.py``, at commit e85fb04 (release 3.0), with 176 streams in variant A and 160 in B. The shell row is the shell netlist of ``flow/synth_shell.sh``, the same for both variants. The totals are the stitched lane netlists of ``make synth`` at the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -405,64 +405,71 @@ The table compares each unit's synthesized size with the estimate for variant A.
      - B, DP16KD
    * - shell (gearing, link, host bridge, register bus, time base)
      - 5,500
-     - 4,106
-     - 4,106
+     - 4,832
+     - 4,832
      - 8
      - 1
      - 1
    * - calendar engine, transmit and receive
      - 3,500
-     - 2,096
-     - 4,850
+     - 2,216
+     - 4,929
      - 8
      - 0
      - 2
    * - pacers and choosers
      - 24,000
-     - 20,386
-     - 18,692
+     - 24,410
+     - 18,994
      - 0
      - 2
      - 2
    * - packet builders
      - 5,600
-     - 9,700
-     - 8,887
+     - 9,918
+     - 10,390
      - 40
      - 40
      - 40
-   * - error injector, synthesized alone
+   * - error injector
      - 1,800
-     - 319
-     - 319
+     - 339
+     - 339
      - 4
      - 0
      - 0
    * - receive checkers and event merge
      - 7,000
-     - 10,624
-     - 9,612
+     - 10,717
+     - 9,682
      - 36
      - 0
      - 32
    * - statistics
      - 2,600
-     - 4,255
-     - 4,689
+     - 4,223
+     - 4,312
      - 24
      - 18
      - 18
-   * - total
+   * - role register windows and overhead crossing
+     - none
+     - 404
+     - 404
+     - none
+     - 0
+     - 0
+   * - total of the stitched netlist
      - 50,000
-     - 51,307
-     - 50,882
+     - 56,840
+     - 52,835
      - 120
      - 61
      - 95
 
-The injector's cells are renamed after the role's output nets when the role is flattened, so its row comes from a synthesis of the injector alone, and the totals from the whole role plus the shell.
+The calendar row adds the transmit calendar (1,301 in A and 4,115 in B), the receive calendar (569 and 559) and its register store (346 and 255). The receive row adds the checkers (9,820 and 8,547) and the event merge (897 and 1,135). The units alone add up to about 1,000 LUT4 equivalents more than the role netlist of ``flow/synth_role.sh`` in both variants (49,050 against 48,003 in B), because a unit alone keeps logic behind inputs that ``lane_role`` ties off or leaves narrow, and because it skips the role's small-reset step. The row of a unit is therefore good for comparing units and changes to one unit, and the stitched totals are the figures held against the estimate.
 
-Every figure in this section counts 160 streams in both variants. Variant A at 176 streams has not been synthesized as a whole, so its sixteen further pacers, the extra chooser node of clients 0 to 15 and the wider client state are not in these rows. Its block RAM stays at 61 DP16KD, because every memory indexed by stream still fits the blocks it had. The templates and settings grow to 2,992 words of 1,024 per block, the sequence numbers to 176 of 512 words, and the statistics rows (512) and the pacers' rate copy (256) are sized for 8-bit stream numbers already.
+Variant A counts its 176 streams in these rows. Its sixteen further pacers, the extra chooser node of clients 0 to 15 and the wider client state are in the pacer row, which stands 410 over the estimate in A and 5,006 under it in B.
 
 The two variants differ where the client count enters:
 
@@ -471,4 +478,4 @@ The two variants differ where the client count enters:
 - Calendars. Variant B's 80-slot calendars and their register lookups cost about 2,800 LUT4 more than variant A's 20-slot ones.
 - Choosers. Variant A compares nine streams in eight nodes for clients 0 to 15 and eight streams in seven nodes for clients 16 to 19, and B two streams in one node. With 160 pacers in both variants, B's pacers were about 1,700 LUT4 smaller.
 
-At f359f50 both variants stay within 3% of the 50,000 LUT4 estimate, and variant B within 1% of variant A. The timing work that followed (copied control flops, registered unit boundaries, staged lookups) brings the totals at 839afaa to 51,714 LUT4 equivalents and 55,533 flops in variant A and 51,568 and 56,594 in variant B, at 2502156 to 52,720 and 56,481 in variant A and 52,456 and 57,633 in variant B, and at ac997d9 (the shell's reset copies, yosys on one thread) to 52,736 and 56,481 in variant A and 52,472 and 57,633 in variant B, at 5be3fc7 (the builders' choice select split over two stages) to 52,736 and 56,497 in variant A and 52,199 and 57,581 in variant B, and at aa2afd3 (span copies in the pacers, byte tables and choice index copies in the builders, a two-stage entry lookup in the calendar, address flops in the statistics store, early decisions in the checkers) to 52,645 and 57,333 in variant A and 52,267 and 58,659 in variant B, 5.3% and 4.5% over the estimate. The netlists of 39c1368's RTL, which release 1.0 (3b1422b) builds, count 52,683 LUT4 equivalents in variant A and 52,183 in B, 5.4% and 4.4% over, with 57,665 and 55,545 LUT sites after packing. The per-unit rows above were not recounted at that commit. Block RAM lies well under the estimate of 120 in both, because the checkers' state in variant A, the calendars, the injector and the host bridge need none or less than estimated. The LUT sites counted after packing are higher (56,565 in variant A and 54,496 in B at f359f50, 57,894 and 56,010 at 2502156, 57,910 and 56,026 at ac997d9, 57,918 and 55,761 at 5be3fc7), and are kept in the run records *Full-size runs*, *Routing with the block RAM rows* and *Routing without timing weights, the shell reset flops and the new lock* and *Seeds, shell islands, router weights and a lock taken from the best seed*.
+At f359f50 both variants stay within 3% of the 50,000 LUT4 estimate, and variant B within 1% of variant A. The timing work that followed (copied control flops, registered unit boundaries, staged lookups) brings the totals at 839afaa to 51,714 LUT4 equivalents and 55,533 flops in variant A and 51,568 and 56,594 in variant B, at 2502156 to 52,720 and 56,481 in variant A and 52,456 and 57,633 in variant B, and at ac997d9 (the shell's reset copies, yosys on one thread) to 52,736 and 56,481 in variant A and 52,472 and 57,633 in variant B, at 5be3fc7 (the builders' choice select split over two stages) to 52,736 and 56,497 in variant A and 52,199 and 57,581 in variant B, and at aa2afd3 (span copies in the pacers, byte tables and choice index copies in the builders, a two-stage entry lookup in the calendar, address flops in the statistics store, early decisions in the checkers) to 52,645 and 57,333 in variant A and 52,267 and 58,659 in variant B, 5.3% and 4.5% over the estimate. The netlists of 39c1368's RTL, which release 1.0 (3b1422b) builds, count 52,683 LUT4 equivalents in variant A and 52,183 in B, 5.4% and 4.4% over, with 57,665 and 55,545 LUT sites after packing. Release 3.0 (e85fb04) counts 56,840 in variant A and 52,835 in B, 13.7% and 5.7% over, with the rows above. Block RAM lies well under the estimate of 120 in both, because the checkers' state in variant A, the calendars, the injector and the host bridge need none or less than estimated. The LUT sites counted after packing are higher (56,565 in variant A and 54,496 in B at f359f50, 57,894 and 56,010 at 2502156, 57,910 and 56,026 at ac997d9, 57,918 and 55,761 at 5be3fc7), and are kept in the run records *Full-size runs*, *Routing with the block RAM rows* and *Routing without timing weights, the shell reset flops and the new lock* and *Seeds, shell islands, router weights and a lock taken from the best seed*.
