@@ -243,9 +243,24 @@ module tx_calendar
 
   // SLOT LOOKUP
   // First stage picks within groups of eight slots, the second picks the group.
+  // The first stage is an AND-OR of one-hot picks over the calendar and the
+  // low slot bits, decoded once for every group, because it maps into fewer
+  // LUT4 than a calendar select followed by an indexed one.
   localparam int GROUP_SLOTS = 8;
   localparam int GROUPS      = (SLOTS + GROUP_SLOTS - 1) / GROUP_SLOTS;
   localparam int GROUP_BITS  = SLOT_BITS - 3;
+
+  logic [1:0][GROUP_SLOTS-1:0] entry_pick;
+
+  always_comb
+    for (int c = 0; c < 2; c++)
+      for (int i = 0; i < GROUP_SLOTS; i++)
+        entry_pick[c][i] = lookup.cal == 1'(c) && lookup.slot[2:0] == 3'(i);
+
+  // Slot s of calendar c, with unused slots of the last group reading as empty
+  function automatic logic [6:0] slot_entry_of(input logic [1:0][SLOTS-1:0][6:0] entries, input int c, input int s);
+    return s < SLOTS ? entries[c][s] : NO_CLIENT;
+  endfunction
 
   logic                   select_valid;
   access_t                select;
@@ -256,16 +271,24 @@ module tx_calendar
     if (reset) select_valid <= 1'b0;
     else select_valid <= lookup_valid;
 
-  always_ff @(posedge clk) begin
-    select <= lookup;
+  logic [GROUPS-1:0][6:0] slot_group_entry;
+
+  always_comb
     for (int g = 0; g < GROUPS; g++) begin
-      select_entry[g] <= NO_CLIENT;
-      select_used[g]  <= 1'b0;
+      slot_group_entry[g] = '0;
+      for (int c = 0; c < 2; c++)
+        for (int i = 0; i < GROUP_SLOTS; i++)
+          slot_group_entry[g] |= {7{entry_pick[c][i]}} & slot_entry_of(calendar, c, g * GROUP_SLOTS + i);
+    end
+
+  always_ff @(posedge clk) begin
+    select       <= lookup;
+    select_entry <= slot_group_entry;
+    for (int g = 0; g < GROUPS; g++) begin
+      select_used[g] <= 1'b0;
       for (int i = 0; i < GROUP_SLOTS; i++)
-        if (g * GROUP_SLOTS + i < SLOTS) begin
-          if (lookup.slot[2:0] == 3'(i)) select_entry[g] <= calendar[lookup.cal][g * GROUP_SLOTS + i];
-          if (lookup.data[2:0] == 3'(i)) select_used[g] <= used[lookup.cal][g * GROUP_SLOTS + i];
-        end
+        if (g * GROUP_SLOTS + i < SLOTS && lookup.data[2:0] == 3'(i))
+          select_used[g] <= used[lookup.cal][g * GROUP_SLOTS + i];
     end
   end
 
@@ -450,7 +473,9 @@ module tx_calendar
 
   // SCHEDULE
   // Two stages, four pairs a group and then the group, so the schedule
-  // follows the frame counter by two cycles.
+  // follows the frame counter by two cycles. The first stage picks with a
+  // one-hot word over the calendar in use and the low pair bits, as the slot
+  // lookup does.
   localparam int GROUP_PAIRS      = 4;
   localparam int PAIR_GROUPS      = (SLOT_PAIRS + GROUP_PAIRS - 1) / GROUP_PAIRS;
   localparam int PAIR_GROUP_BITS  = PAIR_BITS - 2;
@@ -478,11 +503,27 @@ module tx_calendar
         group_entry = entries[2 * (g * GROUP_PAIRS + i) + b];
   endfunction
 
-  always_ff @(posedge clk) begin
-    early_group <= pair[PAIR_BITS-1:2];
+  logic [1:0][GROUP_PAIRS-1:0]      schedule_pick;
+  logic [1:0][PAIR_GROUPS-1:0][6:0] schedule_entry;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++)
+      for (int i = 0; i < GROUP_PAIRS; i++)
+        schedule_pick[c][i] = in_use == 1'(c) && pair[1:0] == 2'(i);
+
     for (int p = 0; p < 2; p++)
-      for (int g = 0; g < PAIR_GROUPS; g++)
-        early_client[p][g] <= group_entry(calendar[in_use], g, p, pair[1:0]);
+      for (int g = 0; g < PAIR_GROUPS; g++) begin
+        schedule_entry[p][g] = '0;
+        for (int c = 0; c < 2; c++)
+          for (int i = 0; i < GROUP_PAIRS; i++)
+            schedule_entry[p][g] |= {7{schedule_pick[c][i]}}
+                                    & slot_entry_of(calendar, c, 2 * (g * GROUP_PAIRS + i) + p);
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    early_group  <= pair[PAIR_BITS-1:2];
+    early_client <= schedule_entry;
   end
 
   always_ff @(posedge clk or posedge reset)
