@@ -15,8 +15,9 @@ module pacer_chooser
   output logic [INDEX_BITS-1:0]       choice_stream
 );
 
-  localparam int LEVELS = $clog2(PER_CLIENT);
-  localparam int LEAVES = 1 << LEVELS;
+  localparam int LEVELS       = $clog2(PER_CLIENT);
+  localparam int LEAVES       = 1 << LEVELS;
+  localparam int HOLDOFF_BITS = $clog2(LEVELS + 1);
 
   if (PER_CLIENT < 2 || PER_CLIENT > 9) begin : g_size_check
     $error("PER_CLIENT must be 2 to 9");
@@ -61,19 +62,19 @@ module pacer_chooser
   // then until the decremented count has passed every level are blocked,
   // so a stale choice is never offered.
   logic       pick_upper;
-  logic [2:0] holdoff;
+  logic [HOLDOFF_BITS-1:0] holdoff;
   logic       blocked;
 
   assign pick_upper = key[LEVELS-1][1] < key[LEVELS-1][0];
-  assign blocked    = take || holdoff != 3'd0;
+  assign blocked    = take || holdoff != '0;
 
   always_ff @(posedge clk_lane)
     if (rst)
       holdoff <= '0;
     else if (take)
-      holdoff <= 3'(LEVELS);
-    else if (holdoff != 3'd0)
-      holdoff <= holdoff - 3'd1;
+      holdoff <= HOLDOFF_BITS'(LEVELS);
+    else if (holdoff != '0)
+      holdoff <= holdoff - 1'b1;
 
   always_ff @(posedge clk_lane)
     if (rst) begin
