@@ -109,7 +109,7 @@ Each item has its reason and the record that shows it.
 1. **Full-size routing needs router1.** router2 routed only unlocked placements and left every locked placement at 297 overused wires or more after up to five hours (`runs/fixed_lock.md`, `runs/make_full_reference_b.md`). router1 routed every locked placement it was given. The worst `clk_lane` margin of release 2.0 is 13.6% (A seed 2, 88.79 MHz). The builders' state compare, the worst `clk_lane` path of a trial route of release 1.0 (11.97 ns, 8 LUT levels), still waits for a second read address in the state memory.
 2. **Routes are reproducible only on the same tools and machine, and release 1.0's are not at all.** nextpnr-ecp5 0.11.1 reads heap memory it never wrote while routing, so router1's route followed the caller's environment, file names and pre-route hooks; B seed 3 of release 1.0 routed at 95.98 and 98.31 MHz from one route input. `flow/pnr.sh` now routes in a fixed process (`env -i`, relative names in the run folder), and A seed 3 of release 2.0 routed twice from one placement to identical files (`runs/route_determinism.md`, `runs/release-2.0.md`). Another build of nextpnr, glibc or Python may still route differently, and the placement step still runs in the caller's environment. For shell revision 2, `make reproduce` placed B seed 3 twice from one netlist to the same BELs and routed the first placement twice to identical files, equal to the same run of `make full` (`runs/shell_revision2.md`); A was not tried. Every locked placement gives `clk_lane` at or below 79.11 MHz after placement, yet every route met it with 13% or more, so the placed estimate does not predict the route.
 3. **Lock and floorplan.** Every run of both variants is placed with the one committed lock of shell revision 2, the shell of variant B placed on seed 3 without a lock by `make shell-lock` (RTL of f4f0e1b, `runs/shell_revision2.md`). Every role block RAM is bound to a fixed site (`flow/bram_sites.json`), taken from that reference placement, because the static placer otherwise left nine of A's block RAMs overlapped at exactly its legalisation threshold (`runs/placement_176.md`). A's sites are therefore B's, not A's own choice, except for its own block RAMs, which took the nearest free site of their row. Seeds 1 and 4, on which A did not converge before the sites were fixed, have not been tried again, so `make full` still runs seeds 3, 2, 5 and 6 (`doc/floorplan.rst`).
-4. **LUT4 above the estimate.** Variant A counts 56,840 LUT4 equivalents, 13.7% over 50,000, and B 52,835, 5.7% over and so outside the 5% band the requirements give B; after packing they take 62,150 and 56,265 LUT sites. A grew by its 16 streams and by the pacers' status readback in release 2.0, which had to leave the flip-flops to make A placeable (`runs/placement_176.md`), and both grew by about 600 LUT4 equivalents in shell revision 2, whose centring keeps a word history and a run record per pair. B is 7.0% below A in LUT4 equivalents. The timing work of release 1.0 added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
+4. **LUT4 above the estimate.** Variant A counts 56,840 LUT4 equivalents, 13.7% over 50,000, and B 52,835, 5.7% over and so outside the 5% band the requirements give B; after packing they take 62,150 and 56,265 LUT sites. A grew by its 16 streams and by the pacers' status readback in release 2.0, which had to leave the flip-flops to make A placeable (`runs/placement_176.md`), and both grew by about 600 LUT4 equivalents in shell revision 2, whose centring keeps a word history and a run record per pair. B is 7.0% below A in LUT4 equivalents. After the release, commits 7c8349d and 828f2be bring B to 52,102 LUT4 equivalents (4.2% over, inside its band) and 55,532 LUT sites, and A to 56,783 and 62,093, with every function and rate unchanged (`runs/size_b.md`). A remains over. The timing work of release 1.0 added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
 5. **CI time.** Clean clones passed in 13 min 29 s (0b56efd, 529 checks, beside `make release`), 14 min 11 s (e85fb04, 621 checks, beside `make release`) and up to 23 min 15 s (be21468, beside twelve place-and-route runs); the time depends on the machine's load (`runs/ci.md`). The two retrain cases are the longest top-level cases (about 330 s each under load), and the top-level steps took 839 and 803 s at e85fb04. The three ninth-stream cases take 85 to 230 s each and run only in `make -C tests/top all`, not in CI; CI's cases of A carry all 176 streams and check BUILD.
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69 `opt_clean` on its thread pool sometimes removes the write ports of live memories, crashes or hangs (`runs/netlist_threads.md`, `tests/cases/opt_clean_threads/repeat.sh`). The synthesis flow, the netlist and four-state builds and every CI step run yosys on one thread, and synthesis stops when a memory is removed as never written. The out-of-context scripts still use the pool when run by hand.
 7. **Not run or not caught.** An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. Likewise a pacer `STATUS` or `GLOBAL_STATUS` write in the cycle of its event, whose set-over-clear outcome is checked in the pacer unit bench only (`set_wins`, which fails on the RTL of release 1.0). The full-length cases were not run on the synthesized netlist, and the instantaneous bound is not checked in clients of mixed lengths, where it cannot hold. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The four-state run's planted fault was not run again at the release.
