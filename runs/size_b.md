@@ -58,6 +58,7 @@ Two other causes were checked and found not to hold. In `lvt_ram` each 16-bit gr
 - `make unit-tx`: 118 of 118 at 7c8349d. With the slot pick of the register lookup offset by one slot (in a copy), 8 cases failed in both variants (standby entry readback, calendar in use, the registers exit code and the stream decode). With the schedule pick taken from the calendar not in use, 60 failed.
 - `make unit-pacer`: 4 of 4 runs passed at 828f2be. `tests/unit/pacer/mutants.py short_holdoff` was moved onto the rewritten hold-off line and is caught by `take_drop`. Row M01 of `tests/mutants.tsv` follows the rewritten line `else if (holdoff != '0)`, and every active anchor of the table is still found.
 - `make lint` passed at both commits.
+- Equivalence with yosys: the transmit calendar of e85fb04 against 7c8349d, each read with `read_slang`, `proc` and `flatten`, then `async2sync`, `equiv_make`, `equiv_simple -seq 2`, `equiv_induct -seq 2` and `equiv_status -assert`. All 1,568 compared cells in A and 3,852 in B are proven. The same check on the copy with the schedule pick taken from the calendar not in use leaves 140 unproven and fails. The chooser of e85fb04 against 828f2be is proven with `-seq 4` for two, eight and nine streams.
 - `flow/pacer_ooc.sh 1` at 828f2be: A 156.62 MHz, B 167.39 MHz against the target of 104.17 MHz. The transmit calendar has no out-of-context script.
 - `make -C tests/top cases JOBS=4` at 828f2be: 14 of 14 (seven CI cases in both variants), worst rate deviation 0.994 packets in `full_load` in both.
 
