@@ -6,9 +6,16 @@ RTL     := $(ROOT)/rtl/lane_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/co
            $(ROOT)/rtl/role/rx_checker.sv $(ROOT)/rtl/role/rx_checkers.sv $(ROOT)/rtl/role/rx_event_merge.sv
 TESTS_A := lock0 lock1 relock switch switch_crc fallback foreign fcs header order burst rx_reset lane_reset registers
 TESTS_B := lock0 lock1 relock switch switch_crc fallback foreign fcs header order burst rx_reset lane_reset registers
-VFLAGS  := --binary --timing --build-jobs 12 --unroll-count 4 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_rx
+BUILD_JOBS ?= 12
+VFLAGS  := --binary --timing --build-jobs $(BUILD_JOBS) --unroll-count 4 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_rx
 
-.PHONY: all lint test clean
+# Reset bench of the register window alone, every test at every receive clock offset in ppm
+RESET_RTL    := $(ROOT)/rtl/lane_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/pulse_cross.sv
+RESET_TESTS  := rx_reset rx_short lane_reset both rx_ends lane_ends rx_stop
+RESET_DRIFTS := 0 200 -200 10000 -10000
+RESET_FLAGS  := --binary --timing --build-jobs $(BUILD_JOBS) -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_rx_resets
+
+.PHONY: all lint test clean reset-old reset-plant
 
 all: lint test
 
@@ -27,11 +34,34 @@ $(BUILD)/b/Vtb_rx: $(RTL) tb_rx.sv
 	mkdir -p $(BUILD)
 	verilator $(VFLAGS) -GVARIANT=1 -GDATA_CYCLES=3200 -Mdir $(BUILD)/b $(RTL) tb_rx.sv > $(BUILD)/b.log 2>&1
 
-test: $(BUILD)/a/Vtb_rx $(BUILD)/b/Vtb_rx
-	@BUILD=$(BUILD) TESTS_A="$(TESTS_A)" TESTS_B="$(TESTS_B)" ./run_tests.sh
+$(BUILD)/resets/Vtb_rx_resets: $(RESET_RTL) $(ROOT)/rtl/role/rx_calendar_regs.sv tb_rx_resets.sv
+	mkdir -p $(BUILD)
+	verilator $(RESET_FLAGS) -Mdir $(BUILD)/resets $(RESET_RTL) $(ROOT)/rtl/role/rx_calendar_regs.sv \
+	  tb_rx_resets.sv > $(BUILD)/resets.log 2>&1
+
+test: $(BUILD)/a/Vtb_rx $(BUILD)/b/Vtb_rx $(BUILD)/resets/Vtb_rx_resets
+	@BUILD=$(BUILD) TESTS_A="$(TESTS_A)" TESTS_B="$(TESTS_B)" RESET_TESTS="$(RESET_TESTS)" \
+	  RESET_DRIFTS="$(RESET_DRIFTS)" ./run_tests.sh
 
 clean:
-	rm -rf $(BUILD)/a $(BUILD)/b
+	rm -rf $(BUILD)/a $(BUILD)/b $(BUILD)/resets $(BUILD)/old
+
+# REGISTER WINDOW OF ANOTHER COMMIT
+# The reset bench on rx_calendar_regs.sv as it stood at OLD, release 3.0 by default. The
+# target succeeds only if the bench fails there.
+OLD ?= e85fb04
+
+reset-old:
+	mkdir -p $(BUILD)/old
+	git show $(OLD):rtl/role/rx_calendar_regs.sv > $(BUILD)/old/rx_calendar_regs.sv
+	verilator $(RESET_FLAGS) -Mdir $(BUILD)/old/obj $(RESET_RTL) $(BUILD)/old/rx_calendar_regs.sv \
+	  tb_rx_resets.sv > $(BUILD)/old/build.log 2>&1
+	@if BUILD=$(BUILD)/old RESET_BINARY=$(BUILD)/old/obj/Vtb_rx_resets RESET_TESTS="$(RESET_TESTS)" \
+	  RESET_DRIFTS="$(RESET_DRIFTS)" ./run_tests.sh; then \
+	  echo "reset bench passes on $(OLD)"; exit 1; \
+	else \
+	  echo "reset bench fails on $(OLD)"; \
+	fi
 
 # OUT-OF-CONTEXT TIMING
 # The checkers, the calendar and its register window placed and routed alone,
@@ -50,3 +80,7 @@ ooc:
 .PHONY: plant
 plant:
 	./plant.py $(BUILD)/plant
+
+# Each row of plant_resets.sh breaks the register window once and must fail its reset test
+reset-plant:
+	BUILD_JOBS=$(BUILD_JOBS) ./plant_resets.sh $(BUILD)/plant_resets

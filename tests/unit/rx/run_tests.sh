@@ -1,9 +1,20 @@
 #!/bin/sh
-# Runs every test of both variants side by side and prints the tally.
+# Runs every test of both variants side by side and prints the tally. The reset tests
+# run one after another beside them, since each takes well under a second.
 passed=0
 failed=0
 logs="$BUILD/logs"
 mkdir -p "$logs"
+resets="${RESET_BINARY:-$BUILD/resets/Vtb_rx_resets}"
+(
+  seed=1
+  for drift in $RESET_DRIFTS; do
+    for test in $RESET_TESTS; do
+      "$resets" +TEST="$test" +DRIFT="$drift" +SEED="$seed" > "$logs/resets_${test}_$drift.log" 2>&1
+      seed=$((seed + 1))
+    done
+  done
+) &
 for test in $TESTS_A; do
   "$BUILD/a/Vtb_rx" +TEST="$test" +verilator+seed+1 > "$logs/a_$test.log" 2>&1 &
 done
@@ -21,6 +32,19 @@ for variant in a b; do
       failed=$((failed + 1))
       echo "FAIL $variant $test"
       grep -m 5 "ERROR\|FAIL\|%Error" "$logs/${variant}_$test.log" | sed 's/^/    /'
+    fi
+  done
+done
+for drift in $RESET_DRIFTS; do
+  for test in $RESET_TESTS; do
+    log="$logs/resets_${test}_$drift.log"
+    if grep -q "^PASS" "$log"; then
+      passed=$((passed + 1))
+      echo "PASS resets $test $drift ppm"
+    else
+      failed=$((failed + 1))
+      echo "FAIL resets $test $drift ppm"
+      grep -m 5 "ERROR\|FAIL\|%Error" "$log" | sed 's/^/    /'
     fi
   done
 done
