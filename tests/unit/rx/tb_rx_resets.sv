@@ -154,8 +154,8 @@ module tb_rx_resets;
   realtime rst_lane_fall = 0.0;
 
   // EVENTS
-  // Kept in fixed arrays, 0 for OH_CRC_ERRORS and 1 for FRAME_LOCK_LOSSES, because queues
-  // passed by reference lost updates in this simulator.
+  // Kept in fixed arrays, 0 for OH_CRC_ERRORS and 1 for FRAME_LOCK_LOSSES, because a
+  // count base passed to a function as inout kept a stale value in this simulator.
   localparam int EVENTS = 1024;
 
   realtime event_when [2][EVENTS];
