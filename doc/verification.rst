@@ -387,7 +387,7 @@ The runs below were made on the RTL of commit dc008a7 with the bench of that com
    * - receive unit tests after the report change
      - 28 passed, 0 failed (variant A at 200 and B at 3,200 data cycles). Variant B at 200 data cycles passes all 14 tests when the unit bench drains for 19 frames instead of 3, and fails 4 with its own drain, which ends before every client has reported.
    * - receive calendar registers under resets, ``tests/unit/rx/tb_rx_resets.sv``, 4dfce9b
-     - 35 passed in ``make unit-rx`` (seven reset cases at 0, +-200 ppm and +-1%, each swept in 100 ps steps over eight lane cycles), and 686 more runs over 14 seeds passed. The same bench fails all 35 on the register window of e85fb04 (``make -C tests/unit/rx reset-old``) and catches 6 of 6 planted faults (``reset-plant``). Details in ``runs/calendar_resets.md``.
+     - 49 passed in ``make unit-rx`` (seven reset cases at 0, +-200 ppm and +-1% in variant A and at 0 and -1% in B, each swept in 100 ps steps over eight lane cycles), and 686 more runs of variant A over 14 seeds passed. The same bench fails all 35 on the register window of e85fb04 (``make -C tests/unit/rx reset-old``) and catches 6 of 6 planted faults (``reset-plant``). Details in ``runs/calendar_resets.md``.
 
 Each check added here was seen to fail once on a wrong expectation: the rate and exact-credit checks and the commit check after the bench's rate was changed behind the run, ``expect_stream`` with a late count of 1 on a stream with none, ``hold_switch`` with a valid acknowledge, the power-up probe outside the reset, and the model's latency wrap without the wrap.
 

@@ -9,10 +9,12 @@ TESTS_B := lock0 lock1 relock switch switch_crc fallback foreign fcs header orde
 BUILD_JOBS ?= 12
 VFLAGS  := --binary --timing --build-jobs $(BUILD_JOBS) --unroll-count 4 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_rx
 
-# Reset bench of the register window alone, every test at every receive clock offset in ppm
+# Reset bench of the register window alone, every test at every receive clock offset in
+# ppm, in variant A and at the first and last offset in B, where only RX_CAL_B moves
 RESET_RTL    := $(ROOT)/rtl/lane_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/pulse_cross.sv
 RESET_TESTS  := rx_reset rx_short lane_reset both rx_ends lane_ends rx_stop
 RESET_DRIFTS := 0 200 -200 10000 -10000
+RESET_DRIFTS_B := 0 -10000
 RESET_FLAGS  := --binary --timing --build-jobs $(BUILD_JOBS) -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_rx_resets
 
 .PHONY: all lint test clean reset-old reset-plant
@@ -36,15 +38,20 @@ $(BUILD)/b/Vtb_rx: $(RTL) tb_rx.sv
 
 $(BUILD)/resets/Vtb_rx_resets: $(RESET_RTL) $(ROOT)/rtl/role/rx_calendar_regs.sv tb_rx_resets.sv
 	mkdir -p $(BUILD)
-	verilator $(RESET_FLAGS) -Mdir $(BUILD)/resets $(RESET_RTL) $(ROOT)/rtl/role/rx_calendar_regs.sv \
-	  tb_rx_resets.sv > $(BUILD)/resets.log 2>&1
+	verilator $(RESET_FLAGS) -GVARIANT=0 -Mdir $(BUILD)/resets $(RESET_RTL) \
+	  $(ROOT)/rtl/role/rx_calendar_regs.sv tb_rx_resets.sv > $(BUILD)/resets.log 2>&1
 
-test: $(BUILD)/a/Vtb_rx $(BUILD)/b/Vtb_rx $(BUILD)/resets/Vtb_rx_resets
+$(BUILD)/resets_b/Vtb_rx_resets: $(RESET_RTL) $(ROOT)/rtl/role/rx_calendar_regs.sv tb_rx_resets.sv
+	mkdir -p $(BUILD)
+	verilator $(RESET_FLAGS) -GVARIANT=1 -Mdir $(BUILD)/resets_b $(RESET_RTL) \
+	  $(ROOT)/rtl/role/rx_calendar_regs.sv tb_rx_resets.sv > $(BUILD)/resets_b.log 2>&1
+
+test: $(BUILD)/a/Vtb_rx $(BUILD)/b/Vtb_rx $(BUILD)/resets/Vtb_rx_resets $(BUILD)/resets_b/Vtb_rx_resets
 	@BUILD=$(BUILD) TESTS_A="$(TESTS_A)" TESTS_B="$(TESTS_B)" RESET_TESTS="$(RESET_TESTS)" \
-	  RESET_DRIFTS="$(RESET_DRIFTS)" ./run_tests.sh
+	  RESET_DRIFTS="$(RESET_DRIFTS)" RESET_DRIFTS_B="$(RESET_DRIFTS_B)" ./run_tests.sh
 
 clean:
-	rm -rf $(BUILD)/a $(BUILD)/b $(BUILD)/resets $(BUILD)/old
+	rm -rf $(BUILD)/a $(BUILD)/b $(BUILD)/resets $(BUILD)/resets_b $(BUILD)/old
 
 # REGISTER WINDOW OF ANOTHER COMMIT
 # The reset bench on rx_calendar_regs.sv as it stood at OLD, release 3.0 by default. The

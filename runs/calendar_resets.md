@@ -3,7 +3,7 @@
 We wrote `tests/unit/rx/tb_rx_resets.sv`, a unit bench of `rx_calendar_regs` alone, from `doc/receive.rst` section "Registers", the receive calendar table of `doc/interface.rst` and `doc/crossings.rst` section "Resets of the receive calendar registers". It runs in Verilator (5.046) with `--timing`, and `make unit-rx` runs it with the receive bench and counts its results.
 
 ```
-make unit-rx BUILD_JOBS=2                      # 63 passed, 0 failed (28 receive, 35 reset runs)
+make unit-rx BUILD_JOBS=2                      # 77 passed, 0 failed (28 receive, 49 reset runs)
 make -C tests/unit/rx reset-old BUILD_JOBS=2   # 0 passed, 35 failed: "reset bench fails on e85fb04"
 make -C tests/unit/rx reset-plant BUILD_JOBS=2 # 6 caught, 0 missed
 ```
@@ -12,7 +12,7 @@ make -C tests/unit/rx reset-plant BUILD_JOBS=2 # 6 caught, 0 missed
 
 The receive inputs change on every `clk_rx` edge. A third of the points draw them at random, and the others pick one of two values that differ in lock, phase, calendar in use and armed, with the index at 31 or 32 (or 63 or 0, with known flipping too), so a copy taken in parts from two receive cycles is never a value the receiver held. Single-cycle `oh_crc_error` and `lock_lost` pulses come at least six receive cycles apart. Near a receive reset one of each is placed in the receive cycle of the assertion or one to three cycles before it.
 
-Each of the seven cases sweeps its reset edge in 1,024 steps of 100 ps (eight lane cycles) from a toggle of the status request, at 0, +200, -200, +10,000 and -10,000 ppm on `clk_rx`. Clock edges are kept in whole femtoseconds, so at 0 ppm every 128th step lands exactly on a receive edge (11 resets on a receive edge and 8 on a lane edge in `rx_reset`).
+Each of the seven cases sweeps its reset edge in 1,024 steps of 100 ps (eight lane cycles) from a toggle of the status request, at 0, +200, -200, +10,000 and -10,000 ppm on `clk_rx` in variant A, and at 0 and -10,000 ppm in variant B, where only `RX_CAL_B` moves (to 0x0300). Clock edges are kept in whole femtoseconds, so at 0 ppm every 128th step lands exactly on a receive edge (11 resets on a receive edge and 8 on a lane edge in `rx_reset`).
 
 | Case | Reset driven at the swept time |
 |---|---|
@@ -39,9 +39,10 @@ The references are the names that `doc/crossings.rst` gives (`status_hold`, `sta
 
 | RTL | Runs | Result |
 |---|---|---|
-| current (67e4d62), bench of 4dfce9b | 35, seeds 1 to 35, in `make unit-rx` | 35 passed, 13.9 s run one after another |
+| current (67e4d62), bench of 4dfce9b | 35 in variant A, seeds 1 to 35, in `make unit-rx` | 35 passed, 13.9 s run one after another |
+| current | 14 more in variant B, seeds 36 to 49, in `make unit-rx` | 14 passed |
 | current, bench of 4dfce9b | 686, seeds 11 to 16 and 21 to 28, seven cases at 0, +200, -200, -500, +3,000, +10,000 and -10,000 ppm | 686 passed, 2 min 9 s on two cores |
-| `e85fb04:rtl/role/rx_calendar_regs.sv` | 35, `make reset-old` | 35 failed |
+| `e85fb04:rtl/role/rx_calendar_regs.sv` | 35 in variant A, `make reset-old` | 35 failed |
 
 Failures on the file of release 3.0, counted over the five clock offsets with every report printed (`+REPORTS=1000000`):
 
@@ -84,7 +85,7 @@ The simulation has no delays, so a take is never cut inside a cycle and no flop 
 
 Not checked:
 
-- Variant B, which only moves `RX_CAL_B` to 0x0300. The bench is built for variant A only.
+- Variant B at +-200 and +10,000 ppm in `make unit-rx`, and on the file of release 3.0 (`reset-old` runs variant A).
 - The calendar memories and the demapper's read port, which are out of scope.
 - Events while the receive reset is held, which the receiver never produces and the specification does not cover.
 - Events within 12 lane cycles before a lane reset and for four receive and two lane cycles after it. The bench places none there, and those that happen are allowed either way.
