@@ -466,7 +466,7 @@ Receive calendar
      - 0x7F, not reset
      - slot s of receive calendar B, [6:0] as written
 
-Receive status is copied to ``clk_lane`` as a whole snapshot, so it stays readable while the receive clock is lost. No snapshot is taken during a receive reset. From at most four lane cycles after a receive reset asserts until the first snapshot after it ends, ``RX_STATUS`` reads bits 0 and 3 as 0 and keeps its other fields, and the write guard keeps the calendar in use. The first snapshot after the reset gives the receiver's phase and frame index again, and the calendar in use changes only when the receiver has taken a calendar from an overhead. ``OH_CRC_ERRORS`` and ``FRAME_LOCK_LOSSES`` are cleared only by a lane reset or a write. A receive reset neither counts in them nor loses a count, except for an event in the receive cycle in which the reset asserts, which is counted once or not at all. Events less than three lane cycles apart are counted once, which the receiver never produces, because both kinds are at least a frame apart. The receive calendars hold 0x7F in every slot after configuration, and no reset clears them. A receive slot takes any value without the transmit calendar's checks, and an entry at or above the client count other than 0x7F demaps as no client. A write to the receive calendar in use answers a unit error and changes nothing. Until the receiver has taken a calendar from an overhead after a lane reset, no calendar is in use and both can be written.
+Receive status is copied to ``clk_lane`` as a whole snapshot, so it stays readable while the receive clock is lost. No snapshot is taken during a receive reset. From at most four lane cycles after a receive reset asserts until the first snapshot loaded after it ends, ``RX_STATUS`` reads bits 0 and 3 as 0 and keeps its other fields, and the write guard keeps the calendar in use. A receive reset shorter than two lane cycles may not be seen on ``clk_lane``, and the status then only lags by a snapshot, as it always can. The first snapshot after the reset gives the receiver's phase and frame index again, and the calendar in use changes only when the receiver has taken a calendar from an overhead. ``OH_CRC_ERRORS`` and ``FRAME_LOCK_LOSSES`` are cleared only by a lane reset or a write. A receive reset neither counts in them nor loses a count, except for an event in the receive cycle in which the reset asserts, which is counted once or not at all. Events less than three lane cycles apart are counted once, which the receiver never produces, because both kinds are at least a frame apart. The receive calendars hold 0x7F in every slot after configuration, and no reset clears them. A receive slot takes any value without the transmit calendar's checks, and an entry at or above the client count other than 0x7F demaps as no client. A write to the receive calendar in use answers a unit error and changes nothing. Until the receiver has taken a calendar from an overhead after a lane reset, no calendar is in use and both can be written.
 
 Statistics
 ~~~~~~~~~~
