@@ -31,7 +31,7 @@ LANE_JSON_B := $(BUILD)/lane/B-$(call digest,$(RTL) flow/synth_shell.sh $(ROLE_F
 
 UNITS := $(patsubst tests/unit/%/,unit-%,$(wildcard tests/unit/*/))
 
-.PHONY: test lint lint-0 lint-1 unit $(UNITS) top top-smoke synth boundary pack pack-A pack-B constraints mutants model full release shell-lock shell-ooc reproduce bram-sites clean-build
+.PHONY: test lint lint-0 lint-1 unit $(UNITS) top top-smoke synth resets boundary pack pack-A pack-B constraints mutants model full release shell-lock shell-ooc reproduce bram-sites clean-build
 
 # CHECKS
 lint: lint-0 lint-1
@@ -79,6 +79,16 @@ $(LANE_JSON_B): $(SHELL_JSON) $(ROLE_JSON_B) flow/stitch.sh
 	flow/stitch.sh $(@D) $(SHELL_JSON) $(ROLE_JSON_B)
 
 synth: $(LANE_JSON_A) $(LANE_JSON_B)
+
+# The reset-domain rule of the crossing check on both synthesized netlists,
+# without place and route. make full runs it again on every routed netlist.
+resets: $(LANE_JSON_A) $(LANE_JSON_B)
+	@status=0; for netlist in $^; do \
+	  report=$${netlist%.json}.resets.txt; \
+	  python3 scripts/cdc_check.py $$netlist --summary $${netlist%.json}.resets.json > $$report 2>&1 || status=1; \
+	  grep -E '^  (unlisted|listed|domain)' $$report; \
+	  echo "reset-domain rule of $$netlist: $$(grep '^Reset-domain rule' $$report), $$(tail -n 1 $$report)"; \
+	done; exit $$status
 
 boundary: $(SHELL_JSON) $(ROLE_JSON_A) $(ROLE_JSON_B)
 	python3 scripts/boundary_check.py $(SHELL_JSON) $(ROLE_JSON_A) $(ROLE_JSON_B)

@@ -9,6 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from cdc_reset import ResetListError, ResetRule, ResetView, load_resets  # noqa: E402
 from cdc_rtl import SourceMap  # noqa: E402
 from hold_check import DEFAULT_DATABASE, CheckError, Clocks, Graph, Netlist, propagate  # noqa: E402
 from hold_sdf import SdfError, read_sdf  # noqa: E402
@@ -93,7 +94,11 @@ def load_list(path, build):
             entries.append(entry)
     if not entries:
         raise ListError(f"{path}: no crossing is listed for build {build}")
-    return clocks, entries
+    try:
+        domains, resets = load_resets(raw, clocks, build, path)
+    except ResetListError as error:
+        raise ListError(str(error))
+    return clocks, entries, domains, resets
 
 
 # NETLIST LABELS
@@ -277,10 +282,34 @@ def ns(value):
     return f"{value / 1000.0:.3f}"
 
 
+def leaf_labels(netlist, labels, leaf):
+    name, port = leaf
+    if name == "pin":
+        return {f"pin:{netlist.bit_name.get(port, port)}"}
+    return set(labels.of_cell(name)) | {f"port:{netlist.cells[name]['type']}.{port}"}
+
+
+def describe(netlist, labels, item):
+    # A register by its source name where the netlist tells it, else the cell.
+    if isinstance(item, tuple):
+        name, port = item
+        if name == "pin":
+            return f"pin:{netlist.bit_name.get(port, port)}"
+        if netlist.cells[name]["type"] != "TRELLIS_FF":
+            return f"{netlist.cells[name]['type']}.{port} of {name}"
+        item = name
+    registers = sorted(label[4:] for label in labels.of_cell(item) if label.startswith("reg:"))
+    if not registers:
+        # bits and RAM slices of one register by their common name
+        return re.sub(r"([._]\d+)+$", "", item)
+    shown = "/".join(registers[:3]) + ("/..." if len(registers) > 3 else "")
+    return shown
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed_json")
-    parser.add_argument("sdf")
+    parser.add_argument("sdf", nargs="?", help="without it only the reset-domain rule runs, as on a synthesized netlist")
     parser.add_argument("--list", default=str(ROOT / "flow" / "crossings.toml"))
     parser.add_argument("--build", default="lane", help="build name that selects the crossings of the list")
     parser.add_argument("--root", default=str(ROOT), help="folder that the netlist's source paths are relative to")
@@ -294,19 +323,13 @@ def main():
     started = time.time()
 
     try:
-        clock_table, entries = load_list(options.list, options.build)
+        clock_table, entries, domain_resets, reset_entries = load_list(options.list, options.build)
         netlist = Netlist(options.routed_json)
-        sdf = read_sdf(options.sdf)
-        graph = Graph(netlist, sdf, options)
+        graph = Graph(netlist, read_sdf(options.sdf), options) if options.sdf else None
     except (ListError, CheckError, SdfError, OSError, json.JSONDecodeError) as error:
         print(f"cdc_check: {error}", file=sys.stderr)
         return 2
 
-    clocks = Clocks(graph)
-    state, _, _, looped = propagate(graph, clocks)
-    if looped:
-        print(f"cdc_check: {looped} pins lie on combinational loops", file=sys.stderr)
-        return 2
     labels = Labels(netlist, SourceMap(options.root))
     strays = stray_registers(netlist, labels)
     if strays:
@@ -314,107 +337,166 @@ def main():
         print(f"cdc_check: {len(strays)} registers point at source lines that write no register (first: {cell} "
               f"at {place}), so the netlist was built from other sources than {options.root}", file=sys.stderr)
         return 2
-    sources = primary_sources(graph, netlist, not options.ignore_ports)
-    cones = Cones(graph, clocks, state, reach(graph, sources), sources)
     problems = []
-    unknown_clocks = set()
-
-    # PATHS INTO EVERY TIMING CHECK
     crossings = []  # (capture pin, capture domain, launch pin, launch domain, delay incl. setup)
-    same_domain = 0
-    for (data_pin, clock_pin), (_, setup, _, _) in graph.checks.items():
-        capture = clocks.domain(clock_pin)[0]
-        if capture is None:
-            continue
-        if not cones.foreign(data_pin, capture):
-            same_domain += 1
-            continue
-        for (launch_pin, domain), delay in cones.upstream(data_pin, capture).items():
-            crossings.append((data_pin, capture, launch_pin, domain, delay + (setup or 0.0)))
-
-    # DUAL-CLOCK BLOCK RAM
-    # A DP16KD has no timing arc between its ports, so a crossing through it
-    # shows only as two port clocks in different domains.
     memories = []
-    for name, cell in netlist.cells.items():
-        if cell["type"] != "DP16KD":
-            continue
-        domains = []
-        for port in ("CLKA", "CLKB"):
-            pin = graph.pin_index.get((name, port))
-            if pin is not None and clocks.domain(pin)[0] is not None:
-                domains.append(clocks.domain(pin)[0])
-        if len(set(domains)) == 2:
-            memories.append((name, domains[0], domains[1]))
+    sources = []
+    same_domain = 0
+    if graph is not None:
+        clocks = Clocks(graph)
+        state, _, _, looped = propagate(graph, clocks)
+        if looped:
+            print(f"cdc_check: {looped} pins lie on combinational loops", file=sys.stderr)
+            return 2
+        sources = primary_sources(graph, netlist, not options.ignore_ports)
+        cones = Cones(graph, clocks, state, reach(graph, sources), sources)
+        unknown_clocks = set()
 
-    # MATCH AGAINST THE LIST
-    foreign_count = defaultdict(set)
-    for data_pin, capture, launch_pin, domain, _ in crossings:
-        foreign_count[data_pin].add(launch_pin)
+        # PATHS INTO EVERY TIMING CHECK
+        for (data_pin, clock_pin), (_, setup, _, _) in graph.checks.items():
+            capture = clocks.domain(clock_pin)[0]
+            if capture is None:
+                continue
+            if not cones.foreign(data_pin, capture):
+                same_domain += 1
+                continue
+            for (launch_pin, domain), delay in cones.upstream(data_pin, capture).items():
+                crossings.append((data_pin, capture, launch_pin, domain, delay + (setup or 0.0)))
 
-    for data_pin, capture, launch_pin, domain, delay in crossings:
-        capture_clock = clock_name(capture, clock_table)
-        launch_clock = clock_name(domain, clock_table)
-        for clock, raw in ((capture_clock, capture), (launch_clock, domain)):
-            if clock is None and raw not in unknown_clocks:
-                unknown_clocks.add(raw)
-                problems.append(f"clock domain {raw} matches no clock of the list, or more than one")
-        capture_labels = labels.of_pin(graph, data_pin)
-        launch_labels = labels.of_pin(graph, launch_pin)
-        candidates = [entry for entry in entries
-                      if entry.capture_clock == capture_clock and entry.source_clock == launch_clock
-                      and matches(entry.captures, capture_labels)
-                      and (entry.instance is None or named(entry.instance, capture_labels))]
-        chosen = [entry for entry in candidates if matches(entry.sources, launch_labels)]
-        where = f"{graph.name(launch_pin)} ({domain}) -> {graph.name(data_pin)} ({capture})"
-        if not candidates:
-            problems.append(f"unlisted crossing: {where}")
-            continue
-        if not chosen:
-            problems.append(f"source not listed for {', '.join(entry.name for entry in candidates)}: {where}")
-            continue
-        entry = chosen[0]
-        entry.paths += 1
-        entry.endpoints.add(data_pin)
-        if entry.kind in SINGLE_SOURCE and len(foreign_count[data_pin]) > 1:
-            problems.append(f"{entry.name}: {graph.name(data_pin)} is reached from {len(foreign_count[data_pin])} "
-                            f"points outside {capture}, a {entry.kind} crossing allows one")
-        if entry.worst is None or delay > entry.worst:
-            entry.worst = delay
-            entry.worst_path = where
-        if entry.bound is not None and delay > entry.bound * 1000.0:
-            problems.append(f"{entry.name}: {ns(delay)} ns exceeds the bound of {entry.bound:.3f} ns on {where}")
+        # DUAL-CLOCK BLOCK RAM
+        # A DP16KD has no timing arc between its ports, so a crossing through it
+        # shows only as two port clocks in different domains.
+        for name, cell in netlist.cells.items():
+            if cell["type"] != "DP16KD":
+                continue
+            domains = []
+            for port in ("CLKA", "CLKB"):
+                pin = graph.pin_index.get((name, port))
+                if pin is not None and clocks.domain(pin)[0] is not None:
+                    domains.append(clocks.domain(pin)[0])
+            if len(set(domains)) == 2:
+                memories.append((name, domains[0], domains[1]))
 
-    for name, first, second in memories:
-        cell_labels = labels.of_cell(name)
-        clocks_pair = {clock_name(first, clock_table), clock_name(second, clock_table)}
-        chosen = [entry for entry in entries if entry.kind == "memory"
-                  and {entry.source_clock, entry.capture_clock} == clocks_pair
-                  and (matches(entry.captures, cell_labels) or matches(entry.sources, cell_labels))]
-        if not chosen:
-            problems.append(f"unlisted dual-clock block RAM: {name} ({first}, {second})")
-            continue
-        chosen[0].paths += 1
-        chosen[0].endpoints.add(name)
+        # MATCH AGAINST THE LIST
+        foreign_count = defaultdict(set)
+        for data_pin, capture, launch_pin, domain, _ in crossings:
+            foreign_count[data_pin].add(launch_pin)
+
+        for data_pin, capture, launch_pin, domain, delay in crossings:
+            capture_clock = clock_name(capture, clock_table)
+            launch_clock = clock_name(domain, clock_table)
+            for clock, raw in ((capture_clock, capture), (launch_clock, domain)):
+                if clock is None and raw not in unknown_clocks:
+                    unknown_clocks.add(raw)
+                    problems.append(f"clock domain {raw} matches no clock of the list, or more than one")
+            capture_labels = labels.of_pin(graph, data_pin)
+            launch_labels = labels.of_pin(graph, launch_pin)
+            candidates = [entry for entry in entries
+                          if entry.capture_clock == capture_clock and entry.source_clock == launch_clock
+                          and matches(entry.captures, capture_labels)
+                          and (entry.instance is None or named(entry.instance, capture_labels))]
+            chosen = [entry for entry in candidates if matches(entry.sources, launch_labels)]
+            where = f"{graph.name(launch_pin)} ({domain}) -> {graph.name(data_pin)} ({capture})"
+            if not candidates:
+                problems.append(f"unlisted crossing: {where}")
+                continue
+            if not chosen:
+                problems.append(f"source not listed for {', '.join(entry.name for entry in candidates)}: {where}")
+                continue
+            entry = chosen[0]
+            entry.paths += 1
+            entry.endpoints.add(data_pin)
+            if entry.kind in SINGLE_SOURCE and len(foreign_count[data_pin]) > 1:
+                problems.append(f"{entry.name}: {graph.name(data_pin)} is reached from {len(foreign_count[data_pin])} "
+                                f"points outside {capture}, a {entry.kind} crossing allows one")
+            if entry.worst is None or delay > entry.worst:
+                entry.worst = delay
+                entry.worst_path = where
+            if entry.bound is not None and delay > entry.bound * 1000.0:
+                problems.append(f"{entry.name}: {ns(delay)} ns exceeds the bound of {entry.bound:.3f} ns on {where}")
+
+        for name, first, second in memories:
+            cell_labels = labels.of_cell(name)
+            clocks_pair = {clock_name(first, clock_table), clock_name(second, clock_table)}
+            chosen = [entry for entry in entries if entry.kind == "memory"
+                      and {entry.source_clock, entry.capture_clock} == clocks_pair
+                      and (matches(entry.captures, cell_labels) or matches(entry.sources, cell_labels))]
+            if not chosen:
+                problems.append(f"unlisted dual-clock block RAM: {name} ({first}, {second})")
+                continue
+            chosen[0].paths += 1
+            chosen[0].endpoints.add(name)
 
     for entry in entries:
-        if entry.paths == 0:
+        if graph is not None and entry.paths == 0:
             problems.append(f"listed crossing not found: {entry.name}")
+
+    # RESET-DOMAIN CROSSINGS
+    # A build whose list names no domain reset is not checked for them.
+    reset_hits = []
+    reset_pairs = 0
+    if domain_resets:
+        rule = ResetRule(ResetView(netlist), labels, clock_table, domain_resets)
+        for domain in domain_resets:
+            if not domain.cells:
+                problems.append(f"domain reset not found: {domain.name}")
+        hits, reset_sizes = rule.run()
+        reset_pairs = len(hits)
+        unlisted = defaultdict(lambda: [0, set(), None])
+        for (source, receiver, port), found in sorted(hits.items()):
+            reset_labels = set().union(*(leaf_labels(netlist, labels, leaf) for leaf, _ in found))
+            source_labels = labels.of_cell(source)
+            capture_labels = labels.of_cell(receiver)
+            listed = [entry for entry in reset_entries
+                      if matches(entry.sources, source_labels) and matches(entry.captures, capture_labels)
+                      and (entry.instance is None or named(entry.instance, capture_labels))
+                      and (not entry.resets or matches(entry.resets, reset_labels))]
+            if listed:
+                listed[0].pairs += 1
+                listed[0].captured.add(receiver)
+                continue
+            nearest = min(found, key=lambda key: (reset_sizes[key], str(key)))[0]
+            key = (describe(netlist, labels, nearest), describe(netlist, labels, source),
+                   describe(netlist, labels, receiver))
+            unlisted[key][0] += 1
+            unlisted[key][1].add(port)
+            unlisted[key][2] = unlisted[key][2] or f"{source} -> {receiver}.{port}"
+        for (reset, source, capture), (count, ports, example) in sorted(unlisted.items()):
+            reset_hits.append(f"{source} -> {capture} ({', '.join(sorted(ports))}), reset {reset}, "
+                              f"{count} flop pairs, first {example}")
+        problems.extend(f"unlisted reset-domain crossing: {hit}" for hit in reset_hits)
+        for entry in reset_entries:
+            if entry.pairs == 0:
+                problems.append(f"listed reset-domain crossing not found: {entry.name}")
     elapsed = time.time() - started
 
     # REPORT
     print(f"Crossing check of {options.routed_json}")
     print(f"List {options.list}, build {options.build}: {len(entries)} crossings")
-    print(f"{len(graph.checks)} timing checks, {same_domain} reached from their own domain only, "
-          f"{len(crossings)} paths from another domain, {len(sources)} unclocked sources, "
-          f"{len(memories)} dual-clock block RAMs")
+    if graph is not None:
+        print(f"{len(graph.checks)} timing checks, {same_domain} reached from their own domain only, "
+              f"{len(crossings)} paths from another domain, {len(sources)} unclocked sources, "
+              f"{len(memories)} dual-clock block RAMs")
+        print()
+        print(f"{'Crossing':30} {'kind':14} {'from':>9} {'to':>9} {'endpoints':>9} {'paths':>6} {'worst ns':>9} "
+              f"{'bound ns':>9}")
+        for entry in entries:
+            worst = ns(entry.worst) if entry.worst is not None else "--"
+            bound = f"{entry.bound:.3f}" if entry.bound is not None else "--"
+            print(f"{entry.name[:30]:30} {entry.kind:14} {entry.source_clock:>9} {entry.capture_clock:>9} "
+                  f"{len(entry.endpoints):9d} {entry.paths:6d} {worst:>9} {bound:>9}")
+    else:
+        print("No SDF given: clock crossings not checked")
     print()
-    print(f"{'Crossing':30} {'kind':14} {'from':>9} {'to':>9} {'endpoints':>9} {'paths':>6} {'worst ns':>9} {'bound ns':>9}")
-    for entry in entries:
-        worst = ns(entry.worst) if entry.worst is not None else "--"
-        bound = f"{entry.bound:.3f}" if entry.bound is not None else "--"
-        print(f"{entry.name[:30]:30} {entry.kind:14} {entry.source_clock:>9} {entry.capture_clock:>9} "
-              f"{len(entry.endpoints):9d} {entry.paths:6d} {worst:>9} {bound:>9}")
+    if domain_resets:
+        print(f"Reset-domain rule: {len(domain_resets)} domain resets, {reset_pairs} flop pairs hit, "
+              f"{sum(entry.pairs for entry in reset_entries)} of them listed, {len(reset_hits)} unlisted hits")
+        print()
+        print(f"{'Reset-domain crossing':40} {'captures':>9} {'pairs':>6}")
+        for entry in reset_entries:
+            print(f"{entry.name[:40]:40} {len(entry.captured):9d} {entry.pairs:6d}")
+    else:
+        print(f"Reset-domain rule: not run, the list names no domain reset for build {options.build}")
     if problems:
         print()
         print(f"{len(problems)} problems:")
@@ -434,6 +516,12 @@ def main():
                                        "worst_ps": entry.worst, "bound_ps": None if entry.bound is None
                                        else entry.bound * 1000.0, "worst_path": entry.worst_path}
                           for entry in entries},
+            "reset_crossings": {entry.name: {"captures": len(entry.captured), "pairs": entry.pairs}
+                                for entry in reset_entries},
+            "reset_rule": bool(domain_resets),
+            "reset_pairs": reset_pairs,
+            "reset_hits": len(reset_hits),
+            "clock_crossings_checked": graph is not None,
             "paths": len(crossings),
             "dual_clock_ram": len(memories),
             "problems": problems,

@@ -116,6 +116,7 @@ done
 step lint 2 - "make -s -j 2 lint"
 step pack 2 synth "make -s -j 2 pack"
 step boundary 1 synth "make -s boundary"
+step resets 1 synth "make -s resets"
 
 # The mutants take their clean runs from the steps above instead of running
 # the same check on an unchanged copy, and judge their rows once those steps
