@@ -465,6 +465,95 @@ The gearing bring-up build (``gearing_bringup_top``) contains the sequencers, bo
 
 ``host_parity`` only keeps the host pins from being removed, and nothing reads it.
 
+Reset-domain crossings
+----------------------
+
+An asynchronous reset asserts at any point of every clock's cycle, so it is a crossing of its own. A flop cleared or set asynchronously by a reset R that feeds the data or enable of another flop, directly or through logic, is a reset-domain crossing when R does not clear that flop, the flop keeps running while R is asserted and R is not the reset of the flop's whole domain. Each one must be listed with its reason in ``flow/crossings.toml``, as clock crossings are. The usual reason is that the receiving flop is reloaded before anything reads it after R. An unlisted hit fails the check, and so does a listed one that is not found.
+
+We tell the domain resets from unit resets by where a reset comes from in the netlist. The check traces every asynchronous reset net back through combinational cells to the flops or pins that drive it. A flop with no enable whose data is a constant, or the output of another such flop on the same reset net, is a reset stage (the unit copies of ``lane_role`` and the two-flop reset synchronizers), and the trace goes on through its own reset. It stops at a flop that the list names as a domain reset, and at any other flop or pin. A reset whose trace ends only in domain resets of the receiving flop's clock is a copy of that domain reset. A reset that asserts such a domain reset when it asserts (``rst_shell`` asserts ``rst_lane``) counts as the domain reset too. Every other reset is a unit's or another domain's reset for that flop.
+
+The domain resets are listed by name with their clock and the flops whose whole domain they reset. The shell and the role of one clock have different domain resets, because ``rst_lane`` and ``rst_rx`` can be asserted while the shell keeps running. Cells of the role are told by their ``role.`` prefix, which the stitched netlist gives every role cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset
+     - Clock
+     - Flops it resets as a whole
+     - Driving flop
+   * - ``lane``
+     - ``clk_lane``
+     - shell
+     - ``stages`` of ``clocks.lane_release`` (``rst_shell``)
+   * - ``host``
+     - ``usb_clk``
+     - shell
+     - ``host_stages`` of ``reset_ctrl`` (``rst_host``)
+   * - ``receive_link``
+     - ``clk_rx``
+     - shell
+     - ``rx_link_stages`` of ``reset_ctrl`` (``rst_rx_link``)
+   * - ``role_lane``
+     - ``clk_lane``
+     - role
+     - ``rst_lane`` of ``reset_ctrl``, which synthesis merges into ``link_role_reset``
+   * - ``role_receive``
+     - ``clk_rx``
+     - role
+     - ``rst_rx`` of ``reset_ctrl``
+
+A receiving flop with no reset and one cleared by a different reset are treated alike. Both keep running through R, and neither is excused unless R is its own domain's reset. A flop whose reset is asserted by R, asynchronously or synchronously, is cleared by R and is no receiver, since the check follows the asserted level through the reset logic and the reset stages. LUT RAM and block RAM write ports are receivers on their write clock, because a memory keeps its contents through every reset. The check cannot see a stopped clock, so it takes every receiving flop as running, and where a clock stops during R the list says so.
+
+The rule needs no timing, so it also runs on the synthesized netlists. ``make resets`` checks both variants after ``make synth``, and CI runs it as the step ``resets``. ``make full`` runs it again within the crossing check of every routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset-domain crossing
+     - Reset, source, receiver
+     - Outcome
+   * - ``calendar_status_read``
+     - lane copy of the receive reset, ``locked`` and ``armed``, ``reg_rdata`` of ``rx_calendar_regs``
+     - safe, ``reg_rdata`` is loaded in every lane cycle and a read that meets the reset returns each bit old or cleared
+   * - ``calendar_acknowledge_reset``
+     - lane copy of the receive reset, ``status_acknowledge``, ``acknowledge_sync``
+     - safe, the acknowledge only falls and is taken through two flops, and after a lane reset alone the receive side loads one snapshot early that the lane side takes whole
+   * - ``overhead_handshake_reset``
+     - unit resets of ``oh_cross``, ``request`` and ``acknowledge``, the other side's synchronizer
+     - safe, a reset only drops a level of the handshake, and the fields are taken on the rising request only
+   * - ``frame_lock_reset``
+     - unit reset of ``rx_calendar``, ``rx_frame_locked``, ``overhead_cross.lock_sync``
+     - safe, seen on the lane side as a loss of lock
+   * - ``injector_to_transmit_link``
+     - unit reset of ``error_injector``, ``blocks_out``, ``blocks`` of ``tx_link`` (shell)
+     - safe, ``tx_link`` sends idle blocks while ``link_role_reset`` is set, from the same lane cycle as ``rst_lane``
+   * - ``role_response_reset``
+     - unit reset of ``role_regs``, ``reg_ack``, ``reg_err``, ``reg_rdata``, the held role response of ``reg_master`` (shell)
+     - safe, the bus master answers role accesses with a reset status while ``role_in_reset`` is set, from the same lane cycle as ``rst_lane`` to two cycles after it
+   * - ``link_status_reset``
+     - ``rst_rx_link``, the link and training fields, ``link_registers.status_sync`` and ``not_aligned_sync`` (shell)
+     - safe bit by bit as level crossings; the multi-bit fields are the finding of ``receive_link_status``
+   * - ``gearing_reset_data``
+     - gearing reset, ``rx_serdes`` words and ``limit_sync``, ``receive_link`` (shell)
+     - safe, ``clk_rx`` is stopped while the gearing reset changes
+   * - ``receive_restart_held_reset``
+     - ``rx_restart``, ``restart_held``, ``restart_sync`` (shell)
+     - safe, the asynchronous set is the request of the listed ``receive_restart_request``
+   * - ``lane_reset_to_host_side``
+     - ``rst_shell``, ``lane_reset_host``, the host bridge's step, status, tag and word count and the command FIFO's write side (shell)
+     - not safe in every case, a response in flight can go out with a mixed status or tag; the FIFOs are cleared by their reset handshake afterwards
+   * - ``host_reset_to_bus_master``
+     - ``rst_host``, ``host_reset_lane``, the command FIFO's read side and the command registers of ``reg_master`` (shell)
+     - not safe in every case, a command popped in the cycle of the reset can be taken in part, and an access started from it is made on the bus although its response is abandoned
+
+The take of the receive calendar status and its event counts are not listed, so the check fails on them on the RTL of release 3.0 in both variants (``runs/reset_rule.md``).
+
+- ``status_hold`` (cleared by the unit's receive reset) into the data of ``phase``, ``index``, ``in_use`` and ``in_use_known``, which only the lane reset clears.
+- ``status_request_lane`` and ``status_acknowledge`` (cleared by the lane copy of the receive reset) into the enable of the same four registers.
+- The pulse crossings' ``target_toggle`` and ``target_last`` (cleared by the lane copy of the receive reset) into ``crc_errors`` and ``lock_losses``.
+
+The shell is frozen at revision 2, so its hits stay listed with their outcome until another shell revision.
+
 Not covered
 -----------
 
@@ -492,8 +581,8 @@ The check reads the netlist and SDF that nextpnr writes with ``--write`` and ``-
    python3 scripts/cdc_check.py build/full/<run>/routed.json build/full/<run>/lane.sdf \
        --summary build/full/<run>/cdc.json
 
-It exits with 0 when every crossing is found, listed and within its bound, 1 when one is not, and 2 when it cannot run (an unreadable list, netlist or SDF, files of different runs, or a netlist built from other sources than the checkout). ``--build`` selects the entries of the list (``lane`` by default, ``bringup`` for the bring-up build). Out-of-context netlists need ``--ignore-ports``, because their input ports name no clock.
+It exits with 0 when every crossing is found, listed and within its bound and every reset-domain crossing is listed, 1 when one is not, and 2 when it cannot run (an unreadable list, netlist or SDF, files of different runs, or a netlist built from other sources than the checkout). ``--build`` selects the entries of the list (``lane`` by default, ``bringup`` for the bring-up build). Without the SDF only the reset-domain rule runs, as ``make resets`` does on ``build/lane/*/lane.json``. The reset-domain rule runs only for a build whose list names domain resets, which today is ``lane``. The summary counts the flop pairs hit, those listed and the unlisted hits. Out-of-context netlists need ``--ignore-ports``, because their input ports name no clock.
 
 A register is recognised by the source line that yosys records for it. The check reads the RTL at that line and takes the registers that the always block writes. Where a block writes several, a cell or output net named after one of them narrows the choice. yosys also names flops after the nets at their inputs, so only a name that ends in the register counts, and the instance pattern of a crossing may match the flop, its output net or its input nets. Because of that, the netlist must be built from the sources it is checked against, and the check stops if a register points at a line that writes none. RAM cells keep no source line and are listed by name.
 
-``make -C tests/unit/cdc`` runs the unit tests on a two-clock probe (``tests/cases/cdc/probe.v``). ``make -C tests/unit/cdc builds`` routes and checks the bring-up build, the shell with a stand-in role (``tests/cases/cdc/role_stub.sv``, build ``shell``) and the out-of-context builds of the host bridge, the overhead crossing and the receive calendar registers. ``runs/cdc_method.md`` records the results.
+``make -C tests/unit/cdc`` runs the unit tests on a two-clock probe (``tests/cases/cdc/probe.v``) and, for the reset-domain rule, on the synthesized netlist of a one-clock probe (``tests/cases/cdc/resets.v``) with a domain reset, a unit reset and its receivers. ``make -C tests/unit/cdc builds`` routes and checks the bring-up build, the shell with a stand-in role (``tests/cases/cdc/role_stub.sv``, build ``shell``) and the out-of-context builds of the host bridge, the overhead crossing and the receive calendar registers. ``runs/cdc_method.md`` records the results.

@@ -92,12 +92,12 @@ def load_list(path, build):
             raise ListError(f"{path}: crossing {entry.name} names no build")
         if build in entry.builds:
             entries.append(entry)
-    if not entries:
-        raise ListError(f"{path}: no crossing is listed for build {build}")
     try:
         domains, resets = load_resets(raw, clocks, build, path)
     except ResetListError as error:
         raise ListError(str(error))
+    if not entries and not domains:
+        raise ListError(f"{path}: no crossing is listed for build {build}")
     return clocks, entries, domains, resets
 
 

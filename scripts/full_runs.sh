@@ -89,7 +89,7 @@ for variant in A B; do
   run=$out/$variant-seed$first_seed
   python3 scripts/cdc_check.py "$run/routed.json" "$run/lane.sdf" --build lane --summary "$run/cdc.json" \
     > "$run/cdc.txt" 2>&1 || status=1
-  echo "crossings of $variant: $(tail -n 1 "$run/cdc.txt")"
+  echo "crossings of $variant: $(grep '^Reset-domain rule' "$run/cdc.txt"), $(tail -n 1 "$run/cdc.txt")"
 done
 
 # PLACEMENT

@@ -38,6 +38,14 @@ FAULTS = [
      "targets.update(IDENTIFIER.findall(group))", "pass"),
     ("declarations not read", "cdc_rtl.py",
      "table.setdefault(number, set()).update(names if", "table.setdefault(number, set()).difference_update(names if"),
+    ("unlisted reset hit accepted", "cdc_check.py",
+     'problems.extend(f"unlisted reset-domain crossing: {hit}" for hit in reset_hits)', "pass"),
+    ("reset copies taken as unit resets", "cdc_reset.py",
+     "elif self.is_stage(name):", "elif False:"),
+    ("cleared receivers not excused", "cdc_reset.py",
+     "if receiver in cleared or receiver in synchronous:", "if receiver in synchronous:"),
+    ("stale reset entry accepted", "cdc_check.py",
+     "            if entry.pairs == 0:", "            if entry.pairs < 0:"),
 ]
 
 
@@ -47,7 +55,7 @@ def main():
         folder = BUILD / f"fault_{number}"
         shutil.rmtree(folder, ignore_errors=True)
         folder.mkdir(parents=True)
-        for script in ("cdc_check.py", "cdc_rtl.py", "hold_check.py", "hold_sdf.py"):
+        for script in ("cdc_check.py", "cdc_reset.py", "cdc_rtl.py", "hold_check.py", "hold_sdf.py"):
             shutil.copy(SCRIPTS / script, folder / script)
         text = (folder / target).read_text()
         if text.count(old) != 1:

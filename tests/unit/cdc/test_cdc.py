@@ -40,6 +40,16 @@ def build_probe(name):
                     "--quiet"], check=True)
 
 
+def build_reset_probe():
+    netlist = PROBES / "resets.json"
+    if not netlist.exists():
+        subprocess.run(["yosys", "-q", "-l", str(PROBES / "resets.synth.log"), "-p",
+                        f"read_verilog -lib +/ecp5/cells_bb.v; read_verilog {CASES / 'resets.v'}; "
+                        f"synth_ecp5 -top reset_probe -json {netlist}"],
+                       check=True, cwd=ROOT, env=dict(os.environ, TMPDIR="/tmp"))
+    return netlist
+
+
 def probe(name):
     return PROBES / f"{name}.routed.json", PROBES / f"{name}.sdf"
 
@@ -47,7 +57,8 @@ def probe(name):
 def run_check(netlist, sdf, listing, *extra, name, build="probe"):
     summary = BUILD / f"{name}.summary.json"
     summary.unlink(missing_ok=True)
-    result = subprocess.run([sys.executable, str(TOOL), str(netlist), str(sdf), "--list", str(listing),
+    timing = [] if sdf is None else [str(sdf)]
+    result = subprocess.run([sys.executable, str(TOOL), str(netlist), *timing, "--list", str(listing),
                              "--build", build, "--summary", str(summary), *extra],
                             capture_output=True, text=True, cwd=ROOT)
     output = result.stdout + result.stderr
@@ -276,11 +287,87 @@ def test_source_map_agrees_with_yosys_on_the_rtl():
     assert not missed, f"{len(missed)} of {checked} registers not found, first {missed[:3]}"
 
 
+# RESET-DOMAIN RULE
+def run_resets(listing, name):
+    code, figures, output = run_check(PROBES / "resets.json", None, listing, name=name, build="resets")
+    return code, figures, output
+
+
+def edited_resets(name, change):
+    path = BUILD / f"{name}.toml"
+    path.write_text(change((CASES / "resets.toml").read_text()))
+    return path
+
+
+def test_unit_reset_into_other_reset_fails():
+    code, figures, output = run_resets(CASES / "resets.toml", "resets")
+    assert code == 1, f"exit {code}\n{output}"
+    assert figures["reset_hits"] == 1 and figures["reset_pairs"] == 2, figures
+    assert len(figures["problems"]) == 1, figures["problems"]
+    problem = figures["problems"][0]
+    assert problem.startswith("unlisted reset-domain crossing: tests/cases/cdc/resets.v:flagged_source -> "
+                              "tests/cases/cdc/resets.v:flagged_capture (CE), reset tests/cases/cdc/resets.v:unit_reset"), \
+        problem
+    assert figures["reset_crossings"]["listed_take"] == {"captures": 1, "pairs": 1}, figures["reset_crossings"]
+    assert "1 unlisted hits" in output and "RESULT: FAIL" in output, output
+
+
+def test_listed_hit_passes():
+    listing = edited_resets("resets_listed", lambda text: text + '''
+[[reset_crossing]]
+name = "flagged_take"
+source = 'reg:tests/cases/cdc/resets\\.v:flagged_source'
+capture = 'reg:tests/cases/cdc/resets\\.v:flagged_capture'
+reset = 'reg:tests/cases/cdc/resets\\.v:unit_reset'
+builds = ["resets"]
+reason = "for the test"
+''')
+    code, figures, output = run_resets(listing, "resets_listed")
+    assert code == 0, f"exit {code}\n{output}"
+    assert figures["reset_hits"] == 0 and figures["reset_crossings"]["flagged_take"]["pairs"] == 1, figures
+
+
+def test_reset_entry_for_another_reset_does_not_match():
+    listing = edited_resets("resets_other", lambda text: text + '''
+[[reset_crossing]]
+name = "flagged_take"
+source = 'reg:tests/cases/cdc/resets\\.v:flagged_source'
+capture = 'reg:tests/cases/cdc/resets\\.v:flagged_capture'
+reset = 'reg:tests/cases/cdc/resets\\.v:copy_reset'
+builds = ["resets"]
+reason = "for the test"
+''')
+    code, figures, output = run_resets(listing, "resets_other")
+    assert code == 1, f"exit {code}\n{output}"
+    assert sorted(problem.split(":")[0] for problem in figures["problems"]) == \
+        ["listed reset-domain crossing not found", "unlisted reset-domain crossing"], figures["problems"]
+
+
+def test_same_reset_and_domain_copy_pass():
+    # Without its domain reset the copy's hit shows, so the domain entry is what excuses it.
+    listing = edited_resets("resets_no_domain", lambda text: text.replace(
+        "source = 'reg:tests/cases/cdc/resets\\.v:domain_reset'", "source = 'reg:tests/cases/cdc/resets\\.v:none'"))
+    code, figures, output = run_resets(listing, "resets_no_domain")
+    assert code == 1, f"exit {code}\n{output}"
+    assert "domain reset not found: domain" in figures["problems"], figures["problems"]
+    assert any("copy_source -> tests/cases/cdc/resets.v:copy_capture" in problem for problem in figures["problems"]), \
+        figures["problems"]
+    _, figures, _ = run_resets(CASES / "resets.toml", "resets_again")
+    assert not any("same_" in problem or "copy_" in problem for problem in figures["problems"]), figures["problems"]
+
+
+def test_reset_entry_needs_reason():
+    listing = edited_resets("resets_no_reason", lambda text: text.replace(
+        'reason = "listed_capture is loaded in every cycle and nothing reads it during the unit reset"\n', ""))
+    code, _, output = run_resets(listing, "resets_no_reason")
+    assert code == 2 and "missing reason" in output, f"exit {code}\n{output}"
+
+
 # LANE LIST AND ITS DOCUMENT
 def test_lane_list_loads_and_matches_document():
     listing = tomllib.loads((ROOT / "flow" / "crossings.toml").read_text())
     document = (ROOT / "doc" / "crossings.rst").read_text()
-    names = [entry["name"] for entry in listing["crossing"]]
+    names = [entry["name"] for key in ("crossing", "domain_reset", "reset_crossing") for entry in listing.get(key, [])]
     assert len(names) == len(set(names)), names
     for name in names:
         assert f"``{name}``" in document, f"{name} is not in doc/crossings.rst"
@@ -298,6 +385,7 @@ def main():
     PROBES.mkdir(parents=True, exist_ok=True)
     with ThreadPoolExecutor(max_workers=len(VARIANTS)) as pool:
         list(pool.map(build_probe, VARIANTS))
+    build_reset_probe()
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     passed = failed = 0
     for name, function in tests:
