@@ -87,7 +87,7 @@ resets: $(LANE_JSON_A) $(LANE_JSON_B)
 	  report=$${netlist%.json}.resets.txt; \
 	  python3 scripts/cdc_check.py $$netlist --summary $${netlist%.json}.resets.json > $$report 2>&1 || status=1; \
 	  grep -E '^  (unlisted|listed|domain)' $$report; \
-	  echo "reset-domain rule of $$netlist: $$(grep '^Reset-domain rule' $$report), $$(tail -n 1 $$report)"; \
+	  echo "reset-domain rule of $$netlist:$$(grep '^Reset-domain rule' $$report | cut -d: -f2-), $$(tail -n 1 $$report)"; \
 	done; exit $$status
 
 boundary: $(SHELL_JSON) $(ROLE_JSON_A) $(ROLE_JSON_B)

@@ -502,7 +502,7 @@ The domain resets are listed by name with their clock and the flops whose whole 
      - role
      - ``rst_rx`` of ``reset_ctrl``
 
-A receiving flop with no reset and one cleared by a different reset are treated alike. Both keep running through R, and neither is excused unless R is its own domain's reset. A flop whose reset is asserted by R, asynchronously or synchronously, is cleared by R and is no receiver, since the check follows the asserted level through the reset logic and the reset stages. LUT RAM and block RAM write ports are receivers on their write clock, because a memory keeps its contents through every reset. The check cannot see a stopped clock, so it takes every receiving flop as running, and where a clock stops during R the list says so.
+A receiving flop with no reset and one cleared by a different reset are treated alike. Both keep running through R, and neither is excused unless R is its own domain's reset. A flop whose reset is asserted by R, asynchronously or synchronously, is cleared by R and is no receiver, since the check follows the asserted level through the reset logic and the reset stages. A synchronous reset that synthesis has moved into the data logic is not seen as a clear, so such a receiver counts as not cleared. LUT RAM and block RAM write ports are receivers on their write clock, because a memory keeps its contents through every reset. The check cannot see a stopped clock, so it takes every receiving flop as running, and where a clock stops during R the list says so.
 
 The rule needs no timing, so it also runs on the synthesized netlists. ``make resets`` checks both variants after ``make synth``, and CI runs it as the step ``resets``. ``make full`` runs it again within the crossing check of every routed netlist.
 

@@ -301,7 +301,7 @@ def describe(netlist, labels, item):
     registers = sorted(label[4:] for label in labels.of_cell(item) if label.startswith("reg:"))
     if not registers:
         # bits and RAM slices of one register by their common name
-        return re.sub(r"([._]\d+)+$", "", item)
+        return re.sub(r"([._]\d+)+$", "", re.sub(r"\$DPRAM_COMB\d$", "", item))
     shown = "/".join(registers[:3]) + ("/..." if len(registers) > 3 else "")
     return shown
 

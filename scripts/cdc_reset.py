@@ -106,7 +106,7 @@ def parameter(cell, name, default):
     return value.strip() if isinstance(value, str) else value
 
 
-def truth_table(value, width=16):
+def truth_table(value):
     if isinstance(value, int):
         return value
     text = str(value).strip()
@@ -287,7 +287,9 @@ class ResetView:
             if self.kind(name) == "comb":
                 stack.extend(source for _, source in self.inputs(name))
             elif self.kind(name) == "memory" and self.cells[name]["type"] != "DP16KD":
-                stack.extend(source for input_port, source in self.inputs(name) if input_port.startswith(("RAD", "A", "B", "C", "D")))
+                # a LUT RAM read is combinational from its read address
+                stack.extend(source for input_port, source in self.inputs(name)
+                             if input_port.startswith(("RAD", "A", "B", "C", "D")))
             else:
                 leaves.add((name, port))
         return leaves

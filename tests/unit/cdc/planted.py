@@ -18,7 +18,7 @@ FAULTS = [
     ("unlisted crossing accepted", "cdc_check.py",
      'problems.append(f"unlisted crossing: {where}")', "pass"),
     ("stale entry accepted", "cdc_check.py",
-     "if entry.paths == 0:", "if entry.paths < 0:"),
+     "graph is not None and entry.paths == 0:", "graph is not None and entry.paths < 0:"),
     ("second source accepted", "cdc_check.py",
      "len(foreign_count[data_pin]) > 1", "len(foreign_count[data_pin]) > 2"),
     ("data delay dropped", "cdc_check.py",

@@ -35,6 +35,7 @@ The tools are yosys (with `read_slang`), nextpnr-ecp5, ecppack with the Trellis 
 
 ```
 make test          # CI: constraints, lint, unit benches, top-level cases of both variants, synthesis, pack, planted faults
+make resets        # the reset-domain rule of the crossing check on both synthesized netlists (in CI after synthesis; fails on the receive calendar status take of release 3.0)
 make full          # full-size place and route of both variants on seeds 3, 2, 5 and 6 (static placer, router1), every run placed with the committed shell lock and block RAM sites and its routed shell compared with runs/shell_digest.json (outside CI; 56 min at f0556e6 with synthesis cached, beside CI and `make reproduce`); TIMING_ALLOW_FAIL=1 marks a trial run, PNR_TIMEOUT stops a run after that many seconds
 make full-rate     # the full-length rate cases of both variants in Verilator, frames of 10,240 data cycles, two million cycles each (outside CI, about 35 min five at a time)
 make release       # every sign-off run of a release at once: make full, make full-rate, every top-level case, line coverage, the four-state run, the smoke case on the netlists and make model, each with its log and wall time in build/release (outside CI)
