@@ -518,12 +518,12 @@ The rule needs no timing, so it also runs on the synthesized netlists. ``make re
    * - Reset-domain crossing
      - Reset, source, receiver
      - Outcome
-   * - ``calendar_status_read``
-     - lane copy of the receive reset, ``locked`` and ``armed``, ``reg_rdata`` of ``rx_calendar_regs``
-     - safe, ``reg_rdata`` is loaded in every lane cycle and a read that meets the reset returns each bit old or cleared
-   * - ``calendar_acknowledge_reset``
-     - lane copy of the receive reset, ``status_acknowledge``, ``acknowledge_sync``
-     - safe, the acknowledge only falls and is taken through two flops, and after a lane reset alone the receive side loads one snapshot early that the lane side takes whole
+   * - ``calendar_hold_after_lane_reset``
+     - ``lane_reset_sync`` of ``rx_calendar_regs``, ``acknowledge_sync``, ``status_loaded`` and ``status_request``, ``status_hold``
+     - safe, a load cut by the lane reset is never offered, because the receive side's cycle restarts at 0 and loads the hold again before its next toggle
+   * - ``receive_reset_level``
+     - unit receive reset of ``rx_calendar_regs``, ``receive_reset``, ``rx_reset_sync``
+     - safe, the reset is the level that the synchronizer carries, and it only sets the lock mask
    * - ``overhead_handshake_reset``
      - unit resets of ``oh_cross``, ``request`` and ``acknowledge``, the other side's synchronizer
      - safe, a reset only drops a level of the handshake, and the fields are taken on the rising request only
@@ -552,11 +552,13 @@ The rule needs no timing, so it also runs on the synthesized netlists. ``make re
      - ``rst_host``, ``host_reset_lane``, the command FIFO's read side and the command registers of ``reg_master`` (shell)
      - not safe in every case, a command popped in the cycle of the reset can be taken in part, and an access started from it is made on the bus although its response is abandoned
 
-The take of the receive calendar status and its event counts are not listed, so the check fails on them on the RTL of release 3.0 in both variants (``runs/reset_rule.md``).
+On the RTL of release 3.0 the check fails in both variants on six unlisted groups, all in ``rx_calendar_regs`` (``runs/reset_rule.md``):
 
 - ``status_hold`` (cleared by the unit's receive reset) into the data of ``phase``, ``index``, ``in_use`` and ``in_use_known``, which only the lane reset clears.
 - ``status_request_lane`` and ``status_acknowledge`` (cleared by the lane copy of the receive reset) into the enable of the same four registers.
 - The pulse crossings' ``target_toggle`` and ``target_last`` (cleared by the lane copy of the receive reset) into ``crc_errors`` and ``lock_losses``.
+
+With the handshake of section "Resets of the receive calendar registers" these hits are gone, and the rule passes in both variants with the two entries of that unit above.
 
 The shell is frozen at revision 2, so its hits stay listed with their outcome until another shell revision.
 

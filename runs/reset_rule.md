@@ -75,3 +75,21 @@ The planted faults (`tests/unit/cdc/planted.py`, outside CI) give `16 passed, 0 
 - The unit probe is not placed and routed, so the rule's reading of nextpnr's cells rests on the two routed lane runs of seed 3. Seeds 2, 5 and 6 were not run.
 - The outcomes in the table come from reading the RTL. No testbench case drives a reset at every cycle offset of these paths.
 - A synchronous reset that synthesis moved into the data logic (`flow/small_resets.py`) is not seen as a clear, and a stopped clock is not seen at all. Both would only add hits.
+
+## After the fix of the receive calendar registers
+
+The RTL of 018a00a clears the status handshake and the event toggles with the lane reset only. The synthesized netlists of that commit (from a `make full` in a clean clone) were checked with the rule:
+
+```
+A: Reset-domain rule: 5 domain resets, 856 flop pairs hit, 822 of them listed, 4 unlisted hits
+B: Reset-domain rule: 5 domain resets, 856 flop pairs hit, 822 of them listed, 4 unlisted hits
+```
+
+The six hits of release 3.0 were gone. The four new ones are the receive side's cycle, cleared by `lane_reset_sync`, into the enable of `status_hold`, which has no reset (three groups, 33 pairs), and `receive_reset` into `rx_reset_sync`, the synchronizer of the reset level itself. Both are safe for the reasons in `doc/crossings.rst`, section "Resets of the receive calendar registers", and were listed as `calendar_hold_after_lane_reset` and `receive_reset_level`. The two entries of the old take, `calendar_status_read` and `calendar_acknowledge_reset`, matched nothing any more and were removed. Then:
+
+```
+A: Reset-domain rule: 5 domain resets, 856 flop pairs hit, 856 of them listed, 0 unlisted hits
+   RESULT: PASS
+B: Reset-domain rule: 5 domain resets, 856 flop pairs hit, 856 of them listed, 0 unlisted hits
+   RESULT: PASS
+```
