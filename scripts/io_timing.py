@@ -335,13 +335,52 @@ def report_receive(sdf, cells, found, problems):
         print(clock_line(name, path))
     print(f"  pad to sampling point less edge clock arrival over the 19 pairs: spread {ns(max(skews) - min(skews))} ns "
           f"(pair-to-pair skew inside the FPGA as far as the SDF has it)")
+    # A control pin tied to a constant has a routed wire in the SDF but no
+    # timing, so it is listed apart and never taken as the worst route.
     controls = [found[p][2] for p in RECEIVE]
-    worst = max(((connection(sdf, cell, port)[3], port) for cell in controls
-                 for port in ("SLIP", "MOVE", "DIRECTION", "LOADN") if (cell, port) in sdf.into), default=None)
-    if worst:
+    routes, constants = defaultdict(list), defaultdict(list)
+    for cell in controls:
+        for port in ("SLIP", "MOVE", "DIRECTION", "LOADN"):
+            if (cell, port) not in sdf.into:
+                continue
+            driver, _, _, high = connection(sdf, cell, port)
+            level = constant_level(cells, driver)
+            if level is None:
+                routes[port].append(high)
+            else:
+                constants[port].append(f"{driver} ({level})")
+    if routes:
+        print("  control routes into the IOLOGIC, worst per pin: "
+              + ", ".join(f"{port} {ns(max(delays))} ns" for port, delays in sorted(routes.items())))
+        worst = max((max(delays), port) for port, delays in routes.items())
         print(f"  worst control route into the IOLOGIC ({worst[1]}): {ns(worst[0])} ns, "
               f"SDF setup {ns(max_setup(sdf, controls, worst[1]))} ns, timed by nextpnr on clk_rx")
+    for port, drivers in sorted(constants.items()):
+        print(f"  constant control pin {port} of {len(drivers)} pairs, driven by {', '.join(sorted(set(drivers)))}: "
+              f"not a timed route, left out of the worst")
     not_in_sdf("receive")
+
+
+def constant_level(cells, name):
+    """0 or 1 when the cell drives a constant (nextpnr's $PACKER_GND and
+    $PACKER_VCC, or any LUT whose table is all zeros or all ones), else None."""
+    cell = cells.get(name, {})
+    kind = cell.get("type")
+    if kind in ("GND", "VCC"):
+        return int(kind == "VCC")
+    if kind in ("TRELLIS_COMB", "LUT4"):
+        table = cell.get("parameters", {}).get("INITVAL", cell.get("parameters", {}).get("INIT"))
+        if isinstance(table, int):
+            table = format(table, "016b")
+        if isinstance(table, str) and table and set(table) <= {"0"}:
+            return 0
+        if isinstance(table, str) and table and set(table) <= {"1"}:
+            return 1
+    if name.startswith("$PACKER_GND"):
+        return 0
+    if name.startswith("$PACKER_VCC"):
+        return 1
+    return None
 
 
 def report_host(sdf, cells, found, problems):

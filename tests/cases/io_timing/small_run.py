@@ -71,11 +71,12 @@ def clock_side(design, prefix, pin, banks, domain):
     return buffers
 
 
-def build(folder, pad_delays=None, rising_inputs=(), drop=()):
+def build(folder, pad_delays=None, rising_inputs=(), drop=(), direction_driven=False):
     """Writes routed.json and lane.sdf of a small stand-in for a routed lane.
     pad_delays overrides the IOLOGIC to pad delay of a transmit port in ps,
-    rising_inputs puts host input registers on the rising edge and drop
-    leaves cells out of the netlist."""
+    rising_inputs puts host input registers on the rising edge, drop
+    leaves cells out of the netlist and direction_driven drives the receive
+    DELAYF direction from logic instead of the constant $PACKER_GND."""
     pad_delays = pad_delays or {}
     design = Design()
     for index, port in enumerate(TRANSMIT + RECEIVE + HOST_DATA + HOST_INPUTS + HOST_OUTPUTS + PLAIN):
@@ -95,6 +96,8 @@ def build(folder, pad_delays=None, rising_inputs=(), drop=()):
 
     # RECEIVE
     buffers = clock_side(design, "rx", "rx_clk", ["2_0", "3_0"], "clk_rx")
+    direction = "shell.receive_gearing.direction" if direction_driven else "$PACKER_GND"
+    design.cell(direction, "TRELLIS_COMB", {"INITVAL": "0110100110010110" if direction_driven else "0" * 16})
     for index, port in enumerate(RECEIVE):
         iol = f"{port}$tr_io$IOL"
         design.cell(iol, "IOLOGIC", {"IDDRXN.MODE": "IDDR71"}, {"NEXTPNR_BEL": f"X126/Y{index}/IOLOGICA"})
@@ -104,6 +107,8 @@ def build(folder, pad_delays=None, rising_inputs=(), drop=()):
         design.connect(iol, "INDD", iol, "DI", 100)
         design.connect(iol, "RXDATA0", f"shell.receive_gearing.bits_{index}", "M", 1200)
         design.connect(f"shell.receive_gearing.move_{index}", "Q", iol, "MOVE", 800)
+        design.connect("shell.receive_gearing.load_n", "Q", iol, "LOADN", 1100 + 10 * index)
+        design.connect(direction, "F", iol, "DIRECTION", 4000 + 100 * index)
         design.arcs(iol, "IOLOGIC", [("CLK", "RXDATA0", 500)], [("MOVE", 100, 0)])
 
     # HOST

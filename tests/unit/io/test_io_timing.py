@@ -42,6 +42,22 @@ def check_clean(results):
     results.append(("pps route", figure(r"pps_in pin to \S+: ([0-9.]+) to", out) == 2.6, ""))
 
 
+def check_receive_controls(results):
+    # LOADN of pair 18 is the slowest timed control (1.100 + 0.180 ns). The
+    # grounded DIRECTION routes are longer (4.000 to 5.800 ns) and must not count.
+    status, out, _ = run(small_run.build(BUILD / "controls"))
+    results.append(("grounded DIRECTION is not the worst control route",
+                    status == 0 and "worst control route into the IOLOGIC (LOADN): 1.280 ns" in out, out[-600:]))
+    results.append(("grounded DIRECTION is reported as constant",
+                    "constant control pin DIRECTION of 19 pairs, driven by $PACKER_GND (0)" in out, ""))
+    results.append(("timed control routes per pin",
+                    "worst per pin: LOADN 1.280 ns, MOVE 0.800 ns" in out, ""))
+    status, out, _ = run(small_run.build(BUILD / "driven", direction_driven=True))
+    results.append(("a driven DIRECTION stays a timed route",
+                    status == 0 and "worst control route into the IOLOGIC (DIRECTION): 5.800 ns" in out
+                    and "constant control pin" not in out, out[-600:]))
+
+
 def check_skewed_pair(results):
     status, out, _ = run(small_run.build(BUILD / "skewed", pad_delays={"tx_data[4]": 130}))
     results.append(("a slower pad shows as transmit spread",
@@ -70,7 +86,7 @@ def check_missing_file(results):
 def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     results = []
-    for check in (check_clean, check_skewed_pair, check_rising_input, check_missing_cells, check_missing_file):
+    for check in (check_clean, check_receive_controls, check_skewed_pair, check_rising_input, check_missing_cells, check_missing_file):
         check(results)
     for name, good, detail in results:
         print(f"{'PASS' if good else 'FAIL'} {name}")

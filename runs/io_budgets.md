@@ -136,7 +136,31 @@ The PPS must be high, and low, for more than one `clk_lane` period plus the firs
 
 None of the eight runs failed. The script has not changed since the runs of 188a047, and `make -C tests/unit/io` gave `14 passed, 0 failed` on its stand-in run in 0.9 s. Its planted faults (transmit spread forced to 0, falling-edge check removed) and the two stopping cases (missing SDF, missing I/O cell) are those recorded when the script was written and were not planted again here.
 
-The receive control line printed by the script is misleading for this shell, as described above. It names the grounded `DIRECTION` route (up to 9.585 ns in A seed 2) and calls it timed on `clk_rx`. The script is left unchanged, and the real control figures in this record were read from the SDF.
+The receive control line printed by the script was misleading for this shell, as described above. It named the grounded `DIRECTION` route (up to 9.585 ns in A seed 2) and called it timed on `clk_rx`, so the control figures in this record were read from the SDF. The script has since been changed (below).
+
+## Constant control pins
+
+`scripts/io_timing.py` now looks at the driver of each receive control pin before it takes the worst route. A pin driven by a constant (`$PACKER_GND`, `$PACKER_VCC`, or a LUT whose table is all zeros or all ones) is listed on a line of its own as constant and left out of the worst. The timed routes are printed per pin. We ran the new script on A seed 3 and B seed 3 of release 3.0's `make full` (e85fb04, whose routes equal those of f0556e6), copied out of the build folder. A seed 2, the run with the 9.585 ns line above, could not be run again because its `routed.json` in that folder is empty.
+
+Before, A seed 3 and B seed 3:
+
+```
+  worst control route into the IOLOGIC (DIRECTION): 5.842 ns, SDF setup 0.100 ns, timed by nextpnr on clk_rx
+  worst control route into the IOLOGIC (DIRECTION): 8.209 ns, SDF setup 0.100 ns, timed by nextpnr on clk_rx
+```
+
+After:
+
+```
+  control routes into the IOLOGIC, worst per pin: LOADN 3.716 ns, MOVE 1.662 ns, SLIP 1.733 ns
+  worst control route into the IOLOGIC (LOADN): 3.716 ns, SDF setup 0.100 ns, timed by nextpnr on clk_rx
+  constant control pin DIRECTION of 19 pairs, driven by $PACKER_GND (0): not a timed route, left out of the worst
+  control routes into the IOLOGIC, worst per pin: LOADN 3.361 ns, MOVE 1.523 ns, SLIP 1.370 ns
+  worst control route into the IOLOGIC (LOADN): 3.361 ns, SDF setup 0.100 ns, timed by nextpnr on clk_rx
+  constant control pin DIRECTION of 19 pairs, driven by $PACKER_GND (0): not a timed route, left out of the worst
+```
+
+The `LOADN` figures equal those read from the SDF in the tables above (3.716 and 3.361 ns). Every other line of both reports is unchanged, and both still end `RESULT: PASS 61 ports found`. The stand-in run of `tests/unit/io` now ties every `DIRECTION` to a `$PACKER_GND` cell with routes of 4.0 to 5.8 ns and drives `LOADN` from one flop (1.10 to 1.28 ns). Four checks were added: the worst control route is `LOADN` at 1.280 ns, `DIRECTION` is listed as constant on 19 pairs, the per-pin line, and a `DIRECTION` driven by logic stays a timed route (5.800 ns). `make -C tests/unit/io` gives `18 passed, 0 failed`. The script before the change, run by the same checks (`IO_SCRIPT`), gives `15 passed, 3 failed`, failing the first three.
 
 ## Not checked
 
