@@ -80,6 +80,10 @@ if [ $status -eq 0 ]; then
   [ $status -eq 124 ] && echo "stopped after PNR_TIMEOUT=${PNR_TIMEOUT}s" >> "$out/nextpnr.log"
 fi
 
+# The route input is made again from placed.json by every route, so it is
+# kept only when the route failed.
+[ $status -eq 0 ] && rm -f "$out/route_input.json"
+
 # BITSTREAM
 if [ -f "$out/lane.config" ]; then
   ecppack --compress "$out/lane.config" "$out/lane.bit" || status=1

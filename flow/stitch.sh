@@ -13,3 +13,4 @@ yosys -q -l "$out/stitch.log" -p "
   tee -o $out/stat.txt stat
   write_json $out/lane.json
 "
+rm -f "$out/merged.json"

@@ -99,4 +99,17 @@ for variant in A B; do
   [ -f "$placed" ] || placed=$run/netdump.json
   python3 scripts/placement_png.py "$placed" "$out/placement-$variant.png" || status=1
 done
+
+# SPACE
+# Once every report is written, a routed run drops its net dump, and every
+# seed but the first drops its placement, which its routed.json repeats, and
+# its text configuration, whose bitstream stays. The first seed keeps both
+# for make reproduce and scripts/route_compare.py (runs/release_disk.md).
+for run in "${runs[@]}"; do
+  [ -f "$run/routed.json" ] || continue
+  rm -f "$run/netdump.json"
+  [[ $run == */?-seed$first_seed ]] && continue
+  rm -f "$run/placed.json"
+  [ -f "$run/lane.bit" ] && rm -f "$run/lane.config"
+done
 exit $status

@@ -67,6 +67,12 @@ VERILATOR_FLAGS := --cc --exe --timing -O3 --timescale 1ps/1fs --top-module tb_t
 MODEL_OPT  := OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1
 MODEL_JOBS ?= 3
 
+# DROP_OBJECTS=1 removes a model's Verilator object folder once the model is
+# linked, as make release does to save space. The next build of that model
+# then verilates and compiles it from the start.
+DROP_OBJECTS ?= 0
+drop_objects = $(if $(filter 1,$(DROP_OBJECTS)),rm -rf $(1))
+
 variant_number = $(if $(filter B,$(1)),1,0)
 
 define model_rule
@@ -81,6 +87,7 @@ $(BUILD)/$(1)$(2)/obj/Vtb_top.mk: $(RTL) $(ECP5) $(ROOT)/sim/tb/tb_top.sv
 $(BUILD)/$(1)$(2)/Vtb_top: $(BUILD)/$(1)$(2)/obj/Vtb_top.mk $(HARNESS) $(MODEL_HEADERS) $(ROOT)/sim/tb/registers.h
 	$(MAKE) -s -C $(BUILD)/$(1)$(2)/obj -f Vtb_top.mk -j $(MODEL_JOBS) $(MODEL_OPT) > $(BUILD)/$(1)$(2)/build.log 2>&1 \
 	  || (tail -n 40 $(BUILD)/$(1)$(2)/build.log; exit 1)
+	$(call drop_objects,$(BUILD)/$(1)$(2)/obj)
 endef
 
 $(foreach v,A B,$(eval $(call model_rule,$(v),,)))
@@ -109,6 +116,7 @@ $(BUILD)/xcheck-$(1)/lane_rtl.v: $(RTL)
 	  read_slang --top lane_top -G VARIANT=$(call variant_number,$(1)) -G DATA_CYCLES=$(DATA_CYCLES) $(ECP5_CELLS)/cells_bb.v $(RTL); \
 	  hierarchy -top lane_top; proc; memory -nomap; bwmuxmap; opt_clean; write_verilog -noattr $$(@D)/lane_raw.v"
 	python3 $(ROOT)/tests/top/trim_parameters.py $$(@D)/lane_raw.v $(ECP5) > $$@
+	rm -f $$(@D)/lane_raw.v
 
 $(BUILD)/xcheck-$(1)/sim: $(BUILD)/xcheck-$(1)/lane_rtl.v $(ECP5) $(BUILD)/xcheck-cells/cells_sim.v $(ROOT)/sim/tb/tb_xcheck.sv
 	iverilog -g2012 -DNO_INCLUDES -I$(ECP5_CELLS) -o $$@ $(ECP5) $(BUILD)/xcheck-cells/cells_sim.v $$< $(ROOT)/sim/tb/tb_xcheck.sv
@@ -144,6 +152,7 @@ $(BUILD)/netlist-$(1)/lane_syn.v: $(RTL) $(addprefix $(ROOT)/flow/,synth_shell.s
 	  $(MAKE) $(SYNTH_ARGS) $$$$json && \
 	  TMPDIR=/tmp yosys -q -l $$(@D)/yosys.log -p "read_json $$$$json; write_verilog -noattr $$(@D)/lane_raw.v"
 	python3 $(ROOT)/tests/top/trim_parameters.py $$(@D)/lane_raw.v $(ECP5) > $$@
+	rm -f $$(@D)/lane_raw.v
 
 $(BUILD)/netlist-$(1)/Vtb_top: $(BUILD)/netlist-$(1)/lane_syn.v $(ECP5) $(ROOT)/sim/tb/tb_top.sv $(ROOT)/sim/tb/tbuf_sim.v \
   $(HARNESS) $(MODEL_HEADERS)
@@ -153,6 +162,7 @@ $(BUILD)/netlist-$(1)/Vtb_top: $(BUILD)/netlist-$(1)/lane_syn.v $(ECP5) $(ROOT)/
 	  $(ECP5) $(ECP5_CELLS)/cells_sim.v $(ROOT)/sim/tb/tbuf_sim.v $$< $(ROOT)/sim/tb/tb_top.sv $(HARNESS) \
 	  > $$(@D)/build.log 2>&1 \
 	  || (tail -n 40 $$(@D)/build.log; exit 1)
+	$(call drop_objects,$$(@D)/obj)
 endef
 $(foreach v,A B,$(eval $(call netlist_rule,$(v))))
 
