@@ -28,4 +28,34 @@ if command -v python3 > /dev/null && ! python3 -c "import tomllib" 2> /dev/null;
   echo "FAIL python3 has no tomllib (3.11 or later is needed)"
   missing=1
 fi
+
+# SPACE
+# A release from an empty build folder needs 8,000 MB, the sum of its four
+# lanes' peaks (runs/release_disk.md). The build folder's file system must
+# have that and a quarter more free, whatever the folder holds already.
+# RELEASE_DISK_NEED_MB can raise the need, never lower it. The top-level
+# benches write build/tb whatever BUILD is, so build/ is checked as well.
+build=${1:-build}
+need=8000
+override=${RELEASE_DISK_NEED_MB:-0}
+if ! [[ $override =~ ^[0-9]+$ ]]; then
+  echo "FAIL RELEASE_DISK_NEED_MB is not a whole number of MB: $override"
+  missing=1
+elif [ "$override" -gt "$need" ]; then
+  need=$override
+fi
+required=$((need + need / 4))
+for folder in $(printf '%s\n' "$build" build | sort -u); do
+  mkdir -p "$folder"
+  free=$(df -Pk "$folder/" | awk 'NR == 2 {print int($4 / 1024)}')
+  if [ -z "$free" ]; then
+    echo "FAIL cannot read the free space of $folder"
+    missing=1
+  elif [ "$free" -lt "$required" ]; then
+    echo "FAIL $free MB free on the file system of $folder, a release needs $need MB and a quarter more ($required MB)"
+    missing=1
+  else
+    echo "space: $free MB free on the file system of $folder, $required MB needed"
+  fi
+done
 exit $missing

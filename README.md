@@ -37,7 +37,7 @@ The tools are yosys (with `read_slang`), nextpnr-ecp5, ecppack with the Trellis 
 make test          # CI: constraints, lint, unit benches, top-level cases of both variants, synthesis, pack, planted faults
 make full          # full-size place and route of both variants on seeds 3, 2, 5 and 6 (static placer, router1), every run placed with the committed shell lock and block RAM sites and its routed shell compared with runs/shell_digest.json (outside CI; 56 min at f0556e6 with synthesis cached, beside CI and `make reproduce`); TIMING_ALLOW_FAIL=1 marks a trial run, PNR_TIMEOUT stops a run after that many seconds
 make full-rate     # the full-length rate cases of both variants in Verilator, frames of 10,240 data cycles, two million cycles each (outside CI, about 35 min five at a time)
-make release       # every sign-off run of a release at once: make full, make full-rate, every top-level case, line coverage, the four-state run, the smoke case on the netlists and make model, each with its log and wall time in build/release (outside CI)
+make release       # every sign-off run of a release at once: make full, make full-rate, every top-level case, line coverage, the four-state run, the smoke case on the netlists and make model, each with its log, wall time and disk peak in build/release (outside CI)
 make shell-lock    # places variant B on seed 3 without a lock and writes its shell as a new lock, to be committed when the shell changes (outside CI)
 make shell-ooc     # every shell unit placed and routed out of context a third above its clocks (outside CI)
 make reproduce     # one seed of one variant placed twice and routed twice, compared file by file (outside CI, about as long as make full)
@@ -46,6 +46,20 @@ make -C tests/top coverage   # line coverage of the top-level cases
 ```
 
 `.ci/run` installs what CI needs and runs `make test`, which ends with a line `N passed, N failed`. Every stage folder under `build/` is named by a digest of its inputs, so a stage reruns only when what it reads changes.
+
+### Disk space of a release
+
+`make release` runs four lanes at once, and each step removes what no later step reads (Verilator object folders once a model is linked, intermediate netlists, and the route inputs, net dumps, placements and text configurations of the place-and-route runs that no report reads). The peaks of the lanes, from an empty build folder, are:
+
+| Lane | Steps, in order | Peak | Peak before the removals |
+|---|---|---|---|
+| place and route | full | 5,625 MB (estimated) | 6,610 MB |
+| rate | rate | 509 MB | 534 MB |
+| checks | cases, coverage, xcheck | 507 MB | 1,465 MB |
+| netlist | netlist, model | 1,347 MB | 2,490 MB |
+| all four | | 7,988 MB | 11,099 MB |
+
+The tool check at the start of `make release` takes the need as 8,000 MB and refuses to start unless the build folder's file system has a quarter more free (10,000 MB). `RELEASE_DISK_NEED_MB` can only raise the need. The full-size runs were not sampled, and their figure comes from the finished runs of release 3.0. Every other figure was sampled with `du` every 20 s in clean clones of e760548 (the RTL of e85fb04) and of the commit with the removals (`runs/release_disk.md`). Each release run now writes every step's sampled peak into its result line and the whole build folder's peak into the summary.
 
 ## Status
 
