@@ -74,6 +74,7 @@ run_step() {
 # with its synthesis. The full-length rate runs share no build folder with
 # it. The other checks run one after another at a lower priority, and the
 # netlist smoke runs beside them because its synthesis has a folder of its own.
+# CI runs last in that lane, on a fresh clone of HEAD with an empty HOME.
 # DROP_OBJECTS=1 removes each Verilator object folder once its model is
 # linked, because no later step reads one (runs/release_disk.md).
 sample_disk "$out/build.disk" "$build/" &
@@ -94,6 +95,7 @@ lanes+=($!)
   run_step netlist "$tb/synth $tb/netlist-A $tb/netlist-B $tb/logs/*-netlist.log" \
     nice -n 10 make -C tests/top netlist JOBS=2 DROP_OBJECTS=1
   run_step model "$build/model" nice -n 10 make model
+  run_step ci "$out/ci-checkout" nice -n 10 scripts/release_ci.sh "$out/ci-checkout"
 ) &
 lanes+=($!)
 wait "${lanes[@]}"

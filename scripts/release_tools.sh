@@ -30,13 +30,13 @@ if command -v python3 > /dev/null && ! python3 -c "import tomllib" 2> /dev/null;
 fi
 
 # SPACE
-# A release from an empty build folder needs 8,000 MB, the sum of its four
+# A release from an empty build folder needs 14,000 MB, the sum of its four
 # lanes' peaks (runs/release_disk.md). The build folder's file system must
 # have that and a quarter more free, whatever the folder holds already.
 # RELEASE_DISK_NEED_MB can raise the need, never lower it. The top-level
 # benches write build/tb whatever BUILD is, so build/ is checked as well.
 build=${1:-build}
-need=8000
+need=14000
 override=${RELEASE_DISK_NEED_MB:-0}
 if ! [[ $override =~ ^[0-9]+$ ]]; then
   echo "FAIL RELEASE_DISK_NEED_MB is not a whole number of MB: $override"

@@ -57,10 +57,10 @@ make -C tests/top coverage   # line coverage of the top-level cases
 | place and route | full | 5,625 MB (estimated) | 6,610 MB |
 | rate | rate | 509 MB | 534 MB |
 | checks | cases, coverage, xcheck | 507 MB | 1,465 MB |
-| netlist | netlist, model | 1,347 MB | 2,490 MB |
-| all four | | 7,988 MB | 11,099 MB |
+| netlist | netlist, model, CI on a fresh clone | 7,000 MB (CI's folder at its end) | 2,490 MB (without CI) |
+| all four | | 13,641 MB | 11,099 MB (without CI) |
 
-The tool check at the start of `make release` takes the need as 8,000 MB and refuses to start unless the build folder's file system has a quarter more free (10,000 MB). `RELEASE_DISK_NEED_MB` can only raise the need. The full-size runs were not sampled, and their figure comes from the finished runs of release 3.0. Every other figure was sampled with `du` every 20 s in clean clones of e760548 (the RTL of e85fb04) and of the commit with the removals (`runs/release_disk.md`). Each release run now writes every step's sampled peak into its result line and the whole build folder's peak into the summary.
+The tool check at the start of `make release` takes the need as 14,000 MB and refuses to start unless the build folder's file system has a quarter more free (17,500 MB). `RELEASE_DISK_NEED_MB` can only raise the need. The full-size runs were not sampled, and their figure comes from the finished runs of release 3.0. The CI step, which `make release` runs last in the netlist lane on a fresh clone of HEAD, is counted with the 6.3 GB that the build folder of a clean-clone CI run of e506c2d held at its end, not sampled. Every other figure was sampled with `du` every 20 s in clean clones of e760548 (the RTL of e85fb04) and of the commit with the removals (`runs/release_disk.md`). Each release run now writes every step's sampled peak into its result line and the whole build folder's peak into the summary.
 
 ## Status
 

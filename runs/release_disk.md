@@ -42,7 +42,7 @@ We read every script that a later step or a release record reads. `routed.json`,
 
 Before the removals each step of the checks chain left its models in place for the next, so the chain's peak was the three steps' sizes added (1,465 MB at the end of xcheck). With them, the chain's peak is the cases step's model build (507 MB), and coverage and xcheck stay below it (306 and 286 MB with what the earlier steps leave). The netlist step leaves 659 MB, which with the models' 3 MB stays under its own peak. The lanes' peaks fall at different times (the model builds of rate and cases in the first minutes, the netlist models at about half an hour, the last routes after about an hour), so their sum is an upper bound.
 
-The tool check (`scripts/release_tools.sh`) takes the need as 8,000 MB and asks for a quarter more as margin, 10,000 MB free on the file system of the build folder and, when `BUILD` points elsewhere, also on that of `build/`, where the top-level benches always write. The margin covers the 20 s sampling, which can miss a short peak, yosys's temporary files in `/tmp`, and growth of the design. The check does not subtract what the build folder already holds. `RELEASE_DISK_NEED_MB` can raise the need and never lower it.
+The tool check (`scripts/release_tools.sh`) takes the need as 14,000 MB and asks for a quarter more as margin, 17,500 MB free on the file system of the build folder and, when `BUILD` points elsewhere, also on that of `build/`, where the top-level benches always write. The margin covers the 20 s sampling, which can miss a short peak, yosys's temporary files in `/tmp`, and growth of the design. The check does not subtract what the build folder already holds. `RELEASE_DISK_NEED_MB` can raise the need and never lower it.
 
 ## The refusal
 
@@ -81,3 +81,7 @@ The runs also checked the steps themselves: cases 46 of 46, coverage 97.9% (3,38
 - Both rate runs were stopped once their models were linked and the first case had started (4 min into the case at e760548, 30 s with the removals). The case log held 196 bytes after 4 minutes. Their cases run in the models that were measured, so nothing larger is expected, but no finished rate log was measured.
 - The cases and coverage steps were not run through their cases with the removals, only their model builds; their logs (0.2 MB) and coverage data (21 MB) are taken from the run at e760548.
 - The netlist figure before the removals is from a run of e85fb04, not e760548; the two differ only in records.
+
+## CI added to the release run
+
+`make release` now also runs `.ci/run` on a fresh clone of HEAD with an empty HOME (`scripts/release_ci.sh`), last in the netlist lane, and removes the clone afterwards. A clean-clone CI run of e506c2d left 6.3 GB in its build folder (du at its end, not sampled). With the 662 MB that the netlist and model steps leave, the netlist lane's peak is taken as 7,000 MB, so the four lanes add up to 13,641 MB and the need was raised to 14,000 MB (17,500 MB free with the margin). The refusals above were seen with the need of 8,000 MB.
