@@ -38,7 +38,7 @@ make test          # CI: constraints, lint, unit benches, top-level cases of bot
 make resets        # the reset-domain rule of the crossing check on both synthesized netlists (in CI after synthesis; fails on the receive calendar status take of release 3.0)
 make full          # full-size place and route of both variants on seeds 3, 2, 5 and 6 (static placer, router1), every run placed with the committed shell lock and block RAM sites and its routed shell compared with runs/shell_digest.json (outside CI; 56 min at f0556e6 with synthesis cached, beside CI and `make reproduce`); TIMING_ALLOW_FAIL=1 marks a trial run, PNR_TIMEOUT stops a run after that many seconds
 make full-rate     # the full-length rate cases of both variants in Verilator, frames of 10,240 data cycles, two million cycles each (outside CI, about 35 min five at a time)
-make release       # every sign-off run of a release at once: make full, make full-rate, every top-level case, line coverage, the four-state run, the smoke case on the netlists and make model, each with its log, wall time and disk peak in build/release (outside CI)
+make release       # every sign-off run of a release at once: make full, make full-rate, every top-level case, line coverage, the four-state run, the smoke case on the netlists, make model and .ci/run on a fresh clone, each with its log, wall time and disk peak in build/release; refuses to start without 17,500 MB free (outside CI)
 make shell-lock    # places variant B on seed 3 without a lock and writes its shell as a new lock, to be committed when the shell changes (outside CI)
 make shell-ooc     # every shell unit placed and routed out of context a third above its clocks (outside CI)
 make reproduce     # one seed of one variant placed twice and routed twice, compared file by file (outside CI, about as long as make full)
@@ -137,3 +137,5 @@ Each item has its reason and the record that shows it.
 14. **Shell 1 stays in the field.** Cards programmed with shell 1 keep the images of release 2.0 (commit 0b56efd, which rebuilds them), because a field update must not change a card's shell; a role change for them is built on that commit's shell 1 lock. They keep its receive centring and PLL reset width. Shell revision 2 goes only into images for cards programmed with it from the start (`doc/specification.rst`, "Shell revisions").
 15. **A planted fault the link bench cannot see.** `ack_after_lock` in `tests/unit/link/mutants.txt` acknowledges link registers only while the transmit PLL is locked; the bench holds that lock high, and in the shell a lost lock resets the lane, so it is taken as equivalent and stays listed (`runs/link_sweep.md`).
 16. **Netlist smoke of release 3.0 run apart from the release run.** The release run of e85fb04 filled the machine's disk, and the netlist model of variant B then failed to build. The smoke case on both netlists passed afterwards, 2 of 2, in a clean clone of e85fb04 with an empty build folder (43 min 27 s), but not inside the run of `make release` (`runs/release-3.0.md`).
+17. **Crossings that are listed but not safe in every case.** The reset-domain rule of the crossing check finds two places in the frozen shell where a reset can cut a transfer: `lane_reset_to_host_side` (a lane reset while the host bridge sends a response can send it with a mixed status or tag) and `host_reset_to_bus_master` (a host reset in the cycle a command is popped can take it in part, and the access is still made on the bus). They are listed with that outcome and wait for another shell revision (`doc/crossings.rst`, `runs/reset_rule.md`). The clock crossings' findings keep their outcomes: `calendar_memory` (a host write to the standby receive calendar in the cycles after the far end switches to it can reach an entry the demapper reads, because the write guard lags the receiver), `receive_link_status` (multi-bit link status fields cross bit by bit, so a read during a change can return a value that never existed) and the receive-link reset LUT of `reset_ctrl` (a glitch can only restart receive). The rule does not see a synchronous reset that synthesis moved into the data logic, nor a stopped clock.
+18. **Resets of the receive calendar registers shown in simulation without delays.** The reset bench of `rx_calendar_regs` (`tests/unit/rx`, 49 reset runs at every 100 ps of eight lane cycles, clocks up to 1% apart) passes on the fixed RTL and fails all 35 runs on release 3.0's, but on release 3.0's RTL only its counts and its hierarchical checks fail; RX_STATUS and the write guard never read a mixed value, because a zero-delay simulation has no mid-cycle skew or metastability (`runs/calendar_resets.md`). The safety of the new handshake under metastability rests on the reasoning in `doc/crossings.rst`, section "Resets of the receive calendar registers". A receive reset shorter than two lane cycles may not be seen on `clk_lane`, and the status then only lags by one snapshot.
