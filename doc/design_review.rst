@@ -153,9 +153,9 @@ Severity is serious when the fault breaks a requirement in normal use, moderate 
      - Moving state of variant B into block RAM adds a DP16KD that the committed block RAM sites do not list. The pre-placement step rejects the netlist, the site generator finds no reference for the new memory, and the floorplan unit test fails.
      - moderate
      - A role change that adds or removes block RAMs takes the role's sites again from a placement of B with the committed shell lock and unbound role block RAMs, gives the new memory its floorplan row and runs A again on the new sites. The shell lock is not taken again.
-     - floorplan unit test (``tests/unit/floorplan``) and the pre-placement step of ``make full``
+     - floorplan unit test (``tests/unit/floorplan``) and the pre-placement step of ``make full``; release 3.1 added and removed no block RAM, so the sites were not taken again
    * - W3
      - The plan called B's block RAM spare "95 of 120", but B already uses 95, so a move of more than 31 blocks would break the block RAM half of the 5% band.
      - minor
      - B may use up to 31 more block RAMs, 126 in all.
-     - the block RAM count in each routed run's report, set against 126 in the release record
+     - the block RAM count in each routed run's report, 95 in B at release 3.1 against 126 (``runs/release-3.1.md``)

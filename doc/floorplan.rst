@@ -317,7 +317,7 @@ Placement pictures
 Resources against the estimate
 ------------------------------
 
-The estimate for variant A is 50,000 LUT4 and 120 block RAMs (:doc:`specification`, section "Resources", and ``ESTIMATES`` in ``scripts/pnr_report.py``). Variant B moves block RAM from templates to per-client state and is held to the same totals within 5%. LUT4 equivalents count a LUT4 as one, a CCU2C as two and a DPR16X4 as four, from yosys's statistics of the stitched netlists of release 3.0 (e85fb04, ``runs/release-3.0.md``), on shell revision 2. The other rows are from the routed seed 3 of that release's ``make full``. Release 2.0's figures are in the README beside them.
+The estimate for variant A is 50,000 LUT4 and 120 block RAMs (:doc:`specification`, section "Resources", and ``ESTIMATES`` in ``scripts/pnr_report.py``). Variant B moves block RAM from templates to per-client state and is held to the same totals within 5%. LUT4 equivalents count a LUT4 as one, a CCU2C as two and a DPR16X4 as four, from yosys's statistics of the stitched netlists of release 3.1 (3bed753, ``runs/release-3.1.md``), on shell revision 2. The other rows are from the routed seed 3 of that release's ``make full``. Release 3.0's figures are in the README beside them.
 
 .. list-table::
    :header-rows: 1
@@ -329,28 +329,28 @@ The estimate for variant A is 50,000 LUT4 and 120 block RAMs (:doc:`specificatio
      - B against A
    * - LUT4 equivalents
      - 50,000
-     - 56,840 (+13.7%)
-     - 52,835 (+5.7%)
-     - -7.0%
+     - 56,760 (+13.5%)
+     - 52,164 (+4.3%)
+     - -8.1%
    * - LUT4 sites after packing
      - 50,000
-     - 62,150 (+24.3%)
-     - 56,265 (+12.5%)
-     - -9.5%
+     - 62,070 (+24.1%)
+     - 55,594 (+11.2%)
+     - -10.4%
    * - flip-flops
      - none
      - 58,328
-     - 55,823
-     - -4.3%
+     - 55,667
+     - -4.6%
    * - DP16KD
      - 120
      - 61 (51%)
      - 95 (79%)
      - +55.7%
 
-The netlists count 37,534 LUT4, 7,697 CCU2C and 978 DPR16X4 in variant A and 38,437, 6,607 and 296 in B. The role is that of release 2.0, and the difference from release 2.0 is the shell, which both variants share: 4,808 LUT4 equivalents (3,636 LUT4, 334 CCU2C and 126 DPR16X4) against 4,206 in shell 1, most of it the per-pair word history, run records and chosen delays of the new training (``rtl/shell/rx_link_train.sv``). The figures of 52,645 and 52,267 LUT4 equivalents quoted in :doc:`specification`, section "Resources", are of 160-stream netlists of aa2afd3.
+The netlists count 37,454 LUT4, 7,697 CCU2C and 978 DPR16X4 in variant A and 37,766, 6,607 and 296 in B. The shell is that of release 3.0, 4,808 LUT4 equivalents (3,636 LUT4, 334 CCU2C and 126 DPR16X4) against 4,206 in shell 1, most of it the per-pair word history, run records and chosen delays of the training of revision 2 (``rtl/shell/rx_link_train.sv``). Its share of the stitched netlists of 828f2be is 4,832 (3,664 LUT4, 332 CCU2C and 126 DPR16X4, ``runs/size_b.md``). Release 3.1 took 671 LUT4 equivalents out of B's role, in the transmit calendar's lookups and the choosers' hold-off counts (``runs/size_b.md``).
 
-Variant B stays within 5% of variant A in flip-flops, but not in LUT4 equivalents, LUT4 sites or block RAM, where it uses 34 more: A's 16 added streams and the pacers' gated status readback (``runs/placement_176.md``) grew A alone. Against the estimate, both variants are below 120 block RAMs, A is 13.7% above 50,000 LUT4 equivalents, and B is 5.7% above, outside its 5% band (at most 52,500). B was 4.4% above in release 2.0 and crossed the band by the shell's growth of about 600. The README lists both among its known issues. Nothing was added or removed to reach these figures.
+Variant B stays within 5% of variant A in flip-flops, but not in LUT4 equivalents, LUT4 sites or block RAM, where it uses 34 more: A's 16 added streams and the pacers' gated status readback (``runs/placement_176.md``) grew A alone. Against the estimate, both variants are below 120 block RAMs, A is 13.5% above 50,000 LUT4 equivalents, which the README lists among its known issues, and B is 4.3% above, within its 5% band (at most 52,500 LUT4 equivalents and 126 block RAMs). Nothing was added or removed to reach these figures.
 
 A true dual-port DP16KD holds 1,024 words of 18 bits per port, and one with a write port and a read port holds 512 words of 36 bits. Each memory takes the fewest DP16KD of that shape that cover its depth and width. The four-bank live-value tables (``rtl/common/lvt_ram.sv`` and ``rx_checkers``) hold one bank per pair of write and read port, so each of their stores counts four times.
 

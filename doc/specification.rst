@@ -469,7 +469,7 @@ The table compares each unit's synthesized size with the estimate for variant A.
 
 The calendar row adds the transmit calendar (1,301 in A and 4,115 in B), the receive calendar (569 and 559) and its register store (346 and 255). The receive row adds the checkers (9,820 and 8,547) and the event merge (897 and 1,135). The units alone add up to about 1,000 LUT4 equivalents more than the role netlist of ``flow/synth_role.sh`` in both variants (49,050 against 48,003 in B), because a unit alone keeps logic behind inputs that ``lane_role`` ties off or leaves narrow, and because it skips the role's small-reset step. The row of a unit is therefore good for comparing units and changes to one unit, and the stitched totals are the figures held against the estimate.
 
-After the release, two changes bring variant B inside its band (``runs/size_b.md``). The transmit calendar's slot lookup and schedule pick their first stage with one-hot words over the calendar and the low index bits (7c8349d), and each chooser's hold-off count has only the bits its levels need (828f2be). At 828f2be the transmit calendar alone counts 3,722 LUT4 equivalents in B and 1,247 in A, and the pacer array 18,528 and 24,416. The stitched netlists count 52,102 LUT4 equivalents (4.2% over the estimate), 55,684 flip-flops and 95 DP16KD in variant B and 56,783, 58,345 and 61 in variant A, with 55,532 and 62,093 LUT sites after packing.
+After the release, two changes bring variant B inside its band (``runs/size_b.md``). The transmit calendar's slot lookup and schedule pick their first stage with one-hot words over the calendar and the low index bits (7c8349d), and each chooser's hold-off count has only the bits its levels need (828f2be). At 828f2be the transmit calendar alone counts 3,722 LUT4 equivalents in B and 1,247 in A, and the pacer array 18,528 and 24,416. The stitched netlists count 52,102 LUT4 equivalents (4.2% over the estimate), 55,684 flip-flops and 95 DP16KD in variant B and 56,783, 58,345 and 61 in variant A, with 55,532 and 62,093 LUT sites after packing. Release 3.1 (3bed753), which adds the receive calendar handshake of :doc:`receive` to these changes, counts 52,164 LUT4 equivalents in B (4.3% over) and 56,760 in A, with 55,594 and 62,070 LUT sites after placement (``runs/release-3.1.md``).
 
 Variant A counts its 176 streams in these rows. Its sixteen further pacers, the extra chooser node of clients 0 to 15 and the wider client state are in the pacer row, which stands 410 over the estimate in A and 5,006 under it in B.
 

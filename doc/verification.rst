@@ -265,6 +265,29 @@ For the error injectors, where :doc:`interface` section "Error injectors" leaves
 Status
 ------
 
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 is commit 3bed753. ``make release`` ran from a clean clone of it with an empty build folder in one run of 103 minutes, CI included, and every step passed (``runs/release-3.1.md``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run at 3bed753
+     - Result
+   * - CI (``.ci/run`` on a fresh clone inside ``make release``)
+     - 680 of 680 in 14 min 20 s, with the reset bench of the receive calendar registers (49 reset runs in ``unit-rx``) and the reset-domain rule (``resets``)
+   * - every case in both variants, RTL (``make -C tests/top all``)
+     - 46 of 46 passed, 3,091 s, the builders' input check active in each
+   * - line coverage of the RTL
+     - 98.0% (3,420 of 3,491 lines), 94.8% with the elaboration-time functions, 2,709 s
+   * - full-length cases (``make -C tests/top full``)
+     - 5 of 5 passed, 2,087 s, worst deviations as in release 3.0
+   * - ``netlist`` (smoke case on the stitched netlists)
+     - 2 of 2, worst deviation 0.975 (A) and 0.976 (B), 3,460 s
+   * - ``xcheck``
+     - 3 of 3 in each variant, 388 s
+
 Release 3.0
 ~~~~~~~~~~~
 
@@ -286,7 +309,7 @@ Release 3.0 is commit e85fb04, on shell revision 2. ``make release`` ran from a 
    * - full-length cases (``make -C tests/top full``)
      - 5 of 5 passed, 2,494 s. Worst deviation in packets: ``rate`` A 0.999 (176 streams) and B 0.998 (160), ``limit_a`` 0.994 (142 streams), ``limit_b`` 0.997 (144), ``imix`` A 0.999 (170). Each ran 2,000,217 to 2,006,471 cycles between ``RUN_START`` and ``RUN_STOP`` in 2,241 to 2,332 s.
    * - ``netlist`` (smoke case on the stitched netlists), rerun
-     - not run. The netlist model of variant B did not build, because its objects had been written while the disk was full, and the step was not repeated. Release 2.0 passed it on shell 1.
+     - not run in the release run. The netlist model of variant B did not build, because its objects had been written while the disk was full. It passed 2 of 2 afterwards in a clean clone of e85fb04 (``runs/release-3.0.md``).
    * - ``xcheck``, rerun
      - 3 of 3 in each variant (``6 passed, 0 failed``), 317 s
 

@@ -64,68 +64,52 @@ The tool check at the start of `make release` takes the need as 14,000 MB and re
 
 ## Status
 
-Release 3.0 is commit e85fb04, on shell revision 2: the receive training sweeps every pair's delay over its whole range and centres on the longest run, the PLL reset covers 1 ms at the fastest sequencer clock, and the shell has SHELL_REVISION and LINK_RUN_MIN. Both variants are closed on the new shell lock. Cards programmed with shell 1 keep the images of release 2.0 (commit 0b56efd), which that commit rebuilds (known issue 14). The figures below come from runs of e85fb04 from a clean clone with an empty build folder (`runs/release-3.0.md`) unless the row names another commit. The `make release` run of e85fb04 filled the machine's disk: its rate and model steps completed, and the other steps were run again in the same clone once space was freed (`runs/release-3.0.md`).
+Release 3.1 is commit 3bed753, on shell revision 2. It changes only the role: the receive calendar status and its event counts are whole under any timing of either reset, the crossing check has a reset-domain rule, variant B is back within 5% of the LUT estimate, the builders' input is checked in simulation, and `make release` measures its disk use, refuses to start without room and runs CI itself. The shell's RTL, lock and digests are those of release 3.0 (e85fb04). Cards programmed with shell 1 keep the images of release 2.0 (commit 0b56efd, known issue 14). The figures below come from the one `make release` run of 3bed753 from a clean clone with an empty build folder (`runs/release-3.1.md`) unless the row names another commit.
 
-| Requirement | State at e85fb04 | Evidence |
+| Requirement | State at 3bed753 | Evidence |
 |---|---|---|
-| CI from a clean checkout | 621 of 621 in 14 min 11 s beside `make release` | `runs/ci.md` |
+| CI from a clean checkout | 680 of 680 in 14 min 20 s, run by `make release` on a fresh clone of HEAD | `runs/release-3.1.md` |
 | One source, two variants, full width | both variants lint clean, simulate, synthesize and pack | CI |
-| Receive centring over the whole delay range | the link unit bench's phase sweep passes every pair and phase in eleven configurations (assumed eye 0.93 ns and 1.5 ns, 25 and 20 ps steps, rise and fall edges two steps apart, duty-cycle error, clean links, one crossing in range); worst margin to the model's eye 432 ps at 25 ps and 422 ps at 20 ps against 410 ps; release 2.0's training fails 15 of 16 phases of the assumed eye at 25 ps; stuck pairs restart without end and transmit carries on | `runs/link_sweep.md`, `doc/link.rst` |
-| Retrain with no host action, top level | sync loss, a CRC run, forwarded clock loss and receive PLL lock loss in mid-traffic and in mid-sweep, in both variants, each back to data with the outage's losses counted; SHELL_REVISION 2, a RESET_CONTROL read a unit error, LINK_RUN_MIN and every pair's delay against the bench's eye | `tests/cases/retrain_traffic.case`, `retrain_sweep.case`, `registers.case`, `doc/verification.rst` |
-| PLL reset width | 1.0003 ms at 32.79 MHz, 1.6930 ms at 19.375 MHz, 2.8647 ms at 11.45 MHz, measured at the build's 32,800 cycles; a build with release 2.0's 32,768 fails | `tests/unit/clocking`, `doc/clocks.rst` |
-| Shell out of context, a third above its clocks | 18 of 18 clocks on seeds 1 to 3, `rx_link` 146.9 to 151.9 MHz against 104.17 MHz, smallest margin `host_bridge` on `usb_clk` 103.4 MHz against 80 | `runs/shell_ooc.md` |
-| Top-level bench against the reference model | every case in both variants, 46 of 46 (24 cases, `imix` in A only), with `retrain_traffic`, `retrain_sweep` and the changed `registers` | `runs/release-3.0.md` |
-| Full-length rate runs in Verilator | `rate` A (176 streams) and B, `limit_a`, `limit_b`, `imix` A, 2,000,217 to 2,006,471 cycles each, 5 of 5 pass; worst deviation 0.999 (`rate` A), 0.998 (`rate` B), 0.994 (`limit_a`), 0.997 (`limit_b`), 0.999 packets (`imix`); 2,241 to 2,332 s each | `runs/release-3.0.md` |
-| Line coverage of the RTL by the testbench | 97.9% (3,389 of 3,460 lines; 94.8% with the elaboration-time functions) | `runs/release-3.0.md` |
-| Smoke case on the synthesized netlist | 2 of 2 (A and B) from a clean clone of e85fb04 with an empty build folder, run after the release run, whose netlist model of B had failed to build on the full disk (known issue 16) | `runs/release-3.0.md` |
-| Four-state run | 3 of 3 in each variant, no unknown control output after reset | `runs/release-3.0.md` |
-| Protocol models | 5 of 5, rumur installed by `make release` itself | `runs/release-3.0.md` |
-| Planted faults | 8 of 8 active rows caught in CI, two of them (M09, M10) drawn in the new centring; the link bench's own faults 43 of 44 caught, the miss taken as equivalent (known issue 15) | `runs/ci.md`, `runs/link_sweep.md` |
-| Full-size place and route, timing, hold | `make full`: A and B on seeds 3, 2, 5 and 6, clocks at their fastest, no `--timing-allow-fail`, 8 of 8 met every clock and hold; seed 3 `clk_lane` 90.44 (A) and 106.35 MHz (B), `clk_rx` 112.18 and 107.37, `usb_clk` 106.17 and 102.27, `clk_seq` 186.85 and 188.04; over all eight `clk_lane` 90.44 to 106.35 MHz; worst hold +0.202 ns; every routed shell equal to the new digests (7 of 7 with B seed 3); every figure equal to the first run of the new shell at f0556e6 | `runs/release-3.0.md` |
-| Reproducible placement and route | `make reproduce` at f0556e6: B seed 3 placed twice to the same BELs and routed twice to identical files | `runs/shell_revision2.md` |
-| Shell lock of revision 2 | made by `make shell-lock` from B seed 3 unlocked (9,699 cells); shell 1's lock and digests stay with release 2.0 (`runs/shell_digest_revision1.json`) | `runs/shell_revision2.md`, `doc/floorplan.rst` |
-| Clock crossings | listed in `flow/crossings.toml`, every one synchronized and within its bound in the routed delays of both variants (`RESULT: PASS`) | `doc/crossings.rst`, `runs/release-3.0.md` |
-| Pin and bank plan, clock and reset plan, floorplan | pins, clocks and I/O standards unchanged; the PLL reset width changed; role block RAMs on sites taken again from the new reference placement | `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst` |
-| Interface timing budgets | taken again from the eight routes of f0556e6: transmit skew 0.244 ns of margin to the assumed 0.914 ns window, receive 0.165 ns over the drift at 25 ps and 0.12 ns at 20 ps (assumed), USB 0.67 and 0.68 ns, PPS 974 ns | `runs/io_budgets.md`, `doc/link.rst`, `doc/host.rst`, `doc/clocks.rst` |
-| Size against the estimates and release 2.0 | see Resources below | `doc/floorplan.rst` |
+| Receive status and counts under resets | the status handshake and event toggles are cleared only by the lane reset, the hold loads one cycle and offers the next, never in a receive reset; the reset bench drives both resets at every 100 ps of eight lane cycles with clocks up to 1% apart, 49 of 49 pass, and it fails 35 of 35 on release 3.0's file (known issue 18) | `tests/unit/rx`, `runs/calendar_resets.md`, `doc/crossings.rst` |
+| Reset-domain rule of the crossing check | flags the six groups of `rx_calendar_regs` on release 3.0's netlists; at 3bed753 916 of 916 flop pairs listed in both routed variants, `RESULT: PASS`; two listed shell hits are not safe in every case (known issue 17) | `runs/reset_rule.md`, `doc/crossings.rst` |
+| Receive centring over the whole delay range | unchanged since release 3.0: the link bench's phase sweep passes every pair and phase in eleven configurations, worst margin 422 ps at 20 ps | `runs/link_sweep.md`, `doc/link.rst` |
+| Top-level bench against the reference model | every case in both variants, 46 of 46, with the builders' input check active in each | `runs/release-3.1.md`, `runs/take_guard.md` |
+| Full-length rate runs in Verilator | `rate` A (176 streams) and B, `limit_a`, `limit_b`, `imix` A, 5 of 5 pass; worst deviation 0.999 (`rate` A), 0.998 (`rate` B), 0.994 (`limit_a`), 0.997 (`limit_b`), 0.999 packets (`imix`) | `runs/release-3.1.md` |
+| Line coverage of the RTL by the testbench | 98.0% (3,420 of 3,491 lines; 94.8% with the elaboration-time functions) | `runs/release-3.1.md` |
+| Smoke case on the synthesized netlist | 2 of 2 (A and B) in the release run; release 3.0's netlists passed 2 of 2 afterwards in a clean clone of e85fb04 (known issue 16) | `runs/release-3.1.md`, `runs/release-3.0.md` |
+| Four-state run | 3 of 3 in each variant, no unknown control output after reset | `runs/release-3.1.md` |
+| Protocol models | 5 of 5 | `runs/release-3.1.md` |
+| Planted faults | 8 of 8 active rows caught in CI; the reset rule's four and the receive calendar bench's six planted faults caught; the builders' input check stops a planted take in both variants | `runs/reset_rule.md`, `runs/calendar_resets.md`, `runs/take_guard.md` |
+| Full-size place and route, timing, hold | `make full`: A and B on seeds 3, 2, 5 and 6, clocks at their fastest, no `--timing-allow-fail`, 8 of 8 met every clock and hold; seed 3 `clk_lane` 93.43 (A) and 103.34 MHz (B), `clk_rx` 105.10 and 110.30, `usb_clk` 106.10 and 102.27, `clk_seq` 195.31 and 179.31; over all eight `clk_lane` 90.52 to 104.83 MHz and `clk_rx` 78.72 (A seed 2) to 111.53 MHz; worst hold +0.202 ns; every placement's shell equal to the lock and every routed shell equal to the digests of revision 2; ecppack packs every run | `runs/release-3.1.md` |
+| Disk space of `make release` | build folder peak 12,157 MB against a need of 14,000 MB; the tool check refuses to start below 17,500 MB free, seen to refuse on a 2 GB tmpfs and with a raised need | `runs/release_disk.md`, `runs/release-3.1.md` |
+| Shell lock of revision 2 | unchanged, made by `make shell-lock` from B seed 3 unlocked (9,699 cells) | `runs/shell_revision2.md`, `doc/floorplan.rst` |
+| Clock crossings | listed in `flow/crossings.toml` and within their bounds in the routed delays of both variants (`RESULT: PASS`); the findings `calendar_memory`, `receive_link_status` and the receive-link reset LUT keep the outcomes given in `doc/crossings.rst`, section "Findings" (known issue 17) | `doc/crossings.rst`, `runs/release-3.1.md` |
+| Pin and bank plan, clock and reset plan, floorplan | pins, clocks, I/O standards, lock and block RAM sites unchanged | `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst` |
+| Interface timing budgets | unchanged since the routes of f0556e6; the receive control line now leaves out the grounded DIRECTION pin (worst LOADN 3.716 ns on A seed 3 of release 3.0) | `runs/io_budgets.md` |
+| Size against the estimates and release 3.0 | B within 5%, A 13.5% over; see Resources below | `doc/specification.rst`, `runs/size_b.md` |
 
 ## Resources
 
-Netlists of release 3.0 on shell revision 2 (sha256 90ff48c2... for A and f2bd6c56... for B) against release 2.0 (0b56efd, shell 1). LUT4 equivalents count a LUT4 as one, a CCU2C as two and a DPR16X4 as four. The other rows are from the routed seed 3. The derivation per unit is in `doc/floorplan.rst`, section "Resources against the estimate"; its unit table is still that of release 2.0.
+Netlists of release 3.1 (sha256 d7a963407f9dc27d... for A and 9080c073eb586ce4... for B) against release 3.0 (e85fb04). LUT4 equivalents count a LUT4 as one, a CCU2C as two and a DPR16X4 as four. The other rows are from the routed seed 3. The rows per unit are in `doc/specification.rst`, section "Resources", and the attempts that brought B down in `runs/size_b.md`.
 
-| Resource | Estimate | A, 3.0 | A, 2.0 | B, 3.0 | B, 2.0 | B against A, 3.0 |
+| Resource | Estimate | A, 3.1 | A, 3.0 | B, 3.1 | B, 3.0 | B against A, 3.1 |
 |---|---|---|---|---|---|---|
-| LUT4 equivalents | 50,000 | 56,840 (+13.7%) | 56,214 (+12.4%) | 52,835 (+5.7%) | 52,209 (+4.4%) | -7.0% |
-| LUT4 sites after packing | 50,000 | 62,150 (+24.3%) | 61,456 (+22.9%) | 56,265 (+12.5%) | 55,571 (+11.1%) | -9.5% |
-| flip-flops | none | 58,328 | 58,055 | 55,823 | 55,550 | -4.3% |
+| LUT4 equivalents | 50,000 | 56,760 (+13.5%) | 56,840 (+13.7%) | 52,164 (+4.3%) | 52,835 (+5.7%) | -8.1% |
+| LUT4 sites after packing | 50,000 | 62,070 (+24.1%) | 62,150 (+24.3%) | 55,594 (+11.2%) | 56,265 (+12.5%) | -10.4% |
+| flip-flops | none | 58,328 | 58,328 | 55,667 | 55,823 | -4.6% |
 | DP16KD | 120 | 61 | 61 | 95 | 95 | +55.7% |
 
-A's netlist has 37,534 LUT4, 7,697 CCU2C and 978 DPR16X4, B's 38,437, 6,607 and 296. The role is unchanged since release 2.0. The whole difference is the shell, which both variants share: 4,808 LUT4 equivalents against 4,206 in shell 1 (3,636 LUT4, 334 CCU2C and 126 DPR16X4 against 3,196, 361 and 72), almost all of it the new training's per-pair word history, stored words, run records and chosen delays (`rtl/shell/rx_link_train.sv`). The run records and the chosen delays were moved into one LUT RAM and set one pair a cycle, which took `rx_link` out of context from 3,744 to 2,332 logic cells before the release. With the shell's growth B is 5.7% over the estimate, outside the 5% that the requirements give it (known issue 4).
-
-Block RAM per unit:
-
-| Unit | Estimate | A | B | Memories |
-|---|---|---|---|---|
-| link shell | 4 | 0 | 0 | none |
-| host units | 4 | 1 | 1 | bridge word store, 256 x 32 |
-| calendar engine | 8 | 0 | 2 | receive calendars: 32 deep in LUT RAM (A), 128 deep in one DP16KD each (B) |
-| pacers | 0 | 2 | 2 | rate copy, 256 x 64 |
-| builders | 40 | 40 | 40 | A: settings 24 (2,992 words), signatures 12, sequences 4 (176 words). B: settings 16, signatures 12, sequences 4, loop state 4, CRC 4 |
-| injectors | 4 | 0 | 0 | none |
-| checkers | 36 | 0 | 32 | LUT RAM in A; in B four banks of four 80 x 69 slices, two 512 x 36 each |
-| statistics | 24 | 18 | 18 | 512 rows of 615 bits in six slices of 108, three 512 x 36 each |
-
-B uses A's 61 plus the checkers' 32 and the two receive calendar memories. Both stay below 120 because A keeps the checkers' state in LUT RAM, and the calendars, injectors, link shell and host units use 1 (A) and 3 (B) of the 20 estimated for them. Against the estimate, B is 5.7% and A 13.7% over 50,000 LUT4 equivalents (known issue 4). B is within 5% of A in flip-flops, but not in LUT4 equivalents or LUT sites, because A grew by a tenth of its streams. Nothing was padded or cut.
+A's netlist has 37,454 LUT4, 7,697 CCU2C and 978 DPR16X4, B's 37,766, 6,607 and 296. The shell is that of release 3.0. B came down by 671 LUT4 equivalents with every function, register and rate unchanged: the transmit calendar's slot lookup and schedule now pick calendar and slot with one-hot words decoded once for all groups (B's calendar unit alone 4,115 to 3,722), and each chooser's hold-off count has only the bits its levels need (B's pacer array alone 18,994 to 18,528). Both changes keep their flops and stages and were proved equal to release 3.0's units with yosys. No block RAM was added or removed. B is now 4.3% over the estimate, within the 5% the requirements give it (at most 52,500 LUT4 equivalents and 126 block RAMs). A stays 13.5% over (known issue 4). Nothing was padded or cut.
 
 ## Known issues
 
 Each item has its reason and the record that shows it.
 
-1. **Full-size routing needs router1.** router2 routed only unlocked placements and left every locked placement at 297 overused wires or more after up to five hours (`runs/fixed_lock.md`, `runs/make_full_reference_b.md`). router1 routed every locked placement it was given. The worst `clk_lane` margin of release 2.0 is 13.6% (A seed 2, 88.79 MHz). The builders' state compare, the worst `clk_lane` path of a trial route of release 1.0 (11.97 ns, 8 LUT levels), still waits for a second read address in the state memory.
+1. **Full-size routing needs router1.** router2 routed only unlocked placements and left every locked placement at 297 overused wires or more after up to five hours (`runs/fixed_lock.md`, `runs/make_full_reference_b.md`). router1 routed every locked placement it was given. The worst `clk_lane` margin of release 3.1 is 15.9% (A seed 6, 90.52 MHz), and A seed 2 met `clk_rx` by only 0.7% (78.72 MHz, a 12.70 ns route in the receive checkers, 10.94 ns of it wire). The builders' state compare, the worst `clk_lane` path of a trial route of release 1.0 (11.97 ns, 8 LUT levels), still waits for a second read address in the state memory.
 2. **Routes are reproducible only on the same tools and machine, and release 1.0's are not at all.** nextpnr-ecp5 0.11.1 reads heap memory it never wrote while routing, so router1's route followed the caller's environment, file names and pre-route hooks; B seed 3 of release 1.0 routed at 95.98 and 98.31 MHz from one route input. `flow/pnr.sh` now routes in a fixed process (`env -i`, relative names in the run folder), and A seed 3 of release 2.0 routed twice from one placement to identical files (`runs/route_determinism.md`, `runs/release-2.0.md`). Another build of nextpnr, glibc or Python may still route differently, and the placement step still runs in the caller's environment. For shell revision 2, `make reproduce` placed B seed 3 twice from one netlist to the same BELs and routed the first placement twice to identical files, equal to the same run of `make full` (`runs/shell_revision2.md`); A was not tried. Every locked placement gives `clk_lane` at or below 79.11 MHz after placement, yet every route met it with 13% or more, so the placed estimate does not predict the route.
 3. **Lock and floorplan.** Every run of both variants is placed with the one committed lock of shell revision 2, the shell of variant B placed on seed 3 without a lock by `make shell-lock` (RTL of f4f0e1b, `runs/shell_revision2.md`). Every role block RAM is bound to a fixed site (`flow/bram_sites.json`), taken from that reference placement, because the static placer otherwise left nine of A's block RAMs overlapped at exactly its legalisation threshold (`runs/placement_176.md`). A's sites are therefore B's, not A's own choice, except for its own block RAMs, which took the nearest free site of their row. Seeds 1 and 4, on which A did not converge before the sites were fixed, have not been tried again, so `make full` still runs seeds 3, 2, 5 and 6 (`doc/floorplan.rst`).
-4. **LUT4 above the estimate.** Variant A counts 56,840 LUT4 equivalents, 13.7% over 50,000, and B 52,835, 5.7% over and so outside the 5% band the requirements give B; after packing they take 62,150 and 56,265 LUT sites. A grew by its 16 streams and by the pacers' status readback in release 2.0, which had to leave the flip-flops to make A placeable (`runs/placement_176.md`), and both grew by about 600 LUT4 equivalents in shell revision 2, whose centring keeps a word history and a run record per pair. B is 7.0% below A in LUT4 equivalents. After the release, commits 7c8349d and 828f2be bring B to 52,102 LUT4 equivalents (4.2% over, inside its band) and 55,532 LUT sites, and A to 56,783 and 62,093, with every function and rate unchanged (`runs/size_b.md`). A remains over. The timing work of release 1.0 added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
-5. **CI time.** Clean clones passed in 13 min 29 s (0b56efd, 529 checks, beside `make release`), 14 min 11 s (e85fb04, 621 checks, beside `make release`) and up to 23 min 15 s (be21468, beside twelve place-and-route runs); the time depends on the machine's load (`runs/ci.md`). The two retrain cases are the longest top-level cases (about 330 s each under load), and the top-level steps took 839 and 803 s at e85fb04. The three ninth-stream cases take 85 to 230 s each and run only in `make -C tests/top all`, not in CI; CI's cases of A carry all 176 streams and check BUILD.
+4. **LUT4 above the estimate in variant A.** Variant A counts 56,760 LUT4 equivalents at release 3.1, 13.5% over 50,000, and takes 62,070 LUT sites after packing. A grew by its 16 streams and by the pacers' status readback in release 2.0, which had to leave the flip-flops to make A placeable (`runs/placement_176.md`), and by about 600 LUT4 equivalents in shell revision 2, whose centring keeps a word history and a run record per pair. The requirements hold only B to the 5% band, and B counts 52,164 (4.3% over) after the two reductions of release 3.1 (`runs/size_b.md`), which changed A by -80. The timing work of release 1.0 added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
+5. **CI time.** Clean clones passed in 13 min 29 s (0b56efd, 529 checks, beside `make release`), 14 min 11 s (e85fb04, 621 checks, beside `make release`), 14 min 30 s (e506c2d, 676 checks, beside a `make full`), 14 min 20 s (3bed753, 680 checks, inside `make release`) and up to 23 min 15 s (be21468, beside twelve place-and-route runs); the time depends on the machine's load (`runs/ci.md`). The two retrain cases are the longest top-level cases (about 330 s each under load), and the top-level steps took 839 and 803 s at e85fb04. The three ninth-stream cases take 85 to 230 s each and run only in `make -C tests/top all`, not in CI; CI's cases of A carry all 176 streams and check BUILD.
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69 `opt_clean` on its thread pool sometimes removes the write ports of live memories, crashes or hangs (`runs/netlist_threads.md`, `tests/cases/opt_clean_threads/repeat.sh`). The synthesis flow, the netlist and four-state builds and every CI step run yosys on one thread, and synthesis stops when a memory is removed as never written. The out-of-context scripts still use the pool when run by hand.
 7. **Not run or not caught.** An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. Likewise a pacer `STATUS` or `GLOBAL_STATUS` write in the cycle of its event, whose set-over-clear outcome is checked in the pacer unit bench only (`set_wins`, which fails on the RTL of release 1.0). The full-length cases were not run on the synthesized netlist, and the instantaneous bound is not checked in clients of mixed lengths, where it cannot hold. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The four-state run's planted fault was not run again at the release.
 8. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, and the SDF has no delay for the I/O buffers, PLLs, edge-clock bridge or dividers (`scripts/io_timing.py`). The transmit pair-to-pair skew budget (0.67 ns against 0.914 ns) therefore rests on data sheet figures marked as assumed, and the line device's deskew window, which the specification does not give, is taken as 0.5 UI (`doc/link.rst`).
