@@ -576,7 +576,7 @@ Findings
 The following crossings are listed and pass the check, but their logic is not safe in every case.
 
 - ``calendar_status_snapshot`` was unsafe up to release 3.0. A receive reset cleared the hold register and, through the lane copy of the reset, the lane side's request synchronizer and acknowledge, so it could cut a take in mid-cycle and leave phase, index and calendar in use mixed for the whole outage (index 31 going to 32 could read 63). The handshake is now cleared only by the lane reset, and section "Resets of the receive calendar registers" below gives the reasoning. The overhead CRC error and lock loss counts had the same fault and are fixed the same way.
-- ``calendar_memory`` (``rtl/role/rx_calendar_regs.sv``, the calendar memories). The write guard uses the lane copy of the calendar in use, which lags the receive side by the status handshake, about five to eight lane cycles. A host write to the standby calendar in the cycles after the far end switches to it can reach an entry that the demapper is reading.
+- ``calendar_memory`` (``rtl/role/rx_calendar_regs.sv``, the calendar memories). The write guard uses the lane copy of the calendar in use, which lags the receive side by the status handshake, up to about a dozen lane cycles. A host write to the standby calendar in the cycles after the far end switches to it can reach an entry that the demapper is reading.
 - ``receive_link_status`` (``rtl/shell/link_status.sv``, lines 55 to 60). The state, status byte, pair status and shortest run fields cross bit by bit. A read while one of them changes can return a value that never existed, such as state 7 between states 3 and 4. The cause is safe, since it is taken two cycles after the retrain pulse. The other fields need a note in :doc:`interface` or a handshake like the one of the receive calendar. The note for PAIR_STATUS and LINK_RUN_MIN is in :doc:`interface`, section "Where requests meet".
 - ``receive_link_reset_hold`` and ``receive_link_reset_lock`` (``rtl/shell/reset_ctrl.sv``, line 72). One LUT combines signals of ``clk_rx``, ``clk_lane`` and the PLL lock into an asynchronous reset. A glitch can only assert the reset and restart receive, so we accept it.
 
