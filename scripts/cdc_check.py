@@ -9,7 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from cdc_reset import ResetListError, ResetRule, ResetView, load_resets  # noqa: E402
+from cdc_reset import ResetListError, ResetRule, ResetView, list_entries, load_resets  # noqa: E402
 from cdc_rtl import SourceMap  # noqa: E402
 from hold_check import DEFAULT_DATABASE, CheckError, Clocks, Graph, Netlist, propagate  # noqa: E402
 from hold_sdf import SdfError, read_sdf  # noqa: E402
@@ -81,17 +81,8 @@ def load_list(path, build):
             raise ListError(f"{path}: clock {name}: {error}")
     if not clocks:
         raise ListError(f"{path}: no clocks")
-    entries = []
-    names = set()
-    for number, item in enumerate(raw.get("crossing", []), start=1):
-        entry = Entry(item, clocks, f"{path} crossing {number}")
-        if entry.name in names:
-            raise ListError(f"{path}: crossing {entry.name} is listed twice")
-        names.add(entry.name)
-        if not entry.builds:
-            raise ListError(f"{path}: crossing {entry.name} names no build")
-        if build in entry.builds:
-            entries.append(entry)
+    entries = list_entries(raw.get("crossing", []), lambda item, where: Entry(item, clocks, where),
+                           "crossing", path, build, set(), ListError)
     try:
         domains, resets = load_resets(raw, clocks, build, path)
     except ResetListError as error:

@@ -75,28 +75,27 @@ class ResetCrossing:
         self.captured = set()
 
 
+def list_entries(items, make, kind, path, build, names, error):
+    """The entries of one table of the crossing list that apply to the build."""
+    kept = []
+    for number, item in enumerate(items, start=1):
+        entry = make(item, f"{path} {kind} {number}")
+        if entry.name in names:
+            raise error(f"{path}: {kind} {entry.name} is listed twice")
+        names.add(entry.name)
+        if not entry.builds:
+            raise error(f"{path}: {kind} {entry.name} names no build")
+        if build in entry.builds:
+            kept.append(entry)
+    return kept
+
+
 def load_resets(raw, clocks, build, path):
-    domains = []
-    crossings = []
     names = set()
-    for number, item in enumerate(raw.get("domain_reset", []), start=1):
-        entry = DomainReset(item, clocks, f"{path} domain reset {number}")
-        if entry.name in names:
-            raise ResetListError(f"{path}: {entry.name} is listed twice")
-        names.add(entry.name)
-        if not entry.builds:
-            raise ResetListError(f"{path}: domain reset {entry.name} names no build")
-        if build in entry.builds:
-            domains.append(entry)
-    for number, item in enumerate(raw.get("reset_crossing", []), start=1):
-        entry = ResetCrossing(item, f"{path} reset crossing {number}")
-        if entry.name in names:
-            raise ResetListError(f"{path}: {entry.name} is listed twice")
-        names.add(entry.name)
-        if not entry.builds:
-            raise ResetListError(f"{path}: reset crossing {entry.name} names no build")
-        if build in entry.builds:
-            crossings.append(entry)
+    domains = list_entries(raw.get("domain_reset", []), lambda item, where: DomainReset(item, clocks, where),
+                           "domain reset", path, build, names, ResetListError)
+    crossings = list_entries(raw.get("reset_crossing", []), ResetCrossing, "reset crossing", path, build,
+                             names, ResetListError)
     return domains, crossings
 
 

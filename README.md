@@ -64,7 +64,7 @@ The tool check at the start of `make release` takes the need as 14,000 MB and re
 
 ## Status
 
-Release 3.1 is commit 3bed753, on shell revision 2. It changes only the role: the receive calendar status and its event counts are whole under any timing of either reset, the crossing check has a reset-domain rule, variant B is back within 5% of the LUT estimate, the builders' input is checked in simulation, and `make release` measures its disk use, refuses to start without room and runs CI itself. The shell's RTL, lock and digests are those of release 3.0 (e85fb04). Cards programmed with shell 1 keep the images of release 2.0 (commit 0b56efd, known issue 14). The figures below come from the one `make release` run of 3bed753 from a clean clone with an empty build folder (`runs/release-3.1.md`) unless the row names another commit.
+Release 3.1 is commit 3bed753, on shell revision 2. It changes only the role: the receive calendar status and its event counts are whole under any timing of either reset, the crossing check has a reset-domain rule, variant B is back within 5% of the LUT estimate, the builders' input is checked in simulation, and `make release` measures its disk use, refuses to start without room and runs CI itself. The shell's RTL, lock and digests are those of release 3.0 (e85fb04). Cards programmed with shell 1 keep the images of release 2.0 (commit 0b56efd, known issue 14). The figures below come from the one `make release` run of 3bed753 from a clean clone with an empty build folder (`runs/release-3.1.md`) unless the row names another commit. The commits after 3bed753 add the release's records and documents and let the clock and reset-domain checks share the code that loads the crossing list, which gave the same results on the routed seed 3 of both variants of the release run.
 
 | Requirement | State at 3bed753 | Evidence |
 |---|---|---|
