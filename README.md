@@ -114,7 +114,7 @@ Each item has its reason and the record that shows it.
 7. **Not run or not caught.** An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. Likewise a pacer `STATUS` or `GLOBAL_STATUS` write in the cycle of its event, whose set-over-clear outcome is checked in the pacer unit bench only (`set_wins`, which fails on the RTL of release 1.0). The full-length cases were not run on the synthesized netlist, and the instantaneous bound is not checked in clients of mixed lengths, where it cannot hold. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The four-state run's planted fault was not run again at the release.
 8. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, and the SDF has no delay for the I/O buffers, PLLs, edge-clock bridge or dividers (`scripts/io_timing.py`). The transmit pair-to-pair skew budget (0.67 ns against 0.914 ns) therefore rests on data sheet figures marked as assumed, and the line device's deskew window, which the specification does not give, is taken as 0.5 UI (`doc/link.rst`).
 9. **Unreachable map entries are guarded in simulation only.** In variant A, `stream_number_of` in `rtl/lane_pkg.sv` maps index 8 of clients 16 to 19 onto streams 160 to 163, and indices 9 to 15 like 8, and in variant B it reads only bit 0 of the index. No chooser offers such an index, and the pacers refuse and flag a take of one (`membership` in `tests/unit/pacer`). `tx_builders` stops a simulation on any offer of an index at or past its client's stream count (`doc/transmit.rst`). Every top-level case and the transmit unit bench carry the check, and `make -C tests/top plant-take` shows it stopping the smoke case in both variants (`runs/take_guard.md`). The check is not synthesized, so the built lane has no guard of its own at the builders.
-10. **Release tools.** `make release` now installs what `.ci/run` installs and rumur, and checks every tool of every step before a run starts (`scripts/release_tools.sh`); on a PATH without rumur it stopped at once with `FAIL missing tool: rumur`. The check was seen to fail only on a PATH with rumur removed, not with another tool missing.
+10. **Release tools.** `make release` now installs what `.ci/run` installs and rumur, and checks every tool of every step before a run starts (`scripts/release_tools.sh`); on a PATH without rumur it stopped at once with `FAIL missing tool: rumur`. The check was seen to fail only on a PATH with rumur removed, not with another tool missing. It also refuses to start a release with less than 17,500 MB free on the build folder's file system, seen on a 2 GB tmpfs and with a raised `RELEASE_DISK_NEED_MB` (`runs/release_disk.md`). The need rests on the sampled peaks of each step except `make full` and CI, which were taken from finished folders; the release run of 3bed753 then sampled 5,472 MB for `make full`, 6,245 MB for CI and 12,157 MB for the whole build folder.
 11. **Receive centring rests on assumed figures.** Shell revision 2 sweeps every pair over its whole delay range and centres on the longest run of good positions (`doc/link.rst`, "Training"). The phase sweep of the link unit bench passes every pair and phase in eleven configurations, at least 422 ps from the model's eye edges at 20 ps and 432 ps at 25 ps, and the same sweep fails 15 of 16 phases on release 2.0's training (`runs/link_sweep.md`). The eye of 0.93 ns, the drift of 0.25 ns, the 25 ps step and the 15 ps shortest step that the method tolerates are assumed until the line device and FPGA data sheets are read. The sweep does not model clock drift, jitter with a distribution, or the DELAYF and IDDR71B models, and at the top level LINK_RUN_MIN is predictable only to within one position, because a run's first position can match a random word by chance. Cards on shell 1 keep release 2.0 and its centring (known issue 14).
 12. **PLL reset width rests on assumed figures.** `PLL_RESET_CYCLES` is 32,800 in shell revision 2, so the reset lasts 1.0003 ms at the assumed fastest sequencer clock of 32.79 MHz and 2.8647 ms at the assumed slowest of 11.45 MHz, measured in `tests/unit/clocking`. The 1 ms minimum and both oscillator limits are assumed until the data sheet is read (`doc/clocks.rst`).
 13. **Left as they are.** Five role units each register the register request once more; their stages differ in reset, load enable and data width, so one shared module would need three parameters for a four-line stage, and they stay. `scripts/release_runs.sh` repeats the count parsing of CI's step runner.
