@@ -362,4 +362,4 @@ A clean clone of e85fb04, the release candidate of 3.0, passed 621 of 621 in 14 
 
 ## Release 3.1
 
-A clean clone of e506c2d passed 676 of 676 in 14 min 30 s, beside a `make full`. It adds the reset bench of the receive calendar registers to `unit-rx` (77 checks), the reset-domain rule as the step `resets` after synthesis, and the rule's probes in `unit-cdc` (19). `make release` of 3bed753 ran `.ci/run` itself on a fresh clone of HEAD with an empty HOME, last in its netlist lane, and it passed 680 of 680 in 14 min 20 s (the four new checks are those of `tests/unit/io`). All eight active rows of the planted-fault table were caught in both runs.
+A clean clone of e506c2d passed 676 of 676 in 14 min 30 s, beside a `make full`. It adds the reset bench of the receive calendar registers to `unit-rx` (77 checks), the reset-domain rule as the step `resets` after synthesis, and the rule's probes in `unit-cdc` (19). `make release` of 3bed753 ran `.ci/run` itself on a fresh clone of HEAD with an empty HOME, last in its netlist lane, and it passed 680 of 680 in 14 min 20 s (the four new checks are those of `tests/unit/io`). All eight active rows of the planted-fault table were caught in both runs. A clean clone of d6b69c3, which shares the crossing list's loader between the two checks, passed 680 of 680 in 14 min 7 s.
