@@ -22,10 +22,13 @@ rm -f "$out"/*.log "$out"/*.result "$out"/*.disk
 # pattern picks up files made after the step started.
 tb=build/tb
 interval=${DISK_INTERVAL:-30}
+disk_sample() {
+  echo "$(date -u +%H:%M:%S) $(du -sck $2 2> /dev/null | tail -n 1 | cut -f1)" >> "$1"
+}
+
 sample_disk() {
-  local file=$1 folders=$2
   while true; do
-    echo "$(date -u +%H:%M:%S) $(du -sck $folders 2> /dev/null | tail -n 1 | cut -f1)" >> "$file"
+    disk_sample "$1" "$2"
     sleep "$interval"
   done
 }
@@ -50,7 +53,7 @@ run_step() {
   local status=$?
   kill "$sampler"
   wait "$sampler" 2> /dev/null
-  echo "$(date -u +%H:%M:%S) $(du -sck $folders 2> /dev/null | tail -n 1 | cut -f1)" >> "$out/$name.disk"
+  disk_sample "$out/$name.disk" "$folders"
   local counts passed failed
   counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$log" | tail -n 1)
   if [ -n "$counts" ]; then
