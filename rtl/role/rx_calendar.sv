@@ -415,12 +415,15 @@ module rx_calendar
   assign switch_armed    = armed;
 
   // SLOT PAIR AND REPORT ROUND
+  // No data cycle is demapped from the gain of the lock until a good overhead
+  // has named the calendar, because in_use may still hold the calendar of a
+  // reset or of the last lock.
   logic                  frame_data;
   logic [PAIR_BITS-1:0]  pair;
   logic [ROUND_BITS-1:0] stride;
   logic [6:0]            report_client;
 
-  assign frame_data       = frame_valid && frame_locked && !frame_overhead;
+  assign frame_data       = frame_valid && frame_locked && !frame_overhead && !take_first;
   assign calendar_address = {in_use, pair};
 
   // With fewer rounds than clients (short testbench frames in variant B) the
