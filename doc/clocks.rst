@@ -286,12 +286,14 @@ The PLL reset lasts ``PLL_RESET_CYCLES`` + 1 cycles. We assume a minimum of 1 ms
 Three events start the sequence:
 
 - ``por_reset`` restarts both sides. Power-up needs no pulse, because the sequencer registers start in ``PLL_RESET``.
-- ``rx_restart`` restarts the receive side only. The link logic raises it on a lost forwarded clock or lost alignment.
+- ``rx_restart`` restarts the receive side only. Either ``RESET_CONTROL`` bit raises it for 16 cycles. A lost forwarded clock restarts the receive side through the loss of PLL lock, and a lost alignment only starts the training again.
 - A loss of PLL lock restarts that side only.
 
 Nothing on the receive side stops the transmit side. ``por_reset`` and ``rx_restart`` may come from any domain but must come from a register. They are caught by an asynchronous set and held until the sequencer has seen them, so a single ``clk_lane`` cycle is enough.
 
 ``lane_reset`` and ``rx_reset`` are asserted as soon as their side leaves ``RUN`` and are released on the third rising edge of their own clock after it enters ``RUN``. In a four-state simulation they read as unknown until the first sequencer edge, 26 ns after time zero, and become asserted on it. That change is what resets the flops that use them asynchronously, and the gearing reset behaves the same way.
+
+Configuration starts every flop at its initial value, else at its reset value, else at 0, and the reset plan relies on it: the release stages start with the domain resets asserted and the sequencer outputs low. A two-state simulation must start every flop the same way, not at random.
 
 Role reset tree
 ---------------

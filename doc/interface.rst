@@ -415,7 +415,7 @@ Error injectors
      - INJECT
      - R/W
      - 0
-     - [2:0] kind, [9:3] client, [15] arm, [31:16] count. A read returns the injections still to come after the next one in [31:16].
+     - [2:0] kind, [9:3] client, [15] arm, [31:16] count. A read returns the injections still to come after the next one in [31:16], and 0 once the last one is done. A write that does not arm reads back its own count with the arm bit clear.
    * - 0x0004
      - INJECT_MASK
      - R/W

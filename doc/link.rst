@@ -324,7 +324,7 @@ Retraining
      - 256 link frames (8,192 cycles) in state 4
      - ``rx_link``
 
-A good sync pattern or a good CRC clears its run. Causes that arrive in the same cycle are all recorded. A training that follows a receive reset starts with cause 0, because the reset clears ``rx_link``. ``link_status`` then shows the reset reason that it saw on ``clk_lane`` since the previous training start: bit 2 for a rising ``rx_clock_lost`` and bit 3 for a falling receive PLL lock. A receive reset from RESET_CONTROL or a lane reset leaves LINK_CAUSE at 0.
+A good sync pattern or a good CRC clears its run. Causes that arrive in the same cycle are all recorded. A training that follows a receive reset starts with cause 0, because the reset clears ``rx_link``. ``link_status`` then shows the reset reason that it saw on ``clk_lane`` since the previous training start: bit 2 for a rising ``rx_clock_lost`` and bit 3 for a falling receive PLL lock. Either ``RESET_CONTROL`` bit restarts the receive PLL, so the training after it reports bits 2 and 3. A reset of the shell's lane domain clears LINK_CAUSE.
 
 ``rx_link`` never looks at the 66b sync headers, so header errors from the device under test pass through unchanged and never start a training. Transmit has no training and does not depend on the receive side.
 
@@ -380,7 +380,7 @@ Link registers
      - PAIR_STATUS
      - pair k, for k = 0 to 18, as left by the last training. The slip count is modulo 7, because seven slips bring the word boundary back to where it started.
 
-The following answer ``reg_err``: a read of LINK_CONTROL, a write of LINK_STATUS, LINK_CAUSE, LINK_RUN_MIN or PAIR_STATUS, and any offset in 0x0028 to 0x003C or 0x008C to 0x00FC. A write to a counter in the same cycle as one of its events leaves the counter at 1. The counters and LINK_CAUSE live on ``clk_lane``, so they keep their values through a receive reset and are readable while ``clk_rx`` is stopped. Only a lane reset clears them.
+The following answer ``reg_err``: a read of LINK_CONTROL, a write of LINK_STATUS, LINK_CAUSE, LINK_RUN_MIN or PAIR_STATUS, and any offset in 0x0028 to 0x003C or 0x008C to 0x00FC. A write to a counter in the same cycle as one of its events leaves the counter at 1. The counters and LINK_CAUSE live on ``clk_lane``, so they keep their values through a receive reset and are readable while ``clk_rx`` is stopped. Only a reset of the shell's lane domain clears them, not ``RESET_CONTROL``.
 
 .. list-table:: ``link_status`` ports besides the register port
    :header-rows: 1

@@ -65,9 +65,9 @@ Ports
 Rate accumulator
 ----------------
 
-A stream's rate is N/D packets per lane cycle, with 32-bit N and D and 0 <= N < D. The accumulator adds N in every cycle in which the stream runs. When acc + N >= D it issues a credit and subtracts D - N instead. A commit and the start of a run set acc to D - N, so the first credit is issued in the stream's first running cycle.
+A stream's rate is N/D packets per lane cycle, with 32-bit N and D and 0 <= N < D. The accumulator adds N in every cycle in which the stream runs. When acc + N >= D it issues a credit and subtracts D - N instead. A commit and the start of a run set acc to D - N, so a stream with N > 0 is issued its first credit in its first running cycle.
 
-The accumulator stays in 0 <= acc < D, so after *k* running cycles it holds D - N + kN minus D times the credits issued so far. Counting cycle 0 as the first running cycle, the credits issued in cycles 0 to *t* are therefore
+The accumulator stays in 0 <= acc < D, so after *k* running cycles it holds D - N + kN minus D times the credits issued so far. Counting cycle 0 as the first running cycle, the credits issued in cycles 0 to *t* are therefore, for N > 0,
 
    C(t) = floor((D + tN) / D) = 1 + floor(tN / D),
 

@@ -30,7 +30,7 @@ The receiver treats the blocks as one stream and looks for OH0 followed by OH1 a
 Lock follows the specification's rule with a three-state machine:
 
 - Search. The first overhead found, in either phase, fixes the phase and starts the frame count. Phase 0 wins when both phases match in one cycle.
-- Confirm. The next overhead must sit exactly ``DATA_CYCLES`` + 1 paired cycles later in the same phase. If it does, the receiver is locked from that overhead on. If it does not, an overhead found in that cycle in either phase restarts the confirmation, and otherwise the search starts again.
+- Confirm. The next overhead must sit exactly ``DATA_CYCLES`` + 1 paired cycles later in the same phase. If it does, the receiver is locked from that overhead on. If it does not, an overhead found in that cycle in either phase restarts the confirmation, and otherwise the search starts again. An overhead found before that position is ignored.
 - Locked. Every expected overhead position is checked. A found overhead clears the miss count, and the third consecutive miss drops the lock and counts one ``FRAME_LOCK_LOSSES``. Data cycles between missed overheads are demapped as usual.
 
 Cycles without ``rx_valid`` are bubbles: no count advances and nothing is demapped, so the frame position survives stalls of the input.
@@ -42,7 +42,7 @@ Every overhead position while locked is processed once, in this order:
 
 #. The frame index is taken from a good-CRC overhead, and otherwise counts on (39 wraps to 0), also through a missing overhead.
 #. An armed switch takes effect when that index is 0, for the data cycles of this frame.
-#. After the lock is gained, the first good-CRC overhead sets the calendar in use from its C. Gaining the lock also drops an armed switch and the memory of step 5.
+#. After the lock is gained, the first good-CRC overhead sets the calendar in use from its C. No block reaches a client from the gain of the lock until that overhead, whether the lock follows a receive reset, a lane reset or a loss of lock, and the data cycles of those frames are dropped. Gaining the lock also drops an armed switch and the memory of step 5.
 #. A good-CRC overhead with SP = 1 and SPC different from the calendar in use arms a switch to SPC.
 #. A good-CRC overhead whose C differs from the calendar in use, with no switch armed, is remembered. A second one in a row makes C the calendar in use from its own frame on. A good overhead whose C agrees clears the memory.
 
@@ -118,6 +118,8 @@ The width follows from the signature rule. For a frame of *m* data blocks and a 
 Order rules
 ~~~~~~~~~~~
 
+A block is classed by its sync header and type byte alone. The characters of an idle block, the preamble of a start block and the bytes after the end of a terminate block are not checked.
+
 - A block whose header is neither data nor control is a header error. Inside a packet it also ends the packet as an order error.
 - A start block inside a packet is an order error and starts a new packet. An idle or unknown control block inside a packet is an order error and ends it.
 - A data or terminate block outside a packet, and an unknown control block anywhere, is an order error.
@@ -132,6 +134,7 @@ The terminate block leaves the loop with the state it read and goes through a pi
 - Signature. Signature bytes 4 to 17 are cut from the 25-byte window by a byte shift of *k*, the pattern comes from the flag for *k* (or from the second-last block), and the check is the CRC-16 over bytes 4 to 15.
 - The frame is a stream packet if its pattern and check are good, it has at least 26 bytes and its stream number is below ``STREAMS`` (176 in variant A, 160 in B). A larger stream number is treated as foreign, because statistics has rows only for streams below ``STREAMS`` and the event carries 8 bits of it.
 - Latency is the time count at the start block minus the timestamp. The start time is rebuilt from the time at the terminate minus the packet's duration modulo 2^24, which is exact for packets shorter than 2^24 cycles (214 ms). The longest legal packet takes 1,155 client blocks, at most 46,200 cycles in variant B. A negative latency reads 0 and one of 2^32 cycles or more reads 0xFFFF_FFFF.
+- A foreign frame with a bad FCS counts in both ``FOREIGN_FRAMES`` and ``FCS_ERRORS`` of its client.
 - The foreign and FCS verdicts are ready four cycles after the terminate's write and reach the client's counts at its next block after that, so they appear in the following report at the latest.
 
 The time count reaching the second loop stage is the value ``time_count_rx`` had 5 ``clk_rx`` cycles after the start block was at ``rx_blocks`` in phase 0. The checkers delay the time count by one stage more than the blocks at their input, which makes up for the marker stage of the calendar. In phase 1 the cycle is counted from the ``rx_blocks`` cycle that completes the pair. Latency therefore includes those cycles, the shell's own delay and the two to four cycles of the time count crossing.

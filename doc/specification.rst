@@ -86,7 +86,7 @@ A frame is one overhead cycle followed by ``DATA_CYCLES`` = 10,240 data cycles, 
 
 A calendar maps each slot to a client (0 to ``SLOTS`` - 1) or to no client (0x7F). A client holds at most one slot. The slot of client *c* carries that client's 64b/66b stream, and a slot with no client carries idle blocks. Each direction has two calendars, A and B. One is in use and the host writes the other.
 
-Forty frames form a multiframe, numbered by the frame index 0 to 39 carried in the overhead.
+Forty frames form a multiframe, numbered by the frame index 0 to 39 carried in the overhead. The index of the first overhead sent after a lane reset is free, and a receiver takes the multiframe position from the indexes it receives.
 
 Overhead blocks
 ~~~~~~~~~~~~~~~
@@ -370,8 +370,11 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
      - power-up, loss of transmit PLL lock, ``RESET_CONTROL`` bit 1
      - holds the whole role, including its receive side; transmit sends idle blocks and no overhead; the register bus answers role addresses with status 3
    * - receive
-     - lane reset, loss of receive PLL lock, loss of alignment, ``RESET_CONTROL`` bit 0
+     - lane reset, loss of receive PLL lock, ``RESET_CONTROL`` bit 0
      - restarts the receive gearing, training and the role's receive side; expected sequence numbers, statistics and all registers are kept
+   * - loss of alignment
+     - link frame errors, see :doc:`link`
+     - the training starts again and the role's receive side is held until the link is aligned; the receive PLL and gearing run on
 
 No port accepts a transfer while the logic behind it is in reset. Every crossing FIFO has one reset that is asserted in both of its domains, and each side leaves reset only after it has seen the other side in reset, so no pointer survives on one side alone. The bridge answers a command issued while the lane side is in reset with an error, and it tags commands so that a response that arrives after its command has been answered is dropped.
 

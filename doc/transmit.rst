@@ -152,7 +152,7 @@ The switch runs through three states, shown in ``CAL_STATUS``:
 
 An acknowledge is taken only in the request state, from a good overhead delivered by ``oh_cross`` while the receive frame lock (synchronized) and ``rx_aligned_lane`` are both high, and only with SA = 1, SAC equal to the target and SAN equal to the current number. SR stays set through the announce multiframe. A field whose valid bit is 0 (SRC and SRN, SAC and SAN, SPC) is sent as 0.
 
-Our own acknowledge follows each good received overhead: SA = 1 with its SRC and SRN when it carries SR = 1 and ``RX_CAL_READY`` marks that calendar, and SA = 0 otherwise. RDI is sent while the receive side is not frame locked or not aligned. The received overhead, the frame lock and ``rx_aligned_lane`` are registered at the calendar's input, so both decisions see them a cycle late.
+Our own acknowledge follows each good received overhead: SA = 1 with its SRC and SRN when it carries SR = 1 and ``RX_CAL_READY`` marks that calendar, and SA = 0 otherwise. While receive is not frame locked and aligned, SA and its fields keep the values of the last overhead taken. RDI is sent while the receive side is not frame locked or not aligned. The received overhead, the frame lock and ``rx_aligned_lane`` are registered at the calendar's input, so both decisions see them a cycle late.
 
 The schedule is looked up in two stages as well, four pairs at a time and then the group, so ``sched_*`` follow the frame counter by two cycles. The calendar entries that the overhead carries are looked up a frame ahead in the same two stages, so they show the calendar as it stood two cycles before the overhead cycle. Overhead blocks are assembled at the overhead cycle, their CRC is computed over the next two cycles (OH0 bits, then OH1 bits), and ``oh_blocks`` is held until the next frame.
 

@@ -250,8 +250,7 @@ Where the specification leaves a count open, the reference model makes one choic
 
 - every block of the packet format's illegal sequences is one order error, so a bad header inside a packet gives one order error for ending the packet and one for each of its later data and terminate blocks;
 - a start block inside a packet is one order error and begins a new packet;
-- RX_PACKETS counts every stream packet with a good FCS, including late and repeated ones;
-- a frame with a bad FCS and no valid signature counts as foreign and as an FCS error of its client.
+- RX_PACKETS counts every stream packet with a good FCS, including late and repeated ones.
 
 For the error injectors, where :doc:`interface` section "Error injectors" leaves the detail open, the bench assumes:
 
