@@ -610,8 +610,11 @@ module tb_rx;
       cycles++;
     end
     if (!rx_frame_locked) fail("no frame lock");
-    // Both ends see each client's idle before anything is checked.
+    // Blocks reach the clients only from the first good overhead after the
+    // lock, and both ends see each client's idle before anything is checked.
+    while (tx_bad_crc_frames > 0) @(posedge clk_rx);
     frames(1);
+    repeat (4) @(posedge clk_rx);
     disrupted = 1'b0;
     frames(1);
   endtask
