@@ -270,6 +270,15 @@ void DutModel::next_blocks(TaggedBlock &position0, TaggedBlock &position1) {
       blocks.second.payload ^= uint64_t(1) << 48;
       --overhead_damage_;
       ++overheads_damaged;
+    } else if (relock_damage_ > 0) {
+      blocks.second.payload ^= uint64_t(1) << 48;
+      ++overheads_damaged;
+    }
+    if (spoil_ > 0) {
+      blocks.first.payload &= ~(uint64_t(0xFF) << 8);
+      blocks.second.payload &= ~(uint64_t(0xFF) << 8);
+      ++markers_spoiled;
+      if (--spoil_ == 0 && spoil_switch_) output_in_use ^= 1;
     }
     position0 = TaggedBlock{blocks.first, -1};
     position1 = TaggedBlock{blocks.second, -1};

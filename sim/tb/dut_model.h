@@ -41,6 +41,16 @@ class DutModel {
   void signed_frames(int client, int stream, int count);
   static constexpr int SWITCH_FRAME = -2;  // the first frame sent with a new calendar
   void corrupt_overheads(int count, int at_index = -1) { overhead_damage_ = count; damage_index_ = at_index; }
+  // Markers of the next overheads cleared, so the lane finds none. With a switch the far end
+  // comes back on its other calendar from the frame of the last of them, as after a restart.
+  void spoil_markers(int count, bool switch_calendar) { spoil_ = count; spoil_switch_ = switch_calendar; }
+  // Bad CRC on every overhead until count of them have reached the lane where it can find them.
+  // With after_training the count starts at the line device's next return to data mode.
+  void relock_crc(int count, bool after_training) { relock_damage_ = count; relock_counting_ = !after_training; }
+  void line_back_to_data() { relock_counting_ = true; }
+  void overhead_found_by_lane() { if (relock_counting_ && relock_damage_ > 0) --relock_damage_; }
+  int relock_left() const { return relock_damage_; }
+  bool relock_counting() const { return relock_counting_; }
   // Acknowledge every request seen with the previous switch number or the other calendar.
   enum FalseAck { NO_FALSE_ACK, OLD_NUMBER, OTHER_CALENDAR };
   // Damaged blocks go on in their place instead of costing their packet.
@@ -51,6 +61,7 @@ class DutModel {
   // RESULTS
   uint64_t packets_in = 0, packets_out = 0, dropped = 0, duplicated = 0, swapped = 0, corrupted = 0;
   uint64_t aged = 0, foreign_sent = 0, signed_sent = 0, headers_damaged = 0, overheads_damaged = 0, malformed = 0;
+  uint64_t markers_spoiled = 0;
   uint64_t switches = 0;
   int output_in_use = 1;  // starts on B, so the lane can write its receive calendar B first
   bool framing = false;   // idle blocks only until the test starts the far end's frames
@@ -94,6 +105,10 @@ class DutModel {
   bool announcing_ = false;
   int overhead_damage_ = 0;
   int damage_index_ = -1;
+  int spoil_ = 0;
+  bool spoil_switch_ = false;
+  int relock_damage_ = 0;
+  bool relock_counting_ = false;
   int foreign_number_ = 0;
   lane::Block pending_second_;
   int pending_client_ = -1;

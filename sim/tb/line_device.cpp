@@ -122,6 +122,7 @@ void LineDevice::send_word(Time now) {
   } else if (mode == TRAINING && clear_frames_ >= 2) {
     mode = DATA;
     rx_link_.restart();
+    data_run_words = 0;
   }
 
   // WORD
@@ -146,6 +147,7 @@ void LineDevice::send_word(Time now) {
     }
     word.set(0, bit);
     ++rx_data_words;
+    ++data_run_words;
   }
 
   // A flipped bit lands in a block, so the receive model is given the blocks as flipped.

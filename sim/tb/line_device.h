@@ -58,6 +58,7 @@ class LineDevice : public Source {
   uint64_t tx_words = 0;
   uint64_t rx_words = 0;
   uint64_t rx_data_words = 0;
+  uint64_t data_run_words = 0;     // data words since the last return to data mode
   uint64_t trainings = 0;
   uint64_t blocks_lost = 0;        // blocks of the device under test dropped while the clock was stopped
   Time request_end = NEVER;        // last word of the first link frame of ours that asked for this training

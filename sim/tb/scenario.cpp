@@ -91,6 +91,7 @@ class Scenario {
   void check_clean();
   void reset(const std::string &domain);
   void wait_frame_lock();
+  void wait_lock_damaged();
   void rates(const Words &words);
   void run(bool on);
   void check_rate(const Words &words);
@@ -102,7 +103,7 @@ class Scenario {
   void expect_counters(const Words &words, const std::string &kind, const std::map<std::string, int> &names,
                        const std::vector<uint32_t> &row);
   std::map<int, std::vector<uint32_t>> row_cache_;
-  void check_outage(bool damaged);
+  void check_outage(const Words &words);
   void wait_aligned(double cycles);
   void mid_sweep(const Words &words);
   void check_training();
@@ -201,7 +202,8 @@ void Scenario::command(const Words &w) {
   } else if (verb == "rx_ready") {
     bench_.write(reg::RX_CAL_READY, number(w[1]));
   } else if (verb == "wait_frame_lock") {
-    wait_frame_lock();
+    if (w.size() > 1 && w[1] == "damaged") wait_lock_damaged();
+    else wait_frame_lock();
   } else if (verb == "streams") {
     streams(w);
   } else if (verb == "clear_stats") {
@@ -230,7 +232,7 @@ void Scenario::command(const Words &w) {
   } else if (verb == "check_latency") {
     check_latency();
   } else if (verb == "check_outage") {
-    check_outage(w.size() > 1 && w[1] == "damaged");
+    check_outage(w);
   } else if (verb == "wait_aligned") {
     wait_aligned(std::stod(w[1]));
   } else if (verb == "mid_sweep") {
@@ -314,6 +316,8 @@ void Scenario::command(const Words &w) {
     else if (what == "signed") bench_.dut.signed_frames(std::stoi(w[2]), std::stoi(w[3]), std::stoi(w[4]));
     else if (what == "overhead_crc")
       bench_.dut.corrupt_overheads(std::stoi(w[2]), w.size() < 4 ? -1 : w[3] == "switch" ? DutModel::SWITCH_FRAME : std::stoi(w[3]));
+    else if (what == "spoil_markers") bench_.dut.spoil_markers(std::stoi(w[2]), w.size() > 3 && w[3] == "switch");
+    else if (what == "relock_crc") bench_.dut.relock_crc(std::stoi(w[2]), w.size() > 3 && w[3] == "training");
     else if (what == "start") bench_.dut.framing = true;
     else if (what == "pass_errors") bench_.dut.pass_errors = true;
     else if (what == "false_ack")
@@ -425,6 +429,31 @@ void Scenario::wait_frame_lock() {
       },
       6000 * US);
   bench_.check(locked, "receive frame lock");
+}
+
+// RX_STATUS is read back to back once the far end counts the overheads that the lane finds.
+// The lock must be lost at least once and then read as locked before the far end has sent its
+// last overhead with a bad CRC, so the lane takes its lock while no overhead names a calendar.
+void Scenario::wait_lock_damaged() {
+  DutModel &dut = bench_.dut;
+  bool counting = bench_.wait_for([&] { return dut.relock_counting(); }, 6000 * US);
+  bench_.check(counting, "line device back in data mode");
+  bool unlocked = false, locked = false;
+  int reads = 0, left = 0;
+  Time limit = bench_.now + 400 * US;
+  while (!locked && bench_.now < limit) {
+    uint32_t status = bench_.read(reg::RX_STATUS);
+    ++reads;
+    if (!(status & 1)) {
+      unlocked = true;
+    } else if (unlocked) {
+      locked = true;
+      left = dut.relock_left();
+    }
+  }
+  std::printf("  %d RX_STATUS reads, lock read with %d overheads still to be damaged\n", reads, left);
+  bench_.check(unlocked && locked && left > 0,
+               "RX_STATUS shows frame lock while every overhead the lane finds has a bad CRC");
 }
 
 // CALENDARS
@@ -879,8 +908,14 @@ void Scenario::reset_sweep(const std::string &domain, int steps) {
 // OUTAGES
 // After a slipped pair the lane takes damaged words until the CRC run retrains
 // it, and the bench cannot know them. With "damaged" those packets may show as
-// FCS errors, which are lost too, and as foreign frames.
-void Scenario::check_outage(bool damaged) {
+// FCS errors, which are lost too, and as foreign frames. With "clean" every
+// client row must read 0. With "cleared" the statistics were cleared during the
+// outage, and the sequence check tracks a stream only from the first packet the
+// lane receives after that, so packets lost before it are not counted.
+void Scenario::check_outage(const Words &w) {
+  bool damaged = std::find(w.begin(), w.end(), "damaged") != w.end();
+  bool clean = std::find(w.begin(), w.end(), "clean") != w.end();
+  bool cleared = std::find(w.begin(), w.end(), "cleared") != w.end();
   int wrong = 0;
   uint64_t lost = 0, model_lost = 0;
   for (int s = 0; s < bench_.variant.streams(); ++s) {
@@ -888,7 +923,8 @@ void Scenario::check_outage(bool damaged) {
     auto counter = [&](int k) { return uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32; };
     StreamCounts model = bench_.expected.stream(s);
     uint64_t tx = bench_.tx.tx_packets[s];
-    bool good = counter(0) == tx && counter(1) <= model.rx && counter(1) + counter(2) == tx && counter(3) == 0 &&
+    bool sum = cleared ? counter(1) + counter(2) <= tx : counter(1) + counter(2) == tx;
+    bool good = counter(0) == tx && counter(1) <= model.rx && sum && counter(3) == 0 &&
                 counter(4) == 0 && (damaged ? counter(5) <= counter(2) : counter(5) == 0);
     lost += counter(2);
     model_lost += model.lost;
@@ -898,21 +934,28 @@ void Scenario::check_outage(bool damaged) {
                   (unsigned long long)counter(3), (unsigned long long)counter(4), (unsigned long long)counter(5),
                   (unsigned long long)tx, (unsigned long long)model.rx);
   }
-  bench_.check(wrong == 0, damaged ? "every stream: received + lost = sent, nothing late or repeated"
-                                    : "every stream: received + lost = sent, nothing late, repeated or damaged");
-  bench_.check(lost >= model_lost && (model_lost > 0 || bench_.line.blocks_lost == 0 || lost > 0),
-               "outage losses counted (" + std::to_string(lost) + ", at least " + std::to_string(model_lost) + ")");
+  std::string relation = cleared ? "received + lost <= sent" : "received + lost = sent";
+  bench_.check(wrong == 0, "every stream: " + relation + (damaged ? ", nothing late or repeated" : ", nothing late, repeated or damaged"));
+  if (!cleared)
+    bench_.check(lost >= model_lost && (model_lost > 0 || bench_.line.blocks_lost == 0 || lost > 0),
+                 "outage losses counted (" + std::to_string(lost) + ", at least " + std::to_string(model_lost) + ")");
   uint64_t header = 0, fcs = 0, foreign = 0, order = 0;
+  int rows = 0;
   for (int c = 0; c < bench_.variant.clients(); ++c) {
     std::vector<uint32_t> row = bench_.burst(reg::client_row(c), 8);
-    foreign += row[0];
-    header += row[2];
-    order += row[4];
-    fcs += row[6];
+    auto counter = [&](int k) { return uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32; };
+    foreign += counter(0);
+    header += counter(1);
+    order += counter(2);
+    fcs += counter(3);
+    if (clean && counter(0) + counter(1) + counter(2) + counter(3) > 0 && rows++ < 12)
+      std::printf("  client %d: foreign %llu header %llu order %llu fcs %llu\n", c, (unsigned long long)counter(0),
+                  (unsigned long long)counter(1), (unsigned long long)counter(2), (unsigned long long)counter(3));
   }
   std::printf("  client counters after the outage: foreign %llu header %llu order %llu fcs %llu\n",
               (unsigned long long)foreign, (unsigned long long)header, (unsigned long long)order, (unsigned long long)fcs);
   if (!damaged) bench_.check(foreign == 0, "no foreign frames from an outage");
+  if (clean) bench_.check(rows == 0, "every client row reads 0 (" + std::to_string(rows) + " do not)");
 }
 
 void Scenario::wait_aligned(double cycles) {
