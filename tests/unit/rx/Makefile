@@ -4,8 +4,8 @@ RTL     := $(ROOT)/rtl/lane_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/co
            $(ROOT)/rtl/common/lvt_bank.sv $(ROOT)/rtl/common/lvt_ram.sv \
            $(ROOT)/rtl/role/rx_calendar.sv $(ROOT)/rtl/role/rx_calendar_regs.sv \
            $(ROOT)/rtl/role/rx_checker.sv $(ROOT)/rtl/role/rx_checkers.sv $(ROOT)/rtl/role/rx_event_merge.sv
-TESTS_A := lock0 lock1 relock switch switch_crc fallback foreign fcs header order burst rx_reset lane_reset registers
-TESTS_B := lock0 lock1 relock switch switch_crc fallback foreign fcs header order burst rx_reset lane_reset registers
+TESTS_A := lock0 lock1 relock relock_calendar switch switch_crc fallback foreign fcs header order burst rx_reset lane_reset registers
+TESTS_B := lock0 lock1 relock relock_calendar switch switch_crc fallback foreign fcs header order burst rx_reset lane_reset registers
 BUILD_JOBS ?= 12
 VFLAGS  := --binary --timing --build-jobs $(BUILD_JOBS) --unroll-count 4 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_rx
 
@@ -17,7 +17,7 @@ RESET_DRIFTS := 0 200 -200 10000 -10000
 RESET_DRIFTS_B := 0 -10000
 RESET_FLAGS  := --binary --timing --build-jobs $(BUILD_JOBS) -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_rx_resets
 
-.PHONY: all lint test clean reset-old reset-plant
+.PHONY: all lint test clean reset-old reset-plant relock-old
 
 all: lint test
 
@@ -69,6 +69,30 @@ reset-old:
 	else \
 	  echo "reset bench fails on $(OLD)"; \
 	fi
+
+# CALENDAR OF ANOTHER COMMIT
+# The relock_calendar test in both variants on rx_calendar.sv as it stood at
+# CALENDAR_OLD, release 3.1 by default. The target succeeds only if the test
+# fails in both.
+CALENDAR_OLD ?= 3bed753
+OLD_RTL := $(filter-out %/rx_calendar.sv,$(RTL)) $(BUILD)/relock-old/rx_calendar.sv
+
+relock-old:
+	mkdir -p $(BUILD)/relock-old
+	git show $(CALENDAR_OLD):rtl/role/rx_calendar.sv > $(BUILD)/relock-old/rx_calendar.sv
+	verilator $(VFLAGS) -GVARIANT=0 -GDATA_CYCLES=200 -Mdir $(BUILD)/relock-old/a $(OLD_RTL) tb_rx.sv \
+	  > $(BUILD)/relock-old/a.log 2>&1
+	verilator $(VFLAGS) -GVARIANT=1 -GDATA_CYCLES=3200 -Mdir $(BUILD)/relock-old/b $(OLD_RTL) tb_rx.sv \
+	  > $(BUILD)/relock-old/b.log 2>&1
+	@passed=0; for variant in a b; do \
+	  log=$(BUILD)/relock-old/run_$$variant.log; \
+	  $(BUILD)/relock-old/$$variant/Vtb_rx +TEST=relock_calendar +verilator+seed+1 > $$log 2>&1; \
+	  if grep -q '^PASS' $$log; then \
+	    echo "relock_calendar passes on $(CALENDAR_OLD) in $$variant"; passed=1; \
+	  else \
+	    echo "relock_calendar fails on $(CALENDAR_OLD) in $$variant:"; grep -m 8 'ERROR\|relock window\|^FAIL' $$log; \
+	  fi; \
+	done; exit $$passed
 
 # OUT-OF-CONTEXT TIMING
 # The checkers, the calendar and its register window placed and routed alone,

@@ -161,6 +161,7 @@ module tb_rx;
   int          tx_break_count = 0;     // replace this many next overheads
   int          tx_bad_crc_frames = 0;  // corrupt the CRC of this many next overheads
   bit          tx_bad_crc_at_switch = 1'b0;
+  bit          tx_switch_at_break = 1'b0;  // other calendar from the frame of the last missing overhead
   bit          disrupted = 1'b1;       // blocks the receiver may not see, until lock
   int          frames_sent = 0;
   logic [63:0] last_oh0;
@@ -442,6 +443,10 @@ module tb_rx;
           tx_silent_switch = 1'b0;
         end
       end
+      if (tx_switch_at_break && tx_break_count == 1) begin
+        tx_in_use          = !tx_in_use;
+        tx_switch_at_break = 1'b0;
+      end
       logical = overhead_cycle();
       frames_sent++;
     end else begin
@@ -543,6 +548,30 @@ module tb_rx;
         seen_fcs[client]     += int'(rx_event.b[15:0]);
       end
     end
+  end
+
+  // RELOCK WINDOW
+  // Open from the gain of the lock until the first good overhead is taken.
+  bit relock_watch  = 1'b0;
+  bit relock_window = 1'b0;
+  bit relock_locked = 1'b0;
+  int relock_gains  = 0;
+  int relock_cycles = 0;
+  int relock_blocks = 0;  // client_valid cycles inside the window
+  int relock_crc    = 0;
+
+  always @(posedge clk_rx) begin
+    if (relock_watch && rx_frame_locked && !relock_locked) begin
+      relock_window = 1'b1;
+      relock_gains++;
+    end
+    if (relock_window) begin
+      relock_cycles++;
+      if (client_valid != '0) relock_blocks++;
+      if (oh_crc_error) relock_crc++;
+      if (oh_rx_valid) relock_window = 1'b0;
+    end
+    relock_locked = rx_frame_locked;
   end
 
   // REGISTER ACCESS
@@ -734,6 +763,56 @@ module tb_rx;
     if (rx_frame_locked) fail("still locked after three missing overheads");
     expect_register(16'h0008, 32'hFFFF_FFFF, 32'h1, "one lock loss");
     wait_lock(4);
+    frames(4);
+    drain();
+  endtask
+
+  // Three missing overheads lose the lock, and the far end comes back on
+  // calendar B with a bad CRC in every overhead until four frames after the
+  // lock is gained again. No block may reach a client before the first good
+  // overhead has named B.
+  task automatic test_relock_calendar();
+    int cycles;
+    set_calendars();
+    all_traffic(1'b1);
+    start_line(1'b0);
+    wait_lock(3);
+    frames(2);
+    expect_in_use(1'b0, "calendar A before the outage");
+    write_register(16'h0004, 32'h0, 1'b0);
+    relock_watch = 1'b1;
+    wait_frame_start();
+    disrupted          = 1'b1;
+    tx_break_count     = 3;
+    tx_switch_at_break = 1'b1;
+    tx_bad_crc_frames  = 3 + 6;
+
+    cycles = 0;
+    while (!relock_window && cycles < 8 * FRAME) begin
+      @(posedge clk_rx);
+      cycles++;
+    end
+    if (!relock_window) fail("lock not gained again");
+    // The second overhead after the missing ones gains the lock.
+    if (tx_bad_crc_frames != 4) fail($sformatf("lock gained with %0d bad overheads to come", tx_bad_crc_frames));
+    cycles = 0;
+    while (relock_window && cycles < 8 * FRAME) begin
+      @(posedge clk_rx);
+      cycles++;
+    end
+    if (relock_window) fail("no good overhead taken after the relock");
+    $display("relock window %0d cycles, %0d bad overheads counted in it, %0d cycles with a client block",
+             relock_cycles, relock_crc, relock_blocks);
+    if (relock_gains != 1) fail($sformatf("lock gained %0d times", relock_gains));
+    if (relock_blocks != 0) fail($sformatf("client_valid in %0d cycles before a good overhead named the calendar",
+                                           relock_blocks));
+    if (relock_crc != 5) fail($sformatf("%0d bad overheads while locked, expected 5", relock_crc));
+    if (relock_cycles < 5 * FRAME) fail($sformatf("relock window of %0d cycles", relock_cycles));
+    frames(1);
+    disrupted = 1'b0;
+    expect_in_use(1'b1, "calendar B from the first good overhead");
+    expect_register(16'h0004, 32'hFFFF_FFFF, 32'h5, "CRC errors of the relock");
+    expect_register(16'h0008, 32'hFFFF_FFFF, 32'h1, "one lock loss");
     frames(4);
     drain();
   endtask
@@ -1055,6 +1134,7 @@ module tb_rx;
       "lock0":      test_lock(1'b0);
       "lock1":      test_lock(1'b1);
       "relock":     test_relock();
+      "relock_calendar": test_relock_calendar();
       "switch":     test_switch(1'b0);
       "switch_crc": test_switch(1'b1);
       "fallback":   test_fallback();
