@@ -53,7 +53,7 @@ Good-CRC overheads while locked also go to the transmit side as a one-cycle ``oh
 Demapping
 ---------
 
-Data cycle *i* of a locked frame reads calendar entry pair *i* mod ``SLOTS``/2 of the calendar in use, one cycle ahead of the blocks. An entry below ``SLOTS`` routes the block to that client, and any other entry, including 0x7F, drops it. The calendar memories hold one entry per slot, split into an even and an odd memory so that both positions are read in one cycle.
+Data cycle *i* of a locked frame reads calendar entry pair *i* mod ``SLOTS``/2 of the calendar in use, one cycle ahead of the blocks. From the gain of the lock until the first good-CRC overhead has set the calendar in use, no data cycle is demapped and its blocks are dropped, because the calendar in use may still be that of the reset or of the previous lock. An entry below ``SLOTS`` routes the block to that client, and any other entry, including 0x7F, drops it. The calendar memories hold one entry per slot, split into an even and an odd memory so that both positions are read in one cycle.
 
 Client *c* reports its error counts at its block in calendar round *c* x *R* of every frame, where a round is ``SLOTS``/2 cycles and *R* = rounds per frame / ``SLOTS`` (51 in variant A and 3 in variant B at 10,240 data cycles). A frame with fewer rounds than clients, as in variant B with testbench frames of 200 data cycles (5 rounds), takes *R* = 1 and lets the report order run on across frames, so every client reports once in ceil(``SLOTS`` / rounds) frames (16 there). At most one client reports per round.
 
@@ -274,6 +274,8 @@ Verification
      - lock in each phase, phase and calendar in RX_STATUS, one ``oh_rx_valid`` per frame with OH0's payload, every packet with its sequence and latency, a write to the calendar in use refused
    * - relock
      - two missing overheads ridden through, three lose the lock once, relock with no client errors
+   * - relock_calendar
+     - three missing overheads lose the lock, the far end comes back on the other calendar with a bad CRC in every overhead until four frames after the gain, no ``client_valid`` from the gain until the first good overhead, five CRC errors, the other calendar taken
    * - switch, switch_crc
      - armed by the announcement, switch at the multiframe boundary with no lost packet and no error, and with the switch frame's CRC bad, one CRC error and nothing else. The client that returns two cycles later takes a foreign verdict in its last block before the switch, which is counted once
    * - fallback
@@ -292,5 +294,7 @@ Verification
      - each reset alone in mid-traffic, counts and calendars kept over a receive reset, an access in the first cycle after each reset, no request taken in lane reset, RX_STATUS not locked during receive resets asserted at four successive cycles
    * - registers
      - decode, errors, read back, count clear, frame index
+
+``make -C tests/unit/rx relock-old`` runs relock_calendar in both variants on ``rx_calendar.sv`` as it stood at ``CALENDAR_OLD`` (3bed753, release 3.1, by default) and passes only if the test fails in both.
 
 ``make -C tests/unit/rx plant`` plants one fault at a time (``plant.py``), each aimed at one check of the testbench, and passes only if every fault makes its test fail with that check's message. ``make -C tests/unit/rx ooc`` runs the out-of-context placement and routing of the checkers, the calendar and the register window.

@@ -85,6 +85,13 @@ Its own overhead carries its frame index and calendar, and copies SR, SA and RDI
 
 On request it drops, repeats, swaps or damages the FCS of chosen packets, damages the sync header of a number of blocks inside packets or between them, inserts ARP-like and LLDP-like frames, makes the timestamps of a stream older, and damages the CRC of a chosen overhead (or of the frame where it switches). It can also answer every request it sees with a false acknowledge, naming the previous switch number or the other calendar.
 
+Two rules place damaged overheads around a relock:
+
+- ``dut spoil_markers N`` clears the markers of its next N overheads, so the lane finds none of them. With ``switch`` the model comes back on its other calendar from the frame of the last one, as a far end does after a restart of its own.
+- ``dut relock_crc N`` sends every overhead with a bad CRC until N overheads have reached the lane where it can find them. Such an overhead has both markers and is sent in data mode from word 40 of the data run on (counted from 0), the word after the second link sync pattern, from which the lane's receive link passes blocks on. With ``training`` the count starts at the line device's next return to data mode.
+
+The lane gains the lock on the second overhead it finds, so N = 6 leaves the overhead that gains it and the four after it with a bad CRC, and ``OH_CRC_ERRORS`` must count exactly five.
+
 By default a packet with a damaged block is dropped on input, as a store-and-forward device would. With ``dut pass_errors`` the model passes damaged blocks on in their place instead, the way a mux that forwards 66b blocks does. A packet keeps a block with a bad header, a packet broken by an idle or start block is sent as far as it came, and blocks outside packets (an unknown control block, for example) are sent together before the client's next idle or start block. The injector cases use this, so every injected error reaches the receive side.
 
 Host
@@ -189,6 +196,8 @@ A case is a text file of steps. Every case ends with the transmit checker, the F
      - every kind 1 to 7 twice with different counts (1 to 6 injections) during the load of ``full_load`` (every slot filled at 99%, 64-byte and long packets, sequence numbers wrapping, receive clock swinging), on the pins, in INJECTED and in every receive counter
    * - ``switch``
      - a switch with acknowledge, stale acknowledges with the previous switch number and with the other calendar that must not be taken, back-to-back switches with acknowledge off and on, one bad overhead CRC in the far end's switch frame that costs exactly one ``OH_CRC_ERRORS``
+   * - ``relock_calendar``
+     - receive calendar A identity and B reversed, the far end on B, and every overhead it sends with a bad CRC from before the gain of the lock until four frames after it: after a receive reset, after a lane reset, and after three overheads without markers that lose the lock while the far end comes back on calendar A. Each time exactly five ``OH_CRC_ERRORS``, the lock read in RX_STATUS while the overheads are still bad, the calendar in use named by the first good overhead, every client row 0 and every stream consistent
    * - ``nine_streams``
      - under a rotated calendar, the ninth stream of a client on that client's slots, streams 159, 160, 165 and 175 each with one loss, late, duplicate or FCS error in its own row, the client's errors in the client's row, frames naming stream 176 (and 160 and 175 in B) and 256 counted as foreign
    * - ``nine_rate``
@@ -206,6 +215,8 @@ A case is a text file of steps. Every case ends with the transmit checker, the F
 
 After an outage (clock loss, training, slip, receive reset) the bench cannot know which blocks the lane saw before it locked again. There it checks, per stream, that received plus lost equals sent after the flush, that nothing is late, repeated or damaged, and that the losses are at least those of the blocks that never reached the pins. A slipped pair is different, because the lane takes damaged words until eight bad link CRCs in a row retrain it. After a slip, packets with a bad FCS and foreign frames are therefore allowed, as long as every FCS error is also counted lost.
 
+A relock under damaged overheads is checked more closely. ``wait_frame_lock damaged`` reads RX_STATUS back to back, about one read per microsecond, once the far end counts overheads for ``dut relock_crc``. It needs a read without the lock and then one with it, answered before the far end has sent its last overhead with a bad CRC. ``check_outage clean`` also requires every client row to read 0. A lane reset clears the statistics during the outage, and the sequence check tracks a stream only from the first packet received after a clear, so the packets lost before it are never counted. With ``cleared`` a stream therefore needs only received + lost <= sent, and the losses are not compared with the model.
+
 A lane reset from ``RESET_CONTROL`` lasts 16 cycles, and the bridge takes one command at a time, so the command after the reset write reaches the bus only after the reset has ended (none of 32 probes met it). The first access after the end of a lane reset is therefore checked at power-up, where reads sent back to back from the transmit PLL lock must all be refused with status 3 until the first one passes to the bus, which must be served with the role's reset values. The unit testbenches check an access in the first cycle after each reset of their own units.
 
 Running
@@ -222,6 +233,8 @@ Running
      - every case in both variants
    * - ``make -C tests/top selftest``
      - the models' own tests, including the line device back to back, the host against a byte-level responder, the checker on damaged input, and each injector kind 1 to 6 of the reference transmitter through the checker, the device under test and the receive model, which must fail with the allowance off, with one injection fewer than armed, with a wrong mask, with FCS bit 24 flipped instead of bit 0 and with header 11 instead of 00
+   * - ``make -C tests/top relock-old``
+     - outside CI: ``relock_calendar`` on models built with ``rtl/role/rx_calendar.sv`` as it stood at ``OLD`` (3bed753, release 3.1, by default), passing only if the case fails in every variant, and printing the checks that failed
    * - ``make -C tests/top smoke``
      - the smoke case alone
    * - ``make -C tests/top plant-take``

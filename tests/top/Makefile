@@ -13,7 +13,7 @@ MODEL_SOURCES := $(addprefix $(ROOT)/sim/model/,line_format.cpp packet.cpp recei
 BENCH_SOURCES := $(addprefix $(ROOT)/sim/tb/,line_device.cpp dut_model.cpp host_model.cpp tx_checker.cpp)
 MODEL_HEADERS := $(wildcard $(ROOT)/sim/model/*.h) $(wildcard $(ROOT)/sim/tb/*.h)
 
-.PHONY: cases all models selftest smoke netlist xcheck coverage full plant-take
+.PHONY: cases all models selftest smoke netlist xcheck coverage full plant-take relock-old
 
 # Set ahead of the rules, because a rule's prerequisites are expanded as it is read.
 # CI runs the seven cases below in both variants, the two longest first, and
@@ -75,13 +75,14 @@ drop_objects = $(if $(filter 1,$(DROP_OBJECTS)),rm -rf $(1))
 
 variant_number = $(if $(filter B,$(1)),1,0)
 
+# A fourth argument replaces the RTL list.
 define model_rule
-$(BUILD)/$(1)$(2)/obj/Vtb_top.mk: $(RTL) $(ECP5) $(ROOT)/sim/tb/tb_top.sv
+$(BUILD)/$(1)$(2)/obj/Vtb_top.mk: $(or $(4),$(RTL)) $(ECP5) $(ROOT)/sim/tb/tb_top.sv
 	@mkdir -p $(BUILD)/$(1)$(2)
 	verilator $(VERILATOR_FLAGS) $(3) -Mdir $(BUILD)/$(1)$(2)/obj -o ../Vtb_top \
 	  -GVARIANT=$(call variant_number,$(1)) -GDATA_CYCLES=$(DATA_CYCLES) -GLINK_DWELL_WORDS=$(DWELL_WORDS) \
 	  -CFLAGS "-std=c++17 -DTB_VARIANT=$(call variant_number,$(1)) -DTB_DATA_CYCLES=$(DATA_CYCLES) -DTB_DWELL_WORDS=$(DWELL_WORDS)" \
-	  $(ECP5) $(RTL) $(ROOT)/sim/tb/tb_top.sv $(HARNESS) > $(BUILD)/$(1)$(2)/verilate.log 2>&1 \
+	  $(ECP5) $(or $(4),$(RTL)) $(ROOT)/sim/tb/tb_top.sv $(HARNESS) > $(BUILD)/$(1)$(2)/verilate.log 2>&1 \
 	  || (tail -n 40 $(BUILD)/$(1)$(2)/verilate.log; exit 1)
 
 $(BUILD)/$(1)$(2)/Vtb_top: $(BUILD)/$(1)$(2)/obj/Vtb_top.mk $(HARNESS) $(MODEL_HEADERS) $(ROOT)/sim/tb/registers.h
@@ -112,6 +113,35 @@ plant-take: $(foreach v,$(VARIANTS),$(BUILD)/$(v)$(call plant_suffix,$(v))/Vtb_t
 	    echo "caught $(v): exit $$status, $$(grep -m 1 'names no stream' $$log)"; \
 	  else echo "MISSED $(v): exit $$status, $$log"; missed=1; fi;) \
 	exit $$missed
+
+# RECEIVE CALENDAR OF ANOTHER COMMIT
+# Outside CI: the relock case on models whose rx_calendar.sv is the one at OLD,
+# release 3.1 by default. The target passes only if the case fails in every
+# variant, and prints the checks that failed.
+OLD ?= 3bed753
+OLD_CALENDAR := $(BUILD)/old-$(OLD)/rx_calendar.sv
+RTL_OLD := $(filter-out %/rx_calendar.sv,$(RTL)) $(OLD_CALENDAR)
+
+$(OLD_CALENDAR):
+	@mkdir -p $(@D)
+	git -C $(ROOT) show $(OLD):rtl/role/rx_calendar.sv > $@
+
+$(foreach v,A B,$(eval $(call model_rule,$(v),-old-$(OLD),,$(RTL_OLD))))
+
+relock-old: $(foreach v,$(VARIANTS),$(BUILD)/$(v)-old-$(OLD)/Vtb_top)
+	@mkdir -p $(BUILD)/logs
+	@for variant in $(VARIANTS); do \
+	  $(BUILD)/$$variant-old-$(OLD)/Vtb_top $(ROOT)/tests/cases/relock_calendar.case \
+	    > $(BUILD)/logs/relock-old-$$variant.log 2>&1 & \
+	done; wait
+	@passed=0; for variant in $(VARIANTS); do \
+	  log=$(BUILD)/logs/relock-old-$$variant.log; \
+	  if grep -q '^FAIL ' $$log; then \
+	    echo "relock_calendar fails on $(OLD) in $$variant:"; grep -E '^ +(FAIL|client [0-9]+:|[0-9.]+ us  (reset|dut|check_outage))' $$log; \
+	  else \
+	    echo "relock_calendar does not fail on $(OLD) in $$variant ($$log)"; passed=1; \
+	  fi; \
+	done; exit $$passed
 
 smoke:
 	-@$(MAKE) -s -j 2 -f $(firstword $(MAKEFILE_LIST)) models
