@@ -215,7 +215,7 @@ A case is a text file of steps. Every case ends with the transmit checker, the F
 
 After an outage (clock loss, training, slip, receive reset) the bench cannot know which blocks the lane saw before it locked again. There it checks, per stream, that received plus lost equals sent after the flush, that nothing is late, repeated or damaged, and that the losses are at least those of the blocks that never reached the pins. A slipped pair is different, because the lane takes damaged words until eight bad link CRCs in a row retrain it. After a slip, packets with a bad FCS and foreign frames are therefore allowed, as long as every FCS error is also counted lost.
 
-A relock under damaged overheads is checked more closely. ``wait_frame_lock damaged`` reads RX_STATUS back to back, about one read per microsecond, once the far end counts overheads for ``dut relock_crc``. It needs a read without the lock and then one with it, answered before the far end has sent its last overhead with a bad CRC. ``check_outage clean`` also requires every client row to read 0. A lane reset clears the statistics during the outage, and the sequence check tracks a stream only from the first packet received after a clear, so the packets lost before it are never counted. With ``cleared`` a stream therefore needs only received + lost <= sent, and the losses are not compared with the model.
+A relock under damaged overheads is checked more closely. ``wait_frame_lock damaged`` reads RX_STATUS back to back, about one read per microsecond, once the far end counts overheads for ``dut relock_crc``. It needs a read without the lock and then one with it, answered before the far end has sent its last overhead with a bad CRC. ``check_outage clean`` also requires every client row to read 0 and every stream that sent to have received packets. A lane reset clears the statistics during the outage, and the sequence check tracks a stream only from the first packet received after a clear, so the packets lost before it are never counted. With ``cleared`` a stream therefore needs only received + lost <= sent, and the losses are not compared with the model.
 
 A lane reset from ``RESET_CONTROL`` lasts 16 cycles, and the bridge takes one command at a time, so the command after the reset write reaches the bus only after the reset has ended (none of 32 probes met it). The first access after the end of a lane reset is therefore checked at power-up, where reads sent back to back from the transmit PLL lock must all be refused with status 3 until the first one passes to the bus, which must be served with the role's reset values. The unit testbenches check an access in the first cycle after each reset of their own units.
 

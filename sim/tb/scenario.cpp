@@ -451,7 +451,8 @@ void Scenario::wait_lock_damaged() {
       left = dut.relock_left();
     }
   }
-  std::printf("  %d RX_STATUS reads, lock read with %d overheads still to be damaged\n", reads, left);
+  std::printf("  %d RX_STATUS reads, lock read with %d overheads still to be damaged, far end on calendar %d\n", reads,
+              left, dut.output_in_use);
   bench_.check(unlocked && locked && left > 0,
                "RX_STATUS shows frame lock while every overhead the lane finds has a bad CRC");
 }
@@ -916,8 +917,8 @@ void Scenario::check_outage(const Words &w) {
   bool damaged = std::find(w.begin(), w.end(), "damaged") != w.end();
   bool clean = std::find(w.begin(), w.end(), "clean") != w.end();
   bool cleared = std::find(w.begin(), w.end(), "cleared") != w.end();
-  int wrong = 0;
-  uint64_t lost = 0, model_lost = 0;
+  int wrong = 0, silent = 0;
+  uint64_t lost = 0, model_lost = 0, received = 0, sent = 0;
   for (int s = 0; s < bench_.variant.streams(); ++s) {
     std::vector<uint32_t> row = bench_.burst(reg::stream_row(s), 16);
     auto counter = [&](int k) { return uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32; };
@@ -928,12 +929,18 @@ void Scenario::check_outage(const Words &w) {
                 counter(4) == 0 && (damaged ? counter(5) <= counter(2) : counter(5) == 0);
     lost += counter(2);
     model_lost += model.lost;
+    received += counter(1);
+    sent += tx;
+    if (tx > 0 && counter(1) == 0) ++silent;
     if (!good && wrong++ < 10)
       std::printf("  stream %d: tx %llu rx %llu lost %llu late %llu duplicate %llu fcs %llu; model tx %llu rx %llu\n", s,
                   (unsigned long long)counter(0), (unsigned long long)counter(1), (unsigned long long)counter(2),
                   (unsigned long long)counter(3), (unsigned long long)counter(4), (unsigned long long)counter(5),
                   (unsigned long long)tx, (unsigned long long)model.rx);
   }
+  std::printf("  streams: sent %llu, received %llu, lost %llu\n", (unsigned long long)sent, (unsigned long long)received,
+              (unsigned long long)lost);
+  if (clean) bench_.check(silent == 0, "every stream that sent received packets (" + std::to_string(silent) + " did not)");
   std::string relation = cleared ? "received + lost <= sent" : "received + lost = sent";
   bench_.check(wrong == 0, "every stream: " + relation + (damaged ? ", nothing late or repeated" : ", nothing late, repeated or damaged"));
   if (!cleared)
