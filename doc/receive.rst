@@ -277,6 +277,8 @@ Verification
      - lock in each phase, phase and calendar in RX_STATUS, one ``oh_rx_valid`` per frame with OH0's payload, every packet with its sequence and latency, a write to the calendar in use refused
    * - relock
      - two missing overheads ridden through, three lose the lock once, relock with no client errors
+   * - relock_calendar
+     - three missing overheads lose the lock, the far end comes back on the other calendar with a bad CRC in every overhead until four frames after the gain, no ``client_valid`` from the gain until the first good overhead, five CRC errors, the other calendar taken
    * - switch, switch_crc
      - armed by the announcement, switch at the multiframe boundary with no lost packet and no error, and with the switch frame's CRC bad, one CRC error and nothing else. The client that returns two cycles later takes a foreign verdict in its last block before the switch, which is counted once
    * - fallback
@@ -295,5 +297,7 @@ Verification
      - each reset alone in mid-traffic, counts and calendars kept over a receive reset, an access in the first cycle after each reset, no request taken in lane reset, RX_STATUS not locked during receive resets asserted at four successive cycles
    * - registers
      - decode, errors, read back, count clear, frame index
+
+``make -C tests/unit/rx relock-old`` runs relock_calendar in both variants on ``rx_calendar.sv`` as it stood at ``CALENDAR_OLD`` (3bed753, release 3.1, by default) and passes only if the test fails in both.
 
 ``make -C tests/unit/rx plant`` plants one fault at a time (``plant.py``), each aimed at one check of the testbench, and passes only if every fault makes its test fail with that check's message. ``make -C tests/unit/rx ooc`` runs the out-of-context placement and routing of the checkers, the calendar and the register window.
