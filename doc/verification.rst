@@ -175,7 +175,7 @@ A case is a text file of steps. Every case ends with the transmit checker, the F
    * - ``lane_reset`` (CI)
      - a lane reset alone in mid-traffic, transmit back to idle and the role started again, and accesses swept one USB cycle apart after lane and receive resets
    * - ``registers``
-     - read back, refused writes and error answers in every register window (SHELL_REVISION reads 2 and refuses a write, a RESET_CONTROL read and a LINK_RUN_MIN write answer a unit error), LINK_RUN_MIN against the receive eye, a misaligned address, an empty window, a bad command CRC and an unknown opcode
+     - read back, refused writes and error answers in every register window (SHELL_REVISION reads 2 and refuses a write, a RESET_CONTROL read and a LINK_RUN_MIN write answer a unit error), LINK_RUN_MIN against the receive eye, a misaligned address, an empty window, a bad command CRC and an unknown opcode, and a burst of 256 builder template words answered within 100 us (``time_burst``, which prints the time from the first command byte to the last response byte)
    * - ``retrain_traffic`` (CI)
      - in one run of traffic, four bad sync patterns, eight link frames with a bad CRC, a stopped forwarded clock and a clock stop too short for the clock monitor that drops only receive PLL lock. Each retrains receive with no host action, counts one in LINK_RETRAINS and its own bit in LINK_CAUSE (exactly eight CRC errors for the CRC run), and ends with LINK_RUN_MIN and every pair's delay as the receive eye gives them. The packets of the outages are counted lost.
    * - ``retrain_sweep`` (CI)

@@ -302,6 +302,16 @@ void Scenario::command(const Words &w) {
       uint32_t address = number(w[1]) + 4 * uint32_t(i);
       bench_.log(hex(address) + " = " + hex(bench_.read(address)));
     }
+  } else if (verb == "time_burst") {
+    uint32_t address = number(w[1]);
+    Time start = bench_.now;
+    bench_.burst(address, std::stoi(w[2]));
+    double took = double(bench_.now - start) / double(US);
+    char text[128];
+    std::snprintf(text, sizeof text, "burst of %s words from %s answered in %.1f us, limit %s us", w[2].c_str(),
+                  hex(address).c_str(), took, w[3].c_str());
+    bench_.check(took <= std::stod(w[3]), text);
+    bench_.log(text);
   } else if (verb == "reset") {
     if (w[1] == "host") host_reset(std::stod(w[2]));
     else reset(w[1]);
