@@ -108,7 +108,7 @@ Shell registers not listed in :doc:`interface` follow these rules:
 Protocol timing
 ~~~~~~~~~~~~~~~
 
-These figures come from the unit testbench with the chip model always ready.
+The chip model is always ready. The last row comes from the top-level ``registers`` case at commit 4211495 and every other row from the unit testbench of the bridge.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,7 @@ These figures come from the unit testbench with the chip model always ready.
      - Time
    * - read of a shell register, last command byte to first response byte
      - 0.42 us
-   * - burst of 256 words (1,029 response bytes)
+   * - burst of 256 words (1,029 response bytes) from the testbench's role memory, which acknowledges two ``clk_lane`` cycles after each request
      - 58 us
    * - host to FPGA bytes
      - one per ``usb_clk`` cycle while reading
@@ -125,6 +125,8 @@ These figures come from the unit testbench with the chip model always ready.
      - one per two ``usb_clk`` cycles
    * - access with no acknowledge
      - 256 + 256 ``clk_lane`` cycles (6.6 us) before the next access
+   * - burst of 256 builder template words through the shell and the role, first command byte to last response byte
+     - 89.8 us
 
 245 interface timing
 --------------------
