@@ -277,6 +277,33 @@ For the error injectors, where :doc:`interface` section "Error injectors" leaves
 Status
 ------
 
+Release 3.2
+~~~~~~~~~~~
+
+Release 3.2 is commit 29e58bc. ``make release`` ran from a clean clone of it with an empty build folder in one run, CI included, and every step passed (``runs/release-3.2.md``). The relock case and the unit test of the change were merged afterwards and ran on the same RTL (``runs/relock_calendar.md``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - CI (``.ci/run`` on a fresh clone inside ``make release``), 29e58bc
+     - 680 of 680 in 18 min 38 s under a load of up to 28 on 15 cores
+   * - every case in both variants, RTL (``make -C tests/top all``), 29e58bc
+     - 46 of 46 passed, 3,925 s
+   * - every case in both variants, RTL, 4211495 (the bench and cases of HEAD)
+     - 48 of 48 passed, with ``relock_calendar``, 2,575 s at four at a time
+   * - line coverage of the RTL, 29e58bc
+     - 98.0% (3,420 of 3,491 lines), 94.8% with the elaboration-time functions, 3,376 s
+   * - full-length cases (``make -C tests/top full``), 29e58bc
+     - 5 of 5 passed, 2,946 s, worst deviations as in release 3.0
+   * - ``netlist`` (smoke case on the stitched netlists), 29e58bc
+     - 2 of 2, worst deviation 0.975 (A) and 0.976 (B), 4,413 s
+   * - ``xcheck``, 29e58bc
+     - 3 of 3 in each variant, 507 s
+   * - ``relock_calendar`` on release 3.1's ``rx_calendar.sv`` (``make relock-old``, top level and unit bench)
+     - fails in both variants at both levels, as it must
+
 Release 3.1
 ~~~~~~~~~~~
 
