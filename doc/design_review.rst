@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by reviewers who had no part in it and who worked concrete cases through it. The table keeps every fault that was shown with a failing case, together with the faults that the protocol models found. A later change to the architecture gets the same review and adds its rows here. The change to 176 streams in variant A was reviewed in the same way and no fault was shown, so its row C1 gives the cases that were worked, with the pacer's set-over-clear rule that came with the change. Shell revision 2 (:doc:`specification`, section "Shell revisions") was reviewed in the same way. Four faults were shown, in rows V1 to V4, and each is fixed in the revision's design. The role changes on shell revision 2 (the receive calendar status under resets and the size of variant B) were reviewed in the same way, with the RTL of the receive calendar registers. Three faults were shown, in rows W1 to W3.
+The plan was reviewed twice against the requirements, each time by reviewers who had no part in it and who worked concrete cases through it. The table keeps every fault that was shown with a failing case, together with the faults that the protocol models found. A later change to the architecture gets the same review and adds its rows here. The change to 176 streams in variant A was reviewed in the same way and no fault was shown, so its row C1 gives the cases that were worked, with the pacer's set-over-clear rule that came with the change. Shell revision 2 (:doc:`specification`, section "Shell revisions") was reviewed in the same way. Four faults were shown, in rows V1 to V4, and each is fixed in the revision's design. The role changes on shell revision 2 (the receive calendar status under resets and the size of variant B) were reviewed in the same way, with the RTL of the receive calendar registers. Three faults were shown, in rows W1 to W3. Row W4 is a fault of release 3.1 in the receive calendar, shown afterwards with a failing case and fixed in release 3.2.
 
 Severity is serious when the fault breaks a requirement in normal use, moderate when it breaks one in a corner that a user can reach, and minor otherwise. The last column names the test or run that shows each case. Whether it passes on the current design is recorded in :doc:`verification` and in the run records under ``runs/``.
 
@@ -159,3 +159,8 @@ Severity is serious when the fault breaks a requirement in normal use, moderate 
      - minor
      - B may use up to 31 more block RAMs, 126 in all.
      - the block RAM count in each routed run's report, 95 in B at release 3.1 against 126 (``runs/release-3.1.md``)
+   * - W4
+     - Release 3.1 demaps every locked data cycle with the calendar in use, which only the first good-CRC overhead after the lock replaces. In variant B with receive calendar A the identity, B a permutation of all clients and the far end on B, a receive reset followed by bad overhead CRCs until four frames after the relock gives clean clients 2 or 3 order errors and an FCS error each, because the frames in between are demapped with calendar A. A lane reset and a loss of lock without reset do the same with A or with the calendar of the previous lock.
+     - moderate
+     - No data cycle is demapped from the gain of the lock until a good overhead has named the calendar, so the outage costs lost packets and overhead CRC errors only (:doc:`receive`, section "Calendar in use").
+     - ``relock_calendar`` case and unit test, which fail on release 3.1's ``rx_calendar.sv`` (``make relock-old`` in ``tests/top`` and ``tests/unit/rx``)

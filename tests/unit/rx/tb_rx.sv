@@ -631,7 +631,7 @@ module tb_rx;
     repeat (count * FRAME) @(posedge clk_rx);
   endtask
 
-  task automatic wait_lock(input int limit_frames);
+  task automatic wait_lock(input int limit_frames, input bit named = 1'b0);
     int cycles;
     cycles = 0;
     while (!rx_frame_locked && cycles < limit_frames * FRAME) begin
@@ -639,27 +639,16 @@ module tb_rx;
       cycles++;
     end
     if (!rx_frame_locked) fail("no frame lock");
-    // Both ends see each client's idle before anything is checked.
-    frames(1);
-    disrupted = 1'b0;
-    frames(1);
-  endtask
 
-  // The same for a lock gained on overheads with a bad CRC. No block reaches a
-  // client until a good overhead has named the calendar.
-  task automatic wait_lock_named(input int limit_frames);
-    int cycles;
-    cycles = 0;
-    while (!rx_frame_locked && cycles < limit_frames * FRAME) begin
+    // A lock gained on overheads with a bad CRC passes no block until a good
+    // overhead has named the calendar.
+    while (named && !oh_rx_valid && cycles < limit_frames * FRAME) begin
       @(posedge clk_rx);
       cycles++;
     end
-    if (!rx_frame_locked) fail("no frame lock");
-    while (!oh_rx_valid && cycles < limit_frames * FRAME) begin
-      @(posedge clk_rx);
-      cycles++;
-    end
-    if (!oh_rx_valid) fail("no good overhead after the lock");
+    if (named && !oh_rx_valid) fail("no good overhead after the lock");
+
+    // Both ends see each client's idle before anything is checked.
     frames(1);
     disrupted = 1'b0;
     frames(1);
@@ -1103,7 +1092,7 @@ module tb_rx;
     all_traffic(1'b1);
     start_line(1'b0);
     tx_bad_crc_frames = 3;
-    wait_lock_named(6);
+    wait_lock(6, 1'b1);
     frames(4);
     // The confirming overhead and the next one are counted, the first is not.
     expect_register(16'h0004, 32'hFFFF_FFFF, 32'h2, "CRC errors after lock");

@@ -57,7 +57,7 @@ That last run also shows a side of the mend. RX_STATUS read locked 12,000 cycles
 | 3bed753 `rx_calendar.sv` (`make relock-old`) | FAIL, 31 errors: client blocks in 1,000 cycles of the window, latency errors of misrouted packets, FCS and order errors of clients 0 to 8 | FAIL, 141 errors: client blocks in 16,000 cycles of the window and alike |
 | planted fault, `take_first` removed from `frame_data` (`plant.py`) | caught | caught |
 
-The new test also showed that the `registers` test failed on 6483aac in both variants (36 errors in A). It starts the line with three bad overheads, and its packet model expected blocks one frame after the lock, which the mend now drops until the first good overhead. The model now waits for that overhead (`wait_lock_named`), and all 30 tests of both variants pass.
+The new test also showed that the `registers` test failed on 6483aac in both variants (36 errors in A). It starts the line with three bad overheads, and its packet model expected blocks one frame after the lock, which the mend now drops until the first good overhead. The model now waits for that overhead (`wait_lock` with `named` set), and all 30 tests of both variants pass.
 
 ## Not covered
 
