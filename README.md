@@ -69,7 +69,7 @@ Release 3.2 is commit 29e58bc, on shell revision 2. It changes one line of the r
 
 | Requirement | State at 29e58bc | Evidence |
 |---|---|---|
-| CI from a clean checkout | 680 of 680 in 18 min 38 s, run by `make release` on a fresh clone of 29e58bc under a load of up to 28 on 15 cores | `runs/release-3.2.md`, `runs/ci.md` |
+| CI from a clean checkout | 680 of 680 in 18 min 38 s, run by `make release` on a fresh clone of 29e58bc under a load of up to 28 on 15 cores; 682 of 682 in 19 min 7 s on a clean clone of b2c0cc2 with nothing else running | `runs/release-3.2.md`, `runs/ci.md` |
 | One source, two variants, full width | both variants lint clean, simulate, synthesize and pack | CI |
 | Receive calendar after a relock | no block reaches a client from the gain of the lock until a good overhead has named the calendar, after a receive reset, a lane reset and a loss of lock; the `relock_calendar` case passes in both variants at HEAD (2,081 and 2,489 checks) and fails every relock on release 3.1's `rx_calendar.sv` (14 to 68 client rows not 0); the unit test `relock_calendar` finds no client block in the window and fails on release 3.1's file (`make relock-old` at both levels); the case is not in CI (known issue 5) | `runs/relock_calendar.md`, `tests/cases/relock_calendar.case` |
 | Receive status and counts under resets | the status handshake and event toggles are cleared only by the lane reset, the hold loads one cycle and offers the next, never in a receive reset; the reset bench drives both resets at every 100 ps of eight lane cycles with clocks up to 1% apart, 49 of 49 pass, and it fails 35 of 35 on release 3.0's file (known issue 18) | `tests/unit/rx`, `runs/calendar_resets.md`, `doc/crossings.rst` |
@@ -111,7 +111,7 @@ Each item has its reason and the record that shows it.
 2. **Routes are reproducible only on the same tools and machine, and release 1.0's are not at all.** nextpnr-ecp5 0.11.1 reads heap memory it never wrote while routing, so router1's route followed the caller's environment, file names and pre-route hooks; B seed 3 of release 1.0 routed at 95.98 and 98.31 MHz from one route input. `flow/pnr.sh` now routes in a fixed process (`env -i`, relative names in the run folder), and A seed 3 of release 2.0 routed twice from one placement to identical files (`runs/route_determinism.md`, `runs/release-2.0.md`). Another build of nextpnr, glibc or Python may still route differently, and the placement step still runs in the caller's environment. For shell revision 2, `make reproduce` placed B seed 3 twice from one netlist to the same BELs and routed the first placement twice to identical files, equal to the same run of `make full` (`runs/shell_revision2.md`); A was not tried. Every locked placement gives `clk_lane` at or below 79.11 MHz after placement, yet every route met it with 13% or more, so the placed estimate does not predict the route.
 3. **Lock and floorplan.** Every run of both variants is placed with the one committed lock of shell revision 2, the shell of variant B placed on seed 3 without a lock by `make shell-lock` (RTL of f4f0e1b, `runs/shell_revision2.md`). Every role block RAM is bound to a fixed site (`flow/bram_sites.json`), taken from that reference placement, because the static placer otherwise left nine of A's block RAMs overlapped at exactly its legalisation threshold (`runs/placement_176.md`). A's sites are therefore B's, not A's own choice, except for its own block RAMs, which took the nearest free site of their row. Seeds 1 and 4, on which A did not converge before the sites were fixed, have not been tried again, so `make full` still runs seeds 3, 2, 5 and 6 (`doc/floorplan.rst`).
 4. **LUT4 above the estimate in variant A.** Variant A counts 56,742 LUT4 equivalents at release 3.2, 13.5% over 50,000, and takes 62,052 LUT sites after packing. A grew by its 16 streams and by the pacers' status readback in release 2.0, which had to leave the flip-flops to make A placeable (`runs/placement_176.md`), and by about 600 LUT4 equivalents in shell revision 2, whose centring keeps a word history and a run record per pair. The requirements hold only B to the 5% band, and B counts 52,100 (4.2% over) at release 3.2 after the two reductions of release 3.1 (`runs/size_b.md`), which changed A by -80. The timing work of release 1.0 added copied control flops, registered boundaries, staged lookups and the shell's reset copies. Nothing was trimmed to meet the estimate.
-5. **CI time.** Clean clones passed in 13 min 29 s (0b56efd, 529 checks, beside `make release`), 14 min 11 s (e85fb04, 621 checks, beside `make release`), 14 min 30 s (e506c2d, 676 checks, beside a `make full`), 14 min 20 s (3bed753, 680 checks, inside `make release`), 18 min 38 s (29e58bc, 680 checks, inside `make release` with a case run beside it) and up to 23 min 15 s (be21468, beside twelve place-and-route runs); the time depends on the machine's load (`runs/ci.md`). The two retrain cases are the longest top-level cases (about 330 s each under load), and the top-level steps took 839 and 803 s at e85fb04. The three ninth-stream cases take 85 to 230 s each, and the relock case about 390 s, and they run only in `make -C tests/top all`, not in CI, where the unit test `relock_calendar` covers the relock; CI's cases of A carry all 176 streams and check BUILD.
+5. **CI time.** Clean clones passed in 13 min 29 s (0b56efd, 529 checks, beside `make release`), 14 min 11 s (e85fb04, 621 checks, beside `make release`), 14 min 30 s (e506c2d, 676 checks, beside a `make full`), 14 min 20 s (3bed753, 680 checks, inside `make release`), 18 min 38 s (29e58bc, 680 checks, inside `make release` with a case run beside it), 19 min 7 s (b2c0cc2, 682 checks, alone, on a machine that ran the same smoke case a third slower than earlier that day) and up to 23 min 15 s (be21468, beside twelve place-and-route runs); the time depends on the machine's load (`runs/ci.md`). The two retrain cases are the longest top-level cases (about 330 s each under load), and the top-level steps took 839 and 803 s at e85fb04. The three ninth-stream cases take 85 to 230 s each, and the relock case about 390 s, and they run only in `make -C tests/top all`, not in CI, where the unit test `relock_calendar` covers the relock; CI's cases of A carry all 176 streams and check BUILD.
 6. **yosys's threaded `opt_clean` is unreliable.** In yosys 0.69 `opt_clean` on its thread pool sometimes removes the write ports of live memories, crashes or hangs (`runs/netlist_threads.md`, `tests/cases/opt_clean_threads/repeat.sh`). The synthesis flow, the netlist and four-state builds and every CI step run yosys on one thread, and synthesis stops when a memory is removed as never written. The out-of-context scripts still use the pool when run by hand.
 7. **Not run or not caught.** An access in the first cycle after a `RESET_CONTROL` lane reset cannot be placed by the bridge and is covered by the unit benches only. Likewise a pacer `STATUS` or `GLOBAL_STATUS` write in the cycle of its event, whose set-over-clear outcome is checked in the pacer unit bench only (`set_wins`, which fails on the RTL of release 1.0). The full-length cases were not run on the synthesized netlist, and the instantaneous bound is not checked in clients of mixed lengths, where it cannot hold. The transmit unit's own planted faults are not run in CI. The statistics events loop still has eight LUT levels. The four-state run's planted fault was not run again at the release.
 8. **Edge clocks are not timed.** nextpnr puts no path on the 273.4 MHz edge clocks, and the SDF has no delay for the I/O buffers, PLLs, edge-clock bridge or dividers (`scripts/io_timing.py`). The transmit pair-to-pair skew budget (0.67 ns against 0.914 ns) therefore rests on data sheet figures marked as assumed, and the line device's deskew window, which the specification does not give, is taken as 0.5 UI (`doc/link.rst`).

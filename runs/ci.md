@@ -363,3 +363,22 @@ A clean clone of e85fb04, the release candidate of 3.0, passed 621 of 621 in 14 
 ## Release 3.1
 
 A clean clone of e506c2d passed 676 of 676 in 14 min 30 s, beside a `make full`. It adds the reset bench of the receive calendar registers to `unit-rx` (77 checks), the reset-domain rule as the step `resets` after synthesis, and the rule's probes in `unit-cdc` (19). `make release` of 3bed753 ran `.ci/run` itself on a fresh clone of HEAD with an empty HOME, last in its netlist lane, and it passed 680 of 680 in 14 min 20 s (the four new checks are those of `tests/unit/io`). All eight active rows of the planted-fault table were caught in both runs. A clean clone of d6b69c3, which shares the crossing list's loader between the two checks, passed 680 of 680 in 14 min 7 s.
+
+## Release 3.2
+
+`make release` of 29e58bc ran `.ci/run` on a fresh clone of HEAD, and it passed 680 of 680 in 18 min 38 s while a run of every top-level case shared the machine (load average up to 28 on 15 cores). A clean clone of b2c0cc2, which adds the relock unit test to `unit-rx` (79 checks), passed 682 of 682 in 19 min 7 s with nothing else running. All eight active rows of the planted-fault table were caught in both runs.
+
+| Step | Checks | Seconds |
+|---|---|---|
+| mutants | 8 | 1,144 |
+| top-A | 7 | 1,136 |
+| top-B | 7 | 1,114 |
+| synth | 1 | 1,071 |
+| unit-pacer | 4 | 859 |
+| unit-stats | 14 | 260 |
+| unit-rx | 79 | 190 |
+| unit-bram | 12 | 175 |
+
+The top-level steps are about a third slower than at e85fb04, and the bench is not the cause: the smoke case of A ran 172 s on the model of 29e58bc and 168 s on that of HEAD side by side, and 124 s earlier in the same session with four cases at a time. The machine's speed varied over the session, and CI time follows it (known issue 5).
+
+Two earlier clean clones were stopped before they ended and gave no result. The first, of 0731068, was stopped when b2c0cc2 changed a test. The second reused its folder and log while processes of the first were still running, so it was stopped too, and the clone of b2c0cc2 above ran in a folder of its own.
