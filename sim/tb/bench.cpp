@@ -102,11 +102,13 @@ Bench::Bench(const Options &chosen)
     // The lane's receive link passes blocks on from word 40 of a return to data mode, the word
     // after the second sync pattern, so only overheads from there on count as found by the lane.
     if (line.data_run_words == 1) dut.line_back_to_data();
-    auto marked = [](const Block &block, uint8_t marker) {
-      return block.is_control() && block.type() == TYPE_OVERHEAD && block.byte(1) == marker;
-    };
-    bool found = marked(a.block, OH0_MARKER) ? marked(b.block, OH1_MARKER) : marked(b.block, OH0_MARKER);
-    if (line.data_run_words > 40 && found) dut.overhead_found_by_lane();
+    if (line.data_run_words > 40 && dut.relock_counting() && dut.relock_left() > 0) {
+      auto marked = [](const Block &block, uint8_t marker) {
+        return block.is_control() && block.type() == TYPE_OVERHEAD && block.byte(1) == marker;
+      };
+      if (marked(a.block, OH0_MARKER) ? marked(b.block, OH1_MARKER) : marked(b.block, OH0_MARKER))
+        dut.overhead_found_by_lane();
+    }
   };
   tx.on_client_block = [this](int client, const Block &block) { dut.push_block(client, block); };
   tx.on_overhead = [this](const Overhead &fields, bool good) { dut.push_overhead(fields, good); };

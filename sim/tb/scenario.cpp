@@ -31,6 +31,9 @@ std::string hex(uint32_t value) {
 
 uint32_t number(const std::string &text) { return uint32_t(std::stoul(text, nullptr, 0)); }
 
+// Counter k of a statistics row, low word first.
+uint64_t counter_of(const std::vector<uint32_t> &row, int k) { return uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32; }
+
 // Streams given as a comma-separated list of numbers, ranges such as 0-159,
 // client:C for the streams of one client, or all. Client streams come through
 // the membership map, so client:3 in variant A is 24 to 31 and 163.
@@ -727,7 +730,7 @@ void Scenario::check_latency() {
     const auto &latencies = bench_.expected.latencies[s];
     if (latencies.empty()) continue;
     std::vector<uint32_t> row = stream_row(s);
-    double sum = double(uint64_t(row[12]) | uint64_t(row[13]) << 32);
+    double sum = double(counter_of(row, 6));
     double minimum = row[14], maximum = row[15];
     double model_min = 1e18, model_max = -1e18, model_sum = 0;
     for (double latency : latencies) {
@@ -772,7 +775,7 @@ void Scenario::check_stats() {
   int wrong = 0;
   for (int s = 0; s < bench_.variant.streams(); ++s) {
     std::vector<uint32_t> row = stream_row(s);
-    auto counter = [&](int k) { return uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32; };
+    auto counter = [&](int k) { return counter_of(row, k); };
     StreamCounts model = bench_.expected.stream(s);
     uint64_t tx = bench_.tx.tx_packets[s];
     struct Item {
@@ -796,7 +799,7 @@ void Scenario::check_stats() {
     uint64_t got[4], want[4] = {model.foreign, model.header_errors, model.order_errors, model.fcs_errors};
     const char *names[4] = {"FOREIGN_FRAMES", "HEADER_ERRORS", "ORDER_ERRORS", "FCS_ERRORS"};
     for (int k = 0; k < 4; ++k) {
-      got[k] = uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32;
+      got[k] = counter_of(row, k);
       if (got[k] == want[k]) continue;
       if (wrong++ < 24)
         std::printf("  client %d %s %llu, expected %llu\n", c, names[k], (unsigned long long)got[k],
@@ -813,7 +816,7 @@ void Scenario::expect_counters(const Words &w, const std::string &kind, const st
     auto name = names.find(w[i]);
     if (name == names.end()) throw std::runtime_error("unknown " + kind + " counter " + w[i]);
     int k = name->second;
-    uint64_t value = uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32;
+    uint64_t value = counter_of(row, k);
     bench_.check(value == std::stoull(w[i + 1]), kind + " " + w[1] + " " + w[i] + " reads " + std::to_string(value) +
                                                       ", expected " + w[i + 1]);
   }
@@ -931,7 +934,7 @@ void Scenario::check_outage(const Words &w) {
   uint64_t lost = 0, model_lost = 0, received = 0, sent = 0;
   for (int s = 0; s < bench_.variant.streams(); ++s) {
     std::vector<uint32_t> row = bench_.burst(reg::stream_row(s), 16);
-    auto counter = [&](int k) { return uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32; };
+    auto counter = [&](int k) { return counter_of(row, k); };
     StreamCounts model = bench_.expected.stream(s);
     uint64_t tx = bench_.tx.tx_packets[s];
     bool sum = cleared ? counter(1) + counter(2) <= tx : counter(1) + counter(2) == tx;
@@ -960,7 +963,7 @@ void Scenario::check_outage(const Words &w) {
   int rows = 0;
   for (int c = 0; c < bench_.variant.clients(); ++c) {
     std::vector<uint32_t> row = bench_.burst(reg::client_row(c), 8);
-    auto counter = [&](int k) { return uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32; };
+    auto counter = [&](int k) { return counter_of(row, k); };
     foreign += counter(0);
     header += counter(1);
     order += counter(2);
@@ -1195,7 +1198,7 @@ void Scenario::check_injected() {
   };
   for (int s = 0; s < bench_.variant.streams(); ++s) {
     std::vector<uint32_t> row = stream_row(s);
-    auto counter = [&](int k) { return uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32; };
+    auto counter = [&](int k) { return counter_of(row, k); };
     const auto &effects = tx.stream_effects[s];
     std::string name = "stream " + std::to_string(s);
     compare(name + " RX_LOST", counter(2), effects.lost);
@@ -1205,7 +1208,7 @@ void Scenario::check_injected() {
   }
   for (int c = 0; c < bench_.variant.clients(); ++c) {
     std::vector<uint32_t> row = bench_.burst(reg::client_row(c), 8);
-    auto counter = [&](int k) { return uint64_t(row[2 * k]) | uint64_t(row[2 * k + 1]) << 32; };
+    auto counter = [&](int k) { return counter_of(row, k); };
     const auto &effects = tx.client_effects[c];
     std::string name = "client " + std::to_string(c);
     compare(name + " FOREIGN_FRAMES", counter(0), effects.foreign);

@@ -28,13 +28,16 @@ lint:
 	  done; \
 	done
 
+# Variant, data cycles, object folder (its log beside it) and the RTL
+tb_rx_model = verilator $(VFLAGS) -GVARIANT=$(1) -GDATA_CYCLES=$(2) -Mdir $(3) $(4) tb_rx.sv > $(3).log 2>&1
+
 $(BUILD)/a/Vtb_rx: $(RTL) tb_rx.sv
 	mkdir -p $(BUILD)
-	verilator $(VFLAGS) -GVARIANT=0 -GDATA_CYCLES=200 -Mdir $(BUILD)/a $(RTL) tb_rx.sv > $(BUILD)/a.log 2>&1
+	$(call tb_rx_model,0,200,$(BUILD)/a,$(RTL))
 
 $(BUILD)/b/Vtb_rx: $(RTL) tb_rx.sv
 	mkdir -p $(BUILD)
-	verilator $(VFLAGS) -GVARIANT=1 -GDATA_CYCLES=3200 -Mdir $(BUILD)/b $(RTL) tb_rx.sv > $(BUILD)/b.log 2>&1
+	$(call tb_rx_model,1,3200,$(BUILD)/b,$(RTL))
 
 $(BUILD)/resets/Vtb_rx_resets: $(RESET_RTL) $(ROOT)/rtl/role/rx_calendar_regs.sv tb_rx_resets.sv
 	mkdir -p $(BUILD)
@@ -80,10 +83,8 @@ OLD_RTL := $(filter-out %/rx_calendar.sv,$(RTL)) $(BUILD)/relock-old/rx_calendar
 relock-old:
 	mkdir -p $(BUILD)/relock-old
 	git show $(CALENDAR_OLD):rtl/role/rx_calendar.sv > $(BUILD)/relock-old/rx_calendar.sv
-	verilator $(VFLAGS) -GVARIANT=0 -GDATA_CYCLES=200 -Mdir $(BUILD)/relock-old/a $(OLD_RTL) tb_rx.sv \
-	  > $(BUILD)/relock-old/a.log 2>&1
-	verilator $(VFLAGS) -GVARIANT=1 -GDATA_CYCLES=3200 -Mdir $(BUILD)/relock-old/b $(OLD_RTL) tb_rx.sv \
-	  > $(BUILD)/relock-old/b.log 2>&1
+	$(call tb_rx_model,0,200,$(BUILD)/relock-old/a,$(OLD_RTL))
+	$(call tb_rx_model,1,3200,$(BUILD)/relock-old/b,$(OLD_RTL))
 	@passed=0; for variant in a b; do \
 	  log=$(BUILD)/relock-old/run_$$variant.log; \
 	  $(BUILD)/relock-old/$$variant/Vtb_rx +TEST=relock_calendar +verilator+seed+1 > $$log 2>&1; \
