@@ -69,7 +69,7 @@ Release 3.2 is commit 29e58bc, on shell revision 2. It changes one line of the r
 
 | Requirement | State at 29e58bc | Evidence |
 |---|---|---|
-| CI from a clean checkout | 680 of 680 in 18 min 38 s, run by `make release` on a fresh clone of 29e58bc under a load of up to 28 on 15 cores; 682 of 682 in 19 min 7 s on a clean clone of b2c0cc2 with nothing else running | `runs/release-3.2.md`, `runs/ci.md` |
+| CI from a clean checkout | 680 of 680 in 18 min 38 s, run by `make release` on a fresh clone of 29e58bc under a load of up to 28 on 15 cores; 682 of 682 in 19 min 7 s on a clean clone of b2c0cc2 and 18 min 31 s on one of cbae9cf (the bench's row reads shared), each with nothing else running | `runs/release-3.2.md`, `runs/ci.md` |
 | One source, two variants, full width | both variants lint clean, simulate, synthesize and pack | CI |
 | Receive calendar after a relock | no block reaches a client from the gain of the lock until a good overhead has named the calendar, after a receive reset, a lane reset and a loss of lock; the `relock_calendar` case passes in both variants at HEAD (2,081 and 2,489 checks) and fails every relock on release 3.1's `rx_calendar.sv` (14 to 68 client rows not 0); the unit test `relock_calendar` finds no client block in the window and fails on release 3.1's file (`make relock-old` at both levels); the case is not in CI (known issue 5) | `runs/relock_calendar.md`, `tests/cases/relock_calendar.case` |
 | Receive status and counts under resets | the status handshake and event toggles are cleared only by the lane reset, the hold loads one cycle and offers the next, never in a receive reset; the reset bench drives both resets at every 100 ps of eight lane cycles with clocks up to 1% apart, 49 of 49 pass, and it fails 35 of 35 on release 3.0's file (known issue 18) | `tests/unit/rx`, `runs/calendar_resets.md`, `doc/crossings.rst` |

@@ -366,7 +366,7 @@ A clean clone of e506c2d passed 676 of 676 in 14 min 30 s, beside a `make full`.
 
 ## Release 3.2
 
-`make release` of 29e58bc ran `.ci/run` on a fresh clone of HEAD, and it passed 680 of 680 in 18 min 38 s while a run of every top-level case shared the machine (load average up to 28 on 15 cores). A clean clone of b2c0cc2, which adds the relock unit test to `unit-rx` (79 checks), passed 682 of 682 in 19 min 7 s with nothing else running. All eight active rows of the planted-fault table were caught in both runs.
+`make release` of 29e58bc ran `.ci/run` on a fresh clone of HEAD, and it passed 680 of 680 in 18 min 38 s while a run of every top-level case shared the machine (load average up to 28 on 15 cores). A clean clone of b2c0cc2, which adds the relock unit test to `unit-rx` (79 checks), passed 682 of 682 in 19 min 7 s with nothing else running. A clean clone of cbae9cf, which shares the bench's reading of a statistics counter and the rx unit bench's Verilator recipe, passed 682 of 682 in 18 min 31 s, also alone. All eight active rows of the planted-fault table were caught in every run.
 
 | Step | Checks | Seconds |
 |---|---|---|
